@@ -320,3 +320,154 @@ copy of the configuration until the next commit.
 
 In the shift mode the synchronizers are bypassed and each reset follows
 ``rst_n`` or ``presetn``.
+
+Clocking
+--------
+
+=========== ========= ============ ========================= ====================
+Clock       Period ns Setup        Source                    Sinks
+                      uncertainty
+=========== ========= ============ ========================= ====================
+clk_core    7.692     0.23         pin, east edge of the top bin reads, correlators,
+                                                             peak writes, combiner
+clk_half    15.384    0.46         divide-by-2 flip-flop and west and east ports,
+                                   test mux in ``crg``       bin writes
+clk_quarter 30.768    0.92         divide-by-4 flip-flop and peak reads, reports,
+                                   test mux in ``crg``       summaries, weights
+pclk        20.0      0.60         pin                       APB registers
+=========== ========= ============ ========================= ====================
+
+Hold uncertainty is 0.05 ns on every clock, and the timing is read at the slow
+corner (1.08 V, 125 C) with 5% on-chip variation, and for hold also at the fast
+corner. In the shift mode (``test_mode`` and ``scan_en`` high) each divided
+clock is clk_core through its test mux, and the scan clocks clk_core and pclk
+run at 40 ns.
+
+Ratio crossings (bins and completions from clk_half to clk_core, records and
+summaries from clk_core to clk_quarter, weights from clk_quarter to clk_core,
+combined bins from clk_core to clk_half) are timed paths captured on the next
+edge of the receiving clock, with no multicycle path. The only asynchronous
+crossings are between pclk and clk_core and from the two reset pins, each
+bounded by a maximum delay of 7.5 ns.
+
+Every sink lies within 5.1 ns of its clock pin through both levels, and skew
+is within 0.7 ns in each domain and between clk_core and the divided clocks on
+ratio paths. Skew counts every sink, the memories' clock pins included. The
+28 memories have 56 functional clock pins, 11 on clk_core, 2 on clk_half and
+1 on clk_quarter in each partition. Their BIST clocks are tied off.
+
+The divided trunks start behind the divider flip-flop and the test mux, about
+0.7 ns after clk_core at the same point, so the clk_core trunk to the
+partitions carries matching delay. Each partition balances its three clock
+ports internally.
+
+Bin memory read budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 512x32 memory's read data leaves 6.56 ns after its clock at the slow
+corner, 6.62 ns at a clock slew of 0.19 ns. With the late derate (6.95 ns),
+0.23 ns of setup uncertainty and the 0.30 ns setup of a scan flip-flop, the
+capture register keeps 0.21 ns of the 7.692 ns cycle before any wire delay.
+The read clock ``B_CLK`` of both bin memories is therefore clocked 0.3 ns
+ahead of the register tree. Their address and data inputs have several
+nanoseconds of slack to give, and their enables have at most 1 ns of setup.
+Because skew counts the memories' clock pins, the registers of clk_core keep
+0.4 ns of the 0.7 ns skew target.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells and memories over the core area.
+A partition is sized for 62% at the start of placement. The plan's estimate
+of 29,000 cells of 22 um² (0.64 mm²) and 0.78 mm² of memory gives 2.29 mm²,
+about 2.64 mm by 0.87 mm. The measured area at RTL freeze fixes the outline.
+
+Inside a partition the data flows from west to east. The memories stand in
+two rows along the north and south edges, with their pin edges turned to the
+logic between them (R0 in the north row, MX in the south). Each row holds an
+antenna's bin memory at its west end and its pipeline's two delay-line
+memories east of it, and the peak memory stands at the east end of the middle
+band. Channels are at most 40 um. The west ports are on the west edge and all
+other signal ports on the east edge.
+
+The top places the four partitions in a column along its west edge with
+channels of at most 40 um, and its own logic in a column of about 0.30 mm on
+the east. Four partitions of 0.87 mm with three channels are 3.60 mm tall, so
+a die 1.2 times as tall as wide is about 3.02 mm by 3.63 mm. ``crg`` and
+``egress`` stand at mid-height by the east pins, the combiner between the
+partitions' bin ports, and ``apb_regs``, ``occ_tracker`` and ``rpt_arb``
+toward the north pins.
+
+Power
+-----
+
+A partition routes signals on Metal1 to Metal5 and has its grid on Metal5 and
+TopMetal1, with its supply pins on TopMetal1. Metal5 straps cross the
+memories' Metal4 supply pins. The top routes signals up to TopMetal1 and
+carries power on TopMetal2, which joins the partitions' TopMetal1 pins. The
+static drop of 3% is shared as 1.5% in a partition and 1.5% in the top, since
+the drops of the two levels add.
+
+Test
+----
+
+Scan flip-flops replace every functional flip-flop except the divider
+flip-flops and the synchronizers. Chains do not mix clocks, so no lockup latch
+is needed, and hold at most 1,000 flip-flops in a partition.
+
+=========== ============ ======================================
+Chains      Clock        Partition contents
+=========== ============ ======================================
+0 to 11     clk_core     clk_core flip-flops
+12 to 14    clk_half     clk_half flip-flops
+15          clk_quarter  clk_quarter flip-flops
+=========== ============ ======================================
+
+At the top, chain i of the 16 runs through partitions 0 to 3 and then through
+the top's own flip-flops of the same clock, and chains 16 and 17 hold the
+top's pclk flip-flops. Clock gates (``sg13g2_slgcp_1`` behind a wrapper) stop
+each correlator pipeline between occasions, the bin writer's write data and
+energy registers without valid bins, and the combiner outside readouts. Their
+test enable is ``scan_en``. Framing, the spacing and slot counters and every
+completion flag stay on free-running clocks, because a gated spacing counter
+would count only valid cycles and drop legal blocks.
+
+Verification
+------------
+
+A bit-exact reference model of this specification generates the test cases:
+the stimulus of each run and every expected east bin, report and register
+read. The self-checking testbench replays them at the ports and compares
+every output. It measures two figures. ``egress_latency_cycles`` is the
+number of clk_core cycles from an occasion's T to the edge that registers its
+first east bin, which must be exactly 4,096 for every occasion.
+``occasion_cycles`` is, for the workload at the minimum spacing, the largest
+over the remotes of ``round(2048 (t_last − t_first) / (T_last − T_first))``,
+where t is the time of an occasion's first report and T its reference edge,
+taken for the first and last PRACH occasion of the remote that have reports.
+It is 2,048 when a partition keeps pace with occasions at the minimum spacing,
+and more when it falls behind.
+
+=============== ===============================================================
+Run             Purpose
+=============== ===============================================================
+workload        at least 40 occasions at the minimum spacing, with 170-bin
+                SRS blocks among them
+rst_n_mid       ``rst_n`` alone in mid-traffic, an access right after it
+presetn_mid     ``presetn`` alone in mid-traffic, an access right after it
+late_remote     a remote's block late three times in a row, then on time
+slots           a block spread over more than 768 cycles, and one that finds no
+                free slot
+commits         commits at random times during traffic
+presetn_commit  ``presetn`` at each step of a commit
+framing         tag changes, early ends, SRS lengths, refused APB writes
+reports         report backpressure and dropped reports
+spacing         different tags on different ports, closer than the spacing rule
+weights         channel phases that cancel with real weights, three weight sets
+reset_open      blocks right after an ``rst_n`` release, divided clock phase
+=============== ===============================================================
+
+The bin path depth, from the memory read of a combine read to the east
+register, and the phase of the divided clocks in every partition after
+``div_sync`` are measured by a bench of the project's own that observes the
+memories' read ports and the partitions' clock ports.
