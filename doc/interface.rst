@@ -85,8 +85,11 @@ and counted in ``DROP_BLOCKS``:
 * its last bin arrives at most 768 clk_half cycles after its first bin;
 * the tag does not change before its last bin (a changed tag starts a new block
   with that bin);
-* a bin slot is free at its first bin;
-* the port was open at its first bin (see "Resets" in the specification).
+* a bin slot is free at its first bin.
+
+A block that breaks several rules is counted once. Bins that arrive while the
+port is closed after a reset are discarded and not counted (see "Resets" in
+the specification).
 
 East port
 ~~~~~~~~~

@@ -28,7 +28,9 @@ and an SRS block the length ``SRS_LENGTH`` that applies to it (1 to 170).
 Blocks of a port must end at least 1,024 clk_half cycles apart and span at
 most 768 clk_half cycles from first to last bin. A block that breaks either
 rule, whose tag changes before its last bin, or whose first bin finds no free
-slot, is dropped and counted. Bins of a dropped block are never read.
+slot, is dropped and counted once. The spacing and span rules are judged at
+the block's last bin, so a block that breaks them still ends at its length.
+Bins of a dropped block are never read.
 
 The occasion's reference edge T of a block is the clk_half edge that samples
 its last bin in the west input register. An occasion is the set of blocks of
@@ -62,7 +64,11 @@ Unit           Clock          Job
 ``CORR_PIPES`` is 2 (one pipeline for each antenna, roots 0 to 7) or 1 (one
 pipeline for both antennas, roots 0 to 3 of antenna 0 and then of antenna 1).
 Each frame takes 256 clk_core cycles, and frames of a pipeline follow each
-other with no gap, so an occasion takes 2,048 cycles either way.
+other with no gap, so an occasion takes 2,048 cycles either way. The partition
+is built with one pipeline, because one pipeline alone synthesizes to about
+31,800 cells and the partition's estimate is 29,000 (see the run record of the
+first synthesis). With one pipeline the records of roots 4 to 7 are not
+written and never reported.
 
 Bin slots
 ~~~~~~~~~

@@ -1,0 +1,341 @@
+import cmath
+import math
+import os
+import random
+import sys
+import tempfile
+import unittest
+from dataclasses import replace
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cases  # noqa: E402
+import ulc_model as m  # noqa: E402
+
+
+def recursive_ifft(values, size):
+    # decimation in time written as a recursion, with the same rounding as
+    # the pipeline, to cross-check the stage and twiddle indexing
+    if size == 1:
+        return list(values)
+    even = recursive_ifft(values[0::2], size // 2)
+    odd = recursive_ifft(values[1::2], size // 2)
+    stage = size.bit_length() - 1
+    shift = 1 if stage <= 5 else 0
+    out = [None] * size
+    for j in range(size // 2):
+        wi = m.TWIDDLE_COS[j * 256 // size]
+        wq = m.TWIDDLE_SIN[j * 256 // size]
+        bi, bq = odd[j]
+        ti = (bi * wi - bq * wq) >> 14
+        tq = (bi * wq + bq * wi) >> 14
+        ai, aq = even[j]
+        out[j] = (m.wrap16((ai + ti) >> shift), m.wrap16((aq + tq) >> shift))
+        out[j + size // 2] = (m.wrap16((ai - ti) >> shift), m.wrap16((aq - tq) >> shift))
+    return out
+
+
+def unwrapped_ifft(frame):
+    xi = [value[0] for value in frame]
+    xq = [value[1] for value in frame]
+    for stage in range(1, 9):
+        span = 1 << (stage - 1)
+        shift = 1 if stage <= 5 else 0
+        for base in range(0, 256, 2 * span):
+            for j in range(span):
+                wi = m.TWIDDLE_COS[j * 128 // span]
+                wq = m.TWIDDLE_SIN[j * 128 // span]
+                top, bottom = base + j, base + j + span
+                ti = (xi[bottom] * wi - xq[bottom] * wq) >> 14
+                tq = (xi[bottom] * wq + xq[bottom] * wi) >> 14
+                ai, aq = xi[top], xq[top]
+                xi[top], xq[top] = (ai + ti) >> shift, (aq + tq) >> shift
+                xi[bottom], xq[bottom] = (ai - ti) >> shift, (aq - tq) >> shift
+    return list(zip(xi, xq))
+
+
+def float_idft(prods):
+    natural = [0j] * 256
+    for n, (i, q) in enumerate(prods):
+        natural[(n - 11) % 256] = complex(i, q)
+    return [sum(natural[k] * cmath.exp(2j * cmath.pi * k * t / 256) for k in range(256)) / 32 for t in range(256)]
+
+
+def random_bins(rng, count=m.PRACH_LENGTH, level=2047):
+    return [(rng.randint(-level - 1, level), rng.randint(-level - 1, level)) for _ in range(count)]
+
+
+class Tables(unittest.TestCase):
+    def test_known_entries(self):
+        self.assertEqual((m.ZC_COS[0], m.ZC_SIN[0]), (2047, 0))
+        self.assertEqual((m.TWIDDLE_COS[0], m.TWIDDLE_SIN[0]), (16384, 0))
+        self.assertEqual((m.TWIDDLE_COS[64], m.TWIDDLE_SIN[64]), (0, 16384))
+        self.assertEqual((m.TWIDDLE_COS[32], m.TWIDDLE_SIN[32]), (11585, 11585))
+
+    def test_no_entry_near_a_rounding_edge(self):
+        # the tables must not depend on the last bit of the host's cos and sin
+        for scale, size, table in ((2047, 139, m.ZC_COS), (2047, 139, m.ZC_SIN),
+                                   (16384, 256, m.TWIDDLE_COS), (16384, 256, m.TWIDDLE_SIN)):
+            function = math.cos if table in (m.ZC_COS, m.TWIDDLE_COS) else math.sin
+            for index in range(size):
+                exact = scale * function(2 * math.pi * index / size)
+                if abs(exact - round(exact)) > 1e-6:
+                    self.assertGreater(abs(exact - math.floor(exact) - 0.5), 1e-6)
+
+    def test_bit_reversal(self):
+        self.assertEqual([m.bitrev8(i) for i in (0, 1, 2, 3, 128, 255)], [0, 128, 64, 192, 1, 255])
+
+
+class Transform(unittest.TestCase):
+    def test_pipeline_matches_recursion_exactly(self):
+        rng = random.Random(3)
+        for root in (1, 25, 138):
+            prods = m.products(random_bins(rng), root)
+            natural = [(0, 0)] * 256
+            for n, value in enumerate(prods):
+                natural[(n - 11) % 256] = value
+            self.assertEqual(m.ifft_sdf(m.frame_input(prods)), recursive_ifft(natural, 256))
+
+    def test_pipeline_against_floating_point(self):
+        # floor rounding in eight stages leaves an error of a few units, with
+        # a bias near t = 0 and t = 1, on outputs of about a thousand
+        rng = random.Random(4)
+        for _ in range(6):
+            prods = m.products(random_bins(rng), rng.randint(1, 138))
+            output = m.ifft_sdf(m.frame_input(prods))
+            reference = float_idft(prods)
+            errors = [abs(complex(*output[t]) - reference[t]) for t in range(256)]
+            self.assertLess(max(errors), 32)
+            self.assertLess(math.sqrt(sum(e * e for e in errors) / 256), 8)
+
+    def test_full_scale_never_wraps(self):
+        # full-scale preambles and random full-scale bins give the same
+        # output with and without the 16-bit wrap
+        rng = random.Random(8)
+        inputs = [(random_bins(rng), 70) for _ in range(3)]
+        for root, delay in ((1, 0), (70, 100), (138, 250)):
+            bins = cases.preamble_bins((2047, 0) if root != 70 else (1447, 1447), root, delay)
+            inputs.append(([(m.saturate(i, 12), m.saturate(q, 12)) for i, q in bins], root))
+        largest = 0
+        for bins, root in inputs:
+            frame = m.frame_input(m.products(bins, root))
+            output = m.ifft_sdf(frame)
+            self.assertEqual(output, unwrapped_ifft(frame))
+            largest = max(largest, max(abs(part) for value in output for part in value))
+        self.assertGreater(largest, 8500)
+        self.assertLessEqual(largest, 23168)
+
+    def test_products_rounding(self):
+        self.assertEqual(m.products([(1, 0)], 1), [(0, 0)])
+        self.assertEqual(m.products([(-1, 0)], 1), [(-1, 0)])
+        self.assertEqual(m.products([(2047, 0)], 1), [(2046, 0)])
+
+
+class Detection(unittest.TestCase):
+    def test_preamble_found_at_its_delay(self):
+        settings = replace(m.DEFAULT_SETTINGS, roots=(25, 34, 3, 138, 60, 77, 99, 113), threshold=0x0700)
+        rng = random.Random(5)
+        for root_index, delay in ((0, 5), (3, 77), (7, 200), (5, 250)):
+            signal = cases.Prach([cases.Preamble(root_index, delay, 400, 17, 300, 90)], 20)
+            bins0, bins1 = cases.build_prach(signal, settings, rng)
+            result = m.correlate(bins0, bins1, settings)
+            found = [(index, record.offset) for index, record in enumerate(result.records) if record.detect]
+            window, offset = divmod(delay, 32)
+            self.assertEqual(found, [(8 * root_index + window, offset), (64 + 8 * root_index + window, offset)])
+            self.assertEqual(result.detect, (True, True))
+
+    def test_shorter_windows(self):
+        settings = replace(m.DEFAULT_SETTINGS, window=15, threshold=0x0700)
+        signal = cases.Prach([cases.Preamble(2, 3 * 16 + 7, 400, 0)], 10)
+        bins0, bins1 = cases.build_prach(signal, settings, random.Random(6))
+        result = m.correlate(bins0, bins1, settings)
+        self.assertEqual([i for i, r in enumerate(result.records) if r.detect], [8 * 2 + 3, 64 + 8 * 2 + 3])
+        self.assertEqual(result.records[8 * 2 + 3].offset, 7)
+
+    def test_threshold_is_strictly_greater(self):
+        output = [(0, 0)] * 256
+        output[40] = (3, 4)
+        records = m.window_records(output, 32, 25)
+        self.assertFalse(records[1].detect)
+        records = m.window_records(output, 32, 24)
+        self.assertTrue(records[1].detect)
+        self.assertEqual((records[1].offset, records[1].peak, records[1].power), (8, 25, 0))
+
+    def test_first_peak_wins_ties(self):
+        output = [(0, 0)] * 256
+        output[3] = (0, 5)
+        output[9] = (5, 0)
+        record = m.window_records(output, 32, 0)[0]
+        self.assertEqual((record.offset, record.value), (3, (0, 5)))
+
+    def test_noise_alone_is_not_detected(self):
+        rng = random.Random(7)
+        bins = random_bins(rng, level=300)
+        result = m.correlate(bins, bins, m.DEFAULT_SETTINGS)
+        self.assertFalse(any(r.detect for r in result.records))
+
+    def test_report_word(self):
+        record = m.Record(True, 21, 0x2ABCDEF, 0, (0, 0))
+        word = m.report_word(3, 0x2A, 64 + 8 * 5 + 6, record)
+        self.assertEqual(word >> 46, 3)
+        self.assertEqual((word >> 40) & 0x3F, 0x2A)
+        self.assertEqual((word >> 39) & 1, 1)
+        self.assertEqual((word >> 36) & 7, 5)
+        self.assertEqual((word >> 33) & 7, 6)
+        self.assertEqual((word >> 28) & 0x1F, 21)
+        self.assertEqual((word >> 2) & 0x3FFFFFF, 0x2ABCDEF)
+        self.assertEqual(word & 3, 0)
+
+
+class Weights(unittest.TestCase):
+    def test_hand_case(self):
+        # m = isqrt(25) = 5, R = 2147418112 // 5 = 429483622
+        result = m.weights([((3, 4), (0, 0)), None, None, None])
+        self.assertEqual(result[0], ((19660, -26214), (0, 0)))
+        self.assertEqual(result[1:], [((0, 0), (0, 0))] * 3)
+
+    def test_largest_just_below_one(self):
+        result = m.weights([((23168, 0), (100, -50)), ((0, 0), (0, 0)), None, None])
+        wi, wq = result[0][0]
+        self.assertEqual(wq, 0)
+        self.assertEqual(wi, (23168 * (2147418112 // 23168)) >> 16)
+        self.assertTrue(32760 <= wi <= 32767)
+        self.assertEqual(result[0][1], ((100 * (2147418112 // 23168)) >> 16, (50 * (2147418112 // 23168)) >> 16))
+
+    def test_nothing_kept(self):
+        self.assertEqual(m.weights([None] * 4), [((0, 0), (0, 0))] * 4)
+        self.assertEqual(m.weights([((0, 0), (0, 0))] + [None] * 3), [((0, 0), (0, 0))] * 4)
+
+    def test_opposite_phases_add(self):
+        h = (1210, 1108)
+        result = m.weights([(h, h), ((-h[0], -h[1]), (-h[0], -h[1])), None, None])
+        bins = [(300, -200), (-300, 200), (0, 0), (0, 0)]
+        single = m.combine(bins[:1] + [(0, 0)] * 3, [w[0] for w in result])
+        both = m.combine(bins, [w[0] for w in result])
+        self.assertNotEqual(both, (0, 0))
+        self.assertTrue(abs(both[0] - 2 * single[0]) <= 1 and abs(both[1] - 2 * single[1]) <= 1)
+
+    def test_combine_rounding_and_saturation(self):
+        unit = [(1 << 15, 0), (0, 0), (0, 0), (0, 0)]
+        self.assertEqual(m.combine([(1, 0)] + [(0, 0)] * 3, unit), (1, 0))
+        half = [(1 << 14, 0)] + [(0, 0)] * 3
+        self.assertEqual(m.combine([(1, 0)] + [(0, 0)] * 3, half), (1, 0))
+        self.assertEqual(m.combine([(-1, 0)] + [(0, 0)] * 3, half), (0, 0))
+        below = [((1 << 14) - 1, 0)] + [(0, 0)] * 3
+        self.assertEqual(m.combine([(1, 0)] + [(0, 0)] * 3, below), (0, 0))
+        self.assertEqual(m.combine([(-1, 0)] + [(0, 0)] * 3, below), (0, 0))
+        self.assertEqual(m.combine([(0, 1)] + [(0, 0)] * 3, half), (0, 1))
+        self.assertEqual(m.combine([(0, -1)] + [(0, 0)] * 3, half), (0, 0))
+        rotate = [(0, 1 << 15)] + [(0, 0)] * 3
+        self.assertEqual(m.combine([(1, 0)] + [(0, 0)] * 3, rotate), (0, 1))
+        self.assertEqual(m.combine([(0, 1)] + [(0, 0)] * 3, rotate), (-1, 0))
+        big = [(32767, 0)] * 4
+        self.assertEqual(m.combine([(2047, -2048)] * 4, big), (2047, -2048))
+
+    def test_summaries(self):
+        bins = [(-5, 7)] + [(100, 0)] * 99
+        summary = m.srs_summary(0x21, bins, bins)
+        self.assertEqual(summary.channels, ((-5, 7), (-5, 7)))
+        self.assertEqual(summary.levels, ((25 + 49 + 99 * 10000) >> 15,) * 2)
+        self.assertTrue(m.kept(summary, 30))
+        self.assertFalse(m.kept(summary, 31))
+
+
+class Registers(unittest.TestCase):
+    def test_refused_values(self):
+        self.assertTrue(m.register_refuses(m.ROOTS_LO, 0x01020300))
+        self.assertTrue(m.register_refuses(m.ROOTS_HI, 0x8B010101))
+        self.assertFalse(m.register_refuses(m.ROOTS_HI, 0x8A010101))
+        self.assertTrue(m.register_refuses(m.SRS_LENGTH, 0))
+        self.assertTrue(m.register_refuses(m.SRS_LENGTH, 171))
+        self.assertFalse(m.register_refuses(m.SRS_LENGTH, 170))
+
+    def test_settings_round_trip(self):
+        settings = m.Settings((1, 2, 3, 4, 5, 6, 7, 138), 7, 0x1234, 37, 0x55)
+        self.assertEqual(m.Settings.from_registers(settings.registers()), settings)
+        self.assertEqual(m.DEFAULT_SETTINGS.registers(), {a: r for a, (r, _) in m.CONFIG_REGISTERS.items()})
+
+
+class Runs(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.outcomes = {}
+        for name in ("spacing", "late_remote", "slots", "reports"):
+            case = cases.build(name)
+            cls.outcomes[name] = (case, m.simulate(case.stimulus))
+
+    def test_counters(self):
+        counters = {name: outcome.counters for name, (_, outcome) in self.outcomes.items()}
+        self.assertEqual(counters["spacing"]["drop_occasions"], 2)
+        self.assertEqual(counters["late_remote"]["late_blocks"], 3)
+        self.assertEqual([counters["slots"][f"drop_blocks{r}"] for r in range(4)], [1, 1, 0, 0])
+        self.assertEqual([counters["reports"][f"drop_reports{r}"] for r in range(4)], [2, 2, 2, 2])
+
+    def test_latency_and_order(self):
+        for name, (_, outcome) in self.outcomes.items():
+            accepted = [o for o in outcome.occasions if o.state == "accepted"]
+            references = [o.reference for o in accepted]
+            self.assertEqual(references, sorted(references), name)
+            for previous, current in zip(references, references[1:]):
+                self.assertGreaterEqual(current - previous, m.OCCASION_SPACING, name)
+
+    def test_late_remote_rejoins(self):
+        _, outcome = self.outcomes["late_remote"]
+        ports = [sorted(b.port for b in o.blocks) for o in outcome.occasions]
+        self.assertEqual(ports, [[0, 1, 2, 3], [0, 1, 2], [0, 1, 2], [0, 1, 2], [0, 1, 2, 3], [0, 1, 2, 3]])
+
+    def test_rendering_is_repeatable(self):
+        first = cases.render(cases.build("spacing"))[0]
+        second = cases.render(cases.build("spacing"))[0]
+        self.assertEqual(first, second)
+
+
+class Checks(unittest.TestCase):
+    # each check is seen to fail on a bad input
+
+    def test_changed_expectation_is_found(self):
+        text = cases.render(cases.build("weights"))[0]
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "weights.txt")
+            with open(path, "w") as handle:
+                handle.write(text)
+            cases.check_file(path)
+            lines = text.splitlines()
+            index = next(i for i, line in enumerate(lines) if line.startswith("E ")) + 5
+            first, second = lines[index].split()
+            lines[index] = f"{first} {(int(second, 16) ^ 1):06x}"
+            with open(path, "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+            with self.assertRaises(RuntimeError):
+                cases.check_file(path)
+
+    def test_unparsed_line_fails(self):
+        with self.assertRaises(ValueError):
+            cases.parse_case(cases.HEADER + "\n100 WX 0 0 0 0\n")
+
+    def test_commit_too_close_to_its_occasion(self):
+        case = cases.build("commits")
+        commit = next(i for i, a in enumerate(case.stimulus.apb) if a.address == m.COMMIT and a.data == 2)
+        first_bin = min(c for c, port, tag, _, _ in case.stimulus.west if tag == 2)
+        for access in case.stimulus.apb[commit - 6:commit + 1]:
+            access.cycle = first_bin - 60
+        case.stimulus.apb.sort(key=lambda a: a.cycle)
+        with self.assertRaises(RuntimeError):
+            cases.predict(case.stimulus)
+
+    def test_unplanned_drop(self):
+        case = cases.build("spacing")
+        case.dropped_occasions.clear()
+        with self.assertRaises(RuntimeError):
+            cases.render(case)
+
+    def test_block_too_close(self):
+        case = cases.Case("spacing")
+        case.start(cases.BASE, 0)
+        case.occasion(0, 1000)
+        with self.assertRaises(RuntimeError):
+            case.occasion(1, 1000 + cases.SPACING - 2)
+
+
+if __name__ == "__main__":
+    unittest.main()
