@@ -289,8 +289,8 @@ A partition adopts a loaded commit at the first bin of its first block whose
 occasion number equals ``cfg_first_tag``, so all remotes change settings at
 the same occasion, whatever the time of the commit. The top does the same for
 ``SRS_KEEP`` when such an occasion opens. A commit must be loaded before the
-first bin of the occasion that it names. A commit that is replaced before its
-occasion comes is never used.
+first bin of the occasion that it names. Each loaded commit is adopted once.
+A commit that is replaced before its occasion comes is never used.
 
 A commit cut by ``presetn`` is either loaded with its own values or lost: the
 held commit is never reset, and the core acts only on the rising request.
