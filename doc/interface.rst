@@ -211,15 +211,17 @@ effect. Read-write registers take the byte lanes given by ``apb_pstrb``.
 Offset Name         Kind Reset       Contents
 ====== ============ ==== =========== ==============================================
 0x000  ID           RO   0x554C4301  identification
-0x004  STATUS       RO   see below   bit 0 commit pending, bit 1 datapath in
-                                     reset, bit 2 configuration loaded
+0x004  STATUS       RO   see below   bit 0 commit or reload pending, bit 1
+                                     datapath in reset, bit 2 configuration
+                                     loaded
 0x010  ROOTS_LO     RW   0x04030201  roots 0 to 3, one byte each
 0x014  ROOTS_HI     RW   0x08070605  roots 4 to 7, one byte each
 0x018  WINDOW       RW   0x0000001F  bits 4 to 0: window length minus one
 0x01C  THRESHOLD    RW   0x00001000  bits 15 to 0: threshold scale
 0x020  SRS_LENGTH   RW   0x000000AA  bits 7 to 0: SRS block length, 1 to 170
 0x024  SRS_KEEP     RW   0x00000100  bits 15 to 0: SRS keep level
-0x028  COMMIT       WO   0           bits 4 to 0: first occasion number
+0x028  COMMIT       WO   0           bits 4 to 0: first occasion number; reads
+                                     as 0 and ignores ``apb_pstrb``
 0x040  DROP_BLOCKS0 RO   0           blocks dropped by remote 0 (to 0x04C for 3)
 0x050  DROP_REPORTS0 RO  0           occasions whose reports remote 0 dropped
                                      (to 0x05C for 3)

@@ -197,8 +197,10 @@ not open opens a matching window of 64 clk_half cycles: a block of that tag
 whose T lies at most 64 clk_half cycles after the first block's T is included,
 and the occasion's T is the latest included block's T. A block of the tag that
 comes later is left out and counted in ``LATE_BLOCKS``, as is an included
-block whose length differs from that of the block that set T. The readout
-length is that block's length.
+block whose length differs from that of the block that set T. On equal T the
+lowest-numbered remote sets T. The readout length is that block's length. A
+tag stays open to the end of its occasion's readout, and the tag of a dropped
+occasion is free again when its window closes.
 
 An occasion whose T lies less than 960 clk_half cycles after the T of the
 previous accepted occasion is dropped and counted in ``DROP_OCCASIONS``. It
@@ -219,8 +221,10 @@ remotes' channel estimates h (both antennas)::
     wi = (hi · R) >> 16
     wq = (−hq · R) >> 16
 
-A remote that is not kept, or whose summary has not arrived when its readout
-starts, has weights of zero. The weights are conjugate, so remotes add in
+A remote that is not kept has weights of zero. If the summary of an included
+remote has not arrived when the readout starts, every weight of the occasion is
+zero. A summary that matches no occasion is discarded after 1,024 to 2,048
+clk_quarter cycles. The weights are conjugate, so remotes add in
 phase, and the largest has a magnitude just below 1.0 (Q1.15). The top keeps
 three weight sets, used in turn by accepted occasions. Three are needed
 because an occasion's weights can be ready while the two previous occasions
@@ -288,7 +292,8 @@ one edge, then raises ``cfg_seq`` (a toggle) and keeps ``cfg_valid`` high.
 A partition adopts a loaded commit at the first bin of its first block whose
 occasion number equals ``cfg_first_tag``, so all remotes change settings at
 the same occasion, whatever the time of the commit. The top does the same for
-``SRS_KEEP`` when such an occasion opens. A commit must be loaded before the
+``SRS_KEEP`` when such an occasion opens, and takes the reloaded ``SRS_KEEP``
+at once after an ``rst_n`` release. A commit must be loaded before the
 first bin of the occasion that it names. Each loaded commit is adopted once.
 A commit that is replaced before its occasion comes is never used.
 

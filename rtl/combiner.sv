@@ -1,0 +1,245 @@
+module combiner (
+  input  logic                        clk_core,
+  input  logic                        rst_core_n,
+  input  logic                        scan_en,
+  input  logic                        half_phase,
+  input  logic [3:0][23:0]            cmb_bin0,
+  input  logic [3:0][23:0]            cmb_bin1,
+  input  logic                        read_strobe,
+  input  logic [3:0]                  read_use,
+  input  logic [1:0]                  read_set,
+  input  logic                        read_ready,
+  input  logic [2:0][3:0][1:0][15:0]  weight_i,
+  input  logic [2:0][3:0][1:0][15:0]  weight_q,
+  output logic                        out_valid,
+  output logic [23:0]                 out_bin0,
+  output logic [23:0]                 out_bin1
+);
+
+  // valid at edges +0 to +7 counted from the memory read
+  logic [7:0]         valid;
+  logic               hop_clk;
+  logic               operand_clk;
+  logic               first_clk;
+  logic               second_clk;
+  logic               sum_clk;
+  logic               out_clk;
+
+  logic [23:0]        hop_bin [4][2];
+  logic [3:0]         take_first;
+  logic [3:0]         take_second;
+  logic signed [11:0] bin_real [4];
+  logic signed [11:0] bin_imag [4];
+  logic [15:0]        next_weight_i [4];
+  logic [15:0]        next_weight_q [4];
+  logic signed [15:0] use_weight_i [4];
+  logic signed [15:0] use_weight_q [4];
+  logic signed [27:0] multiply_real [4];
+  logic signed [27:0] multiply_imag [4];
+  logic signed [27:0] first_real [4];
+  logic signed [27:0] first_imag [4];
+  logic signed [27:0] second_real [4];
+  logic signed [27:0] second_imag [4];
+  logic signed [27:0] term_real [4][2];
+  logic signed [27:0] term_imag [4][2];
+  logic signed [28:0] pair_real [2][2];
+  logic signed [28:0] pair_imag [2][2];
+  logic signed [29:0] sum_real [2];
+  logic signed [29:0] sum_imag [2];
+  logic signed [11:0] round_real [2];
+  logic signed [11:0] round_imag [2];
+
+  function automatic logic signed [11:0] round_saturate(input logic signed [29:0] value);
+    logic signed [30:0] biased;
+    logic signed [15:0] shifted;
+    biased = 31'(value) + 31'sd16384;
+    shifted = 16'(biased >>> 15);
+    if (shifted > 16'sd2047) begin
+      return 12'sd2047;
+    end else if (shifted < -16'sd2048) begin
+      return -12'sd2048;
+    end else begin
+      return shifted[11:0];
+    end
+  endfunction
+
+  // valid pipeline on the free clock
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      valid <= 8'd0;
+    end else begin
+      valid <= {valid[6:0], read_strobe};
+    end
+  end
+
+  // The output register changes only on core edges between clk_half edges,
+  // so the east register never samples it as it changes.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      out_valid <= 1'b0;
+    end else if (half_phase) begin
+      out_valid <= valid[7];
+    end
+  end
+
+  // Each stage is clocked only on the edges that carry a bin. The hop
+  // registers hold a bin pair for two cycles, so one set of multipliers
+  // serves antenna 0 at +3 and antenna 1 at +4.
+  ulc_clock_gate u_hop_gate (
+    .clk         (clk_core),
+    .enable      (valid[1]),
+    .test_enable (scan_en),
+    .gclk        (hop_clk)
+  );
+
+  ulc_clock_gate u_operand_gate (
+    .clk         (clk_core),
+    .enable      (valid[2:1] != 2'd0),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  ulc_clock_gate u_first_gate (
+    .clk         (clk_core),
+    .enable      (valid[2]),
+    .test_enable (scan_en),
+    .gclk        (first_clk)
+  );
+
+  ulc_clock_gate u_second_gate (
+    .clk         (clk_core),
+    .enable      (valid[3]),
+    .test_enable (scan_en),
+    .gclk        (second_clk)
+  );
+
+  ulc_clock_gate u_sum_gate (
+    .clk         (clk_core),
+    .enable      (valid[6:4] != 3'd0),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  ulc_clock_gate u_out_gate (
+    .clk         (clk_core),
+    .enable      (valid[7]),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
+  );
+
+  // +2: hop registers
+  always_ff @(posedge hop_clk) begin
+    for (int remote = 0; remote < 4; remote++) begin
+      hop_bin[remote][0] <= cmb_bin0[remote];
+      hop_bin[remote][1] <= cmb_bin1[remote];
+    end
+  end
+
+  // The weights of the antenna in turn are loaded a cycle ahead into
+  // operand registers, so that the multiply stage starts at registers. Bins
+  // take one-hot antenna selects for each remote, also from registers. Bins
+  // of a remote left out of the occasion are zeroed, because its memory was
+  // not read and its read data is stale.
+  always_comb begin
+    for (int remote = 0; remote < 4; remote++) begin
+      next_weight_i[remote] = 16'd0;
+      next_weight_q[remote] = 16'd0;
+      for (int set = 0; set < 3; set++) begin
+        if (read_set == 2'(set)) begin
+          next_weight_i[remote] = valid[1] ? weight_i[set][remote][0] : weight_i[set][remote][1];
+          next_weight_q[remote] = valid[1] ? weight_q[set][remote][0] : weight_q[set][remote][1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge operand_clk) begin
+    for (int remote = 0; remote < 4; remote++) begin
+      use_weight_i[remote] <= next_weight_i[remote];
+      use_weight_q[remote] <= next_weight_q[remote];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      take_first <= 4'd0;
+      take_second <= 4'd0;
+    end else begin
+      take_first <= valid[1] ? read_use : 4'd0;
+      take_second <= valid[2] ? read_use : 4'd0;
+    end
+  end
+
+  always_comb begin
+    for (int remote = 0; remote < 4; remote++) begin
+      bin_real[remote] = (hop_bin[remote][0][23:12] & {12{take_first[remote]}}) | (hop_bin[remote][1][23:12] & {12{take_second[remote]}});
+      bin_imag[remote] = (hop_bin[remote][0][11:0] & {12{take_first[remote]}}) | (hop_bin[remote][1][11:0] & {12{take_second[remote]}});
+    end
+  end
+
+  // the complex product of each remote, as one tree for each part
+  always_comb begin
+    for (int remote = 0; remote < 4; remote++) begin
+      multiply_real[remote] = bin_real[remote] * use_weight_i[remote] - bin_imag[remote] * use_weight_q[remote];
+      multiply_imag[remote] = bin_real[remote] * use_weight_q[remote] + bin_imag[remote] * use_weight_i[remote];
+    end
+  end
+
+  // +3 and +4: antenna 0, then antenna 1
+  always_ff @(posedge first_clk) begin
+    for (int remote = 0; remote < 4; remote++) begin
+      first_real[remote] <= multiply_real[remote];
+      first_imag[remote] <= multiply_imag[remote];
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    for (int remote = 0; remote < 4; remote++) begin
+      second_real[remote] <= multiply_real[remote];
+      second_imag[remote] <= multiply_imag[remote];
+    end
+  end
+
+  always_comb begin
+    for (int remote = 0; remote < 4; remote++) begin
+      term_real[remote][0] = first_real[remote];
+      term_imag[remote][0] = first_imag[remote];
+      term_real[remote][1] = second_real[remote];
+      term_imag[remote][1] = second_imag[remote];
+    end
+  end
+
+  // +5: sums over remotes 0 and 1, and over 2 and 3
+  always_ff @(posedge sum_clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        pair_real[pair][antenna] <= term_real[2 * pair][antenna] + term_real[2 * pair + 1][antenna];
+        pair_imag[pair][antenna] <= term_imag[2 * pair][antenna] + term_imag[2 * pair + 1][antenna];
+      end
+    end
+  end
+
+  // +6: sums of all four
+  always_ff @(posedge sum_clk) begin
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      sum_real[antenna] <= pair_real[0][antenna] + pair_real[1][antenna];
+      sum_imag[antenna] <= pair_imag[0][antenna] + pair_imag[1][antenna];
+    end
+  end
+
+  // +7: round and saturate
+  always_ff @(posedge sum_clk) begin
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      round_real[antenna] <= round_saturate(sum_real[antenna]);
+      round_imag[antenna] <= round_saturate(sum_imag[antenna]);
+    end
+  end
+
+  // +8: core-side output register
+  // Weights that were not formed when the readout started count as zero.
+  always_ff @(posedge out_clk) begin
+    out_bin0 <= read_ready ? {round_real[0], round_imag[0]} : 24'd0;
+    out_bin1 <= read_ready ? {round_real[1], round_imag[1]} : 24'd0;
+  end
+
+endmodule
