@@ -689,6 +689,10 @@ def run_workload(case):
     reference = case.start(BASE, 0)
     skews = {0: 0, 1: 2, 2: 6, 3: 4}
     near = {7: 0.95, 17: 1.05, 29: 0.95, 40: 1.05}
+    # the first and the last PRACH occasion carry the same preambles, so that
+    # their first reports stand at the same place in the report sequence
+    first_preambles = {port: case.random_prach(case.active) for port in range(4)}
+    last_prach = max(n for n in range(44) if n % 5 != 3)
     for number in range(44):
         kind = "srs" if number % 5 == 3 else "prach"
         signals = {}
@@ -698,6 +702,8 @@ def run_workload(case):
                 signals[port] = None
                 if number in near and port == number % 4:
                     signals[port] = lambda target=near[number]: near_threshold(case, settings, target)
+                if number in (0, last_prach):
+                    signals[port] = lambda preamble=first_preambles[port]: preamble
         else:
             for port in range(4):
                 signals[port] = case.random_srs(kept=case.rng.random() > 0.2)
