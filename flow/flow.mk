@@ -1,0 +1,218 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR ?= $(FLOW_ROOT)/build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The place-and-route command and the picture command take OpenROAD's Tcl.
+# tools/tools.mk names the installed tools.
+PNR ?= openroad -no_init -exit
+VIEWER ?= openroad -no_init -exit
+KLAYOUT ?= klayout
+NUM_CORES ?= 8
+PNR_HOOK_DIR ?= $(FLOW_ROOT)/tools
+
+FLOW_LEVELS := ulc_remote huambo_ulc
+FLOW_STAGES := floorplan place cts route finish abstract
+
+# settings shared by both levels
+DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+MIN_ROUTING_LAYER := Metal2
+CORNERS := slow fast
+HOLD_SLACK_MARGIN := 0.1
+SETUP_SLACK_MARGIN := 0.05
+TOP_COLUMN_WIDTH := 300
+TOP_ASPECT_RATIO := 1.2
+TOP_CORE_MARGIN := 10.0
+
+# partition: floorplan
+ulc_remote.CORE_UTILIZATION := 62
+ulc_remote.CORE_MARGIN := 3.78
+ulc_remote.MACRO_CHANNEL := 20
+ulc_remote.MACRO_HALO_Y := 7.56
+ulc_remote.STRAP_PITCH := 37.8
+ulc_remote.MAX_ROUTING_LAYER := Metal5
+ulc_remote.CLOCK_ROUTING_LAYERS := Metal2-Metal5
+# partition: placement and scan
+ulc_remote.PLACE_DENSITY := 0.70
+ulc_remote.SCAN_CHAINS := clk_core:0-11 clk_half:12-14 clk_quarter:15
+ulc_remote.SCAN_EXCLUDE := *_sync.*
+ulc_remote.SCAN_MAX_LENGTH := 1000
+# partition: clock tree
+ulc_remote.CTS_CLUSTER_SIZE := 8
+ulc_remote.CTS_MAX_SKEW := 0.25
+ulc_remote.EARLY_CLOCK_PINS := *bins*/B_CLK
+ulc_remote.EARLY_CLOCK_LEAD := 0.3
+ulc_remote.DIVIDER_FLOPS :=
+# partition: routing
+ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+
+# top: floorplan
+huambo_ulc.CORE_MARGIN := $(TOP_CORE_MARGIN)
+huambo_ulc.MACRO_CHANNEL := 40
+huambo_ulc.MACRO_HALO_Y := 7.56
+huambo_ulc.STRAP_PITCH := 75.6
+huambo_ulc.MAX_ROUTING_LAYER := TopMetal1
+# clock trunks run the column's length on the thick upper layers
+huambo_ulc.CLOCK_ROUTING_LAYERS := Metal4-TopMetal1
+# top: placement and scan
+huambo_ulc.PLACE_DENSITY := 0.60
+huambo_ulc.SCAN_CHAINS := clk_core:0-11 clk_half:12-14 clk_quarter:15 pclk:16-17
+huambo_ulc.SCAN_EXCLUDE := u_crg.half_div* u_crg.quarter_div* *_sync.* u_crg.u_datapath_view.*
+# the top's own part of a chain, behind the four partitions
+huambo_ulc.SCAN_MAX_LENGTH := 2000
+# top: clock tree
+huambo_ulc.CTS_CLUSTER_SIZE := 8
+huambo_ulc.CTS_MAX_SKEW := 0.25
+huambo_ulc.EARLY_CLOCK_PINS :=
+huambo_ulc.EARLY_CLOCK_LEAD := 0
+huambo_ulc.DIVIDER_FLOPS := u_crg.half_div* u_crg.quarter_div*
+# top: routing
+huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+
+SHARED_SETTINGS := DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
+  TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN
+LEVEL_SETTINGS := CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+  PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
+  ROUTING_ADJUSTMENTS
+
+# layout views for the GDS merge
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_MASTERS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+ulc_remote.GDS_LEFS := $(KIT_LEFS) $(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+ulc_remote.GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+huambo_ulc.GDS_LEFS := $(KIT_LEFS) $(BUILD_DIR)/ulc_remote/ulc_remote.lef
+huambo_ulc.GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(BUILD_DIR)/ulc_remote/final.gds
+
+ulc_remote.NETLIST ?= $(BUILD_DIR)/ulc_remote/synth/ulc_remote.v
+huambo_ulc.NETLIST ?= $(BUILD_DIR)/huambo_ulc/synth/huambo_ulc.v
+ulc_remote.SDC ?= $(FLOW_ROOT)/constraints/ulc_remote.func.sdc
+huambo_ulc.SDC ?= $(FLOW_ROOT)/constraints/huambo_ulc.func.sdc
+
+# environment of one level's stages
+level_env = FLOW_DIR=$(abspath $(FLOW_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+  PNR_HOOK_DIR=$(PNR_HOOK_DIR) LEVEL=$(1) LEVEL_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
+  NETLIST=$($(1).NETLIST) SDC_FILE=$($(1).SDC) PARTITION_DIR=$(BUILD_DIR)/ulc_remote ECO_SCRIPT=$(ECO_SCRIPT) \
+  GDS_LEFS='$($(1).GDS_LEFS)' GDS_CELLS='$($(1).GDS_CELLS)' \
+  $(foreach v,$(SHARED_SETTINGS),$(v)='$($(v))') $(foreach v,$(LEVEL_SETTINGS),$(v)='$($(1).$(v))')
+
+# Inputs of each stage besides the previous stage's key, which carries all
+# earlier inputs. Settings that every stage reads belong to the floorplan.
+stage_files.floorplan = $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/stage.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
+  $(FLOW_DIR)/$(1)/power.tcl $($(1).NETLIST) $($(1).SDC)
+stage_files.place = $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/common/scan.tcl
+stage_files.cts = $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/common/clocks.tcl
+stage_files.route = $(FLOW_DIR)/$(1)/route.tcl
+stage_files.finish = $(FLOW_DIR)/$(1)/finish.tcl $(FLOW_DIR)/common/clocks.tcl
+stage_files.abstract = $(FLOW_DIR)/common/abstract.tcl
+stage_files.eco = $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/common/eco.tcl $(ECO_SCRIPT)
+stage_settings.floorplan = DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS TOP_COLUMN_WIDTH TOP_ASPECT_RATIO \
+  TOP_CORE_MARGIN CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH MAX_ROUTING_LAYER \
+  CLOCK_ROUTING_LAYERS
+stage_settings.place = PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH
+stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+stage_settings.finish =
+stage_settings.abstract =
+stage_settings.eco = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+setting = $(if $(filter $(2),$(SHARED_SETTINGS)),$($(2)),$($(1).$(2)))
+stage_script.floorplan = floorplan.tcl
+stage_script.place = place.tcl
+stage_script.cts = clock.tcl
+stage_script.route = route.tcl
+stage_script.finish = finish.tcl
+stage_script.eco = eco.tcl
+previous.place = floorplan
+previous.cts = place
+previous.route = cts
+previous.finish = route
+previous.abstract = finish
+previous.eco = finish
+
+# The top's floorplan reads the partition's abstract and timing views.
+upstream.ulc_remote =
+upstream.huambo_ulc = $(BUILD_DIR)/ulc_remote/abstract.key
+
+.PHONY: flow-force
+flow-force:
+
+# A stage reruns only when the hash of its inputs changes. The key holds that
+# hash and is rewritten only when it differs, so dates of sources and of
+# touched files do not matter.
+define stage_key
+$(BUILD_DIR)/$(1)/$(2).key: $(if $(previous.$(2)),$(BUILD_DIR)/$(1)/$(previous.$(2)).key) $(upstream.$(1)) \
+  $(stage_files.$(2)) flow-force
+	@mkdir -p $$(@D)/reports
+	@{ cat $$(filter-out flow-force,$$^) $(wildcard $(PNR_HOOK_DIR)/pnr_*.tcl); \
+	  echo '$(subst ','"'"',$(foreach v,$(stage_settings.$(2)),$(v)=$(call setting,$(1),$(v))))'; } \
+	  | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+define stage_run
+$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).key $(if $(previous.$(2)),$(BUILD_DIR)/$(1)/$(previous.$(2)).odb)
+	@echo "$(1) $(2)"
+	@rm -f $$@
+	@cd $(BUILD_DIR)/$(1) && env $(call level_env,$(1)) $(PNR) -threads $(NUM_CORES) \
+	  $(abspath $(FLOW_DIR))/$(1)/$(stage_script.$(2)) > reports/$(2).log 2>&1 \
+	  || { tail -30 reports/$(2).log; exit 1; }
+	@test -f $$@ || { tail -30 $(BUILD_DIR)/$(1)/reports/$(2).log; echo "$(1) $(2): no database written"; exit 1; }
+	@cat $(BUILD_DIR)/$(1)/reports/$(2).summary
+
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb
+endef
+
+# timing views: one session for each corner, with that corner alone loaded
+define abstract_run
+$(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/abstract.key $(BUILD_DIR)/$(1)/finish.odb
+	@echo "$(1) abstract"
+	@rm -f $$@
+	@cd $(BUILD_DIR)/$(1) && for corner in slow fast typ; do \
+	  env $(call level_env,$(1)) CORNERS=$$$$corner $(PNR) -threads $(NUM_CORES) \
+	    $(abspath $(FLOW_DIR))/common/abstract.tcl > reports/abstract_$$$$corner.log 2>&1 \
+	  || { tail -30 reports/abstract_$$$$corner.log; exit 1; }; done
+	@touch $$@
+
+.PHONY: $(1)-abstract
+$(1)-abstract: $(BUILD_DIR)/$(1)/abstract.done
+endef
+
+# An ECO round runs on the finished database only when asked for, with the
+# change in ECO_SCRIPT (a Tcl file of edits); its database is eco.odb.
+ECO_SCRIPT ?=
+
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) eco,$(eval $(call stage_key,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out abstract,$(FLOW_STAGES)) eco,$(eval $(call stage_run,$(level),$(stage)))))
+$(foreach level,$(FLOW_LEVELS),$(eval $(call abstract_run,$(level))))
+
+$(BUILD_DIR)/huambo_ulc/floorplan.odb: $(BUILD_DIR)/ulc_remote/abstract.done
+
+# checks, pictures and layout
+.PHONY: $(addprefix check-floorplan-,$(FLOW_LEVELS))
+$(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/place.odb
+	@env $(call level_env,$*) $(VIEWER) $(abspath $(FLOW_DIR))/scripts/check_floorplan.tcl \
+	  > $(BUILD_DIR)/$*/reports/check_floorplan.log 2>&1; status=$$?; \
+	  cat $(BUILD_DIR)/$*/reports/check_floorplan.log; exit $$status
+
+define picture_run
+.PHONY: picture-$(1)-$(2)
+picture-$(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb
+	@env $(call level_env,$(1)) STAGE=$(2) QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) $(abspath $(FLOW_DIR))/scripts/picture.tcl > $(BUILD_DIR)/$(1)/reports/picture_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/reports/picture_$(2).log; exit 1; }
+	@echo "$(BUILD_DIR)/$(1)/reports/$(2).png"
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,floorplan place cts route finish,$(eval $(call picture_run,$(level),$(stage)))))
+
+$(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/finish.odb $(FLOW_DIR)/scripts/merge_gds.py
+	@env $(call level_env,$*) $(KLAYOUT) -b -r $(FLOW_DIR)/scripts/merge_gds.py \
+	  > $(BUILD_DIR)/$*/reports/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$*/reports/gds.log; exit 1; }
+
+$(BUILD_DIR)/huambo_ulc/final.gds: $(BUILD_DIR)/ulc_remote/final.gds
+
+.PHONY: flow-partition flow-top flow
+flow-partition: ulc_remote-abstract $(BUILD_DIR)/ulc_remote/final.gds
+flow-top: huambo_ulc-abstract $(BUILD_DIR)/huambo_ulc/final.gds
+flow: flow-partition flow-top

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+set_layer_values
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set remotes {}
+foreach index {0 1 2 3} {
+  set found {}
+  foreach inst [instances_of $partition] {
+    if {[string match *remote$index [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $partition named *remote$index, found [llength $found]"
+  }
+  lappend remotes [lindex $found 0]
+}
+set master [[lindex $remotes 0] getMaster]
+set part_width [expr {[$master getWidth] / double($dbu)}]
+set part_height [expr {[$master getHeight] / double($dbu)}]
+
+# outline
+# The partitions stand in a column on the west edge, with the top's own logic
+# in a column beside them, and the die is 1.2 times as tall as it is wide.
+# Height left over is shared out between the channels and the column's ends.
+set channel $::env(MACRO_CHANNEL)
+set margin $::env(CORE_MARGIN)
+set aspect $::env(TOP_ASPECT_RATIO)
+set core_width [expr {$part_width + $channel + $::env(TOP_COLUMN_WIDTH)}]
+set core_height [expr {4 * $part_height + 3 * $channel}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+if {$die_height > $aspect * $die_width} {
+  set die_width [expr {$die_height / $aspect}]
+} else {
+  set die_height [expr {$aspect * $die_width}]
+}
+set site_width 0.48
+set row_height 3.78
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($margin / 0.42) * 0.42}]
+set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width))}]
+set die_width [expr {round(($sites * $site_width + 2 * $margin_x) * 100) / 100.0}]
+set die_height [expr {round($die_width * $aspect / 0.42) * 0.42}]
+set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height))}]
+set core [list $margin_x $margin_y [expr {$margin_x + $sites * $site_width}] [expr {$margin_y + $rows * $row_height}]]
+puts [format "outline: partitions %.2f x %.2f um, die %.2f x %.2f um" $part_width $part_height $die_width $die_height]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site CoreSite
+
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_layer_range
+
+# partitions
+# u_remote0 stands at the north end, nearest the report and APB pins, and the
+# others follow in order, so that each chain runs once down the column and
+# ends in the top's own flops at mid-height.
+lassign [core_box] x0 y0 x1 y1
+set gap [expr {(($y1 - $y0) - 4 * $part_height) / 5.0}]
+if {$gap > $channel} {
+  error [format "partitions leave %.1f um gaps, over the %s um channel" $gap $channel]
+}
+set y [expr {$y1 - $gap}]
+foreach inst $remotes {
+  set y [expr {$y - $part_height}]
+  place_macro -macro_name [$inst getName] -location [list $x0 [expr {round($y / 0.42) * 0.42}]] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - $gap}]
+}
+set column_x [expr {$x0 + $part_width + $channel}]
+cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y [expr {$gap / 2.0}]
+
+# The top's logic keeps to its column, so the rows beside and between the
+# partitions are blocked.
+set block [ord::get_db_block]
+odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+  [expr {round($column_x * $dbu)}] [expr {round($y1 * $dbu)}]
+
+# pins
+# West pins face their partition, the report and APB pins sit on the north
+# edge above the column, and the rest on the east edge with clk_core at its
+# middle, beside crg.
+foreach inst $remotes index {0 1 2 3} {
+  set low [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  set high [expr {[[$inst getBBox] yMax] / double($dbu)}]
+  set_io_pin_constraint -region left:$low-$high -pin_names [get_ports "west${index}_*"]
+}
+set north {}
+set east {}
+foreach port [get_ports *] {
+  set name [get_property $port name]
+  if {[string match west* $name]} {
+    continue
+  }
+  if {[string match rpt_* $name] || [string match apb_* $name] || $name in {pclk presetn}} {
+    lappend north $port
+  } else {
+    lappend east $port
+  }
+}
+place_pin -pin_name clk_core -layer Metal3 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+set_io_pin_constraint -region top:$column_x-$x1 -pin_names $north
+set_io_pin_constraint -region right:* -pin_names $east
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+source [file join [file dirname [info script]] power.tcl]
+
+save_stage floorplan
+write_summary floorplan

@@ -1,0 +1,32 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_DIR)/common/scan.tcl
+load_stage floorplan
+
+# scan flops before placement
+swap_scan_flops
+
+# The divider outputs are the divided clocks' trunks, so repairs leave them
+# unbuffered.
+foreach inst [flops] {
+  if {[matches_any [$inst getName] $::env(DIVIDER_FLOPS)]} {
+    set_dont_touch [get_nets -of_objects [get_pins "[$inst getName]/Q"]]
+  }
+}
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# chains by location, then placed again around the new nets
+stitch_scan_chains
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_paths place 20
+report_design_area
+save_stage place
+write_summary place

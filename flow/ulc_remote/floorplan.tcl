@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $::env(SDC_FILE)
+set_layer_values
+
+# memories by master and name
+proc memory {master pattern} {
+  set found {}
+  foreach inst [instances_of $master] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set bins0 [memory $bin_master *bins0*]
+set bins1 [memory $bin_master *bins1*]
+set fft0 [memory $delay_master *fft0*]
+set fft1 [memory $delay_master *fft1*]
+set fft2 [memory $delay_master *fft2*]
+set fft3 [memory $delay_master *fft3*]
+set peaks [memory $delay_master *peaks*]
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc width_of {inst} { return [expr {[[$inst getMaster] getWidth] / double($::dbu)}] }
+proc height_of {inst} { return [expr {[[$inst getMaster] getHeight] / double($::dbu)}] }
+
+# outline
+# The core holds the synthesized cells and the memories at the starting
+# utilization. Its height is chosen so that four partitions in a column, with
+# the top's logic column beside them, give a top 1.2 times as tall as wide.
+set channel $::env(MACRO_CHANNEL)
+set margin $::env(CORE_MARGIN)
+set top_margin $::env(TOP_CORE_MARGIN)
+set column $::env(TOP_COLUMN_WIDTH)
+set aspect $::env(TOP_ASPECT_RATIO)
+set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
+
+set cell_area [area_of [standard_cells]]
+set macro_area [area_of [block_instances]]
+set core_area [expr {($cell_area + $macro_area) / $util}]
+set b [expr {8 * $margin + 3 * $channel + 2 * $top_margin \
+  - $aspect * (2 * $top_margin + 2 * $margin + $channel + $column)}]
+set core_height [expr {(-$b + sqrt($b * $b + 16 * $aspect * $core_area)) / 8}]
+set core_width [expr {$core_area / $core_height}]
+
+set row_width [expr {[width_of $bins0] + [width_of $fft0] + [width_of $fft1] + 2 * $channel}]
+if {$core_width < $row_width + $channel} {
+  puts "outline: core width raised from [format %.1f $core_width] to fit the memory rows"
+  set core_width [expr {$row_width + $channel}]
+  set core_height [expr {$core_area / $core_width}]
+}
+
+set site_width 0.48
+set row_height 3.78
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_height / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set margin_x [expr {ceil($margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($margin / 0.42) * 0.42}]
+set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
+set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "outline: cells %.0f um2, memories %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+initialize_floorplan -die_area $die -core_area $core -site CoreSite
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_layer_range
+
+# memories
+# Rows run along the north and south edges with the pin edges turned to the
+# logic between them, bins at the west end where the bins arrive.
+lassign [core_box] x0 y0 x1 y1
+proc snap {value} { return [expr {round($value / 0.48) * 0.48}] }
+
+set x $x0
+foreach north [list $bins0 $fft0 $fft1] south [list $bins1 $fft2 $fft3] {
+  place_macro -macro_name [$north getName] -location [list [snap $x] [expr {$y1 - [height_of $north]}]] \
+    -orientation R0 -exact
+  place_macro -macro_name [$south getName] -location [list [snap $x] $y0] -orientation MX -exact
+  set x [expr {$x + [width_of $north] + $channel}]
+}
+
+set band_low [expr {$y0 + [height_of $bins1]}]
+set band_high [expr {$y1 - [height_of $bins0]}]
+set peaks_x [snap [expr {$x1 - $channel - [width_of $peaks]}]]
+set peaks_y [expr {round(($band_low + $band_high - [height_of $peaks]) / 2 / $row_height) * $row_height}]
+place_macro -macro_name [$peaks getName] -location [list $peaks_x $peaks_y] -orientation R0 -exact
+
+foreach inst [block_instances] {
+  $inst setPlacementStatus FIRM
+}
+cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y $::env(MACRO_HALO_Y)
+
+# pins
+set west_ports {}
+set east_ports {}
+foreach port [get_ports *] {
+  set name [get_property $port name]
+  if {[string match west_* $name]} {
+    lappend west_ports $port
+  } else {
+    lappend east_ports $port
+  }
+}
+set middle [expr {($y0 + $y1) / 2}]
+set clock_step 6.72
+set offset -1
+foreach clock {clk_core clk_half clk_quarter} {
+  place_pin -pin_name $clock -layer Metal3 -location [list [lindex $die 2] [expr {$middle + $offset * $clock_step}]] \
+    -force_to_die_boundary
+  incr offset
+}
+set_io_pin_constraint -region left:* -pin_names $west_ports
+set_io_pin_constraint -region right:* -pin_names $east_ports
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+
+# power grid
+source [file join [file dirname [info script]] power.tcl]
+
+save_stage floorplan
+write_summary floorplan

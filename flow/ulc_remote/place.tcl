@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_DIR)/common/scan.tcl
+load_stage floorplan
+
+# scan flops before placement
+swap_scan_flops
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# chains by location, then placed again around the new nets
+stitch_scan_chains
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_paths place 20
+report_design_area
+save_stage place
+write_summary place
