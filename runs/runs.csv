@@ -1,0 +1,4 @@
+Run,Commit,Level,Stage reached,WNS (ns),TNS (ns),Hold (ns),Overflow,DRC,Cell area (um2),Record
+R01,9948017,ulc_remote,synthesis,-1.50,n/a,n/a,n/a,n/a,n/a,r01_first_synthesis.rst
+R02,55d6dbf,ulc_remote,GDS,+0.286,0.0,+0.051,0,0,n/a,r02_first_layout.rst
+R02,55d6dbf,huambo_ulc (scratch netlist),GDS,-1.021,n/a,-0.091,784 congested entries,0,n/a,r02_first_layout.rst
