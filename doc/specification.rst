@@ -357,7 +357,13 @@ run at 40 ns.
 Ratio crossings (bins and completions from clk_half to clk_core, records and
 summaries from clk_core to clk_quarter, weights from clk_quarter to clk_core,
 combined bins from clk_core to clk_half) are timed paths captured on the next
-edge of the receiving clock, with no multicycle path. The only asynchronous
+edge of the receiving clock, with no multicycle path. A clk_core register that
+a divided clock reads changes only on clk_core edges where that clock does not
+rise (odd edges counted from T, or edges found by a phase flip-flop). A
+zero-delay simulation then captures the same value as the layout, in which
+the divided clock's flip-flop sees the old value. The bin writer therefore
+keeps its copy of the configuration on clk_core and takes a commit only on an
+edge where clk_half does not rise. The only asynchronous
 crossings are between pclk and clk_core and from the two reset pins, each
 bounded by a maximum delay of 7.5 ns.
 

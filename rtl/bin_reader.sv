@@ -41,14 +41,9 @@ module bin_reader #(
     assign corr_address1 = pipe_rd_addr[8:0];
 
     // the data comes back two edges after the request
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) begin
-        antenna_q1 <= 1'b0;
-        antenna_q2 <= 1'b0;
-      end else begin
-        antenna_q1 <= frame_antenna[0];
-        antenna_q2 <= antenna_q1;
-      end
+    always_ff @(posedge clk_core) begin
+      antenna_q1 <= frame_antenna[0];
+      antenna_q2 <= antenna_q1;
     end
 
     assign pipe_rd_data = antenna_q2 ? bins1_read_data : bins0_read_data;

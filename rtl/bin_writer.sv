@@ -1,6 +1,8 @@
 module bin_writer (
   input  logic         clk_half,
   input  logic         rst_half_n,
+  input  logic         clk_core,
+  input  logic         rst_core_n,
   input  logic         scan_en,
 
   input  logic [23:0]  west_bin0,
@@ -61,22 +63,27 @@ module bin_writer (
       in_valid <= 1'b0;
       in_sampled <= 1'b0;
       in_idle <= 1'b0;
-      in_tag <= 6'd0;
     end else begin
       in_valid <= west_valid;
       in_sampled <= 1'b1;
       in_idle <= in_sampled && !in_valid;
-      in_tag <= west_tag;
     end
   end
 
   always_ff @(posedge clk_half) begin
+    in_tag <= west_tag;
     in_bin0 <= west_bin0;
     in_bin1 <= west_bin1;
   end
 
   // configuration copy
-  // the core's settings reach this domain one core cycle before an edge, so they are copied first
+  // the core loads a commit on any of its edges, so the copy is kept on clk_core and takes it only on
+  // an edge where clk_half does not rise. A zero-delay simulation would otherwise show a clk_half
+  // flip-flop the new value on a common edge, where silicon sees the old one.
+  logic        half_toggle;
+  logic        half_seen;
+  logic        half_seen_last;
+  logic        copy_enable;
   logic        cfg_valid_q;
   logic        cfg_seq_q;
   logic [4:0]  cfg_first_tag_q;
@@ -85,21 +92,41 @@ module bin_writer (
   logic [15:0] cfg_thr_scale_q;
   logic [7:0]  cfg_srs_len_q;
 
-  always_ff @(posedge clk_half or negedge rst_half_n) begin
-    if (!rst_half_n) begin
-      cfg_valid_q <= 1'b0;
+  // reset with the core, which leaves reset first, so that the phase is known when this domain starts
+  always_ff @(posedge clk_half or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      half_toggle <= 1'b0;
     end else begin
-      cfg_valid_q <= cfg_valid;
+      half_toggle <= !half_toggle;
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    cfg_seq_q <= cfg_seq;
-    cfg_first_tag_q <= cfg_first_tag;
-    cfg_roots_q <= cfg_roots;
-    cfg_win_len_q <= cfg_win_len;
-    cfg_thr_scale_q <= cfg_thr_scale;
-    cfg_srs_len_q <= cfg_srs_len;
+  // a change seen at this edge means that clk_half rises at the next one
+  assign copy_enable = half_seen == half_seen_last;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      half_seen <= 1'b0;
+      half_seen_last <= 1'b0;
+      cfg_valid_q <= 1'b0;
+    end else begin
+      half_seen <= half_toggle;
+      half_seen_last <= half_seen;
+      if (copy_enable) begin
+        cfg_valid_q <= cfg_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (copy_enable) begin
+      cfg_seq_q <= cfg_seq;
+      cfg_first_tag_q <= cfg_first_tag;
+      cfg_roots_q <= cfg_roots;
+      cfg_win_len_q <= cfg_win_len;
+      cfg_thr_scale_q <= cfg_thr_scale;
+      cfg_srs_len_q <= cfg_srs_len;
+    end
   end
 
   // port state and adopted settings
@@ -218,43 +245,44 @@ module bin_writer (
       armed <= 1'b0;
       seq_seen <= 1'b0;
       commit_pending <= 1'b0;
-      active_roots <= 64'd0;
-      active_win_len <= 5'd0;
-      active_scale <= 16'd0;
-      active_srs_len <= 8'd0;
     end else begin
       port_open <= port_live;
       armed <= framing_on;
       seq_seen <= cfg_seq_q;
       commit_pending <= commit_fresh && !adopt;
-      if (adopt) begin
-        active_roots <= cfg_roots_q;
-        active_win_len <= cfg_win_len_q;
-        active_scale <= cfg_thr_scale_q;
-        active_srs_len <= cfg_srs_len_q;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    if (adopt) begin
+      active_roots <= cfg_roots_q;
+      active_win_len <= cfg_win_len_q;
+      active_scale <= cfg_thr_scale_q;
+      active_srs_len <= cfg_srs_len_q;
     end
   end
 
   // block framing
+  always_ff @(posedge clk_half) begin
+    if (new_first) begin
+      blk_tag <= in_tag;
+      blk_len <= new_len;
+      blk_slot <= new_slot;
+    end
+  end
+
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
       blk_open <= 1'b0;
       blk_dropped <= 1'b0;
-      blk_tag <= 6'd0;
       blk_count <= 8'd0;
-      blk_len <= 8'd0;
-      blk_slot <= 2'd0;
       span_count <= 10'd0;
       gap_count <= SPACING;
     end else begin
       if (new_first) begin
         blk_open <= !new_last;
         blk_dropped <= new_drop;
-        blk_tag <= in_tag;
         blk_count <= 8'd1;
-        blk_len <= new_len;
-        blk_slot <= new_slot;
         span_count <= 10'd1;
       end else if (blk_open) begin
         if (continues) begin
@@ -397,24 +425,20 @@ module bin_writer (
     if (!rst_half_n) begin
       head_sel <= 1'b0;
       done_toggle <= 1'b0;
-      done_tag <= 6'd0;
-      done_slot <= 2'd0;
-      done_len <= 8'd0;
-      done_head <= 1'b0;
     end else if (done) begin
       if (!in_tag[5]) begin
         head_sel <= !head_sel;
       end
       done_toggle <= !done_toggle;
-      done_tag <= in_tag;
-      done_slot <= slot_now;
-      done_len <= new_first ? new_len : blk_len;
-      done_head <= !head_sel;
     end
   end
 
   always_ff @(posedge clk_half) begin
     if (done) begin
+      done_tag <= in_tag;
+      done_slot <= slot_now;
+      done_len <= new_first ? new_len : blk_len;
+      done_head <= !head_sel;
       done_roots <= block_roots;
       done_win_len <= block_win_len;
       done_energy0 <= energy0_next;

@@ -73,16 +73,18 @@ module corr_pipe #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_rd_en <= 1'b0;
-      bin_rd_addr <= 9'd0;
       bin_pending <= 3'd0;
       head_pending <= 3'd0;
     end else begin
       bin_rd_en <= read_bin;
-      if (read_bin) begin
-        bin_rd_addr <= frame_base + 9'(bin_index);
-      end
       bin_pending <= {bin_pending[1:0], read_bin};
       head_pending <= {head_pending[1:0], read_head};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_bin) begin
+      bin_rd_addr <= frame_base + 9'(bin_index);
     end
   end
 
@@ -189,12 +191,8 @@ module corr_pipe #(
   logic [30:0] held_thr;
   logic [7:0]  held_ctx;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_win_len <= 5'd0;
-      held_thr <= 31'd0;
-      held_ctx <= 8'd0;
-    end else if (issuing && position == 8'd128) begin
+  always_ff @(posedge clk) begin
+    if (issuing && position == 8'd128) begin
       held_win_len <= frame_win_len;
       held_thr <= frame_thr;
       held_ctx <= frame_ctx;

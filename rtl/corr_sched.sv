@@ -135,15 +135,13 @@ module corr_sched #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       occasion_index <= 1'b0;
-      occasion_write <= 1'b0;
-      occasion_half <= 1'b0;
-      head_select <= 1'b0;
-      occasion_tag0 <= 6'd0;
-      occasion_tag1 <= 6'd0;
-      occasion_slot0 <= 2'd0;
-      occasion_slot1 <= 2'd0;
     end else if (sequence_start) begin
       occasion_index <= !occasion_index;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (sequence_start) begin
       occasion_write <= alloc_free;
       occasion_half <= alloc_half;
       head_select <= done_head;
@@ -190,28 +188,25 @@ module corr_sched #(
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       frame_starting <= 1'b0;
-      frame_occasion <= 3'd0;
-      frame_last <= 1'b0;
-      frame_root_index <= 3'd0;
     end else begin
       frame_starting <= frame_load;
-      if (frame_load) begin
-        frame_occasion <= {load_select, load_write, load_half};
-        frame_last <= load_index == LAST_FRAME;
-        frame_root_index <= root_index;
-      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (frame_load) begin
+      frame_occasion <= {load_select, load_write, load_half};
+      frame_last <= load_index == LAST_FRAME;
+      frame_root_index <= root_index;
       root_byte <= done_roots[8*root_index +: 8];
       win_len_q <= done_win_len;
       base_q <= slot_base;
     end
   end
 
-  // the clock runs from completion until the last window record has left the pipeline
+  // the clock runs from completion until the last window record has left the pipeline, and during
+  // reset, because a simulation that starts with the reset already low sees no reset edge and the
+  // pipeline then takes its reset from clock edges alone
   logic starting;
 
   assign starting = (done_stage4 || done_stage5 || blk_done || sequence_start) && !done_tag[5];
@@ -222,7 +217,7 @@ module corr_sched #(
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) begin
         draining <= 1'b0;
-        pipe_clock_enable[p] <= 1'b0;
+        pipe_clock_enable[p] <= 1'b1;
       end else begin
         if (frame_load && load_index == LAST_FRAME) begin
           draining <= 1'b1;

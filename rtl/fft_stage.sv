@@ -64,12 +64,8 @@ module fft_stage
   if (TWIDDLE_LATENCY == 0) begin : g_lower_now
     assign lower = position[STAGE-1];
   end else begin : g_lower_late
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lower <= 1'b1;
-      end else begin
-        lower <= position[STAGE-1];
-      end
+    always_ff @(posedge clk) begin
+      lower <= position[STAGE-1];
     end
   end
 
@@ -129,19 +125,17 @@ module fft_stage
         pointer <= 8'd0;
         mem_wr_en <= 1'b0;
         mem_rd_en <= 1'b0;
-        mem_wr_addr <= 8'd0;
-        mem_rd_addr <= 8'd0;
       end else begin
         pointer <= pointer + 8'd1;
         mem_wr_en <= (position != IDLE);
         mem_rd_en <= (position != IDLE);
-        mem_wr_addr <= pointer;
-        mem_rd_addr <= pointer - 8'(DELAY - 4);
       end
     end
 
     // parts are kept sign-extended to 16 bits in the memory
     always_ff @(posedge clk) begin
+      mem_wr_addr <= pointer;
+      mem_rd_addr <= pointer - 8'(DELAY - 4);
       mem_wr_data <= {16'(push_re), 16'(push_im)};
       stored_re <= mem_rd_data[WIDTH+15:16];
       stored_im <= mem_rd_data[WIDTH-1:0];

@@ -59,18 +59,20 @@ module peak_search
   logic [3:0]  window;
   logic [4:0]  offset;
 
+  always_ff @(posedge clk) begin
+    if (lead) begin
+      last_offset <= frame_win_len;
+      threshold <= frame_thr;
+      record_context <= frame_ctx;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_offset <= 5'd0;
-      threshold <= 31'd0;
-      record_context <= 8'd0;
       position <= IDLE;
       window <= NO_WINDOW;
       offset <= 5'd0;
     end else if (lead) begin
-      last_offset <= frame_win_len;
-      threshold <= frame_thr;
-      record_context <= frame_ctx;
       position <= 9'd0;
       window <= 4'd0;
       offset <= 5'd0;
@@ -123,24 +125,20 @@ module peak_search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
-      win_ctx <= 8'd0;
-      win_index <= 3'd0;
-      win_offset <= 5'd0;
-      win_power <= 31'd0;
-      win_re <= 16'd0;
-      win_im <= 16'd0;
-      win_detect <= 1'b0;
     end else begin
       win_valid <= report;
-      if (report) begin
-        win_ctx <= record_context;
-        win_index <= index;
-        win_offset <= current ? offset : best_offset[index];
-        win_power <= 31'(current ? power : best_power[index]);
-        win_re <= 16'(signed'(current ? sample_re : best_re[index]));
-        win_im <= 16'(signed'(current ? sample_im : best_im[index]));
-        win_detect <= current ? detect : best_detect[index];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report) begin
+      win_ctx <= record_context;
+      win_index <= index;
+      win_offset <= current ? offset : best_offset[index];
+      win_power <= 31'(current ? power : best_power[index]);
+      win_re <= 16'(signed'(current ? sample_re : best_re[index]));
+      win_im <= 16'(signed'(current ? sample_im : best_im[index]));
+      win_detect <= current ? detect : best_detect[index];
     end
   end
 

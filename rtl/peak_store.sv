@@ -64,9 +64,16 @@ module peak_store #(
     assign pipe_final[p] = win_valid[p] && ctx[3] && win_index[3*p +: 3] == 3'd7;
   end
 
+  // every signal that clk_quarter reads here changes on an odd core edge counted from T, where the
+  // divided clocks never rise. A zero-delay simulation would otherwise show the quarter side the new
+  // value on a common edge, where silicon sees the old one. Allocations (T + 8) and the last record
+  // of an occasion fall on even edges, so their results are passed on one edge later.
+
   // halves are taken in turn and the report reader frees them in the same order
   logic       alloc_pointer;
   logic [1:0] alloc_toggle;
+  logic       alloc_taken;
+  logic       alloc_missed;
   logic       drop_toggle;
 
   assign alloc_half = alloc_pointer;
@@ -76,20 +83,29 @@ module peak_store #(
     if (!rst_core_n) begin
       alloc_pointer <= 1'b0;
       alloc_toggle <= 2'd0;
+      alloc_taken <= 1'b0;
+      alloc_missed <= 1'b0;
       drop_toggle <= 1'b0;
-      half_tag0 <= 6'd0;
-      half_tag1 <= 6'd0;
-    end else if (alloc_request) begin
-      if (alloc_free) begin
+    end else begin
+      alloc_taken <= alloc_request && alloc_free;
+      alloc_missed <= alloc_request && !alloc_free;
+      if (alloc_request && alloc_free) begin
         alloc_pointer <= !alloc_pointer;
         alloc_toggle[alloc_pointer] <= !alloc_toggle[alloc_pointer];
-        if (alloc_pointer) begin
-          half_tag1 <= alloc_tag;
-        end else begin
-          half_tag0 <= alloc_tag;
-        end
-      end else begin
+      end
+      if (alloc_missed) begin
         drop_toggle <= !drop_toggle;
+      end
+    end
+  end
+
+  // the half taken at the last edge is the one behind the pointer
+  always_ff @(posedge clk_core) begin
+    if (alloc_taken) begin
+      if (alloc_pointer) begin
+        half_tag0 <= alloc_tag;
+      end else begin
+        half_tag1 <= alloc_tag;
       end
     end
   end
@@ -141,19 +157,52 @@ module peak_store #(
     if (!rst_core_n) begin
       peak_write_enable <= 1'b0;
       write_last <= 1'b0;
-      fill_toggle <= 2'd0;
     end else begin
       peak_write_enable <= write_next;
       write_last <= write_next && last_next;
-      if (write_last) begin
-        fill_toggle[peak_write_address[7]] <= !fill_toggle[peak_write_address[7]];
-      end
     end
   end
 
   always_ff @(posedge clk_core) begin
     peak_write_address <= address_next;
     peak_write_data <= word_next;
+  end
+
+  // a half is read only after its last record is written, and written again only after it has been
+  // read, so the two ports never meet on one word
+  logic fill_event;
+  logic fill_half;
+
+  // with two pipelines the last record has already waited one edge
+  if (PIPES == 2) begin : g_fill_now
+    assign fill_event = write_last;
+    assign fill_half = peak_write_address[7];
+  end else begin : g_fill_late
+    logic fill_late;
+    logic fill_half_late;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        fill_late <= 1'b0;
+      end else begin
+        fill_late <= write_last;
+      end
+    end
+
+    always_ff @(posedge clk_core) begin
+      fill_half_late <= peak_write_address[7];
+    end
+
+    assign fill_event = fill_late;
+    assign fill_half = fill_half_late;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fill_toggle <= 2'd0;
+    end else if (fill_event) begin
+      fill_toggle[fill_half] <= !fill_toggle[fill_half];
+    end
   end
 
   // strongest peak and detection per antenna, first on ties
@@ -202,40 +251,33 @@ module peak_store #(
 
   logic occasion_end;
   logic end_select;
+  logic summary_load;
 
   assign occasion_end = win_ctx[8*LAST_SOURCE + 4] && pipe_final[LAST_SOURCE];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       end_select <= 1'b0;
+      summary_load <= 1'b0;
       summary_toggle <= 1'b0;
     end else begin
       end_select <= occasion_end;
-      if (end_select) begin
+      summary_load <= end_select;
+      if (summary_load) begin
         summary_toggle <= !summary_toggle;
       end
     end
   end
 
-  // snapshot one edge after the last record, before the next occasion can touch the trackers
+  // snapshot on the odd edge after the last record, before the next occasion can touch the trackers
   logic summary_index;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      summary_index <= 1'b0;
-      summary_detect <= 2'd0;
-    end else begin
-      if (occasion_end) begin
-        summary_index <= win_ctx[8*LAST_SOURCE + 7];
-      end
-      if (end_select) begin
-        summary_detect <= detect_any;
-      end
-    end
-  end
-
   always_ff @(posedge clk_core) begin
-    if (end_select) begin
+    if (occasion_end) begin
+      summary_index <= win_ctx[8*LAST_SOURCE + 7];
+    end
+    if (summary_load) begin
+      summary_detect <= detect_any;
       summary_tag <= summary_index ? occasion_tag1 : occasion_tag0;
       summary_slot <= summary_index ? occasion_slot1 : occasion_slot0;
       summary_level0 <= best_power[30:15];

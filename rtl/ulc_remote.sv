@@ -117,6 +117,8 @@ module ulc_remote #(
   bin_writer u_bin_writer (
     .clk_half          (clk_half),
     .rst_half_n        (rst_half_n),
+    .clk_core          (clk_core),
+    .rst_core_n        (rst_core_n),
     .scan_en           (scan_en),
     .west_bin0         (west_bin0),
     .west_bin1         (west_bin1),

@@ -1,7 +1,8 @@
 // stand-in for corr_pipe, with its read timing and a checksum in place of the transform
 module corr_pipe #(
   parameter int MEMS = 2,
-  parameter int LATENCY = 300,
+  // window 0 of a frame leaves on the edge where the real pipeline's does
+  parameter int LATENCY = 307,
   parameter int RECORD_GAP = 32
 ) (
   input  logic               clk,

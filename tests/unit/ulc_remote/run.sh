@@ -44,6 +44,21 @@ build() {
 }
 
 # a run passes only if it exits 0 and prints its closing count with no failure
+check_log() {
+  local name=$1
+  local log=$2
+  local status=$3
+  local closing
+  closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
+  if [ "$status" -eq 0 ] && [[ $closing =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
+    echo "PASS $name: $closing"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $status, ${closing:-no closing count}, see $log"
+    failed=$((failed + 1))
+  fi
+}
+
 run() {
   local name=$1
   shift
@@ -53,16 +68,28 @@ run() {
     return
   fi
   timeout 1200 "$out/$name/sim" > "$out/$name.log" 2>&1
-  local status=$?
-  local closing
-  closing=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -1)
-  if [ $status -eq 0 ] && [[ $closing =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
-    echo "PASS $name: $closing"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name: exit $status, ${closing:-no closing count}, see $out/$name.log"
+  check_log "$name" "$out/$name.log" $?
+}
+
+# Gate-level runs start from random register values, so the built configuration also runs from all
+# ones and from random values, with the reset low from the first instant.
+run_random_starts() {
+  local name=$1
+  shift
+  if ! build "$name" --x-initial unique --x-assign unique "$@"; then
+    echo "FAIL $name: build, see $out/$name.build.log"
     failed=$((failed + 1))
+    return
   fi
+  local start
+  for start in ones seed1 seed2 seed3; do
+    local plusargs=(+verilator+rand+reset+1)
+    if [ "$start" != ones ]; then
+      plusargs=(+verilator+rand+reset+2 "+verilator+seed+${start#seed}")
+    fi
+    timeout 1200 "$out/$name/sim" "${plusargs[@]}" > "$out/$name.$start.log" 2>&1
+    check_log "$name.$start" "$out/$name.$start.log" $?
+  done
 }
 
 # the parity assertion must stop a run whose combine reads land on the correlator's edges
@@ -88,6 +115,7 @@ run stand_in_two_pipes -f "$out/stand_in.f"
 run stand_in_one_pipe -GCORR_PIPES=1 -f "$out/stand_in.f"
 run correlator_two_pipes -GSTAND_IN=0 -f "$out/correlator.f"
 run correlator_one_pipe -GSTAND_IN=0 -GCORR_PIPES=1 -f "$out/correlator.f"
+run_random_starts correlator_one_pipe_random -GSTAND_IN=0 -GCORR_PIPES=1 -f "$out/correlator.f"
 run_broken_parity
 
 echo "$passed passed, $failed failed"
