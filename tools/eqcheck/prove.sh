@@ -1,0 +1,91 @@
+#!/bin/sh
+# prove.sh LEVEL SYNTH_DIR WORK_DIR SOURCES..
+set -eu
+synthesis=${SYNTH:-gatesyn}
+checker=${EQUIV:-eqcheck}
+level=$1
+synth=$2
+work=$3
+shift 3
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+$kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+lib_words=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
+boxes=""
+clocks="clk_core, clk_half, clk_quarter"
+reset=""
+if [ "$level" = huambo_ulc ]; then
+    boxes="--blackbox ulc_remote"
+    clocks="clk_core, pclk"
+    reset="reset: {rst_n: 0, presetn: 0}
+reset_cycles: 8"
+fi
+
+# eqcheck refuses links in its paths and inputs in its own folder, so it runs
+# in the real folder with the inputs one level below.
+rm -rf "$work"
+mkdir -p "$work/in"
+work=$(cd "$work" && pwd -P)
+
+# reference and netlist, both without the scan outputs
+$synthesis ref --top "$level" $lib_words $boxes --remove-port scan_out \
+    --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
+    || { tail -20 "$work/ref.log"; exit 1; }
+awk '
+    /^module / { header = 1 }
+    header { gsub(/, scan_out\)/, ")"); gsub(/scan_out, /, "") }
+    header && /\);/ { header = 0 }
+    /^ *output .*scan_out;/ { sub(/output/, "wire") }
+    { print }
+' "$synth/$level.v" > "$work/in/net.v"
+if grep -q '^ *output .*scan_out;' "$work/in/net.v"; then
+    echo "scan_out is still an output of $work/in/net.v"
+    exit 1
+fi
+cp -r "$synth/stages" "$work/in/stages"
+
+# The stages name the black boxes but do not declare them, so each copy
+# gets the reference's declarations, or the checker reads no stage.
+if [ -n "$boxes" ]; then
+    for stage in "$work"/in/stages/*.v; do
+        cat "$work/in/ref.v.boxes" >> "$stage"
+    done
+fi
+
+# An x of the reference may take any value where the findings name one,
+# which the RTL's reads past the end of three-entry arrays do at the top.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.found"; then
+    golden_x=dont_care
+fi
+
+lib_list=$(printf '%s\n' $libs | sed "s/.*/'&'/" | paste -sd, -)
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [$lib_list]
+mode: replace
+golden_x: $golden_x
+coarse_cells: true
+clock: [$clocks]
+control_rule: off
+constants: {scan_en: 0}
+$reset
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 3600
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+cd "$work"
+status=0
+$checker --config job.yaml > run.log 2>&1 || status=$?
+tail -15 run.log
+echo "equivalence of $level: exit $status"
+exit $status

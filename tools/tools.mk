@@ -1,0 +1,24 @@
+# synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+# $(call synthesize,LEVEL,OUT_DIR,SDC,SOURCES)
+synthesize = mkdir -p $(2) && $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+  || { tail -30 $(2)/synth.log; exit 1; }; grep -E '^(cells|registers|area|worst slack)|FLOW-04[0-2]' $(2)/synth.log
+
+# place and route, in OpenROAD's Tcl
+PNR := laypnr -no_init -exit
+
+# simulation, with the kit's cell and memory models as libraries and their
+# timing checks off, since the RTL has no delays
+SIM := poppy
+KIT_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+  sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+# $(call simulate,BENCH_TOP,FILES,PLUSARGS)
+simulate = $(SIM) sim --top $(1) --timescale 1ns/1ps --seed 1 -nospecify $(addprefix -v ,$(KIT_MODELS)) $(2) $(3)
+
+# equivalence
+EQUIV := eqcheck
+# $(call prove_equal,LEVEL,SYNTH_DIR,WORK_DIR,SOURCES)
+prove_equal = SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' tools/eqcheck/prove.sh $(1) $(2) $(3) $(4)
