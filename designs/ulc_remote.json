@@ -1,0 +1,120 @@
+{
+  "top": "ulc_remote",
+  "files": [
+    "rtl/ulc_tables_pkg.sv",
+    "rtl/ulc_clock_gate.sv",
+    "rtl/ulc_ram_512x32.sv",
+    "rtl/ulc_ram_256x32.sv",
+    "rtl/bin_writer.sv",
+    "rtl/bin_reader.sv",
+    "rtl/corr_sched.sv",
+    "rtl/zc_gen.sv",
+    "rtl/cmul_root.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/fft_stage.sv",
+    "rtl/fft_sdf.sv",
+    "rtl/peak_search.sv",
+    "rtl/corr_pipe.sv",
+    "rtl/peak_store.sv",
+    "rtl/report_reader.sv",
+    "rtl/occ_summary.sv",
+    "rtl/ulc_remote.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 15.384,
+      "target_ns": 15.384
+    },
+    {
+      "port": "clk_quarter",
+      "period_ns": 30.768,
+      "target_ns": 30.768
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_quarter_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "huambo_ulc_tb",
+    "files": [
+      "rtl/ulc_sync.sv",
+      "rtl/ulc_reset_sync.sv",
+      "rtl/ulc_clock_mux.sv",
+      "rtl/crg.sv",
+      "rtl/apb_regs.sv",
+      "rtl/cfg_cdc.sv",
+      "rtl/counter_bank.sv",
+      "rtl/combine_seq.sv",
+      "rtl/occ_tracker.sv",
+      "rtl/combiner.sv",
+      "rtl/egress.sv",
+      "rtl/rpt_arb.sv",
+      "rtl/huambo_ulc.sv",
+      "tb/huambo_ulc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_remote0",
+    "plusargs": [
+      "+test=workload",
+      "+test=rst_n_mid",
+      "+test=presetn_mid",
+      "+test=late_remote",
+      "+test=slots",
+      "+test=commits",
+      "+test=presetn_commit",
+      "+test=framing",
+      "+test=reports",
+      "+test=spacing",
+      "+test=weights",
+      "+test=reset_open"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/ulc_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/ulc_remote.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/specification.rst",
+      "doc/interface.rst"
+    ]
+  }
+}
