@@ -213,7 +213,8 @@ Offset Name         Kind Reset       Contents
 0x000  ID           RO   0x554C4301  identification
 0x004  STATUS       RO   see below   bit 0 commit or reload pending, bit 1
                                      datapath in reset, bit 2 configuration
-                                     loaded
+                                     loaded; while ``rst_n`` is low bit 1
+                                     reads 1 and bit 2 reads 0
 0x010  ROOTS_LO     RW   0x04030201  roots 0 to 3, one byte each
 0x014  ROOTS_HI     RW   0x08070605  roots 4 to 7, one byte each
 0x018  WINDOW       RW   0x0000001F  bits 4 to 0: window length minus one

@@ -311,7 +311,9 @@ The dividers keep running, so the divided clocks keep their phase with the
 neighbors. The APB registers and the held commit are kept.
 
 After its release the core loads the held commit again (the defaults if there
-was none since ``presetn``) and raises ``cfg_valid``. Until then the west ports
+was none since ``presetn``) and raises ``cfg_valid``. While ``presetn`` holds the
+pclk domain in reset, the reload, and so the opening of the west ports, waits
+for its release. Until then the west ports
 are closed: bins are discarded without counting. A partition opens its port
 on the first clk_half edge with ``cfg_valid`` high, adopting the commit at
 once, and accepts a block only if its first bin follows a cycle with the valid

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ulc_model import (  # noqa: E402
     COMMIT, CONFIG_REGISTERS, COUNTER_NAMES, DEFAULT_SETTINGS, DROP_BLOCKS, DROP_OCCASIONS, DROP_REPORTS,
-    EGRESS_LATENCY, FAST, ID, LATE_BLOCKS, NOMINAL, PCLK_PERIOD_PS, PIN_DELAY_PS, PRACH_LENGTH, ROOTS_HI,
+    EGRESS_LATENCY, FAST, ID, LATE_BLOCKS, NOMINAL, PCLK_FIRST_PS, PCLK_PERIOD_PS, PIN_DELAY_PS, PRACH_LENGTH, ROOTS_HI,
     ROOTS_LO, SLOW, SRS_KEEP, SRS_LENGTH, STATUS, THRESHOLD, TWIDDLE_COS, TWIDDLE_SIN, WINDOW, ZC_COS,
     ZC_SIN, ApbAccess, Settings, Stimulus, correlate, core_edge_at_or_after, edge_ps, pack_bin,
     pclk_edge_after, pclk_ps, root_phase, saturate, simulate)
@@ -247,9 +247,16 @@ class Case:
     def read(self, cycle, address, mask=None, expect=None):
         return self.apb(cycle, False, address, 0, mask=mask, expect=expect)
 
-    def configure(self, cycle, settings, first_tag):
+    def stage(self, cycle, settings):
         for address, value in settings.registers().items():
             self.write(cycle, address, value)
+        return self.apb_busy
+
+    def configure(self, cycle, settings, first_tag, replaced=None):
+        for address, value in settings.registers().items():
+            self.write(cycle, address, value)
+        if replaced is not None:
+            self.write(cycle, COMMIT, replaced)
         self.write(cycle, COMMIT, first_tag)
         self.pending = (first_tag, settings)
         return self.apb_busy
@@ -352,7 +359,9 @@ class Case:
         blocks = {}
         for port in ports:
             signal = signals.get(port)
-            if kind == "prach" and (signal is None or callable(signal)):
+            if isinstance(signal, tuple):
+                blocks[port] = signal
+            elif kind == "prach" and (signal is None or callable(signal)):
                 draw = signal or (lambda: self.random_prach(settings))
                 for attempt in range(6):
                     try:
@@ -726,25 +735,65 @@ def first_access_after(release_ps):
 def run_rst_n_mid(case):
     reference = case.start(BASE, 0)
     references = []
+    staged = replace(BASE, roots=(60, 12, 99, 3, 25, 34, 138, 77), window=23, threshold=0x0600, srs_length=100,
+                     srs_keep=0x200)
     for number, kind in enumerate(["prach", "prach", "srs", "prach"]):
         case.occasion(number, reference, kind, offsets={1: 2, 2: 4})
         references.append(reference)
+        if number == 1:
+            # staged without a COMMIT, so neither the traffic nor the reload may take them
+            case.stage(reference + 600, staged)
         reference += SPACING
+    # rst_n falls inside the access phase of a counter read, between two pclk edges
     reset = references[-1] + 1000
-    case.stimulus.resets.append((reset, 20))
-    release = reset + 21
+    while not 5000 <= (edge_ps(reset) + PIN_DELAY_PS - PCLK_FIRST_PS) % PCLK_PERIOD_PS <= 15000:
+        reset += 1
+    setup = pclk_edge_after(edge_ps(reset) + PIN_DELAY_PS) - 1
+    case.read(core_edge_at_or_after(pclk_ps(setup - 2)), DROP_BLOCKS[2], expect="E1")
+    case.stimulus.resets.append((reset, 40))
+    release = reset + 41
+    case.read(reset + 4, STATUS, mask=0x6)
+    case.write(reset + 4, COMMIT, 4, expect="E1")
+    case.read(reset + 4, DROP_BLOCKS[1], expect="E1")
     case.read(first_access_after(edge_ps(release - 1) + PIN_DELAY_PS), DROP_BLOCKS[0], expect="EX")
-    sync = release + 10
+    case.planned = [(e, s) for e, s in case.planned if e.last < reset]
+    case.port_last = {}
+
+    # a block between the release and the div_sync finds the ports closed
+    start = release + 100 + (release + 100 - SYNC_PHASE) % 2
+    closed = [start + 2 * i for i in range(PRACH_LENGTH)]
+    for port in range(4):
+        bins0, bins1 = prach_block(case.random_prach(case.active, 1), case.active, case.rng)
+        case.block(port, 9, closed[-1], bins0, bins1, cycles=closed, drop=("closed",))
+    case.planned = [(e, s) for e, s in case.planned if e.tag != 9]
+    case.port_last = {}
+    sync = closed[-1] + 200
     sync += (SYNC_PHASE - sync) % 4
     case.sync(sync)
-    case.planned = [(e, s) for e, s in case.planned if e.last < reset]
-    reference = sync + 1200
+
+    reference = closed[-1] + 2400
     reference += reference % 2
     for number in range(4, 8):
         case.occasion(number, reference, "srs" if number == 6 else "prach", offsets={3: 2})
+        if number == 5:
+            for address in staged.registers():
+                case.read(reference + 200, address)
+            case.write(reference + 200, COMMIT, 8)
+            case.pending = (8, staged)
+        last = reference
+        reference += SPACING
+    for number, kind in ((8, "prach"), (9, "srs")):
+        case.occasion(number, reference, kind, offsets={3: 2})
         last = reference
         reference += SPACING
     case.finish(last + 2)
+
+
+def mixed_signals(case, kind, settings, count):
+    if kind == "srs":
+        # levels between the default and the committed keep level
+        return {0: Srs(330, 10), 1: Srs(260, 90, noise=8), 2: Srs(480, 200), 3: Srs(120, 40)}
+    return {port: case.random_prach(settings, count) for port in range(4)}
 
 
 def run_presetn_mid(case):
@@ -754,14 +803,7 @@ def run_presetn_mid(case):
     references = []
     for number in range(7):
         kind = "srs" if number in (1, 5) else "prach"
-        signals = {}
-        if kind == "srs":
-            # levels between the default and the committed keep level
-            signals = {0: Srs(330, 10), 1: Srs(260, 90, noise=8), 2: Srs(480, 200), 3: Srs(120, 40)}
-        else:
-            for port in range(4):
-                signals[port] = case.random_prach(settings, 2)
-        case.occasion(number, reference, kind, signals=signals, offsets={0: 2, 3: 2})
+        case.occasion(number, reference, kind, signals=mixed_signals(case, kind, settings, 2), offsets={0: 2, 3: 2})
         references.append(reference)
         reference += SPACING
         if number == 2:
@@ -771,7 +813,47 @@ def run_presetn_mid(case):
             case.read(cycle, ROOTS_LO, expect="E0")
             for address in (ROOTS_HI, WINDOW, THRESHOLD, SRS_LENGTH, SRS_KEEP, ID):
                 case.read(cycle, address, expect="E0")
-    case.finish(references[-1])
+
+    # no commit since the presetn, so an rst_n reloads the defaults
+    reset = references[-1] + 5000
+    case.stimulus.resets.append((reset, 20))
+    sync = reset + 31
+    sync += (SYNC_PHASE - sync) % 4
+    case.sync(sync)
+    case.active = DEFAULT_SETTINGS
+    reference = sync + 1200
+    reference += reference % 2
+    for number, kind in ((7, "prach"), (8, "srs"), (9, "prach")):
+        case.occasion(number, reference, kind, signals=mixed_signals(case, kind, DEFAULT_SETTINGS, 1),
+                      offsets={0: 2, 3: 2})
+        last = reference
+        reference += SPACING
+
+    # Presetn is held over an rst_n pulse, so the reload waits for the pclk
+    # domain. A block that comes after the div_sync but before the reload
+    # must still find the ports closed.
+    fall = last + 5000
+    case.stimulus.apb_resets.append((fall, 200))
+    case.stimulus.resets.append((fall + 40, 30))
+    sync = fall + 81
+    sync += (SYNC_PHASE - sync) % 4
+    case.sync(sync)
+    closed = [fall + 120 + 2 * i for i in range(PRACH_LENGTH)]
+    case.port_last = {}
+    for port in range(4):
+        bins0, bins1 = prach_block(case.random_prach(case.active, 1), case.active, case.rng)
+        case.block(port, 12, closed[-1], bins0, bins1, cycles=closed, drop=("closed",))
+    case.planned = [(e, s) for e, s in case.planned if e.tag != 12]
+    case.port_last = {}
+    cycle = first_access_after(edge_ps(fall) + PIN_DELAY_PS + 200 * PCLK_PERIOD_PS)
+    case.read(cycle, ROOTS_LO, expect="E0")
+    reference = fall + 2900
+    for number, kind in ((10, "prach"), (11, "srs")):
+        case.occasion(number, reference, kind, signals=mixed_signals(case, kind, DEFAULT_SETTINGS, 1),
+                      offsets={0: 2, 3: 2})
+        last = reference
+        reference += SPACING
+    case.finish(last)
 
 
 def run_late_remote(case):
@@ -780,7 +862,17 @@ def run_late_remote(case):
     for number, late in enumerate(lateness):
         signals = {port: case.random_prach(case.active, 2) for port in range(4)}
         last = reference + late
-        case.occasion(number, reference, offsets={3: late}, signals=signals)
+        offsets = {3: late}
+        # one remote ends a clk_half cycle before the others, so that the top can take a later T first
+        if number == 0:
+            offsets.update({0: 2, 2: 2, 3: 2})
+        if number == 5:
+            offsets.update({0: 2, 1: 2, 2: 2})
+        # two remotes just past the window, which the top takes on different turns
+        if late == 130:
+            offsets[1] = late
+            case.late.add((1, last))
+        case.occasion(number, reference, offsets=offsets, signals=signals)
         if late > 128:
             case.late.add((3, last))
         previous = reference
@@ -800,7 +892,14 @@ def run_slots(case):
     port0_free = cycles[-1] + SPACING
     r3 = r[2] + SPACING
     case.occasion(3, r3, ports=(1, 2, 3), offsets={2: 2})
-    r4 = max(r3 + 2400, port0_free + 40)
+    # Slot 2 of ports 1 to 3 still holds the bins of occasion 2, which are
+    # read out after this block, and slots 0 and 1 are held too. A slot
+    # released early would let the block write over them.
+    start = r[2] + 2400
+    cycles = [start + 2 * i for i in range(PRACH_LENGTH)]
+    for port in (1, 2, 3):
+        case.noise_block(port, 21, cycles, ("slot", "spacing"))
+    r4 = max(cycles[-1] + SPACING + 40, port0_free + 40)
     case.occasion(4, r4, offsets={2: 2})
     r5 = r4 + 2600
     # port 1 spreads its block over 850 clk_half cycles
@@ -856,7 +955,9 @@ def run_commits(case):
     for number, kind in enumerate(kinds):
         while schedule and schedule[0][0] < references[number]:
             cycle, target, chosen = schedule.pop(0)
-            case.configure(cycle, chosen, target)
+            # The commit for occasion 7 follows one for occasion 20 at once,
+            # so the first is replaced while the second waits for its load.
+            case.configure(cycle, chosen, target, replaced=20 if target == 7 else None)
         settings = case.pending[1] if case.pending and case.pending[0] == number else case.active
         signals = {}
         stale = [u for u in previous_settings.roots if u not in settings.roots]
@@ -972,6 +1073,8 @@ def run_framing(case):
     case.write(cycle, THRESHOLD, 0x00000600, 0x2, expect="E0")
     case.write(cycle, ROOTS_HI, 0x11223344, 0x5, expect="E0")
     case.write(cycle, WINDOW, 0x00000017, expect="E0")
+    case.write(cycle, WINDOW, 0x00000105, 0x2, expect="E0")
+    case.write(cycle, SRS_LENGTH, 0x00000140, 0xE, expect="E0")
     case.write(cycle, SRS_KEEP, 0x00000100, expect="E0")
     case.write(cycle, ID, 0x12345678, expect="E1")
     case.read(cycle, ID, expect="E0")
@@ -1051,7 +1154,31 @@ def run_spacing(case):
     case.occasion(4, f)
     g = f + SPACING
     case.occasion(5, g, "srs")
-    case.finish(g)
+    h = g + SPACING
+    # four tags open four matching windows at once, and only the first is kept
+    case.occasion(6, h, ports=(0,))
+    for port, number in ((1, 11), (2, 12), (3, 13)):
+        case.occasion(number, h + 20 * port, ports=(port,))
+        case.dropped_occasions.add(number)
+    i = h + SPACING + 100
+    case.occasion(7, i, offsets={0: 2})
+    case.finish(i + 2)
+
+
+# a block whose strongest window peak has exactly the given integer magnitude
+def exact_peak(case, settings, magnitude):
+    for attempt in range(400):
+        amplitude = round(magnitude / 4.34) + case.rng.randint(-8, 8)
+        signal = Prach([Preamble(1, 150, amplitude, case.rng.randrange(256), amplitude * 3 // 4,
+                                 case.rng.randrange(256))], 8)
+        try:
+            bins0, bins1 = prach_block(signal, settings, case.rng)
+        except RuntimeError:
+            continue
+        strongest = correlate(bins0, bins1, settings, case.pipes).strongest
+        if math.isqrt(max(record.peak for record in strongest)) == magnitude:
+            return bins0, bins1
+    raise RuntimeError(f"no block with a peak magnitude of {magnitude}")
 
 
 def run_weights(case):
@@ -1079,7 +1206,12 @@ def run_weights(case):
     loud = {0: Prach([Preamble(0, 100, 1500, 0, 1500, 64)], 8), 1: Prach([Preamble(0, 100, 1500, 0, 1500, 64)], 8),
             2: Prach([Preamble(2, 200, 200, 100)], 20), 3: Prach([], 20)}
     case.occasion(6, r6, signals=loud)
-    case.finish(r6)
+    # the largest kept estimate has a magnitude of exactly 4096, a single bit of the square root
+    r7 = r6 + SPACING
+    single_bit = {0: exact_peak(case, case.active, 4096), 1: Prach([Preamble(2, 40, 500, 90, 400, 10)], 12),
+                  2: Prach([], 20), 3: Prach([], 20)}
+    case.occasion(7, r7, signals=single_bit)
+    case.finish(r7)
 
 
 def run_reset_open(case):

@@ -266,9 +266,9 @@ class Runs(unittest.TestCase):
 
     def test_counters(self):
         counters = {name: outcome.counters for name, (_, outcome) in self.outcomes.items()}
-        self.assertEqual(counters["spacing"]["drop_occasions"], 2)
-        self.assertEqual(counters["late_remote"]["late_blocks"], 3)
-        self.assertEqual([counters["slots"][f"drop_blocks{r}"] for r in range(4)], [1, 1, 0, 0])
+        self.assertEqual(counters["spacing"]["drop_occasions"], 5)
+        self.assertEqual(counters["late_remote"]["late_blocks"], 4)
+        self.assertEqual([counters["slots"][f"drop_blocks{r}"] for r in range(4)], [1, 2, 1, 1])
         self.assertEqual([counters["reports"][f"drop_reports{r}"] for r in range(4)], [2, 2, 2, 2])
 
     def test_latency_and_order(self):
@@ -282,12 +282,88 @@ class Runs(unittest.TestCase):
     def test_late_remote_rejoins(self):
         _, outcome = self.outcomes["late_remote"]
         ports = [sorted(b.port for b in o.blocks) for o in outcome.occasions]
-        self.assertEqual(ports, [[0, 1, 2, 3], [0, 1, 2], [0, 1, 2], [0, 1, 2], [0, 1, 2, 3], [0, 1, 2, 3]])
+        self.assertEqual(ports, [[0, 1, 2, 3], [0, 2], [0, 1, 2], [0, 1, 2], [0, 1, 2, 3], [0, 1, 2, 3]])
 
     def test_rendering_is_repeatable(self):
         first = cases.render(cases.build("spacing"))[0]
         second = cases.render(cases.build("spacing"))[0]
         self.assertEqual(first, second)
+
+
+def small_run(resets, syncs, apb_resets=((0, 8),)):
+    stimulus = m.Stimulus(resets=list(resets), apb_resets=list(apb_resets), syncs=list(syncs), end=20000)
+    simulation = m.Simulation(stimulus, m.NOMINAL, 1)
+    simulation.run()
+    return simulation
+
+
+class Resets(unittest.TestCase):
+    def test_sync_during_reset_does_not_count(self):
+        simulation = small_run([(0, 16), (4000, 100)], [20, 4040])
+        self.assertTrue(any("no div_sync" in hazard for hazard in simulation.hazards))
+        simulation = small_run([(0, 16), (4000, 100)], [20, 4040, 4104])
+        self.assertEqual(simulation.hazards, [])
+        self.assertEqual(simulation.windows[1][2], 4104 + 4 + m.NOMINAL.port_open)
+
+    def test_sync_at_the_release_is_undefined(self):
+        simulation = small_run([(0, 16), (4000, 100)], [20, 4096])
+        self.assertTrue(any("meets the rst_n release" in hazard for hazard in simulation.hazards))
+
+    def test_presetn_over_the_release_delays_the_reload(self):
+        simulation = small_run([(0, 16), (4040, 30)], [20, 4080], apb_resets=((0, 8), (4000, 100)))
+        released = simulation.apb_reset_spans()[1][1]
+        self.assertGreater(released, 4071 + 100)
+        # the port opens on a clk_half edge
+        self.assertIn(simulation.windows[1][2] - (released + 2 + m.NOMINAL.port_open), (0, 1))
+
+    def test_presetn_meeting_the_reload_is_undefined(self):
+        simulation = small_run([(0, 16), (4000, 30)], [20, 4036], apb_resets=((0, 8), (4040, 20)))
+        self.assertTrue(any("meets the reload" in hazard for hazard in simulation.hazards))
+
+    def test_reload_takes_defaults_after_presetn(self):
+        case = cases.build("presetn_mid")
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        for block in outcome.blocks:
+            after = block.first > case.stimulus.resets[1][0]
+            self.assertEqual(block.settings == m.DEFAULT_SETTINGS, after, block.tag)
+
+    def test_reload_takes_a_commit_written_after_presetn(self):
+        case = cases.build("presetn_mid")
+        settings = replace(m.DEFAULT_SETTINGS, threshold=0x0900)
+        cycle = case.stimulus.resets[1][0] - 1500
+        for address, value in settings.registers().items():
+            case.stimulus.apb.append(m.ApbAccess(cycle, True, address, value))
+        case.stimulus.apb.append(m.ApbAccess(cycle, True, m.COMMIT, 30))
+        case.stimulus.apb.sort(key=lambda access: access.cycle)
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        later = [b for b in outcome.blocks if case.stimulus.resets[1][0] < b.first < case.stimulus.apb_resets[2][0]]
+        self.assertTrue(later)
+        self.assertTrue(all(b.settings == settings for b in later))
+
+    def test_status_during_reset(self):
+        case = cases.build("rst_n_mid")
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        index = next(i for i, a in enumerate(case.stimulus.apb) if a.address == m.STATUS)
+        self.assertEqual(outcome.apb[index], ("E0", 2))
+        case.stimulus.apb[index].mask = 0x7
+        self.assertTrue(any("pending bit" in hazard for hazard in m.simulate(case.stimulus, m.NOMINAL, 1).hazards))
+
+    def test_refused_at_once_in_reset(self):
+        case = cases.build("rst_n_mid")
+        outcome = m.simulate(case.stimulus, m.SLOW, 1)
+        reset = case.stimulus.resets[1][0]
+        inside = [r for a, r in zip(case.stimulus.apb, outcome.apb) if reset < a.cycle < reset + 40]
+        self.assertEqual(inside, [("E0", 2), ("E1", None), ("E1", None)])
+
+
+class Weights4096(unittest.TestCase):
+    def test_largest_estimate_is_one_bit(self):
+        case = cases.build("weights")
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        occasion = next(o for o in outcome.occasions if o.tag == 7)
+        kept = [b for b in occasion.blocks if m.kept(b.summary, occasion.srs_keep)]
+        largest = max(hi * hi + hq * hq for b in kept for hi, hq in b.summary.channels)
+        self.assertEqual(math.isqrt(largest), 4096)
 
 
 class Checks(unittest.TestCase):

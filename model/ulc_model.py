@@ -391,6 +391,8 @@ SLOW = Timing(commit_load=150, port_open=250, summary_prach=800, summary_srs=120
 
 CUT_WINDOW = 200
 RELEASE_WINDOW = 40
+RELEASE_SYNC = 8
+RELOAD_CYCLES = 40
 MARGIN = 300
 
 
@@ -490,22 +492,55 @@ class Simulation:
 
     # resets
 
+    # presetn pulses in clk_core edges: fall, and the release of the pclk domain
+    def apb_reset_spans(self):
+        spans = []
+        for cycle, length in sorted(self.stimulus.apb_resets):
+            fall = edge_ps(cycle) + PIN_DELAY_PS
+            released = pclk_edge_after(fall + length * PCLK_PERIOD_PS) + self.timing.apb_release - 1
+            spans.append((core_edge_at_or_after(fall), core_edge_at_or_after(pclk_ps(released))))
+        return spans
+
     def reset_windows(self):
         windows = []
         syncs = sorted(self.stimulus.syncs)
+        spans = self.apb_reset_spans()
         for number, (cycle, length) in enumerate(sorted(self.stimulus.resets)):
             # rst_n is low from time 0 until the first release
             start = 0 if number == 0 else cycle + 1
             release = cycle + length + 1
-            after = [s for s in syncs if s >= start]
+            for sync in syncs:
+                if release - RELEASE_SYNC <= sync < release:
+                    self.hazard(f"div_sync at {sync} meets the rst_n release at {release}")
+            # a div_sync sampled during the reset does not count
+            after = [s for s in syncs if s >= release]
+
+            # The reload is requested from the pclk domain, so a presetn
+            # that holds that domain at the release, or cuts the request,
+            # delays it to the end of the presetn.
+            ready = release + 2
+            for fall, released in spans:
+                if released < release:
+                    continue
+                if fall <= ready:
+                    ready = max(ready, released + 2)
+                elif fall <= ready + RELOAD_CYCLES:
+                    self.hazard(f"presetn at {fall} meets the reload after the rst_n at {cycle}")
+
             opened = None
             if after:
-                opened = max(release + 2, after[0] + 4) + self.timing.port_open
+                opened = max(ready, after[0] + 4) + self.timing.port_open
                 opened += (opened - after[0]) % 2
             else:
                 self.hazard(f"no div_sync after the rst_n at {cycle}")
             windows.append((start, release, opened))
         return windows
+
+    # The pclk view of rst_n is asserted at once and released at least two
+    # pclk edges after the pin, so a read registered in this span sees the
+    # datapath in reset.
+    def surely_in_reset(self, cycle):
+        return any(start + 2 <= cycle < release for start, release, _ in self.windows)
 
     def datapath_state(self, cycle):
         for start, release, _ in self.windows:
@@ -566,9 +601,11 @@ class Simulation:
                 if fall <= pclk_ps(start) and start < released:
                     start = released
             done = start + 2
-            if not access.write and address in COUNTER_NAMES:
+            # a counter read or commit that finds the datapath in reset is refused at once
+            refused_at_once = self.datapath_state(core_edge_at_or_after(pclk_ps(done))) == "reset"
+            if not access.write and address in COUNTER_NAMES and not refused_at_once:
                 done += timing.counter_wait
-            if access.write and address == COMMIT and pending_load is not None:
+            if access.write and address == COMMIT and pending_load is not None and not refused_at_once:
                 done = max(done, pclk_edge_after(edge_ps(pending_load)) + 2)
             for fall, _ in apb_resets:
                 if pclk_ps(start) - PCLK_PERIOD_PS < fall <= pclk_ps(done):
@@ -616,6 +653,10 @@ class Simulation:
                 results.append(("E0", registers[address]))
             elif address == ID:
                 results.append(("E0", ID_VALUE))
+            elif address == STATUS and self.surely_in_reset(core_edge_at_or_after(pclk_ps(start + 1))):
+                if access.mask & 1:
+                    self.hazard(f"status read at {access.cycle} checks the pending bit during rst_n")
+                results.append(("E0", 2))
             elif address == STATUS:
                 busy = 1 if pending_load is not None and pending_load > done_cycle else 0
                 results.append(("E0", busy | 4))
@@ -646,6 +687,22 @@ class Simulation:
             if load <= cycle:
                 held = commit
         return held
+
+    # the settings that an rst_n release reloads: the held commit, or the
+    # defaults if no commit was written since the last presetn
+    def reload_settings(self, cycle):
+        written = [c for c in self.commits if c.done_cycle <= cycle]
+        falls = [fall for fall, _ in self.apb_reset_spans() if fall <= cycle]
+        if not written:
+            return DEFAULT_SETTINGS
+        latest = written[-1]
+        if falls and 0 <= falls[-1] - latest.done_cycle < CUT_WINDOW:
+            self.hazard(f"presetn at {falls[-1]} is too close to the commit at {latest.done_cycle} for a reload")
+        if falls and falls[-1] > latest.done_cycle:
+            return DEFAULT_SETTINGS
+        if not latest.loaded or latest.load_cycle > cycle:
+            self.hazard(f"reload at {cycle} meets the commit at {latest.done_cycle}")
+        return latest.settings
 
     def control_events(self):
         events = []
@@ -695,8 +752,7 @@ class Simulation:
             if kind == "open":
                 is_open = True
                 need_low = True
-                held = self.held_commit_at(cycle)
-                settings = held.settings if held else DEFAULT_SETTINGS
+                settings = self.reload_settings(cycle)
                 pending = None
                 continue
             if kind == "load":
@@ -892,8 +948,7 @@ class Simulation:
                 pending = None
                 continue
             if kind == "open":
-                held = self.held_commit_at(cycle)
-                keep = held.settings.srs_keep if held else DEFAULT_SETTINGS.srs_keep
+                keep = self.reload_settings(cycle).srs_keep
                 pending = None
                 continue
             if kind == "load":

@@ -1,0 +1,283 @@
+Huambo-ULC floorplan and clocks
+===============================
+
+The block is a column of four identical partitions (``ulc_remote``) along the
+west edge of the die, with the top's own logic (``huambo_ulc``) in a narrow
+column on the east. Bins enter each partition from the west, flow east
+through its memories and correlator, and leave on its east edge, where the
+top's column collects them. The layout scripts are in ``flow/`` and find
+every object by query. The figures below are from run R03 of the run table,
+at the slow corner with 5% on-chip variation unless stated.
+
+Partition
+---------
+
+Outline
+~~~~~~~
+
+The partition's core holds its synthesized cells and its seven memories at a
+starting utilization of 62%, as the Huambo-ULC specification requires (section
+Floorplan). Its aspect follows from the top, because four partitions stacked
+with their channels, beside the top's column, must give a die 1.2 times as
+tall as it is wide. With the core area A, the core height h and width A/h, the
+partition margin m, the channel c between partitions, the top's margin t and
+the column width w, the die height is 4h + 8m + 3c + 2t and the die width is
+A/h + 2m + c + w + 2t. Setting the height to 1.2 times the width gives
+
+    4h² + (8m + 3c + 2t − 1.2 (2m + c + w + 2t)) h − 1.2 A = 0
+
+which the floorplan script solves before it snaps the core to whole sites
+and rows.
+
+====================================== ==================
+Quantity                               Value
+====================================== ==================
+Standard cells as synthesized          624,598 um²
+Memories (two 512x32, five 256x32)     782,633 um²
+Core area at 62%                       2,269,727 um²
+m, c, t, w                             3.78, 20, 10, 300 um
+Core (229 rows)                        2,626.08 x 865.62 um
+Partition die                          2,633.76 x 873.18 um
+Measured starting utilization          61.91%
+Utilization after routing              67.9%
+====================================== ==================
+
+Memories
+~~~~~~~~
+
+The memories stand in two rows along the north and south core edges, with
+their pin edges turned to the logic between them. Each row holds one
+antenna's bin memory at the west end, where the bins arrive, and the two
+delay-line memories of the pipeline east of it. The peak memory stands at
+the east end of the middle band, next to the report and summary ports.
+
+=========== ================ ====== =========== ==========================
+Instance    Macro            Row    Orientation Position
+=========== ================ ====== =========== ==========================
+``u_bins0`` 512x32 two-port  north  R0          west core edge
+``u_fft0``  256x32 two-port  north  R0          east of ``u_bins0``
+``u_fft1``  256x32 two-port  north  R0          east of ``u_fft0``
+``u_bins1`` 512x32 two-port  south  MX          west core edge
+``u_fft2``  256x32 two-port  south  MX          east of ``u_bins1``
+``u_fft3``  256x32 two-port  south  MX          east of ``u_fft2``
+``u_peaks`` 256x32 two-port  middle R0          20 um from the east edge
+=========== ================ ====== =========== ==========================
+
+The channels between neighbours in a row are 20 um (20.11 and 20.05 um as
+placed), within the 40 um limit. Rows are cut 10 um to each side of a
+memory and 7.56 um above and below it, so that no cell sits against a
+memory's pins.
+
+Pins
+~~~~
+
+The west ports (``west_bin0``, ``west_bin1``, ``west_valid``, ``west_tag``)
+are on the west edge and every other signal port on the east edge, all on
+Metal3. The three clock ports stand at the middle of the east edge, 6.72 um
+apart, where the top's clock trunks end.
+
+Top
+---
+
+Outline and partition column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reads the partition's abstract and places the four copies against
+the west core edge in one column, with the remaining height shared out as
+equal channels. The column of the top's own logic lies east of them, and the
+rows beside and between the partitions are blocked, so that no top cell
+stands where it could only be reached through a partition.
+
+============================== ===============================
+Quantity                       Value
+============================== ===============================
+Die                            3,026.88 x 3,632.16 um
+Height over width              1.200
+Top core margin                10.08 um
+Channels between partitions    22.68 um
+Top's column                   333 um wide, full core height
+Partition orientation          R0 (all four)
+============================== ===============================
+
+``u_remote0`` stands at the north end, nearest the report and APB pins on
+the north edge, and ``u_remote1`` to ``u_remote3`` follow southwards in
+order. A scan chain then runs once down the column, through partitions 0 to
+3, and ends in the top's own flip-flops near mid-height.
+
+Pins
+~~~~
+
+Each west pin stands level with the partition pin that it feeds, on the same
+layer, so that the two join with a straight wire across the 10 um margin.
+The partition blocks every layer over its area, so that margin cannot carry
+a bus along the edge, and the nets from the west pins stay plain wires. The
+report and APB pins (``rpt_*``, ``apb_*``, ``pclk``, ``presetn``) are on
+the north edge above the column. ``clk_core`` is at the middle of the east
+edge, beside the clock and reset unit, and every other pin is on the east
+edge.
+
+The clock dividers and test muxes of ``crg`` are fixed 40 um inside the
+east core edge, in the rows nearest the ``clk_core`` pin, before placement,
+and the rest of ``crg`` is placed around them.
+
+Power grid
+----------
+
+Both levels use Metal1 rails of 0.44 um along every row. The static drop is
+shared as 1.5% in a partition and 1.5% in the top, as the specification
+gives (section Power). Drop is computed with the supply on the level's own
+top straps and the default switching activity.
+
+========= ============================================ ====================
+Level     Grid                                         Worst static drop
+========= ============================================ ====================
+partition TopMetal1 straps of 2.2 um at a 25.2 um      9.3 mV (0.86%) VDD,
+          pitch, which are the supply pins, joined to  9.7 mV (0.90%) VSS
+          the rails by via stacks. Metal5 straps of
+          2.0 um at a 12 um pitch cross the memories'
+          Metal4 supply pins and join TopMetal1.
+top       TopMetal1 straps of 2.2 um and TopMetal2     4.4 mV (0.41%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   13.0 mV (1.20%) VSS
+          TopMetal2 carries the supply over the whole
+          die and joins the partitions' TopMetal1
+          pins where it crosses them.
+========= ============================================ ====================
+
+The partition's straps were first at a 37.8 um pitch, which gave 1.7% on
+VDD and 1.9% on VSS, most of it along the Metal1 rails between two straps.
+The rail drop falls with the square of the pitch, so 25.2 um brings it under
+the budget.
+
+Clocks
+------
+
+Top
+~~~
+
+``clk_core`` enters at the middle of the east edge. A strong buffer
+(``sg13g2_buf_16``) right at the pin drives everything, so the port's own
+net stays a few microns long. The two divider flip-flops are clocked from
+that buffer directly. Each divider output drives its test mux alone, a
+small buffer beside the flip-flop takes the divider logic's loads, and a
+strong buffer at each mux output starts the divided clock, because the mux
+is a weak cell.
+
+The divided clocks therefore start about 0.8 ns after ``clk_core`` at the
+same point. ``clk_core``'s trunks and the top's ``clk_core`` tree get that
+delay once, at the root, as a chain of small buffers ending in a strong
+one, all at one place so that routing barely moves it.
+
+Each of the twelve partition clock pins has a trunk of its own, made of strong
+buffers at most 900 um apart, the first beside its domain's root and the last
+beside the pin, and routed on TopMetal1 along the column and Metal5 across it.
+The top's own registers get trees from the tree builder, with clusters of
+eight sinks and buffers up to 1,000 um apart, on Metal4 to TopMetal1.
+
+The trees are then put in step at the slow corner. The target is the latest
+of the top's register means and of each partition's registers as reached
+through their trunk (the partition pin's arrival plus the mean latency of
+the partition's registers behind it). The top's trees are delayed at their
+root, and each trunk at its head, so that the last repeater still drives the
+partition pin.
+
+Partition
+~~~~~~~~~
+
+Each clock port gets a strong buffer beside it, so the partition loads the
+top's trunk with one input and its latency hardly moves with the incoming
+edge. The three trees are built by the tree builder on Metal4 and Metal5,
+with clusters of eight and strong buffers at the root. The ``clk_core``
+tree is the deepest, since the pipeline's clock gate drives over four
+fifths of its registers across the whole width. ``clk_half`` and
+``clk_quarter`` are delayed at their root to its mean, because the top
+delivers all three ports in phase.
+
+The memory clock pins are taken off before the trees are built and joined
+afterwards by a short branch of repeaters from a tree net that brings them
+to their registers' mean, or 0.3 ns before it for the bin memories' read
+clocks (``B_CLK`` of ``u_bins0`` and ``u_bins1``), whose read path needs
+that lead (specification, section Bin memory read budget). A branch may
+not delay the other loads of its net by more than 10 ps.
+
+Measured insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make flat-clocks`` times both routed netlists together, with their
+extracted parasitics, in one session for each corner, and lists the arrival
+at every register clock pin and at all 56 memory clock pins. Arrivals are
+late arrivals from the clock pin, with the late derate.
+
+============ ======== ======== =================== ===================
+Clock        Register Memory   Slow: earliest to   Fast: earliest to
+             pins     pins     latest (spread)     latest (spread)
+============ ======== ======== =================== ===================
+clk_core     14,191   44       2.640 to 3.262      1.143 to 1.464
+                               (0.623)             (0.320)
+clk_half     6,596    8        2.945 to 3.153      1.268 to 1.371
+                               (0.209)             (0.103)
+clk_quarter  3,557    4        2.995 to 3.137      1.279 to 1.351
+                               (0.143)             (0.072)
+pclk         279      0        0.589 to 0.602      0.256 to 0.262
+============ ======== ======== =================== ===================
+
+The three datapath clocks together span 2.640 to 3.262 ns at the slow
+corner, so no ratio path sees more than 0.623 ns of skew, and the latest
+sink is 3.262 ns from its pin, against 5.1 ns allowed. The ``clk_core``
+spread includes the bin read clocks, which lead by design. The two divider
+flip-flops are clocked at 0.144 ns and are not sinks of any tree.
+
+============================== ============ ===============================
+Part of the latest path        Slow (ns)    Notes
+============================== ============ ===============================
+Pin to partition clock pin     1.39 to 1.61 root, divider and mux for the
+                                            divided clocks, matching delay
+                                            for clk_core, trunk, padding
+Partition pin to its registers 1.47 to 1.55 mean, by clock, including the
+                                            port buffer
+Top's own registers            2.97 to 3.04 mean, by clock
+============================== ============ ===============================
+
+Sign-off holds the top's outputs and the partitions' west inputs against
+the mean clock of all registers of the block, with no credit for a shared
+clock path, so the 5% derate acts on the whole 3 ns of clock. Neither level
+sees that alone: at the fast corner the flat timing found the east outputs
+0.044 ns short of hold and the west inputs of ``u_remote2`` 0.020 ns short,
+with each level's own timing met. Each output on a divided clock and each
+west input of a partition therefore gets a delay cell
+(``sg13g2_dlygate4sd2_1``) beside its pin, on top of the margin of the hold
+repair. The flat hold slack is then +0.058 ns at the fast corner and
++0.175 ns at the slow one.
+
+Scan
+----
+
+Scan flip-flops are swapped in after the floorplan and stitched by location
+after a first global placement, and the design is then placed again around
+the new nets. The divider flip-flops and every synchronizer stay off the
+chains. Chains keep to one clock, so no lockup latch is needed.
+
+========= ======= =========== ========================= =================
+Level     Chains  Clock       Flip-flops on chains      Longest chain
+========= ======= =========== ========================= =================
+partition 0-11    clk_core    4,979 in 16 chains        545 (limit 1,000)
+          12-14   clk_half
+          15      clk_quarter
+top       0-15    as above    4,633 of the top's own    1,900 of the top's
+          16-17   pclk        in 18 chains              own flip-flops
+========= ======= =========== ========================= =================
+
+At the top, chain i of the first 16 enters ``u_remote0``, runs through the
+four partitions in order and ends in the top's own flip-flops of its clock.
+Chain 15 carries 1,900 of the top's ``clk_quarter`` flip-flops behind the
+partitions' own, which makes it the longest chain of the block.
+
+What was checked
+----------------
+
+The floorplan check (``make check-floorplan-ulc_remote`` and
+``check-floorplan-huambo_ulc``) passed at both levels on run R03: starting
+utilization, memory rows, orientations and channels, partition column and
+channels, the 1.2 ratio, pin sides, routing layers and the scan chains. The
+router left no markers at either level. The drop figures come from the
+layout tool's own analysis with default activity, not from sign-off, and
+DRC, LVS and the sign-off command were not run on this layout.
