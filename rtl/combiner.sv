@@ -20,28 +20,27 @@ module combiner (
   logic [7:0]         valid;
   logic               hop_clk;
   logic               operand_clk;
-  logic               first_clk;
-  logic               second_clk;
+  logic               low_clk;
+  logic               high_clk;
   logic               sum_clk;
   logic               out_clk;
 
   logic [23:0]        hop_bin [4][2];
-  logic [3:0]         take_first;
-  logic [3:0]         take_second;
-  logic signed [11:0] bin_real [4];
-  logic signed [11:0] bin_imag [4];
-  logic [15:0]        next_weight_i [4];
-  logic [15:0]        next_weight_q [4];
-  logic signed [15:0] use_weight_i [4];
-  logic signed [15:0] use_weight_q [4];
-  logic signed [27:0] multiply_real [4];
-  logic signed [27:0] multiply_imag [4];
-  logic signed [27:0] first_real [4];
-  logic signed [27:0] first_imag [4];
-  logic signed [27:0] second_real [4];
-  logic signed [27:0] second_imag [4];
-  logic signed [27:0] term_real [4][2];
-  logic signed [27:0] term_imag [4][2];
+  logic [3:0]         take;
+  logic [15:0]        set_weight_i [4][2];
+  logic [15:0]        set_weight_q [4][2];
+  logic signed [8:0]  next_byte_i [4][2];
+  logic signed [8:0]  next_byte_q [4][2];
+  logic signed [8:0]  byte_i [4][2];
+  logic signed [8:0]  byte_q [4][2];
+  logic signed [11:0] bin_real [4][2];
+  logic signed [11:0] bin_imag [4][2];
+  logic signed [20:0] multiply_real [4][2];
+  logic signed [20:0] multiply_imag [4][2];
+  logic signed [20:0] low_real [4][2];
+  logic signed [20:0] low_imag [4][2];
+  logic signed [20:0] high_real [4][2];
+  logic signed [20:0] high_imag [4][2];
   logic signed [28:0] pair_real [2][2];
   logic signed [28:0] pair_imag [2][2];
   logic signed [29:0] sum_real [2];
@@ -84,7 +83,7 @@ module combiner (
 
   // Each stage is clocked only on the edges that carry a bin. The hop
   // registers hold a bin pair for two cycles, so one set of multipliers
-  // serves antenna 0 at +3 and antenna 1 at +4.
+  // takes the low bytes of the weights at +3 and the high bytes at +4.
   ulc_clock_gate u_hop_gate (
     .clk         (clk_core),
     .enable      (valid[1]),
@@ -99,18 +98,18 @@ module combiner (
     .gclk        (operand_clk)
   );
 
-  ulc_clock_gate u_first_gate (
+  ulc_clock_gate u_low_gate (
     .clk         (clk_core),
     .enable      (valid[2]),
     .test_enable (scan_en),
-    .gclk        (first_clk)
+    .gclk        (low_clk)
   );
 
-  ulc_clock_gate u_second_gate (
+  ulc_clock_gate u_high_gate (
     .clk         (clk_core),
     .enable      (valid[3]),
     .test_enable (scan_en),
-    .gclk        (second_clk)
+    .gclk        (high_clk)
   );
 
   ulc_clock_gate u_sum_gate (
@@ -129,25 +128,33 @@ module combiner (
 
   // +2: hop registers
   always_ff @(posedge hop_clk) begin
+    take <= read_use;
     for (int remote = 0; remote < 4; remote++) begin
       hop_bin[remote][0] <= cmb_bin0[remote];
       hop_bin[remote][1] <= cmb_bin1[remote];
     end
   end
 
-  // The weights of the antenna in turn are loaded a cycle ahead into
-  // operand registers, so that the multiply stage starts at registers. Bins
-  // take one-hot antenna selects for each remote, also from registers. Bins
-  // of a remote left out of the occasion are zeroed, because its memory was
-  // not read and its read data is stale.
+  // The weight bytes in turn are loaded a cycle ahead into operand
+  // registers, so that the multiply stages start at registers. The low byte
+  // is unsigned and the high byte carries the sign.
   always_comb begin
     for (int remote = 0; remote < 4; remote++) begin
-      next_weight_i[remote] = 16'd0;
-      next_weight_q[remote] = 16'd0;
-      for (int set = 0; set < 3; set++) begin
-        if (read_set == 2'(set)) begin
-          next_weight_i[remote] = valid[1] ? weight_i[set][remote][0] : weight_i[set][remote][1];
-          next_weight_q[remote] = valid[1] ? weight_q[set][remote][0] : weight_q[set][remote][1];
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        set_weight_i[remote][antenna] = 16'd0;
+        set_weight_q[remote][antenna] = 16'd0;
+        for (int set = 0; set < 3; set++) begin
+          if (read_set == 2'(set)) begin
+            set_weight_i[remote][antenna] = weight_i[set][remote][antenna];
+            set_weight_q[remote][antenna] = weight_q[set][remote][antenna];
+          end
+        end
+        if (valid[1]) begin
+          next_byte_i[remote][antenna] = $signed({1'b0, set_weight_i[remote][antenna][7:0]});
+          next_byte_q[remote][antenna] = $signed({1'b0, set_weight_q[remote][antenna][7:0]});
+        end else begin
+          next_byte_i[remote][antenna] = $signed({set_weight_i[remote][antenna][15], set_weight_i[remote][antenna][15:8]});
+          next_byte_q[remote][antenna] = $signed({set_weight_q[remote][antenna][15], set_weight_q[remote][antenna][15:8]});
         end
       end
     end
@@ -155,66 +162,56 @@ module combiner (
 
   always_ff @(posedge operand_clk) begin
     for (int remote = 0; remote < 4; remote++) begin
-      use_weight_i[remote] <= next_weight_i[remote];
-      use_weight_q[remote] <= next_weight_q[remote];
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        byte_i[remote][antenna] <= next_byte_i[remote][antenna];
+        byte_q[remote][antenna] <= next_byte_q[remote][antenna];
+      end
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      take_first <= 4'd0;
-      take_second <= 4'd0;
-    end else begin
-      take_first <= valid[1] ? read_use : 4'd0;
-      take_second <= valid[2] ? read_use : 4'd0;
-    end
-  end
-
+  // the complex product of each bin with a weight byte
   always_comb begin
     for (int remote = 0; remote < 4; remote++) begin
-      bin_real[remote] = (hop_bin[remote][0][23:12] & {12{take_first[remote]}}) | (hop_bin[remote][1][23:12] & {12{take_second[remote]}});
-      bin_imag[remote] = (hop_bin[remote][0][11:0] & {12{take_first[remote]}}) | (hop_bin[remote][1][11:0] & {12{take_second[remote]}});
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        bin_real[remote][antenna] = hop_bin[remote][antenna][23:12];
+        bin_imag[remote][antenna] = hop_bin[remote][antenna][11:0];
+        multiply_real[remote][antenna] = bin_real[remote][antenna] * byte_i[remote][antenna]
+          - bin_imag[remote][antenna] * byte_q[remote][antenna];
+        multiply_imag[remote][antenna] = bin_real[remote][antenna] * byte_q[remote][antenna]
+          + bin_imag[remote][antenna] * byte_i[remote][antenna];
+      end
     end
   end
 
-  // the complex product of each remote, as one tree for each part
-  always_comb begin
+  // +3 and +4: low bytes, then high bytes
+  // Products of a remote left out of the occasion are zeroed, because its
+  // memory was not read and its read data is stale.
+  always_ff @(posedge low_clk) begin
     for (int remote = 0; remote < 4; remote++) begin
-      multiply_real[remote] = bin_real[remote] * use_weight_i[remote] - bin_imag[remote] * use_weight_q[remote];
-      multiply_imag[remote] = bin_real[remote] * use_weight_q[remote] + bin_imag[remote] * use_weight_i[remote];
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        low_real[remote][antenna] <= multiply_real[remote][antenna] & {21{take[remote]}};
+        low_imag[remote][antenna] <= multiply_imag[remote][antenna] & {21{take[remote]}};
+      end
     end
   end
 
-  // +3 and +4: antenna 0, then antenna 1
-  always_ff @(posedge first_clk) begin
+  always_ff @(posedge high_clk) begin
     for (int remote = 0; remote < 4; remote++) begin
-      first_real[remote] <= multiply_real[remote];
-      first_imag[remote] <= multiply_imag[remote];
+      for (int antenna = 0; antenna < 2; antenna++) begin
+        high_real[remote][antenna] <= multiply_real[remote][antenna] & {21{take[remote]}};
+        high_imag[remote][antenna] <= multiply_imag[remote][antenna] & {21{take[remote]}};
+      end
     end
   end
 
-  always_ff @(posedge second_clk) begin
-    for (int remote = 0; remote < 4; remote++) begin
-      second_real[remote] <= multiply_real[remote];
-      second_imag[remote] <= multiply_imag[remote];
-    end
-  end
-
-  always_comb begin
-    for (int remote = 0; remote < 4; remote++) begin
-      term_real[remote][0] = first_real[remote];
-      term_imag[remote][0] = first_imag[remote];
-      term_real[remote][1] = second_real[remote];
-      term_imag[remote][1] = second_imag[remote];
-    end
-  end
-
-  // +5: sums over remotes 0 and 1, and over 2 and 3
+  // +5: full products, summed over remotes 0 and 1, and over 2 and 3
   always_ff @(posedge sum_clk) begin
     for (int pair = 0; pair < 2; pair++) begin
       for (int antenna = 0; antenna < 2; antenna++) begin
-        pair_real[pair][antenna] <= term_real[2 * pair][antenna] + term_real[2 * pair + 1][antenna];
-        pair_imag[pair][antenna] <= term_imag[2 * pair][antenna] + term_imag[2 * pair + 1][antenna];
+        pair_real[pair][antenna] <= ((29'(high_real[2 * pair][antenna]) + 29'(high_real[2 * pair + 1][antenna])) <<< 8)
+          + 29'(low_real[2 * pair][antenna]) + 29'(low_real[2 * pair + 1][antenna]);
+        pair_imag[pair][antenna] <= ((29'(high_imag[2 * pair][antenna]) + 29'(high_imag[2 * pair + 1][antenna])) <<< 8)
+          + 29'(low_imag[2 * pair][antenna]) + 29'(low_imag[2 * pair + 1][antenna]);
       end
     end
   end

@@ -18,6 +18,8 @@ module crg (
 
   logic       half_div;
   logic       quarter_div;
+  logic       half_copy;
+  logic       quarter_copy;
   logic       sync_sample;
   logic       sync_last;
   logic       restart;
@@ -65,6 +67,28 @@ module crg (
     end
   end
 
+  // Logic that needs the phase reads these copies rather than the dividers,
+  // whose flops are clocked ahead of the tree. They run the same sequence
+  // and agree with the dividers once the first restart has run.
+  always_ff @(posedge clk_core) begin
+    if (restart) begin
+      half_copy <= 1'b0;
+      quarter_copy <= quarter_copy & half_copy;
+    end else if (restart_count == 2'd3) begin
+      half_copy <= quarter_copy;
+      quarter_copy <= 1'b0;
+    end else if (restart_count == 2'd2) begin
+      half_copy <= 1'b0;
+      quarter_copy <= 1'b0;
+    end else if (restart_count == 2'd1) begin
+      half_copy <= 1'b1;
+      quarter_copy <= 1'b1;
+    end else begin
+      half_copy <= ~half_copy;
+      quarter_copy <= quarter_copy ^ ~half_copy;
+    end
+  end
+
   ulc_clock_mux u_half_mux (
     .clk_func  (half_div),
     .clk_test  (clk_core),
@@ -80,8 +104,8 @@ module crg (
   );
 
   // first clk_core cycle of each divided cycle, for counting their pulses
-  assign half_phase = half_div;
-  assign quarter_phase = quarter_div & half_div;
+  assign half_phase = half_copy;
+  assign quarter_phase = quarter_copy & half_copy;
 
   // core reset
   ulc_reset_sync #(
@@ -108,7 +132,7 @@ module crg (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       divided_release <= 1'b0;
-    end else if (lock && restart_count == 2'd0 && !quarter_div && half_div) begin
+    end else if (lock && restart_count == 2'd0 && !quarter_copy && half_copy) begin
       divided_release <= 1'b1;
     end
   end

@@ -54,6 +54,12 @@ module occ_tracker (
   logic [3:0]       entry_mask [SETS];
   logic [1:0]       entry_slot [SETS][4];
   logic [15:0]      entry_keep [SETS];
+  logic             received_flag;
+  logic [1:0]       received_set;
+  logic [5:0]       received_tag;
+  logic [3:0]       received_mask;
+  logic [1:0]       received_slot [4];
+  logic [15:0]      received_keep;
   logic             handover_seen;
   logic             handover_new;
 
@@ -167,17 +173,30 @@ module occ_tracker (
     end
   end
 
-  // hand-over from combine_seq, a timed crossing held stable for far
-  // longer than a clk_quarter cycle
-  assign handover_new = handover_flag != handover_seen;
+  // hand-over from combine_seq
+  // The flag and its held data are registered before any logic reads them.
+  // A zero-delay simulation takes a hand-over made on a clk_quarter edge one
+  // cycle early, which moves only the start of a weight formation that ends
+  // long before its readout.
+  always_ff @(posedge clk_quarter) begin
+    received_set <= handover_set;
+    received_tag <= handover_tag;
+    received_mask <= handover_mask;
+    received_keep <= handover_keep;
+    for (int remote = 0; remote < 4; remote++) begin
+      received_slot[remote] <= handover_slot[remote];
+    end
+  end
+
+  assign handover_new = received_flag != handover_seen;
 
   always_ff @(posedge clk_quarter) begin
     if (handover_new) begin
-      entry_tag[handover_set] <= handover_tag;
-      entry_mask[handover_set] <= handover_mask;
-      entry_keep[handover_set] <= handover_keep;
+      entry_tag[received_set] <= received_tag;
+      entry_mask[received_set] <= received_mask;
+      entry_keep[received_set] <= received_keep;
       for (int remote = 0; remote < 4; remote++) begin
-        entry_slot[handover_set][remote] <= handover_slot[remote];
+        entry_slot[received_set][remote] <= received_slot[remote];
       end
     end
   end
@@ -206,7 +225,7 @@ module occ_tracker (
       found_hit[remote] = 2'd0;
     end
     for (int index = SETS - 1; index >= 0; index--) begin
-      if (complete[index] && !(handover_new && handover_set == 2'(index))) begin
+      if (complete[index] && !(handover_new && received_set == 2'(index))) begin
         found = 1'b1;
         found_index = 2'(index);
         found_srs = entry_tag[index][5];
@@ -245,7 +264,7 @@ module occ_tracker (
   assign root_trial = {2'b00, root, 2'b01};
   assign divide_partial = {remainder[16:0], DIVIDEND_BITS[31 - step]};
 
-  assign replaced = stale || (handover_new && handover_set == current);
+  assign replaced = stale || (handover_new && received_set == current);
 
   // weight formation
   always_ff @(posedge clk_quarter or negedge rst_quarter_n) begin
@@ -255,6 +274,7 @@ module occ_tracker (
       current <= 2'd0;
       stale <= 1'b0;
       used <= 4'd0;
+      received_flag <= 1'b0;
       handover_seen <= 1'b0;
       entry_valid <= '0;
       set_ready <= '0;
@@ -265,7 +285,8 @@ module occ_tracker (
         summary_newer[remote] <= 1'b0;
       end
     end else begin
-      handover_seen <= handover_flag;
+      received_flag <= handover_flag;
+      handover_seen <= received_flag;
       age_count <= age_count + 10'd1;
 
       // A summary lives 1,024 to 2,048 cycles, far longer than an occasion
@@ -339,9 +360,9 @@ module occ_tracker (
         end
       endcase
       if (handover_new) begin
-        entry_valid[handover_set] <= 1'b1;
-        set_ready[handover_set] <= 1'b0;
-        if (phase != IDLE && handover_set == current) begin
+        entry_valid[received_set] <= 1'b1;
+        set_ready[received_set] <= 1'b0;
+        if (phase != IDLE && received_set == current) begin
           stale <= 1'b1;
         end
       end

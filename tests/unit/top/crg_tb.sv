@@ -26,6 +26,8 @@ module crg_tb;
   logic quarter_reset [$];
   logic core_reset [$];
   logic release_flag [$];
+  logic half_mark [$];
+  logic quarter_mark [$];
   int   sync_edges [$];
 
   crg dut (
@@ -61,6 +63,8 @@ module crg_tb;
     quarter_reset.push_back(rst_quarter_n);
     core_reset.push_back(rst_core_n);
     release_flag.push_back(dut.divided_release);
+    half_mark.push_back(half_phase);
+    quarter_mark.push_back(quarter_phase);
     edge_count++;
   end
 
@@ -115,6 +119,15 @@ module crg_tb;
       bit expect_quarter = (index - s) % 4 == 0;
       if (rises(half_level, index) != expect_half) fail($sformatf("%s: clk_half rise %0b at edge %0d, sample at %0d", name, rises(half_level, index), index, s));
       if (rises(quarter_level, index) != expect_quarter) fail($sformatf("%s: clk_quarter rise %0b at edge %0d, sample at %0d", name, rises(quarter_level, index), index, s));
+    end
+  endtask
+
+  // The phase outputs come from copies of the dividers and must mark the
+  // core cycle that begins with each rising edge of their clock.
+  task automatic check_marks(int first, int last);
+    for (int index = first; index <= last; index++) begin
+      if (half_mark[index] !== rises(half_level, index)) fail($sformatf("half_phase %b at edge %0d", half_mark[index], index));
+      if (quarter_mark[index] !== rises(quarter_level, index)) fail($sformatf("quarter_phase %b at edge %0d", quarter_mark[index], index));
     end
   endtask
 
@@ -231,6 +244,8 @@ module crg_tb;
     @(posedge pclk);
     #1;
     if (rst_pclk_n !== 1'b1) fail("pclk reset not released on its second edge");
+
+    check_marks(sync_edges[0] + 4, edge_count - 1);
 
     // shift mode: clocks are clk_core and resets follow their pins
     test_mode = 1'b1;

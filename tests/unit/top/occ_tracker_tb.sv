@@ -195,10 +195,12 @@ module occ_tracker_tb;
           send(remote, tag, slots[remote], 2'b11, 16'hFFFF, 16'hFFFF, 32'h12345678, 32'h9ABCDEF0);
         end
       end
+      // the hand-over is registered before it is read, so the set is
+      // marked as not ready on the second edge
       hand_over(set, tag, mask, slots, keep);
-      if (set_ready[set] !== 1'b0) begin
-        @(negedge clk_quarter);
-      end
+      @(negedge clk_quarter);
+      @(negedge clk_quarter);
+      if (set_ready[set] !== 1'b0) fail($sformatf("occasion %0d: set %0d still ready two edges after its hand-over", occasion, set));
       for (int remote = 0; remote < 4; remote++) begin
         if (remote >= early && mask[remote] && !(missing && remote == 3 - early % 4)) begin
           repeat ($urandom() % 4) @(negedge clk_quarter);

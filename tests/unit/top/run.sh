@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../../.."
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-out=build/rtl_c/unit
+out=${BUILD_DIR:-build}/unit/top
 mkdir -p "$out"
 
 declare -A files
