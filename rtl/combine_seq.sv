@@ -73,7 +73,10 @@ module combine_seq (
   logic            previous_valid;
 
   logic            started;
-  logic            adopted_seq;
+  logic            seq_seen;
+  logic            commit_pending;
+  logic            commit_fresh;
+  logic            adopt_taken;
   logic [15:0]     active_keep;
 
   logic [1:0]      turn;
@@ -188,8 +191,12 @@ module combine_seq (
   assign last_age = taken_time - window_last[hit_index];
   assign included = first_age[13] || first_age <= WINDOW_SPAN;
 
-  // SRS_KEEP of a new commit applies from the occasion that it names
-  assign adopt = cfg_valid && (!started || (cfg_seq != adopted_seq && taken_tag[4:0] == cfg_first_tag));
+  // SRS_KEEP of a new commit applies from the occasion that it names. Each
+  // change of cfg_seq is held as pending, because two loads before that
+  // occasion toggle cfg_seq back to the value it had.
+  assign commit_fresh = commit_pending || cfg_seq != seq_seen;
+  assign adopt = cfg_valid && (!started || (commit_fresh && taken_tag[4:0] == cfg_first_tag));
+  assign adopt_taken = adopt && take_block && window_hit == '0 && !occasion_hit && free_found;
   assign open_keep = adopt ? cfg_srs_keep : active_keep;
 
   // window closing, one a cycle
@@ -235,12 +242,14 @@ module combine_seq (
       member <= 4'd0;
       window_open <= '0;
       started <= 1'b0;
-      adopted_seq <= 1'b0;
+      seq_seen <= 1'b0;
+      commit_pending <= 1'b0;
       active_keep <= 16'h0100;
     end else begin
+      seq_seen <= cfg_seq;
+      commit_pending <= started && commit_fresh && !adopt_taken;
       if (cfg_valid && !started) begin
         started <= 1'b1;
-        adopted_seq <= cfg_seq;
         active_keep <= cfg_srs_keep;
       end
       if (close) begin
@@ -258,7 +267,6 @@ module combine_seq (
           member[turn] <= 1'b1;
           if (adopt) begin
             started <= 1'b1;
-            adopted_seq <= cfg_seq;
             active_keep <= cfg_srs_keep;
           end
         end
