@@ -2,3 +2,5 @@ Run,Commit,Level,Stage reached,WNS (ns),TNS (ns),Hold (ns),Overflow,DRC,Cell are
 R01,9948017,ulc_remote,synthesis,-1.50,n/a,n/a,n/a,n/a,n/a,r01_first_synthesis.rst
 R02,55d6dbf,ulc_remote,GDS,+0.286,0.0,+0.051,0,0,n/a,r02_first_layout.rst
 R02,55d6dbf,huambo_ulc (scratch netlist),GDS,-1.021,n/a,-0.091,784 congested entries,0,n/a,r02_first_layout.rst
+R03,8c4deb7,huambo_ulc,clock tree,+0.638,0.0,-0.035,n/a,n/a,n/a,r03_top_rtl_timing.rst
+R04,9e12541,huambo_ulc (bench),mutants,n/a,n/a,n/a,n/a,n/a,n/a,r04_mutants.rst
