@@ -202,7 +202,10 @@ the synchronizers are not on a chain.
 APB registers
 -------------
 
-Accesses complete without wait states unless stated. A write to a read-only
+Accesses complete without wait states unless stated. A write, and a commit,
+take effect on the clock edge that completes the access (``apb_psel``,
+``apb_penable`` and ``apb_pready`` high); read data is taken at the end of the
+setup phase. A write to a read-only
 register, an access to an address that is not listed, and a write of a
 value that the register refuses complete with ``apb_pslverr`` and have no
 effect. Read-write registers take the byte lanes given by ``apb_pstrb``.

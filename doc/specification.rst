@@ -319,8 +319,9 @@ on the first clk_half edge with ``cfg_valid`` high, adopting the commit at
 once, and accepts a block only if its first bin follows a cycle with the valid
 low.
 
-The divided domains leave reset together, on a clk_core edge on which both
-divided clocks rise, and only once a ``div_sync`` sampled after the release of
+The divided domains leave reset together, through one stage each that the
+synchronized core reset clears, on a clk_core edge on which both divided
+clocks rise, and only once a ``div_sync`` sampled after the release of
 ``rst_n`` has taken effect. A ``div_sync`` during the reset does not count. A ``div_sync`` that finds the dividers in phase changes
 nothing, and one that does not stretches the low phase of the divided clocks
 and never shortens a cycle. The divided clocks rise together on the fourth

@@ -4,6 +4,7 @@ module apb_regs (
   input  logic        datapath_ready,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
+  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [31:0] apb_pwdata,
   input  logic [3:0]  apb_pstrb,
@@ -35,6 +36,7 @@ module apb_regs (
 
   state_t      state;
   logic        start;
+  logic        complete;
   logic        count_ack_pclk;
   logic [31:0] read_value;
   logic        is_count;
@@ -49,7 +51,9 @@ module apb_regs (
   // Responses come from registers, so an access is decoded in its setup
   // phase and completes in its access phase at the earliest. An access
   // already in its access phase when reset ends is taken up the same way.
+  // Writes, commits and counter requests wait for the access phase.
   assign start = apb_psel && !apb_pready && state == IDLE;
+  assign complete = apb_psel && apb_penable && apb_pready;
 
   ulc_sync u_count_ack_sync (
     .clk   (pclk),
@@ -140,14 +144,12 @@ module apb_regs (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
-      commit_start <= 1'b0;
       count_request <= 1'b0;
       count_select <= 4'd0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
-      commit_start <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
@@ -159,7 +161,6 @@ module apb_regs (
                 state <= WAIT_COMMIT;
               end else begin
                 apb_pready <= 1'b1;
-                commit_start <= 1'b1;
               end
             end else if (!apb_pwrite && is_count) begin
               if (!datapath_ready) begin
@@ -187,7 +188,6 @@ module apb_regs (
           end else if (!commit_busy) begin
             state <= IDLE;
             apb_pready <= 1'b1;
-            commit_start <= 1'b1;
           end
         end
         WAIT_COUNT: begin
@@ -202,7 +202,7 @@ module apb_regs (
             apb_pready <= 1'b1;
             apb_prdata <= {16'd0, count_value};
             count_request <= 1'b0;
-          end else if (!count_request && !count_ack_pclk) begin
+          end else if (!count_request && !count_ack_pclk && apb_penable) begin
             count_request <= 1'b1;
           end
         end
@@ -213,6 +213,8 @@ module apb_regs (
     end
   end
 
+  // the commit is taken on the edge that completes its write
+  assign commit_start = complete && apb_pwrite && apb_paddr == 12'h028 && !apb_pslverr;
   assign commit_first_tag = apb_pwdata[4:0];
 
   // configuration registers
@@ -224,7 +226,7 @@ module apb_regs (
       threshold <= 16'h1000;
       srs_length <= 8'hAA;
       srs_keep <= 16'h0100;
-    end else if (start && apb_pwrite && !refused) begin
+    end else if (complete && apb_pwrite && !apb_pslverr) begin
       case (apb_paddr)
         12'h010: roots_lo <= (roots_lo & ~write_mask) | (apb_pwdata & write_mask);
         12'h014: roots_hi <= (roots_hi & ~write_mask) | (apb_pwdata & write_mask);

@@ -137,11 +137,14 @@ module crg (
     end
   end
 
+  // The divided stages are cleared by the core reset rather than the pin.
+  // A simulation that starts with rst_n low then clears them before the
+  // divided clocks first run, and their release is a timed path.
   ulc_reset_sync #(
     .STAGES (1)
   ) u_half_sync (
     .clk        (clk_half),
-    .rst_n      (rst_n),
+    .rst_n      (rst_core_n),
     .d          (divided_release),
     .test_mode  (test_mode),
     .rst_sync_n (rst_half_n)
@@ -151,7 +154,7 @@ module crg (
     .STAGES (1)
   ) u_quarter_sync (
     .clk        (clk_quarter),
-    .rst_n      (rst_n),
+    .rst_n      (rst_core_n),
     .d          (divided_release),
     .test_mode  (test_mode),
     .rst_sync_n (rst_quarter_n)

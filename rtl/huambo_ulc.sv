@@ -149,6 +149,7 @@ module huambo_ulc (
     .datapath_ready   (datapath_ready_pclk),
     .apb_paddr        (apb_paddr),
     .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
     .apb_pwdata       (apb_pwdata),
     .apb_pstrb        (apb_pstrb),

@@ -19,8 +19,14 @@ module ulc_reset_sync #(
     end
   end
 
-  // In the shift mode the reset follows its pin. Written as a gate rather
-  // than a multiplexer, so that the reset is asserted straight from the pin.
-  assign rst_sync_n = (stage[STAGES-1] || test_mode) && rst_n;
+  // In the shift mode the reset follows its pin. The bypass is a kit cell
+  // so that the pin and the last stage meet only there, because synthesis
+  // merges a written gate into the reset logic of every register.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage[STAGES-1]),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

@@ -75,13 +75,6 @@ from = ["presetn"]
 to = ["u_crg.u_pclk_sync.stage"]
 reason = "presetn is asserted asynchronously and released through two flip-flops in pclk"
 
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["rst_n"]
-to = ["u_crg.u_half_sync.stage", "u_crg.u_quarter_sync.stage"]
-reason = "the single divided-domain stages load the core release flag, which is still low when rst_n is released, so that release changes no value"
-
 [[allow]]
 what = "unread_input"
 names = ["apb_pprot"]

@@ -106,6 +106,7 @@ module config_tb;
     .datapath_ready   (datapath_ready_pclk),
     .apb_paddr        (paddr),
     .apb_psel         (psel),
+    .apb_penable      (penable),
     .apb_pwrite       (pwrite),
     .apb_pwdata       (pwdata),
     .apb_pstrb        (pstrb),
@@ -178,6 +179,32 @@ module config_tb;
   function automatic config_t core_copy();
     return '{cfg_roots, cfg_win_len, cfg_thr_scale, cfg_srs_len, cfg_srs_keep, cfg_first_tag};
   endfunction
+
+  // APB effects
+  // A register write, a commit or a counter request may only follow a pclk
+  // edge that ends an access phase, and a write or commit only one that also
+  // completes it. Values before the edge are read ahead of the DUT's updates.
+  logic [108:0] registers_before;
+  logic         access_before;
+  logic         complete_before;
+  logic         request_before;
+  int           register_changes = 0;
+
+  always @(posedge pclk) begin
+    registers_before = {roots, window, threshold, srs_length, srs_keep};
+    access_before = psel && penable;
+    complete_before = psel && penable && pready;
+    request_before = count_request;
+    if (commit_start === 1'b1 && !complete_before) fail("commit taken outside the completion of an access");
+    #0.5;
+    if (rst_pclk_n === 1'b1 && {roots, window, threshold, srs_length, srs_keep} !== registers_before) begin
+      register_changes++;
+      if (!complete_before) fail("registers changed on an edge that completes no access");
+    end
+    if (rst_pclk_n === 1'b1 && count_request === 1'b1 && request_before === 1'b0 && !access_before) begin
+      fail("counter request raised outside an access phase");
+    end
+  end
 
   // one APB4 transfer; the wait count is the number of access cycles with
   // pready low
@@ -543,6 +570,8 @@ module config_tb;
 
     $display("%0d accesses checked, %0d cut commits loaded and %0d lost", checks, loaded_count, lost_count);
     $display("longest counter read: %0d wait states", longest_count_read);
+    $display("%0d register changes checked against the access phase", register_changes);
+    if (register_changes == 0) fail("no register change was seen by the access phase check");
     if (errors == 0) begin
       $display("PASS config_tb");
       $finish;

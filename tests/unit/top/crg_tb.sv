@@ -4,8 +4,8 @@ module crg_tb;
 
   logic clk_core = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b1;
-  logic presetn = 1'b1;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
   logic div_sync = 1'b0;
   logic test_mode = 1'b0;
   wire  clk_half;
@@ -136,11 +136,14 @@ module crg_tb;
     int first;
     int release_edge;
 
-    // power-up with both resets asserted and an unknown divider phase
-    #1;
-    rst_n = 1'b0;
-    presetn = 1'b0;
-    repeat (6) @(negedge clk_core);
+    // Power-up with both resets low from the start and an unknown divider
+    // phase. No reset pin has an edge here, and every reset must still be
+    // asserted before the divided clocks run. A two-state simulator starts
+    // the stages at random values and can miss this.
+    repeat (3) @(negedge clk_core);
+    if (rst_core_n !== 1'b0 || rst_half_n !== 1'b0 || rst_quarter_n !== 1'b0) fail("a datapath reset is not asserted at power-up");
+    if (rst_pclk_n !== 1'b0 || datapath_ready_pclk !== 1'b0) fail("a pclk reset is not asserted at power-up");
+    repeat (3) @(negedge clk_core);
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (9) @(negedge clk_core);
