@@ -4,3 +4,4 @@ R02,55d6dbf,ulc_remote,GDS,+0.286,0.0,+0.051,0,0,n/a,r02_first_layout.rst
 R02,55d6dbf,huambo_ulc (scratch netlist),GDS,-1.021,n/a,-0.091,784 congested entries,0,n/a,r02_first_layout.rst
 R03,8c4deb7,huambo_ulc,clock tree,+0.638,0.0,-0.035,n/a,n/a,n/a,r03_top_rtl_timing.rst
 R04,9e12541,huambo_ulc (bench),mutants,n/a,n/a,n/a,n/a,n/a,n/a,r04_mutants.rst
+R05,4c92602,ulc_remote,sign-off,+0.216,0.0,+0.055,0,0,760529,r05_ulc_remote_signoff.rst
