@@ -6,7 +6,7 @@ west edge of the die, with the top's own logic (``huambo_ulc``) in a narrow
 column on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
-every object by query. The figures below are from run R03 of the run table,
+every object by query. The figures below are from run R05 of the run table,
 at the slow corner with 5% on-chip variation unless stated.
 
 Partition
@@ -39,7 +39,7 @@ m, c, t, w                             3.78, 20, 10, 300 um
 Core (229 rows)                        2,626.08 x 865.62 um
 Partition die                          2,633.76 x 873.18 um
 Measured starting utilization          61.91%
-Utilization after routing              67.9%
+Utilization after routing              68.0%
 ====================================== ==================
 
 Memories
@@ -74,7 +74,9 @@ Pins
 The west ports (``west_bin0``, ``west_bin1``, ``west_valid``, ``west_tag``)
 are on the west edge and every other signal port on the east edge, all on
 Metal3. The three clock ports stand at the middle of the east edge, 6.72 um
-apart, where the top's clock trunks end.
+apart, where the top's clock trunks end. Every other port meets a buffer
+before any logic, except the test controls, which are constant in each
+mode.
 
 Top
 ---
@@ -82,11 +84,12 @@ Top
 Outline and partition column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top reads the partition's abstract and places the four copies against
-the west core edge in one column, with the remaining height shared out as
-equal channels. The column of the top's own logic lies east of them, and the
-rows beside and between the partitions are blocked, so that no top cell
-stands where it could only be reached through a partition.
+The top reads the partition's abstract and places the four copies in one
+column along the west core edge, behind a strip of rows for the west ports'
+buffers, with the remaining height shared out as equal channels. The column
+of the top's own logic lies east of them, and the rows beside and between
+the partitions are blocked, so that no top cell stands where it could only
+be reached through a partition.
 
 ============================== ===============================
 Quantity                       Value
@@ -94,8 +97,9 @@ Quantity                       Value
 Die                            3,026.88 x 3,632.16 um
 Height over width              1.200
 Top core margin                10.08 um
+Port strip west of partitions  10.08 um
 Channels between partitions    22.68 um
-Top's column                   333 um wide, full core height
+Top's column                   323 um wide, full core height
 Partition orientation          R0 (all four)
 ============================== ===============================
 
@@ -108,13 +112,13 @@ Pins
 ~~~~
 
 Each west pin stands level with the partition pin that it feeds, on the same
-layer, so that the two join with a straight wire across the 10 um margin.
-The partition blocks every layer over its area, so that margin cannot carry
-a bus along the edge, and the nets from the west pins stay plain wires. The
-report and APB pins (``rpt_*``, ``apb_*``, ``pclk``, ``presetn``) are on
-the north edge above the column. ``clk_core`` is at the middle of the east
-edge, beside the clock and reset unit, and every other pin is on the east
-edge.
+layer, so that the pin, its buffer in the strip and the partition pin lie on
+one line. The partition blocks every layer over its area, so the strip cannot
+carry a bus along the edge. The report and APB pins (``rpt_*``, ``apb_*``,
+``pclk``, ``presetn``) are on the north edge above the column. ``clk_core`` is
+at the middle of the east edge, beside the clock and reset unit, and every
+other pin is on the east edge. As in the partition, every signal port except
+the test controls meets a buffer first.
 
 The clock dividers and test muxes of ``crg`` are fixed 40 um inside the
 east core edge, in the rows nearest the ``clk_core`` pin, before placement,
@@ -131,13 +135,13 @@ top straps and the default switching activity.
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      9.3 mV (0.86%) VDD,
-          pitch, which are the supply pins, joined to  9.7 mV (0.90%) VSS
+partition TopMetal1 straps of 2.2 um at a 25.2 um      11.7 mV (1.08%) VDD,
+          pitch, which are the supply pins, joined to  10.2 mV (0.94%) VSS
           the rails by via stacks. Metal5 straps of
           2.0 um at a 12 um pitch cross the memories'
           Metal4 supply pins and join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     4.4 mV (0.41%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   13.0 mV (1.20%) VSS
+top       TopMetal1 straps of 2.2 um and TopMetal2     3.5 mV (0.32%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   13.4 mV (1.24%) VSS
           TopMetal2 carries the supply over the whole
           die and joins the partitions' TopMetal1
           pins where it crosses them.
@@ -196,8 +200,9 @@ The memory clock pins are taken off before the trees are built and joined
 afterwards by a short branch of repeaters from a tree net that brings them
 to their registers' mean, or 0.3 ns before it for the bin memories' read
 clocks (``B_CLK`` of ``u_bins0`` and ``u_bins1``), whose read path needs
-that lead (specification, section Bin memory read budget). A branch may
-not delay the other loads of its net by more than 10 ps.
+that lead (specification, section Bin memory read budget). A branch is kept
+off nets whose other loads it would delay by more than 10 ps, wherever
+another net avoids that.
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,42 +216,42 @@ late arrivals from the clock pin, with the late derate.
 Clock        Register Memory   Slow: earliest to   Fast: earliest to
              pins     pins     latest (spread)     latest (spread)
 ============ ======== ======== =================== ===================
-clk_core     14,191   44       2.640 to 3.262      1.143 to 1.464
-                               (0.623)             (0.320)
-clk_half     6,596    8        2.945 to 3.153      1.268 to 1.371
-                               (0.209)             (0.103)
-clk_quarter  3,557    4        2.995 to 3.137      1.279 to 1.351
-                               (0.143)             (0.072)
-pclk         279      0        0.589 to 0.602      0.256 to 0.262
+clk_core     14,192   44       2.661 to 3.123      1.157 to 1.382
+                               (0.462)             (0.226)
+clk_half     6,596    8        2.899 to 3.168      1.254 to 1.400
+                               (0.269)             (0.146)
+clk_quarter  3,557    4        2.875 to 3.178      1.228 to 1.367
+                               (0.303)             (0.138)
+pclk         278      0        0.562 to 0.571      0.245 to 0.250
 ============ ======== ======== =================== ===================
 
-The three datapath clocks together span 2.640 to 3.262 ns at the slow
-corner, so no ratio path sees more than 0.623 ns of skew, and the latest
-sink is 3.262 ns from its pin, against 5.1 ns allowed. The ``clk_core``
+The three datapath clocks together span 2.661 to 3.178 ns at the slow
+corner, so no ratio path sees more than 0.517 ns of skew, and the latest
+sink is 3.178 ns from its pin, against 5.1 ns allowed. The ``clk_core``
 spread includes the bin read clocks, which lead by design. The two divider
 flip-flops are clocked at 0.144 ns and are not sinks of any tree.
 
 ============================== ============ ===============================
 Part of the latest path        Slow (ns)    Notes
 ============================== ============ ===============================
-Pin to partition clock pin     1.39 to 1.61 root, divider and mux for the
+Pin to partition clock pin     1.39 to 1.63 root, divider and mux for the
                                             divided clocks, matching delay
                                             for clk_core, trunk, padding
-Partition pin to its registers 1.47 to 1.55 mean, by clock, including the
+Partition pin to its registers 1.46 to 1.51 mean, by clock, including the
                                             port buffer
-Top's own registers            2.97 to 3.04 mean, by clock
+Top's own registers            2.97 to 3.01 mean, by clock
 ============================== ============ ===============================
 
-Sign-off holds the top's outputs and the partitions' west inputs against
-the mean clock of all registers of the block, with no credit for a shared
-clock path, so the 5% derate acts on the whole 3 ns of clock. Neither level
-sees that alone: at the fast corner the flat timing found the east outputs
-0.044 ns short of hold and the west inputs of ``u_remote2`` 0.020 ns short,
-with each level's own timing met. Each output on a divided clock and each
-west input of a partition therefore gets a delay cell
-(``sg13g2_dlygate4sd2_1``) beside its pin, on top of the margin of the hold
-repair. The flat hold slack is then +0.058 ns at the fast corner and
-+0.175 ns at the slow one.
+Timed flat, the top's outputs and the partitions' west inputs are held
+against the mean clock of all registers of the block, with no credit for a
+shared clock path, so the 5% derate acts on the whole 3 ns of clock. Neither
+level sees that alone, since each times the other by its views. Before the
+fix the flat timing found the east outputs 0.044 ns short of hold at the
+fast corner and the west inputs of ``u_remote2`` 0.020 ns short, with each
+level's own timing met. Each output on a divided clock and each west input
+of a partition therefore gets a delay cell (``sg13g2_dlygate4sd2_1``) beside
+its pin, on top of the margin of the hold repair. The flat hold slack is
+then +0.043 ns at the fast corner and +0.186 ns at the slow one.
 
 Scan
 ----
@@ -275,9 +280,13 @@ What was checked
 ----------------
 
 The floorplan check (``make check-floorplan-ulc_remote`` and
-``check-floorplan-huambo_ulc``) passed at both levels on run R03: starting
+``check-floorplan-huambo_ulc``) passed at both levels on run R05: starting
 utilization, memory rows, orientations and channels, partition column and
 channels, the 1.2 ratio, pin sides, routing layers and the scan chains. The
-router left no markers at either level. The drop figures come from the
-layout tool's own analysis with default activity, not from sign-off, and
-DRC, LVS and the sign-off command were not run on this layout.
+router left no markers at either level. The sign-off command was run with its
+slack, clocks and electrical checks alone, and all three passed at both
+levels, the partition with +0.214 ns of setup and +0.051 ns of hold slack,
+and the top, which times the partition by its views, with +0.847 ns and
++0.093 ns. The drop figures come from the layout tool's own analysis with
+default activity. The other sign-off checks, DRC and LVS among them, were not
+run on this layout.

@@ -29,9 +29,11 @@ ulc_remote.CORE_UTILIZATION := 62
 ulc_remote.CORE_MARGIN := 3.78
 ulc_remote.MACRO_CHANNEL := 20
 ulc_remote.MACRO_HALO_Y := 7.56
-ulc_remote.STRAP_PITCH := 37.8
+ulc_remote.STRAP_PITCH := 25.2
+ulc_remote.PORT_STRIP := 0
 ulc_remote.MAX_ROUTING_LAYER := Metal5
-ulc_remote.CLOCK_ROUTING_LAYERS := Metal2-Metal5
+# clock nets keep to the two layers of least resistance
+ulc_remote.CLOCK_ROUTING_LAYERS := Metal4-Metal5
 # partition: placement and scan
 ulc_remote.PLACE_DENSITY := 0.70
 ulc_remote.SCAN_CHAINS := clk_core:0-11 clk_half:12-14 clk_quarter:15
@@ -43,6 +45,8 @@ ulc_remote.CTS_MAX_SKEW := 0.25
 ulc_remote.EARLY_CLOCK_PINS := *bins*/B_CLK
 ulc_remote.EARLY_CLOCK_LEAD := 0.3
 ulc_remote.DIVIDER_FLOPS :=
+ulc_remote.TRUNK_STEP :=
+ulc_remote.CTS_BUFFER_DISTANCE :=
 # partition: routing
 ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
 
@@ -51,6 +55,8 @@ huambo_ulc.CORE_MARGIN := $(TOP_CORE_MARGIN)
 huambo_ulc.MACRO_CHANNEL := 40
 huambo_ulc.MACRO_HALO_Y := 7.56
 huambo_ulc.STRAP_PITCH := 75.6
+# rows west of the partitions for the west ports' buffers
+huambo_ulc.PORT_STRIP := 10.08
 huambo_ulc.MAX_ROUTING_LAYER := TopMetal1
 # clock trunks run the column's length on the thick upper layers
 huambo_ulc.CLOCK_ROUTING_LAYERS := Metal4-TopMetal1
@@ -66,14 +72,17 @@ huambo_ulc.CTS_MAX_SKEW := 0.25
 huambo_ulc.EARLY_CLOCK_PINS :=
 huambo_ulc.EARLY_CLOCK_LEAD := 0
 huambo_ulc.DIVIDER_FLOPS := u_crg.half_div* u_crg.quarter_div*
+# On TopMetal1 a strong buffer still gives a sharp edge 900 um away.
+huambo_ulc.TRUNK_STEP := 900
+huambo_ulc.CTS_BUFFER_DISTANCE := 1000
 # top: routing
 huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
 
 SHARED_SETTINGS := DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN
-LEVEL_SETTINGS := CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+LEVEL_SETTINGS := CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
   PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
-  ROUTING_ADJUSTMENTS
+  TRUNK_STEP CTS_BUFFER_DISTANCE ROUTING_ADJUSTMENTS
 
 # layout views for the GDS merge
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -100,17 +109,17 @@ level_env = FLOW_DIR=$(abspath $(FLOW_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) NUM_COR
 # earlier inputs. Settings that every stage reads belong to the floorplan.
 stage_files.floorplan = $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/stage.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
   $(FLOW_DIR)/$(1)/power.tcl $($(1).NETLIST) $($(1).SDC)
-stage_files.place = $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/common/scan.tcl
+stage_files.place = $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.cts = $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.route = $(FLOW_DIR)/$(1)/route.tcl
 stage_files.finish = $(FLOW_DIR)/$(1)/finish.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.abstract = $(FLOW_DIR)/common/abstract.tcl
 stage_files.eco = $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/common/eco.tcl $(ECO_SCRIPT)
 stage_settings.floorplan = DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS TOP_COLUMN_WIDTH TOP_ASPECT_RATIO \
-  TOP_CORE_MARGIN CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH MAX_ROUTING_LAYER \
+  TOP_CORE_MARGIN CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER \
   CLOCK_ROUTING_LAYERS
-stage_settings.place = PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH
-stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
+stage_settings.place = PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH SETUP_SLACK_MARGIN
+stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS TRUNK_STEP CTS_BUFFER_DISTANCE \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 stage_settings.finish =
@@ -205,6 +214,28 @@ picture-$(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb
 	@echo "$(BUILD_DIR)/$(1)/reports/$(2).png"
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,floorplan place cts route finish,$(eval $(call picture_run,$(level),$(stage)))))
+
+# a small picture of each finished level, for the README
+define small_picture
+$(BUILD_DIR)/$(1)/$(1).png: $(BUILD_DIR)/$(1)/finish.odb $(FLOW_DIR)/scripts/picture.tcl
+	@env $(call level_env,$(1)) STAGE=finish PICTURE_FILE=$$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  $(VIEWER) $(abspath $(FLOW_DIR))/scripts/picture.tcl > $(BUILD_DIR)/$(1)/reports/picture.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/reports/picture.log; exit 1; }
+	@echo "$$@"
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call small_picture,$(level))))
+.PHONY: pictures
+pictures: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/$(level).png)
+
+# clock arrival at every sink through both levels, from the routed netlists
+# and their extracted parasitics, one session for each corner
+.PHONY: flat-clocks
+flat-clocks: $(BUILD_DIR)/huambo_ulc/finish.odb $(BUILD_DIR)/ulc_remote/finish.odb
+	@for corner in slow fast; do \
+	  env $(call level_env,huambo_ulc) CORNERS=$$corner $(PNR) -threads $(NUM_CORES) \
+	    $(abspath $(FLOW_DIR))/scripts/flat_clocks.tcl > $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.log; exit 1; }; \
+	  cat $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.rpt; done
 
 $(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/finish.odb $(FLOW_DIR)/scripts/merge_gds.py
 	@env $(call level_env,$*) $(KLAYOUT) -b -r $(FLOW_DIR)/scripts/merge_gds.py \

@@ -6,11 +6,16 @@ proc pin_arrival {pin} {
   return [expr {double($value)}]
 }
 
+# all_registers -clock also returns the registers of the clocks generated
+# from this one, so each pin is kept only if this clock reaches it.
 proc register_clock_pins {clock} {
   set result {}
   foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {![[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {$clock in [lmap pin_clock [get_property $pin clocks] {get_property $pin_clock name}]} {
       lappend result [get_full_name $pin]
     }
   }
@@ -127,64 +132,90 @@ proc net_driver_arrival {net} {
   return [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
 }
 
-# A pin that must lead the registers is taken off the tree before it is built
-# and joined afterwards, through a buffer at the pin, to the tree net that
-# brings it closest to its target without passing it, or else the earliest.
-proc hang_early_pin {pin root target} {
+proc load_pin_names {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $names
+}
+
+# A pin taken off the tree before it was built is joined to it afterwards by
+# a branch of repeaters whose first cell stands beside the driver of a tree
+# net, so that the net gains one input and its other loads keep their time.
+# The net is the one that brings the pin closest to its target without
+# passing it, or else the earliest, and the rest of the way is padded at the
+# head of the branch. Nets that already drive the fanout limit of 8 are left
+# out, and so are nets whose other loads the branch would delay by over
+# 10 ps while another net is free of that.
+proc hang_pin {pin root target} {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   set location [location_of_iterm $iterm]
-  set trials {}
+  set candidates {}
   foreach net [tree_nets $root] {
-    if {[llength [$net getITerms]] >= 8} {
+    set driver [$net getFirstOutput]
+    if {[llength [$net getITerms]] > 8 || $driver eq "NULL"} {
       continue
     }
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set from [location_of_iterm $driver]
-    } else {
-      set from [location_of_iterm [lindex [$net getITerms] 0]]
-    }
+    set from [location_of_iterm $driver]
     set distance [expr {abs([lindex $from 0] - [lindex $location 0]) + abs([lindex $from 1] - [lindex $location 1])}]
-    lappend trials [list [expr {[net_driver_arrival $net] + 0.0004 * $distance + 0.1}] $net]
+    set estimate [expr {[net_driver_arrival $net] + 0.0002 * $distance + 0.25}]
+    lappend candidates [list [expr {abs($estimate - $target)}] $net]
   }
   set best ""
   set best_arrival 0.0
   set earliest ""
   set earliest_arrival 0.0
-  set tried 0
-  set trials [lsort -real -decreasing -index 0 $trials]
-  foreach trial [concat [lrange $trials end-1 end] $trials] {
-    if {[lindex $trial 0] > $target + 0.1 && $tried >= 2} {
-      continue
+  set gentlest ""
+  set gentlest_delay 0.0
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
+    set net [lindex $candidate 1]
+    set siblings {}
+    foreach name [load_pin_names $net] {
+      dict set siblings $name [pin_arrival $name]
     }
-    $iterm connect [lindex $trial 1]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location $location \
-      -buffer_name clock_early -net_name clock_early]
+    set cells [build_trunk $pin $net 600.0]
+    detailed_placement
     estimate_parasitics -placement
     set arrival [pin_arrival $pin]
-    remove_buffers [list $buffer]
+    set delayed 0.0
+    dict for {name before} $siblings {
+      set delayed [expr {max($delayed, [pin_arrival $name] - $before)}]
+    }
+    remove_buffers $cells
     $iterm disconnect
+    if {$gentlest eq "" || $delayed < $gentlest_delay} {
+      set gentlest $net
+      set gentlest_delay $delayed
+    }
+    if {$delayed > 0.01} {
+      continue
+    }
     if {$arrival <= $target && ($best eq "" || $arrival > $best_arrival)} {
-      set best [lindex $trial 1]
+      set best $net
       set best_arrival $arrival
     }
     if {$earliest eq "" || $arrival < $earliest_arrival} {
-      set earliest [lindex $trial 1]
+      set earliest $net
       set earliest_arrival $arrival
     }
-    if {[incr tried] == 10} {
-      break
-    }
+  }
+  if {$best eq "" && $earliest eq ""} {
+    puts [format "clock: every tree net tried delays its other loads, %s least by %.3f" \
+      [$gentlest getName] $gentlest_delay]
+    set earliest $gentlest
   }
   if {$best eq ""} {
     puts [format "clock: no tree net brings %s to %.3f, the earliest gives %.3f" $pin $target $earliest_arrival]
     set best $earliest
   }
-  $iterm connect $best
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location $location \
-    -buffer_name clock_early -net_name clock_early
-  pad_pin_to $pin $target
-  puts [format "clock: %s joined at %s, arrival %.3f for %.3f" $pin [$best getName] [pin_arrival $pin] $target]
+  set cells [build_trunk $pin $best 600.0]
+  detailed_placement
+  pad_pin_to "[get_full_name [lindex $cells end]]/A" $target $pin
+  puts [format "clock: %s joined at %s by %d repeaters, arrival %.3f for %.3f" $pin [$best getName] \
+    [llength $cells] [pin_arrival $pin] $target]
 }
 
 proc net_source_location {net} {
@@ -198,19 +229,21 @@ proc net_source_location {net} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# A trunk of repeaters, a step apart on the straight way from the root net's
-# driver to the pin, so that a far pin gets a sharp edge. Returns its cells.
+# A trunk of repeaters from the root net's driver to the pin, the first
+# beside the driver and the last beside the pin, so that no stretch of it is
+# longer than a step and a far pin gets a sharp edge. Returns its cells,
+# from the pin back to the root.
 proc build_trunk {pin root step} {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   $iterm connect $root
   lassign [net_source_location $root] x0 y0
   lassign [location_of_iterm $iterm] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / $step)))}]
+  set count [expr {max(2, int(ceil($length / $step)) + 1)}]
   set cells {}
   set load [get_pins $pin]
   for {set index 0} {$index < $count} {incr index} {
-    set share [expr {double($index) / $count}]
+    set share [expr {double($index) / ($count - 1)}]
     set location [list [expr {$x1 + ($x0 - $x1) * $share}] [expr {$y1 + ($y0 - $y1) * $share}]]
     set cell [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $load -location $location \
       -buffer_name clock_trunk -net_name clock_trunk]
@@ -220,13 +253,38 @@ proc build_trunk {pin root step} {
   return $cells
 }
 
-# Mean arrival of the registers and the arrival of every block clock pin, for
-# each clock. The spread counts the block pins too.
+# A strong buffer right behind a net's driver takes over all its loads.
+proc insert_root {net name} {
+  lassign [net_source_location $net] x y
+  lassign [core_box] x0 y0 x1 y1
+  set x [expr {min(max($x, $x0 + 5), $x1 - 10)}]
+  set y [expr {min(max($y, $y0 + 5), $y1 - 5)}]
+  set sta_net [get_nets [$net getName]]
+  set cell [insert_buffer -buffer_cell sg13g2_buf_16 -net $sta_net -location [list $x $y] \
+    -buffer_name $name -net_name $name]
+  return $cell
+}
+
+# Matching delay in front of a group of loads: a strong buffer drives the
+# loads and small buffers ahead of it, all at one place, add the delay. The
+# wire between them stays short, so routing barely moves the delay.
+proc pad_group {pins target measured} {
+  estimate_parasitics -placement
+  if {$target - [mean_arrival $measured] < 0.04} {
+    return 0
+  }
+  set iterm [sta::sta_to_db_pin [get_pins [lindex $pins 0]]]
+  set driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pins] \
+    -location [location_of_iterm $iterm] -buffer_name clock_pad -net_name clock_pad]
+  detailed_placement
+  return [expr {1 + [pad_pin_to "[get_full_name $driver]/A" $target $measured]}]
+}
+
 # Repairs keep the balanced trees as they stand.
 proc hold_clock_trees {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(clkbuf_|clkload|clock_trunk|clock_pad|clock_early|divider_clock)} [$inst getName]]} {
+    if {[regexp {^(clkbuf_|clkload|clock_trunk|clock_pad|clock_root|divided_root)} [$inst getName]]} {
       set_dont_touch [get_cells [$inst getName]]
       incr count
     }
@@ -234,6 +292,8 @@ proc hold_clock_trees {} {
   return $count
 }
 
+# Mean arrival of the registers and the arrival of every block clock pin, for
+# each clock. The spread counts the block pins too.
 proc report_clock_sinks {file} {
   set out [open $file w]
   foreach clock [all_clocks] {

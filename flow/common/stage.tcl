@@ -215,3 +215,22 @@ proc report_worst_paths {stage count} {
     -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/$stage.setup.rpt
   report_checks -path_delay min -group_path_count $count -digits 3 > $::env(REPORTS_DIR)/$stage.hold.rpt
 }
+
+# A delay cell beside each port pin, between the pin and all that it drives
+# or that drives it. The cells are kept through the repairs.
+proc delay_ports {ports cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [core_box] x0 y0 x1 y1
+  set count 0
+  foreach port $ports {
+    set box [[$block findBTerm [get_full_name $port]] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0 / $dbu, $x0 + 5), $x1 - 5)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0 / $dbu, $y0 + 5), $y1 - 5)}]
+    set inst [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] -location [list $x $y] \
+      -buffer_name port_delay -net_name port_delay]
+    set_dont_touch $inst
+    incr count
+  }
+  return $count
+}

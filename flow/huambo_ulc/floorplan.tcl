@@ -24,13 +24,15 @@ set part_width [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
 
 # outline
-# The partitions stand in a column on the west edge, with the top's own logic
-# in a column beside them, and the die is 1.2 times as tall as it is wide.
-# Height left over is shared out between the channels and the column's ends.
+# The partitions stand in a column on the west edge, behind a strip of rows
+# for the west ports' buffers, with the top's own logic in a column beside
+# them, and the die is 1.2 times as tall as it is wide. Height left over is
+# shared out between the channels and the column's ends.
 set channel $::env(MACRO_CHANNEL)
 set margin $::env(CORE_MARGIN)
 set aspect $::env(TOP_ASPECT_RATIO)
-set core_width [expr {$part_width + $channel + $::env(TOP_COLUMN_WIDTH)}]
+set strip $::env(PORT_STRIP)
+set core_width [expr {$strip + $part_width + $channel + $::env(TOP_COLUMN_WIDTH)}]
 set core_height [expr {4 * $part_height + 3 * $channel}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -70,27 +72,39 @@ if {$gap > $channel} {
 set y [expr {$y1 - $gap}]
 foreach inst $remotes {
   set y [expr {$y - $part_height}]
-  place_macro -macro_name [$inst getName] -location [list $x0 [expr {round($y / 0.42) * 0.42}]] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list [expr {$x0 + $strip}] [expr {round($y / 0.42) * 0.42}]] \
+    -orientation R0 -exact
   $inst setPlacementStatus FIRM
   set y [expr {$y - $gap}]
 }
-set column_x [expr {$x0 + $part_width + $channel}]
-cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y [expr {$gap / 2.0}]
+set column_x [expr {$x0 + $strip + $part_width + $channel}]
+cut_rows -halo_width_x 1.92 -halo_width_y [expr {$gap / 2.0}]
 
-# The top's logic keeps to its column, so the rows beside and between the
-# partitions are blocked.
+# The top's logic keeps to its column and the port strip, so the rows beside
+# and between the partitions are blocked.
 set block [ord::get_db_block]
-odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+odb::dbBlockage_create $block [expr {round(($x0 + $strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
   [expr {round($column_x * $dbu)}] [expr {round($y1 * $dbu)}]
 
 # pins
-# West pins face their partition, the report and APB pins sit on the north
-# edge above the column, and the rest on the east edge with clk_core at its
-# middle, beside crg.
+# Each west pin stands level with its partition's own pin, on the same
+# layer, so that it meets its buffer in the strip and the partition pin on a
+# straight line. The partition covers its whole area on every layer, so the
+# strip cannot carry the west bus along the edge. The report and APB pins sit
+# on the north edge above the column, and the rest on the east edge with
+# clk_core at its middle, beside crg.
 foreach inst $remotes index {0 1 2 3} {
-  set low [expr {[[$inst getBBox] yMin] / double($dbu)}]
-  set high [expr {[[$inst getBBox] yMax] / double($dbu)}]
-  set_io_pin_constraint -region left:$low-$high -pin_names [get_ports "west${index}_*"]
+  foreach port [get_ports "west${index}_*"] {
+    set name [get_property $port name]
+    set iterm [$inst findITerm [string map [list "west${index}_" west_] $name]]
+    if {$iterm eq "NULL"} {
+      error "$name has no partition pin to face"
+    }
+    set box [$iterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
+    place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size $size -force_to_die_boundary
+  }
 }
 set north {}
 set east {}

@@ -5,7 +5,9 @@ set_routing_adjustments
 global_route -congestion_report_file $::env(REPORTS_DIR)/route.congestion.rpt
 set overflow [count_lines $::env(REPORTS_DIR)/route.congestion.rpt "*violation type*"]
 
+# slew and load limits on the routes' own wires, long reset nets mostly
 estimate_parasitics -global_routing
+repair_design
 repair_antennas sg13g2_antennanp -ratio_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -2,24 +2,34 @@ source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_DIR)/common/clocks.tcl
 load_stage place
 
-# The bin memories' read clocks must lead the registers, so they stay off the
-# tree while it is built.
-set early_pins {}
-foreach inst [block_instances] {
-  foreach iterm [$inst getITerms] {
-    set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {[matches_any $name $::env(EARLY_CLOCK_PINS)] && [$iterm getNet] ne "NULL"} {
-      set port [[lindex [[$iterm getNet] getBTerms] 0] getName]
-      lappend early_pins [list $name $port]
-      $iterm disconnect
-    }
+# memory clock pins
+# The tree builder ends memory clocks on its first branches, so every memory
+# clock pin stays off the tree while it is built and is joined to it
+# afterwards at the depth that matches its registers. The bin memories' read
+# clocks must lead the registers, and are joined that much earlier.
+set memory_pins {}
+foreach clock {clk_core clk_half clk_quarter} {
+  foreach pin [block_clock_pins $clock] {
+    set lead [expr {[matches_any $pin $::env(EARLY_CLOCK_PINS)] ? $::env(EARLY_CLOCK_LEAD) : 0.0}]
+    lappend memory_pins [list $pin $clock [[sta::sta_to_db_pin [get_pins $pin]] getNet] $lead]
   }
+}
+foreach item $memory_pins {
+  [sta::sta_to_db_pin [get_pins [lindex $item 0]]] disconnect
 }
 
 set ::cts_options {}
 run_hook cts
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {*}$::cts_options
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {*}$::cts_options
+
+# A strong buffer at each clock port keeps the port's own net short, so the
+# partition loads the top's trunk with one input and its latency hardly
+# moves with the edge that arrives.
+foreach clock {clk_core clk_half clk_quarter} {
+  insert_root [[[ord::get_db_block] findBTerm $clock] getNet] clock_root
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_sinks $::env(REPORTS_DIR)/cts.tree.rpt
@@ -42,20 +52,10 @@ foreach clock $clocks {
   puts [format "clock: %s registers at %.3f, %d cells at the root" $clock [dict get $means $clock] $added]
 }
 
-# memory clock pins
-# The tree ends memory clocks on its first branches, so each is padded to the
-# mean of its registers.
-foreach clock $clocks {
-  set mean [mean_arrival [register_clock_pins $clock]]
-  foreach pin [block_clock_pins $clock] {
-    pad_pin_to $pin $mean
-  }
-}
-foreach item $early_pins {
-  lassign $item pin port
-  set mean [mean_arrival [register_clock_pins $port]]
-  set root [[[ord::get_db_block] findBTerm $port] getNet]
-  hang_early_pin $pin $root [expr {$mean - $::env(EARLY_CLOCK_LEAD)}]
+# memory clock pins back on the tree
+foreach item $memory_pins {
+  lassign $item pin clock root lead
+  hang_pin $pin $root [expr {[mean_arrival [register_clock_pins $clock]] - $lead}]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -69,6 +69,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# west input hold
+# Timed flat, the west inputs are held against the mean clock of all
+# registers of the block, with no credit for a shared clock path, and the
+# partition's own registers can sit 0.1 ns behind that mean. Each west input
+# therefore gets a delay cell beside its pin on top of the margin of the
+# hold repair.
+puts "clock: [delay_ports [get_ports west_*] sg13g2_dlygate4sd2_1] west inputs with a delay cell"
 detailed_placement
 check_placement
 

@@ -11,10 +11,19 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 stitch_scan_chains
 global_placement -incremental -density $::env(PLACE_DENSITY)
 
+# Every signal port meets a buffer first, the scan ports too, so this waits
+# for the chains.
+buffer_ports -buffer_cell sg13g2_buf_2
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# long nets that the slew repair buffered with small cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
 check_placement
 
 estimate_parasitics -placement
