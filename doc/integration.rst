@@ -11,21 +11,21 @@ Hand-off views
 ``make handoff`` builds every level and collects the views of the top in
 ``build/handoff/``.
 
-============================ ==================================================
-View                         Contents
-============================ ==================================================
-``huambo_ulc.gds``           the merged layout, partitions and memories included
-``huambo_ulc.lef``           the abstract, with pins, obstructions and the
-                             TopMetal2 supply straps
-``huambo_ulc_{slow,typ,fast}.lib``  timing views, one corner each
-``huambo_ulc.v``             the final netlist of the top
-``ulc_remote.v``             the final netlist of the partition
-``huambo_ulc.spef``,         extracted parasitics of the top and of the
-``ulc_remote.spef``          partition (read the latter with ``-path`` for each
-                             instance)
-``huambo_ulc.func.sdc``,     the constraints of the functional and the shift
-``huambo_ulc.shift.sdc``     mode
-============================ ==================================================
+================================== ==================================================
+View                               Contents
+================================== ==================================================
+``huambo_ulc.gds``                 the merged layout, partitions and memories included
+``huambo_ulc.lef``                 the abstract, with pins, obstructions and the
+                                   TopMetal2 supply straps
+``huambo_ulc_{slow,typ,fast}.lib`` timing views, one corner each
+``huambo_ulc.v``                   the final netlist of the top
+``ulc_remote.v``                   the final netlist of the partition
+``huambo_ulc.spef``,               extracted parasitics of the top and of the
+``ulc_remote.spef``                partition (read the latter with ``-path`` for each
+                                   instance)
+``huambo_ulc.func.sdc``,           the constraints of the functional and the shift
+``huambo_ulc.shift.sdc``           mode
+================================== ==================================================
 
 Clocks
 ------

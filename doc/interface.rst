@@ -11,14 +11,14 @@ specification.
 Clocks and resets
 -----------------
 
-========== =========== =========== ==========================================
-Clock      Period (ns) Source      Phase
-========== =========== =========== ==========================================
-clk_core   7.692       pin         reference
-clk_half   15.384      ``crg``     rises with every second clk_core edge
-clk_quarter 30.768     ``crg``     rises with every fourth clk_core edge
-pclk       20.0        pin         asynchronous to the others
-========== =========== =========== ==========================================
+=========== =========== =========== ==========================================
+Clock       Period (ns) Source      Phase
+=========== =========== =========== ==========================================
+clk_core    7.692       pin         reference
+clk_half    15.384      ``crg``     rises with every second clk_core edge
+clk_quarter 30.768      ``crg``     rises with every fourth clk_core edge
+pclk        20.0        pin         asynchronous to the others
+=========== =========== =========== ==========================================
 
 After ``div_sync`` the divided clocks rise together on a clk_core edge, and
 every later rising edge of clk_quarter is also a rising edge of clk_half.
@@ -35,38 +35,38 @@ resets. The reset of one domain alone is described in the specification under
 Top level ``huambo_ulc``
 ------------------------
 
-======================== ==== ===== =========== ==================================
-Port                     Dir  Width Clock       Use
-======================== ==== ===== =========== ==================================
-clk_core                 in   1                 core clock
-pclk                     in   1                 APB clock
-rst_n                    in   1     async       block reset
-presetn                  in   1     async       APB reset
-div_sync                 in   1     clk_core    divider restart, one cycle or more
-west0_bin0 .. west3_bin0 in   24    clk_half    remote r, antenna 0 bin
-west0_bin1 .. west3_bin1 in   24    clk_half    remote r, antenna 1 bin
-west0_valid .. west3_valid in 1     clk_half    bin pair valid
-west0_tag .. west3_tag   in   6     clk_half    occasion tag of the bins
-east_bin0, east_bin1     out  24    clk_half    combined antenna-port streams
-east_valid               out  1     clk_half    combined bin pair valid
-east_tag                 out  6     clk_half    tag of the occasion being sent
-rpt_data                 out  48    clk_quarter detection report
-rpt_valid                out  1     clk_quarter report valid
-rpt_ready                in   1     clk_quarter report accepted
-apb_paddr                in   12    pclk        byte address
-apb_psel, apb_penable    in   1     pclk        APB4 control
-apb_pwrite               in   1     pclk
-apb_pwdata               in   32    pclk
-apb_pstrb                in   4     pclk        byte lanes of a write
-apb_pprot                in   3     pclk        ignored
-apb_prdata               out  32    pclk
-apb_pready               out  1     pclk
-apb_pslverr              out  1     pclk
-test_mode                in   1     static      0 in the functional mode
-scan_en                  in   1     static      0 in the functional mode
-scan_in                  in   18    scan clock  chain inputs
-scan_out                 out  18    scan clock  chain outputs
-======================== ==== ===== =========== ==================================
+========================== ==== ===== =========== ==================================
+Port                       Dir  Width Clock       Use
+========================== ==== ===== =========== ==================================
+clk_core                   in   1                 core clock
+pclk                       in   1                 APB clock
+rst_n                      in   1     async       block reset
+presetn                    in   1     async       APB reset
+div_sync                   in   1     clk_core    divider restart, one cycle or more
+west0_bin0 .. west3_bin0   in   24    clk_half    remote r, antenna 0 bin
+west0_bin1 .. west3_bin1   in   24    clk_half    remote r, antenna 1 bin
+west0_valid .. west3_valid in   1     clk_half    bin pair valid
+west0_tag .. west3_tag     in   6     clk_half    occasion tag of the bins
+east_bin0, east_bin1       out  24    clk_half    combined antenna-port streams
+east_valid                 out  1     clk_half    combined bin pair valid
+east_tag                   out  6     clk_half    tag of the occasion being sent
+rpt_data                   out  48    clk_quarter detection report
+rpt_valid                  out  1     clk_quarter report valid
+rpt_ready                  in   1     clk_quarter report accepted
+apb_paddr                  in   12    pclk        byte address
+apb_psel, apb_penable      in   1     pclk        APB4 control
+apb_pwrite                 in   1     pclk
+apb_pwdata                 in   32    pclk
+apb_pstrb                  in   4     pclk        byte lanes of a write
+apb_pprot                  in   3     pclk        ignored
+apb_prdata                 out  32    pclk
+apb_pready                 out  1     pclk
+apb_pslverr                out  1     pclk
+test_mode                  in   1     static      0 in the functional mode
+scan_en                    in   1     static      0 in the functional mode
+scan_in                    in   18    scan clock  chain inputs
+scan_out                   out  18    scan clock  chain outputs
+========================== ==== ===== =========== ==================================
 
 West port
 ~~~~~~~~~
@@ -108,18 +108,18 @@ Report port
 ``rpt_data`` and ``rpt_valid`` hold while ``rpt_valid`` is high and
 ``rpt_ready`` is low. A report is taken on a clk_quarter edge with both high.
 
-========== ===== ===========================================================
-Bits       Field Meaning
-========== ===== ===========================================================
-47:46      remote remote partition, 0 to 3
-45:40      tag   occasion tag
+========== ======= ===========================================================
+Bits       Field   Meaning
+========== ======= ===========================================================
+47:46      remote  remote partition, 0 to 3
+45:40      tag     occasion tag
 39         antenna antenna, 0 or 1
-38:36      root  root index, 0 to 7
-35:33      window window index, 0 to 7
-32:28      offset position of the peak in its window
-27:2       power window peak power, the squared magnitude shifted right by 5
+38:36      root    root index, 0 to 7
+35:33      window  window index, 0 to 7
+32:28      offset  position of the peak in its window
+27:2       power   window peak power, the squared magnitude shifted right by 5
 1:0        zero
-========== ===== ===========================================================
+========== ======= ===========================================================
 
 The four remotes' report streams are merged round robin: after a report of
 remote r, remote r+1 has the highest priority. The reports of one remote keep
@@ -131,48 +131,48 @@ Partition ``ulc_remote``
 The west ports stand on the west edge and all other signal ports on the east
 edge.
 
-=================== ==== ===== =========== =====================================
-Port                Dir  Width Clock       Use
-=================== ==== ===== =========== =====================================
-clk_core            in   1                 core clock
-clk_half            in   1                 divided clock, phase as at the top
-clk_quarter         in   1                 divided clock, phase as at the top
-rst_core_n          in   1     clk_core    synchronized reset
-rst_half_n          in   1     clk_half    synchronized reset
-rst_quarter_n       in   1     clk_quarter synchronized reset
-west_bin0, west_bin1 in  24    clk_half    as at the top
-west_valid          in   1     clk_half
-west_tag            in   6     clk_half
-cmb_rd_valid        in   1     clk_core    combine read of both bin memories
-cmb_rd_addr         in   9     clk_core    bin memory address
-cmb_bin0, cmb_bin1  out  24    clk_core    read data, two edges after the read
-blk_done            out  1     clk_core    one-cycle completion of a block
-blk_slot            out  2     clk_core    its bin slot
-blk_tag             out  6     clk_core    its tag
-blk_len             out  8     clk_core    its length
-occ_valid           out  1     clk_quarter one-cycle occasion summary
-occ_tag             out  6     clk_quarter
-occ_slot            out  2     clk_quarter
-occ_detect          out  2     clk_quarter detection per antenna (PRACH)
-occ_level0, occ_level1 out 16  clk_quarter strength per antenna
-occ_chan0, occ_chan1 out 32    clk_quarter channel estimate per antenna
-rpt_data            out  46    clk_quarter report, bits 45 to 0 of the top's
-rpt_valid           out  1     clk_quarter
-rpt_ready           in   1     clk_quarter
-cfg_valid           in   1     clk_core    a configuration is loaded
-cfg_seq             in   1     clk_core    toggles with each loaded commit
-cfg_first_tag       in   5     clk_core    first occasion of the commit
-cfg_roots           in   64    clk_core    root u of index i in bits 8i+7 to 8i
-cfg_win_len         in   5     clk_core    window length minus one
-cfg_thr_scale       in   16    clk_core    threshold scale
-cfg_srs_len         in   8     clk_core    SRS block length
-sts_blk_drop        out  1     clk_half    one-cycle pulse for a dropped block
-sts_rpt_drop        out  1     clk_quarter one-cycle pulse for an occasion whose reports are dropped
-test_mode           in   1     static
-scan_en             in   1     static
-scan_in             in   16    scan clock  chain inputs
-scan_out            out  16    scan clock  chain outputs
-=================== ==== ===== =========== =====================================
+====================== ==== ===== =========== =====================================
+Port                   Dir  Width Clock       Use
+====================== ==== ===== =========== =====================================
+clk_core               in   1                 core clock
+clk_half               in   1                 divided clock, phase as at the top
+clk_quarter            in   1                 divided clock, phase as at the top
+rst_core_n             in   1     clk_core    synchronized reset
+rst_half_n             in   1     clk_half    synchronized reset
+rst_quarter_n          in   1     clk_quarter synchronized reset
+west_bin0, west_bin1   in   24    clk_half    as at the top
+west_valid             in   1     clk_half
+west_tag               in   6     clk_half
+cmb_rd_valid           in   1     clk_core    combine read of both bin memories
+cmb_rd_addr            in   9     clk_core    bin memory address
+cmb_bin0, cmb_bin1     out  24    clk_core    read data, two edges after the read
+blk_done               out  1     clk_core    one-cycle completion of a block
+blk_slot               out  2     clk_core    its bin slot
+blk_tag                out  6     clk_core    its tag
+blk_len                out  8     clk_core    its length
+occ_valid              out  1     clk_quarter one-cycle occasion summary
+occ_tag                out  6     clk_quarter
+occ_slot               out  2     clk_quarter
+occ_detect             out  2     clk_quarter detection per antenna (PRACH)
+occ_level0, occ_level1 out  16    clk_quarter strength per antenna
+occ_chan0, occ_chan1   out  32    clk_quarter channel estimate per antenna
+rpt_data               out  46    clk_quarter report, bits 45 to 0 of the top's
+rpt_valid              out  1     clk_quarter
+rpt_ready              in   1     clk_quarter
+cfg_valid              in   1     clk_core    a configuration is loaded
+cfg_seq                in   1     clk_core    toggles with each loaded commit
+cfg_first_tag          in   5     clk_core    first occasion of the commit
+cfg_roots              in   64    clk_core    root u of index i in bits 8i+7 to 8i
+cfg_win_len            in   5     clk_core    window length minus one
+cfg_thr_scale          in   16    clk_core    threshold scale
+cfg_srs_len            in   8     clk_core    SRS block length
+sts_blk_drop           out  1     clk_half    one-cycle pulse for a dropped block
+sts_rpt_drop           out  1     clk_quarter one-cycle pulse for an occasion whose reports are dropped
+test_mode              in   1     static
+scan_en                in   1     static
+scan_in                in   16    scan clock  chain inputs
+scan_out               out  16    scan clock  chain outputs
+====================== ==== ===== =========== =====================================
 
 Every output on clk_core is driven straight from a register. ``blk_done``
 rises a fixed number of clk_core cycles after the block's T, given in the
@@ -210,28 +210,28 @@ register, an access to an address that is not listed, and a write of a
 value that the register refuses complete with ``apb_pslverr`` and have no
 effect. Read-write registers take the byte lanes given by ``apb_pstrb``.
 
-====== ============ ==== =========== ==============================================
-Offset Name         Kind Reset       Contents
-====== ============ ==== =========== ==============================================
-0x000  ID           RO   0x554C4301  identification
-0x004  STATUS       RO   see below   bit 0 commit or reload pending, bit 1
-                                     datapath in reset, bit 2 configuration
-                                     loaded; while ``rst_n`` is low bit 1
-                                     reads 1 and bit 2 reads 0
-0x010  ROOTS_LO     RW   0x04030201  roots 0 to 3, one byte each
-0x014  ROOTS_HI     RW   0x08070605  roots 4 to 7, one byte each
-0x018  WINDOW       RW   0x0000001F  bits 4 to 0: window length minus one
-0x01C  THRESHOLD    RW   0x00001000  bits 15 to 0: threshold scale
-0x020  SRS_LENGTH   RW   0x000000AA  bits 7 to 0: SRS block length, 1 to 170
-0x024  SRS_KEEP     RW   0x00000100  bits 15 to 0: SRS keep level
-0x028  COMMIT       WO   0           bits 4 to 0: first occasion number; reads
-                                     as 0 and ignores ``apb_pstrb``
-0x040  DROP_BLOCKS0 RO   0           blocks dropped by remote 0 (to 0x04C for 3)
-0x050  DROP_REPORTS0 RO  0           occasions whose reports remote 0 dropped
-                                     (to 0x05C for 3)
-0x060  LATE_BLOCKS  RO   0           blocks left out of an occasion
-0x064  DROP_OCCASIONS RO 0           occasions dropped by the spacing rule
-====== ============ ==== =========== ==============================================
+====== ============== ==== =========== ==============================================
+Offset Name           Kind Reset       Contents
+====== ============== ==== =========== ==============================================
+0x000  ID             RO   0x554C4301  identification
+0x004  STATUS         RO   see below   bit 0 commit or reload pending, bit 1
+                                       datapath in reset, bit 2 configuration
+                                       loaded; while ``rst_n`` is low bit 1
+                                       reads 1 and bit 2 reads 0
+0x010  ROOTS_LO       RW   0x04030201  roots 0 to 3, one byte each
+0x014  ROOTS_HI       RW   0x08070605  roots 4 to 7, one byte each
+0x018  WINDOW         RW   0x0000001F  bits 4 to 0: window length minus one
+0x01C  THRESHOLD      RW   0x00001000  bits 15 to 0: threshold scale
+0x020  SRS_LENGTH     RW   0x000000AA  bits 7 to 0: SRS block length, 1 to 170
+0x024  SRS_KEEP       RW   0x00000100  bits 15 to 0: SRS keep level
+0x028  COMMIT         WO   0           bits 4 to 0: first occasion number; reads
+                                       as 0 and ignores ``apb_pstrb``
+0x040  DROP_BLOCKS0   RO   0           blocks dropped by remote 0 (to 0x04C for 3)
+0x050  DROP_REPORTS0  RO   0           occasions whose reports remote 0 dropped
+                                       (to 0x05C for 3)
+0x060  LATE_BLOCKS    RO   0           blocks left out of an occasion
+0x064  DROP_OCCASIONS RO   0           occasions dropped by the spacing rule
+====== ============== ==== =========== ==============================================
 
 Root bytes of 0 and above 138 are refused, and so are ``SRS_LENGTH`` values of
 0 and above 170. A refused write changes no byte of the register.

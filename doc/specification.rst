@@ -45,21 +45,21 @@ Partition
 Units
 ~~~~~
 
-============== ============== ==================================================
-Unit           Clock          Job
-============== ============== ==================================================
-``bin_writer`` clk_half       west input register, framing, bin writes, head
-                              bins, energies, slots, completion
-``bin_reader`` clk_core       read ports of both bin memories, shared by the
-                              correlator and the top's combine read
-``corr_sched`` clk_core       queue of completed PRACH blocks, frame sequence
-``corr_pipe``  clk_core       ``zc_gen``, complex multiplier, ``fft_sdf``,
-                              ``peak_search``; one per pipeline
-``peak_store`` clk_core,      window records in the peak memory, two occasions
-               clk_quarter
-``report_reader`` clk_quarter reports of windows over threshold
-``occ_summary`` clk_quarter   occasion summary to the top
-============== ============== ==================================================
+================= ============== ==================================================
+Unit              Clock          Job
+================= ============== ==================================================
+``bin_writer``    clk_half       west input register, framing, bin writes, head
+                                 bins, energies, slots, completion
+``bin_reader``    clk_core       read ports of both bin memories, shared by the
+                                 correlator and the top's combine read
+``corr_sched``    clk_core       queue of completed PRACH blocks, frame sequence
+``corr_pipe``     clk_core       ``zc_gen``, complex multiplier, ``fft_sdf``,
+                                 ``peak_search``; one per pipeline
+``peak_store``    clk_core,      window records in the peak memory, two occasions
+                  clk_quarter
+``report_reader`` clk_quarter    reports of windows over threshold
+``occ_summary``   clk_quarter    occasion summary to the top
+================= ============== ==================================================
 
 ``CORR_PIPES`` is 2 (one pipeline for each antenna, roots 0 to 7) or 1 (one
 pipeline for both antennas, roots 0 to 3 of antenna 0 and then of antenna 1).

@@ -6,16 +6,12 @@ commit 9948017) went through the flow of commit 55d6dbf to GDS. The top went
 to GDS from a scratch synthesis and a scratch constraint file, so its figures
 only showed where it stood.
 
-=================== ============== ========= ============== ====== ==========
-Level               Outline        Place WNS Final WNS/hold Router IR drop
-                                                           markers (default
-                                                                   activity)
-=================== ============== ========= ============== ====== ==========
-ulc_remote          2620.8 x 865.6 −0.508    +0.286/+0.051  0      1.63% VDD
-                    um, 61.8%
-huambo_ulc, scratch 3644.6 x       −1.608    −1.021/−0.091  0      0.83%
-                    4373.5 um
-=================== ============== ========= ============== ====== ==========
+.. csv-table::
+   :header-rows: 1
+
+   Level,Outline,Place WNS,Final WNS / hold,Router markers,IR drop (default activity)
+   ulc_remote,"2620.8 x 865.6 um, 61.8%",−0.508,+0.286 / +0.051,0,1.63% VDD
+   "huambo_ulc, scratch",3644.6 x 4373.5 um,−1.608,−1.021 / −0.091,0,0.83%
 
 Partition clocks at the slow corner: mean register arrival 1.713, 1.754 and
 1.896 ns for clk_core, clk_half and clk_quarter. The bin read clocks arrived

@@ -37,22 +37,22 @@ Causes found and fixes, in the order the runs showed them:
   last RTL change, eight reset pins with 2.60 ns edges against a 2.507 ns
   limit; every port is buffered and a repair pass follows global routing.
 
-======================================== ============== ==============
-Figure                                   Before (R02)   R06
-======================================== ============== ==============
-Latest clock sink, flat, slow corner     6.1 to 7.6 ns  3.178 ns
-Partition tree mean (core, half, quarter) 1.71, 1.75,   1.53, 1.49,
-                                         1.90 ns        1.53 ns
-Top pin to partition clock pin           about 4.2 ns   1.39 to 1.63 ns
-Spread of all three datapath clocks,     not measured   0.517 ns
+========================================= ============== ==============
+Figure                                    Before (R02)   R06
+========================================= ============== ==============
+Latest clock sink, flat, slow corner      6.1 to 7.6 ns  3.178 ns
+Partition tree mean (core, half, quarter) 1.71, 1.75,    1.53, 1.49,
+                                          1.90 ns        1.53 ns
+Top pin to partition clock pin            about 4.2 ns   1.39 to 1.63 ns
+Spread of all three datapath clocks,      not measured   0.517 ns
 flat, 56 memory pins included (slow)
-Same, fast corner                        not measured   0.244 ns
-Partition routed WNS / hold              +0.286/+0.051  +0.197/+0.070
-Top routed WNS / hold                    −1.021/−0.091  +0.742/+0.088
-Flat setup, slow / hold, fast            not run        +0.197/+0.043
-Partition drop VDD / VSS                 1.63% / 1.31%  1.08% / 0.94%
-Top drop VDD / VSS                       0.30% / 0.83%  0.32% / 1.24%
-======================================== ============== ==============
+Same, fast corner                         not measured   0.244 ns
+Partition routed WNS / hold               +0.286/+0.051  +0.197/+0.070
+Top routed WNS / hold                     −1.021/−0.091  +0.742/+0.088
+Flat setup, slow / hold, fast             not run        +0.197/+0.043
+Partition drop VDD / VSS                  1.63% / 1.31%  1.08% / 0.94%
+Top drop VDD / VSS                        0.30% / 0.83%  0.32% / 1.24%
+========================================= ============== ==============
 
 The figures come from the flow's own timing with extracted parasitics and
 from its flat timing script; the drops from the flow's own analysis at the
