@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from ulc_model import (  # noqa: E402
     COMMIT, CONFIG_REGISTERS, COUNTER_NAMES, DEFAULT_SETTINGS, DROP_BLOCKS, DROP_OCCASIONS, DROP_REPORTS,
     EGRESS_LATENCY, FAST, ID, LATE_BLOCKS, NOMINAL, PCLK_FIRST_PS, PCLK_PERIOD_PS, PIN_DELAY_PS, PRACH_LENGTH, ROOTS_HI,
-    ROOTS_LO, SLOW, SRS_KEEP, SRS_LENGTH, STATUS, THRESHOLD, TWIDDLE_COS, TWIDDLE_SIN, WINDOW, ZC_COS,
+    ROOTS_LO, SLOT_HOLD, SLOW, SRS_KEEP, SRS_LENGTH, STATUS, THRESHOLD, TWIDDLE_COS, TWIDDLE_SIN, WINDOW, ZC_COS,
     ZC_SIN, ApbAccess, Settings, Stimulus, correlate, core_edge_at_or_after, edge_ps, pack_bin,
     pclk_edge_after, pclk_ps, root_phase, saturate, simulate)
 
@@ -909,7 +909,25 @@ def run_slots(case):
     case.occasion(6, r6, offsets={2: 2}, spans={2: 768})
     r7 = r6 + SPACING
     case.occasion(7, r7, offsets={2: 2})
-    case.finish(r7 + 2)
+
+    # one-bin SRS block in slot 2
+    # A one-bin block sets its slot hold in the cycle that picks the slot.
+    # The block that follows it too closely finds every slot held and must
+    # write nothing, so the one-bin readout still finds its own bin.
+    single = replace(BASE, srs_length=1, srs_keep=0x10)
+    case.configure(r7 + 400, single, 10)
+    r8 = r7 + SLOT_HOLD + 800
+    case.occasion(8, r8, offsets={2: 2})
+    r9 = r8 + SPACING
+    case.occasion(9, r9, offsets={2: 2})
+    r10 = r9 + SPACING
+    strong = {port: Srs(1500, 40 + 60 * port, 1300, 90 + 60 * port, 4) for port in range(4)}
+    case.occasion(10, r10, "srs", offsets={2: 2}, signals=strong)
+    start = r10 + 200
+    cycles = [start + 2 * i for i in range(PRACH_LENGTH)]
+    for port in range(4):
+        case.noise_block(port, 23, cycles, ("slot", "spacing"))
+    case.finish(r10 + 2)
 
 
 def random_settings(case, base):

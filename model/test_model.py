@@ -268,7 +268,7 @@ class Runs(unittest.TestCase):
         counters = {name: outcome.counters for name, (_, outcome) in self.outcomes.items()}
         self.assertEqual(counters["spacing"]["drop_occasions"], 5)
         self.assertEqual(counters["late_remote"]["late_blocks"], 4)
-        self.assertEqual([counters["slots"][f"drop_blocks{r}"] for r in range(4)], [1, 2, 1, 1])
+        self.assertEqual([counters["slots"][f"drop_blocks{r}"] for r in range(4)], [2, 3, 2, 2])
         self.assertEqual([counters["reports"][f"drop_reports{r}"] for r in range(4)], [2, 2, 2, 2])
 
     def test_latency_and_order(self):
@@ -283,6 +283,15 @@ class Runs(unittest.TestCase):
         _, outcome = self.outcomes["late_remote"]
         ports = [sorted(b.port for b in o.blocks) for o in outcome.occasions]
         self.assertEqual(ports, [[0, 1, 2, 3], [0, 2], [0, 1, 2], [0, 1, 2], [0, 1, 2, 3], [0, 1, 2, 3]])
+
+    def test_one_bin_block_holds_slot_two(self):
+        _, outcome = self.outcomes["slots"]
+        for port in range(4):
+            blocks = [b for b in outcome.blocks if b.port == port]
+            single = next(b for b in blocks if b.tag == 0x20 | 10)
+            following = blocks[blocks.index(single) + 1]
+            self.assertEqual((single.length, single.slot, single.accepted), (1, 2, True))
+            self.assertEqual((following.slot, following.reasons), (None, ("spacing", "slot")))
 
     def test_rendering_is_repeatable(self):
         first = cases.render(cases.build("spacing"))[0]
