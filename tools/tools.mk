@@ -22,3 +22,6 @@ simulate = $(SIM) sim --top $(1) --timescale 1ns/1ps --seed 1 -nospecify $(addpr
 EQUIV := eqcheck
 # $(call prove_equal,LEVEL,SYNTH_DIR,WORK_DIR,SOURCES)
 prove_equal = SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' tools/eqcheck/prove.sh $(1) $(2) $(3) $(4)
+# $(call simulate_cells,BENCH_TOP,FILES,PLUSARGS), for netlists whose cell
+# models are among the files
+simulate_cells = $(SIM) sim --top $(1) --timescale 1ns/1ps --seed 1 --threads 4 $(2) $(3)

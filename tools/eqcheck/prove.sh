@@ -1,5 +1,7 @@
 #!/bin/sh
 # prove.sh LEVEL SYNTH_DIR WORK_DIR SOURCES..
+# NETLIST names a later netlist of the level in place of the synthesized one,
+# and EQUIV_BUDGET_S bounds the run's wall time.
 set -eu
 synthesis=${SYNTH:-gatesyn}
 checker=${EQUIV:-eqcheck}
@@ -7,6 +9,8 @@ level=$1
 synth=$2
 work=$3
 shift 3
+netlist=${NETLIST:-$synth/$level.v}
+budget=${EQUIV_BUDGET_S:-3600}
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -33,13 +37,33 @@ work=$(cd "$work" && pwd -P)
 $synthesis ref --top "$level" $lib_words $boxes --remove-port scan_out \
     --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
     || { tail -20 "$work/ref.log"; exit 1; }
+# The port list is rebuilt without scan_out, since synthesis writes it on
+# one line and the layout one port a line.
 awk '
-    /^module / { header = 1 }
-    header { gsub(/, scan_out\)/, ")"); gsub(/scan_out, /, "") }
-    header && /\);/ { header = 0 }
+    /^module / { header = 1; text = "" }
+    header {
+        text = text $0 "\n"
+        if (index($0, ");") == 0) next
+        header = 0
+        open = index(text, "(")
+        match(text, /\);[ \t]*\n$/)
+        count = split(substr(text, open + 1, RSTART - open - 1), ports, ",")
+        list = ""
+        for (port = 1; port <= count; port++) {
+            name = ports[port]
+            gsub(/[ \t\n]/, "", name)
+            if (name != "scan_out") list = list (list == "" ? "" : ",\n    ") name
+        }
+        print substr(text, 1, open) list ");"
+        next
+    }
     /^ *output .*scan_out;/ { sub(/output/, "wire") }
     { print }
-' "$synth/$level.v" > "$work/in/net.v"
+' "$netlist" > "$work/in/net.v"
+if sed -n '1,/);/p' "$work/in/net.v" | grep -qw scan_out; then
+    echo "scan_out is still a port of $work/in/net.v"
+    exit 1
+fi
 if grep -q '^ *output .*scan_out;' "$work/in/net.v"; then
     echo "scan_out is still an output of $work/in/net.v"
     exit 1
@@ -78,7 +102,7 @@ constants: {scan_en: 0}
 $reset
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 3600
+budget_wall_s: $budget
 report_json: report.json
 log_file: eqcheck.log
 EOF
