@@ -74,3 +74,188 @@ bench:
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# sign-off runs: $(call signoff_run,CONFIG,OPTIONS,OUT_DIR) passes on SIGNOFF
+# PASS, OPEN or PARTIAL, and prints the failed and open items and the verdict
+SIGNOFF_JOBS ?= 4
+PENDING_FILE ?= signoff/pending
+comma := ,
+verdict_of = $$(grep -oE '^SIGNOFF [A-Z]+' $(1).log | tail -1)
+last_lines = $$(tail -qn1 $(1) | paste -sd';' | sed 's/;/; /g')
+signoff_run = mkdir -p $(dir $(3)); signoff run $(1) $(2) -j $(SIGNOFF_JOBS) --out $(3) > $(3).log 2>&1; status=$$?; \
+  grep -E '^(FAIL|OPEN|ERROR) ' $(3).log; verdict=$(call verdict_of,$(3)); \
+  echo "$(notdir $(3)): $${verdict:-no verdict} (exit $$status)"; \
+  [ $$status -eq 0 ] && echo "$$verdict" | grep -qxE 'SIGNOFF (PASS|OPEN|PARTIAL)'
+
+# flow check of a routed database: constraints, placement, supplies, routing
+# and slack, against the rows of signoff/pending
+.PHONY: $(addprefix check-flow-,$(FLOW_LEVELS))
+$(addprefix check-flow-,$(FLOW_LEVELS)): check-flow-%:
+	@mkdir -p $(BUILD_DIR)/$*/reports
+	@env $(call level_env,$*) PENDING_FILE=$(abspath $(PENDING_FILE)) $(PNR) -threads 4 \
+	  $(CURDIR)/flow/scripts/check_flow.tcl > $(BUILD_DIR)/$*/reports/check_flow.log 2>&1; status=$$?; \
+	  grep -E '^(pass|open|note|FAIL) ' $(BUILD_DIR)/$*/reports/check_flow.log; \
+	  tail -1 $(BUILD_DIR)/$*/reports/check_flow.log; exit $$status
+
+# equivalence of the flow's last netlist of a level with the RTL, with the
+# synthesis stages as hints
+EQUIV_BUDGET_S.ulc_remote ?= 1800
+EQUIV_BUDGET_S.huambo_ulc ?= 1800
+equiv_sources.ulc_remote = $(REMOTE_RTL)
+equiv_sources.huambo_ulc = $(TOP_RTL)
+.PHONY: $(addprefix equiv-final-,$(FLOW_LEVELS))
+$(addprefix equiv-final-,$(FLOW_LEVELS)): equiv-final-%:
+	@test -f $(BUILD_DIR)/$*/finish.v || { echo "$(BUILD_DIR)/$*/finish.v is missing"; exit 1; }
+	@NETLIST=$(BUILD_DIR)/$*/finish.v EQUIV_BUDGET_S=$(EQUIV_BUDGET_S.$*) \
+	  $(call prove_equal,$*,$(BUILD_DIR)/$*/synth,$(BUILD_DIR)/$*/equiv_final,$(equiv_sources.$*))
+
+# scan shift through every chain of each level's final netlist, with cell
+# models made from the kit's Liberty functions
+SCAN_DIR := $(BUILD_DIR)/scan
+KIT_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBERTY := $(foreach m,$(SRAM_MASTERS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SCAN_NETLIST.ulc_remote ?= $(BUILD_DIR)/ulc_remote/finish.v
+SCAN_NETLIST.huambo_ulc ?= $(BUILD_DIR)/huambo_ulc/finish.v
+SCAN_BENCH := tests/scan/scan_shift_check.sv
+scan_blocks.ulc_remote =
+scan_blocks.huambo_ulc = ulc_remote=$(SCAN_DIR)/ulc_remote.chains
+scan_netlists.ulc_remote = $(SCAN_NETLIST.ulc_remote)
+scan_netlists.huambo_ulc = $(SCAN_NETLIST.ulc_remote) $(SCAN_NETLIST.huambo_ulc)
+scan_chains.ulc_remote = 16
+scan_chains.huambo_ulc = 18
+
+$(SCAN_DIR)/cells.v: $(KIT_LIBERTY) $(SRAM_LIBERTY) tests/scan/clock_gates.tcl
+	@mkdir -p $(@D)
+	@yosys -q -p "read_liberty -ignore_miss_func $(KIT_LIBERTY); write_verilog -noattr $@.part"
+	@yosys -q -p "read_liberty -lib $(SRAM_LIBERTY); write_verilog -noattr -blackboxes $@.macros"
+	@cat $@.macros >> $@.part
+	@tclsh tests/scan/clock_gates.tcl $(KIT_LIBERTY) >> $@.part
+	@mv $@.part $@
+	@rm $@.macros
+
+.PHONY: scan-shift $(addprefix scan-shift-,$(FLOW_LEVELS))
+scan-shift:
+	@$(MAKE) --no-print-directory -k scan-shift-ulc_remote scan-shift-huambo_ulc
+
+# A chain that the netlist trace cannot follow fails, and the others are
+# still simulated.
+$(addprefix scan-shift-,$(FLOW_LEVELS)): scan-shift-%: $(SCAN_DIR)/cells.v
+	@for file in $(scan_netlists.$*); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	@traced=0; \
+	  if [ $* = huambo_ulc ]; then \
+	    tclsh tests/scan/chains.tcl $(SCAN_NETLIST.ulc_remote) ulc_remote 16 > $(SCAN_DIR)/ulc_remote.chains || traced=1; \
+	  fi; \
+	  tclsh tests/scan/chains.tcl $(SCAN_NETLIST.$*) $* $(scan_chains.$*) $(scan_blocks.$*) > $(SCAN_DIR)/$*.chains || traced=1; \
+	  $(call simulate_cells,$*_scan_tb,$(SCAN_DIR)/cells.v $(scan_netlists.$*) $(SCAN_BENCH) tests/scan/$*_scan_tb.sv,+chains=$(SCAN_DIR)/$*.chains) \
+	    > $(SCAN_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(chain|SCAN)' $(SCAN_DIR)/$*.log | tail -25; \
+	  if [ $$traced -eq 0 ] && [ $$status -eq 0 ] && [ "$$(tail -1 $(SCAN_DIR)/$*.log)" = "SCAN PASS" ]; then \
+	    echo "scan shift of $*: pass"; \
+	  else \
+	    echo "scan shift of $*: FAIL, see $(SCAN_DIR)/$*.log"; exit 1; \
+	  fi
+
+# four-state reset simulation of the top's RTL
+XRESET_DIR := $(BUILD_DIR)/xreset
+.PHONY: xreset
+xreset:
+	@mkdir -p $(XRESET_DIR)
+	@$(call simulate,xreset_tb,$(TOP_RTL) tests/xreset/xreset_tb.sv,) > $(XRESET_DIR)/run.log 2>&1; status=$$?; \
+	  grep -E '^(XRESET|unknown|check)' $(XRESET_DIR)/run.log | tail -20; \
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $(XRESET_DIR)/run.log)" = "XRESET PASS" ] || { echo "four-state reset: FAIL, see $(XRESET_DIR)/run.log"; exit 1; }
+
+# continuous integration: each step in turn, stopping at the first failure
+CI_DIR := $(BUILD_DIR)/ci
+CI_STEPS := function model flow check-flow early floorplan equiv
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR); start=$$(date +%s); passed=0; \
+	for step in $(CI_STEPS); do \
+	  begin=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - begin )); \
+	  if [ $$status -ne 0 ]; then \
+	    tail -40 $(CI_DIR)/$$step.log; \
+	    echo "ci: $$step FAILED in $$seconds s, see $(CI_DIR)/$$step.log"; \
+	    echo "ci: total $$(( $$(date +%s) - start )) s"; \
+	    echo "ci: $$passed passed, 1 failed"; exit 1; \
+	  fi; \
+	  passed=$$((passed + 1)); \
+	  echo "ci: $$step passed in $$seconds s: $$(tail -1 $(CI_DIR)/$$step.log)"; \
+	done; \
+	echo "ci: total $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$passed passed, 0 failed"
+
+ci-function:
+	@$(call signoff_run,signoff/huambo_ulc.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_DIR)/top-function)
+	@$(call signoff_run,signoff/ulc_remote.toml,--only lock$(comma)design$(comma)bench,$(CI_DIR)/remote-function)
+	@echo "huambo_ulc $(call verdict_of,$(CI_DIR)/top-function), ulc_remote $(call verdict_of,$(CI_DIR)/remote-function)"
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/cases.py --check --out tests/cases
+
+# The top is synthesized once the partition's timing view exists, so a
+# separate make call reads it.
+ci-flow:
+	@$(MAKE) --no-print-directory NUM_CORES=8 synth-remote
+	@$(MAKE) --no-print-directory NUM_CORES=8 ulc_remote-route ulc_remote-abstract
+	@$(MAKE) --no-print-directory NUM_CORES=8 synth-top
+	@$(MAKE) --no-print-directory NUM_CORES=8 huambo_ulc-route huambo_ulc-finish
+	@echo "routed: $$(paste -d' ' $(BUILD_DIR)/ulc_remote/reports/route.summary $(BUILD_DIR)/huambo_ulc/reports/route.summary | tr -s ' ')"
+
+ci-check-flow:
+	@$(MAKE) --no-print-directory -k check-flow-ulc_remote check-flow-huambo_ulc
+	@echo "$(call last_lines,$(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/reports/check_flow.log))"
+
+ci-early:
+	@$(call signoff_run,signoff/ulc_remote.toml,--early $(BUILD_DIR)/ulc_remote/place.def,$(CI_DIR)/ulc_remote-early)
+	@$(call signoff_run,signoff/huambo_ulc.toml,--early $(BUILD_DIR)/huambo_ulc/place.def,$(CI_DIR)/huambo_ulc-early)
+	@echo "ulc_remote $(call verdict_of,$(CI_DIR)/ulc_remote-early), huambo_ulc $(call verdict_of,$(CI_DIR)/huambo_ulc-early)"
+
+ci-floorplan:
+	@$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc
+	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'utilization [0-9.]*%' $(BUILD_DIR)/$(level)/reports/check_floorplan.log | head -1)$(comma) $$(tail -1 $(BUILD_DIR)/$(level)/reports/check_floorplan.log | sed 's/floorplan check: //');)"
+
+ci-equiv:
+	@$(MAKE) --no-print-directory equiv-final-ulc_remote
+	@$(MAKE) --no-print-directory equiv-final-huambo_ulc
+	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/equiv_final/run.log))"
+
+# sign-off from a clean build: every level to GDS with its ECO rounds, then
+# the flat clock report, the whole sign-off run of the partition and then of
+# the top, and the project's own checks, each of which runs even when an
+# earlier one failed. It takes hours (nohup make signoff > FILE &).
+ECO_LEVELS := $(patsubst eco/%.tcl,%,$(wildcard eco/*.tcl))
+ECO_CONFIGS := $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
+OWN_CHECKS := scan-shift xreset floorplan
+SIGNOFF_CHECKS := clocks ulc_remote huambo_ulc $(ECO_CONFIGS) $(OWN_CHECKS)
+.PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_CHECKS))
+signoff:
+	$(MAKE) --no-print-directory signoff-layout
+	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_CHECKS))
+	@grep -h '^SIGNOFF' $(foreach config,ulc_remote huambo_ulc $(ECO_CONFIGS),build/signoff/$(config).log)
+
+signoff-layout:
+	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc
+	$(MAKE) --no-print-directory synth-remote
+	$(MAKE) --no-print-directory flow-partition
+	$(MAKE) --no-print-directory synth-top
+	$(MAKE) --no-print-directory flow-top
+	$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory $(level)-eco ECO_SCRIPT=$(CURDIR)/eco/$(level).tcl &&) true
+
+signoff-clocks:
+	$(MAKE) --no-print-directory flat-clocks
+
+# The partition's whole run goes first, since the top's levels check reads
+# it, and the top still runs when the partition fails.
+signoff-ulc_remote signoff-huambo_ulc $(addprefix signoff-,$(ECO_CONFIGS)): signoff-%:
+	@$(call signoff_run,signoff/$*.toml,,build/signoff/$*)
+
+# An own check that fails is open while signoff/pending lists it by name.
+signoff-floorplan:
+	$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc \
+	  || { grep -qE '^floorplan[[:space:]]' $(PENDING_FILE) && echo "floorplan check: open, listed in $(PENDING_FILE)"; }
+signoff-scan-shift signoff-xreset: signoff-%:
+	$(MAKE) --no-print-directory $* \
+	  || { grep -qE '^$*[[:space:]]' $(PENDING_FILE) && echo "$*: open, listed in $(PENDING_FILE)"; }
