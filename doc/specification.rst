@@ -491,3 +491,11 @@ The bin path depth, from the memory read of a combine read to the east
 register, and the phase of the divided clocks in every partition after
 ``div_sync`` are measured by a bench of the project's own that observes the
 memories' read ports and the partitions' clock ports.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 88aed35, after the first full pass of both levels
+to GDS and the coverage and mutant runs (run records R05 and R06). A later
+change of the RTL names, in its commit, the report, review finding or failing
+test that calls for it.
