@@ -168,22 +168,63 @@ proc net_of_port {name} {
   return $net
 }
 
-# Chains begin at scan_in, or behind a block that already drives scan_out,
-# and end at scan_out. Ties left without loads are removed.
+# the block pin that drives a net through buffers and inverters, the number
+# of those cells and whether they invert
+proc block_source {net} {
+  set cells 0
+  set inverted 0
+  while {$net ne "NULL" && $cells < 16} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $cells $inverted]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return {}
+    }
+    set net [[$inst findITerm A] getNet]
+    incr cells
+  }
+  return {}
+}
+
+# Chains begin at scan_in, or behind the block that drives scan_out, and end
+# at scan_out. Behind a block the port leaves the block's net, after any
+# buffers or inverters that synthesis put there. That net is renamed, because
+# a net that keeps the port's name joins the port again in a netlist written
+# from the DEF, and the block then fights the chain's last flop. A driver left
+# without loads is removed.
 proc chain_head {index} {
   set block [ord::get_db_block]
-  set out [$block findBTerm "scan_out\[$index\]"]
+  set port "scan_out\[$index\]"
+  set out [$block findBTerm $port]
   set net [$out getNet]
-  if {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    $out disconnect
-    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
-      return $net
+  if {$net eq "NULL"} {
+    return [net_of_port "scan_in\[$index\]"]
+  }
+  $out disconnect
+  set source [block_source $net]
+  if {$source ne ""} {
+    lassign $source pin cells inverted
+    if {[lindex [split $pin /] end] ne $port} {
+      error "scan: $port is driven from $pin"
     }
-    if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy [$driver getInst]
-      odb::dbNet_destroy $net
+    if {[$block findBTerm [$net getName]] ne "NULL" && ![$net rename "scan_partition_out_$index"]} {
+      error "scan: cannot rename [$net getName]"
     }
+    puts "scan: chain $index goes on behind $pin through $cells cells[expr {$inverted ? ", inverted" : ""}]"
+    return $net
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
   }
   return [net_of_port "scan_in\[$index\]"]
 }
@@ -244,4 +285,107 @@ proc stitch_scan_chains {} {
       }
     }
   }
+}
+
+# the chain's next stops behind a net, through buffers and inverters
+proc scan_successors {net index} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD" && [string match sg13g2_sdf* $master]} {
+        lappend found [list flop [$inst findITerm Q]]
+      } elseif {[[$inst getMaster] isBlock] && $pin eq "scan_in\[$index\]"} {
+        lappend found [list block [$inst findITerm "scan_out\[$index\]"]]
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {$pin eq "A" && [string match sg13g2_inv_* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+    set queue [lsearch -all -inline -exact -not $queue NULL]
+  }
+  return $found
+}
+
+# Every chain must run as one path from scan_in to scan_out, and every scan
+# flop must be on a chain. No net may carry the name of a port that is not
+# on it.
+proc check_scan_chains {} {
+  set block [ord::get_db_block]
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst findITerm SCE] ne "NULL"} {
+      incr scan_flops
+    }
+  }
+
+  set faults {}
+  set total 0
+  dict for {clock range} [parse_chains] {
+    lassign $range first last
+    for {set index $first} {$index <= $last} {incr index} {
+      set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+      set flops 0
+      set blocks 0
+      while {$net ne "NULL"} {
+        set next [scan_successors $net $index]
+        if {[llength $next] != 1} {
+          lappend faults "chain $index forks or stops after $flops flops ([llength $next] ways on)"
+          break
+        }
+        lassign [lindex $next 0] kind iterm
+        if {$kind eq "port"} {
+          break
+        }
+        if {$kind eq "flop"} {
+          incr flops
+        } else {
+          incr blocks
+        }
+        if {$flops > $scan_flops} {
+          lappend faults "chain $index does not end"
+          break
+        }
+        set net [$iterm getNet]
+      }
+      if {$net eq "NULL"} {
+        lappend faults "chain $index stops on an unconnected pin after $flops flops"
+      }
+      puts "scan: chain $index checked, $blocks blocks and $flops flops"
+      incr total $flops
+    }
+  }
+  if {$total != $scan_flops} {
+    lappend faults "chains hold $total of $scan_flops scan flops"
+  }
+
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+      lappend faults "net [$net getName] is not on its port"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "scan: [llength $faults] faults: [join [lrange $faults 0 5] {; }]"
+  }
+  puts "scan: chains checked, $total flops"
 }

@@ -89,6 +89,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement
+check_scan_chains
 
 estimate_parasitics -placement
 report_worst_paths place 20
