@@ -125,6 +125,44 @@ The four remotes' report streams are merged round robin: after a report of
 remote r, remote r+1 has the highest priority. The reports of one remote keep
 their order.
 
+Shared resources
+~~~~~~~~~~~~~~~~
+
+Where two requests can meet on one resource, the outcome is fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Resource
+     - Outcome
+   * - Read port of a bin memory
+     - The correlator reads on even clk_core edges counted from the block's T
+       and the combine reads on odd ones, so they never meet. An assertion in
+       ``bin_reader`` stops simulation if they do.
+   * - Bin slots of a remote
+     - A block takes the free slot with the lowest number at its first bin. A
+       block that finds none is dropped and counted in ``DROP_BLOCKS``. A slot
+       is free again 2,304 clk_half cycles after its block's last bin, or at
+       once when the block is dropped.
+   * - Peak memory of a remote
+     - An occasion takes a free half at its first frame. One that finds none
+       sends no reports and is counted once in ``DROP_REPORTS``; its summary
+       and its combine are not affected.
+   * - Report port
+     - Round robin over the four remotes, as above. The order of reports
+       between remotes is otherwise free.
+   * - East port
+     - An occasion whose T is less than 960 clk_half cycles after the previous
+       accepted occasion's T is dropped and counted in ``DROP_OCCASIONS``, so
+       two readouts never meet.
+   * - Weight sets
+     - Three sets, used in turn by accepted occasions.
+   * - Commit path
+     - One commit at a time: a ``COMMIT`` write while one is pending waits with
+       ``apb_pready`` low. Two commits loaded before the occasion that the
+       first names leave only the second in use.
+
 Partition ``ulc_remote``
 ------------------------
 
