@@ -1,0 +1,15 @@
+name,figure,value
+ulc_remote,bench_egress_latency_cycles,4096
+ulc_remote,bench_occasion_cycles,2048
+ulc_remote,cell_area_um2,763180
+ulc_remote,core_area_um2,2.27319e+06
+ulc_remote,die_area_um2,2.29975e+06
+ulc_remote,excepted_endpoints,0
+ulc_remote,exceptions,3
+ulc_remote,hold_slack_ns,0.05077
+ulc_remote,period_ns,7.692
+ulc_remote,power_mw,66.1265
+ulc_remote,setup_slack_ns,0.214147
+ulc_remote,synth_cells,45525
+ulc_remote,timed_endpoints,21579
+ulc_remote,wire_length_um,2.43318e+06
