@@ -194,6 +194,15 @@ ci-function:
 ci-model:
 	python3 model/test_model.py
 	python3 model/cases.py --check --out tests/cases
+	$(MAKE) --no-print-directory phase
+
+# divided clocks on one clk_core edge in every partition, and the bin path
+# from the memory read to the east register
+.PHONY: phase
+phase:
+	@mkdir -p $(BUILD_DIR)/tb
+	@bash tests/phase/run.sh > $(BUILD_DIR)/tb/phase.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(BUILD_DIR)/tb/phase.log | tail -12; exit $$status
 
 # The top is synthesized once the partition's timing view exists, so a
 # separate make call reads it.
@@ -229,7 +238,7 @@ ci-equiv:
 ECO_LEVELS := $(patsubst eco/%.tcl,%,$(wildcard eco/*.tcl))
 ECO_CONFIGS := $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
 OWN_CHECKS := scan-shift xreset floorplan
-SIGNOFF_CHECKS := clocks ulc_remote huambo_ulc $(ECO_CONFIGS) $(OWN_CHECKS)
+SIGNOFF_CHECKS := clocks ulc_remote huambo_ulc $(ECO_CONFIGS) $(OWN_CHECKS) phase
 .PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_CHECKS))
 signoff:
 	$(MAKE) --no-print-directory signoff-layout
@@ -256,7 +265,7 @@ signoff-ulc_remote signoff-huambo_ulc $(addprefix signoff-,$(ECO_CONFIGS)): sign
 signoff-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc \
 	  || { grep -qE '^floorplan[[:space:]]' $(PENDING_FILE) && echo "floorplan check: open, listed in $(PENDING_FILE)"; }
-signoff-scan-shift signoff-xreset: signoff-%:
+signoff-scan-shift signoff-xreset signoff-phase: signoff-%:
 	$(MAKE) --no-print-directory $* \
 	  || { grep -qE '^$*[[:space:]]' $(PENDING_FILE) && echo "$*: open, listed in $(PENDING_FILE)"; }
 

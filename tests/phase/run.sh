@@ -8,13 +8,17 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
 # The kit's cell models time their inputs through specify blocks, which Verilator does not run,
-# so the two cells that the RTL instantiates get plain models here.
+# so the cells that the RTL instantiates get plain models here.
 cells=$(grep -ho 'sg13g2_[a-z0-9_]*' rtl/*.sv | sort -u)
-if [ "$cells" != "$(printf 'sg13g2_mux2_2\nsg13g2_slgcp_1')" ]; then
+if [ "$cells" != "$(printf 'sg13g2_mux2_1\nsg13g2_mux2_2\nsg13g2_slgcp_1')" ]; then
   echo "FAIL the RTL instantiates kit cells without a model here: $cells"
   exit 1
 fi
 cat > "$build/kit_cells.sv" <<'CELLS'
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
+  assign X = S ? A1 : A0;
+endmodule
+
 module sg13g2_mux2_2 (output X, input A0, input A1, input S);
   assign X = S ? A1 : A0;
 endmodule
