@@ -11,3 +11,4 @@ R07,957351d,huambo_ulc,GDS,+0.742,0.0,+0.088,226 congested entries,0,n/a,r07_top
 R08,88aed35,ulc_remote,sign-off PASS,+0.214,0.0,+0.051,0,0,763180,r08_ulc_remote_signoff.rst
 R09,88aed35,huambo_ulc,sign-off FAIL (antenna),+0.847,0.0,+0.093,226 congested entries,0,635361,r09_huambo_ulc_signoff.rst
 R10,18da833,huambo_ulc,GDS,+0.758,0.0,+0.088,226 congested entries,0,638665,r10_top_antennas.rst
+R11,18da833,huambo_ulc,sign-off PASS,+0.871,0.0,+0.092,226 congested entries,0,638665,r11_huambo_ulc_signoff.rst

@@ -1,19 +1,19 @@
 name,figure,value
 huambo_ulc,bench_egress_latency_cycles,4096
 huambo_ulc,bench_occasion_cycles,2048
-huambo_ulc,cell_area_um2,635361
+huambo_ulc,cell_area_um2,638665
 huambo_ulc,core_area_um2,1.08426e+07
 huambo_ulc,die_area_um2,1.09941e+07
 huambo_ulc,excepted_endpoints,622
 huambo_ulc,exceptions,13
-huambo_ulc,hold_slack_ns,0.093011
+huambo_ulc,hold_slack_ns,0.092104
 huambo_ulc,max_delays_ns,7.5
 huambo_ulc,period_ns,7.692
-huambo_ulc,power_mw,279.677
-huambo_ulc,setup_slack_ns,0.846511
+huambo_ulc,power_mw,279.68
+huambo_ulc,setup_slack_ns,0.871264
 huambo_ulc,synth_cells,34427
 huambo_ulc,timed_endpoints,20824
-huambo_ulc,wire_length_um,3.07443e+06
+huambo_ulc,wire_length_um,3.07749e+06
 ulc_remote,bench_egress_latency_cycles,4096
 ulc_remote,bench_occasion_cycles,2048
 ulc_remote,cell_area_um2,763180

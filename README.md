@@ -12,9 +12,11 @@ last bin.
 
 ![huambo_ulc layout](doc/images/huambo_ulc.png)
 
-**Not signed off at the top.** The partition `ulc_remote` passed a whole
-sign-off run (SIGNOFF PASS, run R08 in `runs/`). The top has not yet passed
-one; every known miss stands in `signoff/pending` with its figure.
+Both levels passed a whole sign-off run: the partition `ulc_remote` in run
+R08 and the top `huambo_ulc` in run R11 (SIGNOFF PASS, see `runs/`), each on
+the build of its commit. A single `make signoff` from a clean checkout, which
+the requirements name as the final proof, has not yet been run in one piece.
+`signoff/pending` is empty.
 
 The RTL is frozen at commit 88aed35; a later RTL change names the report,
 review finding or failing test that calls for it.
@@ -27,21 +29,21 @@ others come from the flow's own timing and the project's scripts.
 
 | Target | Required | Partition `ulc_remote` | Top `huambo_ulc` | Run |
 |---|---|---|---|---|
-| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.214 ns (sign-off) | setup +0.847 ns (sign-off) | R08, R09 |
-| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.051 ns (sign-off) | +0.093 ns (sign-off); flat +0.043 ns | R08, R09, R06 |
+| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.214 ns (sign-off) | setup +0.871 ns (sign-off) | R08, R11 |
+| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.051 ns (sign-off) | +0.092 ns (sign-off); flat +0.044 ns | R08, R11, R10 |
 | Insertion delay, pin to any sink through both levels | ≤ 5.1 ns | 1.54 ns mean (sign-off) | 3.178 ns latest sink, flat | R08, R06 |
 | Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.134 ns (sign-off) | flat: 0.462 ns clk_core with its 44 memory pins, 0.269 ns clk_half, 0.517 ns over all three datapath clocks; the two divider flip-flops sit at the clk_core root by design and are left out (sign-off's `clock_skew_ns` of 2.94 ns counts them) | R08, R06, R09 |
 | Partition starting utilization | 62% | 61.9% | n/a | R06 |
 | Channels | ≤ 40 um | 20 um | 22.7 um between partitions | R06 |
 | Outline | 1.2 times as tall as wide | 2633.8 x 873.2 um | 3026.9 x 3632.2 um (1.20) | R06 |
-| Static IR drop | 1.5% per level (3% in all) | 0.05% (sign-off, fed at its pins) | 0.16% (sign-off, workload activity) | R08, R09 |
+| Static IR drop | 1.5% per level (3% in all) | 0.05% (sign-off, fed at its pins) | 0.16% (sign-off, workload activity) | R08, R11 |
 | Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top | 45,525 synthesized, one pipeline | 34,327 synthesized | R01, R03 |
 | Throughput | one occasion in 2,048 core cycles | 2,048 (`occasion_cycles`) | | R08 |
 | Egress latency | exactly 4,096 core cycles | | 4,096 in every run | R08 |
 | Bin path, memory read to east register | ≤ 11 core cycles | | 9 (phase bench) | tests/phase |
 | Divided clocks after `div_sync` | rise on one core edge in every partition | | edge 14 in all four (phase bench) | tests/phase |
-| DRC, LVS | clean | clean (sign-off) | clean (sign-off) | R08, R09 |
-| Antennas | no violation | none (sign-off) | 8 nets into partition pins (sign-off), listed in `signoff/pending` | R08, R09 |
+| DRC, LVS | clean | clean (sign-off) | clean (sign-off) | R08, R11 |
+| Antennas | no violation | none (sign-off) | none (sign-off), after diodes at the partition pins | R08, R11 |
 
 ## Building and testing
 
