@@ -47,7 +47,7 @@ others come from the flow's own timing and the project's scripts.
 
 ## Building and testing
 
-The project needs the installed tools that `tools/README.rst` lists (synthesis,
+The project needs the installed tools that the README of `tools/` lists (synthesis,
 place and route, simulation and equivalence), OpenROAD and KLayout for the
 pictures and the GDS merge, the IHP SG13G2 kit under `$PDK_ROOT`, and the
 `signoff` command, which is the project's sign-off. `build/` holds every
