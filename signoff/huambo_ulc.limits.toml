@@ -93,3 +93,9 @@ min = 4096
 [[goal]]
 figure = "bench_max_egress_latency_cycles"
 max = 4096
+
+# outline at RTL freeze: four partitions in a column with channels of at most
+# 40 um and the top's column, 1.2 times as tall as wide, rounded up to 0.01 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 11000000

@@ -42,3 +42,9 @@ uncertainty_ns = [0.05, 1.2]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# outline at RTL freeze: the frozen cells and memories at 62% starting
+# utilization, 20 um channels, rounded up to 0.01 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 2300000
