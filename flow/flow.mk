@@ -25,6 +25,9 @@ TOP_ASPECT_RATIO := 1.2
 TOP_CORE_MARGIN := 10.0
 
 # partition: floorplan
+# outline frozen with the RTL, and the starting utilization that the
+# floorplan check holds it to
+ulc_remote.DIE_SIZE := 2633.76 873.18
 ulc_remote.CORE_UTILIZATION := 62
 ulc_remote.CORE_MARGIN := 3.78
 ulc_remote.MACRO_CHANNEL := 20
@@ -48,9 +51,12 @@ ulc_remote.DIVIDER_FLOPS :=
 ulc_remote.TRUNK_STEP :=
 ulc_remote.CTS_BUFFER_DISTANCE :=
 # partition: routing
-ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+# The supply via stacks under each TopMetal1 strap take 6 of a gcell's 17
+# upright tracks, and those gcells overflowed with Metal2 held at 0.65.
+ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.5 Metal3:0.4 Metal4:0.15 Metal5:0.15
 
 # top: floorplan
+huambo_ulc.DIE_SIZE := 3026.88 3632.16
 huambo_ulc.CORE_MARGIN := $(TOP_CORE_MARGIN)
 huambo_ulc.MACRO_CHANNEL := 40
 huambo_ulc.MACRO_HALO_Y := 7.56
@@ -76,11 +82,13 @@ huambo_ulc.DIVIDER_FLOPS := u_crg.half_div* u_crg.quarter_div*
 huambo_ulc.TRUNK_STEP := 900
 huambo_ulc.CTS_BUFFER_DISTANCE := 1000
 # top: routing
-huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+# as in the partition: the column's gcells under the TopMetal1 straps lose
+# upright tracks to the supply via stacks, and overflowed with Metal2 at 0.65
+huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
 
 SHARED_SETTINGS := DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN
-LEVEL_SETTINGS := CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
+LEVEL_SETTINGS := DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
   PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
   TRUNK_STEP CTS_BUFFER_DISTANCE ROUTING_ADJUSTMENTS
 
@@ -116,7 +124,7 @@ stage_files.finish = $(FLOW_DIR)/$(1)/finish.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.abstract = $(FLOW_DIR)/common/abstract.tcl
 stage_files.eco = $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/common/eco.tcl $(ECO_SCRIPT)
 stage_settings.floorplan = DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS TOP_COLUMN_WIDTH TOP_ASPECT_RATIO \
-  TOP_CORE_MARGIN CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER \
+  TOP_CORE_MARGIN DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER \
   CLOCK_ROUTING_LAYERS
 stage_settings.place = PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH SETUP_SLACK_MARGIN
 stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS TRUNK_STEP CTS_BUFFER_DISTANCE \

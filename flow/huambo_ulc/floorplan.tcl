@@ -24,33 +24,28 @@ set part_width [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
 
 # outline
-# The partitions stand in a column on the west edge, behind a strip of rows
-# for the west ports' buffers, with the top's own logic in a column beside
-# them, and the die is 1.2 times as tall as it is wide. Height left over is
-# shared out between the channels and the column's ends.
+# The outline is frozen with the RTL (the specification's floorplan section
+# derives it). The partitions stand in a column on the west edge, behind a
+# strip of rows for the west ports' buffers, and the top's own logic takes
+# the column left beside them. Height left over is shared out between the
+# channels and the column's ends.
+lassign $::env(DIE_SIZE) die_width die_height
 set channel $::env(MACRO_CHANNEL)
 set margin $::env(CORE_MARGIN)
-set aspect $::env(TOP_ASPECT_RATIO)
 set strip $::env(PORT_STRIP)
-set core_width [expr {$strip + $part_width + $channel + $::env(TOP_COLUMN_WIDTH)}]
-set core_height [expr {4 * $part_height + 3 * $channel}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-if {$die_height > $aspect * $die_width} {
-  set die_width [expr {$die_height / $aspect}]
-} else {
-  set die_height [expr {$aspect * $die_width}]
-}
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / 0.42) * 0.42}]
-set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width))}]
-set die_width [expr {round(($sites * $site_width + 2 * $margin_x) * 100) / 100.0}]
-set die_height [expr {round($die_width * $aspect / 0.42) * 0.42}]
-set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height))}]
+set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width + 1e-6))}]
+set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height + 1e-6))}]
 set core [list $margin_x $margin_y [expr {$margin_x + $sites * $site_width}] [expr {$margin_y + $rows * $row_height}]]
-puts [format "outline: partitions %.2f x %.2f um, die %.2f x %.2f um" $part_width $part_height $die_width $die_height]
+set column_width [expr {$sites * $site_width - $strip - $part_width - $channel}]
+if {$column_width < $::env(TOP_COLUMN_WIDTH)} {
+  error [format "the frozen outline leaves a column of %.1f um, under %s um" $column_width $::env(TOP_COLUMN_WIDTH)]
+}
+puts [format "outline: partitions %.2f x %.2f um, die %.2f x %.2f um, column %.1f um" \
+  $part_width $part_height $die_width $die_height $column_width]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site CoreSite
 
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

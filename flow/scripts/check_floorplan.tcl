@@ -55,6 +55,9 @@ proc within {value low high} {
 set channel_limit 40.0
 
 # utilization and outline
+lassign $::env(DIE_SIZE) frozen_width frozen_height
+item [expr {abs($dx1 - $dx0 - $frozen_width) < 0.005 && abs($dy1 - $dy0 - $frozen_height) < 0.005}] \
+  [format "die %.2f x %.2f um (frozen %.2f x %.2f um)" [expr {$dx1 - $dx0}] [expr {$dy1 - $dy0}] $frozen_width $frozen_height]
 set use [utilization_pct]
 if {$level eq "ulc_remote"} {
   set target $::env(CORE_UTILIZATION)

@@ -31,43 +31,28 @@ proc width_of {inst} { return [expr {[[$inst getMaster] getWidth] / double($::db
 proc height_of {inst} { return [expr {[[$inst getMaster] getHeight] / double($::dbu)}] }
 
 # outline
-# The core holds the synthesized cells and the memories at the starting
-# utilization. Its height is chosen so that four partitions in a column, with
-# the top's logic column beside them, give a top 1.2 times as tall as wide.
-set channel $::env(MACRO_CHANNEL)
+# The outline is frozen with the RTL (the specification's floorplan section
+# derives it), so that a later netlist cannot move the block that the chip
+# plans around. The floorplan check holds the starting utilization to it.
+lassign $::env(DIE_SIZE) die_width die_height
 set margin $::env(CORE_MARGIN)
-set top_margin $::env(TOP_CORE_MARGIN)
-set column $::env(TOP_COLUMN_WIDTH)
-set aspect $::env(TOP_ASPECT_RATIO)
-set util [expr {$::env(CORE_UTILIZATION) / 100.0}]
-
-set cell_area [area_of [standard_cells]]
-set macro_area [area_of [block_instances]]
-set core_area [expr {($cell_area + $macro_area) / $util}]
-set b [expr {8 * $margin + 3 * $channel + 2 * $top_margin \
-  - $aspect * (2 * $top_margin + 2 * $margin + $channel + $column)}]
-set core_height [expr {(-$b + sqrt($b * $b + 16 * $aspect * $core_area)) / 8}]
-set core_width [expr {$core_area / $core_height}]
-
-set row_width [expr {[width_of $bins0] + [width_of $fft0] + [width_of $fft1] + 2 * $channel}]
-if {$core_width < $row_width + $channel} {
-  puts "outline: core width raised from [format %.1f $core_width] to fit the memory rows"
-  set core_width [expr {$row_width + $channel}]
-  set core_height [expr {$core_area / $core_width}]
-}
-
+set channel $::env(MACRO_CHANNEL)
 set site_width 0.48
 set row_height 3.78
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 set margin_x [expr {ceil($margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($margin / 0.42) * 0.42}]
-set die [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]
+set sites [expr {int(floor(($die_width - 2 * $margin_x) / $site_width + 1e-6))}]
+set rows [expr {int(floor(($die_height - 2 * $margin_y) / $row_height + 1e-6))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die [list 0 0 $die_width $die_height]
 set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "outline: cells %.0f um2, memories %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+set row_width [expr {[width_of $bins0] + [width_of $fft0] + [width_of $fft1] + 3 * $channel}]
+if {$core_width < $row_width} {
+  error [format "memory rows need %.1f um, the frozen core is %.1f um wide" $row_width $core_width]
+}
+puts [format "outline: cells %.0f um2, memories %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  [area_of [standard_cells]] [area_of [block_instances]] $core_width $core_height $die_width $die_height]
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 
 # tracks on the cells' grid
@@ -92,10 +77,16 @@ foreach north [list $bins0 $fft0 $fft1] south [list $bins1 $fft2 $fft3] {
   set x [expr {$x + [width_of $north] + $channel}]
 }
 
+# The peaks memory stands in the lower half of the band, a channel of the
+# full 40 um from the east edge. East pins level with it crowded their wires
+# into a 20 um channel, which overflowed in global routing, so the pins keep
+# clear of it and the channel is left to the clock trunks and to the logic
+# on either side. The clock pins at mid-height stand above it.
 set band_low [expr {$y0 + [height_of $bins1]}]
 set band_high [expr {$y1 - [height_of $bins0]}]
-set peaks_x [snap [expr {$x1 - $channel - [width_of $peaks]}]]
-set peaks_y [expr {round(($band_low + $band_high - [height_of $peaks]) / 2 / $row_height) * $row_height}]
+set halo_y $::env(MACRO_HALO_Y)
+set peaks_x [expr {ceil(($x1 - 2 * $channel - [width_of $peaks]) / 0.48) * 0.48}]
+set peaks_y [expr {ceil(($band_low + $halo_y - $y0) / $row_height) * $row_height + $y0}]
 place_macro -macro_name [$peaks getName] -location [list $peaks_x $peaks_y] -orientation R0 -exact
 
 foreach inst [block_instances] {
@@ -122,9 +113,14 @@ foreach clock {clk_core clk_half clk_quarter} {
     -force_to_die_boundary
   incr offset
 }
+# West pins stay in the band between the bin memories, which stand against
+# the west edge, and east pins off the stretch level with the peaks memory.
+set peaks_top [expr {$peaks_y + [height_of $peaks]}]
 set_io_pin_constraint -region left:* -pin_names $west_ports
 set_io_pin_constraint -region right:* -pin_names $east_ports
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks \
+  -exclude left:0-[expr {$band_low + $halo_y}] -exclude left:[expr {$band_high - $halo_y}]-[lindex $die 3] \
+  -exclude right:[expr {$peaks_y - $halo_y}]-[expr {$peaks_top + $halo_y}]
 
 # power grid
 source [file join [file dirname [info script]] power.tcl]

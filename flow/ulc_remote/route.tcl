@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage cts
 
+# The router writes no congestion report when nothing overflows, so an old
+# one is removed first.
+set congestion_report $::env(REPORTS_DIR)/route.congestion.rpt
+file delete -force $congestion_report
 set_routing_adjustments
-global_route -congestion_report_file $::env(REPORTS_DIR)/route.congestion.rpt
-set overflow [count_lines $::env(REPORTS_DIR)/route.congestion.rpt "*violation type*"]
+global_route -congestion_report_file $congestion_report
+set overflow [count_lines $congestion_report "*violation type*"]
 
 # slew and load limits on the routes' own wires, long reset nets mostly
 estimate_parasitics -global_routing
@@ -14,6 +18,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+
+# The incremental update reroutes the repaired nets in a few passes and can
+# leave overflow behind, so the guides for detailed routing come from a
+# whole route of the final netlist.
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report
+set overflow_first $overflow
+set overflow [count_lines $congestion_report "*violation type*"]
+puts "route: $overflow_first congested gcells after the first global route, $overflow before detailed routing"
 estimate_parasitics -global_routing
 report_worst_paths global_route 20
 write_summary global_route $overflow
