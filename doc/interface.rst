@@ -75,7 +75,8 @@ A block is the run of valid bins that carry one tag on a west port. Bit 5 of
 the tag marks an SRS block and bits 4 to 0 number the occasion. A PRACH block
 has 139 bins and an SRS block the length in ``SRS_LENGTH`` that applies to it.
 Bins are numbered from 0 in the order of arrival. ``west*_valid`` can be low
-inside a block. There is no backpressure.
+inside a block. While it is low, ``west*_bin0``, ``west*_bin1`` and
+``west*_tag`` are ignored and may carry any value. There is no backpressure.
 
 A block is accepted only if all of the following hold, otherwise it is dropped
 and counted in ``DROP_BLOCKS``:
@@ -107,6 +108,8 @@ Report port
 
 ``rpt_data`` and ``rpt_valid`` hold while ``rpt_valid`` is high and
 ``rpt_ready`` is low. A report is taken on a clk_quarter edge with both high.
+Reports that wait for ``rpt_ready`` when ``rst_n`` falls are lost, and none of
+them is sent after the release.
 
 ========== ======= ===========================================================
 Bits       Field   Meaning

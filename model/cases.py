@@ -215,6 +215,7 @@ class Case:
     # control
 
     def start(self, settings, first_tag=0):
+        self.stimulus.idle.append((0, SEEDS[self.name]))
         self.stimulus.apb_resets.append((0, 8))
         self.stimulus.resets.append((0, 16))
         self.sync(20)
@@ -477,16 +478,18 @@ def stimulus_lines(stimulus, apb_results):
         items.append((cycle, 2, f"{cycle} SYNC"))
     for cycle, value in stimulus.ready:
         items.append((cycle, 3, f"{cycle} READY {value}"))
+    for cycle, seed in stimulus.idle:
+        items.append((cycle, 4, f"{cycle} IDLE {seed}"))
     for cycle, port, tag, bin0, bin1 in stimulus.west:
-        items.append((cycle, 4, f"{cycle} W {port} {tag} {bin0:06x} {bin1:06x}"))
+        items.append((cycle, 5, f"{cycle} W {port} {tag} {bin0:06x} {bin1:06x}"))
     for access, (expect, data) in zip(stimulus.apb, apb_results):
         if access.write:
-            items.append((access.cycle, 5, f"{access.cycle} AW {access.address:03x} {access.data:08x} {access.strobe:x} {expect}"))
+            items.append((access.cycle, 6, f"{access.cycle} AW {access.address:03x} {access.data:08x} {access.strobe:x} {expect}"))
         elif data is None:
-            items.append((access.cycle, 5, f"{access.cycle} AR {access.address:03x} 00000000 00000000 {expect}"))
+            items.append((access.cycle, 6, f"{access.cycle} AR {access.address:03x} 00000000 00000000 {expect}"))
         else:
-            items.append((access.cycle, 5, f"{access.cycle} AR {access.address:03x} {data & access.mask:08x} {access.mask:08x} {expect}"))
-    items.append((stimulus.end, 6, f"{stimulus.end} END"))
+            items.append((access.cycle, 6, f"{access.cycle} AR {access.address:03x} {data & access.mask:08x} {access.mask:08x} {expect}"))
+    items.append((stimulus.end, 7, f"{stimulus.end} END"))
     items.sort(key=lambda item: (item[0], item[1]))
     return [text for _, _, text in items]
 
@@ -614,7 +617,7 @@ def render(case):
     return "\n".join(lines) + "\n", base, groups
 
 
-STIMULUS_KINDS = {"RST", "PRST", "SYNC", "READY", "W", "AW", "AR", "END"}
+STIMULUS_KINDS = {"RST", "PRST", "SYNC", "READY", "IDLE", "W", "AW", "AR", "END"}
 
 
 def parse_case(text):
@@ -647,6 +650,8 @@ def parse_case(text):
             stimulus.syncs.append(cycle)
         elif kind == "READY":
             stimulus.ready.append((cycle, int(fields[2])))
+        elif kind == "IDLE":
+            stimulus.idle.append((cycle, int(fields[2])))
         elif kind == "W":
             stimulus.west.append((cycle, int(fields[2]), int(fields[3]), int(fields[4], 16), int(fields[5], 16)))
         elif kind == "AW":
@@ -744,8 +749,12 @@ def run_rst_n_mid(case):
             # staged without a COMMIT, so neither the traffic nor the reload may take them
             case.stage(reference + 600, staged)
         reference += SPACING
+    # The reports of the last occasion wait for rpt_ready when rst_n falls and are lost. rpt_ready rises
+    # before the div_sync, so a report left standing in any stage would be taken after the divided release.
+    case.stimulus.ready.append((references[-1] + 1500, 0))
+
     # rst_n falls inside the access phase of a counter read, between two pclk edges
-    reset = references[-1] + 1000
+    reset = references[-1] + 2900
     while not 5000 <= (edge_ps(reset) + PIN_DELAY_PS - PCLK_FIRST_PS) % PCLK_PERIOD_PS <= 15000:
         reset += 1
     setup = pclk_edge_after(edge_ps(reset) + PIN_DELAY_PS) - 1
@@ -756,6 +765,7 @@ def run_rst_n_mid(case):
     case.write(reset + 4, COMMIT, 4, expect="E1")
     case.read(reset + 4, DROP_BLOCKS[1], expect="E1")
     case.read(first_access_after(edge_ps(release - 1) + PIN_DELAY_PS), DROP_BLOCKS[0], expect="EX")
+    case.stimulus.ready.append((release + 20, 1))
     case.planned = [(e, s) for e, s in case.planned if e.last < reset]
     case.port_last = {}
 

@@ -357,12 +357,39 @@ class Resets(unittest.TestCase):
         case.stimulus.apb[index].mask = 0x7
         self.assertTrue(any("pending bit" in hazard for hazard in m.simulate(case.stimulus, m.NOMINAL, 1).hazards))
 
+    def test_reports_waiting_at_the_reset_are_lost(self):
+        case = cases.build("rst_n_mid")
+        base, _ = cases.predict(case.stimulus)
+        self.assertEqual([r for r in base.reports if r.block.tag == 3], [])
+        unreset = replace(case.stimulus, resets=case.stimulus.resets[:1])
+        self.assertTrue([r for r in m.simulate(unreset, m.NOMINAL, 1).reports if r.block.tag == 3])
+        # with rpt_ready high the reset meets reports on their way out
+        case.stimulus.ready = [(cycle, level) for cycle, level in case.stimulus.ready if level]
+        with self.assertRaises(RuntimeError):
+            cases.predict(case.stimulus)
+
     def test_refused_at_once_in_reset(self):
         case = cases.build("rst_n_mid")
         outcome = m.simulate(case.stimulus, m.SLOW, 1)
         reset = case.stimulus.resets[1][0]
         inside = [r for a, r in zip(case.stimulus.apb, outcome.apb) if reset < a.cycle < reset + 40]
         self.assertEqual(inside, [("E0", 2), ("E1", None), ("E1", None)])
+
+
+class Idle(unittest.TestCase):
+    def test_idle_data_leave_the_expectations(self):
+        stimulus = cases.build("commits").stimulus
+        self.assertEqual(len(stimulus.idle), 1)
+        quiet = replace(stimulus, idle=[])
+        self.assertEqual(cases.expectation_lines(*cases.predict(stimulus)),
+                         cases.expectation_lines(*cases.predict(quiet)))
+
+    def test_idle_line(self):
+        stimulus, _ = cases.parse_case(cases.HEADER + "\n0 IDLE 1085\n100 END\n")
+        self.assertEqual(stimulus.idle, [(0, 1085)])
+        self.assertEqual(cases.stimulus_lines(stimulus, [])[0], "0 IDLE 1085")
+        with self.assertRaises(ValueError):
+            cases.parse_case(cases.HEADER + "\n0 IDLE seed\n100 END\n")
 
 
 class Weights4096(unittest.TestCase):

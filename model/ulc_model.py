@@ -341,6 +341,8 @@ class Stimulus:
     apb_resets: list = field(default_factory=list)
     syncs: list = field(default_factory=list)
     west: list = field(default_factory=list)
+    # (cycle, seed): pseudo-random bins and tags on the west ports while valid is low, which framing ignores
+    idle: list = field(default_factory=list)
     ready: list = field(default_factory=list)
     apb: list = field(default_factory=list)
     end: int = 0
@@ -571,6 +573,11 @@ class Simulation:
             if when < cycle:
                 value = level
         return value
+
+    def ready_low_over(self, start, end):
+        if self.ready_at(start):
+            return False
+        return not any(start <= when < end and level for when, level in self.stimulus.ready)
 
     def next_ready(self, cycle):
         if self.ready_at(cycle):
@@ -882,7 +889,10 @@ class Simulation:
                     break
                 sent.append(Report(cycle, port, report_word(port, block.tag, index, record), block))
                 cycle += timing.report_cycles
-            if read_start - MARGIN < next_reset < cycle + MARGIN:
+            # Reports that wait for rpt_ready when rst_n falls are lost. A reader held by a low rpt_ready from
+            # before its start until the reset therefore sends none of the block's reports, whatever its timing.
+            held = self.ready_low_over(read_start - MARGIN, next_reset)
+            if read_start - MARGIN < next_reset < cycle + MARGIN and not held:
                 self.hazard(f"rst_n meets the report reader of port {port} (block at {block.last})")
             reports.extend(r for r in sent if r.cycle < next_reset)
             reader_free = cycle

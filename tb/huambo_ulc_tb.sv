@@ -114,6 +114,10 @@ module huambo_ulc_tb;
   bit [23:0]   west_line_bin0 [$];
   bit [23:0]   west_line_bin1 [$];
   int          west_next = 0;
+  int          idle_cycle [$];
+  bit [31:0]   idle_seed [$];
+  int          idle_next = 0;
+  bit [31:0]   idle_state = '0;
   int          apb_cycle [$];
   bit          apb_write [$];
   bit [11:0]   apb_address [$];
@@ -399,6 +403,11 @@ module huambo_ulc_tb;
           ready_cycle.push_back(edge_cycle);
           ready_value.push_back(value[0]);
         end
+        "IDLE": begin
+          if (count != 3 || !number_in(words[2], 0, 1 << 30, value)) case_error(line, "expected 'c IDLE seed'");
+          idle_cycle.push_back(edge_cycle);
+          idle_seed.push_back(32'(value));
+        end
         "W": begin
           if (count != 6 || !number_in(words[2], 0, 3, value) || !number_in(words[3], 0, 63, group)
               || !hex(words[4], 24, field0) || !hex(words[5], 24, field1)) begin
@@ -594,6 +603,14 @@ module huambo_ulc_tb;
     reset_was_low = rst_n !== 1'b1;
   endfunction
 
+  // idle west data
+  function automatic bit [31:0] xorshift(bit [31:0] state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
   // stimulus at 1 ns after a clk_core edge
   function automatic void drive(int edge_cycle);
     int next_half = edge_cycle + 2;
@@ -615,12 +632,24 @@ module huambo_ulc_tb;
       ready_next++;
     end
 
+    while (idle_next < idle_cycle.size() && idle_cycle[idle_next] <= next_half) begin
+      idle_state = idle_seed[idle_next];
+      idle_next++;
+    end
+
     if (next_half >= 0 && next_half < half_edge.size() && half_edge[next_half]) begin
       for (int port = 0; port < 4; port++) begin
         west_valid[port] = 1'b0;
         west_tag[port] = '0;
         west_bin0[port] = '0;
         west_bin1[port] = '0;
+        if (idle_state != 0) begin
+          idle_state = xorshift(idle_state);
+          west_tag[port] = idle_state[29:24];
+          west_bin0[port] = idle_state[23:0];
+          idle_state = xorshift(idle_state);
+          west_bin1[port] = idle_state[23:0];
+        end
       end
       while (west_next < west_cycle.size() && west_cycle[west_next] == next_half) begin
         int port = west_port[west_next];
