@@ -155,14 +155,33 @@ $(addprefix scan-shift-,$(FLOW_LEVELS)): scan-shift-%: $(SCAN_DIR)/cells.v
 	    echo "scan shift of $*: FAIL, see $(SCAN_DIR)/$*.log"; exit 1; \
 	  fi
 
-# four-state reset simulation of the top's RTL
+# four-state simulation from X: the top's RTL through both resets with idle
+# ports, then the synthesized netlists on the stimulus of three testbench runs
 XRESET_DIR := $(BUILD_DIR)/xreset
+XRESET_NETLISTS ?= $(huambo_ulc.NETLIST) $(ulc_remote.NETLIST)
+XRESET_CASES := rst_n_mid commits presetn_mid
 .PHONY: xreset
 xreset:
 	@mkdir -p $(XRESET_DIR)
-	@$(call simulate,xreset_tb,$(TOP_RTL) tests/xreset/xreset_tb.sv,) > $(XRESET_DIR)/run.log 2>&1; status=$$?; \
-	  grep -E '^(XRESET|unknown|check)' $(XRESET_DIR)/run.log | tail -20; \
-	  [ $$status -eq 0 ] && [ "$$(tail -1 $(XRESET_DIR)/run.log)" = "XRESET PASS" ] || { echo "four-state reset: FAIL, see $(XRESET_DIR)/run.log"; exit 1; }
+	@failed=""; \
+	for file in $(XRESET_NETLISTS); do test -f $$file || { echo "FAIL $$file is missing"; failed="$$failed netlist"; }; done; \
+	for run in rtl $(XRESET_CASES); do \
+	  if [ $$run = rtl ]; then \
+	    $(call simulate,xreset_tb,$(TOP_RTL) tests/xreset/xreset_tb.sv,) > $(XRESET_DIR)/$$run.log 2>&1; \
+	  else \
+	    $(call simulate,xreset_case_tb,$(XRESET_NETLISTS) tests/xreset/xreset_case_tb.sv,+case=tests/cases/$$run.txt) \
+	      > $(XRESET_DIR)/$$run.log 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  grep -E '^(unknown|check)' $(XRESET_DIR)/$$run.log | tail -12; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $(XRESET_DIR)/$$run.log)" = "XRESET PASS" ]; then \
+	    echo "pass $$run"; \
+	  else \
+	    echo "FAIL $$run (exit $$status), see $(XRESET_DIR)/$$run.log"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "four-state reset: FAIL:$$failed"; exit 1; fi; \
+	echo "four-state reset: pass"
 
 # continuous integration: each step in turn, stopping at the first failure
 CI_DIR := $(BUILD_DIR)/ci
