@@ -288,17 +288,6 @@ signoff-scan-shift signoff-xreset signoff-phase: signoff-%:
 	$(MAKE) --no-print-directory $* \
 	  || { grep -qE '^$*[[:space:]]' $(PENDING_FILE) && echo "$*: open, listed in $(PENDING_FILE)"; }
 
-# hand-off views of the top, as the integration notes list them
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-.PHONY: handoff
-handoff: huambo_ulc-abstract huambo_ulc-finish ulc_remote-finish
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/huambo_ulc/final.gds $(HANDOFF_DIR)/huambo_ulc.gds
-	cp $(BUILD_DIR)/huambo_ulc/huambo_ulc.lef $(HANDOFF_DIR)/huambo_ulc.lef
-	for corner in slow typ fast; do cp $(BUILD_DIR)/huambo_ulc/huambo_ulc_$$corner.lib $(HANDOFF_DIR)/; done
-	cp $(BUILD_DIR)/huambo_ulc/finish.v $(HANDOFF_DIR)/huambo_ulc.v
-	cp $(BUILD_DIR)/ulc_remote/finish.v $(HANDOFF_DIR)/ulc_remote.v
-	cp $(BUILD_DIR)/huambo_ulc/finish.spef $(HANDOFF_DIR)/huambo_ulc.spef
-	cp $(BUILD_DIR)/ulc_remote/finish.spef $(HANDOFF_DIR)/ulc_remote.spef
-	cp constraints/huambo_ulc.func.sdc constraints/huambo_ulc.shift.sdc $(HANDOFF_DIR)/
-	@ls -l $(HANDOFF_DIR)
+# hand-off views of the top, as the integration notes list them, the clock
+# report and the check of the timing views against flat timing
+include flow/handoff.mk
