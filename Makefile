@@ -87,15 +87,27 @@ signoff_run = mkdir -p $(dir $(3)); signoff run $(1) $(2) -j $(SIGNOFF_JOBS) --o
   echo "$(notdir $(3)): $${verdict:-no verdict} (exit $$status)"; \
   [ $$status -eq 0 ] && echo "$$verdict" | grep -qxE 'SIGNOFF (PASS|OPEN|PARTIAL)'
 
-# flow check of a routed database: constraints, placement, supplies, routing
-# and slack, against the rows of signoff/pending
+# flow check of a routed database: constraints, placement, supplies, routing,
+# antennas and slack, against the rows of signoff/pending. Each mode is timed
+# at each corner in a session of its own before the main session judges all.
+# SHIFT_SDC, if given, replaces the shift-mode constraints.
 .PHONY: $(addprefix check-flow-,$(FLOW_LEVELS))
 $(addprefix check-flow-,$(FLOW_LEVELS)): check-flow-%:
 	@mkdir -p $(BUILD_DIR)/$*/reports
-	@env $(call level_env,$*) PENDING_FILE=$(abspath $(PENDING_FILE)) $(PNR) -threads 4 \
-	  $(CURDIR)/flow/scripts/check_flow.tcl > $(BUILD_DIR)/$*/reports/check_flow.log 2>&1; status=$$?; \
-	  grep -E '^(pass|open|note|FAIL) ' $(BUILD_DIR)/$*/reports/check_flow.log; \
-	  tail -1 $(BUILD_DIR)/$*/reports/check_flow.log; exit $$status
+	@cd $(BUILD_DIR)/$*/reports || exit 1; rm -f check_flow*.log check_flow*.results*; \
+	for mode in func shift; do \
+	  case $$mode in \
+	    func) sdc=$($*.SDC);; \
+	    shift) sdc=$(or $(SHIFT_SDC),$(CURDIR)/constraints/$*.shift.sdc);; \
+	  esac; \
+	  for corner in $(CORNERS); do \
+	    env $(call level_env,$*) NUM_CORES=4 CHECK_MODE=$$mode CORNERS=$$corner SDC_FILE=$$sdc $(PNR) -threads 4 \
+	      $(CURDIR)/flow/scripts/check_flow.tcl > check_flow_$${mode}_$$corner.log 2>&1; \
+	  done; \
+	done; \
+	env $(call level_env,$*) NUM_CORES=4 PENDING_FILE=$(abspath $(PENDING_FILE)) CHECK_MODES='func shift' $(PNR) -threads 4 \
+	  $(CURDIR)/flow/scripts/check_flow.tcl > check_flow.log 2>&1; status=$$?; \
+	grep -E '^(pass|open|note|FAIL) ' check_flow.log; tail -1 check_flow.log; exit $$status
 
 # equivalence of the flow's last netlist of a level with the RTL, with the
 # synthesis stages as hints
@@ -251,9 +263,11 @@ ci-equiv:
 	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/equiv_final/run.log))"
 
 # sign-off from a clean build: every level to GDS with its ECO rounds, then
-# the flat clock report, the whole sign-off run of the partition and then of
-# the top, and the project's own checks, each of which runs even when an
-# earlier one failed. It takes hours (nohup make signoff > FILE &).
+# the hand-off views with the flat clock report, the whole sign-off run of
+# the partition and then of the top, and the project's own checks, each of
+# which runs even when an earlier one failed. It takes over an hour
+# (nohup make signoff > FILE &). SIGNOFF_OPTIONS=--release gives the
+# release runs.
 ECO_LEVELS := $(patsubst eco/%.tcl,%,$(wildcard eco/*.tcl))
 ECO_CONFIGS := $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
 OWN_CHECKS := scan-shift xreset floorplan
@@ -264,6 +278,11 @@ signoff:
 	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_CHECKS))
 	@grep -h '^SIGNOFF' $(foreach config,ulc_remote huambo_ulc $(ECO_CONFIGS),build/signoff/$(config).log)
 
+# release runs of both levels on the build that make signoff left
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory -j1 signoff-ulc_remote signoff-huambo_ulc SIGNOFF_OPTIONS=--release
+
 signoff-layout:
 	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc
 	$(MAKE) --no-print-directory synth-remote
@@ -272,13 +291,15 @@ signoff-layout:
 	$(MAKE) --no-print-directory flow-top
 	$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory $(level)-eco ECO_SCRIPT=$(CURDIR)/eco/$(level).tcl &&) true
 
+# The hand-off views, with the clock report and the check of the timing
+# views, come from the same build.
 signoff-clocks:
-	$(MAKE) --no-print-directory flat-clocks
+	$(MAKE) --no-print-directory handoff
 
 # The partition's whole run goes first, since the top's levels check reads
 # it, and the top still runs when the partition fails.
 signoff-ulc_remote signoff-huambo_ulc $(addprefix signoff-,$(ECO_CONFIGS)): signoff-%:
-	@$(call signoff_run,signoff/$*.toml,,build/signoff/$*)
+	@$(call signoff_run,signoff/$*.toml,$(SIGNOFF_OPTIONS),build/signoff/$*)
 
 # An own check that fails is open while signoff/pending lists it by name.
 signoff-floorplan:

@@ -65,10 +65,63 @@ Unit              Clock          Job
 pipeline for both antennas, roots 0 to 3 of antenna 0 and then of antenna 1).
 Each frame takes 256 clk_core cycles, and frames of a pipeline follow each
 other with no gap, so an occasion takes 2,048 cycles either way. The partition
-is built with one pipeline, because one pipeline alone synthesizes to about
-31,800 cells and the partition's estimate is 29,000 (see the run record of the
-first synthesis). With one pipeline the records of roots 4 to 7 are not
-written and never reported.
+is built with one pipeline, because two pipelines synthesized to 79,080 cells
+against the 29,000 of the estimate (run R01). With one pipeline the records
+of roots 4 to 7 are not written and never reported.
+
+Size
+~~~~
+
+The plan estimated 29,000 cells for a partition and 22,000 for the top, at
+22 um² a cell. Synthesis of the frozen RTL gives 45,525 cells in a partition
+(0.625 mm² without the memories) and 34,427 in the top (0.508 mm² without the
+partitions). The area of a partition is close to the estimate, but the mean
+cell is 13.7 um², because the kit has no full or half adder, no three-input
+XOR or majority cell and no flip-flop with an enable, so arithmetic maps to
+many small gates. The counts below are those of the synthesized netlists,
+each cell given to the unit whose registers or memories it feeds.
+
+================================= ======= ========== =========
+Partition unit                    Cells   Area (um²) Registers
+================================= ======= ========== =========
+``corr_pipe`` (one pipeline)      33,022  401,611    2,285
+``bin_writer``                    9,248   154,422    1,703
+``peak_store``                    1,057   21,487     304
+``report_reader``                 989     19,521     270
+``occ_summary``                   475     8,538      109
+``corr_sched``                    465     8,889      118
+memory wrappers and the rest      269     10,211     190
+Partition                         45,525  624,369    4,979
+================================= ======= ========== =========
+
+Most of a pipeline is multipliers. The twiddle multipliers after IFFT stages
+4 to 8 (data of 12 to 14 bits by 15-bit weights, four real products each)
+take 17,213 cells, the stage 3 twiddle 916, the root multiplier
+(``cmul_root``, 12 by 12 bits) 2,446 and the squares of ``peak_search`` 887.
+The 26 real multipliers make about 21,500 of the pipeline's cells. The
+butterflies and delay lines take 3,811, the window peaks 2,296, ``zc_gen``
+1,806, and selection, reporting and sequencing the rest. A second pipeline
+would add about 33,500 cells, which is why the partition has one.
+
+================================= ======= ========== =========
+Top unit                          Cells   Area (um²) Registers
+================================= ======= ========== =========
+``combiner``                      20,888  254,868    1,413
+``occ_tracker``                   6,438   132,293    1,800
+``combine_seq``                   3,825   62,385     695
+``counter_bank``                  870     14,809     179
+``apb_regs``                      799     13,095     152
+``cfg_cdc``                       790     16,535     241
+``rpt_arb``                       558     9,011      100
+``egress``, ``crg`` and the rest  259     5,144      73
+Top                               34,427  508,140    4,653
+================================= ======= ========== =========
+
+The combiner's 32 real multipliers (12-bit bins by 9-bit weight bytes, four
+remotes by two antennas) make most of it. Layout adds scan, the clock trees,
+timing repair and hold buffers: the routed partition of run R08 holds 53,029
+standard cells without fill and diodes, and the routed top of run R11 39,548,
+so the whole block places 251,664 cells against the plan's 138,000.
 
 Bin slots
 ~~~~~~~~~
@@ -398,22 +451,44 @@ Floorplan
 ---------
 
 Utilization is the area of standard cells and memories over the core area.
-A partition is sized for 62% at the start of placement. The plan's estimate
-of 29,000 cells of 22 um² (0.64 mm²) and 0.78 mm² of memory gives 2.29 mm²,
-about 2.64 mm by 0.87 mm. The measured area at RTL freeze fixes the outline.
+A partition is sized for 62% at the start of placement, and both outlines are
+fixed with the RTL, from the netlists of commit 88aed35, so that a later
+netlist moves nothing that the chip plans around.
+
+The frozen partition holds 624,598 um² of cells and 782,633 um² of memory.
+At 62% they need a core of 2,269,727 um². Its height is chosen so that four
+partitions in a column, with the top's column beside them, make a die 1.2
+times as tall as wide, and it is rounded up to whole rows (3.78 um) and
+sites (0.48 um): 2626.08 by 865.62 um. A margin of one row and eight sites
+gives the die of 2633.76 by 873.18 um (2,299,747 um², within the goal of
+2,300,000 um²).
+
+The floorplan check holds the starting utilization of the frozen outline to
+62% within one point. A point is 22,700 um² of cells, about 1,650 cells of the
+frozen netlist's mean size or 3.6% of its cell area. A netlist that moves
+further is an RTL change of a size that reopens the floorplan, and the check
+fails to call for that review.
 
 Inside a partition the data flows from west to east. The memories stand in
 two rows along the north and south edges, with their pin edges turned to the
 logic between them (R0 in the north row, MX in the south). Each row holds an
 antenna's bin memory at its west end and its pipeline's two delay-line
-memories east of it, and the peak memory stands at the east end of the middle
-band. Channels are at most 40 um. The west ports are on the west edge and all
-other signal ports on the east edge.
+memories east of it. The peak memory stands in the lower half of the middle
+band, 40 um from the east edge. Channels are at most 40 um. The west ports are
+on the west edge, level with the band between the bin memories, and all other
+signal ports on the east edge, clear of the stretch level with the peak
+memory and with the clock ports at mid-height.
 
 The top places the four partitions in a column along its west edge with
-channels of at most 40 um, and its own logic in a column of about 0.30 mm on
-the east. Four partitions of 0.87 mm with three channels are 3.60 mm tall, so
-a die 1.2 times as tall as wide is about 3.02 mm by 3.63 mm. ``crg`` and
+channels of at most 40 um, and its own logic in a column of at least 0.30 mm
+on the east. Across, the die holds a margin of 10.08 um, a strip of rows of
+10.08 um for the west ports' buffers, a partition (2633.76 um), a channel of
+40 um and the column, so a column of 0.30 mm makes it at least 3004.0 um
+wide. Four partitions with three channels of at most 40 um and the margins
+are 3632.9 um tall at most. A die 1.2 times as tall as wide on whole sites and
+tracks is 3026.88 by 3632.16 um (10,994,112 um², within the goal of
+11,000,000 um²). It leaves a column of 322.88 um and 23.5 um between the
+partitions and at the column's ends. ``crg`` and
 ``egress`` stand at mid-height by the east pins, the combiner between the
 partitions' bin ports, and ``apb_regs``, ``occ_tracker`` and ``rpt_arb``
 toward the north pins.
