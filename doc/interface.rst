@@ -195,7 +195,7 @@ occ_valid              out  1     clk_quarter one-cycle occasion summary
 occ_tag                out  6     clk_quarter
 occ_slot               out  2     clk_quarter
 occ_detect             out  2     clk_quarter detection per antenna (PRACH)
-occ_level0, occ_level1 out  16    clk_quarter strength per antenna
+occ_level0, occ_level1 out  16    clk_quarter SRS energy level per antenna, 0 for PRACH
 occ_chan0, occ_chan1   out  32    clk_quarter channel estimate per antenna
 rpt_data               out  46    clk_quarter report, bits 45 to 0 of the top's
 rpt_valid              out  1     clk_quarter

@@ -123,6 +123,11 @@ timing repair and hold buffers: the routed partition of run R08 holds 53,029
 standard cells without fill and diodes, and the routed top of run R11 39,548,
 so the whole block places 251,664 cells against the plan's 138,000.
 
+These tables are of the frozen RTL. The later removal of the PRACH summary
+level (see RTL freeze) takes 269 cells and 32 registers out of
+``peak_store``: synthesis of the partition then gives 45,256 cells and 4,947
+registers, and the top 34,211 cells.
+
 Bin slots
 ~~~~~~~~~
 
@@ -233,11 +238,15 @@ Occasion summary
 Each completed block gives one summary with its tag and slot, sent as a
 one-cycle ``occ_valid`` on clk_quarter: for a PRACH block after its last frame,
 for an SRS block after its completion. For PRACH, ``occ_detect[a]`` is set if
-any window of antenna a was detected, ``occ_level_a = min(P >> 15, 65535)`` of
-the strongest peak and ``occ_chan_a`` is that peak's y (I in bits 31 to 16).
-For SRS, ``occ_detect`` is 0, ``occ_level_a = min(E_a >> 15, 65535)``, and
+any window of antenna a was detected, ``occ_chan_a`` is the y of antenna a's
+strongest peak (I in bits 31 to 16) and ``occ_level_a`` is 0. For SRS,
+``occ_detect`` is 0, ``occ_level_a = min(E_a >> 15, 65535)``, and
 ``occ_chan_a`` is bin 0 of the antenna, each part sign-extended to 16 bits.
 Bin 0 of an SRS block is its phase reference.
+
+The top reads the levels only to decide which remotes of an SRS occasion are
+kept, and keeps a PRACH remote by its detection, so a PRACH summary carries no
+level.
 
 Top
 ---
@@ -574,3 +583,16 @@ The RTL is frozen at commit 88aed35, after the first full pass of both levels
 to GDS and the coverage and mutant runs (run records R05 and R06). A later
 change of the RTL names, in its commit, the report, review finding or failing
 test that calls for it.
+
+The RTL has changed since the freeze as listed below, the latest last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - The partition computes no level for a PRACH summary, and
+       ``occ_level0`` and ``occ_level1`` are 0 on a PRACH summary.
+     - The PRACH summary level served no function at the top. Mutants of its
+       logic in the partition and the top survived, because no port shows it.

@@ -240,6 +240,17 @@ class Weights(unittest.TestCase):
         self.assertTrue(m.kept(summary, 30))
         self.assertFalse(m.kept(summary, 31))
 
+    def test_prach_summary_has_no_level(self):
+        strong = m.Record(True, 4, 0x3FFFFFF, 1 << 40, (1200, -900))
+        weak = m.Record(False, 9, 12, 400, (3, 2))
+        correlation = m.Correlation([], (True, False), (strong, weak), (0, 0), (0, 0))
+        summary = m.prach_summary(0x05, correlation)
+        self.assertEqual(summary.levels, (0, 0))
+        self.assertEqual(summary.detect, 0b01)
+        self.assertEqual(summary.channels, ((1200, -900), (3, 2)))
+        self.assertTrue(m.kept(summary, 0xFFFF))
+        self.assertFalse(m.kept(replace(summary, detect=0), 0))
+
 
 class Registers(unittest.TestCase):
     def test_refused_values(self):

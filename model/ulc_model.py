@@ -282,10 +282,9 @@ class Summary:
 
 
 def prach_summary(tag, correlation):
-    levels = tuple(min(best.peak >> 15, LEVEL_MAX) for best in correlation.strongest)
     channels = tuple(best.value for best in correlation.strongest)
     detect = int(correlation.detect[0]) | (int(correlation.detect[1]) << 1)
-    return Summary(tag, detect, levels, channels)
+    return Summary(tag, detect, (0, 0), channels)
 
 
 def srs_summary(tag, bins0, bins1):

@@ -6,8 +6,6 @@ module occ_summary (
   input  logic [5:0]  summary_tag,
   input  logic [1:0]  summary_slot,
   input  logic [1:0]  summary_detect,
-  input  logic [15:0] summary_level0,
-  input  logic [15:0] summary_level1,
   input  logic [31:0] summary_chan0,
   input  logic [31:0] summary_chan1,
 
@@ -61,8 +59,8 @@ module occ_summary (
         occ_tag <= summary_tag;
         occ_slot <= summary_slot;
         occ_detect <= summary_detect;
-        occ_level0 <= summary_level0;
-        occ_level1 <= summary_level1;
+        occ_level0 <= 16'd0;
+        occ_level1 <= 16'd0;
         occ_chan0 <= summary_chan0;
         occ_chan1 <= summary_chan1;
       end

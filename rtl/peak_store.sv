@@ -39,8 +39,6 @@ module peak_store #(
   output logic [5:0]          summary_tag,
   output logic [1:0]          summary_slot,
   output logic [1:0]          summary_detect,
-  output logic [15:0]         summary_level0,
-  output logic [15:0]         summary_level1,
   output logic [31:0]         summary_chan0,
   output logic [31:0]         summary_chan1,
 
@@ -206,7 +204,6 @@ module peak_store #(
   end
 
   // strongest peak and detection per antenna, first on ties
-  logic [61:0] best_power;
   logic [63:0] best_chan;
   logic [1:0]  detect_any;
 
@@ -241,7 +238,6 @@ module peak_store #(
       end
     end
 
-    assign best_power[31*a +: 31] = peak_power;
     assign best_chan[32*a +: 32] = peak_value;
     assign detect_any[a] = detected;
   end
@@ -280,8 +276,6 @@ module peak_store #(
       summary_detect <= detect_any;
       summary_tag <= summary_index ? occasion_tag1 : occasion_tag0;
       summary_slot <= summary_index ? occasion_slot1 : occasion_slot0;
-      summary_level0 <= best_power[30:15];
-      summary_level1 <= best_power[61:46];
       summary_chan0 <= best_chan[31:0];
       summary_chan1 <= best_chan[63:32];
     end

@@ -400,8 +400,6 @@ module ulc_remote #(
   wire [5:0]  summary_tag;
   wire [1:0]  summary_slot;
   wire [1:0]  summary_detect;
-  wire [15:0] summary_level0;
-  wire [15:0] summary_level1;
   wire [31:0] summary_chan0;
   wire [31:0] summary_chan1;
 
@@ -451,8 +449,6 @@ module ulc_remote #(
     .summary_tag        (summary_tag),
     .summary_slot       (summary_slot),
     .summary_detect     (summary_detect),
-    .summary_level0     (summary_level0),
-    .summary_level1     (summary_level1),
     .summary_chan0      (summary_chan0),
     .summary_chan1      (summary_chan1),
     .sts_rpt_drop       (sts_rpt_drop)
@@ -482,8 +478,6 @@ module ulc_remote #(
     .summary_tag    (summary_tag),
     .summary_slot   (summary_slot),
     .summary_detect (summary_detect),
-    .summary_level0 (summary_level0),
-    .summary_level1 (summary_level1),
     .summary_chan0  (summary_chan0),
     .summary_chan1  (summary_chan1),
     .done_toggle    (done_toggle),

@@ -177,8 +177,8 @@ module ulc_remote #(
         occ_tag <= block.tag;
         occ_slot <= block.slot;
         occ_detect <= block.tag[5] ? 2'b00 : {1'b0, block.detect};
-        occ_level0 <= block.tag[5] ? 16'(block.energy0 >> 15 > 65535 ? 65535 : block.energy0 >> 15) : 16'd1000;
-        occ_level1 <= block.tag[5] ? 16'(block.energy1 >> 15 > 65535 ? 65535 : block.energy1 >> 15) : 16'd1000;
+        occ_level0 <= block.tag[5] ? 16'(block.energy0 >> 15 > 65535 ? 65535 : block.energy0 >> 15) : 16'd0;
+        occ_level1 <= block.tag[5] ? 16'(block.energy1 >> 15 > 65535 ? 65535 : block.energy1 >> 15) : 16'd0;
         occ_chan0 <= {{4{block.first0[23]}}, block.first0[23:12], {4{block.first0[11]}}, block.first0[11:0]};
         occ_chan1 <= {{4{block.first1[23]}}, block.first1[23:12], {4{block.first1[11]}}, block.first1[11:0]};
         if (!block.tag[5]) begin

@@ -409,8 +409,9 @@ module tb_ulc_remote;
         end
       end
     end
-    s.level0 = best[0][30:15];
-    s.level1 = best[1][30:15];
+    // a PRACH summary carries no level (specification, Occasion summary)
+    s.level0 = 16'd0;
+    s.level1 = 16'd0;
     s.chan0 = chan[0];
     s.chan1 = chan[1];
     summaries.push_back(s);
@@ -553,8 +554,8 @@ module tb_ulc_remote;
   end
 
   // clk_core registers read on a divided clock never change on a core edge where clk_half rises
-  logic [221:0] crossing_now;
-  logic [221:0] crossing_last;
+  logic [189:0] crossing_now;
+  logic [189:0] crossing_last;
   bit           crossing_ready = 1'b0;
 
   always @(posedge clk_core) begin
@@ -562,8 +563,8 @@ module tb_ulc_remote;
     crossing_now = {dut.u_bin_writer.cfg_valid_q, dut.u_bin_writer.cfg_seq_q, dut.u_bin_writer.cfg_first_tag_q,
                     dut.u_bin_writer.cfg_roots_q, dut.u_bin_writer.cfg_win_len_q, dut.u_bin_writer.cfg_thr_scale_q,
                     dut.u_bin_writer.cfg_srs_len_q, dut.fill_toggle, dut.half_tag0, dut.half_tag1,
-                    dut.summary_toggle, dut.summary_tag, dut.summary_slot, dut.summary_detect, dut.summary_level0,
-                    dut.summary_level1, dut.summary_chan0, dut.summary_chan1, dut.u_peak_store.drop_toggle};
+                    dut.summary_toggle, dut.summary_tag, dut.summary_slot, dut.summary_detect,
+                    dut.summary_chan0, dut.summary_chan1, dut.u_peak_store.drop_toggle};
     if (crossing_ready && rst_core_n && core_edge % 2 == 0) begin
       check(crossing_now === crossing_last, "a clk_core register read on a divided clock changed on a clk_half edge");
     end
