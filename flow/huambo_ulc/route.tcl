@@ -1,6 +1,53 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage cts
 
+# shift mode beside the functional one
+# The repairs below work on every scene, so the shift constraints get a mode
+# of their own with a scene at each corner, and shift paths get hold repair.
+# Naming a mode drops the constraints of the unnamed one, so the functional
+# constraints are read again as mode func first.
+set_mode func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_mode shift
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty [concat [kit_libs $corner] [dict get $views $corner]]
+}
+read_sdc [file join $::env(FLOW_DIR) .. constraints $design.shift.sdc]
+set_propagated_clock [all_clocks]
+set_mode func
+
+# shift-mode outputs
+# The flow check and sign-off read the shift constraints one corner at a
+# time, and at the fast corner their clk_core reference lands on the core
+# tree. With both corners loaded it lands on a divided tree, which bypasses
+# its divider in shift mode and is clocked about 0.25 ns earlier, so this
+# session sees the hold of outputs from divided-clock registers as that much
+# better than it is. Those outputs get a longer delay cell to cover it.
+foreach port [get_ports -filter "direction == output" {east_* rpt_*}] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]]
+  if {![string match sg13g2_dlygate* [get_property $driver ref_name]]} {
+    error "[get_full_name $port] has no delay cell"
+  }
+  unset_dont_touch $driver
+  replace_cell $driver sg13g2_dlygate4sd3_1
+  set_dont_touch $driver
+}
+set scan_outputs {}
+foreach item $::env(SCAN_CHAINS) {
+  lassign [split $item :] clock chains
+  lassign [split $chains -] first last
+  if {$last eq ""} {
+    set last $first
+  }
+  if {$clock in {clk_half clk_quarter}} {
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      lappend scan_outputs scan_out\[$chain\]
+    }
+  }
+}
+puts "route: [delay_ports [get_ports $scan_outputs] sg13g2_dlygate4sd3_1] scan outputs with a delay cell"
+
 # The router writes no congestion report when nothing overflows, so an old
 # one is removed first.
 set congestion_report $::env(REPORTS_DIR)/route.congestion.rpt

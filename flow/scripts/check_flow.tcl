@@ -7,20 +7,35 @@ set pending_file [env_or PENDING_FILE [file join $::env(FLOW_DIR) .. signoff pen
 set out_dir [env_or CHECK_OUT_DIR $::env(REPORTS_DIR)]
 file mkdir $out_dir
 
-# pending rows
+# Each mode is timed at each corner in a session of its own, with only that
+# corner's libraries loaded, because a session with several corners mixes
+# their clock latencies and port budgets. Such a session writes its items
+# to a results file, and the main session judges them with the rest.
+set timed_mode [env_or CHECK_MODE ""]
+set results ""
+if {$timed_mode ne ""} {
+  set corner $::env(CORNERS)
+  set results_file $out_dir/check_flow_${timed_mode}_$corner.results
+  file delete $results_file
+  set results [open $results_file.part w]
+}
+
+# pending rows, which the main session reads
 set pending {}
-if {![file exists $pending_file]} {
-  puts "FAIL  $pending_file is missing"
-  exit 1
-}
-set in [open $pending_file]
-while {[gets $in line] >= 0} {
-  set line [string trim $line]
-  if {$line ne "" && ![string match "#*" $line]} {
-    lappend pending [lindex [split $line] 0]
+if {$timed_mode eq ""} {
+  if {![file exists $pending_file]} {
+    puts "FAIL  $pending_file is missing"
+    exit 1
   }
+  set in [open $pending_file]
+  while {[gets $in line] >= 0} {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend pending [lindex [split $line] 0]
+    }
+  }
+  close $in
 }
-close $in
 
 set used_rows {}
 proc listed_as {key} {
@@ -36,6 +51,10 @@ proc listed_as {key} {
 set failures 0
 set open_items 0
 proc item {key ok text} {
+  if {$::results ne ""} {
+    puts $::results [list item $key $ok $text]
+    return
+  }
   set key "$::level:$key"
   if {$ok} {
     puts "pass  $key  $text"
@@ -84,9 +103,63 @@ utl::teeStringBegin
 read_sdc $::env(SDC_FILE)
 set sdc_lines [captured_lines [utl::teeStringEnd]]
 set sdc_warnings [lsearch -all -inline -glob $sdc_lines {*WARNING*}]
+set_propagated_clock [all_clocks]
+
+# slack of one mode at one corner
+# Warnings on reading the constraints go to the main session as a note,
+# because it judges the flow's own constraints itself. Where extraction
+# stops on a fault of the wires, the slack is taken from the global routes,
+# so that the report still shows it.
+if {$timed_mode ne ""} {
+  if {[llength $sdc_warnings] > 0} {
+    puts $results [list note "$timed_mode/$corner: [llength $sdc_warnings] warnings while reading [file tail $::env(SDC_FILE)] [sample $sdc_warnings]"]
+  }
+
+  set wires "extracted wires"
+  set spef $out_dir/check_flow_${timed_mode}_$corner.spef
+  if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules}]} {
+    estimate_parasitics -global_routing
+    set wires "global routes"
+  } else {
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+  }
+
+  foreach {delay data_check async_check} {max setup recovery min hold removal} {
+    utl::teeStringBegin
+    report_checks -path_delay $delay -format slack_only -digits 3
+    set lines [captured_lines [utl::teeStringEnd]]
+    set data {}
+    set async {}
+    foreach line $lines {
+      if {[regexp {^(\S.*\S)\s+(-?[0-9]+\.[0-9]+)$} $line -> group slack]} {
+        if {$group eq "asynchronous"} {
+          lappend async $slack
+        } else {
+          lappend data [list $slack $group]
+        }
+      }
+    }
+    if {[llength $data] == 0} {
+      item slack:$data_check/$timed_mode/$corner 0 "no timed path in report_checks -path_delay $delay"
+    } else {
+      lassign [lindex [lsort -real -index 0 $data] 0] worst group
+      item slack:$data_check/$timed_mode/$corner [expr {$worst >= 0}] "worst $worst ns ($group, $wires)"
+    }
+    if {[llength $async] > 0} {
+      set worst [tcl::mathfunc::min {*}$async]
+      item slack:$async_check/$timed_mode/$corner [expr {$worst >= 0}] "worst $worst ns ($wires)"
+    }
+  }
+
+  close $results
+  file rename -force $results_file.part $results_file
+  exit 0
+}
+
 item sdc:read/func [expr {[llength $sdc_warnings] == 0}] \
   "[llength $sdc_warnings] warnings while reading [file tail $::env(SDC_FILE)] [sample $sdc_warnings]"
-set_propagated_clock [all_clocks]
 
 # gaps in the constraints
 # Input ports that drive nothing are listed as endpoints, though no path
@@ -207,7 +280,18 @@ foreach net [$block getNets] {
     incr routed
   }
 }
-item routing:opens [expr {[llength $unrouted] == 0}] "$routed nets routed, [llength $unrouted] without wires [sample $unrouted]"
+
+# The router's own connectivity query also fails a net whose wire misses
+# one of its pins, which the count of wires above cannot see.
+utl::teeStringBegin
+set status [catch {design_is_routed -verbose} connected]
+set findings [captured_lines [utl::teeStringEnd]]
+if {$status != 0} {
+  lappend findings $connected
+}
+set reached [expr {$status == 0 && $connected == 1}]
+item routing:opens [expr {$reached && [llength $unrouted] == 0}] \
+  "$routed nets routed, [llength $unrouted] without wires, [expr {$reached ? "every pin reached" : "open: [sample $findings]"}] [sample $unrouted]"
 
 # The router's last report holds its remaining markers, a violation type
 # line followed by the box and its layer.
@@ -238,47 +322,45 @@ if {![file exists $drc_report]} {
   }
 }
 
-# slack on extracted wires, for each corner
-# Where extraction stops on a fault of the wires, the slack is taken from
-# the global routes, so that the report still shows it.
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-  item parasitics:extraction 0 "extract_parasitics stopped ($message), slack from global routes"
-  estimate_parasitics -global_routing
+# antennas left on the detailed routes
+utl::teeStringBegin
+set status [catch {check_antennas -report_file $out_dir/check_flow.antenna.rpt} violations]
+set findings [captured_lines [utl::teeStringEnd]]
+if {$status != 0} {
+  item antenna:nets 0 "check_antennas stopped: $violations [sample $findings]"
 } else {
-  write_spef $out_dir/check_flow.spef
-  read_spef $out_dir/check_flow.spef
+  item antenna:nets [expr {$violations == 0}] "antenna violations: $violations, see [file tail $out_dir]/check_flow.antenna.rpt"
 }
-foreach corner [env_or CORNERS "slow fast"] {
-  foreach {delay data_check async_check} {max setup recovery min hold removal} {
-    utl::teeStringBegin
-    report_checks -path_delay $delay -corner $corner -format slack_only -digits 3
-    set lines [captured_lines [utl::teeStringEnd]]
-    set data {}
-    set async {}
-    foreach line $lines {
-      if {[regexp {^(\S+)\s+(-?[0-9]+\.[0-9]+)$} $line -> group slack]} {
-        if {$group eq "asynchronous"} {
-          lappend async $slack
-        } else {
-          lappend data $slack
-        }
+
+# extraction of the routed wires
+utl::teeStringBegin
+set status [catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]
+set findings [captured_lines [utl::teeStringEnd]]
+item parasitics:extraction [expr {$status == 0}] \
+  "extract_parasitics: [expr {$status ? "stopped ($message) [sample [lsearch -all -inline -glob $findings {*WARNING*}]]" : "clean"}]"
+
+# slack from the sessions of each mode and corner
+foreach mode [env_or CHECK_MODES "func shift"] {
+  foreach corner [env_or CORNERS "slow fast"] {
+    set file $out_dir/check_flow_${mode}_$corner.results
+    if {![file exists $file] || [file mtime $file] < [file mtime $database]} {
+      item slack:$mode/$corner 0 "no results of the timing session on this database, see check_flow_${mode}_$corner.log"
+      continue
+    }
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+      if {[lindex $line 0] eq "note"} {
+        puts "note  $level: [lindex $line 1]"
+      } else {
+        item {*}[lrange $line 1 end]
       }
     }
-    if {[llength $data] == 0} {
-      item slack:$data_check/func/$corner 0 "no timed path in report_checks -path_delay $delay"
-    } else {
-      set worst [tcl::mathfunc::min {*}$data]
-      item slack:$data_check/func/$corner [expr {$worst >= 0}] "worst $worst ns"
-    }
-    if {[llength $async] > 0} {
-      set worst [tcl::mathfunc::min {*}$async]
-      item slack:$async_check/func/$corner [expr {$worst >= 0}] "worst $worst ns"
-    }
+    close $in
   }
 }
 
 # rows of the checks above under which nothing fails here
-set judged {sdc constrained placement macros grid routing parasitics slack}
+set judged {sdc constrained placement macros grid routing antenna parasitics slack}
 foreach row $pending {
   lassign [split $row :] name check
   if {[string match $name $level] && $check in $judged && ![dict exists $used_rows $row]} {

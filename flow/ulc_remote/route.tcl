@@ -1,6 +1,22 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage cts
 
+# shift mode beside the functional one
+# The repairs below work on every scene, so the shift constraints get a mode
+# of their own with a scene at each corner, and shift paths get hold repair.
+# Naming a mode drops the constraints of the unnamed one, so the functional
+# constraints are read again as mode func first.
+set_mode func
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_mode shift
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty [kit_libs $corner]
+}
+read_sdc [file join $::env(FLOW_DIR) .. constraints $design.shift.sdc]
+set_propagated_clock [all_clocks]
+set_mode func
+
 # The router writes no congestion report when nothing overflows, so an old
 # one is removed first.
 set congestion_report $::env(REPORTS_DIR)/route.congestion.rpt

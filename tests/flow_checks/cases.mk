@@ -1,0 +1,49 @@
+# make -f Makefile -f tests/flow_checks/cases.mk flow-check-cases CASES_DIR=DIR
+CASES_DIR ?= $(BUILD_DIR)/flow_checks
+FLOW_CASES := open antenna shift
+
+# items that each case must fail
+case_items.open := routing:opens
+case_items.antenna := antenna:nets
+case_items.shift := slack:setup/shift/slow slack:hold/shift/slow slack:setup/shift/fast slack:hold/shift/fast
+
+# The cases start from copies of the partition's routed database, router
+# report and constraints. Nothing here may name a file of the build as a
+# prerequisite, since the flow's rules would then rebuild it.
+case_source := $(BUILD_DIR)/ulc_remote
+case_options.shift = SHIFT_SDC=$(CASES_DIR)/shift/ulc_remote.shift.sdc
+
+.PHONY: flow-check-cases $(addprefix flow-check-case-,$(FLOW_CASES))
+$(addprefix flow-check-case-,$(FLOW_CASES)): flow-check-case-%:
+	@test -f $(case_source)/route.odb || { echo "case $*: $(case_source)/route.odb is missing"; exit 1; }
+	@rm -rf $(CASES_DIR)/$*
+	@mkdir -p $(CASES_DIR)/$*/ulc_remote/reports $(CASES_DIR)/$*/ulc_remote/synth
+	@cp $(case_source)/reports/route.drc.rpt $(CASES_DIR)/$*/ulc_remote/reports/
+	@cp $(case_source)/synth/ulc_remote.sdc $(CASES_DIR)/$*/ulc_remote/synth/
+
+# bad input of the case
+	@case $* in \
+	  shift) cp $(case_source)/route.odb $(CASES_DIR)/$*/ulc_remote/route.odb; \
+	    { cat constraints/ulc_remote.shift.sdc; echo 'set_clock_uncertainty -setup 30.0 [all_clocks]'; \
+	      echo 'set_clock_uncertainty -hold 0.5 [all_clocks]'; } > $(CASES_DIR)/shift/ulc_remote.shift.sdc; \
+	    echo "case shift: shift constraints with 30 ns of setup and 0.5 ns of hold uncertainty";; \
+	  *) env DATABASE=$(case_source)/route.odb OUTPUT=$(CASES_DIR)/$*/ulc_remote/route.odb CASE=$* \
+	      $(PNR) -threads 4 $(CURDIR)/tests/flow_checks/break_route.tcl > $(CASES_DIR)/$*/break_route.log 2>&1 \
+	      || { tail -5 $(CASES_DIR)/$*/break_route.log; exit 1; }; \
+	    echo "case $*: $$(tail -1 $(CASES_DIR)/$*/break_route.log)";; \
+	esac
+
+	@$(MAKE) --no-print-directory -f Makefile check-flow-ulc_remote BUILD_DIR=$(CASES_DIR)/$* $(case_options.$*) \
+	  > $(CASES_DIR)/$*/check_flow.out 2>&1; status=$$?; \
+	grep '^FAIL ' $(CASES_DIR)/$*/check_flow.out; missing=; \
+	for key in $(case_items.$*); do \
+	  grep -q "^FAIL  ulc_remote:$$key " $(CASES_DIR)/$*/check_flow.out || missing="$$missing $$key"; \
+	done; \
+	if [ $$status -ne 0 ] && [ -z "$$missing" ]; then echo "case $*: the check fails as it must"; \
+	else echo "case $*: the check exited $$status and did not fail$$missing"; exit 1; fi
+
+flow-check-cases:
+	@passed=0; failed=0; for name in $(FLOW_CASES); do \
+	  if $(MAKE) --no-print-directory -f Makefile -f tests/flow_checks/cases.mk flow-check-case-$$name; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
