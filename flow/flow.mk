@@ -53,7 +53,11 @@ ulc_remote.CTS_BUFFER_DISTANCE :=
 # partition: routing
 # The supply via stacks under each TopMetal1 strap take 6 of a gcell's 17
 # upright tracks, and those gcells overflowed with Metal2 held at 0.65.
-ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.5 Metal3:0.4 Metal4:0.15 Metal5:0.15
+# After the RTL change of the PRACH summary level, one gcell in the cell
+# region between the memories still overflowed at Metal2 0.5 and Metal3 0.4
+# (82% of it filled with small multi-input cells); at 0.3 on both none does,
+# and detailed routing stays clean (run record R12).
+ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.15 Metal5:0.15
 
 # top: floorplan
 huambo_ulc.DIE_SIZE := 3026.88 3632.16
@@ -126,7 +130,7 @@ stage_files.eco = $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/common/eco.tcl $(ECO_SCRI
 stage_settings.floorplan = DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS TOP_COLUMN_WIDTH TOP_ASPECT_RATIO \
   TOP_CORE_MARGIN DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER \
   CLOCK_ROUTING_LAYERS
-stage_settings.place = PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH SETUP_SLACK_MARGIN
+stage_settings.place = ROUTING_ADJUSTMENTS PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH SETUP_SLACK_MARGIN
 stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS TRUNK_STEP CTS_BUFFER_DISTANCE \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN

@@ -69,6 +69,9 @@ foreach inst $sources {
   set_dont_touch [get_nets -of_objects [get_pins "[$inst getName]/Q"]]
 }
 
+# The placer judges room for wires by the capacities that global routing
+# will have, so that it spreads cells where routes would crowd.
+set_routing_adjustments
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # chains by location, then placed again around the new nets
