@@ -22,23 +22,23 @@ set views [list \
   huambo_ulc.gds "merged layout" - - "top's GDS with the partition's, the memories' and the cells' layouts" no \
   huambo_ulc.lef "abstract of the top" - - "top's routed database" no \
   ulc_remote.lef "abstract of the partition" - - "the abstract that the top's layout read" no \
-  huambo_ulc_slow.lib "timing view" slow func "flat through both levels, with the slow parasitics" no \
+  huambo_ulc_slow.lib "timing view" slow func "flat through both levels, with the scaled slow parasitics" yes \
   huambo_ulc_typ.lib "timing view" typ func "flat through both levels, with the typical parasitics" no \
-  huambo_ulc_fast.lib "timing view" fast func "flat through both levels, with the fast parasitics" no \
+  huambo_ulc_fast.lib "timing view" fast func "flat through both levels, with the scaled fast parasitics" yes \
   huambo_ulc.v "final netlist of the top" - - "top's routed database" no \
   ulc_remote.v "final netlist of the partition" - - "partition's routed database" no \
-  huambo_ulc_slow.spef "parasitics of the top" slow - "maximum RC: [spread huambo_ulc slow] on the typical extraction" no \
+  huambo_ulc_slow.spef "parasitics of the top" slow - "maximum RC: [spread huambo_ulc slow] on the typical extraction" yes \
   huambo_ulc_typ.spef "parasitics of the top" typ - "typical RC: the flow's extraction rules" no \
-  huambo_ulc_fast.spef "parasitics of the top" fast - "minimum RC: [spread huambo_ulc fast] on the typical extraction" no \
-  ulc_remote_slow.spef "parasitics of the partition" slow - "maximum RC: [spread ulc_remote slow] on the typical extraction" no \
+  huambo_ulc_fast.spef "parasitics of the top" fast - "minimum RC: [spread huambo_ulc fast] on the typical extraction" yes \
+  ulc_remote_slow.spef "parasitics of the partition" slow - "maximum RC: [spread ulc_remote slow] on the typical extraction" yes \
   ulc_remote_typ.spef "parasitics of the partition" typ - "typical RC: the flow's extraction rules" no \
-  ulc_remote_fast.spef "parasitics of the partition" fast - "minimum RC: [spread ulc_remote fast] on the typical extraction" no \
+  ulc_remote_fast.spef "parasitics of the partition" fast - "minimum RC: [spread ulc_remote fast] on the typical extraction" yes \
   huambo_ulc.func.sdc "constraints of the top" all func "committed constraints" - \
   huambo_ulc.shift.sdc "constraints of the top" all shift "committed constraints" - \
   ulc_remote.func.sdc "constraints of the partition" all func "committed constraints" - \
   ulc_remote.shift.sdc "constraints of the partition" all shift "committed constraints" - \
-  huambo_ulc.clocks.rpt "clock report" "slow, fast" func "flat through both levels, with the slow and fast parasitics" no \
-  huambo_ulc.liberty_check.txt "timing views against flat timing" "slow, fast" func "the views in a wrapper and flat timing" no \
+  huambo_ulc.clocks.rpt "clock report" "slow, fast" func "flat through both levels, with the scaled slow and fast parasitics" yes \
+  huambo_ulc.liberty_check.txt "timing views against flat timing" "slow, fast" func "the views in a wrapper and flat timing, with the scaled parasitics" yes \
 ]
 
 set out [open $out_dir/MANIFEST.txt.part w]
@@ -68,6 +68,10 @@ puts $out "corner in each session, from both routed netlists and their parasitic
 puts $out "partition's abstract. Their arcs count from clk_core and pclk, and the divided clocks' ports"
 puts $out "change or are sampled only on every second (clk_half) or fourth (clk_quarter) clk_core edge."
 puts $out "The constraints find each port budget's reference register with the sign-off command's sdc.tcl."
+puts $out "The slow and fast parasitics are the typical extraction scaled by the ratio of the kit's maximum"
+puts $out "or minimum totals to its nominal totals, so they and every view timed with them are estimates."
+puts $out "The partition's own timing views, which the top's layout read, are written from its typical"
+puts $out "extraction at every corner, so their slow and fast corners are estimates. They are not handed off."
 puts $out ""
 puts $out "sha256"
 foreach {file view corner mode source estimate} $views {
