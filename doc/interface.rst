@@ -101,7 +101,11 @@ first combined bin leaves the east register exactly 4,096 clk_core cycles after
 the occasion's reference edge T, the clk_half edge at which the last bin of the
 latest included block was sampled at its west port. The stream is sent with
 zero bins when no remote is kept. ``east_bin*`` and ``east_tag`` are zero while
-``east_valid`` is low.
+``east_valid`` is low. The dividers of clk_half and clk_quarter have no reset,
+so a four-state simulation that starts from unknown register contents shows
+``east_valid`` and the east bins unknown until a ``div_sync`` has restarted
+the dividers. A ``div_sync`` while ``rst_n`` is low avoids that, and in
+silicon the dividers always hold some phase.
 
 Report port
 ~~~~~~~~~~~
