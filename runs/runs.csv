@@ -12,3 +12,9 @@ R08,88aed35,ulc_remote,sign-off PASS,+0.214,0.0,+0.051,0,0,763180,r08_ulc_remote
 R09,88aed35,huambo_ulc,sign-off FAIL (antenna),+0.847,0.0,+0.093,226 congested entries,0,635361,r09_huambo_ulc_signoff.rst
 R10,18da833,huambo_ulc,GDS,+0.758,0.0,+0.088,226 congested entries,0,638665,r10_top_antennas.rst
 R11,18da833,huambo_ulc,sign-off PASS,+0.871,0.0,+0.092,226 congested entries,0,638665,r11_huambo_ulc_signoff.rst
+R12,56dea89,ulc_remote (trial),GDS,+0.213,0.0,+0.078,0,0,763919,r12_global_route_overflow.rst
+R12,56dea89,huambo_ulc (trial),detailed route,+0.253,0.0,+0.074,1,0,n/a,r12_global_route_overflow.rst
+R13,9f4d159,both (flow check),check,n/a,n/a,n/a,n/a,n/a,n/a,r13_flow_checks.rst
+R14,88aed35,ulc_remote (IR drop),analysis,n/a,n/a,n/a,n/a,n/a,n/a,r14_ir_drop.rst
+R15,0db19a3,huambo_ulc (four-state),simulation,n/a,n/a,n/a,n/a,n/a,n/a,r15_four_state_east_bins.rst
+R16,56dea89,both (mutants),mutants,n/a,n/a,n/a,n/a,n/a,n/a,r16_mutants_and_prach_level.rst
