@@ -18,3 +18,5 @@ R13,9f4d159,both (flow check),check,n/a,n/a,n/a,n/a,n/a,n/a,r13_flow_checks.rst
 R14,88aed35,ulc_remote (IR drop),analysis,n/a,n/a,n/a,n/a,n/a,n/a,r14_ir_drop.rst
 R15,0db19a3,huambo_ulc (four-state),simulation,n/a,n/a,n/a,n/a,n/a,n/a,r15_four_state_east_bins.rst
 R16,56dea89,both (mutants),mutants,n/a,n/a,n/a,n/a,n/a,n/a,r16_mutants_and_prach_level.rst
+R17,9160711,ulc_remote,sign-off PASS (clean build),+0.270,0.0,+0.076,0,0,763919,r17_clean_signoff_9160711.rst
+R17,9160711,huambo_ulc,sign-off PASS (clean build),+0.825,0.0,+0.104,35,0,637923,r17_clean_signoff_9160711.rst
