@@ -1,86 +1,421 @@
 Huambo-ULC integration notes
 ============================
 
-These notes are for the chip that places four Huambo-ULC blocks. Ports and
-registers are defined in the Huambo-ULC interface manual, and the function in
-the Huambo-ULC specification.
+Huambo-ULC (``huambo_ulc``) is a hard block in IHP SG13G2 that combines the
+uplink PRACH and SRS bins of four remotes at 130 MHz. It contains four
+partitions (``ulc_remote``, instances ``u_remote0`` to ``u_remote3`` from north
+to south) in a column along its west edge, and the top's own logic in a column
+on the east. A chip that serves 16 remotes places four blocks and feeds them
+from one clk_core and one ``div_sync``. The ports and registers are defined in
+the Huambo-ULC interface manual and the function in the Huambo-ULC
+specification.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every level and collects the views of the top in
-``build/handoff/``.
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+databases of both levels, which must be built first. ``MANIFEST.txt`` there
+records the commit, the two routed databases, which views are estimates and a
+checksum of every view. The figures in these notes are those of run R18
+(commit 4664df8, built with ``make signoff``) unless another run is named.
 
-================================== ==================================================
-View                               Contents
-================================== ==================================================
-``huambo_ulc.gds``                 the merged layout, partitions and memories included
-``huambo_ulc.lef``                 the abstract, with pins, obstructions and the
-                                   TopMetal2 supply straps
-``huambo_ulc_{slow,typ,fast}.lib`` timing views, one corner each
-``huambo_ulc.v``                   the final netlist of the top
-``ulc_remote.v``                   the final netlist of the partition
-``huambo_ulc.spef``,               extracted parasitics of the top and of the
-``ulc_remote.spef``                partition (read the latter with ``-path`` for each
-                                   instance)
-``huambo_ulc.func.sdc``,           the constraints of the functional and the shift
-``huambo_ulc.shift.sdc``           mode
-================================== ==================================================
+================================ =============================================== ========== ===== ========
+View                             Contents                                        Corner     Mode  Estimate
+================================ =============================================== ========== ===== ========
+``huambo_ulc.gds``               merged layout, partitions and memories included any        any   no
+``huambo_ulc.lef``               abstract of the block                           any        any   no
+``ulc_remote.lef``               abstract of the partition                       any        any   no
+``huambo_ulc_typ.lib``           timing view, flat through both levels           typ        func  no
+``huambo_ulc_slow.lib``          timing view, flat, scaled parasitics            slow       func  yes
+``huambo_ulc_fast.lib``          timing view, flat, scaled parasitics            fast       func  yes
+``huambo_ulc.v``                 final netlist of the top                        any        any   no
+``ulc_remote.v``                 final netlist of the partition                  any        any   no
+``huambo_ulc_typ.spef``          parasitics of the top, as extracted             typ        any   no
+``huambo_ulc_slow.spef``         the same, scaled to maximum RC                  slow       any   yes
+``huambo_ulc_fast.spef``         the same, scaled to minimum RC                  fast       any   yes
+``ulc_remote_typ.spef``          parasitics of the partition, as extracted       typ        any   no
+``ulc_remote_slow.spef``         the same, scaled to maximum RC                  slow       any   yes
+``ulc_remote_fast.spef``         the same, scaled to minimum RC                  fast       any   yes
+``huambo_ulc.func.sdc``          constraints of the top                          all        func  no
+``huambo_ulc.shift.sdc``         constraints of the top                          all        shift no
+``ulc_remote.func.sdc``          constraints of the partition                    all        func  no
+``ulc_remote.shift.sdc``         constraints of the partition                    all        shift no
+``huambo_ulc.clocks.rpt``        insertion delay and skew, flat                  slow, fast func  yes
+``huambo_ulc.liberty_check.txt`` timing views against flat timing                slow, fast func  yes
+================================ =============================================== ========== ===== ========
 
-Clocks
-------
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C, with the memories' Liberty at -55 C).
 
-``clk_core`` (130 MHz) enters at the middle of the east edge, and ``pclk``
-(50 MHz, asynchronous) at the north edge. The block divides ``clk_core`` by 2
-and by 4 itself. The chip's west deframers and east link run on its own
-divide-by-2 clock and the remote-management unit on its divide-by-4 clock,
-and these must stay in phase with the block's. The chip gives every block the
-same ``div_sync`` pulse, timed on ``clk_core`` (3.85 ns after the edge), after
-each release of ``rst_n`` and before traffic. A block whose dividers are
-already in phase does not move them.
+The typical parasitics are the flow's extraction of the routed layout. The
+slow and fast files hold the same extraction, scaled by the ratio of the kit's
+maximum or minimum extraction totals to its nominal totals on the same layout,
+so they are estimates of the corner RC. The scale is written into the header
+units (``*C_UNIT`` and ``*R_UNIT``) and every value is left as extracted. A
+reader must therefore honour the units. The partition's file is read once for each of
+the four instances.
 
-The west inputs are sampled on the block's clk_half edges and must arrive
-within 6.9 ns of the edge. The east outputs are valid 7.7 ns after the edge,
-and the report port works within 12.3 ns on clk_quarter. The APB port works
-within 8.0 ns on pclk.
+===================== ================= ================= ================= =================
+Level                 Slow, C           Slow, R           Fast, C           Fast, R
+===================== ================= ================= ================= =================
+top                   1.1143            1.1135            0.8836            0.8865
+partition             1.1149            1.0974            0.8859            0.9026
+===================== ================= ================= ================= =================
 
-Reset and start-up
-------------------
+Each timing view is written in a session of its own, flat from both routed
+netlists with that corner's parasitics. It takes the functional constraints
+without their driving cell, which would otherwise be counted into every arc of
+the clock ports. No view rests on the partition's abstract, and the memories
+have Liberty at all three corners, so no view rests on a typical-only memory
+model. The slow and fast views, the clock report and the check of the views
+take the scaled parasitics and are estimates for that reason.
 
-1. Assert ``rst_n`` and ``presetn``.
-2. Release ``presetn``, then ``rst_n``.
-3. Send ``div_sync`` once ``rst_n`` is high. The divided domains leave reset
-   only after it.
-4. Write the configuration registers and ``COMMIT``. The west ports open when
-   the configuration has been loaded (``STATUS`` bit 2).
-5. Start traffic.
+The partition's own timing views, which the top's layout read in place of the
+partition, are written from the partition's typical extraction at every
+corner. Their slow and fast corners are therefore estimates, and the timing
+figures of the top's layout rest on them. They are not handed off.
 
-``rst_n`` alone, at any time, discards the occasions in flight and keeps the
-APB registers. The block reloads the last commit by itself, and the chip must
-send ``div_sync`` again. ``presetn`` alone returns the APB registers to their
-defaults and leaves the datapath running.
+The views carry timing only. They hold no power and no arcs of the shift mode,
+and their area is not the outline. The block drew 284.2 mW at the typical
+corner with the testbench's workload activity, of which each partition drew
+67.3 mW.
 
-Configuration changes
----------------------
+The constraints find the register that each port budget counts from with the
+SDC procedures of the sign-off command, and can be read only where that command
+is installed.
 
-A commit names the first occasion number that uses it. It must be loaded
-before the first bin of that occasion reaches any remote (a commit takes well
-under 1 us). All four remotes and the top then change settings at the same
-occasion.
+Outline and pins
+----------------
+
+The outline is a rectangle of 3026.88 by 3632.16 um (10,994,112 um²), frozen
+with the RTL, and coordinates are given from its lower left corner. The core
+is inset 10.08 um on every side, the partitions stand 20.16 um from the west
+edge, and the top's column spans x = 2693.92 to 3016.80 um. The south edge
+has no pins. A pin is a rectangle of 0.72 by 0.20 um on the west and east edges
+and 0.20 by 0.72 um on the north edge. Positions are pin centres.
+
+===== ====== ==== ============================== ==============================================
+Edge  Layer  Pins Position (um)                  Ports
+===== ====== ==== ============================== ==============================================
+west  Metal3 55   y = 2953.02 to 3314.22         ``west0_*``, level with ``u_remote0``'s own
+                                                 west pins
+west  Metal3 55   y = 2057.16 to 2418.36         ``west1_*``, level with ``u_remote1``'s
+west  Metal3 55   y = 1161.30 to 1522.50         ``west2_*``, level with ``u_remote2``'s
+west  Metal3 55   y = 265.44 to 626.64           ``west3_*``, level with ``u_remote3``'s
+north Metal2 140  x = 2694.24 to 3004.32         ``rpt_*``, ``apb_*``, ``presetn`` and ``pclk``
+                                                 (x = 2813.28)
+east  Metal3 96   y = 20.58 to 3583.02           ``clk_core`` at mid-height (y = 1816.08),
+                                                 ``east_*``, ``rst_n``, ``div_sync``,
+                                                 ``test_mode``, ``scan_en``, ``scan_in``,
+                                                 ``scan_out``
+===== ====== ==== ============================== ==============================================
+
+The block's abstract (``huambo_ulc.lef``) obstructs the whole outline on
+every layer from Metal1 to TopMetal2, over the pins and the supply straps as
+well. The chip routes nothing across the block and reaches each signal pin
+from outside the outline, on the pin's own layer. The partition's abstract
+(``ulc_remote.lef``) obstructs its whole outline from Metal1 to TopMetal1 and
+leaves TopMetal2 free, where the top's straps cross it.
 
 Power
 -----
 
-The block's supply straps are on TopMetal2. The static drop is budgeted as
-1.5% in the top and 1.5% in each partition, which leaves nothing of the 3%
-limit to the chip's grid above TopMetal2.
+The block's supply pins are its TopMetal2 straps. They run east to west
+across the core (x = 10.08 to 3016.80 um), 4.0 um wide at a pitch of 75.6 um
+for each net, with VDD and VSS alternating 37.8 um apart. TopMetal1 straps of
+2.2 um at the same pitch run north to south beneath them and feed the top's
+cell rows. Where a TopMetal2 strap crosses a partition it joins the
+partition's TopMetal1 supply pins (2.2 um at a 25.2 um pitch).
 
-Test
+===== =================== =================================== ============================
+Net   Full-length straps  Centres (y, um)                     Shorter straps, ending at
+                                                              x = 2708.58 um
+===== =================== =================================== ============================
+VDD   47                  69.14 + 75.6 n, n = 0 to 46         y = 18.00 and 3606.00
+VSS   48                  31.34 + 75.6 n, n = 0 to 47         y = 3614.00
+===== =================== =================================== ============================
+
+No strap reaches the edge of the outline. The full-length straps run from
+10.08 um inside the west edge to 10.08 um inside the east edge. The three
+shorter straps start at the same west end and stop at x = 2708.58 um,
+318.30 um inside the east edge.
+
+Sign-off analysed the static drop with every TopMetal2 strap fed as an ideal
+supply along its whole length. The kit has no metal above TopMetal2, so the
+chip reaches the straps through bumps or pad openings on them, or at their
+ends with TopMetal2 straps of its own at the same positions, drawn 10.08 um
+into the outline to meet them. Such a strap overlaps the
+abstract's TopMetal2 obstruction, so a check against the abstract reports it.
+The block's own TopMetal2 holds nothing but the straps, and these connections
+must be checked by DRC on the merged layout. Every strap must be connected.
+A strap fed at its two ends only carries about 4.9 mA at the workload's power
+over 1503 um from each end, which by the kit's TopMetal2 sheet resistance of
+0.0145 ohm per square adds about 6.7 mV (0.56%) at its middle. This is a hand
+estimate. No analysis with end feeds has been run.
+
+The specification's limit of 3% static drop per rail is shared as 1.5% in a
+partition and 1.5% in the top, since the drops of the two levels add. Sign-off
+used the testbench's workload activity at the typical corner. The block's
+figure adds the drops of the two levels rail by rail.
+
+==================================== ======== ===========================
+Share                                Budget   Measured
+==================================== ======== ===========================
+partition, fed at its TopMetal1 pins 1.5%     0.060% (VSS), 0.031% (VDD)
+top, with the partitions' current    1.5%     0.135% (VDD), 0.130% (VSS)
+block                                3%       0.190% (VSS), 0.166% (VDD)
+==================================== ======== ===========================
+
+The block's budget uses the whole 3% and leaves no share to the chip.
+Against the measured drop, the chip's own network up to the block's TopMetal2
+pins may take what is left, 2.81% on VSS and 2.83% on VDD, provided that it
+feeds every strap as sign-off assumed.
+
+Clocks
+------
+
+=========== ========= ===================================== =========================
+Clock       Period ns Pin                                   Source
+=========== ========= ===================================== =========================
+clk_core    7.692     east edge, Metal3, mid-height         chip PLL
+pclk        20.0      north edge, Metal2                    asynchronous to the others
+clk_half    15.384    none                                  divide-by-2 in ``crg``
+clk_quarter 30.768    none                                  divide-by-4 in ``crg``
+=========== ========= ===================================== =========================
+
+Every tree of the block, the divided ones included, starts at the clk_core or
+pclk pin. The timing views carry the insertion delay as clock tree paths of
+the two pins, un-derated and against the input slew. The clock report gives
+the flat arrivals with the late derate of 5%. Both are in ns.
+
+=============================================== ================= ================ =================
+Figure                                          Slow              Typ              Fast
+=============================================== ================= ================ =================
+clk_core tree path in the view, latest sink     3.149             1.993            1.346
+clk_core tree path in the view, earliest sink   0.081             0.053            0.038
+pclk tree path in the view, latest sink         0.523             0.329            0.223
+clk_core minimum period in the view             7.584             4.766            3.183
+clk_core registers, latest                      3.321                              1.368
+divided-clock registers, latest                 3.364                              1.435
+memory clock pins, latest                       3.324                              1.396
+partition clock pins, latest                    1.623                              0.680
+skew within a domain, worst (clk_core)          0.516                              0.224
+skew on ratio paths, worst                      0.237                              0.125
+=============================================== ================= ================ =================
+
+The tree paths are read at zero input slew. At 0.33 ns the latest clk_core sink
+moves to 3.298 ns at the slow corner. The view's clk_core tree path covers the
+clk_core sinks only. Without the derate, the latest divided-clock sink (a
+clk_half register in ``u_remote2``) lies about 0.04 ns beyond the latest
+clk_core sink at the slow corner. The limits are 5.1 ns of insertion delay and
+0.7 ns of skew. The skew on ratio paths leaves out the enable of the clock
+gate in each partition's bin writer, whose clock pin stands above its
+registers in the tree (up to 0.924 ns early at the slow corner). That enable
+path is timed as usual.
+
+The setup margin at the slow corner is small. The view's minimum period of
+clk_core, 7.584 ns, leaves 0.108 ns of the 7.692 ns period, and flat timing
+through both levels finds the same 0.108 ns of setup slack. It binds on a
+clk_core path inside every partition, from stage 7 of the FFT into the
+twiddle multiplier of stage 8, and not at a port. The flat hold slack is
+0.059 ns at the fast corner, on the clk_core to clk_quarter path from
+``u_peak_store.summary_toggle`` to ``u_occ_summary.prach_seen`` in
+``u_remote3``. Both figures rest on the scaled parasitics and are estimates.
+
+The dividers restart on a rising edge of ``div_sync``, which is timed on
+clk_core and must reach the block within 3.85 ns of the clk_core edge that
+launches it. It must be low on the edge before, and may stay high for one
+cycle or more. Both divided clocks rise together on the fourth clk_core edge
+after the edge that samples ``div_sync``, and from then on clk_half rises on
+every second and clk_quarter on every fourth clk_core edge. A ``div_sync``
+that finds the dividers in phase changes nothing, and one that does not
+stretches the low phase of the divided clocks and never shortens a cycle.
+
+The chip's own divide-by-2 clock (west deframers, east link) and divide-by-4
+clock (remote-management unit) must rise on exactly these clk_core edges. The
+chip therefore sends one ``div_sync`` pulse to its own dividers and to all
+four blocks, sampled on the same clk_core edge, and its dividers must follow
+the same rule. A port on a divided clock is then sampled and driven on the
+clk_core edges where the chip's clock of that ratio rises.
+
+Note that the dividers and their restart counter have no reset, so a
+four-state gate-level simulation that starts from unknown values must send one
+``div_sync`` while ``rst_n`` is low, at least five clk_core cycles before its
+release. Otherwise the divided clocks and resets are unknown for a few cycles
+after the first ``div_sync``, and the outputs can stay unknown until the next
+``rst_n``.
+
+Reset and start-up
+------------------
+
+``rst_n`` and ``presetn`` are active low and asserted asynchronously. Each
+release is synchronized in every domain that the reset clears.
+
+1. Start clk_core and pclk with ``rst_n`` and ``presetn`` low, and
+   ``test_mode`` and ``scan_en`` low.
+2. Release ``presetn``, then ``rst_n``.
+3. Send ``div_sync`` at least one clk_core cycle after ``rst_n`` rises. A
+   ``div_sync`` during the reset does not count. The divided domains leave
+   reset together on the eighth clk_core edge after the edge that samples it,
+   a common rising edge of both divided clocks.
+4. Write the configuration registers, then ``COMMIT`` with the number of the
+   first occasion that uses them, and wait until ``STATUS`` bit 0 reads 0.
+5. Start traffic on the west ports. A port opens once a configuration is
+   loaded (``STATUS`` bit 2), and its first block is accepted only if its
+   first bin follows a cycle with the valid low.
+
+A commit must be loaded before the first bin of the occasion that it names
+reaches any remote. All four partitions and the top then change settings at
+that occasion.
+
+============ ====================================================================
+Reset alone  Effect
+============ ====================================================================
+``rst_n``    Resets the clk_core, clk_half and clk_quarter domains of the
+             partitions and the top. Blocks and occasions in flight and waiting
+             reports are lost, the counters are cleared, and ``east_valid`` and
+             ``rpt_valid`` are low. The dividers keep their phase, and the APB
+             registers and the held commit are kept. After the release the block
+             reloads the held commit, and the divided domains stay in reset
+             until the chip sends ``div_sync`` again.
+``presetn``  Returns the APB registers to their defaults and holds APB accesses
+             with ``apb_pready`` low until the pclk domain leaves reset. The
+             datapath runs on with its copy of the configuration until the next
+             commit.
+``div_sync`` Aligns the dividers and resets nothing.
+============ ====================================================================
+
+Port timing
+-----------
+
+Each group is timed at the block's boundary on the clock given below, with the
+budget that the chip may use outside the block. An input may arrive up to its
+budget after the launching edge, and an output leaves the block so that its
+budget remains before the capturing edge.
+
+The budgets count from the clock arrival at a reference register of each
+clock, not from the clock pin. The constraints choose it each time they are
+read, as the register whose clock arrival lies closest to the mean arrival of
+all sinks of that clock in the timing that is loaded. Another corner, set of
+parasitics or tool can therefore choose another register at about the same
+arrival. In R18 the flat timing of the check of the views chose these
+registers, with their late arrivals in ns.
+
+=========== ========================================================================= ===== ======================================================================= =====
+Clock       Slow corner                                                               Late  Fast corner                                                             Late
+=========== ========================================================================= ===== ======================================================================= =====
+clk_core    ``u_remote2/u_pipe0.u_fft_sdf.g_stage[7].u_stage.mem_wr_addr[0]$_DFF_P_`` 3.174 ``u_remote2/u_pipe0.u_fft_sdf.g_stage[7].u_stage.stored_im[6]$_DFF_P_`` 1.324
+clk_half    ``u_remote0/u_bin_writer.in_bin0[17]$_DFF_P_``                            3.183 ``u_remote2/u_bin_writer.head1[1][52]$_DFFE_PP_``                       1.327
+clk_quarter ``u_occ_tracker.received_keep[12]$_DFF_P_``                               3.216 ``u_occ_tracker.g_remote[1].g_slot[1].tag_q[4]$_DFF_P_``                1.344
+pclk        ``u_apb_regs.threshold[4]$_DFFE_PN0P_``                                   0.601 ``u_apb_regs.roots_hi[25]$_DFFE_PN0P_``                                 0.254
+=========== ========================================================================= ===== ======================================================================= =====
+
+============== ============ ============ =========== ==================================
+Group          Clock        Budget (ns)  View arcs   Chip multicycle, setup and hold
+============== ============ ============ =========== ==================================
+west inputs    clk_half     6.9          clk_core    2 and 1
+east outputs   clk_half     7.7          clk_core    2 and 1
+report port    clk_quarter  12.3         clk_core    4 and 3
+APB            pclk         8.0          pclk        none
+``div_sync``   clk_core     3.85         clk_core    none
+============== ============ ============ =========== ==================================
+
+``rst_n`` and ``presetn`` are asynchronous. ``test_mode`` and ``scan_en`` are
+static and low in the functional mode.
+
+The views relate every arc of the west, east and report ports to clk_core,
+because the divided clocks are made inside the block. The chip defines its
+divided clocks as clocks generated from clk_core and gives every crossing
+between them and the view 2 (clk_half) or 4 (clk_quarter) clk_core cycles for
+setup, with hold checked on the launch edge. These multicycle paths are valid
+because the block's registers on those ports change and sample only on the
+clk_core edges where the divided clock rises, and ``div_sync`` puts the
+chip's divided clocks on the same edges. The budgets hold when the chip's
+registers on the ports are clocked at about the block's own latency, the
+arrival of these registers, 3.17 to 3.22 ns after clk_core and 0.60 ns after
+pclk (late arrival at the slow corner). A chip with an earlier tree must meet
+the view's hold arcs, read at zero slew up to 2.01 ns after the clk_core edge
+at the west inputs at the slow corner and 0.83 ns at the fast corner.
+
+The views were checked against flat timing through both levels, with each view
+in a wrapper at the budgets above, the chip's clocks at the block's latency
+and the multicycle paths above. A difference is the view's slack minus the
+flat slack, and a positive one is optimism.
+
+======== ===== ================= ================ ======================== =======================
+Group    Ports View setup, slow  View hold, fast  View minus flat, setup   View minus flat, hold
+======== ===== ================= ================ ======================== =======================
+west     220   4.398             0.272            +0.001                   0.000
+east     55    5.222             0.190            -0.101 to -0.100         -0.043
+reports  50    12.689            0.341            -0.320 to +0.001         -0.125 to 0.000
+APB      85    7.204             0.107            -0.052 to +0.001         -0.022 to 0.000
+div_sync 1     1.218             0.488            0.000                    0.000
+======== ===== ================= ================ ======================== =======================
+
+On outputs the views are pessimistic by the clock reconvergence credit that
+flat timing takes between the launching register and the register that a
+budget counts from. They are never optimistic by more than 0.001 ns.
+
+Scan
 ----
 
-Eighteen scan chains run from ``scan_in`` to ``scan_out`` in the shift mode
-(``test_mode`` and ``scan_en`` high, scan clocks ``clk_core`` and ``pclk`` at
-25 MHz). Chains 0 to 15 pass through the four partitions in order and then
-through the top. Chains 0 to 11 are on ``clk_core``, 12 to 14 on the
-divide-by-2 clock, 15 on the divide-by-4 clock, and 16 and 17 on ``pclk``.
-The memories' BIST ports are tied off.
+In the shift mode ``test_mode`` and ``scan_en`` are high, ``rst_n`` and
+``presetn`` are held high, and clk_core and pclk run at 25 MHz (40 ns). Both
+divided clocks are then clk_core through their test muxes, and the reset
+synchronizers are bypassed. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]``, shifts on the rising edge, holds one clock only and is not
+inverted. The constraints of the shift mode give the tester 10.0 ns at every
+port. The divider flip-flops and the synchronizers are on no chain, and the
+memories' BIST ports are tied off. The functional views have no arcs of the
+shift mode. The chip times the shift with the block's shift constraints on its
+netlists and parasitics.
+
+======= ============ =================== ====================== ====================
+Chains  Clock        Flip-flops a chain  In each partition      In the top
+======= ============ =================== ====================== ====================
+0 to 10 clk_core     1169                242                    201
+11      clk_core     1155                239                    199
+12, 13  clk_half     2199                545                    19
+14      clk_half     2189                543                    17
+15      clk_quarter  3552                413                    1900
+16, 17  pclk         134                 none                   134
+======= ============ =================== ====================== ====================
+
+Chains 0 to 15 run through partitions 0, 1, 2 and 3 in order and then through
+the top's own flip-flops of the same clock. The longest chain needs 3552
+shift cycles.
+
+Antennas
+--------
+
+The top places a diode (``sg13g2_antennanp``) beside every partition input
+that has a gate, 154 at each partition, because a long top wire into a
+partition pin can be discharged only on the top's side of the pin. The
+partitions' clock pins have none, so that their trunks stay balanced.
+
+The partition's route places the first cell behind each signal input, a
+buffer or a delay cell, beside the pin. The top's check counts the partition
+pin's gate area on every layer and adds the partition's wire up to that cell
+to the top's net, so this wire is kept short. The largest ratio that the
+partition's abstract gives (``ANTENNAMAXAREACAR``) is then 50, on
+``cfg_roots[27]``. In R18 the top's route ended with no antenna violation, and
+the antenna checks of sign-off passed at both levels.
+
+The block has no diode at its own input pins. A chip wire into an input pin
+ends on the gates behind it, which for every signal input except the test
+controls belong to one port buffer of the top. The abstract gives the gate
+area (``ANTENNAGATEAREA``) of every input and the ratio that the block's own
+wire already uses (``ANTENNAMAXAREACAR``), up to 178 on ``div_sync``.
+
+=============================== ========================
+Inputs                          Gate area (um²)
+=============================== ========================
+signal inputs                   0.109 to 0.213
+``test_mode``                   0.181
+``scan_en``                     0.607
+``clk_core``, ``pclk``          1.451
+=============================== ========================
+
+The outputs give their diffusion area, 0.677 to 0.709 um². The chip's
+router must read these and place its own diodes or layer jumpers on long wires
+into the block's inputs. The three ``apb_pprot`` inputs drive no gate.

@@ -20,3 +20,5 @@ R15,0db19a3,huambo_ulc (four-state),simulation,n/a,n/a,n/a,n/a,n/a,n/a,r15_four_
 R16,56dea89,both (mutants),mutants,n/a,n/a,n/a,n/a,n/a,n/a,r16_mutants_and_prach_level.rst
 R17,9160711,ulc_remote,sign-off PASS (clean build),+0.270,0.0,+0.076,0,0,763919,r17_clean_signoff_9160711.rst
 R17,9160711,huambo_ulc,sign-off PASS (clean build),+0.825,0.0,+0.104,35,0,637923,r17_clean_signoff_9160711.rst
+R18,4664df8,ulc_remote,sign-off PASS (clean build),+0.246,0.0,+0.077,0,0,763799,r18_clean_signoff_4664df8.rst
+R18,4664df8,huambo_ulc,sign-off PASS (clean build),+0.558,0.0,+0.106,2,0,646962,r18_clean_signoff_4664df8.rst
