@@ -31,15 +31,15 @@ In silicon the dividers always hold some phase, so no RTL change follows. The
 interface manual states what the east port shows before the first
 ``div_sync`` in such a run (East port).
 
-========================================= ====================== ==================
-Run of the synthesized top                Before 0db19a3         0db19a3
-========================================= ====================== ==================
-``rst_n_mid``, ``commits``                unknown bins, unjudged pass, bins known
-                                                                 with ``east_valid``
-``presetn_mid``                           not run                pass
-Netlist with ``u_combiner.out_bin0[5]``   not run                all three fail
-held unknown (``tests/xreset/mutate.tcl``)
-========================================= ====================== ==================
+============================================ ======================== ====================
+Run of the synthesized top                   Before 0db19a3           0db19a3
+============================================ ======================== ====================
+``rst_n_mid``, ``commits``                   unknown bins, unjudged   pass, bins known
+                                                                      with ``east_valid``
+``presetn_mid``                              not run                  pass
+Netlist with ``u_combiner.out_bin0[5]`` held not run                  all three fail
+unknown (``tests/xreset/mutate.tcl``)
+============================================ ======================== ====================
 
 Not covered: a start from an unknown divider phase without an early
 ``div_sync``. The runs of the final netlists are part of the clean sign-off

@@ -22,3 +22,5 @@ R17,9160711,ulc_remote,sign-off PASS (clean build),+0.270,0.0,+0.076,0,0,763919,
 R17,9160711,huambo_ulc,sign-off PASS (clean build),+0.825,0.0,+0.104,35,0,637923,r17_clean_signoff_9160711.rst
 R18,4664df8,ulc_remote,sign-off PASS (clean build),+0.246,0.0,+0.077,0,0,763799,r18_clean_signoff_4664df8.rst
 R18,4664df8,huambo_ulc,sign-off PASS (clean build),+0.558,0.0,+0.106,2,0,646962,r18_clean_signoff_4664df8.rst
+R19,4664df8,ulc_remote,release PASS,+0.246,0.0,+0.077,0,0,763799,r19_release.rst
+R19,4664df8,huambo_ulc,release PASS,+0.558,0.0,+0.106,2,0,646962,r19_release.rst
