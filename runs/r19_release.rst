@@ -20,6 +20,6 @@ no lock beside it. ``signoff lock`` in the working copy of the project gave
 ``LOCK PASS`` (0 of 2 locked files missing or changed). The check lines of
 both runs are in ``runs/excerpts/r19_release.txt``.
 
-Release 1.0 is tagged on the commit that adds this record and the release
-notes. The commits between 4664df8 and the tag change only documents, run
+Release 1.0 is tagged on the commit that adds the release notes to
+``doc``. The commits between 4664df8 and the tag change only documents, run
 records, pictures and ``runs/signoff.csv``.

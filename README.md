@@ -12,38 +12,94 @@ last bin.
 
 ![huambo_ulc layout](doc/images/huambo_ulc.png)
 
-Both levels passed a whole sign-off run: the partition `ulc_remote` in run
-R08 and the top `huambo_ulc` in run R11 (SIGNOFF PASS, see `runs/`), each on
-the build of its commit. A single `make signoff` from a clean checkout, which
-the requirements name as the final proof, has not yet been run in one piece.
-`signoff/pending` is empty.
+## Release 1.0
 
-The RTL is frozen at commit 88aed35; a later RTL change names the report,
-review finding or failing test that calls for it.
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, layout flow,
+sign-off configurations and locked limits are those of commit 4664df8, which
+one `make signoff` built from a clean checkout to GDS and signed off (run R18).
+The commits after 4664df8 change only documents, run records and pictures.
+On that build `make release` ran `signoff run --release` at each level
+(run R19). Signed off: the partition `ulc_remote` and the top `huambo_ulc`,
+SIGNOFF PASS in R18 and in the release runs of R19, with every own script of
+`make signoff` passing (scan shift through every chain, four-state reset
+simulation, floorplan check, flat clock report, check of the timing views,
+phase bench). The hand-off views are built by `make handoff` and described in
+the integration notes (`doc/integration.rst`), and the release notes
+(`doc/release_notes.rst`) list the views, their versions and the open items.
+
+`signoff/pending` is empty. What is open is listed under
+[Open items](#open-items) below.
+
+The RTL was frozen at commit 88aed35. It has changed once since, at 56dea89
+(a PRACH summary carries no level), for the reason that the specification's
+RTL freeze section gives.
 
 ## Targets and results
 
-Figures name the run in `runs/` that made them (the commit is in the run
-table). "Sign-off" marks a figure from the `signoff` command's report; the
-others come from the flow's own timing and the project's scripts.
+Every figure is from run R18 (commit 4664df8) unless another run is named;
+records are in `runs/`. "Sign-off" marks a figure from the `signoff`
+command's report; "flat" marks the clock report or the check of the timing
+views, which time both levels flat; the others come from the project's own
+scripts.
 
-| Target | Required | Partition `ulc_remote` | Top `huambo_ulc` | Run |
-|---|---|---|---|---|
-| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.214 ns (sign-off) | setup +0.871 ns (sign-off) | R08, R11 |
-| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.051 ns (sign-off) | +0.092 ns (sign-off); flat +0.044 ns | R08, R11, R10 |
-| Insertion delay, pin to any sink through both levels | ≤ 5.1 ns | 1.54 ns mean (sign-off) | 3.178 ns latest sink, flat | R08, R06 |
-| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.134 ns (sign-off) | flat: 0.462 ns clk_core with its 44 memory pins, 0.269 ns clk_half, 0.517 ns over all three datapath clocks; the two divider flip-flops sit at the clk_core root by design and are left out (sign-off's `clock_skew_ns` of 2.94 ns counts them) | R08, R06, R09 |
-| Partition starting utilization | 62% | 61.9% | n/a | R06 |
-| Channels | ≤ 40 um | 20 um | 22.7 um between partitions | R06 |
-| Outline | 1.2 times as tall as wide | 2633.8 x 873.2 um | 3026.9 x 3632.2 um (1.20) | R06 |
-| Static IR drop | 1.5% per level (3% in all) | 0.05% (sign-off, fed at its pins) | 0.16% (sign-off, workload activity) | R08, R11 |
-| Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top | 45,525 synthesized, one pipeline | 34,327 synthesized | R01, R03 |
-| Throughput | one occasion in 2,048 core cycles | 2,048 (`occasion_cycles`) | | R08 |
-| Egress latency | exactly 4,096 core cycles | | 4,096 in every run | R08 |
-| Bin path, memory read to east register | ≤ 11 core cycles | | 9 (phase bench) | tests/phase |
-| Divided clocks after `div_sync` | rise on one core edge in every partition | | edge 14 in all four (phase bench) | tests/phase |
-| DRC, LVS | clean | clean (sign-off) | clean (sign-off) | R08, R11 |
-| Antennas | no violation | none (sign-off) | none (sign-off), after diodes at the partition pins | R08, R11 |
+| Target | Required | Partition `ulc_remote` | Top `huambo_ulc` |
+|---|---|---|---|
+| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.246 ns (sign-off) | setup +0.558 ns (sign-off); flat +0.108 ns through both levels |
+| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.077 ns (sign-off) | +0.106 ns (sign-off); flat +0.059 ns |
+| Insertion delay, clock pin to any sink | ≤ 5.1 ns through both levels | 1.695 ns, mean arrival of clk_half, the latest clock (sign-off) | 3.364 ns latest sink, slow corner (flat) |
+| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.248 ns (sign-off) | 0.516 ns within clk_core with its memory clock pins, 0.237 ns on ratio paths (flat). The two divider flip-flops sit at the clk_core root by design and are left out; sign-off's `clock_skew_ns` of 3.04 ns counts them |
+| Partition starting utilization | 62% | 61.70% | n/a |
+| Channels | ≤ 40 um | 20 um | 22.68 um between partitions |
+| Outline | 1.2 times as tall as wide; frozen | 2633.76 x 873.18 um | 3026.88 x 3632.16 um (1.20) |
+| Die area goal | ≤ 2,300,000 um², ≤ 11,000,000 um² | 2,299,747 um² (sign-off) | 10,994,112 um² (sign-off) |
+| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.060% (sign-off) | 0.135% (sign-off) |
+| Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top | 45,249 synthesized, one pipeline | 34,438 synthesized |
+| Throughput | one occasion in 2,048 core cycles | 2,048 (`occasion_cycles`, sign-off bench) | 2,048 |
+| Egress latency | exactly 4,096 core cycles | | 4,096 in every run (sign-off bench) |
+| Bin path, memory read to east register | ≤ 11 core cycles | | 9 (phase bench) |
+| Divided clocks after `div_sync` | rise on one core edge in every partition | | edge 14 in all four (phase bench) |
+| DRC, LVS | clean | clean (sign-off) | clean (sign-off) |
+| Antennas | no violation | none (sign-off) | none (sign-off and the flow check) |
+| Global-route overflow before detailed routing | none | 0 congested gcells | 2 congested gcells (open, R12) |
+
+### Exit criteria
+
+All four were shown on the same clean build, run R18 of commit 4664df8.
+
+| Exit criterion | Result | Run |
+|---|---|---|
+| Sign-off at the partition and the top | SIGNOFF PASS at both levels, and again with `--release` | R18, R19 |
+| clk_half and clk_quarter rise on the same clk_core edge in every partition after `div_sync` | edge 14 in all four partitions and every fourth edge after, in an RTL simulation of the whole block (phase bench) | R18 |
+| Ratio-path skew in the clock report | at most 0.237 ns slow and 0.125 ns fast, against 0.7 ns | R18 |
+| Egress latency of 4,096 cycles and at most 11 cycles from SRAM read to east register | 4,096 in every testbench run (least and greatest, sign-off bench); 9 cycles on each bin memory (phase bench) | R18 |
+
+### Open items
+
+* The top starts detailed routing with 2 congested gcells, each over its
+  capacity by one track; detailed routing leaves no violation. R12 records
+  the trials.
+* Surviving mutants, for which no better test has been written yet. In the
+  partition (27 of 30 and 14 of 20 caught): 19, 23, 30, 94, 97, 103, 104,
+  106 and 109. In the top (26 of 30 and 16 of 20): 0, 3, 16, 27, 99, 103,
+  105 and 111. Mutant 97 (the partition's `rpt_valid` without reset) cannot be
+  reached from the top's ports (R16); mutant 30 of the partition and 105 of
+  the top change only state that no port shows.
+* The partition's own timing views, which the top's layout read, are written
+  from the typical extraction at every corner, and the hand-off's slow and
+  fast parasitics are the typical extraction scaled; views and figures that
+  rest on them are estimates (integration notes, Hand-off views).
+* The clock report leaves the clock-gate enable pairs out of the ratio-path
+  skew (up to 0.924 ns at the slow corner); they are timed as ordinary paths.
+* The four-state runs start the dividers with a `div_sync` while `rst_n` is
+  low; a start from an unknown divider phase is not covered (R15).
+* Sign-off's antenna check reads the layout flat. The flow check's stricter
+  reading of the partition's pins, which found the violation of R17, is the
+  project's own.
+* The equivalence of the final netlist with the RTL rests partly on random
+  cycles (386 of 17,227 compare points in the partition, 866 of 14,845 in
+  the top), as sign-off's `rtl` check reports.
+* The flow's own IR drop analysis reads about twenty times sign-off's, for
+  the reasons that R14 gives.
 
 ## Building and testing
 
@@ -59,14 +115,16 @@ generated file and may be a link to a cache folder.
 | `make synth` | synthesis of both levels |
 | `make bench` | the twelve testbench runs in the simulator |
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to GDS, stage by stage |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off and the project's own scripts |
+| `make signoff` | every level from a clean checkout to GDS, the hand-off views, then the whole sign-off and the project's own scripts (about an hour) |
+| `make handoff` | the hand-off views of a routed build, with the clock report and the check of the timing views |
+| `make release` | the release runs of both levels on the build that `make signoff` left; they empty `build/signoff/NAME`, so copy the normal runs' folders aside first |
 | `python3 model/cases.py --out tests/cases` | regenerates the testbench's case files from the reference model |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface manual, the floorplan, the design review and the integration notes |
+| `doc/` | the specification, the interface manual, the floorplan, the design review, the integration notes and the release notes |
 | `rtl/` | the SystemVerilog of both levels, one module per file |
 | `tb/`, `tests/` | the self-checking testbench, its case files, unit benches and the clock-phase bench |
 | `model/` | the bit-exact reference model and the case generator |
