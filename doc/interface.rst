@@ -287,7 +287,10 @@ handshake and holds ``apb_pready`` low for up to 12 pclk cycles.
 
 A write to ``COMMIT`` copies the six configuration registers into the commit
 and loads it into the core's copy. While an earlier commit is still pending the
-write is held with ``apb_pready`` low until that one has been loaded.
+write is held with ``apb_pready`` low until that one has been loaded. The core
+loads the commit no earlier than three clk_core cycles after the first
+clk_core edge that follows the end of the write, so a block whose first bin is
+sampled before then still takes the previous commit.
 
 Accesses during and after resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

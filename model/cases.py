@@ -824,20 +824,25 @@ def run_presetn_mid(case):
             for address in (ROOTS_HI, WINDOW, THRESHOLD, SRS_LENGTH, SRS_KEEP, ID):
                 case.read(cycle, address, expect="E0")
 
-    # no commit since the presetn, so an rst_n reloads the defaults
+    # No commit since the presetn, so an rst_n reloads the defaults. The
+    # release comes an odd number of edges before the div_sync, and the first
+    # occasion after it takes the tag and slot of the last one before it, with
+    # remote 0 last, so a summary left over from before the reset would stand
+    # in for remote 0's.
     reset = references[-1] + 5000
-    case.stimulus.resets.append((reset, 20))
+    case.stimulus.resets.append((reset, 21))
     sync = reset + 31
     sync += (SYNC_PHASE - sync) % 4
     case.sync(sync)
     case.active = DEFAULT_SETTINGS
     reference = sync + 1200
     reference += reference % 2
-    for number, kind in ((7, "prach"), (8, "srs"), (9, "prach")):
+    for number, kind in ((6, "prach"), (8, "srs"), (9, "prach")):
+        offsets = {0: 40} if number == 6 else {0: 2, 3: 2}
         case.occasion(number, reference, kind, signals=mixed_signals(case, kind, DEFAULT_SETTINGS, 1),
-                      offsets={0: 2, 3: 2})
+                      offsets=offsets)
         last = reference
-        reference += SPACING
+        reference += SPACING + offsets[0]
 
     # Presetn is held over an rst_n pulse, so the reload waits for the pclk
     # domain. A block that comes after the div_sync but before the reload
@@ -1001,18 +1006,42 @@ def run_commits(case):
                       idle=case.rng.randint(0, 40))
         previous_settings = settings
 
-    # port 3 misses the occasion that the last commit names, so its next SRS
+    # port 3 misses occasion 15, which the next commit names, so its next SRS
     # block keeps the old length and is left out of its occasion
     old = case.active
     case.configure(references[-1] + 400, replace(old, srs_length=50 if old.srs_length != 50 else 60), 15)
     prach = references[-1] + SPACING + 400
-    case.occasion(15, prach, ports=(0, 1, 2), offsets={1: 2})
+
+    # A COMMIT for occasion 17 completes one or two edges before the first
+    # bins of occasion 15, too early for its load, so occasion 15 still takes
+    # the whole commit that names it. The later commit searches the same roots
+    # under other indices, which the reports show.
+    later = replace(old, roots=old.roots[1:4] + old.roots[:1] + old.roots[4:])
+    case.stage(prach - 1200, later)
+    while True:
+        first = prach - 2 * (PRACH_LENGTH - 1)
+        cycle = next((c for c in range(first - 40, first) if first - 2 <= commit_done_edge(case, c) < first), None)
+        if cycle is not None:
+            break
+        prach += 2
+    case.write(cycle, COMMIT, 17)
+    case.occasion(15, prach, ports=(0, 1, 2))
+    case.pending = (17, later)
+
     srs = prach + SPACING
     case.occasion(16, srs, "srs", ports=(0, 1, 2), offsets={1: 2})
     bins0, bins1 = build_srs(case.random_srs(), old.srs_length, case.rng)
     case.block(3, 0x20 | 16, srs - 10, bins0, bins1, settings=old)
     case.late.add((3, srs - 10))
-    case.finish(srs + 2)
+    last = srs + SPACING
+    case.occasion(17, last, offsets={1: 2})
+    case.finish(last + 2)
+
+
+# the clk_core edge on or after the end of a write issued alone at cycle
+def commit_done_edge(case, cycle):
+    done = max(pclk_edge_after(edge_ps(cycle)), case.commit_done_pclk()) + 2
+    return core_edge_at_or_after(pclk_ps(done))
 
 
 def run_presetn_commit(case):
