@@ -24,3 +24,4 @@ R18,4664df8,ulc_remote,sign-off PASS (clean build),+0.246,0.0,+0.077,0,0,763799,
 R18,4664df8,huambo_ulc,sign-off PASS (clean build),+0.558,0.0,+0.106,2,0,646962,r18_clean_signoff_4664df8.rst
 R19,4664df8,ulc_remote,release PASS,+0.246,0.0,+0.077,0,0,763799,r19_release.rst
 R19,4664df8,huambo_ulc,release PASS,+0.558,0.0,+0.106,2,0,646962,r19_release.rst
+R20,caacf74,both (mutants),mutants,n/a,n/a,n/a,n/a,n/a,n/a,r20_surviving_mutants.rst

@@ -78,12 +78,13 @@ All four were shown on the same clean build, run R18 of commit 4664df8.
 * The top starts detailed routing with 2 congested gcells, each over its
   capacity by one track; detailed routing leaves no violation. R12 records
   the trials.
-* Surviving mutants, for which no better test has been written yet. In the
-  partition (27 of 30 and 14 of 20 caught): 19, 23, 30, 94, 97, 103, 104,
-  106 and 109. In the top (26 of 30 and 16 of 20): 0, 3, 16, 27, 99, 103,
-  105 and 111. Mutant 97 (the partition's `rpt_valid` without reset) cannot be
-  reached from the top's ports (R16); mutant 30 of the partition and 105 of
-  the top change only state that no port shows.
+* Surviving mutants. Release 1.0 caught 27 of 30 and 14 of 20 in the
+  partition and 26 of 30 and 16 of 20 in the top (R18). Since then the
+  testbench also catches partition mutant 103 and top mutant 99 (R20, commit
+  caacf74, 15 of 20 and 17 of 20 control mutants). The rest, partition 19,
+  23, 30, 94, 97, 104, 106 and 109 and top 0, 3, 16, 27, 103, 105 and 111,
+  change nothing that a legal stimulus with an outcome that the
+  specification fixes can show at the ports; R20 gives the reason for each.
 * The partition's own timing views, which the top's layout read, are written
   from the typical extraction at every corner, and the hand-off's slow and
   fast parasitics are the typical extraction scaled; views and figures that
