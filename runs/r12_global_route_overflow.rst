@@ -85,6 +85,17 @@ with no overflow and routed with 0 violations; its finish stage gave setup
 placer seeing the adjustments gave setup +0.253 ns and hold +0.074 ns at
 route, with 0 violations after detailed routing. Commit 9160711 takes both.
 
+After the release
+-----------------
+
+On the layout of commit 4664df8 (R18: 2 congested gcells at the top, one in
+the 23.5 um gap at ``u_remote1``'s east pins and one in the column), a soft
+placement blockage 7.2 um wide along the column's whole west edge left 1
+congested gcell, in the gap at (2656.8, 1432.8) beside ``u_remote2``'s east
+pins, with setup +0.613 ns and hold +0.064 ns at route. The entries in the
+gap are wires that run upright beside the partitions' pins, so no placement
+in the column removes them. The trial is not taken into the flow.
+
 Open
 ----
 
