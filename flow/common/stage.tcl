@@ -88,6 +88,23 @@ proc set_routing_adjustments {} {
   }
 }
 
+# One global route and the number of congested gcells that it leaves. The
+# router keeps the congestion markers of a route in the database, and a route
+# that finds no overflow stores none of its own, so its report would hold the
+# markers of an earlier route (an incremental update, say). Those are dropped
+# first, and an old report is removed, since none is written when nothing
+# overflows.
+proc global_route_overflow {report args} {
+  foreach category [[ord::get_db_block] getMarkerCategories] {
+    if {[$category getName] eq "Global route"} {
+      odb::dbMarkerCategory_destroy $category
+    }
+  }
+  file delete -force $report
+  global_route -congestion_report_file $report {*}$args
+  return [count_lines $report "*violation type*"]
+}
+
 proc count_lines {file pattern} {
   if {![file exists $file]} {
     return 0

@@ -48,13 +48,9 @@ foreach item $::env(SCAN_CHAINS) {
 }
 puts "route: [delay_ports [get_ports $scan_outputs] sg13g2_dlygate4sd3_1] scan outputs with a delay cell"
 
-# The router writes no congestion report when nothing overflows, so an old
-# one is removed first.
 set congestion_report $::env(REPORTS_DIR)/route.congestion.rpt
-file delete -force $congestion_report
 set_routing_adjustments
-global_route -congestion_report_file $congestion_report
-set overflow [count_lines $congestion_report "*violation type*"]
+set overflow [global_route_overflow $congestion_report]
 
 # slew and load limits on the routes' own wires, long reset nets mostly
 estimate_parasitics -global_routing
@@ -101,10 +97,8 @@ global_route -end_incremental
 # The incremental update reroutes the repaired nets in a few passes and can
 # leave overflow behind, so the guides for detailed routing come from a
 # whole route of the final netlist.
-file delete -force $congestion_report
-global_route -congestion_report_file $congestion_report
 set overflow_first $overflow
-set overflow [count_lines $congestion_report "*violation type*"]
+set overflow [global_route_overflow $congestion_report]
 puts "route: $overflow_first congested gcells after the first global route, $overflow before detailed routing"
 estimate_parasitics -global_routing
 report_worst_paths global_route 20
