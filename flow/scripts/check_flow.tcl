@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 set level $::env(LEVEL)
 set database [env_or CHECK_DATABASE [stage_path route odb]]
 set drc_report [env_or CHECK_DRC_REPORT $::env(REPORTS_DIR)/route.drc.rpt]
+set route_summary [env_or CHECK_ROUTE_SUMMARY $::env(REPORTS_DIR)/global_route.summary]
 set pending_file [env_or PENDING_FILE [file join $::env(FLOW_DIR) .. signoff pending]]
 set out_dir [env_or CHECK_OUT_DIR $::env(REPORTS_DIR)]
 file mkdir $out_dir
@@ -292,6 +293,22 @@ if {$status != 0} {
 set reached [expr {$status == 0 && $connected == 1}]
 item routing:opens [expr {$reached && [llength $unrouted] == 0}] \
   "$routed nets routed, [llength $unrouted] without wires, [expr {$reached ? "every pin reached" : "open: [sample $findings]"}] [sample $unrouted]"
+
+# Detailed routing starts from the last global route of the route stage,
+# whose congested gcells its summary line gives as "overflow N".
+if {![file exists $route_summary]} {
+  item routing:overflow 0 "global route summary $route_summary is missing"
+} else {
+  set in [open $route_summary]
+  set text [read $in]
+  close $in
+  if {[regexp {^global_route .* overflow ([0-9]+) } $text -> congested]} {
+    item routing:overflow [expr {$congested == 0}] \
+      "$congested congested gcells in the global route that detailed routing starts from"
+  } else {
+    item routing:overflow 0 "no overflow figure in [file tail $route_summary]: [string trim $text]"
+  }
+}
 
 # The router's last report holds its remaining markers, a violation type
 # line followed by the box and its layer.

@@ -1,10 +1,11 @@
 # make -f Makefile -f tests/flow_checks/cases.mk flow-check-cases CASES_DIR=DIR
 CASES_DIR ?= $(BUILD_DIR)/flow_checks
-FLOW_CASES := open antenna shift
+FLOW_CASES := open antenna shift overflow
 
 # items that each case must fail
 case_items.open := routing:opens
 case_items.antenna := antenna:nets
+case_items.overflow := routing:overflow
 case_items.shift := slack:setup/shift/slow slack:hold/shift/slow slack:setup/shift/fast slack:hold/shift/fast
 
 # The cases start from copies of the partition's routed database, router
@@ -19,10 +20,14 @@ $(addprefix flow-check-case-,$(FLOW_CASES)): flow-check-case-%:
 	@rm -rf $(CASES_DIR)/$*
 	@mkdir -p $(CASES_DIR)/$*/ulc_remote/reports $(CASES_DIR)/$*/ulc_remote/synth
 	@cp $(case_source)/reports/route.drc.rpt $(CASES_DIR)/$*/ulc_remote/reports/
+	@cp $(case_source)/reports/global_route.summary $(CASES_DIR)/$*/ulc_remote/reports/
 	@cp $(case_source)/synth/ulc_remote.sdc $(CASES_DIR)/$*/ulc_remote/synth/
 
 # bad input of the case
 	@case $* in \
+	  overflow) cp $(case_source)/route.odb $(CASES_DIR)/$*/ulc_remote/route.odb; \
+	    sed -i 's/ overflow [0-9]* / overflow 3 /' $(CASES_DIR)/overflow/ulc_remote/reports/global_route.summary; \
+	    echo "case overflow: a global route summary with 3 congested gcells";; \
 	  shift) cp $(case_source)/route.odb $(CASES_DIR)/$*/ulc_remote/route.odb; \
 	    { cat constraints/ulc_remote.shift.sdc; echo 'set_clock_uncertainty -setup 30.0 [all_clocks]'; \
 	      echo 'set_clock_uncertainty -hold 0.5 [all_clocks]'; } > $(CASES_DIR)/shift/ulc_remote.shift.sdc; \
