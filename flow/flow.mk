@@ -86,9 +86,13 @@ huambo_ulc.DIVIDER_FLOPS := u_crg.half_div* u_crg.quarter_div*
 huambo_ulc.TRUNK_STEP := 900
 huambo_ulc.CTS_BUFFER_DISTANCE := 1000
 # top: routing
-# as in the partition: the column's gcells under the TopMetal1 straps lose
-# upright tracks to the supply via stacks, and overflowed with Metal2 at 0.65
-huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.15 Metal5:0.15 TopMetal1:0.15
+# As in the partition, the column's gcells under the TopMetal1 straps lose
+# upright tracks to the supply via stacks, and overflowed with Metal2 at 0.65.
+# The gcells left over at 0.15 on Metal4 were over on Metal4 alone, with
+# Metal2 tracks free beside them: the router gives long upright wires to
+# Metal4, whose resistance is lower. The top's cells have no pins above
+# Metal1, so Metal4 needs no room for pin access (run record R21).
+huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.05 Metal5:0.15 TopMetal1:0.15
 
 SHARED_SETTINGS := DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
   TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN

@@ -76,10 +76,39 @@ set column_x [expr {$x0 + $strip + $part_width + $channel}]
 cut_rows -halo_width_x 1.92 -halo_width_y [expr {$gap / 2.0}]
 
 # The top's logic keeps to its column and the port strip, so the rows beside
-# and between the partitions are blocked.
+# and between the partitions are taken out. Rows there would bring Metal1
+# rails, and with them the via stacks down from every TopMetal1 strap that
+# crosses a channel, which take the vertical tracks that the channel is for.
 set block [ord::get_db_block]
-odb::dbBlockage_create $block [expr {round(($x0 + $strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
-  [expr {round($column_x * $dbu)}] [expr {round($y1 * $dbu)}]
+set channel_lo [expr {round(($x0 + $strip) * $dbu)}]
+set channel_hi [expr {round($column_x * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $channel_lo || [$box xMin] >= $channel_hi} {
+    continue
+  }
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set row_x0 [$box xMin]
+  set row_y [$box yMin]
+  set row_x1 [$box xMax]
+  odb::dbRow_destroy $row
+  incr cut
+  set west_sites [expr {($channel_lo - $row_x0) / $site_dbu}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x0 $row_y $orient $direction $west_sites $site_dbu
+  }
+  set east_x [expr {$row_x0 + (($channel_hi - $row_x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+  set east_sites [expr {($row_x1 - $east_x) / $site_dbu}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient $direction $east_sites $site_dbu
+  }
+}
+puts "floorplan: $cut rows cut at the channels"
 
 # pins
 # Each west pin stands level with its partition's own pin, on the same
