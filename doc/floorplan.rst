@@ -87,9 +87,11 @@ Outline and partition column
 The top reads the partition's abstract and places the four copies in one
 column along the west core edge, behind a strip of rows for the west ports'
 buffers, with the remaining height shared out as equal channels. The column
-of the top's own logic lies east of them, and the rows beside and between
-the partitions are blocked, so that no top cell stands where it could only
-be reached through a partition.
+of the top's own logic lies east of them. The channels beside and between
+the partitions have no rows, so that no top cell stands where it could only
+be reached through a partition, and no rail or supply via stack takes the
+channels' tracks, which the wires between the partitions' pins and the
+column need (run record R21).
 
 ============================== ===============================
 Quantity                       Value
@@ -129,22 +131,29 @@ Power grid
 
 Both levels use Metal1 rails of 0.44 um along every row. The static drop is
 shared as 1.5% in a partition and 1.5% in the top, as the specification
-gives (section Power). Drop is computed with the supply on the level's own
-top straps and the default switching activity.
+gives (section Power). The drop below is the flow's own analysis at the
+finish stage of the clean build R22 (commit 798b633), with the supply on the
+level's own top straps and the default switching activity at the slow
+corner. The top's figure counts the top's own cells only, since the
+partition's timing views carry no power (run record R14). Sign-off's
+figures, with the workload's activity, are in the integration notes.
 
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      11.7 mV (1.08%) VDD,
-          pitch, which are the supply pins, joined to  10.2 mV (0.94%) VSS
+partition TopMetal1 straps of 2.2 um at a 25.2 um      8.3 mV (0.77%) VDD,
+          pitch, which are the supply pins, joined to  9.9 mV (0.91%) VSS
           the rails by via stacks. Metal5 straps of
           2.0 um at a 12 um pitch cross the memories'
           Metal4 supply pins and join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     3.5 mV (0.32%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   13.4 mV (1.24%) VSS
+top       TopMetal1 straps of 2.2 um and TopMetal2     5.0 mV (0.47%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   9.8 mV (0.91%) VSS
           TopMetal2 carries the supply over the whole
           die and joins the partitions' TopMetal1
-          pins where it crosses them.
+          pins where it crosses them. The via stacks
+          from TopMetal1 to the rails are two cuts
+          wide, so that each leaves the upright
+          routing tracks beside it free.
 ========= ============================================ ====================
 
 The partition's straps were first at a 37.8 um pitch, which gave 1.7% on

@@ -107,3 +107,7 @@ partitions' east pins enter, and at one gcell that clock nets with their
 wider rule cross. The figure of the clean build is in its run record and in
 the run table. Not tried: a placement blockage over the entries, since they
 move with every netlist, and clock routing without the wider rule.
+
+R21 finds the cause of the last entries, the supply via stacks under the
+straps and Metal4's share, and the flow of commit 798b633 starts detailed
+routing of the top with none.
