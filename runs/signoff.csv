@@ -1,19 +1,19 @@
 name,figure,value
 huambo_ulc,bench_egress_latency_cycles,4096
 huambo_ulc,bench_occasion_cycles,2048
-huambo_ulc,cell_area_um2,646962
+huambo_ulc,cell_area_um2,638458
 huambo_ulc,core_area_um2,1.08426e+07
 huambo_ulc,die_area_um2,1.09941e+07
 huambo_ulc,excepted_endpoints,622
 huambo_ulc,exceptions,13
-huambo_ulc,hold_slack_ns,0.106228
+huambo_ulc,hold_slack_ns,0.101084
 huambo_ulc,max_delays_ns,7.5
 huambo_ulc,period_ns,7.692
-huambo_ulc,power_mw,284.208
-huambo_ulc,setup_slack_ns,0.557939
+huambo_ulc,power_mw,284.6
+huambo_ulc,setup_slack_ns,0.562321
 huambo_ulc,synth_cells,34438
 huambo_ulc,timed_endpoints,20824
-huambo_ulc,wire_length_um,3.15106e+06
+huambo_ulc,wire_length_um,3.0535e+06
 ulc_remote,bench_egress_latency_cycles,4096
 ulc_remote,bench_occasion_cycles,2048
 ulc_remote,cell_area_um2,763799
