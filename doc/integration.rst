@@ -16,8 +16,8 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures in these notes are those of run R18
-(commit 4664df8, built with ``make signoff``) unless another run is named.
+checksum of every view. The figures in these notes are those of run R22
+(commit 798b633, built with ``make signoff``) unless another run is named.
 
 ================================ =============================================== ========== ===== ========
 View                             Contents                                        Corner     Mode  Estimate
@@ -58,7 +58,7 @@ the four instances.
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1143            1.1135            0.8836            0.8865
+top                   1.1142            1.1122            0.8840            0.8878
 partition             1.1149            1.0974            0.8859            0.9026
 ===================== ================= ================= ================= =================
 
@@ -76,7 +76,7 @@ corner. Their slow and fast corners are therefore estimates, and the timing
 figures of the top's layout rest on them. They are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. The block drew 284.2 mW at the typical
+and their area is not the outline. The block drew 284.6 mW at the typical
 corner with the testbench's workload activity, of which each partition drew
 67.3 mW.
 
@@ -102,8 +102,8 @@ west  Metal3 55   y = 2953.02 to 3314.22         ``west0_*``, level with ``u_rem
 west  Metal3 55   y = 2057.16 to 2418.36         ``west1_*``, level with ``u_remote1``'s
 west  Metal3 55   y = 1161.30 to 1522.50         ``west2_*``, level with ``u_remote2``'s
 west  Metal3 55   y = 265.44 to 626.64           ``west3_*``, level with ``u_remote3``'s
-north Metal2 140  x = 2694.24 to 3004.32         ``rpt_*``, ``apb_*``, ``presetn`` and ``pclk``
-                                                 (x = 2813.28)
+north Metal2 140  x = 2694.24 to 3005.28         ``rpt_*``, ``apb_*``, ``presetn`` and ``pclk``
+                                                 (x = 2810.40)
 east  Metal3 96   y = 20.58 to 3583.02           ``clk_core`` at mid-height (y = 1816.08),
                                                  ``east_*``, ``rst_n``, ``div_sync``,
                                                  ``test_mode``, ``scan_en``, ``scan_in``,
@@ -127,18 +127,15 @@ for each net, with VDD and VSS alternating 37.8 um apart. TopMetal1 straps of
 cell rows. Where a TopMetal2 strap crosses a partition it joins the
 partition's TopMetal1 supply pins (2.2 um at a 25.2 um pitch).
 
-===== =================== =================================== ============================
-Net   Full-length straps  Centres (y, um)                     Shorter straps, ending at
-                                                              x = 2708.58 um
-===== =================== =================================== ============================
-VDD   47                  69.14 + 75.6 n, n = 0 to 46         y = 18.00 and 3606.00
-VSS   48                  31.34 + 75.6 n, n = 0 to 47         y = 3614.00
-===== =================== =================================== ============================
+===== ====== ===================================
+Net   Straps Centres (y, um)
+===== ====== ===================================
+VDD   47     69.14 + 75.6 n, n = 0 to 46
+VSS   48     31.34 + 75.6 n, n = 0 to 47
+===== ====== ===================================
 
-No strap reaches the edge of the outline. The full-length straps run from
-10.08 um inside the west edge to 10.08 um inside the east edge. The three
-shorter straps start at the same west end and stop at x = 2708.58 um,
-318.30 um inside the east edge.
+No strap reaches the edge of the outline. Every strap runs the full length of
+the core, from 10.08 um inside the west edge to 10.08 um inside the east edge.
 
 Sign-off analysed the static drop with every TopMetal2 strap fed as an ideal
 supply along its whole length. The kit has no metal above TopMetal2, so the
@@ -148,9 +145,9 @@ into the outline to meet them. Such a strap overlaps the
 abstract's TopMetal2 obstruction, so a check against the abstract reports it.
 The block's own TopMetal2 holds nothing but the straps, and these connections
 must be checked by DRC on the merged layout. Every strap must be connected.
-A strap fed at its two ends only carries about 4.9 mA at the workload's power
+A strap fed at its two ends only carries about 5.0 mA at the workload's power
 over 1503 um from each end, which by the kit's TopMetal2 sheet resistance of
-0.0145 ohm per square adds about 6.7 mV (0.56%) at its middle. This is a hand
+0.0145 ohm per square adds about 6.9 mV (0.57%) at its middle. This is a hand
 estimate. No analysis with end feeds has been run.
 
 The specification's limit of 3% static drop per rail is shared as 1.5% in a
@@ -162,13 +159,13 @@ figure adds the drops of the two levels rail by rail.
 Share                                Budget   Measured
 ==================================== ======== ===========================
 partition, fed at its TopMetal1 pins 1.5%     0.060% (VSS), 0.031% (VDD)
-top, with the partitions' current    1.5%     0.135% (VDD), 0.130% (VSS)
-block                                3%       0.190% (VSS), 0.166% (VDD)
+top, with the partitions' current    1.5%     0.156% (VSS), 0.141% (VDD)
+block                                3%       0.216% (VSS), 0.172% (VDD)
 ==================================== ======== ===========================
 
 The block's budget uses the whole 3% and leaves no share to the chip.
 Against the measured drop, the chip's own network up to the block's TopMetal2
-pins may take what is left, 2.81% on VSS and 2.83% on VDD, provided that it
+pins may take what is left, 2.78% on VSS and 2.83% on VDD, provided that it
 feeds every strap as sign-off assumed.
 
 Clocks
@@ -191,26 +188,26 @@ the flat arrivals with the late derate of 5%. Both are in ns.
 =============================================== ================= ================ =================
 Figure                                          Slow              Typ              Fast
 =============================================== ================= ================ =================
-clk_core tree path in the view, latest sink     3.149             1.993            1.346
+clk_core tree path in the view, latest sink     3.146             1.991            1.345
 clk_core tree path in the view, earliest sink   0.081             0.053            0.038
-pclk tree path in the view, latest sink         0.523             0.329            0.223
+pclk tree path in the view, latest sink         0.485             0.308            0.212
 clk_core minimum period in the view             7.584             4.766            3.183
-clk_core registers, latest                      3.321                              1.368
-divided-clock registers, latest                 3.364                              1.435
-memory clock pins, latest                       3.324                              1.396
-partition clock pins, latest                    1.623                              0.680
-skew within a domain, worst (clk_core)          0.516                              0.224
-skew on ratio paths, worst                      0.237                              0.125
+clk_core registers, latest                      3.347                              1.379
+divided-clock registers, latest                 3.363                              1.434
+memory clock pins, latest                       3.349                              1.407
+partition clock pins, latest                    1.568                              0.657
+skew within a domain, worst (clk_core)          0.554                              0.239
+skew on ratio paths, worst                      0.246                              0.126
 =============================================== ================= ================ =================
 
 The tree paths are read at zero input slew. At 0.33 ns the latest clk_core sink
-moves to 3.298 ns at the slow corner. The view's clk_core tree path covers the
+moves to 3.294 ns at the slow corner. The view's clk_core tree path covers the
 clk_core sinks only. Without the derate, the latest divided-clock sink (a
-clk_half register in ``u_remote2``) lies about 0.04 ns beyond the latest
+clk_half register in ``u_remote1``) lies less than 0.02 ns beyond the latest
 clk_core sink at the slow corner. The limits are 5.1 ns of insertion delay and
 0.7 ns of skew. The skew on ratio paths leaves out the enable of the clock
 gate in each partition's bin writer, whose clock pin stands above its
-registers in the tree (up to 0.924 ns early at the slow corner). That enable
+registers in the tree (up to 0.945 ns early at the slow corner). That enable
 path is timed as usual.
 
 The setup margin at the slow corner is small. The view's minimum period of
@@ -218,9 +215,9 @@ clk_core, 7.584 ns, leaves 0.108 ns of the 7.692 ns period, and flat timing
 through both levels finds the same 0.108 ns of setup slack. It binds on a
 clk_core path inside every partition, from stage 7 of the FFT into the
 twiddle multiplier of stage 8, and not at a port. The flat hold slack is
-0.059 ns at the fast corner, on the clk_core to clk_quarter path from
+0.063 ns at the fast corner, on the clk_core to clk_quarter path from
 ``u_peak_store.summary_toggle`` to ``u_occ_summary.prach_seen`` in
-``u_remote3``. Both figures rest on the scaled parasitics and are estimates.
+``u_remote0``. Both figures rest on the scaled parasitics and are estimates.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -298,17 +295,17 @@ clock, not from the clock pin. The constraints choose it each time they are
 read, as the register whose clock arrival lies closest to the mean arrival of
 all sinks of that clock in the timing that is loaded. Another corner, set of
 parasitics or tool can therefore choose another register at about the same
-arrival. In R18 the flat timing of the check of the views chose these
+arrival. In R22 the flat timing of the check of the views chose these
 registers, with their late arrivals in ns.
 
-=========== ========================================================================= ===== ======================================================================= =====
-Clock       Slow corner                                                               Late  Fast corner                                                             Late
-=========== ========================================================================= ===== ======================================================================= =====
-clk_core    ``u_remote2/u_pipe0.u_fft_sdf.g_stage[7].u_stage.mem_wr_addr[0]$_DFF_P_`` 3.174 ``u_remote2/u_pipe0.u_fft_sdf.g_stage[7].u_stage.stored_im[6]$_DFF_P_`` 1.324
-clk_half    ``u_remote0/u_bin_writer.in_bin0[17]$_DFF_P_``                            3.183 ``u_remote2/u_bin_writer.head1[1][52]$_DFFE_PP_``                       1.327
-clk_quarter ``u_occ_tracker.received_keep[12]$_DFF_P_``                               3.216 ``u_occ_tracker.g_remote[1].g_slot[1].tag_q[4]$_DFF_P_``                1.344
-pclk        ``u_apb_regs.threshold[4]$_DFFE_PN0P_``                                   0.601 ``u_apb_regs.roots_hi[25]$_DFFE_PN0P_``                                 0.254
-=========== ========================================================================= ===== ======================================================================= =====
+=========== =========================================================================================== ===== =================================================== =====
+Clock       Slow corner                                                                                 Late  Fast corner                                         Late
+=========== =========================================================================================== ===== =================================================== =====
+clk_core    ``u_remote2/u_pipe0.u_fft_sdf.g_stage[6].u_stage.u_twiddle.g_general.weight_re[5]$_DFF_P_`` 3.165 ``u_combiner.high_imag[2][0][18]$_DFF_P_``          1.323
+clk_half    ``u_remote2/u_bin_writer.head0[1][215]$_DFFE_PP_``                                          3.171 ``u_remote2/u_bin_writer.head0[0][189]$_DFFE_PP_``  1.322
+clk_quarter ``u_occ_tracker.g_set[1].shift[4][10]$_DFF_P_``                                             3.140 ``u_remote1/u_report_reader.queue[3][8]$_DFFE_PP_`` 1.309
+pclk        ``u_apb_regs.threshold[1]$_DFFE_PN0P_``                                                     0.567 ``u_apb_regs.window[3]$_DFFE_PN1P_``                0.243
+=========== =========================================================================================== ===== =================================================== =====
 
 ============== ============ ============ =========== ==================================
 Group          Clock        Budget (ns)  View arcs   Chip multicycle, setup and hold
@@ -332,7 +329,7 @@ because the block's registers on those ports change and sample only on the
 clk_core edges where the divided clock rises, and ``div_sync`` puts the
 chip's divided clocks on the same edges. The budgets hold when the chip's
 registers on the ports are clocked at about the block's own latency, the
-arrival of these registers, 3.17 to 3.22 ns after clk_core and 0.60 ns after
+arrival of these registers, 3.14 to 3.17 ns after clk_core and 0.57 ns after
 pclk (late arrival at the slow corner). A chip with an earlier tree must meet
 the view's hold arcs, read at zero slew up to 2.01 ns after the clk_core edge
 at the west inputs at the slow corner and 0.83 ns at the fast corner.
@@ -345,11 +342,11 @@ flat slack, and a positive one is optimism.
 ======== ===== ================= ================ ======================== =======================
 Group    Ports View setup, slow  View hold, fast  View minus flat, setup   View minus flat, hold
 ======== ===== ================= ================ ======================== =======================
-west     220   4.398             0.272            +0.001                   0.000
-east     55    5.222             0.190            -0.101 to -0.100         -0.043
-reports  50    12.689            0.341            -0.320 to +0.001         -0.125 to 0.000
-APB      85    7.204             0.107            -0.052 to +0.001         -0.022 to 0.000
-div_sync 1     1.218             0.488            0.000                    0.000
+west     220   4.396             0.269            0.000 to +0.001          -0.001 to 0.000
+east     55    5.058             0.191            -0.101 to -0.100         -0.043
+reports  50    13.541            0.362            -0.247 to +0.001         -0.043 to 0.000
+APB      85    6.978             0.104            -0.038 to +0.001         -0.016 to 0.000
+div_sync 1     1.406             0.434            +0.001                   0.000
 ======== ===== ================= ================ ======================== =======================
 
 On outputs the views are pessimistic by the clock reconvergence credit that
@@ -398,21 +395,21 @@ buffer or a delay cell, beside the pin. The top's check counts the partition
 pin's gate area on every layer and adds the partition's wire up to that cell
 to the top's net, so this wire is kept short. The largest ratio that the
 partition's abstract gives (``ANTENNAMAXAREACAR``) is then 50, on
-``cfg_roots[27]``. In R18 the top's route ended with no antenna violation, and
+``cfg_roots[27]``. In R22 the top's route ended with no antenna violation, and
 the antenna checks of sign-off passed at both levels.
 
 The block has no diode at its own input pins. A chip wire into an input pin
 ends on the gates behind it, which for every signal input except the test
 controls belong to one port buffer of the top. The abstract gives the gate
 area (``ANTENNAGATEAREA``) of every input and the ratio that the block's own
-wire already uses (``ANTENNAMAXAREACAR``), up to 178 on ``div_sync``.
+wire already uses (``ANTENNAMAXAREACAR``), up to 196 on ``scan_in[5]``.
 
 =============================== ========================
 Inputs                          Gate area (um²)
 =============================== ========================
-signal inputs                   0.109 to 0.213
+signal inputs                   0.109 to 0.725
 ``test_mode``                   0.181
-``scan_en``                     0.607
+``scan_en``                     0.967
 ``clk_core``, ``pclk``          1.451
 =============================== ========================
 

@@ -126,9 +126,9 @@ so the whole block places 251,664 cells against the plan's 138,000.
 These tables are of the frozen RTL. The later removal of the PRACH summary
 level (see RTL freeze) takes 269 cells and 32 registers out of
 ``peak_store``: synthesis of the partition then gives 45,256 cells and 4,947
-registers. In the clean build of run R18 (commit 4664df8), sign-off counts
+registers. In the clean build of run R22 (commit 798b633), sign-off counts
 45,249 synthesized cells in the partition and 34,438 in the top, and 53,133
-and 40,702 placed cells.
+and 40,609 placed cells.
 
 Bin slots
 ~~~~~~~~~
