@@ -105,3 +105,12 @@ record that holds its figures.
 * The four-state runs do not start from an unknown divider phase (R15).
 * Part of the final netlists' equivalence with the RTL rests on random
   cycles.
+
+After release 1.0
+-----------------
+
+No release has been made since 1.0. Commit 798b633 changes the top's layout
+so that both levels start detailed routing with no congested gcell (run
+record R21), and its clean build R22 passed sign-off at both levels with
+every own script. The release runs were not repeated on it. The README and
+the integration notes give the figures of R22.
