@@ -112,5 +112,6 @@ After release 1.0
 No release has been made since 1.0. Commit 798b633 changes the top's layout
 so that both levels start detailed routing with no congested gcell (run
 record R21), and its clean build R22 passed sign-off at both levels with
-every own script. The release runs were not repeated on it. The README and
-the integration notes give the figures of R22.
+every own script. Its release runs passed too (run record R23), but no
+release was tagged on it. The README and the integration notes give the
+figures of R22.

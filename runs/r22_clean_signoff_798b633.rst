@@ -69,5 +69,4 @@ to the east register (at most 11).
 ``make signoff`` does not run the flow check. It passed at both levels,
 with the new overflow item, on the trial build of R21, whose stage figures
 equal these, and CI runs it on every landing. No row stands in
-``signoff/pending``. Not run on this build: the release runs
-(``make release``), which R19 made on the build of release 1.0.
+``signoff/pending``. The release runs on this build are R23.

@@ -28,3 +28,5 @@ R20,caacf74,both (mutants),mutants,n/a,n/a,n/a,n/a,n/a,n/a,r20_surviving_mutants
 R21,798b633,huambo_ulc,finish (flow; trials at global route),+0.674,0.0,+0.104,0,0,638458,r21_top_overflow_closed.rst
 R22,798b633,ulc_remote,sign-off PASS (clean build),+0.246,0.0,+0.077,0,0,763799,r22_clean_signoff_798b633.rst
 R22,798b633,huambo_ulc,sign-off PASS (clean build),+0.562,0.0,+0.101,0,0,638458,r22_clean_signoff_798b633.rst
+R23,798b633,ulc_remote,release PASS,+0.246,0.0,+0.077,0,0,763799,r23_release.rst
+R23,798b633,huambo_ulc,release PASS,+0.562,0.0,+0.101,0,0,638458,r23_release.rst

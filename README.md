@@ -22,8 +22,8 @@ floorplan check, flat clock report, check of the timing views, phase bench).
 Since release 1.0 the testbench has two more cases (R20), and the top's
 layout has changed. The channels beside the partitions have no rows, the
 supply via stacks are narrower and Metal4 keeps less routing capacity back,
-so that both levels start detailed routing with no congested gcell (R21). The release runs (`make release`) were not repeated
-on this build. `signoff/pending` is empty, and what is open is listed under
+so that both levels start detailed routing with no congested gcell (R21). The release runs (`make release`) passed on this
+build too (R23), but no release was tagged on it. `signoff/pending` is empty, and what is open is listed under
 [Open items](#open-items) below.
 
 ## Release 1.0
@@ -77,11 +77,11 @@ scripts.
 
 ### Exit criteria
 
-All four were shown on the same clean build, run R22 of commit 798b633.
+All four were shown on the same clean build, run R22 of commit 798b633, with the release runs R23.
 
 | Exit criterion | Result | Run |
 |---|---|---|
-| Sign-off at the partition and the top | SIGNOFF PASS at both levels (with `--release` in R19, on the build of release 1.0) | R22 |
+| Sign-off at the partition and the top | SIGNOFF PASS at both levels, and again with `--release` | R22, R23 |
 | clk_half and clk_quarter rise on the same clk_core edge in every partition after `div_sync` | edge 14 in all four partitions and every fourth edge after, in an RTL simulation of the whole block (phase bench) | R22 |
 | Ratio-path skew in the clock report | at most 0.246 ns slow and 0.126 ns fast, against 0.7 ns | R22 |
 | Egress latency of 4,096 cycles and at most 11 cycles from SRAM read to east register | 4,096 in every testbench run (least and greatest, sign-off bench); 9 cycles on each bin memory (phase bench) | R22 |
