@@ -40,6 +40,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# A run by unit keeps each module's cells apart, for the size table.
+if {[info exists env(SYNTH_BY_UNIT)] && $env(SYNTH_BY_UNIT)} {
+    set_keep_hierarchy -all -across
+}
+
 read_rtl -top $level {*}$boxes $sources
 
 # The wrappers' clock gates stay, also those whose enable is tied high.

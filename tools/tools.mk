@@ -5,6 +5,11 @@ SYNTH_SCRIPT := tools/synth.tcl
 synthesize = mkdir -p $(2) && $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
   || { tail -30 $(2)/synth.log; exit 1; }; grep -E '^(cells|registers|area|worst slack)|FLOW-04[0-2]' $(2)/synth.log
 
+# $(call synthesize_units,LEVEL,OUT_DIR,SDC,SOURCES): the same with the
+# hierarchy kept, for the cells of each unit
+synthesize_units = mkdir -p $(2) && SYNTH_BY_UNIT=1 $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+  || { tail -30 $(2)/synth.log; exit 1; }
+
 # place and route, in OpenROAD's Tcl
 PNR := laypnr -no_init -exit
 
