@@ -41,6 +41,17 @@ $(huambo_ulc.NETLIST) $(huambo_ulc.SDC) &: $(TOP_RTL) constraints/huambo_ulc.fun
 	@echo "synthesis of huambo_ulc"
 	@$(call synthesize,huambo_ulc,$(BUILD_DIR)/huambo_ulc/synth,constraints/huambo_ulc.func.sdc,$(TOP_RTL))
 
+# cells, area and registers of each unit, from a synthesis that keeps the
+# hierarchy
+.PHONY: sizes
+sizes:
+	@$(call synthesize_units,ulc_remote,$(BUILD_DIR)/ulc_remote/units,constraints/ulc_remote.func.sdc,$(REMOTE_RTL))
+	@python3 scripts/unit_sizes.py $(BUILD_DIR)/ulc_remote/units/ulc_remote.v \
+	  $(BUILD_DIR)/ulc_remote/units/ulc_remote.cells.txt --top ulc_remote --depth 4
+	@$(call synthesize_units,huambo_ulc,$(BUILD_DIR)/huambo_ulc/units,constraints/huambo_ulc.func.sdc,$(TOP_RTL))
+	@python3 scripts/unit_sizes.py $(BUILD_DIR)/huambo_ulc/units/huambo_ulc.v \
+	  $(BUILD_DIR)/huambo_ulc/units/huambo_ulc.cells.txt --top huambo_ulc --depth 1
+
 # equivalence of each synthesized netlist with its RTL
 equiv: equiv-remote equiv-top
 equiv-remote: $(ulc_remote.NETLIST)
