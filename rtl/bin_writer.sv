@@ -108,25 +108,36 @@ module bin_writer (
     if (!rst_core_n) begin
       half_seen <= 1'b0;
       half_seen_last <= 1'b0;
-      cfg_valid_q <= 1'b0;
     end else begin
       half_seen <= half_toggle;
       half_seen_last <= half_seen;
-      if (copy_enable) begin
-        cfg_valid_q <= cfg_valid;
-      end
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (copy_enable) begin
-      cfg_seq_q <= cfg_seq;
-      cfg_first_tag_q <= cfg_first_tag;
-      cfg_roots_q <= cfg_roots;
-      cfg_win_len_q <= cfg_win_len;
-      cfg_thr_scale_q <= cfg_thr_scale;
-      cfg_srs_len_q <= cfg_srs_len;
+  logic copy_clk;
+
+  ulc_clock_gate u_copy_gate (
+    .clk         (clk_core),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gclk        (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      cfg_valid_q <= 1'b0;
+    end else begin
+      cfg_valid_q <= cfg_valid;
     end
+  end
+
+  always_ff @(posedge copy_clk) begin
+    cfg_seq_q <= cfg_seq;
+    cfg_first_tag_q <= cfg_first_tag;
+    cfg_roots_q <= cfg_roots;
+    cfg_win_len_q <= cfg_win_len;
+    cfg_thr_scale_q <= cfg_thr_scale;
+    cfg_srs_len_q <= cfg_srs_len;
   end
 
   // port state and adopted settings
@@ -253,13 +264,20 @@ module bin_writer (
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (adopt) begin
-      active_roots <= cfg_roots_q;
-      active_win_len <= cfg_win_len_q;
-      active_scale <= cfg_thr_scale_q;
-      active_srs_len <= cfg_srs_len_q;
-    end
+  logic adopt_clk;
+
+  ulc_clock_gate u_adopt_gate (
+    .clk         (clk_half),
+    .enable      (adopt),
+    .test_enable (scan_en),
+    .gclk        (adopt_clk)
+  );
+
+  always_ff @(posedge adopt_clk) begin
+    active_roots <= cfg_roots_q;
+    active_win_len <= cfg_win_len_q;
+    active_scale <= cfg_thr_scale_q;
+    active_srs_len <= cfg_srs_len_q;
   end
 
   // block framing
@@ -408,10 +426,27 @@ module bin_writer (
 
   assign head_write = (new_first || continues) && bin_number < 8'(HEAD_BINS) && (!in_tag[5] || bin_number == 8'd0);
 
-  always_ff @(posedge clk_half) begin
-    if (head_write) begin
-      head0[!head_sel][bin_number[3:0]] <= in_bin0;
-      head1[!head_sel][bin_number[3:0]] <= in_bin1;
+  // one gate for each buffer and bin, with both antennas behind it
+  for (genvar b = 0; b < 2; b++) begin : g_head_buffer
+    for (genvar n = 0; n < HEAD_BINS; n++) begin : g_bin
+      logic        bin_clk;
+      logic [23:0] word0;
+      logic [23:0] word1;
+
+      ulc_clock_gate u_gate (
+        .clk         (clk_half),
+        .enable      (head_write && head_sel != 1'(b) && bin_number[3:0] == 4'(n)),
+        .test_enable (scan_en),
+        .gclk        (bin_clk)
+      );
+
+      always_ff @(posedge bin_clk) begin
+        word0 <= in_bin0;
+        word1 <= in_bin1;
+      end
+
+      assign head0[b][n] = word0;
+      assign head1[b][n] = word1;
     end
   end
 
@@ -433,24 +468,32 @@ module bin_writer (
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (done) begin
-      done_tag <= in_tag;
-      done_slot <= slot_now;
-      done_len <= new_first ? new_len : blk_len;
-      done_head <= !head_sel;
-      done_roots <= block_roots;
-      done_win_len <= block_win_len;
-      done_energy0 <= energy0_next;
-      done_energy1 <= energy1_next;
-      done_first0 <= new_first ? in_bin0 : head0[!head_sel][0];
-      done_first1 <= new_first ? in_bin1 : head1[!head_sel][0];
-    end
+  logic        done_clk;
+  logic [15:0] done_scale;
+
+  ulc_clock_gate u_done_gate (
+    .clk         (clk_half),
+    .enable      (done),
+    .test_enable (scan_en),
+    .gclk        (done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
+    done_tag <= in_tag;
+    done_slot <= slot_now;
+    done_len <= new_first ? new_len : blk_len;
+    done_head <= !head_sel;
+    done_roots <= block_roots;
+    done_win_len <= block_win_len;
+    done_energy0 <= energy0_next;
+    done_energy1 <= energy1_next;
+    done_first0 <= new_first ? in_bin0 : head0[!head_sel][0];
+    done_first1 <= new_first ? in_bin1 : head1[!head_sel][0];
+    done_scale <= block_scale;
   end
 
   // thresholds through one shared multiplier, antenna 0 by T + 4 and antenna 1 by T + 6
   logic [1:0]  thr_step;
-  logic [15:0] done_scale;
   logic [30:0] thr_energy;
   logic [46:0] thr_product;
 
@@ -462,22 +505,32 @@ module bin_writer (
     end
   end
 
-  always_ff @(posedge clk_half) begin
-    if (done) begin
-      done_scale <= block_scale;
-    end
-  end
-
   assign thr_energy = thr_step[0] ? done_energy0 : done_energy1;
   assign thr_product = thr_energy * done_scale;
 
-  always_ff @(posedge clk_half) begin
-    if (thr_step[0]) begin
-      done_thr0 <= thr_product[46:16];
-    end
-    if (thr_step[1]) begin
-      done_thr1 <= thr_product[46:16];
-    end
+  logic thr0_clk;
+  logic thr1_clk;
+
+  ulc_clock_gate u_thr0_gate (
+    .clk         (clk_half),
+    .enable      (thr_step[0]),
+    .test_enable (scan_en),
+    .gclk        (thr0_clk)
+  );
+
+  ulc_clock_gate u_thr1_gate (
+    .clk         (clk_half),
+    .enable      (thr_step[1]),
+    .test_enable (scan_en),
+    .gclk        (thr1_clk)
+  );
+
+  always_ff @(posedge thr0_clk) begin
+    done_thr0 <= thr_product[46:16];
+  end
+
+  always_ff @(posedge thr1_clk) begin
+    done_thr1 <= thr_product[46:16];
   end
 
 endmodule

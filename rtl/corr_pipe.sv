@@ -3,6 +3,7 @@ module corr_pipe #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 frame_start,
   input  logic [7:0]           frame_root,
   input  logic [4:0]           frame_win_len,
@@ -191,17 +192,25 @@ module corr_pipe #(
   logic [30:0] held_thr;
   logic [7:0]  held_ctx;
 
-  always_ff @(posedge clk) begin
-    if (issuing && position == 8'd128) begin
-      held_win_len <= frame_win_len;
-      held_thr <= frame_thr;
-      held_ctx <= frame_ctx;
-    end
+  logic hold_clk;
+
+  ulc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (issuing && position == 8'd128),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_win_len <= frame_win_len;
+    held_thr <= frame_thr;
+    held_ctx <= frame_ctx;
   end
 
   peak_search u_peak_search (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_lead       (fft_lead),
     .in_re         (fft_re),
     .in_im         (fft_im),

@@ -1,6 +1,7 @@
 module occ_summary (
   input  logic        clk_quarter,
   input  logic        rst_quarter_n,
+  input  logic        scan_en,
 
   input  logic        summary_toggle,
   input  logic [5:0]  summary_tag,
@@ -45,24 +46,10 @@ module occ_summary (
       prach_seen <= 1'b0;
       done_seen <= 1'b0;
       occ_valid <= 1'b0;
-      occ_tag <= 6'd0;
-      occ_slot <= 2'd0;
-      occ_detect <= 2'd0;
-      occ_level0 <= 16'd0;
-      occ_level1 <= 16'd0;
-      occ_chan0 <= 32'd0;
-      occ_chan1 <= 32'd0;
     end else begin
       occ_valid <= send_prach || send_srs;
       if (send_prach) begin
         prach_seen <= summary_toggle;
-        occ_tag <= summary_tag;
-        occ_slot <= summary_slot;
-        occ_detect <= summary_detect;
-        occ_level0 <= 16'd0;
-        occ_level1 <= 16'd0;
-        occ_chan0 <= summary_chan0;
-        occ_chan1 <= summary_chan1;
       end
 
       // prach completions need no summary here
@@ -72,14 +59,45 @@ module occ_summary (
 
       if (send_srs) begin
         done_seen <= done_toggle;
-        occ_tag <= done_tag;
-        occ_slot <= done_slot;
-        occ_detect <= 2'd0;
-        occ_level0 <= done_energy0[30:15];
-        occ_level1 <= done_energy1[30:15];
-        occ_chan0 <= {{4{done_first0[23]}}, done_first0[23:12], {4{done_first0[11]}}, done_first0[11:0]};
-        occ_chan1 <= {{4{done_first1[23]}}, done_first1[23:12], {4{done_first1[11]}}, done_first1[11:0]};
       end
+    end
+  end
+
+  // summary fields
+  logic send_clk;
+
+  ulc_clock_gate u_send_gate (
+    .clk         (clk_quarter),
+    .enable      (send_prach || send_srs),
+    .test_enable (scan_en),
+    .gclk        (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge rst_quarter_n) begin
+    if (!rst_quarter_n) begin
+      occ_tag <= 6'd0;
+      occ_slot <= 2'd0;
+      occ_detect <= 2'd0;
+      occ_level0 <= 16'd0;
+      occ_level1 <= 16'd0;
+      occ_chan0 <= 32'd0;
+      occ_chan1 <= 32'd0;
+    end else if (send_prach) begin
+      occ_tag <= summary_tag;
+      occ_slot <= summary_slot;
+      occ_detect <= summary_detect;
+      occ_level0 <= 16'd0;
+      occ_level1 <= 16'd0;
+      occ_chan0 <= summary_chan0;
+      occ_chan1 <= summary_chan1;
+    end else begin
+      occ_tag <= done_tag;
+      occ_slot <= done_slot;
+      occ_detect <= 2'd0;
+      occ_level0 <= done_energy0[30:15];
+      occ_level1 <= done_energy1[30:15];
+      occ_chan0 <= {{4{done_first0[23]}}, done_first0[23:12], {4{done_first0[11]}}, done_first0[11:0]};
+      occ_chan1 <= {{4{done_first1[23]}}, done_first1[23:12], {4{done_first1[11]}}, done_first1[11:0]};
     end
   end
 

@@ -3,6 +3,7 @@ module peak_search
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_lead,
   input  logic signed [15:0] in_re,
   input  logic signed [15:0] in_im,
@@ -59,12 +60,19 @@ module peak_search
   logic [3:0]  window;
   logic [4:0]  offset;
 
-  always_ff @(posedge clk) begin
-    if (lead) begin
-      last_offset <= frame_win_len;
-      threshold <= frame_thr;
-      record_context <= frame_ctx;
-    end
+  logic lead_clk;
+
+  ulc_clock_gate u_lead_gate (
+    .clk         (clk),
+    .enable      (lead),
+    .test_enable (scan_en),
+    .gclk        (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk) begin
+    last_offset <= frame_win_len;
+    threshold <= frame_thr;
+    record_context <= frame_ctx;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,24 +100,47 @@ module peak_search
   end
 
   // running peak of each window
+  // the open window's peak power is also kept apart, so that the compare needs no select
   logic [POWER_WIDTH-1:0] best_power [8];
   logic [WIDTH-1:0]       best_re [8];
   logic [WIDTH-1:0]       best_im [8];
   logic [4:0]             best_offset [8];
   logic                   best_detect [8];
+  logic [POWER_WIDTH-1:0] open_power;
   logic                   take;
   logic                   detect;
+  logic                   take_clk;
 
-  assign take = (window != NO_WINDOW) && (offset == 5'd0 || power > best_power[window[2:0]]);
+  assign take = (window != NO_WINDOW) && (offset == 5'd0 || power > open_power);
   assign detect = (31'(power) > threshold);
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      best_power[window[2:0]] <= power;
-      best_re[window[2:0]] <= sample_re;
-      best_im[window[2:0]] <= sample_im;
-      best_offset[window[2:0]] <= offset;
-      best_detect[window[2:0]] <= detect;
+  ulc_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gclk        (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    open_power <= power;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_window
+    logic window_clk;
+
+    ulc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take && window[2:0] == 3'(w)),
+      .test_enable (scan_en),
+      .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      best_power[w] <= power;
+      best_re[w] <= sample_re;
+      best_im[w] <= sample_im;
+      best_offset[w] <= offset;
+      best_detect[w] <= detect;
     end
   end
 
@@ -130,16 +161,23 @@ module peak_search
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (report) begin
-      win_ctx <= record_context;
-      win_index <= index;
-      win_offset <= current ? offset : best_offset[index];
-      win_power <= 31'(current ? power : best_power[index]);
-      win_re <= 16'(signed'(current ? sample_re : best_re[index]));
-      win_im <= 16'(signed'(current ? sample_im : best_im[index]));
-      win_detect <= current ? detect : best_detect[index];
-    end
+  logic report_clk;
+
+  ulc_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report),
+    .test_enable (scan_en),
+    .gclk        (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    win_ctx <= record_context;
+    win_index <= index;
+    win_offset <= current ? offset : best_offset[index];
+    win_power <= 31'(current ? power : best_power[index]);
+    win_re <= 16'(signed'(current ? sample_re : best_re[index]));
+    win_im <= 16'(signed'(current ? sample_im : best_im[index]));
+    win_detect <= current ? detect : best_detect[index];
   end
 
 endmodule

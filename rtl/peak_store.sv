@@ -3,6 +3,7 @@ module peak_store #(
 ) (
   input  logic                clk_core,
   input  logic                rst_core_n,
+  input  logic                scan_en,
   input  logic                clk_quarter,
   input  logic                rst_quarter_n,
 
@@ -223,11 +224,18 @@ module peak_store #(
     assign hit = win_valid[SOURCE] && ctx[4] == 1'(a);
     assign first = ctx[2:0] == 3'd0 && win_index[3*SOURCE +: 3] == 3'd0;
 
-    always_ff @(posedge clk_core) begin
-      if (hit && (first || power > peak_power)) begin
-        peak_power <= power;
-        peak_value <= {win_re[16*SOURCE +: 16], win_im[16*SOURCE +: 16]};
-      end
+    logic peak_clk;
+
+    ulc_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (hit && (first || power > peak_power)),
+      .test_enable (scan_en),
+      .gclk        (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk) begin
+      peak_power <= power;
+      peak_value <= {win_re[16*SOURCE +: 16], win_im[16*SOURCE +: 16]};
     end
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -268,17 +276,28 @@ module peak_store #(
   // snapshot on the odd edge after the last record, before the next occasion can touch the trackers
   logic summary_index;
 
+  logic summary_clk;
+
   always_ff @(posedge clk_core) begin
     if (occasion_end) begin
       summary_index <= win_ctx[8*LAST_SOURCE + 7];
     end
-    if (summary_load) begin
-      summary_detect <= detect_any;
-      summary_tag <= summary_index ? occasion_tag1 : occasion_tag0;
-      summary_slot <= summary_index ? occasion_slot1 : occasion_slot0;
-      summary_chan0 <= best_chan[31:0];
-      summary_chan1 <= best_chan[63:32];
-    end
+  end
+
+  // the gate opens on the same odd edge as the load, so the quarter side still sees no change on a common edge
+  ulc_clock_gate u_summary_gate (
+    .clk         (clk_core),
+    .enable      (summary_load),
+    .test_enable (scan_en),
+    .gclk        (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    summary_detect <= detect_any;
+    summary_tag <= summary_index ? occasion_tag1 : occasion_tag0;
+    summary_slot <= summary_index ? occasion_slot1 : occasion_slot0;
+    summary_chan0 <= best_chan[31:0];
+    summary_chan1 <= best_chan[63:32];
   end
 
   // report drop pulse

@@ -3,6 +3,7 @@ module report_reader #(
 ) (
   input  logic        clk_quarter,
   input  logic        rst_quarter_n,
+  input  logic        scan_en,
 
   input  logic [1:0]  fill_toggle,
   input  logic [5:0]  half_tag0,
@@ -117,9 +118,18 @@ module report_reader #(
   assign pop = queue_count != 3'd0 && (!rpt_valid || rpt_ready);
   assign queue_out = queue[queue_head];
 
-  always_ff @(posedge clk_quarter) begin
-    if (push) begin
-      queue[queue_tail] <= {data_tag, data_address[6:0], peak_read_data[30:0]};
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    ulc_clock_gate u_gate (
+      .clk         (clk_quarter),
+      .enable      (push && queue_tail == 2'(e)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue[e] <= {data_tag, data_address[6:0], peak_read_data[30:0]};
     end
   end
 
@@ -140,15 +150,30 @@ module report_reader #(
   end
 
   // report register
+  logic report_clk;
+
+  ulc_clock_gate u_report_gate (
+    .clk         (clk_quarter),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gclk        (report_clk)
+  );
+
   always_ff @(posedge clk_quarter or negedge rst_quarter_n) begin
     if (!rst_quarter_n) begin
       rpt_valid <= 1'b0;
-      rpt_data <= 46'd0;
     end else if (pop) begin
       rpt_valid <= 1'b1;
-      rpt_data <= {queue_out, 2'b00};
     end else if (rpt_ready) begin
       rpt_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge report_clk or negedge rst_quarter_n) begin
+    if (!rst_quarter_n) begin
+      rpt_data <= 46'd0;
+    end else begin
+      rpt_data <= {queue_out, 2'b00};
     end
   end
 

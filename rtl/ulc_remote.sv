@@ -248,6 +248,7 @@ module ulc_remote #(
   ) u_pipe0 (
     .clk           (pipe_clk[0]),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .frame_start   (frame_start[0]),
     .frame_root    (frame_root[7:0]),
     .frame_win_len (frame_win_len[4:0]),
@@ -287,6 +288,7 @@ module ulc_remote #(
     ) u_pipe1 (
       .clk           (pipe_clk[1]),
       .rst_n         (rst_core_n),
+      .scan_en       (scan_en),
       .frame_start   (frame_start[1]),
       .frame_root    (frame_root[15:8]),
       .frame_win_len (frame_win_len[9:5]),
@@ -419,6 +421,7 @@ module ulc_remote #(
   ) u_peak_store (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
+    .scan_en            (scan_en),
     .clk_quarter        (clk_quarter),
     .rst_quarter_n      (rst_quarter_n),
     .alloc_request      (alloc_request),
@@ -459,6 +462,7 @@ module ulc_remote #(
   ) u_report_reader (
     .clk_quarter       (clk_quarter),
     .rst_quarter_n     (rst_quarter_n),
+    .scan_en           (scan_en),
     .fill_toggle       (fill_toggle),
     .half_tag0         (half_tag0),
     .half_tag1         (half_tag1),
@@ -474,6 +478,7 @@ module ulc_remote #(
   occ_summary u_occ_summary (
     .clk_quarter    (clk_quarter),
     .rst_quarter_n  (rst_quarter_n),
+    .scan_en        (scan_en),
     .summary_toggle (summary_toggle),
     .summary_tag    (summary_tag),
     .summary_slot   (summary_slot),

@@ -52,6 +52,7 @@ module corr_pipe_tb;
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .frame_start   (frame_start),
     .frame_root    (frame_root),
     .frame_win_len (frame_win_len),

@@ -7,6 +7,7 @@ module corr_pipe #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               frame_start,
   input  logic [7:0]         frame_root,
   input  logic [4:0]         frame_win_len,

@@ -1,0 +1,200 @@
+`timescale 1ns/1ps
+
+module bin_writer_tb;
+
+  localparam int CYCLES = 2000000;
+
+  logic         clk_core = 1'b0;
+  logic         clk_half = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_half_n = 1'b0;
+  logic [23:0]  west_bin0 = '0;
+  logic [23:0]  west_bin1 = '0;
+  logic         west_valid = 1'b0;
+  logic [5:0]   west_tag = '0;
+  logic         cfg_valid = 1'b0;
+  logic         cfg_seq = 1'b0;
+  logic [4:0]   cfg_first_tag = '0;
+  logic [63:0]  cfg_roots = '0;
+  logic [4:0]   cfg_win_len = '0;
+  logic [15:0]  cfg_thr_scale = '0;
+  logic [7:0]   cfg_srs_len = '0;
+  logic         head_select = 1'b0;
+
+  // outputs of the earlier and the new design, in one vector each
+  localparam int OUT_BITS = 1 + 9 + 48 + 528 + 1 + 6 + 2 + 8 + 1 + 64 + 5 + 4 * 31 + 48 + 1;
+  logic [OUT_BITS-1:0] earlier;
+  logic [OUT_BITS-1:0] later;
+
+  bin_writer_a94c277 u_earlier (
+    .clk_half (clk_half), .rst_half_n (rst_half_n), .clk_core (clk_core), .rst_core_n (rst_core_n),
+    .scan_en (1'b0),
+    .west_bin0 (west_bin0), .west_bin1 (west_bin1), .west_valid (west_valid), .west_tag (west_tag),
+    .cfg_valid (cfg_valid), .cfg_seq (cfg_seq), .cfg_first_tag (cfg_first_tag), .cfg_roots (cfg_roots),
+    .cfg_win_len (cfg_win_len), .cfg_thr_scale (cfg_thr_scale), .cfg_srs_len (cfg_srs_len),
+    .bin_write_enable (earlier[0]), .bin_write_address (earlier[9:1]),
+    .bin_write_data0 (earlier[33:10]), .bin_write_data1 (earlier[57:34]),
+    .head_select (head_select), .head_bins0 (earlier[321:58]), .head_bins1 (earlier[585:322]),
+    .done_toggle (earlier[586]), .done_tag (earlier[592:587]), .done_slot (earlier[594:593]),
+    .done_len (earlier[602:595]), .done_head (earlier[603]), .done_roots (earlier[667:604]),
+    .done_win_len (earlier[672:668]), .done_energy0 (earlier[703:673]), .done_energy1 (earlier[734:704]),
+    .done_thr0 (earlier[765:735]), .done_thr1 (earlier[796:766]),
+    .done_first0 (earlier[820:797]), .done_first1 (earlier[844:821]), .sts_blk_drop (earlier[845])
+  );
+
+  bin_writer u_later (
+    .clk_half (clk_half), .rst_half_n (rst_half_n), .clk_core (clk_core), .rst_core_n (rst_core_n),
+    .scan_en (1'b0),
+    .west_bin0 (west_bin0), .west_bin1 (west_bin1), .west_valid (west_valid), .west_tag (west_tag),
+    .cfg_valid (cfg_valid), .cfg_seq (cfg_seq), .cfg_first_tag (cfg_first_tag), .cfg_roots (cfg_roots),
+    .cfg_win_len (cfg_win_len), .cfg_thr_scale (cfg_thr_scale), .cfg_srs_len (cfg_srs_len),
+    .bin_write_enable (later[0]), .bin_write_address (later[9:1]),
+    .bin_write_data0 (later[33:10]), .bin_write_data1 (later[57:34]),
+    .head_select (head_select), .head_bins0 (later[321:58]), .head_bins1 (later[585:322]),
+    .done_toggle (later[586]), .done_tag (later[592:587]), .done_slot (later[594:593]),
+    .done_len (later[602:595]), .done_head (later[603]), .done_roots (later[667:604]),
+    .done_win_len (later[672:668]), .done_energy0 (later[703:673]), .done_energy1 (later[734:704]),
+    .done_thr0 (later[765:735]), .done_thr1 (later[796:766]),
+    .done_first0 (later[820:797]), .done_first1 (later[844:821]), .sts_blk_drop (later[845])
+  );
+
+  // clocks, the half clock rising with every second core edge
+  always #5 clk_core = !clk_core;
+
+  always @(posedge clk_core) begin
+    clk_half <= !clk_half;
+  end
+
+  // corner values of a part, else any value
+  function automatic logic [11:0] part();
+    case ($urandom_range(7))
+      0: return 12'h800;
+      1: return 12'h7ff;
+      2: return 12'h000;
+      3: return 12'hfff;
+      default: return 12'($urandom);
+    endcase
+  endfunction
+
+  // west traffic in blocks of one tag, with gaps, cuts and one-bin blocks
+  int  remaining = 0;
+  int  gap = 0;
+  int  tag_range = 3;
+
+  always @(posedge clk_half) begin
+    west_bin0 <= {part(), part()};
+    west_bin1 <= {part(), part()};
+    if (remaining > 0) begin
+      west_valid <= ($urandom_range(15) != 0);
+      remaining <= remaining - 1;
+      if ($urandom_range(2000) == 0) begin
+        west_tag <= 6'($urandom);
+      end
+    end else if (gap > 0) begin
+      west_valid <= ($urandom_range(63) == 0);
+      gap <= gap - 1;
+    end else begin
+      west_valid <= 1'b1;
+      west_tag <= {1'($urandom_range(2) == 0), 5'($urandom_range(tag_range))};
+      case ($urandom_range(5))
+        0: remaining <= $urandom_range(3);
+        1: remaining <= 138;
+        2: remaining <= 180;
+        default: remaining <= $urandom_range(300);
+      endcase
+      case ($urandom_range(3))
+        0: gap <= $urandom_range(20);
+        1: gap <= 1024 + $urandom_range(40);
+        default: gap <= $urandom_range(1200);
+      endcase
+    end
+  end
+
+  // commits at any core edge, the select at any core edge
+  always @(posedge clk_core) begin
+    if ($urandom_range(3000) == 0) begin
+      cfg_seq <= !cfg_seq;
+      cfg_first_tag <= 5'($urandom_range(tag_range));
+      cfg_roots <= {$urandom, $urandom};
+      cfg_win_len <= 5'($urandom);
+      cfg_thr_scale <= ($urandom_range(3) == 0) ? 16'hffff : 16'($urandom);
+      cfg_srs_len <= ($urandom_range(3) == 0) ? 8'd1 : 8'($urandom_range(170, 1));
+    end
+    if ($urandom_range(20000) == 0) begin
+      cfg_valid <= !cfg_valid;
+    end
+    if ($urandom_range(100) == 0) begin
+      head_select <= !head_select;
+    end
+  end
+
+  // resets in mid-traffic now and then
+  int errors = 0;
+  int checks = 0;
+
+  initial begin
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (3) @(negedge clk_core);
+    rst_half_n = 1'b1;
+    cfg_valid = 1'b1;
+    repeat (CYCLES) begin
+      @(negedge clk_core);
+      if ($urandom_range(60000) == 0) begin
+        rst_half_n = 1'b0;
+        rst_core_n = 1'b0;
+        repeat ($urandom_range(9, 1)) @(negedge clk_core);
+        rst_core_n = 1'b1;
+        repeat (3) @(negedge clk_core);
+        rst_half_n = 1'b1;
+      end
+    end
+    $display("%0d checks, %0d mismatches", checks, errors);
+    if (errors == 0 && checks > 0) begin
+      $display("PASS bin_writer_tb");
+    end else begin
+      $display("FAIL bin_writer_tb");
+    end
+    $finish;
+  end
+
+  // what the traffic reached
+  int prach_done = 0;
+  int srs_done = 0;
+  int drops = 0;
+  int adopts = 0;
+
+  always @(posedge clk_half) begin
+    if (u_earlier.done) begin
+      if (u_earlier.in_tag[5]) begin
+        srs_done++;
+      end else begin
+        prach_done++;
+      end
+    end
+    if (u_earlier.sts_blk_drop) begin
+      drops++;
+    end
+    if (u_earlier.adopt) begin
+      adopts++;
+    end
+  end
+
+  final begin
+    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions", prach_done, srs_done, drops, adopts);
+  end
+
+  // every output on every core edge, unknown bits included
+  always @(negedge clk_core) begin
+    if (rst_core_n && rst_half_n) begin
+      checks++;
+      if (earlier !== later) begin
+        errors++;
+        if (errors <= 10) begin
+          $display("mismatch at %0t: bits %h", $time, earlier ^ later);
+        end
+      end
+    end
+  end
+
+endmodule
