@@ -76,15 +76,18 @@ module fft_twiddle
     assign out_re = 18'(twiddled_re);
     assign out_im = 18'(twiddled_im);
 
-  end else begin : g_general
+  end else begin : g_three
 
-    // W(0) and W(64) pass or rotate the input, which keeps the other
-    // weights within 15 bits
+    // Three products in place of four, with re = i (c + s) - s (i + q) and
+    // im = q (c - s) + s (i + q). The sums are exact ahead of the shift, so
+    // the result is that of the four products. W(0) and W(64) take the same
+    // path, and the sine, never negative and at most 16384, is kept unsigned.
     logic [6:0]                  index;
-    logic                        pass;
-    logic                        rotate;
-    logic signed [14:0]          weight_re;
-    logic signed [14:0]          weight_im;
+    logic [14:0]                 weight_sine;
+    logic signed [15:0]          weight_sum;
+    logic signed [15:0]          weight_difference;
+    logic signed [IN_WIDTH:0]    data_sum;
+    logic signed [IN_WIDTH+15:0] shared;
     logic signed [IN_WIDTH+15:0] sum_re;
     logic signed [IN_WIDTH+15:0] sum_im;
     logic signed [OUT_WIDTH-1:0] twiddled_re;
@@ -92,27 +95,43 @@ module fft_twiddle
 
     assign index = next_position[STAGE-1] ? 7'(next_position[STAGE-2:0]) << (8 - STAGE) : 7'd0;
 
+    // Weights from the first octant. W(64 - r) swaps the parts of W(r), and
+    // W(64 + r) is (-s, c) of W(r), which gives the signs below.
+    logic [5:0]  octant_index;
+    logic [14:0] octant_sum_weight;
+    logic [14:0] octant_difference_weight;
+
+    assign octant_index = index[5] ? 6'd0 - index[5:0] : index[5:0];
+    assign octant_sum_weight = octant_sum(octant_index);
+    assign octant_difference_weight = octant_difference(octant_index);
+
     always_ff @(posedge clk) begin
-      pass <= (index == 7'd0);
-      rotate <= (index == 7'd64);
-      weight_re <= 15'(twiddle_cos(index));
-      weight_im <= 15'(twiddle_sin(index));
+      weight_sine <= (index[6] ^ index[5]) ? octant_cos(octant_index) : octant_sin(octant_index);
+      if (!index[6]) begin
+        weight_sum <= 16'(octant_sum_weight);
+      end else if (!index[5]) begin
+        weight_sum <= 16'(octant_difference_weight);
+      end else begin
+        weight_sum <= -16'(octant_difference_weight);
+      end
+      if (index[6]) begin
+        weight_difference <= -16'(octant_sum_weight);
+      end else if (index[5]) begin
+        weight_difference <= -16'(octant_difference_weight);
+      end else begin
+        weight_difference <= 16'(octant_difference_weight);
+      end
     end
 
-    assign sum_re = data_re * weight_re - data_im * weight_im;
-    assign sum_im = data_re * weight_im + data_im * weight_re;
+    // three products
+    assign data_sum = (IN_WIDTH + 1)'(data_re) + (IN_WIDTH + 1)'(data_im);
+    assign shared = data_sum * $signed({1'b0, weight_sine});
+    assign sum_re = data_re * weight_sum - shared;
+    assign sum_im = data_im * weight_difference + shared;
 
     always_ff @(posedge clk) begin
-      if (pass) begin
-        twiddled_re <= OUT_WIDTH'(data_re);
-        twiddled_im <= OUT_WIDTH'(data_im);
-      end else if (rotate) begin
-        twiddled_re <= -OUT_WIDTH'(data_im);
-        twiddled_im <= OUT_WIDTH'(data_re);
-      end else begin
-        twiddled_re <= sum_re[OUT_WIDTH+13:14];
-        twiddled_im <= sum_im[OUT_WIDTH+13:14];
-      end
+      twiddled_re <= sum_re[OUT_WIDTH+13:14];
+      twiddled_im <= sum_im[OUT_WIDTH+13:14];
     end
 
     assign out_re = 18'(twiddled_re);

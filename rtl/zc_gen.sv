@@ -31,13 +31,29 @@ module zc_gen
     product_delayed <= product;
   end
 
+  assign phase = 8'(product_delayed - quotient * 8'd139);
+
+  // The tables hold phases 0 to 69, and a phase above 69 reads its mirror
+  // 139 - q with the sine negated. A phase above 138 comes only from a product
+  // of 26,214 or more, of a root above 138, and gives a zero root.
+  logic       outside;
+  logic       folded;
+  logic [6:0] half_phase;
+
   always_ff @(posedge clk) begin
-    phase <= 8'(product_delayed - quotient * 8'd139);
+    outside <= (phase > 8'd138);
+    folded <= (phase > 8'd69);
+    half_phase <= (phase > 8'd69) ? 7'(8'd139 - phase) : 7'(phase);
   end
 
   always_ff @(posedge clk) begin
-    root_re <= zc_cos(phase);
-    root_im <= zc_sin(phase);
+    if (outside) begin
+      root_re <= 12'sd0;
+      root_im <= 12'sd0;
+    end else begin
+      root_re <= zc_cos_half(half_phase);
+      root_im <= folded ? -zc_sin_half(half_phase) : zc_sin_half(half_phase);
+    end
   end
 
 endmodule

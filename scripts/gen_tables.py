@@ -8,9 +8,11 @@ import sys
 
 ROOT_LENGTH = 139
 ROOT_SCALE = 2047
+ROOT_HALF = ROOT_LENGTH // 2
 FFT_SIZE = 256
 TWIDDLE_SCALE = 16384
 TWIDDLE_COUNT = FFT_SIZE // 2
+OCTANT = FFT_SIZE // 8
 
 OUTPUT = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "ulc_tables_pkg.sv"
 
@@ -34,6 +36,10 @@ def root_tables():
         angle = 2.0 * math.pi * q / ROOT_LENGTH
         cosine.append(round_half_up(ROOT_SCALE * math.cos(angle)))
         sine.append(round_half_up(ROOT_SCALE * math.sin(angle)))
+    # the root generator reads only the first half of each table
+    for q in range(1, ROOT_LENGTH):
+        if cosine[ROOT_LENGTH - q] != cosine[q] or sine[ROOT_LENGTH - q] != -sine[q]:
+            raise ValueError(f"root tables are not symmetric at {q}")
     return cosine, sine
 
 
@@ -44,6 +50,13 @@ def twiddle_tables():
         angle = 2.0 * math.pi * m / FFT_SIZE
         cosine.append(round_half_up(TWIDDLE_SCALE * math.cos(angle)))
         sine.append(round_half_up(TWIDDLE_SCALE * math.sin(angle)))
+    # the three-product twiddles read the first octant only
+    for m in range(TWIDDLE_COUNT):
+        mirror = FFT_SIZE // 4 - m
+        if 0 <= mirror and (cosine[mirror] != sine[m] or sine[mirror] != cosine[m]):
+            raise ValueError(f"twiddles are not symmetric about 64 at {m}")
+        if 0 < m and (cosine[TWIDDLE_COUNT - m] != -cosine[m] or sine[TWIDDLE_COUNT - m] != sine[m]):
+            raise ValueError(f"twiddles are not symmetric about 128 at {m}")
     return cosine, sine
 
 
@@ -131,15 +144,29 @@ def package_text():
     lines.append("  // n(n+1)/2 mod 139")
     lines += case_function("zc_triangle", "[7:0]", 8, triangle, 8, False)
     lines.append("")
-    lines.append("  // round(2047 cos(2 pi q / 139)) and round(2047 sin(2 pi q / 139))")
-    lines += case_function("zc_cos", "signed [11:0]", 8, root_cosine, 12, True)
+    lines.append("  // round(2047 cos(2 pi q / 139)) and round(2047 sin(2 pi q / 139)) for q up to")
+    lines.append(f"  // {ROOT_HALF}, as C[139 - q] = C[q] and S[139 - q] = -S[q]")
+    lines += case_function("zc_cos_half", "signed [11:0]", 7, root_cosine[:ROOT_HALF + 1], 12, True)
     lines.append("")
-    lines += case_function("zc_sin", "signed [11:0]", 8, root_sine, 12, True)
+    lines += case_function("zc_sin_half", "signed [11:0]", 7, root_sine[:ROOT_HALF + 1], 12, True)
     lines.append("")
     lines.append("  // round(16384 cos(2 pi m / 256)) and round(16384 sin(2 pi m / 256))")
     lines += case_function("twiddle_cos", "signed [15:0]", 7, twiddle_cosine, 16, True)
     lines.append("")
     lines += case_function("twiddle_sin", "signed [15:0]", 7, twiddle_sine, 16, True)
+    lines.append("")
+    lines.append(f"  // the same for m up to {OCTANT}, with their sum and difference")
+    octant_cosine = twiddle_cosine[:OCTANT + 1]
+    octant_sine = twiddle_sine[:OCTANT + 1]
+    octant_sum = [c + s for c, s in zip(octant_cosine, octant_sine)]
+    octant_difference = [c - s for c, s in zip(octant_cosine, octant_sine)]
+    lines += case_function("octant_cos", "[14:0]", 6, octant_cosine, 15, False)
+    lines.append("")
+    lines += case_function("octant_sin", "[14:0]", 6, octant_sine, 15, False)
+    lines.append("")
+    lines += case_function("octant_sum", "[14:0]", 6, octant_sum, 15, False)
+    lines.append("")
+    lines += case_function("octant_difference", "[14:0]", 6, octant_difference, 15, False)
     lines.append("")
     lines.append("  // bits of a part of the IFFT input (stage 0), of a stage output and of a")
     lines.append("  // twiddled lower input, from magnitude bounds over all bins")
