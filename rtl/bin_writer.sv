@@ -492,45 +492,72 @@ module bin_writer (
     done_scale <= block_scale;
   end
 
-  // thresholds through one shared multiplier, antenna 0 by T + 4 and antenna 1 by T + 6
-  logic [1:0]  thr_step;
+  // thresholds through one multiplier of half width, shared by both antennas
+  // The scale is taken a byte at a time, low byte first, and the low partial product keeps only the
+  // bits that carry into the result. Antenna 0 is final at T + 6 and antenna 1 at T + 10, and the
+  // scheduler reads antenna 1 no earlier than T + 12.
+  logic [3:0]  thr_step;
+  logic        thr_antenna0;
+  logic        thr_high;
   logic [30:0] thr_energy;
-  logic [46:0] thr_product;
+  logic [7:0]  thr_byte;
+  logic [30:0] thr_partial;
+  logic [30:0] thr_carry;
+  logic [38:0] thr_sum;
 
   always_ff @(posedge clk_half or negedge rst_half_n) begin
     if (!rst_half_n) begin
-      thr_step <= 2'd0;
+      thr_step <= 4'd0;
     end else begin
-      thr_step <= {thr_step[0], done};
+      thr_step <= {thr_step[2:0], done};
     end
   end
 
-  assign thr_energy = thr_step[0] ? done_energy0 : done_energy1;
-  assign thr_product = thr_energy * done_scale;
+  assign thr_antenna0 = thr_step[0] || thr_step[1];
+  assign thr_high = thr_step[1] || thr_step[3];
+  assign thr_energy = thr_antenna0 ? done_energy0 : done_energy1;
+  assign thr_byte = thr_high ? done_scale[15:8] : done_scale[7:0];
+  assign thr_carry = thr_high ? thr_partial : 31'd0;
+  assign thr_sum = thr_energy * thr_byte + {8'd0, thr_carry};
 
+  logic partial_clk;
   logic thr0_clk;
   logic thr1_clk;
 
+  ulc_clock_gate u_partial_gate (
+    .clk         (clk_half),
+    .enable      (thr_step[0] || thr_step[2]),
+    .test_enable (scan_en),
+    .gclk        (partial_clk)
+  );
+
   ulc_clock_gate u_thr0_gate (
     .clk         (clk_half),
-    .enable      (thr_step[0]),
+    .enable      (thr_step[1]),
     .test_enable (scan_en),
     .gclk        (thr0_clk)
   );
 
   ulc_clock_gate u_thr1_gate (
     .clk         (clk_half),
-    .enable      (thr_step[1]),
+    .enable      (thr_step[3]),
     .test_enable (scan_en),
     .gclk        (thr1_clk)
   );
 
+  always_ff @(posedge partial_clk) begin
+    thr_partial <= thr_sum[38:8];
+  end
+
   always_ff @(posedge thr0_clk) begin
-    done_thr0 <= thr_product[46:16];
+    done_thr0 <= thr_sum[38:8];
   end
 
   always_ff @(posedge thr1_clk) begin
-    done_thr1 <= thr_product[46:16];
+    done_thr1 <= thr_sum[38:8];
   end
+
+  // blocks complete at least 1,024 cycles apart, so a threshold is never restarted half way
+  a_thr_steps: assert property (@(posedge clk_half) disable iff (!rst_half_n) done |-> thr_step[2:0] == 3'd0);
 
 endmodule

@@ -118,6 +118,17 @@ module corr_sched #(
   a_pipe_free: assert property (@(posedge clk_core) disable iff (!rst_core_n)
     sequence_start |-> !running || (frame_position == 8'd255 && frame_index == LAST_FRAME));
 
+  // thresholds are final before their first read, antenna 0 by T + 6 and antenna 1 by T + 10, and
+  // the next completion changes them no earlier than in the last frame
+  logic thr0_reading;
+  logic thr1_reading;
+
+  assign thr0_reading = sequence_start || (running && frame_index != LAST_FRAME);
+  assign thr1_reading = running && (frame_index != 3'd0 || frame_position >= 8'd3);
+
+  a_thr0_settled: assert property (@(posedge clk_core) disable iff (!rst_core_n) thr0_reading |-> $stable(done_thr0));
+  a_thr1_settled: assert property (@(posedge clk_core) disable iff (!rst_core_n) thr1_reading |-> $stable(done_thr1));
+
   // occasion state at the first frame
   logic occasion_index;
   logic occasion_write;
@@ -239,9 +250,12 @@ module corr_sched #(
     logic [30:0] thr0_q;
     logic [30:0] thr1_q;
 
+    // the pipeline holds its threshold from mid-frame, and antenna 1's is final only at T + 10
     always_ff @(posedge clk_core) begin
       if (frame_load) begin
         thr0_q <= done_thr0;
+      end
+      if (running && frame_position == 8'd3) begin
         thr1_q <= done_thr1;
       end
     end

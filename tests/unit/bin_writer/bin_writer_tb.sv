@@ -65,8 +65,13 @@ module bin_writer_tb;
     clk_half <= !clk_half;
   end
 
-  // corner values of a part, else any value
+  // corner values of a part, else any value, and full scale through whole loud blocks
+  logic loud = 1'b0;
+
   function automatic logic [11:0] part();
+    if (loud) begin
+      return ($urandom_range(7) == 0) ? 12'h801 : 12'h800;
+    end
     case ($urandom_range(7))
       0: return 12'h800;
       1: return 12'h7ff;
@@ -96,6 +101,7 @@ module bin_writer_tb;
     end else begin
       west_valid <= 1'b1;
       west_tag <= {1'($urandom_range(2) == 0), 5'($urandom_range(tag_range))};
+      loud <= ($urandom_range(3) == 0);
       case ($urandom_range(5))
         0: remaining <= $urandom_range(3);
         1: remaining <= 138;
@@ -117,7 +123,16 @@ module bin_writer_tb;
       cfg_first_tag <= 5'($urandom_range(tag_range));
       cfg_roots <= {$urandom, $urandom};
       cfg_win_len <= 5'($urandom);
-      cfg_thr_scale <= ($urandom_range(3) == 0) ? 16'hffff : 16'($urandom);
+      case ($urandom_range(9))
+        0: cfg_thr_scale <= 16'hffff;
+        1: cfg_thr_scale <= 16'h0000;
+        2: cfg_thr_scale <= 16'h0001;
+        3: cfg_thr_scale <= 16'h00ff;
+        4: cfg_thr_scale <= 16'hff00;
+        5: cfg_thr_scale <= 16'h0100;
+        6: cfg_thr_scale <= 16'h8000;
+        default: cfg_thr_scale <= 16'($urandom);
+      endcase
       cfg_srs_len <= ($urandom_range(3) == 0) ? 8'd1 : 8'($urandom_range(170, 1));
     end
     if ($urandom_range(20000) == 0) begin
@@ -184,17 +199,67 @@ module bin_writer_tb;
     $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions", prach_done, srs_done, drops, adopts);
   end
 
-  // every output on every core edge, unknown bits included
+  // The thresholds are final 2 (antenna 0) and 4 (antenna 1) core cycles later than in the earlier
+  // design, so they are compared against its values of that many edges before. A reset can stop the
+  // two designs at different steps of a threshold, so the thresholds are left out from a reset until
+  // the earlier design has written both of the next block's.
+  localparam int THR0 = 735;
+  localparam int THR1 = 766;
+
+  logic [30:0] thr0_history [2];
+  logic [30:0] thr1_history [4];
+  logic        thr_settled = 1'b1;
+  int          thr_wait = 0;
+  int          thr_checks = 0;
+  logic [OUT_BITS-1:0] expected;
+
   always @(negedge clk_core) begin
+    expected = earlier;
+    expected[THR0 +: 31] = thr0_history[1];
+    expected[THR1 +: 31] = thr1_history[3];
+    if (!thr_settled) begin
+      expected[THR0 +: 31] = later[THR0 +: 31];
+      expected[THR1 +: 31] = later[THR1 +: 31];
+    end
+
+    // every output on every core edge, unknown bits included
     if (rst_core_n && rst_half_n) begin
       checks++;
-      if (earlier !== later) begin
+      if (thr_settled) begin
+        thr_checks++;
+      end
+      if (expected !== later) begin
         errors++;
         if (errors <= 10) begin
-          $display("mismatch at %0t: bits %h", $time, earlier ^ later);
+          $display("mismatch at %0t: bits %h", $time, expected ^ later);
         end
       end
     end
+
+    for (int k = 1; k > 0; k--) begin
+      thr0_history[k] = thr0_history[k - 1];
+    end
+    for (int k = 3; k > 0; k--) begin
+      thr1_history[k] = thr1_history[k - 1];
+    end
+    thr0_history[0] = earlier[THR0 +: 31];
+    thr1_history[0] = earlier[THR1 +: 31];
+
+    if (!rst_core_n || !rst_half_n) begin
+      thr_settled = 1'b0;
+      thr_wait = 0;
+    end else if (!thr_settled && thr_wait == 0 && u_earlier.thr_step[1]) begin
+      thr_wait = 8;
+    end else if (thr_wait > 0) begin
+      thr_wait--;
+      if (thr_wait == 0) begin
+        thr_settled = 1'b1;
+      end
+    end
+  end
+
+  final begin
+    $display("%0d checks, %0d with the thresholds", checks, thr_checks);
   end
 
 endmodule

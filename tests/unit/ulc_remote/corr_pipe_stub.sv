@@ -153,6 +153,10 @@ module corr_pipe #(
         position = 0;
       end
       if (position < 256) begin
+        // the threshold is taken in mid-frame, as the pipeline holds it
+        if (position == 128) begin
+          frames[frame_count].thr = frame_thr;
+        end
         if (position % 2 == 0) begin
           automatic int n = 11 + int'(bitrev8(8'(position)));
           bin_rd_en <= 1'b1;
