@@ -1,4 +1,5 @@
 module cfg_cdc (
+  input  logic        scan_en,
   input  logic        pclk,
   input  logic        rst_pclk_n,
   input  logic        datapath_ready_pclk,
@@ -44,19 +45,26 @@ module cfg_cdc (
   logic        request_core;
   logic        ack;
   logic        load;
+  logic        held_clk;
+  logic        load_clk;
 
   // held commit
   // Never reset and written only while no request is up, so that a load
   // in the core always finds one whole commit.
-  always_ff @(posedge pclk) begin
-    if (commit_start) begin
-      held_roots <= roots;
-      held_window <= window;
-      held_threshold <= threshold;
-      held_srs_length <= srs_length;
-      held_srs_keep <= srs_keep;
-      held_first_tag <= commit_first_tag;
-    end
+  ulc_clock_gate u_held_gate (
+    .clk         (pclk),
+    .enable      (commit_start),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_roots <= roots;
+    held_window <= window;
+    held_threshold <= threshold;
+    held_srs_length <= srs_length;
+    held_srs_keep <= srs_keep;
+    held_first_tag <= commit_first_tag;
   end
 
   always_ff @(posedge pclk) begin
@@ -128,6 +136,20 @@ module cfg_cdc (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       ack <= 1'b0;
+    end else begin
+      ack <= request_core;
+    end
+  end
+
+  ulc_clock_gate u_load_gate (
+    .clk         (clk_core),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       cfg_valid <= 1'b0;
       cfg_seq <= 1'b0;
       cfg_first_tag <= 5'd0;
@@ -137,25 +159,22 @@ module cfg_cdc (
       cfg_srs_len <= DEFAULT_SRS_LENGTH;
       cfg_srs_keep <= DEFAULT_SRS_KEEP;
     end else begin
-      ack <= request_core;
-      if (load) begin
-        cfg_valid <= 1'b1;
-        cfg_seq <= !cfg_seq;
-        if (held_defaults) begin
-          cfg_first_tag <= 5'd0;
-          cfg_roots <= DEFAULT_ROOTS;
-          cfg_win_len <= DEFAULT_WINDOW;
-          cfg_thr_scale <= DEFAULT_THRESHOLD;
-          cfg_srs_len <= DEFAULT_SRS_LENGTH;
-          cfg_srs_keep <= DEFAULT_SRS_KEEP;
-        end else begin
-          cfg_first_tag <= held_first_tag;
-          cfg_roots <= held_roots;
-          cfg_win_len <= held_window;
-          cfg_thr_scale <= held_threshold;
-          cfg_srs_len <= held_srs_length;
-          cfg_srs_keep <= held_srs_keep;
-        end
+      cfg_valid <= 1'b1;
+      cfg_seq <= !cfg_seq;
+      if (held_defaults) begin
+        cfg_first_tag <= 5'd0;
+        cfg_roots <= DEFAULT_ROOTS;
+        cfg_win_len <= DEFAULT_WINDOW;
+        cfg_thr_scale <= DEFAULT_THRESHOLD;
+        cfg_srs_len <= DEFAULT_SRS_LENGTH;
+        cfg_srs_keep <= DEFAULT_SRS_KEEP;
+      end else begin
+        cfg_first_tag <= held_first_tag;
+        cfg_roots <= held_roots;
+        cfg_win_len <= held_window;
+        cfg_thr_scale <= held_threshold;
+        cfg_srs_len <= held_srs_length;
+        cfg_srs_keep <= held_srs_keep;
       end
     end
   end

@@ -1,4 +1,5 @@
 module combine_seq (
+  input  logic                 scan_en,
   input  logic                 clk_core,
   input  logic                 rst_core_n,
   input  logic [3:0]           blk_done,
@@ -105,6 +106,9 @@ module combine_seq (
   logic [13:0]     spacing_back;
   logic            too_close;
   logic            late_block;
+  logic            open_window;
+  logic            accept;
+  logic            handover_clk;
 
   logic            read_start;
   logic [7:0]      read_left;
@@ -144,14 +148,21 @@ module combine_seq (
   end
 
   // completed blocks, one remote a cycle in turn
-  always_ff @(posedge clk_core) begin
-    for (int remote = 0; remote < 4; remote++) begin
-      if (hop_done[remote]) begin
-        block_tag[remote] <= hop_tag[remote];
-        block_slot[remote] <= hop_slot[remote];
-        block_len[remote] <= hop_len[remote];
-        block_time[remote] <= now;
-      end
+  for (genvar remote = 0; remote < 4; remote++) begin : g_block
+    logic block_clk;
+
+    ulc_clock_gate u_block_gate (
+      .clk         (clk_core),
+      .enable      (hop_done[remote]),
+      .test_enable (scan_en),
+      .gclk        (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      block_tag[remote] <= hop_tag[remote];
+      block_slot[remote] <= hop_slot[remote];
+      block_len[remote] <= hop_len[remote];
+      block_time[remote] <= now;
     end
   end
 
@@ -224,6 +235,8 @@ module combine_seq (
   assign too_close = previous_valid && (spacing_age < SPACING || spacing_back < SPACING);
 
   assign late_block = take_block && (window_hit != '0 ? !included : occasion_hit || !free_found);
+  assign open_window = take_block && window_hit == '0 && !occasion_hit && free_found;
+  assign accept = close && !too_close;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -294,13 +307,27 @@ module combine_seq (
           end
         end
       end else if (!occasion_hit && free_found) begin
-        window_tag[free_index] <= taken_tag;
         window_first[free_index] <= taken_time;
         window_last[free_index] <= taken_time;
         window_last_remote[free_index] <= turn;
-        window_keep[free_index] <= open_keep;
         member_window[turn] <= free_index;
       end
+    end
+  end
+
+  for (genvar index = 0; index < WINDOWS; index++) begin : g_window
+    logic window_clk;
+
+    ulc_clock_gate u_window_gate (
+      .clk         (clk_core),
+      .enable      (open_window && free_index == 2'(index)),
+      .test_enable (scan_en),
+      .gclk        (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      window_tag[index] <= taken_tag;
+      window_keep[index] <= open_keep;
     end
   end
 
@@ -329,21 +356,42 @@ module combine_seq (
   end
 
   // occasion data and the hand-over to clk_quarter, held until the next one
-  always_ff @(posedge clk_core) begin
-    if (close && !too_close) begin
-      occasion_tag[write_index] <= window_tag[close_index];
-      occasion_time[write_index] <= close_time;
-      occasion_len[write_index] <= close_len;
-      occasion_use[write_index] <= close_use;
-      previous_time <= close_time;
-      handover_set <= write_index;
-      handover_tag <= window_tag[close_index];
-      handover_mask <= close_use;
-      handover_keep <= window_keep[close_index];
+  for (genvar index = 0; index < OCCASIONS; index++) begin : g_occasion
+    logic occasion_clk;
+
+    ulc_clock_gate u_occasion_gate (
+      .clk         (clk_core),
+      .enable      (accept && write_index == 2'(index)),
+      .test_enable (scan_en),
+      .gclk        (occasion_clk)
+    );
+
+    always_ff @(posedge occasion_clk) begin
+      occasion_tag[index] <= window_tag[close_index];
+      occasion_time[index] <= close_time;
+      occasion_len[index] <= close_len;
+      occasion_use[index] <= close_use;
       for (int remote = 0; remote < 4; remote++) begin
-        occasion_slot[write_index][remote] <= block_slot[remote];
-        handover_slot[remote] <= block_slot[remote];
+        occasion_slot[index][remote] <= block_slot[remote];
       end
+    end
+  end
+
+  ulc_clock_gate u_handover_gate (
+    .clk         (clk_core),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk) begin
+    previous_time <= close_time;
+    handover_set <= write_index;
+    handover_tag <= window_tag[close_index];
+    handover_mask <= close_use;
+    handover_keep <= window_keep[close_index];
+    for (int remote = 0; remote < 4; remote++) begin
+      handover_slot[remote] <= block_slot[remote];
     end
   end
 

@@ -20,31 +20,30 @@ module combiner (
   logic [7:0]         valid;
   logic               hop_clk;
   logic               operand_clk;
-  logic               low_clk;
-  logic               high_clk;
-  logic               sum_clk;
+  logic               total_clk;
+  logic               first_clk;
+  logic               second_clk;
+  logic               held_clk;
   logic               out_clk;
 
   logic [23:0]        hop_bin [4][2];
   logic [3:0]         take;
-  logic [15:0]        set_weight_i [4][2];
-  logic [15:0]        set_weight_q [4][2];
-  logic signed [8:0]  next_byte_i [4][2];
-  logic signed [8:0]  next_byte_q [4][2];
-  logic signed [8:0]  byte_i [4][2];
-  logic signed [8:0]  byte_q [4][2];
-  logic signed [11:0] bin_real [4][2];
-  logic signed [11:0] bin_imag [4][2];
-  logic signed [20:0] multiply_real [4][2];
-  logic signed [20:0] multiply_imag [4][2];
-  logic signed [20:0] low_real [4][2];
-  logic signed [20:0] low_imag [4][2];
-  logic signed [20:0] high_real [4][2];
-  logic signed [20:0] high_imag [4][2];
-  logic signed [28:0] pair_real [2][2];
-  logic signed [28:0] pair_imag [2][2];
-  logic signed [29:0] sum_real [2];
-  logic signed [29:0] sum_imag [2];
+  logic [23:0]        antenna_bin [4];
+  logic [15:0]        antenna_weight_i [4];
+  logic [15:0]        antenna_weight_q [4];
+  logic signed [11:0] bin_real [4];
+  logic signed [11:0] bin_imag [4];
+  logic signed [12:0] bin_sum [4];
+  logic signed [15:0] factor_i [4];
+  logic signed [16:0] factor_sum [4];
+  logic signed [16:0] factor_difference [4];
+  logic signed [29:0] common;
+  logic signed [29:0] product_real;
+  logic signed [29:0] product_imag;
+  logic signed [29:0] total_real;
+  logic signed [29:0] total_imag;
+  logic signed [11:0] first_real;
+  logic signed [11:0] first_imag;
   logic signed [11:0] round_real [2];
   logic signed [11:0] round_imag [2];
 
@@ -83,7 +82,7 @@ module combiner (
 
   // Each stage is clocked only on the edges that carry a bin. The hop
   // registers hold a bin pair for two cycles, so one set of multipliers
-  // takes the low bytes of the weights at +3 and the high bytes at +4.
+  // takes antenna 0 at +4 and antenna 1 at +5.
   ulc_clock_gate u_hop_gate (
     .clk         (clk_core),
     .enable      (valid[1]),
@@ -93,30 +92,37 @@ module combiner (
 
   ulc_clock_gate u_operand_gate (
     .clk         (clk_core),
-    .enable      (valid[2:1] != 2'd0),
+    .enable      (valid[3:2] != 2'd0),
     .test_enable (scan_en),
     .gclk        (operand_clk)
   );
 
-  ulc_clock_gate u_low_gate (
+  ulc_clock_gate u_total_gate (
     .clk         (clk_core),
-    .enable      (valid[2]),
+    .enable      (valid[4:3] != 2'd0),
     .test_enable (scan_en),
-    .gclk        (low_clk)
+    .gclk        (total_clk)
   );
 
-  ulc_clock_gate u_high_gate (
+  ulc_clock_gate u_first_gate (
     .clk         (clk_core),
-    .enable      (valid[3]),
+    .enable      (valid[4]),
     .test_enable (scan_en),
-    .gclk        (high_clk)
+    .gclk        (first_clk)
   );
 
-  ulc_clock_gate u_sum_gate (
+  ulc_clock_gate u_second_gate (
     .clk         (clk_core),
-    .enable      (valid[6:4] != 3'd0),
+    .enable      (valid[5]),
     .test_enable (scan_en),
-    .gclk        (sum_clk)
+    .gclk        (second_clk)
+  );
+
+  ulc_clock_gate u_held_gate (
+    .clk         (clk_core),
+    .enable      (valid[6]),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
   );
 
   ulc_clock_gate u_out_gate (
@@ -135,101 +141,80 @@ module combiner (
     end
   end
 
-  // The weight bytes in turn are loaded a cycle ahead into operand
-  // registers, so that the multiply stages start at registers. The low byte
-  // is unsigned and the high byte carries the sign.
+  // antenna 0 in the first cycle of a bin pair, antenna 1 in the second
   always_comb begin
     for (int remote = 0; remote < 4; remote++) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        set_weight_i[remote][antenna] = 16'd0;
-        set_weight_q[remote][antenna] = 16'd0;
-        for (int set = 0; set < 3; set++) begin
-          if (read_set == 2'(set)) begin
-            set_weight_i[remote][antenna] = weight_i[set][remote][antenna];
-            set_weight_q[remote][antenna] = weight_q[set][remote][antenna];
-          end
-        end
-        if (valid[1]) begin
-          next_byte_i[remote][antenna] = $signed({1'b0, set_weight_i[remote][antenna][7:0]});
-          next_byte_q[remote][antenna] = $signed({1'b0, set_weight_q[remote][antenna][7:0]});
-        end else begin
-          next_byte_i[remote][antenna] = $signed({set_weight_i[remote][antenna][15], set_weight_i[remote][antenna][15:8]});
-          next_byte_q[remote][antenna] = $signed({set_weight_q[remote][antenna][15], set_weight_q[remote][antenna][15:8]});
+      antenna_bin[remote] = valid[2] ? hop_bin[remote][0] : hop_bin[remote][1];
+      antenna_weight_i[remote] = 16'd0;
+      antenna_weight_q[remote] = 16'd0;
+      for (int set = 0; set < 3; set++) begin
+        if (read_set == 2'(set)) begin
+          antenna_weight_i[remote] = weight_i[set][remote][!valid[2]];
+          antenna_weight_q[remote] = weight_q[set][remote][!valid[2]];
         end
       end
     end
   end
 
+  // +3 and +4: operands of each remote, with the bin and weight pre-sums
+  // A remote left out of the occasion gets a bin of zero, because its
+  // memory was not read and its read data is stale.
   always_ff @(posedge operand_clk) begin
     for (int remote = 0; remote < 4; remote++) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        byte_i[remote][antenna] <= next_byte_i[remote][antenna];
-        byte_q[remote][antenna] <= next_byte_q[remote][antenna];
+      if (take[remote]) begin
+        bin_real[remote] <= antenna_bin[remote][23:12];
+        bin_imag[remote] <= antenna_bin[remote][11:0];
+        bin_sum[remote] <= 13'($signed(antenna_bin[remote][23:12])) + 13'($signed(antenna_bin[remote][11:0]));
+      end else begin
+        bin_real[remote] <= 12'sd0;
+        bin_imag[remote] <= 12'sd0;
+        bin_sum[remote] <= 13'sd0;
       end
+      factor_i[remote] <= antenna_weight_i[remote];
+      factor_sum[remote] <= 17'($signed(antenna_weight_i[remote])) + 17'($signed(antenna_weight_q[remote]));
+      factor_difference[remote] <= 17'($signed(antenna_weight_q[remote])) - 17'($signed(antenna_weight_i[remote]));
     end
   end
 
-  // the complex product of each bin with a weight byte
+  // Each complex product takes three real products, with (bi + bq) wi shared
+  // by both parts: ri = (bi + bq) wi - bq (wi + wq) and
+  // rq = (bi + bq) wi + bi (wq - wi). The sums are exact, so the rounding
+  // after them sees the same value as with four products.
   always_comb begin
+    common = '0;
+    product_real = '0;
+    product_imag = '0;
     for (int remote = 0; remote < 4; remote++) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        bin_real[remote][antenna] = hop_bin[remote][antenna][23:12];
-        bin_imag[remote][antenna] = hop_bin[remote][antenna][11:0];
-        multiply_real[remote][antenna] = bin_real[remote][antenna] * byte_i[remote][antenna]
-          - bin_imag[remote][antenna] * byte_q[remote][antenna];
-        multiply_imag[remote][antenna] = bin_real[remote][antenna] * byte_q[remote][antenna]
-          + bin_imag[remote][antenna] * byte_i[remote][antenna];
-      end
+      common = common + bin_sum[remote] * factor_i[remote];
+      product_real = product_real - bin_imag[remote] * factor_sum[remote];
+      product_imag = product_imag + bin_real[remote] * factor_difference[remote];
     end
+    product_real = product_real + common;
+    product_imag = product_imag + common;
   end
 
-  // +3 and +4: low bytes, then high bytes
-  // Products of a remote left out of the occasion are zeroed, because its
-  // memory was not read and its read data is stale.
-  always_ff @(posedge low_clk) begin
-    for (int remote = 0; remote < 4; remote++) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        low_real[remote][antenna] <= multiply_real[remote][antenna] & {21{take[remote]}};
-        low_imag[remote][antenna] <= multiply_imag[remote][antenna] & {21{take[remote]}};
-      end
-    end
+  // +4 and +5: sums of antenna 0, then of antenna 1
+  always_ff @(posedge total_clk) begin
+    total_real <= product_real;
+    total_imag <= product_imag;
   end
 
-  always_ff @(posedge high_clk) begin
-    for (int remote = 0; remote < 4; remote++) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        high_real[remote][antenna] <= multiply_real[remote][antenna] & {21{take[remote]}};
-        high_imag[remote][antenna] <= multiply_imag[remote][antenna] & {21{take[remote]}};
-      end
-    end
+  // +5: antenna 0 rounded and saturated
+  always_ff @(posedge first_clk) begin
+    first_real <= round_saturate(total_real);
+    first_imag <= round_saturate(total_imag);
   end
 
-  // +5: full products, summed over remotes 0 and 1, and over 2 and 3
-  always_ff @(posedge sum_clk) begin
-    for (int pair = 0; pair < 2; pair++) begin
-      for (int antenna = 0; antenna < 2; antenna++) begin
-        pair_real[pair][antenna] <= ((29'(high_real[2 * pair][antenna]) + 29'(high_real[2 * pair + 1][antenna])) <<< 8)
-          + 29'(low_real[2 * pair][antenna]) + 29'(low_real[2 * pair + 1][antenna]);
-        pair_imag[pair][antenna] <= ((29'(high_imag[2 * pair][antenna]) + 29'(high_imag[2 * pair + 1][antenna])) <<< 8)
-          + 29'(low_imag[2 * pair][antenna]) + 29'(low_imag[2 * pair + 1][antenna]);
-      end
-    end
+  // +6: antenna 1 rounded and saturated
+  always_ff @(posedge second_clk) begin
+    round_real[1] <= round_saturate(total_real);
+    round_imag[1] <= round_saturate(total_imag);
   end
 
-  // +6: sums of all four
-  always_ff @(posedge sum_clk) begin
-    for (int antenna = 0; antenna < 2; antenna++) begin
-      sum_real[antenna] <= pair_real[0][antenna] + pair_real[1][antenna];
-      sum_imag[antenna] <= pair_imag[0][antenna] + pair_imag[1][antenna];
-    end
-  end
-
-  // +7: round and saturate
-  always_ff @(posedge sum_clk) begin
-    for (int antenna = 0; antenna < 2; antenna++) begin
-      round_real[antenna] <= round_saturate(sum_real[antenna]);
-      round_imag[antenna] <= round_saturate(sum_imag[antenna]);
-    end
+  // +7: antenna 0 held, so that both antennas reach the output together
+  always_ff @(posedge held_clk) begin
+    round_real[0] <= first_real;
+    round_imag[0] <= first_imag;
   end
 
   // +8: core-side output register

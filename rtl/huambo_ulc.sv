@@ -172,6 +172,7 @@ module huambo_ulc (
   );
 
   cfg_cdc u_cfg_cdc (
+    .scan_en             (scan_en),
     .pclk                (pclk),
     .rst_pclk_n          (rst_pclk_n),
     .datapath_ready_pclk (datapath_ready_pclk),
@@ -404,6 +405,7 @@ module huambo_ulc (
 
   // combine
   combine_seq u_combine_seq (
+    .scan_en          (scan_en),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .blk_done         (blk_done),
@@ -488,6 +490,7 @@ module huambo_ulc (
 
   // reports
   rpt_arb u_rpt_arb (
+    .scan_en       (scan_en),
     .clk_quarter   (clk_quarter),
     .rst_quarter_n (rst_quarter_n),
     .remote_data   (remote_rpt_data),

@@ -22,7 +22,8 @@ module occ_tracker (
 );
 
   localparam logic [30:0] DIVIDEND = 31'h7FFF_0000;
-  localparam logic [31:0] DIVIDEND_BITS = {DIVIDEND, 1'b0};
+  // A leading zero gives the division an even number of digits, two a step.
+  localparam logic [31:0] DIVIDEND_BITS = {1'b0, DIVIDEND};
   localparam int SETS = 3;
 
   typedef enum logic [2:0] {
@@ -30,8 +31,7 @@ module occ_tracker (
     SQUARE,
     ROOT,
     DIVIDE,
-    SCALE,
-    FINISH
+    SCALE
   } phase_t;
 
   // summaries, two for each remote
@@ -81,14 +81,16 @@ module occ_tracker (
   logic [3:0]       kept;
   logic             chosen [4];
 
+  logic [3:0]       step_weight;
   logic [1:0]       step_remote;
   logic             step_antenna;
   logic [31:0]      step_chan;
   logic signed [15:0] step_real;
   logic signed [15:0] step_imag;
   logic signed [16:0] operand_a;
-  logic signed [31:0] operand_b;
-  logic signed [48:0] product;
+  logic signed [16:0] operand_b;
+  logic signed [33:0] product;
+  logic signed [33:0] total;
   logic [31:0]      square;
   logic [31:0]      magnitude;
   logic [31:0]      largest;
@@ -98,6 +100,9 @@ module occ_tracker (
   logic [19:0]      root_partial;
   logic [19:0]      root_trial;
   logic [17:0]      divide_partial;
+  logic [17:0]      divide_middle;
+  logic [17:0]      divide_second;
+  logic [1:0]       divide_digit;
   logic [15:0]      weight;
 
   // the newer of two matching summaries
@@ -190,13 +195,22 @@ module occ_tracker (
 
   assign handover_new = received_flag != handover_seen;
 
-  always_ff @(posedge clk_quarter) begin
-    if (handover_new) begin
-      entry_tag[received_set] <= received_tag;
-      entry_mask[received_set] <= received_mask;
-      entry_keep[received_set] <= received_keep;
+  for (genvar set = 0; set < SETS; set++) begin : g_entry
+    logic entry_clk;
+
+    ulc_clock_gate u_entry_gate (
+      .clk         (clk_quarter),
+      .enable      (handover_new && received_set == 2'(set)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_tag[set] <= received_tag;
+      entry_mask[set] <= received_mask;
+      entry_keep[set] <= received_keep;
       for (int remote = 0; remote < 4; remote++) begin
-        entry_slot[received_set][remote] <= received_slot[remote];
+        entry_slot[set][remote] <= received_slot[remote];
       end
     end
   end
@@ -239,30 +253,38 @@ module occ_tracker (
   end
 
   // shared multiplier
-  assign step_remote = step[3:2];
-  assign step_antenna = step[1];
+  // A weight takes two scale steps, first by the low half of the quotient
+  // and then by the high half, so the multiplier is 17 by 17 bits.
+  assign step_weight = phase == SCALE ? step[4:1] : step[3:0];
+  assign step_remote = step_weight[3:2];
+  assign step_antenna = step_weight[1];
   assign step_chan = summary_chan[step_remote][chosen[step_remote]][step_antenna];
   assign step_real = step_chan[31:16];
   assign step_imag = step_chan[15:0];
 
   always_comb begin
     if (phase == SCALE) begin
-      operand_a = step[0] ? -17'(step_imag) : 17'(step_real);
-      operand_b = {1'b0, quotient};
+      operand_a = step_weight[0] ? -17'(step_imag) : 17'(step_real);
+      operand_b = step[0] ? {2'b00, quotient[30:16]} : {1'b0, quotient[15:0]};
     end else begin
       operand_a = step[0] ? 17'(step_imag) : 17'(step_real);
-      operand_b = step[0] ? 32'(step_imag) : 32'(step_real);
+      operand_b = step[0] ? 17'(step_imag) : 17'(step_real);
     end
   end
 
   assign product = operand_a * operand_b;
   assign magnitude = square + product[31:0];
-  assign weight = kept[step_remote] ? product[31:16] : 16'd0;
+  assign total = product + 34'($signed(square));
+  assign weight = kept[step_remote] ? total[15:0] : 16'd0;
 
-  // one digit of the square root, and of the division by it
+  // one digit of the square root, and two of the division by it
   assign root_partial = {remainder, largest[31 - 2 * step[3:0] -: 2]};
   assign root_trial = {2'b00, root, 2'b01};
-  assign divide_partial = {remainder[16:0], DIVIDEND_BITS[31 - step]};
+  assign divide_partial = {remainder[16:0], DIVIDEND_BITS[31 - 2 * step[3:0]]};
+  assign divide_digit[1] = root != 16'd0 && divide_partial >= {2'b00, root};
+  assign divide_middle = divide_digit[1] ? divide_partial - {2'b00, root} : divide_partial;
+  assign divide_second = {divide_middle[16:0], DIVIDEND_BITS[30 - 2 * step[3:0]]};
+  assign divide_digit[0] = root != 16'd0 && divide_second >= {2'b00, root};
 
   assign replaced = stale || (handover_new && received_set == current);
 
@@ -332,26 +354,23 @@ module occ_tracker (
         end
         DIVIDE: begin
           step <= step + 5'd1;
-          if (step == 5'd30) begin
+          if (step == 5'd15) begin
             phase <= SCALE;
             step <= 5'd0;
           end
         end
         SCALE: begin
           step <= step + 5'd1;
-          if (step == 5'd15) begin
-            phase <= FINISH;
-          end
-        end
-        FINISH: begin
-          phase <= IDLE;
-          if (!replaced) begin
-            set_ready[current] <= 1'b1;
-            entry_valid[current] <= 1'b0;
-          end
-          for (int remote = 0; remote < 4; remote++) begin
-            if (used[remote]) begin
-              summary_valid[remote][chosen[remote]] <= 1'b0;
+          if (step == 5'd31) begin
+            phase <= IDLE;
+            if (!replaced) begin
+              set_ready[current] <= 1'b1;
+              entry_valid[current] <= 1'b0;
+            end
+            for (int remote = 0; remote < 4; remote++) begin
+              if (used[remote]) begin
+                summary_valid[remote][chosen[remote]] <= 1'b0;
+              end
             end
           end
         end
@@ -408,12 +427,13 @@ module occ_tracker (
         end
       end
       DIVIDE: begin
-        if (root != 16'd0 && divide_partial >= {2'b00, root}) begin
-          remainder <= divide_partial - {2'b00, root};
-          quotient <= {quotient[29:0], 1'b1};
-        end else begin
-          remainder <= divide_partial;
-          quotient <= {quotient[29:0], 1'b0};
+        remainder <= divide_digit[0] ? divide_second - {2'b00, root} : divide_second;
+        quotient <= {quotient[28:0], divide_digit};
+      end
+      // the square register carries the low half's product into the high step
+      SCALE: begin
+        if (!step[0]) begin
+          square <= 32'(product >>> 16);
         end
       end
       default: begin
@@ -429,7 +449,7 @@ module occ_tracker (
 
     ulc_clock_gate u_weight_gate (
       .clk         (clk_quarter),
-      .enable      (phase == SCALE && current == set),
+      .enable      (phase == SCALE && step[0] && current == set),
       .test_enable (scan_en),
       .gclk        (weight_clk)
     );

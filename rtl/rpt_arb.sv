@@ -1,4 +1,5 @@
 module rpt_arb (
+  input  logic             scan_en,
   input  logic             clk_quarter,
   input  logic             rst_quarter_n,
   input  logic [3:0][45:0] remote_data,
@@ -17,6 +18,8 @@ module rpt_arb (
   logic        spare_valid;
   logic [47:0] spare_data;
   logic        output_free;
+  logic        output_clk;
+  logic        spare_clk;
 
   // round robin from the remote after the last one served
   always_comb begin
@@ -61,13 +64,26 @@ module rpt_arb (
     end
   end
 
-  always_ff @(posedge clk_quarter) begin
-    if (output_free) begin
-      rpt_data <= spare_valid ? spare_data : take_data;
-    end
-    if (!output_free && take) begin
-      spare_data <= take_data;
-    end
+  ulc_clock_gate u_output_gate (
+    .clk         (clk_quarter),
+    .enable      (output_free),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  ulc_clock_gate u_spare_gate (
+    .clk         (clk_quarter),
+    .enable      (!output_free && take),
+    .test_enable (scan_en),
+    .gclk        (spare_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rpt_data <= spare_valid ? spare_data : take_data;
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= take_data;
   end
 
 endmodule

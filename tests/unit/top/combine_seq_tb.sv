@@ -65,6 +65,7 @@ module combine_seq_tb;
   int      commit_edge = 0;
 
   combine_seq dut (
+    .scan_en          (1'b0),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
     .blk_done         (blk_done),

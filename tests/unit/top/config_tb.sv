@@ -129,6 +129,7 @@ module config_tb;
   );
 
   cfg_cdc u_cfg_cdc (
+    .scan_en             (1'b0),
     .pclk                (pclk),
     .rst_pclk_n          (rst_pclk_n),
     .datapath_ready_pclk (datapath_ready_pclk),

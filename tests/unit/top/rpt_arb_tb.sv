@@ -21,6 +21,7 @@ module rpt_arb_tb;
   logic        held = 1'b0;
 
   rpt_arb dut (
+    .scan_en       (1'b0),
     .clk_quarter   (clk_quarter),
     .rst_quarter_n (rst_quarter_n),
     .remote_data   (remote_data),

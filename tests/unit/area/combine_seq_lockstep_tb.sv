@@ -1,0 +1,239 @@
+`timescale 1ns/1ps
+
+module combine_seq_lockstep_tb;
+
+  int occasions = 400;
+  int seed = 1;
+  int unsigned random_state = 1;
+
+  logic             clk_core = 1'b0;
+  logic             rst_core_n = 1'b0;
+  logic [3:0]       blk_done = '0;
+  logic [3:0][1:0]  blk_slot = '0;
+  logic [3:0][5:0]  blk_tag = '0;
+  logic [3:0][7:0]  blk_len = '0;
+  logic             cfg_valid = 1'b0;
+  logic             cfg_seq = 1'b0;
+  logic [4:0]       cfg_first_tag = '0;
+  logic [15:0]      cfg_srs_keep = 16'h0100;
+  logic [2:0]       set_ready = '0;
+  logic [94:0]     old_ports;
+  logic [94:0]     new_ports;
+
+  int  errors = 0;
+  int  cycles = 0;
+  int  strobes = 0;
+  int  handovers = 0;
+  int  late = 0;
+  int  dropped = 0;
+  int  resets = 0;
+  logic flag_before = 1'b0;
+
+  wire [3:0]       old_rd_valid;
+  wire [3:0][8:0]  old_rd_addr;
+  wire             old_strobe;
+  wire [3:0]       old_use;
+  wire [1:0]       old_set;
+  wire [5:0]       old_tag;
+  wire             old_ready;
+  wire             old_flag;
+  wire [1:0]       old_handover_set;
+  wire [5:0]       old_handover_tag;
+  wire [3:0]       old_handover_mask;
+  wire [3:0][1:0]  old_handover_slot;
+  wire [15:0]      old_handover_keep;
+  wire [2:0]       old_late;
+  wire             old_dropped;
+  wire [3:0]       new_rd_valid;
+  wire [3:0][8:0]  new_rd_addr;
+  wire             new_strobe;
+  wire [3:0]       new_use;
+  wire [1:0]       new_set;
+  wire [5:0]       new_tag;
+  wire             new_ready;
+  wire             new_flag;
+  wire [1:0]       new_handover_set;
+  wire [5:0]       new_handover_tag;
+  wire [3:0]       new_handover_mask;
+  wire [3:0][1:0]  new_handover_slot;
+  wire [15:0]      new_handover_keep;
+  wire [2:0]       new_late;
+  wire             new_dropped;
+
+  combine_seq_a94c277 u_old (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .blk_done         (blk_done),
+    .blk_slot         (blk_slot),
+    .blk_tag          (blk_tag),
+    .blk_len          (blk_len),
+    .cfg_valid        (cfg_valid),
+    .cfg_seq          (cfg_seq),
+    .cfg_first_tag    (cfg_first_tag),
+    .cfg_srs_keep     (cfg_srs_keep),
+    .set_ready        (set_ready),
+    .cmb_rd_valid     (old_rd_valid),
+    .cmb_rd_addr      (old_rd_addr),
+    .read_strobe      (old_strobe),
+    .read_use         (old_use),
+    .read_set         (old_set),
+    .read_tag         (old_tag),
+    .read_ready       (old_ready),
+    .handover_flag    (old_flag),
+    .handover_set     (old_handover_set),
+    .handover_tag     (old_handover_tag),
+    .handover_mask    (old_handover_mask),
+    .handover_slot    (old_handover_slot),
+    .handover_keep    (old_handover_keep),
+    .late_blocks      (old_late),
+    .dropped_occasion (old_dropped)
+  );
+
+  combine_seq u_new (
+    .scan_en          (1'b0),
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .blk_done         (blk_done),
+    .blk_slot         (blk_slot),
+    .blk_tag          (blk_tag),
+    .blk_len          (blk_len),
+    .cfg_valid        (cfg_valid),
+    .cfg_seq          (cfg_seq),
+    .cfg_first_tag    (cfg_first_tag),
+    .cfg_srs_keep     (cfg_srs_keep),
+    .set_ready        (set_ready),
+    .cmb_rd_valid     (new_rd_valid),
+    .cmb_rd_addr      (new_rd_addr),
+    .read_strobe      (new_strobe),
+    .read_use         (new_use),
+    .read_set         (new_set),
+    .read_tag         (new_tag),
+    .read_ready       (new_ready),
+    .handover_flag    (new_flag),
+    .handover_set     (new_handover_set),
+    .handover_tag     (new_handover_tag),
+    .handover_mask    (new_handover_mask),
+    .handover_slot    (new_handover_slot),
+    .handover_keep    (new_handover_keep),
+    .late_blocks      (new_late),
+    .dropped_occasion (new_dropped)
+  );
+
+  assign old_ports = {old_rd_valid, old_rd_addr, old_strobe, old_use, old_set, old_tag, old_ready, old_flag,
+    old_handover_set, old_handover_tag, old_handover_mask, old_handover_slot, old_handover_keep, old_late, old_dropped};
+  assign new_ports = {new_rd_valid, new_rd_addr, new_strobe, new_use, new_set, new_tag, new_ready, new_flag,
+    new_handover_set, new_handover_tag, new_handover_mask, new_handover_slot, new_handover_keep, new_late, new_dropped};
+
+  // one random stream for every process, so that the seed moves them all
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  always #5 clk_core = !clk_core;
+
+  // ports compared on every cycle, unknown values included
+  always @(negedge clk_core) begin
+    cycles++;
+    if (old_ports !== new_ports) begin
+      errors++;
+      if (errors < 20) $display("ERROR: cycle %0d: earlier %h, new %h", cycles, old_ports, new_ports);
+    end
+    if (old_strobe === 1'b1) strobes++;
+    if (old_late !== 3'd0) late++;
+    if (old_dropped === 1'b1) dropped++;
+  end
+
+  always @(negedge clk_core) begin
+    if (old_flag !== flag_before) handovers++;
+    flag_before = old_flag;
+  end
+
+  // weight sets come and go at random
+  always @(negedge clk_core) begin
+    if (next_random() % 300 == 0) set_ready[next_random() % 3] = next_random() % 4 != 0;
+  end
+
+  // configuration loads at random
+  always @(negedge clk_core) begin
+    if (next_random() % 3000 == 0) begin
+      cfg_valid = 1'b1;
+      cfg_seq = !cfg_seq;
+      cfg_first_tag = 5'(next_random());
+      cfg_srs_keep = 16'(next_random());
+    end
+  end
+
+  initial begin
+    int         reference;
+    int         offset [4];
+    logic [5:0] tag;
+    logic [7:0] length;
+    int         order [4];
+    if ($value$plusargs("occasions=%d", occasions)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    random_state = 32'(seed) * 32'd2654435761 + 32'd1;
+    repeat (3) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (20) @(negedge clk_core);
+
+    for (int occasion = 0; occasion < occasions; occasion++) begin
+      tag = next_random() % 3 == 0 ? 6'(next_random()) : 6'({next_random() % 2, 5'(occasion)});
+      length = next_random() % 2 ? 8'd139 : 8'(1 + next_random() % 170);
+
+      // completions of the remotes on clk_half edges around the first,
+      // inside the window, at its edge and beyond it
+      for (int remote = 0; remote < 4; remote++) begin
+        case (next_random() % 8)
+          0: offset[remote] = 2 * (60 + next_random() % 8);
+          1: offset[remote] = 2 * (next_random() % 120);
+          2: offset[remote] = -1;
+          default: offset[remote] = 2 * (next_random() % 20);
+        endcase
+      end
+      for (int step = 0; step <= 240; step++) begin
+        blk_done = '0;
+        for (int remote = 0; remote < 4; remote++) begin
+          if (offset[remote] == step) begin
+            blk_done[remote] = 1'b1;
+            blk_tag[remote] = next_random() % 20 == 0 ? 6'(next_random()) : tag;
+            blk_slot[remote] = 2'(next_random() % 3);
+            blk_len[remote] = next_random() % 10 == 0 ? 8'(1 + next_random() % 170) : length;
+          end
+        end
+        @(negedge clk_core);
+      end
+      blk_done = '0;
+
+      if (next_random() % 60 == 0) begin
+        repeat (next_random() % 4000) @(negedge clk_core);
+        rst_core_n = 1'b0;
+        resets++;
+        repeat (1 + next_random() % 3) @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+
+      // mostly the legal spacing, sometimes closer
+      case (next_random() % 6)
+        0: repeat (2 * (next_random() % 1000)) @(negedge clk_core);
+        default: repeat (2 * (800 + next_random() % 400)) @(negedge clk_core);
+      endcase
+    end
+
+    repeat (9000) @(negedge clk_core);
+    $display("%0d cycles compared, %0d read strobes, %0d hand-overs, %0d late, %0d dropped, %0d resets", cycles, strobes, handovers, late, dropped, resets);
+    if (strobes < occasions * 50) begin
+      errors++;
+      $display("ERROR: too few reads");
+    end
+    if (errors == 0) begin
+      $display("PASS combine_seq_lockstep_tb");
+    end else begin
+      $display("FAIL combine_seq_lockstep_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,235 @@
+`timescale 1ns/1ps
+
+module config_lockstep_tb;
+
+  int cycles_to_run = 400000;
+  int seed = 1;
+  int unsigned random_state = 1;
+
+  logic        pclk = 1'b0;
+  logic        clk_core = 1'b0;
+  logic        clk_quarter = 1'b0;
+  logic        rst_pclk_n = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_quarter_n = 1'b0;
+  logic        datapath_ready_pclk = 1'b0;
+  logic        commit_start = 1'b0;
+  logic [4:0]  commit_first_tag = '0;
+  logic [63:0] roots = '0;
+  logic [4:0]  window = '0;
+  logic [15:0] threshold = '0;
+  logic [7:0]  srs_length = '0;
+  logic [15:0] srs_keep = '0;
+  logic [3:0][45:0] remote_data = '0;
+  logic [3:0]  remote_valid = '0;
+  logic        rpt_ready = 1'b0;
+
+  wire         old_busy;
+  wire         old_loaded;
+  wire         old_cfg_valid;
+  wire         old_cfg_seq;
+  wire [4:0]   old_first_tag;
+  wire [63:0]  old_roots;
+  wire [4:0]   old_win_len;
+  wire [15:0]  old_thr_scale;
+  wire [7:0]   old_srs_len;
+  wire [15:0]  old_srs_keep;
+  wire         new_busy;
+  wire         new_loaded;
+  wire         new_cfg_valid;
+  wire         new_cfg_seq;
+  wire [4:0]   new_first_tag;
+  wire [63:0]  new_roots;
+  wire [4:0]   new_win_len;
+  wire [15:0]  new_thr_scale;
+  wire [7:0]   new_srs_len;
+  wire [15:0]  new_srs_keep;
+  wire [3:0]   old_remote_ready;
+  wire [47:0]  old_rpt_data;
+  wire         old_rpt_valid;
+  wire [3:0]   new_remote_ready;
+  wire [47:0]  new_rpt_data;
+  wire         new_rpt_valid;
+
+  int  errors = 0;
+  int  compares = 0;
+  int  loads = 0;
+  int  reports = 0;
+  logic seq_before = 1'b0;
+
+  cfg_cdc_a94c277 u_old_cdc (
+    .pclk                (pclk),
+    .rst_pclk_n          (rst_pclk_n),
+    .datapath_ready_pclk (datapath_ready_pclk),
+    .commit_start        (commit_start),
+    .commit_first_tag    (commit_first_tag),
+    .roots               (roots),
+    .window              (window),
+    .threshold           (threshold),
+    .srs_length          (srs_length),
+    .srs_keep            (srs_keep),
+    .commit_busy         (old_busy),
+    .config_loaded       (old_loaded),
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .cfg_valid           (old_cfg_valid),
+    .cfg_seq             (old_cfg_seq),
+    .cfg_first_tag       (old_first_tag),
+    .cfg_roots           (old_roots),
+    .cfg_win_len         (old_win_len),
+    .cfg_thr_scale       (old_thr_scale),
+    .cfg_srs_len         (old_srs_len),
+    .cfg_srs_keep        (old_srs_keep)
+  );
+
+  cfg_cdc u_new_cdc (
+    .scan_en             (1'b0),
+    .pclk                (pclk),
+    .rst_pclk_n          (rst_pclk_n),
+    .datapath_ready_pclk (datapath_ready_pclk),
+    .commit_start        (commit_start),
+    .commit_first_tag    (commit_first_tag),
+    .roots               (roots),
+    .window              (window),
+    .threshold           (threshold),
+    .srs_length          (srs_length),
+    .srs_keep            (srs_keep),
+    .commit_busy         (new_busy),
+    .config_loaded       (new_loaded),
+    .clk_core            (clk_core),
+    .rst_core_n          (rst_core_n),
+    .cfg_valid           (new_cfg_valid),
+    .cfg_seq             (new_cfg_seq),
+    .cfg_first_tag       (new_first_tag),
+    .cfg_roots           (new_roots),
+    .cfg_win_len         (new_win_len),
+    .cfg_thr_scale       (new_thr_scale),
+    .cfg_srs_len         (new_srs_len),
+    .cfg_srs_keep        (new_srs_keep)
+  );
+
+  rpt_arb_a94c277 u_old_arb (
+    .clk_quarter   (clk_quarter),
+    .rst_quarter_n (rst_quarter_n),
+    .remote_data   (remote_data),
+    .remote_valid  (remote_valid),
+    .remote_ready  (old_remote_ready),
+    .rpt_data      (old_rpt_data),
+    .rpt_valid     (old_rpt_valid),
+    .rpt_ready     (rpt_ready)
+  );
+
+  rpt_arb u_new_arb (
+    .scan_en       (1'b0),
+    .clk_quarter   (clk_quarter),
+    .rst_quarter_n (rst_quarter_n),
+    .remote_data   (remote_data),
+    .remote_valid  (remote_valid),
+    .remote_ready  (new_remote_ready),
+    .rpt_data      (new_rpt_data),
+    .rpt_valid     (new_rpt_valid),
+    .rpt_ready     (rpt_ready)
+  );
+
+  // the pin clocks are asynchronous to each other
+  // one random stream for every process, so that the seed moves them all
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  always #10 pclk = !pclk;
+  always #3.846 clk_core = !clk_core;
+  always #15.384 clk_quarter = !clk_quarter;
+
+  task automatic check(string name, logic [299:0] earlier, logic [299:0] now);
+    compares++;
+    if (earlier !== now) begin
+      errors++;
+      if (errors < 20) $display("ERROR: %0t: %s earlier %h, new %h", $time, name, earlier, now);
+    end
+  endtask
+
+  always @(negedge pclk) begin
+    check("pclk ports", {old_busy, old_loaded}, {new_busy, new_loaded});
+  end
+
+  always @(negedge clk_core) begin
+    check("core ports", {old_cfg_valid, old_cfg_seq, old_first_tag, old_roots, old_win_len, old_thr_scale, old_srs_len, old_srs_keep},
+      {new_cfg_valid, new_cfg_seq, new_first_tag, new_roots, new_win_len, new_thr_scale, new_srs_len, new_srs_keep});
+    if (old_cfg_seq !== seq_before) loads++;
+    seq_before = old_cfg_seq;
+  end
+
+  always @(negedge clk_quarter) begin
+    check("report ports", {old_remote_ready, old_rpt_data, old_rpt_valid}, {new_remote_ready, new_rpt_data, new_rpt_valid});
+    if (old_rpt_valid && rpt_ready) reports++;
+  end
+
+  // APB side: new data every cycle, commits and the datapath going away
+  always @(negedge pclk) begin
+    commit_first_tag = 5'(next_random());
+    roots = {next_random(), next_random()};
+    window = 5'(next_random());
+    threshold = 16'(next_random());
+    srs_length = 8'(next_random());
+    srs_keep = 16'(next_random());
+    commit_start = next_random() % 40 == 0 && !old_busy;
+    if (next_random() % 500 == 0) datapath_ready_pclk = !datapath_ready_pclk;
+    if (next_random() % 3000 == 0) begin
+      rst_pclk_n = 1'b0;
+    end else if (!rst_pclk_n && next_random() % 3 == 0) begin
+      rst_pclk_n = 1'b1;
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (next_random() % 8000 == 0) begin
+      rst_core_n = 1'b0;
+    end else if (!rst_core_n && next_random() % 4 == 0) begin
+      rst_core_n = 1'b1;
+    end
+  end
+
+  // report side: remotes hold their report until it is taken
+  always @(negedge clk_quarter) begin
+    for (int remote = 0; remote < 4; remote++) begin
+      if (old_remote_ready[remote] || !remote_valid[remote]) begin
+        remote_valid[remote] = next_random() % 3 == 0;
+        remote_data[remote] = {next_random(), next_random()};
+      end
+    end
+    rpt_ready = next_random() % 4 != 0;
+    if (next_random() % 5000 == 0) begin
+      rst_quarter_n = 1'b0;
+    end else if (!rst_quarter_n && next_random() % 3 == 0) begin
+      rst_quarter_n = 1'b1;
+    end
+  end
+
+  initial begin
+    if ($value$plusargs("cycles=%d", cycles_to_run)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    random_state = 32'(seed) * 32'd2654435761 + 32'd1;
+    #100;
+    rst_pclk_n = 1'b1;
+    rst_core_n = 1'b1;
+    rst_quarter_n = 1'b1;
+    datapath_ready_pclk = 1'b1;
+    repeat (cycles_to_run) @(negedge clk_core);
+    $display("%0d port samples compared, %0d loads, %0d reports", compares, loads, reports);
+    if (loads < 100 || reports < 1000) begin
+      errors++;
+      $display("ERROR: too few loads or reports");
+    end
+    if (errors == 0) begin
+      $display("PASS config_lockstep_tb");
+    end else begin
+      $display("FAIL config_lockstep_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
