@@ -25,9 +25,10 @@ TOP_ASPECT_RATIO := 1.2
 TOP_CORE_MARGIN := 10.0
 
 # partition: floorplan
-# outline frozen with the RTL, and the starting utilization that the
+# outline frozen with the RTL of release 1.1 (scripts/outline.py derives it
+# from the synthesized cell area), and the starting utilization that the
 # floorplan check holds it to
-ulc_remote.DIE_SIZE := 2633.76 873.18
+ulc_remote.DIE_SIZE := 2550.72 850.50
 ulc_remote.CORE_UTILIZATION := 62
 ulc_remote.CORE_MARGIN := 3.78
 ulc_remote.MACRO_CHANNEL := 20
@@ -60,7 +61,9 @@ ulc_remote.CTS_BUFFER_DISTANCE :=
 ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.15 Metal5:0.15
 
 # top: floorplan
-huambo_ulc.DIE_SIZE := 3026.88 3632.16
+# the tallest die on the track grid whose channels stay within 40 um, and
+# 1.2 times as tall as wide (scripts/outline.py)
+huambo_ulc.DIE_SIZE := 2951.52 3541.44
 huambo_ulc.CORE_MARGIN := $(TOP_CORE_MARGIN)
 huambo_ulc.MACRO_CHANNEL := 40
 huambo_ulc.MACRO_HALO_Y := 7.56

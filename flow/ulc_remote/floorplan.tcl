@@ -69,11 +69,35 @@ set_layer_range
 lassign [core_box] x0 y0 x1 y1
 proc snap {value} { return [expr {round($value / 0.48) * 0.48}] }
 
+# A pin edge that lies near the far side of a global-routing cell (7.2 um,
+# 15 tracks) leaves that cell almost wholly under the memory, and the wires
+# to the pins then crowd the cell beside it, which overflowed at the north
+# bin memory's clock pin (run record R24). Each memory therefore moves away
+# from the core edge until at least half of that cell is free.
+set gcell 7.2
+proc north_y {top height} {
+  set edge [expr {$top - $height}]
+  set free [expr {fmod($edge, $::gcell)}]
+  if {$free < $::gcell / 2} {
+    set edge [expr {$edge - $free - $::gcell / 4}]
+  }
+  return [expr {round($edge * 200) / 200.0}]
+}
+proc south_y {bottom height} {
+  set edge [expr {$bottom + $height}]
+  set free [expr {$::gcell - fmod($edge, $::gcell)}]
+  if {$free < $::gcell / 2} {
+    set edge [expr {$edge + $free + $::gcell / 4}]
+  }
+  return [expr {round(($edge - $height) * 200) / 200.0}]
+}
+
 set x $x0
 foreach north [list $bins0 $fft0 $fft1] south [list $bins1 $fft2 $fft3] {
-  place_macro -macro_name [$north getName] -location [list [snap $x] [expr {$y1 - [height_of $north]}]] \
+  place_macro -macro_name [$north getName] -location [list [snap $x] [north_y $y1 [height_of $north]]] \
     -orientation R0 -exact
-  place_macro -macro_name [$south getName] -location [list [snap $x] $y0] -orientation MX -exact
+  place_macro -macro_name [$south getName] -location [list [snap $x] [south_y $y0 [height_of $south]]] \
+    -orientation MX -exact
   set x [expr {$x + [width_of $north] + $channel}]
 }
 
@@ -82,8 +106,8 @@ foreach north [list $bins0 $fft0 $fft1] south [list $bins1 $fft2 $fft3] {
 # into a 20 um channel, which overflowed in global routing, so the pins keep
 # clear of it and the channel is left to the clock trunks and to the logic
 # on either side. The clock pins at mid-height stand above it.
-set band_low [expr {$y0 + [height_of $bins1]}]
-set band_high [expr {$y1 - [height_of $bins0]}]
+set band_low [expr {[south_y $y0 [height_of $bins1]] + [height_of $bins1]}]
+set band_high [north_y $y1 [height_of $bins0]]
 set halo_y $::env(MACRO_HALO_Y)
 set peaks_x [expr {ceil(($x1 - 2 * $channel - [width_of $peaks]) / 0.48) * 0.48}]
 set peaks_y [expr {ceil(($band_low + $halo_y - $y0) / $row_height) * $row_height + $y0}]
