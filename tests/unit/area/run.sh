@@ -27,8 +27,10 @@ s/round_real\[0\] <= first_real;/round_real[0] <= round_saturate(total_real);/"
 
 unit[occ_tracker_lockstep_tb]=rtl/occ_tracker.sv
 sources[occ_tracker_lockstep_tb]="rtl/ulc_clock_gate.sv $here/occ_tracker_a94c277.sv"
+# the third is the sign-off mutant of the pick that the testbench cannot reach (run record R24)
 mutants[occ_tracker_lockstep_tb]="s/{1'b0, quotient\[15:0\]}/{1'b0, quotient[15:1], 1'b0}/
-s/divide_second >= {2'b00, root}/divide_second > {2'b00, root}/"
+s/divide_second >= {2'b00, root}/divide_second > {2'b00, root}/
+s/if (found_hit\[remote\] == 2'b11) begin/if (found_hit[remote] != 2'b11) begin/"
 
 unit[combine_seq_lockstep_tb]=rtl/combine_seq.sv
 sources[combine_seq_lockstep_tb]="rtl/ulc_clock_gate.sv $here/combine_seq_a94c277.sv"
