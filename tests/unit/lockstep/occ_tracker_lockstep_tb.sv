@@ -162,6 +162,11 @@ module occ_tracker_lockstep_tb;
     waiting[remote].insert(index, summary);
   endtask
 
+  // With +ready_only a set's weights are compared only while the set is
+  // ready, since a readout reads them only then, and the tracker of release
+  // 1.1 shows other values on them while it scales the set.
+  bit ready_only = $test$plusargs("ready_only");
+
   task automatic check();
     if (new_ready !== earlier_ready) begin
       errors++;
@@ -170,7 +175,8 @@ module occ_tracker_lockstep_tb;
       end
     end
     for (int set = 0; set < 3; set++) begin
-      if (formed[set] && (new_weight_i[set] !== earlier_weight_i[set] || new_weight_q[set] !== earlier_weight_q[set])) begin
+      if (formed[set] && (!ready_only || earlier_ready[set])
+          && (new_weight_i[set] !== earlier_weight_i[set] || new_weight_q[set] !== earlier_weight_q[set])) begin
         errors++;
         if (errors <= 20) begin
           $display("ERROR cycle %0d set %0d: weights i %h q %h, earlier RTL gives i %h q %h", now, set,

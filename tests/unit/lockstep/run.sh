@@ -18,10 +18,21 @@ files[cmul_root]="$rtl/ulc_tables_pkg.sv $rtl/cmul_root.sv $earlier_tables $here
 files[zc_gen]="$rtl/ulc_tables_pkg.sv $rtl/zc_gen.sv $earlier_tables $here/zc_gen_earlier.sv"
 files[combiner]="$rtl/ulc_clock_gate.sv $rtl/combiner.sv $earlier_gate $here/combiner_earlier.sv"
 files[occ_tracker]="$rtl/ulc_clock_gate.sv $rtl/occ_tracker.sv $earlier_gate $here/occ_tracker_earlier.sv"
+files[occ_tracker_ready]=${files[occ_tracker]}
+
+# The tracker of release 1.1 scales a set in steps of its own, so its weight
+# outputs differ from the earlier RTL's while a set is formed, where no
+# readout reads them. The strict run stays as a listed difference; it is
+# reported and does not fail the script, and occ_tracker_ready compares the
+# weights while a set is ready.
+declare -A listed
+listed[occ_tracker]="weights differ while a set is scaled (run record R24)"
+declare -A plusargs
+plusargs[occ_tracker_ready]="+ready_only"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(fft_twiddle cmul_root zc_gen combiner occ_tracker)
+  benches=(fft_twiddle cmul_root zc_gen combiner occ_tracker occ_tracker_ready)
 fi
 
 failed=0
@@ -31,7 +42,7 @@ for bench in "${benches[@]}"; do
     failed=1
     continue
   fi
-  top=${bench}_lockstep_tb
+  top=${bench%_ready}_lockstep_tb
   log=$out/$bench.log
   rm -rf "$out/$bench"
   if ! verilator --binary --timing -j 4 --x-assign unique --x-initial unique \
@@ -45,9 +56,12 @@ for bench in "${benches[@]}"; do
   fi
 
   # registers start from random values, so nothing passes on a lucky start
-  if timeout 280 "$out/$bench/sim" +verilator+rand+reset+2 "+verilator+seed+$seed" >> "$log" 2>&1 \
+  if timeout 280 "$out/$bench/sim" +verilator+rand+reset+2 "+verilator+seed+$seed" ${plusargs[$bench]:-} >> "$log" 2>&1 \
       && grep -q "^PASS $top" "$log"; then
     echo "pass $bench: $(grep "^PASS $top" "$log" | sed 's/^[^:]*: //')"
+  elif [ -n "${listed[$bench]+set}" ]; then
+    echo "listed $bench: fails as listed, ${listed[$bench]}; see $log"
+    grep -m 2 "ERROR" "$log"
   else
     echo "FAIL $bench: see $log"
     grep -m 5 "ERROR" "$log"
