@@ -208,7 +208,7 @@ xreset:
 
 # continuous integration: each step in turn, stopping at the first failure
 CI_DIR := $(BUILD_DIR)/ci
-CI_STEPS := function model flow check-flow early floorplan equiv
+CI_STEPS := function model units flow check-flow early floorplan equiv
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI_DIR); start=$$(date +%s); passed=0; \
@@ -232,6 +232,20 @@ ci-function:
 	@$(call signoff_run,signoff/huambo_ulc.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_DIR)/top-function)
 	@$(call signoff_run,signoff/ulc_remote.toml,--only lock$(comma)design$(comma)bench,$(CI_DIR)/remote-function)
 	@echo "huambo_ulc $(call verdict_of,$(CI_DIR)/top-function), ulc_remote $(call verdict_of,$(CI_DIR)/remote-function)"
+
+# the unit benches, among them those that compare each unit of the area
+# recovery with its RTL of commit a94c277
+UNIT_BENCHES := top ulc_remote corr_pipe bin_writer peak_search corr_pipe_compare peak_store report_reader \
+  occ_summary fft lockstep area
+.PHONY: units ci-units
+units:
+	@failed=""; for bench in $(UNIT_BENCHES); do \
+	  BUILD_DIR=$(BUILD_DIR) bash tests/unit/$$bench/run.sh > $(BUILD_DIR)/unit-$$bench.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "pass $$bench: $$(tail -1 $(BUILD_DIR)/unit-$$bench.log)"; \
+	  else echo "FAIL $$bench (exit $$status), see $(BUILD_DIR)/unit-$$bench.log"; failed="$$failed $$bench"; fi; \
+	  grep '^listed' $(BUILD_DIR)/unit-$$bench.log || true; \
+	done; if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+ci-units: units
 
 ci-model:
 	python3 model/test_model.py
