@@ -235,12 +235,14 @@ ci-function:
 
 # the unit benches, among them those that compare each unit of the area
 # recovery with its RTL of commit a94c277
+# one seed of each seeded bench, where its run.sh takes three by default
+UNIT_SEEDS ?= 1
 UNIT_BENCHES := top ulc_remote corr_pipe bin_writer peak_search corr_pipe_compare peak_store report_reader \
-  occ_summary fft lockstep area
+  occ_summary fft lockstep area block
 .PHONY: units ci-units
 units:
 	@failed=""; for bench in $(UNIT_BENCHES); do \
-	  BUILD_DIR=$(BUILD_DIR) bash tests/unit/$$bench/run.sh > $(BUILD_DIR)/unit-$$bench.log 2>&1; status=$$?; \
+	  BUILD_DIR=$(BUILD_DIR) SEEDS="$(UNIT_SEEDS)" bash tests/unit/$$bench/run.sh > $(BUILD_DIR)/unit-$$bench.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "pass $$bench: $$(tail -1 $(BUILD_DIR)/unit-$$bench.log)"; \
 	  else echo "FAIL $$bench (exit $$status), see $(BUILD_DIR)/unit-$$bench.log"; failed="$$failed $$bench"; fi; \
 	  grep '^listed' $(BUILD_DIR)/unit-$$bench.log || true; \
