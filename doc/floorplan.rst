@@ -68,6 +68,14 @@ placed), within the 40 um limit. Rows are cut 10 um to each side of a
 memory and 7.56 um above and below it, so that no cell sits against a
 memory's pins.
 
+A memory moves off its core edge, by less than a routing cell, where its
+pin edge would lie in the far half of a global-routing cell (7.2 um). Such a
+cell is almost wholly under the memory, and the wires to the pins then
+crowd the cell beside it, which overflowed at the north bin memory's clock
+pin on the outline of release 1.1 (run record R24). On that outline ``u_bins0`` stands
+2.35 um below the north core edge, ``u_fft2`` and ``u_fft3`` 5.05 um above
+the south core edge, and the other memories on their edges.
+
 Pins
 ~~~~
 

@@ -73,62 +73,78 @@ Size
 ~~~~
 
 The plan estimated 29,000 cells for a partition and 22,000 for the top, at
-22 um² a cell. Synthesis of the frozen RTL gives 45,525 cells in a partition
-(0.625 mm² without the memories) and 34,427 in the top (0.508 mm² without the
-partitions). The area of a partition is close to the estimate, but the mean
-cell is 13.7 um², because the kit has no full or half adder, no three-input
-XOR or majority cell and no flip-flop with an enable, so arithmetic maps to
-many small gates. The counts below are those of the synthesized netlists,
-each cell given to the unit whose registers or memories it feeds.
+22 um² a cell. Synthesis of the RTL frozen for release 1.0 gave 45,525 cells
+in a partition and 34,427 in the top, because the kit has no full or half
+adder, no three-input XOR or majority cell and no flip-flop with an enable,
+so arithmetic maps to many small gates and every register written under a
+condition gets a multiplexer. In the clean build of run R22 (commit 798b633)
+sign-off counts 45,249 synthesized cells in the partition and 34,438 in the
+top.
 
-================================= ======= ========== =========
-Partition unit                    Cells   Area (um²) Registers
-================================= ======= ========== =========
-``corr_pipe`` (one pipeline)      33,022  401,611    2,285
-``bin_writer``                    9,248   154,422    1,703
-``peak_store``                    1,057   21,487     304
-``report_reader``                 989     19,521     270
-``occ_summary``                   475     8,538      109
-``corr_sched``                    465     8,889      118
-memory wrappers and the rest      269     10,211     190
-Partition                         45,525  624,369    4,979
-================================= ======= ========== =========
+Release 1.1 keeps the function bit for bit and takes area out of the RTL
+(run record R24):
 
-Most of a pipeline is multipliers. The twiddle multipliers after IFFT stages
-4 to 8 (data of 12 to 14 bits by 15-bit weights, four real products each)
-take 17,213 cells, the stage 3 twiddle 916, the root multiplier
-(``cmul_root``, 12 by 12 bits) 2,446 and the squares of ``peak_search`` 887.
-The 26 real multipliers make about 21,500 of the pipeline's cells. The
-butterflies and delay lines take 3,811, the window peaks 2,296, ``zc_gen``
-1,806, and selection, reporting and sequencing the rest. A second pipeline
-would add about 33,500 cells, which is why the partition has one.
+* Registers that load together take their clock through one clock gate in
+  place of an enable multiplexer each (see Test).
+* Every twiddle after IFFT stages 4 to 8 is formed from three real products,
+  ``re = i (c + s) − s (i + q)`` and ``im = q (c − s) + s (i + q)``, which
+  are exact because the shift follows the sums. Its weights come from
+  first-octant tables of 33 entries. The root tables hold phases 0 to 69.
+* The bin writer forms each threshold with a 31 by 8 bit multiplier, a byte
+  of the scale at a time.
+* The combiner takes the two antennas of a bin pair in turn, one core cycle
+  each, with three real products for each complex product, so that 12 real
+  multipliers of full width replace 32 of half width.
+* The occasion tracker scales with a 17 by 17 bit multiplier, two steps a
+  weight, and divides two quotient bits a step, so that a formation still
+  takes 80 clk_quarter cycles.
 
-================================= ======= ========== =========
-Top unit                          Cells   Area (um²) Registers
-================================= ======= ========== =========
-``combiner``                      20,888  254,868    1,413
-``occ_tracker``                   6,438   132,293    1,800
-``combine_seq``                   3,825   62,385     695
-``counter_bank``                  870     14,809     179
-``apb_regs``                      799     13,095     152
-``cfg_cdc``                       790     16,535     241
-``rpt_arb``                       558     9,011      100
-``egress``, ``crg`` and the rest  259     5,144      73
-Top                               34,427  508,140    4,653
-================================= ======= ========== =========
+The tables give the synthesis of each unit with the hierarchy kept
+(``make sizes``), for the RTL of release 1.0 (commit a94c277, that of R22)
+and of release 1.1 (commit d1ca8e8). A level's count in such a run differs
+by a few hundred cells from the flat synthesis that sign-off counts, which
+is given in the last row. The rows of the twiddles, ``peak_search``,
+``cmul_root`` and ``zc_gen`` are parts of ``corr_pipe``.
 
-The combiner's 32 real multipliers (12-bit bins by 9-bit weight bytes, four
-remotes by two antennas) make most of it. Layout adds scan, the clock trees,
-timing repair and hold buffers: the routed partition of run R08 holds 53,029
-standard cells without fill and diodes, and the routed top of run R11 39,548,
-so the whole block places 251,664 cells against the plan's 138,000.
+===================================== ====== ====== ======= ======= ===== =====
+Partition unit                        Cells  Cells  Area    Area    Regs  Regs
+                                      1.0    1.1    1.0     1.1     1.0   1.1
+===================================== ====== ====== ======= ======= ===== =====
+``corr_pipe`` (one pipeline)          32,864 28,447 399,789 365,715 2,285 2,389
+twiddles after stages 4 to 8          18,108 15,918 182,631 166,206 286   361
+``peak_search``                       4,066  2,369  65,833  52,569  714   742
+``cmul_root``                         2,447  2,456  24,260  24,478  26    26
+``zc_gen``                            1,798  1,340  18,967  15,135  71    72
+``bin_writer``                        9,265  5,188  153,984 118,315 1,703 1,736
+``report_reader``                     988    527    19,552  15,771  270   270
+``peak_store``                        964    510    19,389  15,443  272   272
+``corr_sched``                        463    461    8,887   8,924   118   118
+``occ_summary``                       433    327    8,136   7,171   109   109
+memory wrappers and the rest          536    515    11,838  11,731  190   190
+Partition, hierarchy kept             45,513 35,975 621,575 543,070 4,947 5,084
+Partition, flat (sign-off count)      45,249 35,702
+===================================== ====== ====== ======= ======= ===== =====
 
-These tables are of the frozen RTL. The later removal of the PRACH summary
-level (see RTL freeze) takes 269 cells and 32 registers out of
-``peak_store``: synthesis of the partition then gives 45,256 cells and 4,947
-registers. In the clean build of run R22 (commit 798b633), sign-off counts
-45,249 synthesized cells in the partition and 34,438 in the top, and 53,133
-and 40,609 placed cells.
+===================================== ====== ====== ======= ======= ===== =====
+Top unit                              Cells  Cells  Area    Area    Regs  Regs
+                                      1.0    1.1    1.0     1.1     1.0   1.1
+===================================== ====== ====== ======= ======= ===== =====
+``combiner``                          20,811 14,956 253,869 174,503 1,413 705
+``occ_tracker``                       6,424  5,922  132,644 127,687 1,800 1,800
+``combine_seq``                       3,746  2,877  62,259  55,025  695   695
+``counter_bank``                      877    862    14,866  14,745  179   179
+``apb_regs``                          804    801    13,173  13,102  152   152
+``cfg_cdc``                           795    386    16,621  13,111  241   241
+``rpt_arb``                           560    389    9,065   7,530   100   100
+``egress``, ``crg`` and the rest      270    298    5,247   5,444   73    73
+Top, hierarchy kept                   34,287 26,491 507,744 411,147 4,653 3,945
+Top, flat (sign-off count)            34,438 26,109
+===================================== ====== ====== ======= ======= ===== =====
+
+Areas are in um². Most of a pipeline is still multipliers: the twiddles, the
+root multiplier and the squares of ``peak_search``. A second pipeline would
+add about 28,000 cells, which is why the partition has one. The combiner's
+12 multipliers make most of the top.
 
 Bin slots
 ~~~~~~~~~
@@ -317,11 +333,11 @@ Edge  Stage
 +0    bin memory read (partition)
 +1    capture register at the memory (partition)
 +2    hop register (top)
-+3    first multiply stage
-+4    second multiply stage
-+5    first sum stage
-+6    second sum stage
-+7    round and saturate
++3    operands of antenna 0 (bins, bin sums, weight sums)
++4    operands of antenna 1, sums of antenna 0
++5    sums of antenna 1, antenna 0 rounded and saturated
++6    antenna 1 rounded and saturated
++7    antenna 0 held
 +8    core-side output register
 +9    east register, on the next clk_half edge
 ===== ============================================
@@ -463,22 +479,26 @@ Floorplan
 
 Utilization is the area of standard cells and memories over the core area.
 A partition is sized for 62% at the start of placement, and both outlines are
-fixed with the RTL, from the netlists of commit 88aed35, so that a later
-netlist moves nothing that the chip plans around.
+fixed with the RTL, so that a later netlist moves nothing that the chip plans
+around. The outlines of release 1.0 were derived from the netlists of commit
+88aed35. Those of release 1.1 are derived once, in the same way, from the
+netlists of the RTL frozen at commit d1ca8e8 (see RTL freeze), by
+``scripts/outline.py``, which gives the top die of release 1.0 from R22's
+netlist.
 
-The frozen partition holds 624,598 um² of cells and 782,633 um² of memory.
-At 62% they need a core of 2,269,727 um². Its height is chosen so that four
+The frozen partition holds 541,088 um² of cells and 782,633 um² of memory.
+At 62% they need a core of 2,135,035 um². Its height is chosen so that four
 partitions in a column, with the top's column beside them, make a die 1.2
 times as tall as wide, and it is rounded up to whole rows (3.78 um) and
-sites (0.48 um): 2626.08 by 865.62 um. A margin of one row and eight sites
-gives the die of 2633.76 by 873.18 um (2,299,747 um², within the goal of
-2,300,000 um²).
+sites (0.48 um): 2543.04 by 842.94 um. A margin of one row and eight sites
+gives the die of 2550.72 by 850.50 um (2,169,387 um², against 2,299,747 um²
+in release 1.0 and the goal of 2,300,000 um²).
 
 The floorplan check holds the starting utilization of the frozen outline to
-62% within one point. A point is 22,700 um² of cells, about 1,650 cells of the
-frozen netlist's mean size or 3.6% of its cell area. A netlist that moves
-further is an RTL change of a size that reopens the floorplan, and the check
-fails to call for that review.
+62% within one point. A point is 21,350 um² of cells, about 1,400 cells of
+the frozen netlist's mean size or 3.9% of its cell area. A netlist that
+moves further is an RTL change of a size that reopens the floorplan, and the
+check fails to call for that review.
 
 Inside a partition the data flows from west to east. The memories stand in
 two rows along the north and south edges, with their pin edges turned to the
@@ -493,13 +513,14 @@ memory and with the clock ports at mid-height.
 The top places the four partitions in a column along its west edge with
 channels of at most 40 um, and its own logic in a column of at least 0.30 mm
 on the east. Across, the die holds a margin of 10.08 um, a strip of rows of
-10.08 um for the west ports' buffers, a partition (2633.76 um), a channel of
-40 um and the column, so a column of 0.30 mm makes it at least 3004.0 um
-wide. Four partitions with three channels of at most 40 um and the margins
-are 3632.9 um tall at most. A die 1.2 times as tall as wide on whole sites and
-tracks is 3026.88 by 3632.16 um (10,994,112 um², within the goal of
-11,000,000 um²). It leaves a column of 322.88 um and 23.5 um between the
-partitions and at the column's ends. ``crg`` and
+10.08 um for the west ports' buffers, a partition (2550.72 um), a channel of
+40 um and the column, so a column of 0.30 mm makes it at least 2921.0 um
+wide. Four partitions with three channels of at most 40 um and margins of
+10 um are 3542.0 um tall at most. A die 1.2 times as tall as wide on whole
+sites and tracks is 2951.52 by 3541.44 um (10,452,631 um², against
+10,994,112 um² in release 1.0 and the goal of 11,000,000 um²). It leaves a
+column of 330.56 um, and 22.68 um between the partitions and at the
+column's ends. ``crg`` and
 ``egress`` stand at mid-height by the east pins, the combiner between the
 partitions' bin ports, and ``apb_regs``, ``occ_tracker`` and ``rpt_arb``
 toward the north pins.
@@ -533,8 +554,18 @@ At the top, chain i of the 16 runs through partitions 0 to 3 and then through
 the top's own flip-flops of the same clock, and chains 16 and 17 hold the
 top's pclk flip-flops. Clock gates (``sg13g2_slgcp_1`` behind a wrapper) stop
 each correlator pipeline between occasions, the bin writer's write data and
-energy registers without valid bins, and the combiner outside readouts. Their
-test enable is ``scan_en``. Framing, the spacing and slot counters and every
+energy registers without valid bins, and the combiner outside readouts.
+Gates also clock every group of registers that loads together on an event,
+in place of an enable multiplexer for each flip-flop, since the kit has no
+flip-flop with an enable: in the partition the bin writer's configuration
+copy, adopted settings, head-bin words, completion record and thresholds,
+the peak search's settings, window stores and record, the pipeline's
+mid-frame settings, the report queue, the peak trackers and the summary; in
+the top the held and loaded commit, the records of ``combine_seq``, the
+occasion tracker's entries and summaries and the report arbiter's output
+registers. A clk_core register that a divided clock reads opens its gate on
+exactly the edges on which it loaded before. Their test enable is
+``scan_en``. Framing, the spacing and slot counters and every
 completion flag stay on free-running clocks, because a gated spacing counter
 would count only valid cycles and drop legal blocks.
 
@@ -581,12 +612,18 @@ memories' read ports and the partitions' clock ports.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 88aed35, after the first full pass of both levels
-to GDS and the coverage and mutant runs (run records R05 and R06). A later
-change of the RTL names, in its commit, the report, review finding or failing
-test that calls for it.
+The RTL of release 1.1 is frozen at commit d1ca8e8, after the area
+recovery of that release (see Size), once it passed the testbench and the
+coverage run of sign-off, the partition's mutant run and the lockstep
+benches that compare each changed unit with its earlier RTL (run record
+R24). The top's mutant run caught 25 of 30 mutants against 85%, which stays
+open with its reason. Both outlines are
+derived from its netlists (see Floorplan). A later change of the RTL names,
+in its commit, the report, review finding or failing test that calls for it.
 
-The RTL has changed since the freeze as listed below, the latest last.
+The RTL of release 1.0 was frozen at commit 88aed35, after the first full
+pass of both levels to GDS and the coverage and mutant runs (run records R05
+and R06), and changed once before the recovery, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -598,3 +635,8 @@ The RTL has changed since the freeze as listed below, the latest last.
        ``occ_level0`` and ``occ_level1`` are 0 on a PRACH summary.
      - The PRACH summary level served no function at the top. Mutants of its
        logic in the partition and the top survived, because no port shows it.
+   * - Area recovery of release 1.1, commits 74e05df, a442d9a, ee488ea and
+       d1ca8e8 (see Size).
+     - The block synthesized to far more cells than planned (45,249 in a
+       partition against 29,000, 34,438 in the top against 22,000), and the
+       next release was to give the same function in less area.
