@@ -158,12 +158,22 @@ module combine_seq (
       .gclk        (block_clk)
     );
 
+    logic [5:0]  tag_q;
+    logic [1:0]  slot_q;
+    logic [7:0]  len_q;
+    logic [13:0] time_q;
+
     always_ff @(posedge block_clk) begin
-      block_tag[remote] <= hop_tag[remote];
-      block_slot[remote] <= hop_slot[remote];
-      block_len[remote] <= hop_len[remote];
-      block_time[remote] <= now;
+      tag_q <= hop_tag[remote];
+      slot_q <= hop_slot[remote];
+      len_q <= hop_len[remote];
+      time_q <= now;
     end
+
+    assign block_tag[remote] = tag_q;
+    assign block_slot[remote] = slot_q;
+    assign block_len[remote] = len_q;
+    assign block_time[remote] = time_q;
   end
 
   assign turn = now[1:0];
@@ -325,10 +335,16 @@ module combine_seq (
       .gclk        (window_clk)
     );
 
+    logic [5:0]  tag_q;
+    logic [15:0] keep_q;
+
     always_ff @(posedge window_clk) begin
-      window_tag[index] <= taken_tag;
-      window_keep[index] <= open_keep;
+      tag_q <= taken_tag;
+      keep_q <= open_keep;
     end
+
+    assign window_tag[index] = tag_q;
+    assign window_keep[index] = keep_q;
   end
 
   // accepted occasions, kept in turn, which is also the weight set
@@ -366,14 +382,28 @@ module combine_seq (
       .gclk        (occasion_clk)
     );
 
+    logic [5:0]      tag_q;
+    logic [13:0]     time_q;
+    logic [7:0]      len_q;
+    logic [3:0]      use_q;
+    logic [3:0][1:0] slot_q;
+
     always_ff @(posedge occasion_clk) begin
-      occasion_tag[index] <= window_tag[close_index];
-      occasion_time[index] <= close_time;
-      occasion_len[index] <= close_len;
-      occasion_use[index] <= close_use;
+      tag_q <= window_tag[close_index];
+      time_q <= close_time;
+      len_q <= close_len;
+      use_q <= close_use;
       for (int remote = 0; remote < 4; remote++) begin
-        occasion_slot[index][remote] <= block_slot[remote];
+        slot_q[remote] <= block_slot[remote];
       end
+    end
+
+    assign occasion_tag[index] = tag_q;
+    assign occasion_time[index] = time_q;
+    assign occasion_len[index] = len_q;
+    assign occasion_use[index] = use_q;
+    for (genvar remote = 0; remote < 4; remote++) begin : g_slot
+      assign occasion_slot[index][remote] = slot_q[remote];
     end
   end
 

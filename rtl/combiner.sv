@@ -44,8 +44,8 @@ module combiner (
   logic signed [29:0] total_imag;
   logic signed [11:0] first_real;
   logic signed [11:0] first_imag;
-  logic signed [11:0] round_real [2];
-  logic signed [11:0] round_imag [2];
+  logic [1:0][11:0]   round_real;
+  logic [1:0][11:0]   round_imag;
 
   function automatic logic signed [11:0] round_saturate(input logic signed [29:0] value);
     logic signed [30:0] biased;

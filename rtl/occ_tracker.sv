@@ -205,13 +205,25 @@ module occ_tracker (
       .gclk        (entry_clk)
     );
 
+    logic [5:0]  tag_q;
+    logic [3:0]  mask_q;
+    logic [15:0] keep_q;
+    logic [3:0][1:0] slot_q;
+
     always_ff @(posedge entry_clk) begin
-      entry_tag[set] <= received_tag;
-      entry_mask[set] <= received_mask;
-      entry_keep[set] <= received_keep;
+      tag_q <= received_tag;
+      mask_q <= received_mask;
+      keep_q <= received_keep;
       for (int remote = 0; remote < 4; remote++) begin
-        entry_slot[set][remote] <= received_slot[remote];
+        slot_q[remote] <= received_slot[remote];
       end
+    end
+
+    assign entry_tag[set] = tag_q;
+    assign entry_mask[set] = mask_q;
+    assign entry_keep[set] = keep_q;
+    for (genvar remote = 0; remote < 4; remote++) begin : g_slot
+      assign entry_slot[set][remote] = slot_q[remote];
     end
   end
 

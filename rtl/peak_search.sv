@@ -135,13 +135,25 @@ module peak_search
       .gclk        (window_clk)
     );
 
+    logic [POWER_WIDTH-1:0] window_power;
+    logic [WIDTH-1:0]       window_re;
+    logic [WIDTH-1:0]       window_im;
+    logic [4:0]             window_offset;
+    logic                   window_detect;
+
     always_ff @(posedge window_clk) begin
-      best_power[w] <= power;
-      best_re[w] <= sample_re;
-      best_im[w] <= sample_im;
-      best_offset[w] <= offset;
-      best_detect[w] <= detect;
+      window_power <= power;
+      window_re <= sample_re;
+      window_im <= sample_im;
+      window_offset <= offset;
+      window_detect <= detect;
     end
+
+    assign best_power[w] = window_power;
+    assign best_re[w] = window_re;
+    assign best_im[w] = window_im;
+    assign best_offset[w] = window_offset;
+    assign best_detect[w] = window_detect;
   end
 
   // window w is reported after position 32w + 31, whatever its length

@@ -128,9 +128,13 @@ module report_reader #(
       .gclk        (entry_clk)
     );
 
+    logic [43:0] entry;
+
     always_ff @(posedge entry_clk) begin
-      queue[e] <= {data_tag, data_address[6:0], peak_read_data[30:0]};
+      entry <= {data_tag, data_address[6:0], peak_read_data[30:0]};
     end
+
+    assign queue[e] = entry;
   end
 
   always_ff @(posedge clk_quarter or negedge rst_quarter_n) begin
