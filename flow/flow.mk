@@ -58,7 +58,12 @@ ulc_remote.CTS_BUFFER_DISTANCE :=
 # region between the memories still overflowed at Metal2 0.5 and Metal3 0.4
 # (82% of it filled with small multi-input cells); at 0.3 on both none does,
 # and detailed routing stays clean (run record R12).
-ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.15 Metal5:0.15
+# On the outline of release 1.1, the channel east of the peaks memory, which
+# carries the clock trunks and the gated clocks on Metal4 and Metal5, was
+# over by one or two upright tracks at the memory's south-east corner with
+# Metal4 at 0.15. The cells have no pins above Metal1, so Metal4 needs no
+# room for pin access, as in the top (run record R25).
+ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.05 Metal5:0.15
 
 # top: floorplan
 # the tallest die on the track grid whose channels stay within 40 um, and
