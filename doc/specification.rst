@@ -482,7 +482,7 @@ A partition is sized for 62% at the start of placement, and both outlines are
 fixed with the RTL, so that a later netlist moves nothing that the chip plans
 around. The outlines of release 1.0 were derived from the netlists of commit
 88aed35. Those of release 1.1 are derived once, in the same way, from the
-netlists of the RTL frozen at commit d1ca8e8 (see RTL freeze), by
+netlists of commit d1ca8e8 (see RTL freeze), by
 ``scripts/outline.py``, which gives the top die of release 1.0 from R22's
 netlist.
 
@@ -612,18 +612,21 @@ memories' read ports and the partitions' clock ports.
 RTL freeze
 ----------
 
-The RTL of release 1.1 is frozen at commit d1ca8e8, after the area
-recovery of that release (see Size), once it passed the testbench and the
-coverage run of sign-off, the partition's mutant run and the lockstep
-benches that compare each changed unit with its earlier RTL (run record
-R24). The top's mutant run caught 25 of 30 mutants against 85%, which stays
-open with its reason. Both outlines are
-derived from its netlists (see Floorplan). A later change of the RTL names,
+The RTL of release 1.1 is frozen at commit 533f7bf. The area recovery of
+that release (see Size) ends at commit d1ca8e8, once it passed the
+testbench and the coverage run of sign-off, the partition's mutant run and
+the lockstep benches that compare each changed unit with its earlier RTL
+(run record R24). The top's mutant run caught 25 of 30 mutants against 85%,
+which stays open with its reason. Commit 533f7bf writes the registers of
+the gated groups as variables of their own generate blocks, which sign-off's
+rtl check could not read otherwise (run record R25), and leaves the logic
+and the synthesized cells as they were. Both outlines are derived from the
+netlists of d1ca8e8 (see Floorplan). A later change of the RTL names,
 in its commit, the report, review finding or failing test that calls for it.
 
 The RTL of release 1.0 was frozen at commit 88aed35, after the first full
 pass of both levels to GDS and the coverage and mutant runs (run records R05
-and R06), and changed once before the recovery, as listed below.
+and R06). The changes since are listed below, the latest last.
 
 .. list-table::
    :header-rows: 1
@@ -640,3 +643,7 @@ and R06), and changed once before the recovery, as listed below.
      - The block synthesized to far more cells than planned (45,249 in a
        partition against 29,000, 34,438 in the top against 22,000), and the
        next release was to give the same function in less area.
+   * - Registers of the gated groups written as variables of their own
+       generate blocks, commit 533f7bf.
+     - Sign-off's rtl check of the clean build R25 could not read arrays
+       written under several gated clocks.
