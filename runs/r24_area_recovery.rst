@@ -164,15 +164,18 @@ pipeline's clock enable never reset), 14 (the test-mode reset bypass) and 27
 (the test-mode clock mux), of the kinds that survived before, and 7, new in
 this draw: the pick of the newer of two matching summaries inverted in the
 occasion tracker. It acts only when a remote holds two valid summaries and
-the older one matches an occasion, or both match it. The summaries of an
-occasion's remotes arrive within the matching window, the next occasion's
-at least 1,920 core cycles later, after the formation that consumes the
-first, and a tag repeats with the same slot only long after its summary
-expired, so traffic legal at the ports does not make it. This was reasoned
-from the RTL and the specification, not proved. The tracker's benches in
-``tests/unit/area`` and ``tests/unit/lockstep`` catch it. The top's figure
-is listed in ``signoff/pending``, since the testbench is locked and the
-design is not changed to remove a mutant.
+the older one matches the occasion being formed, or both match it. In the
+locked testbench's runs each formation starts before the next occasion's
+summaries arrive, so the mutant picks as the design does. The tracker's
+benches in ``tests/unit/area`` and ``tests/unit/lockstep`` catch it, and so
+does the block-level lockstep bench at the block's ports: with seed 1 its
+random traffic formed an SRS occasion (tag 0x2a) after two remotes had
+already sent the summary of the PRACH occasion before it (tag 0x09), and
+the mutant's east bins went to zero at core cycle 25,439. Whether traffic
+within the specification's rules alone can make that state was not
+settled; the random traffic also holds illegal spacing, late remotes and
+resets. The top's figure is listed in ``signoff/pending``, since the
+testbench is locked and the design is not changed to remove a mutant.
 
 Outlines
 --------

@@ -72,7 +72,9 @@ fi
 declare -A faults
 faults[combiner.sv]="s/biased = 31'(value) + 31'sd16384;/biased = 31'(value) + 31'sd16256;/"
 faults[ulc_tables_pkg.sv]="s/6'd9: return 15'd15986;/6'd9: return 15'd15987;/"
-for file in combiner.sv ulc_tables_pkg.sv; do
+# the top's sign-off mutant that the testbench misses (run record R24)
+faults[occ_tracker.sv]="s/if (found_hit\[remote\] == 2'b11) begin/if (found_hit[remote] != 2'b11) begin/"
+for file in combiner.sv ulc_tables_pkg.sv occ_tracker.sv; do
   scratch=$out/mutant_${file%.sv}
   rm -rf "$scratch"
   mkdir -p "$scratch"
