@@ -241,7 +241,7 @@ UNIT_BENCHES := top ulc_remote corr_pipe bin_writer peak_search corr_pipe_compar
   occ_summary fft lockstep area block
 .PHONY: units ci-units
 units:
-	@failed=""; for bench in $(UNIT_BENCHES); do \
+	@mkdir -p $(BUILD_DIR); failed=""; for bench in $(UNIT_BENCHES); do \
 	  BUILD_DIR=$(BUILD_DIR) SEEDS="$(UNIT_SEEDS)" bash tests/unit/$$bench/run.sh > $(BUILD_DIR)/unit-$$bench.log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "pass $$bench: $$(tail -1 $(BUILD_DIR)/unit-$$bench.log)"; \
 	  else echo "FAIL $$bench (exit $$status), see $(BUILD_DIR)/unit-$$bench.log"; failed="$$failed $$bench"; fi; \
