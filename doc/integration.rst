@@ -16,8 +16,13 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures in these notes are those of run R22
-(commit 798b633, built with ``make signoff``) unless another run is named.
+checksum of every view. The figures in these notes are those of run R26
+(commit c405f97, built with ``make signoff`` from a clean checkout) unless
+another run is named. In R26 sign-off gave SIGNOFF PASS for the partition,
+with 28 checks passed, and SIGNOFF OPEN for the top. In the top 28 checks
+passed and the mutant check stays open, with 25 of 30 mutants caught against
+the 85% that it requires, as ``signoff/pending`` lists. The block is therefore
+not signed off.
 
 ================================ =============================================== ========== ===== ========
 View                             Contents                                        Corner     Mode  Estimate
@@ -58,8 +63,8 @@ the four instances.
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1142            1.1122            0.8840            0.8878
-partition             1.1149            1.0974            0.8859            0.9026
+top                   1.1144            1.1134            0.8842            0.8866
+partition             1.1153            1.0985            0.8852            0.9015
 ===================== ================= ================= ================= =================
 
 Each timing view is written in a session of its own, flat from both routed
@@ -76,9 +81,9 @@ corner. Their slow and fast corners are therefore estimates, and the timing
 figures of the top's layout rest on them. They are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. The block drew 284.6 mW at the typical
+and their area is not the outline. The block drew 244.5 mW at the typical
 corner with the testbench's workload activity, of which each partition drew
-67.3 mW.
+58.5 mW.
 
 The constraints find the register that each port budget counts from with the
 SDC procedures of the sign-off command, and can be read only where that command
@@ -87,24 +92,25 @@ is installed.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 3026.88 by 3632.16 um (10,994,112 um²), frozen
+The outline is a rectangle of 2951.52 by 3541.44 um (10,452,631 um²), frozen
 with the RTL, and coordinates are given from its lower left corner. The core
-is inset 10.08 um on every side, the partitions stand 20.16 um from the west
-edge, and the top's column spans x = 2693.92 to 3016.80 um. The south edge
+is inset 10.08 um on the west and east, and its rows span y = 11.34 to
+3526.74 um. The partitions (2550.72 by 850.50 um) stand 20.16 um from the west
+edge, and the top's column spans x = 2610.88 to 2941.44 um. The south edge
 has no pins. A pin is a rectangle of 0.72 by 0.20 um on the west and east edges
 and 0.20 by 0.72 um on the north edge. Positions are pin centres.
 
 ===== ====== ==== ============================== ==============================================
 Edge  Layer  Pins Position (um)                  Ports
 ===== ====== ==== ============================== ==============================================
-west  Metal3 55   y = 2953.02 to 3314.22         ``west0_*``, level with ``u_remote0``'s own
+west  Metal3 55   y = 2884.98 to 3252.06         ``west0_*``, level with ``u_remote0``'s own
                                                  west pins
-west  Metal3 55   y = 2057.16 to 2418.36         ``west1_*``, level with ``u_remote1``'s
-west  Metal3 55   y = 1161.30 to 1522.50         ``west2_*``, level with ``u_remote2``'s
-west  Metal3 55   y = 265.44 to 626.64           ``west3_*``, level with ``u_remote3``'s
-north Metal2 140  x = 2694.24 to 3005.28         ``rpt_*``, ``apb_*``, ``presetn`` and ``pclk``
-                                                 (x = 2810.40)
-east  Metal3 96   y = 20.58 to 3583.02           ``clk_core`` at mid-height (y = 1816.08),
+west  Metal3 55   y = 2011.80 to 2378.88         ``west1_*``, level with ``u_remote1``'s
+west  Metal3 55   y = 1138.62 to 1505.70         ``west2_*``, level with ``u_remote2``'s
+west  Metal3 55   y = 265.44 to 632.52           ``west3_*``, level with ``u_remote3``'s
+north Metal2 140  x = 2611.68 to 2930.40         ``rpt_*``, ``apb_*``, ``presetn`` and ``pclk``
+                                                 (x = 2734.56)
+east  Metal3 96   y = 20.58 to 3492.30           ``clk_core`` at mid-height (y = 1770.72),
                                                  ``east_*``, ``rst_n``, ``div_sync``,
                                                  ``test_mode``, ``scan_en``, ``scan_in``,
                                                  ``scan_out``
@@ -121,7 +127,7 @@ Power
 -----
 
 The block's supply pins are its TopMetal2 straps. They run east to west
-across the core (x = 10.08 to 3016.80 um), 4.0 um wide at a pitch of 75.6 um
+across the core (x = 10.08 to 2941.44 um), 4.0 um wide at a pitch of 75.6 um
 for each net, with VDD and VSS alternating 37.8 um apart. TopMetal1 straps of
 2.2 um at the same pitch run north to south beneath them and feed the top's
 cell rows. Where a TopMetal2 strap crosses a partition it joins the
@@ -130,8 +136,8 @@ partition's TopMetal1 supply pins (2.2 um at a 25.2 um pitch).
 ===== ====== ===================================
 Net   Straps Centres (y, um)
 ===== ====== ===================================
-VDD   47     69.14 + 75.6 n, n = 0 to 46
-VSS   48     31.34 + 75.6 n, n = 0 to 47
+VDD   46     69.14 + 75.6 n, n = 0 to 45
+VSS   47     31.34 + 75.6 n, n = 0 to 46
 ===== ====== ===================================
 
 No strap reaches the edge of the outline. Every strap runs the full length of
@@ -145,9 +151,9 @@ into the outline to meet them. Such a strap overlaps the
 abstract's TopMetal2 obstruction, so a check against the abstract reports it.
 The block's own TopMetal2 holds nothing but the straps, and these connections
 must be checked by DRC on the merged layout. Every strap must be connected.
-A strap fed at its two ends only carries about 5.0 mA at the workload's power
-over 1503 um from each end, which by the kit's TopMetal2 sheet resistance of
-0.0145 ohm per square adds about 6.9 mV (0.57%) at its middle. This is a hand
+A strap fed at its two ends only carries about 4.4 mA at the workload's power
+over 1466 um from each end, which by the kit's TopMetal2 sheet resistance of
+0.0145 ohm per square adds about 5.9 mV (0.49%) at its middle. This is a hand
 estimate. No analysis with end feeds has been run.
 
 The specification's limit of 3% static drop per rail is shared as 1.5% in a
@@ -158,14 +164,14 @@ figure adds the drops of the two levels rail by rail.
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
-partition, fed at its TopMetal1 pins 1.5%     0.060% (VSS), 0.031% (VDD)
-top, with the partitions' current    1.5%     0.156% (VSS), 0.141% (VDD)
-block                                3%       0.216% (VSS), 0.172% (VDD)
+partition, fed at its TopMetal1 pins 1.5%     0.043% (VSS), 0.044% (VDD)
+top, with the partitions' current    1.5%     0.283% (VSS), 0.248% (VDD)
+block                                3%       0.326% (VSS), 0.292% (VDD)
 ==================================== ======== ===========================
 
 The block's budget uses the whole 3% and leaves no share to the chip.
 Against the measured drop, the chip's own network up to the block's TopMetal2
-pins may take what is left, 2.78% on VSS and 2.83% on VDD, provided that it
+pins may take what is left, 2.67% on VSS and 2.71% on VDD, provided that it
 feeds every strap as sign-off assumed.
 
 Clocks
@@ -188,36 +194,41 @@ the flat arrivals with the late derate of 5%. Both are in ns.
 =============================================== ================= ================ =================
 Figure                                          Slow              Typ              Fast
 =============================================== ================= ================ =================
-clk_core tree path in the view, latest sink     3.146             1.991            1.345
-clk_core tree path in the view, earliest sink   0.081             0.053            0.038
-pclk tree path in the view, latest sink         0.485             0.308            0.212
-clk_core minimum period in the view             7.584             4.766            3.183
-clk_core registers, latest                      3.347                              1.379
-divided-clock registers, latest                 3.363                              1.434
-memory clock pins, latest                       3.349                              1.407
-partition clock pins, latest                    1.568                              0.657
-skew within a domain, worst (clk_core)          0.554                              0.239
-skew on ratio paths, worst                      0.246                              0.126
+clk_core tree path in the view, latest sink     3.064             1.923            1.291
+clk_core tree path in the view, earliest sink   0.081             0.052            0.038
+pclk tree path in the view, latest sink         0.837             0.534            0.361
+clk_core minimum period in the view             7.728             4.874            3.285
+clk_core registers, latest                      3.261                              1.369
+divided-clock registers, latest                 3.240                              1.348
+memory clock pins, latest                       3.279                              1.378
+partition clock pins, latest                    1.592                              0.657
+skew within a domain, worst (clk_core)          0.495                              0.212
+skew on ratio paths, worst                      0.158                              0.064
 =============================================== ================= ================ =================
 
 The tree paths are read at zero input slew. At 0.33 ns the latest clk_core sink
-moves to 3.294 ns at the slow corner. The view's clk_core tree path covers the
-clk_core sinks only. Without the derate, the latest divided-clock sink (a
-clk_half register in ``u_remote1``) lies less than 0.02 ns beyond the latest
-clk_core sink at the slow corner. The limits are 5.1 ns of insertion delay and
-0.7 ns of skew. The skew on ratio paths leaves out the enable of the clock
-gate in each partition's bin writer, whose clock pin stands above its
-registers in the tree (up to 0.945 ns early at the slow corner). That enable
-path is timed as usual.
+moves to 3.212 ns at the slow corner. The view's clk_core tree path covers the
+clk_core sinks only. The latest divided-clock sink (the clk_half write clock
+of ``u_bins0`` in ``u_remote2``) lies 0.007 ns beyond the latest clk_core sink
+at the slow corner, less than 0.01 ns without the derate. The limits are
+5.1 ns of insertion delay and 0.7 ns of skew. The skew on ratio paths leaves
+out the enables of the clock gates in each partition's bin writer and occasion
+summary, whose clock pins stand above their registers in the tree (up to
+1.006 ns and 0.807 ns early at the slow corner). These enable paths are timed
+as usual.
 
-The setup margin at the slow corner is small. The view's minimum period of
-clk_core, 7.584 ns, leaves 0.108 ns of the 7.692 ns period, and flat timing
-through both levels finds the same 0.108 ns of setup slack. It binds on a
-clk_core path inside every partition, from stage 7 of the FFT into the
-twiddle multiplier of stage 8, and not at a port. The flat hold slack is
-0.063 ns at the fast corner, on the clk_core to clk_quarter path from
-``u_peak_store.summary_toggle`` to ``u_occ_summary.prach_seen`` in
-``u_remote0``. Both figures rest on the scaled parasitics and are estimates.
+The setup margin at the slow corner is small, and in R26 the estimate misses
+it. The view's minimum period of clk_core, 7.728 ns, is 0.036 ns longer than
+the 7.692 ns period, and flat timing through both levels finds the same
+-0.036 ns of setup slack (-0.142 ns in total over four endpoints). It binds on
+a clk_core path inside every partition, from stage 8 of the FFT into the power
+register of the peak search, and not at a port. The worst path in the top,
+from ``u_combiner.bin_sum`` into ``u_combiner.total_imag``, has 0.056 ns. The
+flat hold slack is 0.039 ns at the fast corner, on the clk_half to clk_core
+path from ``u_bin_writer.half_toggle`` to ``u_bin_writer.half_seen`` in
+``u_remote1``. Both figures rest on the scaled parasitics and are estimates.
+Sign-off's own timing of each level found 0.160 ns of setup slack in the
+partition and 0.371 ns in the top at the slow corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -295,17 +306,17 @@ clock, not from the clock pin. The constraints choose it each time they are
 read, as the register whose clock arrival lies closest to the mean arrival of
 all sinks of that clock in the timing that is loaded. Another corner, set of
 parasitics or tool can therefore choose another register at about the same
-arrival. In R22 the flat timing of the check of the views chose these
+arrival. In R26 the flat timing of the check of the views chose these
 registers, with their late arrivals in ns.
 
-=========== =========================================================================================== ===== =================================================== =====
-Clock       Slow corner                                                                                 Late  Fast corner                                         Late
-=========== =========================================================================================== ===== =================================================== =====
-clk_core    ``u_remote2/u_pipe0.u_fft_sdf.g_stage[6].u_stage.u_twiddle.g_general.weight_re[5]$_DFF_P_`` 3.165 ``u_combiner.high_imag[2][0][18]$_DFF_P_``          1.323
-clk_half    ``u_remote2/u_bin_writer.head0[1][215]$_DFFE_PP_``                                          3.171 ``u_remote2/u_bin_writer.head0[0][189]$_DFFE_PP_``  1.322
-clk_quarter ``u_occ_tracker.g_set[1].shift[4][10]$_DFF_P_``                                             3.140 ``u_remote1/u_report_reader.queue[3][8]$_DFFE_PP_`` 1.309
-pclk        ``u_apb_regs.threshold[1]$_DFFE_PN0P_``                                                     0.567 ``u_apb_regs.window[3]$_DFFE_PN1P_``                0.243
-=========== =========================================================================================== ===== =================================================== =====
+=========== ===================================================================== ===== =========================================================== =====
+Clock       Slow corner                                                           Late  Fast corner                                                 Late
+=========== ===================================================================== ===== =========================================================== =====
+clk_core    ``u_remote2/u_pipe0.u_peak_search.win_im[11]$_DFF_P_``                3.108 ``u_combine_seq.g_window[1].keep_q[4]$_DFF_P_``             1.296
+clk_half    ``u_remote3/u_bin_writer.g_head_buffer[1].g_bin[2].word0[6]$_DFF_P_`` 3.118 ``u_remote3/u_bin_writer.energy0[23]$_DFF_P_``              1.296
+clk_quarter ``u_occ_tracker.g_remote[1].g_slot[0].score_q[13]$_DFF_P_``           3.074 ``u_occ_tracker.g_remote[3].g_slot[0].chan0_q[31]$_DFF_P_`` 1.289
+pclk        ``u_apb_regs.roots_hi[1]$_DFFE_PN0P_``                                0.906 ``u_apb_regs.roots_hi[1]$_DFFE_PN0P_``                      0.378
+=========== ===================================================================== ===== =========================================================== =====
 
 ============== ============ ============ =========== ==================================
 Group          Clock        Budget (ns)  View arcs   Chip multicycle, setup and hold
@@ -329,10 +340,10 @@ because the block's registers on those ports change and sample only on the
 clk_core edges where the divided clock rises, and ``div_sync`` puts the
 chip's divided clocks on the same edges. The budgets hold when the chip's
 registers on the ports are clocked at about the block's own latency, the
-arrival of these registers, 3.14 to 3.17 ns after clk_core and 0.57 ns after
+arrival of these registers, 3.07 to 3.12 ns after clk_core and 0.91 ns after
 pclk (late arrival at the slow corner). A chip with an earlier tree must meet
-the view's hold arcs, read at zero slew up to 2.01 ns after the clk_core edge
-at the west inputs at the slow corner and 0.83 ns at the fast corner.
+the view's hold arcs, read at zero slew up to 2.10 ns after the clk_core edge
+at the west inputs at the slow corner and 0.90 ns at the fast corner.
 
 The views were checked against flat timing through both levels, with each view
 in a wrapper at the budgets above, the chip's clocks at the block's latency
@@ -342,11 +353,11 @@ flat slack, and a positive one is optimism.
 ======== ===== ================= ================ ======================== =======================
 Group    Ports View setup, slow  View hold, fast  View minus flat, setup   View minus flat, hold
 ======== ===== ================= ================ ======================== =======================
-west     220   4.396             0.269            0.000 to +0.001          -0.001 to 0.000
-east     55    5.058             0.191            -0.101 to -0.100         -0.043
-reports  50    13.541            0.362            -0.247 to +0.001         -0.043 to 0.000
-APB      85    6.978             0.104            -0.038 to +0.001         -0.016 to 0.000
-div_sync 1     1.406             0.434            +0.001                   0.000
+west     220   4.977             0.170            +0.001                   -0.001
+east     55    5.130             0.228            -0.102 to -0.101         -0.043
+reports  50    13.976            0.341            -0.272 to 0.000          -0.097 to 0.000
+APB      85    7.526             0.100            -0.091 to +0.001         -0.040 to +0.001
+div_sync 1     1.435             0.434            0.000                    0.000
 ======== ===== ================= ================ ======================== =======================
 
 On outputs the views are pessimistic by the clock reconvergence credit that
@@ -370,10 +381,10 @@ netlists and parasitics.
 ======= ============ =================== ====================== ====================
 Chains  Clock        Flip-flops a chain  In each partition      In the top
 ======= ============ =================== ====================== ====================
-0 to 10 clk_core     1169                242                    201
-11      clk_core     1155                239                    199
-12, 13  clk_half     2199                545                    19
-14      clk_half     2189                543                    17
+0 to 10 clk_core     1146                251                    142
+11      clk_core     1116                244                    140
+12, 13  clk_half     2243                556                    19
+14      clk_half     2233                554                    17
 15      clk_quarter  3552                413                    1900
 16, 17  pclk         134                 none                   134
 ======= ============ =================== ====================== ====================
@@ -394,22 +405,22 @@ The partition's route places the first cell behind each signal input, a
 buffer or a delay cell, beside the pin. The top's check counts the partition
 pin's gate area on every layer and adds the partition's wire up to that cell
 to the top's net, so this wire is kept short. The largest ratio that the
-partition's abstract gives (``ANTENNAMAXAREACAR``) is then 50, on
-``cfg_roots[27]``. In R22 the top's route ended with no antenna violation, and
+partition's abstract gives (``ANTENNAMAXAREACAR``) is then 64, on
+``cfg_srs_len[0]``. In R26 the top's route ended with no antenna violation, and
 the antenna checks of sign-off passed at both levels.
 
 The block has no diode at its own input pins. A chip wire into an input pin
 ends on the gates behind it, which for every signal input except the test
 controls belong to one port buffer of the top. The abstract gives the gate
 area (``ANTENNAGATEAREA``) of every input and the ratio that the block's own
-wire already uses (``ANTENNAMAXAREACAR``), up to 196 on ``scan_in[5]``.
+wire already uses (``ANTENNAMAXAREACAR``), up to 188 on ``scan_in[17]``.
 
 =============================== ========================
 Inputs                          Gate area (um²)
 =============================== ========================
-signal inputs                   0.109 to 0.725
-``test_mode``                   0.181
-``scan_en``                     0.967
+signal inputs                   0.109 to 0.315
+``test_mode``                   0.810
+``scan_en``                     1.361
 ``clk_core``, ``pclk``          1.451
 =============================== ========================
 

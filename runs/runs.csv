@@ -30,3 +30,9 @@ R22,798b633,ulc_remote,sign-off PASS (clean build),+0.246,0.0,+0.077,0,0,763799,
 R22,798b633,huambo_ulc,sign-off PASS (clean build),+0.562,0.0,+0.101,0,0,638458,r22_clean_signoff_798b633.rst
 R23,798b633,ulc_remote,release PASS,+0.246,0.0,+0.077,0,0,763799,r23_release.rst
 R23,798b633,huambo_ulc,release PASS,+0.562,0.0,+0.101,0,0,638458,r23_release.rst
+R24,e1be287,ulc_remote,route (flow; area recovery and new outline),+0.165,0.0,+0.065,0,0,688474,r24_area_recovery.rst
+R24,e1be287,huambo_ulc,route (flow; area recovery and new outline),+0.243,0.0,+0.097,0,0,540836,r24_area_recovery.rst
+R25,a94057a,ulc_remote,sign-off FAIL (rtl check cannot read the RTL; clean build),+0.190,0.0,+0.063,0,0,688474,r25_clean_signoff_a94057a.rst
+R25,a94057a,huambo_ulc,sign-off FAIL (rtl and levels; mutants open; clean build),+0.422,0.0,+0.100,0,0,540836,r25_clean_signoff_a94057a.rst
+R26,c405f97,ulc_remote,sign-off PASS (clean build),+0.160,0.0,+0.095,0,0,690827,r26_clean_signoff_c405f97.rst
+R26,c405f97,huambo_ulc,sign-off OPEN (mutants listed; clean build),+0.371,0.0,+0.102,0,0,553143,r26_clean_signoff_c405f97.rst
