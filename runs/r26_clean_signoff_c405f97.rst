@@ -1,5 +1,5 @@
 R26: clean sign-off build of release 1.1, commit c405f97
-=======================================================
+========================================================
 
 ``make signoff SIGNOFF_JOBS=6 SIGNOFF_OPTIONS=--record`` from a fresh clone
 of commit c405f97 and an empty build folder, in one piece, in 42 minutes.
