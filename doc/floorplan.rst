@@ -29,17 +29,21 @@ A/h + 2m + c + w + 2t. Setting the height to 1.2 times the width gives
 which the floorplan script solves before it snaps the core to whole sites
 and rows.
 
+The table gives the outline of release 1.1, derived from the netlists of
+commit d1ca8e8 by ``scripts/outline.py``, with the utilization measured in
+the clean build R26 (commit c405f97).
+
 ====================================== ==================
 Quantity                               Value
 ====================================== ==================
-Standard cells as synthesized          624,598 um²
+Standard cells as synthesized          541,088 um²
 Memories (two 512x32, five 256x32)     782,633 um²
-Core area at 62%                       2,269,727 um²
+Core area at 62%                       2,135,035 um²
 m, c, t, w                             3.78, 20, 10, 300 um
-Core (229 rows)                        2,626.08 x 865.62 um
-Partition die                          2,633.76 x 873.18 um
-Measured starting utilization          61.91%
-Utilization after routing              68.0%
+Core (223 rows)                        2,543.04 x 842.94 um
+Partition die                          2,550.72 x 850.50 um
+Measured starting utilization          61.76%
+Utilization after routing              68.7%
 ====================================== ==================
 
 Memories
@@ -140,7 +144,7 @@ Power grid
 Both levels use Metal1 rails of 0.44 um along every row. The static drop is
 shared as 1.5% in a partition and 1.5% in the top, as the specification
 gives (section Power). The drop below is the flow's own analysis at the
-finish stage of the clean build R22 (commit 798b633), with the supply on the
+finish stage of the clean build R26 (commit c405f97), with the supply on the
 level's own top straps and the default switching activity at the slow
 corner. The top's figure counts the top's own cells only, since the
 partition's timing views carry no power (run record R14). Sign-off's
@@ -149,13 +153,13 @@ figures, with the workload's activity, are in the integration notes.
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      8.3 mV (0.77%) VDD,
-          pitch, which are the supply pins, joined to  9.9 mV (0.91%) VSS
+partition TopMetal1 straps of 2.2 um at a 25.2 um      30.5 mV (2.82%) VDD,
+          pitch, which are the supply pins, joined to  32.7 mV (3.03%) VSS
           the rails by via stacks. Metal5 straps of
           2.0 um at a 12 um pitch cross the memories'
           Metal4 supply pins and join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     5.0 mV (0.47%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   9.8 mV (0.91%) VSS
+top       TopMetal1 straps of 2.2 um and TopMetal2     4.8 mV (0.44%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   13.3 mV (1.23%) VSS
           TopMetal2 carries the supply over the whole
           die and joins the partitions' TopMetal1
           pins where it crosses them. The via stacks
@@ -163,6 +167,11 @@ top       TopMetal1 straps of 2.2 um and TopMetal2     5.0 mV (0.47%) VDD,
           wide, so that each leaves the upright
           routing tracks beside it free.
 ========= ============================================ ====================
+
+In the clean build R22 of release 1.0 the same analysis gave 0.77% and
+0.91% in the partition. The partition of release 1.1 reads about three
+times that with the default activity, which was not traced to a place;
+sign-off, with the workload's activity, gives it 0.044% (run record R26).
 
 The partition's straps were first at a 37.8 um pitch, which gave 1.7% on
 VDD and 1.9% on VSS, most of it along the Metal1 rails between two straps.

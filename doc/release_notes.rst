@@ -1,6 +1,107 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 is tagged ``v1.1``. It gives the function of release 1.0, bit
+for bit at the block's ports, in fewer cells and a smaller die. It was built
+from a clean checkout of commit c405f97 (run R26) and run again with the
+release bars of the sign-off command (run R27). The partition ``ulc_remote``
+is signed off. The top ``huambo_ulc`` is not: every check passes but its
+mutants, 25 of 30 caught against 85%, which ``signoff/pending`` lists
+(run record R24), and a release run allows nothing open. Later commits up
+to the tag change only documents, run records, unit benches and the wording
+of the pending row.
+
+Changes
+~~~~~~~
+
+* Registers that load together on an event are clocked through one clock
+  gate each (``ulc_clock_gate``, test enable ``scan_en``) in place of an
+  enable multiplexer each: 48 gates in the partition and 20 more in the top.
+* The twiddles after IFFT stages 4 to 8 take three real products, with
+  weights from first-octant tables, and the root tables hold half the
+  phases.
+* The bin writer's thresholds use a 31 by 8 bit multiplier over four
+  clk_half cycles, final at T + 6 and T + 10.
+* The combiner takes the two antennas of a bin pair in turn with three real
+  products, 12 multipliers in place of 32, with the same nine-edge bin path.
+* The occasion tracker scales with a 17 by 17 bit multiplier, two steps a
+  weight, and divides two bits a step, in the same 80 clk_quarter cycles.
+* New outlines, derived from the recovered netlists, and memories placed
+  clear of the global-routing grid's edges. The partition's Metal4 keeps
+  0.05 of its tracks back.
+* ``make sizes`` counts cells by unit, and ``make units`` runs the unit
+  benches with the lockstep benches against release 1.0, which CI runs.
+
+Versions
+~~~~~~~~
+
+========================= =====================================================
+Part                      Version
+========================= =====================================================
+RTL                       commit 533f7bf (frozen there, see the
+                          specification's RTL freeze section)
+Constraints               commit ff99a2f
+Layout flow and settings  commit c405f97
+Locked limits             as copied at commit fca4ef2, with the outline goals
+Sign-off command          ``signoff`` 1.6d
+Design tools              the versions in ``tools/README.rst``
+Process kit               IHP SG13G2, as installed under ``$PDK_ROOT``
+========================= =====================================================
+
+The views are those of release 1.0, built by ``make handoff`` from the
+routed build of R26, and the integration notes describe them.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Release 1.0's figures are of its clean build R22 (commit 798b633, the same
+RTL as the tag), release 1.1's of R26. The README's table of targets gives
+each with its limit.
+
+=============================== ============ ============ ============ ============
+Figure                          Partition    Partition    Top          Top
+                                1.0          1.1          1.0          1.1
+=============================== ============ ============ ============ ============
+Sign-off verdict                PASS         PASS         PASS         OPEN
+Synthesized cells               45,249       35,702       34,438       26,145
+Placed cells                    53,133       43,266       40,609       34,563
+Die (um)                        2633.76 x    2550.72 x    3026.88 x    2951.52 x
+                                873.18       850.50       3632.16      3541.44
+Die area (um²)                  2,299,747    2,169,387    10,994,112   10,452,631
+Setup slack, slow corner        +0.246 ns    +0.160 ns    +0.562 ns    +0.371 ns
+Hold slack, fast corner         +0.077 ns    +0.095 ns    +0.101 ns    +0.102 ns
+Power, workload, typical        67.3 mW      58.5 mW      284.6 mW     244.5 mW
+Static IR drop, worst rail      0.060%       0.044%       0.156%       0.283%
+Mutants, all / control          27 / 15      28 / 16      26 / 17      25 / 19
+Latest clock sink, flat, slow   n/a          n/a          3.363 ns     3.279 ns
+Skew, domain / ratio, flat      n/a          n/a          0.554 /      0.495 /
+                                                          0.246 ns     0.158 ns
+Egress latency, bench           4,096        4,096        4,096        4,096
+Congested gcells before routing 0            0            0            0
+=============================== ============ ============ ============ ============
+
+The top's power counts its partitions. Cells by unit are in the
+specification's Size section.
+
+Open items
+~~~~~~~~~~
+
+* The top's mutants, 25 of 30 against 85%, listed in ``signoff/pending``.
+  Survivor 7 is new; the locked testbench does not make the state in which
+  it acts, and the unit and block-level lockstep benches catch it (R24).
+* Flat timing through both levels, from the typical extraction scaled to
+  the slow corner, finds −0.036 ns on four paths inside the partitions, and
+  the top's slow timing view a minimum period of 7.728 ns; sign-off's own
+  extraction gives +0.160 and +0.371 ns (R26).
+* The occasion tracker's strict lockstep run is a listed difference (R24).
+* The flow's own IR drop analysis rose to 3.03% in the partition with
+  default activity, untraced; sign-off gives 0.044% (R26).
+* The open items of release 1.0 below still hold, but the global-route
+  overflow, which R21 closed.
+
 Release 1.0
 -----------
 

@@ -103,7 +103,8 @@ The tables give the synthesis of each unit with the hierarchy kept
 (``make sizes``), for the RTL of release 1.0 (commit a94c277, that of R22)
 and of release 1.1 (commit d1ca8e8). A level's count in such a run differs
 by a few hundred cells from the flat synthesis that sign-off counts, which
-is given in the last row. The rows of the twiddles, ``peak_search``,
+is given in the last row, for release 1.0 from run R22 and for release 1.1
+from run R26 (commit c405f97). The rows of the twiddles, ``peak_search``,
 ``cmul_root`` and ``zc_gen`` are parts of ``corr_pipe``.
 
 ===================================== ====== ====== ======= ======= ===== =====
@@ -138,7 +139,7 @@ Top unit                              Cells  Cells  Area    Area    Regs  Regs
 ``rpt_arb``                           560    389    9,065   7,530   100   100
 ``egress``, ``crg`` and the rest      270    298    5,247   5,444   73    73
 Top, hierarchy kept                   34,287 26,491 507,744 411,147 4,653 3,945
-Top, flat (sign-off count)            34,438 26,109
+Top, flat (sign-off count)            34,438 26,145
 ===================================== ====== ====== ======= ======= ===== =====
 
 Areas are in um². Most of a pipeline is still multipliers: the twiddles, the

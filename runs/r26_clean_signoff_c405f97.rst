@@ -97,4 +97,10 @@ this run: its route stage ended at +0.182 ns, but the top built on it then
 left 10 congested gcells at the partitions' clock pins, and it was not
 pursued. Flat hold slack at the fast corner is +0.039 ns.
 
+The flow's own drop analysis at the finish stage, with default activity at
+the slow corner, gives the partition 30.5 mV (2.82%) on VDD and 32.7 mV
+(3.03%) on VSS, against 0.77% and 0.91% in R22, and the top 0.44% and
+1.23%. Sign-off, with the workload's activity, gives 0.044% and 0.283%. The
+rise of the flow's figure was not traced to a place.
+
 Not run: the release runs, which R27 made on this build.
