@@ -10,7 +10,9 @@ from a clean checkout of commit c405f97 (run R26) and run again with the
 release bars of the sign-off command (run R27). The partition ``ulc_remote``
 is signed off. The top ``huambo_ulc`` is not: every check passes but its
 mutants, 25 of 30 caught against 85%, which ``signoff/pending`` lists
-(run record R24), and a release run allows nothing open. Later commits up
+(run record R24), and a release run allows nothing open, so the top's
+release run failed on them while the partition's passed. ``signoff lock``
+gives LOCK PASS. Later commits up
 to the tag change only documents, run records, unit benches and the wording
 of the pending row.
 
@@ -66,6 +68,7 @@ Figure                          Partition    Partition    Top          Top
                                 1.0          1.1          1.0          1.1
 =============================== ============ ============ ============ ============
 Sign-off verdict                PASS         PASS         PASS         OPEN
+Release run verdict             PASS         PASS         PASS         FAIL
 Synthesized cells               45,249       35,702       34,438       26,145
 Placed cells                    53,133       43,266       40,609       34,563
 Die (um)                        2633.76 x    2550.72 x    3026.88 x    2951.52 x

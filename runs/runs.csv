@@ -36,3 +36,5 @@ R25,a94057a,ulc_remote,sign-off FAIL (rtl check cannot read the RTL; clean build
 R25,a94057a,huambo_ulc,sign-off FAIL (rtl and levels; mutants open; clean build),+0.422,0.0,+0.100,0,0,540836,r25_clean_signoff_a94057a.rst
 R26,c405f97,ulc_remote,sign-off PASS (clean build),+0.160,0.0,+0.095,0,0,690827,r26_clean_signoff_c405f97.rst
 R26,c405f97,huambo_ulc,sign-off OPEN (mutants listed; clean build),+0.371,0.0,+0.102,0,0,553143,r26_clean_signoff_c405f97.rst
+R27,c405f97,ulc_remote,release PASS,+0.160,0.0,+0.095,0,0,690827,r27_release.rst
+R27,c405f97,huambo_ulc,release FAIL (mutants),+0.371,0.0,+0.102,0,0,553143,r27_release.rst

@@ -23,8 +23,9 @@ partition `ulc_remote` is signed off: SIGNOFF PASS. The top `huambo_ulc` is
 (run record R24). Every own script of `make signoff` passed (scan shift
 through every chain, four-state reset simulation, floorplan check, flat clock
 report, check of the timing views, phase bench). The release runs of R27
-(`make release`) gave the same verdicts, since a release run allows nothing
-open. The commits after c405f97 change only documents, run records, unit
+(`make release`) gave SIGNOFF PASS for the partition and SIGNOFF FAIL for
+the top on the same mutants, since a release run allows nothing open.
+`signoff lock` gives LOCK PASS. The commits after c405f97 change only documents, run records, unit
 benches and the wording of the pending row. What is open is listed under
 [Open items](#open-items) below.
 
@@ -99,7 +100,7 @@ the release runs R27.
 
 | Exit criterion | Result | Run |
 |---|---|---|
-| Sign-off at the partition and the top | partition SIGNOFF PASS; top SIGNOFF OPEN, mutants 25 of 30 listed, so **not met at the top** | R26, R27 |
+| Sign-off at the partition and the top | partition SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (mutants 25 of 30, listed) and FAIL with `--release`, so **not met at the top** | R26, R27 |
 | clk_half and clk_quarter rise on the same clk_core edge in every partition after `div_sync` | edge 14 in all four partitions and every fourth edge after, in an RTL simulation of the whole block (phase bench) | R26 |
 | Ratio-path skew in the clock report | at most 0.158 ns slow and 0.064 ns fast, against 0.7 ns | R26 |
 | Egress latency of 4,096 cycles and at most 11 cycles from SRAM read to east register | 4,096 in every testbench run (least and greatest, sign-off bench); 9 cycles on each bin memory (phase bench) | R26 |
