@@ -1,7 +1,8 @@
 #!/bin/sh
 # prove.sh LEVEL SYNTH_DIR WORK_DIR SOURCES..
 # NETLIST names a later netlist of the level in place of the synthesized one,
-# and EQUIV_BUDGET_S bounds the run's wall time.
+# GOLDEN_NETLIST a netlist that takes the RTL's place as the reference, and
+# EQUIV_BUDGET_S bounds the run's wall time.
 set -eu
 synthesis=${SYNTH:-gatesyn}
 checker=${EQUIV:-eqcheck}
@@ -39,7 +40,7 @@ $synthesis ref --top "$level" $lib_words $boxes --remove-port scan_out \
     || { tail -20 "$work/ref.log"; exit 1; }
 # The port list is rebuilt without scan_out, since synthesis writes it on
 # one line and the layout one port a line.
-awk '
+strip_scan_out='
     /^module / { header = 1; text = "" }
     header {
         text = text $0 "\n"
@@ -59,7 +60,11 @@ awk '
     }
     /^ *output .*scan_out;/ { sub(/output/, "wire") }
     { print }
-' "$netlist" > "$work/in/net.v"
+'
+awk "$strip_scan_out" "$netlist" > "$work/in/net.v"
+if [ -n "${GOLDEN_NETLIST:-}" ]; then
+    awk "$strip_scan_out" "$GOLDEN_NETLIST" > "$work/in/ref.v"
+fi
 if sed -n '1,/);/p' "$work/in/net.v" | grep -qw scan_out; then
     echo "scan_out is still a port of $work/in/net.v"
     exit 1
