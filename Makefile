@@ -130,6 +130,7 @@ equiv_sources.huambo_ulc = $(TOP_RTL)
 $(addprefix equiv-final-,$(FLOW_LEVELS)): equiv-final-%:
 	@test -f $(BUILD_DIR)/$*/finish.v || { echo "$(BUILD_DIR)/$*/finish.v is missing"; exit 1; }
 	@NETLIST=$(BUILD_DIR)/$*/finish.v EQUIV_BUDGET_S=$(EQUIV_BUDGET_S.$*) \
+	  GOLDEN_NETLIST=$(if $(EQUIV_FROM_SYNTH),$($*.NETLIST)) \
 	  $(call prove_equal,$*,$(BUILD_DIR)/$*/synth,$(BUILD_DIR)/$*/equiv_final,$(equiv_sources.$*))
 
 # scan shift through every chain of each level's final netlist, with cell
@@ -284,10 +285,16 @@ ci-floorplan:
 	@$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc
 	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'utilization [0-9.]*%' $(BUILD_DIR)/$(level)/reports/check_floorplan.log | head -1)$(comma) $$(tail -1 $(BUILD_DIR)/$(level)/reports/check_floorplan.log | sed 's/floorplan check: //');)"
 
+# The final netlist is proved equal to the RTL in two steps, the
+# synthesized netlist against the RTL and the final netlist against the
+# synthesized one. A direct proof of the recovered partition's final netlist
+# had not ended after 13 minutes, where the two steps take about half a
+# minute (run record R28).
 ci-equiv:
-	@$(MAKE) --no-print-directory equiv-final-ulc_remote
-	@$(MAKE) --no-print-directory equiv-final-huambo_ulc
-	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/equiv_final/run.log))"
+	@$(MAKE) --no-print-directory equiv
+	@$(MAKE) --no-print-directory equiv-final-ulc_remote EQUIV_FROM_SYNTH=1
+	@$(MAKE) --no-print-directory equiv-final-huambo_ulc EQUIV_FROM_SYNTH=1
+	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/synth/equiv/run.log) then $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/equiv_final/run.log))"
 
 # sign-off from a clean build: every level to GDS with its ECO rounds, then
 # the hand-off views with the flat clock report, the whole sign-off run of
