@@ -160,7 +160,7 @@ generated file and may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the testbench, mutants and coverage through `signoff`, the unit benches, both levels at full size through detailed routing with their checks, equivalence of the last netlist, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: the testbench, mutants and coverage through `signoff`, the unit benches, both levels at full size through detailed routing with their checks, equivalence of the last netlist with the RTL (through the synthesized netlist), early sign-off of both levels and the floorplan check |
 | `make synth` | synthesis of both levels |
 | `make sizes` | cells, area and registers of every unit, from a synthesis that keeps the hierarchy |
 | `make units` | the unit benches, among them the lockstep benches that compare each unit of the area recovery and the whole block with the RTL of release 1.0 (about six minutes) |
