@@ -12,9 +12,10 @@ is signed off. The top ``huambo_ulc`` is not: every check passes but its
 mutants, 25 of 30 caught against 85%, which ``signoff/pending`` lists
 (run record R24), and a release run allows nothing open, so the top's
 release run failed on them while the partition's passed. ``signoff lock``
-gives LOCK PASS. Later commits up
-to the tag change only documents, run records, unit benches and the wording
-of the pending row.
+gives LOCK PASS. Later commits up to the tag change only documents, run
+records, unit benches, the wording of the pending row and CI's proof of the
+final netlist, which goes through the synthesized netlist; CI passed on
+commit 7bf763d (run R28).
 
 Changes
 ~~~~~~~

@@ -38,3 +38,4 @@ R26,c405f97,ulc_remote,sign-off PASS (clean build),+0.160,0.0,+0.095,0,0,690827,
 R26,c405f97,huambo_ulc,sign-off OPEN (mutants listed; clean build),+0.371,0.0,+0.102,0,0,553143,r26_clean_signoff_c405f97.rst
 R27,c405f97,ulc_remote,release PASS,+0.160,0.0,+0.095,0,0,690827,r27_release.rst
 R27,c405f97,huambo_ulc,release FAIL (mutants),+0.371,0.0,+0.102,0,0,553143,r27_release.rst
+R28,7bf763d,both,CI (make ci) 8 of 8 passed,+0.139 / +0.170,0.0,+0.085 / +0.083,0,0,n/a,r28_ci_7bf763d.rst

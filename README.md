@@ -25,9 +25,12 @@ through every chain, four-state reset simulation, floorplan check, flat clock
 report, check of the timing views, phase bench). The release runs of R27
 (`make release`) gave SIGNOFF PASS for the partition and SIGNOFF FAIL for
 the top on the same mutants, since a release run allows nothing open.
-`signoff lock` gives LOCK PASS. The commits after c405f97 change only documents, run records, unit
-benches and the wording of the pending row. What is open is listed under
-[Open items](#open-items) below.
+`signoff lock` gives LOCK PASS. The commits after c405f97 change only
+documents, run records, unit benches, the wording of the pending row and
+CI's proof of the final netlist, which now goes through the synthesized
+netlist (R28). CI (`.ci/run`, run R28) passed 8 of 8 steps in 21.9 minutes
+on commit 7bf763d. What is open is listed under [Open items](#open-items)
+below.
 
 ## Release 1.1: area recovery
 
