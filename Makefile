@@ -207,6 +207,26 @@ xreset:
 	if [ -n "$$failed" ]; then echo "four-state reset: FAIL:$$failed"; exit 1; fi; \
 	echo "four-state reset: pass"
 
+# setup and hold through both levels at the slow and fast corners, from the
+# netlists and parasitics that the sign-off runs of both levels wrote
+FLAT_TIMING_DIR := $(BUILD_DIR)/flat_timing
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_TIMING_DIR)
+	@rm -f $(FLAT_TIMING_DIR)/flat_timing_*.rpt
+	@failed=""; \
+	for corner in slow fast; do \
+	  env $(call level_env,huambo_ulc) NUM_CORES=4 CORNERS=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	    REPORTS_DIR=$(FLAT_TIMING_DIR) $(PNR) -threads 4 $(abspath $(FLOW_DIR))/scripts/flat_timing.tcl \
+	    > $(FLAT_TIMING_DIR)/$$corner.log 2>&1; status=$$?; \
+	  grep -hE '^(FAIL|flat timing|Error)' $(FLAT_TIMING_DIR)/$$corner.log || status=1; \
+	  test -f $(FLAT_TIMING_DIR)/flat_timing_$$corner.rpt || status=1; \
+	  [ $$status -eq 0 ] || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing: FAIL:$$failed"; exit 1; fi; \
+	echo "flat timing: pass"
+
 # continuous integration: each step in turn, stopping at the first failure
 CI_DIR := $(BUILD_DIR)/ci
 CI_STEPS := function model units flow check-flow early floorplan equiv
@@ -304,7 +324,7 @@ ci-equiv:
 # release runs.
 ECO_LEVELS := $(patsubst eco/%.tcl,%,$(wildcard eco/*.tcl))
 ECO_CONFIGS := $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
-OWN_CHECKS := scan-shift xreset floorplan
+OWN_CHECKS := scan-shift xreset floorplan flat-timing
 SIGNOFF_CHECKS := clocks ulc_remote huambo_ulc $(ECO_CONFIGS) $(OWN_CHECKS) phase
 .PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_CHECKS))
 signoff:
@@ -339,7 +359,7 @@ signoff-ulc_remote signoff-huambo_ulc $(addprefix signoff-,$(ECO_CONFIGS)): sign
 signoff-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc \
 	  || { grep -qE '^floorplan[[:space:]]' $(PENDING_FILE) && echo "floorplan check: open, listed in $(PENDING_FILE)"; }
-signoff-scan-shift signoff-xreset signoff-phase: signoff-%:
+signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase: signoff-%:
 	$(MAKE) --no-print-directory $* \
 	  || { grep -qE '^$*[[:space:]]' $(PENDING_FILE) && echo "$*: open, listed in $(PENDING_FILE)"; }
 

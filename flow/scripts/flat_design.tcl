@@ -5,14 +5,21 @@ set sram_masters {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bis
 
 # Both routed netlists are linked, with the partition as a module and its
 # memories by Liberty. The link keeps each copy of the partition as a module
-# of its own name, and each copy gets the partition's parasitics.
-proc read_flat_design {corner top_spef partition_spef sdc} {
+# of its own name, and each copy gets the partition's parasitics. The
+# netlists default to those of the flow's finish stage.
+proc read_flat_design {corner top_spef partition_spef sdc {top_netlist ""} {partition_netlist ""}} {
+  if {$top_netlist eq ""} {
+    set top_netlist $::env(LEVEL_DIR)/finish.v
+  }
+  if {$partition_netlist eq ""} {
+    set partition_netlist $::env(PARTITION_DIR)/finish.v
+  }
   read_kit_lefs
   foreach lib [kit_libs $corner] {
     read_liberty $lib
   }
-  read_verilog $::env(PARTITION_DIR)/finish.v
-  read_verilog $::env(LEVEL_DIR)/finish.v
+  read_verilog $partition_netlist
+  read_verilog $top_netlist
   link_design -hier $::design
   read_spef $top_spef
   set ::partitions {}
