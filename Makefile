@@ -68,12 +68,14 @@ early-remote: $(ulc_remote.NETLIST)
 early-top: $(huambo_ulc.NETLIST)
 	signoff run signoff/huambo_ulc.toml --early $(call early_view,huambo_ulc)
 
-# the testbench on the RTL, one run for each test, as sign-off runs it
+# the testbench on the RTL, one run for each test, as sign-off runs it, and
+# the run that the top's sign-off adds for the mutants and coverage
 BENCH_DIR ?= $(BUILD_DIR)/bench
+EXTRA_BENCH_TESTS := summary_order
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@failed=""; \
-	for test in $(BENCH_TESTS); do \
+	for test in $(BENCH_TESTS) $(EXTRA_BENCH_TESTS); do \
 	  $(call simulate,$(BENCH_TOP),$(TOP_RTL) $(BENCH_FILES),+test=$$test +period_ns=$(FIRST_PERIOD)) \
 	    > $(BENCH_DIR)/$$test.log 2>&1; \
 	  status=$$?; \
@@ -273,6 +275,7 @@ ci-units: units
 ci-model:
 	python3 model/test_model.py
 	python3 model/cases.py --check --out tests/cases
+	python3 tests/extra/summary_order.py --check
 	$(MAKE) --no-print-directory phase
 
 # divided clocks on one clk_core edge in every partition, and the bin path
