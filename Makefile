@@ -220,6 +220,7 @@ flat-timing:
 	@failed=""; \
 	for corner in slow fast; do \
 	  env $(call level_env,huambo_ulc) NUM_CORES=4 CORNERS=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) \
+	    SDC_FILE=$(CURDIR)/constraints/huambo_ulc.func.sdc \
 	    REPORTS_DIR=$(FLAT_TIMING_DIR) $(PNR) -threads 4 $(abspath $(FLOW_DIR))/scripts/flat_timing.tcl \
 	    > $(FLAT_TIMING_DIR)/$$corner.log 2>&1; status=$$?; \
 	  grep -hE '^(FAIL|flat timing|Error)' $(FLAT_TIMING_DIR)/$$corner.log || status=1; \

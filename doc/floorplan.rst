@@ -144,7 +144,7 @@ Power grid
 Both levels use Metal1 rails of 0.44 um along every row. The static drop is
 shared as 1.5% in a partition and 1.5% in the top, as the specification
 gives (section Power). The drop below is the flow's own analysis at the
-finish stage of the clean build R26 (commit c405f97), with the supply on the
+finish stage of the clean build R29 (commit 76597ce), with the supply on the
 level's own top straps and the default switching activity at the slow
 corner. The top's figure counts the top's own cells only, since the
 partition's timing views carry no power (run record R14). Sign-off's
@@ -158,8 +158,8 @@ partition TopMetal1 straps of 2.2 um at a 25.2 um      30.5 mV (2.82%) VDD,
           the rails by via stacks. Metal5 straps of
           2.0 um at a 12 um pitch cross the memories'
           Metal4 supply pins and join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     4.8 mV (0.44%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   13.3 mV (1.23%) VSS
+top       TopMetal1 straps of 2.2 um and TopMetal2     4.6 mV (0.43%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   11.6 mV (1.08%) VSS
           TopMetal2 carries the supply over the whole
           die and joins the partitions' TopMetal1
           pins where it crosses them. The via stacks
@@ -170,8 +170,15 @@ top       TopMetal1 straps of 2.2 um and TopMetal2     4.8 mV (0.44%) VDD,
 
 In the clean build R22 of release 1.0 the same analysis gave 0.77% and
 0.91% in the partition. The partition of release 1.1 reads about three
-times that with the default activity, which was not traced to a place;
-sign-off, with the workload's activity, gives it 0.044% (run record R26).
+times that with the default activity. The worst drop lies in patches of some
+50 um in the logic between the memory rows, the worst of all at the twiddle
+registers of FFT stages 5 and 6 (about 810, 238 um), where 1,518 cells see
+more than 10 mV on VSS. The average drop is 0.42 mV. The straps and via
+stacks there are the same as over the rest of the logic, so the patches
+follow the density of the arithmetic and the default activity, which puts
+0.40 W on the partition against the workload's 58.5 mW. That reading was
+not confirmed further. Sign-off, with the workload's activity, gives the
+partition 0.044% (run records R26 and R29).
 
 The partition's straps were first at a 37.8 um pitch, which gave 1.7% on
 VDD and 1.9% on VSS, most of it along the Metal1 rails between two straps.
@@ -229,6 +236,19 @@ clocks (``B_CLK`` of ``u_bins0`` and ``u_bins1``), whose read path needs
 that lead (specification, section Bin memory read budget). A branch is kept
 off nets whose other loads it would delay by more than 10 ps, wherever
 another net avoids that.
+
+Paths between two of the three clocks need more hold here than the
+partition's own timing shows. The top reaches the three ports by separate
+branches about 0.6 ns long at the fast corner, and the on-chip variation of
+those branches, with the spread of the ports' arrivals, takes up to 0.1 ns
+from such a check. The finish stage therefore times the routed partition
+with its own extraction, puts a delay cell (``sg13g2_dlygate4sd1_1``) in
+front of each register that captures from another clock with under 0.15 ns
+of hold slack, and routes the new nets alone. In run R29 that was six
+registers, and flat timing through both levels then gave +0.059 ns of hold
+at the fast corner, where the build of R26 without them had -0.004 ns on
+the clk_half to clk_core path into ``u_bin_writer.half_seen`` of
+``u_remote1``.
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -434,7 +434,10 @@ pclk        20.0      0.60         pin                       APB registers
 
 Hold uncertainty is 0.05 ns on every clock, and the timing is read at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation, and for hold also at the fast
-corner. In the shift mode (``test_mode`` and ``scan_en`` high) each divided
+corner. Inside a partition, a register that captures from another of the three
+clocks keeps at least 0.15 ns of hold slack in the partition's own timing,
+because the top's separate clock branches take up to 0.1 ns of it, which
+only flat timing through both levels shows. In the shift mode (``test_mode`` and ``scan_en`` high) each divided
 clock is clk_core through its test mux, and the scan clocks clk_core and pclk
 run at 40 ns.
 
@@ -605,6 +608,14 @@ weights         channel phases that cancel with real weights, three weight sets
 reset_open      blocks right after an ``rst_n`` release, divided clock phase
 =============== ===============================================================
 
+One more run, ``summary_order``, counts for the top's mutants and coverage
+but is not among the twelve sign-off runs, so a release run leaves it out.
+Its three pairs of a PRACH and an SRS occasion, 2,196 to 2,430 clk_core
+cycles apart on each port, make a remote hold both of its summaries at once,
+and each weight formation then reads the older of the two. The twelve runs
+never make that state. Its case file comes from the same model by a
+generator of its own (``tests/extra/summary_order.py``).
+
 The bin path depth, from the memory read of a combine read to the east
 register, and the phase of the divided clocks in every partition after
 ``div_sync`` are measured by a bench of the project's own that observes the
@@ -618,7 +629,9 @@ that release (see Size) ends at commit d1ca8e8, once it passed the
 testbench and the coverage run of sign-off, the partition's mutant run and
 the lockstep benches that compare each changed unit with its earlier RTL
 (run record R24). The top's mutant run caught 25 of 30 mutants against 85%,
-which stays open with its reason. Commit 533f7bf writes the registers of
+and the run ``summary_order`` (see Verification), added after the freeze
+without a change of the RTL, catches the sixth, 26 of 30 (run record R29).
+Commit 533f7bf writes the registers of
 the gated groups as variables of their own generate blocks, which sign-off's
 rtl check could not read otherwise (run record R25), and leaves the logic
 and the synthesized cells as they were. Both outlines are derived from the
