@@ -16,13 +16,13 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures in these notes are those of run R26
-(commit c405f97, built with ``make signoff`` from a clean checkout) unless
-another run is named. In R26 sign-off gave SIGNOFF PASS for the partition,
-with 28 checks passed, and SIGNOFF OPEN for the top. In the top 28 checks
-passed and the mutant check stays open, with 25 of 30 mutants caught against
-the 85% that it requires, as ``signoff/pending`` lists. The block is therefore
-not signed off.
+checksum of every view. The figures in these notes are those of run R29
+(commit 76597ce, built with ``make signoff`` from a clean checkout) unless
+another run is named. In R29 sign-off gave SIGNOFF PASS for the partition,
+with 28 checks passed, and for the top, with 29 checks passed, and every
+check of the project's own passed, flat timing through both levels among
+them. The release run of the top fails on its mutants, which it counts by
+the twelve locked testbench runs alone (run record R30).
 
 ================================ =============================================== ========== ===== ========
 View                             Contents                                        Corner     Mode  Estimate
@@ -165,13 +165,13 @@ figure adds the drops of the two levels rail by rail.
 Share                                Budget   Measured
 ==================================== ======== ===========================
 partition, fed at its TopMetal1 pins 1.5%     0.043% (VSS), 0.044% (VDD)
-top, with the partitions' current    1.5%     0.283% (VSS), 0.248% (VDD)
-block                                3%       0.326% (VSS), 0.292% (VDD)
+top, with the partitions' current    1.5%     0.267% (VSS), 0.236% (VDD)
+block                                3%       0.310% (VSS), 0.280% (VDD)
 ==================================== ======== ===========================
 
 The block's budget uses the whole 3% and leaves no share to the chip.
 Against the measured drop, the chip's own network up to the block's TopMetal2
-pins may take what is left, 2.67% on VSS and 2.71% on VDD, provided that it
+pins may take what is left, 2.69% on VSS and 2.72% on VDD, provided that it
 feeds every strap as sign-off assumed.
 
 Clocks
@@ -194,41 +194,45 @@ the flat arrivals with the late derate of 5%. Both are in ns.
 =============================================== ================= ================ =================
 Figure                                          Slow              Typ              Fast
 =============================================== ================= ================ =================
-clk_core tree path in the view, latest sink     3.064             1.923            1.291
+clk_core tree path in the view, latest sink     3.059             1.926            1.293
 clk_core tree path in the view, earliest sink   0.081             0.052            0.038
-pclk tree path in the view, latest sink         0.837             0.534            0.361
-clk_core minimum period in the view             7.728             4.874            3.285
-clk_core registers, latest                      3.261                              1.369
-divided-clock registers, latest                 3.240                              1.348
-memory clock pins, latest                       3.279                              1.378
-partition clock pins, latest                    1.592                              0.657
-skew within a domain, worst (clk_core)          0.495                              0.212
-skew on ratio paths, worst                      0.158                              0.064
+pclk tree path in the view, latest sink         0.827             0.528            0.359
+clk_core minimum period in the view             7.728             4.874            3.251
+clk_core registers, latest                      3.260                              1.370
+divided-clock registers, latest                 3.233                              1.345
+memory clock pins, latest                       3.272                              1.379
+partition clock pins, latest                    1.581                              0.653
+skew within a domain, worst (clk_core)          0.487                              0.210
+skew on ratio paths, worst                      0.165                              0.062
 =============================================== ================= ================ =================
 
 The tree paths are read at zero input slew. At 0.33 ns the latest clk_core sink
-moves to 3.212 ns at the slow corner. The view's clk_core tree path covers the
+moves to 3.208 ns at the slow corner. The view's clk_core tree path covers the
 clk_core sinks only. The latest divided-clock sink (the clk_half write clock
-of ``u_bins0`` in ``u_remote2``) lies 0.007 ns beyond the latest clk_core sink
-at the slow corner, less than 0.01 ns without the derate. The limits are
+of ``u_bins0`` in ``u_remote1``) lies 0.001 ns beyond the latest clk_core sink
+at the slow corner. The limits are
 5.1 ns of insertion delay and 0.7 ns of skew. The skew on ratio paths leaves
 out the enables of the clock gates in each partition's bin writer and occasion
 summary, whose clock pins stand above their registers in the tree (up to
-1.006 ns and 0.807 ns early at the slow corner). These enable paths are timed
+0.995 ns and 0.805 ns early at the slow corner). These enable paths are timed
 as usual.
 
-The setup margin at the slow corner is small, and in R26 the estimate misses
-it. The view's minimum period of clk_core, 7.728 ns, is 0.036 ns longer than
-the 7.692 ns period, and flat timing through both levels finds the same
--0.036 ns of setup slack (-0.142 ns in total over four endpoints). It binds on
-a clk_core path inside every partition, from stage 8 of the FFT into the power
-register of the peak search, and not at a port. The worst path in the top,
-from ``u_combiner.bin_sum`` into ``u_combiner.total_imag``, has 0.056 ns. The
-flat hold slack is 0.039 ns at the fast corner, on the clk_half to clk_core
-path from ``u_bin_writer.half_toggle`` to ``u_bin_writer.half_seen`` in
-``u_remote1``. Both figures rest on the scaled parasitics and are estimates.
-Sign-off's own timing of each level found 0.160 ns of setup slack in the
-partition and 0.371 ns in the top at the slow corner.
+The setup margin at the slow corner is small. The slow view is timed with the
+hand-off's slow parasitics, the typical extraction with its capacitance and
+resistance scaled by the kit's corner sets (1.115 and 1.099 in the
+partition), and its minimum period of clk_core, 7.728 ns, is 0.036 ns longer
+than the 7.692 ns period. It binds on a clk_core path inside every partition,
+from stage 8 of the FFT into the power register of the peak search, and not
+at a port. Sign-off scales the capacitance alone (1.12), and flat timing
+through both levels with sign-off's own extraction of each level
+(``make flat-timing``) gives that path +0.089 ns of setup slack at the slow
+corner, and every hold check +0.059 ns or more at the fast corner, on the
+clk_half to clk_core path from ``u_bin_writer.done_len`` into
+``u_corr_sched.blk_len`` in ``u_remote1``. Both sets of parasitics are
+estimates from one typical extraction, and the two figures bracket what a
+chip's own extraction may find. Sign-off's timing of each level found
+0.160 ns of setup slack in the partition and 0.352 ns in the top at the slow
+corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -306,17 +310,17 @@ clock, not from the clock pin. The constraints choose it each time they are
 read, as the register whose clock arrival lies closest to the mean arrival of
 all sinks of that clock in the timing that is loaded. Another corner, set of
 parasitics or tool can therefore choose another register at about the same
-arrival. In R26 the flat timing of the check of the views chose these
+arrival. In R29 the flat timing of the check of the views chose these
 registers, with their late arrivals in ns.
 
-=========== ===================================================================== ===== =========================================================== =====
-Clock       Slow corner                                                           Late  Fast corner                                                 Late
-=========== ===================================================================== ===== =========================================================== =====
-clk_core    ``u_remote2/u_pipe0.u_peak_search.win_im[11]$_DFF_P_``                3.108 ``u_combine_seq.g_window[1].keep_q[4]$_DFF_P_``             1.296
-clk_half    ``u_remote3/u_bin_writer.g_head_buffer[1].g_bin[2].word0[6]$_DFF_P_`` 3.118 ``u_remote3/u_bin_writer.energy0[23]$_DFF_P_``              1.296
-clk_quarter ``u_occ_tracker.g_remote[1].g_slot[0].score_q[13]$_DFF_P_``           3.074 ``u_occ_tracker.g_remote[3].g_slot[0].chan0_q[31]$_DFF_P_`` 1.289
-pclk        ``u_apb_regs.roots_hi[1]$_DFFE_PN0P_``                                0.906 ``u_apb_regs.roots_hi[1]$_DFFE_PN0P_``                      0.378
-=========== ===================================================================== ===== =========================================================== =====
+=========== ========================================================================== ===== ========================================================= =====
+Clock       Slow corner                                                                Late  Fast corner                                               Late
+=========== ========================================================================== ===== ========================================================= =====
+clk_core    ``u_remote2/u_pipe0.u_fft_sdf.g_stage[7].u_stage.mem_wr_data[29]$_DFF_P_`` 3.115 ``u_remote2/u_pipe0.u_peak_search.power[10]$_DFF_P_``     1.303
+clk_half    ``u_remote3/u_bin_writer.done_first1[12]$_DFF_P_``                         3.133 ``u_remote3/u_bin_writer.energy1[24]$_DFF_P_``            1.302
+clk_quarter ``u_remote1/u_peaks.read_data_q[24]$_DFF_P_``                              3.112 ``u_remote2/u_report_reader.g_entry[1].entry[4]$_DFF_P_`` 1.304
+pclk        ``u_apb_regs.roots_lo[5]$_DFFE_PN0P_``                                     0.913 ``u_apb_regs.roots_lo[28]$_DFFE_PN0P_``                   0.384
+=========== ========================================================================== ===== ========================================================= =====
 
 ============== ============ ============ =========== ==================================
 Group          Clock        Budget (ns)  View arcs   Chip multicycle, setup and hold
@@ -340,10 +344,10 @@ because the block's registers on those ports change and sample only on the
 clk_core edges where the divided clock rises, and ``div_sync`` puts the
 chip's divided clocks on the same edges. The budgets hold when the chip's
 registers on the ports are clocked at about the block's own latency, the
-arrival of these registers, 3.07 to 3.12 ns after clk_core and 0.91 ns after
+arrival of these registers, 3.11 to 3.13 ns after clk_core and 0.91 ns after
 pclk (late arrival at the slow corner). A chip with an earlier tree must meet
-the view's hold arcs, read at zero slew up to 2.10 ns after the clk_core edge
-at the west inputs at the slow corner and 0.90 ns at the fast corner.
+the view's hold arcs, read at zero slew up to 2.04 ns after the clk_core edge
+at the west inputs at the slow corner and 0.88 ns at the fast corner.
 
 The views were checked against flat timing through both levels, with each view
 in a wrapper at the budgets above, the chip's clocks at the block's latency
@@ -353,11 +357,11 @@ flat slack, and a positive one is optimism.
 ======== ===== ================= ================ ======================== =======================
 Group    Ports View setup, slow  View hold, fast  View minus flat, setup   View minus flat, hold
 ======== ===== ================= ================ ======================== =======================
-west     220   4.977             0.170            +0.001                   -0.001
-east     55    5.130             0.228            -0.102 to -0.101         -0.043
-reports  50    13.976            0.341            -0.272 to 0.000          -0.097 to 0.000
-APB      85    7.526             0.100            -0.091 to +0.001         -0.040 to +0.001
-div_sync 1     1.435             0.434            0.000                    0.000
+west     220   4.997             0.179            +0.001                   -0.001
+east     55    5.046             0.212            -0.103 to -0.102         -0.043
+reports  50    14.041            0.332            -0.109 to 0.000          -0.043 to 0.000
+APB      85    7.315             0.105            -0.110 to +0.001         -0.038 to +0.001
+div_sync 1     1.612             0.377            0.000                    0.000
 ======== ===== ================= ================ ======================== =======================
 
 On outputs the views are pessimistic by the clock reconvergence credit that
@@ -406,7 +410,7 @@ buffer or a delay cell, beside the pin. The top's check counts the partition
 pin's gate area on every layer and adds the partition's wire up to that cell
 to the top's net, so this wire is kept short. The largest ratio that the
 partition's abstract gives (``ANTENNAMAXAREACAR``) is then 64, on
-``cfg_srs_len[0]``. In R26 the top's route ended with no antenna violation, and
+``cfg_srs_len[0]``. In R29 the top's route ended with no antenna violation, and
 the antenna checks of sign-off passed at both levels.
 
 The block has no diode at its own input pins. A chip wire into an input pin
