@@ -6,16 +6,21 @@ Release 1.1
 
 Release 1.1 is tagged ``v1.1``. It gives the function of release 1.0, bit
 for bit at the block's ports, in fewer cells and a smaller die. It was built
-from a clean checkout of commit c405f97 (run R26) and run again with the
-release bars of the sign-off command (run R27). The partition ``ulc_remote``
-is signed off. The top ``huambo_ulc`` is not: every check passes but its
-mutants, 25 of 30 caught against 85%, which ``signoff/pending`` lists
-(run record R24), and a release run allows nothing open, so the top's
-release run failed on them while the partition's passed. ``signoff lock``
-gives LOCK PASS. Later commits up to the tag change only documents, run
-records, unit benches, the wording of the pending row and CI's proof of the
-final netlist, which goes through the synthesized netlist; CI passed on
-commit 7bf763d (run R28).
+from a clean checkout of commit 76597ce (run R29) and run again with the
+release bars of the sign-off command (run R30). Both levels are signed off:
+SIGNOFF PASS for ``ulc_remote`` and ``huambo_ulc``, with every own script
+passing, flat timing through both levels among them, and ``signoff/pending``
+empty. ``signoff lock`` gives LOCK PASS. The release run of the partition
+passed. That of the top failed on its mutants, because a release run counts
+the twelve locked testbench runs alone, which catch 25 of 30 against 85%;
+with the run ``summary_order`` sign-off catches 26. Later commits up to the
+tag change only documents, run records and the name of the constraints file
+that the flat timing reads. CI passed on commit 984b2f1 (run R31), after
+which only documents and run records change.
+
+The tag first stood on commit 1421da0, the build of R26, whose top was not
+signed off (its mutants and the flat timing were open). It was moved to the
+commit that R29 to R31 describe, whose RTL is the same.
 
 Changes
 ~~~~~~~
@@ -35,6 +40,15 @@ Changes
 * New outlines, derived from the recovered netlists, and memories placed
   clear of the global-routing grid's edges. The partition's Metal4 keeps
   0.05 of its tracks back.
+* The partition's finish stage puts a delay cell in front of each register
+  that captures from another of its clocks with under 0.15 ns of hold
+  slack, for the top's separate clock branches (six in R29).
+* ``make flat-timing`` times both levels flat from sign-off's netlists and
+  parasitics at the slow and fast corners, as part of ``make signoff``.
+* The testbench run ``summary_order``, written from the reference model,
+  makes a remote hold two summaries while a weight formation reads the
+  older one. Sign-off runs it as an extra bench for the top's mutants and
+  coverage.
 * ``make sizes`` counts cells by unit, and ``make units`` runs the unit
   benches with the lockstep benches against release 1.0, which CI runs.
 
@@ -47,7 +61,9 @@ Part                      Version
 RTL                       commit 533f7bf (frozen there, see the
                           specification's RTL freeze section)
 Constraints               commit ff99a2f
-Layout flow and settings  commit c405f97
+Layout flow and settings  commit 3cdb036
+Testbench runs            the twelve locked runs, and ``summary_order`` of
+                          commit 76597ce
 Locked limits             as copied at commit fca4ef2, with the outline goals
 Sign-off command          ``signoff`` 1.6d
 Design tools              the versions in ``tools/README.rst``
@@ -55,54 +71,62 @@ Process kit               IHP SG13G2, as installed under ``$PDK_ROOT``
 ========================= =====================================================
 
 The views are those of release 1.0, built by ``make handoff`` from the
-routed build of R26, and the integration notes describe them.
+routed build of R29, and the integration notes describe them.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
 
 Release 1.0's figures are of its clean build R22 (commit 798b633, the same
-RTL as the tag), release 1.1's of R26. The README's table of targets gives
+RTL as the tag), release 1.1's of R29. The README's table of targets gives
 each with its limit.
 
 =============================== ============ ============ ============ ============
 Figure                          Partition    Partition    Top          Top
                                 1.0          1.1          1.0          1.1
 =============================== ============ ============ ============ ============
-Sign-off verdict                PASS         PASS         PASS         OPEN
+Sign-off verdict                PASS         PASS         PASS         PASS
 Release run verdict             PASS         PASS         PASS         FAIL
 Synthesized cells               45,249       35,702       34,438       26,145
-Placed cells                    53,133       43,266       40,609       34,563
+Placed cells                    53,133       43,272       40,609       34,057
 Die (um)                        2633.76 x    2550.72 x    3026.88 x    2951.52 x
                                 873.18       850.50       3632.16      3541.44
 Die area (um²)                  2,299,747    2,169,387    10,994,112   10,452,631
-Setup slack, slow corner        +0.246 ns    +0.160 ns    +0.562 ns    +0.371 ns
-Hold slack, fast corner         +0.077 ns    +0.095 ns    +0.101 ns    +0.102 ns
-Power, workload, typical        67.3 mW      58.5 mW      284.6 mW     244.5 mW
-Static IR drop, worst rail      0.060%       0.044%       0.156%       0.283%
-Mutants, all / control          27 / 15      28 / 16      26 / 17      25 / 19
-Latest clock sink, flat, slow   n/a          n/a          3.363 ns     3.279 ns
-Skew, domain / ratio, flat      n/a          n/a          0.554 /      0.495 /
-                                                          0.246 ns     0.158 ns
+Setup slack, slow corner        +0.246 ns    +0.160 ns    +0.562 ns    +0.352 ns
+Hold slack, fast corner         +0.077 ns    +0.095 ns    +0.101 ns    +0.107 ns
+Flat setup / hold, both levels  n/a          n/a          n/a          +0.089 /
+                                                                       +0.059 ns
+Power, workload, typical        67.3 mW      58.5 mW      284.6 mW     244.4 mW
+Static IR drop, worst rail      0.060%       0.044%       0.156%       0.267%
+Mutants, all / control          27 / 15      28 / 16      26 / 17      26 / 19
+Latest clock sink, flat, slow   n/a          n/a          3.363 ns     3.272 ns
+Skew, domain / ratio, flat      n/a          n/a          0.554 /      0.487 /
+                                                          0.246 ns     0.165 ns
 Egress latency, bench           4,096        4,096        4,096        4,096
 Congested gcells before routing 0            0            0            0
 =============================== ============ ============ ============ ============
 
 The top's power counts its partitions. Cells by unit are in the
-specification's Size section.
+specification's Size section. The flat timing check did not exist for
+release 1.0.
 
 Open items
 ~~~~~~~~~~
 
-* The top's mutants, 25 of 30 against 85%, listed in ``signoff/pending``.
-  Survivor 7 is new; the locked testbench does not make the state in which
-  it acts, and the unit and block-level lockstep benches catch it (R24).
-* Flat timing through both levels, from the typical extraction scaled to
-  the slow corner, finds −0.036 ns on four paths inside the partitions, and
-  the top's slow timing view a minimum period of 7.728 ns; sign-off's own
-  extraction gives +0.160 and +0.371 ns (R26).
+* The release run of the top fails on its mutants (25 of 30 by the twelve
+  locked runs). Survivors 0, 1, 14 and 27 are of the kinds that R20
+  explains (R29, R30).
+* The run ``summary_order`` reaches its state through the RTL's summary
+  latencies, which the model does not track (R29).
+* The top's column has little routing margin where about 1,000 nets cross
+  it, and a change of the partition's timing views moves its placement
+  (R29).
+* The top's slow timing view, timed with the hand-off's scaled parasitics,
+  gives a minimum clk_core period of 7.728 ns; flat timing with sign-off's
+  extraction gives +0.089 ns at 7.692 ns (R29).
 * The occasion tracker's strict lockstep run is a listed difference (R24).
-* The flow's own IR drop analysis rose to 3.03% in the partition with
-  default activity, untraced; sign-off gives 0.044% (R26).
+* The flow's own IR drop analysis reads 3.03% in the partition with default
+  activity, in patches of the logic between the memory rows; sign-off gives
+  0.044% (R29).
 * The open items of release 1.0 below still hold, but the global-route
   overflow, which R21 closed.
 

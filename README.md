@@ -15,22 +15,21 @@ last bin.
 ## Sign-off status
 
 Release 1.1 is the commit tagged `v1.1`. Its RTL, constraints, layout flow,
-sign-off configurations and locked limits are those of commit c405f97, which
-one `make signoff` built from a clean checkout to GDS (run R26). The
-partition `ulc_remote` is signed off: SIGNOFF PASS. The top `huambo_ulc` is
-**not signed off**: SIGNOFF OPEN, with every check passing but its mutants,
-25 of 30 caught against 85%, which `signoff/pending` lists with its reason
-(run record R24). Every own script of `make signoff` passed (scan shift
-through every chain, four-state reset simulation, floorplan check, flat clock
-report, check of the timing views, phase bench). The release runs of R27
-(`make release`) gave SIGNOFF PASS for the partition and SIGNOFF FAIL for
-the top on the same mutants, since a release run allows nothing open.
-`signoff lock` gives LOCK PASS. The commits after c405f97 change only
-documents, run records, unit benches, the wording of the pending row and
-CI's proof of the final netlist, which now goes through the synthesized
-netlist (R28). CI (`.ci/run`, run R28) passed 8 of 8 steps in 21.9 minutes
-on commit 7bf763d. What is open is listed under [Open items](#open-items)
-below.
+sign-off configurations and locked limits are those of commit 76597ce, which
+one `make signoff` built from a clean checkout to GDS (run R29). Both levels
+are signed off: SIGNOFF PASS for `ulc_remote` and for `huambo_ulc`, and
+every own script of `make signoff` passed (scan shift through every chain,
+four-state reset simulation, floorplan check, flat clock report, check of
+the timing views, flat timing through both levels, phase bench).
+`signoff lock` gives LOCK PASS, and `signoff/pending` is empty. The release
+runs of R30 (`make release`) gave SIGNOFF PASS for the partition and SIGNOFF
+FAIL for the top on its mutants, because a release run counts the twelve
+locked testbench runs alone, which catch 25 of 30 against 85%; sign-off's
+normal run adds the run `summary_order` and catches 26.
+The commits after 76597ce change only documents, run records and the name
+of the constraints file that the flat timing reads (the same content).
+CI (`.ci/run`, run R31) passed 8 of 8 steps in 21.5 minutes on commit
+984b2f1. What is open is listed under [Open items](#open-items) below.
 
 ## Release 1.1: area recovery
 
@@ -38,14 +37,14 @@ Release 1.1 gives the function of release 1.0, bit for bit at the block's
 ports, in fewer cells and a smaller die. The aim was 20% fewer synthesized
 cells at each level. Both levels meet it:
 
-| Figure (sign-off) | Partition 1.0 (R22) | Partition 1.1 (R26) | Top 1.0 (R22) | Top 1.1 (R26) |
+| Figure (sign-off) | Partition 1.0 (R22) | Partition 1.1 (R29) | Top 1.0 (R22) | Top 1.1 (R29) |
 |---|---|---|---|---|
 | Synthesized cells (aim) | 45,249 | 35,702 (≤ 36,200) | 34,438 | 26,145 (≤ 27,550) |
-| Placed cells | 53,133 | 43,266 | 40,609 | 34,563 |
+| Placed cells | 53,133 | 43,272 | 40,609 | 34,057 |
 | Die | 2633.76 x 873.18 um | 2550.72 x 850.50 um | 3026.88 x 3632.16 um | 2951.52 x 3541.44 um |
 | Die area | 2,299,747 um² | 2,169,387 um² | 10,994,112 um² | 10,452,631 um² |
-| Setup / hold slack | +0.246 / +0.077 ns | +0.160 / +0.095 ns | +0.562 / +0.101 ns | +0.371 / +0.102 ns |
-| Workload power, typical | 67.3 mW | 58.5 mW | 284.6 mW | 244.5 mW |
+| Setup / hold slack | +0.246 / +0.077 ns | +0.160 / +0.095 ns | +0.562 / +0.101 ns | +0.352 / +0.107 ns |
+| Workload power, typical | 67.3 mW | 58.5 mW | 284.6 mW | 244.4 mW |
 
 The top's power counts its partitions. Registers that load together are
 clocked through one clock gate each, the IFFT's twiddles take three real
@@ -57,7 +56,7 @@ after). Each changed unit is compared with its RTL of commit a94c277 by a
 lockstep bench (`make units`), and the whole block is compared with the
 block of a94c277 under random traffic at every port. The RTL is frozen at
 commit 533f7bf, and both outlines are derived from the recovered netlists
-(specification, section Floorplan). Run records R24 to R27 hold the
+(specification, section Floorplan). Run records R24 to R30 hold the
 figures, and the release notes (`doc/release_notes.rst`) the views and open
 items.
 
@@ -69,23 +68,24 @@ also with `--release`. The release notes describe it as it was.
 
 ## Targets and results
 
-Every figure is from run R26 (commit c405f97) unless another run is named;
+Every figure is from run R29 (commit 76597ce) unless another run is named;
 records are in `runs/`. "Sign-off" marks a figure from the `signoff`
-command's report; "flat" marks the clock report or the check of the timing
-views, which time both levels flat, from the typical extraction scaled to
+command's report; "flat timing" marks the own check that times both levels
+flat from sign-off's netlists and parasitics; "flat" alone marks the clock
+report, which times both levels flat from the typical extraction scaled to
 each corner; the others come from the project's own scripts.
 
 | Target | Required | Partition `ulc_remote` | Top `huambo_ulc` |
 |---|---|---|---|
-| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.160 ns (sign-off) | setup +0.371 ns (sign-off); flat −0.036 ns on four paths inside the partitions (open, see below) |
-| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.095 ns (sign-off) | +0.102 ns (sign-off); flat +0.039 ns |
-| Insertion delay, clock pin to any sink | ≤ 5.1 ns through both levels | 1.632 ns, mean arrival of clk_core, the latest clock (sign-off) | 3.279 ns latest sink, slow corner (flat) |
-| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.192 ns (sign-off) | 0.495 ns within clk_core with its memory clock pins, 0.158 ns on ratio paths (flat). The two divider flip-flops sit at the clk_core root by design and are left out; sign-off's `clock_skew_ns` of 2.91 ns counts them |
+| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.160 ns (sign-off) | setup +0.352 ns (sign-off); +0.089 ns through both levels (flat timing) |
+| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.095 ns (sign-off) | +0.107 ns (sign-off); +0.059 ns through both levels (flat timing) |
+| Insertion delay, clock pin to any sink | ≤ 5.1 ns through both levels | 1.632 ns, mean arrival of clk_core, the latest clock (sign-off) | 3.272 ns latest sink, slow corner (flat) |
+| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.192 ns (sign-off) | 0.487 ns within clk_core with its memory clock pins, 0.165 ns on ratio paths (flat). The two divider flip-flops sit at the clk_core root by design and are left out; sign-off's `clock_skew_ns` of 2.90 ns counts them |
 | Partition starting utilization | 62% | 61.76% | n/a |
 | Channels | ≤ 40 um | 20 um | 22.68 um between partitions |
 | Outline | 1.2 times as tall as wide; frozen | 2550.72 x 850.50 um | 2951.52 x 3541.44 um (1.20) |
 | Die area goal | ≤ 2,300,000 um², ≤ 11,000,000 um² | 2,169,387 um² (sign-off) | 10,452,631 um² (sign-off) |
-| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.044% (sign-off) | 0.283% (sign-off) |
+| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.044% (sign-off) | 0.267% (sign-off) |
 | Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top; release 1.1 at most 36,200 and 27,550 | 35,702 synthesized, one pipeline | 26,145 synthesized |
 | Throughput | one occasion in 2,048 core cycles | 2,048 (`occasion_cycles`, sign-off bench) | 2,048 |
 | Egress latency | exactly 4,096 core cycles | | 4,096 in every run (sign-off bench) |
@@ -94,61 +94,62 @@ each corner; the others come from the project's own scripts.
 | DRC, LVS | clean | clean (sign-off) | clean (sign-off) |
 | Antennas | no violation | none (sign-off) | none (sign-off and the flow check) |
 | Global-route overflow before detailed routing | none | 0 congested gcells | 0 congested gcells |
-| Mutants, all / control | 85% / 70% | 28 of 30, 16 of 20 (sign-off) | 25 of 30 (open), 19 of 20 (sign-off) |
+| Mutants, all / control | 85% / 70% | 28 of 30, 16 of 20 (sign-off) | 26 of 30, 19 of 20 (sign-off, with the run `summary_order`); 25 of 30 by the twelve runs alone, which a release counts |
 
 ### Exit criteria
 
-All four were run on the same clean build, run R26 of commit c405f97, with
-the release runs R27.
+All four were run on the same clean build, run R29 of commit 76597ce, with
+the release runs R30.
 
 | Exit criterion | Result | Run |
 |---|---|---|
-| Sign-off at the partition and the top | partition SIGNOFF PASS, also with `--release`; top SIGNOFF OPEN (mutants 25 of 30, listed) and FAIL with `--release`, so **not met at the top** | R26, R27 |
-| clk_half and clk_quarter rise on the same clk_core edge in every partition after `div_sync` | edge 14 in all four partitions and every fourth edge after, in an RTL simulation of the whole block (phase bench) | R26 |
-| Ratio-path skew in the clock report | at most 0.158 ns slow and 0.064 ns fast, against 0.7 ns | R26 |
-| Egress latency of 4,096 cycles and at most 11 cycles from SRAM read to east register | 4,096 in every testbench run (least and greatest, sign-off bench); 9 cycles on each bin memory (phase bench) | R26 |
+| Sign-off at the partition and the top | SIGNOFF PASS at both levels; with `--release` PASS for the partition and FAIL for the top on its mutants (25 of 30 by the twelve locked runs), so **not met at a release of the top** | R29, R30 |
+| clk_half and clk_quarter rise on the same clk_core edge in every partition after `div_sync` | edge 14 in all four partitions and every fourth edge after, in an RTL simulation of the whole block (phase bench) | R29 |
+| Ratio-path skew in the clock report | at most 0.165 ns slow and 0.062 ns fast, against 0.7 ns | R29 |
+| Egress latency of 4,096 cycles and at most 11 cycles from SRAM read to east register | 4,096 in every testbench run (least and greatest, sign-off bench); 9 cycles on each bin memory (phase bench) | R29 |
 
 ### Open items
 
-* The top's mutants: sign-off caught 25 of 30 against 85% (and 19 of 20
-  control mutants), listed in `signoff/pending`. Survivors 0, 1, 14 and 27
-  are of the kinds that R20 explains. Survivor 7, the pick of the newer of
-  two matching summaries inverted in the occasion tracker, acts only when a
-  remote holds two valid summaries and the older matches the occasion being
-  formed, which the locked testbench's traffic never makes. The tracker's
-  unit benches and the block-level lockstep bench catch it; whether traffic
-  within the specification's rules alone can make that state was not
-  settled (R24). The partition caught 28 of 30 and 16 of 20; its survivors
-  are of the kinds that R20 explains.
-* Flat timing through both levels finds −0.036 ns of setup slack at the
-  slow corner on four paths, one in each partition, from IFFT stage 8 into
-  the peak search's power register, and the top's slow timing view gives a
-  minimum clk_core period of 7.728 ns. Both rest on the typical extraction
-  scaled to the slow corner, an estimate. Sign-off's own extraction gives
-  the partition +0.160 ns and the top +0.371 ns, and no own script judges
-  flat setup slack (R26).
+* The release run of the top fails on its mutants (R30). Sign-off caught
+  26 of 30 in R29 with the run `summary_order`, which sign-off adds as an
+  extra bench, but a release run counts the twelve locked runs alone, which
+  catch 25 of 30 against 85%. Only a change of the locked testbench could
+  change that. The survivors 0, 1, 14 and 27 are of the kinds that R20
+  explains (a never-reset position and pipeline clock enable, the test-mode
+  reset bypass and clock mux).
+* The run `summary_order` makes its state (a remote holding two summaries
+  while a formation reads the older one) only through the RTL's summary
+  latencies, which the reference model does not track, so a later change of
+  those latencies could lose the state with no failing check (R29).
+* The top's column has little routing margin at y = 1,200 to 1,230 um,
+  where about 1,000 nets cross. A change of the partition's timing views
+  moves the top's placement, and a partition rebuilt with more hold margin
+  left 1 to 7 congested gcells there in four trials (R29). The build of
+  record has none.
 * The occasion tracker's weight outputs differ from those of release 1.0
   while a set is scaled, where no readout reads them, so its strict lockstep
   run is a listed difference in `make units` (R24).
 * The partition's own timing views, which the top's layout read, are written
   from the typical extraction at every corner, and the hand-off's slow and
   fast parasitics are the typical extraction scaled; views and figures that
-  rest on them are estimates (integration notes, Hand-off views).
+  rest on them are estimates (integration notes, Hand-off views). The flat
+  timing check reads sign-off's extraction instead.
 * The clock report leaves the clock-gate enable pairs out of the ratio-path
-  skew (up to 1.006 ns at the slow corner in R26); they are timed as ordinary paths.
+  skew (up to 0.995 ns at the slow corner in R29); they are timed as ordinary paths.
 * The four-state runs start the dividers with a `div_sync` while `rst_n` is
   low; a start from an unknown divider phase is not covered (R15).
 * Sign-off's antenna check reads the layout flat. The flow check's stricter
   reading of the partition's pins, which found the violation of R17, is the
   project's own.
 * The equivalence of the final netlist with the RTL rests partly on random
-  cycles (423 of 5,085 registers in the partition and 131 of 3,941 in the top
-  are not proved but simulated), as sign-off's `rtl` check reports.
+  cycles (423 of 17,638 compare points in the partition and 132 of 12,721 in
+  the top), as sign-off's `rtl` check reports (R29).
 * The flow's own IR drop analysis, with default activity, reads 2.82% on
-  VDD and 3.03% on VSS in the partition of R26 (0.77% and 0.91% in R22),
-  against sign-off's 0.044% with the workload's activity. R14 gives the
-  reasons for the gap of release 1.0; the rise in release 1.1 was not traced
-  (floorplan manual, Power grid).
+  VDD and 3.03% on VSS in the partition (0.77% and 0.91% in R22), against
+  sign-off's 0.044% with the workload's activity. The worst points lie in
+  the logic between the memory rows, where the grid is the same as
+  elsewhere; that they follow the density of the arithmetic was not
+  confirmed (floorplan manual, Power grid; R29).
 * Pin positions are placed by the flow from each build's netlist and are
   not frozen with the outline: the top's west pins moved by up to 15.12 um
   between the builds of R25 and R26.
@@ -167,12 +168,13 @@ generated file and may be a link to a cache folder.
 | `make synth` | synthesis of both levels |
 | `make sizes` | cells, area and registers of every unit, from a synthesis that keeps the hierarchy |
 | `make units` | the unit benches, among them the lockstep benches that compare each unit of the area recovery and the whole block with the RTL of release 1.0 (about six minutes) |
-| `make bench` | the twelve testbench runs in the simulator |
+| `make bench` | the twelve testbench runs in the simulator, and the run `summary_order` |
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to GDS, stage by stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off views, then the whole sign-off and the project's own scripts (about an hour) |
 | `make handoff` | the hand-off views of a routed build, with the clock report and the check of the timing views |
+| `make flat-timing` | setup and hold through both levels at the slow and fast corners, from the netlists and parasitics of both levels' sign-off runs |
 | `make release` | the release runs of both levels on the build that `make signoff` left; they empty `build/signoff/NAME`, so copy the normal runs' folders aside first |
-| `python3 model/cases.py --out tests/cases` | regenerates the testbench's case files from the reference model |
+| `python3 model/cases.py --out tests/cases` | regenerates the testbench's case files from the reference model (`tests/extra/summary_order.py` the file of the run `summary_order`) |
 
 ## Layout of the repository
 
