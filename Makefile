@@ -88,6 +88,19 @@ bench:
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
+# The run summary_order reaches its state through the RTL's summary
+# latencies, which the model does not track, so this counts inside the
+# occasion tracker the formations that read a remote's older summary.
+SUMMARY_STATE_TEST ?= summary_order
+.PHONY: summary-state
+summary-state:
+	@mkdir -p $(BENCH_DIR)
+	@$(call simulate,summary_state_tb,$(TOP_RTL) $(BENCH_FILES) tests/extra/summary_state_tb.sv,+test=$(SUMMARY_STATE_TEST) +period_ns=$(FIRST_PERIOD)) \
+	  > $(BENCH_DIR)/summary_state.log 2>&1; status=$$?; \
+	  grep -E '^(BENCH|SUMMARY STATE)' $(BENCH_DIR)/summary_state.log | tail -3; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(BENCH_DIR)/summary_state.log \
+	    && grep -q '^SUMMARY STATE PASS' $(BENCH_DIR)/summary_state.log
+
 # sign-off runs: $(call signoff_run,CONFIG,OPTIONS,OUT_DIR) passes on SIGNOFF
 # PASS, OPEN or PARTIAL, and prints the failed and open items and the verdict
 SIGNOFF_JOBS ?= 4
@@ -277,6 +290,7 @@ ci-model:
 	python3 model/test_model.py
 	python3 model/cases.py --check --out tests/cases
 	python3 tests/extra/summary_order.py --check
+	$(MAKE) --no-print-directory summary-state
 	$(MAKE) --no-print-directory phase
 
 # divided clocks on one clk_core edge in every partition, and the bin path
