@@ -614,7 +614,10 @@ Its three pairs of a PRACH and an SRS occasion, 2,196 to 2,430 clk_core
 cycles apart on each port, make a remote hold both of its summaries at once,
 and each weight formation then reads the older of the two. The twelve runs
 never make that state. Its case file comes from the same model by a
-generator of its own (``tests/extra/summary_order.py``).
+generator of its own (``tests/extra/summary_order.py``). The model does not
+track the summary latencies that make the state, so ``make summary-state``
+runs the same case with a monitor inside the occasion tracker and fails
+unless 8 formations of a remote read its older summary.
 
 The bin path depth, from the memory read of a combine read to the east
 register, and the phase of the divided clocks in every partition after

@@ -119,8 +119,10 @@ the release runs R30.
   reset bypass and clock mux).
 * The run `summary_order` makes its state (a remote holding two summaries
   while a formation reads the older one) only through the RTL's summary
-  latencies, which the reference model does not track, so a later change of
-  those latencies could lose the state with no failing check (R29).
+  latencies, which the reference model does not track. `make summary-state`,
+  part of CI's model step since commit 3b41c57, counts those reads inside
+  the occasion tracker and fails under the 8 that the run is written for; it
+  was not part of R29 to R31.
 * The top's column has little routing margin at y = 1,200 to 1,230 um,
   where about 1,000 nets cross. A change of the partition's timing views
   moves the top's placement, and a partition rebuilt with more hold margin
