@@ -26,8 +26,9 @@ runs of R30 (`make release`) gave SIGNOFF PASS for the partition and SIGNOFF
 FAIL for the top on its mutants, because a release run counts the twelve
 locked testbench runs alone, which catch 25 of 30 against 85%; sign-off's
 normal run adds the run `summary_order` and catches 26.
-The commits after 76597ce change only documents, run records and the name
-of the constraints file that the flat timing reads (the same content).
+The commits after 76597ce change only documents, run records, the name
+of the constraints file that the flat timing reads (the same content) and,
+after the tag, a check of the run `summary_order` in CI.
 CI (`.ci/run`, run R31) passed 8 of 8 steps in 21.5 minutes on commit
 984b2f1. What is open is listed under [Open items](#open-items) below.
 
@@ -174,6 +175,7 @@ generated file and may be a link to a cache folder.
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to GDS, stage by stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off views, then the whole sign-off and the project's own scripts (about an hour) |
 | `make handoff` | the hand-off views of a routed build, with the clock report and the check of the timing views |
+| `make summary-state` | the run `summary_order` with a monitor that counts the formations reading a remote's older summary |
 | `make flat-timing` | setup and hold through both levels at the slow and fast corners, from the netlists and parasitics of both levels' sign-off runs |
 | `make release` | the release runs of both levels on the build that `make signoff` left; they empty `build/signoff/NAME`, so copy the normal runs' folders aside first |
 | `python3 model/cases.py --out tests/cases` | regenerates the testbench's case files from the reference model (`tests/extra/summary_order.py` the file of the run `summary_order`) |
