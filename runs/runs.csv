@@ -44,3 +44,4 @@ R29,76597ce,huambo_ulc,sign-off PASS (clean build; flat timing +0.089 / +0.059),
 R30,76597ce,ulc_remote,release PASS,+0.160,0.0,+0.095,0,0,690914,r30_release.rst
 R30,76597ce,huambo_ulc,release FAIL (mutants by the twelve locked runs),+0.352,0.0,+0.107,0,0,543787,r30_release.rst
 R31,984b2f1,both,CI (make ci) 8 of 8 passed,+0.139 / +0.224,0.0,+0.085 / +0.093,0,0,n/a,r31_ci_984b2f1.rst
+R32,bb96278,both,CI (make ci) 8 of 8 passed,+0.139 / +0.224,0.0,+0.085 / +0.093,0,0,n/a,r32_ci_bb96278.rst

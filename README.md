@@ -29,8 +29,9 @@ normal run adds the run `summary_order` and catches 26.
 The commits after 76597ce change only documents, run records, the name
 of the constraints file that the flat timing reads (the same content) and,
 after the tag, a check of the run `summary_order` in CI.
-CI (`.ci/run`, run R31) passed 8 of 8 steps in 21.5 minutes on commit
-984b2f1. What is open is listed under [Open items](#open-items) below.
+CI (`.ci/run`) passed 8 of 8 steps in 21.5 minutes on commit 984b2f1
+(run R31) and in 20.5 minutes on commit bb96278, with that check (run R32).
+What is open is listed under [Open items](#open-items) below.
 
 ## Release 1.1: area recovery
 
