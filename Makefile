@@ -69,9 +69,10 @@ early-top: $(huambo_ulc.NETLIST)
 	signoff run signoff/huambo_ulc.toml --early $(call early_view,huambo_ulc)
 
 # the testbench on the RTL, one run for each test, as sign-off runs it, and
-# the run that the top's sign-off adds for the mutants and coverage
+# the run presetn_commit, which sign-off leaves out since its runs are at
+# most twelve
 BENCH_DIR ?= $(BUILD_DIR)/bench
-EXTRA_BENCH_TESTS := summary_order
+EXTRA_BENCH_TESTS := presetn_commit
 bench:
 	@mkdir -p $(BENCH_DIR)
 	@failed=""; \
@@ -291,6 +292,7 @@ ci-model:
 	python3 model/cases.py --check --out tests/cases
 	python3 tests/extra/summary_order.py --check
 	$(MAKE) --no-print-directory summary-state
+	$(MAKE) --no-print-directory bench BENCH_TESTS=
 	$(MAKE) --no-print-directory phase
 
 # divided clocks on one clk_core edge in every partition, and the bin path

@@ -74,7 +74,7 @@
       "+test=late_remote",
       "+test=slots",
       "+test=commits",
-      "+test=presetn_commit",
+      "+test=summary_order",
       "+test=framing",
       "+test=reports",
       "+test=spacing",

@@ -600,7 +600,8 @@ late_remote     a remote's block late three times in a row, then on time
 slots           a block spread over more than 768 cycles, and one that finds no
                 free slot
 commits         commits at random times during traffic
-presetn_commit  ``presetn`` at each step of a commit
+summary_order   a remote holding its PRACH and SRS summaries at once, and
+                formations that read the older of the two
 framing         tag changes, early ends, SRS lengths, refused APB writes
 reports         report backpressure and dropped reports
 spacing         different tags on different ports, closer than the spacing rule
@@ -608,16 +609,20 @@ weights         channel phases that cancel with real weights, three weight sets
 reset_open      blocks right after an ``rst_n`` release, divided clock phase
 =============== ===============================================================
 
-One more run, ``summary_order``, counts for the top's mutants and coverage
-but is not among the twelve sign-off runs, so a release run leaves it out.
-Its three pairs of a PRACH and an SRS occasion, 2,196 to 2,430 clk_core
-cycles apart on each port, make a remote hold both of its summaries at once,
-and each weight formation then reads the older of the two. The twelve runs
-never make that state. Its case file comes from the same model by a
-generator of its own (``tests/extra/summary_order.py``). The model does not
-track the summary latencies that make the state, so ``make summary-state``
-runs the same case with a monitor inside the occasion tracker and fails
-unless 8 formations of a remote read its older summary.
+In the three pairs of a PRACH and an SRS occasion of ``summary_order``,
+2,196 to 2,430 clk_core cycles apart on each port, a remote holds both of its
+summaries at once, and each weight formation then reads the older of the
+two. No other run makes that state. Its case file comes from the same model
+by a generator of its own (``tests/extra/summary_order.py``). The model does
+not track the summary latencies that make the state, so ``make
+summary-state`` runs the same case with a monitor inside the occasion tracker
+and fails unless 8 formations of a remote read its older summary.
+
+Sign-off takes twelve runs at most. The run ``presetn_commit`` (``presetn``
+at each step of a commit) is therefore run by ``make bench`` and CI but not
+by sign-off. Without it the eleven other runs and ``summary_order`` reach the
+same line and branch coverage and catch the same mutants at both levels as
+the twelve runs with ``presetn_commit`` (run record R33).
 
 The bin path depth, from the memory read of a combine read to the east
 register, and the phase of the divided clocks in every partition after
@@ -634,6 +639,7 @@ the lockstep benches that compare each changed unit with its earlier RTL
 (run record R24). The top's mutant run caught 25 of 30 mutants against 85%,
 and the run ``summary_order`` (see Verification), added after the freeze
 without a change of the RTL, catches the sixth, 26 of 30 (run record R29).
+It is one of the twelve sign-off runs since run record R33.
 Commit 533f7bf writes the registers of
 the gated groups as variables of their own generate blocks, which sign-off's
 rtl check could not read otherwise (run record R25), and leaves the logic

@@ -85,12 +85,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flip-flops and stitches the chains after placement"
-
-# A remote can hold its PRACH summary and the SRS summary of its next block
-# at once, and a formation then reads the older of the two. The twelve runs
-# never make that state, so this run adds it for the mutants and coverage
-# (not at a release, where only the twelve count).
-[[extra_bench]]
-top = "huambo_ulc_tb"
-files = ["tb/huambo_ulc_tb.sv"]
-plusargs = ["+test=summary_order"]

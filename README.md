@@ -172,7 +172,7 @@ generated file and may be a link to a cache folder.
 | `make synth` | synthesis of both levels |
 | `make sizes` | cells, area and registers of every unit, from a synthesis that keeps the hierarchy |
 | `make units` | the unit benches, among them the lockstep benches that compare each unit of the area recovery and the whole block with the RTL of release 1.0 (about six minutes) |
-| `make bench` | the twelve testbench runs in the simulator, and the run `summary_order` |
+| `make bench` | the twelve sign-off runs of the testbench in the simulator, and the run `presetn_commit` |
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to GDS, stage by stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off views, then the whole sign-off and the project's own scripts (about an hour) |
 | `make handoff` | the hand-off views of a routed build, with the clock report and the check of the timing views |
