@@ -90,6 +90,18 @@ apart, where the top's clock trunks end. Every other port meets a buffer
 before any logic, except the test controls, which are constant in each
 mode.
 
+Pin positions are frozen with the outline. Each level has a pin file
+(``flow/ulc_remote/pins.csv`` and ``flow/huambo_ulc/pins.csv``) that holds
+the layer, edge, order, centre and size of every signal pin as the
+floorplans of run R29 (commit 76597ce) placed them, and the floorplan stage
+places every pin from it, so that a new netlist or new partition views move
+no pin. A port without an entry, an entry without a port or a pin off its
+layer's tracks stops the floorplan, and so does a partition pin in a stretch
+of edge that the memories close (the west edge level with the bin memories
+and the east edge level with the peaks memory). The floorplan check compares every
+placed pin with its file. ``make pin-files`` writes both files from a build,
+and Huambo-ULC pin positions lists every pin of both levels.
+
 Top
 ---
 
@@ -132,7 +144,9 @@ carry a bus along the edge. The report and APB pins (``rpt_*``, ``apb_*``,
 ``pclk``, ``presetn``) are on the north edge above the column. ``clk_core`` is
 at the middle of the east edge, beside the clock and reset unit, and every
 other pin is on the east edge. As in the partition, every signal port except
-the test controls meets a buffer first.
+the test controls meets a buffer first. The top's pin file holds these
+positions, and the floorplan stops if a west pin in it is not level with its
+partition's pin or not on the same layer.
 
 The clock dividers and test muxes of ``crg`` are fixed 40 um inside the
 east core edge, in the rows nearest the ``clk_core`` pin, before placement,

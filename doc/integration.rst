@@ -116,6 +116,12 @@ east  Metal3 96   y = 20.58 to 3492.30           ``clk_core`` at mid-height (y =
                                                  ``scan_out``
 ===== ====== ==== ============================== ==============================================
 
+The pin positions are frozen. The floorplan of each level places every signal
+pin from its pin file (``flow/huambo_ulc/pins.csv`` for the block and
+``flow/ulc_remote/pins.csv`` for the partition), written from the floorplans
+of run R29, so a rebuild of either level moves no pin. Huambo-ULC pin
+positions lists every pin of both levels with its layer, centre and size.
+
 The block's abstract (``huambo_ulc.lef``) obstructs the whole outline on
 every layer from Metal1 to TopMetal2, over the pins and the supply straps as
 well. The chip routes nothing across the block and reaches each signal pin

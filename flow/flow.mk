@@ -132,7 +132,7 @@ level_env = FLOW_DIR=$(abspath $(FLOW_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) NUM_COR
 # Inputs of each stage besides the previous stage's key, which carries all
 # earlier inputs. Settings that every stage reads belong to the floorplan.
 stage_files.floorplan = $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/stage.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
-  $(FLOW_DIR)/$(1)/power.tcl $($(1).NETLIST) $($(1).SDC)
+  $(FLOW_DIR)/$(1)/power.tcl $(FLOW_DIR)/common/pins.tcl $(FLOW_DIR)/$(1)/pins.csv $($(1).NETLIST) $($(1).SDC)
 stage_files.place = $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.cts = $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.route = $(FLOW_DIR)/$(1)/route.tcl
@@ -228,6 +228,16 @@ $(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: $(BUILD_DIR)/%/
 	@env $(call level_env,$*) $(VIEWER) $(abspath $(FLOW_DIR))/scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/$*/reports/check_floorplan.log 2>&1; status=$$?; \
 	  cat $(BUILD_DIR)/$*/reports/check_floorplan.log; exit $$status
+
+# The pin files of both levels are written from the floorplans of a build,
+# which PIN_SOURCE names for their first line (run and commit), and the pin
+# table from the files.
+.PHONY: pin-files pin-table
+pin-files:
+	@test -n "$(PIN_SOURCE)" || { echo "pin-files: PIN_SOURCE must name the build, as in 'run R29 (commit 76597ce)'"; exit 1; }
+	@cd $(FLOW_ROOT) && python3 flow/scripts/pin_files.py --build $(BUILD_DIR) --source '$(PIN_SOURCE)'
+pin-table:
+	@cd $(FLOW_ROOT) && python3 flow/scripts/pin_files.py
 
 define picture_run
 .PHONY: picture-$(1)-$(2)

@@ -111,42 +111,54 @@ foreach row [$block getRows] {
 puts "floorplan: $cut rows cut at the channels"
 
 # pins
-# Each west pin stands level with its partition's own pin, on the same
+# Every signal pin is placed from the pin file, so that a new netlist or new
+# partition views move none of them. The report and APB pins sit on the
+# north edge above the column, and the rest on the east edge with clk_core
+# at its middle, beside crg.
+source $::env(FLOW_DIR)/common/pins.tcl
+set pin_file [pin_file_path $design]
+set pins [read_pin_file $pin_file]
+
+# Each west pin must stand level with its partition's own pin, on the same
 # layer, so that it meets its buffer in the strip and the partition pin on a
 # straight line. The partition covers its whole area on every layer, so the
-# strip cannot carry the west bus along the edge. The report and APB pins sit
-# on the north edge above the column, and the rest on the east edge with
-# clk_core at its middle, beside crg.
-foreach inst $remotes index {0 1 2 3} {
-  foreach port [get_ports "west${index}_*"] {
-    set name [get_property $port name]
-    set iterm [$inst findITerm [string map [list "west${index}_" west_] $name]]
-    if {$iterm eq "NULL"} {
-      error "$name has no partition pin to face"
-    }
-    set box [$iterm getBBox]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
-    place_pin -pin_name $name -layer Metal3 -location [list 0 $y] -pin_size $size -force_to_die_boundary
-  }
-}
-set north {}
-set east {}
-foreach port [get_ports *] {
-  set name [get_property $port name]
-  if {[string match west* $name]} {
+# strip cannot carry the west bus along the edge.
+set askew {}
+set west 0
+dict for {name entry} $pins {
+  set on_west [expr {[dict get $entry x] < 1}]
+  if {!$on_west && ![string match west* $name]} {
     continue
   }
-  if {[string match rpt_* $name] || [string match apb_* $name] || $name in {pclk presetn}} {
-    lappend north $port
-  } else {
-    lappend east $port
+  incr west
+  if {![regexp {^west([0-3])_(.*)$} $name -> index bit] || !$on_west} {
+    lappend askew "$name (not a partition's west pin on the west edge)"
+    continue
+  }
+  set iterm [[lindex $remotes $index] findITerm west_$bit]
+  if {$iterm eq "NULL"} {
+    lappend askew "$name (no partition pin west_$bit)"
+    continue
+  }
+  set box [$iterm getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set layers {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  set layers [lsort -unique $layers]
+  if {abs($y - [dict get $entry y]) > 0.0005 || $layers ne [list [dict get $entry layer]]} {
+    lappend askew [format "%s (%s at y %.3f, partition pin %s at y %.3f)" $name [dict get $entry layer] \
+      [dict get $entry y] $layers $y]
   }
 }
-place_pin -pin_name clk_core -layer Metal3 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-set_io_pin_constraint -region top:$column_x-$x1 -pin_names $north
-set_io_pin_constraint -region right:* -pin_names $east
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+if {[llength $askew]} {
+  error "$pin_file: [llength $askew] of $west west pins not level with their partition pins [pin_sample $askew]"
+}
+puts "pins: $west west pins level with their partition pins"
+puts "pins: [place_file_pins $pins] placed from $pin_file"
 
 source [file join [file dirname [info script]] power.tcl]
 

@@ -175,6 +175,18 @@ foreach bterm [$block getBTerms] {
 }
 item [expr {[llength $wrong] == 0}] "pin sides: $count pins, [llength $wrong] misplaced [lrange $wrong 0 5]"
 
+# pin positions against the pin file
+source $::env(FLOW_DIR)/common/pins.tcl
+set pin_file [pin_file_path $level]
+if {[catch {set differences [pin_differences [read_pin_file $pin_file]]} message]} {
+  item 0 "pin positions: $message"
+} else {
+  item [expr {[llength $differences] == 0}] "pin positions: $count pins against $pin_file, [llength $differences] differ"
+  foreach difference $differences {
+    puts "      $difference"
+  }
+}
+
 # routing layers
 set top_layer [expr {$level eq "ulc_remote" ? "Metal5" : "TopMetal1"}]
 item [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] "top routing layer $::env(MAX_ROUTING_LAYER) (target $top_layer)"

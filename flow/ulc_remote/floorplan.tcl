@@ -119,32 +119,35 @@ foreach inst [block_instances] {
 cut_rows -halo_width_x [expr {$channel / 2.0}] -halo_width_y $::env(MACRO_HALO_Y)
 
 # pins
-set west_ports {}
-set east_ports {}
-foreach port [get_ports *] {
-  set name [get_property $port name]
-  if {[string match west_* $name]} {
-    lappend west_ports $port
+# Every signal pin, the clock pins included, is placed from the pin file, so
+# that a new netlist moves none of them.
+source $::env(FLOW_DIR)/common/pins.tcl
+set pin_file [pin_file_path $design]
+set pins [read_pin_file $pin_file]
+
+# West pins must stay in the band between the bin memories, which stand
+# against the west edge, and east pins off the stretch level with the peaks
+# memory, whose channel is left to the clock trunks.
+set peaks_top [expr {$peaks_y + [height_of $peaks]}]
+set blocked {}
+dict for {name entry} $pins {
+  set x [dict get $entry x]
+  set y [dict get $entry y]
+  if {$x < 1} {
+    set free [expr {$y > $band_low + $halo_y && $y < $band_high - $halo_y}]
+  } elseif {$x > $die_width - 1} {
+    set free [expr {$y < $peaks_y - $halo_y || $y > $peaks_top + $halo_y}]
   } else {
-    lappend east_ports $port
+    set free 0
+  }
+  if {!$free} {
+    lappend blocked $name
   }
 }
-set middle [expr {($y0 + $y1) / 2}]
-set clock_step 6.72
-set offset -1
-foreach clock {clk_core clk_half clk_quarter} {
-  place_pin -pin_name $clock -layer Metal3 -location [list [lindex $die 2] [expr {$middle + $offset * $clock_step}]] \
-    -force_to_die_boundary
-  incr offset
+if {[llength $blocked]} {
+  error "$pin_file: [llength $blocked] pins off the free stretches of the west and east edges [pin_sample $blocked]"
 }
-# West pins stay in the band between the bin memories, which stand against
-# the west edge, and east pins off the stretch level with the peaks memory.
-set peaks_top [expr {$peaks_y + [height_of $peaks]}]
-set_io_pin_constraint -region left:* -pin_names $west_ports
-set_io_pin_constraint -region right:* -pin_names $east_ports
-place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks \
-  -exclude left:0-[expr {$band_low + $halo_y}] -exclude left:[expr {$band_high - $halo_y}]-[lindex $die 3] \
-  -exclude right:[expr {$peaks_y - $halo_y}]-[expr {$peaks_top + $halo_y}]
+puts "pins: [place_file_pins $pins] placed from $pin_file"
 
 # power grid
 source [file join [file dirname [info script]] power.tcl]

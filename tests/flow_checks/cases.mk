@@ -47,8 +47,30 @@ $(addprefix flow-check-case-,$(FLOW_CASES)): flow-check-case-%:
 	if [ $$status -ne 0 ] && [ -z "$$missing" ]; then echo "case $*: the check fails as it must"; \
 	else echo "case $*: the check exited $$status and did not fail$$missing"; exit 1; fi
 
+# The floorplan check's case moves one pin by two tracks in a copy of the
+# partition's floorplan and expects the check to name it.
+FLOORPLAN_CASES := pin
+case_pin := west_valid
+case_move := 0.84
+.PHONY: flow-check-case-pin
+flow-check-case-pin:
+	@test -f $(case_source)/floorplan.odb || { echo "case pin: $(case_source)/floorplan.odb is missing"; exit 1; }
+	@rm -rf $(CASES_DIR)/pin
+	@mkdir -p $(CASES_DIR)/pin/ulc_remote
+	@cp $(case_source)/place.def $(CASES_DIR)/pin/ulc_remote/
+	@env DATABASE=$(case_source)/floorplan.odb OUTPUT=$(CASES_DIR)/pin/ulc_remote/floorplan.def PIN=$(case_pin) MOVE=$(case_move) \
+	  $(PNR) -threads 2 $(CURDIR)/tests/flow_checks/move_pin.tcl > $(CASES_DIR)/pin/move_pin.log 2>&1 \
+	  || { tail -5 $(CASES_DIR)/pin/move_pin.log; exit 1; }
+	@echo "case pin: $$(tail -1 $(CASES_DIR)/pin/move_pin.log)"
+	@env $(call level_env,ulc_remote) LEVEL_DIR=$(CASES_DIR)/pin/ulc_remote $(VIEWER) $(CURDIR)/flow/scripts/check_floorplan.tcl \
+	  > $(CASES_DIR)/pin/check_floorplan.out 2>&1; status=$$?; \
+	grep -E '^(FAIL |      )' $(CASES_DIR)/pin/check_floorplan.out; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL  pin positions' $(CASES_DIR)/pin/check_floorplan.out \
+	  && grep -q '^      $(case_pin): ' $(CASES_DIR)/pin/check_floorplan.out; then echo "case pin: the check fails as it must"; \
+	else echo "case pin: the check exited $$status and did not name $(case_pin)"; exit 1; fi
+
 flow-check-cases:
-	@passed=0; failed=0; for name in $(FLOW_CASES); do \
+	@passed=0; failed=0; for name in $(FLOW_CASES) $(FLOORPLAN_CASES); do \
 	  if $(MAKE) --no-print-directory -f Makefile -f tests/flow_checks/cases.mk flow-check-case-$$name; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
