@@ -223,24 +223,40 @@ xreset:
 	if [ -n "$$failed" ]; then echo "four-state reset: FAIL:$$failed"; exit 1; fi; \
 	echo "four-state reset: pass"
 
-# setup and hold through both levels at the slow and fast corners, from the
-# netlists and parasitics that the sign-off runs of both levels wrote
+# both levels timed flat at the slow and fast corners, on the netlists and
+# parasitics that the sign-off runs of both levels wrote, and on those of the
+# hand-off (the typical extraction scaled by the kit's corner sets)
 FLAT_TIMING_DIR := $(BUILD_DIR)/flat_timing
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff
+FLAT_TIMING_SETS := signoff handoff
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_TIMING_DIR)
-	@rm -f $(FLAT_TIMING_DIR)/flat_timing_*.rpt
+	@rm -f $(FLAT_TIMING_DIR)/flat_timing_*.rpt $(FLAT_TIMING_DIR)/flat_timing.txt
 	@failed=""; \
-	for corner in slow fast; do \
-	  env $(call level_env,huambo_ulc) NUM_CORES=4 CORNERS=$$corner SIGNOFF_DIR=$(SIGNOFF_OUT) \
-	    SDC_FILE=$(CURDIR)/constraints/huambo_ulc.func.sdc \
-	    REPORTS_DIR=$(FLAT_TIMING_DIR) $(PNR) -threads 4 $(abspath $(FLOW_DIR))/scripts/flat_timing.tcl \
-	    > $(FLAT_TIMING_DIR)/$$corner.log 2>&1; status=$$?; \
-	  grep -hE '^(FAIL|flat timing|Error)' $(FLAT_TIMING_DIR)/$$corner.log || status=1; \
-	  test -f $(FLAT_TIMING_DIR)/flat_timing_$$corner.rpt || status=1; \
-	  [ $$status -eq 0 ] || failed="$$failed $$corner"; \
+	for set in $(FLAT_TIMING_SETS); do \
+	  for corner in slow fast; do \
+	    env $(call level_env,huambo_ulc) NUM_CORES=4 CORNERS=$$corner PARASITICS_SET=$$set \
+	      SIGNOFF_DIR=$(SIGNOFF_OUT) HANDOFF_DIR=$(HANDOFF_DIR) SDC_FILE=$(CURDIR)/constraints/huambo_ulc.func.sdc \
+	      REPORTS_DIR=$(FLAT_TIMING_DIR) $(PNR) -threads 4 $(abspath $(FLOW_DIR))/scripts/flat_timing.tcl \
+	      > $(FLAT_TIMING_DIR)/$${set}_$$corner.log 2>&1; status=$$?; \
+	    grep -hE '^(FAIL|flat timing|Error)' $(FLAT_TIMING_DIR)/$${set}_$$corner.log || status=1; \
+	    test -f $(FLAT_TIMING_DIR)/flat_timing_$${set}_$$corner.rpt || status=1; \
+	    [ $$status -eq 0 ] || failed="$$failed $$set/$$corner"; \
+	  done; \
 	done; \
+	{ printf "%-10s %-6s %10s %10s\n" parasitics corner "setup (ns)" "hold (ns)"; \
+	  for set in $(FLAT_TIMING_SETS); do \
+	    for corner in slow fast; do \
+	      report=$(FLAT_TIMING_DIR)/flat_timing_$${set}_$$corner.rpt; \
+	      if [ -f $$report ]; then \
+	        awk -v set=$$set -v corner=$$corner '$$1 == "setup" && NF == 4 { setup = $$2 } $$1 == "hold" && NF == 4 { hold = $$2 } \
+	          END { printf "%-10s %-6s %10s %10s\n", set, corner, setup == "" ? "n/a" : setup, hold == "" ? "n/a" : hold }' $$report; \
+	      else \
+	        printf "%-10s %-6s %10s %10s\n" $$set $$corner n/a n/a; \
+	      fi; \
+	    done; \
+	  done; } | tee $(FLAT_TIMING_DIR)/flat_timing.txt; \
 	if [ -n "$$failed" ]; then echo "flat timing: FAIL:$$failed"; exit 1; fi; \
 	echo "flat timing: pass"
 

@@ -136,8 +136,10 @@ stage_files.floorplan = $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/stage.tcl 
 stage_files.place = $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.cts = $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.route = $(FLOW_DIR)/$(1)/route.tcl
-stage_files.finish = $(FLOW_DIR)/$(1)/finish.tcl $(FLOW_DIR)/common/clocks.tcl
-stage_files.abstract = $(FLOW_DIR)/common/abstract.tcl
+stage_files.finish = $(FLOW_DIR)/$(1)/finish.tcl $(FLOW_DIR)/common/clocks.tcl $(FLOW_DIR)/common/parasitics.tcl \
+  $(FLOW_DIR)/common/eco.tcl
+stage_files.abstract = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/corner_parasitics.tcl \
+  $(FLOW_DIR)/common/parasitics.tcl
 stage_files.eco = $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/common/eco.tcl $(ECO_SCRIPT)
 stage_settings.floorplan = DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS TOP_COLUMN_WIDTH TOP_ASPECT_RATIO \
   TOP_CORE_MARGIN DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER \
@@ -146,7 +148,7 @@ stage_settings.place = ROUTING_ADJUSTMENTS PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUD
 stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS TRUNK_STEP CTS_BUFFER_DISTANCE \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-stage_settings.finish =
+stage_settings.finish = SETUP_SLACK_MARGIN
 stage_settings.abstract =
 stage_settings.eco = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 setting = $(if $(filter $(2),$(SHARED_SETTINGS)),$($(2)),$($(1).$(2)))
@@ -197,15 +199,22 @@ $(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).key $(if $(previous.$(2)),$(B
 $(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb
 endef
 
-# timing views: one session for each corner, with that corner alone loaded
+# parasitics of each corner (LEVEL_slow.spef, LEVEL_fast.spef, LEVEL_typ.spef),
+# which the views and the hand-off read, then the timing views: one session
+# for each corner, with that corner alone loaded
 define abstract_run
 $(BUILD_DIR)/$(1)/abstract.done: $(BUILD_DIR)/$(1)/abstract.key $(BUILD_DIR)/$(1)/finish.odb
 	@echo "$(1) abstract"
 	@rm -f $$@
+	@cd $(BUILD_DIR)/$(1) && env $(call level_env,$(1)) $(PNR) -threads $(NUM_CORES) \
+	  $(abspath $(FLOW_DIR))/common/corner_parasitics.tcl > reports/abstract_parasitics.log 2>&1 \
+	  || { tail -30 reports/abstract_parasitics.log; exit 1; }
+	@grep -h 'capacitance x' $(BUILD_DIR)/$(1)/reports/abstract_parasitics.log
 	@cd $(BUILD_DIR)/$(1) && for corner in slow fast typ; do \
 	  env $(call level_env,$(1)) CORNERS=$$$$corner $(PNR) -threads $(NUM_CORES) \
 	    $(abspath $(FLOW_DIR))/common/abstract.tcl > reports/abstract_$$$$corner.log 2>&1 \
-	  || { tail -30 reports/abstract_$$$$corner.log; exit 1; }; done
+	  || { tail -30 reports/abstract_$$$$corner.log; exit 1; }; \
+	  grep -h "^abstract $$$$corner:" reports/abstract_$$$$corner.log || exit 1; done
 	@touch $$@
 
 .PHONY: $(1)-abstract

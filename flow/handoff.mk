@@ -9,9 +9,10 @@ handoff_run = env $(call handoff_env,$(1)) $(4) $(PNR) -threads $(HANDOFF_THREAD
   > $(HANDOFF_WORK)/$(3).log 2>&1 || { tail -20 $(HANDOFF_WORK)/$(3).log; echo "FAIL $(2), see $(HANDOFF_WORK)/$(3).log"; exit 1; }
 
 # The views are taken from the build as it stands, so that a change of the
-# flow scripts since the layout never starts a new layout from here.
-handoff_inputs := $(foreach level,$(FLOW_LEVELS),$(addprefix $(BUILD_DIR)/$(level)/,finish.odb finish.key finish.v final.gds)) \
-  $(BUILD_DIR)/ulc_remote/ulc_remote.lef $(BUILD_DIR)/ulc_remote/abstract.done
+# flow scripts since the layout never starts a new layout from here. Each
+# level's parasitics are those that its own timing views were written from.
+handoff_inputs := $(foreach level,$(FLOW_LEVELS),$(addprefix $(BUILD_DIR)/$(level)/,finish.odb finish.key finish.v final.gds \
+  abstract.done $(level).lef $(level).spread $(foreach corner,slow typ fast,$(level)_$(corner).spef)))
 
 .PHONY: handoff handoff-inputs handoff-views clock-report liberty-check
 handoff-inputs:
@@ -22,9 +23,9 @@ handoff-inputs:
 	for level in $(FLOW_LEVELS); do \
 	  test $(BUILD_DIR)/$$level/final.gds -nt $(BUILD_DIR)/$$level/finish.odb \
 	    || { echo "FAIL $(BUILD_DIR)/$$level/final.gds is older than its routed database"; missing=1; }; \
+	  test $(BUILD_DIR)/$$level/abstract.done -nt $(BUILD_DIR)/$$level/finish.odb \
+	    || { echo "FAIL the abstract and parasitics of $$level are older than its routed database"; missing=1; }; \
 	done; \
-	test $(BUILD_DIR)/ulc_remote/abstract.done -nt $(BUILD_DIR)/ulc_remote/finish.odb \
-	  || { echo "FAIL the partition's abstract is older than its routed database"; missing=1; }; \
 	if [ $$missing -ne 0 ]; then echo "handoff: build both levels first (make flow-partition synth-top flow-top)"; exit 1; fi
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_WORK)
@@ -32,9 +33,14 @@ handoff-inputs:
 # parasitics of each level at each corner, the abstract of the top, and the
 # timing views of the top, one corner in each session
 handoff-views: handoff-inputs
-	@$(call handoff_run,ulc_remote,handoff_layout.tcl,layout_ulc_remote,)
-	@$(call handoff_run,huambo_ulc,handoff_layout.tcl,layout_huambo_ulc,HANDOFF_LEF=$(HANDOFF_DIR)/huambo_ulc.lef)
-	@grep -h 'capacitance x' $(HANDOFF_WORK)/layout_*.log
+	@for level in $(FLOW_LEVELS); do \
+	  cp $(BUILD_DIR)/$$level/$${level}_slow.spef $(BUILD_DIR)/$$level/$${level}_typ.spef \
+	    $(BUILD_DIR)/$$level/$${level}_fast.spef $(HANDOFF_DIR)/ || exit 1; \
+	  cp $(BUILD_DIR)/$$level/$$level.spread $(HANDOFF_WORK)/ || exit 1; \
+	  awk -v level=$$level '{ printf "%s %s: capacitance x%s, resistance x%s (%s set)\n", level, $$1, $$3, $$4, $$2 }' \
+	    $(HANDOFF_WORK)/$$level.spread; \
+	done
+	@cp $(BUILD_DIR)/huambo_ulc/huambo_ulc.lef $(HANDOFF_DIR)/huambo_ulc.lef
 	@for corner in slow typ fast; do \
 	  $(call handoff_run,huambo_ulc,handoff_views.tcl,views_$$corner,CORNERS=$$corner VIEWS_SDC_SOURCE=$(HANDOFF_SDC)); \
 	done

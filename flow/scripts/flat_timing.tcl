@@ -1,21 +1,42 @@
 source $::env(FLOW_DIR)/scripts/flat_design.tcl
 set corner $::env(CORNERS)
-set signoff_dir $::env(SIGNOFF_DIR)
-set report_file $::env(REPORTS_DIR)/flat_timing_$corner.rpt
+set parasitics_set $::env(PARASITICS_SET)
+set report_file $::env(REPORTS_DIR)/flat_timing_${parasitics_set}_$corner.rpt
+file delete $report_file
 set_thread_count $::env(NUM_CORES)
 
-# sign-off's own netlist and parasitics of each level at this corner
-proc signoff_file {level pattern} {
-  set found [glob -nocomplain $::signoff_dir/$level/$pattern]
+proc one_file {pattern hint} {
+  set found [glob -nocomplain $pattern]
   if {[llength $found] != 1} {
-    error "expected one file $::signoff_dir/$level/$pattern, found [llength $found]; run both levels' sign-off first"
+    error "expected one file $pattern, found [llength $found]; $hint"
   }
   return [lindex $found 0]
 }
-set top_netlist [signoff_file $design layout/final.v]
-set partition_netlist [signoff_file $partition layout/final.v]
-set top_spef [signoff_file $design parasitics/${corner}_*.spef]
-set partition_spef [signoff_file $partition parasitics/${corner}_*.spef]
+
+# netlists and parasitics of each level at this corner
+switch -- $parasitics_set {
+  signoff {
+    set folder $::env(SIGNOFF_DIR)
+    set hint "run both levels' sign-off first"
+    set top_netlist [one_file $folder/$design/layout/final.v $hint]
+    set partition_netlist [one_file $folder/$partition/layout/final.v $hint]
+    set top_spef [one_file $folder/$design/parasitics/${corner}_*.spef $hint]
+    set partition_spef [one_file $folder/$partition/parasitics/${corner}_*.spef $hint]
+    set source_text "sign-off's layout export and extraction of each level"
+  }
+  handoff {
+    set folder $::env(HANDOFF_DIR)
+    set hint "write the hand-off views first"
+    set top_netlist [one_file $folder/$design.v $hint]
+    set partition_netlist [one_file $folder/$partition.v $hint]
+    set top_spef [one_file $folder/${design}_$corner.spef $hint]
+    set partition_spef [one_file $folder/${partition}_$corner.spef $hint]
+    set source_text "the hand-off's netlist and corner parasitics of each level"
+  }
+  default {
+    error "unknown set of parasitics $parasitics_set, expected signoff or handoff"
+  }
+}
 read_flat_design $corner $top_spef $partition_spef $::env(SDC_FILE) $top_netlist $partition_netlist
 
 set out [open $report_file.part w]
@@ -27,7 +48,8 @@ proc fail {text} {
 }
 puts $out "Flat timing of $design through both levels, $corner corner, functional mode"
 puts $out "Constraints: [file tail $::env(SDC_FILE)]"
-puts $out "Netlists and parasitics: sign-off's layout export and extraction of each level, the partition's for each of [llength $partitions] copies"
+puts $out "Netlists and parasitics: $source_text, the partition's for each of [llength $partitions] copies"
+puts $out "Files: $top_spef, $partition_spef"
 puts $out ""
 
 # Every net with a load must carry parasitics, or the figures below are
@@ -102,7 +124,7 @@ close $out
 file rename -force $report_file.part $report_file
 
 if {$failures > 0} {
-  puts "flat timing $corner: $failures failures, see $report_file"
+  puts "flat timing $parasitics_set $corner: $failures failures, see $report_file"
   exit 1
 }
-puts "flat timing $corner: pass, see $report_file"
+puts "flat timing $parasitics_set $corner: pass, see $report_file"

@@ -70,8 +70,9 @@ puts $out "change or are sampled only on every second (clk_half) or fourth (clk_
 puts $out "The constraints find each port budget's reference register with the sign-off command's sdc.tcl."
 puts $out "The slow and fast parasitics are the typical extraction scaled by the ratio of the kit's maximum"
 puts $out "or minimum totals to its nominal totals, so they and every view timed with them are estimates."
-puts $out "The partition's own timing views, which the top's layout read, are written from its typical"
-puts $out "extraction at every corner, so their slow and fast corners are estimates. They are not handed off."
+puts $out "The partition's own timing views, which the top's layout read, are written from the partition's"
+puts $out "parasitics listed here, each corner from its own file, so their slow and fast corners are estimates"
+puts $out "too. They are not handed off."
 puts $out ""
 puts $out "sha256"
 foreach {file view corner mode source estimate} $views {

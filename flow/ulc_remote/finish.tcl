@@ -1,17 +1,29 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/parasitics.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 load_stage route
+
+# each corner on its own parasitics
+# The views and the hand-off time the slow corner on the kit's maximum set
+# and the fast corner on its minimum set, and the repairs here read the
+# routed layout in the same way. A weak driver on a long wire loses most on
+# the maximum set. In run R29 a single-strength buffer driving 890 um into the
+# power squaring met setup by 0.139 ns on the typical extraction and missed by
+# 0.036 ns on the maximum set.
+set route_parasitics $::env(LEVEL_DIR)/route
+write_corner_parasitics $route_parasitics
+read_corner_parasitics $route_parasitics
+set before [instance_places]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # ratio-path hold
 # The top brings clk_core and the divided clocks to these pins on separate
 # branches of its tree, and their on-chip variation takes up to 0.1 ns from a
 # hold check between two of the three clocks, which this level can't see
 # (run record R29). Registers that capture from another of the clocks with
-# under 0.15 ns of hold slack get a delay cell at the input, on the routed
-# design, and only the nets of the new cells are routed again.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LEVEL_DIR)/route.spef
-read_spef $::env(LEVEL_DIR)/route.spef
+# under 0.15 ns of hold slack get a delay cell at the input.
 set ratio_target 0.15
 set ratio_pins {}
 foreach launch {clk_core clk_half clk_quarter} {
@@ -26,38 +38,34 @@ foreach launch {clk_core clk_half clk_quarter} {
   }
 }
 set ratio_pins [lsort -unique $ratio_pins]
-set ratio_cells {}
-if {[llength $ratio_pins] > 0} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+foreach pin $ratio_pins {
+  set location [location_of_iterm [sta::sta_to_db_pin [get_pins $pin]]]
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
+    -location $location -buffer_name ratio_hold -net_name ratio_hold
+}
+puts "finish: [llength $ratio_pins] delay cells on ratio paths under $ratio_target ns of hold"
+
+# only new and resized cells move, and only their nets are routed again
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-  global_route -start_incremental
-  foreach pin $ratio_pins {
-    set location [location_of_iterm [sta::sta_to_db_pin [get_pins $pin]]]
-    lappend ratio_cells [insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
-      -location $location -buffer_name ratio_hold -net_name ratio_hold]
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  foreach name $ratio_cells {
-    foreach iterm [[$block findInst [get_full_name $name]] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  global_route -end_incremental
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set released [release_changed_nets $before]
+global_route -end_incremental
+puts "finish: $released nets to route again"
+if {$released > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/route.drc.rpt
 }
-puts "finish: [llength $ratio_cells] delay cells on ratio paths under $ratio_target ns of hold"
 
 # plain fill cells, since decap cells next to some cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,11 +1,3 @@
-source $::env(FLOW_DIR)/common/stage.tcl
-set level $::env(LEVEL)
-set out_dir $::env(HANDOFF_DIR)
-set work_dir $::env(HANDOFF_WORK)
-set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-file mkdir $out_dir $work_dir
-read_db [stage_path finish odb]
-
 proc spef_totals {file} {
   set in [open $file]
   set capacitance 0.0
@@ -63,32 +55,42 @@ proc write_scaled {source target c_scale r_scale} {
   file rename -force $target.part $target
 }
 
-# typical, with the flow's rules
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out_dir/${level}_typ.spef
-
+# Parasitics of the loaded layout at each corner, as STEM_typ.spef,
+# STEM_slow.spef and STEM_fast.spef, with the scale factors in STEM.spread.
 # The kit's minimum and maximum rule sets differ from the flow's rules in
 # their capacitance model, not only in their corner. The slow and fast files
-# are therefore the flow's extraction, scaled by the ratio of the kit's
-# maximum or minimum totals to its nominal ones on this same layout.
-foreach set {nom max min} {
-  extract_parasitics -ext_model_file $kit_rules/ihp-sg13g2.$set.magic.rules
-  write_spef $work_dir/$level.$set.spef
-  set totals($set) [spef_totals $work_dir/$level.$set.spef]
-  file delete $work_dir/$level.$set.spef
-}
-set spread [open $work_dir/$level.spread w]
-foreach {corner set} {slow max fast min} {
-  set c_scale [expr {[lindex $totals($set) 0] / [lindex $totals(nom) 0]}]
-  set r_scale [expr {[lindex $totals($set) 1] / [lindex $totals(nom) 1]}]
-  write_scaled $out_dir/${level}_typ.spef $out_dir/${level}_$corner.spef $c_scale $r_scale
-  puts $spread [format "%s %s %.4f %.4f" $corner $set $c_scale $r_scale]
-  puts [format "%s %s: capacitance x%.4f, resistance x%.4f (kit's %s set against its nominal set)" \
-    $level $corner $c_scale $r_scale $set]
-}
-close $spread
+# are therefore the flow's typical extraction, scaled by the ratio of the
+# kit's maximum or minimum totals to its nominal ones on this same layout.
+proc write_corner_parasitics {stem} {
+  set kit_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+  set name [file tail $stem]
 
-# the top's abstract, from the same database
-if {[env_or HANDOFF_LEF ""] ne ""} {
-  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef ${stem}_typ.spef
+
+  foreach set {nom max min} {
+    extract_parasitics -ext_model_file $kit_rules/ihp-sg13g2.$set.magic.rules
+    write_spef $stem.$set.spef
+    set totals($set) [spef_totals $stem.$set.spef]
+    file delete $stem.$set.spef
+  }
+
+  set spread [open $stem.spread.part w]
+  foreach {corner set} {slow max fast min} {
+    set c_scale [expr {[lindex $totals($set) 0] / [lindex $totals(nom) 0]}]
+    set r_scale [expr {[lindex $totals($set) 1] / [lindex $totals(nom) 1]}]
+    write_scaled ${stem}_typ.spef ${stem}_$corner.spef $c_scale $r_scale
+    puts $spread [format "%s %s %.4f %.4f" $corner $set $c_scale $r_scale]
+    puts [format "%s %s: capacitance x%.4f, resistance x%.4f (kit's %s set against its nominal set)" \
+      $name $corner $c_scale $r_scale $set]
+  }
+  close $spread
+  file rename -force $stem.spread.part $stem.spread
+}
+
+# each loaded corner gets its own file
+proc read_corner_parasitics {stem} {
+  foreach corner [env_or CORNERS "slow fast"] {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
 }
