@@ -30,6 +30,29 @@ proc release_changed_nets {before} {
   return [dict size $released]
 }
 
+# Only new and resized cells move, and only their nets are routed again.
+proc route_changes {before drc_report} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set released [release_changed_nets $before]
+  global_route -end_incremental
+  if {$released > 0} {
+    detailed_route -output_drc $drc_report
+  }
+  return $released
+}
+
 # One round on the finished database: the change, then timing repair, with
 # the routes of untouched nets kept.
 proc eco_round {} {

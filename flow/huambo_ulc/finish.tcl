@@ -1,6 +1,20 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/parasitics.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
 load_stage route
+
+# setup on each corner's own parasitics
+# The hand-off's slow view times the top on the kit's maximum set, which
+# took the combiner's longest sums to 0.012 ns of slack where the typical
+# extraction left 0.04 ns more, so the repair reads that set too.
+set route_parasitics $::env(LEVEL_DIR)/route
+write_corner_parasitics $route_parasitics
+read_corner_parasitics $route_parasitics
+set before [instance_places]
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+puts "finish: [route_changes $before $::env(REPORTS_DIR)/route.drc.rpt] nets to route again"
 
 # plain fill cells, since decap cells next to some cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

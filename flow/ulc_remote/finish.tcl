@@ -45,27 +45,7 @@ foreach pin $ratio_pins {
 }
 puts "finish: [llength $ratio_pins] delay cells on ratio paths under $ratio_target ns of hold"
 
-# only new and resized cells move, and only their nets are routed again
-set block [ord::get_db_block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set released [release_changed_nets $before]
-global_route -end_incremental
-puts "finish: $released nets to route again"
-if {$released > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/route.drc.rpt
-}
+puts "finish: [route_changes $before $::env(REPORTS_DIR)/route.drc.rpt] nets to route again"
 
 # plain fill cells, since decap cells next to some cells break M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
