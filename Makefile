@@ -402,3 +402,4 @@ signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase: signoff-%:
 # hand-off views of the top, as the integration notes list them, the clock
 # report and the check of the timing views against flat timing
 include flow/handoff.mk
+include flow/column.mk
