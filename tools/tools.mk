@@ -30,3 +30,10 @@ prove_equal = SYNTH='$(SYNTH)' EQUIV='$(EQUIV)' tools/eqcheck/prove.sh $(1) $(2)
 # $(call simulate_cells,BENCH_TOP,FILES,PLUSARGS), for netlists whose cell
 # models are among the files
 simulate_cells = $(SIM) sim --top $(1) --timescale 1ns/1ps --seed 1 --threads 4 $(2) $(3)
+
+# $(call simulate_activity,BENCH_TOP,WORK_DIR,FILES,PLUSARGS): a two-state
+# build of a netlist bench, run once, whose $dumpfile is written as SAIF. The
+# netlist's own nets start with an underscore and are traced too.
+simulate_activity = $(SIM) verilate --binary --timing --timescale 1ns/1ps --top-module $(1) --trace-saif --trace-underscore \
+  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --Mdir $(2) -j 2 -o bench $(3) > $(2).build.log 2>&1 \
+  && $(2)/bench $(4)
