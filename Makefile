@@ -223,6 +223,45 @@ xreset:
 	if [ -n "$$failed" ]; then echo "four-state reset: FAIL:$$failed"; exit 1; fi; \
 	echo "four-state reset: pass"
 
+# switching activity of the workload run in the partition instance u_remote0,
+# with its routed netlist, for the static drop of the partition. Only that
+# instance runs as the netlist, which keeps the run to about 12 minutes, and
+# the other three keep their RTL. The netlist's module and the top's instance
+# of it are renamed in copies, since both netlist and RTL define ulc_remote.
+ACTIVITY_DIR := $(BUILD_DIR)/activity
+ACTIVITY_NETLIST ?= $(BUILD_DIR)/ulc_remote/finish.v
+ACTIVITY_TEST := workload
+ACTIVITY_FILE ?= $(ACTIVITY_DIR)/ulc_remote.saif
+ACTIVITY_RTL := $(filter-out rtl/huambo_ulc.sv,$(TOP_RTL))
+SRAM_MODELS := $(filter %_bist.v %_ideal.v,$(KIT_MODELS))
+
+$(ACTIVITY_DIR)/cells.v: $(KIT_LIBERTY) tests/scan/clock_gates.tcl
+	@mkdir -p $(@D)
+	@yosys -q -p "read_liberty -ignore_miss_func $(KIT_LIBERTY); write_verilog -noattr $@.part"
+	@tclsh tests/scan/clock_gates.tcl $(KIT_LIBERTY) >> $@.part
+	@mv $@.part $@
+
+.PHONY: activity ir
+activity: $(ACTIVITY_DIR)/cells.v
+	@test -f $(ACTIVITY_NETLIST) || { echo "FAIL $(ACTIVITY_NETLIST) is missing"; exit 1; }
+	@rm -f $(ACTIVITY_FILE)
+	@sed 's/^module ulc_remote (/module ulc_remote_netlist (/' $(ACTIVITY_NETLIST) > $(ACTIVITY_DIR)/ulc_remote_netlist.v
+	@sed 's/^\( *\)ulc_remote u_remote0 (/\1ulc_remote_netlist u_remote0 (/' rtl/huambo_ulc.sv > $(ACTIVITY_DIR)/huambo_ulc.sv
+	@grep -q 'ulc_remote_netlist u_remote0' $(ACTIVITY_DIR)/huambo_ulc.sv || { echo "FAIL u_remote0 not found in rtl/huambo_ulc.sv"; exit 1; }
+	@$(call simulate_activity,activity_tb,$(ACTIVITY_DIR)/bench,$(ACTIVITY_DIR)/cells.v $(SRAM_MODELS) $(ACTIVITY_RTL) \
+	  $(ACTIVITY_DIR)/ulc_remote_netlist.v $(ACTIVITY_DIR)/huambo_ulc.sv $(BENCH_FILES) tests/power/activity_tb.sv, \
+	  +test=$(ACTIVITY_TEST) +period_ns=$(FIRST_PERIOD) +activity=$(ACTIVITY_FILE)) > $(ACTIVITY_DIR)/$(ACTIVITY_TEST).log 2>&1; \
+	  status=$$?; grep -E '^(case|checked|BENCH)' $(ACTIVITY_DIR)/$(ACTIVITY_TEST).log; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(ACTIVITY_DIR)/$(ACTIVITY_TEST).log && [ -s $(ACTIVITY_FILE) ]; then \
+	    echo "activity of u_remote0 in $(ACTIVITY_TEST): $(ACTIVITY_FILE)"; \
+	  else \
+	    echo "activity: FAIL (exit $$status), see $(ACTIVITY_DIR)/$(ACTIVITY_TEST).log and bench.build.log"; exit 1; \
+	  fi
+
+# the partition's static drop with that activity
+ir: activity
+	@$(MAKE) --no-print-directory ir-ulc_remote IR_ACTIVITY_FILE=$(ACTIVITY_FILE)
+
 # both levels timed flat at the slow and fast corners, on the netlists and
 # parasitics that the sign-off runs of both levels wrote, and on those of the
 # hand-off (the typical extraction scaled by the kit's corner sets)

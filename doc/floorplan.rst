@@ -157,47 +157,109 @@ Power grid
 
 Both levels use Metal1 rails of 0.44 um along every row. The static drop is
 shared as 1.5% in a partition and 1.5% in the top, as the specification
-gives (section Power). The drop below is the flow's own analysis at the
-finish stage of the clean build R29 (commit 76597ce), with the supply on the
-level's own top straps and the default switching activity at the slow
-corner. The top's figure counts the top's own cells only, since the
-partition's timing views carry no power (run record R14). Sign-off's
-figures, with the workload's activity, are in the integration notes.
+gives (section Power).
 
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      30.5 mV (2.82%) VDD,
-          pitch, which are the supply pins, joined to  32.7 mV (3.03%) VSS
-          the rails by via stacks. Metal5 straps of
-          2.0 um at a 12 um pitch cross the memories'
-          Metal4 supply pins and join TopMetal1.
+partition TopMetal1 straps of 2.2 um at a 25.2 um      0.76 mV (0.070%) VDD,
+          pitch, which are the supply pins, joined to  0.49 mV (0.045%) VSS,
+          the rails by via stacks of five cuts on      workload activity,
+          each of Via1 to Via4 and two on TopVia1.     slow corner (R33)
+          Metal5 straps of 2.0 um at a 12 um pitch
+          cross the memories' Metal4 supply pins and
+          join TopMetal1.
 top       TopMetal1 straps of 2.2 um and TopMetal2     4.6 mV (0.43%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   11.6 mV (1.08%) VSS
-          TopMetal2 carries the supply over the whole
-          die and joins the partitions' TopMetal1
+          straps of 4.0 um, both at a 75.6 um pitch.   11.6 mV (1.08%) VSS,
+          TopMetal2 carries the supply over the whole  default activity,
+          die and joins the partitions' TopMetal1      slow corner (R29)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
           routing tracks beside it free.
 ========= ============================================ ====================
 
-In the clean build R22 of release 1.0 the same analysis gave 0.77% and
-0.91% in the partition. The partition of release 1.1 reads about three
-times that with the default activity. The worst drop lies in patches of some
-50 um in the logic between the memory rows, the worst of all at the twiddle
-registers of FFT stages 5 and 6 (about 810, 238 um), where 1,518 cells see
-more than 10 mV on VSS. The average drop is 0.42 mV. The straps and via
-stacks there are the same as over the rest of the logic, so the patches
-follow the density of the arithmetic and the default activity, which puts
-0.40 W on the partition against the workload's 58.5 mW. That reading was
-not confirmed further. Sign-off, with the workload's activity, gives the
-partition 0.044% (run records R26 and R29).
+The partition's figure is that of ``make ir`` on the routed partition of
+the clean build R29 (commit 76597ce), in run R33. ``make activity`` runs
+the testbench's ``workload`` run with the routed netlist of the partition as
+``u_remote0`` (the other three partitions keep their RTL) and writes the
+switching activity of that instance as SAIF. The place-and-route tool's
+``analyze_power_grid`` (``tools/README.rst`` names the tool) then reads it
+into the finished database with its extracted parasitics, at the slow corner
+(1.08 V), with the kit's sheet and via resistances and the sources on the
+TopMetal1 straps. The activity covers all 152,346 pins of the partition, and
+puts 44.1 mW on it. The worst points lie where ``clk_core`` enters at the
+east edge (about 2520 to 2546, 400 um on VDD and 2521, 314 um on VSS), at
+the clock port's buffers and the first buffers of its tree, partly east of
+the last strap, which the rails reach from one side only. The check fails
+when less than 95% of the pins are annotated or either rail exceeds 1.5%.
+
+The top's figure is still the finish stage's, with the timer's default
+activity and the estimates' layer resistances, and counts the top's own
+cells only, since the partition's timing views carry no power (run record
+R14). It rests on the same resistances as the partition's second figure
+below, and was not analysed again in R33. Sign-off's figures for both
+levels, with the workload's activity at the typical corner, are in the
+integration notes.
+
+The finish stage of each level still reports the drop with the default
+activity as a second figure. In R29 it gave the partition 2.82% on VDD and
+3.03% on VSS, which rested on two things, as changing one input at a time
+on the same database shows (run R33):
+
+============================================== ======= ======== ========
+Analysis of the routed partition of R29        Power   VDD      VSS
+============================================== ======= ======== ========
+finish stage: slow, default activity,          398 mW  2.82%    3.03%
+estimates' resistances, sources on the straps
+the same, fed over the whole straps            398 mW  2.82%    3.03%
+the same, kit resistances                      398 mW  2.79%    2.86%
+the same, kit metals with the estimates' vias  398 mW  0.62%    0.61%
+the same, kit vias with the estimates' metals  398 mW  5.64%    5.54%
+the same, typical corner (1.2 V)               429 mW  2.01%    1.99%
+the same, workload activity                    44.1 mW 0.241%   0.106%
+workload activity and kit resistances (record) 44.1 mW 0.070%   0.045%
+the record at the typical corner               53.4 mW 0.072%   0.046%
+============================================== ======= ======== ========
+
+Activity is the larger factor. The default activity puts 398 mW on the
+partition, nine times the workload's 44.1 mW at the same corner, and 270 mW
+of it in combinational cells, where the workload has 8.6 mW. It also moves
+the worst drop into the twiddle multipliers of FFT stages 4 to 6 between
+the memory rows (x = 300 to 1020 um), where 1,456 cells see more than 10 mV
+on VDD and 1,518 on VSS. With the workload's activity the drop there is at
+most 0.22 mV.
+
+The resistances are the other. The database carries the per-length values
+that the platform's ``setRC.tcl`` sets for the estimates, and the analysis
+takes them: Metal1 at 1.37 ohm a square against the kit's 0.135, Metal2 to
+Metal5 at 0.13 to 0.51 against 0.103, and the vias at 2 ohm a cut against
+20. The two errors nearly cancel under the default activity, but they put
+the drop in the wrong place: with the kit's values most of it lies in the
+via stacks from the rails to TopMetal1 (about 18 ohm each), and little along
+the rails. ``make ir`` therefore sets every layer to the kit's technology
+LEF.
+
+Where the supply enters makes no difference. Sources at the tool's spacing
+along the TopMetal1 straps and sources over the whole straps give the same
+drop, because the drop lies below the straps. The partition has no pads.
+Its supply comes from the top's TopMetal2 straps where they cross its pins,
+and the drop in the top's grid is the top's share. Run record R14 put the
+difference between the flow and sign-off down to the feed model, but it
+comes from the activity and the resistances.
+
+Sign-off gives the partition 0.044% at the typical corner, with 58.5 mW
+from the activity of its own simulation. With sign-off's per-instance
+powers of R29 and the kit's resistances at the typical corner, the flow's
+analysis reads 0.073% on VDD and 0.046% on VSS. The rest of the difference
+on VDD was not traced.
 
 The partition's straps were first at a 37.8 um pitch, which gave 1.7% on
-VDD and 1.9% on VSS, most of it along the Metal1 rails between two straps.
-The rail drop falls with the square of the pitch, so 25.2 um brings it under
-the budget.
+VDD and 1.9% on VSS with the default activity, most of it along the Metal1
+rails between two straps. That reading rested on the estimates' Metal1
+resistance, ten times the kit's. The 25.2 um pitch stays, since the grid
+meets the share by a wide margin with the workload's activity, and no grid
+change was made in R33.
 
 Clocks
 ------

@@ -175,6 +175,17 @@ top, with the partitions' current    1.5%     0.267% (VSS), 0.236% (VDD)
 block                                3%       0.310% (VSS), 0.280% (VDD)
 ==================================== ======== ===========================
 
+The project's own analysis of the partition (``make ir``, run R33) agrees.
+With the same workload's activity, simulated on the routed netlist of
+``u_remote0`` (44.1 mW), and the kit's sheet and via resistances, the
+place-and-route tool's ``analyze_power_grid`` gives 0.76 mV (0.070%) on VDD
+and 0.49 mV (0.045%) on VSS at the slow corner (1.08 V), with the sources on
+the partition's TopMetal1 pins. The layout flow's finish stage reads 2.82%
+and 3.03% on the same partition, but with the timer's default activity and
+the estimates' layer resistances, which the floorplan manual compares input
+by input (section Power grid). The top has no analysis of its own that
+carries the partitions' current.
+
 The block's budget uses the whole 3% and leaves no share to the chip.
 Against the measured drop, the chip's own network up to the block's TopMetal2
 pins may take what is left, 2.69% on VSS and 2.72% on VDD, provided that it

@@ -64,7 +64,10 @@ report_worst_paths finish 20
 report_clock_skew > $::env(REPORTS_DIR)/finish.skew.rpt
 report_clock_sinks $::env(REPORTS_DIR)/finish.clocks.rpt
 
-# static drop below the level's own top straps, which its parent feeds
+# Static drop below the level's own top straps, which its parent feeds, with
+# the timer's default activity and the layer resistances of the estimates.
+# Both make it several times the drop of the workload, so this is only a
+# coarse second figure. The figure of record comes from make ir.
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner slow -source_type STRAPS
 }
