@@ -6,8 +6,9 @@ west edge of the die, with the top's own logic (``huambo_ulc``) in a narrow
 column on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
-every object by query. The figures below are from run R05 of the run table,
-at the slow corner with 5% on-chip variation unless stated.
+every object by query. Every figure below names the run that gave it, and
+most come from the clean build R33 (commit b5d0ff3). Timing is at the slow
+corner with 5% on-chip variation unless stated.
 
 Partition
 ---------
@@ -31,7 +32,7 @@ and rows.
 
 The table gives the outline of release 1.1, derived from the netlists of
 commit d1ca8e8 by ``scripts/outline.py``, with the utilization measured in
-the clean build R26 (commit c405f97).
+the clean build R33. Its floorplan holds 541,239 um² of standard cells.
 
 ====================================== ==================
 Quantity                               Value
@@ -53,24 +54,25 @@ The memories stand in two rows along the north and south core edges, with
 their pin edges turned to the logic between them. Each row holds one
 antenna's bin memory at the west end, where the bins arrive, and the two
 delay-line memories of the pipeline east of it. The peak memory stands at
-the east end of the middle band, next to the report and summary ports.
+the east end of the middle band, next to the report and summary ports. The
+positions are those of the floorplan of R33.
 
-=========== ================ ====== =========== ==========================
+=========== ================ ====== =========== ===========================
 Instance    Macro            Row    Orientation Position
-=========== ================ ====== =========== ==========================
+=========== ================ ====== =========== ===========================
 ``u_bins0`` 512x32 two-port  north  R0          west core edge
 ``u_fft0``  256x32 two-port  north  R0          east of ``u_bins0``
 ``u_fft1``  256x32 two-port  north  R0          east of ``u_fft0``
 ``u_bins1`` 512x32 two-port  south  MX          west core edge
 ``u_fft2``  256x32 two-port  south  MX          east of ``u_bins1``
 ``u_fft3``  256x32 two-port  south  MX          east of ``u_fft2``
-``u_peaks`` 256x32 two-port  middle R0          20 um from the east edge
-=========== ================ ====== =========== ==========================
+``u_peaks`` 256x32 two-port  middle R0          39.73 um from the east edge
+=========== ================ ====== =========== ===========================
 
 The channels between neighbours in a row are 20 um (20.11 and 20.05 um as
-placed), within the 40 um limit. Rows are cut 10 um to each side of a
-memory and 7.56 um above and below it, so that no cell sits against a
-memory's pins.
+placed in R33), within the 40 um limit. The peak memory spans y = 234.36 to
+371.33 um. Rows are cut 10 um to each side of a memory and 7.56 um above and
+below it, so that no cell sits against a memory's pins.
 
 A memory moves off its core edge, by less than a routing cell, where its
 pin edge would lie in the far half of a global-routing cell (7.2 um). Such a
@@ -117,17 +119,25 @@ be reached through a partition, and no rail or supply via stack takes the
 channels' tracks, which the wires between the partitions' pins and the
 column need (run record R21).
 
-============================== ===============================
-Quantity                       Value
-============================== ===============================
-Die                            3,026.88 x 3,632.16 um
-Height over width              1.200
-Top core margin                10.08 um
-Port strip west of partitions  10.08 um
-Channels between partitions    22.68 um
-Top's column                   323 um wide, full core height
-Partition orientation          R0 (all four)
-============================== ===============================
+The die is the frozen outline of release 1.1 (``huambo_ulc.DIE_SIZE`` in
+``flow/flow.mk``). The other figures of the table are those of the top's
+floorplan and floorplan check in R33.
+
+=============================== ======================================
+Quantity                        Value
+=============================== ======================================
+Die                             2,951.52 x 3,541.44 um
+Height over width               1.200
+Core                            x = 10.08 to 2,941.44 um,
+                                y = 11.34 to 3,526.74 um (930 rows)
+Port strip west of partitions   10.08 um (partitions at x = 20.16 um)
+Channels between partitions     22.68 um, and 22.68 um at the column's
+                                north and south ends
+Channel east of the partitions  40 um (x = 2,570.88 to 2,610.88 um)
+Top's column                    330.56 um wide, full core height
+Partition orientation           R0 (all four)
+Starting utilization            88.2% (partitions counted whole)
+=============================== ======================================
 
 ``u_remote0`` stands at the north end, nearest the report and APB pins on
 the north edge, and ``u_remote1`` to ``u_remote3`` follow southwards in
@@ -152,6 +162,36 @@ The clock dividers and test muxes of ``crg`` are fixed 40 um inside the
 east core edge, in the rows nearest the ``clk_core`` pin, before placement,
 and the rest of ``crg`` is placed around them.
 
+Routing in the column
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition blocks every layer over its area, so every net between a
+partition and the top's logic, and every net between two of the top's cells
+at different heights, runs north or south in the 40 um channel east of the
+partitions or in the column. ``make column-bands`` counts the nets whose
+pins lie on both sides of the middle of each 30 um band of the column. On
+the top of R33 the column carries 400 to 800 nets over most of its height
+and the most beside the combiner, which stands between the partitions' bin
+ports. The widest band, at y = 1,061 to 1,091 um, is crossed by 925 nets,
+118 of which join partition pins. About 580 of them are the combiner's own,
+because its twelve products and their sum are one cycle of logic spread over
+much of the column's height. In the south half, 115 to 190 nets that join
+partition pins cross each band, and they run in the channel first, so its
+upright tracks fill before those of the column.
+
+In R33 the top started detailed routing with no congested gcell, both on the
+partition of record and on the ratio-hold variant (``make ratio-hold``, the
+partition laid out again with 0.15 ns of hold uncertainty between its
+clocks, and the top laid out against its views). ``make column-margin``
+raises the reserve of the upright layers (Metal2, Metal4 and TopMetal1) in
+steps of 0.02 and repeats the global route until a gcell congests. The
+margin is +0.00 on both partitions. At +0.02 one gcell in the channel
+congests, at x = 2,592 um and y = 1,123 um on the partition of record and at
+x = 2,585 um and y = 799 um on the variant (one track over in each). The
+column therefore has no routing margin left, and a change of the
+partition's views or of the top's placement can congest it. The placement
+trials judged against this are in run record R33.
+
 Power grid
 ----------
 
@@ -169,43 +209,45 @@ partition TopMetal1 straps of 2.2 um at a 25.2 um      0.76 mV (0.070%) VDD,
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     4.6 mV (0.43%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   11.6 mV (1.08%) VSS,
+top       TopMetal1 straps of 2.2 um and TopMetal2     4.1 mV (0.38%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   10.4 mV (0.96%) VSS,
           TopMetal2 carries the supply over the whole  default activity,
-          die and joins the partitions' TopMetal1      slow corner (R29)
+          die and joins the partitions' TopMetal1      slow corner (R33)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
           routing tracks beside it free.
 ========= ============================================ ====================
 
-The partition's figure is that of ``make ir`` on the routed partition of
-the clean build R29 (commit 76597ce), in run R33. ``make activity`` runs
+The partition's figure is that of ``make ir`` on the finished partition of
+the clean build R33 (commit b5d0ff3). ``make activity`` runs
 the testbench's ``workload`` run with the routed netlist of the partition as
 ``u_remote0`` (the other three partitions keep their RTL) and writes the
 switching activity of that instance as SAIF. The place-and-route tool's
 ``analyze_power_grid`` (``tools/README.rst`` names the tool) then reads it
 into the finished database with its extracted parasitics, at the slow corner
 (1.08 V), with the kit's sheet and via resistances and the sources on the
-TopMetal1 straps. The activity covers all 152,346 pins of the partition, and
+TopMetal1 straps. The activity covers all 152,404 pins of the partition, and
 puts 44.1 mW on it. The worst points lie where ``clk_core`` enters at the
 east edge (about 2520 to 2546, 400 um on VDD and 2521, 314 um on VSS), at
 the clock port's buffers and the first buffers of its tree, partly east of
 the last strap, which the rails reach from one side only. The check fails
 when less than 95% of the pins are annotated or either rail exceeds 1.5%.
 
-The top's figure is still the finish stage's, with the timer's default
-activity and the estimates' layer resistances, and counts the top's own
-cells only, since the partition's timing views carry no power (run record
-R14). It rests on the same resistances as the partition's second figure
-below, and was not analysed again in R33. Sign-off's figures for both
-levels, with the workload's activity at the typical corner, are in the
+The top's figure is still the finish stage's of R33, with the timer's
+default activity (19.8 mW) and the estimates' layer resistances, and counts
+the top's own cells only, since the partition's timing views carry no power
+(run record R14). It rests on the same resistances as the partition's second
+figure below. ``make ir`` does not analyse the top. Sign-off's figures for
+both levels, with the workload's activity at the typical corner, are in the
 integration notes.
 
 The finish stage of each level still reports the drop with the default
-activity as a second figure. In R29 it gave the partition 2.82% on VDD and
-3.03% on VSS, which rested on two things, as changing one input at a time
-on the same database shows (run R33):
+activity as a second figure. In R29 and again in R33 it gave the partition
+2.82% on VDD and 3.03% on VSS. That figure rested on two things, as changing
+one input at a time on the routed partition of R29 shows. The first and the
+last row are also those of the R33 build, and the other rows were not
+repeated on it.
 
 ============================================== ======= ======== ========
 Analysis of the routed partition of R29        Power   VDD      VSS
@@ -248,18 +290,18 @@ and the drop in the top's grid is the top's share. Run record R14 put the
 difference between the flow and sign-off down to the feed model, but it
 comes from the activity and the resistances.
 
-Sign-off gives the partition 0.044% at the typical corner, with 58.5 mW
-from the activity of its own simulation. With sign-off's per-instance
-powers of R29 and the kit's resistances at the typical corner, the flow's
-analysis reads 0.073% on VDD and 0.046% on VSS. The rest of the difference
-on VDD was not traced.
+Sign-off gives the partition 0.044% at the typical corner in R29 and R33,
+with 58.5 mW from the activity of its own simulation. With sign-off's
+per-instance powers of R29 and the kit's resistances at the typical corner,
+the flow's analysis reads 0.073% on VDD and 0.046% on VSS. The rest of the
+difference on VDD was not traced.
 
 The partition's straps were first at a 37.8 um pitch, which gave 1.7% on
 VDD and 1.9% on VSS with the default activity, most of it along the Metal1
 rails between two straps. That reading rested on the estimates' Metal1
 resistance, ten times the kit's. The 25.2 um pitch stays, since the grid
-meets the share by a wide margin with the workload's activity, and no grid
-change was made in R33.
+meets the share by a wide margin with the workload's activity, and the grid
+of R33 is that of R29.
 
 Clocks
 ------
@@ -317,63 +359,74 @@ Paths between two of the three clocks need more hold here than the
 partition's own timing shows. The top reaches the three ports by separate
 branches about 0.6 ns long at the fast corner, and the on-chip variation of
 those branches, with the spread of the ports' arrivals, takes up to 0.1 ns
-from such a check. The finish stage therefore times the routed partition
-with its own extraction, puts a delay cell (``sg13g2_dlygate4sd1_1``) in
-front of each register that captures from another clock with under 0.15 ns
-of hold slack, and routes the new nets alone. In run R29 that was six
-registers, and flat timing through both levels then gave +0.059 ns of hold
-at the fast corner, where the build of R26 without them had -0.004 ns on
-the clk_half to clk_core path into ``u_bin_writer.half_seen`` of
-``u_remote1``.
+from such a check. The finish stage therefore times the routed partition at
+the fast corner on the minimum-set parasitics, the same that its fast view
+and the hand-off use, puts a delay cell (``sg13g2_dlygate4sd1_1``) in front
+of each register that captures from another clock with under 0.15 ns of hold
+slack, and routes the new nets alone. The build of R26 without them had
+-0.004 ns of flat hold on the clk_half to clk_core path into
+``u_bin_writer.half_seen`` of ``u_remote1``. In R29 six registers got a
+delay cell. In R33 the finish stage placed 35, and flat timing through both
+levels gave +0.027 ns of hold at the fast corner with sign-off's parasitics
+and +0.061 ns with the hand-off's. The worst path under sign-off's
+parasitics is a clk_half to clk_core path of ``u_remote1``
+(``u_bin_writer.done_head`` into ``u_corr_sched.head_select``) that has no
+delay cell, so the 0.15 ns margin covers the top's branches with little to
+spare.
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make flat-clocks`` times both routed netlists together, with their
-extracted parasitics, in one session for each corner, and lists the arrival
-at every register clock pin and at all 56 memory clock pins. Arrivals are
-late arrivals from the clock pin, with the late derate.
+The hand-off's clock report (``make clock-report``) times both routed
+netlists together, with the hand-off's slow and fast parasitics, in one
+session for each corner, and lists the arrival at every register clock pin
+and at all 56 memory clock pins. Arrivals are late arrivals from the clock
+pin, with the late derate. The figures are those of R33.
 
 ============ ======== ======== =================== ===================
 Clock        Register Memory   Slow: earliest to   Fast: earliest to
              pins     pins     latest (spread)     latest (spread)
 ============ ======== ======== =================== ===================
-clk_core     14,192   44       2.661 to 3.123      1.157 to 1.382
-                               (0.462)             (0.226)
-clk_half     6,596    8        2.899 to 3.168      1.254 to 1.400
-                               (0.269)             (0.146)
-clk_quarter  3,557    4        2.875 to 3.178      1.228 to 1.367
-                               (0.303)             (0.138)
-pclk         278      0        0.562 to 0.571      0.245 to 0.250
+clk_core     13,728   44       2.809 to 3.295      1.176 to 1.388
+                               (0.487)             (0.212)
+clk_half     6,720    8        3.051 to 3.306      1.264 to 1.383
+                               (0.255)             (0.119)
+clk_quarter  3,553    4        3.083 to 3.252      1.298 to 1.365
+                               (0.168)             (0.067)
+pclk         278      0        0.948 to 0.978      0.391 to 0.418
+                               (0.030)             (0.028)
 ============ ======== ======== =================== ===================
 
-The three datapath clocks together span 2.661 to 3.178 ns at the slow
-corner, so no ratio path sees more than 0.517 ns of skew, and the latest
-sink is 3.178 ns from its pin, against 5.1 ns allowed. The ``clk_core``
-spread includes the bin read clocks, which lead by design. The two divider
-flip-flops are clocked at 0.144 ns and are not sinks of any tree.
+The three datapath clocks together span 2.809 to 3.306 ns at the slow
+corner, so no ratio path can see more than 0.497 ns of skew. Over the
+register pairs that timed ratio paths join, the report finds at most
+0.207 ns at the slow corner and 0.079 ns at the fast one. The latest sink
+is 3.306 ns from its pin, against 5.1 ns allowed. The ``clk_core`` spread
+includes the bin read clocks, which lead by design. The two divider
+flip-flops are clocked at 0.145 ns and are not sinks of any tree.
 
 ============================== ============ ===============================
 Part of the latest path        Slow (ns)    Notes
 ============================== ============ ===============================
-Pin to partition clock pin     1.39 to 1.63 root, divider and mux for the
+Pin to partition clock pin     1.41 to 1.65 root, divider and mux for the
                                             divided clocks, matching delay
                                             for clk_core, trunk, padding
-Partition pin to its registers 1.46 to 1.51 mean, by clock, including the
+Partition pin to its registers 1.59 to 1.67 mean, by clock, including the
                                             port buffer
-Top's own registers            2.97 to 3.01 mean, by clock
+Top's own registers            3.08 to 3.17 mean, by clock
 ============================== ============ ===============================
 
 Timed flat, the top's outputs and the partitions' west inputs are held
 against the mean clock of all registers of the block, with no credit for a
 shared clock path, so the 5% derate acts on the whole 3 ns of clock. Neither
 level sees that alone, since each times the other by its views. Before the
-fix the flat timing found the east outputs 0.044 ns short of hold at the
-fast corner and the west inputs of ``u_remote2`` 0.020 ns short, with each
-level's own timing met. Each output on a divided clock and each west input
-of a partition therefore gets a delay cell (``sg13g2_dlygate4sd2_1``) beside
-its pin, on top of the margin of the hold repair. The flat hold slack is
-then +0.043 ns at the fast corner and +0.186 ns at the slow one.
+fix the flat timing of run R06 found the east outputs 0.044 ns short of hold
+at the fast corner and the west inputs of ``u_remote2`` 0.020 ns short, with
+each level's own timing met. Each output on a divided clock and each west
+input of a partition therefore gets a delay cell (``sg13g2_dlygate4sd2_1``)
+beside its pin, on top of the margin of the hold repair. In R33 flat timing
+with sign-off's parasitics gives +0.027 ns of hold at the fast corner, on
+the ratio path of ``u_remote1`` named above, and +0.214 ns at the slow one.
 
 Scan
 ----
@@ -381,34 +434,43 @@ Scan
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after a first global placement, and the design is then placed again around
 the new nets. The divider flip-flops and every synchronizer stay off the
-chains. Chains keep to one clock, so no lockup latch is needed.
+chains. Chains keep to one clock, so no lockup latch is needed. The table
+gives the chains as the place stage of R33 stitched them.
 
 ========= ======= =========== ========================= =================
 Level     Chains  Clock       Flip-flops on chains      Longest chain
 ========= ======= =========== ========================= =================
-partition 0-11    clk_core    4,979 in 16 chains        545 (limit 1,000)
+partition 0-11    clk_core    5,084 in 16 chains        556 (limit 1,000)
           12-14   clk_half
           15      clk_quarter
-top       0-15    as above    4,633 of the top's own    1,900 of the top's
-          16-17   pclk        in 18 chains              own flip-flops
+top       0-15    as above    3,925 of the top's own    1,900 of the top's
+          16-17   pclk        in 18 chains              own (limit 2,000)
 ========= ======= =========== ========================= =================
 
 At the top, chain i of the first 16 enters ``u_remote0``, runs through the
 four partitions in order and ends in the top's own flip-flops of its clock.
 Chain 15 carries 1,900 of the top's ``clk_quarter`` flip-flops behind the
-partitions' own, which makes it the longest chain of the block.
+partitions' own, which makes it the longest chain of the block at 3,552
+flip-flops. The scan shift simulation of R33 shifted a pattern through
+every chain of both levels.
 
 What was checked
 ----------------
 
-The floorplan check (``make check-floorplan-ulc_remote`` and
-``check-floorplan-huambo_ulc``) passed at both levels on run R05: starting
+In the clean build R33 (``make signoff`` from a fresh clone of commit
+b5d0ff3), the floorplan check (``make check-floorplan-ulc_remote`` and
+``check-floorplan-huambo_ulc``) passed at both levels: outline, starting
 utilization, memory rows, orientations and channels, partition column and
-channels, the 1.2 ratio, pin sides, routing layers and the scan chains. The
-router left no markers at either level. The sign-off command was run with its
-slack, clocks and electrical checks alone, and all three passed at both
-levels, the partition with +0.214 ns of setup and +0.051 ns of hold slack,
-and the top, which times the partition by its views, with +0.847 ns and
-+0.093 ns. The drop figures come from the layout tool's own analysis with
-default activity. The other sign-off checks, DRC and LVS among them, were not
-run on this layout.
+channels, the 1.2 ratio, pin sides and positions against the pin files,
+routing layers and the scan chains. The router left no markers at either
+level, and neither level had a congested gcell before detailed routing.
+Sign-off gave SIGNOFF PASS for the partition (29 checks passed) and for the
+top (30 checks passed), DRC and LVS among them, with the memories and, at
+the top, the partition as black boxes, and without the density rules. The
+clock report, the check of the timing views, flat timing under both sets of
+parasitics, the scan shift of both levels, the four-state reset simulation
+and the divider phase bench passed too. In this manual the partition's
+static drop comes from ``make ir`` on the same build and the top's from its
+finish stage with the default activity. Sign-off's drop figures for both
+levels are in the integration notes. ``make column-bands``,
+``make column-margin`` and ``make ratio-hold`` ran on the same build.

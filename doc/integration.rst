@@ -16,13 +16,13 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures in these notes are those of run R29
-(commit 76597ce, built with ``make signoff`` from a clean checkout) unless
-another run is named. In R29 sign-off gave SIGNOFF PASS for the partition,
-with 28 checks passed, and for the top, with 29 checks passed, and every
+checksum of every view. The figures in these notes are those of run R33
+(commit b5d0ff3, built with ``make signoff`` from a clean checkout) unless
+another run is named. In R33 sign-off gave SIGNOFF PASS for the partition,
+with 29 checks passed, and for the top, with 30 checks passed, and every
 check of the project's own passed, flat timing through both levels among
-them. The release run of the top fails on its mutants, which it counts by
-the twelve locked testbench runs alone (run record R30).
+them. The release run of R29's build failed on the top's mutants, which it
+counts by the twelve locked testbench runs alone (run record R30).
 
 ================================ =============================================== ========== ===== ========
 View                             Contents                                        Corner     Mode  Estimate
@@ -63,7 +63,7 @@ the four instances.
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1144            1.1134            0.8842            0.8866
+top                   1.1140            1.1134            0.8846            0.8866
 partition             1.1153            1.0985            0.8852            0.9015
 ===================== ================= ================= ================= =================
 
@@ -75,15 +75,20 @@ have Liberty at all three corners, so no view rests on a typical-only memory
 model. The slow and fast views, the clock report and the check of the views
 take the scaled parasitics and are estimates for that reason.
 
-The partition's own timing views, which the top's layout read in place of the
-partition, are written from the partition's typical extraction at every
-corner. Their slow and fast corners are therefore estimates, and the timing
-figures of the top's layout rest on them. They are not handed off.
+The partition's own timing views, which the top's layout and the top's
+synthesis read in place of the partition, are written from the partition's
+corner parasitics, the slow view from the file scaled to the kit's maximum
+set and the fast view from the file scaled to its minimum set. These are the
+files that the hand-off copies (``ulc_remote_slow.spef`` and
+``ulc_remote_fast.spef``), so the partition's slow and fast views are
+estimates in the same way as the hand-off's, and the timing figures of the
+top's layout rest on them. In R33 the partition's own slow view gives a
+minimum period of clk_core of 7.557 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. The block drew 244.5 mW at the typical
-corner with the testbench's workload activity, of which each partition drew
-58.5 mW.
+and their area is not the outline. In R33 the block drew 244.6 mW at the
+typical corner with the testbench's workload activity, of which each
+partition drew 58.5 mW (sign-off's power check).
 
 The constraints find the register that each port budget counts from with the
 SDC procedures of the sign-off command, and can be read only where that command
@@ -165,31 +170,38 @@ estimate. No analysis with end feeds has been run.
 The specification's limit of 3% static drop per rail is shared as 1.5% in a
 partition and 1.5% in the top, since the drops of the two levels add. Sign-off
 used the testbench's workload activity at the typical corner. The block's
-figure adds the drops of the two levels rail by rail.
+figure adds the drops of the two levels rail by rail. The measured figures
+are sign-off's in R33.
 
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
 partition, fed at its TopMetal1 pins 1.5%     0.043% (VSS), 0.044% (VDD)
-top, with the partitions' current    1.5%     0.267% (VSS), 0.236% (VDD)
-block                                3%       0.310% (VSS), 0.280% (VDD)
+top, with the partitions' current    1.5%     0.127% (VSS), 0.109% (VDD)
+block                                3%       0.170% (VSS), 0.153% (VDD)
 ==================================== ======== ===========================
 
-The project's own analysis of the partition (``make ir``, run R33) agrees.
-With the same workload's activity, simulated on the routed netlist of
-``u_remote0`` (44.1 mW), and the kit's sheet and via resistances, the
-place-and-route tool's ``analyze_power_grid`` gives 0.76 mV (0.070%) on VDD
-and 0.49 mV (0.045%) on VSS at the slow corner (1.08 V), with the sources on
-the partition's TopMetal1 pins. The layout flow's finish stage reads 2.82%
-and 3.03% on the same partition, but with the timer's default activity and
-the estimates' layer resistances, which the floorplan manual compares input
-by input (section Power grid). The top has no analysis of its own that
+The top's worst points in R33 lie at the last ``clk_core`` trunk buffers
+by the east edge (x = 2,935 um, y = 1,765 to 1,777 um). In R29 sign-off gave
+the top 0.267% on VSS and 0.236% on VDD with the same grid. The cause of the
+difference was not traced.
+
+The flow's figure of record for the partition is that of ``make ir`` on the
+finished partition of R33, and it agrees with sign-off. With the same
+workload's activity, simulated on the routed netlist of ``u_remote0``
+(44.1 mW), and the kit's sheet and via resistances, the place-and-route
+tool's ``analyze_power_grid`` gives 0.76 mV (0.070%) on VDD and 0.49 mV
+(0.045%) on VSS at the slow corner (1.08 V), with the sources on the
+partition's TopMetal1 pins. The layout flow's finish stage reads 2.82% and
+3.03% on the same partition, but with the timer's default activity and the
+estimates' layer resistances, which the floorplan manual compares input by
+input (section Power grid). The top has no analysis of the flow's own that
 carries the partitions' current.
 
 The block's budget uses the whole 3% and leaves no share to the chip.
-Against the measured drop, the chip's own network up to the block's TopMetal2
-pins may take what is left, 2.69% on VSS and 2.72% on VDD, provided that it
-feeds every strap as sign-off assumed.
+Against the drop measured in R33, the chip's own network up to the block's
+TopMetal2 pins may take what is left, 2.83% on VSS and 2.84% on VDD,
+provided that it feeds every strap as sign-off assumed.
 
 Clocks
 ------
@@ -206,50 +218,61 @@ clk_quarter 30.768    none                                  divide-by-4 in ``crg
 Every tree of the block, the divided ones included, starts at the clk_core or
 pclk pin. The timing views carry the insertion delay as clock tree paths of
 the two pins, un-derated and against the input slew. The clock report gives
-the flat arrivals with the late derate of 5%. Both are in ns.
+the flat arrivals with the late derate of 5%. Both are in ns, from the
+hand-off of R33.
 
 =============================================== ================= ================ =================
 Figure                                          Slow              Typ              Fast
 =============================================== ================= ================ =================
-clk_core tree path in the view, latest sink     3.059             1.926            1.293
-clk_core tree path in the view, earliest sink   0.081             0.052            0.038
-pclk tree path in the view, latest sink         0.827             0.528            0.359
-clk_core minimum period in the view             7.728             4.874            3.251
-clk_core registers, latest                      3.260                              1.370
-divided-clock registers, latest                 3.233                              1.345
-memory clock pins, latest                       3.272                              1.379
-partition clock pins, latest                    1.581                              0.653
-skew within a domain, worst (clk_core)          0.487                              0.210
-skew on ratio paths, worst                      0.165                              0.062
+clk_core tree path in the view, latest sink     3.092             1.940            1.301
+clk_core tree path in the view, earliest sink   0.082             0.053            0.038
+pclk tree path in the view, latest sink         0.873             0.557            0.377
+clk_core minimum period in the view             7.614             4.816            3.233
+clk_core registers, latest                      3.285                              1.379
+divided-clock registers, latest                 3.267                              1.365
+memory clock pins, latest                       3.306                              1.388
+partition clock pins, latest                    1.648                              0.687
+skew within a domain, worst (clk_core)          0.487                              0.212
+skew on ratio paths, worst                      0.207                              0.079
 =============================================== ================= ================ =================
 
 The tree paths are read at zero input slew. At 0.33 ns the latest clk_core sink
-moves to 3.208 ns at the slow corner. The view's clk_core tree path covers the
+moves to 3.241 ns at the slow corner. The view's clk_core tree path covers the
 clk_core sinks only. The latest divided-clock sink (the clk_half write clock
-of ``u_bins0`` in ``u_remote1``) lies 0.001 ns beyond the latest clk_core sink
-at the slow corner. The limits are
-5.1 ns of insertion delay and 0.7 ns of skew. The skew on ratio paths leaves
-out the enables of the clock gates in each partition's bin writer and occasion
-summary, whose clock pins stand above their registers in the tree (up to
-0.995 ns and 0.805 ns early at the slow corner). These enable paths are timed
-as usual.
+of ``u_bins0`` in ``u_remote2``, 3.306 ns) lies 0.011 ns beyond the latest
+clk_core sink at the slow corner. The limits are 5.1 ns of insertion delay
+and 0.7 ns of skew. The skew on ratio paths leaves out the enables of the
+clock gates in each partition's bin writer and occasion summary, whose clock
+pins stand above their registers in the tree (up to 1.024 ns and 0.827 ns
+early at the slow corner). These enable paths are timed as usual.
 
-The setup margin at the slow corner is small. The slow view is timed with the
-hand-off's slow parasitics, the typical extraction with its capacitance and
-resistance scaled by the kit's corner sets (1.115 and 1.099 in the
-partition), and its minimum period of clk_core, 7.728 ns, is 0.036 ns longer
-than the 7.692 ns period. It binds on a clk_core path inside every partition,
-from stage 8 of the FFT into the power register of the peak search, and not
-at a port. Sign-off scales the capacitance alone (1.12), and flat timing
-through both levels with sign-off's own extraction of each level
-(``make flat-timing``) gives that path +0.089 ns of setup slack at the slow
-corner, and every hold check +0.059 ns or more at the fast corner, on the
-clk_half to clk_core path from ``u_bin_writer.done_len`` into
-``u_corr_sched.blk_len`` in ``u_remote1``. Both sets of parasitics are
-estimates from one typical extraction, and the two figures bracket what a
-chip's own extraction may find. Sign-off's timing of each level found
-0.160 ns of setup slack in the partition and 0.352 ns in the top at the slow
-corner.
+Both slow views meet the 7.692 ns period in R33. The top's slow view, timed
+with the hand-off's slow parasitics (the typical extraction with its
+capacitance and resistance scaled by the kit's maximum set, 1.114 and 1.113
+in the top and 1.115 and 1.099 in the partition), gives a minimum period of
+clk_core of 7.614 ns, and the partition's own slow view, which the top's
+layout read, 7.557 ns. The binding path of the block now lies in the top's
+combiner, from ``u_combiner.factor_difference`` into ``u_combiner.total_imag``,
+and not at a port. Flat timing through both levels (``make flat-timing``)
+gives these slacks:
+
+================================ ============== =============
+Parasitics of both levels        Setup, slow    Hold, fast
+================================ ============== =============
+hand-off's (C and R scaled)      +0.078         +0.061
+sign-off's own (C alone scaled)  +0.125         +0.027
+================================ ============== =============
+
+Sign-off scales the capacitance alone (0.88 and 1.12). Its worst setup path
+is in the combiner too (``u_combiner.bin_imag`` into
+``u_combiner.total_real``). Its worst hold path is the clk_half to clk_core
+path from ``u_bin_writer.done_head`` into ``u_corr_sched.head_select`` in
+``u_remote1``, and the worst hold path under the hand-off's parasitics runs
+from ``u_combine_seq`` into ``u_occ_tracker`` on clk_quarter. Both sets of
+parasitics are estimates from one typical extraction, and the two figures
+bracket what a chip's own extraction may find. Sign-off's timing of each
+level found 0.160 ns of setup slack in the partition and 0.428 ns in the top
+at the slow corner, and 0.095 ns and 0.108 ns of hold at the fast corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -328,7 +351,8 @@ read, as the register whose clock arrival lies closest to the mean arrival of
 all sinks of that clock in the timing that is loaded. Another corner, set of
 parasitics or tool can therefore choose another register at about the same
 arrival. In R29 the flat timing of the check of the views chose these
-registers, with their late arrivals in ns.
+registers, with their late arrivals in ns. The check of R33 does not list
+its choice.
 
 =========== ========================================================================== ===== ========================================================= =====
 Clock       Slow corner                                                                Late  Fast corner                                               Late
@@ -362,23 +386,24 @@ clk_core edges where the divided clock rises, and ``div_sync`` puts the
 chip's divided clocks on the same edges. The budgets hold when the chip's
 registers on the ports are clocked at about the block's own latency, the
 arrival of these registers, 3.11 to 3.13 ns after clk_core and 0.91 ns after
-pclk (late arrival at the slow corner). A chip with an earlier tree must meet
-the view's hold arcs, read at zero slew up to 2.04 ns after the clk_core edge
-at the west inputs at the slow corner and 0.88 ns at the fast corner.
+pclk in R29 (late arrival at the slow corner). A chip with an earlier tree
+must meet the view's hold arcs, read at zero slew in R33 up to 2.13 ns after
+the clk_core edge at the west inputs at the slow corner and 0.91 ns at the
+fast corner (``west2_bin1[9]``, falling input).
 
 The views were checked against flat timing through both levels, with each view
 in a wrapper at the budgets above, the chip's clocks at the block's latency
 and the multicycle paths above. A difference is the view's slack minus the
-flat slack, and a positive one is optimism.
+flat slack, and a positive one is optimism. The figures are those of R33.
 
 ======== ===== ================= ================ ======================== =======================
 Group    Ports View setup, slow  View hold, fast  View minus flat, setup   View minus flat, hold
 ======== ===== ================= ================ ======================== =======================
-west     220   4.997             0.179            +0.001                   -0.001
-east     55    5.046             0.212            -0.103 to -0.102         -0.043
-reports  50    14.041            0.332            -0.109 to 0.000          -0.043 to 0.000
-APB      85    7.315             0.105            -0.110 to +0.001         -0.038 to +0.001
-div_sync 1     1.612             0.377            0.000                    0.000
+west     220   4.981             0.255            +0.001                   -0.001 to 0.000
+east     55    5.006             0.324            -0.105 to -0.104         -0.044
+reports  50    13.642            0.538            -0.329 to -0.001         -0.110 to 0.000
+APB      85    7.368             0.184            -0.116 to +0.001         -0.049 to +0.001
+div_sync 1     1.474             0.438            +0.001                   0.000
 ======== ===== ================= ================ ======================== =======================
 
 On outputs the views are pessimistic by the clock reconvergence credit that
@@ -427,21 +452,23 @@ buffer or a delay cell, beside the pin. The top's check counts the partition
 pin's gate area on every layer and adds the partition's wire up to that cell
 to the top's net, so this wire is kept short. The largest ratio that the
 partition's abstract gives (``ANTENNAMAXAREACAR``) is then 64, on
-``cfg_srs_len[0]``. In R29 the top's route ended with no antenna violation, and
-the antenna checks of sign-off passed at both levels.
+``cfg_srs_len[0]``. In R33 the top's route ended with no antenna violation,
+after the router's repair had added 18 diodes of its own, and the antenna
+checks of sign-off passed at both levels.
 
 The block has no diode at its own input pins. A chip wire into an input pin
 ends on the gates behind it, which for every signal input except the test
 controls belong to one port buffer of the top. The abstract gives the gate
 area (``ANTENNAGATEAREA``) of every input and the ratio that the block's own
-wire already uses (``ANTENNAMAXAREACAR``), up to 188 on ``scan_in[17]``.
+wire already uses (``ANTENNAMAXAREACAR``), up to 184 on ``apb_pwdata[24]``
+in the abstract of R33, whose figures the table gives.
 
 =============================== ========================
 Inputs                          Gate area (um²)
 =============================== ========================
 signal inputs                   0.109 to 0.315
-``test_mode``                   0.810
-``scan_en``                     1.361
+``test_mode``                   0.967
+``scan_en``                     0.181
 ``clk_core``, ``pclk``          1.451
 =============================== ========================
 

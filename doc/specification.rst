@@ -100,12 +100,17 @@ Release 1.1 keeps the function bit for bit and takes area out of the RTL
   takes 80 clk_quarter cycles.
 
 The tables give the synthesis of each unit with the hierarchy kept
-(``make sizes``), for the RTL of release 1.0 (commit a94c277, that of R22)
-and of release 1.1 (commit d1ca8e8). A level's count in such a run differs
-by a few hundred cells from the flat synthesis that sign-off counts, which
-is given in the last row, for release 1.0 from run R22 and for release 1.1
-from run R26 (commit c405f97). The rows of the twiddles, ``peak_search``,
-``cmul_root`` and ``zc_gen`` are parts of ``corr_pipe``.
+(``make sizes``), for the RTL of release 1.0 (commit a94c277, that of R22) and of
+release 1.1 (commit d1ca8e8). A level's count in such a run differs by a few
+hundred cells from the flat synthesis that sign-off counts, which is given
+in the last row, for release 1.0 from run R22 and for release 1.1 from the
+clean build R33 (commit b5d0ff3). The RTL has not changed since its freeze
+(see RTL freeze), and the partition's count is the same in R26, R29 and R33.
+The top's count went from 26,145 in R26 and R29 to 26,279 in R33, because
+the top's synthesis reads the partition's slow timing view, which R33 writes
+from the parasitics scaled to the kit's maximum set. The synthesis of R33
+gives 26,283 cells, the four partitions included. The rows of the twiddles,
+``peak_search``, ``cmul_root`` and ``zc_gen`` are parts of ``corr_pipe``.
 
 ===================================== ====== ====== ======= ======= ===== =====
 Partition unit                        Cells  Cells  Area    Area    Regs  Regs
@@ -139,7 +144,7 @@ Top unit                              Cells  Cells  Area    Area    Regs  Regs
 ``rpt_arb``                           560    389    9,065   7,530   100   100
 ``egress``, ``crg`` and the rest      270    298    5,247   5,444   73    73
 Top, hierarchy kept                   34,287 26,491 507,744 411,147 4,653 3,945
-Top, flat (sign-off count)            34,438 26,145
+Top, flat (sign-off count)            34,438 26,279
 ===================================== ====== ====== ======= ======= ===== =====
 
 Areas are in um². Most of a pipeline is still multipliers: the twiddles, the
@@ -523,11 +528,11 @@ wide. Four partitions with three channels of at most 40 um and margins of
 10 um are 3542.0 um tall at most. A die 1.2 times as tall as wide on whole
 sites and tracks is 2951.52 by 3541.44 um (10,452,631 um², against
 10,994,112 um² in release 1.0 and the goal of 11,000,000 um²). It leaves a
-column of 330.56 um, and 22.68 um between the partitions and at the
-column's ends. ``crg`` and
-``egress`` stand at mid-height by the east pins, the combiner between the
-partitions' bin ports, and ``apb_regs``, ``occ_tracker`` and ``rpt_arb``
-toward the north pins.
+column of 330.56 um, and 22.68 um between the partitions and at the column's
+ends. The floorplan check of the clean build R33 measured the die, the ratio
+of 1.200 and these channels as derived. ``crg`` and ``egress`` stand at
+mid-height by the east pins, the combiner between the partitions' bin ports,
+and ``apb_regs``, ``occ_tracker`` and ``rpt_arb`` toward the north pins.
 
 Power
 -----

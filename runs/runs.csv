@@ -45,3 +45,8 @@ R30,76597ce,ulc_remote,release PASS,+0.160,0.0,+0.095,0,0,690914,r30_release.rst
 R30,76597ce,huambo_ulc,release FAIL (mutants by the twelve locked runs),+0.352,0.0,+0.107,0,0,543787,r30_release.rst
 R31,984b2f1,both,CI (make ci) 8 of 8 passed,+0.139 / +0.224,0.0,+0.085 / +0.093,0,0,n/a,r31_ci_984b2f1.rst
 R32,bb96278,both,CI (make ci) 8 of 8 passed,+0.139 / +0.224,0.0,+0.085 / +0.093,0,0,n/a,r32_ci_bb96278.rst
+R33,b5d0ff3,ulc_remote,sign-off PASS (clean build; views from corner parasitics; pins from files),+0.160,0.0,+0.095,0,0,691339,r33_clean_signoff_b5d0ff3.rst
+R33,b5d0ff3,huambo_ulc,sign-off PASS (clean build; flat timing +0.125 / +0.027 sign-off set and +0.078 / +0.061 hand-off set),+0.428,0.0,+0.108,0,0,545666,r33_clean_signoff_b5d0ff3.rst
+R34,b5d0ff3,ulc_remote,release PASS,+0.160,0.0,+0.095,0,0,691339,r33_clean_signoff_b5d0ff3.rst
+R34,b5d0ff3,huambo_ulc,release PASS,+0.428,0.0,+0.108,0,0,545666,r33_clean_signoff_b5d0ff3.rst
+R35,2924133,both,CI (make ci) 8 of 8 passed,+0.139 / +0.184,0.0,+0.085 / +0.076,0,0,n/a,r33_clean_signoff_b5d0ff3.rst

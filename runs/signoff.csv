@@ -1,30 +1,30 @@
 name,figure,value
 huambo_ulc,bench_egress_latency_cycles,4096
 huambo_ulc,bench_occasion_cycles,2048
-huambo_ulc,cell_area_um2,543787
+huambo_ulc,cell_area_um2,545666
 huambo_ulc,core_area_um2,1.03049e+07
 huambo_ulc,die_area_um2,1.04526e+07
 huambo_ulc,excepted_endpoints,622
 huambo_ulc,exceptions,13
-huambo_ulc,hold_slack_ns,0.10667
+huambo_ulc,hold_slack_ns,0.107643
 huambo_ulc,max_delays_ns,7.5
 huambo_ulc,period_ns,7.692
-huambo_ulc,power_mw,244.413
-huambo_ulc,setup_slack_ns,0.352267
-huambo_ulc,synth_cells,26145
+huambo_ulc,power_mw,244.552
+huambo_ulc,setup_slack_ns,0.42763
+huambo_ulc,synth_cells,26279
 huambo_ulc,timed_endpoints,18030
-huambo_ulc,wire_length_um,2.66288e+06
+huambo_ulc,wire_length_um,2.63818e+06
 ulc_remote,bench_egress_latency_cycles,4096
 ulc_remote,bench_occasion_cycles,2048
-ulc_remote,cell_area_um2,690914
+ulc_remote,cell_area_um2,691339
 ulc_remote,core_area_um2,2.14363e+06
 ulc_remote,die_area_um2,2.16939e+06
 ulc_remote,excepted_endpoints,0
 ulc_remote,exceptions,3
 ulc_remote,hold_slack_ns,0.095091
 ulc_remote,period_ns,7.692
-ulc_remote,power_mw,58.5348
+ulc_remote,power_mw,58.5354
 ulc_remote,setup_slack_ns,0.159518
 ulc_remote,synth_cells,35702
 ulc_remote,timed_endpoints,22089
-ulc_remote,wire_length_um,1.959e+06
+ulc_remote,wire_length_um,1.95944e+06
