@@ -1,6 +1,49 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 is tagged ``v1.2``. It has the RTL of release 1.1 (frozen at
+533f7bf) and its function, and changes the hand-off for chip integration.
+It was built from a clean checkout of commit b5d0ff3 (run R33) and run
+again with the release bars (run R34): SIGNOFF PASS for ``ulc_remote`` and
+``huambo_ulc`` in both, with the lock compared inside each run and every
+own script passing. ``signoff/pending`` is empty. CI passed on commit
+2924133 (run R35), after which only documents, pictures and run records
+change.
+
+Changes
+~~~~~~~
+
+* The run ``summary_order`` is one of the twelve sign-off runs, in the
+  place of ``presetn_commit``, which ``make bench`` and CI still run. The
+  top's release run catches 26 of 30 mutants.
+* Each level writes its slow, typical and fast parasitics once after the
+  finish stage, from the kit's maximum and minimum sets, and each timing view
+  reads its own corner's file. The hand-off copies those files, so the top's
+  layout, its sign-off and the hand-off read the same partition.
+* Both finish stages repair setup on those parasitics. The partition's
+  binding path into the peak search's squaring, -0.036 ns on the maximum
+  set in R29, has +0.135 ns, and the slow views give a clk_core minimum
+  period of 7.557 ns (partition) and 7.614 ns (top).
+* ``make flat-timing`` times both levels under sign-off's and the
+  hand-off's parasitics at the slow and fast corners.
+* Pins are placed from committed pin files with R29's positions, and the
+  floorplan check compares every pin with them. The pin positions document
+  lists them.
+* ``make ir`` runs the flow's static drop analysis of the partition with
+  the workload's activity and the kit's resistances (0.070%).
+* ``make column-bands``, ``make column-margin`` and ``make ratio-hold``
+  measure the top's column.
+
+Open items
+~~~~~~~~~~
+
+The README lists them. The top's column has no routing margin to spare
+(+0.00 by ``make column-margin``), and flat hold under sign-off's
+parasitics is +0.027 ns at the fast corner.
+
 Release 1.1
 -----------
 

@@ -14,24 +14,32 @@ last bin.
 
 ## Sign-off status
 
-Release 1.1 is the commit tagged `v1.1`. Its RTL, constraints, layout flow,
-sign-off configurations and locked limits are those of commit 76597ce, which
-one `make signoff` built from a clean checkout to GDS (run R29). Both levels
-are signed off: SIGNOFF PASS for `ulc_remote` and for `huambo_ulc`, and
-every own script of `make signoff` passed (scan shift through every chain,
-four-state reset simulation, floorplan check, flat clock report, check of
-the timing views, flat timing through both levels, phase bench).
-`signoff lock` gives LOCK PASS, and `signoff/pending` is empty. The release
-runs of R30 (`make release`) gave SIGNOFF PASS for the partition and SIGNOFF
-FAIL for the top on its mutants, because a release run counts the twelve
-locked testbench runs alone, which catch 25 of 30 against 85%; sign-off's
-normal run adds the run `summary_order` and catches 26.
-The commits after 76597ce change only documents, run records, the name
-of the constraints file that the flat timing reads (the same content) and,
-after the tag, a check of the run `summary_order` in CI.
-CI (`.ci/run`) passed 8 of 8 steps in 21.5 minutes on commit 984b2f1
-(run R31) and in 20.5 minutes on commit bb96278, with that check (run R32).
-What is open is listed under [Open items](#open-items) below.
+Release 1.2 is the commit tagged `v1.2`. Its RTL, constraints, layout flow,
+sign-off configurations and locked limits are those of commit b5d0ff3, which
+one `make signoff` built from a clean checkout to GDS (run R33). Both levels
+are signed off: SIGNOFF PASS for `ulc_remote` and `huambo_ulc`, with the lock
+compared inside each run, and every own script of `make signoff` passed (scan
+shift through every chain, four-state reset simulation, floorplan check with
+the pin files, flat clock report, check of the timing views, flat timing
+through both levels under sign-off's and the hand-off's parasitics, phase
+bench). The release runs on that build (`make release`, run R34) gave
+SIGNOFF PASS at both levels. `signoff/pending` is empty. CI (`.ci/run`)
+passed 8 of 8 steps in 18.8 minutes on commit 2924133 (run R35), and the
+commits after it change only documents, pictures and run records. What is
+open is listed under [Open items](#open-items) below.
+
+## Release 1.2: chip integration
+
+Release 1.2 has the function of release 1.1, bit for bit, with the same RTL.
+The run `summary_order` is one of the twelve sign-off runs, so a release
+counts it. Each level's timing views are written from its corner's
+parasitics (the kit's maximum set at the slow corner, its minimum set at the
+fast corner), the same files that the hand-off delivers, and both finish
+stages repair setup on them, so both slow views meet 130 MHz (partition
+7.557 ns, top 7.614 ns). Pins are placed from committed pin files
+(`flow/LEVEL/pins.csv`). The flow's own IR analysis runs with the workload's
+activity (`make ir`, 0.070%). Run record R33 gives the before-and-after
+table against R29.
 
 ## Release 1.1: area recovery
 
@@ -70,7 +78,7 @@ also with `--release`. The release notes describe it as it was.
 
 ## Targets and results
 
-Every figure is from run R29 (commit 76597ce) unless another run is named;
+Every figure is from run R33 (commit b5d0ff3) unless another run is named;
 records are in `runs/`. "Sign-off" marks a figure from the `signoff`
 command's report; "flat timing" marks the own check that times both levels
 flat from sign-off's netlists and parasitics; "flat" alone marks the clock
@@ -79,84 +87,74 @@ each corner; the others come from the project's own scripts.
 
 | Target | Required | Partition `ulc_remote` | Top `huambo_ulc` |
 |---|---|---|---|
-| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.160 ns (sign-off) | setup +0.352 ns (sign-off); +0.089 ns through both levels (flat timing) |
-| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.095 ns (sign-off) | +0.107 ns (sign-off); +0.059 ns through both levels (flat timing) |
-| Insertion delay, clock pin to any sink | ≤ 5.1 ns through both levels | 1.632 ns, mean arrival of clk_core, the latest clock (sign-off) | 3.272 ns latest sink, slow corner (flat) |
-| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.192 ns (sign-off) | 0.487 ns within clk_core with its memory clock pins, 0.165 ns on ratio paths (flat). The two divider flip-flops sit at the clk_core root by design and are left out; sign-off's `clock_skew_ns` of 2.90 ns counts them |
+| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.160 ns (sign-off) | setup +0.428 ns (sign-off); +0.125 ns through both levels with sign-off's parasitics, +0.078 ns with the hand-off's (flat timing); slow views' minimum period 7.557 ns (partition) and 7.614 ns (top) |
+| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty | +0.095 ns (sign-off) | +0.108 ns (sign-off); +0.027 ns through both levels with sign-off's parasitics, +0.061 ns with the hand-off's (flat timing) |
+| Insertion delay, clock pin to any sink | ≤ 5.1 ns through both levels | 1.632 ns, mean arrival of clk_core, the latest clock (sign-off) | 3.306 ns latest sink, slow corner (flat) |
+| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.192 ns (sign-off) | 0.487 ns within clk_core with its memory clock pins, 0.207 ns on ratio paths (flat). The two divider flip-flops sit at the clk_core root by design and are left out; sign-off's `clock_skew_ns` of 2.90 ns counts them |
 | Partition starting utilization | 62% | 61.76% | n/a |
 | Channels | ≤ 40 um | 20 um | 22.68 um between partitions |
 | Outline | 1.2 times as tall as wide; frozen | 2550.72 x 850.50 um | 2951.52 x 3541.44 um (1.20) |
 | Die area goal | ≤ 2,300,000 um², ≤ 11,000,000 um² | 2,169,387 um² (sign-off) | 10,452,631 um² (sign-off) |
-| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.044% (sign-off) | 0.267% (sign-off) |
-| Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top; release 1.1 at most 36,200 and 27,550 | 35,702 synthesized, one pipeline | 26,145 synthesized |
+| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.044% (sign-off); 0.070% in the flow's analysis with the workload's activity (`make ir`) | 0.127% (sign-off) |
+| Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top; release 1.1 at most 36,200 and 27,550 | 35,702 synthesized, one pipeline | 26,279 synthesized |
 | Throughput | one occasion in 2,048 core cycles | 2,048 (`occasion_cycles`, sign-off bench) | 2,048 |
 | Egress latency | exactly 4,096 core cycles | | 4,096 in every run (sign-off bench) |
 | Bin path, memory read to east register | ≤ 11 core cycles | | 9 (phase bench) |
 | Divided clocks after `div_sync` | rise on one core edge in every partition | | edge 14 in all four (phase bench) |
 | DRC, LVS | clean | clean (sign-off) | clean (sign-off) |
 | Antennas | no violation | none (sign-off) | none (sign-off and the flow check) |
-| Global-route overflow before detailed routing | none | 0 congested gcells | 0 congested gcells |
-| Mutants, all / control | 85% / 70% | 28 of 30, 16 of 20 (sign-off) | 26 of 30, 19 of 20 (sign-off, with the run `summary_order`); 25 of 30 by the twelve runs alone, which a release counts |
+| Global-route overflow before detailed routing | none | 0 congested gcells | 0 congested gcells, also on the ratio-hold variant of the partition; margin +0.00 (`make column-margin`) |
+| Mutants, all / control | 85% / 70% | 28 of 30, 16 of 20 (sign-off) | 26 of 30, 19 of 20 (sign-off and release) |
 
 ### Exit criteria
 
-All four were run on the same clean build, run R29 of commit 76597ce, with
-the release runs R30.
+All four were run on the same clean build, run R33 of commit b5d0ff3, with
+the release runs R34.
 
 | Exit criterion | Result | Run |
 |---|---|---|
-| Sign-off at the partition and the top | SIGNOFF PASS at both levels; with `--release` PASS for the partition and FAIL for the top on its mutants (25 of 30 by the twelve locked runs), so **not met at a release of the top** | R29, R30 |
-| clk_half and clk_quarter rise on the same clk_core edge in every partition after `div_sync` | edge 14 in all four partitions and every fourth edge after, in an RTL simulation of the whole block (phase bench) | R29 |
-| Ratio-path skew in the clock report | at most 0.165 ns slow and 0.062 ns fast, against 0.7 ns | R29 |
-| Egress latency of 4,096 cycles and at most 11 cycles from SRAM read to east register | 4,096 in every testbench run (least and greatest, sign-off bench); 9 cycles on each bin memory (phase bench) | R29 |
+| Sign-off at the partition and the top | SIGNOFF PASS at both levels, and with `--release` SIGNOFF PASS at both levels | R33, R34 |
+| clk_half and clk_quarter rise on the same clk_core edge in every partition after `div_sync` | edge 14 in all four partitions and every fourth edge after, in an RTL simulation of the whole block (phase bench) | R33 |
+| Ratio-path skew in the clock report | at most 0.207 ns slow and 0.079 ns fast, against 0.7 ns | R33 |
+| Egress latency of 4,096 cycles and at most 11 cycles from SRAM read to east register | 4,096 in every testbench run (sign-off bench); 9 cycles on each bin memory (phase bench) | R33 |
 
 ### Open items
 
-* The release run of the top fails on its mutants (R30). Sign-off caught
-  26 of 30 in R29 with the run `summary_order`, which sign-off adds as an
-  extra bench, but a release run counts the twelve locked runs alone, which
-  catch 25 of 30 against 85%. Only a change of the locked testbench could
-  change that. The survivors 0, 1, 14 and 27 are of the kinds that R20
-  explains (a never-reset position and pipeline clock enable, the test-mode
-  reset bypass and clock mux).
-* The run `summary_order` makes its state (a remote holding two summaries
-  while a formation reads the older one) only through the RTL's summary
-  latencies, which the reference model does not track. `make summary-state`,
-  part of CI's model step since commit 3b41c57, counts those reads inside
-  the occasion tracker and fails under the 8 that the run is written for; it
-  was not part of R29 to R31.
-* The top's column has little routing margin at y = 1,200 to 1,230 um,
-  where about 1,000 nets cross. A change of the partition's timing views
-  moves the top's placement, and a partition rebuilt with more hold margin
-  left 1 to 7 congested gcells there in four trials (R29). The build of
-  record has none.
+* The top's column has no routing margin to spare. The top starts detailed
+  routing with no congested gcell on the partition of record and on the
+  partition rebuilt with 0.15 ns of hold uncertainty between its clocks,
+  but one more 0.02 of reserve on the upright layers congests a gcell in
+  the channel beside the combiner (`make column-margin`, +0.00 on both).
+  The combiner stands over 1,150 um of the 330 um column and 150 to 180
+  partition nets run in the 40 um channel. Six placement changes did not
+  improve it, and the outline cannot grow within the channel limit (R33).
+* Flat hold through both levels under sign-off's parasitics is +0.027 ns at
+  the fast corner (clk_half to clk_core in `u_remote1`), down from +0.059 ns
+  in R29, because the top's clock branches to the partition pins moved.
+* The partition's and the hand-off's slow and fast parasitics are the
+  typical extraction scaled by the kit's corner sets, so views and figures
+  that rest on them are estimates (integration notes, Hand-off views).
+* `presetn_commit` is no longer a sign-off run, since sign-off takes twelve;
+  `make bench` and CI run it (specification, section Verification).
+* The run `summary_order` makes its state only through the RTL's summary
+  latencies, which the reference model does not track; `make summary-state`
+  counts those reads (8) in CI.
 * The occasion tracker's weight outputs differ from those of release 1.0
   while a set is scaled, where no readout reads them, so its strict lockstep
   run is a listed difference in `make units` (R24).
-* The partition's own timing views, which the top's layout read, are written
-  from the typical extraction at every corner, and the hand-off's slow and
-  fast parasitics are the typical extraction scaled; views and figures that
-  rest on them are estimates (integration notes, Hand-off views). The flat
-  timing check reads sign-off's extraction instead.
 * The clock report leaves the clock-gate enable pairs out of the ratio-path
-  skew (up to 0.995 ns at the slow corner in R29); they are timed as ordinary paths.
+  skew (up to 1.024 ns at the slow corner in R33); they are timed as
+  ordinary paths.
 * The four-state runs start the dividers with a `div_sync` while `rst_n` is
   low; a start from an unknown divider phase is not covered (R15).
 * Sign-off's antenna check reads the layout flat. The flow check's stricter
-  reading of the partition's pins, which found the violation of R17, is the
-  project's own.
+  reading of the partition's pins is the project's own.
 * The equivalence of the final netlist with the RTL rests partly on random
-  cycles (423 of 17,638 compare points in the partition and 132 of 12,721 in
-  the top), as sign-off's `rtl` check reports (R29).
-* The flow's own IR drop analysis, with default activity, reads 2.82% on
-  VDD and 3.03% on VSS in the partition (0.77% and 0.91% in R22), against
-  sign-off's 0.044% with the workload's activity. The worst points lie in
-  the logic between the memory rows, where the grid is the same as
-  elsewhere; that they follow the density of the arithmetic was not
-  confirmed (floorplan manual, Power grid; R29).
-* Pin positions are placed by the flow from each build's netlist and are
-  not frozen with the outline: the top's west pins moved by up to 15.12 um
-  between the builds of R25 and R26.
+  cycles, as sign-off's `rtl` check reports.
+* The flow's IR analysis of the top still uses the default activity and
+  the estimates' layer resistances (0.38% and 0.96% in R33); only the
+  partition's has the workload's activity. The top's sign-off drop halved
+  from R29 to R33 with the same grid, which was not traced.
 
 ## Building and testing
 
@@ -173,6 +171,9 @@ generated file and may be a link to a cache folder.
 | `make sizes` | cells, area and registers of every unit, from a synthesis that keeps the hierarchy |
 | `make units` | the unit benches, among them the lockstep benches that compare each unit of the area recovery and the whole block with the RTL of release 1.0 (about six minutes) |
 | `make bench` | the twelve sign-off runs of the testbench in the simulator, and the run `presetn_commit` |
+| `make ir` | the workload's activity on the routed partition, then the flow's static drop analysis of the partition with it |
+| `make column-bands`, `make column-margin`, `make ratio-hold` | crossing nets by band of the top's column, its routing margin, and the top laid out on a partition rebuilt with 0.15 ns of ratio-path hold uncertainty |
+| `make pin-files PIN_SOURCE=...` | the pin files of both levels written from a build's floorplans, and the pin table |
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to GDS, stage by stage |
 | `make signoff` | every level from a clean checkout to GDS, the hand-off views, then the whole sign-off and the project's own scripts (about an hour) |
 | `make handoff` | the hand-off views of a routed build, with the clock report and the check of the timing views |
@@ -185,7 +186,7 @@ generated file and may be a link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the specification, the interface manual, the floorplan, the design review, the integration notes and the release notes |
+| `doc/` | the specification, the interface manual, the floorplan, the design review, the integration notes, the pin positions and the release notes |
 | `rtl/` | the SystemVerilog of both levels, one module per file |
 | `tb/`, `tests/` | the self-checking testbench, its case files, unit benches and the clock-phase bench |
 | `model/` | the bit-exact reference model and the case generator |
