@@ -174,7 +174,8 @@ Congested gcells, record / variant           0 / 4              0 / 0
 Column margin                                not measured       +0.00 / +0.00
 IR drop, flow (partition)                    3.03% (default)    0.070% (workload)
 IR drop, sign-off, partition / top           0.044% / 0.267%    0.044% / 0.127%
-Die, partition / top                         2,169,387 / 10,452,631 um², unchanged
+Die area, partition / top (um²)              2,169,387 /        2,169,387 /
+                                             10,452,631         10,452,631
 Synthesized cells, partition / top           35,702 / 26,145    35,702 / 26,279
 Placed cells, partition / top                43,272 / 34,057    43,301 / 34,242
 Workload power, partition / top              58.5 / 244.4 mW    58.5 / 244.6 mW
