@@ -37,3 +37,8 @@ simulate_cells = $(SIM) sim --top $(1) --timescale 1ns/1ps --seed 1 --threads 4 
 simulate_activity = $(SIM) verilate --binary --timing --timescale 1ns/1ps --top-module $(1) --trace-saif --trace-underscore \
   -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique --Mdir $(2) -j 2 -o bench $(3) > $(2).build.log 2>&1 \
   && $(2)/bench $(4)
+
+# $(call prove_register_diff,GOLDEN,CANDIDATE,REGISTERS,WORK_DIR): two flat
+# netlists of the partition equal register by register, but for the data
+# inputs of the registers that the file REGISTERS names
+prove_register_diff = EQUIV='$(EQUIV)' tools/eqcheck/register_diff.sh $(1) $(2) $(3) $(4)
