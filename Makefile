@@ -262,6 +262,30 @@ activity: $(ACTIVITY_DIR)/cells.v
 ir: activity
 	@$(MAKE) --no-print-directory ir-ulc_remote IR_ACTIVITY_FILE=$(ACTIVITY_FILE)
 
+# switching activity of the top's own cells in the same run, with the routed
+# top netlist as dut and the four partitions as RTL (about eight minutes)
+ACTIVITY_TOP_NETLIST ?= $(BUILD_DIR)/huambo_ulc/finish.v
+ACTIVITY_TOP_FILE ?= $(ACTIVITY_DIR)/huambo_ulc.saif
+
+.PHONY: activity-top ir-top
+activity-top: $(ACTIVITY_DIR)/cells.v
+	@test -f $(ACTIVITY_TOP_NETLIST) || { echo "FAIL $(ACTIVITY_TOP_NETLIST) is missing"; exit 1; }
+	@rm -f $(ACTIVITY_TOP_FILE)
+	@$(call simulate_activity,activity_top_tb,$(ACTIVITY_DIR)/bench_top,$(ACTIVITY_DIR)/cells.v $(SRAM_MODELS) $(REMOTE_RTL) \
+	  $(ACTIVITY_TOP_NETLIST) $(BENCH_FILES) tests/power/activity_top_tb.sv, \
+	  +test=$(ACTIVITY_TEST) +period_ns=$(FIRST_PERIOD) +activity=$(ACTIVITY_TOP_FILE)) > $(ACTIVITY_DIR)/$(ACTIVITY_TEST)_top.log 2>&1; \
+	  status=$$?; grep -E '^(case|checked|BENCH)' $(ACTIVITY_DIR)/$(ACTIVITY_TEST)_top.log; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(ACTIVITY_DIR)/$(ACTIVITY_TEST)_top.log && [ -s $(ACTIVITY_TOP_FILE) ]; then \
+	    echo "activity of the top in $(ACTIVITY_TEST): $(ACTIVITY_TOP_FILE)"; \
+	  else \
+	    echo "activity-top: FAIL (exit $$status), see $(ACTIVITY_DIR)/$(ACTIVITY_TEST)_top.log and bench_top.build.log"; exit 1; \
+	  fi
+
+# the top's static drop with that activity, each partition drawing the power
+# of the partition's own analysis (make ir)
+ir-top: activity-top
+	@$(MAKE) --no-print-directory ir-huambo_ulc IR_ACTIVITY_FILE=$(ACTIVITY_TOP_FILE)
+
 # both levels timed flat at the slow and fast corners, on the netlists and
 # parasitics that the sign-off runs of both levels wrote, and on those of the
 # hand-off (the typical extraction scaled by the kit's corner sets)

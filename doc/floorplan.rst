@@ -209,9 +209,9 @@ partition TopMetal1 straps of 2.2 um at a 25.2 um      0.76 mV (0.070%) VDD,
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     4.1 mV (0.38%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   10.4 mV (0.96%) VSS,
-          TopMetal2 carries the supply over the whole  default activity,
+top       TopMetal1 straps of 2.2 um and TopMetal2     1.90 mV (0.176%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   2.66 mV (0.246%) VSS,
+          TopMetal2 carries the supply over the whole  workload activity,
           die and joins the partitions' TopMetal1      slow corner (R33)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
@@ -234,13 +234,19 @@ the clock port's buffers and the first buffers of its tree, partly east of
 the last strap, which the rails reach from one side only. The check fails
 when less than 95% of the pins are annotated or either rail exceeds 1.5%.
 
-The top's figure is still the finish stage's of R33, with the timer's
-default activity (19.8 mW) and the estimates' layer resistances, and counts
-the top's own cells only, since the partition's timing views carry no power
-(run record R14). It rests on the same resistances as the partition's second
-figure below. ``make ir`` does not analyse the top. Sign-off's figures for
-both levels, with the workload's activity at the typical corner, are in the
-integration notes.
+The top's figure is that of ``make ir-top`` on R33. ``make activity-top``
+runs the same workload with the routed top netlist and the four partitions
+as RTL, and the analysis reads its activity (all 118,499 pins, 6.8 mW in the
+top's own cells) into the finished top, with the kit's resistances and the
+sources on the TopMetal2 straps. The partition's timing views carry no
+power, so each partition instance draws the 44.1 mW of ``make ir``, spread
+over its supply pins. That current leaves both worst points where they are.
+The worst VDD point lies at the ``clk_core`` root buffers by the east edge,
+and the worst VSS point at the first buffer of the ``clk_core`` tree at the
+column's west end (2,622, 1,425 um), where the rails reach the cells from
+the strap at x = 2,669.68 um alone. Sign-off's figures for both levels,
+with the workload's activity at the typical corner, are in the integration
+notes.
 
 The finish stage of each level still reports the drop with the default
 activity as a second figure. In R29 and again in R33 it gave the partition
@@ -293,8 +299,13 @@ comes from the activity and the resistances.
 Sign-off gives the partition 0.044% at the typical corner in R29 and R33,
 with 58.5 mW from the activity of its own simulation. With sign-off's
 per-instance powers of R29 and the kit's resistances at the typical corner,
-the flow's analysis reads 0.073% on VDD and 0.046% on VSS. The rest of the
-difference on VDD was not traced.
+the flow's analysis reads 0.073% on VDD and 0.046% on VSS. The rest is the
+solver's. Given sign-off's own database, powers, sources and resistances,
+the place-and-route tool's ``analyze_power_grid`` reads 0.871 mV (0.073%) on
+VDD and 0.549 mV (0.046%) on VSS, where sign-off reads 0.532 and 0.516 mV.
+Its model of the grid is coarser (31,523 resistors on the top's VSS against
+sign-off's 205,879), and it reads the top 1.6 to 2 times higher in the same
+way (integration notes, section Power).
 
 The partition's straps were first at a 37.8 um pitch, which gave 1.7% on
 VDD and 1.9% on VSS with the default activity, most of it along the Metal1
@@ -470,7 +481,7 @@ the top, the partition as black boxes, and without the density rules. The
 clock report, the check of the timing views, flat timing under both sets of
 parasitics, the scan shift of both levels, the four-state reset simulation
 and the divider phase bench passed too. In this manual the partition's
-static drop comes from ``make ir`` on the same build and the top's from its
-finish stage with the default activity. Sign-off's drop figures for both
+static drop comes from ``make ir`` on the same build and the top's from
+``make ir-top``. Sign-off's drop figures for both
 levels are in the integration notes. ``make column-bands``,
 ``make column-margin`` and ``make ratio-hold`` ran on the same build.

@@ -181,10 +181,38 @@ top, with the partitions' current    1.5%     0.127% (VSS), 0.109% (VDD)
 block                                3%       0.170% (VSS), 0.153% (VDD)
 ==================================== ======== ===========================
 
-The top's worst points in R33 lie at the last ``clk_core`` trunk buffers
-by the east edge (x = 2,935 um, y = 1,765 to 1,777 um). In R29 sign-off gave
-the top 0.267% on VSS and 0.236% on VDD with the same grid. The cause of the
-difference was not traced.
+The top's worst points in R33 lie at the ``clk_core`` root and trunk
+buffers (``sg13g2_buf_16``) by the east edge, beside the ``clk_core`` pin
+(x = 2,935 um, y = 1,765 to 1,777 um). In R29 sign-off gave the top 0.267%
+on VSS (3.21 mV) and 0.236% on VDD (2.83 mV) at the same place. The
+difference comes from where the tree's buffers were placed, and not from
+the grid, the power or the partitions. Both builds have the same supply
+wiring (the special nets of the two DEF files are equal), the same sources
+and layer resistances in sign-off's analysis, and the same power (244.4 and
+244.6 mW, of which the top's own cells draw 10.3 and 10.4 mW and its clock
+buffers 3.3 and 3.4 mW). The drop analysis reads no parasitics, so the
+extraction enters only through the power.
+
+Sign-off's drop check was run again alone (``--only ir``) on both builds,
+with one input changed at a time. The partitions' current does not reach the
+worst points: R29 gives 3.21 and 2.83 mV with each partition at 58.5 mW and
+with none, and R33 gives 1.52 and 1.31 mV either way, because each partition
+draws its current through its own TopMetal1 pins where the TopMetal2 straps
+cross them. With the powers of the 23,506 instances that both builds name
+exchanged between them, R29's layout gives 3.37 and 2.83 mV and R33's 1.57
+and 1.31 mV, so the layout decides. East of the last VSS TopMetal1 strap
+(x = 2,896.48 um) the rails reach the cells from one side only, through up
+to 45 um of Metal1 and a via stack two cuts wide. In R29 five of the tree's
+``sg13g2_buf_16`` stood in the two rows on the VSS rail at y = 1,772.82 um,
+which carried 165 uW there, and five more on the next rail north (143 uW).
+In R33 the tree's buffers there stand one to three to a rail over nine
+rails, with at most 67 uW on any rail.
+
+The top's figure therefore follows the legalized positions of a few clock
+buffers beside the ``clk_core`` pin, and can change by a factor of two
+between builds with the same grid. R33's top was synthesized again against
+the partition's new timing views and placed afresh. Both figures stay below
+a fifth of the top's 1.5% share.
 
 The flow's figure of record for the partition is that of ``make ir`` on the
 finished partition of R33, and it agrees with sign-off. With the same
@@ -195,8 +223,33 @@ tool's ``analyze_power_grid`` gives 0.76 mV (0.070%) on VDD and 0.49 mV
 partition's TopMetal1 pins. The layout flow's finish stage reads 2.82% and
 3.03% on the same partition, but with the timer's default activity and the
 estimates' layer resistances, which the floorplan manual compares input by
-input (section Power grid). The top has no analysis of the flow's own that
-carries the partitions' current.
+input (section Power grid).
+
+``make ir-top`` gives the flow's figure for the top. ``make activity-top``
+runs the same workload with the routed top netlist as the testbench's
+``dut`` and the four partitions as RTL, in about eight minutes, and
+annotates all 118,499 pins of the top. The analysis then reads that
+activity into the finished top at the slow corner, with the kit's
+resistances and the sources on the TopMetal2 straps. Each partition draws
+the 44.1 mW of the partition's own analysis (``make ir``), which the solver
+spreads over the partition's supply pins, as sign-off does with the
+partition's 58.5 mW. On R33 this gives 1.90 mV (0.176%) on VDD and 2.66 mV
+(0.246%) on VSS, with 6.8 mW in the top's own cells and 183 mW in all. The
+worst VDD point is at the ``clk_core`` root buffers by the east edge, as in
+sign-off. The worst VSS point is on the rail of the first buffer of the
+``clk_core`` tree (``clkbuf_0_clk_core``, 53 uW, at x = 2,622 um and
+y = 1,425 um) at the column's west end, whose rails reach the cells from
+the first VSS strap over the rows (x = 2,669.68 um) alone. Sign-off puts its
+second point there (1.49 mV). The partitions' current raises the drop at
+their own pins by 0.06 mV and moves neither worst point.
+
+The flow's figures run higher than sign-off's because the place-and-route
+tool's solver models the grid more coarsely (31,523 resistors on the top's
+VSS against 205,879 in sign-off's). On sign-off's own database, powers,
+sources and resistances it gives the top 2.13 mV on VDD and 3.01 mV on VSS
+against sign-off's 1.31 and 1.52 mV, and the partition 0.871 and 0.549 mV
+against 0.532 and 0.516 mV. The flow's figures are estimates on the safe
+side, and sign-off's remain the figures of record.
 
 The block's budget uses the whole 3% and leaves no share to the chip.
 Against the drop measured in R33, the chip's own network up to the block's

@@ -280,21 +280,28 @@ flat-clocks: $(BUILD_DIR)/huambo_ulc/finish.odb $(BUILD_DIR)/ulc_remote/finish.o
 	  || { tail -20 $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.log; exit 1; }; \
 	  cat $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.rpt; done
 
-# static drop of the partition's grid at the slow corner, on the finished
-# database with the switching activity of the workload run (make activity),
-# against the partition's share of the specification's limit
-IR_ACTIVITY_FILE ?= $(BUILD_DIR)/activity/ulc_remote.saif
-IR_ACTIVITY_SCOPE ?= activity_tb/bench/dut/u_remote0
+# static drop of each level's grid at the slow corner, on the finished
+# database with the switching activity of the workload run (make activity,
+# make activity-top), against the level's share of the specification's
+# limit. The top's partitions draw the power of the partition's own analysis.
+ulc_remote.IR_ACTIVITY_FILE := $(BUILD_DIR)/activity/ulc_remote.saif
+ulc_remote.IR_ACTIVITY_SCOPE := activity_tb/bench/dut/u_remote0
 ulc_remote.IR_LIMIT_PCT := 1.5
-.PHONY: ir-ulc_remote
-ir-ulc_remote:
-	@mkdir -p $(BUILD_DIR)/ulc_remote/reports
-	@cd $(BUILD_DIR)/ulc_remote && env $(call level_env,ulc_remote) ACTIVITY_FILE=$(IR_ACTIVITY_FILE) \
-	  ACTIVITY_SCOPE=$(IR_ACTIVITY_SCOPE) IR_LIMIT_PCT=$(ulc_remote.IR_LIMIT_PCT) $(PNR) -threads $(NUM_CORES) \
-	  $(abspath $(FLOW_DIR))/scripts/ir_drop.tcl > reports/ir_drop.log 2>&1; status=$$?; \
+ulc_remote.IR_PARTITION_REPORT :=
+huambo_ulc.IR_ACTIVITY_FILE := $(BUILD_DIR)/activity/huambo_ulc.saif
+huambo_ulc.IR_ACTIVITY_SCOPE := activity_top_tb/bench/dut
+huambo_ulc.IR_LIMIT_PCT := 1.5
+huambo_ulc.IR_PARTITION_REPORT := $(BUILD_DIR)/ulc_remote/reports/ir_drop.rpt
+IR_ACTIVITY_FILE ?=
+.PHONY: $(addprefix ir-,$(FLOW_LEVELS))
+$(addprefix ir-,$(FLOW_LEVELS)): ir-%:
+	@mkdir -p $(BUILD_DIR)/$*/reports
+	@cd $(BUILD_DIR)/$* && env $(call level_env,$*) ACTIVITY_FILE=$(or $(IR_ACTIVITY_FILE),$($*.IR_ACTIVITY_FILE)) \
+	  ACTIVITY_SCOPE=$($*.IR_ACTIVITY_SCOPE) IR_LIMIT_PCT=$($*.IR_LIMIT_PCT) PARTITION_REPORT=$($*.IR_PARTITION_REPORT) \
+	  $(PNR) -threads $(NUM_CORES) $(abspath $(FLOW_DIR))/scripts/ir_drop.tcl > reports/ir_drop.log 2>&1; status=$$?; \
 	  grep -E '^(pass|FAIL) ' reports/ir_drop.log; \
 	  tail -1 reports/ir_drop.log | grep -q '^static drop .*: pass$$' && [ $$status -eq 0 ] \
-	  || { grep -E '^(Error|\[ERROR)' reports/ir_drop.log; echo "static drop: FAIL, see $(BUILD_DIR)/ulc_remote/reports/ir_drop.log"; exit 1; }
+	  || { grep -E '^(Error|\[ERROR)' reports/ir_drop.log; echo "static drop: FAIL, see $(BUILD_DIR)/$*/reports/ir_drop.log"; exit 1; }
 
 $(BUILD_DIR)/%/final.gds: $(BUILD_DIR)/%/finish.odb $(FLOW_DIR)/scripts/merge_gds.py
 	@env $(call level_env,$*) $(KLAYOUT) -b -r $(FLOW_DIR)/scripts/merge_gds.py \

@@ -63,10 +63,48 @@ set corner slow
 report_power -corner $corner > $::env(REPORTS_DIR)/ir_power.rpt
 report_power -corner $corner
 
+# partitions' current
+# The partitions' timing views carry no power. Each partition instance draws
+# the power of the partition's own analysis instead, which the solver spreads
+# over the instance's supply pins, as sign-off does with a hardened block's
+# own power.
+if {$::env(PARTITION_REPORT) ne ""} {
+  if {![file exists $::env(PARTITION_REPORT)]} {
+    puts "FAIL  $::env(PARTITION_REPORT) is missing (make ir first)"
+    exit 1
+  }
+  if {[file mtime $::env(PARTITION_REPORT)] < [file mtime $::env(PARTITION_DIR)/finish.odb]} {
+    puts "FAIL  $::env(PARTITION_REPORT) is older than the partition's finish.odb (make ir first)"
+    exit 1
+  }
+  set in [open $::env(PARTITION_REPORT)]
+  set partition_power ""
+  while {[gets $in line] >= 0} {
+    if {[lindex $line 0] eq "VDD" && [lindex $line 1] eq $corner} {
+      set partition_power [lindex $line 2]
+    }
+  }
+  close $in
+  if {![string is double -strict $partition_power] || $partition_power <= 0.0} {
+    puts "FAIL  no $corner power in $::env(PARTITION_REPORT)"
+    exit 1
+  }
+  set partitions 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ulc_remote"} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $partition_power -corner $corner
+      incr partitions
+    }
+  }
+  item [expr {$partitions == 4}] [format "%d partitions at %.1f mW each, from %s" $partitions \
+    [expr {1000.0 * $partition_power}] $::env(PARTITION_REPORT)]
+}
+
 # static drop
-# The level's TopMetal1 straps are its supply pins, which the parent feeds
-# from the TopMetal2 straps that cross them, so the sources stand on the
-# straps.
+# The straps of the level's highest supply layer are its supply pins, so the
+# sources stand on them. The partition's TopMetal1 straps are fed by the
+# top's TopMetal2 straps that cross them, and the top's TopMetal2 straps by
+# the chip.
 set limit $::env(IR_LIMIT_PCT)
 set summary [open $::env(REPORTS_DIR)/ir_drop.rpt w]
 puts $summary "net corner power_w supply_v worst_drop_v worst_pct limit_pct worst_instance x_um y_um activity"

@@ -95,7 +95,7 @@ each corner; the others come from the project's own scripts.
 | Channels | ≤ 40 um | 20 um | 22.68 um between partitions |
 | Outline | 1.2 times as tall as wide; frozen | 2550.72 x 850.50 um | 2951.52 x 3541.44 um (1.20) |
 | Die area goal | ≤ 2,300,000 um², ≤ 11,000,000 um² | 2,169,387 um² (sign-off) | 10,452,631 um² (sign-off) |
-| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.044% (sign-off); 0.070% in the flow's analysis with the workload's activity (`make ir`) | 0.127% (sign-off) |
+| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.044% (sign-off); 0.070% in the flow's analysis with the workload's activity (`make ir`) | 0.127% (sign-off); 0.246% in the flow's analysis (`make ir-top`) |
 | Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top; release 1.1 at most 36,200 and 27,550 | 35,702 synthesized, one pipeline | 26,279 synthesized |
 | Throughput | one occasion in 2,048 core cycles | 2,048 (`occasion_cycles`, sign-off bench) | 2,048 |
 | Egress latency | exactly 4,096 core cycles | | 4,096 in every run (sign-off bench) |
@@ -151,10 +151,11 @@ the release runs R34.
   reading of the partition's pins is the project's own.
 * The equivalence of the final netlist with the RTL rests partly on random
   cycles, as sign-off's `rtl` check reports.
-* The flow's IR analysis of the top still uses the default activity and
-  the estimates' layer resistances (0.38% and 0.96% in R33); only the
-  partition's has the workload's activity. The top's sign-off drop halved
-  from R29 to R33 with the same grid, which was not traced.
+* The top's sign-off drop halved from R29 to R33 with the same grid. It
+  follows the placement of a few `clk_core` root buffers by the east edge,
+  and can move by a factor of two between builds (integration notes,
+  section Power). The flow's own drop analysis reads both levels 1.6 to 2
+  times higher than sign-off does on the same inputs.
 
 ## Building and testing
 
@@ -172,6 +173,7 @@ generated file and may be a link to a cache folder.
 | `make units` | the unit benches, among them the lockstep benches that compare each unit of the area recovery and the whole block with the RTL of release 1.0 (about six minutes) |
 | `make bench` | the twelve sign-off runs of the testbench in the simulator, and the run `presetn_commit` |
 | `make ir` | the workload's activity on the routed partition, then the flow's static drop analysis of the partition with it |
+| `make ir-top` | the workload's activity on the routed top with the partitions as RTL, then the flow's static drop analysis of the top with it, each partition drawing the power of `make ir` |
 | `make column-bands`, `make column-margin`, `make ratio-hold` | crossing nets by band of the top's column, its routing margin, and the top laid out on a partition rebuilt with 0.15 ns of ratio-path hold uncertainty |
 | `make pin-files PIN_SOURCE=...` | the pin files of both levels written from a build's floorplans, and the pin table |
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to GDS, stage by stage |
