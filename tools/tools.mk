@@ -42,3 +42,13 @@ simulate_activity = $(SIM) verilate --binary --timing --timescale 1ns/1ps --top-
 # netlists of the partition equal register by register, but for the data
 # inputs of the registers that the file REGISTERS names
 prove_register_diff = EQUIV='$(EQUIV)' tools/eqcheck/register_diff.sh $(1) $(2) $(3) $(4)
+
+# $(call synthesize_cone,TOP,SOURCE,SDC,NETLIST): a small block of logic for
+# a layout ECO, at the slow corner, with the cells that the levels' synthesis
+# may use, against the virtual clock of its constraints
+CONE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+CONE_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*
+synthesize_cone = $(SYNTH) --top $(1) --lib $(CONE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  --lef $(CONE_KIT)/lef/sg13g2_tech.lef --lef $(CONE_KIT)/lef/sg13g2_stdcell.lef --sdc $(3) --threads 4 \
+  $(foreach cell,$(CONE_DONT_USE),--dont-use '$(cell)') -o $(4) $(2) > $(4).log 2>&1 \
+  || { tail -20 $(4).log; exit 1; }; grep -h 'FLOW-040' $(4).log
