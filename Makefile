@@ -325,7 +325,7 @@ flat-timing:
 
 # continuous integration: each step in turn, stopping at the first failure
 CI_DIR := $(BUILD_DIR)/ci
-CI_STEPS := function model units flow check-flow early floorplan equiv
+CI_STEPS := function model units flow eco check-flow early floorplan equiv
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
 	@mkdir -p $(CI_DIR); start=$$(date +%s); passed=0; \
@@ -348,7 +348,11 @@ ci:
 ci-function:
 	@$(call signoff_run,signoff/huambo_ulc.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_DIR)/top-function)
 	@$(call signoff_run,signoff/ulc_remote.toml,--only lock$(comma)design$(comma)bench,$(CI_DIR)/remote-function)
-	@echo "huambo_ulc $(call verdict_of,$(CI_DIR)/top-function), ulc_remote $(call verdict_of,$(CI_DIR)/remote-function)"
+	@$(MAKE) --no-print-directory eco-source
+	@$(call signoff_run,signoff/huambo_ulc_eco.toml,--only design$(comma)bench,$(CI_DIR)/top-eco-function)
+	@$(call signoff_run,signoff/ulc_remote_eco.toml,--only design$(comma)bench,$(CI_DIR)/remote-eco-function)
+	@echo "huambo_ulc $(call verdict_of,$(CI_DIR)/top-function), ulc_remote $(call verdict_of,$(CI_DIR)/remote-function)," \
+	  "huambo_ulc_eco $(call verdict_of,$(CI_DIR)/top-eco-function), ulc_remote_eco $(call verdict_of,$(CI_DIR)/remote-eco-function)"
 
 # the unit benches, among them those that compare each unit of the area
 # recovery with its RTL of commit a94c277
@@ -373,6 +377,8 @@ ci-model:
 	$(MAKE) --no-print-directory summary-state
 	$(MAKE) --no-print-directory bench BENCH_TESTS=
 	$(MAKE) --no-print-directory phase
+	$(MAKE) --no-print-directory eco-model
+	$(MAKE) --no-print-directory eco-case-check
 
 # divided clocks on one clk_core edge in every partition, and the bin path
 # from the memory read to the east register
@@ -390,6 +396,13 @@ ci-flow:
 	@$(MAKE) --no-print-directory NUM_CORES=8 synth-top
 	@$(MAKE) --no-print-directory NUM_CORES=8 huambo_ulc-route huambo_ulc-finish
 	@echo "routed: $$(paste -d' ' $(BUILD_DIR)/ulc_remote/reports/route.summary $(BUILD_DIR)/huambo_ulc/reports/route.summary | tr -s ' ')"
+
+# the ECO of release 1.2.1 on the partition that this build routed
+ci-eco:
+	@$(MAKE) --no-print-directory NUM_CORES=8 eco-synth
+	@$(MAKE) --no-print-directory NUM_CORES=8 eco-partition
+	@$(MAKE) --no-print-directory eco-netlist-diff
+	@$(MAKE) --no-print-directory eco-netlist-diff-cases
 
 ci-check-flow:
 	@$(MAKE) --no-print-directory -k check-flow-ulc_remote check-flow-huambo_ulc
@@ -415,34 +428,37 @@ ci-equiv:
 	@$(MAKE) --no-print-directory equiv-final-huambo_ulc EQUIV_FROM_SYNTH=1
 	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/synth/equiv/run.log) then $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/equiv_final/run.log))"
 
-# sign-off from a clean build: every level to GDS with its ECO rounds, then
-# the hand-off views with the flat clock report, the whole sign-off run of
-# the partition and then of the top, and the project's own checks, each of
-# which runs even when an earlier one failed. It takes over an hour
-# (nohup make signoff > FILE &). SIGNOFF_OPTIONS=--release gives the
-# release runs.
-ECO_LEVELS := $(patsubst eco/%.tcl,%,$(wildcard eco/*.tcl))
-ECO_CONFIGS := $(patsubst signoff/%.toml,%,$(wildcard signoff/*_eco.toml))
+# sign-off from a clean build: every level to GDS, then the ECO of release
+# 1.2.1 on that build, the hand-off views with the flat clock report, the
+# whole sign-off run of the partition and then of the top, first of release
+# 1.2 and then of the ECO, and the project's own checks on both builds, each
+# of which runs even when an earlier one failed. It takes well over an hour
+# (nohup make signoff > FILE &). SIGNOFF_OPTIONS=--release gives the release
+# runs.
+ECO_CONFIGS := ulc_remote_eco huambo_ulc_eco
+SIGNOFF_CONFIGS := ulc_remote huambo_ulc $(ECO_CONFIGS)
 OWN_CHECKS := scan-shift xreset floorplan flat-timing
-SIGNOFF_CHECKS := clocks ulc_remote huambo_ulc $(ECO_CONFIGS) $(OWN_CHECKS) phase
+ECO_CHECKS := eco-model eco-clocks eco-scan-shift eco-xreset eco-floorplan eco-flat-timing eco-phase eco-lef eco-netlist-diff \
+  eco-case-check
+SIGNOFF_CHECKS := clocks $(SIGNOFF_CONFIGS) $(OWN_CHECKS) phase $(ECO_CHECKS)
 .PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_CHECKS))
 signoff:
 	$(MAKE) --no-print-directory signoff-layout
 	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_CHECKS))
-	@grep -h '^SIGNOFF' $(foreach config,ulc_remote huambo_ulc $(ECO_CONFIGS),build/signoff/$(config).log)
+	@grep -h '^SIGNOFF' $(foreach config,$(SIGNOFF_CONFIGS),build/signoff/$(config).log)
 
-# release runs of both levels on the build that make signoff left
+# release runs of every configuration on the build that make signoff left
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory -j1 signoff-ulc_remote signoff-huambo_ulc SIGNOFF_OPTIONS=--release
+	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_CONFIGS)) SIGNOFF_OPTIONS=--release
 
 signoff-layout:
-	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc
+	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc $(BUILD_DIR)/eco
 	$(MAKE) --no-print-directory synth-remote
 	$(MAKE) --no-print-directory flow-partition
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory flow-top
-	$(foreach level,$(ECO_LEVELS),$(MAKE) --no-print-directory $(level)-eco ECO_SCRIPT=$(CURDIR)/eco/$(level).tcl &&) true
+	$(MAKE) --no-print-directory eco-build
 
 # The hand-off views, with the clock report and the check of the timing
 # views, come from the same build.
@@ -451,14 +467,14 @@ signoff-clocks:
 
 # The partition's whole run goes first, since the top's levels check reads
 # it, and the top still runs when the partition fails.
-signoff-ulc_remote signoff-huambo_ulc $(addprefix signoff-,$(ECO_CONFIGS)): signoff-%:
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@$(call signoff_run,signoff/$*.toml,$(SIGNOFF_OPTIONS),build/signoff/$*)
 
 # An own check that fails is open while signoff/pending lists it by name.
 signoff-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc \
 	  || { grep -qE '^floorplan[[:space:]]' $(PENDING_FILE) && echo "floorplan check: open, listed in $(PENDING_FILE)"; }
-signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase: signoff-%:
+signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase $(addprefix signoff-,$(ECO_CHECKS)): signoff-%:
 	$(MAKE) --no-print-directory $* \
 	  || { grep -qE '^$*[[:space:]]' $(PENDING_FILE) && echo "$*: open, listed in $(PENDING_FILE)"; }
 
@@ -466,3 +482,6 @@ signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase: signoff-%:
 # report and the check of the timing views against flat timing
 include flow/handoff.mk
 include flow/column.mk
+include eco/eco.mk
+include eco/layout.mk
+include eco/netdiff.mk

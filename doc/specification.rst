@@ -232,7 +232,16 @@ With the window length L (``WINDOW`` plus one, 1 to 32), window w (0 to 7)
 covers t from w·L to w·L + L − 1. Its peak is the largest P in it, the first on
 ties, with its offset t − w·L and its value y. The threshold of the antenna is
 ``thr = (E · scale) >> 16`` with the block's threshold scale, and the window is
-detected when its peak power is greater than thr.
+detected when its peak power is at least thr (``P >= thr``). A window whose
+peak power equals thr is therefore detected and reported, and sets
+``occ_detect`` for its antenna. This is the rule of release 1.2.1. Release
+1.2 and earlier detected a window only when its peak power was greater than
+thr, and missed a window whose peak power equalled it.
+
+Note that a block of zero energy has a threshold of 0, so under the rule of
+release 1.2.1 every window of such a block is detected with a peak power of 0.
+Its summary then carries a channel estimate of zero, and the remote is kept
+with zero weights.
 
 Records. Each frame gives eight window records. The record of antenna a,
 root index j and window w has index ``64a + 8j + w`` and holds the detect bit,
@@ -675,3 +684,12 @@ and R06). The changes since are listed below, the latest last.
        generate blocks, commit 533f7bf.
      - Sign-off's rtl check of the clean build R25 could not read arrays
        written under several gated clocks.
+   * - Release 1.2.1: a window is detected when its peak power is at least
+       the threshold, in place of greater than it (``detect`` in
+       ``peak_search``). The change is a patch in ``eco/``, applied as an
+       ECO to the routed database of release 1.2, whose RTL stays as it is
+       (see the Huambo-ULC ECO manual).
+     - A window whose peak power equalled the threshold was missed, and so
+       were its report, the antenna's ``occ_detect`` bit and the top's
+       choice of that remote. The run ``threshold_equal`` fails on release
+       1.2 and passes on 1.2.1.

@@ -2,7 +2,15 @@ set ::env(VIEWS_ONLY) 1
 source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 
 set failures 0
+set skipped 0
+# CHECK_ITEMS, a list of patterns, limits the run to the items whose text
+# matches one of them, as where a later layout keeps the floorplan
 proc item {ok text} {
+  set patterns [env_or CHECK_ITEMS ""]
+  if {$patterns ne "" && ![llength [lmap pattern $patterns {if {[string match $pattern $text]} {set pattern} continue}]]} {
+    incr ::skipped
+    return
+  }
   if {$ok} {
     puts "pass  $text"
   } else {
@@ -190,7 +198,7 @@ if {[catch {set differences [pin_differences [read_pin_file $pin_file]]} message
 # routing layers
 set top_layer [expr {$level eq "ulc_remote" ? "Metal5" : "TopMetal1"}]
 item [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] "top routing layer $::env(MAX_ROUTING_LAYER) (target $top_layer)"
-set routed_def [file join $::env(LEVEL_DIR) route.def]
+set routed_def [file join $::env(LEVEL_DIR) [env_or CHECK_ROUTED_DEF route.def]]
 if {[file exists $routed_def]} {
   set tech [[ord::get_db] getTech]
   set limit [[$tech findLayer $top_layer] getRoutingLevel]
@@ -312,5 +320,8 @@ item [expr {$chain_count == $first_chain && [llength $broken] == 0}] \
   "scan chains: $chain_count of $first_chain complete, $total flops [lrange $broken 0 3]"
 item [expr {$longest <= $::env(SCAN_MAX_LENGTH)}] "longest chain $longest flops of this level (limit $::env(SCAN_MAX_LENGTH))"
 
+if {$skipped > 0} {
+  puts "note  $skipped items outside CHECK_ITEMS not judged in this run"
+}
 puts "floorplan check: $failures failed"
 exit [expr {$failures > 0}]

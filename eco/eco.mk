@@ -1,0 +1,119 @@
+# Release 1.2.1: the patch on a copy of the frozen sources, its synthesis,
+# and the layout ECO on the routed partition of release 1.2
+
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/threshold_equal.patch
+ECO_COPIED := rtl model tests/cases tests/phase design.json designs
+ECO_SRC_REL := $(patsubst $(CURDIR)/%,%,$(ECO_SRC))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_REMOTE_DESIGN := $(ECO_DIR)/ulc_remote.json
+
+# the copy is made again whenever the patch or a copied file changes
+ECO_INPUTS := $(ECO_PATCH) eco/relocate.py $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+$(ECO_DIR)/src.done: $(ECO_INPUTS)
+	@rm -rf $(ECO_SRC) $@
+	@mkdir -p $(ECO_SRC)
+	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)
+	@patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH) || { echo "eco: the patch does not apply"; exit 1; }
+	@python3 eco/relocate.py --copy $(ECO_SRC_REL) --source $(ECO_SRC)/design.json --out $(ECO_DESIGN)
+	@python3 eco/relocate.py --copy $(ECO_SRC_REL) --source $(ECO_SRC)/designs/ulc_remote.json --out $(ECO_REMOTE_DESIGN)
+	@touch $@
+	@echo "eco: patched copy in $(ECO_SRC_REL)"
+
+.PHONY: eco-source eco-synth eco-model
+eco-source: $(ECO_DIR)/src.done
+
+# the patched model's own tests, and every case file of the copy against it
+eco-model: $(ECO_DIR)/src.done
+	@cd $(ECO_SRC) && python3 model/test_model.py && python3 model/cases.py --check --out tests/cases
+
+# synthesis of the patched partition, as the frozen flow runs it
+ECO_REMOTE_RTL = $(addprefix $(ECO_SRC)/,$(REMOTE_RTL))
+ECO_NETLIST := $(ECO_DIR)/ulc_remote/synth/ulc_remote.v
+$(ECO_NETLIST): $(ECO_DIR)/src.done constraints/ulc_remote.func.sdc $(SYNTH_SCRIPT)
+	@echo "synthesis of the patched ulc_remote"
+	@$(call synthesize,ulc_remote,$(ECO_DIR)/ulc_remote/synth,constraints/ulc_remote.func.sdc,$(ECO_REMOTE_RTL))
+eco-synth: $(ECO_NETLIST)
+
+# the top of release 1.2.1: the routed top of release 1.2, whose netlist,
+# placement and wiring stay as they are, merged with the partition of the ECO
+ECO_TOP_DIR := $(ECO_DIR)/huambo_ulc
+ECO_TOP_FILES := finish.odb finish.def finish.v finish.sdc finish.key floorplan.def place.def route.def abstract.done \
+  huambo_ulc.lef huambo_ulc.spread huambo_ulc_slow.spef huambo_ulc_typ.spef huambo_ulc_fast.spef
+.PHONY: eco-top
+eco-top: eco-gds
+	@for file in $(ECO_TOP_FILES); do test -f $(BUILD_DIR)/huambo_ulc/$$file || { echo "FAIL $(BUILD_DIR)/huambo_ulc/$$file is missing"; exit 1; }; done
+	@rm -rf $(ECO_TOP_DIR)
+	@mkdir -p $(ECO_TOP_DIR)/reports
+	@cp -p $(addprefix $(BUILD_DIR)/huambo_ulc/,$(ECO_TOP_FILES)) $(ECO_TOP_DIR)/
+	@cp -rp $(BUILD_DIR)/huambo_ulc/synth $(ECO_TOP_DIR)/synth
+	@env $(call level_env,huambo_ulc) LEVEL_DIR=$(ECO_TOP_DIR) GDS_CELLS='$(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(ECO_DIR)/ulc_remote/final.gds' \
+	  GDS_LEFS='$(KIT_LEFS) $(ECO_DIR)/ulc_remote/ulc_remote.lef' \
+	  $(KLAYOUT) -b -r $(FLOW_DIR)/scripts/merge_gds.py > $(ECO_TOP_DIR)/reports/gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP_DIR)/reports/gds.log; exit 1; }
+	@tail -1 $(ECO_TOP_DIR)/reports/gds.log
+
+# the whole ECO build: patch, synthesis, the partition's layout ECO with its
+# views and GDS, and the top
+.PHONY: eco-build
+eco-build: eco-source eco-synth
+	$(MAKE) --no-print-directory eco-partition
+	$(MAKE) --no-print-directory eco-abstract eco-gds
+	$(MAKE) --no-print-directory eco-top
+
+# The partition's abstract must stay that of release 1.2, which the chip's
+# top has taken.
+.PHONY: eco-lef
+eco-lef:
+	@cmp $(BUILD_DIR)/ulc_remote/ulc_remote.lef $(ECO_DIR)/ulc_remote/ulc_remote.lef \
+	  && echo "partition abstract: equal to release 1.2's ($$(sha256sum < $(ECO_DIR)/ulc_remote/ulc_remote.lef | cut -c1-16))" \
+	  || { echo "partition abstract: FAIL, differs from release 1.2's"; exit 1; }
+
+# The project's own checks on the ECO build. Each one runs the check of the
+# frozen build with the ECO's folders and sources: the build folder is the
+# ECO's, whose level folders hold the same files as the frozen ones.
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SIGNOFF := $(ECO_DIR)/signoff
+eco_make = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_DIR)
+.PHONY: eco-scan-shift eco-xreset eco-floorplan eco-clocks eco-flat-timing eco-phase
+eco-scan-shift:
+	@$(eco_make) scan-shift
+eco-xreset:
+	@$(eco_make) xreset TOP_RTL='$(ECO_TOP_RTL)'
+eco-clocks:
+	@$(eco_make) handoff
+
+# The floorplan check on the ECO build: the floorplan and the placement that
+# the ECO keeps, with the routed layers of its final database, and then the
+# pins of that final database against the pin files.
+.PHONY: $(addprefix eco-floorplan-,$(FLOW_LEVELS))
+eco-floorplan:
+	@$(MAKE) --no-print-directory -k $(addprefix eco-floorplan-,$(FLOW_LEVELS))
+$(addprefix eco-floorplan-,$(FLOW_LEVELS)): eco-floorplan-%:
+	@cp -p $(BUILD_DIR)/$*/floorplan.def $(BUILD_DIR)/$*/place.def $(ECO_DIR)/$*/
+	@mkdir -p $(ECO_DIR)/$*/reports
+	@status=0; for run in floorplan pins; do \
+	  case $$run in \
+	    floorplan) settings="CHECK_ROUTED_DEF=finish.def";; \
+	    pins) settings="CHECK_FLOORPLAN_DEF=finish.def CHECK_ITEMS=pin*";; \
+	  esac; \
+	  env $(call level_env,$*) LEVEL_DIR=$(ECO_DIR)/$* REPORTS_DIR=$(ECO_DIR)/$*/reports PARTITION_DIR=$(ECO_DIR)/ulc_remote \
+	    $$settings $(VIEWER) $(abspath $(FLOW_DIR))/scripts/check_floorplan.tcl \
+	    > $(ECO_DIR)/$*/reports/check_floorplan_$$run.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|note|floorplan check)' $(ECO_DIR)/$*/reports/check_floorplan_$$run.log | sed "s/^/$* $$run: /"; \
+	done; exit $$status
+
+# flat timing on the sign-off runs of the ECO configurations
+eco-flat-timing:
+	@mkdir -p $(ECO_SIGNOFF)
+	@ln -sfn $(BUILD_DIR)/signoff/ulc_remote_eco $(ECO_SIGNOFF)/ulc_remote
+	@ln -sfn $(BUILD_DIR)/signoff/huambo_ulc_eco $(ECO_SIGNOFF)/huambo_ulc
+	@$(eco_make) flat-timing SIGNOFF_OUT=$(ECO_SIGNOFF)
+
+eco-phase:
+	@mkdir -p $(ECO_DIR)/tb
+	@bash $(ECO_SRC)/tests/phase/run.sh > $(ECO_DIR)/tb/phase.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(ECO_DIR)/tb/phase.log | tail -12; exit $$status
+
+include eco/cases.mk
