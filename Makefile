@@ -438,8 +438,8 @@ ci-equiv:
 ECO_CONFIGS := ulc_remote_eco huambo_ulc_eco
 SIGNOFF_CONFIGS := ulc_remote huambo_ulc $(ECO_CONFIGS)
 OWN_CHECKS := scan-shift xreset floorplan flat-timing
-ECO_CHECKS := eco-model eco-clocks eco-scan-shift eco-xreset eco-floorplan eco-flat-timing eco-phase eco-lef eco-netlist-diff \
-  eco-case-check
+ECO_CHECKS := eco-model eco-clocks eco-handoff-compare eco-scan-shift eco-xreset eco-floorplan eco-flat-timing eco-phase eco-lef eco-top-layout \
+  eco-netlist-diff eco-case-check
 SIGNOFF_CHECKS := clocks $(SIGNOFF_CONFIGS) $(OWN_CHECKS) phase $(ECO_CHECKS)
 .PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_CHECKS))
 signoff:

@@ -10,6 +10,40 @@ from one clk_core and one ``div_sync``. The ports and registers are defined in
 the Huambo-ULC interface manual and the function in the Huambo-ULC
 specification.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 detects a window whose peak power equals its antenna's
+threshold (specification, section Peak search), as an ECO on the routed
+partition of release 1.2 (Huambo-ULC ECO manual). ``make eco-clocks`` writes
+its hand-off into ``build/eco/handoff/`` in the same form, and ``make
+eco-handoff-compare`` compares it with release 1.2's file by file. In run
+R36 the chip must take these files anew:
+
+================================ ==============================================
+View                             Why it changed
+================================ ==============================================
+``huambo_ulc.gds``               the partition's layout of the ECO
+``ulc_remote.v``                 the partition's final netlist of the ECO
+``ulc_remote_typ.spef``,         the partition's parasitics, with the ECO's
+``ulc_remote_slow.spef``,        wires and the neighbouring nets that the
+``ulc_remote_fast.spef``         router moved
+``huambo_ulc_typ.lib``,          the flat timing views, by at most 25 ps
+``huambo_ulc_slow.lib``,         (slow), 14 ps (typ) or 8 ps (fast) in about
+``huambo_ulc_fast.lib``          950 table lines each, and by the cells' area
+``huambo_ulc.clocks.rpt``,       reports of the new views
+``huambo_ulc.liberty_check.txt``
+================================ ==============================================
+
+These are unchanged, byte for byte: ``huambo_ulc.lef``, ``ulc_remote.lef``,
+``huambo_ulc.v``, the top's three SPEF files and the four constraint files.
+The partition's abstract (``ulc_remote.lef``), which the top's layout read,
+is equal to release 1.2's (``make eco-lef``), so the block's outline, pins
+and pin order are those of release 1.2, and the top's DEF and netlist are
+release 1.2's (``make eco-top-layout``). The slow view's minimum period of
+clk_core stays 7.614 ns, and the partition's own slow view gives 7.557 ns as
+before.
+
 Hand-off views
 --------------
 

@@ -70,6 +70,30 @@ eco-lef:
 	  && echo "partition abstract: equal to release 1.2's ($$(sha256sum < $(ECO_DIR)/ulc_remote/ulc_remote.lef | cut -c1-16))" \
 	  || { echo "partition abstract: FAIL, differs from release 1.2's"; exit 1; }
 
+# which views of the hand-off of release 1.2.1 differ from release 1.2's
+.PHONY: eco-handoff-compare
+eco-handoff-compare:
+	@test -f $(BUILD_DIR)/handoff/MANIFEST.txt -a -f $(ECO_DIR)/handoff/MANIFEST.txt \
+	  || { echo "FAIL both hand-offs are needed (make handoff eco-clocks)"; exit 1; }
+	@for file in $$(cd $(BUILD_DIR)/handoff && ls | grep -vxE 'work|MANIFEST.txt'); do \
+	  if [ ! -f $(ECO_DIR)/handoff/$$file ]; then echo "FAIL $$file is missing from the ECO's hand-off"; exit 1; fi; \
+	  if cmp -s $(BUILD_DIR)/handoff/$$file $(ECO_DIR)/handoff/$$file; then state=unchanged; else state=new; fi; \
+	  printf "%-30s %s\n" $$file $$state; \
+	done | tee $(ECO_DIR)/handoff/changes.txt
+
+# The top of the ECO must be release 1.2's layout and netlist, which the
+# frozen check of sign-off can't compare with themselves.
+ECO_TOP_COMPARED ?= $(ECO_TOP_DIR)/finish.def $(ECO_TOP_DIR)/finish.v
+.PHONY: eco-top-layout
+eco-top-layout:
+	@failed=0; for file in $(ECO_TOP_COMPARED); do \
+	  if cmp -s $(BUILD_DIR)/huambo_ulc/$$(basename $$file) $$file; then \
+	    echo "pass  $$(basename $$file) of the top equal to release 1.2's"; \
+	  else \
+	    echo "FAIL  $$file differs from release 1.2's or is missing"; failed=1; \
+	  fi; \
+	done; exit $$failed
+
 # The project's own checks on the ECO build. Each one runs the check of the
 # frozen build with the ECO's folders and sources: the build folder is the
 # ECO's, whose level folders hold the same files as the frozen ones.
