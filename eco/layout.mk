@@ -16,9 +16,12 @@ ECO_REGISTERS := eco/changed_registers.txt
 # registers' inputs.
 ECO_CONE_BUDGET_NS := 2.0
 
+# the kit's fanout limit, which sign-off holds every output to
+ECO_MAX_FANOUT := 8
+
 eco_env = $(call level_env,ulc_remote) LEVEL_DIR=$(ECO_LEVEL_DIR) REPORTS_DIR=$(ECO_LEVEL_DIR)/reports \
   NETLIST=$(ECO_NETLIST) SDC_FILE=$(ECO_SDC) ECO_START_DB=$(ECO_START_DIR)/finish.odb \
-  ECO_CONE=$(ECO_LEVEL_DIR)/cone.tcl ECO_CHANGES=$(ECO_LEVEL_DIR)/edit.changes
+  ECO_CONE=$(ECO_LEVEL_DIR)/cone.tcl ECO_CHANGES=$(ECO_LEVEL_DIR)/edit.changes ECO_MAX_FANOUT=$(ECO_MAX_FANOUT)
 
 # Inputs of each stage besides the previous stage's key. The start database
 # enters through its own stage key.
@@ -30,8 +33,8 @@ eco_files.finish = $(FLOW_DIR)/eco/finish.tcl $(FLOW_DIR)/common/clocks.tcl $(FL
   $(FLOW_DIR)/scripts/eco_report.py
 eco_files.abstract = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/corner_parasitics.tcl \
   $(FLOW_DIR)/common/parasitics.tcl
-eco_settings.cone = ECO_CONE_BUDGET_NS
-eco_settings.edit = DONT_USE_CELLS MIN_ROUTING_LAYER ulc_remote.MAX_ROUTING_LAYER ulc_remote.CLOCK_ROUTING_LAYERS
+eco_settings.cone = ECO_CONE_BUDGET_NS ECO_MAX_FANOUT
+eco_settings.edit = ECO_MAX_FANOUT DONT_USE_CELLS MIN_ROUTING_LAYER ulc_remote.MAX_ROUTING_LAYER ulc_remote.CLOCK_ROUTING_LAYERS
 eco_settings.route = ulc_remote.ROUTING_ADJUSTMENTS
 eco_settings.finish = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS
 eco_settings.abstract =
@@ -56,7 +59,7 @@ $(ECO_LEVEL_DIR)/cone.tcl: $(ECO_LEVEL_DIR)/cone.key
 	@echo "eco cone"
 	@python3 $(FLOW_DIR)/scripts/eco_cone.py extract --netlist $(ECO_NETLIST) --liberty $(KIT_LIBERTY) $(SRAM_LIBERTY) \
 	  --registers $(ECO_REGISTERS) --old-netlist $(ulc_remote.NETLIST) \
-	  --routed-netlist $(ECO_START_DIR)/finish.v --budget $(ECO_CONE_BUDGET_NS) --out $(ECO_LEVEL_DIR)/cone.v \
+	  --routed-netlist $(ECO_START_DIR)/finish.v --budget $(ECO_CONE_BUDGET_NS) --max-fanout $(ECO_MAX_FANOUT) --out $(ECO_LEVEL_DIR)/cone.v \
 	  --sdc $(ECO_LEVEL_DIR)/cone.sdc --leaves $(ECO_LEVEL_DIR)/cone.leaves --report $(ECO_LEVEL_DIR)/reports/cone.rpt
 	@$(call synthesize_cone,eco_cone,$(ECO_LEVEL_DIR)/cone.v,$(ECO_LEVEL_DIR)/cone.sdc,$(ECO_LEVEL_DIR)/cone_synth.v)
 	@python3 $(FLOW_DIR)/scripts/eco_cone.py tcl --netlist $(ECO_LEVEL_DIR)/cone_synth.v --liberty $(KIT_LIBERTY) \

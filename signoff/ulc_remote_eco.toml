@@ -27,14 +27,17 @@ except = [
 ]
 reason = "the gates that fed only the old inputs of the nine detect registers are removed as dead logic"
 
-# Bounds from the cone before layout. Synthesized again on its own, the
-# cone of the nine inputs has 162 cells, and up to 8 antenna diodes may join
-# them. Only cells of the old cone can fall dead, and that cone holds 219
-# cells in the routed partition of release 1.2. The edit resizes and moves
-# no cell of the start layout.
+# Bounds from the cone and the edit before routing. Synthesized again on its
+# own, the cone of the nine inputs has 162 cells. Its synthesis bounds no
+# fanout, and the edit puts one buffer on each net that the cone takes over
+# the fanout limit of 8 (9 nets, among them detect, which loads the eight
+# window registers). Up to 9 antenna diodes may join them. Only cells of the
+# old cone can fall dead, and that cone holds 219 cells in the routed
+# partition of release 1.2. The edit resizes and moves no cell of the start
+# layout.
 [[goal]]
 figure = "cells_added"
-max = 170
+max = 180
 
 [[goal]]
 figure = "cells_removed"

@@ -187,6 +187,56 @@ while {[llength $queue] > 0} {
 }
 puts "edit: [llength $removed] dead cells removed"
 
+# fanout of the nets that the cone loads
+# The cone reuses no net that is at the limit already, and its synthesis
+# bounds no fanout. A net over the limit moves the loads above it behind one
+# new buffer.
+set max_fanout $::env(ECO_MAX_FANOUT)
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set buffers 0
+foreach name [lsort [dict keys $changed_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set count [load_count $net]
+  if {$count <= $max_fanout} {
+    continue
+  }
+  # The cone's loads move first. Where they are too few, as on a register
+  # output that had the limit already, loads of older cells follow them.
+  set cone_loads {}
+  set other_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set new [expr {[lsearch -exact $new_cells $inst] >= 0}]
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      if {$new} {
+        lappend cone_loads $iterm
+      } else {
+        lappend other_loads $iterm
+      }
+    }
+  }
+  set movable [concat $cone_loads $other_loads]
+  set cone_loads [lrange $movable 0 [expr {$count - $max_fanout}]]
+  if {[llength $cone_loads] < $count - $max_fanout + 1} {
+    error "eco: net $name has $count loads, over $max_fanout, and a buffer for the cone's loads can't bring it within"
+  }
+  incr buffers
+  set buffer_net [odb::dbNet_create $block eco_fanout_net_$buffers]
+  foreach iterm $cone_loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master eco_fanout_$buffers]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffer_net
+  dict set changed_nets [$buffer_net getName] 1
+  lappend new_cells $buffer
+}
+puts "edit: $buffers fanout buffers"
+
 global_connect
 
 # starting places

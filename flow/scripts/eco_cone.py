@@ -195,6 +195,11 @@ def extract(args):
     if args.old_netlist and args.routed_netlist:
         old = Netlist(args.old_netlist, outputs, sequential)
         routed = Netlist(args.routed_netlist, outputs, sequential)
+        routed_loads = {}
+        for cell, pins in routed.instances.values():
+            for pin, net in pins.items():
+                if pin not in outputs[cell]:
+                    routed_loads[net] = routed_loads.get(net, 0) + 1
         structures = Structures()
         old_memo = {}
         by_number = {}
@@ -215,6 +220,10 @@ def extract(args):
         if routed.driver[old_net] != (old_name, old_pin):
             return None
         if base_cell(routed.instances[old_name][0]) != base_cell(old.instances[old_name][0]):
+            return None
+        # a net at the fanout limit takes no further load, so its logic is
+        # copied instead
+        if routed_loads.get(old_net, 0) >= args.max_fanout:
             return None
         return old_net
 
@@ -404,6 +413,7 @@ def main():
     first.add_argument("--old-netlist", help="the synthesized netlist of the routed database")
     first.add_argument("--routed-netlist", help="the routed database written as Verilog")
     first.add_argument("--module", default="eco_cone")
+    first.add_argument("--max-fanout", type=int, default=8, help="loads that a reused net may have in all")
     first.add_argument("--budget", default="4.0", help="delay budget of the cone's logic in ns")
     first.add_argument("--out", required=True, help="the cone as a Verilog module")
     first.add_argument("--sdc", required=True)
