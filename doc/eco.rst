@@ -29,20 +29,20 @@ testbench is the locked one. It opens ``tests/cases/NAME.txt``, so each run
 of the ECO names its case file in the copy by a relative path
 (``+test=../../build/eco/src/tests/cases/NAME``).
 
-================================= ===========================================================
-File                              Change
-================================= ===========================================================
-``rtl/peak_search.sv``            ``detect`` compares with ``>=``
-``model/ulc_model.py``            the window records use the same rule
-``model/test_model.py``           the threshold tests follow the rule, and the case
-                                  ``threshold_equal`` is checked against the model
-``model/cases.py``                the generator of ``threshold_equal``, added last, so that
-                                  no other case's seed moves
+=================================== ===========================================================
+File                                Change
+=================================== ===========================================================
+``rtl/peak_search.sv``              ``detect`` compares with ``>=``
+``model/ulc_model.py``              the window records use the same rule
+``model/test_model.py``             the threshold tests follow the rule, and the case
+                                    ``threshold_equal`` is checked against the model
+``model/cases.py``                  the generator of ``threshold_equal``, added last, so that
+                                    no other case's seed moves
 ``tests/cases/threshold_equal.txt`` the new case, written by the generator
-``tests/cases/README.rst``        the case's description
-``design.json``,                  ``+test=threshold_equal`` in the place of ``+test=weights``
+``tests/cases/README.rst``          the case's description
+``design.json``,                    ``+test=threshold_equal`` in the place of ``+test=weights``
 ``designs/ulc_remote.json``
-================================= ===========================================================
+=================================== ===========================================================
 
 Every other case file was written again by the patched generator, and none
 changed, because the generator keeps every other window clearly above or
@@ -111,8 +111,10 @@ cone      the fan-in cone of the nine registers that load ``detect`` in the
           (``flow/scripts/eco_cone.py``), then synthesized on its own
 edit      the routed database of release 1.2, the cone's cells and nets, the
           nine registers' data pins moved to the cone, dead gates swept, and
-          the new cells placed from the centre of their pins with every other
-          cell locked, with only the fill cells in their way removed
+          a buffer on each net that the new loads take over the fanout limit
+          of 8, and the new cells placed from the centre of their pins with
+          every other cell locked, with only the fill cells in their way
+          removed
 route     incremental global route, the changed nets' wires destroyed and
           routed again, antenna repair, fill
 finish    each corner timed on its own parasitics, the paths through new
@@ -128,8 +130,16 @@ from its leaves to the registers (``ECO_CONE_BUDGET_NS``). As the whole
 partition's synthesis left it, the threshold compare was a ripple chain of
 about 35 gates, which missed setup at the slow corner by 2.617 ns after
 routing (``threshold[3]`` to ``win_detect``), too far for timing repair on new
-cells. Synthesized alone, the cone has 162 cells and its paths keep 2.78 ns
-of setup slack, so no repair was needed. ``make eco-top`` copies the routed
+cells. Synthesized alone, the cone has 162 cells and its paths keep 2.79 ns
+of setup slack at the slow corner and 0.31 ns of hold at the fast corner, so
+no timing repair was needed. The cone's synthesis bounds no fanout, and its
+new loads took nine nets over the kit's limit of 8 (sign-off's electrical
+check failed on them in the first whole run of the ECO configuration). The
+edit stage now moves the loads above the limit of each such net behind one
+new buffer (``eco_fanout_1`` to ``eco_fanout_9``), the cone's loads first.
+On ``detect``, which the cone drives, and on a register output that had 8
+loads already (``offset[0]`` of the peak search), loads of older cells move
+too, and the cone reuses no net that is at the limit. ``make eco-top`` copies the routed
 top of release 1.2 into ``build/eco/huambo_ulc`` and merges its GDS with the
 ECO's partition.
 
@@ -141,17 +151,17 @@ Figures of run R36, from ``reports/eco.rpt`` and sign-off.
 ==================================== ============= =============
 Figure                               Logic cells   Fill cells
 ==================================== ============= =============
-Cells added                          162           213
-Cells removed                        62            188
+Cells added                          171           237
+Cells removed                        62            208
 Cells resized                        0             0
 Cells moved                          0             0
 ==================================== ============= =============
 
-The ECO adds 162 nets and removes 62. 159 nets of release 1.2 changed pins,
-and the router rerouted 45 neighbouring nets whose pins did not change.
-Sign-off counts 428 rerouted nets, the removed nets among them. The router
+The ECO adds 171 nets and removes 62. 159 nets of release 1.2 changed pins,
+and the router rerouted 47 neighbouring nets whose pins did not change.
+Sign-off counts 439 rerouted nets, the removed nets among them. The router
 reported no violation, and no antenna repair was needed. The added cells
-stand within x = 2,143 to 2,474 um and y = 446 to 726 um, beside the peak
+stand within x = 2,143 to 2,472 um and y = 446 to 722 um, beside the peak
 search's other logic north of the peaks memory; ``reports/eco.rpt`` lists
 each with its master, place and orientation, and the removed cells by name.
 The picture ``doc/images/ulc_remote_eco.png`` shows the added cells alone
@@ -169,12 +179,15 @@ reads the ECO's design description, takes the patched synthesized netlist as
 patched RTL's synthesis, and the ECO's DEF and GDS. Its ``[frozen]`` table
 starts from the routed partition of release 1.2 and keeps pins, pin order,
 outline, clock tree and placement, with the 62 removed cells listed by
-name. Its targets were written from the cone before the run:
+name. Its targets were written from the cone and the edit before the sign-off
+run:
 
 ======================= ======= ==============================================
 Goal                    Bound   Reason
 ======================= ======= ==============================================
-cells_added             170     the cone's 162 cells and up to 8 antenna diodes
+cells_added             180     the cone's 162 cells, one buffer on each of the
+                                9 nets that they take over the fanout limit,
+                                and up to 9 antenna diodes
 cells_removed           219     only cells of the old cone can fall dead, and
                                 it holds 219 cells in release 1.2
 cells_resized           0       the edit resizes no cell

@@ -1,6 +1,50 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is tagged ``v1.2.1``. It detects a window whose peak power
+equals its antenna's threshold, which release 1.2 missed together with its
+report, the antenna's ``occ_detect`` bit and the top's choice of that remote
+(specification, section Peak search). Everything else is release 1.2. The
+change is an ECO on the routed partition of release 1.2, whose RTL, tests
+and layout scripts stay as they are, so ``make`` still builds release 1.2
+(Huambo-ULC ECO manual). Run R36 built both releases with ``make signoff``
+from a clean checkout and signed off the four configurations
+``ulc_remote``, ``huambo_ulc``, ``ulc_remote_eco`` and ``huambo_ulc_eco``,
+and run R37 ran them again with the release bars.
+
+Changes
+~~~~~~~
+
+* ``eco/threshold_equal.patch`` changes the RTL's compare to ``>=``, the
+  model's rule, and the runs of the bench, where the new case
+  ``threshold_equal`` takes the place of ``weights``. It fails on release
+  1.2 and passes on 1.2.1 (``make eco-case-check``).
+* The layout ECO adds 171 cells (the cone's 162 and 9 fanout buffers) and
+  removes 62 in the routed partition, and resizes and moves none. No pin,
+  outline, clock tree or top-level cell changes, and the partition's
+  abstract is that of release 1.2.
+* ``make eco-netlist-diff`` proves the final partition netlists of both
+  releases equal register by register but for the nine registers that load
+  ``detect``.
+* The hand-off of 1.2.1 has a new GDS, partition netlist, partition
+  parasitics and top timing views. The integration notes list which files
+  the chip must take anew.
+* ``make ir-top`` gives the flow's static drop of the top with the
+  workload's activity, and the integration notes trace the change of the
+  top's sign-off drop from R29 to R33 to the place of a few clock buffers.
+
+Open items
+~~~~~~~~~~
+
+The top's frozen check of the ECO configuration is open, since the sign-off
+command refuses a start equal to the final layout; ``make eco-top-layout``
+stands in. The hand-written bring-up case ``tb_zero.txt`` fails on 1.2.1,
+because a block of zero energy now has every window detected. The open items
+of release 1.2 stand, and the README lists them all.
+
 Release 1.2
 -----------
 
