@@ -11,9 +11,13 @@ report, the antenna's ``occ_detect`` bit and the top's choice of that remote
 change is an ECO on the routed partition of release 1.2, whose RTL, tests
 and layout scripts stay as they are, so ``make`` still builds release 1.2
 (Huambo-ULC ECO manual). Run R36 built both releases with ``make signoff``
-from a clean checkout and signed off the four configurations
-``ulc_remote``, ``huambo_ulc``, ``ulc_remote_eco`` and ``huambo_ulc_eco``,
-and run R37 ran them again with the release bars.
+from a clean checkout and ran the sign-off of four configurations: SIGNOFF PASS for
+``ulc_remote``, ``huambo_ulc`` and ``ulc_remote_eco``, and SIGNOFF OPEN for
+``huambo_ulc_eco`` on its frozen check alone, which the command can't judge
+on a top equal to its start. Run R37 ran them again with the release bars:
+PASS for the first three and FAIL for ``huambo_ulc_eco`` on that check, so
+the top of release 1.2.1 is not signed off. ``signoff lock`` gives LOCK
+PASS, and CI passed on commit d0b890d (run R38).
 
 Changes
 ~~~~~~~

@@ -24,6 +24,27 @@ the hand-offs, and ``r36_eco_report.txt`` the ECO's report. Release 1.2's
 recorded figures came out equal to R33's, so ``runs/signoff.csv`` gained only
 the rows of the two ECO configurations.
 
+Release runs (R37)
+------------------
+
+``make release SIGNOFF_JOBS=6`` on this build, after its normal runs were
+copied aside, in 53 minutes (3,197 s)::
+
+   SIGNOFF PASS ulc_remote: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS huambo_ulc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ulc_remote_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL huambo_ulc_eco (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
+
+The release bar allows no open item, so the top's frozen check fails there.
+The record check passed at all four, with the ECO rows that R36 recorded.
+
+CI (R38)
+--------
+
+``.ci/run`` with an empty HOME on a fresh clone of d0b890d passed 9 of 9
+steps in 27.9 minutes (1,672 s), while R36 ran on the same machine
+(``runs/excerpts/r38_ci.txt``).
+
 The top's frozen check
 ----------------------
 

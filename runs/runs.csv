@@ -54,3 +54,8 @@ R36,d0b890d,ulc_remote,sign-off PASS (clean build of release 1.2; figures equal 
 R36,d0b890d,huambo_ulc,sign-off PASS (clean build of release 1.2),+0.428,0.0,+0.108,0,0,545666,r36_release_1_2_1_d0b890d.rst
 R36,d0b890d,ulc_remote_eco,sign-off PASS (ECO of release 1.2.1: 171 cells added; 62 removed; 439 nets rerouted),+0.160,0.0,+0.094,0,0,692290,r36_release_1_2_1_d0b890d.rst
 R36,d0b890d,huambo_ulc_eco,sign-off OPEN (frozen: tool row; top unchanged; flat timing +0.125 / +0.027),+0.428,0.0,+0.108,0,0,545666,r36_release_1_2_1_d0b890d.rst
+R37,d0b890d,ulc_remote,release PASS,+0.160,0.0,+0.095,0,0,691339,r36_release_1_2_1_d0b890d.rst
+R37,d0b890d,huambo_ulc,release PASS,+0.428,0.0,+0.108,0,0,545666,r36_release_1_2_1_d0b890d.rst
+R37,d0b890d,ulc_remote_eco,release PASS,+0.160,0.0,+0.094,0,0,692290,r36_release_1_2_1_d0b890d.rst
+R37,d0b890d,huambo_ulc_eco,release FAIL (frozen: tool row; nothing may be open),+0.428,0.0,+0.108,0,0,545666,r36_release_1_2_1_d0b890d.rst
+R38,d0b890d,both,CI (make ci) 9 of 9 passed in 1672 s,+0.139 / +0.184,0.0,+0.085 / +0.076,0,0,n/a,r36_release_1_2_1_d0b890d.rst

@@ -28,7 +28,8 @@ the bench's runs), which `make eco-source` applies to a copy, and the layout
 change is scripted stages on the routed partition (`make eco-layout`): 171
 cells added, 62 removed, none resized or moved, and 439 nets rerouted. No
 pin, outline, clock tree or top-level cell changes, and the partition's
-abstract is byte for byte that of release 1.2. The ECO manual
+abstract is byte for byte that of release 1.2 (the added cells alone among
+the memories: [doc/images/ulc_remote_eco.png](doc/images/ulc_remote_eco.png)). The ECO manual
 (`doc/eco.rst`) describes the method and the figures, and the integration
 notes list the hand-off files that the chip must take anew.
 
@@ -40,10 +41,10 @@ applies the ECO to that build and signs off four configurations:
 
 | Configuration | Verdict (R36) | Release run (R37) |
 |---|---|---|
-| `ulc_remote` (release 1.2) | SIGNOFF PASS, 29 checks | RELEASE_ULC |
-| `huambo_ulc` (release 1.2) | SIGNOFF PASS, 30 checks | RELEASE_TOP |
-| `ulc_remote_eco` (1.2.1) | SIGNOFF PASS, 30 checks, with `[frozen]`, its goals and `equiv` and `rtl` against the patched RTL | RELEASE_ULC_ECO |
-| `huambo_ulc_eco` (1.2.1) | SIGNOFF OPEN, 30 checks passed, `levels` on the ECO partition among them; `frozen` open | RELEASE_TOP_ECO |
+| `ulc_remote` (release 1.2) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `huambo_ulc` (release 1.2) | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
+| `ulc_remote_eco` (1.2.1) | SIGNOFF PASS, 30 checks, with `[frozen]`, its goals and `equiv` and `rtl` against the patched RTL | SIGNOFF PASS, 31 checks |
+| `huambo_ulc_eco` (1.2.1) | SIGNOFF OPEN, 30 checks passed, `levels` on the ECO partition among them; `frozen` open | SIGNOFF FAIL on `frozen` alone, since a release run allows no open item |
 
 **The top of release 1.2.1 is not signed off.** Its frozen check is open
 in `signoff/pending` with a `tool:` reason: the top of 1.2.1 is release 1.2's
@@ -157,7 +158,7 @@ release runs R37.
 | Exit criterion | Result | Run |
 |---|---|---|
 | SIGNOFF PASS for `ulc_remote`, `huambo_ulc`, `ulc_remote_eco` and `huambo_ulc_eco` | PASS for the first three; `huambo_ulc_eco` OPEN on its frozen check alone (tool row), with `make eco-top-layout` passing in its place | R36 |
-| The same with `--release` | RELEASE_SUMMARY | R37 |
+| The same with `--release` | SIGNOFF PASS for `ulc_remote`, `huambo_ulc` and `ulc_remote_eco`; `huambo_ulc_eco` FAIL on its frozen check alone | R37 |
 | LOCK PASS | LOCK PASS | R36 |
 | Every own script on the ECO build | pass | R36 |
 | `threshold_equal` fails on 1.2 and passes on 1.2.1 | FAIL on 1.2, pass on 1.2.1, every other run passes on both | R36 |
