@@ -1,25 +1,58 @@
-# Release 1.2.1: the patch on a copy of the frozen sources, its synthesis,
-# and the layout ECO on the routed partition of release 1.2
+# The ECO releases: each patches a copy of the frozen sources, synthesizes
+# it again and edits the changed cones into the routed partition of the
+# release before it. ECO_RELEASE picks the one that the eco-* targets build,
+# and eco2-NAME runs eco-NAME for release 1.2.2.
+ECO_RELEASES := 1.2.1 1.2.2
+ECO_RELEASE ?= 1.2.1
 
-ECO_DIR := $(BUILD_DIR)/eco
+eco.1.2.1.dir := $(BUILD_DIR)/eco
+eco.1.2.1.patches := eco/threshold_equal.patch
+eco.1.2.1.before := 1.2
+eco.1.2.1.before_dir := $(BUILD_DIR)
+eco.1.2.1.suffix := _eco
+eco.1.2.1.prefix := eco_
+
+eco.1.2.2.dir := $(BUILD_DIR)/eco2
+eco.1.2.2.patches := eco/threshold_equal.patch eco/threshold_zero.patch
+eco.1.2.2.before := 1.2.1
+eco.1.2.2.before_dir := $(BUILD_DIR)/eco
+eco.1.2.2.suffix := _eco2
+eco.1.2.2.prefix := eco2_
+
+$(if $(filter $(ECO_RELEASE),$(ECO_RELEASES)),,$(error ECO_RELEASE must be one of $(ECO_RELEASES)))
+ECO_DIR := $(eco.$(ECO_RELEASE).dir)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/threshold_equal.patch
+ECO_PATCHES := $(eco.$(ECO_RELEASE).patches)
+ECO_BEFORE := $(eco.$(ECO_RELEASE).before)
+ECO_BEFORE_DIR := $(eco.$(ECO_RELEASE).before_dir)
+ECO_SUFFIX := $(eco.$(ECO_RELEASE).suffix)
+ECO_PREFIX := $(eco.$(ECO_RELEASE).prefix)
 ECO_COPIED := rtl model tests/cases tests/phase design.json designs
 ECO_SRC_REL := $(patsubst $(CURDIR)/%,%,$(ECO_SRC))
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_REMOTE_DESIGN := $(ECO_DIR)/ulc_remote.json
 
-# the copy is made again whenever the patch or a copied file changes
-ECO_INPUTS := $(ECO_PATCH) eco/relocate.py $(shell find $(ECO_COPIED) -type f 2>/dev/null)
-$(ECO_DIR)/src.done: $(ECO_INPUTS)
-	@rm -rf $(ECO_SRC) $@
-	@mkdir -p $(ECO_SRC)
-	@cp -r --parents $(ECO_COPIED) $(ECO_SRC)
-	@patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH) || { echo "eco: the patch does not apply"; exit 1; }
-	@python3 eco/relocate.py --copy $(ECO_SRC_REL) --source $(ECO_SRC)/design.json --out $(ECO_DESIGN)
-	@python3 eco/relocate.py --copy $(ECO_SRC_REL) --source $(ECO_SRC)/designs/ulc_remote.json --out $(ECO_REMOTE_DESIGN)
-	@touch $@
-	@echo "eco: patched copy in $(ECO_SRC_REL)"
+.PHONY: eco2-%
+eco2-%:
+	@$(MAKE) --no-print-directory ECO_RELEASE=1.2.2 eco-$*
+
+# Each release's copy is made again whenever one of its patches or a copied
+# file changes. Release 1.2.2's case check runs release 1.2.1's copy too.
+ECO_COPIED_FILES := eco/relocate.py $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+define eco_source_rule
+$(eco.$(1).dir)/src.done: $(eco.$(1).patches) $(ECO_COPIED_FILES)
+	@rm -rf $(eco.$(1).dir)/src $$@
+	@mkdir -p $(eco.$(1).dir)/src
+	@cp -r --parents $(ECO_COPIED) $(eco.$(1).dir)/src
+	@for patch in $(eco.$(1).patches); do \
+	  patch -p1 -s -d $(eco.$(1).dir)/src --no-backup-if-mismatch < $$$$patch || { echo "eco: $$$$patch does not apply"; exit 1; }; \
+	done
+	@python3 eco/relocate.py --copy $(patsubst $(CURDIR)/%,%,$(eco.$(1).dir))/src --source $(eco.$(1).dir)/src/design.json --out $(eco.$(1).dir)/design.json
+	@python3 eco/relocate.py --copy $(patsubst $(CURDIR)/%,%,$(eco.$(1).dir))/src --source $(eco.$(1).dir)/src/designs/ulc_remote.json --out $(eco.$(1).dir)/ulc_remote.json
+	@touch $$@
+	@echo "eco: copy of release $(1) in $(patsubst $(CURDIR)/%,%,$(eco.$(1).dir))/src"
+endef
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_source_rule,$(release))))
 
 .PHONY: eco-source eco-synth eco-model
 eco-source: $(ECO_DIR)/src.done
@@ -36,13 +69,24 @@ $(ECO_NETLIST): $(ECO_DIR)/src.done constraints/ulc_remote.func.sdc $(SYNTH_SCRI
 	@$(call synthesize,ulc_remote,$(ECO_DIR)/ulc_remote/synth,constraints/ulc_remote.func.sdc,$(ECO_REMOTE_RTL))
 eco-synth: $(ECO_NETLIST)
 
-# the top of release 1.2.1: the routed top of release 1.2, whose netlist,
+# the top of an ECO release: the routed top of release 1.2, whose netlist,
 # placement and wiring stay as they are, merged with the partition of the ECO
 ECO_TOP_DIR := $(ECO_DIR)/huambo_ulc
 ECO_TOP_FILES := finish.odb finish.def finish.v finish.sdc finish.key floorplan.def place.def route.def abstract.done \
   huambo_ulc.lef huambo_ulc.spread huambo_ulc_slow.spef huambo_ulc_typ.spef huambo_ulc_fast.spef
+# Release 1.2's routed top written as a netlist, the start of the frozen
+# check of each ECO's top. The DEF can't serve, since it is the ECO top's
+# final layout itself.
+ECO_TOP_START := $(BUILD_DIR)/huambo_ulc/frozen_start.v
+$(ECO_TOP_START): $(BUILD_DIR)/huambo_ulc/finish.def $(FLOW_DIR)/eco/start_netlist.tcl
+	@env $(call level_env,huambo_ulc) LEVEL_DIR=$(BUILD_DIR)/huambo_ulc START_DEF=$< START_NETLIST=$@.part \
+	  $(VIEWER) $(abspath $(FLOW_DIR))/eco/start_netlist.tcl > $(BUILD_DIR)/huambo_ulc/reports/frozen_start.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/huambo_ulc/reports/frozen_start.log; exit 1; }
+	@mv $@.part $@
+	@grep '^start netlist' $(BUILD_DIR)/huambo_ulc/reports/frozen_start.log
+
 .PHONY: eco-top
-eco-top: eco-gds
+eco-top: eco-gds $(ECO_TOP_START)
 	@for file in $(ECO_TOP_FILES); do test -f $(BUILD_DIR)/huambo_ulc/$$file || { echo "FAIL $(BUILD_DIR)/huambo_ulc/$$file is missing"; exit 1; }; done
 	@rm -rf $(ECO_TOP_DIR)
 	@mkdir -p $(ECO_TOP_DIR)/reports
@@ -63,21 +107,21 @@ eco-build: eco-source eco-synth
 	$(MAKE) --no-print-directory eco-top
 
 # The partition's abstract must stay that of release 1.2, which the chip's
-# top has taken.
+# top has taken, in every ECO release.
 .PHONY: eco-lef
 eco-lef:
 	@cmp $(BUILD_DIR)/ulc_remote/ulc_remote.lef $(ECO_DIR)/ulc_remote/ulc_remote.lef \
 	  && echo "partition abstract: equal to release 1.2's ($$(sha256sum < $(ECO_DIR)/ulc_remote/ulc_remote.lef | cut -c1-16))" \
 	  || { echo "partition abstract: FAIL, differs from release 1.2's"; exit 1; }
 
-# which views of the hand-off of release 1.2.1 differ from release 1.2's
+# which views of the ECO's hand-off differ from those of the release before
 .PHONY: eco-handoff-compare
 eco-handoff-compare:
-	@test -f $(BUILD_DIR)/handoff/MANIFEST.txt -a -f $(ECO_DIR)/handoff/MANIFEST.txt \
-	  || { echo "FAIL both hand-offs are needed (make handoff eco-clocks)"; exit 1; }
-	@for file in $$(cd $(BUILD_DIR)/handoff && ls | grep -vxE 'work|MANIFEST.txt'); do \
+	@test -f $(ECO_BEFORE_DIR)/handoff/MANIFEST.txt -a -f $(ECO_DIR)/handoff/MANIFEST.txt \
+	  || { echo "FAIL both hand-offs are needed (releases $(ECO_BEFORE) and $(ECO_RELEASE))"; exit 1; }
+	@for file in $$(cd $(ECO_BEFORE_DIR)/handoff && ls | grep -vxE 'work|MANIFEST.txt|changes.txt'); do \
 	  if [ ! -f $(ECO_DIR)/handoff/$$file ]; then echo "FAIL $$file is missing from the ECO's hand-off"; exit 1; fi; \
-	  if cmp -s $(BUILD_DIR)/handoff/$$file $(ECO_DIR)/handoff/$$file; then state=unchanged; else state=new; fi; \
+	  if cmp -s $(ECO_BEFORE_DIR)/handoff/$$file $(ECO_DIR)/handoff/$$file; then state=unchanged; else state=new; fi; \
 	  printf "%-30s %s\n" $$file $$state; \
 	done | tee $(ECO_DIR)/handoff/changes.txt
 
@@ -131,8 +175,8 @@ $(addprefix eco-floorplan-,$(FLOW_LEVELS)): eco-floorplan-%:
 # flat timing on the sign-off runs of the ECO configurations
 eco-flat-timing:
 	@mkdir -p $(ECO_SIGNOFF)
-	@ln -sfn $(BUILD_DIR)/signoff/ulc_remote_eco $(ECO_SIGNOFF)/ulc_remote
-	@ln -sfn $(BUILD_DIR)/signoff/huambo_ulc_eco $(ECO_SIGNOFF)/huambo_ulc
+	@ln -sfn $(BUILD_DIR)/signoff/ulc_remote$(ECO_SUFFIX) $(ECO_SIGNOFF)/ulc_remote
+	@ln -sfn $(BUILD_DIR)/signoff/huambo_ulc$(ECO_SUFFIX) $(ECO_SIGNOFF)/huambo_ulc
 	@$(eco_make) flat-timing SIGNOFF_OUT=$(ECO_SIGNOFF)
 
 eco-phase:

@@ -1,9 +1,9 @@
-# Layout ECO of release 1.2.1 on the routed partition of release 1.2. Its
-# level folder mirrors build/ulc_remote, so the views, the GDS merge and the
-# checks of a finished level run on it unchanged.
+# Layout ECO of a release on the routed partition of the release before it.
+# Its level folder mirrors build/ulc_remote, so the views, the GDS merge and
+# the checks of a finished level run on it unchanged.
 
 ECO_LEVEL_DIR := $(ECO_DIR)/ulc_remote
-ECO_START_DIR := $(BUILD_DIR)/ulc_remote
+ECO_START_DIR := $(ECO_BEFORE_DIR)/ulc_remote
 ECO_SDC := $(ECO_DIR)/ulc_remote/synth/ulc_remote.sdc
 ECO_STAGES := cone edit route finish
 
@@ -21,7 +21,8 @@ ECO_MAX_FANOUT := 8
 
 eco_env = $(call level_env,ulc_remote) LEVEL_DIR=$(ECO_LEVEL_DIR) REPORTS_DIR=$(ECO_LEVEL_DIR)/reports \
   NETLIST=$(ECO_NETLIST) SDC_FILE=$(ECO_SDC) ECO_START_DB=$(ECO_START_DIR)/finish.odb \
-  ECO_CONE=$(ECO_LEVEL_DIR)/cone.tcl ECO_CHANGES=$(ECO_LEVEL_DIR)/edit.changes ECO_MAX_FANOUT=$(ECO_MAX_FANOUT)
+  ECO_CONE=$(ECO_LEVEL_DIR)/cone.tcl ECO_CHANGES=$(ECO_LEVEL_DIR)/edit.changes ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) \
+  ECO_PREFIX=$(ECO_PREFIX)
 
 # Inputs of each stage besides the previous stage's key. The start database
 # enters through its own stage key.
@@ -33,10 +34,10 @@ eco_files.finish = $(FLOW_DIR)/eco/finish.tcl $(FLOW_DIR)/common/clocks.tcl $(FL
   $(FLOW_DIR)/scripts/eco_report.py
 eco_files.abstract = $(FLOW_DIR)/common/abstract.tcl $(FLOW_DIR)/common/corner_parasitics.tcl \
   $(FLOW_DIR)/common/parasitics.tcl
-eco_settings.cone = ECO_CONE_BUDGET_NS ECO_MAX_FANOUT
-eco_settings.edit = ECO_MAX_FANOUT DONT_USE_CELLS MIN_ROUTING_LAYER ulc_remote.MAX_ROUTING_LAYER ulc_remote.CLOCK_ROUTING_LAYERS
-eco_settings.route = ulc_remote.ROUTING_ADJUSTMENTS
-eco_settings.finish = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS
+eco_settings.cone = ECO_CONE_BUDGET_NS ECO_MAX_FANOUT ECO_PREFIX
+eco_settings.edit = ECO_MAX_FANOUT ECO_PREFIX DONT_USE_CELLS MIN_ROUTING_LAYER ulc_remote.MAX_ROUTING_LAYER ulc_remote.CLOCK_ROUTING_LAYERS
+eco_settings.route = ulc_remote.ROUTING_ADJUSTMENTS ECO_PREFIX
+eco_settings.finish = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CORNERS ECO_PREFIX
 eco_settings.abstract =
 eco_previous.edit = cone
 eco_previous.route = edit
@@ -55,6 +56,8 @@ $(foreach stage,$(ECO_STAGES) abstract,$(eval $(call eco_stage_key,$(stage))))
 
 # the cone of the changed registers, stopped at logic that the database
 # still holds, and synthesized again on its own
+# Outside the cones of earlier ECOs, the database keeps the instance names of
+# release 1.2's synthesis, so that netlist tells which logic it holds.
 $(ECO_LEVEL_DIR)/cone.tcl: $(ECO_LEVEL_DIR)/cone.key
 	@echo "eco cone"
 	@python3 $(FLOW_DIR)/scripts/eco_cone.py extract --netlist $(ECO_NETLIST) --liberty $(KIT_LIBERTY) $(SRAM_LIBERTY) \
@@ -63,7 +66,7 @@ $(ECO_LEVEL_DIR)/cone.tcl: $(ECO_LEVEL_DIR)/cone.key
 	  --sdc $(ECO_LEVEL_DIR)/cone.sdc --leaves $(ECO_LEVEL_DIR)/cone.leaves --report $(ECO_LEVEL_DIR)/reports/cone.rpt
 	@$(call synthesize_cone,eco_cone,$(ECO_LEVEL_DIR)/cone.v,$(ECO_LEVEL_DIR)/cone.sdc,$(ECO_LEVEL_DIR)/cone_synth.v)
 	@python3 $(FLOW_DIR)/scripts/eco_cone.py tcl --netlist $(ECO_LEVEL_DIR)/cone_synth.v --liberty $(KIT_LIBERTY) \
-	  --leaves $(ECO_LEVEL_DIR)/cone.leaves --out $@.part
+	  --leaves $(ECO_LEVEL_DIR)/cone.leaves --prefix $(ECO_PREFIX) --out $@.part
 	@mv $@.part $@
 
 define eco_stage_run
@@ -114,7 +117,7 @@ eco-layout: eco-abstract eco-gds
 # detail
 .PHONY: eco-picture
 eco-picture: $(ECO_LEVEL_DIR)/finish.odb
-	@env $(eco_env) ECO_CELL_PATTERN='eco_*' PICTURE_FILE=$(ECO_LEVEL_DIR)/reports/eco.png QT_QPA_PLATFORM=offscreen \
+	@env $(eco_env) ECO_CELL_PATTERN='$(ECO_PREFIX)*' PICTURE_FILE=$(ECO_LEVEL_DIR)/reports/eco.png QT_QPA_PLATFORM=offscreen \
 	  $(VIEWER) $(abspath $(FLOW_DIR))/scripts/eco_picture.tcl > $(ECO_LEVEL_DIR)/reports/eco_picture.log 2>&1 \
 	  || { tail -20 $(ECO_LEVEL_DIR)/reports/eco_picture.log; exit 1; }
 	@grep '^eco picture' $(ECO_LEVEL_DIR)/reports/eco_picture.log

@@ -1,10 +1,10 @@
-# The ECO's final netlist may differ from release 1.2's only in the next
-# state of the registers that the patch changes. SCAN_MODES=functional holds
+# The ECO's final netlist may differ from that of the release before only in
+# the next state of the registers that the patch changes. SCAN_MODES=functional holds
 # scan_en at 0, and the default leaves it free.
-NETDIFF_GOLDEN ?= $(BUILD_DIR)/ulc_remote/finish.v
-NETDIFF_CANDIDATE ?= $(BUILD_DIR)/eco/ulc_remote/finish.v
+NETDIFF_GOLDEN ?= $(ECO_BEFORE_DIR)/ulc_remote/finish.v
+NETDIFF_CANDIDATE ?= $(ECO_DIR)/ulc_remote/finish.v
 NETDIFF_REGISTERS ?= eco/changed_registers.txt
-NETDIFF_DIR ?= $(BUILD_DIR)/eco/netdiff
+NETDIFF_DIR ?= $(ECO_DIR)/netdiff
 
 .PHONY: eco-netlist-diff
 eco-netlist-diff:
@@ -14,10 +14,10 @@ eco-netlist-diff:
 # must have. The fault in another register's cone is a copy of the routed
 # netlist with one AND gate turned into an OR. The renamed register is
 # caught by its name alone, since the checker would pair it by behaviour.
-NETDIFF_CASES_DIR ?= $(BUILD_DIR)/eco/netdiff_cases
-netdiff_synth := $(BUILD_DIR)/ulc_remote/synth/ulc_remote.v
-netdiff_patched := $(BUILD_DIR)/eco/ulc_remote/synth/ulc_remote.v
-netdiff_routed := $(BUILD_DIR)/ulc_remote/finish.v
+NETDIFF_CASES_DIR ?= $(ECO_DIR)/netdiff_cases
+netdiff_synth := $(ECO_BEFORE_DIR)/ulc_remote/synth/ulc_remote.v
+netdiff_patched := $(ECO_DIR)/ulc_remote/synth/ulc_remote.v
+netdiff_routed := $(ECO_BEFORE_DIR)/ulc_remote/finish.v
 netdiff_left_out := u_pipe0.u_peak_search.g_window[4].window_detect
 netdiff_renamed := u_peak_store.write_last
 NETDIFF_CASES := synth left_out unknown routed broken renamed

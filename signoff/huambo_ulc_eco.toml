@@ -88,9 +88,12 @@ stage = "layout"
 reason = "the layout flow swaps in scan flip-flops and stitches the chains after placement"
 
 # Release 1.2.1 changes only the partition's contents, whose abstract and
-# views keep their pins, so the top's layout is release 1.2's.
+# views keep their pins, so the top is release 1.2's. Its frozen check starts
+# from release 1.2's routed top written as a netlist with every cell, and
+# compares the kinds that a netlist holds. Placement, pins, outline and
+# wiring are not in a netlist: make eco-top-layout holds the top's DEF and
+# netlist to release 1.2's.
 [frozen]
-start = "build/huambo_ulc/finish.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+start = "build/huambo_ulc/frozen_start.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
 reason = "the top of release 1.2 stands unchanged around the partition of the ECO"

@@ -74,7 +74,7 @@ proc eco_leaf_port {label port} {
 proc eco_leaf_constant {label value} {
   set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
   set pin [expr {$value ? "L_HI" : "L_LO"}]
-  eco_cell eco_tie_$label $master [list $pin $label]
+  eco_cell $::env(ECO_PREFIX)tie_$label $master [list $pin $label]
 }
 
 proc cone_net {label} {
@@ -150,12 +150,13 @@ proc removable {inst} {
   return 1
 }
 
+# The queue holds names, since a net can be queued again after its removal.
 set removed {}
-set queue $old_inputs
+set queue [lmap net $old_inputs {$net getName}]
 while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
+  set net [$block findNet [lindex $queue 0]]
   set queue [lrange $queue 1 end]
-  if {[load_count $net] > 0} {
+  if {$net eq "NULL" || [load_count $net] > 0} {
     continue
   }
   set drivers {}
@@ -174,7 +175,7 @@ while {[llength $queue] > 0} {
   foreach iterm [$driver getITerms] {
     set input [$iterm getNet]
     if {[$iterm isInputSignal] && $input ne "NULL"} {
-      lappend queue $input
+      lappend queue [$input getName]
       dict set changed_nets [$input getName] 1
     }
   }
@@ -224,12 +225,12 @@ foreach name [lsort [dict keys $changed_nets]] {
     error "eco: net $name has $count loads, over $max_fanout, and a buffer for the cone's loads can't bring it within"
   }
   incr buffers
-  set buffer_net [odb::dbNet_create $block eco_fanout_net_$buffers]
+  set buffer_net [odb::dbNet_create $block $::env(ECO_PREFIX)fanout_net_$buffers]
   foreach iterm $cone_loads {
     $iterm disconnect
     $iterm connect $buffer_net
   }
-  set buffer [odb::dbInst_create $block $buffer_master eco_fanout_$buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $::env(ECO_PREFIX)fanout_$buffers]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffer_net
   dict set changed_nets [$buffer_net getName] 1

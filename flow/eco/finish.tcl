@@ -24,7 +24,7 @@ proc worst_path_slack {kind corner args} {
   return $worst
 }
 
-set new_pins [get_pins -of_objects [get_cells eco_*]]
+set new_pins [get_pins -of_objects [get_cells $::env(ECO_PREFIX)*]]
 foreach corner $::env(CORNERS) {
   foreach {kind margin} [list max $::env(SETUP_SLACK_MARGIN) min 0.0] {
     set slack [worst_path_slack $kind $corner -through $new_pins]

@@ -54,7 +54,7 @@ set antennas [check_antennas]
 puts "route: $antennas antenna violations after $antenna_rounds repair rounds"
 
 # plain fill cells in the gaps, since decap cells next to some cells break M1.b
-filler_placement -prefix ECO_FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement -prefix [string toupper $::env(ECO_PREFIX)]FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
