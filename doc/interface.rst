@@ -116,12 +116,16 @@ Reports that wait for ``rpt_ready`` when ``rst_n`` falls are lost, and none of
 them is sent after the release.
 
 A report is sent for every window of a PRACH occasion whose peak power is at
-least its antenna's threshold, as the specification defines both under Peak
-search. A window whose peak power equals the threshold is reported in
-release 1.2.1. Release 1.2 reported a window only when its peak power was
-greater than the threshold, so an equal window gave no report, left
-``occ_detect`` of its antenna clear and could leave its remote out of the
-combined streams.
+least its antenna's threshold and not 0, as the specification defines both
+under Peak search. A window whose peak power equals a threshold of 1 or more
+is reported, and an antenna of zero energy sends no report and leaves its
+``occ_detect`` bit clear. This is the rule of release 1.2.2. Release 1.2
+reported a window only when its peak power was greater than the threshold, so
+an equal window gave no report, left ``occ_detect`` of its antenna clear and
+could leave its remote out of the combined streams. Release 1.2.1 reported a
+window when its peak power was at least the threshold, so every window of an
+antenna of zero energy was reported, set ``occ_detect`` and had its remote
+kept by the top.
 
 ========== ======= ===========================================================
 Bits       Field   Meaning
@@ -206,7 +210,7 @@ blk_len                out  8     clk_core    its length
 occ_valid              out  1     clk_quarter one-cycle occasion summary
 occ_tag                out  6     clk_quarter
 occ_slot               out  2     clk_quarter
-occ_detect             out  2     clk_quarter per antenna, a window with peak power at least the threshold (PRACH)
+occ_detect             out  2     clk_quarter per antenna, a window with peak power at least the threshold and not 0 (PRACH)
 occ_level0, occ_level1 out  16    clk_quarter SRS energy level per antenna, 0 for PRACH
 occ_chan0, occ_chan1   out  32    clk_quarter channel estimate per antenna
 rpt_data               out  46    clk_quarter report, bits 45 to 0 of the top's

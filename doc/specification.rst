@@ -232,16 +232,22 @@ With the window length L (``WINDOW`` plus one, 1 to 32), window w (0 to 7)
 covers t from w·L to w·L + L − 1. Its peak is the largest P in it, the first on
 ties, with its offset t − w·L and its value y. The threshold of the antenna is
 ``thr = (E · scale) >> 16`` with the block's threshold scale, and the window is
-detected when its peak power is at least thr (``P >= thr``). A window whose
-peak power equals thr is therefore detected and reported, and sets
-``occ_detect`` for its antenna. This is the rule of release 1.2.1. Release
-1.2 and earlier detected a window only when its peak power was greater than
-thr, and missed a window whose peak power equalled it.
+detected when its peak power is at least thr and not 0
+(``P >= max(thr, 1)``). A window whose peak power equals a threshold of 1 or
+more is therefore detected and reported, and sets ``occ_detect`` for its
+antenna, and a window of peak power 0 is not. This is the rule of release
+1.2.2. Release 1.2 and earlier detected a window only when its peak power was
+greater than thr, and missed a window whose peak power equalled it. Release
+1.2.1 detected a window when its peak power was at least thr (``P >= thr``),
+which includes a peak power of 0 under a threshold of 0.
 
-Note that a block of zero energy has a threshold of 0, so under the rule of
-release 1.2.1 every window of such a block is detected with a peak power of 0.
-Its summary then carries a channel estimate of zero, and the remote is kept
-with zero weights.
+Note that a block of zero energy, as from a muted or unconnected antenna, has
+a threshold of 0 and a peak power of 0 in every window, so none of its windows
+is detected. A faint block whose threshold rounds down to 0 has only its
+windows of peak power 1 or more detected. Under release 1.2.1 every window of
+such blocks was detected. A remote with no uplink signal then reported every
+window and was kept by the top, and when its other antenna carried noise
+alone, that noise was weighted into the combined streams.
 
 Records. Each frame gives eight window records. The record of antenna a,
 root index j and window w has index ``64a + 8j + w`` and holds the detect bit,
@@ -693,3 +699,13 @@ and R06). The changes since are listed below, the latest last.
        were its report, the antenna's ``occ_detect`` bit and the top's
        choice of that remote. The run ``threshold_equal`` fails on release
        1.2 and passes on 1.2.1.
+   * - Release 1.2.2: a window of peak power 0 is not detected, so a window
+       is detected when its peak power is at least the threshold and not 0
+       (``detect`` in ``peak_search``). The change is a second patch in
+       ``eco/``, applied after that of release 1.2.1 to the same copy of the
+       frozen sources.
+     - Under release 1.2.1 a block of zero energy had every window detected,
+       so a muted or unconnected antenna, or a remote with no uplink signal,
+       reported a detection in every window, set ``occ_detect`` and had its
+       remote kept by the top. The runs ``threshold_zero`` and ``tb_zero``
+       fail on release 1.2.1 and pass on 1.2.2.
