@@ -70,10 +70,12 @@ early-top: $(huambo_ulc.NETLIST)
 
 # the testbench on the RTL, one run for each test, as sign-off runs it, and
 # the run presetn_commit, which sign-off leaves out since its runs are at
-# most twelve
+# most twelve, then the runs of the latest ECO release on its own RTL
 BENCH_DIR ?= $(BUILD_DIR)/bench
 EXTRA_BENCH_TESTS := presetn_commit
-bench:
+bench: bench-frozen eco2-bench
+.PHONY: bench-frozen
+bench-frozen:
 	@mkdir -p $(BENCH_DIR)
 	@failed=""; \
 	for test in $(BENCH_TESTS) $(EXTRA_BENCH_TESTS); do \
@@ -323,36 +325,44 @@ flat-timing:
 	if [ -n "$$failed" ]; then echo "flat timing: FAIL:$$failed"; exit 1; fi; \
 	echo "flat timing: pass"
 
-# continuous integration: each step in turn, stopping at the first failure
+# continuous integration: two lanes side by side, each running its steps in
+# turn and stopping at its first failure
 CI_DIR := $(BUILD_DIR)/ci
-CI_STEPS := function model units flow eco check-flow early floorplan equiv
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+CI_LANE_FUNCTION := function model
+CI_LANE_LAYOUT := units flow eco check-flow early floorplan equiv
+CI_STEPS := $(CI_LANE_FUNCTION) $(CI_LANE_LAYOUT)
+.PHONY: ci ci-lane $(addprefix ci-,$(CI_STEPS))
 ci:
-	@mkdir -p $(CI_DIR); start=$$(date +%s); passed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_DIR); start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_FUNCTION)" > $(CI_DIR)/lane_function.txt 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_LANE_LAYOUT)" > $(CI_DIR)/lane_layout.txt 2>&1 & layout=$$!; \
+	wait $$function; function_status=$$?; wait $$layout; layout_status=$$?; \
+	cat $(CI_DIR)/lane_function.txt $(CI_DIR)/lane_layout.txt; \
+	passed=$$(cat $(CI_DIR)/lane_*.txt | grep -c '^ci: .* passed in'); \
+	echo "ci: total $$(( $$(date +%s) - start )) s"; \
+	if [ $$function_status -ne 0 ] || [ $$layout_status -ne 0 ]; then echo "ci: $$passed passed, a lane failed"; exit 1; fi; \
+	echo "ci: $$passed passed, 0 failed"
+
+ci-lane:
+	@for step in $(CI_LANE); do \
 	  begin=$$(date +%s); \
 	  $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - begin )); \
 	  if [ $$status -ne 0 ]; then \
 	    tail -40 $(CI_DIR)/$$step.log; \
-	    echo "ci: $$step FAILED in $$seconds s, see $(CI_DIR)/$$step.log"; \
-	    echo "ci: total $$(( $$(date +%s) - start )) s"; \
-	    echo "ci: $$passed passed, 1 failed"; exit 1; \
+	    echo "ci: $$step FAILED in $$seconds s, see $(CI_DIR)/$$step.log"; exit 1; \
 	  fi; \
-	  passed=$$((passed + 1)); \
 	  echo "ci: $$step passed in $$seconds s: $$(tail -1 $(CI_DIR)/$$step.log)"; \
-	done; \
-	echo "ci: total $$(( $$(date +%s) - start )) s"; \
-	echo "ci: $$passed passed, 0 failed"
+	done
 
 ci-function:
 	@$(call signoff_run,signoff/huambo_ulc.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_DIR)/top-function)
 	@$(call signoff_run,signoff/ulc_remote.toml,--only lock$(comma)design$(comma)bench,$(CI_DIR)/remote-function)
-	@$(MAKE) --no-print-directory eco-source
-	@$(call signoff_run,signoff/huambo_ulc_eco.toml,--only design$(comma)bench,$(CI_DIR)/top-eco-function)
-	@$(call signoff_run,signoff/ulc_remote_eco.toml,--only design$(comma)bench,$(CI_DIR)/remote-eco-function)
+	@$(MAKE) --no-print-directory eco2-source
+	@$(call signoff_run,signoff/huambo_ulc_eco2.toml,--only design$(comma)bench,$(CI_DIR)/top-eco2-function)
+	@$(call signoff_run,signoff/ulc_remote_eco2.toml,--only design$(comma)bench,$(CI_DIR)/remote-eco2-function)
 	@echo "huambo_ulc $(call verdict_of,$(CI_DIR)/top-function), ulc_remote $(call verdict_of,$(CI_DIR)/remote-function)," \
-	  "huambo_ulc_eco $(call verdict_of,$(CI_DIR)/top-eco-function), ulc_remote_eco $(call verdict_of,$(CI_DIR)/remote-eco-function)"
+	  "huambo_ulc_eco2 $(call verdict_of,$(CI_DIR)/top-eco2-function), ulc_remote_eco2 $(call verdict_of,$(CI_DIR)/remote-eco2-function)"
 
 # the unit benches, among them those that compare each unit of the area
 # recovery with its RTL of commit a94c277
@@ -375,10 +385,10 @@ ci-model:
 	python3 model/cases.py --check --out tests/cases
 	python3 tests/extra/summary_order.py --check
 	$(MAKE) --no-print-directory summary-state
-	$(MAKE) --no-print-directory bench BENCH_TESTS=
+	$(MAKE) --no-print-directory bench-frozen BENCH_TESTS=
 	$(MAKE) --no-print-directory phase
-	$(MAKE) --no-print-directory eco-model
-	$(MAKE) --no-print-directory eco-case-check
+	$(MAKE) --no-print-directory eco2-model
+	$(MAKE) --no-print-directory eco2-case-check
 
 # divided clocks on one clk_core edge in every partition, and the bin path
 # from the memory read to the east register
@@ -397,12 +407,15 @@ ci-flow:
 	@$(MAKE) --no-print-directory NUM_CORES=8 huambo_ulc-route huambo_ulc-finish
 	@echo "routed: $$(paste -d' ' $(BUILD_DIR)/ulc_remote/reports/route.summary $(BUILD_DIR)/huambo_ulc/reports/route.summary | tr -s ' ')"
 
-# the ECO of release 1.2.1 on the partition that this build routed
+# The ECO of release 1.2.2 on the partition that this build routed, after
+# that of release 1.2.1, which is its start. The views, the GDS and the top
+# of both ECOs are left to make signoff.
 ci-eco:
-	@$(MAKE) --no-print-directory NUM_CORES=8 eco-synth
+	@$(MAKE) --no-print-directory NUM_CORES=8 eco-synth eco2-synth
 	@$(MAKE) --no-print-directory NUM_CORES=8 eco-partition
-	@$(MAKE) --no-print-directory eco-netlist-diff
-	@$(MAKE) --no-print-directory eco-netlist-diff-cases
+	@$(MAKE) --no-print-directory NUM_CORES=8 eco2-partition
+	@$(MAKE) --no-print-directory eco2-netlist-diff
+	@$(MAKE) --no-print-directory eco2-netlist-diff-cases
 
 ci-check-flow:
 	@$(MAKE) --no-print-directory -k check-flow-ulc_remote check-flow-huambo_ulc
@@ -428,20 +441,20 @@ ci-equiv:
 	@$(MAKE) --no-print-directory equiv-final-huambo_ulc EQUIV_FROM_SYNTH=1
 	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/synth/equiv/run.log) then $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/equiv_final/run.log))"
 
-# sign-off from a clean build: every level to GDS, then the ECO of release
-# 1.2.1 on that build, the hand-off views with the flat clock report, the
-# whole sign-off run of the partition and then of the top, first of release
-# 1.2 and then of the ECO, and the project's own checks on both builds, each
-# of which runs even when an earlier one failed. It takes well over an hour
-# (nohup make signoff > FILE &). SIGNOFF_OPTIONS=--release gives the release
-# runs.
-ECO_CONFIGS := ulc_remote_eco huambo_ulc_eco
+# sign-off from a clean build: every level to GDS, then the ECOs of
+# releases 1.2.1 and 1.2.2 on that build, the hand-off views with the flat
+# clock report, the whole sign-off runs of release 1.2 and of both ECOs, and
+# the project's own checks on all three builds, each of which runs even when
+# an earlier one failed. It takes about two hours (nohup make signoff > FILE
+# &). SIGNOFF_OPTIONS=--release gives the release runs.
+ECO_CONFIGS := ulc_remote_eco huambo_ulc_eco ulc_remote_eco2 huambo_ulc_eco2
 SIGNOFF_CONFIGS := ulc_remote huambo_ulc $(ECO_CONFIGS)
 OWN_CHECKS := scan-shift xreset floorplan flat-timing
-ECO_CHECKS := eco-model eco-clocks eco-handoff-compare eco-scan-shift eco-xreset eco-floorplan eco-flat-timing eco-phase eco-lef eco-top-layout \
-  eco-netlist-diff eco-case-check
-SIGNOFF_CHECKS := clocks $(SIGNOFF_CONFIGS) $(OWN_CHECKS) phase $(ECO_CHECKS)
-.PHONY: signoff signoff-layout $(addprefix signoff-,$(SIGNOFF_CHECKS))
+ECO_CHECK_NAMES := model clocks handoff-compare scan-shift xreset floorplan flat-timing phase lef top-layout \
+  netlist-diff case-check
+ECO_CHECKS := $(addprefix eco-,$(ECO_CHECK_NAMES)) $(addprefix eco2-,$(ECO_CHECK_NAMES))
+SIGNOFF_CHECKS := clocks configs $(OWN_CHECKS) phase $(ECO_CHECKS)
+.PHONY: signoff signoff-layout signoff-configs $(addprefix signoff-,$(SIGNOFF_CHECKS))
 signoff:
 	$(MAKE) --no-print-directory signoff-layout
 	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_CHECKS))
@@ -450,23 +463,35 @@ signoff:
 # release runs of every configuration on the build that make signoff left
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory -j1 -k $(addprefix signoff-,$(SIGNOFF_CONFIGS)) SIGNOFF_OPTIONS=--release
+	$(MAKE) --no-print-directory signoff-configs SIGNOFF_OPTIONS=--release
 
 signoff-layout:
-	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc $(BUILD_DIR)/eco
+	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc $(BUILD_DIR)/eco $(BUILD_DIR)/eco2
 	$(MAKE) --no-print-directory synth-remote
 	$(MAKE) --no-print-directory flow-partition
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory flow-top
 	$(MAKE) --no-print-directory eco-build
+	$(MAKE) --no-print-directory eco2-build
 
 # The hand-off views, with the clock report and the check of the timing
 # views, come from the same build.
 signoff-clocks:
 	$(MAKE) --no-print-directory handoff
 
-# The partition's whole run goes first, since the top's levels check reads
-# it, and the top still runs when the partition fails.
+# The whole runs go two at a time, a partition beside a top, each on
+# SIGNOFF_JOBS threads. A top's levels check reads its partition's report, so
+# a top starts once its partition's run has ended, and still runs when that
+# failed.
+signoff_pair = $(MAKE) --no-print-directory -j2 --output-sync=target $(addprefix signoff-,$(1))
+signoff-configs:
+	@status=0; \
+	$(call signoff_pair,ulc_remote) || status=1; \
+	$(call signoff_pair,huambo_ulc ulc_remote_eco) || status=1; \
+	$(call signoff_pair,huambo_ulc_eco ulc_remote_eco2) || status=1; \
+	$(call signoff_pair,huambo_ulc_eco2) || status=1; \
+	exit $$status
+
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 	@$(call signoff_run,signoff/$*.toml,$(SIGNOFF_OPTIONS),build/signoff/$*)
 

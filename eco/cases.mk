@@ -48,3 +48,27 @@ eco-case-check: $(ECO_DIR)/src.done $(eco.$(ECO_RELEASE).case_before_done)
 	done; \
 	if [ $$failed -ne 0 ]; then echo "eco case check: FAIL, logs in $(ECO_CASE_DIR)"; exit 1; fi; \
 	echo "eco case check: pass, only $(ECO_CASE_NEW) fail on release $(ECO_BEFORE) and pass on $(ECO_RELEASE)"
+
+# the testbench on the ECO release's RTL: the twelve runs of its design
+# description, then the other runs that the release keeps
+eco.1.2.1.bench_extra := $(EXTRA_BENCH_TESTS) weights
+eco.1.2.2.bench_extra := $(EXTRA_BENCH_TESTS) weights threshold_equal tb_zero
+ECO_BENCH_DIR := $(ECO_DIR)/bench
+
+.PHONY: eco-bench
+eco-bench: $(ECO_DIR)/src.done
+	@mkdir -p $(ECO_BENCH_DIR)
+	@tests="$$(python3 -c 'import json, sys; print(" ".join(word[6:] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] for word in run.split() if word.startswith("+test=")))' $(ECO_SRC)/design.json)"; \
+	[ -n "$$tests" ] || { echo "FAIL no runs in $(ECO_SRC)/design.json"; exit 1; }; \
+	failed=""; \
+	for test in $$tests $(eco.$(ECO_RELEASE).bench_extra); do \
+	  $(call simulate,$(BENCH_TOP),$(ECO_TOP_RTL) $(BENCH_FILES),+test=$(ECO_CASE_FILES)/$$test +period_ns=$(FIRST_PERIOD)) \
+	    > $(ECO_BENCH_DIR)/$$test.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(ECO_BENCH_DIR)/$$test.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(ECO_BENCH_DIR)/$$test.log; then \
+	    echo "pass $$test ($(ECO_RELEASE))"; \
+	  else \
+	    echo "FAIL $$test ($(ECO_RELEASE), exit $$status): $$last"; failed="$$failed $$test"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

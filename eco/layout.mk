@@ -122,3 +122,12 @@ eco-picture: $(ECO_LEVEL_DIR)/finish.odb
 	  || { tail -20 $(ECO_LEVEL_DIR)/reports/eco_picture.log; exit 1; }
 	@grep '^eco picture' $(ECO_LEVEL_DIR)/reports/eco_picture.log
 	@echo "$(ECO_LEVEL_DIR)/reports/eco.png $(ECO_LEVEL_DIR)/reports/eco_detail.png"
+
+# the partition of release 1.2.2 with the cells that each ECO release added,
+# each drawn where its own final layout placed them
+ECO_RELEASES_PICTURE := $(eco.1.2.2.dir)/ulc_remote/reports/eco_releases.png
+.PHONY: eco-releases-picture
+eco-releases-picture:
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/scripts/eco_releases_picture.py -rd lefs="$(ulc_remote.GDS_LEFS)" \
+	  -rd base=$(eco.1.2.2.dir)/ulc_remote/finish.def -rd grow=1 -rd out=$(ECO_RELEASES_PICTURE) \
+	  -rd layers="$(eco.1.2.1.prefix)*:$(eco.1.2.1.dir)/ulc_remote/finish.def:e07020 $(eco.1.2.2.prefix)*:$(eco.1.2.2.dir)/ulc_remote/finish.def:2050d0"
