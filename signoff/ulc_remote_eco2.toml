@@ -65,12 +65,14 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The new cells bring 193 nets, and their leaves and the nets that lose a
-# load to the sweep change pins (150 nets). The router may reroute up to
-# about 150 neighbours to clear its own violations.
+# The new cells bring 193 nets, their leaves and the nets that lose a load
+# to the sweep change pins (150 nets), and the command counts the 170 nets
+# of the removed cells as rerouted too. The router may reroute up to about
+# 100 neighbours to clear its own violations. A first bound of 500 left the
+# removed nets out, and a trial run counted 564.
 [[goal]]
 figure = "nets_rerouted"
-max = 500
+max = 620
 
 # The layout reads the kit's own technology and cell LEF files, whose via
 # rules the flow's platform copies lack.
