@@ -77,16 +77,18 @@ bench: bench-frozen eco2-bench
 .PHONY: bench-frozen
 bench-frozen:
 	@mkdir -p $(BENCH_DIR)
-	@failed=""; \
-	for test in $(BENCH_TESTS) $(EXTRA_BENCH_TESTS); do \
-	  $(call simulate,$(BENCH_TOP),$(TOP_RTL) $(BENCH_FILES),+test=$$test +period_ns=$(FIRST_PERIOD)) \
-	    > $(BENCH_DIR)/$$test.log 2>&1; \
-	  status=$$?; \
-	  last=$$(tail -1 $(BENCH_DIR)/$$test.log); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(BENCH_DIR)/$$test.log; then \
-	    echo "pass $$test"; \
+	@$(call bench_runs,$(BENCH_TESTS) $(EXTRA_BENCH_TESTS),$(TOP_RTL),,$(BENCH_DIR))
+
+# $(call bench_runs,TESTS,SOURCES,CASE_PREFIX,LOG_DIR,NOTE): one line for
+# each run, and a failing status when any run fails
+bench_runs = failed=""; \
+	for test in $(1); do \
+	  $(call simulate,$(BENCH_TOP),$(2) $(BENCH_FILES),+test=$(3)$$test +period_ns=$(FIRST_PERIOD)) > $(4)/$$test.log 2>&1; \
+	  status=$$?; last=$$(tail -1 $(4)/$$test.log); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(4)/$$test.log; then \
+	    echo "pass $$test$(5)"; \
 	  else \
-	    echo "FAIL $$test (exit $$status): $$last"; failed="$$failed $$test"; \
+	    echo "FAIL $$test$(5) (exit $$status): $$last"; failed="$$failed $$test"; \
 	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

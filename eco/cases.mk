@@ -60,15 +60,4 @@ eco-bench: $(ECO_DIR)/src.done
 	@mkdir -p $(ECO_BENCH_DIR)
 	@tests="$$(python3 -c 'import json, sys; print(" ".join(word[6:] for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] for word in run.split() if word.startswith("+test=")))' $(ECO_SRC)/design.json)"; \
 	[ -n "$$tests" ] || { echo "FAIL no runs in $(ECO_SRC)/design.json"; exit 1; }; \
-	failed=""; \
-	for test in $$tests $(eco.$(ECO_RELEASE).bench_extra); do \
-	  $(call simulate,$(BENCH_TOP),$(ECO_TOP_RTL) $(BENCH_FILES),+test=$(ECO_CASE_FILES)/$$test +period_ns=$(FIRST_PERIOD)) \
-	    > $(ECO_BENCH_DIR)/$$test.log 2>&1; \
-	  status=$$?; last=$$(tail -1 $(ECO_BENCH_DIR)/$$test.log); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $(ECO_BENCH_DIR)/$$test.log; then \
-	    echo "pass $$test ($(ECO_RELEASE))"; \
-	  else \
-	    echo "FAIL $$test ($(ECO_RELEASE), exit $$status): $$last"; failed="$$failed $$test"; \
-	  fi; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	$(call bench_runs,$$tests $(eco.$(ECO_RELEASE).bench_extra),$(ECO_TOP_RTL),$(ECO_CASE_FILES)/,$(ECO_BENCH_DIR), ($(ECO_RELEASE)))
