@@ -29,6 +29,21 @@ huambo_ulc_eco,setup_slack_ns,0.42763
 huambo_ulc_eco,synth_cells,26279
 huambo_ulc_eco,timed_endpoints,18030
 huambo_ulc_eco,wire_length_um,2.63818e+06
+huambo_ulc_eco2,bench_egress_latency_cycles,4096
+huambo_ulc_eco2,bench_occasion_cycles,2048
+huambo_ulc_eco2,cell_area_um2,545666
+huambo_ulc_eco2,core_area_um2,1.03049e+07
+huambo_ulc_eco2,die_area_um2,1.04526e+07
+huambo_ulc_eco2,excepted_endpoints,622
+huambo_ulc_eco2,exceptions,13
+huambo_ulc_eco2,hold_slack_ns,0.107643
+huambo_ulc_eco2,max_delays_ns,7.5
+huambo_ulc_eco2,period_ns,7.692
+huambo_ulc_eco2,power_mw,244.705
+huambo_ulc_eco2,setup_slack_ns,0.42763
+huambo_ulc_eco2,synth_cells,26279
+huambo_ulc_eco2,timed_endpoints,18030
+huambo_ulc_eco2,wire_length_um,2.63818e+06
 ulc_remote,bench_egress_latency_cycles,4096
 ulc_remote,bench_occasion_cycles,2048
 ulc_remote,cell_area_um2,691339
@@ -57,3 +72,17 @@ ulc_remote_eco,setup_slack_ns,0.159569
 ulc_remote_eco,synth_cells,35858
 ulc_remote_eco,timed_endpoints,22089
 ulc_remote_eco,wire_length_um,1.96995e+06
+ulc_remote_eco2,bench_egress_latency_cycles,4096
+ulc_remote_eco2,bench_occasion_cycles,2048
+ulc_remote_eco2,cell_area_um2,692495
+ulc_remote_eco2,core_area_um2,2.14363e+06
+ulc_remote_eco2,die_area_um2,2.16939e+06
+ulc_remote_eco2,excepted_endpoints,0
+ulc_remote_eco2,exceptions,3
+ulc_remote_eco2,hold_slack_ns,0.094606
+ulc_remote_eco2,period_ns,7.692
+ulc_remote_eco2,power_mw,58.5736
+ulc_remote_eco2,setup_slack_ns,0.159553
+ulc_remote_eco2,synth_cells,35829
+ulc_remote_eco2,timed_endpoints,22089
+ulc_remote_eco2,wire_length_um,1.97054e+06
