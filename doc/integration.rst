@@ -10,6 +10,40 @@ from one clk_core and one ``div_sync``. The ports and registers are defined in
 the Huambo-ULC interface manual and the function in the Huambo-ULC
 specification.
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 detects a window only when its peak power is at least its
+antenna's threshold and not 0 (specification, section Peak search), as a
+second ECO on the routed partition of release 1.2.1 (Huambo-ULC ECO manual).
+``make eco2-clocks`` writes its hand-off into ``build/eco2/handoff/`` in the
+same form, and ``make eco2-handoff-compare`` compares it with release
+1.2.1's file by file. In run R39 the chip must take these files anew from
+release 1.2.1:
+
+================================ ==============================================
+View                             Why it changed
+================================ ==============================================
+``huambo_ulc.gds``               the partition's layout of release 1.2.2
+``ulc_remote.v``                 the partition's final netlist of 1.2.2
+``ulc_remote_typ.spef``,         the partition's parasitics, with the new
+``ulc_remote_slow.spef``,        cone's wires and the neighbouring nets that
+``ulc_remote_fast.spef``         the router moved
+``huambo_ulc_typ.lib``,          the flat timing views, whose tables follow
+``huambo_ulc_slow.lib``,         the partition's new cells and wires
+``huambo_ulc_fast.lib``
+``huambo_ulc.clocks.rpt``,       reports of the new views
+``huambo_ulc.liberty_check.txt``
+================================ ==============================================
+
+These are unchanged from release 1.2.1, and so from release 1.2, byte for
+byte: ``huambo_ulc.lef``, ``ulc_remote.lef``, ``huambo_ulc.v``, the top's three
+SPEF files and the four constraint files. The partition's abstract equals
+release 1.2's (``make eco2-lef``), so the block's outline, pins and pin order
+are those of release 1.2, and the top's DEF and netlist are release 1.2's
+(``make eco2-top-layout``). The slow view's minimum period of clk_core stays
+7.614 ns, and the partition's own slow view gives 7.557 ns as before.
+
 Release 1.2.1
 -------------
 

@@ -1,6 +1,62 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 is tagged ``v1.2.2``. A window is detected when its peak power
+is at least its antenna's threshold and not 0, so a block of zero energy,
+as from a muted or unconnected antenna or a remote with no uplink signal,
+has no window detected, sends no report, leaves ``occ_detect`` clear and no
+longer has its remote kept by the top (specification, section Peak search).
+Release 1.2.1 detected every window of such a block. Everything else is
+release 1.2.1. The change is a second ECO, on the routed partition of
+release 1.2.1, and the RTL, tests and layout scripts of release 1.2 stay as
+they are (Huambo-ULC ECO manual). Run R39 built release 1.2 with ``make
+signoff`` from a clean checkout, applied both ECOs and ran the sign-off of
+six configurations: SIGNOFF PASS for all six, ``huambo_ulc_eco`` among
+them. Run R40 ran them again with the release bars:
+RELEASE_VERDICTS. ``signoff lock`` gives LOCK PASS, and CI passed on commit
+480f8ee in 13.5 minutes (run R41).
+
+Changes
+~~~~~~~
+
+* ``eco/threshold_zero.patch``, applied after ``threshold_equal.patch``,
+  adds the test for a power of 0 to ``detect``, the model's rule and the new
+  case ``threshold_zero``, which takes the place of ``threshold_equal``
+  among the twelve sign-off runs. It and ``tb_zero`` fail on release 1.2.1
+  and pass on 1.2.2, and every other case gives the same result on both
+  (``make eco2-case-check``). ``tb_zero`` runs on the RTL of 1.2.2 in
+  ``make bench`` and in CI.
+* The layout ECO adds 193 cells (the cone's 184 and 9 fanout buffers) and
+  removes 170 (the cone of release 1.2.1 and eight of its fanout buffers)
+  in the routed partition of 1.2.1, and resizes and moves none. No pin,
+  outline, clock tree or top-level cell changes, and the partition's
+  abstract is that of release 1.2.
+* ``make eco2-netlist-diff`` proves the final partition netlists of 1.2.1
+  and 1.2.2 equal register by register but for the nine registers that load
+  ``detect``.
+* The top's frozen check of both ECO releases starts from release 1.2's
+  routed top written as a netlist, so ``huambo_ulc_eco``, the top of
+  release 1.2.1, is signed off too, as rebuilt in R39. The tag ``v1.2.1``
+  keeps its own record (OPEN in R36, release FAIL in R37).
+* ``make signoff`` runs the whole sign-off runs two at a time, a partition
+  beside a top, and CI runs its steps in two lanes.
+* The hand-off of 1.2.2 has a new GDS, partition netlist, partition
+  parasitics and top timing views. The integration notes list which files
+  the chip must take anew from 1.2.1.
+
+Open items
+~~~~~~~~~~
+
+The case ``threshold_zero`` has preambles only on remote 0 and one antenna
+of remote 1, since it puts all four situations of the rule into one
+occasion. The second ECO replaces release 1.2.1's cone rather than adding
+to it. The first bound on its rerouted nets left out the removed nets and
+was derived again before R39. The open items of release 1.2 stand, and the
+README lists them all.
+
 Release 1.2.1
 -------------
 

@@ -642,7 +642,11 @@ Sign-off takes twelve runs at most. The run ``presetn_commit`` (``presetn``
 at each step of a commit) is therefore run by ``make bench`` and CI but not
 by sign-off. Without it the eleven other runs and ``summary_order`` reach the
 same line and branch coverage and catch the same mutants at both levels as
-the twelve runs with ``presetn_commit`` (run record R33).
+the twelve runs with ``presetn_commit`` (run record R33). The ECO releases
+keep twelve runs too: ``threshold_equal`` takes the place of ``weights`` in
+release 1.2.1, and ``threshold_zero`` that of ``threshold_equal`` in release
+1.2.2, where ``make bench`` runs ``weights``, ``threshold_equal`` and
+``tb_zero`` on the RTL of 1.2.2 (Huambo-ULC ECO manual).
 
 The bin path depth, from the memory read of a combine read to the east
 register, and the phase of the divided clocks in every partition after
