@@ -16,7 +16,8 @@ they are (Huambo-ULC ECO manual). Run R39 built release 1.2 with ``make
 signoff`` from a clean checkout, applied both ECOs and ran the sign-off of
 six configurations: SIGNOFF PASS for all six, ``huambo_ulc_eco`` among
 them. Run R40 ran them again with the release bars:
-RELEASE_VERDICTS. ``signoff lock`` gives LOCK PASS, and CI passed on commit
+SIGNOFF PASS for all six, with the lock compared and the
+record checked in each run. ``signoff lock`` gives LOCK PASS, and CI passed on commit
 480f8ee in 13.5 minutes (run R41).
 
 Changes

@@ -77,7 +77,21 @@ of 588 branches.
 Release runs (R40)
 ------------------
 
-RELEASE_TEXT
+``make release SIGNOFF_JOBS=6`` on this build, from a clone of 480f8ee
+beside the lock that read the same build folder (the normal runs were copied
+aside first), in 48 minutes (2,892 s)::
+
+   SIGNOFF PASS ulc_remote: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS huambo_ulc: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ulc_remote_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS huambo_ulc_eco: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS ulc_remote_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS huambo_ulc_eco2: 32 passed; not applicable: rebuilt, faults
+
+Each run compared the lock and checked its figures against the rows that
+R39 recorded (``runs/excerpts/r40_release.txt``). The commit 480f8ee differs
+from a628105 only in the common bench recipe, the tools' README and the
+recorded figures.
 
 CI (R41)
 --------

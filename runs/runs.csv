@@ -65,4 +65,10 @@ R39,a628105,ulc_remote_eco,sign-off PASS (ECO of release 1.2.1 rebuilt; figures 
 R39,a628105,huambo_ulc_eco,sign-off PASS (frozen from release 1.2's top as a netlist),+0.428,0.0,+0.108,0,0,545666,r39_release_1_2_2_a628105.rst
 R39,a628105,ulc_remote_eco2,sign-off PASS (ECO of release 1.2.2: 193 cells added; 170 removed; 564 nets rerouted),+0.160,0.0,+0.095,0,0,692495,r39_release_1_2_2_a628105.rst
 R39,a628105,huambo_ulc_eco2,sign-off PASS (frozen from release 1.2's top as a netlist; flat timing +0.125 / +0.027),+0.428,0.0,+0.108,0,0,545666,r39_release_1_2_2_a628105.rst
+R40,480f8ee,ulc_remote,release PASS,+0.160,0.0,+0.095,0,0,691339,r39_release_1_2_2_a628105.rst
+R40,480f8ee,huambo_ulc,release PASS,+0.428,0.0,+0.108,0,0,545666,r39_release_1_2_2_a628105.rst
+R40,480f8ee,ulc_remote_eco,release PASS,+0.160,0.0,+0.094,0,0,692290,r39_release_1_2_2_a628105.rst
+R40,480f8ee,huambo_ulc_eco,release PASS,+0.428,0.0,+0.108,0,0,545666,r39_release_1_2_2_a628105.rst
+R40,480f8ee,ulc_remote_eco2,release PASS,+0.160,0.0,+0.095,0,0,692495,r39_release_1_2_2_a628105.rst
+R40,480f8ee,huambo_ulc_eco2,release PASS,+0.428,0.0,+0.108,0,0,545666,r39_release_1_2_2_a628105.rst
 R41,480f8ee,both,CI (make ci) 9 of 9 passed in 812 s (two lanes),+0.139 / +0.184,0.0,+0.085 / +0.076,0,0,n/a,r39_release_1_2_2_a628105.rst

@@ -60,12 +60,12 @@ configurations, a partition beside a top:
 
 | Configuration | Verdict (R39) | Release run (R40) |
 |---|---|---|
-| `ulc_remote` (release 1.2) | SIGNOFF PASS, 28 checks | R40_ulc_remote |
-| `huambo_ulc` (release 1.2) | SIGNOFF PASS, 29 checks | R40_huambo_ulc |
-| `ulc_remote_eco` (1.2.1) | SIGNOFF PASS, 29 checks | R40_ulc_remote_eco |
-| `huambo_ulc_eco` (1.2.1) | SIGNOFF PASS, 30 checks, with `frozen` from 1.2's top as a netlist | R40_huambo_ulc_eco |
-| `ulc_remote_eco2` (1.2.2) | SIGNOFF PASS, 29 checks, with `[frozen]` from 1.2.1's routed partition, its goals and `equiv` and `rtl` against the RTL of 1.2.2 | R40_ulc_remote_eco2 |
-| `huambo_ulc_eco2` (1.2.2) | SIGNOFF PASS, 30 checks, `levels` on the partition of 1.2.2 and `frozen` from 1.2's top as a netlist among them | R40_huambo_ulc_eco2 |
+| `ulc_remote` (release 1.2) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 30 checks |
+| `huambo_ulc` (release 1.2) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
+| `ulc_remote_eco` (1.2.1) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
+| `huambo_ulc_eco` (1.2.1) | SIGNOFF PASS, 30 checks, with `frozen` from 1.2's top as a netlist | SIGNOFF PASS, 32 checks |
+| `ulc_remote_eco2` (1.2.2) | SIGNOFF PASS, 29 checks, with `[frozen]` from 1.2.1's routed partition, its goals and `equiv` and `rtl` against the RTL of 1.2.2 | SIGNOFF PASS, 31 checks |
+| `huambo_ulc_eco2` (1.2.2) | SIGNOFF PASS, 30 checks, `levels` on the partition of 1.2.2 and `frozen` from 1.2's top as a netlist among them | SIGNOFF PASS, 32 checks |
 
 The clone of R39 stood away from the lock, so its runs list `lock` as not
 applicable; `signoff lock` gives LOCK PASS, and the release runs compare
@@ -77,7 +77,7 @@ clock report and check of the timing views, flat timing under sign-off's
 and the hand-off's parasitics, phase bench), and so did the ECOs' own checks
 (the patched models, the case checks, the netlist differences, the
 partition's abstract and the top's layout equal to 1.2's, the hand-off
-comparisons). `signoff lock` gives LOCK PASS. CI (`.ci/run`) passed 9 of 9 steps in 13.5 minutes on commit 480f8ee (run R41), beside the release runs. The commits after a628105 change the bench targets' shared recipe (which `make signoff` does not run), the tools' README, documents, pictures and run records. What
+comparisons). `signoff lock` gives LOCK PASS. CI (`.ci/run`) passed 9 of 9 steps in 13.5 minutes on commit 480f8ee (run R41), beside the release runs. The commits after a628105 change the bench targets' common recipe (which `make signoff` does not run), the tools' README, documents, pictures and run records. What
 is open is listed under [Open items](#open-items) below.
 
 ## Release 1.2.1: a window at its threshold is detected
@@ -191,7 +191,7 @@ release runs R40.
 | Exit criterion | Result | Run |
 |---|---|---|
 | SIGNOFF PASS for the six configurations of releases 1.2, 1.2.1 and 1.2.2 | PASS for all six | R39 |
-| The same with `--release` | R40_SUMMARY | R40 |
+| The same with `--release` | SIGNOFF PASS for all six, with the lock compared and the record within 2% in each run | R40 |
 | LOCK PASS | LOCK PASS | R39, R40 |
 | Every own script on the build of 1.2.2 (and of 1.2 and 1.2.1) | pass | R39 |
 | `threshold_zero` and `tb_zero` fail on 1.2.1 and pass on 1.2.2 | FAIL on 1.2.1, pass on 1.2.2; every other case gives the same result on both | R39 |
