@@ -89,7 +89,7 @@
       "+test=framing",
       "+test=reports",
       "+test=spacing",
-      "+test=weights",
+      "+test=threshold_zero",
       "+test=reset_open"
     ]
   },

@@ -152,14 +152,32 @@ class Detection(unittest.TestCase):
         self.assertEqual([i for i, r in enumerate(result.records) if r.detect], [8 * 2 + 3, 64 + 8 * 2 + 3])
         self.assertEqual(result.records[8 * 2 + 3].offset, 7)
 
-    def test_threshold_is_strictly_greater(self):
+    def test_peak_equal_to_the_threshold_is_detected(self):
         output = [(0, 0)] * 256
         output[40] = (3, 4)
-        records = m.window_records(output, 32, 25)
+        records = m.window_records(output, 32, 26)
         self.assertFalse(records[1].detect)
-        records = m.window_records(output, 32, 24)
+        records = m.window_records(output, 32, 25)
         self.assertTrue(records[1].detect)
         self.assertEqual((records[1].offset, records[1].peak, records[1].power), (8, 25, 0))
+        records = m.window_records(output, 32, 24)
+        self.assertTrue(records[1].detect)
+
+    def test_peak_power_of_zero_is_never_detected(self):
+        output = [(0, 0)] * 256
+        output[40] = (1, 0)
+        records = m.window_records(output, 32, 0)
+        self.assertEqual([(r.peak, r.detect) for r in records[:3]], [(0, False), (1, True), (0, False)])
+        records = m.window_records(output, 32, 1)
+        self.assertEqual([(r.peak, r.detect) for r in records[:3]], [(0, False), (1, True), (0, False)])
+        records = m.window_records(output, 32, 2)
+        self.assertFalse(any(r.detect for r in records))
+
+    def test_zero_block_detects_no_window(self):
+        result = m.correlate([(0, 0)] * m.PRACH_LENGTH, [(0, 0)] * m.PRACH_LENGTH, m.DEFAULT_SETTINGS, 1)
+        self.assertEqual(result.thresholds, (0, 0))
+        self.assertEqual(sum(1 for r in result.records if r is not None and r.detect), 0)
+        self.assertEqual(result.detect, (False, False))
 
     def test_first_peak_wins_ties(self):
         output = [(0, 0)] * 256
@@ -411,6 +429,143 @@ class Weights4096(unittest.TestCase):
         kept = [b for b in occasion.blocks if m.kept(b.summary, occasion.srs_keep)]
         largest = max(hi * hi + hq * hq for b in kept for hi, hq in b.summary.channels)
         self.assertEqual(math.isqrt(largest), 4096)
+
+
+class ThresholdEqual(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "threshold_equal.txt")
+        with open(path) as handle:
+            cls.stimulus = cases.parse_case(handle.read())[0]
+
+    def differences(self, outcome):
+        found = {}
+        for block in outcome.occasions[0].blocks:
+            correlation = block.correlation
+            for antenna in (0, 1):
+                records = correlation.records[64 * antenna:64 * antenna + 32]
+                near = sorted(r.peak - correlation.thresholds[antenna] for r in records
+                              if abs(r.peak - correlation.thresholds[antenna]) <= 1)
+                found[(block.port, antenna)] = (tuple(near), block.summary.detect)
+        return found
+
+    def test_peaks_around_the_threshold(self):
+        found = self.differences(m.simulate(self.stimulus, m.NOMINAL, 1))
+        self.assertEqual(found, {(0, 0): ((-1, 0, 1), 3), (0, 1): ((-1, 0, 1), 3),
+                                 (1, 0): ((0,), 1), (1, 1): ((-1,), 1),
+                                 (2, 0): ((-1,), 2), (2, 1): ((0,), 2),
+                                 (3, 0): ((-1,), 0), (3, 1): ((-1,), 0)})
+
+    def test_strict_compare_changes_every_level(self):
+        inclusive = m.simulate(self.stimulus, m.NOMINAL, 1)
+        original = m.window_records
+
+        def strict(output, window_length, threshold):
+            return [replace(r, detect=r.peak > threshold) for r in original(output, window_length, threshold)]
+
+        m.window_records = strict
+        m._BLOCK_CACHE.clear()
+        try:
+            greater = m.simulate(self.stimulus, m.NOMINAL, 1)
+        finally:
+            m.window_records = original
+            m._BLOCK_CACHE.clear()
+        self.assertEqual(len(inclusive.reports), 6)
+        self.assertEqual(len(greater.reports), 2)
+        kept = [sorted(b.port for b in o.occasions[0].blocks if m.kept(b.summary, 0x100)) for o in (inclusive, greater)]
+        self.assertEqual(kept, [[0, 1, 2], [0]])
+        self.assertNotEqual(inclusive.occasions[0].east, greater.occasions[0].east)
+
+
+def simulate_with_rule(stimulus, rule):
+    original = m.window_records
+
+    def replaced(output, window_length, threshold):
+        return [replace(r, detect=rule(r.peak, threshold)) for r in original(output, window_length, threshold)]
+
+    m.window_records = replaced
+    m._BLOCK_CACHE.clear()
+    try:
+        return m.simulate(stimulus, m.NOMINAL, 1)
+    finally:
+        m.window_records = original
+        m._BLOCK_CACHE.clear()
+
+
+class ThresholdZero(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "threshold_zero.txt")
+        with open(path) as handle:
+            stimulus = cases.parse_case(handle.read())[0]
+        m._BLOCK_CACHE.clear()
+        cls.current = m.simulate(stimulus, m.NOMINAL, 1)
+        cls.at_least = simulate_with_rule(stimulus, lambda peak, threshold: peak >= threshold)
+        cls.greater = simulate_with_rule(stimulus, lambda peak, threshold: peak > threshold)
+
+    @staticmethod
+    def blocks(outcome):
+        return {block.port: block for block in outcome.occasions[0].blocks}
+
+    @staticmethod
+    def kept(outcome):
+        occasion = outcome.occasions[0]
+        return sorted(b.port for b in occasion.blocks if m.kept(b.summary, occasion.srs_keep))
+
+    @staticmethod
+    def reports(outcome):
+        return [sum(1 for r in outcome.reports if r.remote == remote) for remote in range(4)]
+
+    def test_blocks_of_the_case(self):
+        blocks = self.blocks(self.current)
+        for antenna in (0, 1):
+            correlation = blocks[0].correlation
+            records = correlation.records[64 * antenna:64 * antenna + 32]
+            near = sorted(r.peak - correlation.thresholds[antenna] for r in records
+                          if abs(r.peak - correlation.thresholds[antenna]) <= 1)
+            self.assertEqual(near, [-1, 0, 1])
+            self.assertGreaterEqual(correlation.thresholds[antenna], 1)
+        muted = {1: 0, 2: 1}
+        for port, antenna in muted.items():
+            correlation = blocks[port].correlation
+            self.assertEqual(correlation.energies[antenna], 0)
+            self.assertGreater(correlation.energies[1 - antenna], 0)
+        idle = blocks[2].correlation
+        self.assertGreaterEqual(idle.thresholds[0], 1)
+        self.assertTrue(all(r.peak < idle.thresholds[0] for r in idle.records[:32]))
+        self.assertNotEqual(blocks[2].summary.channels[0], (0, 0))
+        faint = blocks[3].correlation
+        for antenna in (0, 1):
+            peaks = [r.peak for r in faint.records[64 * antenna:64 * antenna + 32]]
+            self.assertGreater(faint.energies[antenna], 0)
+            self.assertEqual(faint.thresholds[antenna], 0)
+            self.assertIn(0, peaks)
+            self.assertTrue(any(peaks))
+
+    def test_detection_of_each_level(self):
+        detect = {port: block.summary.detect for port, block in self.blocks(self.current).items()}
+        self.assertEqual(detect, {0: 3, 1: 2, 2: 0, 3: 3})
+        faint = self.blocks(self.current)[3].correlation
+        windows = sum(1 for r in faint.records if r is not None and r.peak > 0)
+        self.assertEqual(self.reports(self.current), [4, 1, 0, windows])
+        self.assertEqual(self.kept(self.current), [0, 1, 3])
+        self.assertEqual(self.current.occasions[0].weights[2], ((0, 0), (0, 0)))
+
+    def test_at_least_rule_keeps_the_idle_remote(self):
+        detect = {port: block.summary.detect for port, block in self.blocks(self.at_least).items()}
+        self.assertEqual(detect, {0: 3, 1: 3, 2: 2, 3: 3})
+        self.assertEqual(self.reports(self.at_least), [4, 33, 32, 64])
+        self.assertEqual(self.kept(self.at_least), [0, 1, 2, 3])
+        self.assertEqual(self.kept(self.current), [0, 1, 3])
+        current, at_least = self.current.occasions[0], self.at_least.occasions[0]
+        self.assertNotEqual(at_least.weights[2], ((0, 0), (0, 0)))
+        self.assertEqual([at_least.weights[port] for port in (0, 1, 3)], [current.weights[port] for port in (0, 1, 3)])
+        self.assertNotEqual(at_least.east, current.east)
+
+    def test_greater_rule_differs_only_at_the_threshold(self):
+        self.assertEqual(self.reports(self.greater), [2, 1, 0, self.reports(self.current)[3]])
+        self.assertEqual(self.kept(self.greater), self.kept(self.current))
+        self.assertEqual(self.greater.occasions[0].east, self.current.occasions[0].east)
 
 
 class Checks(unittest.TestCase):

@@ -186,7 +186,7 @@ def window_records(output, window_length, threshold):
             power = yi * yi + yq * yq
             if power > best:
                 best, offset, value = power, t - w * window_length, (yi, yq)
-        records.append(Record(best > threshold, offset, min(best >> 5, POWER_MAX), best, value))
+        records.append(Record(best >= max(threshold, 1), offset, min(best >> 5, POWER_MAX), best, value))
     return records
 
 

@@ -112,7 +112,7 @@ module peak_search
   logic                   take_clk;
 
   assign take = (window != NO_WINDOW) && (offset == 5'd0 || power > open_power);
-  assign detect = (31'(power) > threshold);
+  assign detect = (31'(power) >= threshold) && (power != '0);
 
   ulc_clock_gate u_take_gate (
     .clk         (clk),
