@@ -69,15 +69,19 @@ early-top: $(huambo_ulc.NETLIST)
 	signoff run signoff/huambo_ulc.toml --early $(call early_view,huambo_ulc)
 
 # the testbench on the RTL, one run for each test, as sign-off runs it, and
-# the run presetn_commit, which sign-off leaves out since its runs are at
-# most twelve, then the runs of the latest ECO release on its own RTL
+# then every other case file, which sign-off leaves out since its runs are at
+# most twelve
 BENCH_DIR ?= $(BUILD_DIR)/bench
-EXTRA_BENCH_TESTS := presetn_commit
-bench: bench-frozen eco2-bench
-.PHONY: bench-frozen
-bench-frozen:
+CASE_TESTS := $(sort $(basename $(notdir $(wildcard tests/cases/*.txt))))
+EXTRA_BENCH_TESTS := $(filter-out $(BENCH_TESTS),$(CASE_TESTS))
+bench:
 	@mkdir -p $(BENCH_DIR)
 	@$(call bench_runs,$(BENCH_TESTS) $(EXTRA_BENCH_TESTS),$(TOP_RTL),,$(BENCH_DIR))
+
+.PHONY: bench-extra
+bench-extra:
+	@mkdir -p $(BENCH_DIR)
+	@$(call bench_runs,$(EXTRA_BENCH_TESTS),$(TOP_RTL),,$(BENCH_DIR))
 
 # $(call bench_runs,TESTS,SOURCES,CASE_PREFIX,LOG_DIR,NOTE): one line for
 # each run, and a failing status when any run fails
@@ -331,7 +335,7 @@ flat-timing:
 # turn and stopping at its first failure
 CI_DIR := $(BUILD_DIR)/ci
 CI_LANE_FUNCTION := function model
-CI_LANE_LAYOUT := units flow eco check-flow early floorplan equiv
+CI_LANE_LAYOUT := units flow check-flow early floorplan equiv
 CI_STEPS := $(CI_LANE_FUNCTION) $(CI_LANE_LAYOUT)
 .PHONY: ci ci-lane $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -360,11 +364,7 @@ ci-lane:
 ci-function:
 	@$(call signoff_run,signoff/huambo_ulc.toml,--only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage,$(CI_DIR)/top-function)
 	@$(call signoff_run,signoff/ulc_remote.toml,--only lock$(comma)design$(comma)bench,$(CI_DIR)/remote-function)
-	@$(MAKE) --no-print-directory eco2-source
-	@$(call signoff_run,signoff/huambo_ulc_eco2.toml,--only design$(comma)bench,$(CI_DIR)/top-eco2-function)
-	@$(call signoff_run,signoff/ulc_remote_eco2.toml,--only design$(comma)bench,$(CI_DIR)/remote-eco2-function)
-	@echo "huambo_ulc $(call verdict_of,$(CI_DIR)/top-function), ulc_remote $(call verdict_of,$(CI_DIR)/remote-function)," \
-	  "huambo_ulc_eco2 $(call verdict_of,$(CI_DIR)/top-eco2-function), ulc_remote_eco2 $(call verdict_of,$(CI_DIR)/remote-eco2-function)"
+	@echo "huambo_ulc $(call verdict_of,$(CI_DIR)/top-function), ulc_remote $(call verdict_of,$(CI_DIR)/remote-function)"
 
 # the unit benches, among them those that compare each unit of the area
 # recovery with its RTL of commit a94c277
@@ -387,10 +387,8 @@ ci-model:
 	python3 model/cases.py --check --out tests/cases
 	python3 tests/extra/summary_order.py --check
 	$(MAKE) --no-print-directory summary-state
-	$(MAKE) --no-print-directory bench-frozen BENCH_TESTS=
+	$(MAKE) --no-print-directory bench-extra
 	$(MAKE) --no-print-directory phase
-	$(MAKE) --no-print-directory eco2-model
-	$(MAKE) --no-print-directory eco2-case-check
 
 # divided clocks on one clk_core edge in every partition, and the bin path
 # from the memory read to the east register
@@ -408,16 +406,6 @@ ci-flow:
 	@$(MAKE) --no-print-directory NUM_CORES=8 synth-top
 	@$(MAKE) --no-print-directory NUM_CORES=8 huambo_ulc-route huambo_ulc-finish
 	@echo "routed: $$(paste -d' ' $(BUILD_DIR)/ulc_remote/reports/route.summary $(BUILD_DIR)/huambo_ulc/reports/route.summary | tr -s ' ')"
-
-# The ECO of release 1.2.2 on the partition that this build routed, after
-# that of release 1.2.1, which is its start. The views, the GDS and the top
-# of both ECOs are left to make signoff.
-ci-eco:
-	@$(MAKE) --no-print-directory NUM_CORES=8 eco-synth eco2-synth
-	@$(MAKE) --no-print-directory NUM_CORES=8 eco-partition
-	@$(MAKE) --no-print-directory NUM_CORES=8 eco2-partition
-	@$(MAKE) --no-print-directory eco2-netlist-diff
-	@$(MAKE) --no-print-directory eco2-netlist-diff-cases
 
 ci-check-flow:
 	@$(MAKE) --no-print-directory -k check-flow-ulc_remote check-flow-huambo_ulc
@@ -443,19 +431,14 @@ ci-equiv:
 	@$(MAKE) --no-print-directory equiv-final-huambo_ulc EQUIV_FROM_SYNTH=1
 	@echo "$(foreach level,$(FLOW_LEVELS),$(level) $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/synth/equiv/run.log) then $$(grep -o 'Verdict: [A-Z]*' $(BUILD_DIR)/$(level)/equiv_final/run.log))"
 
-# sign-off from a clean build: every level to GDS, then the ECOs of
-# releases 1.2.1 and 1.2.2 on that build, the hand-off views with the flat
-# clock report, the whole sign-off runs of release 1.2 and of both ECOs, and
-# the project's own checks on all three builds, each of which runs even when
-# an earlier one failed. It takes about two hours (nohup make signoff > FILE
-# &). SIGNOFF_OPTIONS=--release gives the release runs.
-ECO_CONFIGS := ulc_remote_eco huambo_ulc_eco ulc_remote_eco2 huambo_ulc_eco2
-SIGNOFF_CONFIGS := ulc_remote huambo_ulc $(ECO_CONFIGS)
+# sign-off from a clean build: every level to GDS, the hand-off views with
+# the flat clock report, the whole sign-off runs of both levels and the
+# project's own checks, each of which runs even when an earlier one failed
+# (nohup make signoff > FILE &). SIGNOFF_OPTIONS=--release gives the release
+# runs.
+SIGNOFF_CONFIGS := ulc_remote huambo_ulc
 OWN_CHECKS := scan-shift xreset floorplan flat-timing
-ECO_CHECK_NAMES := model clocks handoff-compare scan-shift xreset floorplan flat-timing phase lef top-layout \
-  netlist-diff case-check
-ECO_CHECKS := $(addprefix eco-,$(ECO_CHECK_NAMES)) $(addprefix eco2-,$(ECO_CHECK_NAMES))
-SIGNOFF_CHECKS := clocks configs $(OWN_CHECKS) phase $(ECO_CHECKS)
+SIGNOFF_CHECKS := clocks configs $(OWN_CHECKS) phase
 .PHONY: signoff signoff-layout signoff-configs $(addprefix signoff-,$(SIGNOFF_CHECKS))
 signoff:
 	$(MAKE) --no-print-directory signoff-layout
@@ -468,30 +451,24 @@ release:
 	$(MAKE) --no-print-directory signoff-configs SIGNOFF_OPTIONS=--release
 
 signoff-layout:
-	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc $(BUILD_DIR)/eco $(BUILD_DIR)/eco2
+	rm -rf $(BUILD_DIR)/ulc_remote $(BUILD_DIR)/huambo_ulc
 	$(MAKE) --no-print-directory synth-remote
 	$(MAKE) --no-print-directory flow-partition
 	$(MAKE) --no-print-directory synth-top
 	$(MAKE) --no-print-directory flow-top
-	$(MAKE) --no-print-directory eco-build
-	$(MAKE) --no-print-directory eco2-build
 
 # The hand-off views, with the clock report and the check of the timing
 # views, come from the same build.
 signoff-clocks:
 	$(MAKE) --no-print-directory handoff
 
-# The whole runs go two at a time, a partition beside a top, each on
-# SIGNOFF_JOBS threads. A top's levels check reads its partition's report, so
-# a top starts once its partition's run has ended, and still runs when that
-# failed.
-signoff_pair = $(MAKE) --no-print-directory -j2 --output-sync=target $(addprefix signoff-,$(1))
+# The whole runs go one at a time on SIGNOFF_JOBS threads. The top's levels
+# check reads the partition's report, so the top starts once the partition's
+# run has ended, and still runs when that failed.
 signoff-configs:
 	@status=0; \
-	$(call signoff_pair,ulc_remote) || status=1; \
-	$(call signoff_pair,huambo_ulc ulc_remote_eco) || status=1; \
-	$(call signoff_pair,huambo_ulc_eco ulc_remote_eco2) || status=1; \
-	$(call signoff_pair,huambo_ulc_eco2) || status=1; \
+	$(MAKE) --no-print-directory signoff-ulc_remote || status=1; \
+	$(MAKE) --no-print-directory signoff-huambo_ulc || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
@@ -501,7 +478,7 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 signoff-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc \
 	  || { grep -qE '^floorplan[[:space:]]' $(PENDING_FILE) && echo "floorplan check: open, listed in $(PENDING_FILE)"; }
-signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase $(addprefix signoff-,$(ECO_CHECKS)): signoff-%:
+signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase: signoff-%:
 	$(MAKE) --no-print-directory $* \
 	  || { grep -qE '^$*[[:space:]]' $(PENDING_FILE) && echo "$*: open, listed in $(PENDING_FILE)"; }
 

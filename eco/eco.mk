@@ -1,25 +1,26 @@
-# The ECO releases: each patches a copy of the frozen sources, synthesizes
-# it again and edits the changed cones into the routed partition of the
-# release before it. ECO_RELEASE picks the one that the eco-* targets build,
-# and eco2-NAME runs eco-NAME for release 1.2.2.
-ECO_RELEASES := 1.2.1 1.2.2
-ECO_RELEASE ?= 1.2.1
+# An ECO release patches a copy of the frozen sources, synthesizes it again
+# and edits the changed cones into the routed partition of the release before
+# it. The main line defines no release, and each release tag keeps its own.
+# A late fix adds its release to ECO_RELEASES with these settings, and
+# ECO_RELEASE picks the one that the eco-* targets build:
+#
+#   eco.R.dir         build folder of the release
+#   eco.R.patches     patches in eco/, applied in turn to the copy
+#   eco.R.registers   registers whose next state the patches change
+#   eco.R.before      the release that the ECO starts from
+#   eco.R.before_dir  build folder of that release
+#   eco.R.suffix      suffix of its sign-off configurations
+#   eco.R.prefix      prefix of the cells that the ECO adds
+#   eco.R.colour      colour of those cells in make eco-releases-picture
+ECO_RELEASES :=
+ECO_RELEASE ?= $(lastword $(ECO_RELEASES))
+ECO_DEFINED := $(filter $(ECO_RELEASE),$(ECO_RELEASES))
 
-eco.1.2.1.dir := $(BUILD_DIR)/eco
-eco.1.2.1.patches := eco/threshold_equal.patch
-eco.1.2.1.before := 1.2
-eco.1.2.1.before_dir := $(BUILD_DIR)
-eco.1.2.1.suffix := _eco
-eco.1.2.1.prefix := eco_
+ifeq ($(ECO_DEFINED),)
+eco-%:
+	$(error make $@: $(if $(ECO_RELEASES),ECO_RELEASE must be one of $(ECO_RELEASES),no ECO release is defined on this line (ECO_RELEASES in eco/eco.mk is empty)))
+else
 
-eco.1.2.2.dir := $(BUILD_DIR)/eco2
-eco.1.2.2.patches := eco/threshold_equal.patch eco/threshold_zero.patch
-eco.1.2.2.before := 1.2.1
-eco.1.2.2.before_dir := $(BUILD_DIR)/eco
-eco.1.2.2.suffix := _eco2
-eco.1.2.2.prefix := eco2_
-
-$(if $(filter $(ECO_RELEASE),$(ECO_RELEASES)),,$(error ECO_RELEASE must be one of $(ECO_RELEASES)))
 ECO_DIR := $(eco.$(ECO_RELEASE).dir)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(eco.$(ECO_RELEASE).patches)
@@ -27,17 +28,14 @@ ECO_BEFORE := $(eco.$(ECO_RELEASE).before)
 ECO_BEFORE_DIR := $(eco.$(ECO_RELEASE).before_dir)
 ECO_SUFFIX := $(eco.$(ECO_RELEASE).suffix)
 ECO_PREFIX := $(eco.$(ECO_RELEASE).prefix)
+ECO_REGISTERS := $(eco.$(ECO_RELEASE).registers)
 ECO_COPIED := rtl model tests/cases tests/phase design.json designs
 ECO_SRC_REL := $(patsubst $(CURDIR)/%,%,$(ECO_SRC))
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_REMOTE_DESIGN := $(ECO_DIR)/ulc_remote.json
 
-.PHONY: eco2-%
-eco2-%:
-	@$(MAKE) --no-print-directory ECO_RELEASE=1.2.2 eco-$*
-
 # Each release's copy is made again whenever one of its patches or a copied
-# file changes. Release 1.2.2's case check runs release 1.2.1's copy too.
+# file changes.
 ECO_COPIED_FILES := eco/relocate.py $(shell find $(ECO_COPIED) -type f 2>/dev/null)
 define eco_source_rule
 $(eco.$(1).dir)/src.done: $(eco.$(1).patches) $(ECO_COPIED_FILES)
@@ -69,12 +67,12 @@ $(ECO_NETLIST): $(ECO_DIR)/src.done constraints/ulc_remote.func.sdc $(SYNTH_SCRI
 	@$(call synthesize,ulc_remote,$(ECO_DIR)/ulc_remote/synth,constraints/ulc_remote.func.sdc,$(ECO_REMOTE_RTL))
 eco-synth: $(ECO_NETLIST)
 
-# the top of an ECO release: the routed top of release 1.2, whose netlist,
+# the top of an ECO release: the frozen build's routed top, whose netlist,
 # placement and wiring stay as they are, merged with the partition of the ECO
 ECO_TOP_DIR := $(ECO_DIR)/huambo_ulc
 ECO_TOP_FILES := finish.odb finish.def finish.v finish.sdc finish.key floorplan.def place.def route.def abstract.done \
   huambo_ulc.lef huambo_ulc.spread huambo_ulc_slow.spef huambo_ulc_typ.spef huambo_ulc_fast.spef
-# Release 1.2's routed top written as a netlist, the start of the frozen
+# The frozen build's routed top written as a netlist, the start of the frozen
 # check of each ECO's top. The DEF can't serve, since it is the ECO top's
 # final layout itself.
 ECO_TOP_START := $(BUILD_DIR)/huambo_ulc/frozen_start.v
@@ -106,13 +104,13 @@ eco-build: eco-source eco-synth
 	$(MAKE) --no-print-directory eco-abstract eco-gds
 	$(MAKE) --no-print-directory eco-top
 
-# The partition's abstract must stay that of release 1.2, which the chip's
-# top has taken, in every ECO release.
+# The partition's abstract must stay that of the frozen build, which the
+# chip's top has taken, in every ECO release.
 .PHONY: eco-lef
 eco-lef:
 	@cmp $(BUILD_DIR)/ulc_remote/ulc_remote.lef $(ECO_DIR)/ulc_remote/ulc_remote.lef \
-	  && echo "partition abstract: equal to release 1.2's ($$(sha256sum < $(ECO_DIR)/ulc_remote/ulc_remote.lef | cut -c1-16))" \
-	  || { echo "partition abstract: FAIL, differs from release 1.2's"; exit 1; }
+	  && echo "partition abstract: equal to the frozen build's ($$(sha256sum < $(ECO_DIR)/ulc_remote/ulc_remote.lef | cut -c1-16))" \
+	  || { echo "partition abstract: FAIL, differs from the frozen build's"; exit 1; }
 
 # which views of the ECO's hand-off differ from those of the release before
 .PHONY: eco-handoff-compare
@@ -125,16 +123,16 @@ eco-handoff-compare:
 	  printf "%-30s %s\n" $$file $$state; \
 	done | tee $(ECO_DIR)/handoff/changes.txt
 
-# The top of the ECO must be release 1.2's layout and netlist, which the
+# The top of the ECO must be the frozen build's layout and netlist, which the
 # frozen check of sign-off can't compare with themselves.
 ECO_TOP_COMPARED ?= $(ECO_TOP_DIR)/finish.def $(ECO_TOP_DIR)/finish.v
 .PHONY: eco-top-layout
 eco-top-layout:
 	@failed=0; for file in $(ECO_TOP_COMPARED); do \
 	  if cmp -s $(BUILD_DIR)/huambo_ulc/$$(basename $$file) $$file; then \
-	    echo "pass  $$(basename $$file) of the top equal to release 1.2's"; \
+	    echo "pass  $$(basename $$file) of the top equal to the frozen build's"; \
 	  else \
-	    echo "FAIL  $$file differs from release 1.2's or is missing"; failed=1; \
+	    echo "FAIL  $$file differs from the frozen build's or is missing"; failed=1; \
 	  fi; \
 	done; exit $$failed
 
@@ -184,4 +182,4 @@ eco-phase:
 	@bash $(ECO_SRC)/tests/phase/run.sh > $(ECO_DIR)/tb/phase.log 2>&1; status=$$?; \
 	  grep -v '^- ' $(ECO_DIR)/tb/phase.log | tail -12; exit $$status
 
-include eco/cases.mk
+endif

@@ -1,3 +1,5 @@
+ifneq ($(ECO_DEFINED),)
+
 # Layout ECO of a release on the routed partition of the release before it.
 # Its level folder mirrors build/ulc_remote, so the views, the GDS merge and
 # the checks of a finished level run on it unchanged.
@@ -7,13 +9,11 @@ ECO_START_DIR := $(ECO_BEFORE_DIR)/ulc_remote
 ECO_SDC := $(ECO_DIR)/ulc_remote/synth/ulc_remote.sdc
 ECO_STAGES := cone edit route finish
 
-ECO_REGISTERS := eco/changed_registers.txt
-
-# Copied as the whole partition's synthesis left it, the threshold compare
-# was a ripple chain of 35 gates, 2.6 ns late at the slow corner after
-# routing and too far for timing repair. The cone is therefore synthesized
-# again on its own, with this budget for its logic from the leaves to the
-# registers' inputs.
+# The cone is synthesized again on its own, with this budget for its logic
+# from the leaves to the registers' inputs. Copied as the whole partition's
+# synthesis left it, the threshold compare of release 1.2.1 was a ripple
+# chain of 35 gates, 2.6 ns late at the slow corner after routing and too far
+# for timing repair.
 ECO_CONE_BUDGET_NS := 2.0
 
 # the kit's fanout limit, which sign-off holds every output to
@@ -57,7 +57,7 @@ $(foreach stage,$(ECO_STAGES) abstract,$(eval $(call eco_stage_key,$(stage))))
 # the cone of the changed registers, stopped at logic that the database
 # still holds, and synthesized again on its own
 # Outside the cones of earlier ECOs, the database keeps the instance names of
-# release 1.2's synthesis, so that netlist tells which logic it holds.
+# the frozen build's synthesis, so that netlist tells which logic it holds.
 $(ECO_LEVEL_DIR)/cone.tcl: $(ECO_LEVEL_DIR)/cone.key
 	@echo "eco cone"
 	@python3 $(FLOW_DIR)/scripts/eco_cone.py extract --netlist $(ECO_NETLIST) --liberty $(KIT_LIBERTY) $(SRAM_LIBERTY) \
@@ -123,11 +123,14 @@ eco-picture: $(ECO_LEVEL_DIR)/finish.odb
 	@grep '^eco picture' $(ECO_LEVEL_DIR)/reports/eco_picture.log
 	@echo "$(ECO_LEVEL_DIR)/reports/eco.png $(ECO_LEVEL_DIR)/reports/eco_detail.png"
 
-# the partition of release 1.2.2 with the cells that each ECO release added,
-# each drawn where its own final layout placed them
-ECO_RELEASES_PICTURE := $(eco.1.2.2.dir)/ulc_remote/reports/eco_releases.png
+# the partition of the latest ECO release with the cells that each ECO
+# release added, each drawn where its own final layout placed them
+ECO_RELEASES_PICTURE := $(eco.$(lastword $(ECO_RELEASES)).dir)/ulc_remote/reports/eco_releases.png
+eco_release_layers := $(foreach release,$(ECO_RELEASES),$(eco.$(release).prefix)*:$(eco.$(release).dir)/ulc_remote/finish.def:$(eco.$(release).colour))
 .PHONY: eco-releases-picture
 eco-releases-picture:
 	@$(KLAYOUT) -zz -r $(FLOW_DIR)/scripts/eco_releases_picture.py -rd lefs="$(ulc_remote.GDS_LEFS)" \
-	  -rd base=$(eco.1.2.2.dir)/ulc_remote/finish.def -rd grow=1 -rd out=$(ECO_RELEASES_PICTURE) \
-	  -rd layers="$(eco.1.2.1.prefix)*:$(eco.1.2.1.dir)/ulc_remote/finish.def:e07020 $(eco.1.2.2.prefix)*:$(eco.1.2.2.dir)/ulc_remote/finish.def:2050d0"
+	  -rd base=$(eco.$(lastword $(ECO_RELEASES)).dir)/ulc_remote/finish.def -rd grow=1 -rd out=$(ECO_RELEASES_PICTURE) \
+	  -rd layers="$(eco_release_layers)"
+
+endif

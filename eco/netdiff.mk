@@ -1,9 +1,11 @@
+ifneq ($(ECO_DEFINED),)
+
 # The ECO's final netlist may differ from that of the release before only in
 # the next state of the registers that the patch changes. SCAN_MODES=functional holds
 # scan_en at 0, and the default leaves it free.
 NETDIFF_GOLDEN ?= $(ECO_BEFORE_DIR)/ulc_remote/finish.v
 NETDIFF_CANDIDATE ?= $(ECO_DIR)/ulc_remote/finish.v
-NETDIFF_REGISTERS ?= eco/changed_registers.txt
+NETDIFF_REGISTERS ?= $(ECO_REGISTERS)
 NETDIFF_DIR ?= $(ECO_DIR)/netdiff
 
 .PHONY: eco-netlist-diff
@@ -18,7 +20,8 @@ NETDIFF_CASES_DIR ?= $(ECO_DIR)/netdiff_cases
 netdiff_synth := $(ECO_BEFORE_DIR)/ulc_remote/synth/ulc_remote.v
 netdiff_patched := $(ECO_DIR)/ulc_remote/synth/ulc_remote.v
 netdiff_routed := $(ECO_BEFORE_DIR)/ulc_remote/finish.v
-netdiff_left_out := u_pipe0.u_peak_search.g_window[4].window_detect
+# the first register of the list that names one register alone
+netdiff_left_out := $(firstword $(shell grep -v -e '^\#' -e '\*' $(NETDIFF_REGISTERS) 2>/dev/null))
 netdiff_renamed := u_peak_store.write_last
 NETDIFF_CASES := synth left_out unknown routed broken renamed
 
@@ -62,3 +65,5 @@ eco-netlist-diff-cases: eco-netlist-diff-inputs
 	  if $(MAKE) --no-print-directory eco-netlist-diff-case-$$name; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+endif
