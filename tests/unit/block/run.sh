@@ -37,8 +37,19 @@ if [ "${1:-}" = regenerate ]; then
   exit 0
 fi
 
+# The earlier peak search takes the detection rule of release 1.2.2, which
+# the merged RTL holds, in a copy, since the generator's copy must stay as
+# commit a94c277 wrote it.
+rule="s/assign detect = (31'(power) > threshold);/assign detect = (31'(power) >= threshold) \&\& (power != '0);/"
+sed "$rule" "$here/peak_search_a94c277.sv" > "$out/peak_search_a94c277.sv"
+if cmp -s "$here/peak_search_a94c277.sv" "$out/peak_search_a94c277.sv"; then
+  echo "FAIL $bench: the detection rule changes nothing in peak_search_a94c277.sv"
+  exit 1
+fi
+
 # the package ahead of the modules that import it
-earlier="$here/ulc_tables_pkg_a94c277.sv $(ls "$here"/*_a94c277.sv | grep -v ulc_tables_pkg_a94c277 | tr "\n" " ")"
+earlier="$here/ulc_tables_pkg_a94c277.sv $(ls "$here"/*_a94c277.sv | grep -v -e ulc_tables_pkg_a94c277 -e peak_search_a94c277 | tr "\n" " ")"
+earlier="$earlier $out/peak_search_a94c277.sv"
 sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json) || exit 1
 
 # run SEED RTL LOG: passes only on the bench's PASS line with no FAIL

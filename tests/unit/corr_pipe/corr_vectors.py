@@ -94,7 +94,7 @@ def peaks(y, win_len, thr):
             if best is None or power > best[0]:
                 best = (power, offset, yi, yq)
         power, offset, yi, yq = best
-        records.append({"detect": int(power > thr), "offset": offset,
+        records.append({"detect": int(power >= max(thr, 1)), "offset": offset,
                         "power": power, "re": yi, "im": yq})
     return records
 

@@ -1,4 +1,4 @@
-// peak_search of commit a94c277, renamed peak_search_a94c277
+// peak_search of commit a94c277, renamed peak_search_a94c277, with the detection rule of release 1.2.2
 module peak_search_a94c277
   import ulc_tables_pkg::*;
 (
@@ -102,7 +102,7 @@ module peak_search_a94c277
   logic                   detect;
 
   assign take = (window != NO_WINDOW) && (offset == 5'd0 || power > best_power[window[2:0]]);
-  assign detect = (31'(power) > threshold);
+  assign detect = (31'(power) >= threshold) && (power != '0);
 
   always_ff @(posedge clk) begin
     if (take) begin
