@@ -119,13 +119,7 @@ A report is sent for every window of a PRACH occasion whose peak power is at
 least its antenna's threshold and not 0, as the specification defines both
 under Peak search. A window whose peak power equals a threshold of 1 or more
 is reported, and an antenna of zero energy sends no report and leaves its
-``occ_detect`` bit clear. This is the rule of release 1.2.2. Release 1.2
-reported a window only when its peak power was greater than the threshold, so
-an equal window gave no report, left ``occ_detect`` of its antenna clear and
-could leave its remote out of the combined streams. Release 1.2.1 reported a
-window when its peak power was at least the threshold, so every window of an
-antenna of zero energy was reported, set ``occ_detect`` and had its remote
-kept by the top.
+``occ_detect`` bit clear.
 
 ========== ======= ===========================================================
 Bits       Field   Meaning
@@ -143,6 +137,13 @@ Bits       Field   Meaning
 The four remotes' report streams are merged round robin: after a report of
 remote r, remote r+1 has the highest priority. The reports of one remote keep
 their order.
+
+Releases 1.2 and 1.2.1 reported differently. Release 1.2 reported a window
+only when its peak power was greater than the threshold, so an equal window
+gave no report, left ``occ_detect`` of its antenna clear and could leave its
+remote out of the combined streams. Release 1.2.1 reported a window when its
+peak power was at least the threshold, so every window of an antenna of zero
+energy was reported, set ``occ_detect`` and had its remote kept by the top.
 
 Shared resources
 ~~~~~~~~~~~~~~~~

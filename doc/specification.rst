@@ -235,19 +235,19 @@ ties, with its offset t − w·L and its value y. The threshold of the antenna i
 detected when its peak power is at least thr and not 0
 (``P >= max(thr, 1)``). A window whose peak power equals a threshold of 1 or
 more is therefore detected and reported, and sets ``occ_detect`` for its
-antenna, and a window of peak power 0 is not. This is the rule of release
-1.2.2. Release 1.2 and earlier detected a window only when its peak power was
-greater than thr, and missed a window whose peak power equalled it. Release
-1.2.1 detected a window when its peak power was at least thr (``P >= thr``),
-which includes a peak power of 0 under a threshold of 0.
+antenna, and a window of peak power 0 is not.
 
 Note that a block of zero energy, as from a muted or unconnected antenna, has
 a threshold of 0 and a peak power of 0 in every window, so none of its windows
 is detected. A faint block whose threshold rounds down to 0 has only its
-windows of peak power 1 or more detected. Under release 1.2.1 every window of
-such blocks was detected. A remote with no uplink signal then reported every
-window and was kept by the top, and when its other antenna carried noise
-alone, that noise was weighted into the combined streams.
+windows of peak power 1 or more detected.
+
+Releases 1.2 and 1.2.1 compared differently. Release 1.2 and earlier detected
+a window only when its peak power was greater than thr, and missed a window
+whose peak power equalled it. Release 1.2.1 detected a window when its peak
+power was at least thr (``P >= thr``), so every window of a block of zero
+energy or of a faint block was detected, and a remote with no uplink signal
+was kept by the top. Release 1.2.2 brought in the present rule.
 
 Records. Each frame gives eight window records. The record of antenna a,
 root index j and window w has index ``64a + 8j + w`` and holds the detect bit,
@@ -609,25 +609,41 @@ taken for the first and last PRACH occasion of the remote that have reports.
 It is 2,048 when a partition keeps pace with occasions at the minimum spacing,
 and more when it falls behind.
 
-=============== ===============================================================
-Run             Purpose
-=============== ===============================================================
-workload        at least 40 occasions at the minimum spacing, with 170-bin
-                SRS blocks among them
-rst_n_mid       ``rst_n`` alone in mid-traffic, an access right after it
-presetn_mid     ``presetn`` alone in mid-traffic, an access right after it
-late_remote     a remote's block late three times in a row, then on time
-slots           a block spread over more than 768 cycles, and one that finds no
-                free slot
-commits         commits at random times during traffic
-summary_order   a remote holding its PRACH and SRS summaries at once, and
-                formations that read the older of the two
-framing         tag changes, early ends, SRS lengths, refused APB writes
-reports         report backpressure and dropped reports
-spacing         different tags on different ports, closer than the spacing rule
-weights         channel phases that cancel with real weights, three weight sets
-reset_open      blocks right after an ``rst_n`` release, divided clock phase
-=============== ===============================================================
+=============== ========= =====================================================
+Run             Sign-off  Purpose
+=============== ========= =====================================================
+workload        yes       at least 40 occasions at the minimum spacing, with
+                          170-bin SRS blocks among them
+rst_n_mid       yes       ``rst_n`` alone in mid-traffic, an access right after
+                          it
+presetn_mid     yes       ``presetn`` alone in mid-traffic, an access right
+                          after it
+late_remote     yes       a remote's block late three times in a row, then on
+                          time
+slots           yes       a block spread over more than 768 cycles, and one
+                          that finds no free slot
+commits         yes       commits at random times during traffic
+summary_order   yes       a remote holding its PRACH and SRS summaries at once,
+                          and formations that read the older of the two
+framing         yes       tag changes, early ends, SRS lengths, refused APB
+                          writes
+reports         yes       report backpressure and dropped reports
+spacing         yes       different tags on different ports, closer than the
+                          spacing rule
+threshold_zero  yes       antennas of zero energy, an idle antenna and faint
+                          blocks whose threshold is 0, beside window peaks at
+                          the threshold less one, at it and above it
+reset_open      yes       blocks right after an ``rst_n`` release, divided clock
+                          phase
+presetn_commit  no        ``presetn`` at each step of a commit
+weights         no        channel phases that cancel with real weights, three
+                          weight sets
+threshold_equal no        window peaks at the threshold less one, at it and
+                          above it
+tb_apb          no        register accesses, byte lanes, refused writes and
+                          counter reads with wait states
+tb_zero         no        occasions of zero data, in which no remote is kept
+=============== ========= =====================================================
 
 In the three pairs of a PRACH and an SRS occasion of ``summary_order``,
 2,196 to 2,430 clk_core cycles apart on each port, a remote holds both of its
@@ -638,15 +654,13 @@ not track the summary latencies that make the state, so ``make
 summary-state`` runs the same case with a monitor inside the occasion tracker
 and fails unless 8 formations of a remote read its older summary.
 
-Sign-off takes twelve runs at most. The run ``presetn_commit`` (``presetn``
-at each step of a commit) is therefore run by ``make bench`` and CI but not
-by sign-off. Without it the eleven other runs and ``summary_order`` reach the
-same line and branch coverage and catch the same mutants at both levels as
-the twelve runs with ``presetn_commit`` (run record R33). The ECO releases
-keep twelve runs too: ``threshold_equal`` takes the place of ``weights`` in
-release 1.2.1, and ``threshold_zero`` that of ``threshold_equal`` in release
-1.2.2, where ``make bench`` runs ``weights``, ``threshold_equal`` and
-``tb_zero`` on the RTL of 1.2.2 (Huambo-ULC ECO manual).
+Sign-off takes twelve runs at most, those marked above, which both design
+descriptions list. ``make bench`` runs them and then every other case file,
+and CI runs the others beside sign-off's. Without ``presetn_commit`` the
+other runs reach the same line and branch coverage and catch the same
+mutants at both levels as with it (run record R33). ``threshold_zero`` took
+the place of ``weights`` among the twelve in release 1.2.2, and the same
+mutants were caught at both levels as in release 1.2 (run record R39).
 
 The bin path depth, from the memory read of a combine read to the east
 register, and the phase of the divided clocks in every partition after
@@ -696,8 +710,8 @@ and R06). The changes since are listed below, the latest last.
        written under several gated clocks.
    * - Release 1.2.1: a window is detected when its peak power is at least
        the threshold, in place of greater than it (``detect`` in
-       ``peak_search``). The change is a patch in ``eco/``, applied as an
-       ECO to the routed database of release 1.2, whose RTL stays as it is
+       ``peak_search``). The change was a patch in ``eco/``, applied as an
+       ECO to the routed database of release 1.2, whose RTL stayed as it was
        (see the Huambo-ULC ECO manual).
      - A window whose peak power equalled the threshold was missed, and so
        were its report, the antenna's ``occ_detect`` bit and the top's
@@ -705,7 +719,7 @@ and R06). The changes since are listed below, the latest last.
        1.2 and passes on 1.2.1.
    * - Release 1.2.2: a window of peak power 0 is not detected, so a window
        is detected when its peak power is at least the threshold and not 0
-       (``detect`` in ``peak_search``). The change is a second patch in
+       (``detect`` in ``peak_search``). The change was a second patch in
        ``eco/``, applied after that of release 1.2.1 to the same copy of the
        frozen sources.
      - Under release 1.2.1 a block of zero energy had every window detected,
@@ -713,3 +727,8 @@ and R06). The changes since are listed below, the latest last.
        reported a detection in every window, set ``occ_detect`` and had its
        remote kept by the top. The runs ``threshold_zero`` and ``tb_zero``
        fail on release 1.2.1 and pass on 1.2.2.
+   * - Release 1.3: both patches are merged into the sources, so the RTL,
+       the model, the case files and the twelve sign-off runs are those of
+       release 1.2.2, file for file.
+     - Release 1.3 is laid out again from synthesis on another outline, so
+       the two late fixes no longer need a patched copy of frozen sources.
