@@ -20,15 +20,23 @@ MIN_ROUTING_LAYER := Metal2
 CORNERS := slow fast
 HOLD_SLACK_MARGIN := 0.1
 SETUP_SLACK_MARGIN := 0.05
-TOP_COLUMN_WIDTH := 300
+TOP_COLUMN_WIDTH := 450
 TOP_ASPECT_RATIO := 1.2
 TOP_CORE_MARGIN := 10.0
+PARTITION_ROWS := 229
+
+# spare cells: a cluster's gates and scan flop, with their inputs on tie
+# cells of at most SPARE_TIE_FANOUT loads (the kit's fanout limit)
+SPARE_CLUSTER := sg13g2_nand2_1:4 sg13g2_nor2_1:4 sg13g2_inv_1:2 sg13g2_buf_2:2 sg13g2_xor2_1:1 sg13g2_mux2_1:1 \
+  sg13g2_a21oi_1:1 sg13g2_sdfrbpq_1:1
+SPARE_TIE := sg13g2_tielo
+SPARE_TIE_FANOUT := 8
 
 # partition: floorplan
-# outline frozen with the RTL of release 1.1 (scripts/outline.py derives it
-# from the synthesized cell area), and the starting utilization that the
+# outline of release 1.3 (make outline derives it from the row count and the
+# synthesized and spare cell area), and the starting utilization that the
 # floorplan check holds it to
-ulc_remote.DIE_SIZE := 2550.72 850.50
+ulc_remote.DIE_SIZE := 2489.76 873.18
 ulc_remote.CORE_UTILIZATION := 62
 ulc_remote.CORE_MARGIN := 3.78
 ulc_remote.MACRO_CHANNEL := 20
@@ -43,6 +51,13 @@ ulc_remote.PLACE_DENSITY := 0.70
 ulc_remote.SCAN_CHAINS := clk_core:0-11 clk_half:12-14 clk_quarter:15
 ulc_remote.SCAN_EXCLUDE := *_sync.*
 ulc_remote.SCAN_MAX_LENGTH := 1000
+# partition: spare clusters, six of them among the peak search's registers,
+# whose detect logic both late fixes of release 1.2 changed
+ulc_remote.SPARE_CLUSTERS := 32
+ulc_remote.SPARE_NEAR := u_pipe*.u_peak_search.*:6
+# the zero test of release 1.2.2 in metal: 27 two-input gates to reduce the
+# 28-bit peak power, one to join the compare and a buffer for its nine loads
+ulc_remote.SPARE_NEAR_GATES := 29
 # partition: clock tree
 ulc_remote.CTS_CLUSTER_SIZE := 8
 ulc_remote.CTS_MAX_SKEW := 0.25
@@ -67,8 +82,8 @@ ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.05 Metal5:0.15
 
 # top: floorplan
 # the tallest die on the track grid whose channels stay within 40 um, and
-# 1.2 times as tall as wide (scripts/outline.py)
-huambo_ulc.DIE_SIZE := 2951.52 3541.44
+# 1.2 times as tall as wide (make outline)
+huambo_ulc.DIE_SIZE := 3026.88 3632.16
 huambo_ulc.CORE_MARGIN := $(TOP_CORE_MARGIN)
 huambo_ulc.MACRO_CHANNEL := 40
 huambo_ulc.MACRO_HALO_Y := 7.56
@@ -84,6 +99,19 @@ huambo_ulc.SCAN_CHAINS := clk_core:0-11 clk_half:12-14 clk_quarter:15 pclk:16-17
 huambo_ulc.SCAN_EXCLUDE := u_crg.half_div* u_crg.quarter_div* *_sync.* u_crg.u_datapath_view.*
 # the top's own part of a chain, behind the four partitions
 huambo_ulc.SCAN_MAX_LENGTH := 2000
+# top: the combiner's registers, whose logic is placed as one block in the
+# column at the height of the partitions' bin pins, its room for the clock
+# sources and egress by the east pins, and a lane between it and the channel
+# for the nets that join the partitions
+huambo_ulc.BLOCK_REGISTERS := u_combiner.*
+huambo_ulc.BLOCK_PINS := cmb_bin*
+huambo_ulc.BLOCK_EAST_GAP := 60
+huambo_ulc.BLOCK_WEST_GAP := 40
+# top: spare clusters, six of them among the occasion tracker's registers,
+# which form the weights
+huambo_ulc.SPARE_CLUSTERS := 24
+huambo_ulc.SPARE_NEAR := u_occ_tracker.*:6
+huambo_ulc.SPARE_NEAR_GATES := 0
 # top: clock tree
 huambo_ulc.CTS_CLUSTER_SIZE := 8
 huambo_ulc.CTS_MAX_SKEW := 0.25
@@ -103,10 +131,10 @@ huambo_ulc.CTS_BUFFER_DISTANCE := 1000
 huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.05 Metal5:0.15 TopMetal1:0.15
 
 SHARED_SETTINGS := DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
-  TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN
+  TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN PARTITION_ROWS SPARE_CLUSTER SPARE_TIE SPARE_TIE_FANOUT
 LEVEL_SETTINGS := DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
   PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
-  TRUNK_STEP CTS_BUFFER_DISTANCE ROUTING_ADJUSTMENTS
+  TRUNK_STEP CTS_BUFFER_DISTANCE ROUTING_ADJUSTMENTS SPARE_CLUSTERS SPARE_NEAR BLOCK_REGISTERS BLOCK_PINS BLOCK_EAST_GAP BLOCK_WEST_GAP
 
 # layout views for the GDS merge
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -133,7 +161,8 @@ level_env = FLOW_DIR=$(abspath $(FLOW_DIR)) PLATFORM_DIR=$(PLATFORM_DIR) NUM_COR
 # earlier inputs. Settings that every stage reads belong to the floorplan.
 stage_files.floorplan = $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/stage.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
   $(FLOW_DIR)/$(1)/power.tcl $(FLOW_DIR)/common/pins.tcl $(FLOW_DIR)/$(1)/pins.csv $($(1).NETLIST) $($(1).SDC)
-stage_files.place = $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/clocks.tcl
+stage_files.place = $(FLOW_DIR)/$(1)/place.tcl $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/clocks.tcl \
+  $(FLOW_DIR)/common/spares.tcl
 stage_files.cts = $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_DIR)/common/clocks.tcl
 stage_files.route = $(FLOW_DIR)/$(1)/route.tcl
 stage_files.finish = $(FLOW_DIR)/$(1)/finish.tcl $(FLOW_DIR)/common/clocks.tcl $(FLOW_DIR)/common/parasitics.tcl \
@@ -144,7 +173,8 @@ stage_files.eco = $(FLOW_DIR)/$(1)/eco.tcl $(FLOW_DIR)/common/eco.tcl $(ECO_SCRI
 stage_settings.floorplan = DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS TOP_COLUMN_WIDTH TOP_ASPECT_RATIO \
   TOP_CORE_MARGIN DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER \
   CLOCK_ROUTING_LAYERS
-stage_settings.place = ROUTING_ADJUSTMENTS PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH SETUP_SLACK_MARGIN
+stage_settings.place = ROUTING_ADJUSTMENTS PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH SETUP_SLACK_MARGIN \
+  SPARE_CLUSTER SPARE_TIE SPARE_TIE_FANOUT SPARE_CLUSTERS SPARE_NEAR BLOCK_REGISTERS BLOCK_PINS BLOCK_EAST_GAP BLOCK_WEST_GAP
 stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS TRUNK_STEP CTS_BUFFER_DISTANCE \
   SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
@@ -248,6 +278,22 @@ pin-files:
 pin-table:
 	@cd $(FLOW_ROOT) && python3 flow/scripts/pin_files.py
 
+# both outlines from the partition's row count and the synthesized and spare
+# cell area, which fails on a die over its area goal
+.PHONY: outline pin-outline
+outline: $(ulc_remote.NETLIST)
+	@python3 $(FLOW_ROOT)/scripts/outline.py $(dir $(ulc_remote.NETLIST))ulc_remote.cells.txt \
+	  --memory-lef $(KIT_REF)/sg13g2_sram/lef --cell-lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  --rows $(PARTITION_ROWS) --spare-cluster '$(SPARE_CLUSTER)' --spare-tie $(SPARE_TIE) \
+	  --spare-clusters $(ulc_remote.SPARE_CLUSTERS)
+
+# The pin files of both levels moved onto the outlines of DIE_SIZE, from the
+# present files, which PIN_SOURCE names for their first line.
+pin-outline:
+	@test -n "$(PIN_SOURCE)" || { echo "pin-outline: PIN_SOURCE must name the present pin files, as in 'release 1.2.2 (commit ba151dc)'"; exit 1; }
+	@cd $(FLOW_ROOT) && python3 flow/scripts/pin_outline.py --partition-die $(ulc_remote.DIE_SIZE) \
+	  --top-die $(huambo_ulc.DIE_SIZE) --top-margin $(TOP_CORE_MARGIN) --source '$(PIN_SOURCE)'
+
 define picture_run
 .PHONY: picture-$(1)-$(2)
 picture-$(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb
@@ -279,6 +325,30 @@ flat-clocks: $(BUILD_DIR)/huambo_ulc/finish.odb $(BUILD_DIR)/ulc_remote/finish.o
 	    $(abspath $(FLOW_DIR))/scripts/flat_clocks.tcl > $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.log; exit 1; }; \
 	  cat $(BUILD_DIR)/huambo_ulc/reports/flat_clocks_$$corner.rpt; done
+
+# spare cells of each routed level with their places and kinds, for the
+# hand-off, and the checks of their ties, open outputs and dont_touch
+SPARE_REACH := 100
+.PHONY: spare-list $(addprefix spare-list-,$(FLOW_LEVELS))
+spare-list:
+	@$(MAKE) --no-print-directory -k $(addprefix spare-list-,$(FLOW_LEVELS))
+$(addprefix spare-list-,$(FLOW_LEVELS)): spare-list-%: $(BUILD_DIR)/%/finish.odb
+	@env $(call level_env,$*) SPARE_LIST=$(BUILD_DIR)/$*/$*_spares.csv SPARE_REPORT=$(BUILD_DIR)/$*/reports/spares.rpt \
+	  SPARE_REACH=$(SPARE_REACH) SPARE_NEAR='$($*.SPARE_NEAR)' SPARE_NEAR_GATES=$($*.SPARE_NEAR_GATES) \
+	  $(PNR) $(abspath $(FLOW_DIR))/scripts/spare_list.tcl > $(BUILD_DIR)/$*/reports/spare_list.log 2>&1; status=$$?; \
+	  grep -E '^(spare|other|farthest|FAIL)' $(BUILD_DIR)/$*/reports/spare_list.log | sed 's/^/$*: /'; \
+	  [ $$status -eq 0 ] && grep -q '^spare list: pass' $(BUILD_DIR)/$*/reports/spare_list.log
+
+# each level with its memories or partitions and its spare cells marked
+SPARE_PICTURE_COLOR := d02020
+.PHONY: spare-pictures
+spare-pictures: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/finish.odb)
+	@for level in $(FLOW_LEVELS); do \
+	  case $$level in ulc_remote) lefs="$(ulc_remote.GDS_LEFS)";; huambo_ulc) lefs="$(huambo_ulc.GDS_LEFS)";; esac; \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/scripts/marked_picture.py -rd lefs="$$lefs" -rd base=$(BUILD_DIR)/$$level/finish.def \
+	    -rd grow=3 -rd pixels=1200 -rd detail=0 -rd out=$(BUILD_DIR)/$$level/reports/$${level}_spares.png \
+	    -rd layers="spare_*:$(BUILD_DIR)/$$level/finish.def:$(SPARE_PICTURE_COLOR)" || exit 1; \
+	done
 
 # static drop of each level's grid at the slow corner, on the finished
 # database with the switching activity of the workload run (make activity,

@@ -162,7 +162,7 @@ proc hang_pin {pin root target} {
     set from [location_of_iterm $driver]
     set distance [expr {abs([lindex $from 0] - [lindex $location 0]) + abs([lindex $from 1] - [lindex $location 1])}]
     set estimate [expr {[net_driver_arrival $net] + 0.0002 * $distance + 0.25}]
-    lappend candidates [list [expr {abs($estimate - $target)}] $net]
+    lappend candidates [list [expr {abs($estimate - $target)}] $net $estimate]
   }
   set best ""
   set best_arrival 0.0
@@ -170,7 +170,16 @@ proc hang_pin {pin root target} {
   set earliest_arrival 0.0
   set gentlest ""
   set gentlest_delay 0.0
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
+  # The estimate misjudges long trunks, so the four nets that it takes for
+  # the earliest are tried too. A pin that no later net reaches in time then
+  # joins early and is padded to its target.
+  set tried [lrange [lsort -real -index 0 $candidates] 0 15]
+  foreach candidate [lrange [lsort -real -index 2 $candidates] 0 3] {
+    if {[lsearch -exact -index 1 $tried [lindex $candidate 1]] < 0} {
+      lappend tried $candidate
+    }
+  }
+  foreach candidate $tried {
     set net [lindex $candidate 1]
     set siblings {}
     foreach name [load_pin_names $net] {

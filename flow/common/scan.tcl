@@ -327,13 +327,14 @@ proc scan_successors {net index} {
 }
 
 # Every chain must run as one path from scan_in to scan_out, and every scan
-# flop must be on a chain. No net may carry the name of a port that is not
-# on it.
+# flop but the spare ones must be on a chain. No net may carry the name of a
+# port that is not on it.
 proc check_scan_chains {} {
   set block [ord::get_db_block]
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst findITerm SCE] ne "NULL"} {
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [$inst findITerm SCE] ne "NULL"
+        && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

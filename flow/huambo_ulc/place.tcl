@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/clocks.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 load_stage floorplan
 
 # scan flops before placement
@@ -69,6 +70,76 @@ foreach inst $sources {
   set_dont_touch [get_nets -of_objects [get_pins "[$inst getName]/Q"]]
 }
 
+# combiner block
+# The combiner's logic, from its registers back to other registers and to
+# the partitions' pins, is held to a block across the column at the height of
+# the partitions' bin ports while the placer spreads the cells, so that the
+# wires of its products run across the column and leave its length to the
+# partitions' nets. The block is as wide as the column leaves between a
+# lane beside the channel and the clock sources and egress, and as tall as
+# its cells need at the placement density. Against the channel, it took the
+# upright tracks that the nets between partitions need there. The fence goes once the cells are placed, so that later buffers
+# and legalizing are not held by it.
+set members {}
+foreach inst [flops] {
+  if {[matches_any [$inst getName] $::env(BLOCK_REGISTERS)]} {
+    dict set members [$inst getName] $inst
+  }
+}
+set frontier [dict values $members]
+while {[llength $frontier]} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set cell [$driver getInst]
+        set master [$cell getMaster]
+        if {![$driver isOutputSignal] || [$master isBlock] || [$master isSequential] || [$cell isFixed]
+            || [dict exists $members [$cell getName]]} {
+          continue
+        }
+        dict set members [$cell getName] $cell
+        lappend next $cell
+      }
+    }
+  }
+  set frontier $next
+}
+set block_area [area_of [dict values $members]]
+
+set bin_pins {}
+set partition_east 0
+foreach inst [block_instances] {
+  set partition_east [expr {max($partition_east, [[$inst getBBox] xMax])}]
+  foreach iterm [$inst getITerms] {
+    if {[string match $::env(BLOCK_PINS) [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend bin_pins [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+if {[llength $bin_pins] == 0} {
+  error "no partition pins match $::env(BLOCK_PINS)"
+}
+set block_y [expr {round([tcl::mathop::+ {*}$bin_pins] / double([llength $bin_pins]))}]
+set block_x0 [expr {$partition_east + round(($::env(MACRO_CHANNEL) + $::env(BLOCK_WEST_GAP)) * $dbu)}]
+set block_x1 [expr {$core_east - round($::env(BLOCK_EAST_GAP) * $dbu)}]
+set block_height [expr {round($block_area * $dbu * $dbu / ($block_x1 - $block_x0) / $::env(PLACE_DENSITY))}]
+set block_y0 [expr {$block_y - $block_height / 2}]
+set region [odb::dbRegion_create $block combiner_block]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $block_x0 $block_y0 $block_x1 [expr {$block_y0 + $block_height}]
+set group [odb::dbGroup_create $region combiner_block]
+foreach inst [dict values $members] {
+  $group addInst $inst
+}
+puts [format "combiner block: %d cells, %.0f um2, %.1f x %.1f um at y %.1f to %.1f um" [dict size $members] $block_area \
+  [expr {($block_x1 - $block_x0) / double($dbu)}] [expr {$block_height / double($dbu)}] \
+  [expr {$block_y0 / double($dbu)}] [expr {($block_y0 + $block_height) / double($dbu)}]]
+
 # The placer judges room for wires by the capacities that global routing
 # will have, so that it spreads cells where routes would crowd.
 set_routing_adjustments
@@ -77,6 +148,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # chains by location, then placed again around the new nets
 stitch_scan_chains
 global_placement -incremental -density $::env(PLACE_DENSITY)
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
+
+# spare clusters in the column, after stitching, since their flops stay off
+# the chains
+place_spare_clusters $partition_east
 
 # Every signal port meets a buffer first, the scan ports too, so this waits
 # for the chains.

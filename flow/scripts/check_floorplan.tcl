@@ -70,6 +70,8 @@ set use [utilization_pct]
 if {$level eq "ulc_remote"} {
   set target $::env(CORE_UTILIZATION)
   item [expr {abs($use - $target) <= 1.0}] [format "starting utilization %.2f%% (target %s%% within a point)" $use $target]
+  set rows [expr {round(($cy1 - $cy0) / 3.78)}]
+  item [expr {$rows == $::env(PARTITION_ROWS)}] "core rows $rows (target $::env(PARTITION_ROWS))"
 } else {
   set ratio [expr {($dy1 - $dy0) / ($dx1 - $dx0)}]
   item [expr {abs($ratio - $::env(TOP_ASPECT_RATIO)) <= 0.01}] [format "outline %.1f x %.1f um, height over width %.3f (target %s)" \

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 load_stage floorplan
 
 # scan flops before placement
@@ -10,6 +11,9 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # chains by location, then placed again around the new nets
 stitch_scan_chains
 global_placement -incremental -density $::env(PLACE_DENSITY)
+
+# spare clusters after stitching, since their flops stay off the chains
+place_spare_clusters
 
 # Every signal port meets a buffer first, the scan ports too, so this waits
 # for the chains.

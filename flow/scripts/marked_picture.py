@@ -1,8 +1,8 @@
-"""Picture of a partition with the cells that each ECO release added.
+"""Picture of a level's memories or partitions with chosen cells marked.
 
-Run in KLayout: klayout -zz -r eco_releases_picture.py -rd lefs="A.lef B.lef"
+Run in KLayout: klayout -zz -r marked_picture.py -rd lefs="A.lef B.lef"
 -rd base=FINAL.def -rd layers="PATTERN:DEF:COLOR ..." -rd out=PICTURE.png
-[-rd pixels=WIDTH] [-rd grow=MICRONS]
+[-rd pixels=WIDTH] [-rd grow=MICRONS] [-rd detail=0]
 """
 
 import re
@@ -56,10 +56,10 @@ top = layout.create_cell("picture")
 outline = layout.layer(1, 0)
 top.shapes(outline).insert(pya.DBox(die[0], die[1], die[2], die[3]))
 
-# memories from the final layout
+# memories or partitions from the final layout
 memories = layout.layer(2, 0)
 for name, master, x, y, orient in base_cells:
-    if master.startswith("RM_"):
+    if not master.startswith("sg13g2_"):
         width, height = sizes[master]
         top.shapes(memories).insert(box(x, y, width, height, orient))
 
@@ -106,6 +106,8 @@ view.save_image(out, pixels_x, pixels_y)
 print(f"picture: wrote {out}")
 
 # the region of the marked cells, with a margin
+if globals().get("detail", "1") == "0":
+    raise SystemExit(0)
 detail = area.enlarged(30, 30)
 view.zoom_box(detail)
 detail_out = re.sub(r"\.png$", "", out) + "_detail.png"
