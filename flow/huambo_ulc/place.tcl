@@ -77,8 +77,8 @@ foreach inst $sources {
 # wires of its products run across the column and leave its length to the
 # partitions' nets. The block is as wide as the column leaves between a
 # lane beside the channel and the clock sources and egress, and as tall as
-# its cells need at the placement density. Against the channel, it took the
-# upright tracks that the nets between partitions need there. The fence goes once the cells are placed, so that later buffers
+# its cells need at BLOCK_DENSITY. Against the channel, it took the upright
+# tracks that the nets between partitions need there. The fence goes once the cells are placed, so that later buffers
 # and legalizing are not held by it.
 set members {}
 foreach inst [flops] {
@@ -127,7 +127,7 @@ if {[llength $bin_pins] == 0} {
 set block_y [expr {round([tcl::mathop::+ {*}$bin_pins] / double([llength $bin_pins]))}]
 set block_x0 [expr {$partition_east + round(($::env(MACRO_CHANNEL) + $::env(BLOCK_WEST_GAP)) * $dbu)}]
 set block_x1 [expr {$core_east - round($::env(BLOCK_EAST_GAP) * $dbu)}]
-set block_height [expr {round($block_area * $dbu * $dbu / ($block_x1 - $block_x0) / $::env(PLACE_DENSITY))}]
+set block_height [expr {round($block_area * $dbu * $dbu / ($block_x1 - $block_x0) / $::env(BLOCK_DENSITY))}]
 set block_y0 [expr {$block_y - $block_height / 2}]
 set region [odb::dbRegion_create $block combiner_block]
 $region setRegionType EXCLUSIVE
@@ -135,6 +135,18 @@ odb::dbBox_create $region $block_x0 $block_y0 $block_x1 [expr {$block_y0 + $bloc
 set group [odb::dbGroup_create $region combiner_block]
 foreach inst [dict values $members] {
   $group addInst $inst
+}
+
+# The lane itself is kept free of the other cells while they are spread, so
+# that the nets between partitions find upright tracks beside the channel
+# along the whole column.
+set core [$block getCoreArea]
+set lane_x0 [expr {$partition_east + round($::env(MACRO_CHANNEL) * $dbu)}]
+set lanes {}
+if {$block_x0 > $lane_x0} {
+  set lane [odb::dbBlockage_create $block $lane_x0 [$core yMin] $block_x0 [$core yMax]]
+  $lane setSoft
+  lappend lanes $lane
 }
 puts [format "combiner block: %d cells, %.0f um2, %.1f x %.1f um at y %.1f to %.1f um" [dict size $members] $block_area \
   [expr {($block_x1 - $block_x0) / double($dbu)}] [expr {$block_height / double($dbu)}] \
@@ -150,6 +162,9 @@ stitch_scan_chains
 global_placement -incremental -density $::env(PLACE_DENSITY)
 odb::dbGroup_destroy $group
 odb::dbRegion_destroy $region
+foreach lane $lanes {
+  odb::dbBlockage_destroy $lane
+}
 
 # spare clusters in the column, after stitching, since their flops stay off
 # the chains
