@@ -99,7 +99,16 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 close $file
 
 # The distance from each other standard cell to the middle of its nearest
-# cluster, on a sample of every eighth cell.
+# cluster, on a sample of every eighth cell. The top's clusters stand in its
+# column, so the port buffers west of the partitions are left out.
+set west_limit 0
+if {$::env(LEVEL) eq "huambo_ulc"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set west_limit [expr {max($west_limit, [[$inst getBBox] xMax])}]
+    }
+  }
+}
 set middles {}
 dict for {cluster insts} $clusters {
   set sum_x 0.0
@@ -121,6 +130,9 @@ foreach inst $others {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {$x < $west_limit} {
+    continue
+  }
   set best ""
   foreach middle $middles {
     set distance [expr {hypot($x - [lindex $middle 0], $y - [lindex $middle 1])}]
@@ -174,7 +186,8 @@ foreach line [list \
   [format "spare cells: %d in %d clusters (%d gates, %d flops, %d ties), %.0f um2" [llength $spares] [dict size $clusters] \
     [dict get $kinds gate] [dict get $kinds flop] [dict get $kinds tie] $spare_area] \
   [format "other standard cells: %d, %.0f um2 (fill and decap cells left out)" [llength $others] [area_of $others]] \
-  [format "farthest sampled cell from its nearest cluster: %.1f um (%s)" [expr {$farthest / $dbu}] $farthest_cell]] {
+  [format "farthest sampled cell from its nearest cluster: %.1f um (%s)%s" [expr {$farthest / $dbu}] $farthest_cell \
+    [expr {$west_limit > 0 ? ", cells west of the partitions' east edge left out" : ""}]]] {
   puts $report $line
   puts $line
 }
