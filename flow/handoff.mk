@@ -74,7 +74,10 @@ liberty-check: handoff-views
 	  cp $(HANDOFF_WORK)/liberty/liberty_check.txt $(HANDOFF_DIR)/huambo_ulc.liberty_check.txt || status=1; \
 	  exit $$status
 
+# the spare cells of both levels, after the views, which empty the folder
 handoff: clock-report liberty-check
+	@$(MAKE) --no-print-directory spare-list
+	@cp $(BUILD_DIR)/huambo_ulc/huambo_ulc_spares.csv $(BUILD_DIR)/ulc_remote/ulc_remote_spares.csv $(HANDOFF_DIR)/
 	@cp $(BUILD_DIR)/huambo_ulc/final.gds $(HANDOFF_DIR)/huambo_ulc.gds
 	@cp $(BUILD_DIR)/ulc_remote/ulc_remote.lef $(HANDOFF_DIR)/ulc_remote.lef
 	@cp $(BUILD_DIR)/huambo_ulc/finish.v $(HANDOFF_DIR)/huambo_ulc.v

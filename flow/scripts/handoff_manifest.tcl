@@ -39,6 +39,8 @@ set views [list \
   ulc_remote.shift.sdc "constraints of the partition" all shift "committed constraints" - \
   huambo_ulc.clocks.rpt "clock report" "slow, fast" func "flat through both levels, with the scaled slow and fast parasitics" yes \
   huambo_ulc.liberty_check.txt "timing views against flat timing" "slow, fast" func "the views in a wrapper and flat timing, with the scaled parasitics" yes \
+  huambo_ulc_spares.csv "spare cells of the top" - - "top's routed database" no \
+  ulc_remote_spares.csv "spare cells of the partition" - - "partition's routed database" no \
 ]
 
 set out [open $out_dir/MANIFEST.txt.part w]
