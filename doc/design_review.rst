@@ -133,3 +133,69 @@ Not checked by the review: fast-corner hold and OCV on the ratio paths, clock
 insertion beyond estimates, reset recovery and removal, routing demand in the
 top's column, IR drop figures and grid pitches, and the scan plan. These are
 left to the layout runs and the sign-off.
+
+Release 1.3
+-----------
+
+The plan of the derivative with a wider column and spare cells was read the
+same way, against the requirements, the floorplan manual, the outline script,
+the flow settings and the specification's limits. Its five faults were fixed
+before the layout work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - A column of 470 um fed to the outline script gives 229.29 core rows,
+       rounded up to 230, and a die of 3,039.36 x 3,647.28 um
+       (11,085,397 um²), over the 11.0 mm² goal. Any column above about
+       463 um gives 230 rows.
+     - serious
+     - The partition is fixed at 229 rows, its width follows from its area at
+       62%, and the column takes the rest. The outline script fails when
+       either die exceeds its goal.
+     - ``make outline`` (seen to fail on 230 rows), sign-off's die area goals
+   * - 17
+     - The floorplans place every pin from the pin files, which only a
+       floorplan can write. On the new outline the partition's east pins
+       would stand 76 um outside its die, and the top's west pins off their
+       partition pins' lines, so neither floorplan would start.
+     - moderate
+     - A script moves the present pins onto the new outlines, keeping layer,
+       edge and order.
+     - ``make pin-outline``, both floorplans, the floorplan check
+   * - 18
+     - A spare flip-flop present at placement is swapped to a scan flop, and
+       the chain stitcher stops on its tied clock. Inserted later as a plain
+       flop, it gives a late fix a register that no chain reaches. Set
+       dont_touch, it stops the clock tree builder.
+     - moderate
+     - Spare flip-flops are scan flops, inserted after stitching with every
+       input tied, left off the chains and free.
+     - the place and clock stages, ``make scan-shift``, sign-off
+   * - 19
+     - The spare count rested on about 22 gates for the zero test, the size
+       difference of two separately synthesized cones. Reducing a 28-bit
+       power to one signal takes 27 two-input gates, one more joins the
+       compare, and nine loads need a buffer.
+     - moderate
+     - The count is derived from those 29 cells plus a margin, and a fix of
+       release 1.2.1's size is stated to need a placement ECO.
+     - ``make spare-list`` (gates near the peak search)
+   * - 20
+     - A cluster of NAND, NOR, inverter, buffer, XOR, multiplexer,
+       AND-OR-invert and a flip-flop has 17 inputs or more, and one low tie
+       cell for all of them breaks the fanout limit of 8.
+     - moderate
+     - Each tie cell drives at most eight spare inputs.
+     - ``make spare-list``, sign-off's electrical check
+
+Not checked by this review: whether the column's routing margin of +0.10 can
+be reached, since the gcells that congested in the 40 um channel stay at its
+limit and only a global route can judge it.
