@@ -141,7 +141,7 @@ proc build_spare_cluster {index center} {
   set ties 0
   for {set first 0} {$first < [llength $inputs]} {incr first $fanout} {
     set tie [odb::dbInst_create $block $tie_master ${label}_tie_$ties]
-    set net [odb::dbNet_create $block ${label}_tie_$ties]
+    set net [odb::dbNet_create $block ${label}_low_$ties]
     [$tie findITerm $tie_output] connect $net
     foreach iterm [lrange $inputs $first [expr {$first + $fanout - 1}]] {
       $iterm connect $net
