@@ -134,7 +134,8 @@ huambo_ulc.CTS_BUFFER_DISTANCE := 1000
 huambo_ulc.ROUTING_ADJUSTMENTS := Metal2:0.3 Metal3:0.3 Metal4:0.05 Metal5:0.15 TopMetal1:0.15
 
 SHARED_SETTINGS := DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN \
-  TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN PARTITION_ROWS SPARE_CLUSTER SPARE_TIE SPARE_TIE_FANOUT
+  TOP_COLUMN_WIDTH TOP_ASPECT_RATIO TOP_CORE_MARGIN PARTITION_ROWS SPARE_CLUSTER SPARE_TIE SPARE_TIE_FANOUT \
+  ECO_METAL_ONLY
 LEVEL_SETTINGS := DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
   PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
   TRUNK_STEP CTS_BUFFER_DISTANCE ROUTING_ADJUSTMENTS SPARE_CLUSTERS SPARE_NEAR BLOCK_REGISTERS BLOCK_PINS BLOCK_EAST_GAP BLOCK_WEST_GAP BLOCK_DENSITY
@@ -183,7 +184,7 @@ stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_
 stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 stage_settings.finish = SETUP_SLACK_MARGIN
 stage_settings.abstract =
-stage_settings.eco = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+stage_settings.eco = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_METAL_ONLY
 setting = $(if $(filter $(2),$(SHARED_SETTINGS)),$($(2)),$($(1).$(2)))
 stage_script.floorplan = floorplan.tcl
 stage_script.place = place.tcl
@@ -257,6 +258,9 @@ endef
 # An ECO round runs on the finished database only when asked for, with the
 # change in ECO_SCRIPT (a Tcl file of edits); its database is eco.odb.
 ECO_SCRIPT ?=
+# A metal-only round (ECO_METAL_ONLY=1) only connects pins, of spare cells
+# mostly, and fails when a cell is added, moved or resized.
+ECO_METAL_ONLY ?= 0
 
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES) eco,$(eval $(call stage_key,$(level),$(stage)))))
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(filter-out abstract,$(FLOW_STAGES)) eco,$(eval $(call stage_run,$(level),$(stage)))))

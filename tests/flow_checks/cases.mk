@@ -69,8 +69,33 @@ flow-check-case-pin:
 	  && grep -q '^      $(case_pin): ' $(CASES_DIR)/pin/check_floorplan.out; then echo "case pin: the check fails as it must"; \
 	else echo "case pin: the check exited $$status and did not name $(case_pin)"; exit 1; fi
 
+# A metal-only fix on spare cells (tests/flow_checks/spare_fix.tcl) routes on
+# a copy of the finished partition with no cell added or moved, and the same
+# fix with one new cell must stop the ECO round.
+ECO_CASES := spare spare_cell
+case_eco_options.spare_cell := SPARE_FIX_EXTRA_CELL=1
+.PHONY: $(addprefix flow-check-case-,$(ECO_CASES))
+$(addprefix flow-check-case-,$(ECO_CASES)): flow-check-case-%:
+	@test -f $(case_source)/finish.odb || { echo "case $*: $(case_source)/finish.odb is missing"; exit 1; }
+	@rm -rf $(CASES_DIR)/$*
+	@mkdir -p $(CASES_DIR)/$*/ulc_remote/reports
+	@cp $(case_source)/finish.odb $(case_source)/finish.spef $(CASES_DIR)/$*/ulc_remote/
+	@cd $(CASES_DIR)/$*/ulc_remote && env $(call level_env,ulc_remote) LEVEL_DIR=$(CASES_DIR)/$*/ulc_remote \
+	  REPORTS_DIR=$(CASES_DIR)/$*/ulc_remote/reports ECO_SCRIPT=$(CURDIR)/tests/flow_checks/spare_fix.tcl ECO_METAL_ONLY=1 \
+	  $(case_eco_options.$*) $(PNR) -threads 4 $(CURDIR)/flow/ulc_remote/eco.tcl > $(CASES_DIR)/$*/eco.log 2>&1; status=$$?; \
+	grep -hE '^(spare fix|eco: |eco  )|metal-only' $(CASES_DIR)/$*/eco.log | head -4; \
+	case $* in \
+	  spare) if [ $$status -eq 0 ] && grep -q '^eco: 0 nets of changed cells' $(CASES_DIR)/$*/eco.log \
+	      && grep -q ' drc 0 ' $(CASES_DIR)/$*/ulc_remote/reports/eco.summary; then \
+	      echo "case spare: the fix routes in metal alone with no router violation"; \
+	    else echo "case spare: the ECO round exited $$status or changed cells or left violations"; exit 1; fi;; \
+	  spare_cell) if [ $$status -ne 0 ] && grep -q 'metal-only change added, moved, resized or removed 1 cells' $(CASES_DIR)/$*/eco.log; then \
+	      echo "case spare_cell: the ECO round stops as it must"; \
+	    else echo "case spare_cell: the ECO round exited $$status and did not name the new cell"; exit 1; fi;; \
+	esac
+
 flow-check-cases:
-	@passed=0; failed=0; for name in $(FLOW_CASES) $(FLOORPLAN_CASES); do \
+	@passed=0; failed=0; for name in $(FLOW_CASES) $(FLOORPLAN_CASES) $(ECO_CASES); do \
 	  if $(MAKE) --no-print-directory -f Makefile -f tests/flow_checks/cases.mk flow-check-case-$$name; then \
 	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
