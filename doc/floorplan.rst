@@ -16,36 +16,51 @@ Partition
 Outline
 ~~~~~~~
 
-The partition's core holds its synthesized cells and its seven memories at a
-starting utilization of 62%, as the Huambo-ULC specification requires (section
-Floorplan). Its aspect follows from the top, because four partitions stacked
-with their channels, beside the top's column, must give a die 1.2 times as
-tall as it is wide. With the core area A, the core height h and width A/h, the
-partition margin m, the channel c between partitions, the top's margin t and
-the column width w, the die height is 4h + 8m + 3c + 2t and the die width is
-A/h + 2m + c + w + 2t. Setting the height to 1.2 times the width gives
+The partition's core holds its synthesized cells, its spare cells and its
+seven memories at a starting utilization of 62%, as the Huambo-ULC
+specification requires (section Floorplan). Rows are whole, so the
+partition's height is set by its row count and its width follows from the
+area. The top's die is four partition heights with the channels and margins,
+1.2 times as tall as it is wide, and the top's column takes what is left
+beside the partitions. With the core area A, r core rows of 3.78 um, the
+partition margin m, the channel limit c between partitions, the top's margin
+t, the port strip s and the channel k east of the partitions:
 
-    4h² + (8m + 3c + 2t − 1.2 (2m + c + w + 2t)) h − 1.2 A = 0
+    partition core = A / (3.78 r) by 3.78 r
+    top die height = 4 (3.78 r + 2m) + 3c + 2t, width = height / 1.2
+    column = width − 2t − s − partition width − k
 
-which the floorplan script solves before it snaps the core to whole sites
-and rows.
+``scripts/outline.py`` (``make outline``) evaluates these on whole sites
+(0.48 um) and tracks (0.42 um) from the synthesis report and the spare
+cluster of ``flow/flow.mk``, and fails when the top's die exceeds
+11,000,000 um² or the partition's 2,300,000 um². At 229 rows the top's die
+is 10,994,112 um²; a 230th row makes it 11,088,424 um² and the script
+stops. Spare cells and any later growth widen the partition and narrow the
+column, never the die.
 
-The table gives the outline of release 1.1, derived from the netlists of
-commit d1ca8e8 by ``scripts/outline.py``, with the utilization measured in
-the clean build R33. Its floorplan holds 541,239 um² of standard cells.
+The table gives the outline of release 1.3, derived from the synthesized
+netlist of its RTL, with the utilization measured in the clean build R43.
 
-====================================== ==================
+====================================== ==================================
 Quantity                               Value
-====================================== ==================
-Standard cells as synthesized          541,088 um²
+====================================== ==================================
+Standard cells as synthesized          542,028 um²
+Spare cells (32 clusters)              7,316 um²
 Memories (two 512x32, five 256x32)     782,633 um²
-Core area at 62%                       2,135,035 um²
-m, c, t, w                             3.78, 20, 10, 300 um
-Core (223 rows)                        2,543.04 x 842.94 um
-Partition die                          2,550.72 x 850.50 um
-Measured starting utilization          61.76%
+Core area at 62%                       2,148,350 um²
+m, c, t, s, k                          3.78, 40, 10, 10.08, 40 um
+Core (229 rows)                        2,482.08 x 865.62 um
+Partition die                          2,489.76 x 873.18 um
+Measured starting utilization          61.66% (synthesized cells, before
+                                       the spare cells are placed)
 Utilization after routing              68.7%
-====================================== ==================
+====================================== ==================================
+
+The die of release 1.3 is that of release 1.0 again. Release 1.1 recovered
+area and made the top's die 10,452,631 um² (2,951.52 x 3,541.44 um, with a
+partition of 2,550.72 x 850.50 um and a column of 330.56 um). Release 1.3
+spends that area on a column of 466.88 um, which gives the top's routing the
+margin that it lacked (see Routing in the column), and on the spare cells.
 
 Memories
 ~~~~~~~~
@@ -94,15 +109,27 @@ mode.
 
 Pin positions are frozen with the outline. Each level has a pin file
 (``flow/ulc_remote/pins.csv`` and ``flow/huambo_ulc/pins.csv``) that holds
-the layer, edge, order, centre and size of every signal pin as the
-floorplans of run R29 (commit 76597ce) placed them, and the floorplan stage
-places every pin from it, so that a new netlist or new partition views move
-no pin. A port without an entry, an entry without a port or a pin off its
-layer's tracks stops the floorplan, and so does a partition pin in a stretch
-of edge that the memories close (the west edge level with the bin memories
-and the east edge level with the peaks memory). The floorplan check compares every
-placed pin with its file. ``make pin-files`` writes both files from a build,
-and Huambo-ULC pin positions lists every pin of both levels.
+the layer, edge, order, centre and size of every signal pin, and the
+floorplan stage places every pin from it, so that a new netlist or new
+partition views move no pin. A port without an entry, an entry without a
+port or a pin off its layer's tracks stops the floorplan, and so does a
+partition pin in a stretch of edge that the memories close (the west edge
+level with the bin memories and the east edge level with the peaks memory).
+The floorplan check compares every placed pin with its file.
+
+The files of release 1.3 were written from those of release 1.2.2 by
+``flow/scripts/pin_outline.py`` (``make pin-outline``), before the first
+floorplan on the new outline. Every pin keeps its layer, edge and order. The
+partition's east pins move onto its new east edge, 61 um further west, and
+keep their heights, since the south memory row and the peaks memory keep
+theirs and the north row moves up with the north edge. Its west pins stay.
+The top's west pins move onto the lines of their partition pins in the new
+stack of partitions, its north pins keep their distance from the east edge
+(75.36 um further east) and its east pins their distance from the middle of
+the edge (45.36 um further north), where ``clk_core`` enters. Given the old
+outlines, the script writes the files of release 1.2.2 again unchanged.
+``make pin-files`` writes both files from a build's floorplans, and
+Huambo-ULC pin positions lists every pin of both levels.
 
 Top
 ---
@@ -119,24 +146,24 @@ be reached through a partition, and no rail or supply via stack takes the
 channels' tracks, which the wires between the partitions' pins and the
 column need (run record R21).
 
-The die is the frozen outline of release 1.1 (``huambo_ulc.DIE_SIZE`` in
+The die is the outline of release 1.3 (``huambo_ulc.DIE_SIZE`` in
 ``flow/flow.mk``). The other figures of the table are those of the top's
-floorplan and floorplan check in R33.
+floorplan and floorplan check in R43.
 
 =============================== ======================================
 Quantity                        Value
 =============================== ======================================
-Die                             2,951.52 x 3,541.44 um
+Die                             3,026.88 x 3,632.16 um
 Height over width               1.200
-Core                            x = 10.08 to 2,941.44 um,
-                                y = 11.34 to 3,526.74 um (930 rows)
+Core                            x = 10.08 to 3,016.80 um,
+                                y = 11.34 to 3,617.46 um (954 rows)
 Port strip west of partitions   10.08 um (partitions at x = 20.16 um)
 Channels between partitions     22.68 um, and 22.68 um at the column's
                                 north and south ends
-Channel east of the partitions  40 um (x = 2,570.88 to 2,610.88 um)
-Top's column                    330.56 um wide, full core height
+Channel east of the partitions  40 um (x = 2,509.92 to 2,549.92 um)
+Top's column                    466.88 um wide, full core height
 Partition orientation           R0 (all four)
-Starting utilization            88.2% (partitions counted whole)
+Starting utilization            83.96% (partitions counted whole)
 =============================== ======================================
 
 ``u_remote0`` stands at the north end, nearest the report and APB pins on
@@ -169,28 +196,61 @@ A partition blocks every layer over its area, so every net between a
 partition and the top's logic, and every net between two of the top's cells
 at different heights, runs north or south in the 40 um channel east of the
 partitions or in the column. ``make column-bands`` counts the nets whose
-pins lie on both sides of the middle of each 30 um band of the column. On
-the top of R33 the column carries 400 to 800 nets over most of its height
-and the most beside the combiner, which stands between the partitions' bin
-ports. The widest band, at y = 1,061 to 1,091 um, is crossed by 925 nets,
-118 of which join partition pins. About 580 of them are the combiner's own,
-because its twelve products and their sum are one cycle of logic spread over
-much of the column's height. In the south half, 115 to 190 nets that join
-partition pins cross each band, and they run in the channel first, so its
-upright tracks fill before those of the column.
+pins lie on both sides of the middle of each 30 um band of the column, and
+``make column-margin`` raises the reserve of the upright layers (Metal2,
+Metal4 and TopMetal1) in steps of 0.02 and repeats the global route until a
+gcell congests.
 
-In R33 the top started detailed routing with no congested gcell, both on the
-partition of record and on the ratio-hold variant (``make ratio-hold``, the
-partition laid out again with 0.15 ns of hold uncertainty between its
-clocks, and the top laid out against its views). ``make column-margin``
-raises the reserve of the upright layers (Metal2, Metal4 and TopMetal1) in
-steps of 0.02 and repeats the global route until a gcell congests. The
-margin is +0.00 on both partitions. At +0.02 one gcell in the channel
-congests, at x = 2,592 um and y = 1,123 um on the partition of record and at
-x = 2,585 um and y = 799 um on the variant (one track over in each). The
-column therefore has no routing margin left, and a change of the
-partition's views or of the top's placement can congest it. The placement
-trials judged against this are in run record R33.
+In release 1.2 (R33 and R39) the combiner's twelve products and their sum
+were spread over about 1,150 um of the 330.56 um column, 450 to 560 of its
+own nets crossed each band there, and the 115 to 200 nets that join
+partition pins kept to the channel. The margin was +0.00: at +0.02 a gcell
+in the channel congested.
+
+In release 1.3 the place stage holds the combiner's logic to a block while
+the placer spreads the cells. The block holds the combiner's registers and
+their fan-in back to other registers and the partitions' pins, 14,673 cells
+of 181,676 um² in R43. It stands at the mean height of the partitions' bin
+pins (``cmb_bin0`` and ``cmb_bin1``), between those of ``u_remote1`` and
+``u_remote2``, and spans the column from a lane of 40 um beside the channel
+to 60 um short of the east core edge, where the clock sources and ``egress``
+stand. A soft blockage keeps the lane free while the cells are spread. Both
+hold only during global placement, so that repair buffers and the legalizer
+are free afterwards.
+
+The block cannot be as wide as it is tall. At the placement density of 60%
+the combiner needs about 303,000 um², a square of 550 um, and the column is
+466.88 um wide. The trials below were judged by ``make column-margin`` on
+the global route of each (run record R42), and the last is the layout of
+record.
+
+============================================ ======== =======================
+Combiner placement                           Margin   First congested gcells
+============================================ ======== =======================
+Spread, column of 330.56 um (R39)            +0.00    channel, at +0.02
+Block against the channel, 60% (407 x        under 0  2 in the channel before
+744 um)                                               detailed routing
+Block beside a 40 um lane, 60% (367 x        +0.00    channel and lane beside
+825 um)                                               the block, at +0.02
+The same with the lane kept free while       +0.00    block's south-west
+placing                                               corner, at +0.02
+The same at 50% (367 x 990 um)               +0.08    inside the block, under
+                                                      a TopMetal1 strap, at
+                                                      +0.10
+Block against the channel at 50% (407 x      +0.00    channel, at +0.02
+893 um)
+The lane kept free at 45% (367 x 1,100 um)   +0.10    inside the block, at
+                                                      +0.12
+============================================ ======== =======================
+
+The lane gives the nets between partitions (configuration roots, scan links
+and test controls, 150 to 270 a band) upright tracks beside the channel, and
+the lower density lets the block's own upright wires stay inside it. At 45%
+the block is 1,100 um tall, three times its width, which is as near to
+square as the column allows with room for its wires. The widest band of R43
+lies at its south edge (y = 1,241 to 1,271 um, 1,301 nets), since the
+products are summed across the block and about 1,150 of them are the
+combiner's own. The top starts detailed routing with no congested gcell.
 
 Power grid
 ----------
@@ -313,6 +373,81 @@ rails between two straps. That reading rested on the estimates' Metal1
 resistance, ten times the kit's. The 25.2 um pitch stays, since the grid
 meets the share by a wide margin with the workload's activity, and the grid
 of R33 is that of R29.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells, so that a small late fix can be
+taken in metal alone. The place stage builds them after the scan chains are
+stitched and the design is placed again around them
+(``flow/common/spares.tcl``), and the legalizer then places them with the
+other cells. A cluster holds the kit's common gates and a scan flip-flop
+with reset:
+
+==================== ===== =========================================
+Cell                 Count Use in a fix
+==================== ===== =========================================
+``sg13g2_nand2_1``   4     two-input logic, reduction trees
+``sg13g2_nor2_1``    4     two-input logic, reduction trees
+``sg13g2_inv_1``     2     polarity
+``sg13g2_buf_2``     2     loads beyond a gate's reach, delay
+``sg13g2_xor2_1``    1     compare, parity
+``sg13g2_mux2_1``    1     select, or AND and OR with a tied input
+``sg13g2_a21oi_1``   1     AND-OR-invert
+``sg13g2_sdfrbpq_1`` 1     a register, with scan and reset
+``sg13g2_tielo``     5     the 33 inputs above, at most 8 on each
+==================== ===== =========================================
+
+A cluster takes 228.6 um². Its inputs are tied low, its outputs are open,
+and every cell is named ``spare_NN_`` with NN the cluster. Gates and tie
+cells are dont_touch, so that no repair uses or removes them. The flip-flop
+is left free, since a dont_touch flip-flop stops the clock tree builder, and
+it stays off the scan chains: present at placement it would be swapped and
+stitched with a tied clock. ``make spare-list`` writes each level's list
+(``LEVEL_spares.csv``, with name, master, kind, cluster, place and
+dont_touch) into the hand-off and checks that every spare input is on a tie
+cell of at most eight loads, that no spare output drives a net and that the
+gates are dont_touch.
+
+Clusters are placed among the cells. Those of ``SPARE_NEAR`` go among the
+registers that its pattern names, and the rest are spread over the placed
+cells, each starting on the cell farthest from every cluster so far and then
+moving to the middle of the cells nearest it. The top's clusters keep to its
+column.
+
+The count starts from the smallest late fix that the block has needed. The
+zero test of release 1.2.2 taken in metal needs at least 29 cells within
+reach of ``peak_search``: 27 two-input gates to reduce the 28-bit peak power
+to one signal, one gate to join it to the compare, and one buffer for the
+nine registers that load ``detect``. A cluster holds eight two-input NAND
+and NOR gates, so four clusters cover the tree, and six are placed among the
+peak search's registers, which gives about half again as many as the fix
+needs and room for its wires to reach both antennas' pipelines. A fix of
+the size of release 1.2.1's (a 31-bit compare changed, a cone of 162 cells)
+needs more gates than every cluster near the peak search holds together, so
+it still needs a placement ECO. The other 26 clusters of the partition cover
+the rest of its logic. The top has 24, six of them among the occasion
+tracker's registers, which form the weights, and 18 spread over its column.
+
+The table gives what ``make spare-list`` found on the routed databases of the
+clean build R43. Distances run from the centre of a cell to the middle of
+its nearest cluster, over every eighth standard cell, and the top's are
+taken over its column, since its port buffers stand west of the partitions.
+
+=================================================== ============ ============
+Figure                                              Partition    Top
+=================================================== ============ ============
+Clusters (among named registers, spread)            32 (6, 26)   24 (6, 18)
+Spare cells (gates, flip-flops, ties)               672 (480,    504 (360,
+                                                    32, 160)     24, 120)
+Spare cell area                                     7,316 um²    5,487 um²
+Gates within 100 um of the named registers          116          219
+Farthest cell from its nearest cluster              282.2 um     491.6 um
+=================================================== ============ ============
+
+The spare cells count into the partition's area at 62% (specification,
+section Floorplan), which made it 13.44 um wider, and out of the top's
+column.
 
 Clocks
 ------

@@ -165,35 +165,40 @@ is installed.
 Outline and pins
 ----------------
 
-The outline is a rectangle of 2951.52 by 3541.44 um (10,452,631 um²), frozen
-with the RTL, and coordinates are given from its lower left corner. The core
-is inset 10.08 um on the west and east, and its rows span y = 11.34 to
-3526.74 um. The partitions (2550.72 by 850.50 um) stand 20.16 um from the west
-edge, and the top's column spans x = 2610.88 to 2941.44 um. The south edge
-has no pins. A pin is a rectangle of 0.72 by 0.20 um on the west and east edges
-and 0.20 by 0.72 um on the north edge. Positions are pin centres.
+The outline is a rectangle of 3026.88 by 3632.16 um (10,994,112 um²), frozen
+with the RTL of release 1.3, and coordinates are given from its lower left
+corner. The core is inset 10.08 um on the west and east, and its rows span
+y = 11.34 to 3617.46 um. The partitions (2489.76 by 873.18 um) stand 20.16 um
+from the west edge, and the top's column spans x = 2549.92 to 3016.80 um.
+The south edge has no pins. A pin is a rectangle of 0.72 by 0.20 um on the
+west and east edges and 0.20 by 0.72 um on the north edge. Positions are pin
+centres.
 
 ===== ====== ==== ============================== ==============================================
 Edge  Layer  Pins Position (um)                  Ports
 ===== ====== ==== ============================== ==============================================
-west  Metal3 55   y = 2884.98 to 3252.06         ``west0_*``, level with ``u_remote0``'s own
+west  Metal3 55   y = 2953.02 to 3320.10         ``west0_*``, level with ``u_remote0``'s own
                                                  west pins
-west  Metal3 55   y = 2011.80 to 2378.88         ``west1_*``, level with ``u_remote1``'s
-west  Metal3 55   y = 1138.62 to 1505.70         ``west2_*``, level with ``u_remote2``'s
+west  Metal3 55   y = 2057.16 to 2424.24         ``west1_*``, level with ``u_remote1``'s
+west  Metal3 55   y = 1161.30 to 1528.38         ``west2_*``, level with ``u_remote2``'s
 west  Metal3 55   y = 265.44 to 632.52           ``west3_*``, level with ``u_remote3``'s
-north Metal2 140  x = 2611.68 to 2930.40         ``rpt_*``, ``apb_*``, ``presetn`` and ``pclk``
-                                                 (x = 2734.56)
-east  Metal3 96   y = 20.58 to 3492.30           ``clk_core`` at mid-height (y = 1770.72),
+north Metal2 140  x = 2687.04 to 3005.76         ``rpt_*``, ``apb_*``, ``presetn`` and ``pclk``
+                                                 (x = 2809.92)
+east  Metal3 96   y = 65.94 to 3537.66           ``clk_core`` at mid-height (y = 1816.08),
                                                  ``east_*``, ``rst_n``, ``div_sync``,
                                                  ``test_mode``, ``scan_en``, ``scan_in``,
                                                  ``scan_out``
 ===== ====== ==== ============================== ==============================================
 
-The pin positions are frozen. The floorplan of each level places every signal
-pin from its pin file (``flow/huambo_ulc/pins.csv`` for the block and
-``flow/ulc_remote/pins.csv`` for the partition), written from the floorplans
-of run R29, so a rebuild of either level moves no pin. Huambo-ULC pin
-positions lists every pin of both levels with its layer, centre and size.
+The pin positions are frozen with the outline. The floorplan of each level
+places every signal pin from its pin file (``flow/huambo_ulc/pins.csv`` for
+the block and ``flow/ulc_remote/pins.csv`` for the partition), so a rebuild
+of either level moves no pin. The files of release 1.3 were moved from those
+of release 1.2.2 onto the new outline with every pin's layer, edge and order
+kept (Huambo-ULC floorplan and clocks manual, section Pins). Every pin of the
+block moved from its place in releases 1.1 to 1.2.2, and the chip must take
+the new abstract. Huambo-ULC pin positions lists every pin of both levels
+with its layer, centre and size.
 
 The block's abstract (``huambo_ulc.lef``) obstructs the whole outline on
 every layer from Metal1 to TopMetal2, over the pins and the supply straps as

@@ -504,25 +504,25 @@ Floorplan
 Utilization is the area of standard cells and memories over the core area.
 A partition is sized for 62% at the start of placement, and both outlines are
 fixed with the RTL, so that a later netlist moves nothing that the chip plans
-around. The outlines of release 1.0 were derived from the netlists of commit
-88aed35. Those of release 1.1 are derived once, in the same way, from the
-netlists of commit d1ca8e8 (see RTL freeze), by
-``scripts/outline.py``, which gives the top die of release 1.0 from R22's
-netlist.
+around. The outlines of release 1.3 are derived by ``scripts/outline.py``
+(``make outline``) from the partition's row count, the synthesized cell area
+of the RTL of release 1.3 and the area of its spare cells. The outlines of
+releases 1.1 to 1.2.2 are those of their tags.
 
-The frozen partition holds 541,088 um² of cells and 782,633 um² of memory.
-At 62% they need a core of 2,135,035 um². Its height is chosen so that four
-partitions in a column, with the top's column beside them, make a die 1.2
-times as tall as wide, and it is rounded up to whole rows (3.78 um) and
-sites (0.48 um): 2543.04 by 842.94 um. A margin of one row and eight sites
-gives the die of 2550.72 by 850.50 um (2,169,387 um², against 2,299,747 um²
-in release 1.0 and the goal of 2,300,000 um²).
+Rows are whole, so the partition's height is fixed by its row count: 229
+core rows of 3.78 um and a margin of one row at each end make it 873.18 um
+tall. The partition holds 542,028 um² of synthesized cells, 7,316 um² of
+spare cells (32 clusters, see Spare cells) and 782,633 um² of memory. At 62%
+they need a core of 2,148,350 um², which is 2482.08 um wide on whole sites
+(0.48 um), and a margin of eight sites gives the die of 2489.76 by
+873.18 um (2,174,009 um², against the goal of 2,300,000 um²). The three
+macros of a memory row need 2,131 um with their channels, so both rows fit.
 
-The floorplan check holds the starting utilization of the frozen outline to
-62% within one point. A point is 21,350 um² of cells, about 1,400 cells of
-the frozen netlist's mean size or 3.9% of its cell area. A netlist that
-moves further is an RTL change of a size that reopens the floorplan, and the
-check fails to call for that review.
+The floorplan check holds the starting utilization to 62% within one point
+and the core to 229 rows. A point is 21,484 um² of cells, about 1,400 cells
+of the netlist's mean size. A netlist that moves further is an RTL change of
+a size that reopens the floorplan, and the check fails to call for that
+review.
 
 Inside a partition the data flows from west to east. The memories stand in
 two rows along the north and south edges, with their pin edges turned to the
@@ -535,19 +535,40 @@ signal ports on the east edge, clear of the stretch level with the peak
 memory and with the clock ports at mid-height.
 
 The top places the four partitions in a column along its west edge with
-channels of at most 40 um, and its own logic in a column of at least 0.30 mm
-on the east. Across, the die holds a margin of 10.08 um, a strip of rows of
-10.08 um for the west ports' buffers, a partition (2550.72 um), a channel of
-40 um and the column, so a column of 0.30 mm makes it at least 2921.0 um
-wide. Four partitions with three channels of at most 40 um and margins of
-10 um are 3542.0 um tall at most. A die 1.2 times as tall as wide on whole
-sites and tracks is 2951.52 by 3541.44 um (10,452,631 um², against
-10,994,112 um² in release 1.0 and the goal of 11,000,000 um²). It leaves a
-column of 330.56 um, and 22.68 um between the partitions and at the column's
-ends. The floorplan check of the clean build R33 measured the die, the ratio
-of 1.200 and these channels as derived. ``crg`` and ``egress`` stand at
-mid-height by the east pins, the combiner between the partitions' bin ports,
-and ``apb_regs``, ``occ_tracker`` and ``rpt_arb`` toward the north pins.
+channels of at most 40 um, and its own logic in a column on the east. Four
+partitions with three channels of at most 40 um and margins of 10 um are
+3,632.72 um tall at most, and a die 1.2 times as tall as wide on whole sites
+and tracks is 3,026.88 by 3,632.16 um (10,994,112 um², against the goal of
+11,000,000 um²). A 230th row would take it to 3,039.84 by 3,647.70 um
+(11,088,424 um²), over the goal, and the outline script fails on it. Across,
+the die holds a margin of 10.08 um, a strip of rows of 10.08 um for the west
+ports' buffers, a partition, a channel of 40 um and the column, which takes
+the remaining 466.88 um. Spare cells and any later growth of the partition
+widen it and narrow the column, never the die. The core's rows leave
+22.68 um between the partitions and at the column's ends. ``crg`` and
+``egress`` stand at mid-height by the east pins, the combiner in a block
+between the bin ports of the middle partitions, and ``apb_regs``,
+``occ_tracker`` and ``rpt_arb`` toward the north pins.
+
+The die of release 1.3 is that of release 1.0 again (10,994,112 um²).
+Release 1.1 recovered area and made the die 10,452,631 um², and release 1.3
+spends that area on the wider column, whose routing margin was +0.00 in
+release 1.2, and on the spare cells.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold clusters of spare cells, so that a small late fix can be
+taken in metal alone. A cluster holds four two-input NAND and four NOR gates,
+two inverters, two buffers, an XOR, a multiplexer, an AND-OR-invert and a
+scan flip-flop with reset, whose 33 inputs are tied low through five tie
+cells of at most eight loads. Outputs are open. Every spare cell is named
+``spare_NN_``, gates and tie cells are dont_touch, and the flip-flops are
+left free and on no scan chain. The partition holds 32 clusters, six of them
+among the peak search's registers, and the top 24 in its column, six of them
+among the occasion tracker's registers, which form the weights. The counts
+are derived in the Huambo-ULC floorplan and clocks manual (section Spare
+cells).
 
 Power
 -----
