@@ -129,7 +129,7 @@ ECO_RELEASES_PICTURE := $(eco.$(lastword $(ECO_RELEASES)).dir)/ulc_remote/report
 eco_release_layers := $(foreach release,$(ECO_RELEASES),$(eco.$(release).prefix)*:$(eco.$(release).dir)/ulc_remote/finish.def:$(eco.$(release).colour))
 .PHONY: eco-releases-picture
 eco-releases-picture:
-	@$(KLAYOUT) -zz -r $(FLOW_DIR)/scripts/eco_releases_picture.py -rd lefs="$(ulc_remote.GDS_LEFS)" \
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/scripts/marked_picture.py -rd lefs="$(ulc_remote.GDS_LEFS)" \
 	  -rd base=$(eco.$(lastword $(ECO_RELEASES)).dir)/ulc_remote/finish.def -rd grow=1 -rd out=$(ECO_RELEASES_PICTURE) \
 	  -rd layers="$(eco_release_layers)"
 
