@@ -1,34 +1,137 @@
 Huambo-ULC ECO manual
 =====================
 
-Two releases change a rule of the peak search as engineering change orders
-(ECOs) on a routed database. Release 1.2.1 detects a window when its peak
-power is at least its antenna's threshold, where release 1.2 required it to
-be greater, and is an ECO on the routed database of release 1.2. Release
-1.2.2 detects a window only when its peak power is also not 0, so that a
-block of zero energy has no window detected, and is an ECO on the routed
-database of release 1.2.1 (specification, section Peak search). Every other
-function is that of release 1.2, and the chip's top keeps the views that it
-took from release 1.2: no pin, outline, clock tree or top-level cell
-changes, and no placed cell of the partition moves.
+A late fix reaches a routed database in one of two ways. A fix that needs
+only a few gates is taken in the metal layers alone, on the spare cells that
+both levels hold from release 1.3. A larger one is a placement ECO: a patch
+to a copy of the frozen sources, synthesized again, whose changed cones are
+edited into the routed partition by scripted stages. Releases 1.2.1 and 1.2.2
+were placement ECOs on the routed partition of release 1.2, and release 1.3
+merges both patches into the sources and is laid out again with spare cells
+(specification, sections Peak search and Floorplan).
 
-The frozen design's RTL, tests and layout scripts stay as they are, so that
-``make`` still builds the database of release 1.2. Each release's source
-change is a patch, applied after those of the releases before it, and its
-layout change is a set of scripted stages on the routed partition of the
-release before it. ``make signoff`` runs both after the build of release
-1.2, and each release has sign-off configurations of its own with the same
-locked limits (``ulc_remote_eco`` and ``huambo_ulc_eco`` for 1.2.1,
+Metal-only fixes on spare cells
+-------------------------------
+
+From release 1.3 both levels hold clusters of spare cells (Huambo-ULC
+floorplan and clocks manual, section Spare cells), so that a small fix can
+be taken in the metal layers alone: no cell is added, moved or resized, and
+the base layers of the GDS stay as they are. The hand-off lists every spare
+cell with its cluster, master and place (``huambo_ulc_spares.csv`` and
+``ulc_remote_spares.csv``). A spare's inputs are tied low through the
+cluster's tie cells, its outputs are open, and its gates and tie cells are
+dont_touch.
+
+A fix is a Tcl file of connections, run as an ECO round on the finished
+database of a level::
+
+   make ulc_remote-eco ECO_SCRIPT=fix.tcl ECO_METAL_ONLY=1
+
+In the file, ``eco_connect INSTANCE PIN NET`` moves one pin to a net, and
+makes the net if it does not exist. A spare input leaves its tie net, a
+design load leaves its old driver's net, and a spare cell that the fix uses
+loses its dont_touch. The round then destroys the wires of every net that a
+connection touched, routes them again incrementally with all other wires
+kept, and writes ``eco.odb``, ``eco.v``, ``eco.spef`` and the reports. With
+``ECO_METAL_ONLY=1`` it runs no timing repair, removes and inserts no fill,
+and stops when the fix added, moved, resized or removed a cell, so that a
+fix that needs a cell is made a placement ECO instead (see Placement ECOs).
+Timing of the new paths is then read from ``reports/eco.setup.rpt`` and
+``eco.hold.rpt``, and the level is signed off on the new database like any
+other.
+
+The zero test of release 1.2.2 would have been such a fix: 27 two-input
+gates reduce the 28-bit peak power to one signal, one gate joins it to the
+compare, and a buffer drives the nine registers that load ``detect``, 29
+cells, which the six clusters among the peak search's registers hold with
+room to spare. A fix of release 1.2.1's size (a 31-bit compare changed, a
+cone of 162 cells) holds more gates than those clusters together and still
+needs the placement ECO.
+
+The flow-check cases ``spare`` and ``spare_cell``
+(``make -f Makefile -f tests/flow_checks/cases.mk flow-check-case-spare``)
+run ``tests/flow_checks/spare_fix.tcl`` on a copy of the finished partition.
+The fix puts the data input of the register nearest the first cluster's
+buffer behind that buffer. It routed in R42 with no router violation and no
+cell changed, and the same fix with one new cell stopped the round.
+
+A spare flip-flop
+~~~~~~~~~~~~~~~~~
+
+Each cluster holds one scan flip-flop with reset (``sg13g2_sdfrbpq_1``),
+left on no chain and with its clock, reset, data and scan inputs tied low.
+A fix that uses one connects it as a register of its clock domain:
+
+============ ==============================================================
+Pin          Connection
+============ ==============================================================
+``CLK``      a leaf net of the domain's tree near the cluster
+             (``clknet_leaf_N_CLOCK``, or a gated branch's leaf for a
+             gated register), one that drives fewer than eight sinks, so
+             that the flip-flop is clocked within the leaf's spread and the
+             fanout limit holds
+``RESET_B``  the domain's synchronized reset, from the buffer of that reset
+             nearest the cluster
+``D``        the fix's data
+``SCE``      ``scan_en``, from its buffer nearest the cluster
+``SCD``      the net that fed the scan input of the next flip-flop of a chain
+             of the same domain near the cluster
+``Q``        the fix's loads, and the scan input of that next flip-flop
+============ ==============================================================
+
+The flip-flop then stands in that chain between the two flip-flops, which
+keeps every chain within one clock. ``make scan-shift`` and the floorplan
+check trace the chains again, and the chain grows by one, within the limit
+of 1,000 flip-flops in a partition. A fix that uses a spare flip-flop
+changes the clock tree's loads, so its leaf is read again in the clock
+report (``make clock-report``).
+
+Placement ECOs
+--------------
+
+The stages of releases 1.2.1 and 1.2.2 stay on the main line for the next
+fix that the spare cells cannot take (``flow/eco``, ``eco/layout.mk``,
+``eco/netdiff.mk``), with no release defined. A fix adds its release to
+``ECO_RELEASES`` in ``eco/eco.mk`` with its build folder, its patches in
+``eco/``, the registers whose next state they change, the release that it
+starts from (release 1.3, in ``build``), the suffix of its sign-off
+configurations, the prefix of its new cells and their colour in the picture.
+``make eco-source``, ``eco-synth``, ``eco-layout``, ``eco-abstract``,
+``eco-gds`` and ``eco-top`` then build it stage by stage, and ``make
+eco-netlist-diff`` proves its partition netlist equal to the one before,
+register by register, but for the registers that it names. Each ``eco-``
+target stops with a one-line message while no release is defined. The
+release needs sign-off configurations of its own with the same limits, a
+``[frozen]`` table and its goals (see Sign-off configurations below), and a
+case check of its own, since the case checks of releases 1.2.1 and 1.2.2
+went with them. The spare cells are dont_touch, so a placement ECO places
+its new cells around them.
+
+Releases 1.2.1 and 1.2.2
+------------------------
+
+Release 1.2.1 detects a window when its peak power is at least its
+antenna's threshold, where release 1.2 required it to be greater, and
+release 1.2.2 detects a window only when its peak power is also not 0, so
+that a block of zero energy has no window detected. Both were ECOs on a
+routed database, and the chip's top kept the views that it took from
+release 1.2: no pin, outline, clock tree or top-level cell changed, and no
+placed cell of the partition moved. Each release's source change was a
+patch applied after those of the releases before it, and its layout change
+a set of scripted stages on the routed partition of the release before it.
+Each release had sign-off configurations of its own with the same locked
+limits (``ulc_remote_eco`` and ``huambo_ulc_eco`` for 1.2.1,
 ``ulc_remote_eco2`` and ``huambo_ulc_eco2`` for 1.2.2).
 
-The targets ``eco-NAME`` build and check release 1.2.1 in ``build/eco``, and
-``eco2-NAME`` run the same targets for release 1.2.2 in ``build/eco2``
-(``ECO_RELEASE=1.2.2``). ``eco/eco.mk`` names each release's patches, the
-release that it starts from and the prefix of its new cells (``eco_`` and
-``eco2_``).
+The patches, configurations and checks of both releases are kept by their
+tags, ``v1.2.1`` and ``v1.2.2``, and left the main line with release 1.3.
+At those tags ``make signoff`` builds release 1.2, applies the ECOs and signs
+off every configuration, the targets ``eco-NAME`` build and check release
+1.2.1 in ``build/eco`` and ``eco2-NAME`` release 1.2.2 in ``build/eco2``. The
+rest of this chapter describes them as those tags hold them.
 
 The patches
------------
+~~~~~~~~~~~
 
 ``eco/threshold_equal.patch`` holds every source change of release 1.2.1.
 ``make eco-source`` copies ``rtl``, ``model``, ``tests/cases``,
@@ -61,7 +164,7 @@ below its threshold. ``make eco-model`` runs the patched model's tests and
 checks every case file of the copy against the patched model.
 
 The case threshold_equal
-~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 One PRACH occasion comes from all four remotes with a threshold scale of
 0x0A8F. On both antennas of remote 0 three windows have peak powers of
@@ -104,7 +207,7 @@ occasions, therefore fails on release 1.2.1, and release 1.2.1's case check
 leaves it out. Release 1.2.2 mends the rule.
 
 Release 1.2.2
-~~~~~~~~~~~~~
+^^^^^^^^^^^^^
 
 ``eco/threshold_zero.patch`` holds every source change of release 1.2.2.
 ``make eco2-source`` copies the same folders into ``build/eco2/src`` and
@@ -133,7 +236,7 @@ and none changed, since no generated case has a window of peak power 0 under
 a threshold of 0 but the new one.
 
 The case threshold_zero
-~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^
 
 One PRACH occasion comes from all four remotes with a threshold scale of
 0x0BF1.
@@ -201,7 +304,7 @@ out. ``threshold_zero`` has windows at the threshold on both antennas, as
 ``threshold_equal`` has.
 
 The layout ECO
---------------
+~~~~~~~~~~~~~~
 
 ``make eco-synth`` synthesizes the patched partition with the frozen flow's
 script and constraints. ``make eco-layout`` then runs these stages in
@@ -273,7 +376,7 @@ needed. ``make eco2-top`` copies the routed top of release 1.2 into
 ``build/eco2/huambo_ulc`` and merges its GDS with release 1.2.2's partition.
 
 Results
-~~~~~~~
+^^^^^^^
 
 Figures of runs R36 (release 1.2.1) and R39 (release 1.2.2), from
 ``reports/eco.rpt`` and sign-off.
@@ -315,7 +418,7 @@ releases (``make eco-lef`` and ``make eco2-lef``), and so are its pins and
 pin order.
 
 Sign-off configurations
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/ulc_remote_eco.toml`` includes the locked limits of the partition,
 reads the ECO's design description, takes the patched synthesized netlist as
@@ -385,7 +488,7 @@ netlist, so ``make eco-top-layout`` and ``make eco2-top-layout`` compare
 each top's DEF and netlist with release 1.2's byte for byte.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Besides the frozen build's own checks, each run again with each release's
 folders, ``make signoff`` runs these on both ECO builds, as ``eco-NAME`` for
