@@ -23,8 +23,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 # branches of its tree, and their on-chip variation takes up to 0.1 ns from a
 # hold check between two of the three clocks, which this level can't see
 # (run record R29). Registers that capture from another of the clocks with
-# under 0.15 ns of hold slack get a delay cell at the input.
-set ratio_target 0.15
+# under 0.20 ns of hold slack get a delay cell at the input. At 0.15 ns the
+# outline of release 1.3 left a clk_core to clk_half path of u_remote3 with
+# +0.023 ns of flat hold (run record R42).
+set ratio_target 0.20
 set ratio_pins {}
 foreach launch {clk_core clk_half clk_quarter} {
   foreach capture {clk_core clk_half clk_quarter} {
