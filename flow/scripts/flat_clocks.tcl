@@ -71,6 +71,7 @@ set memories [lmap cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13
 set sinks {}
 set divider_pins {}
 set unclocked 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set instance [get_full_name [get_property $pin instance]]
@@ -79,6 +80,11 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set clocks [clock_names $pin]
   set arrival [late_arrival $pin]
+  # Spare flip-flops wait with their clock tied low until a fix uses them.
+  if {[llength $clocks] == 0 && [string match spare_* [lindex [split $instance /] end]]} {
+    incr spare_flops
+    continue
+  }
   if {[llength $clocks] != 1 || $arrival eq ""} {
     incr unclocked
     puts $out "register clock pin $name: clocks {$clocks}, arrival {$arrival}"
@@ -90,6 +96,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   dict lappend sinks [list registers [lindex $clocks 0]] [list $name $arrival]
 }
+puts $out "Spare flip-flops with their clock tied, left out: $spare_flops"
 if {$unclocked > 0} {
   fail "$unclocked register clock pins without exactly one clock and an arrival"
 }
