@@ -10,6 +10,43 @@ from one clk_core and one ``div_sync``. The ports and registers are defined in
 the Huambo-ULC interface manual and the function in the Huambo-ULC
 specification.
 
+Release 1.3
+-----------
+
+Release 1.3 has the function of release 1.2.2 (specification, section Peak
+search) on a new outline, laid out again from synthesis at both levels: a
+die of 3026.88 by 3632.16 um with a top's column of 466.88 um, partitions of
+2489.76 by 873.18 um, and spare cells in both levels. Every view changes,
+and the chip must take all of them anew:
+
+================================ ==============================================
+View                             Why it changed
+================================ ==============================================
+``huambo_ulc.lef``               new outline and pins: every pin moved, with
+                                 its layer, edge and order kept (section
+                                 Outline and pins)
+``huambo_ulc.gds``               both levels laid out again
+``huambo_ulc.v``,                new final netlists, with clock trees, scan
+``ulc_remote.v``                 chains, repairs and spare cells built again
+all six SPEF files               new routing
+``huambo_ulc_typ.lib``,          new timing of both levels
+``huambo_ulc_slow.lib``,
+``huambo_ulc_fast.lib``
+``ulc_remote.lef``               new outline and east pins of the partition
+``huambo_ulc.clocks.rpt``,       reports of the new views
+``huambo_ulc.liberty_check.txt``
+``huambo_ulc_spares.csv``,       new: the spare cells of each level with their
+``ulc_remote_spares.csv``        places, kinds and dont_touch, for a fix in
+                                 metal alone (Huambo-ULC ECO manual)
+================================ ==============================================
+
+The four constraint files are those of release 1.2.2. The ports, their
+timing budgets, the clocks, the resets and the registers are unchanged, so
+the chip's own constraints and software need no change.
+
+The releases below are rebuilt from their tags, which keep their patches,
+configurations and make targets.
+
 Release 1.2.2
 -------------
 
