@@ -2,12 +2,13 @@ Huambo-ULC floorplan and clocks
 ===============================
 
 The block is a column of four identical partitions (``ulc_remote``) along the
-west edge of the die, with the top's own logic (``huambo_ulc``) in a narrow
-column on the east. Bins enter each partition from the west, flow east
+west edge of the die, with the top's own logic (``huambo_ulc``) in a column
+on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
 every object by query. Every figure below names the run that gave it, and
-most come from the clean build R33 (commit b5d0ff3). Timing is at the slow
+most come from the clean build R43 of release 1.3 (commit ca91ed7). Timing
+is at the slow
 corner with 5% on-chip variation unless stated.
 
 Partition
@@ -70,7 +71,9 @@ their pin edges turned to the logic between them. Each row holds one
 antenna's bin memory at the west end, where the bins arrive, and the two
 delay-line memories of the pipeline east of it. The peak memory stands at
 the east end of the middle band, next to the report and summary ports. The
-positions are those of the floorplan of R33.
+positions are those of the floorplan of R43. The rows hold the same three
+macros in the same order and orientation as in release 1.2, and the
+narrower partition still leaves 351 um of logic east of them.
 
 =========== ================ ====== =========== ===========================
 Instance    Macro            Row    Orientation Position
@@ -85,7 +88,7 @@ Instance    Macro            Row    Orientation Position
 =========== ================ ====== =========== ===========================
 
 The channels between neighbours in a row are 20 um (20.11 and 20.05 um as
-placed in R33), within the 40 um limit. The peak memory spans y = 234.36 to
+placed in R43), within the 40 um limit. The peak memory spans y = 234.36 to
 371.33 um. Rows are cut 10 um to each side of a memory and 7.56 um above and
 below it, so that no cell sits against a memory's pins.
 
@@ -93,9 +96,10 @@ A memory moves off its core edge, by less than a routing cell, where its
 pin edge would lie in the far half of a global-routing cell (7.2 um). Such a
 cell is almost wholly under the memory, and the wires to the pins then
 crowd the cell beside it, which overflowed at the north bin memory's clock
-pin on the outline of release 1.1 (run record R24). On that outline ``u_bins0`` stands
-2.35 um below the north core edge, ``u_fft2`` and ``u_fft3`` 5.05 um above
-the south core edge, and the other memories on their edges.
+pin on the outline of release 1.1 (run record R24). On the outline of
+release 1.3 ``u_bins0`` stands 3.43 um below the north core edge, ``u_fft2``
+and ``u_fft3`` 5.05 um above the south core edge, and the other memories on
+their edges.
 
 Pins
 ~~~~
@@ -262,49 +266,54 @@ gives (section Power).
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      0.76 mV (0.070%) VDD,
-          pitch, which are the supply pins, joined to  0.49 mV (0.045%) VSS,
+partition TopMetal1 straps of 2.2 um at a 25.2 um      0.41 mV (0.038%) VDD,
+          pitch, which are the supply pins, joined to  0.52 mV (0.048%) VSS,
           the rails by via stacks of five cuts on      workload activity,
-          each of Via1 to Via4 and two on TopVia1.     slow corner (R33)
+          each of Via1 to Via4 and two on TopVia1.     slow corner (R43)
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     1.90 mV (0.176%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   2.66 mV (0.246%) VSS,
+top       TopMetal1 straps of 2.2 um and TopMetal2     2.51 mV (0.232%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   3.42 mV (0.317%) VSS,
           TopMetal2 carries the supply over the whole  workload activity,
-          die and joins the partitions' TopMetal1      slow corner (R33)
+          die and joins the partitions' TopMetal1      slow corner (R43)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
           routing tracks beside it free.
 ========= ============================================ ====================
 
-The partition's figure is that of ``make ir`` on the finished partition of
-the clean build R33 (commit b5d0ff3). ``make activity`` runs
+Both levels keep the layers, widths and pitches of release 1.2, and the
+straps are placed again from the core's origin on the new outlines. The
+partition's figure is that of ``make ir`` on the finished partition of the
+clean build R43 (commit ca91ed7), and the R33 figures of release 1.2 below
+are kept where this manual compares with them. ``make activity`` runs
 the testbench's ``workload`` run with the routed netlist of the partition as
 ``u_remote0`` (the other three partitions keep their RTL) and writes the
 switching activity of that instance as SAIF. The place-and-route tool's
 ``analyze_power_grid`` (``tools/README.rst`` names the tool) then reads it
 into the finished database with its extracted parasitics, at the slow corner
 (1.08 V), with the kit's sheet and via resistances and the sources on the
-TopMetal1 straps. The activity covers all 152,404 pins of the partition, and
-puts 44.1 mW on it. The worst points lie where ``clk_core`` enters at the
-east edge (about 2520 to 2546, 400 um on VDD and 2521, 314 um on VSS), at
-the clock port's buffers and the first buffers of its tree, partly east of
-the last strap, which the rails reach from one side only. The check fails
-when less than 95% of the pins are annotated or either rail exceeds 1.5%.
+TopMetal1 straps. The activity covers all 153,560 pins of the partition, and
+puts 44.1 mW on it. The worst points lie by the east edge, near where
+``clk_core`` enters: a leaf buffer of the ``clk_core`` tree at (2,462,
+280 um) on VDD and an output buffer at (2,485, 404 um) on VSS, east of the
+last strap, which the rails reach from one side only. In R33 the worst
+points lay at the clock port's buffers, 0.76 mV on VDD and 0.49 mV on VSS.
+The check fails when less than 95% of the pins are annotated or either rail
+exceeds 1.5%.
 
-The top's figure is that of ``make ir-top`` on R33. ``make activity-top``
+The top's figure is that of ``make ir-top`` on R43. ``make activity-top``
 runs the same workload with the routed top netlist and the four partitions
-as RTL, and the analysis reads its activity (all 118,499 pins, 6.8 mW in the
-top's own cells) into the finished top, with the kit's resistances and the
-sources on the TopMetal2 straps. The partition's timing views carry no
-power, so each partition instance draws the 44.1 mW of ``make ir``, spread
-over its supply pins. That current leaves both worst points where they are.
-The worst VDD point lies at the ``clk_core`` root buffers by the east edge,
-and the worst VSS point at the first buffer of the ``clk_core`` tree at the
-column's west end (2,622, 1,425 um), where the rails reach the cells from
-the strap at x = 2,669.68 um alone. Sign-off's figures for both levels,
+as RTL, and the analysis reads its activity (all 118,255 pins) into the
+finished top, with the kit's resistances and the sources on the TopMetal2
+straps. The partition's timing views carry no power, so each partition
+instance draws the 44.1 mW of ``make ir``, spread over its supply pins, and
+the block draws 183.0 mW in all. Both worst points lie at the ``clk_core``
+trunk buffers by the east edge at mid-height (2,999 and 3,011 um, about
+1,820 um), where the clock enters; in R33 they were 1.90 mV on VDD and
+2.66 mV on VSS at the same buffers and at the first buffer of the
+``clk_core`` tree. Sign-off's figures for both levels,
 with the workload's activity at the typical corner, are in the integration
 notes.
 
@@ -441,8 +450,8 @@ Clusters (among named registers, spread)            32 (6, 26)   24 (6, 18)
 Spare cells (gates, flip-flops, ties)               672 (480,    504 (360,
                                                     32, 160)     24, 120)
 Spare cell area                                     7,316 um²    5,487 um²
-Gates within 100 um of the named registers          116          219
-Farthest cell from its nearest cluster              282.2 um     491.6 um
+Gates within 100 um of the named registers          116          191
+Farthest cell from its nearest cluster              282.2 um     413.1 um
 =================================================== ============ ============
 
 The spare cells count into the partition's area at 62% (specification,
@@ -499,7 +508,10 @@ to their registers' mean, or 0.3 ns before it for the bin memories' read
 clocks (``B_CLK`` of ``u_bins0`` and ``u_bins1``), whose read path needs
 that lead (specification, section Bin memory read budget). A branch is kept
 off nets whose other loads it would delay by more than 10 ps, wherever
-another net avoids that.
+another net avoids that. Besides the nets whose estimated arrival is nearest
+the target, the four that the estimate takes for the earliest are tried,
+since on the narrower partition of release 1.3 no later net brought the
+south bin memory's read clock in time (run record R42).
 
 Paths between two of the three clocks need more hold here than the
 partition's own timing shows. The top reaches the three ports by separate
@@ -508,7 +520,7 @@ those branches, with the spread of the ports' arrivals, takes up to 0.1 ns
 from such a check. The finish stage therefore times the routed partition at
 the fast corner on the minimum-set parasitics, the same that its fast view
 and the hand-off use, puts a delay cell (``sg13g2_dlygate4sd1_1``) in front
-of each register that captures from another clock with under 0.15 ns of hold
+of each register that captures from another clock with under 0.20 ns of hold
 slack, and routes the new nets alone. The build of R26 without them had
 -0.004 ns of flat hold on the clk_half to clk_core path into
 ``u_bin_writer.half_seen`` of ``u_remote1``. In R29 six registers got a
@@ -517,8 +529,15 @@ levels gave +0.027 ns of hold at the fast corner with sign-off's parasitics
 and +0.061 ns with the hand-off's. The worst path under sign-off's
 parasitics is a clk_half to clk_core path of ``u_remote1``
 (``u_bin_writer.done_head`` into ``u_corr_sched.head_select``) that has no
-delay cell, so the 0.15 ns margin covers the top's branches with little to
-spare.
+delay cell, so the 0.15 ns margin covered the top's branches with little to
+spare. On the outline of release 1.3 a clk_core to clk_half path of
+``u_remote3`` kept +0.023 ns with that margin (run record R42). With
+0.20 ns the finish stage of R43 placed 164 delay cells, and flat hold is
++0.030 ns with sign-off's parasitics and +0.052 ns with the hand-off's. The
+worst path is no longer a ratio path but the write data of the peak memory
+of ``u_remote2`` (``u_peak_store.peak_write_data[20]`` into
+``u_peaks.u_macro``), whose library hold of 0.37 ns the partition's hold
+repair left with +0.050 ns on its own timing.
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,40 +546,32 @@ The hand-off's clock report (``make clock-report``) times both routed
 netlists together, with the hand-off's slow and fast parasitics, in one
 session for each corner, and lists the arrival at every register clock pin
 and at all 56 memory clock pins. Arrivals are late arrivals from the clock
-pin, with the late derate. The figures are those of R33.
+pin, with the late derate. The 152 spare flip-flops, whose clocks are tied
+until a fix uses them, are counted apart and are no sinks. The figures are
+those of R43.
 
 ============ ======== ======== =================== ===================
 Clock        Register Memory   Slow: earliest to   Fast: earliest to
              pins     pins     latest (spread)     latest (spread)
 ============ ======== ======== =================== ===================
-clk_core     13,728   44       2.809 to 3.295      1.176 to 1.388
-                               (0.487)             (0.212)
-clk_half     6,720    8        3.051 to 3.306      1.264 to 1.383
-                               (0.255)             (0.119)
-clk_quarter  3,553    4        3.083 to 3.252      1.298 to 1.365
-                               (0.168)             (0.067)
-pclk         278      0        0.948 to 0.978      0.391 to 0.418
-                               (0.030)             (0.028)
+clk_core     13,728   44       2.860 to 3.432      1.210 to 1.436
+                               (0.572)             (0.227)
+clk_half     6,720    8        3.188 to 3.433      1.339 to 1.434
+                               (0.244)             (0.094)
+clk_quarter  3,553    4        3.158 to 3.434      1.309 to 1.433
+                               (0.276)             (0.124)
+pclk         278      0        1.028 to 1.049      0.432 to 0.450
+                               (0.022)             (0.018)
 ============ ======== ======== =================== ===================
 
-The three datapath clocks together span 2.809 to 3.306 ns at the slow
-corner, so no ratio path can see more than 0.497 ns of skew. Over the
-register pairs that timed ratio paths join, the report finds at most
-0.207 ns at the slow corner and 0.079 ns at the fast one. The latest sink
-is 3.306 ns from its pin, against 5.1 ns allowed. The ``clk_core`` spread
-includes the bin read clocks, which lead by design. The two divider
-flip-flops are clocked at 0.145 ns and are not sinks of any tree.
-
-============================== ============ ===============================
-Part of the latest path        Slow (ns)    Notes
-============================== ============ ===============================
-Pin to partition clock pin     1.41 to 1.65 root, divider and mux for the
-                                            divided clocks, matching delay
-                                            for clk_core, trunk, padding
-Partition pin to its registers 1.59 to 1.67 mean, by clock, including the
-                                            port buffer
-Top's own registers            3.08 to 3.17 mean, by clock
-============================== ============ ===============================
+The three datapath clocks together span 2.860 to 3.434 ns at the slow
+corner. Over the register pairs that timed ratio paths join, the report
+finds at most 0.172 ns at the slow corner. The latest sink is 3.434 ns from
+its pin, against 5.1 ns allowed. The ``clk_core`` spread includes the bin
+read clocks, which lead by design, and grew from 0.487 ns in R39, since the
+partitions' registers of ``u_remote1`` and ``u_remote2`` are clocked about
+0.13 ns after those of ``u_remote0`` and ``u_remote3``. The two divider
+flip-flops are not sinks of any tree.
 
 Timed flat, the top's outputs and the partitions' west inputs are held
 against the mean clock of all registers of the block, with no credit for a
@@ -570,18 +581,19 @@ fix the flat timing of run R06 found the east outputs 0.044 ns short of hold
 at the fast corner and the west inputs of ``u_remote2`` 0.020 ns short, with
 each level's own timing met. Each output on a divided clock and each west
 input of a partition therefore gets a delay cell (``sg13g2_dlygate4sd2_1``)
-beside its pin, on top of the margin of the hold repair. In R33 flat timing
-with sign-off's parasitics gives +0.027 ns of hold at the fast corner, on
-the ratio path of ``u_remote1`` named above, and +0.214 ns at the slow one.
+beside its pin, on top of the margin of the hold repair. In R43 flat timing
+with sign-off's parasitics gives +0.030 ns of hold at the fast corner, on
+the peak memory's path named above, and +0.208 ns at the slow one.
 
 Scan
 ----
 
 Scan flip-flops are swapped in after the floorplan and stitched by location
 after a first global placement, and the design is then placed again around
-the new nets. The divider flip-flops and every synchronizer stay off the
-chains. Chains keep to one clock, so no lockup latch is needed. The table
-gives the chains as the place stage of R33 stitched them.
+the new nets. The divider flip-flops, every synchronizer and the spare
+flip-flops, which are placed after stitching, stay off the chains. Chains
+keep to one clock, so no lockup latch is needed. The table gives the chains
+as the place stage of R43 stitched them, the same as in release 1.2.
 
 ========= ======= =========== ========================= =================
 Level     Chains  Clock       Flip-flops on chains      Longest chain
@@ -597,26 +609,26 @@ At the top, chain i of the first 16 enters ``u_remote0``, runs through the
 four partitions in order and ends in the top's own flip-flops of its clock.
 Chain 15 carries 1,900 of the top's ``clk_quarter`` flip-flops behind the
 partitions' own, which makes it the longest chain of the block at 3,552
-flip-flops. The scan shift simulation of R33 shifted a pattern through
+flip-flops. The scan shift simulation of R43 shifted a pattern through
 every chain of both levels.
 
 What was checked
 ----------------
 
-In the clean build R33 (``make signoff`` from a fresh clone of commit
-b5d0ff3), the floorplan check (``make check-floorplan-ulc_remote`` and
-``check-floorplan-huambo_ulc``) passed at both levels: outline, starting
-utilization, memory rows, orientations and channels, partition column and
-channels, the 1.2 ratio, pin sides and positions against the pin files,
-routing layers and the scan chains. The router left no markers at either
-level, and neither level had a congested gcell before detailed routing.
-Sign-off gave SIGNOFF PASS for the partition (29 checks passed) and for the
-top (30 checks passed), DRC and LVS among them, with the memories and, at
-the top, the partition as black boxes, and without the density rules. The
-clock report, the check of the timing views, flat timing under both sets of
-parasitics, the scan shift of both levels, the four-state reset simulation
-and the divider phase bench passed too. In this manual the partition's
-static drop comes from ``make ir`` on the same build and the top's from
-``make ir-top``. Sign-off's drop figures for both
-levels are in the integration notes. ``make column-bands``,
-``make column-margin`` and ``make ratio-hold`` ran on the same build.
+In the clean build R43 (``make signoff`` from a fresh clone of commit
+ca91ed7), the floorplan check (``make check-floorplan-ulc_remote`` and
+``check-floorplan-huambo_ulc``) passed at both levels: outline, row count,
+starting utilization, memory rows, orientations and channels, partition
+column and channels, the 1.2 ratio, pin sides and positions against the pin
+files, routing layers and the scan chains. The router left no markers at
+either level, and neither level had a congested gcell before detailed
+routing. Sign-off gave SIGNOFF PASS for the partition (29 checks passed) and
+for the top (30 checks passed), DRC and LVS among them, with the memories
+and, at the top, the partition as black boxes, and without the density
+rules. The clock report, the check of the timing views, the spare lists,
+flat timing under both sets of parasitics, the scan shift of both levels,
+the four-state reset simulation and the divider phase bench passed too.
+``make column-bands`` and ``make column-margin`` ran on the same build.
+``make ir`` and ``make ir-top`` ran on a build of the same commit whose
+layout inputs and finished DEF files are byte for byte those of R43.
+``make ratio-hold`` was not run on release 1.3.

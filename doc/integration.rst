@@ -121,13 +121,14 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures in these notes are those of run R33
-(commit b5d0ff3, built with ``make signoff`` from a clean checkout) unless
-another run is named. In R33 sign-off gave SIGNOFF PASS for the partition,
-with 29 checks passed, and for the top, with 30 checks passed, and every
-check of the project's own passed, flat timing through both levels among
-them. The release run of R29's build failed on the top's mutants, which it
-counts by the twelve locked testbench runs alone (run record R30).
+checksum of every view. The figures of release 1.3 in these notes are those
+of run R43 (commit ca91ed7, built with ``make signoff`` from a fresh clone),
+and older figures name their run (R33 is the clean build of release 1.2). In
+R43 sign-off gave SIGNOFF PASS for the partition, with 29 checks passed, and
+for the top, with 30 checks passed, and every check of the project's own
+passed, flat timing through both levels among them. The hand-off also holds
+the spare cell lists of both levels (``huambo_ulc_spares.csv`` and
+``ulc_remote_spares.csv``).
 
 ================================ =============================================== ========== ===== ========
 View                             Contents                                        Corner     Mode  Estimate
@@ -152,6 +153,8 @@ View                             Contents                                       
 ``ulc_remote.shift.sdc``         constraints of the partition                    all        shift no
 ``huambo_ulc.clocks.rpt``        insertion delay and skew, flat                  slow, fast func  yes
 ``huambo_ulc.liberty_check.txt`` timing views against flat timing                slow, fast func  yes
+``huambo_ulc_spares.csv``        spare cells of the top, with places and kinds   any        any   no
+``ulc_remote_spares.csv``        spare cells of the partition                    any        any   no
 ================================ =============================================== ========== ===== ========
 
 The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
@@ -163,13 +166,13 @@ maximum or minimum extraction totals to its nominal totals on the same layout,
 so they are estimates of the corner RC. The scale is written into the header
 units (``*C_UNIT`` and ``*R_UNIT``) and every value is left as extracted. A
 reader must therefore honour the units. The partition's file is read once for each of
-the four instances.
+the four instances. The table gives the scales of R43.
 
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1140            1.1134            0.8846            0.8866
-partition             1.1153            1.0985            0.8852            0.9015
+top                   1.1140            1.1163            0.8848            0.8837
+partition             1.1153            1.0982            0.8848            0.9018
 ===================== ================= ================= ================= =================
 
 Each timing view is written in a session of its own, flat from both routed
@@ -187,11 +190,11 @@ set and the fast view from the file scaled to its minimum set. These are the
 files that the hand-off copies (``ulc_remote_slow.spef`` and
 ``ulc_remote_fast.spef``), so the partition's slow and fast views are
 estimates in the same way as the hand-off's, and the timing figures of the
-top's layout rest on them. In R33 the partition's own slow view gives a
-minimum period of clk_core of 7.557 ns. These views are not handed off.
+top's layout rest on them. In R43 the partition's own slow view gives a
+minimum period of clk_core of 7.638 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. In R33 the block drew 244.6 mW at the
+and their area is not the outline. In R43 the block drew 244.5 mW at the
 typical corner with the testbench's workload activity, of which each
 partition drew 58.5 mW (sign-off's power check).
 
@@ -281,19 +284,23 @@ The specification's limit of 3% static drop per rail is shared as 1.5% in a
 partition and 1.5% in the top, since the drops of the two levels add. Sign-off
 used the testbench's workload activity at the typical corner. The block's
 figure adds the drops of the two levels rail by rail. The measured figures
-are sign-off's in R33.
+are sign-off's in R43.
 
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
-partition, fed at its TopMetal1 pins 1.5%     0.043% (VSS), 0.044% (VDD)
-top, with the partitions' current    1.5%     0.127% (VSS), 0.109% (VDD)
-block                                3%       0.170% (VSS), 0.153% (VDD)
+partition, fed at its TopMetal1 pins 1.5%     0.041% (VSS), 0.033% (VDD)
+top, with the partitions' current    1.5%     0.243% (VSS), 0.198% (VDD)
+block                                3%       0.284% (VSS), 0.231% (VDD)
 ==================================== ======== ===========================
 
-The top's worst points in R33 lie at the ``clk_core`` root and trunk
-buffers (``sg13g2_buf_16``) by the east edge, beside the ``clk_core`` pin
-(x = 2,935 um, y = 1,765 to 1,777 um). In R29 sign-off gave the top 0.267%
+The top's worst points in R43 lie at the ``clk_core`` trunk buffers
+(``sg13g2_buf_16``) by the east edge, beside the ``clk_core`` pin
+(x = 3,011 um, y = 1,818 to 1,822 um), 2.91 mV on VSS and 2.37 mV on VDD,
+where R33 (release 1.2) had 1.52 and 1.31 mV at the same buffers. As the
+rest of this section shows for R29 and R33, the top's figure follows where
+the few strong clock buffers by the east edge stand, and can move by a
+factor of two between builds with the same grid. In R29 sign-off gave the top 0.267%
 on VSS (3.21 mV) and 0.236% on VDD (2.83 mV) at the same place. The
 difference comes from where the tree's buffers were placed, and not from
 the grid, the power or the partitions. Both builds have the same supply
@@ -343,8 +350,9 @@ activity into the finished top at the slow corner, with the kit's
 resistances and the sources on the TopMetal2 straps. Each partition draws
 the 44.1 mW of the partition's own analysis (``make ir``), which the solver
 spreads over the partition's supply pins, as sign-off does with the
-partition's 58.5 mW. On R33 this gives 1.90 mV (0.176%) on VDD and 2.66 mV
-(0.246%) on VSS, with 6.8 mW in the top's own cells and 183 mW in all. The
+partition's 58.5 mW. On R43 this gives 2.51 mV (0.232%) on VDD and 3.42 mV
+(0.317%) on VSS at the ``clk_core`` trunk buffers, with 183.0 mW in all. On
+R33 it gave 1.90 mV (0.176%) and 2.66 mV (0.246%). The
 worst VDD point is at the ``clk_core`` root buffers by the east edge, as in
 sign-off. The worst VSS point is on the rail of the first buffer of the
 ``clk_core`` tree (``clkbuf_0_clk_core``, 53 uW, at x = 2,622 um and
@@ -409,33 +417,30 @@ clock gates in each partition's bin writer and occasion summary, whose clock
 pins stand above their registers in the tree (up to 1.024 ns and 0.827 ns
 early at the slow corner). These enable paths are timed as usual.
 
-Both slow views meet the 7.692 ns period in R33. The top's slow view, timed
+Both slow views meet the 7.692 ns period in R43. The top's slow view, timed
 with the hand-off's slow parasitics (the typical extraction with its
-capacitance and resistance scaled by the kit's maximum set, 1.114 and 1.113
-in the top and 1.115 and 1.099 in the partition), gives a minimum period of
-clk_core of 7.614 ns, and the partition's own slow view, which the top's
-layout read, 7.557 ns. The binding path of the block now lies in the top's
-combiner, from ``u_combiner.factor_difference`` into ``u_combiner.total_imag``,
-and not at a port. Flat timing through both levels (``make flat-timing``)
-gives these slacks:
+capacitance and resistance scaled by the kit's maximum set), gives a minimum
+period of clk_core of 7.617 ns, and the partition's own slow view, which
+the top's layout read, 7.638 ns (7.614 and 7.557 ns in R33). Flat timing
+through both levels (``make flat-timing``) gives these slacks in R43:
 
 ================================ ============== =============
 Parasitics of both levels        Setup, slow    Hold, fast
 ================================ ============== =============
-hand-off's (C and R scaled)      +0.078         +0.061
-sign-off's own (C alone scaled)  +0.125         +0.027
+hand-off's (C and R scaled)      +0.054         +0.052
+sign-off's own (C alone scaled)  +0.118         +0.030
 ================================ ============== =============
 
-Sign-off scales the capacitance alone (0.88 and 1.12). Its worst setup path
-is in the combiner too (``u_combiner.bin_imag`` into
-``u_combiner.total_real``). Its worst hold path is the clk_half to clk_core
-path from ``u_bin_writer.done_head`` into ``u_corr_sched.head_select`` in
-``u_remote1``, and the worst hold path under the hand-off's parasitics runs
-from ``u_combine_seq`` into ``u_occ_tracker`` on clk_quarter. Both sets of
-parasitics are estimates from one typical extraction, and the two figures
-bracket what a chip's own extraction may find. Sign-off's timing of each
-level found 0.160 ns of setup slack in the partition and 0.428 ns in the top
-at the slow corner, and 0.095 ns and 0.108 ns of hold at the fast corner.
+Sign-off scales the capacitance alone (0.88 and 1.12). Under its
+parasitics the worst flat setup path runs from the south bin memory of
+``u_remote2`` into its read register (``u_bins1.read_data_q[0]``), and the
+worst flat hold path under both sets is the write data of the peak memory
+of ``u_remote2`` (``u_peak_store.peak_write_data[20]`` into
+``u_peaks.u_macro``). Both sets of parasitics are estimates from one typical
+extraction, and the two figures bracket what a chip's own extraction may
+find. Sign-off's timing of each level found 0.156 ns of setup slack in the
+partition and 0.478 ns in the top at the slow corner, and 0.050 ns and
+0.075 ns of hold at the fast corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
