@@ -80,7 +80,9 @@ the netlist that sign-off exports::
                  with the same name was already created
 
 Each tie net was named like its tie cell. The nets are now
-``spare_NN_low_K`` (commit cbd165c), and the run after it gave::
+``spare_NN_low_K`` (commit cbd165c), and the run after it, on that commit
+with both patches applied to the working copy (whose partition netlist is
+byte for byte the merged one), gave::
 
    SIGNOFF PASS ulc_remote: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
