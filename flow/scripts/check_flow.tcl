@@ -193,6 +193,15 @@ foreach {flags name} {
   utl::teeStringBegin
   check_setup -verbose {*}$flags
   set findings [captured_lines [utl::teeStringEnd]]
+  # Spare flip-flops wait with their clock tied low until a fix uses them.
+  if {$name eq "clock"} {
+    set spares [lsearch -all -inline -regexp $findings {^(\S+/)?spare_\S+/CLK$}]
+    set findings [lsearch -all -inline -not -regexp $findings {^(\S+/)?spare_\S+/CLK$}]
+    if {[llength $spares] > 0} {
+      puts "note  $level: [llength $spares] spare flip-flops with their clock tied"
+      set findings [lsearch -all -inline -not -glob $findings "*There are [llength $spares] unclocked register/latch pins*"]
+    }
+  }
   item constrained:$name/func [expr {[llength $findings] == 0}] "check_setup $flags: [expr {[llength $findings] ? [sample $findings] : "clean"}]"
 }
 
