@@ -80,7 +80,7 @@ ulc_remote.CTS_BUFFER_DISTANCE :=
 # room for pin access, as in the top (run record R25).
 # On the outline of release 1.3 the same channel, where the clock roots run
 # down from the clock ports past the peaks memory on Metal4, was over by one
-# upright track before detailed routing (run record R44); Metal2 at 0.25 and
+# upright track before detailed routing (run record R43); Metal2 at 0.25 and
 # Metal4 at 0 left no congested gcell, and detailed routing stayed clean.
 ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.25 Metal3:0.3 Metal4:0 Metal5:0.15
 

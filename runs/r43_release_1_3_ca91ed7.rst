@@ -1,5 +1,10 @@
-R43: clean sign-off build of release 1.3, commit ca91ed7
-========================================================
+R43: first clean sign-off build of release 1.3, commit ca91ed7
+==============================================================
+
+This build passed sign-off at both levels, but the partition started
+detailed routing with one congested gcell, which the flow check of CI
+(R44) found, and is not the build of record. Run record R45 gives the build
+that followed.
 
 ``make signoff SIGNOFF_JOBS=12 SIGNOFF_OPTIONS=--record NUM_CORES=8`` from a
 fresh clone of commit ca91ed7 beside the lock and an empty build folder, in
@@ -74,13 +79,30 @@ release 1.2.2's +0.027 ns and short of the +0.05 ns aimed at. The clock
 report gives 3.434 ns for the latest sink, 0.572 ns of skew within clk_core
 with its memory clock pins, and at most 0.172 ns on ratio paths.
 
-Before and after
-----------------
+CI of commit 46d9ba8 (R44)
+--------------------------
 
-The README's table compares R43 with R39, the build of release 1.2.2.
+``.ci/run`` on a fresh clone of 46d9ba8, beside the release run of this
+build, failed its flow-check step::
 
-Not run
--------
+   FAIL  ulc_remote:constrained:clock/func  check_setup -no_clock -multiple_clock: Warning: There are 32 unclocked register/latch pins.; spare_00_sdfrbpq_1_15/CLK; ...
+   FAIL  ulc_remote:routing:overflow  1 congested gcells in the global route that detailed routing starts from
+   FAIL  huambo_ulc:constrained:clock/func  check_setup -no_clock -multiple_clock: Warning: There are 24 unclocked register/latch pins.; spare_00_sdfrbpq_1_15/CLK; ...
 
-``make ratio-hold`` was not run on release 1.3. The trials of run record
-R42 were not signed off whole after their last changes, only R43 was.
+The function, model, units and flow steps had passed. The release run of
+this build was stopped when the fault was found, after the partition's run
+had passed (``SIGNOFF PASS ulc_remote: 30 passed``).
+
+The first fault is the project's own flow check, which counted the spare
+flip-flops as unclocked registers; it now counts them apart, as the clock
+report does. The second is real: the partition's route reported
+``1 congested gcells after the first global route, 1 before detailed
+routing`` at (2,470, 353 um), in the 40 um channel east of the peaks memory,
+where the clock roots run down from the clock ports on Metal4 (usage 17 of
+16). With Metal4 at 0 the first global route was clean and the second kept
+one gcell at (2,448, 360 um). With Metal2 at 0.25 as well, or with Metal2 at
+0.25 alone, both routes were clean and detailed routing left no marker.
+The partition takes 0.25 on Metal2 and 0 on Metal4 (commit 515c4ea): the
+cells have no pins above Metal1, so Metal4 needs no room for pin access.
+``make signoff`` does not run the flow check, so R43 did not see the
+congested gcell.

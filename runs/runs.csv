@@ -74,5 +74,6 @@ R40,480f8ee,huambo_ulc_eco2,release PASS,+0.428,0.0,+0.108,0,0,545666,r39_releas
 R41,480f8ee,both,CI (make ci) 9 of 9 passed in 812 s (two lanes),+0.139 / +0.184,0.0,+0.085 / +0.076,0,0,n/a,r39_release_1_2_2_a628105.rst
 R42,cbd165c,ulc_remote,trial sign-off PASS on the new outline with spare cells (before the ratio threshold of 0.20 ns),+0.156,0.0,+0.049,0,0,695660,r42_release_1_3_layout.rst
 R42,cbd165c,huambo_ulc,trial sign-off: 30 passed; record failed on the new die (column margin trials +0.00 to +0.10),+0.396,0.0,+0.057,0,0,542420,r42_release_1_3_layout.rst
-R43,ca91ed7,ulc_remote,sign-off PASS (clean build of release 1.3; 229 rows; 32 spare clusters),+0.156,0.0,+0.050,0,0,697620,r43_release_1_3_ca91ed7.rst
+R43,ca91ed7,ulc_remote,sign-off PASS (first clean build of release 1.3; 1 congested gcell before detailed routing),+0.156,0.0,+0.050,1,0,697620,r43_release_1_3_ca91ed7.rst
 R43,ca91ed7,huambo_ulc,sign-off PASS (clean build; flat +0.118 / +0.030 sign-off set and +0.054 / +0.052 hand-off set; column margin +0.08),+0.478,0.0,+0.075,0,0,546397,r43_release_1_3_ca91ed7.rst
+R44,46d9ba8,both,CI (make ci) failed at check-flow (spare flip-flops counted unclocked; 1 congested gcell in the partition) after 4 steps passed,+0.127 / +0.346,0.0,+0.074 / +0.096,1 / 0,0,n/a,r43_release_1_3_ca91ed7.rst
