@@ -7,7 +7,7 @@ on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
 every object by query. Every figure below names the run that gave it, and
-most come from the clean build R43 of release 1.3 (commit ca91ed7). Timing
+most come from the clean build R45 of release 1.3 (commit 515c4ea). Timing
 is at the slow
 corner with 5% on-chip variation unless stated.
 
@@ -40,7 +40,7 @@ stops. Spare cells and any later growth widen the partition and narrow the
 column, never the die.
 
 The table gives the outline of release 1.3, derived from the synthesized
-netlist of its RTL, with the utilization measured in the clean build R43.
+netlist of its RTL, with the utilization measured in the clean build R45.
 
 ====================================== ==================================
 Quantity                               Value
@@ -71,7 +71,7 @@ their pin edges turned to the logic between them. Each row holds one
 antenna's bin memory at the west end, where the bins arrive, and the two
 delay-line memories of the pipeline east of it. The peak memory stands at
 the east end of the middle band, next to the report and summary ports. The
-positions are those of the floorplan of R43. The rows hold the same three
+positions are those of the floorplan of R45. The rows hold the same three
 macros in the same order and orientation as in release 1.2, and the
 narrower partition still leaves 351 um of logic east of them.
 
@@ -88,7 +88,7 @@ Instance    Macro            Row    Orientation Position
 =========== ================ ====== =========== ===========================
 
 The channels between neighbours in a row are 20 um (20.11 and 20.05 um as
-placed in R43), within the 40 um limit. The peak memory spans y = 234.36 to
+placed in R45), within the 40 um limit. The peak memory spans y = 234.36 to
 371.33 um. Rows are cut 10 um to each side of a memory and 7.56 um above and
 below it, so that no cell sits against a memory's pins.
 
@@ -152,7 +152,7 @@ column need (run record R21).
 
 The die is the outline of release 1.3 (``huambo_ulc.DIE_SIZE`` in
 ``flow/flow.mk``). The other figures of the table are those of the top's
-floorplan and floorplan check in R43.
+floorplan and floorplan check in R45.
 
 =============================== ======================================
 Quantity                        Value
@@ -167,7 +167,7 @@ Channels between partitions     22.68 um, and 22.68 um at the column's
 Channel east of the partitions  40 um (x = 2,509.92 to 2,549.92 um)
 Top's column                    466.88 um wide, full core height
 Partition orientation           R0 (all four)
-Starting utilization            83.96% (partitions counted whole)
+Starting utilization            83.97% (partitions counted whole)
 =============================== ======================================
 
 ``u_remote0`` stands at the north end, nearest the report and APB pins on
@@ -213,8 +213,8 @@ in the channel congested.
 
 In release 1.3 the place stage holds the combiner's logic to a block while
 the placer spreads the cells. The block holds the combiner's registers and
-their fan-in back to other registers and the partitions' pins, 14,673 cells
-of 181,676 um² in R43. It stands at the mean height of the partitions' bin
+their fan-in back to other registers and the partitions' pins, 14,720 cells
+of 183,042 um² in R45. It stands at the mean height of the partitions' bin
 pins (``cmb_bin0`` and ``cmb_bin1``), between those of ``u_remote1`` and
 ``u_remote2``, and spans the column from a lane of 40 um beside the channel
 to 60 um short of the east core edge, where the clock sources and ``egress``
@@ -245,16 +245,24 @@ Block against the channel at 50% (407 x      +0.00    channel, at +0.02
 893 um)
 The lane kept free at 45% (367 x 1,100 um)   +0.10    inside the block, at
                                                       +0.12
+The same, build of record R45 (367 x 1,109   +0.08    one gcell inside the
+um)                                                   block at +0.10; none
+                                                      at +0.12 and +0.16,
+                                                      179 at +0.22
 ============================================ ======== =======================
 
 The lane gives the nets between partitions (configuration roots, scan links
 and test controls, 150 to 270 a band) upright tracks beside the channel, and
 the lower density lets the block's own upright wires stay inside it. At 45%
 the block is 1,100 um tall, three times its width, which is as near to
-square as the column allows with room for its wires. The widest band of R43
-lies at its south edge (y = 1,241 to 1,271 um, 1,301 nets), since the
-products are summed across the block and about 1,150 of them are the
-combiner's own. The top starts detailed routing with no congested gcell.
+square as the column allows with room for its wires. The widest band of R45
+lies in its middle (y = 1,811 to 1,841 um, 1,006 nets), since the products
+are summed across the block. The router's result is not monotonic in the
+reserve: on R45 a single gcell inside the block congests at +0.10, none at
++0.12 and +0.16, and the column fills only at +0.22. The margin as the
+script defines it, the last clean step before the first congested one, is
++0.08, short of the +0.10 aimed at, and stands in ``signoff/pending``. The
+top starts detailed routing with no congested gcell.
 
 Power grid
 ----------
@@ -269,14 +277,14 @@ Level     Grid                                         Worst static drop
 partition TopMetal1 straps of 2.2 um at a 25.2 um      0.41 mV (0.038%) VDD,
           pitch, which are the supply pins, joined to  0.52 mV (0.048%) VSS,
           the rails by via stacks of five cuts on      workload activity,
-          each of Via1 to Via4 and two on TopVia1.     slow corner (R43)
+          each of Via1 to Via4 and two on TopVia1.     slow corner (R45)
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     2.51 mV (0.232%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   3.42 mV (0.317%) VSS,
+top       TopMetal1 straps of 2.2 um and TopMetal2     1.65 mV (0.153%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   2.45 mV (0.227%) VSS,
           TopMetal2 carries the supply over the whole  workload activity,
-          die and joins the partitions' TopMetal1      slow corner (R43)
+          die and joins the partitions' TopMetal1      slow corner (R45)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
@@ -286,7 +294,7 @@ top       TopMetal1 straps of 2.2 um and TopMetal2     2.51 mV (0.232%) VDD,
 Both levels keep the layers, widths and pitches of release 1.2, and the
 straps are placed again from the core's origin on the new outlines. The
 partition's figure is that of ``make ir`` on the finished partition of the
-clean build R43 (commit ca91ed7), and the R33 figures of release 1.2 below
+clean build R45 (commit 515c4ea), and the R33 figures of release 1.2 below
 are kept where this manual compares with them. ``make activity`` runs
 the testbench's ``workload`` run with the routed netlist of the partition as
 ``u_remote0`` (the other three partitions keep their RTL) and writes the
@@ -303,17 +311,19 @@ points lay at the clock port's buffers, 0.76 mV on VDD and 0.49 mV on VSS.
 The check fails when less than 95% of the pins are annotated or either rail
 exceeds 1.5%.
 
-The top's figure is that of ``make ir-top`` on R43. ``make activity-top``
+The top's figure is that of ``make ir-top`` on R45. ``make activity-top``
 runs the same workload with the routed top netlist and the four partitions
-as RTL, and the analysis reads its activity (all 118,255 pins) into the
+as RTL, and the analysis reads its activity (all 116,341 pins) into the
 finished top, with the kit's resistances and the sources on the TopMetal2
 straps. The partition's timing views carry no power, so each partition
 instance draws the 44.1 mW of ``make ir``, spread over its supply pins, and
-the block draws 183.0 mW in all. Both worst points lie at the ``clk_core``
-trunk buffers by the east edge at mid-height (2,999 and 3,011 um, about
-1,820 um), where the clock enters; in R33 they were 1.90 mV on VDD and
-2.66 mV on VSS at the same buffers and at the first buffer of the
-``clk_core`` tree. Sign-off's figures for both levels,
+the block draws 183.0 mW in all. Both worst points lie at the first buffer
+of the ``clk_core`` tree (``clkbuf_0_clk_core``, at 2,556 and 1,729 um, at
+the column's west edge beside the lane); in R33 they were 1.90 mV on VDD and
+2.66 mV on VSS at the ``clk_core`` root buffers and at the same first
+buffer. On the first clean build of release 1.3 (R43) they lay at the
+trunk buffers by the east edge, 2.51 and 3.42 mV, so the figure follows
+where a few strong clock buffers stand. Sign-off's figures for both levels,
 with the workload's activity at the typical corner, are in the integration
 notes.
 
@@ -439,7 +449,7 @@ the rest of its logic. The top has 24, six of them among the occasion
 tracker's registers, which form the weights, and 18 spread over its column.
 
 The table gives what ``make spare-list`` found on the routed databases of the
-clean build R43. Distances run from the centre of a cell to the middle of
+clean build R45. Distances run from the centre of a cell to the middle of
 its nearest cluster, over every eighth standard cell, and the top's are
 taken over its column, since its port buffers stand west of the partitions.
 
@@ -450,8 +460,8 @@ Clusters (among named registers, spread)            32 (6, 26)   24 (6, 18)
 Spare cells (gates, flip-flops, ties)               672 (480,    504 (360,
                                                     32, 160)     24, 120)
 Spare cell area                                     7,316 um²    5,487 um²
-Gates within 100 um of the named registers          116          191
-Farthest cell from its nearest cluster              282.2 um     413.1 um
+Gates within 100 um of the named registers          116          217
+Farthest cell from its nearest cluster              283.4 um     411.0 um
 =================================================== ============ ============
 
 The spare cells count into the partition's area at 62% (specification,
@@ -532,12 +542,14 @@ parasitics is a clk_half to clk_core path of ``u_remote1``
 delay cell, so the 0.15 ns margin covered the top's branches with little to
 spare. On the outline of release 1.3 a clk_core to clk_half path of
 ``u_remote3`` kept +0.023 ns with that margin (run record R42). With
-0.20 ns the finish stage of R43 placed 164 delay cells, and flat hold is
-+0.030 ns with sign-off's parasitics and +0.052 ns with the hand-off's. The
-worst path is no longer a ratio path but the write data of the peak memory
-of ``u_remote2`` (``u_peak_store.peak_write_data[20]`` into
-``u_peaks.u_macro``), whose library hold of 0.37 ns the partition's hold
-repair left with +0.050 ns on its own timing.
+0.20 ns the finish stage of R45 placed 159 delay cells, and flat hold is
++0.045 ns with sign-off's parasitics and +0.060 ns with the hand-off's. The
+worst path under sign-off's parasitics is again a clk_core to clk_half path
+of ``u_remote3`` (``u_bin_writer.cfg_roots_q[4]`` into
+``u_bin_writer.done_roots[4]``), whose capture clock arrives 0.257 ns after
+its launch clock when both levels are timed together, and which the
+partition's own timing put above 0.20 ns. The next is the write data of the
+peak memory of ``u_remote1`` (+0.059 ns), whose library hold is 0.37 ns.
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,29 +560,29 @@ session for each corner, and lists the arrival at every register clock pin
 and at all 56 memory clock pins. Arrivals are late arrivals from the clock
 pin, with the late derate. The 152 spare flip-flops, whose clocks are tied
 until a fix uses them, are counted apart and are no sinks. The figures are
-those of R43.
+those of R45.
 
 ============ ======== ======== =================== ===================
 Clock        Register Memory   Slow: earliest to   Fast: earliest to
              pins     pins     latest (spread)     latest (spread)
 ============ ======== ======== =================== ===================
-clk_core     13,728   44       2.860 to 3.432      1.210 to 1.436
-                               (0.572)             (0.227)
-clk_half     6,720    8        3.188 to 3.433      1.339 to 1.434
-                               (0.244)             (0.094)
-clk_quarter  3,553    4        3.158 to 3.434      1.309 to 1.433
-                               (0.276)             (0.124)
-pclk         278      0        1.028 to 1.049      0.432 to 0.450
-                               (0.022)             (0.018)
+clk_core     13,728   44       2.862 to 3.454      1.211 to 1.444
+                               (0.592)             (0.233)
+clk_half     6,720    8        3.196 to 3.477      1.326 to 1.451
+                               (0.280)             (0.125)
+clk_quarter  3,553    4        3.184 to 3.476      1.329 to 1.445
+                               (0.292)             (0.116)
+pclk         278      0        1.059 to 1.078      0.446 to 0.462
+                               (0.019)             (0.016)
 ============ ======== ======== =================== ===================
 
-The three datapath clocks together span 2.860 to 3.434 ns at the slow
+The three datapath clocks together span 2.862 to 3.477 ns at the slow
 corner. Over the register pairs that timed ratio paths join, the report
-finds at most 0.172 ns at the slow corner. The latest sink is 3.434 ns from
+finds at most 0.209 ns at the slow corner. The latest sink is 3.477 ns from
 its pin, against 5.1 ns allowed. The ``clk_core`` spread includes the bin
 read clocks, which lead by design, and grew from 0.487 ns in R39, since the
 partitions' registers of ``u_remote1`` and ``u_remote2`` are clocked about
-0.13 ns after those of ``u_remote0`` and ``u_remote3``. The two divider
+0.15 ns after those of ``u_remote0`` and ``u_remote3``. The two divider
 flip-flops are not sinks of any tree.
 
 Timed flat, the top's outputs and the partitions' west inputs are held
@@ -581,9 +593,9 @@ fix the flat timing of run R06 found the east outputs 0.044 ns short of hold
 at the fast corner and the west inputs of ``u_remote2`` 0.020 ns short, with
 each level's own timing met. Each output on a divided clock and each west
 input of a partition therefore gets a delay cell (``sg13g2_dlygate4sd2_1``)
-beside its pin, on top of the margin of the hold repair. In R43 flat timing
-with sign-off's parasitics gives +0.030 ns of hold at the fast corner, on
-the peak memory's path named above, and +0.208 ns at the slow one.
+beside its pin, on top of the margin of the hold repair. In R45 flat timing
+with sign-off's parasitics gives +0.045 ns of hold at the fast corner, on
+the ratio path named above, and +0.213 ns at the slow one.
 
 Scan
 ----
@@ -593,7 +605,7 @@ after a first global placement, and the design is then placed again around
 the new nets. The divider flip-flops, every synchronizer and the spare
 flip-flops, which are placed after stitching, stay off the chains. Chains
 keep to one clock, so no lockup latch is needed. The table gives the chains
-as the place stage of R43 stitched them, the same as in release 1.2.
+as the place stage of R45 stitched them, the same as in release 1.2.
 
 ========= ======= =========== ========================= =================
 Level     Chains  Clock       Flip-flops on chains      Longest chain
@@ -609,14 +621,14 @@ At the top, chain i of the first 16 enters ``u_remote0``, runs through the
 four partitions in order and ends in the top's own flip-flops of its clock.
 Chain 15 carries 1,900 of the top's ``clk_quarter`` flip-flops behind the
 partitions' own, which makes it the longest chain of the block at 3,552
-flip-flops. The scan shift simulation of R43 shifted a pattern through
+flip-flops. The scan shift simulation of R45 shifted a pattern through
 every chain of both levels.
 
 What was checked
 ----------------
 
-In the clean build R43 (``make signoff`` from a fresh clone of commit
-ca91ed7), the floorplan check (``make check-floorplan-ulc_remote`` and
+In the clean build R45 (``make signoff`` from a fresh clone of commit
+515c4ea), the floorplan check (``make check-floorplan-ulc_remote`` and
 ``check-floorplan-huambo_ulc``) passed at both levels: outline, row count,
 starting utilization, memory rows, orientations and channels, partition
 column and channels, the 1.2 ratio, pin sides and positions against the pin
@@ -630,5 +642,5 @@ flat timing under both sets of parasitics, the scan shift of both levels,
 the four-state reset simulation and the divider phase bench passed too.
 ``make column-bands`` and ``make column-margin`` ran on the same build.
 ``make ir`` and ``make ir-top`` ran on a build of the same commit whose
-layout inputs and finished DEF files are byte for byte those of R43.
+layout inputs and finished DEF files are byte for byte those of R45.
 ``make ratio-hold`` was not run on release 1.3.

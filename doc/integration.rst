@@ -122,9 +122,9 @@ Hand-off views
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
 checksum of every view. The figures of release 1.3 in these notes are those
-of run R43 (commit ca91ed7, built with ``make signoff`` from a fresh clone),
+of run R45 (commit 515c4ea, built with ``make signoff`` from a fresh clone),
 and older figures name their run (R33 is the clean build of release 1.2). In
-R43 sign-off gave SIGNOFF PASS for the partition, with 29 checks passed, and
+R45 sign-off gave SIGNOFF PASS for the partition, with 29 checks passed, and
 for the top, with 30 checks passed, and every check of the project's own
 passed, flat timing through both levels among them. The hand-off also holds
 the spare cell lists of both levels (``huambo_ulc_spares.csv`` and
@@ -166,13 +166,13 @@ maximum or minimum extraction totals to its nominal totals on the same layout,
 so they are estimates of the corner RC. The scale is written into the header
 units (``*C_UNIT`` and ``*R_UNIT``) and every value is left as extracted. A
 reader must therefore honour the units. The partition's file is read once for each of
-the four instances. The table gives the scales of R43.
+the four instances. The table gives the scales of R45.
 
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1140            1.1163            0.8848            0.8837
-partition             1.1153            1.0982            0.8848            0.9018
+top                   1.1140            1.1165            0.8848            0.8835
+partition             1.1153            1.0981            0.8850            0.9019
 ===================== ================= ================= ================= =================
 
 Each timing view is written in a session of its own, flat from both routed
@@ -190,11 +190,11 @@ set and the fast view from the file scaled to its minimum set. These are the
 files that the hand-off copies (``ulc_remote_slow.spef`` and
 ``ulc_remote_fast.spef``), so the partition's slow and fast views are
 estimates in the same way as the hand-off's, and the timing figures of the
-top's layout rest on them. In R43 the partition's own slow view gives a
-minimum period of clk_core of 7.638 ns. These views are not handed off.
+top's layout rest on them. In R45 the partition's own slow view gives a
+minimum period of clk_core of 7.593 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. In R43 the block drew 244.5 mW at the
+and their area is not the outline. In R45 the block drew 244.7 mW at the
 typical corner with the testbench's workload activity, of which each
 partition drew 58.5 mW (sign-off's power check).
 
@@ -284,22 +284,23 @@ The specification's limit of 3% static drop per rail is shared as 1.5% in a
 partition and 1.5% in the top, since the drops of the two levels add. Sign-off
 used the testbench's workload activity at the typical corner. The block's
 figure adds the drops of the two levels rail by rail. The measured figures
-are sign-off's in R43.
+are sign-off's in R45.
 
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
-partition, fed at its TopMetal1 pins 1.5%     0.041% (VSS), 0.033% (VDD)
-top, with the partitions' current    1.5%     0.243% (VSS), 0.198% (VDD)
-block                                3%       0.284% (VSS), 0.231% (VDD)
+partition, fed at its TopMetal1 pins 1.5%     0.040% (VSS), 0.033% (VDD)
+top, with the partitions' current    1.5%     0.177% (VSS), 0.133% (VDD)
+block                                3%       0.217% (VSS), 0.166% (VDD)
 ==================================== ======== ===========================
 
-The top's worst points in R43 lie at the ``clk_core`` trunk buffers
-(``sg13g2_buf_16``) by the east edge, beside the ``clk_core`` pin
-(x = 3,011 um, y = 1,818 to 1,822 um), 2.91 mV on VSS and 2.37 mV on VDD,
-where R33 (release 1.2) had 1.52 and 1.31 mV at the same buffers. As the
-rest of this section shows for R29 and R33, the top's figure follows where
-the few strong clock buffers by the east edge stand, and can move by a
+The top's worst points in R45 lie at the first buffer of the ``clk_core``
+tree (``clkbuf_0_clk_core``, x = 2,556 um, y = 1,728 to 1,731 um, at the
+column's west edge), 2.12 mV on VSS and 1.59 mV on VDD. In the first clean
+build of release 1.3 (R43) they lay at the ``clk_core`` trunk buffers by the
+east edge (2.91 and 2.37 mV), and R33 (release 1.2) had 1.52 and 1.31 mV at
+those buffers. As the rest of this section shows for R29 and R33, the top's
+figure follows where a few strong clock buffers stand, and can move by a
 factor of two between builds with the same grid. In R29 sign-off gave the top 0.267%
 on VSS (3.21 mV) and 0.236% on VDD (2.83 mV) at the same place. The
 difference comes from where the tree's buffers were placed, and not from
@@ -345,21 +346,17 @@ input (section Power grid).
 ``make ir-top`` gives the flow's figure for the top. ``make activity-top``
 runs the same workload with the routed top netlist as the testbench's
 ``dut`` and the four partitions as RTL, in about eight minutes, and
-annotates all 118,499 pins of the top. The analysis then reads that
+annotates all 116,341 pins of the top in R45. The analysis then reads that
 activity into the finished top at the slow corner, with the kit's
 resistances and the sources on the TopMetal2 straps. Each partition draws
 the 44.1 mW of the partition's own analysis (``make ir``), which the solver
 spreads over the partition's supply pins, as sign-off does with the
-partition's 58.5 mW. On R43 this gives 2.51 mV (0.232%) on VDD and 3.42 mV
-(0.317%) on VSS at the ``clk_core`` trunk buffers, with 183.0 mW in all. On
-R33 it gave 1.90 mV (0.176%) and 2.66 mV (0.246%). The
-worst VDD point is at the ``clk_core`` root buffers by the east edge, as in
-sign-off. The worst VSS point is on the rail of the first buffer of the
-``clk_core`` tree (``clkbuf_0_clk_core``, 53 uW, at x = 2,622 um and
-y = 1,425 um) at the column's west end, whose rails reach the cells from
-the first VSS strap over the rows (x = 2,669.68 um) alone. Sign-off puts its
-second point there (1.49 mV). The partitions' current raises the drop at
-their own pins by 0.06 mV and moves neither worst point.
+partition's 58.5 mW. On R45 this gives 1.65 mV (0.153%) on VDD and 2.45 mV
+(0.227%) on VSS at the first buffer of the ``clk_core`` tree
+(``clkbuf_0_clk_core``, x = 2,556 um, y = 1,729 um, at the column's west
+edge), with 183.0 mW in all. On R33 it gave 1.90 mV (0.176%) and 2.66 mV
+(0.246%), at the ``clk_core`` root buffers by the east edge and at the same
+first buffer, then at the column's west end.
 
 The flow's figures run higher than sign-off's because the place-and-route
 tool's solver models the grid more coarsely (31,523 resistors on the top's
@@ -417,30 +414,31 @@ clock gates in each partition's bin writer and occasion summary, whose clock
 pins stand above their registers in the tree (up to 1.024 ns and 0.827 ns
 early at the slow corner). These enable paths are timed as usual.
 
-Both slow views meet the 7.692 ns period in R43. The top's slow view, timed
+Both slow views meet the 7.692 ns period in R45. The top's slow view, timed
 with the hand-off's slow parasitics (the typical extraction with its
 capacitance and resistance scaled by the kit's maximum set), gives a minimum
-period of clk_core of 7.617 ns, and the partition's own slow view, which
-the top's layout read, 7.638 ns (7.614 and 7.557 ns in R33). Flat timing
-through both levels (``make flat-timing``) gives these slacks in R43:
+period of clk_core of 7.634 ns, and the partition's own slow view, which
+the top's layout read, 7.593 ns (7.614 and 7.557 ns in R33). Flat timing
+through both levels (``make flat-timing``) gives these slacks in R45:
 
 ================================ ============== =============
 Parasitics of both levels        Setup, slow    Hold, fast
 ================================ ============== =============
-hand-off's (C and R scaled)      +0.054         +0.052
-sign-off's own (C alone scaled)  +0.118         +0.030
+hand-off's (C and R scaled)      +0.058         +0.060
+sign-off's own (C alone scaled)  +0.085         +0.045
 ================================ ============== =============
 
-Sign-off scales the capacitance alone (0.88 and 1.12). Under its
-parasitics the worst flat setup path runs from the south bin memory of
-``u_remote2`` into its read register (``u_bins1.read_data_q[0]``), and the
-worst flat hold path under both sets is the write data of the peak memory
-of ``u_remote2`` (``u_peak_store.peak_write_data[20]`` into
-``u_peaks.u_macro``). Both sets of parasitics are estimates from one typical
+Sign-off scales the capacitance alone (0.88 and 1.12). Under both sets the
+worst flat setup path lies in the combiner (``u_combiner.bin_real`` into
+``u_combiner.total_imag``). The worst flat hold path under sign-off's
+parasitics is the clk_core to clk_half path of ``u_remote3`` from
+``u_bin_writer.cfg_roots_q[4]`` into ``u_bin_writer.done_roots[4]``, and
+under the hand-off's a clk_core path of ``u_remote0`` from
+``u_peak_store.summary_chan0[15]`` into ``u_occ_summary.occ_chan0[15]``. Both sets of parasitics are estimates from one typical
 extraction, and the two figures bracket what a chip's own extraction may
-find. Sign-off's timing of each level found 0.156 ns of setup slack in the
-partition and 0.478 ns in the top at the slow corner, and 0.050 ns and
-0.075 ns of hold at the fast corner.
+find. Sign-off's timing of each level found 0.161 ns of setup slack in the
+partition and 0.358 ns in the top at the slow corner, and 0.078 ns and
+0.086 ns of hold at the fast corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that

@@ -6,7 +6,7 @@ again from synthesis on a new outline with a wider column and spare cells.
 This record covers the commits from 9925044 to b3017f9: the merge of both
 patches into the sources, the outline and pin files, the spare cells, the
 combiner block and the fixes that the trial layouts and sign-off runs called
-for. The clean build of record is R43.
+for. The first clean build is R43, and the clean build of record is R45.
 
 Sources
 -------
@@ -91,7 +91,7 @@ with ``structure``, ``electrical``, ``equiv``, ``rtl``, ``gatesim`` and
 scan flip-flops that stand on no chain. The top's run on the same layout
 passed 30 checks and failed only ``record``, on the new die and core area
 and the wire length, which the recorded figures of release 1.2 do not hold
-(R43 records them). That run's DRC overlapped a later layout of the top and
+(R45 records them). That run's DRC overlapped a later layout of the top and
 is not counted.
 
 The flow-check cases of the metal-only ECO round passed: ``spare`` put the
@@ -147,7 +147,7 @@ column's first 15 um. The lane gives them upright tracks beside the
 channel, and a lower density keeps the block's own upright wires inside it.
 Below 45% the block's south edge, where the bins of ``u_remote2`` and
 ``u_remote3`` enter it, congests first, so 45% stays. The figure moves by
-one step of 0.02 between two syntheses of the top, and R43 gives that of
+one step of 0.02 between two syntheses of the top, and R45 gives that of
 record.
 
 Flat hold
@@ -161,11 +161,11 @@ to clk_half path of ``u_remote3`` (``u_bin_writer.cfg_seq_q`` into
 path above the 0.15 ns at which its finish stage adds a delay cell. The
 threshold is now 0.20 ns (commit b3017f9), which gave 164 delay cells
 against 29, and flat hold on the flow's parasitics rose from +0.025 to
-+0.052 ns. R43 gives the figures under sign-off's parasitics.
++0.052 ns. R45 gives the figures under sign-off's parasitics.
 
 Not run here
 ------------
 
 The trials were not signed off whole after the last two changes, the
 hand-off views were not written and ``make ir`` and ``make ir-top`` did not
-run. R43 runs them on the clean build.
+run. R45 runs them on the clean build of record.

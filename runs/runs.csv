@@ -77,3 +77,6 @@ R42,cbd165c,huambo_ulc,trial sign-off: 30 passed; record failed on the new die (
 R43,ca91ed7,ulc_remote,sign-off PASS (first clean build of release 1.3; 1 congested gcell before detailed routing),+0.156,0.0,+0.050,1,0,697620,r43_release_1_3_ca91ed7.rst
 R43,ca91ed7,huambo_ulc,sign-off PASS (clean build; flat +0.118 / +0.030 sign-off set and +0.054 / +0.052 hand-off set; column margin +0.08),+0.478,0.0,+0.075,0,0,546397,r43_release_1_3_ca91ed7.rst
 R44,46d9ba8,both,CI (make ci) failed at check-flow (spare flip-flops counted unclocked; 1 congested gcell in the partition) after 4 steps passed,+0.127 / +0.346,0.0,+0.074 / +0.096,1 / 0,0,n/a,r43_release_1_3_ca91ed7.rst
+R45,515c4ea,ulc_remote,sign-off PASS (clean build of record of release 1.3; 229 rows; 32 spare clusters),+0.161,0.0,+0.078,0,0,697388,r45_release_1_3_515c4ea.rst
+R45,515c4ea,huambo_ulc,sign-off PASS (clean build; flat +0.085 / +0.045 sign-off set and +0.058 / +0.060 hand-off set; column margin +0.08),+0.358,0.0,+0.086,0,0,541502,r45_release_1_3_515c4ea.rst
+R47,7974241,both,CI (make ci) 8 of 8 passed in 884 s (two lanes),+0.123 / +0.201,0.0,+0.074 / +0.090,0,0,n/a,r45_release_1_3_515c4ea.rst
