@@ -1,6 +1,63 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.3
+-----------
+
+Release 1.3 is tagged ``v1.3``. It has the function of release 1.2.2, with
+both late fixes merged into the sources, and is laid out again from
+synthesis at both levels on a new outline, with a column of 466.88 um for
+the top's logic and spare cells in both levels. Run R45 built it with
+``make signoff`` from a fresh clone of commit 515c4ea and signed off both
+levels: SIGNOFF PASS for the partition (29 checks) and the top (30 checks),
+with every own script passing. Run R46 ran them again with the release
+bars: @R46@, with the lock compared and the record checked in each run. CI
+passed 8 of 8 steps in 14.7 minutes (run R47). A first clean build (R43)
+passed sign-off too but started the partition's detailed routing with one
+congested gcell, which CI's flow check found (R44).
+
+Changes
+~~~~~~~
+
+* The patches of releases 1.2.1 and 1.2.2 are merged into the RTL, the
+  model, the generator, the case files and the design descriptions. The
+  RTL equals the patched sources of ``v1.2.2`` file for file, and every
+  case gives the result that it gives on 1.2.2. Mutants and coverage keep
+  their verdicts at both levels.
+* The partition has 229 rows (2,489.76 x 873.18 um) and the top's die is
+  3,026.88 x 3,632.16 um (10,994,112 um²), that of release 1.0 again, which
+  spends the area that release 1.1 recovered on the column and the spares.
+  ``make outline`` derives both outlines and fails on a die over its goal.
+* Every pin keeps its layer, edge and order and moves onto the new outline
+  (``make pin-outline``). Every view changes, and the chip must take all of
+  them anew (integration notes, section Release 1.3).
+* The combiner is placed as one block between the bin pins of the middle
+  partitions, beside a lane of 40 um kept free for the nets between
+  partitions, and the column's routing margin is +0.08 (+0.00 in release
+  1.2.2), short of the +0.10 aimed at.
+* Both levels hold spare cells: 32 clusters in a partition and 24 in the
+  top, six of them near the peak search and six near the occasion tracker.
+  The hand-off lists them, and a fix can be taken on them in metal alone
+  (``ECO_METAL_ONLY=1``, Huambo-ULC ECO manual).
+* The partition's finish stage puts a delay cell on ratio paths under
+  0.20 ns of hold (0.15 ns before), the memories' read clocks may join the
+  tree on its earliest nets, and the partition's global route reserves
+  0.25 of Metal2 and none of Metal4 (0.3 and 0.05 before).
+* ``make signoff`` builds release 1.3 alone. The configurations, patches and
+  checks of releases 1.2.1 and 1.2.2 left the main line, and their tags keep
+  them. The ECO stages stay, with no release defined.
+
+Open items
+~~~~~~~~~~
+
+The column's routing margin of +0.08 misses the +0.10 aimed at and stands
+in ``signoff/pending``. The combiner block is three times as tall as it is
+wide, since the column is too narrow for a square block at a density that
+leaves room for its wires. Flat hold under sign-off's parasitics is
++0.045 ns, short of the aim of +0.05 ns (see the README). The open items of release 1.2.2 that
+concern the layout ECOs went with them, and the others stand. The README
+lists every open item.
+
 Release 1.2.2
 -------------
 

@@ -702,8 +702,9 @@ It is one of the twelve sign-off runs since run record R33.
 Commit 533f7bf writes the registers of
 the gated groups as variables of their own generate blocks, which sign-off's
 rtl check could not read otherwise (run record R25), and leaves the logic
-and the synthesized cells as they were. Both outlines are derived from the
-netlists of d1ca8e8 (see Floorplan). A later change of the RTL names,
+and the synthesized cells as they were. The outlines of release 1.1 were
+derived from the netlists of d1ca8e8, and those of release 1.3 from the
+netlist of its own RTL (see Floorplan). A later change of the RTL names,
 in its commit, the report, review finding or failing test that calls for it.
 
 The RTL of release 1.0 was frozen at commit 88aed35, after the first full
