@@ -11,7 +11,7 @@ the top's logic and spare cells in both levels. Run R45 built it with
 ``make signoff`` from a fresh clone of commit 515c4ea and signed off both
 levels: SIGNOFF PASS for the partition (29 checks) and the top (30 checks),
 with every own script passing. Run R46 ran them again with the release
-bars: @R46@, with the lock compared and the record checked in each run. CI
+bars: SIGNOFF PASS at both levels, with the lock compared and the record checked in each run. CI
 passed 8 of 8 steps in 14.7 minutes (run R47). A first clean build (R43)
 passed sign-off too but started the partition's detailed routing with one
 congested gcell, which CI's flow check found (R44).

@@ -29,8 +29,15 @@ margin is +0.08: one gcell inside the combiner block congests at +0.10, none
 at +0.12 and +0.16, two at +0.18 and +0.20 and 179 at +0.22. It stays in
 ``signoff/pending`` with the attempts of run record R42.
 
-The release runs R46 ran on this build, and CI passed on commit 7974241 in
-14.7 minutes beside it (R47, ``runs/excerpts/r47_ci.txt``).
+``make release SIGNOFF_JOBS=12`` on this build, from the clone updated to
+commit 6796d8c with the recorded figures (R46, ``runs/excerpts/r46_release.txt``)::
+
+   SIGNOFF PASS ulc_remote: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS huambo_ulc: 31 passed; not applicable: frozen, rebuilt, faults
+
+with the lock compared and the record checked in each run. CI passed on
+commit 7974241 in 14.7 minutes beside the sign-off runs (R47,
+``runs/excerpts/r47_ci.txt``).
 
 Figures
 -------

@@ -80,3 +80,5 @@ R44,46d9ba8,both,CI (make ci) failed at check-flow (spare flip-flops counted unc
 R45,515c4ea,ulc_remote,sign-off PASS (clean build of record of release 1.3; 229 rows; 32 spare clusters),+0.161,0.0,+0.078,0,0,697388,r45_release_1_3_515c4ea.rst
 R45,515c4ea,huambo_ulc,sign-off PASS (clean build; flat +0.085 / +0.045 sign-off set and +0.058 / +0.060 hand-off set; column margin +0.08),+0.358,0.0,+0.086,0,0,541502,r45_release_1_3_515c4ea.rst
 R47,7974241,both,CI (make ci) 8 of 8 passed in 884 s (two lanes),+0.123 / +0.201,0.0,+0.074 / +0.090,0,0,n/a,r45_release_1_3_515c4ea.rst
+R46,6796d8c,ulc_remote,release PASS (build of R45),+0.161,0.0,+0.078,0,0,697388,r45_release_1_3_515c4ea.rst
+R46,6796d8c,huambo_ulc,release PASS (build of R45),+0.358,0.0,+0.086,0,0,541502,r45_release_1_3_515c4ea.rst
