@@ -21,9 +21,10 @@ chain of both levels, the four-state reset simulation, the floorplan checks
 with the pin files, flat timing under both sets of parasitics and the phase
 bench. ``runs/excerpts/r43_signoff.txt`` holds the top's check lines, the
 figures of both levels and the own checks' lines. The partition's check lines
-of R43 were overwritten by its release run on the same build (R44), whose
-lines the excerpt of R44 gives. ``runs/signoff.csv`` holds the figures that
-R43 recorded for both levels.
+of R43 were overwritten by a release run on the same build, which was
+stopped when CI found the fault below; the excerpt gives its verdict and
+figures. The figures that R43 recorded in ``runs/signoff.csv`` were
+replaced by those of R45.
 
 A first clean build of commit b3017f9 stopped at the clock report, which
 counted the 152 spare flip-flops, whose clocks are tied, as register clock
