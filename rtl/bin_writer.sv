@@ -146,6 +146,24 @@ module bin_writer (
   logic        seq_seen;
   logic        commit_pending;
   logic        commit_fresh;
+  logic        number_known;
+  logic [4:0]  count_from;
+  logic [4:0]  named_distance;
+  logic [4:0]  block_distance;
+  logic        named_reached;
+  logic        arrival;
+  logic        held_waits;
+  logic [4:0]  held_first_tag;
+  logic [63:0] held_roots;
+  logic [4:0]  held_win_len;
+  logic [15:0] held_scale;
+  logic [7:0]  held_srs_len;
+  logic [4:0]  held_distance;
+  logic        held_reached;
+  logic        held_kept;
+  logic        held_load;
+  logic        adopt_newest;
+  logic        adopt_held;
   logic [63:0] active_roots;
   logic [4:0]  active_win_len;
   logic [15:0] active_scale;
@@ -213,12 +231,45 @@ module bin_writer (
   assign new_first = bin_valid && (!blk_open || cut);
   // each change of cfg_seq is a commit that waits for the first block of its occasion
   assign opening = !port_open && cfg_valid_q;
-  assign commit_fresh = commit_pending || (cfg_valid_q && cfg_seq_q != seq_seen);
-  assign adopt = opening || (new_first && commit_fresh && in_tag[4:0] == cfg_first_tag_q);
-  assign block_roots = adopt ? cfg_roots_q : active_roots;
-  assign block_win_len = adopt ? cfg_win_len_q : active_win_len;
-  assign block_scale = adopt ? cfg_thr_scale_q : active_scale;
-  assign block_srs_len = adopt ? cfg_srs_len_q : active_srs_len;
+  assign arrival = cfg_valid_q && cfg_seq_q != seq_seen;
+  assign commit_fresh = commit_pending || arrival;
+
+  // Occasion numbers wrap at 32, so they are counted forward from the previous block. A port that
+  // sits out the named occasion then adopts at its next block instead of 32 occasions later.
+  assign count_from = number_known ? blk_tag[4:0] : cfg_first_tag_q ^ 5'h10;
+  assign named_distance = cfg_first_tag_q - count_from;
+  assign block_distance = in_tag[4:0] - count_from;
+  assign named_reached = block_distance >= named_distance;
+
+  // The held copy keeps the earliest commit that waits. A newer commit that names a later occasion
+  // leaves it waiting, because the other ports may have adopted it already.
+  assign held_distance = held_first_tag - count_from;
+  assign held_reached = block_distance >= held_distance;
+  assign held_kept = held_waits && held_distance < named_distance;
+
+  assign adopt_newest = opening || (new_first && commit_fresh && named_reached);
+  assign adopt_held = !adopt_newest && new_first && held_waits && held_reached;
+  assign adopt = adopt_newest || adopt_held;
+  assign held_load = (arrival && !held_kept) || adopt_held;
+
+  always_comb begin
+    if (adopt_newest) begin
+      block_roots = cfg_roots_q;
+      block_win_len = cfg_win_len_q;
+      block_scale = cfg_thr_scale_q;
+      block_srs_len = cfg_srs_len_q;
+    end else if (adopt_held) begin
+      block_roots = held_roots;
+      block_win_len = held_win_len;
+      block_scale = held_scale;
+      block_srs_len = held_srs_len;
+    end else begin
+      block_roots = active_roots;
+      block_win_len = active_win_len;
+      block_scale = active_scale;
+      block_srs_len = active_srs_len;
+    end
+  end
   assign new_len = in_tag[5] ? block_srs_len : PRACH_LENGTH;
   assign new_last = new_first && new_len == 8'd1;
 
@@ -256,11 +307,21 @@ module bin_writer (
       armed <= 1'b0;
       seq_seen <= 1'b0;
       commit_pending <= 1'b0;
+      number_known <= 1'b0;
+      held_waits <= 1'b0;
     end else begin
       port_open <= port_live;
       armed <= framing_on;
       seq_seen <= cfg_seq_q;
-      commit_pending <= commit_fresh && !adopt;
+      commit_pending <= commit_fresh && !adopt_newest;
+      if (new_first) begin
+        number_known <= 1'b1;
+      end
+      if (adopt_newest) begin
+        held_waits <= 1'b0;
+      end else if (held_load) begin
+        held_waits <= 1'b1;
+      end
     end
   end
 
@@ -274,10 +335,27 @@ module bin_writer (
   );
 
   always_ff @(posedge adopt_clk) begin
-    active_roots <= cfg_roots_q;
-    active_win_len <= cfg_win_len_q;
-    active_scale <= cfg_thr_scale_q;
-    active_srs_len <= cfg_srs_len_q;
+    active_roots <= block_roots;
+    active_win_len <= block_win_len;
+    active_scale <= block_scale;
+    active_srs_len <= block_srs_len;
+  end
+
+  logic held_clk;
+
+  ulc_clock_gate u_held_gate (
+    .clk         (clk_half),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_first_tag <= cfg_first_tag_q;
+    held_roots <= cfg_roots_q;
+    held_win_len <= cfg_win_len_q;
+    held_scale <= cfg_thr_scale_q;
+    held_srs_len <= cfg_srs_len_q;
   end
 
   // block framing

@@ -35,6 +35,8 @@ module cfg_cdc (
   logic        has_commit;
   logic        ack_pclk;
   logic        reload_wanted;
+  logic        loaded_seen;
+  logic        loaded_hold;
   logic        held_defaults;
   logic [63:0] held_roots;
   logic [4:0]  held_window;
@@ -85,12 +87,24 @@ module cfg_cdc (
 
   // The loaded flag is synchronized under the datapath's reset, so that
   // presetn alone never shows the core as unloaded and starts a reload.
+  // It is held until the datapath view falls, because the fall of
+  // cfg_valid crosses in a synchronizer of its own and could come first.
   ulc_sync u_loaded_sync (
     .clk   (pclk),
     .rst_n (datapath_ready_pclk),
     .d     (cfg_valid),
-    .q     (config_loaded)
+    .q     (loaded_seen)
   );
+
+  always_ff @(posedge pclk or negedge datapath_ready_pclk) begin
+    if (!datapath_ready_pclk) begin
+      loaded_hold <= 1'b0;
+    end else if (loaded_seen) begin
+      loaded_hold <= 1'b1;
+    end
+  end
+
+  assign config_loaded = loaded_seen || loaded_hold;
 
   assign reload_wanted = datapath_ready_pclk && !config_loaded && !request && !request_due && !ack_pclk;
 

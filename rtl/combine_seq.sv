@@ -79,6 +79,22 @@ module combine_seq (
   logic            commit_fresh;
   logic            adopt_taken;
   logic [15:0]     active_keep;
+  logic            opened_known;
+  logic [4:0]      opened_number;
+  logic [4:0]      count_from;
+  logic [4:0]      named_distance;
+  logic [4:0]      block_distance;
+  logic            named_reached;
+  logic            arrival;
+  logic            held_waits;
+  logic [4:0]      held_first_tag;
+  logic [15:0]     held_keep;
+  logic [4:0]      held_distance;
+  logic            held_reached;
+  logic            held_kept;
+  logic            held_load;
+  logic            adopt_held;
+  logic            held_taken;
 
   logic [1:0]      turn;
   logic            take_block;
@@ -92,6 +108,7 @@ module combine_seq (
   logic [13:0]     first_age;
   logic [13:0]     last_age;
   logic            included;
+  logic            deferred;
   logic            adopt;
   logic [15:0]     open_keep;
 
@@ -212,13 +229,42 @@ module combine_seq (
   assign last_age = taken_time - window_last[hit_index];
   assign included = first_age[13] || first_age <= WINDOW_SPAN;
 
+  // A block that comes after its window but before the window closes
+  // waits for the close. It is then late if the occasion was accepted,
+  // and opens a new window if it was dropped.
+  assign deferred = take_block && window_hit != '0 && !included;
+
   // SRS_KEEP of a new commit applies from the occasion that it names. Each
   // change of cfg_seq is held as pending, because two loads before that
-  // occasion toggle cfg_seq back to the value it had.
-  assign commit_fresh = commit_pending || cfg_seq != seq_seen;
-  assign adopt = cfg_valid && (!started || (commit_fresh && taken_tag[4:0] == cfg_first_tag));
-  assign adopt_taken = adopt && take_block && window_hit == '0 && !occasion_hit && free_found;
-  assign open_keep = adopt ? cfg_srs_keep : active_keep;
+  // occasion toggle cfg_seq back to the value it had. Numbers are counted
+  // forward from the previous opened occasion, as in the partitions, so an
+  // occasion that never opens here still ends the wait.
+  assign arrival = started && cfg_seq != seq_seen;
+  assign commit_fresh = commit_pending || arrival;
+  assign count_from = opened_known ? opened_number : cfg_first_tag ^ 5'h10;
+  assign named_distance = cfg_first_tag - count_from;
+  assign block_distance = taken_tag[4:0] - count_from;
+  assign named_reached = block_distance >= named_distance;
+  assign adopt = cfg_valid && (!started || (commit_fresh && named_reached));
+  assign adopt_taken = adopt && open_window;
+
+  // the earliest commit that waits, kept as in the partitions
+  assign held_distance = held_first_tag - count_from;
+  assign held_reached = block_distance >= held_distance;
+  assign held_kept = held_waits && held_distance < named_distance;
+  assign adopt_held = !adopt && held_waits && held_reached;
+  assign held_taken = adopt_held && open_window;
+  assign held_load = (arrival && !held_kept) || held_taken;
+
+  always_comb begin
+    if (adopt) begin
+      open_keep = cfg_srs_keep;
+    end else if (adopt_held) begin
+      open_keep = held_keep;
+    end else begin
+      open_keep = active_keep;
+    end
+  end
 
   // window closing, one a cycle
   always_comb begin
@@ -244,7 +290,7 @@ module combine_seq (
   assign spacing_back = previous_time - close_time;
   assign too_close = previous_valid && (spacing_age < SPACING || spacing_back < SPACING);
 
-  assign late_block = take_block && (window_hit != '0 ? !included : occasion_hit || !free_found);
+  assign late_block = take_block && window_hit == '0 && (occasion_hit || !free_found);
   assign open_window = take_block && window_hit == '0 && !occasion_hit && free_found;
   assign accept = close && !too_close;
 
@@ -268,9 +314,16 @@ module combine_seq (
       seq_seen <= 1'b0;
       commit_pending <= 1'b0;
       active_keep <= 16'h0100;
+      opened_known <= 1'b0;
+      held_waits <= 1'b0;
     end else begin
       seq_seen <= cfg_seq;
       commit_pending <= started && commit_fresh && !adopt_taken;
+      if (adopt_taken) begin
+        held_waits <= 1'b0;
+      end else if (held_load) begin
+        held_waits <= 1'b1;
+      end
       if (cfg_valid && !started) begin
         started <= 1'b1;
         active_keep <= cfg_srs_keep;
@@ -279,18 +332,17 @@ module combine_seq (
         window_open[close_index] <= 1'b0;
         member <= member & ~close_members;
       end
-      if (take_block) begin
+      if (take_block && !deferred) begin
         pending[turn] <= 1'b0;
         if (window_hit != '0) begin
-          if (included) begin
-            member[turn] <= 1'b1;
-          end
+          member[turn] <= 1'b1;
         end else if (!occasion_hit && free_found) begin
           window_open[free_index] <= 1'b1;
           member[turn] <= 1'b1;
-          if (adopt) begin
+          opened_known <= 1'b1;
+          if (adopt || adopt_held) begin
             started <= 1'b1;
-            active_keep <= cfg_srs_keep;
+            active_keep <= open_keep;
           end
         end
       end
@@ -304,6 +356,13 @@ module combine_seq (
 
   // window records
   always_ff @(posedge clk_core) begin
+    if (open_window) begin
+      opened_number <= taken_tag[4:0];
+    end
+    if (held_load) begin
+      held_first_tag <= cfg_first_tag;
+      held_keep <= cfg_srs_keep;
+    end
     if (take_block) begin
       if (window_hit != '0) begin
         if (included) begin

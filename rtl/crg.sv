@@ -26,6 +26,7 @@ module crg (
   logic [1:0] restart_count;
   logic       lock;
   logic       divided_release;
+  logic       datapath_view_n;
 
   // div_sync is timed on clk_core, so it needs no synchronizer
   always_ff @(posedge clk_core) begin
@@ -171,6 +172,9 @@ module crg (
     .rst_sync_n (rst_pclk_n)
   );
 
+  // The view is cleared by rst_n at any time, so that a short pulse is
+  // never missed, and its fall reaches the pclk logic only through a
+  // synchronizer. presetn leaves both alone.
   ulc_reset_sync #(
     .STAGES (2)
   ) u_datapath_view (
@@ -178,7 +182,14 @@ module crg (
     .rst_n      (rst_n),
     .d          (1'b1),
     .test_mode  (test_mode),
-    .rst_sync_n (datapath_ready_pclk)
+    .rst_sync_n (datapath_view_n)
+  );
+
+  ulc_sync u_datapath_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (datapath_view_n),
+    .q     (datapath_ready_pclk)
   );
 
 endmodule
