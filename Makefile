@@ -409,7 +409,8 @@ ci-flow:
 
 ci-check-flow:
 	@$(MAKE) --no-print-directory -k check-flow-ulc_remote check-flow-huambo_ulc
-	@echo "$(call last_lines,$(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/reports/check_flow.log))"
+	@$(MAKE) --no-print-directory reset-view
+	@echo "$(call last_lines,$(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/reports/check_flow.log)); $$(tail -1 $(BUILD_DIR)/huambo_ulc/reports/reset_view.log)"
 
 ci-early:
 	@$(call signoff_run,signoff/ulc_remote.toml,--early $(BUILD_DIR)/ulc_remote/place.def,$(CI_DIR)/ulc_remote-early)
@@ -437,7 +438,7 @@ ci-equiv:
 # (nohup make signoff > FILE &). SIGNOFF_OPTIONS=--release gives the release
 # runs.
 SIGNOFF_CONFIGS := ulc_remote huambo_ulc
-OWN_CHECKS := scan-shift xreset floorplan flat-timing
+OWN_CHECKS := scan-shift xreset floorplan flat-timing reset-view
 SIGNOFF_CHECKS := clocks configs $(OWN_CHECKS) phase
 .PHONY: signoff signoff-layout signoff-configs $(addprefix signoff-,$(SIGNOFF_CHECKS))
 signoff:
@@ -478,7 +479,7 @@ $(addprefix signoff-,$(SIGNOFF_CONFIGS)): signoff-%:
 signoff-floorplan:
 	$(MAKE) --no-print-directory -k check-floorplan-ulc_remote check-floorplan-huambo_ulc \
 	  || { grep -qE '^floorplan[[:space:]]' $(PENDING_FILE) && echo "floorplan check: open, listed in $(PENDING_FILE)"; }
-signoff-scan-shift signoff-xreset signoff-flat-timing signoff-phase: signoff-%:
+signoff-scan-shift signoff-xreset signoff-flat-timing signoff-reset-view signoff-phase: signoff-%:
 	$(MAKE) --no-print-directory $* \
 	  || { grep -qE '^$*[[:space:]]' $(PENDING_FILE) && echo "$*: open, listed in $(PENDING_FILE)"; }
 

@@ -350,6 +350,16 @@ $(addprefix spare-list-,$(FLOW_LEVELS)): spare-list-%: $(BUILD_DIR)/%/finish.odb
 	  grep -E '^(spare|other|farthest|FAIL)' $(BUILD_DIR)/$*/reports/spare_list.log | sed 's/^/$*: /'; \
 	  [ $$status -eq 0 ] && grep -q '^spare list: pass' $(BUILD_DIR)/$*/reports/spare_list.log
 
+# the pclk view of the datapath reset must reach only its synchronizer;
+# RESET_VIEW_NETLIST checks a netlist instead of the routed top
+.PHONY: reset-view
+reset-view: $(BUILD_DIR)/huambo_ulc/finish.odb
+	@mkdir -p $(BUILD_DIR)/huambo_ulc/reports; \
+	  env $(call level_env,huambo_ulc) $(if $(RESET_VIEW_NETLIST),RESET_VIEW_NETLIST=$(abspath $(RESET_VIEW_NETLIST))) \
+	  $(PNR) $(abspath $(FLOW_DIR))/scripts/reset_view.tcl > $(BUILD_DIR)/huambo_ulc/reports/reset_view.log 2>&1; status=$$?; \
+	  grep -E '^(netlist|load|reset view|FAIL)' $(BUILD_DIR)/huambo_ulc/reports/reset_view.log; \
+	  [ $$status -eq 0 ] && grep -q '^reset view: pass' $(BUILD_DIR)/huambo_ulc/reports/reset_view.log
+
 # each level with its memories or partitions and its spare cells marked
 SPARE_PICTURE_COLOR := d02020
 .PHONY: spare-pictures
