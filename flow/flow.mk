@@ -82,7 +82,11 @@ ulc_remote.CTS_BUFFER_DISTANCE :=
 # down from the clock ports past the peaks memory on Metal4, was over by one
 # upright track before detailed routing (run record R43); Metal2 at 0.25 and
 # Metal4 at 0 left no congested gcell, and detailed routing stayed clean.
-ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.25 Metal3:0.3 Metal4:0 Metal5:0.15
+# With the commit logic of release 1.3.1 one gcell at the east pins, where
+# the input buffers and their hold delay cells stand beside their pins, was
+# over by one upright track with Metal2 at 0.25 (run record R48); at 0.2 none
+# is, and detailed routing stays clean.
+ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.2 Metal3:0.3 Metal4:0 Metal5:0.15
 
 # top: floorplan
 # the tallest die on the track grid whose channels stay within 40 um, and
