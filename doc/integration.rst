@@ -480,11 +480,15 @@ release is synchronized in every domain that the reset clears.
    first occasion that uses them, and wait until ``STATUS`` bit 0 reads 0.
 5. Start traffic on the west ports. A port opens once a configuration is
    loaded (``STATUS`` bit 2), and its first block is accepted only if its
-   first bin follows a cycle with the valid low.
+   first bin follows a cycle with the valid low (specification, section
+   Resets).
 
 A commit must be loaded before the first bin of the occasion that it names
-reaches any remote. All four partitions and the top then change settings at
-that occasion.
+reaches any remote, within the further limit that the specification gives
+under Configuration. All four partitions and the top then change settings at
+that occasion. A partition without a block in it changes at its next block,
+and the top, when every block of it is dropped, at the next occasion that it
+opens.
 
 ============ ====================================================================
 Reset alone  Effect

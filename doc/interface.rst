@@ -134,9 +134,11 @@ Bits       Field   Meaning
 1:0        zero
 ========== ======= ===========================================================
 
-The four remotes' report streams are merged round robin: after a report of
-remote r, remote r+1 has the highest priority. The reports of one remote keep
-their order.
+The four remotes' report streams are merged round robin. The arbiter holds up
+to two reports, the output register and one spare. It takes a report from a
+remote on every clk_quarter edge at which it holds fewer than two, and after
+taking one of remote r gives remote r+1 the highest priority. The reports of
+one remote keep their order.
 
 Releases 1.2 and 1.2.1 reported differently. Release 1.2 reported a window
 only when its peak power was greater than the threshold, so an equal window
@@ -179,9 +181,11 @@ Where two requests can meet on one resource, the outcome is fixed as below.
    * - Weight sets
      - Three sets, used in turn by accepted occasions.
    * - Commit path
-     - One commit at a time: a ``COMMIT`` write while one is pending waits with
-       ``apb_pready`` low. Two commits loaded before the occasion that the
-       first names leave only the second in use.
+     - One commit crosses at a time: a ``COMMIT`` write while one is pending
+       waits with ``apb_pready`` low. A commit loaded while an earlier one
+       waits for its occasion replaces it if it names the same or an earlier
+       occasion, and otherwise each is used from its own occasion
+       (specification, section Configuration).
 
 Partition ``ulc_remote``
 ------------------------
@@ -274,8 +278,7 @@ Offset Name           Kind Reset       Contents
 0x000  ID             RO   0x554C4301  identification
 0x004  STATUS         RO   see below   bit 0 commit or reload pending, bit 1
                                        datapath in reset, bit 2 configuration
-                                       loaded; while ``rst_n`` is low bit 1
-                                       reads 1 and bit 2 reads 0
+                                       loaded (see below)
 0x010  ROOTS_LO       RW   0x04030201  roots 0 to 3, one byte each
 0x014  ROOTS_HI       RW   0x08070605  roots 4 to 7, one byte each
 0x018  WINDOW         RW   0x0000001F  bits 4 to 0: window length minus one
@@ -292,7 +295,14 @@ Offset Name           Kind Reset       Contents
 ====== ============== ==== =========== ==============================================
 
 Root bytes of 0 and above 138 are refused, and so are ``SRS_LENGTH`` values of
-0 and above 170. A refused write changes no byte of the register.
+0 and above 170. A refused write changes no byte of the register. Bits above
+a register's field are ignored on a write and read as 0, and a refusal looks
+only at the written bytes of the field, so a write of 0x1AA to ``SRS_LENGTH``
+sets 170 and one without byte lane 0 changes nothing.
+
+``STATUS`` bit 1 reads 1 while commits and counter reads are refused after
+``rst_n`` (see Accesses during and after resets). Bit 2 reads 0 from then
+until the reload after the reset has been loaded.
 
 The counters are 16 bits wide, saturate at 0xFFFF and are cleared by
 ``rst_n``. A counter read is taken from the clk_core domain through a
@@ -303,7 +313,7 @@ and loads it into the core's copy. While an earlier commit is still pending the
 write is held with ``apb_pready`` low until that one has been loaded. The core
 loads the commit no earlier than three clk_core cycles after the first
 clk_core edge that follows the end of the write, so a block whose first bin is
-sampled before then still takes the previous commit.
+sampled before then cannot adopt it.
 
 Accesses during and after resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,17 +322,24 @@ Accesses during and after resets
 Case                       Outcome
 ========================== ====================================================
 any access while the pclk  held with ``apb_pready`` low until the pclk domain
-domain is in reset         leaves reset, then completed as below
-commit or counter read     completes with ``apb_pslverr`` and no effect
-while the datapath is in
-reset
+domain is in reset         leaves reset on the second rising pclk edge after
+                           ``presetn`` rises, then completed as below (a held
+                           access completes on the fourth)
+commit or counter read     refused, completing with ``apb_pslverr`` and no
+after ``rst_n`` falls      effect, if its setup phase ends on the third rising
+                           pclk edge after the fall or later, or if it is still
+                           held with ``apb_pready`` low on that edge; otherwise
+                           completes normally
+commit or counter read     refused if its setup phase ends on the fourth
+after ``rst_n`` rises      rising pclk edge after the rise or earlier, and
+                           completes normally from the fifth on
 first access after         completes normally
 ``presetn`` ends
-commit or counter read in  either completes with ``apb_pslverr`` or completes
-the first pclk cycles      normally; the order of the release and the access is
-after ``rst_n`` ends       free
 register write during a    the commit keeps the values that it copied
 pending commit
 ``presetn`` during a       the core loads the commit's own values or keeps its
 pending commit             old copy, never a mix with defaults
 ========================== ====================================================
+
+The counts hold when the pin changes outside the setup and recovery time of
+the first synchronizer stage, and are otherwise one edge longer.

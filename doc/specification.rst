@@ -28,9 +28,10 @@ and an SRS block the length ``SRS_LENGTH`` that applies to it (1 to 170).
 Blocks of a port must end at least 1,024 clk_half cycles apart and span at
 most 768 clk_half cycles from first to last bin. A block that breaks either
 rule, whose tag changes before its last bin, or whose first bin finds no free
-slot, is dropped and counted once. The spacing and span rules are judged at
-the block's last bin, so a block that breaks them still ends at its length.
-Bins of a dropped block are never read.
+slot, is dropped and counted once. The spacing rule is judged at the block's
+last bin and the span rule as soon as the span passes 768 cycles, and a block
+that breaks either still ends at its length. Bins of a dropped block are never
+read.
 
 The occasion's reference edge T of a block is the clk_half edge that samples
 its last bin in the west input register. An occasion is the set of blocks of
@@ -269,7 +270,9 @@ finds no free half writes no records, sends no reports and pulses
 The report reader reads an occasion's records once its last frame has
 written them, in index order, and sends a report for each detected one
 (format in the interface manual). Occasions are read in the order of their
-frames. With ``rpt_ready`` low the reader waits.
+frames. The reader runs up to five reports ahead of the ``rpt_data``
+handshake (a queue of four and the output register), and the top's arbiter
+holds two more. With ``rpt_ready`` low the reader then waits.
 
 Occasion summary
 ~~~~~~~~~~~~~~~~
@@ -296,12 +299,20 @@ Occasion matching
 Blocks are matched by their full tag. The first completion of a tag that is
 not open opens a matching window of 64 clk_half cycles: a block of that tag
 whose T lies at most 64 clk_half cycles after the first block's T is included,
-and the occasion's T is the latest included block's T. A block of the tag that
-comes later is left out and counted in ``LATE_BLOCKS``, as is an included
-block whose length differs from that of the block that set T. On equal T the
-lowest-numbered remote sets T. The readout length is that block's length. A
-tag stays open to the end of its occasion's readout, and the tag of a dropped
-occasion is free again when its window closes.
+and the occasion's T is the latest included block's T. On equal T the
+lowest-numbered remote sets T. The readout length ``len`` is that block's
+length, and an included block of another length is left out and counted in
+``LATE_BLOCKS``.
+
+A tag stays open until the combine read of its occasion's last bin, and the
+tag of a dropped occasion is free again when its window closes. A block of the
+tag that comes after the window is counted in ``LATE_BLOCKS`` while the tag is
+open, and opens a new occasion once the tag is free. One that comes before the
+window closes is held until it closes. Such a block is late if its own T lies
+at most 4,072 + 2·len clk_core cycles after the occasion's T, and opens a new
+occasion if it lies 4,078 + 2·len or more after. At 4,074 + 2·len and
+4,076 + 2·len the outcome depends on the remote's turn, since the top takes
+the completions of the remotes in turn, one a clk_core cycle.
 
 An occasion whose T lies less than 960 clk_half cycles after the T of the
 previous accepted occasion is dropped and counted in ``DROP_OCCASIONS``. It
@@ -387,16 +398,37 @@ Configuration
 
 The APB registers are staged on pclk. A write to ``COMMIT`` copies them, with
 the first occasion number, into the commit, which is held and crosses to
-clk_core behind a synchronized request. The core loads the whole commit on
-one edge, then raises ``cfg_seq`` (a toggle) and keeps ``cfg_valid`` high.
+clk_core behind a synchronized request. The core loads the whole commit and
+toggles ``cfg_seq`` on one clk_core edge, and keeps ``cfg_valid`` high.
 
-A partition adopts a loaded commit at the first bin of its first block whose
-occasion number equals ``cfg_first_tag``, so all remotes change settings at
-the same occasion, whatever the time of the commit. The top does the same for
-``SRS_KEEP`` when such an occasion opens, and takes the reloaded ``SRS_KEEP``
-at once after an ``rst_n`` release. A commit must be loaded before the
-first bin of the occasion that it names. Each loaded commit is adopted once.
-A commit that is replaced before its occasion comes is never used.
+Occasion numbers are compared counting forward modulo 32. A partition adopts
+a waiting commit at the first bin of its first block whose occasion number
+lies at or past ``cfg_first_tag``, counted from the number of the port's
+previous block. A port that has had no block since it opened counts from 16
+before ``cfg_first_tag``, so it adopts at its first block numbered 0 to 15
+past it. A block takes a commit loaded on or before the clk_core edge that
+samples its first bin. All remotes therefore change settings at the same
+occasion, and a remote that has no block in it changes at its next block.
+The top takes ``SRS_KEEP`` of a waiting commit when an occasion opens whose
+number lies at or past the named one, counted in the same way from the
+previous occasion that it opened since the release of ``rst_n``. It changes
+even when every block of the named occasion is dropped in the partitions, and
+takes the reloaded ``SRS_KEEP`` at once after an ``rst_n`` release.
+
+A commit must be loaded before the first bin of the occasion that it names.
+While a port has had no block since it opened, or the top has opened no
+occasion, the commit must also name an occasion at most 16 past the number of
+the next block, or it is adopted early.
+
+Two commits can wait at once. A commit loaded while another waits replaces
+it if it names the same or an earlier occasion. Otherwise both wait and each
+is adopted at its own occasion, so the earlier one is in use from its
+occasion up to the later one's. A port whose next block already lies at or
+past the later occasion adopts the later commit and never uses the earlier.
+A commit loaded while two wait replaces the later of them, and the earlier
+too unless that one names an earlier occasion than the new commit. A
+replaced commit is never used, and each partition and the top adopt a commit
+at most once.
 
 A commit cut by ``presetn`` is either loaded with its own values or lost: the
 held commit is never reset, and the core acts only on the rising request.
@@ -415,10 +447,21 @@ After its release the core loads the held commit again (the defaults if there
 was none since ``presetn``) and raises ``cfg_valid``. While ``presetn`` holds the
 pclk domain in reset, the reload, and so the opening of the west ports, waits
 for its release. Until then the west ports
-are closed: bins are discarded without counting. A partition opens its port
-on the first clk_half edge with ``cfg_valid`` high, adopting the commit at
-once, and accepts a block only if its first bin follows a cycle with the valid
-low.
+are closed: bins are discarded without counting. A partition samples
+``cfg_valid`` on the clk_core edges where clk_half does not rise, and opens
+its port on the clk_half edge before the first of these that finds it high,
+adopting the commit at once. It accepts a block only if its first bin follows
+a cycle with the valid low. That cycle may come before the port opens, but is
+sampled after the divided domains leave reset, so the earliest first bin is
+sampled at the second clk_half edge after their release.
+
+The APB controller and the commit logic see ``rst_n`` only through the
+synchronizer described under Clocking. The loaded flag (``STATUS`` bit 2) is
+held until the synchronized view shows the reset. A commit or counter read
+during ``rst_n`` therefore either completes normally before the reset takes
+effect, or completes with ``apb_pslverr`` and no effect, and the core then
+loads one whole commit. The interface manual gives the pclk edges of both
+changes (section Accesses during and after resets).
 
 The divided domains leave reset together, through one stage each that the
 synchronized core reset clears, on a clk_core edge on which both divided
@@ -472,7 +515,11 @@ the divided clock's flip-flop sees the old value. The bin writer therefore
 keeps its copy of the configuration on clk_core and takes a commit only on an
 edge where clk_half does not rise. The only asynchronous
 crossings are between pclk and clk_core and from the two reset pins, each
-bounded by a maximum delay of 7.5 ns.
+bounded by a maximum delay of 7.5 ns. In the pclk domain ``rst_n`` clears a
+view of the datapath's reset at any time, so that a short pulse is never
+missed, and the view reaches the APB controller and the commit logic only
+through a two-stage synchronizer (``u_datapath_sync`` in ``crg``), which
+``presetn`` does not reset.
 
 Every sink lies within 5.1 ns of its clock pin through both levels, and skew
 is within 0.7 ns in each domain and between clk_core and the divided clocks on
