@@ -568,6 +568,162 @@ class ThresholdZero(unittest.TestCase):
         self.assertEqual(self.greater.occasions[0].east, self.current.occasions[0].east)
 
 
+def open_ports():
+    case = cases.Case("commit_skipped")
+    case.stimulus.apb_resets.append((0, 8))
+    case.stimulus.resets.append((0, 16))
+    case.sync(20)
+    case.stimulus.end = 40000
+    return case
+
+
+def commit_length(case, cycle, length, first_tag, keep=None):
+    case.write(cycle, m.SRS_LENGTH, length)
+    if keep is not None:
+        case.write(cycle, m.SRS_KEEP, keep)
+    case.write(cycle, m.COMMIT, first_tag)
+
+
+# the length that port 0 frames each SRS block with, for blocks of a few bins
+def framed_lengths(case, numbers, start=3000):
+    for index, number in enumerate(numbers):
+        first = start + 2200 * index
+        for n in range(4):
+            case.stimulus.west.append((first + 2 * n, 0, 0x20 | number, 0, 0))
+    blocks = [b for b in m.simulate(case.stimulus, m.NOMINAL, 1).blocks if b.port == 0]
+    return [b.length for b in blocks]
+
+
+class CommitAdoption(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        case = cases.build("commit_skipped")
+        cls.skipped = m.simulate(case.stimulus, m.NOMINAL, 1)
+
+    def test_first_block_after_opening_counts_from_sixteen_before(self):
+        for number, length in ((10, 60), (12, 60), (25, 60), (26, 170), (9, 170)):
+            case = open_ports()
+            commit_length(case, 600, 60, 10)
+            self.assertEqual(framed_lengths(case, [number])[0], length, number)
+
+    def test_port_that_sits_out_the_named_occasion_adopts_next(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x21, 0, 0))
+        commit_length(case, 1200, 60, 2)
+        self.assertEqual(framed_lengths(case, [3, 4]), [170, 60, 60])
+        blocks = [b for b in self.skipped.blocks if b.port == 3 and b.tag in (0x23, 0x24, 0x25)]
+        self.assertEqual([(b.length, b.accepted) for b in blocks], [(60, True)] * 3)
+        occasions = [o for o in self.skipped.occasions if o.tag in (0x23, 0x24, 0x25)]
+        self.assertEqual([sorted(b.port for b in o.blocks) for o in occasions], [[0, 1, 2, 3]] * 3)
+
+    def test_commit_for_the_previous_occasion_is_adopted_next(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x25, 0, 0))
+        commit_length(case, 1200, 60, 5)
+        self.assertEqual(framed_lengths(case, [25]), [170, 60])
+
+    def test_blocks_that_do_not_adopt_move_the_count(self):
+        case = open_ports()
+        commit_length(case, 600, 60, 20)
+        # counted from 4, then from 12 and from 19, after which any other number lies past 20
+        self.assertEqual(framed_lengths(case, [12, 19, 10]), [170, 170, 60])
+
+    def test_earlier_commit_waits_beside_a_later_one(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x2D, 0, 0))
+        commit_length(case, 1200, 50, 15)
+        commit_length(case, 1500, 80, 17)
+        self.assertEqual(framed_lengths(case, [16, 17]), [170, 50, 80])
+
+    def test_block_past_both_commits_adopts_the_newest(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x2D, 0, 0))
+        commit_length(case, 1200, 50, 15)
+        commit_length(case, 1500, 80, 17)
+        self.assertEqual(framed_lengths(case, [17, 18]), [170, 80, 80])
+
+    def test_count_starts_again_after_a_reset(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x2B, 0, 0))
+        case.stimulus.resets.append((2000, 16))
+        case.sync(2020)
+        commit_length(case, 2800, 60, 10)
+        self.assertEqual(framed_lengths(case, [12], start=5000), [170, 60])
+
+    def test_later_commit_for_an_earlier_occasion_drops_the_waiting_one(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x2D, 0, 0))
+        commit_length(case, 1200, 80, 17)
+        commit_length(case, 1500, 50, 15)
+        self.assertEqual(framed_lengths(case, [16, 17, 18]), [170, 50, 50, 50])
+
+    def test_third_commit_drops_the_middle_one(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x2D, 0, 0))
+        commit_length(case, 1200, 50, 15)
+        commit_length(case, 1500, 80, 17)
+        commit_length(case, 1800, 90, 19)
+        self.assertEqual(framed_lengths(case, [16, 17, 18, 19]), [170, 50, 50, 50, 90])
+
+    def test_top_takes_the_keep_level_after_an_occasion_that_never_opens(self):
+        keeps = {o.tag: o.srs_keep for o in self.skipped.occasions}
+        self.assertNotIn(0x2A, keeps)
+        self.assertEqual((keeps[0x25], keeps[0x2B]), (0, 0x40))
+        occasion = next(o for o in self.skipped.occasions if o.tag == 0x2B)
+        self.assertEqual([b.port for b in occasion.blocks if m.kept(b.summary, occasion.srs_keep)], [0, 1])
+        self.assertEqual([self.skipped.counters[f"drop_blocks{r}"] for r in range(4)], [0] * 4)
+
+    def test_top_counts_from_sixteen_before_after_a_release(self):
+        occasion = next(o for o in self.skipped.occasions if o.tag == 0x2C)
+        self.assertEqual((occasion.srs_keep, occasion.length), (0, 80))
+
+    def test_top_keeps_an_earlier_commit_waiting(self):
+        case = open_ports()
+        case.occasion(13, 3000, "srs", offsets={1: 2})
+        commit_length(case, 3400, 170, 15, keep=0x40)
+        commit_length(case, 3800, 170, 17, keep=0x80)
+        case.occasion(16, 3000 + cases.SPACING + 1200, "srs")
+        case.occasion(17, 3000 + 2 * cases.SPACING + 1200, "srs")
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        self.assertEqual([(o.tag, o.srs_keep) for o in outcome.occasions], [(0x2D, 0x100), (0x30, 0x40), (0x31, 0x80)])
+
+    def test_top_adopts_a_commit_for_the_previous_occasion_next(self):
+        case = open_ports()
+        case.occasion(5, 3000, "srs", offsets={1: 2})
+        commit_length(case, 3400, 170, 5, keep=0x40)
+        case.occasion(25, 3000 + cases.SPACING + 1200, "srs")
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        self.assertEqual([(o.tag, o.srs_keep) for o in outcome.occasions], [(0x25, 0x100), (0x39, 0x40)])
+
+
+class TagReopened(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.case = cases.build("tag_reopened")
+        cls.outcome, _ = cases.predict(cls.case.stimulus)
+
+    def test_dropped_tag_opens_a_new_occasion(self):
+        occasions = [o for o in self.outcome.occasions if o.tag in (0x21, 0x23, 0x25, 0x27)]
+        found = [(o.state, o.reference - o.first_reference, [b.port for b in o.blocks]) for o in occasions]
+        self.assertEqual(found, [("dropped", 0, [1]), ("accepted", 0, [2])] * 4)
+        gaps = [later.reference - dropped.reference for dropped, later in zip(occasions[::2], occasions[1::2])]
+        self.assertEqual(gaps, [130, 130, 132, 132])
+
+    def test_counters(self):
+        read = [result for access, result in zip(self.case.stimulus.apb, self.outcome.apb)
+                if access.address in (m.LATE_BLOCKS, m.DROP_OCCASIONS)]
+        self.assertEqual(read, [("E0", 0), ("E0", 4), ("E0", 2), ("E0", 4)])
+
+    def test_block_at_the_end_of_the_window_joins_the_dropped_occasion(self):
+        case = open_ports()
+        case.occasion(0, 3000, "srs", ports=(0,))
+        case.occasion(1, 3000 + 1600, "srs", ports=(1,))
+        case.occasion(1, 3000 + 1600 + m.MATCH_WINDOW, "srs", ports=(2,))
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        self.assertEqual([(o.tag, o.state, len(o.blocks)) for o in outcome.occasions],
+                         [(0x20, "accepted", 1), (0x21, "dropped", 2)])
+
+
 class Checks(unittest.TestCase):
     # each check is seen to fail on a bad input
 

@@ -408,6 +408,48 @@ class Commit:
     loaded: bool
 
 
+# Occasion numbers wrap at 32, so a named number is counted forward from the
+# number of the previous block or opened occasion, or from 16 before the
+# named one when there is none since the reset.
+class CommitWait:
+    def __init__(self):
+        self.newest = None
+        self.held = None
+        self.previous = None
+
+    def clear(self):
+        self.newest = None
+        self.held = None
+        self.previous = None
+
+    def distance(self, number, newest):
+        base = self.previous if self.previous is not None else newest.first_tag - 16
+        return (number - base) % 32
+
+    def load(self, commit):
+        earliest = self.held or self.newest
+        if earliest is not None and self.distance(earliest.first_tag, commit) < self.distance(commit.first_tag, commit):
+            self.held = earliest
+        else:
+            self.held = None
+        self.newest = commit
+
+    # the commit that a block or an opened occasion of this number adopts
+    def take(self, number):
+        adopted = None
+        if self.newest is not None:
+            reach = self.distance(number, self.newest)
+            if reach >= self.distance(self.newest.first_tag, self.newest):
+                adopted = self.newest
+                self.newest = None
+                self.held = None
+            elif self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
+                adopted = self.held
+                self.held = None
+        self.previous = number
+        return adopted
+
+
 @dataclass(eq=False)
 class Block:
     port: int
@@ -733,7 +775,7 @@ class Simulation:
         is_open = False
         need_low = False
         settings = DEFAULT_SETTINGS
-        pending = None
+        waiting = CommitWait()
         block = None
         last_end = None
         slots = [None, None, None]
@@ -751,7 +793,7 @@ class Simulation:
                     blocks.append(block)
                 block = None
                 is_open = False
-                pending = None
+                waiting.clear()
                 last_end = None
                 slots = [None, None, None]
                 continue
@@ -759,11 +801,11 @@ class Simulation:
                 is_open = True
                 need_low = True
                 settings = self.reload_settings(cycle)
-                pending = None
+                waiting.clear()
                 continue
             if kind == "load":
                 if is_open:
-                    pending = payload
+                    waiting.load(payload)
                 continue
 
             tag, bin0, bin1 = payload
@@ -782,11 +824,9 @@ class Simulation:
                 blocks.append(block)
                 block = None
             if block is None:
-                adopted = None
-                if pending is not None and (tag & 0x1F) == pending.first_tag:
-                    settings = pending.settings
-                    adopted = pending
-                    pending = None
+                adopted = waiting.take(tag & 0x1F)
+                if adopted is not None:
+                    settings = adopted.settings
                 length = settings.srs_length if tag & 0x20 else PRACH_LENGTH
                 surely_free = [i for i, held in enumerate(slots) if held is None or held + 4 <= cycle]
                 maybe_free = [i for i, held in enumerate(slots) if held is None or held - 4 <= cycle]
@@ -909,7 +949,7 @@ class Simulation:
         occasions = []
         by_tag = {}
         keep = DEFAULT_SETTINGS.srs_keep
-        pending = None
+        commits = CommitWait()
         previous_reference = None
         waiting = []
 
@@ -954,26 +994,28 @@ class Simulation:
                 waiting = []
                 by_tag = {}
                 previous_reference = None
-                pending = None
+                commits.clear()
                 continue
             if kind == "open":
                 keep = self.reload_settings(cycle).srs_keep
-                pending = None
+                commits.clear()
                 continue
             if kind == "load":
-                pending = payload
+                commits.load(payload)
                 continue
 
             block = payload
             occasion = by_tag.get(block.tag)
+            # The tag of a dropped occasion is free once its window closes,
+            # so a block past the window opens a new occasion.
             if occasion is not None and occasion.state != "open" and cycle >= occasion.close:
-                if cycle < occasion.first_reference + 8000:
+                if occasion.state == "accepted" and cycle < occasion.first_reference + 8000:
                     self.hazard(f"tag {block.tag} comes back soon after its occasion at {occasion.first_reference}")
                 occasion = None
             if occasion is None:
-                if pending is not None and (block.tag & 0x1F) == pending.first_tag:
-                    keep = pending.settings.srs_keep
-                    pending = None
+                adopted = commits.take(block.tag & 0x1F)
+                if adopted is not None:
+                    keep = adopted.settings.srs_keep
                 occasion = Occasion((block.tag, block.last), block.tag, block.last, keep)
                 occasion.blocks.append(block)
                 occasions.append(occasion)

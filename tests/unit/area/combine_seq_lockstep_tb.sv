@@ -27,6 +27,7 @@ module combine_seq_lockstep_tb;
   int  late = 0;
   int  dropped = 0;
   int  resets = 0;
+  int  adoptions = 0;
   logic flag_before = 1'b0;
 
   wire [3:0]       old_rd_valid;
@@ -144,6 +145,7 @@ module combine_seq_lockstep_tb;
     if (old_strobe === 1'b1) strobes++;
     if (old_late !== 3'd0) late++;
     if (old_dropped === 1'b1) dropped++;
+    if (u_old.adopt_taken === 1'b1 && u_old.started === 1'b1) adoptions++;
   end
 
   always @(negedge clk_core) begin
@@ -156,22 +158,15 @@ module combine_seq_lockstep_tb;
     if (next_random() % 300 == 0) set_ready[next_random() % 3] = next_random() % 4 != 0;
   end
 
-  // configuration loads at random
-  always @(negedge clk_core) begin
-    if (next_random() % 3000 == 0) begin
-      cfg_valid = 1'b1;
-      cfg_seq = !cfg_seq;
-      cfg_first_tag = 5'(next_random());
-      cfg_srs_keep = 16'(next_random());
-    end
-  end
-
   initial begin
     int         reference;
     int         offset [4];
     logic [5:0] tag;
     logic [7:0] length;
     int         order [4];
+    logic       moved;
+    logic       commit;
+    logic [5:0] recent [2] = '{6'h3f, 6'h3f};
     if ($value$plusargs("occasions=%d", occasions)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
     random_state = 32'(seed) * 32'd2654435761 + 32'd1;
@@ -183,6 +178,23 @@ module combine_seq_lockstep_tb;
       tag = next_random() % 3 == 0 ? 6'(next_random()) : 6'({next_random() % 2, 5'(occasion)});
       length = next_random() % 2 ? 8'd139 : 8'(1 + next_random() % 170);
 
+      // A commit names the occasion that follows it, which then opens, so
+      // that the earlier design, which waits for that number, adopts where
+      // the new one does. Its tag must not be open from the occasions before.
+      commit = next_random() % 8 == 0 && u_old.commit_fresh !== 1'b1;
+      if (commit) begin
+        tag = 6'({next_random() % 2, 5'(occasion)});
+        commit = tag != recent[0] && tag != recent[1];
+      end
+      if (commit) begin
+        cfg_valid = 1'b1;
+        cfg_seq = !cfg_seq;
+        cfg_first_tag = tag[4:0];
+        cfg_srs_keep = 16'(next_random());
+      end
+      recent[1] = recent[0];
+      recent[0] = tag;
+
       // completions of the remotes on clk_half edges around the first,
       // inside the window, at its edge and beyond it
       for (int remote = 0; remote < 4; remote++) begin
@@ -193,12 +205,30 @@ module combine_seq_lockstep_tb;
           default: offset[remote] = 2 * (next_random() % 20);
         endcase
       end
-      for (int step = 0; step <= 240; step++) begin
+      if (commit) offset[0] = 2 * (next_random() % 20);
+
+      // A block just past the window of another waits for the window to
+      // close in the new design and is taken at once in the earlier one, so
+      // such blocks move to after the close. The turn of each remote can
+      // take a block up to three cycles late, hence the margin.
+      moved = 1'b1;
+      while (moved) begin
+        moved = 1'b0;
+        for (int remote = 0; remote < 4; remote++) begin
+          for (int other = 0; other < 4; other++) begin
+            if (offset[other] >= 0 && offset[remote] > offset[other] + 124 && offset[remote] < offset[other] + 144) begin
+              offset[remote] = offset[other] + 144;
+              moved = 1'b1;
+            end
+          end
+        end
+      end
+      for (int step = 0; step <= 400; step++) begin
         blk_done = '0;
         for (int remote = 0; remote < 4; remote++) begin
           if (offset[remote] == step) begin
             blk_done[remote] = 1'b1;
-            blk_tag[remote] = next_random() % 20 == 0 ? 6'(next_random()) : tag;
+            blk_tag[remote] = next_random() % 20 == 0 && !commit ? 6'(next_random()) : tag;
             blk_slot[remote] = 2'(next_random() % 3);
             blk_len[remote] = next_random() % 10 == 0 ? 8'(1 + next_random() % 170) : length;
           end
@@ -223,7 +253,8 @@ module combine_seq_lockstep_tb;
     end
 
     repeat (9000) @(negedge clk_core);
-    $display("%0d cycles compared, %0d read strobes, %0d hand-overs, %0d late, %0d dropped, %0d resets", cycles, strobes, handovers, late, dropped, resets);
+    $display("%0d cycles compared, %0d read strobes, %0d hand-overs, %0d late, %0d dropped, %0d resets, %0d commits adopted",
+      cycles, strobes, handovers, late, dropped, resets, adoptions);
     if (strobes < occasions * 50) begin
       errors++;
       $display("ERROR: too few reads");

@@ -81,10 +81,13 @@ module bin_writer_tb;
     endcase
   endfunction
 
-  // west traffic in blocks of one tag, with gaps, cuts and one-bin blocks
+  // West traffic in blocks of one tag, with gaps, cuts and one-bin blocks.
+  // Each block takes the next occasion number, so that the earlier design,
+  // which adopts a commit only at the named number, adopts where the new one
+  // does.
   int  remaining = 0;
   int  gap = 0;
-  int  tag_range = 3;
+  logic [4:0] next_number = '0;
 
   always @(posedge clk_half) begin
     west_bin0 <= {part(), part()};
@@ -93,14 +96,16 @@ module bin_writer_tb;
       west_valid <= ($urandom_range(15) != 0);
       remaining <= remaining - 1;
       if ($urandom_range(2000) == 0) begin
-        west_tag <= 6'($urandom);
+        west_tag <= {1'($urandom), next_number};
+        next_number <= next_number + 5'd1;
       end
     end else if (gap > 0) begin
       west_valid <= ($urandom_range(63) == 0);
       gap <= gap - 1;
     end else begin
       west_valid <= 1'b1;
-      west_tag <= {1'($urandom_range(2) == 0), 5'($urandom_range(tag_range))};
+      west_tag <= {1'($urandom_range(2) == 0), next_number};
+      next_number <= next_number + 5'd1;
       loud <= ($urandom_range(3) == 0);
       case ($urandom_range(5))
         0: remaining <= $urandom_range(3);
@@ -116,11 +121,14 @@ module bin_writer_tb;
     end
   end
 
-  // commits at any core edge, the select at any core edge
+  // One commit waits at a time, loaded in a gap and naming one of the next
+  // four blocks, since the earlier design keeps only the newest and the new
+  // one also counts past a skipped number. The select changes at any core
+  // edge.
   always @(posedge clk_core) begin
-    if ($urandom_range(3000) == 0) begin
+    if ($urandom_range(1000) == 0 && gap > 8 && !u_earlier.commit_fresh && cfg_seq == u_earlier.cfg_seq_q) begin
       cfg_seq <= !cfg_seq;
-      cfg_first_tag <= 5'($urandom_range(tag_range));
+      cfg_first_tag <= next_number + 5'($urandom_range(3));
       cfg_roots <= {$urandom, $urandom};
       cfg_win_len <= 5'($urandom);
       case ($urandom_range(9))
