@@ -27,6 +27,7 @@ module crg (
   logic       lock;
   logic       divided_release;
   logic       datapath_view_n;
+  logic       datapath_sync_reset_n;
 
   // div_sync is timed on clk_core, so it needs no synchronizer
   always_ff @(posedge clk_core) begin
@@ -174,7 +175,8 @@ module crg (
 
   // The view is cleared by rst_n at any time, so that a short pulse is
   // never missed, and its fall reaches the pclk logic only through a
-  // synchronizer. presetn leaves both alone.
+  // synchronizer. presetn leaves both alone. The synchronizer is reset only
+  // in the shift mode, where it follows the pin as the others do.
   ulc_reset_sync #(
     .STAGES (2)
   ) u_datapath_view (
@@ -185,11 +187,16 @@ module crg (
     .rst_sync_n (datapath_view_n)
   );
 
-  ulc_sync u_datapath_sync (
-    .clk   (pclk),
-    .rst_n (1'b1),
-    .d     (datapath_view_n),
-    .q     (datapath_ready_pclk)
+  assign datapath_sync_reset_n = rst_n | !test_mode;
+
+  ulc_reset_sync #(
+    .STAGES (2)
+  ) u_datapath_sync (
+    .clk        (pclk),
+    .rst_n      (datapath_sync_reset_n),
+    .d          (datapath_view_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (datapath_ready_pclk)
   );
 
 endmodule

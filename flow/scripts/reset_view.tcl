@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # reader must be the first stage of its synchronizer, which the crossing
 # check cannot judge, since both sit in pclk.
 set view_name {u_crg.u_datapath_view.u_bypass}
-set first_stage {u_crg.u_datapath_sync.stage1_q*}
+set first_stage {u_crg.u_datapath_sync.stage[0]}
 set view [$block findInst $view_name]
 if {$view eq "NULL"} {
   puts "FAIL no instance $view_name"
@@ -54,7 +54,7 @@ while {[llength $nets] > 0} {
 
 set status pass
 foreach load $loads {
-  if {[string match "$first_stage/D" $load]} {
+  if {[string first "$first_stage" $load] == 0 && [string match */D $load]} {
     puts "load $load: synchronizer"
   } else {
     puts "load $load: not a synchronizer stage"
