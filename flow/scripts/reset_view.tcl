@@ -54,7 +54,8 @@ while {[llength $nets] > 0} {
 
 set status pass
 foreach load $loads {
-  if {[string first "$first_stage" $load] == 0 && [string match */D $load]} {
+  set plain [string map {\\ {}} $load]
+  if {[string first $first_stage $plain] == 0 && [string match */D $plain]} {
     puts "load $load: synchronizer"
   } else {
     puts "load $load: not a synchronizer stage"
