@@ -12,7 +12,7 @@ module config_lockstep_tb;
   logic        rst_pclk_n = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rst_quarter_n = 1'b0;
-  logic        datapath_ready_pclk = 1'b0;
+  wire         datapath_ready_pclk;
   logic        commit_start = 1'b0;
   logic [4:0]  commit_first_tag = '0;
   logic [63:0] roots = '0;
@@ -55,7 +55,10 @@ module config_lockstep_tb;
   int  compares = 0;
   int  loads = 0;
   int  reports = 0;
+  int  core_resets = 0;
   logic seq_before = 1'b0;
+  bit   comparing = 1'b1;
+  bit   directed = 1'b0;
 
   cfg_cdc_a94c277 u_old_cdc (
     .pclk                (pclk),
@@ -144,7 +147,28 @@ module config_lockstep_tb;
   always #3.846 clk_core = !clk_core;
   always #15.384 clk_quarter = !clk_quarter;
 
+  // The pclk view of the core reset, built as in the clock and reset unit:
+  // cleared at once, and seen by the commit logic through two more stages
+  // without reset. It therefore falls on the second pclk edge after the core
+  // reset, together with the loaded flag's own synchronizer, and the two
+  // loaded flags agree. The view can also drop alone, and view_hold keeps
+  // it high for the check of the held flag.
+  logic [1:0] view_stage = '0;
+  logic [1:0] ready_stage = '0;
+  logic       view_drop = 1'b0;
+  logic       view_hold = 1'b0;
+
+  always @(posedge pclk or negedge rst_core_n) begin
+    if (!rst_core_n) view_stage <= '0;
+    else view_stage <= {view_stage[0], 1'b1};
+  end
+
+  always @(posedge pclk) ready_stage <= {ready_stage[0], view_stage[1]};
+
+  assign datapath_ready_pclk = (ready_stage[1] || view_hold) && !view_drop;
+
   task automatic check(string name, logic [299:0] earlier, logic [299:0] now);
+    if (!comparing) return;
     compares++;
     if (earlier !== now) begin
       errors++;
@@ -176,9 +200,9 @@ module config_lockstep_tb;
     threshold = 16'(next_random());
     srs_length = 8'(next_random());
     srs_keep = 16'(next_random());
-    commit_start = next_random() % 40 == 0 && !old_busy;
-    if (next_random() % 500 == 0) datapath_ready_pclk = !datapath_ready_pclk;
-    if (next_random() % 3000 == 0) begin
+    commit_start = next_random() % 40 == 0 && !old_busy && !directed;
+    if (next_random() % 500 == 0 && !directed) view_drop = !view_drop;
+    if (next_random() % 3000 == 0 && !directed) begin
       rst_pclk_n = 1'b0;
     end else if (!rst_pclk_n && next_random() % 3 == 0) begin
       rst_pclk_n = 1'b1;
@@ -186,8 +210,10 @@ module config_lockstep_tb;
   end
 
   always @(negedge clk_core) begin
-    if (next_random() % 8000 == 0) begin
+    if (directed) begin
+    end else if (next_random() % 8000 == 0) begin
       rst_core_n = 1'b0;
+      core_resets++;
     end else if (!rst_core_n && next_random() % 4 == 0) begin
       rst_core_n = 1'b1;
     end
@@ -209,6 +235,48 @@ module config_lockstep_tb;
     end
   end
 
+  // A core reset that the loaded flag's synchronizer sees before the view
+  // of it. The earlier copy drops the flag on the second pclk edge and asks
+  // for a reload, while the new one holds the flag, asks for nothing, and
+  // drops it when the view falls. This is the one difference expected.
+  task automatic held_flag();
+    bit old_dropped = 1'b0;
+    bit old_asked = 1'b0;
+    directed = 1'b1;
+    @(negedge pclk);
+    view_drop = 1'b0;
+    rst_pclk_n = 1'b1;
+    rst_core_n = 1'b1;
+    repeat (40) @(negedge pclk);
+    comparing = 1'b0;
+    if (new_loaded !== 1'b1 || new_busy !== 1'b0 || old_loaded !== 1'b1 || old_busy !== 1'b0) begin
+      errors++;
+      $display("ERROR: held flag: not loaded and idle before the core reset");
+    end
+    view_hold = 1'b1;
+    rst_core_n = 1'b0;
+    repeat (8) begin
+      @(negedge pclk);
+      if (new_loaded !== 1'b1 || new_busy !== 1'b0) begin
+        errors++;
+        $display("ERROR: %0t: held flag: loaded %b and busy %b while the view is high", $time, new_loaded, new_busy);
+      end
+      if (old_loaded === 1'b0) old_dropped = 1'b1;
+      if (old_busy === 1'b1) old_asked = 1'b1;
+    end
+    if (!old_dropped || !old_asked) begin
+      errors++;
+      $display("ERROR: held flag: the earlier copy kept its flag, so the case does not arise");
+    end
+    view_hold = 1'b0;
+    @(negedge pclk);
+    if (new_loaded !== 1'b0) begin
+      errors++;
+      $display("ERROR: held flag: loaded %b after the view fell", new_loaded);
+    end
+    $display("held flag: checked over 8 pclk edges of core reset and the fall of the view");
+  endtask
+
   initial begin
     if ($value$plusargs("cycles=%d", cycles_to_run)) begin end
     if ($value$plusargs("seed=%d", seed)) begin end
@@ -217,13 +285,13 @@ module config_lockstep_tb;
     rst_pclk_n = 1'b1;
     rst_core_n = 1'b1;
     rst_quarter_n = 1'b1;
-    datapath_ready_pclk = 1'b1;
     repeat (cycles_to_run) @(negedge clk_core);
-    $display("%0d port samples compared, %0d loads, %0d reports", compares, loads, reports);
-    if (loads < 100 || reports < 1000) begin
+    $display("%0d port samples compared, %0d loads, %0d reports, %0d core resets", compares, loads, reports, core_resets);
+    if (loads < 100 || reports < 1000 || core_resets < 10) begin
       errors++;
-      $display("ERROR: too few loads or reports");
+      $display("ERROR: too few loads, reports or core resets");
     end
+    held_flag();
     if (errors == 0) begin
       $display("PASS config_lockstep_tb");
     end else begin

@@ -170,6 +170,10 @@ module block_lockstep_tb;
   int reads = 0;
   int ready_low_cycles = 0;
   int unknown_edges = 0;
+  int blanked_edges = 0;
+  int moved_blocks = 0;
+  int held_transfers = 0;
+  int deferred_resets = 0;
 
   // staged, committed and adopted settings, as far as the bench follows them
   bit [63:0] staged_roots = 64'h0807060504030201;
@@ -181,6 +185,12 @@ module block_lockstep_tb;
   bit [7:0]  pending_srs_length = 8'd170;
   bit [4:0]  pending_tag = 5'd0;
   bit        pending = 1'b0;
+  int        commit_quiet_until = 0;
+  int        foreign_until = 0;
+  bit        foreign_port [4] = '{4{1'b0}};
+  bit        apb_guarded = 1'b0;
+  realtime   reset_moved_at = -1.0;
+  int        agreeing_edges = 0;
   bit [63:0] roots = 64'h0807060504030201;
   bit [4:0]  window = 5'd31;
   bit [7:0]  srs_length = 8'd170;
@@ -278,16 +288,26 @@ module block_lockstep_tb;
     int        root;
     int        delay;
     int        round_end = LEAD;
+    bit        named = pending && pending_tag == 5'(round_number);
+    bit        waiting = pending && !named;
+    bit [54:0] planned [4][$];
+    int        base [4];
+    int        ends [4][$];
+    bit        moved;
+    int        passes;
+    int        block_end [4];
+    bit        counted_from [4];
 
-    if (pending && pending_tag == 5'(round_number)) begin
+    if (named) begin
       roots = pending_roots;
       window = pending_window;
       srs_length = pending_srs_length;
       pending = 1'b0;
+      commit_quiet_until = half_count + round_end + 400;
     end
     tag = {srs, 5'(round_number)};
     round_number = (round_number + 1) % 32;
-    length = srs ? (chance(85) ? int'(srs_length) : between(1, 170)) : 139;
+    length = srs ? (chance(85) || named ? int'(srs_length) : between(1, 170)) : 139;
     if (length < 1) length = 1;
     root = int'(roots[8 * below(4) +: 8]);
     delay = below(8 * (int'(window) + 1));
@@ -310,8 +330,17 @@ module block_lockstep_tb;
       int        span;
       int        skew;
       int        start;
+      int        cut_end = -1;
+      bit        foreign = 1'b0;
 
-      if (!chance(92)) continue;
+      // Every port takes part in the occasion that a commit names, with a
+      // whole block of the committed length, so that the top opens it and
+      // the earlier design adopts the commit where the new one does, at that
+      // occasion and not at the next.
+      base[port] = -1;
+      counted_from[port] = 1'b0;
+      if (!chance(92) && !named) continue;
+      if (named) fault = 100;
       blocks++;
       if (srs) srs_blocks++;
       else prach_blocks++;
@@ -350,9 +379,13 @@ module block_lockstep_tb;
         gap_blocks++;
       end
 
-      // entries with valid gaps
+      // Entries with valid gaps. While a commit waits for a later occasion,
+      // a changed tag keeps the occasion number, because a block numbered
+      // past the named occasion adopts the commit in the new design only.
       for (int n = 0; n < sent; n++) begin
-        bit [5:0] bin_tag = (change_at >= 0 && n >= change_at) ? tag ^ 6'(1 << below(6)) : tag;
+        bit [5:0] bin_tag = (change_at >= 0 && n >= change_at) ? tag ^ (waiting ? 6'h20 : 6'(1 << below(6))) : tag;
+        if (bin_tag != tag && cut_end < 0) cut_end = entries.size() - 1;
+        if (bin_tag[4:0] != tag[4:0]) foreign = 1'b1;
         if (n > 0 && gap_budget > 0 && chance(20)) begin
           int gap = between(1, gap_budget < 12 ? gap_budget : 12);
           if (sent < length) gap = 1;
@@ -372,17 +405,63 @@ module block_lockstep_tb;
       skew = chance(92) ? below(40) : between(65, 160);
       if (skew >= 65) late_blocks++;
       start = round_end + skew - span + 1;
-      while (lane[port].size() < start) lane[port].push_back('0);
-      foreach (entries[k]) lane[port].push_back(entries[k]);
+      base[port] = lane[port].size() > start ? lane[port].size() : start;
+      foreach (entries[k]) planned[port].push_back(entries[k]);
+      if (cut_end >= 0) ends[port].push_back(cut_end);
+      ends[port].push_back(span - 1);
+
+      // A port's previous block is the one that the new design counts from,
+      // so no commit is made from a block with another occasion number until
+      // the port's next block of a round has ended.
+      block_end[port] = span - 1;
+      counted_from[port] = foreign_port[port];
+      foreign_port[port] = foreign;
 
       // a short block of another tag right behind, too close to the last
       if (fault >= 25 && fault < 28) begin
-        bit [5:0] other = 6'(draw());
+        bit [5:0] other = waiting ? {!tag[5], tag[4:0]} : 6'(draw());
         int       count = between(1, 170);
-        repeat (between(1, 300)) lane[port].push_back('0);
-        for (int n = 0; n < count; n++) lane[port].push_back({1'b1, other, 24'(draw()), 24'(draw())});
+        if (other[4:0] != tag[4:0]) foreign_port[port] = 1'b1;
+        repeat (between(1, 300)) planned[port].push_back('0);
+        for (int n = 0; n < count; n++) planned[port].push_back({1'b1, other, 24'(draw()), 24'(draw())});
+        ends[port].push_back(planned[port].size() - 1);
         close_blocks++;
       end
+    end
+
+    // A block that ends 63 to 71 clk_half cycles after another waits for
+    // the window to close in the new design and is judged at once in the
+    // earlier one, so such blocks move to 72 cycles after, as in the
+    // combine sequencer's lockstep bench.
+    moved = 1'b1;
+    passes = 0;
+    while (moved && passes < 100) begin
+      moved = 1'b0;
+      passes++;
+      for (int port = 0; port < 4; port++) begin
+        for (int other = 0; other < 4; other++) begin
+          if (other == port || base[port] < 0 || base[other] < 0) continue;
+          for (int k = 0; k < ends[port].size(); k++) begin
+            for (int j = 0; j < ends[other].size(); j++) begin
+              automatic int distance = (base[port] + ends[port][k]) - (base[other] + ends[other][j]);
+              if (distance > 62 && distance < 72) begin
+                base[port] += 72 - distance;
+                moved = 1'b1;
+                moved_blocks++;
+              end
+            end
+          end
+        end
+      end
+    end
+
+    for (int port = 0; port < 4; port++) begin
+      if (base[port] < 0) continue;
+      if (counted_from[port] && half_count + base[port] + block_end[port] + 20 > foreign_until) begin
+        foreign_until = half_count + base[port] + block_end[port] + 20;
+      end
+      while (lane[port].size() < base[port]) lane[port].push_back('0);
+      for (int k = 0; k < planned[port].size(); k++) lane[port].push_back(planned[port][k]);
     end
   endfunction
 
@@ -441,13 +520,20 @@ module block_lockstep_tb;
         sync_until = -1;
       end
 
-      if (!rst_n && cycle >= release_cycle) begin
+      // The new design sees rst_n two pclk edges later than the earlier one,
+      // so rst_n waits while a commit, counter read or STATUS read is under
+      // way, whose outcome would differ.
+      if (apb_guarded && (!rst_n ? cycle >= release_cycle : cycle >= next_reset)) begin
+        deferred_resets++;
+      end else if (!rst_n && cycle >= release_cycle) begin
         rst_n = 1'b1;
+        reset_moved_at = $realtime;
         reload();
         next_reset = cycle + between(8000, 30000);
         next_sync = cycle + (chance(80) ? between(2, 60) : between(200, 2000));
       end else if (rst_n && cycle >= next_reset) begin
         rst_n = 1'b0;
+        reset_moved_at = $realtime;
         core_resets++;
         release_cycle = cycle + (chance(20) ? between(500, 3000) : between(1, 300));
       end
@@ -474,13 +560,25 @@ module block_lockstep_tb;
     end
   end
 
-  // west ports, 1 ns after each clk_half edge
+  // West ports, 1 ns after each clk_half edge. The new design loads the
+  // configuration after rst_n a few cycles later and opens its ports later,
+  // so the valid is held low until both have loaded it for two clk_half
+  // edges.
   always @(posedge u_earlier.clk_half) begin
     #1.0;
     half_count++;
+    if (u_earlier.cfg_valid === u_new.cfg_valid) begin
+      if (agreeing_edges < 3) agreeing_edges++;
+    end else begin
+      agreeing_edges = 0;
+    end
     for (int port = 0; port < 4; port++) begin
       automatic bit [54:0] entry = '0;
       if (lane[port].size() > 0) entry = lane[port].pop_front();
+      if (agreeing_edges < 3 && entry[54]) begin
+        entry[54] = 1'b0;
+        blanked_edges++;
+      end
       west_valid[port] = entry[54];
       if (entry[54]) begin
         west_tag[port] = entry[53:48];
@@ -501,7 +599,12 @@ module block_lockstep_tb;
     wait (half_count > 60);
     forever begin
       plan_round();
-      if (chance(86)) begin
+
+      // the occasion that a commit names follows at the legal spacing, so
+      // that the partitions keep its blocks and the top opens it
+      if (pending && pending_tag == 5'(round_number)) begin
+        wait_cycles = between(1070, 1160);
+      end else if (chance(86)) begin
         wait_cycles = between(1070, 1160);
       end else if (chance(60)) begin
         wait_cycles = between(600, 1023);
@@ -533,10 +636,39 @@ module block_lockstep_tb;
     end
   end
 
+  // A commit, a counter read and a STATUS read see the reset view, which
+  // the new design takes two pclk edges after the earlier one, and so also
+  // its reload after rst_n. Such a transfer starts only while rst_n has not
+  // just moved, both blocks show the same view, loaded flag and pending
+  // commit, and no reload is under way, and rst_n stays still until it has
+  // completed.
+  function automatic bit guarded(bit write, bit [11:0] address);
+    if (write) return address == 12'h028;
+    return address == 12'h004 || address == 12'h060 || address == 12'h064
+        || ((address[11:4] == 8'h04 || address[11:4] == 8'h05) && address[1:0] == 2'b00);
+  endfunction
+
+  function automatic bit views_agree();
+    return u_earlier.datapath_ready_pclk === u_new.datapath_ready_pclk
+        && u_earlier.config_loaded === u_new.config_loaded
+        && u_earlier.commit_busy === u_new.commit_busy
+        && (!rst_n || u_new.config_loaded === 1'b1);
+  endfunction
+
   // APB master, inputs 1 ns after a pclk edge and outputs sampled 1 ns before one
+
   task automatic transfer(bit write, bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
                           output bit slverr, output bit [31:0] read_data);
     int waits = 0;
+    if (guarded(write, address)) begin
+      apb_guarded = 1'b1;
+      while (reset_moved_at == $realtime || !views_agree()) begin
+        apb_guarded = 1'b0;
+        held_transfers++;
+        #20.0;
+        apb_guarded = 1'b1;
+      end
+    end
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -554,6 +686,7 @@ module block_lockstep_tb;
     slverr = apb_pslverr[0];
     read_data = apb_prdata[0];
     #2.0;
+    apb_guarded = 1'b0;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
@@ -611,9 +744,21 @@ module block_lockstep_tb;
     else stage(address, value, strobe);
   endtask
 
-  task automatic commit(bit [4:0] first_tag);
+  // One commit waits at a time, since the earlier design keeps only the
+  // newest. A commit while one waits must name the same or an earlier
+  // occasion, which replaces it in both. No commit is made while a block
+  // with another occasion number is the previous block of a port.
+  task automatic commit(int ahead);
     bit        slverr;
     bit [31:0] read_data;
+    bit [4:0]  first_tag;
+    while (half_count < commit_quiet_until || half_count < foreign_until
+           || foreign_port[0] || foreign_port[1] || foreign_port[2] || foreign_port[3]) begin
+      @(posedge pclk);
+      #1.0;
+    end
+    first_tag = 5'(round_number + ahead);
+    if (pending && 5'(first_tag - 5'(round_number)) > 5'(pending_tag - 5'(round_number))) first_tag = pending_tag;
     transfer(1'b1, 12'h028, {27'(draw()), first_tag}, 4'(draw()), slverr, read_data);
     if (!slverr) begin
       commits++;
@@ -637,13 +782,15 @@ module block_lockstep_tb;
         configure(SETTINGS[below(6)], chance(75), chance(85) ? 4'hF : 4'(draw()));
       end else if (choice < 45) begin
         foreach (SETTINGS[k]) configure(SETTINGS[k], chance(95), 4'hF);
-        commit(5'(round_number + between(1, 2)));
+        commit(between(1, 2));
       end else if (choice < 48) begin
-        commit(5'(draw()));
+        commit(between(1, 12));
       end else if (choice < 90) begin
         transfer(1'b0, chance(90) ? REGISTERS[below(19)] : 12'(draw()), 32'h0, 4'h0, slverr, read_data);
       end else begin
-        transfer(1'b1, chance(50) ? REGISTERS[below(2)] : 12'(draw()), draw(), 4'(draw()), slverr, read_data);
+        automatic bit [11:0] address = chance(50) ? REGISTERS[below(2)] : 12'(draw());
+        if (address == 12'h028) address = 12'h02C;
+        transfer(1'b1, address, draw(), 4'(draw()), slverr, read_data);
       end
       if (chance(5)) repeat (between(1000, 6000)) @(posedge pclk);
       else if (chance(30)) repeat (below(8)) @(posedge pclk);
@@ -748,6 +895,8 @@ module block_lockstep_tb;
              core_resets, apb_resets, syncs, shifting_syncs, ready_low_cycles);
     $display("APB: %0d transfers, %0d reads, %0d configuration writes, %0d refused, %0d commits, %0d stalled, %0d with pslverr",
              transfers, reads, config_writes, refused_writes, commits, stalled_transfers, slverr_count);
+    $display("kept to agreement: %0d west bins held low after rst_n, %0d blocks moved past a window, %0d pclk cycles of APB held, %0d clk_core cycles of rst_n deferred",
+             blanked_edges, moved_blocks, held_transfers, deferred_resets);
     if (unknown_edges > 0) $display("note: %0d clk_half edges with an unknown east or report output while rst_n is high", unknown_edges);
     require("east occasions", occasions, run_cycles / 6000, short);
     require("non-zero east bins", nonzero_bins, run_cycles / 100, short);

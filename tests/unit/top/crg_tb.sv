@@ -131,6 +131,37 @@ module crg_tb;
     end
   endtask
 
+  // Counted pclk edges of the synchronized view after each rst_n edge in the
+  // functional mode: it shows the fall on the second edge and the rise on
+  // the fourth.
+  int view_checks = 0;
+  bit short_pulse = 1'b0;
+
+  always @(negedge rst_n) begin
+    if (!test_mode && !short_pulse && $time > 0) begin
+      #0.5;
+      if (datapath_ready_pclk !== 1'b1) fail("synchronized view fell before a pclk edge");
+      @(posedge pclk);
+      #0.5;
+      if (datapath_ready_pclk !== 1'b1) fail("synchronized view fell on the first pclk edge after rst_n fell");
+      @(posedge pclk);
+      #0.5;
+      if (datapath_ready_pclk !== 1'b0) fail("synchronized view not low on the second pclk edge after rst_n fell");
+      view_checks++;
+    end
+  end
+
+  always @(posedge rst_n) begin
+    if (!test_mode && !short_pulse && $time > 0) begin
+      for (int count = 1; count <= 4; count++) begin
+        @(posedge pclk);
+        #0.5;
+        if (datapath_ready_pclk !== 1'(count >= 4)) fail($sformatf("synchronized view %b on pclk edge %0d after rst_n rose", datapath_ready_pclk, count));
+      end
+      view_checks++;
+    end
+  end
+
   initial begin
     int s;
     int first;
@@ -142,8 +173,13 @@ module crg_tb;
     // the stages at random values and can miss this.
     repeat (3) @(negedge clk_core);
     if (rst_core_n !== 1'b0 || rst_half_n !== 1'b0 || rst_quarter_n !== 1'b0) fail("a datapath reset is not asserted at power-up");
-    if (rst_pclk_n !== 1'b0 || datapath_ready_pclk !== 1'b0) fail("a pclk reset is not asserted at power-up");
+    if (rst_pclk_n !== 1'b0) fail("a pclk reset is not asserted at power-up");
     repeat (3) @(negedge clk_core);
+
+    // The view's synchronizer has no reset, so it shows the reset only after
+    // the view itself has passed two pclk edges. Three have passed here, the
+    // first of which clears the view when rst_n has had no edge.
+    if (datapath_ready_pclk !== 1'b0) fail("synchronized view of the datapath reset not asserted after three pclk edges at power-up");
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (9) @(negedge clk_core);
@@ -215,11 +251,13 @@ module crg_tb;
     rst_n = 1'b0;
     #1;
     if (rst_core_n !== 1'b0 || rst_half_n !== 1'b0 || rst_quarter_n !== 1'b0) fail("rst_n not asserted asynchronously");
-    if (datapath_ready_pclk !== 1'b0) fail("pclk view of the datapath reset not asserted");
     if (rst_pclk_n !== 1'b1) fail("pclk reset follows rst_n");
     repeat (5) @(negedge clk_core);
     pulse_sync(1);
     repeat (3) @(negedge clk_core);
+
+    // rst_n rises 3 ns after a core edge, so never on a pclk edge
+    #3;
     rst_n = 1'b1;
     repeat (20) @(negedge clk_core);
     check_phase(sync_edges[$], edge_count - 1, "sync during rst_n");
@@ -239,6 +277,7 @@ module crg_tb;
     #1;
     if (rst_pclk_n !== 1'b0) fail("presetn not asserted asynchronously");
     if (rst_core_n !== 1'b1 || rst_half_n !== 1'b1) fail("presetn reached the datapath");
+    if (datapath_ready_pclk !== 1'b1) fail("presetn reached the synchronized view of the datapath reset");
     repeat (2) @(negedge pclk);
     presetn = 1'b1;
     @(posedge pclk);
@@ -249,6 +288,21 @@ module crg_tb;
     if (rst_pclk_n !== 1'b1) fail("pclk reset not released on its second edge");
 
     check_marks(sync_edges[0] + 4, edge_count - 1);
+
+    // A pulse of rst_n that ends before the next pclk edge clears the view
+    // at once, so the synchronized view still shows it on the second edge.
+    short_pulse = 1'b1;
+    @(posedge pclk);
+    #5;
+    rst_n = 1'b0;
+    #3;
+    rst_n = 1'b1;
+    for (int count = 1; count <= 4; count++) begin
+      @(posedge pclk);
+      #0.5;
+      if (datapath_ready_pclk !== 1'(count == 1 || count == 4)) fail($sformatf("short rst_n pulse: synchronized view %b on pclk edge %0d", datapath_ready_pclk, count));
+    end
+    short_pulse = 1'b0;
 
     // shift mode: clocks are clk_core and resets follow their pins
     test_mode = 1'b1;
@@ -263,6 +317,25 @@ module crg_tb;
     #1;
     if (!rst_core_n || !rst_half_n || !rst_quarter_n || !rst_pclk_n || !datapath_ready_pclk) fail("test mode: a reset does not follow its pin");
 
+    // each pin alone, with pclk running
+    @(posedge pclk);
+    #3;
+    rst_n = 1'b0;
+    #1;
+    if (datapath_ready_pclk !== 1'b0 || rst_pclk_n !== 1'b1) fail("test mode: the synchronized view does not follow rst_n alone");
+    repeat (2) @(posedge pclk);
+    #1;
+    if (datapath_ready_pclk !== 1'b0) fail("test mode: the synchronized view left the reset while rst_n is low");
+    rst_n = 1'b1;
+    #1;
+    if (datapath_ready_pclk !== 1'b1) fail("test mode: the synchronized view does not follow the rise of rst_n");
+    presetn = 1'b0;
+    #1;
+    if (datapath_ready_pclk !== 1'b1 || rst_pclk_n !== 1'b0) fail("test mode: presetn reached the synchronized view");
+    presetn = 1'b1;
+    #1;
+
+    if (view_checks != 3) fail($sformatf("%0d of 3 edges of rst_n had their pclk edges counted", view_checks));
     if (errors == 0) begin
       $display("PASS crg_tb");
       $finish;
