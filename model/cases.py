@@ -1657,6 +1657,19 @@ def run_commit_skipped(case):
     case.occasion(12, last, "srs", offsets=skew, signals=keep_signals())
     last += SPACING
     case.occasion(13, last, "srs", offsets=skew, signals=keep_signals())
+
+    # With every port and the top past occasion 13, a commit names occasion
+    # 1, 20 ahead. Occasions 14 and 15 lie 19 and 18 before it, which a count
+    # from 16 before the named number would take as reached.
+    ahead = replace(reopened, srs_length=60, srs_keep=0x40)
+    case.write(last + 400, SRS_LENGTH, 60)
+    case.write(last + 400, SRS_KEEP, 0x40)
+    case.write(last + 400, COMMIT, 1)
+    case.pending = (1, ahead)
+    case.read(last + 1000, STATUS, mask=0x1)
+    for number in (14, 15, 1):
+        last += SPACING
+        case.occasion(number, last, "srs", offsets=skew, signals=keep_signals())
     case.finish(last + 6)
 
 

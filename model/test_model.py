@@ -677,6 +677,15 @@ class CommitAdoption(unittest.TestCase):
         occasion = next(o for o in self.skipped.occasions if o.tag == 0x2C)
         self.assertEqual((occasion.srs_keep, occasion.length), (0, 80))
 
+    def test_commit_far_ahead_waits_for_its_occasion(self):
+        found = {}
+        for occasion in self.skipped.occasions:
+            if occasion.tag in (0x2E, 0x2F, 0x21):
+                kept = [b.port for b in occasion.blocks if m.kept(b.summary, occasion.srs_keep)]
+                found[occasion.tag] = (occasion.state, occasion.srs_keep, occasion.length, kept)
+        self.assertEqual(found, {0x2E: ("accepted", 0, 80, [0, 1, 2, 3]), 0x2F: ("accepted", 0, 80, [0, 1, 2, 3]),
+                                 0x21: ("accepted", 0x40, 60, [0, 1])})
+
     def test_top_keeps_an_earlier_commit_waiting(self):
         case = open_ports()
         case.occasion(13, 3000, "srs", offsets={1: 2})
