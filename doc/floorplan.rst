@@ -7,9 +7,8 @@ on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
 every object by query. Every figure below names the run that gave it, and
-most come from the clean build R45 of release 1.3 (commit 515c4ea). Timing
-is at the slow
-corner with 5% on-chip variation unless stated.
+most come from the clean build R49 of release 1.3.1 (commit d35bf23). Timing
+is at the slow corner with 5% on-chip variation unless stated.
 
 Partition
 ---------
@@ -39,8 +38,9 @@ is 10,994,112 um²; a 230th row makes it 11,088,424 um² and the script
 stops. Spare cells and any later growth widen the partition and narrow the
 column, never the die.
 
-The table gives the outline of release 1.3, derived from the synthesized
-netlist of its RTL, with the utilization measured in the clean build R45.
+The table derives the outline from the synthesized netlist of release 1.3,
+on which it was frozen. Release 1.3.1 keeps it, and the two utilizations are
+those measured in the clean build R49.
 
 ====================================== ==================================
 Quantity                               Value
@@ -52,9 +52,9 @@ Core area at 62%                       2,148,350 um²
 m, c, t, s, k                          3.78, 40, 10, 10.08, 40 um
 Core (229 rows)                        2,482.08 x 865.62 um
 Partition die                          2,489.76 x 873.18 um
-Measured starting utilization          61.66% (synthesized cells, before
+Measured starting utilization          62.02% (synthesized cells, before
                                        the spare cells are placed)
-Utilization after routing              68.7%
+Utilization after routing              69.4%
 ====================================== ==================================
 
 The die of release 1.3 is that of release 1.0 again. Release 1.1 recovered
@@ -71,7 +71,7 @@ their pin edges turned to the logic between them. Each row holds one
 antenna's bin memory at the west end, where the bins arrive, and the two
 delay-line memories of the pipeline east of it. The peak memory stands at
 the east end of the middle band, next to the report and summary ports. The
-positions are those of the floorplan of R45. The rows hold the same three
+positions are those of the floorplan of R49. The rows hold the same three
 macros in the same order and orientation as in release 1.2, and the
 narrower partition still leaves 351 um of logic east of them.
 
@@ -88,7 +88,7 @@ Instance    Macro            Row    Orientation Position
 =========== ================ ====== =========== ===========================
 
 The channels between neighbours in a row are 20 um (20.11 and 20.05 um as
-placed in R45), within the 40 um limit. The peak memory spans y = 234.36 to
+placed in R49), within the 40 um limit. The peak memory spans y = 234.36 to
 371.33 um. Rows are cut 10 um to each side of a memory and 7.56 um above and
 below it, so that no cell sits against a memory's pins.
 
@@ -152,7 +152,7 @@ column need (run record R21).
 
 The die is the outline of release 1.3 (``huambo_ulc.DIE_SIZE`` in
 ``flow/flow.mk``). The other figures of the table are those of the top's
-floorplan and floorplan check in R45.
+floorplan and floorplan check in R49.
 
 =============================== ======================================
 Quantity                        Value
@@ -167,7 +167,7 @@ Channels between partitions     22.68 um, and 22.68 um at the column's
 Channel east of the partitions  40 um (x = 2,509.92 to 2,549.92 um)
 Top's column                    466.88 um wide, full core height
 Partition orientation           R0 (all four)
-Starting utilization            83.97% (partitions counted whole)
+Starting utilization            83.95% (partitions counted whole)
 =============================== ======================================
 
 ``u_remote0`` stands at the north end, nearest the report and APB pins on
@@ -213,8 +213,8 @@ in the channel congested.
 
 In release 1.3 the place stage holds the combiner's logic to a block while
 the placer spreads the cells. The block holds the combiner's registers and
-their fan-in back to other registers and the partitions' pins, 14,720 cells
-of 183,042 um² in R45. It stands at the mean height of the partitions' bin
+their fan-in back to other registers and the partitions' pins, 14,373 cells
+of 178,584 um² in R49. It stands at the mean height of the partitions' bin
 pins (``cmb_bin0`` and ``cmb_bin1``), between those of ``u_remote1`` and
 ``u_remote2``, and spans the column from a lane of 40 um beside the channel
 to 60 um short of the east core edge, where the clock sources and ``egress``
@@ -245,24 +245,27 @@ Block against the channel at 50% (407 x      +0.00    channel, at +0.02
 893 um)
 The lane kept free at 45% (367 x 1,100 um)   +0.10    inside the block, at
                                                       +0.12
-The same, build of record R45 (367 x 1,109   +0.08    one gcell inside the
-um)                                                   block at +0.10; none
-                                                      at +0.12 and +0.16,
-                                                      179 at +0.22
+The same, build of record R49 (367 x 1,082   +0.00    one gcell inside the
+um)                                                   block, at +0.02, +0.04
+                                                      and +0.06
 ============================================ ======== =======================
 
 The lane gives the nets between partitions (configuration roots, scan links
 and test controls, 150 to 270 a band) upright tracks beside the channel, and
 the lower density lets the block's own upright wires stay inside it. At 45%
 the block is 1,100 um tall, three times its width, which is as near to
-square as the column allows with room for its wires. The widest band of R45
-lies in its middle (y = 1,811 to 1,841 um, 1,006 nets), since the products
-are summed across the block. The router's result is not monotonic in the
-reserve: on R45 a single gcell inside the block congests at +0.10, none at
-+0.12 and +0.16, and the column fills only at +0.22. The margin as the
-script defines it, the last clean step before the first congested one, is
-+0.08, short of the +0.10 aimed at, and stands in ``signoff/pending``. The
-top starts detailed routing with no congested gcell.
+square as the column allows with room for its wires. The widest band of R49
+lies in its middle (y = 1,811 to 1,841 um, 1,016 nets), since the products
+are summed across the block. The margin as the script defines it, the last
+clean step before the first congested one, is +0.00 on R49. A single gcell
+inside the block, in that band at x = 2,707 um and y = 1,829 um, congests
+from +0.02, and the script stops after three congested steps in a row. The
+router's result is not monotonic in the reserve and moves with the placement
+of the block's cells from one synthesis to the next. On the top of release
+1.3 (R45) one gcell congested at +0.10, none at +0.12 and +0.16, and the
+column filled only at +0.22. The margin is short of the +0.10 aimed at and
+stands in ``signoff/pending``. The top starts detailed routing with no
+congested gcell.
 
 Power grid
 ----------
@@ -275,16 +278,16 @@ gives (section Power).
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
 partition TopMetal1 straps of 2.2 um at a 25.2 um      0.41 mV (0.038%) VDD,
-          pitch, which are the supply pins, joined to  0.52 mV (0.048%) VSS,
+          pitch, which are the supply pins, joined to  0.73 mV (0.068%) VSS,
           the rails by via stacks of five cuts on      workload activity,
-          each of Via1 to Via4 and two on TopVia1.     slow corner (R45)
+          each of Via1 to Via4 and two on TopVia1.     slow corner (R49)
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     1.65 mV (0.153%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   2.45 mV (0.227%) VSS,
+top       TopMetal1 straps of 2.2 um and TopMetal2     1.86 mV (0.172%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   3.98 mV (0.369%) VSS,
           TopMetal2 carries the supply over the whole  workload activity,
-          die and joins the partitions' TopMetal1      slow corner (R45)
+          die and joins the partitions' TopMetal1      slow corner (R49)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
@@ -293,39 +296,38 @@ top       TopMetal1 straps of 2.2 um and TopMetal2     1.65 mV (0.153%) VDD,
 
 Both levels keep the layers, widths and pitches of release 1.2, and the
 straps are placed again from the core's origin on the new outlines. The
-partition's figure is that of ``make ir`` on the finished partition of the
-clean build R45 (commit 515c4ea), and the R33 figures of release 1.2 below
-are kept where this manual compares with them. ``make activity`` runs
-the testbench's ``workload`` run with the routed netlist of the partition as
+partition's figure is that of ``make ir`` on a build of commit d35bf23 whose
+finished DEF files are byte for byte those of the clean build R49, and the
+R33 figures of release 1.2 below are kept where this manual compares with
+them. ``make activity`` runs the testbench's ``workload`` run with the routed netlist of the partition as
 ``u_remote0`` (the other three partitions keep their RTL) and writes the
 switching activity of that instance as SAIF. The place-and-route tool's
 ``analyze_power_grid`` (``tools/README.rst`` names the tool) then reads it
 into the finished database with its extracted parasitics, at the slow corner
 (1.08 V), with the kit's sheet and via resistances and the sources on the
-TopMetal1 straps. The activity covers all 153,560 pins of the partition, and
-puts 44.1 mW on it. The worst points lie by the east edge, near where
-``clk_core`` enters: a leaf buffer of the ``clk_core`` tree at (2,462,
-280 um) on VDD and an output buffer at (2,485, 404 um) on VSS, east of the
-last strap, which the rails reach from one side only. In R33 the worst
-points lay at the clock port's buffers, 0.76 mV on VDD and 0.49 mV on VSS.
-The check fails when less than 95% of the pins are annotated or either rail
+TopMetal1 straps. The activity covers all 155,638 pins of the partition, and
+puts 44.2 mW on it. The worst point on VSS is an output buffer by the east
+edge at (2,485, 427 um), east of the last strap, which the rails reach from
+one side only, and that on VDD a ``clk_core`` tree buffer at (2,093,
+226 um). In R33 the worst points lay at the clock port's buffers, 0.76 mV on
+VDD and 0.49 mV on VSS. The check fails when less than 95% of the pins are annotated or either rail
 exceeds 1.5%.
 
-The top's figure is that of ``make ir-top`` on R45. ``make activity-top``
-runs the same workload with the routed top netlist and the four partitions
-as RTL, and the analysis reads its activity (all 116,341 pins) into the
-finished top, with the kit's resistances and the sources on the TopMetal2
-straps. The partition's timing views carry no power, so each partition
-instance draws the 44.1 mW of ``make ir``, spread over its supply pins, and
-the block draws 183.0 mW in all. Both worst points lie at the first buffer
-of the ``clk_core`` tree (``clkbuf_0_clk_core``, at 2,556 and 1,729 um, at
-the column's west edge beside the lane); in R33 they were 1.90 mV on VDD and
-2.66 mV on VSS at the ``clk_core`` root buffers and at the same first
-buffer. On the first clean build of release 1.3 (R43) they lay at the
-trunk buffers by the east edge, 2.51 and 3.42 mV, so the figure follows
-where a few strong clock buffers stand. Sign-off's figures for both levels,
-with the workload's activity at the typical corner, are in the integration
-notes.
+The top's figure is that of ``make ir-top`` on the same build.
+``make activity-top`` runs the same workload with the routed top netlist and
+the four partitions as RTL, and the analysis reads its activity (all 119,399
+pins) into the finished top, with the kit's resistances and the sources on
+the TopMetal2 straps. The partition's timing views carry no power, so each
+partition instance draws the 44.2 mW of ``make ir``, spread over its supply
+pins, and the block draws 184.0 mW in all. Both worst points lie at
+``clk_core`` trunk buffers by the east edge, beside the ``clk_core`` pin
+(at 2,999 and 1,837 um on VDD, 3,011 and 1,833 um on VSS). On the top of
+release 1.3 (R45) they lay at the first buffer of the ``clk_core`` tree at
+the column's west edge, 1.65 mV on VDD and 2.45 mV on VSS, and in R33 they
+were 1.90 and 2.66 mV at the ``clk_core`` root buffers and at that first
+buffer, so the figure follows where a few strong clock buffers stand.
+Sign-off's figures for both levels, with the workload's activity at the
+typical corner, are in the integration notes.
 
 The finish stage of each level still reports the drop with the default
 activity as a second figure. In R29 and again in R33 it gave the partition
@@ -449,7 +451,7 @@ the rest of its logic. The top has 24, six of them among the occasion
 tracker's registers, which form the weights, and 18 spread over its column.
 
 The table gives what ``make spare-list`` found on the routed databases of the
-clean build R45. Distances run from the centre of a cell to the middle of
+clean build R49. Distances run from the centre of a cell to the middle of
 its nearest cluster, over every eighth standard cell, and the top's are
 taken over its column, since its port buffers stand west of the partitions.
 
@@ -460,8 +462,8 @@ Clusters (among named registers, spread)            32 (6, 26)   24 (6, 18)
 Spare cells (gates, flip-flops, ties)               672 (480,    504 (360,
                                                     32, 160)     24, 120)
 Spare cell area                                     7,316 um²    5,487 um²
-Gates within 100 um of the named registers          116          217
-Farthest cell from its nearest cluster              283.4 um     411.0 um
+Gates within 100 um of the named registers          106          221
+Farthest cell from its nearest cluster              245.6 um     431.5 um
 =================================================== ============ ============
 
 The spare cells count into the partition's area at 62% (specification,
@@ -542,14 +544,15 @@ parasitics is a clk_half to clk_core path of ``u_remote1``
 delay cell, so the 0.15 ns margin covered the top's branches with little to
 spare. On the outline of release 1.3 a clk_core to clk_half path of
 ``u_remote3`` kept +0.023 ns with that margin (run record R42). With
-0.20 ns the finish stage of R45 placed 159 delay cells, and flat hold is
-+0.045 ns with sign-off's parasitics and +0.060 ns with the hand-off's. The
-worst path under sign-off's parasitics is again a clk_core to clk_half path
-of ``u_remote3`` (``u_bin_writer.cfg_roots_q[4]`` into
-``u_bin_writer.done_roots[4]``), whose capture clock arrives 0.257 ns after
-its launch clock when both levels are timed together, and which the
-partition's own timing put above 0.20 ns. The next is the write data of the
-peak memory of ``u_remote1`` (+0.059 ns), whose library hold is 0.37 ns.
+0.20 ns the finish stage of R49 placed 58 delay cells, and flat hold is
++0.032 ns with sign-off's parasitics and +0.083 ns with the hand-off's. The
+worst path under sign-off's parasitics is a clk_half to clk_core path of
+``u_remote2`` (``u_bin_writer.done_win_len[3]`` into
+``u_corr_sched.win_len_q[3]``, two gates), whose capture clock arrives
+0.250 ns after its launch clock when both levels are timed together, and
+which the partition's own timing put above 0.20 ns. The worst path of
+the clk_half group is the write data of the bin memory ``u_bins0`` of
+``u_remote3`` (+0.070 ns), whose library hold is 0.37 ns.
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,30 +563,30 @@ session for each corner, and lists the arrival at every register clock pin
 and at all 56 memory clock pins. Arrivals are late arrivals from the clock
 pin, with the late derate. The 152 spare flip-flops, whose clocks are tied
 until a fix uses them, are counted apart and are no sinks. The figures are
-those of R45.
+those of R49.
 
 ============ ======== ======== =================== ===================
 Clock        Register Memory   Slow: earliest to   Fast: earliest to
              pins     pins     latest (spread)     latest (spread)
 ============ ======== ======== =================== ===================
-clk_core     13,728   44       2.862 to 3.454      1.211 to 1.444
-                               (0.592)             (0.233)
-clk_half     6,720    8        3.196 to 3.477      1.326 to 1.451
-                               (0.280)             (0.125)
-clk_quarter  3,553    4        3.184 to 3.476      1.329 to 1.445
-                               (0.292)             (0.116)
-pclk         278      0        1.059 to 1.078      0.446 to 0.462
-                               (0.019)             (0.016)
+clk_core     13,756   44       2.794 to 3.347      1.172 to 1.412
+                               (0.554)             (0.239)
+clk_half     6,992    8        3.111 to 3.325      1.295 to 1.395
+                               (0.214)             (0.100)
+clk_quarter  3,553    4        3.153 to 3.259      1.309 to 1.359
+                               (0.107)             (0.050)
+pclk         281      0        1.032 to 1.047      0.433 to 0.450
+                               (0.015)             (0.016)
 ============ ======== ======== =================== ===================
 
-The three datapath clocks together span 2.862 to 3.477 ns at the slow
+The three datapath clocks together span 2.794 to 3.347 ns at the slow
 corner. Over the register pairs that timed ratio paths join, the report
-finds at most 0.209 ns at the slow corner. The latest sink is 3.477 ns from
+finds at most 0.228 ns at the slow corner. The latest sink is 3.347 ns from
 its pin, against 5.1 ns allowed. The ``clk_core`` spread includes the bin
-read clocks, which lead by design, and grew from 0.487 ns in R39, since the
-partitions' registers of ``u_remote1`` and ``u_remote2`` are clocked about
-0.15 ns after those of ``u_remote0`` and ``u_remote3``. The two divider
-flip-flops are not sinks of any tree.
+read clocks, which lead by design, and is wider than the 0.487 ns of R39,
+because the registers of ``u_remote1`` and ``u_remote2``
+are clocked about 0.12 ns after those of ``u_remote0`` and ``u_remote3``.
+The two divider flip-flops are not sinks of any tree.
 
 Timed flat, the top's outputs and the partitions' west inputs are held
 against the mean clock of all registers of the block, with no credit for a
@@ -593,9 +596,9 @@ fix the flat timing of run R06 found the east outputs 0.044 ns short of hold
 at the fast corner and the west inputs of ``u_remote2`` 0.020 ns short, with
 each level's own timing met. Each output on a divided clock and each west
 input of a partition therefore gets a delay cell (``sg13g2_dlygate4sd2_1``)
-beside its pin, on top of the margin of the hold repair. In R45 flat timing
-with sign-off's parasitics gives +0.045 ns of hold at the fast corner, on
-the ratio path named above, and +0.213 ns at the slow one.
+beside its pin, on top of the margin of the hold repair. In R49 flat timing
+with sign-off's parasitics gives +0.032 ns of hold at the fast corner, on
+the ratio path named above, and +0.210 ns at the slow one.
 
 Scan
 ----
@@ -605,15 +608,15 @@ after a first global placement, and the design is then placed again around
 the new nets. The divider flip-flops, every synchronizer and the spare
 flip-flops, which are placed after stitching, stay off the chains. Chains
 keep to one clock, so no lockup latch is needed. The table gives the chains
-as the place stage of R45 stitched them, the same as in release 1.2.
+as the place stage of R49 stitched them.
 
 ========= ======= =========== ========================= =================
 Level     Chains  Clock       Flip-flops on chains      Longest chain
 ========= ======= =========== ========================= =================
-partition 0-11    clk_core    5,084 in 16 chains        556 (limit 1,000)
+partition 0-11    clk_core    5,152 in 16 chains        578 (limit 1,000)
           12-14   clk_half
           15      clk_quarter
-top       0-15    as above    3,925 of the top's own    1,900 of the top's
+top       0-15    as above    3,954 of the top's own    1,900 of the top's
           16-17   pclk        in 18 chains              own (limit 2,000)
 ========= ======= =========== ========================= =================
 
@@ -621,14 +624,14 @@ At the top, chain i of the first 16 enters ``u_remote0``, runs through the
 four partitions in order and ends in the top's own flip-flops of its clock.
 Chain 15 carries 1,900 of the top's ``clk_quarter`` flip-flops behind the
 partitions' own, which makes it the longest chain of the block at 3,552
-flip-flops. The scan shift simulation of R45 shifted a pattern through
+flip-flops. The scan shift simulation of R49 shifted a pattern through
 every chain of both levels.
 
 What was checked
 ----------------
 
-In the clean build R45 (``make signoff`` from a fresh clone of commit
-515c4ea), the floorplan check (``make check-floorplan-ulc_remote`` and
+In the clean build R49 (``make signoff`` from a fresh clone of commit
+d35bf23), the floorplan check (``make check-floorplan-ulc_remote`` and
 ``check-floorplan-huambo_ulc``) passed at both levels: outline, row count,
 starting utilization, memory rows, orientations and channels, partition
 column and channels, the 1.2 ratio, pin sides and positions against the pin
@@ -639,8 +642,8 @@ for the top (30 checks passed), DRC and LVS among them, with the memories
 and, at the top, the partition as black boxes, and without the density
 rules. The clock report, the check of the timing views, the spare lists,
 flat timing under both sets of parasitics, the scan shift of both levels,
-the four-state reset simulation and the divider phase bench passed too.
-``make column-bands`` and ``make column-margin`` ran on the same build.
-``make ir`` and ``make ir-top`` ran on a build of the same commit whose
-layout inputs and finished DEF files are byte for byte those of R45.
-``make ratio-hold`` was not run on release 1.3.
+the four-state reset simulation, the check of the reset view and the divider
+phase bench passed too. ``make column-bands``, ``make column-margin``,
+``make ir`` and ``make ir-top`` ran on a build of the same commit whose stage
+summaries and finished DEF files are byte for byte those of R49. ``make
+ratio-hold`` was not run on release 1.3.1.

@@ -10,6 +10,43 @@ from one clk_core and one ``div_sync``. The ports and registers are defined in
 the Huambo-ULC interface manual and the function in the Huambo-ULC
 specification.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends three faults of release 1.3 in the RTL. A remote that
+has no block in the occasion that a commit names adopts the commit at its
+next block, and the top takes ``SRS_KEEP`` at the next occasion that it
+opens when every block of the named one is dropped (specification, section
+Configuration). The tag of a dropped occasion is free for a block that comes
+just after its window (section Occasion matching). The fall of ``rst_n``
+reaches the APB controller and the commit logic only through a synchronizer
+in pclk, so commits and counter reads are refused from the third rising pclk
+edge after the fall (interface manual, section Accesses during and after
+resets). Both levels are laid out again from synthesis on the outlines and
+pins of release 1.3, so every view changes except the constraints:
+
+================================ ==============================================
+View                             Why it changed
+================================ ==============================================
+``huambo_ulc.gds``               both levels laid out again
+``huambo_ulc.v``,                new final netlists of the mended RTL
+``ulc_remote.v``
+all six SPEF files               new routing
+``huambo_ulc_typ.lib``,          new timing of both levels
+``huambo_ulc_slow.lib``,
+``huambo_ulc_fast.lib``
+``huambo_ulc.clocks.rpt``,       reports of the new views
+``huambo_ulc.liberty_check.txt``
+``huambo_ulc_spares.csv``,       spare cells placed again
+``ulc_remote_spares.csv``
+``huambo_ulc.lef``,              new antenna areas of the pins; outline, pins
+``ulc_remote.lef``               and obstructions are those of release 1.3
+================================ ==============================================
+
+The four constraint files are unchanged. Software that writes a commit
+for an occasion more than 16 ahead of the next block after an ``rst_n`` must
+follow the limit under Configuration in the specification.
+
 Release 1.3
 -----------
 
@@ -121,13 +158,14 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures of release 1.3 in these notes are those
-of run R45 (commit 515c4ea, built with ``make signoff`` from a fresh clone),
-and older figures name their run (R33 is the clean build of release 1.2). In
-R45 sign-off gave SIGNOFF PASS for the partition, with 29 checks passed, and
-for the top, with 30 checks passed, and every check of the project's own
-passed, flat timing through both levels among them. The hand-off also holds
-the spare cell lists of both levels (``huambo_ulc_spares.csv`` and
+checksum of every view. The figures of release 1.3.1 in these notes are
+those of run R49 (commit d35bf23, built with ``make signoff`` from a fresh
+clone), and older figures name their run (R45 is the clean build of release
+1.3 and R33 that of release 1.2). In R49 sign-off gave SIGNOFF PASS for the
+partition, with 29 checks passed, and for the top, with 30 checks passed,
+and every check of the project's own passed, flat timing through both levels
+and the check of the reset view among them. The hand-off also holds the
+spare cell lists of both levels (``huambo_ulc_spares.csv`` and
 ``ulc_remote_spares.csv``).
 
 ================================ =============================================== ========== ===== ========
@@ -166,13 +204,13 @@ maximum or minimum extraction totals to its nominal totals on the same layout,
 so they are estimates of the corner RC. The scale is written into the header
 units (``*C_UNIT`` and ``*R_UNIT``) and every value is left as extracted. A
 reader must therefore honour the units. The partition's file is read once for each of
-the four instances. The table gives the scales of R45.
+the four instances. The table gives the scales of R49.
 
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1140            1.1165            0.8848            0.8835
-partition             1.1153            1.0981            0.8850            0.9019
+top                   1.1141            1.1158            0.8846            0.8842
+partition             1.1152            1.0990            0.8852            0.9010
 ===================== ================= ================= ================= =================
 
 Each timing view is written in a session of its own, flat from both routed
@@ -190,13 +228,13 @@ set and the fast view from the file scaled to its minimum set. These are the
 files that the hand-off copies (``ulc_remote_slow.spef`` and
 ``ulc_remote_fast.spef``), so the partition's slow and fast views are
 estimates in the same way as the hand-off's, and the timing figures of the
-top's layout rest on them. In R45 the partition's own slow view gives a
-minimum period of clk_core of 7.593 ns. These views are not handed off.
+top's layout rest on them. In R49 the partition's own slow view gives a
+minimum period of clk_core of 7.548 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. In R45 the block drew 244.7 mW at the
+and their area is not the outline. In R49 the block drew 245.2 mW at the
 typical corner with the testbench's workload activity, of which each
-partition drew 58.5 mW (sign-off's power check).
+partition drew 58.6 mW (sign-off's power check).
 
 The constraints find the register that each port budget counts from with the
 SDC procedures of the sign-off command, and can be read only where that command
@@ -284,26 +322,28 @@ The specification's limit of 3% static drop per rail is shared as 1.5% in a
 partition and 1.5% in the top, since the drops of the two levels add. Sign-off
 used the testbench's workload activity at the typical corner. The block's
 figure adds the drops of the two levels rail by rail. The measured figures
-are sign-off's in R45.
+are sign-off's in R49.
 
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
-partition, fed at its TopMetal1 pins 1.5%     0.040% (VSS), 0.033% (VDD)
-top, with the partitions' current    1.5%     0.177% (VSS), 0.133% (VDD)
-block                                3%       0.217% (VSS), 0.166% (VDD)
+partition, fed at its TopMetal1 pins 1.5%     0.029% (VSS), 0.028% (VDD)
+top, with the partitions' current    1.5%     0.241% (VSS), 0.154% (VDD)
+block                                3%       0.270% (VSS), 0.182% (VDD)
 ==================================== ======== ===========================
 
-The top's worst points in R45 lie at the first buffer of the ``clk_core``
-tree (``clkbuf_0_clk_core``, x = 2,556 um, y = 1,728 to 1,731 um, at the
-column's west edge), 2.12 mV on VSS and 1.59 mV on VDD. In the first clean
-build of release 1.3 (R43) they lay at the ``clk_core`` trunk buffers by the
-east edge (2.91 and 2.37 mV), and R33 (release 1.2) had 1.52 and 1.31 mV at
-those buffers. As the rest of this section shows for R29 and R33, the top's
-figure follows where a few strong clock buffers stand, and can move by a
-factor of two between builds with the same grid. In R29 sign-off gave the top 0.267%
-on VSS (3.21 mV) and 0.236% on VDD (2.83 mV) at the same place. The
-difference comes from where the tree's buffers were placed, and not from
+The top's worst points in R49 lie beside the ``clk_core`` pin by the east
+edge, 2.90 mV on VSS at a ``clk_core`` trunk buffer (x = 3,010.8 um,
+y = 1,832.9 um) and 1.84 mV on VDD at a small ``clk_core`` buffer beside the
+root (x = 3,015.4 um, y = 1,837.4 um). In the first clean build of release
+1.3 (R43) they lay at the ``clk_core`` trunk buffers by the east edge (2.91
+and 2.37 mV), in its build of record R45 at the first buffer of the
+``clk_core`` tree at the column's west edge (2.12 and 1.59 mV), and R33
+(release 1.2) had 1.52 and 1.31 mV at the trunk buffers. As the rest of this
+section shows for R29 and R33, the top's figure follows where a few strong
+clock buffers stand, and can move by a factor of two between builds with the
+same grid. In R29 sign-off gave the top 0.267% on VSS (3.21 mV) and 0.236%
+on VDD (2.83 mV) at the same place. The difference comes from where the tree's buffers were placed, and not from
 the grid, the power or the partitions. Both builds have the same supply
 wiring (the special nets of the two DEF files are equal), the same sources
 and layer resistances in sign-off's analysis, and the same power (244.4 and
@@ -332,31 +372,32 @@ between builds with the same grid. R33's top was synthesized again against
 the partition's new timing views and placed afresh. Both figures stay below
 a fifth of the top's 1.5% share.
 
-The flow's figure of record for the partition is that of ``make ir`` on the
-finished partition of R33, and it agrees with sign-off. With the same
-workload's activity, simulated on the routed netlist of ``u_remote0``
-(44.1 mW), and the kit's sheet and via resistances, the place-and-route
-tool's ``analyze_power_grid`` gives 0.76 mV (0.070%) on VDD and 0.49 mV
-(0.045%) on VSS at the slow corner (1.08 V), with the sources on the
-partition's TopMetal1 pins. The layout flow's finish stage reads 2.82% and
-3.03% on the same partition, but with the timer's default activity and the
-estimates' layer resistances, which the floorplan manual compares input by
-input (section Power grid).
+The flow's figure of record for the partition is that of ``make ir`` on a
+build of commit d35bf23 whose finished DEF files are byte for byte those of
+R49. With the same workload's activity, simulated on the routed netlist of
+``u_remote0`` (44.2 mW), and the kit's sheet and via resistances, the
+place-and-route tool's ``analyze_power_grid`` gives 0.41 mV (0.038%) on VDD
+and 0.73 mV (0.068%) on VSS at the slow corner (1.08 V), with the sources on
+the partition's TopMetal1 pins. The layout flow's finish stage read 2.82%
+and 3.03% on the partitions of R29 and R33, but with the timer's default
+activity and the estimates' layer resistances, which the floorplan manual
+compares input by input (section Power grid).
 
 ``make ir-top`` gives the flow's figure for the top. ``make activity-top``
 runs the same workload with the routed top netlist as the testbench's
 ``dut`` and the four partitions as RTL, in about eight minutes, and
-annotates all 116,341 pins of the top in R45. The analysis then reads that
-activity into the finished top at the slow corner, with the kit's
-resistances and the sources on the TopMetal2 straps. Each partition draws
-the 44.1 mW of the partition's own analysis (``make ir``), which the solver
-spreads over the partition's supply pins, as sign-off does with the
-partition's 58.5 mW. On R45 this gives 1.65 mV (0.153%) on VDD and 2.45 mV
-(0.227%) on VSS at the first buffer of the ``clk_core`` tree
-(``clkbuf_0_clk_core``, x = 2,556 um, y = 1,729 um, at the column's west
-edge), with 183.0 mW in all. On R33 it gave 1.90 mV (0.176%) and 2.66 mV
-(0.246%), at the ``clk_core`` root buffers by the east edge and at the same
-first buffer, then at the column's west end.
+annotates all 119,399 pins of the top on the build of R49. The analysis
+then reads that activity into the finished top at the slow corner, with the
+kit's resistances and the sources on the TopMetal2 straps. Each partition
+draws the 44.2 mW of the partition's own analysis (``make ir``), which the
+solver spreads over the partition's supply pins, as sign-off does with the
+partition's 58.6 mW. This gives 1.86 mV (0.172%) on VDD and 3.98 mV
+(0.369%) on VSS at ``clk_core`` trunk buffers beside the ``clk_core`` pin
+(x = 2,999 and 3,011 um, y = 1,837 and 1,833 um), with 184.0 mW in all. On
+R45 it gave 1.65 mV (0.153%) and 2.45 mV (0.227%) at the first buffer of the
+``clk_core`` tree at the column's west edge, and on R33 1.90 mV (0.176%) and
+2.66 mV (0.246%) at the ``clk_core`` root buffers by the east edge and at
+that first buffer.
 
 The flow's figures run higher than sign-off's because the place-and-route
 tool's solver models the grid more coarsely (31,523 resistors on the top's
@@ -367,8 +408,8 @@ against 0.532 and 0.516 mV. The flow's figures are estimates on the safe
 side, and sign-off's remain the figures of record.
 
 The block's budget uses the whole 3% and leaves no share to the chip.
-Against the drop measured in R33, the chip's own network up to the block's
-TopMetal2 pins may take what is left, 2.83% on VSS and 2.84% on VDD,
+Against the drop measured in R49, the chip's own network up to the block's
+TopMetal2 pins may take what is left, 2.73% on VSS and 2.81% on VDD,
 provided that it feeds every strap as sign-off assumed.
 
 Clocks
@@ -414,31 +455,31 @@ clock gates in each partition's bin writer and occasion summary, whose clock
 pins stand above their registers in the tree (up to 1.024 ns and 0.827 ns
 early at the slow corner). These enable paths are timed as usual.
 
-Both slow views meet the 7.692 ns period in R45. The top's slow view, timed
+Both slow views meet the 7.692 ns period in R49. The top's slow view, timed
 with the hand-off's slow parasitics (the typical extraction with its
 capacitance and resistance scaled by the kit's maximum set), gives a minimum
-period of clk_core of 7.634 ns, and the partition's own slow view, which
-the top's layout read, 7.593 ns (7.614 and 7.557 ns in R33). Flat timing
-through both levels (``make flat-timing``) gives these slacks in R45:
+period of clk_core of 7.641 ns, and the partition's own slow view, which
+the top's layout read, 7.548 ns (7.614 and 7.557 ns in R33). Flat timing
+through both levels (``make flat-timing``) gives these slacks in R49:
 
 ================================ ============== =============
 Parasitics of both levels        Setup, slow    Hold, fast
 ================================ ============== =============
-hand-off's (C and R scaled)      +0.058         +0.060
-sign-off's own (C alone scaled)  +0.085         +0.045
+hand-off's (C and R scaled)      +0.051         +0.083
+sign-off's own (C alone scaled)  +0.146         +0.032
 ================================ ============== =============
 
 Sign-off scales the capacitance alone (0.88 and 1.12). Under both sets the
-worst flat setup path lies in the combiner (``u_combiner.bin_real`` into
-``u_combiner.total_imag``). The worst flat hold path under sign-off's
-parasitics is the clk_core to clk_half path of ``u_remote3`` from
-``u_bin_writer.cfg_roots_q[4]`` into ``u_bin_writer.done_roots[4]``, and
-under the hand-off's a clk_core path of ``u_remote0`` from
-``u_peak_store.summary_chan0[15]`` into ``u_occ_summary.occ_chan0[15]``. Both sets of parasitics are estimates from one typical
+worst flat setup path lies in the combiner (``u_combiner.bin_imag`` into
+``u_combiner.total_real``). The worst flat hold path under both is the
+clk_half to clk_core path of ``u_remote2`` from
+``u_bin_writer.done_win_len[3]`` into ``u_corr_sched.win_len_q[3]``, and
+under the hand-off's the write data of ``u_bins1`` in ``u_remote1`` has the
+same slack. Both sets of parasitics are estimates from one typical
 extraction, and the two figures bracket what a chip's own extraction may
-find. Sign-off's timing of each level found 0.161 ns of setup slack in the
-partition and 0.358 ns in the top at the slow corner, and 0.078 ns and
-0.086 ns of hold at the fast corner.
+find. Sign-off's timing of each level found 0.264 ns of setup slack in the
+partition and 0.378 ns in the top at the slow corner, and 0.091 ns and
+0.103 ns of hold at the fast corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -470,7 +511,9 @@ Reset and start-up
 release is synchronized in every domain that the reset clears.
 
 1. Start clk_core and pclk with ``rst_n`` and ``presetn`` low, and
-   ``test_mode`` and ``scan_en`` low.
+   ``test_mode`` and ``scan_en`` low. Hold ``rst_n`` low for at least three
+   rising pclk edges, because the synchronizer of the datapath's reset view
+   has no reset and takes its value from the view.
 2. Release ``presetn``, then ``rst_n``.
 3. Send ``div_sync`` at least one clk_core cycle after ``rst_n`` rises. A
    ``div_sync`` during the reset does not count. The divided domains leave
@@ -592,17 +635,18 @@ inverted. The constraints of the shift mode give the tester 10.0 ns at every
 port. The divider flip-flops and the synchronizers are on no chain, and the
 memories' BIST ports are tied off. The functional views have no arcs of the
 shift mode. The chip times the shift with the block's shift constraints on its
-netlists and parasitics.
+netlists and parasitics. The table gives the chains of R49.
 
 ======= ============ =================== ====================== ====================
 Chains  Clock        Flip-flops a chain  In each partition      In the top
 ======= ============ =================== ====================== ====================
-0 to 10 clk_core     1146                251                    142
-11      clk_core     1116                244                    140
-12, 13  clk_half     2243                556                    19
-14      clk_half     2233                554                    17
+0 to 10 clk_core     1149                251                    145
+11      clk_core     1111                244                    135
+12, 13  clk_half     2331                578                    19
+14      clk_half     2329                578                    17
 15      clk_quarter  3552                413                    1900
-16, 17  pclk         134                 none                   134
+16      pclk         135                 none                   135
+17      pclk         134                 none                   134
 ======= ============ =================== ====================== ====================
 
 Chains 0 to 15 run through partitions 0, 1, 2 and 3 in order and then through
