@@ -1,6 +1,53 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is tagged ``v1.3.1``. It mends three faults of release 1.3 in
+the RTL and is laid out again from synthesis at both levels on the outlines
+and pins of release 1.3. Run R49 built it with ``make signoff`` from a fresh
+clone and signed off both levels: SIGNOFF PASS for the partition (29 checks) and the
+top (30 checks), with every own script passing. Run R50 ran them again with
+the release bars: SIGNOFF PASS at both levels (30 and 31 checks), with the
+lock compared and the record checked in each run. CI passed 8 of 8 steps in
+23.3 minutes (run R51).
+
+Changes
+~~~~~~~
+
+* A commit is adopted at the first block whose occasion number lies at or
+  past the one that it names, counted forward from the port's previous
+  block, so a remote that sits out the named occasion changes settings at
+  its next block instead of 32 occasions later. The top takes ``SRS_KEEP``
+  the same way from the occasions that it opens. Each partition and the top
+  hold the earliest waiting commit beside the newest, so a later commit does
+  not drop one that other remotes already use (specification, section
+  Configuration).
+* A block that comes after its window but before the window closes is held
+  until the close, so the tag of a dropped occasion is free for it, and it
+  opens a new occasion (section Occasion matching).
+* The fall of ``rst_n`` reaches the APB controller and the commit logic only
+  through a two-stage synchronizer in pclk, and the loaded flag is held until
+  it falls. ``make reset-view`` checks that the view of the datapath reset
+  has no other reader, since sign-off's crossing check cannot judge it.
+* ``commits`` is regenerated from the mended model on its plan, and the runs
+  ``commit_skipped`` and ``tag_reopened`` are added. All three fail on
+  release 1.3.
+* The partition's global route reserves 0.2 of Metal2 (0.25 before), which
+  clears a gcell at its east pins.
+* The specification and the interface manual state the span rule, the port
+  opening, the commit deadline, the report arbiter's room, the read-ahead
+  depths, the earliest first bin, the register fields, when a tag is freed
+  and the pclk edges of the reset refusals as the RTL does them.
+
+Open items
+~~~~~~~~~~
+
+The column's routing margin is +0.00 on this layout (+0.08 on release 1.3),
+one gcell inside the combiner block congesting from +0.02, and stands in
+``signoff/pending``. The README lists every open item.
+
 Release 1.3
 -----------
 

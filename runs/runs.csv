@@ -82,3 +82,11 @@ R45,515c4ea,huambo_ulc,sign-off PASS (clean build; flat +0.085 / +0.045 sign-off
 R47,7974241,both,CI (make ci) 8 of 8 passed in 884 s (two lanes),+0.123 / +0.201,0.0,+0.074 / +0.090,0,0,n/a,r45_release_1_3_515c4ea.rst
 R46,6796d8c,ulc_remote,release PASS (build of R45),+0.161,0.0,+0.078,0,0,697388,r45_release_1_3_515c4ea.rst
 R46,6796d8c,huambo_ulc,release PASS (build of R45),+0.358,0.0,+0.086,0,0,541502,r45_release_1_3_515c4ea.rst
+R48,f8d68cd,ulc_remote,flow to GDS (mended RTL; 1 congested gcell at the east pins with Metal2 at 0.25),+0.224,0.0,+0.085,1,0,709441,r48_release_1_3_1_trials.rst
+R48,39c67b9,ulc_remote,flow to GDS (Metal2 at 0.2),+0.221,0.0,+0.091,0,0,709668,r48_release_1_3_1_trials.rst
+R48,f8d68cd,huambo_ulc,flow to GDS (mended RTL),+0.201,0.0,+0.101,0,0,550883,r48_release_1_3_1_trials.rst
+R49,d35bf23,ulc_remote,sign-off PASS (clean build of record of release 1.3.1),+0.264,0.0,+0.091,0,0,709668,r49_release_1_3_1_d35bf23.rst
+R49,d35bf23,huambo_ulc,sign-off PASS (clean build; flat +0.146 / +0.032 sign-off set and +0.051 / +0.083 hand-off set; column margin +0.00),+0.378,0.0,+0.103,0,0,551275,r49_release_1_3_1_d35bf23.rst
+R50,79cc752,ulc_remote,release PASS (build of R49),+0.264,0.0,+0.091,0,0,709668,r49_release_1_3_1_d35bf23.rst
+R50,79cc752,huambo_ulc,release PASS (build of R49),+0.378,0.0,+0.103,0,0,551275,r49_release_1_3_1_d35bf23.rst
+R51,2c6f2f1,both,CI (make ci) 8 of 8 passed in 1396 s (two lanes),+0.194 / +0.249,0.0,+0.002 / +0.073,0,0,n/a,r49_release_1_3_1_d35bf23.rst
