@@ -4,7 +4,7 @@ R49: clean sign-off build of release 1.3.1, commit d35bf23
 ``make signoff SIGNOFF_JOBS=12 SIGNOFF_OPTIONS=--record NUM_CORES=8`` from a
 fresh clone of commit d35bf23 beside the lock and an empty build folder, in
 one piece, in 96 minutes, with the top's drop analysis, the column margin
-and three helper benches running beside it. It synthesized and laid out both
+and unit bench and case runs beside it. It synthesized and laid out both
 levels to GDS, wrote the hand-off views, signed off the partition and then
 the top, and ran the project's own scripts::
 
