@@ -16,7 +16,9 @@ last bin.
 
 Release 1.3.1 is the commit tagged `v1.3.1`. It mends three faults that
 release 1.3 has in its RTL, and both levels are laid out again from
-synthesis on the outlines, pins, grid and settings of release 1.3:
+synthesis on the outlines, pins and grid of release 1.3, with the
+partition's global route reserving 0.2 of Metal2 instead of 0.25 (run
+record R48):
 
 * **Commits.** A remote that sends no block in the occasion that a commit
   names adopts the commit at its next block, instead of keeping its old
@@ -46,7 +48,7 @@ check finds no crossing between the reset view and the APB logic, since
 both are in pclk, and does not judge reset-domain crossings, so `make
 reset-view` stands in: it fails on `v1.3`, whose view has 11 loads, and
 passes with the synchronizer as the view's only load. The specification and
-the interface manual also state nine points of the block's behaviour
+the interface manual also state nine points of the block's behavior
 exactly (span rule, port opening, commit deadline, report arbiter, read-ahead
 depths, earliest first bin, register fields, freeing of a tag and the reset
 counts). The chip takes every view anew except the constraints (integration
