@@ -18,6 +18,9 @@ module bin_writer (
   input  logic [15:0]  cfg_thr_scale,
   input  logic [7:0]   cfg_srs_len,
 
+  input  logic         cmb_opened,
+  input  logic [4:0]   cmb_open_tag,
+
   output logic         bin_write_enable,
   output logic [8:0]   bin_write_address,
   output logic [23:0]  bin_write_data0,
@@ -91,6 +94,8 @@ module bin_writer (
   logic [4:0]  cfg_win_len_q;
   logic [15:0] cfg_thr_scale_q;
   logic [7:0]  cfg_srs_len_q;
+  logic        opened_q;
+  logic [4:0]  open_tag_q;
 
   // reset with the core, which leaves reset first, so that the phase is known when this domain starts
   always_ff @(posedge clk_half or negedge rst_core_n) begin
@@ -126,8 +131,10 @@ module bin_writer (
   always_ff @(posedge copy_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       cfg_valid_q <= 1'b0;
+      opened_q <= 1'b0;
     end else begin
       cfg_valid_q <= cfg_valid;
+      opened_q <= cmb_opened;
     end
   end
 
@@ -138,6 +145,7 @@ module bin_writer (
     cfg_win_len_q <= cfg_win_len;
     cfg_thr_scale_q <= cfg_thr_scale;
     cfg_srs_len_q <= cfg_srs_len;
+    open_tag_q <= cmb_open_tag;
   end
 
   // port state and adopted settings
@@ -147,7 +155,17 @@ module bin_writer (
   logic        commit_pending;
   logic        commit_fresh;
   logic        number_known;
+  logic [4:0]  count_base;
   logic [4:0]  count_from;
+  logic        opened_seen;
+  logic [4:0]  open_seen_tag;
+  logic        top_event;
+  logic [4:0]  top_distance;
+  logic        top_forward;
+  logic        newest_due;
+  logic        named_due;
+  logic        held_due;
+  logic        held_due_now;
   logic [4:0]  named_distance;
   logic [4:0]  block_distance;
   logic        named_reached;
@@ -234,20 +252,31 @@ module bin_writer (
   assign arrival = cfg_valid_q && cfg_seq_q != seq_seen;
   assign commit_fresh = commit_pending || arrival;
 
-  // Occasion numbers wrap at 32, so they are counted forward from the previous block. A port that
-  // sits out the named occasion then adopts at its next block instead of 32 occasions later.
-  assign count_from = number_known ? blk_tag[4:0] : cfg_first_tag_q ^ 5'h10;
+  // Occasion numbers wrap at 32, so they are counted forward from the latest number that the port
+  // knows: that of its previous block, or that of the occasion that the top opened last, whichever
+  // came later. The top opens an occasion whenever any remote sends one, so a port that sends nothing
+  // keeps counting with the others. Before either, it counts from 16 before the named number.
+  assign count_from = number_known ? count_base : cfg_first_tag_q ^ 5'h10;
   assign named_distance = cfg_first_tag_q - count_from;
   assign block_distance = in_tag[4:0] - count_from;
   assign named_reached = block_distance >= named_distance;
 
+  // A new number from the top moves the count on if it lies 1 to 15 ahead; a reopened tag lies
+  // behind. When it reaches a waiting commit's occasion, that commit is due and is adopted at the
+  // port's next block, whatever that block's number.
+  assign top_event = opened_q && (!opened_seen || open_tag_q != open_seen_tag);
+  assign top_distance = open_tag_q - count_from;
+  assign top_forward = top_event && (!number_known || (top_distance != 5'd0 && !top_distance[4]));
+  assign named_due = (newest_due && !arrival) || (top_forward && top_distance >= named_distance);
+
   // The held copy keeps the earliest commit that waits. A newer commit that names a later occasion
   // leaves it waiting, because the other ports may have adopted it already.
   assign held_distance = held_first_tag - count_from;
-  assign held_reached = block_distance >= held_distance;
-  assign held_kept = held_waits && held_distance < named_distance;
+  assign held_due_now = held_due || (top_forward && top_distance >= held_distance);
+  assign held_reached = block_distance >= held_distance || held_due_now;
+  assign held_kept = held_waits && (held_due_now || held_distance < named_distance);
 
-  assign adopt_newest = opening || (new_first && commit_fresh && named_reached);
+  assign adopt_newest = opening || (new_first && commit_fresh && (named_reached || named_due));
   assign adopt_held = !adopt_newest && new_first && held_waits && held_reached;
   assign adopt = adopt_newest || adopt_held;
   assign held_load = (arrival && !held_kept) || adopt_held;
@@ -308,20 +337,38 @@ module bin_writer (
       seq_seen <= 1'b0;
       commit_pending <= 1'b0;
       number_known <= 1'b0;
+      opened_seen <= 1'b0;
+      newest_due <= 1'b0;
       held_waits <= 1'b0;
+      held_due <= 1'b0;
     end else begin
       port_open <= port_live;
       armed <= framing_on;
       seq_seen <= cfg_seq_q;
       commit_pending <= commit_fresh && !adopt_newest;
-      if (new_first) begin
+      newest_due <= commit_fresh && !adopt_newest && named_due;
+      opened_seen <= opened_q;
+      if (new_first || top_forward) begin
         number_known <= 1'b1;
       end
       if (adopt_newest) begin
         held_waits <= 1'b0;
+        held_due <= 1'b0;
       end else if (held_load) begin
         held_waits <= 1'b1;
+        held_due <= named_due;
+      end else begin
+        held_due <= held_waits && held_due_now;
       end
+    end
+  end
+
+  always_ff @(posedge clk_half) begin
+    open_seen_tag <= open_tag_q;
+    if (new_first) begin
+      count_base <= in_tag[4:0];
+    end else if (top_forward) begin
+      count_base <= open_tag_q;
     end
   end
 

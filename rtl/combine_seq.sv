@@ -13,6 +13,8 @@ module combine_seq (
   input  logic [2:0]           set_ready,
   output logic [3:0]           cmb_rd_valid,
   output logic [3:0][8:0]      cmb_rd_addr,
+  output logic                 cmb_opened,
+  output logic [4:0]           cmb_open_tag,
   output logic                 read_strobe,
   output logic [3:0]           read_use,
   output logic [1:0]           read_set,
@@ -265,6 +267,10 @@ module combine_seq (
       open_keep = active_keep;
     end
   end
+
+  // the count base, for the partitions' commit rule
+  assign cmb_opened = opened_known;
+  assign cmb_open_tag = opened_number;
 
   // window closing, one a cycle
   always_comb begin

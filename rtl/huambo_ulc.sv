@@ -82,6 +82,8 @@ module huambo_ulc (
   logic [3:0][5:0]            west_tag;
   logic [3:0]                 cmb_rd_valid;
   logic [3:0][8:0]            cmb_rd_addr;
+  logic                       cmb_opened;
+  logic [4:0]                 cmb_open_tag;
   logic [3:0][23:0]           cmb_bin0;
   logic [3:0][23:0]           cmb_bin1;
   logic [3:0]                 blk_done;
@@ -232,6 +234,8 @@ module huambo_ulc (
     .west_tag      (west_tag[0]),
     .cmb_rd_valid  (cmb_rd_valid[0]),
     .cmb_rd_addr   (cmb_rd_addr[0]),
+    .cmb_opened    (cmb_opened),
+    .cmb_open_tag  (cmb_open_tag),
     .cmb_bin0      (cmb_bin0[0]),
     .cmb_bin1      (cmb_bin1[0]),
     .blk_done      (blk_done[0]),
@@ -277,6 +281,8 @@ module huambo_ulc (
     .west_tag      (west_tag[1]),
     .cmb_rd_valid  (cmb_rd_valid[1]),
     .cmb_rd_addr   (cmb_rd_addr[1]),
+    .cmb_opened    (cmb_opened),
+    .cmb_open_tag  (cmb_open_tag),
     .cmb_bin0      (cmb_bin0[1]),
     .cmb_bin1      (cmb_bin1[1]),
     .blk_done      (blk_done[1]),
@@ -322,6 +328,8 @@ module huambo_ulc (
     .west_tag      (west_tag[2]),
     .cmb_rd_valid  (cmb_rd_valid[2]),
     .cmb_rd_addr   (cmb_rd_addr[2]),
+    .cmb_opened    (cmb_opened),
+    .cmb_open_tag  (cmb_open_tag),
     .cmb_bin0      (cmb_bin0[2]),
     .cmb_bin1      (cmb_bin1[2]),
     .blk_done      (blk_done[2]),
@@ -367,6 +375,8 @@ module huambo_ulc (
     .west_tag      (west_tag[3]),
     .cmb_rd_valid  (cmb_rd_valid[3]),
     .cmb_rd_addr   (cmb_rd_addr[3]),
+    .cmb_opened    (cmb_opened),
+    .cmb_open_tag  (cmb_open_tag),
     .cmb_bin0      (cmb_bin0[3]),
     .cmb_bin1      (cmb_bin1[3]),
     .blk_done      (blk_done[3]),
@@ -419,6 +429,8 @@ module huambo_ulc (
     .set_ready        (set_ready),
     .cmb_rd_valid     (cmb_rd_valid),
     .cmb_rd_addr      (cmb_rd_addr),
+    .cmb_opened       (cmb_opened),
+    .cmb_open_tag     (cmb_open_tag),
     .read_strobe      (read_strobe),
     .read_use         (read_use),
     .read_set         (read_set),

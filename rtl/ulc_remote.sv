@@ -15,6 +15,8 @@ module ulc_remote #(
 
   input  logic        cmb_rd_valid,
   input  logic [8:0]  cmb_rd_addr,
+  input  logic        cmb_opened,
+  input  logic [4:0]  cmb_open_tag,
   output logic [23:0] cmb_bin0,
   output logic [23:0] cmb_bin1,
 
@@ -131,6 +133,8 @@ module ulc_remote #(
     .cfg_win_len       (cfg_win_len),
     .cfg_thr_scale     (cfg_thr_scale),
     .cfg_srs_len       (cfg_srs_len),
+    .cmb_opened        (cmb_opened),
+    .cmb_open_tag      (cmb_open_tag),
     .bin_write_enable  (bin_write_enable),
     .bin_write_address (bin_write_address),
     .bin_write_data0   (bin_write_data0),
