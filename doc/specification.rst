@@ -307,12 +307,14 @@ length, and an included block of another length is left out and counted in
 A tag stays open until the combine read of its occasion's last bin, and the
 tag of a dropped occasion is free again when its window closes. A block of the
 tag that comes after the window is counted in ``LATE_BLOCKS`` while the tag is
-open, and opens a new occasion once the tag is free. One that comes before the
-window closes is held until it closes. Such a block is late if its own T lies
-at most 4,072 + 2·len clk_core cycles after the occasion's T, and opens a new
-occasion if it lies 4,078 + 2·len or more after. At 4,074 + 2·len and
-4,076 + 2·len the outcome depends on the remote's turn, since the top takes
-the completions of the remotes in turn, one a clk_core cycle.
+open, and opens a new occasion once the tag is free. A block of an accepted
+occasion's tag that comes after the window is late if its own T lies at most
+4,072 + 2·len clk_core cycles after the occasion's T, and opens a new occasion
+if it lies 4,078 + 2·len or more after. A block that comes after the window
+but before the window closes is held until it closes, and is then judged as
+any later block. At 4,074 + 2·len and 4,076 + 2·len the outcome depends on
+the remote's turn, since the top takes the completions of the remotes in
+turn, one a clk_core cycle.
 
 An occasion whose T lies less than 960 clk_half cycles after the T of the
 previous accepted occasion is dropped and counted in ``DROP_OCCASIONS``. It
