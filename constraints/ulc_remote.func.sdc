@@ -46,7 +46,7 @@ set_input_delay {*}$half_edge -min 0 $west_inputs
 # boundary. The top keeps 3.0 ns of it for its column's wires, buffers and
 # setup, and the partition keeps the rest.
 set top_share 3.0
-set core_inputs [get_ports {cmb_rd_valid cmb_rd_addr cfg_* rst_core_n}]
+set core_inputs [get_ports {cmb_rd_valid cmb_rd_addr cmb_opened cmb_open_tag cfg_* rst_core_n}]
 set_input_delay {*}$core_edge -max $top_share $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set core_outputs [get_ports {cmb_bin0 cmb_bin1 blk_*}]

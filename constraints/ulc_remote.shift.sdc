@@ -35,7 +35,7 @@ set quarter_edge [at_mean_arrival clk_quarter]
 # Each port keeps its functional clock, and the top is given a quarter of
 # the shift cycle on every one of them.
 set top_share 10.0
-set core_inputs [get_ports {cmb_rd_valid cmb_rd_addr cfg_*}]
+set core_inputs [get_ports {cmb_rd_valid cmb_rd_addr cmb_opened cmb_open_tag cfg_*}]
 set_input_delay {*}$core_edge -max $top_share $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set core_outputs [get_ports {cmb_bin0 cmb_bin1 blk_*}]

@@ -309,6 +309,17 @@ pin-outline:
 	@cd $(FLOW_ROOT) && python3 flow/scripts/pin_outline.py --partition-die $(ulc_remote.DIE_SIZE) \
 	  --top-die $(huambo_ulc.DIE_SIZE) --top-margin $(TOP_CORE_MARGIN) --source '$(PIN_SOURCE)'
 
+# The partition's count inputs from the top go into a free stretch of its
+# east edge beside the configuration pins, and every other pin stays.
+PIN_INSERT_LIKE ?= cfg_roots[0]
+PIN_INSERT ?= cmb_opened=179.34 cmb_open_tag[0]=180.18 cmb_open_tag[1]=181.02 cmb_open_tag[2]=181.86 \
+  cmb_open_tag[3]=182.70 cmb_open_tag[4]=183.54
+.PHONY: pin-insert
+pin-insert:
+	@test -n "$(PIN_SOURCE)" || { echo "pin-insert: PIN_SOURCE must name the present pin files, as in 'release 1.3.1 (commit 9fefe36)'"; exit 1; }
+	@cd $(FLOW_ROOT) && python3 flow/scripts/pin_insert.py --level ulc_remote --like '$(PIN_INSERT_LIKE)' \
+	  --source '$(PIN_SOURCE)' $(foreach pin,$(PIN_INSERT),'$(pin)')
+
 define picture_run
 .PHONY: picture-$(1)-$(2)
 picture-$(1)-$(2): $(BUILD_DIR)/$(1)/$(2).odb

@@ -35,6 +35,11 @@ modes = ["func"]
 input_ns = [0.0, 3.0]
 
 [[timing.port]]
+name = "cmb_open*"
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
 name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 3.0]
