@@ -127,9 +127,10 @@ The fix is in the specification, and the last column names the testbench run
      - moderate
      - Each commit names the first occasion number that uses it, and every
        partition adopts it at its first block at or past that number, counted
-       from its previous block, so a remote without a block in that occasion
-       changes at its next one.
-     - ``commits``, ``commit_skipped``
+       from its previous block or from the occasion that the top opened last,
+       so a remote without a block in that occasion changes at its next one,
+       however long it has sent nothing.
+     - ``commits``, ``commit_skipped``, ``commit_silent``, ``commit_first``
 
 Not checked by the review: fast-corner hold and OCV on the ratio paths, clock
 insertion beyond estimates, reset recovery and removal, routing demand in the

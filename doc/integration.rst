@@ -10,6 +10,44 @@ from one clk_core and one ``div_sync``. The ports and registers are defined in
 the Huambo-ULC interface manual and the function in the Huambo-ULC
 specification.
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 mends the commit rule of release 1.3.1 for a remote that has
+sent nothing for a while. The top now sends the number of the occasion that
+it opened last to every partition, which counts on from it, so a remote that
+comes back after any number of occasions, or that has sent nothing since its
+port opened, adopts the commit that the others use at its next block
+(specification, section Configuration). The partition has two new inputs
+(``cmb_opened``, ``cmb_open_tag``, interface manual) with six pins in a free
+stretch of its east edge, and both levels are laid out again from synthesis
+on the outlines of release 1.3, so every view changes:
+
+================================ ==============================================
+View                             Why it changed
+================================ ==============================================
+``huambo_ulc.gds``               both levels laid out again
+``huambo_ulc.v``,                new final netlists of the mended RTL
+``ulc_remote.v``
+all six SPEF files               new routing
+``huambo_ulc_typ.lib``,          new timing of both levels
+``huambo_ulc_slow.lib``,
+``huambo_ulc_fast.lib``
+``huambo_ulc.clocks.rpt``,       reports of the new views
+``huambo_ulc.liberty_check.txt``
+``huambo_ulc_spares.csv``,       spare cells placed again
+``ulc_remote_spares.csv``
+``ulc_remote.lef``               six new pins, new antenna areas; outline and
+                                 obstructions are those of release 1.3
+``huambo_ulc.lef``               new antenna areas of the pins
+``ulc_remote.func.sdc``,         the new inputs join the other clk_core inputs
+``ulc_remote.shift.sdc``
+================================ ==============================================
+
+The top's two constraint files and its ports are unchanged. Software that
+writes a commit before the first occasion after an ``rst_n`` must follow the
+limit under Configuration in the specification.
+
 Release 1.3.1
 -------------
 
@@ -43,9 +81,7 @@ all six SPEF files               new routing
 ``ulc_remote.lef``               and obstructions are those of release 1.3
 ================================ ==============================================
 
-The four constraint files are unchanged. Software that writes a commit
-for an occasion more than 16 ahead of the next block after an ``rst_n`` must
-follow the limit under Configuration in the specification.
+The four constraint files are unchanged.
 
 Release 1.3
 -----------
@@ -530,8 +566,8 @@ A commit must be loaded before the first bin of the occasion that it names
 reaches any remote, within the further limit that the specification gives
 under Configuration. All four partitions and the top then change settings at
 that occasion. A partition without a block in it changes at its next block,
-and the top, when every block of it is dropped, at the next occasion that it
-opens.
+however long its remote has sent nothing, and the top, when every block of it
+is dropped, at the next occasion that it opens.
 
 ============ ====================================================================
 Reset alone  Effect

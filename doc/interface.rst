@@ -207,6 +207,8 @@ west_valid             in   1     clk_half
 west_tag               in   6     clk_half
 cmb_rd_valid           in   1     clk_core    combine read of both bin memories
 cmb_rd_addr            in   9     clk_core    bin memory address
+cmb_opened             in   1     clk_core    the top has opened an occasion since ``rst_n``
+cmb_open_tag           in   5     clk_core    number of the occasion that the top opened last
 cmb_bin0, cmb_bin1     out  24    clk_core    read data, two edges after the read
 blk_done               out  1     clk_core    one-cycle completion of a block
 blk_slot               out  2     clk_core    its bin slot
@@ -236,7 +238,8 @@ scan_in                in   16    scan clock  chain inputs
 scan_out               out  16    scan clock  chain outputs
 ====================== ==== ===== =========== =====================================
 
-Every output on clk_core is driven straight from a register. ``blk_done``
+Every output on clk_core is driven straight from a register, as are
+``cmb_opened`` and ``cmb_open_tag`` in the top. ``blk_done``
 rises a fixed number of clk_core cycles after the block's T, given in the
 specification.
 

@@ -403,24 +403,34 @@ the first occasion number, into the commit, which is held and crosses to
 clk_core behind a synchronized request. The core loads the whole commit and
 toggles ``cfg_seq`` on one clk_core edge, and keeps ``cfg_valid`` high.
 
-Occasion numbers are compared counting forward modulo 32. A partition adopts
-a waiting commit at the first bin of its first block whose occasion number
-lies at or past ``cfg_first_tag``, counted from the number of the port's
-previous block. A port that has had no block since it opened counts from 16
-before ``cfg_first_tag``, so it adopts at its first block numbered 0 to 15
-past it. A block takes a commit loaded on or before the clk_core edge that
-samples its first bin. All remotes therefore change settings at the same
-occasion, and a remote that has no block in it changes at its next block.
+Occasion numbers are compared counting forward modulo 32, from the latest
+number that a partition knows. That is the number of its previous block or,
+when it lies 1 to 15 further on, the number of the occasion that the top
+opened last, which the top sends to every partition (``cmb_opened``,
+``cmb_open_tag``). A number behind the count, such as a reopened tag's,
+leaves the count as it is. A partition that knows no number since the release
+of ``rst_n`` counts from 16 before ``cfg_first_tag``.
+
+A partition adopts a waiting commit at the first bin of its first block whose
+number lies at or past ``cfg_first_tag``. Once the top's number reaches
+``cfg_first_tag`` the commit is due, and a partition that has not adopted it
+does so at its next block, whatever that block's number. A block takes a
+commit loaded on or before the clk_core edge that samples its first bin. All
+remotes therefore change settings at the same occasion, and a remote that has
+no block in it changes at its next block, however long it has sent nothing.
 The top takes ``SRS_KEEP`` of a waiting commit when an occasion opens whose
-number lies at or past the named one, counted in the same way from the
-previous occasion that it opened since the release of ``rst_n``. It changes
-even when every block of the named occasion is dropped in the partitions, and
-takes the reloaded ``SRS_KEEP`` at once after an ``rst_n`` release.
+number lies at or past the named one, counted from the previous occasion that
+it opened since the release of ``rst_n``. It changes even when every block of
+the named occasion is dropped in the partitions, and takes the reloaded
+``SRS_KEEP`` at once after an ``rst_n`` release.
 
 A commit must be loaded before the first bin of the occasion that it names.
-While a port has had no block since it opened, or the top has opened no
-occasion, the commit must also name an occasion at most 16 past the number of
-the next block, or it is adopted early.
+A commit loaded before the first occasion after the release of ``rst_n`` must
+also name an occasion at most 16 past that occasion's number, or it is
+adopted at it. The count moves on only with occasions that some remote sends,
+so after 32 or more occasions in which no remote sent, the top and every
+partition count a waiting commit's occasion from the last occasion that was
+sent, and adopt it together, at the same occasion.
 
 Two commits can wait at once. A commit loaded while another waits replaces
 it if it names the same or an earlier occasion. Otherwise both wait and each
