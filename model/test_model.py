@@ -705,6 +705,131 @@ class CommitAdoption(unittest.TestCase):
         self.assertEqual([(o.tag, o.srs_keep) for o in outcome.occasions], [(0x25, 0x100), (0x39, 0x40)])
 
 
+def commit(first_tag, length):
+    return m.Commit(0, replace(m.DEFAULT_SETTINGS, srs_length=length), first_tag, 0, 0, False, True)
+
+
+# Port 3 counts from its block of occasion 3 while a commit for 5 waits.
+# Port 0 sends occasion 5, and port 3 starts a block of number 4 at first.
+def due_on_arrival(first):
+    case = open_ports()
+    case.stimulus.west.extend((1000 + 2 * n, 3, 0x23, 0, 0) for n in range(2))
+    commit_length(case, 1200, 2, 5)
+    last = 3000
+    case.stimulus.west.extend((last - 2 + 2 * n, 0, 0x25, 0, 0) for n in range(2))
+    case.stimulus.west.extend((first + 2 * n, 3, 0x24, 0, 0) for n in range(2))
+    simulation = m.Simulation(case.stimulus, m.NOMINAL, 1)
+    outcome = simulation.run()
+    lengths = [b.length for b in outcome.blocks if b.port == 3 and b.tag == 0x24]
+    return lengths[0], outcome.hazards, last + m.DONE_DELAY + m.OPEN_DELAY
+
+
+class CommitFollowsTheTop(unittest.TestCase):
+    def test_number_from_the_top_makes_a_commit_due(self):
+        waiting = m.CommitWait()
+        waiting.take(10)
+        waiting.load(commit(12, 60))
+        waiting.follow(11)
+        self.assertEqual((waiting.previous, waiting.newest_due), (11, False))
+        waiting.follow(12)
+        self.assertTrue(waiting.newest_due)
+        self.assertEqual(waiting.take(3).settings.srs_length, 60)
+
+    def test_number_behind_the_count_is_ignored(self):
+        waiting = m.CommitWait()
+        waiting.take(10)
+        waiting.load(commit(12, 60))
+        for number in (9, 10, 26):
+            waiting.follow(number)
+            self.assertEqual((waiting.previous, waiting.newest_due), (10, False), number)
+        self.assertIsNone(waiting.take(11))
+
+    def test_same_number_again_is_no_event(self):
+        waiting = m.CommitWait()
+        waiting.follow(7)
+        waiting.take(5)
+        waiting.follow(7)
+        self.assertEqual(waiting.previous, 5)
+        waiting.follow(8)
+        self.assertEqual(waiting.previous, 8)
+
+    def test_first_number_is_taken_at_any_distance(self):
+        waiting = m.CommitWait()
+        waiting.load(commit(1, 40))
+        waiting.follow(20)
+        self.assertEqual((waiting.previous, waiting.newest_due), (20, False))
+        waiting = m.CommitWait()
+        waiting.load(commit(1, 40))
+        waiting.follow(1)
+        self.assertEqual((waiting.previous, waiting.newest_due), (1, True))
+
+    def test_due_held_commit_is_kept_and_adopted_first(self):
+        waiting = m.CommitWait()
+        waiting.take(1)
+        waiting.load(commit(3, 50))
+        waiting.follow(4)
+        # counted from 4, the commit for 3 lies 31 ahead and would be replaced if it were not due
+        waiting.load(commit(10, 80))
+        self.assertEqual((waiting.held.first_tag, waiting.held_due), (3, True))
+        self.assertEqual(waiting.take(5).settings.srs_length, 50)
+        self.assertEqual(waiting.take(10).settings.srs_length, 80)
+        waiting = m.CommitWait()
+        waiting.take(1)
+        waiting.load(commit(3, 50))
+        waiting.take(4)
+        waiting.load(commit(10, 80))
+        self.assertIsNone(waiting.held)
+
+    def test_newest_wins_when_both_are_due(self):
+        waiting = m.CommitWait()
+        waiting.take(1)
+        waiting.load(commit(3, 50))
+        waiting.load(commit(6, 80))
+        waiting.follow(4)
+        waiting.follow(6)
+        self.assertTrue(waiting.held_due and waiting.newest_due)
+        self.assertEqual(waiting.take(30).settings.srs_length, 80)
+        self.assertIsNone(waiting.take(31))
+
+    def test_top_keeps_its_own_count(self):
+        case = open_ports()
+        case.occasion(13, 3000, "srs", ports=(0,))
+        commit_length(case, 3400, 170, 20, keep=0x40)
+        case.occasion(14, 3000 + cases.SPACING + 1200, "srs", ports=(0,))
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        self.assertEqual([(o.tag, o.srs_keep) for o in outcome.occasions], [(0x2D, 0x100), (0x2E, 0x100)])
+
+    def test_first_bin_at_the_arrival_is_a_hazard(self):
+        early, hazards, arrival = due_on_arrival(2960)
+        self.assertEqual((early, hazards), (170, []))
+        late, hazards, arrival = due_on_arrival(3060)
+        self.assertEqual((late, hazards), (2, []))
+        for first in range(arrival - 3, arrival + 4, 2):
+            with self.subTest(first=first - arrival):
+                _, hazards, _ = due_on_arrival(first)
+                self.assertTrue(any("meets the number" in hazard for hazard in hazards))
+
+    # Port 3 counts from 3 when a commit for 4 loads near the arrival of
+    # number 5. Loaded before, it is due. Loaded after, it lies 31 ahead.
+    def test_commit_load_at_the_arrival_is_a_hazard(self):
+        found = {}
+        for cycle in range(2900, 3100, 4):
+            case = open_ports()
+            case.stimulus.west.extend((1000 + 2 * n, 3, 0x23, 0, 0) for n in range(2))
+            case.stimulus.west.extend((3000 - 2 * n, 0, 0x25, 0, 0) for n in range(170))
+            case.stimulus.west.sort()
+            commit_length(case, cycle, 3, 4)
+            case.stimulus.west.extend((3800 + 2 * n, 3, 0x26, 0, 0) for n in range(3))
+            simulation = m.Simulation(case.stimulus, m.NOMINAL, 1)
+            outcome = simulation.run()
+            distance = simulation.commits[-1].load_cycle - (3000 + m.DONE_DELAY + m.OPEN_DELAY)
+            length = next(b.length for b in outcome.blocks if b.port == 3 and b.tag == 0x26)
+            found[distance] = (length, any("meets the number" in hazard for hazard in outcome.hazards))
+        self.assertTrue(all(flagged for distance, (_, flagged) in found.items() if abs(distance) <= 3), found)
+        self.assertEqual({value for distance, value in found.items() if distance < -6}, {(3, False)})
+        self.assertEqual({value for distance, value in found.items() if distance > 6}, {(170, False)})
+
+
 class TagReopened(unittest.TestCase):
     @classmethod
     def setUpClass(cls):

@@ -391,6 +391,14 @@ SLOW = Timing(commit_load=150, port_open=250, summary_prach=800, summary_srs=120
               record_cycles=8, report_cycles=12, counter_wait=12, apb_release=3, slot_slack=4)
 
 CUT_WINDOW = 200
+# The number of an occasion that the top opens reaches a partition 3 to 7
+# cycles after the top's completion event of the block that opened it, in
+# the cycles of the bins that it meets (hop, turn, register, the copy on
+# clk_core and the clk_half edge). Runs 4 cycles either side of the middle
+# must frame every block alike.
+OPEN_DELAY = 5
+OPEN_SPREAD = 4
+OPEN_PASSES = 6
 RELEASE_WINDOW = 40
 RELEASE_SYNC = 8
 RELOAD_CYCLES = 40
@@ -410,44 +418,72 @@ class Commit:
 
 # Occasion numbers wrap at 32, so a named number is counted forward from the
 # number of the previous block or opened occasion, or from 16 before the
-# named one when there is none since the reset.
+# named one when there is none since the reset. A partition also follows the
+# number of the occasion that the top opened last, so a remote that sends
+# nothing keeps counting with the others.
 class CommitWait:
     def __init__(self):
-        self.newest = None
-        self.held = None
-        self.previous = None
+        self.clear()
 
     def clear(self):
         self.newest = None
         self.held = None
         self.previous = None
+        self.newest_due = False
+        self.held_due = False
+        self.opened = None
 
     def distance(self, number, newest):
         base = self.previous if self.previous is not None else newest.first_tag - 16
         return (number - base) % 32
 
+    # a due commit stays held when a newer one arrives
     def load(self, commit):
         earliest = self.held or self.newest
-        if earliest is not None and self.distance(earliest.first_tag, commit) < self.distance(commit.first_tag, commit):
+        due = self.held_due if self.held is not None else self.newest_due
+        if earliest is not None and (due or self.distance(earliest.first_tag, commit) < self.distance(commit.first_tag, commit)):
             self.held = earliest
+            self.held_due = due
         else:
             self.held = None
+            self.held_due = False
         self.newest = commit
+        self.newest_due = False
 
     # the commit that a block or an opened occasion of this number adopts
     def take(self, number):
         adopted = None
         if self.newest is not None:
             reach = self.distance(number, self.newest)
-            if reach >= self.distance(self.newest.first_tag, self.newest):
+            if self.newest_due or reach >= self.distance(self.newest.first_tag, self.newest):
                 adopted = self.newest
                 self.newest = None
                 self.held = None
-            elif self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
+                self.newest_due = False
+                self.held_due = False
+            elif self.held is not None and (self.held_due or reach >= self.distance(self.held.first_tag, self.newest)):
                 adopted = self.held
                 self.held = None
+                self.held_due = False
         self.previous = number
         return adopted
+
+    # The number of an occasion that the top opened moves the count on only
+    # if it lies 1 to 15 ahead, since a reopened tag lies behind. A commit
+    # that it reaches is due and is adopted at the next block.
+    def follow(self, number):
+        if number == self.opened:
+            return
+        self.opened = number
+        if self.previous is not None and not 1 <= (number - self.previous) % 32 <= 15:
+            return
+        if self.newest is not None:
+            reach = self.distance(number, self.newest)
+            if reach >= self.distance(self.newest.first_tag, self.newest):
+                self.newest_due = True
+            if self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
+                self.held_due = True
+        self.previous = number
 
 
 @dataclass(eq=False)
@@ -526,6 +562,7 @@ class Simulation:
         self.counter_events = []
         self.counter_reads = []
         self.commits = []
+        self.openings = []
 
     def hazard(self, text):
         self.hazards.append(text)
@@ -764,9 +801,13 @@ class Simulation:
 
     # west ports
 
-    def frame_port(self, port):
+    def frame_port(self, port, openings, delay=OPEN_DELAY):
         slack = self.timing.slot_slack
         events = self.control_events()
+        for cycle, number in openings:
+            arrival = cycle + delay
+            if self.last_reset_before(arrival) == self.last_reset_before(cycle):
+                events.append((arrival, 2, "top", number))
         for cycle, p, tag, bin0, bin1 in self.stimulus.west:
             if p == port:
                 events.append((cycle, 3, "bin", (tag, unpack_bin(bin0), unpack_bin(bin1))))
@@ -806,6 +847,9 @@ class Simulation:
             if kind == "load":
                 if is_open:
                     waiting.load(payload)
+                continue
+            if kind == "top":
+                waiting.follow(payload)
                 continue
 
             tag, bin0, bin1 = payload
@@ -1017,6 +1061,7 @@ class Simulation:
                 if adopted is not None:
                     keep = adopted.settings.srs_keep
                 occasion = Occasion((block.tag, block.last), block.tag, block.last, keep)
+                self.openings.append((cycle, block.tag & 0x1F))
                 occasion.blocks.append(block)
                 occasions.append(occasion)
                 by_tag[block.tag] = occasion
@@ -1075,16 +1120,60 @@ class Simulation:
                 values[name] = min(values[name] + 1, COUNTER_MAX)
         return values
 
+    def frame_ports(self, openings, delay=OPEN_DELAY):
+        blocks = []
+        for port in range(4):
+            blocks.extend(self.frame_port(port, openings, delay))
+        return blocks
+
+    # what a change in the arrival of the top's numbers could alter
+    @staticmethod
+    def framing(blocks):
+        return [(b.port, b.tag, b.first, b.last, b.length, b.settings, b.reasons) for b in blocks]
+
+    # Runs the ports again with the top's numbers early, late, in the other
+    # order where two openings come within a turn of each other, and without
+    # the first of such a pair, which a partition can miss.
+    def check_openings(self, openings, blocks):
+        kept = (self.hazards, self.counter_events)
+        nominal = self.framing(blocks)
+        variants = [(openings, OPEN_DELAY - OPEN_SPREAD), (openings, OPEN_DELAY + OPEN_SPREAD)]
+        for index, ((first, number), (second, other)) in enumerate(zip(openings, openings[1:])):
+            if second - first <= 4 and number != other:
+                swapped = list(openings)
+                swapped[index:index + 2] = [(first, other), (second, number)]
+                variants.append((swapped, OPEN_DELAY))
+                variants.append((openings[:index] + openings[index + 1:], OPEN_DELAY))
+        for variant, delay in variants:
+            self.hazards, self.counter_events = [], []
+            if self.framing(self.frame_ports(variant, delay)) != nominal:
+                kept[0].append("a first bin or commit load meets the number of an occasion that the top opened")
+                break
+        self.hazards, self.counter_events = kept
+
     def run(self):
         self.windows = self.reset_windows()
         apb = self.run_apb()
-        blocks = []
-        for port in range(4):
-            blocks.extend(self.frame_port(port))
-        reports = []
-        for port in range(4):
-            reports.extend(self.run_partition(port, [b for b in blocks if b.port == port]))
-        occasions = self.run_top(blocks)
+
+        # The ports follow the numbers that the top opens, which depend on
+        # the blocks of every port, so the passes repeat until they settle.
+        before = list(self.hazards)
+        openings = []
+        for _ in range(OPEN_PASSES):
+            self.hazards = list(before)
+            self.counter_events = []
+            self.openings = []
+            blocks = self.frame_ports(openings)
+            reports = []
+            for port in range(4):
+                reports.extend(self.run_partition(port, [b for b in blocks if b.port == port]))
+            occasions = self.run_top(blocks)
+            if self.openings == openings:
+                break
+            openings = self.openings
+        else:
+            self.hazard("the occasions that the top opens do not settle")
+        self.check_openings(openings, blocks)
         reports.sort(key=lambda r: (r.cycle, r.remote))
         for number, address, start, done in self.counter_reads:
             for when, name in self.counter_events:
