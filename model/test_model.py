@@ -709,8 +709,27 @@ def commit(first_tag, length):
     return m.Commit(0, replace(m.DEFAULT_SETTINGS, srs_length=length), first_tag, 0, 0, False, True)
 
 
+# the partitions as release 1.3.1 counts, from their own blocks alone
+def simulate_without_the_top(stimulus):
+    original = m.CommitWait.follow
+    m.CommitWait.follow = lambda self, number: None
+    try:
+        return m.simulate(stimulus, m.NOMINAL, 1)
+    finally:
+        m.CommitWait.follow = original
+
+
+def port_blocks(outcome, port, tags):
+    return [(b.tag, b.length, b.accepted, b.late) for b in outcome.blocks if b.port == port and b.tag in tags]
+
+
+def occasion_ports(outcome, tags):
+    return [sorted(b.port for b in o.blocks) for o in outcome.occasions if o.tag in tags]
+
+
 # Port 3 counts from its block of occasion 3 while a commit for 5 waits.
-# Port 0 sends occasion 5, and port 3 starts a block of number 4 at first.
+# Port 0 sends occasion 5, and port 3 starts a block of number 4 at the
+# cycle first.
 def due_on_arrival(first):
     case = open_ports()
     case.stimulus.west.extend((1000 + 2 * n, 3, 0x23, 0, 0) for n in range(2))
@@ -718,13 +737,41 @@ def due_on_arrival(first):
     last = 3000
     case.stimulus.west.extend((last - 2 + 2 * n, 0, 0x25, 0, 0) for n in range(2))
     case.stimulus.west.extend((first + 2 * n, 3, 0x24, 0, 0) for n in range(2))
-    simulation = m.Simulation(case.stimulus, m.NOMINAL, 1)
-    outcome = simulation.run()
+    outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
     lengths = [b.length for b in outcome.blocks if b.port == 3 and b.tag == 0x24]
     return lengths[0], outcome.hazards, last + m.DONE_DELAY + m.OPEN_DELAY
 
 
 class CommitFollowsTheTop(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.silent = cases.build("commit_silent")
+        cls.first = cases.build("commit_first")
+        cls.silent_outcome = m.simulate(cls.silent.stimulus, m.NOMINAL, 1)
+        cls.first_outcome = m.simulate(cls.first.stimulus, m.NOMINAL, 1)
+
+    def test_silent_remote_adopts_with_the_others(self):
+        outcome = self.silent_outcome
+        self.assertEqual(port_blocks(outcome, 3, range(0x20, 0x40)),
+                         [(0x21, 40, True, False)] + [(tag, 60, True, False) for tag in (0x22, 0x23, 0x24)])
+        self.assertEqual(occasion_ports(outcome, (0x22, 0x23, 0x24))[-3:], [[0, 1, 2, 3]] * 3)
+        self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
+
+    def test_silent_remote_keeps_the_old_length_without_the_top(self):
+        outcome = simulate_without_the_top(self.silent.stimulus)
+        self.assertEqual([length for _, length, _, _ in port_blocks(outcome, 3, range(0x20, 0x40))], [40] * 7)
+        self.assertEqual(outcome.counters["late_blocks"], 3)
+        self.assertEqual(occasion_ports(outcome, (0x22, 0x23, 0x24))[-3:], [[0, 1, 2]] * 3)
+
+    def test_first_block_adopts_the_newest_due_commit(self):
+        outcome = self.first_outcome
+        self.assertEqual(port_blocks(outcome, 3, range(0x20, 0x40)), [(tag, 60, True, False) for tag in (0x35, 0x36, 0x37)])
+        self.assertEqual(occasion_ports(outcome, (0x35, 0x36, 0x37)), [[0, 1, 2, 3]] * 3)
+        self.assertEqual(outcome.counters["drop_blocks3"], 0)
+        older = simulate_without_the_top(self.first.stimulus)
+        self.assertEqual([b.length for b in older.blocks if b.port == 3], [170] * 3)
+        self.assertEqual(occasion_ports(older, (0x35, 0x36, 0x37)), [[0, 1, 2]] * 3)
+
     def test_number_from_the_top_makes_a_commit_due(self):
         waiting = m.CommitWait()
         waiting.take(10)
@@ -792,6 +839,8 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertIsNone(waiting.take(31))
 
     def test_top_keeps_its_own_count(self):
+        keeps = {o.tag: o.srs_keep for o in self.silent_outcome.occasions}
+        self.assertEqual(set(keeps.values()), {0})
         case = open_ports()
         case.occasion(13, 3000, "srs", ports=(0,))
         commit_length(case, 3400, 170, 20, keep=0x40)
