@@ -19,6 +19,8 @@ module ulc_remote #(
   input  logic [5:0]  west_tag,
   input  logic        cmb_rd_valid,
   input  logic [8:0]  cmb_rd_addr,
+  input  logic        cmb_opened,
+  input  logic [4:0]  cmb_open_tag,
   output logic [23:0] cmb_bin0,
   output logic [23:0] cmb_bin1,
   output logic        blk_done,

@@ -311,6 +311,18 @@ module top_tb;
     end
   endtask
 
+  // the number of the occasion that the top opened last, the same at every partition
+  task automatic expect_opened(bit known, logic [4:0] number);
+    logic       opened [4];
+    logic [4:0] tag [4];
+    opened = '{dut.u_remote0.cmb_opened, dut.u_remote1.cmb_opened, dut.u_remote2.cmb_opened, dut.u_remote3.cmb_opened};
+    tag = '{dut.u_remote0.cmb_open_tag, dut.u_remote1.cmb_open_tag, dut.u_remote2.cmb_open_tag, dut.u_remote3.cmb_open_tag};
+    for (int remote = 0; remote < 4; remote++) begin
+      if (opened[remote] !== known) fail($sformatf("cmb_opened %b at remote %0d, expected %b", opened[remote], remote, known));
+      if (known && tag[remote] !== number) fail($sformatf("cmb_open_tag %0d at remote %0d, expected %0d", tag[remote], remote, number));
+    end
+  endtask
+
   initial begin
     logic [31:0] read_data;
     logic        error;
@@ -341,6 +353,7 @@ module top_tb;
     apb(1'b1, 12'h024, {16'd0, KEEP}, read_data, error);
     apb(1'b1, 12'h028, 32'd1, read_data, error);
     #500;
+    expect_opened(1'b0, 5'd0);
 
     // scan chains through the four partitions in order
     scan_in = 18'h2A5C3;
@@ -374,6 +387,8 @@ module top_tb;
     wait fork;
     wait (core_edge > blocks[$].reference + 5000);
 
+    // the block of tag 63 is dropped in its partition and opens nothing
+    expect_opened(1'b1, 5'd2);
     check_occasion(0, 4, 0);
     check_occasion(4, 4, 139);
     check_occasion(9, 4, 239);
@@ -404,6 +419,7 @@ module top_tb;
     end
     wait fork;
     wait (east_valid === 1'b1);
+    expect_opened(1'b1, 5'd3);
     repeat (20) @(posedge clk_core);
     #1;
     rst_n = 1'b0;
@@ -422,6 +438,7 @@ module top_tb;
     div_sync = 1'b0;
     @(posedge dut.rst_half_n);
     running = 1'b1;
+    expect_opened(1'b0, 5'd0);
     start = east_edge.size();
     add(0, half_cycle + 10, 6'd4, 139, 0);
     add(1, half_cycle + 12, 6'd4, 139, 2);
@@ -435,6 +452,7 @@ module top_tb;
     end
     wait fork;
     wait (core_edge > blocks[$].reference + 4500);
+    expect_opened(1'b1, 5'd4);
     check_occasion(blocks.size() - 4, 4, start);
     if (east_edge.size() != start + 139) fail($sformatf("%0d bins after the reset, expected 139", east_edge.size() - start));
 
