@@ -18,6 +18,11 @@ module combine_seq_tb;
     logic [8:0] address;
   } read_t;
 
+  typedef struct {
+    int         edge_number;
+    logic [4:0] number;
+  } opening_t;
+
   logic             clk_core = 1'b0;
   logic             rst_core_n = 1'b0;
   logic [3:0]       blk_done = '0;
@@ -31,6 +36,8 @@ module combine_seq_tb;
   logic [2:0]       set_ready = 3'b000;
   wire  [3:0]       cmb_rd_valid;
   wire  [3:0][8:0]  cmb_rd_addr;
+  wire              cmb_opened;
+  wire  [4:0]       cmb_open_tag;
   wire              read_strobe;
   wire  [3:0]       read_use;
   wire  [1:0]       read_set;
@@ -63,6 +70,10 @@ module combine_seq_tb;
   logic [3:0] expected_handover_mask [$];
   logic [15:0] expected_handover_keep [$];
   int      commit_edge = 0;
+  opening_t openings_expected [$];
+  opening_t openings_observed [$];
+  logic    opened_before = 1'b0;
+  logic [4:0] open_tag_before = '0;
 
   combine_seq dut (
     .scan_en          (1'b0),
@@ -79,6 +90,8 @@ module combine_seq_tb;
     .set_ready        (set_ready),
     .cmb_rd_valid     (cmb_rd_valid),
     .cmb_rd_addr      (cmb_rd_addr),
+    .cmb_opened       (cmb_opened),
+    .cmb_open_tag     (cmb_open_tag),
     .read_strobe      (read_strobe),
     .read_use         (read_use),
     .read_set         (read_set),
@@ -135,6 +148,12 @@ module combine_seq_tb;
         readouts++;
       end
       last_strobe = edge_number;
+    end
+    if (cmb_opened !== opened_before || (cmb_opened && cmb_open_tag !== open_tag_before)) begin
+      if (cmb_opened !== 1'b1) fail($sformatf("cmb_opened %b after an occasion opened", cmb_opened));
+      openings_observed.push_back('{edge_number, cmb_open_tag});
+      opened_before = cmb_opened;
+      open_tag_before = cmb_open_tag;
     end
     counted_late += late_blocks;
     counted_dropped += dropped_occasion;
@@ -235,6 +254,10 @@ module combine_seq_tb;
           if (!adopted && now > commit_edge && tag[4:0] == 5'd8) adopted = 1'b1;
           open_first[tag] = now;
           open_members[tag] = '{index};
+          // the number seen by the partitions changes only with a new tag[4:0]
+          if (openings_expected.size() == 0 || openings_expected[$].number != tag[4:0]) begin
+            openings_expected.push_back('{now, tag[4:0]});
+          end
           open_keep[tag] = adopted ? 16'h0777 : 16'h0100;
         end
         index++;
@@ -358,12 +381,24 @@ module combine_seq_tb;
           expected[index].edge_number, expected[index].remote, expected[index].address));
       end
     end
+    if (openings_observed.size() != openings_expected.size()) begin
+      fail($sformatf("%0d changes of the opened number, expected %0d", openings_observed.size(), openings_expected.size()));
+    end
+    for (int index = 0; index < openings_observed.size() && index < openings_expected.size(); index++) begin
+      int delay;
+      delay = openings_observed[index].edge_number - openings_expected[index].edge_number;
+      if (openings_observed[index].number !== openings_expected[index].number) begin
+        fail($sformatf("opening %0d: number %0d, expected %0d", index, openings_observed[index].number, openings_expected[index].number));
+      end
+      // blk_done at T + 6, a hop, up to three cycles for the remote's turn, and the register
+      if (delay < 9 || delay > 12) fail($sformatf("opening %0d: number seen at T + %0d", index, delay));
+    end
     if (counted_late != expected_late) fail($sformatf("LATE_BLOCKS counted %0d, expected %0d", counted_late, expected_late));
     if (counted_dropped != expected_dropped) fail($sformatf("DROP_OCCASIONS counted %0d, expected %0d", counted_dropped, expected_dropped));
     if (handovers != expected_occasions) fail($sformatf("%0d hand-overs, expected %0d", handovers, expected_occasions));
     if (readouts != expected_occasions) fail($sformatf("%0d readouts, expected %0d", readouts, expected_occasions));
 
-    $display("%0d blocks, %0d occasions read, %0d reads, %0d late, %0d dropped", blocks.size(), expected_occasions, expected.size(), expected_late, expected_dropped);
+    $display("%0d blocks, %0d occasions read, %0d reads, %0d late, %0d dropped, %0d opened numbers", blocks.size(), expected_occasions, expected.size(), expected_late, expected_dropped, openings_expected.size());
     if (errors == 0) begin
       $display("PASS combine_seq_tb");
       $finish;
