@@ -60,6 +60,11 @@ module combine_seq_lockstep_tb;
   wire [15:0]      new_handover_keep;
   wire [2:0]       new_late;
   wire             new_dropped;
+  wire             new_opened;
+  wire [4:0]       new_open_tag;
+  logic            old_opened = 1'b0;
+  logic [4:0]      old_open_tag = '0;
+  int              openings = 0;
 
   combine_seq_a94c277 u_old (
     .clk_core         (clk_core),
@@ -105,6 +110,8 @@ module combine_seq_lockstep_tb;
     .set_ready        (set_ready),
     .cmb_rd_valid     (new_rd_valid),
     .cmb_rd_addr      (new_rd_addr),
+    .cmb_opened       (new_opened),
+    .cmb_open_tag     (new_open_tag),
     .read_strobe      (new_strobe),
     .read_use         (new_use),
     .read_set         (new_set),
@@ -125,6 +132,18 @@ module combine_seq_lockstep_tb;
   assign new_ports = {new_rd_valid, new_rd_addr, new_strobe, new_use, new_set, new_tag, new_ready, new_flag,
     new_handover_set, new_handover_tag, new_handover_mask, new_handover_slot, new_handover_keep, new_late, new_dropped};
 
+  // The earlier design has no such outputs, so the number of the occasion
+  // that it opened last is kept here from its own window openings.
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      old_opened <= 1'b0;
+    end else if (u_old.take_block && u_old.window_hit == '0 && !u_old.occasion_hit && u_old.free_found) begin
+      old_opened <= 1'b1;
+      old_open_tag <= u_old.taken_tag[4:0];
+      openings++;
+    end
+  end
+
   // one random stream for every process, so that the seed moves them all
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
@@ -141,6 +160,11 @@ module combine_seq_lockstep_tb;
     if (old_ports !== new_ports) begin
       errors++;
       if (errors < 20) $display("ERROR: cycle %0d: earlier %h, new %h", cycles, old_ports, new_ports);
+    end
+    if (new_opened !== old_opened || (old_opened && new_open_tag !== old_open_tag)) begin
+      errors++;
+      if (errors < 20) $display("ERROR: cycle %0d: opened %b number %0d, expected %b number %0d", cycles, new_opened,
+        new_open_tag, old_opened, old_open_tag);
     end
     if (old_strobe === 1'b1) strobes++;
     if (old_late !== 3'd0) late++;
@@ -253,8 +277,8 @@ module combine_seq_lockstep_tb;
     end
 
     repeat (9000) @(negedge clk_core);
-    $display("%0d cycles compared, %0d read strobes, %0d hand-overs, %0d late, %0d dropped, %0d resets, %0d commits adopted",
-      cycles, strobes, handovers, late, dropped, resets, adoptions);
+    $display("%0d cycles compared, %0d read strobes, %0d hand-overs, %0d late, %0d dropped, %0d resets, %0d commits adopted, %0d openings",
+      cycles, strobes, handovers, late, dropped, resets, adoptions, openings);
     if (strobes < occasions * 50) begin
       errors++;
       $display("ERROR: too few reads");
