@@ -44,6 +44,8 @@ module tb_ulc_remote;
   logic [5:0]  west_tag = 6'd0;
   logic        cmb_rd_valid = 1'b0;
   logic [8:0]  cmb_rd_addr = 9'd0;
+  logic        cmb_opened = 1'b0;
+  logic [4:0]  cmb_open_tag = 5'd0;
   wire  [23:0] cmb_bin0;
   wire  [23:0] cmb_bin1;
   wire         blk_done;
@@ -87,6 +89,8 @@ module tb_ulc_remote;
     .west_tag      (west_tag),
     .cmb_rd_valid  (cmb_rd_valid),
     .cmb_rd_addr   (cmb_rd_addr),
+    .cmb_opened    (cmb_opened),
+    .cmb_open_tag  (cmb_open_tag),
     .cmb_bin0      (cmb_bin0),
     .cmb_bin1      (cmb_bin1),
     .blk_done      (blk_done),
@@ -479,6 +483,28 @@ module tb_ulc_remote;
     end
   end
 
+  // The top shows the number of each completed block's occasion at T + 9 to T + 12, on core edges of
+  // either parity, as it does when this remote opens the occasion. This port is the only remote, so
+  // the number never runs ahead of its blocks and the model's adoption at the named number holds.
+  int         open_wait = 0;
+  logic [4:0] open_number = 5'd0;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      open_wait <= 0;
+      cmb_opened <= 1'b0;
+    end else if (blk_done) begin
+      open_wait <= 3 + $urandom_range(3);
+      open_number <= blk_tag[4:0];
+    end else if (open_wait > 1) begin
+      open_wait <= open_wait - 1;
+    end else if (open_wait == 1) begin
+      open_wait <= 0;
+      cmb_opened <= 1'b1;
+      cmb_open_tag <= open_number;
+    end
+  end
+
   // summaries, reports and drop pulses
   int block_drop_pulses = 0;
   int rpt_drop_pulses = 0;
@@ -554,15 +580,16 @@ module tb_ulc_remote;
   end
 
   // clk_core registers read on a divided clock never change on a core edge where clk_half rises
-  logic [189:0] crossing_now;
-  logic [189:0] crossing_last;
+  logic [195:0] crossing_now;
+  logic [195:0] crossing_last;
   bit           crossing_ready = 1'b0;
 
   always @(posedge clk_core) begin
     #1;
     crossing_now = {dut.u_bin_writer.cfg_valid_q, dut.u_bin_writer.cfg_seq_q, dut.u_bin_writer.cfg_first_tag_q,
                     dut.u_bin_writer.cfg_roots_q, dut.u_bin_writer.cfg_win_len_q, dut.u_bin_writer.cfg_thr_scale_q,
-                    dut.u_bin_writer.cfg_srs_len_q, dut.fill_toggle, dut.half_tag0, dut.half_tag1,
+                    dut.u_bin_writer.cfg_srs_len_q, dut.u_bin_writer.opened_q, dut.u_bin_writer.open_tag_q,
+                    dut.fill_toggle, dut.half_tag0, dut.half_tag1,
                     dut.summary_toggle, dut.summary_tag, dut.summary_slot, dut.summary_detect,
                     dut.summary_chan0, dut.summary_chan1, dut.u_peak_store.drop_toggle};
     if (crossing_ready && rst_core_n && core_edge % 2 == 0) begin
