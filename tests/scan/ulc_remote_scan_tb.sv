@@ -20,6 +20,8 @@ module ulc_remote_scan_tb;
     .west_tag      (6'd0),
     .cmb_rd_valid  (1'b0),
     .cmb_rd_addr   (9'd0),
+    .cmb_opened    (1'b0),
+    .cmb_open_tag  (5'd0),
     .cmb_bin0      (),
     .cmb_bin1      (),
     .blk_done      (),
