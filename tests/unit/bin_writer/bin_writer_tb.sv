@@ -20,6 +20,10 @@ module bin_writer_tb;
   logic [15:0]  cfg_thr_scale = '0;
   logic [7:0]   cfg_srs_len = '0;
   logic         head_select = 1'b0;
+  logic         cmb_opened = 1'b0;
+  logic [4:0]   cmb_open_tag = '0;
+  int           cycles = CYCLES;
+  bit           directed = 1'b0;
 
   // outputs of the earlier and the new design, in one vector each
   localparam int OUT_BITS = 1 + 9 + 48 + 528 + 1 + 6 + 2 + 8 + 1 + 64 + 5 + 4 * 31 + 48 + 1;
@@ -48,6 +52,7 @@ module bin_writer_tb;
     .west_bin0 (west_bin0), .west_bin1 (west_bin1), .west_valid (west_valid), .west_tag (west_tag),
     .cfg_valid (cfg_valid), .cfg_seq (cfg_seq), .cfg_first_tag (cfg_first_tag), .cfg_roots (cfg_roots),
     .cfg_win_len (cfg_win_len), .cfg_thr_scale (cfg_thr_scale), .cfg_srs_len (cfg_srs_len),
+    .cmb_opened (cmb_opened), .cmb_open_tag (cmb_open_tag),
     .bin_write_enable (later[0]), .bin_write_address (later[9:1]),
     .bin_write_data0 (later[33:10]), .bin_write_data1 (later[57:34]),
     .head_select (head_select), .head_bins0 (later[321:58]), .head_bins1 (later[585:322]),
@@ -88,36 +93,40 @@ module bin_writer_tb;
   int  remaining = 0;
   int  gap = 0;
   logic [4:0] next_number = '0;
+  bit         announced = 1'b0;
 
   always @(posedge clk_half) begin
-    west_bin0 <= {part(), part()};
-    west_bin1 <= {part(), part()};
-    if (remaining > 0) begin
-      west_valid <= ($urandom_range(15) != 0);
-      remaining <= remaining - 1;
-      if ($urandom_range(2000) == 0) begin
-        west_tag <= {1'($urandom), next_number};
+    if (!directed) begin
+      west_bin0 <= {part(), part()};
+      west_bin1 <= {part(), part()};
+      if (remaining > 0) begin
+        west_valid <= ($urandom_range(15) != 0);
+        remaining <= remaining - 1;
+        if ($urandom_range(2000) == 0) begin
+          west_tag <= {1'($urandom), next_number};
+          next_number <= next_number + 5'd1;
+        end
+      end else if (gap > 0) begin
+        west_valid <= ($urandom_range(63) == 0) && !announced;
+        gap <= gap - 1;
+      end else begin
+        west_valid <= 1'b1;
+        west_tag <= {1'($urandom_range(2) == 0), next_number};
         next_number <= next_number + 5'd1;
+        announced = 1'b0;
+        loud <= ($urandom_range(3) == 0);
+        case ($urandom_range(5))
+          0: remaining <= $urandom_range(3);
+          1: remaining <= 138;
+          2: remaining <= 180;
+          default: remaining <= $urandom_range(300);
+        endcase
+        case ($urandom_range(3))
+          0: gap <= $urandom_range(20);
+          1: gap <= 1024 + $urandom_range(40);
+          default: gap <= $urandom_range(1200);
+        endcase
       end
-    end else if (gap > 0) begin
-      west_valid <= ($urandom_range(63) == 0);
-      gap <= gap - 1;
-    end else begin
-      west_valid <= 1'b1;
-      west_tag <= {1'($urandom_range(2) == 0), next_number};
-      next_number <= next_number + 5'd1;
-      loud <= ($urandom_range(3) == 0);
-      case ($urandom_range(5))
-        0: remaining <= $urandom_range(3);
-        1: remaining <= 138;
-        2: remaining <= 180;
-        default: remaining <= $urandom_range(300);
-      endcase
-      case ($urandom_range(3))
-        0: gap <= $urandom_range(20);
-        1: gap <= 1024 + $urandom_range(40);
-        default: gap <= $urandom_range(1200);
-      endcase
     end
   end
 
@@ -126,7 +135,7 @@ module bin_writer_tb;
   // one also counts past a skipped number. The select changes at any core
   // edge.
   always @(posedge clk_core) begin
-    if ($urandom_range(1000) == 0 && gap > 8 && !u_earlier.commit_fresh && cfg_seq == u_earlier.cfg_seq_q) begin
+    if (!directed && $urandom_range(1000) == 0 && gap > 8 && !u_earlier.commit_fresh && cfg_seq == u_earlier.cfg_seq_q) begin
       cfg_seq <= !cfg_seq;
       cfg_first_tag <= next_number + 5'($urandom_range(3));
       cfg_roots <= {$urandom, $urandom};
@@ -143,11 +152,50 @@ module bin_writer_tb;
       endcase
       cfg_srs_len <= ($urandom_range(3) == 0) ? 8'd1 : 8'($urandom_range(170, 1));
     end
-    if ($urandom_range(20000) == 0) begin
+    if (!directed && $urandom_range(20000) == 0) begin
       cfg_valid <= !cfg_valid;
     end
     if ($urandom_range(100) == 0) begin
       head_select <= !head_select;
+    end
+  end
+
+  // The top's number of the occasion that it opened last: that of the port's latest block, in a gap
+  // that of the next block, as when another remote opens it first, and now and then the one before,
+  // as when a late block reopens an earlier tag. It never runs ahead of the blocks that the port
+  // takes, so a commit is still adopted at the block of its named number, as in the earlier design.
+  // Once the next number is shown, the gap sends no more bins of the old tag. The new design counts a
+  // block behind the top's number as 31 occasions ahead and would take a waiting commit at it.
+  logic [4:0] port_number = '0;
+  bit         port_known = 1'b0;
+
+  always @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      port_known = 1'b0;
+    end else if (u_earlier.new_first) begin
+      port_number = u_earlier.in_tag[4:0];
+      port_known = 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      cmb_opened <= 1'b0;
+    end else if (!directed && port_known && $urandom_range(400) == 0) begin
+      cmb_opened <= 1'b1;
+      case ($urandom_range(3))
+        0: cmb_open_tag <= port_number - 5'd1;
+        1: begin
+          if (remaining == 0 && gap > 4 && next_number == port_number + 5'd1
+              && !west_valid && !u_earlier.in_valid) begin
+            cmb_open_tag <= next_number;
+            announced = 1'b1;
+          end else begin
+            cmb_open_tag <= port_number;
+          end
+        end
+        default: cmb_open_tag <= port_number;
+      endcase
     end
   end
 
@@ -156,12 +204,14 @@ module bin_writer_tb;
   int checks = 0;
 
   initial begin
+    if ($value$plusargs("cycles=%d", cycles)) begin end
+    directed = cycles == 0;
     repeat (8) @(negedge clk_core);
     rst_core_n = 1'b1;
     repeat (3) @(negedge clk_core);
     rst_half_n = 1'b1;
     cfg_valid = 1'b1;
-    repeat (CYCLES) begin
+    repeat (cycles) begin
       @(negedge clk_core);
       if ($urandom_range(60000) == 0) begin
         rst_half_n = 1'b0;
@@ -186,6 +236,8 @@ module bin_writer_tb;
   int srs_done = 0;
   int drops = 0;
   int adopts = 0;
+  int top_ahead = 0;
+  int top_due = 0;
 
   always @(posedge clk_half) begin
     if (u_earlier.done) begin
@@ -201,10 +253,17 @@ module bin_writer_tb;
     if (u_earlier.adopt) begin
       adopts++;
     end
+    if (!directed && u_later.top_forward && u_later.number_known) begin
+      top_ahead++;
+    end
+    if (!directed && u_later.adopt && u_later.named_due) begin
+      top_due++;
+    end
   end
 
   final begin
-    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions", prach_done, srs_done, drops, adopts);
+    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions, %0d top numbers ahead, %0d commits due by them",
+      prach_done, srs_done, drops, adopts, top_ahead, top_due);
   end
 
   // The thresholds are final 2 (antenna 0) and 4 (antenna 1) core cycles later than in the earlier
@@ -231,7 +290,7 @@ module bin_writer_tb;
     end
 
     // every output on every core edge, unknown bits included
-    if (rst_core_n && rst_half_n) begin
+    if (rst_core_n && rst_half_n && !directed) begin
       checks++;
       if (thr_settled) begin
         thr_checks++;
@@ -269,5 +328,6 @@ module bin_writer_tb;
   final begin
     $display("%0d checks, %0d with the thresholds", checks, thr_checks);
   end
+
 
 endmodule
