@@ -4,17 +4,45 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${1:-$root/build}/unit/bin_writer
-edit=""
+files="rtl/ulc_clock_gate.sv rtl/bin_writer.sv tests/unit/bin_writer/bin_writer_a94c277.sv tests/unit/bin_writer/bin_writer_tb.sv"
 case "${2:-}" in
   mutant)
-    out=$out/mutant
-    edit="s/head_sel != 1'(b)/head_sel == 1'(b)/"
+    exec "$root/tests/unit/compare.sh" bin_writer bin_writer_tb "$out/mutant" rtl/bin_writer.sv \
+      "s/head_sel != 1'(b)/head_sel == 1'(b)/" $files
     ;;
   threshold)
-    out=$out/threshold
-    edit="s/assign thr_carry = thr_high ? thr_partial : 31'd0;/assign thr_carry = thr_high ? {1'b0, thr_partial[30:1]} : 31'd0;/"
+    exec "$root/tests/unit/compare.sh" bin_writer bin_writer_tb "$out/threshold" rtl/bin_writer.sv \
+      "s/assign thr_carry = thr_high ? thr_partial : 31'd0;/assign thr_carry = thr_high ? {1'b0, thr_partial[30:1]} : 31'd0;/" $files
     ;;
 esac
-exec "$root/tests/unit/compare.sh" bin_writer bin_writer_tb "$out" rtl/bin_writer.sv "$edit" \
-  rtl/ulc_clock_gate.sv rtl/bin_writer.sv tests/unit/bin_writer/bin_writer_a94c277.sv \
-  tests/unit/bin_writer/bin_writer_tb.sv
+
+status=0
+"$root/tests/unit/compare.sh" bin_writer bin_writer_tb "$out" rtl/bin_writer.sv "" $files || status=1
+
+# fault NAME EDIT CHECKS: the directed checks alone on a copy with one fault, each named check failing
+fault() {
+  rm -rf "${out:?}/$1"
+  PLUSARGS=+cycles=0 "$root/tests/unit/compare.sh" bin_writer bin_writer_tb "$out/$1" rtl/bin_writer.sv "$2" $files \
+    > "$out/$1.txt" 2>&1 || true
+  missed=""
+  for check in $3; do
+    grep -q "^ERROR check $check:" "$out/$1/bin_writer_tb.log" 2>/dev/null || missed="$missed $check"
+  done
+  if [ -n "$missed" ]; then
+    echo "FAIL bin_writer: the fault $1 passes the check$missed, see $out/$1.txt"
+    status=1
+  else
+    echo "pass bin_writer: the fault $1 fails the checks $3"
+  fi
+}
+
+# Tying off the top's number gives the rule of release 1.3.1.
+fault tied_off "s/      opened_q <= cmb_opened;/      opened_q <= 1'b0;/" "silent unknown held"
+fault reopened_taken "s/(top_distance != 5'd0 \&\& !top_distance\[4\])/(top_distance != 5'd0)/" "reopened"
+fault due_early "s/(top_forward \&\& top_distance >= named_distance)/(top_forward \&\& top_distance + 5'd1 >= named_distance)/" "short"
+fault held_replaced "s/assign held_kept = held_waits \&\& (held_due_now || held_distance < named_distance);/assign held_kept = held_waits \&\& held_distance < named_distance;/" "held"
+
+if [ $status -eq 0 ]; then
+  echo "pass bin_writer: comparison, five directed checks and four faults"
+fi
+exit $status
