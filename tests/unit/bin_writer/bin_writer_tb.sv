@@ -199,6 +199,136 @@ module bin_writer_tb;
     end
   end
 
+  // Directed checks of the count with the top, on the new design alone. Each block is a whole
+  // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
+  // commit that it took.
+  localparam int COUNT_CHECKS = 5;
+  localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
+  localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
+  localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
+
+  int count_passed = 0;
+  bit count_failed = 1'b0;
+
+  task automatic restart();
+    rst_core_n = 1'b0;
+    rst_half_n = 1'b0;
+    west_valid = 1'b0;
+    cmb_opened = 1'b0;
+    cfg_valid = 1'b1;
+    cfg_roots = ROOTS_OPEN;
+    repeat (4) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (3) @(negedge clk_core);
+    rst_half_n = 1'b1;
+    repeat (20) @(negedge clk_core);
+  endtask
+
+  task automatic commit(logic [4:0] number, logic [63:0] roots);
+    @(negedge clk_core);
+    cfg_first_tag = number;
+    cfg_roots = roots;
+    cfg_seq = !cfg_seq;
+    repeat (8) @(negedge clk_core);
+  endtask
+
+  // the top opens each number from first on in turn
+  task automatic top(logic [4:0] first, int count = 1);
+    for (int step = 0; step < count; step++) begin
+      @(negedge clk_core);
+      cmb_opened = 1'b1;
+      cmb_open_tag = first + 5'(step);
+      repeat (8) @(negedge clk_core);
+    end
+  endtask
+
+  task automatic block(string name, logic [4:0] number, logic [63:0] roots);
+    logic toggle;
+    repeat (1200) @(posedge clk_half);
+    toggle = later[586];
+    for (int bin = 0; bin < 139; bin++) begin
+      @(posedge clk_half);
+      @(negedge clk_core);
+      west_valid = 1'b1;
+      west_tag = {1'b0, number};
+      west_bin0 = 24'($urandom);
+      west_bin1 = 24'($urandom);
+    end
+    @(posedge clk_half);
+    @(negedge clk_core);
+    west_valid = 1'b0;
+    repeat (4) @(posedge clk_half);
+    if (later[586] === toggle) begin
+      $display("ERROR check %s: block %0d did not complete", name, number);
+      count_failed = 1'b1;
+    end else if (later[667:604] !== roots) begin
+      $display("ERROR check %s: block %0d took roots %h, expected %h", name, number, later[667:604], roots);
+      count_failed = 1'b1;
+    end
+  endtask
+
+  task automatic begin_check();
+    count_failed = 1'b0;
+    restart();
+  endtask
+
+  task automatic end_check(string name);
+    if (!count_failed) begin
+      count_passed++;
+      $display("pass check %s", name);
+    end
+  endtask
+
+  task automatic count_checks();
+    // a port that sends nothing while the top moves 40 occasions on, past the named one
+    begin_check();
+    block("silent", 5'd4, ROOTS_OPEN);
+    top(5'd4);
+    commit(5'd16, ROOTS_FIRST);
+    top(5'd5, 40);
+    block("silent", 5'd13, ROOTS_FIRST);
+    end_check("silent");
+
+    // a port with no block since it opened takes the top's numbers
+    begin_check();
+    commit(5'd20, ROOTS_FIRST);
+    top(5'd18, 21);
+    block("unknown", 5'd7, ROOTS_FIRST);
+    end_check("unknown");
+
+    // nor does a top number short of the named occasion make the commit due
+    begin_check();
+    commit(5'd20, ROOTS_FIRST);
+    top(5'd10, 10);
+    block("short", 5'd19, ROOTS_OPEN);
+    block("short", 5'd20, ROOTS_FIRST);
+    end_check("short");
+
+    // a reopened tag lies behind the count and is ignored
+    begin_check();
+    block("reopened", 5'd8, ROOTS_OPEN);
+    top(5'd8);
+    commit(5'd11, ROOTS_FIRST);
+    top(5'd9, 2);
+    top(5'd8);
+    block("reopened", 5'd10, ROOTS_OPEN);
+    block("reopened", 5'd11, ROOTS_FIRST);
+    end_check("reopened");
+
+    // A held commit that is due stays when a newer one arrives, which names the number 13 that
+    // comes three occasions later, and is taken at the next block, whose number lies before its own.
+    begin_check();
+    block("held", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd14, ROOTS_FIRST);
+    top(5'd3, 40);
+    commit(5'd13, ROOTS_SECOND);
+    block("held", 5'd11, ROOTS_FIRST);
+    block("held", 5'd12, ROOTS_FIRST);
+    block("held", 5'd13, ROOTS_SECOND);
+    end_check("held");
+  endtask
+
   // resets in mid-traffic now and then
   int errors = 0;
   int checks = 0;
@@ -332,135 +462,5 @@ module bin_writer_tb;
   final begin
     $display("%0d checks, %0d with the thresholds", checks, thr_checks);
   end
-
-  // Directed checks of the count with the top, on the new design alone. Each block is a whole
-  // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
-  // commit that it took.
-  localparam int COUNT_CHECKS = 5;
-  localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
-  localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
-  localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
-
-  int count_passed = 0;
-  bit count_failed = 1'b0;
-
-  task automatic restart();
-    rst_core_n = 1'b0;
-    rst_half_n = 1'b0;
-    west_valid = 1'b0;
-    cmb_opened = 1'b0;
-    cfg_valid = 1'b1;
-    cfg_roots = ROOTS_OPEN;
-    repeat (4) @(negedge clk_core);
-    rst_core_n = 1'b1;
-    repeat (3) @(negedge clk_core);
-    rst_half_n = 1'b1;
-    repeat (20) @(negedge clk_core);
-  endtask
-
-  task automatic commit(logic [4:0] number, logic [63:0] roots);
-    @(negedge clk_core);
-    cfg_first_tag = number;
-    cfg_roots = roots;
-    cfg_seq = !cfg_seq;
-    repeat (8) @(negedge clk_core);
-  endtask
-
-  // the top opens each number from first on in turn
-  task automatic top(logic [4:0] first, int count = 1);
-    for (int step = 0; step < count; step++) begin
-      @(negedge clk_core);
-      cmb_opened = 1'b1;
-      cmb_open_tag = first + 5'(step);
-      repeat (8) @(negedge clk_core);
-    end
-  endtask
-
-  task automatic block(string name, logic [4:0] number, logic [63:0] roots);
-    logic toggle;
-    repeat (1200) @(posedge clk_half);
-    toggle = later[586];
-    for (int bin = 0; bin < 139; bin++) begin
-      @(posedge clk_half);
-      @(negedge clk_core);
-      west_valid = 1'b1;
-      west_tag = {1'b0, number};
-      west_bin0 = 24'($urandom);
-      west_bin1 = 24'($urandom);
-    end
-    @(posedge clk_half);
-    @(negedge clk_core);
-    west_valid = 1'b0;
-    repeat (4) @(posedge clk_half);
-    if (later[586] === toggle) begin
-      $display("ERROR check %s: block %0d did not complete", name, number);
-      count_failed = 1'b1;
-    end else if (later[667:604] !== roots) begin
-      $display("ERROR check %s: block %0d took roots %h, expected %h", name, number, later[667:604], roots);
-      count_failed = 1'b1;
-    end
-  endtask
-
-  task automatic begin_check();
-    count_failed = 1'b0;
-    restart();
-  endtask
-
-  task automatic end_check(string name);
-    if (!count_failed) begin
-      count_passed++;
-      $display("pass check %s", name);
-    end
-  endtask
-
-  task automatic count_checks();
-    // a port that sends nothing while the top moves 40 occasions on, past the named one
-    begin_check();
-    block("silent", 5'd4, ROOTS_OPEN);
-    top(5'd4);
-    commit(5'd16, ROOTS_FIRST);
-    top(5'd5, 40);
-    block("silent", 5'd13, ROOTS_FIRST);
-    end_check("silent");
-
-    // a port with no block since it opened takes the top's numbers
-    begin_check();
-    commit(5'd20, ROOTS_FIRST);
-    top(5'd18, 21);
-    block("unknown", 5'd7, ROOTS_FIRST);
-    end_check("unknown");
-
-    // nor does a top number short of the named occasion make the commit due
-    begin_check();
-    commit(5'd20, ROOTS_FIRST);
-    top(5'd10, 10);
-    block("short", 5'd19, ROOTS_OPEN);
-    block("short", 5'd20, ROOTS_FIRST);
-    end_check("short");
-
-    // a reopened tag lies behind the count and is ignored
-    begin_check();
-    block("reopened", 5'd8, ROOTS_OPEN);
-    top(5'd8);
-    commit(5'd11, ROOTS_FIRST);
-    top(5'd9, 2);
-    top(5'd8);
-    block("reopened", 5'd10, ROOTS_OPEN);
-    block("reopened", 5'd11, ROOTS_FIRST);
-    end_check("reopened");
-
-    // A held commit that is due stays when a newer one arrives, which names the number 13 that
-    // comes three occasions later, and is taken at the next block, whose number lies before its own.
-    begin_check();
-    block("held", 5'd2, ROOTS_OPEN);
-    top(5'd2);
-    commit(5'd14, ROOTS_FIRST);
-    top(5'd3, 40);
-    commit(5'd13, ROOTS_SECOND);
-    block("held", 5'd11, ROOTS_FIRST);
-    block("held", 5'd12, ROOTS_FIRST);
-    block("held", 5'd13, ROOTS_SECOND);
-    end_check("held");
-  endtask
 
 endmodule
