@@ -213,8 +213,8 @@ in the channel congested.
 
 In release 1.3 the place stage holds the combiner's logic to a block while
 the placer spreads the cells. The block holds the combiner's registers and
-their fan-in back to other registers and the partitions' pins, 14,373 cells
-of 178,584 um² in R49. It stands at the mean height of the partitions' bin
+their fan-in back to other registers and the partitions' pins, 14,694 cells
+of 181,164 um² in R52. It stands at the mean height of the partitions' bin
 pins (``cmb_bin0`` and ``cmb_bin1``), between those of ``u_remote1`` and
 ``u_remote2``, and spans the column from a lane of 40 um beside the channel
 to 60 um short of the east core edge, where the clock sources and ``egress``
@@ -245,27 +245,27 @@ Block against the channel at 50% (407 x      +0.00    channel, at +0.02
 893 um)
 The lane kept free at 45% (367 x 1,100 um)   +0.10    inside the block, at
                                                       +0.12
-The same, build of record R49 (367 x 1,082   +0.00    one gcell inside the
-um)                                                   block, at +0.02, +0.04
-                                                      and +0.06
+The same, build of record R52 (367 x 1,097   +0.10    two gcells inside the
+um)                                                   block, at +0.12
 ============================================ ======== =======================
 
 The lane gives the nets between partitions (configuration roots, scan links
 and test controls, 150 to 270 a band) upright tracks beside the channel, and
 the lower density lets the block's own upright wires stay inside it. At 45%
 the block is 1,100 um tall, three times its width, which is as near to
-square as the column allows with room for its wires. The widest band of R49
-lies in its middle (y = 1,811 to 1,841 um, 1,016 nets), since the products
-are summed across the block. The margin as the script defines it, the last
-clean step before the first congested one, is +0.00 on R49. A single gcell
-inside the block, in that band at x = 2,707 um and y = 1,829 um, congests
-from +0.02, and the script stops after three congested steps in a row. The
-router's result is not monotonic in the reserve and moves with the placement
-of the block's cells from one synthesis to the next. On the top of release
-1.3 (R45) one gcell congested at +0.10, none at +0.12 and +0.16, and the
-column filled only at +0.22. The margin is short of the +0.10 aimed at and
-stands in ``signoff/pending``. The top starts detailed routing with no
-congested gcell.
+square as the column allows with room for its wires. In R52 the bands
+across the block's middle carry 980 to 1,007 nets (y = 1,811 to 1,901 um),
+since the products are summed across the block, and the widest band lies in
+its northern half (y = 2,051 to 2,081 um, 1,028 nets). The margin as the
+script defines it, the last clean step before the first congested one, is
++0.10 on R52, the margin aimed at. Two gcells inside the block, one above the
+other at x = 2,786.4 to 2,793.6 um and y = 2,030.4 to 2,044.8 um, congest at
++0.12, one gcell congests at +0.14 and eight at +0.16, and the script stops
+after three congested steps in a row. The router's result is not monotonic
+in the reserve and moves with the placement of the block's cells from one
+synthesis to the next. On the top of release 1.3 (R45) one gcell congested
+at +0.10, none at +0.12 and +0.16, and the column filled only at +0.22. The
+top starts detailed routing with no congested gcell.
 
 Power grid
 ----------
