@@ -7,7 +7,7 @@ on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
 every object by query. Every figure below names the run that gave it, and
-most come from the clean build R49 of release 1.3.1 (commit d35bf23). Timing
+most come from the clean build R52 of release 1.3.2 (commit 5e6e228). Timing
 is at the slow corner with 5% on-chip variation unless stated.
 
 Partition
@@ -39,8 +39,8 @@ stops. Spare cells and any later growth widen the partition and narrow the
 column, never the die.
 
 The table derives the outline from the synthesized netlist of release 1.3,
-on which it was frozen. Release 1.3.1 keeps it, and the two utilizations are
-those measured in the clean build R49.
+on which it was frozen. Release 1.3.2 keeps it, and the two utilizations are
+those measured in the clean build R52.
 
 ====================================== ==================================
 Quantity                               Value
@@ -52,7 +52,7 @@ Core area at 62%                       2,148,350 um²
 m, c, t, s, k                          3.78, 40, 10, 10.08, 40 um
 Core (229 rows)                        2,482.08 x 865.62 um
 Partition die                          2,489.76 x 873.18 um
-Measured starting utilization          62.02% (synthesized cells, before
+Measured starting utilization          62.13% (synthesized cells, before
                                        the spare cells are placed)
 Utilization after routing              69.4%
 ====================================== ==================================
@@ -71,7 +71,7 @@ their pin edges turned to the logic between them. Each row holds one
 antenna's bin memory at the west end, where the bins arrive, and the two
 delay-line memories of the pipeline east of it. The peak memory stands at
 the east end of the middle band, next to the report and summary ports. The
-positions are those of the floorplan of R49. The rows hold the same three
+positions are those of the floorplan of R52. The rows hold the same three
 macros in the same order and orientation as in release 1.2, and the
 narrower partition still leaves 351 um of logic east of them.
 
@@ -88,7 +88,7 @@ Instance    Macro            Row    Orientation Position
 =========== ================ ====== =========== ===========================
 
 The channels between neighbours in a row are 20 um (20.11 and 20.05 um as
-placed in R49), within the 40 um limit. The peak memory spans y = 234.36 to
+placed in R52), within the 40 um limit. The peak memory spans y = 234.36 to
 371.33 um. Rows are cut 10 um to each side of a memory and 7.56 um above and
 below it, so that no cell sits against a memory's pins.
 
@@ -152,7 +152,7 @@ column need (run record R21).
 
 The die is the outline of release 1.3 (``huambo_ulc.DIE_SIZE`` in
 ``flow/flow.mk``). The other figures of the table are those of the top's
-floorplan and floorplan check in R49.
+floorplan and floorplan check in R52.
 
 =============================== ======================================
 Quantity                        Value
@@ -167,7 +167,7 @@ Channels between partitions     22.68 um, and 22.68 um at the column's
 Channel east of the partitions  40 um (x = 2,509.92 to 2,549.92 um)
 Top's column                    466.88 um wide, full core height
 Partition orientation           R0 (all four)
-Starting utilization            83.95% (partitions counted whole)
+Starting utilization            83.98% (partitions counted whole)
 =============================== ======================================
 
 ``u_remote0`` stands at the north end, nearest the report and APB pins on
@@ -451,7 +451,7 @@ the rest of its logic. The top has 24, six of them among the occasion
 tracker's registers, which form the weights, and 18 spread over its column.
 
 The table gives what ``make spare-list`` found on the routed databases of the
-clean build R49. Distances run from the centre of a cell to the middle of
+clean build R52. Distances run from the centre of a cell to the middle of
 its nearest cluster, over every eighth standard cell, and the top's are
 taken over its column, since its port buffers stand west of the partitions.
 
@@ -462,8 +462,8 @@ Clusters (among named registers, spread)            32 (6, 26)   24 (6, 18)
 Spare cells (gates, flip-flops, ties)               672 (480,    504 (360,
                                                     32, 160)     24, 120)
 Spare cell area                                     7,316 um²    5,487 um²
-Gates within 100 um of the named registers          106          221
-Farthest cell from its nearest cluster              245.6 um     431.5 um
+Gates within 100 um of the named registers          120          198
+Farthest cell from its nearest cluster              268.5 um     405.0 um
 =================================================== ============ ============
 
 The spare cells count into the partition's area at 62% (specification,
@@ -544,15 +544,15 @@ parasitics is a clk_half to clk_core path of ``u_remote1``
 delay cell, so the 0.15 ns margin covered the top's branches with little to
 spare. On the outline of release 1.3 a clk_core to clk_half path of
 ``u_remote3`` kept +0.023 ns with that margin (run record R42). With
-0.20 ns the finish stage of R49 placed 58 delay cells, and flat hold is
-+0.032 ns with sign-off's parasitics and +0.083 ns with the hand-off's. The
+0.20 ns the finish stage of R52 placed 219 delay cells, and flat hold is
++0.028 ns with sign-off's parasitics and +0.070 ns with the hand-off's. The
 worst path under sign-off's parasitics is a clk_half to clk_core path of
-``u_remote2`` (``u_bin_writer.done_win_len[3]`` into
-``u_corr_sched.win_len_q[3]``, two gates), whose capture clock arrives
-0.250 ns after its launch clock when both levels are timed together, and
-which the partition's own timing put above 0.20 ns. The worst path of
-the clk_half group is the write data of the bin memory ``u_bins0`` of
-``u_remote3`` (+0.070 ns), whose library hold is 0.37 ns.
+``u_remote1`` (``u_bin_writer.done_thr1[19]`` into
+``u_corr_sched.g_one_pipe.thr_q[19]``, two gates), whose capture clock
+arrives 0.254 ns after its launch clock when both levels are timed together,
+and which the partition's own timing put above 0.20 ns. The worst path of
+the clk_half group is the write data of the bin memory ``u_bins1`` of
+``u_remote3`` (+0.061 ns), whose library hold is 0.37 ns.
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -563,29 +563,29 @@ session for each corner, and lists the arrival at every register clock pin
 and at all 56 memory clock pins. Arrivals are late arrivals from the clock
 pin, with the late derate. The 152 spare flip-flops, whose clocks are tied
 until a fix uses them, are counted apart and are no sinks. The figures are
-those of R49.
+those of R52.
 
 ============ ======== ======== =================== ===================
 Clock        Register Memory   Slow: earliest to   Fast: earliest to
              pins     pins     latest (spread)     latest (spread)
 ============ ======== ======== =================== ===================
-clk_core     13,756   44       2.794 to 3.347      1.172 to 1.412
-                               (0.554)             (0.239)
-clk_half     6,992    8        3.111 to 3.325      1.295 to 1.395
-                               (0.214)             (0.100)
-clk_quarter  3,553    4        3.153 to 3.259      1.309 to 1.359
-                               (0.107)             (0.050)
-pclk         281      0        1.032 to 1.047      0.433 to 0.450
-                               (0.015)             (0.016)
+clk_core     13,780   44       3.082 to 3.643      1.278 to 1.538
+                               (0.561)             (0.260)
+clk_half     7,044    8        3.406 to 3.612      1.412 to 1.503
+                               (0.206)             (0.091)
+clk_quarter  3,553    4        3.433 to 3.541      1.414 to 1.470
+                               (0.108)             (0.056)
+pclk         281      0        1.036 to 1.057      0.435 to 0.453
+                               (0.021)             (0.017)
 ============ ======== ======== =================== ===================
 
-The three datapath clocks together span 2.794 to 3.347 ns at the slow
+The three datapath clocks together span 3.082 to 3.643 ns at the slow
 corner. Over the register pairs that timed ratio paths join, the report
-finds at most 0.228 ns at the slow corner. The latest sink is 3.347 ns from
+finds at most 0.196 ns at the slow corner. The latest sink is 3.643 ns from
 its pin, against 5.1 ns allowed. The ``clk_core`` spread includes the bin
 read clocks, which lead by design, and is wider than the 0.487 ns of R39,
 because the registers of ``u_remote1`` and ``u_remote2``
-are clocked about 0.12 ns after those of ``u_remote0`` and ``u_remote3``.
+are clocked 0.12 to 0.15 ns after those of ``u_remote0`` and ``u_remote3``.
 The two divider flip-flops are not sinks of any tree.
 
 Timed flat, the top's outputs and the partitions' west inputs are held
@@ -596,9 +596,9 @@ fix the flat timing of run R06 found the east outputs 0.044 ns short of hold
 at the fast corner and the west inputs of ``u_remote2`` 0.020 ns short, with
 each level's own timing met. Each output on a divided clock and each west
 input of a partition therefore gets a delay cell (``sg13g2_dlygate4sd2_1``)
-beside its pin, on top of the margin of the hold repair. In R49 flat timing
-with sign-off's parasitics gives +0.032 ns of hold at the fast corner, on
-the ratio path named above, and +0.210 ns at the slow one.
+beside its pin, on top of the margin of the hold repair. In R52 flat timing
+with sign-off's parasitics gives +0.028 ns of hold at the fast corner, on
+the ratio path named above, and +0.180 ns at the slow one.
 
 Scan
 ----
@@ -608,12 +608,12 @@ after a first global placement, and the design is then placed again around
 the new nets. The divider flip-flops, every synchronizer and the spare
 flip-flops, which are placed after stitching, stay off the chains. Chains
 keep to one clock, so no lockup latch is needed. The table gives the chains
-as the place stage of R49 stitched them.
+as the place stage of R52 stitched them.
 
 ========= ======= =========== ========================= =================
 Level     Chains  Clock       Flip-flops on chains      Longest chain
 ========= ======= =========== ========================= =================
-partition 0-11    clk_core    5,152 in 16 chains        578 (limit 1,000)
+partition 0-11    clk_core    5,171 in 16 chains        583 (limit 1,000)
           12-14   clk_half
           15      clk_quarter
 top       0-15    as above    3,954 of the top's own    1,900 of the top's
@@ -624,14 +624,14 @@ At the top, chain i of the first 16 enters ``u_remote0``, runs through the
 four partitions in order and ends in the top's own flip-flops of its clock.
 Chain 15 carries 1,900 of the top's ``clk_quarter`` flip-flops behind the
 partitions' own, which makes it the longest chain of the block at 3,552
-flip-flops. The scan shift simulation of R49 shifted a pattern through
+flip-flops. The scan shift simulation of R52 shifted a pattern through
 every chain of both levels.
 
 What was checked
 ----------------
 
-In the clean build R49 (``make signoff`` from a fresh clone of commit
-d35bf23), the floorplan check (``make check-floorplan-ulc_remote`` and
+In the clean build R52 (``make signoff`` from a fresh clone of commit
+5e6e228), the floorplan check (``make check-floorplan-ulc_remote`` and
 ``check-floorplan-huambo_ulc``) passed at both levels: outline, row count,
 starting utilization, memory rows, orientations and channels, partition
 column and channels, the 1.2 ratio, pin sides and positions against the pin
@@ -644,6 +644,6 @@ rules. The clock report, the check of the timing views, the spare lists,
 flat timing under both sets of parasitics, the scan shift of both levels,
 the four-state reset simulation, the check of the reset view and the divider
 phase bench passed too. ``make column-bands``, ``make column-margin``,
-``make ir`` and ``make ir-top`` ran on a build of the same commit whose stage
-summaries and finished DEF files are byte for byte those of R49. ``make
-ratio-hold`` was not run on release 1.3.1.
+``make ir`` and ``make ir-top`` ran on a build of commit c53e5ee whose stage
+summaries and finished DEF files are byte for byte those of R52. ``make
+ratio-hold`` was not run on release 1.3.2.
