@@ -565,10 +565,9 @@ A partition is sized for 62% at the start of placement, and both outlines are
 fixed with the RTL, so that a later netlist moves nothing that the chip plans
 around. The outlines of release 1.3 are derived by ``scripts/outline.py``
 (``make outline``) from the partition's row count, the synthesized cell area
-of the RTL of release 1.3 and the area of its spare cells. Release 1.3.1
-keeps them, and its netlist fills the partition's core to 62.02% at the start
-of placement (62.36% with the spare cells). The outlines of releases 1.1 to
-1.2.2 are those of their tags.
+of the RTL of release 1.3 and the area of its spare cells. Release 1.3.2
+keeps them, and its netlist fills the partition's core to 62.13% at the start
+of placement. The outlines of releases 1.1 to 1.2.2 are those of their tags.
 
 Rows are whole, so the partition's height is fixed by its row count: 229
 core rows of 3.78 um and a margin of one row at each end make it 873.18 um
