@@ -194,10 +194,10 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures of release 1.3.1 in these notes are
-those of run R49 (commit d35bf23, built with ``make signoff`` from a fresh
+checksum of every view. The figures of release 1.3.2 in these notes are
+those of run R52 (commit 5e6e228, built with ``make signoff`` from a fresh
 clone), and older figures name their run (R45 is the clean build of release
-1.3 and R33 that of release 1.2). In R49 sign-off gave SIGNOFF PASS for the
+1.3 and R33 that of release 1.2). In R52 sign-off gave SIGNOFF PASS for the
 partition, with 29 checks passed, and for the top, with 30 checks passed,
 and every check of the project's own passed, flat timing through both levels
 and the check of the reset view among them. The hand-off also holds the
@@ -240,13 +240,13 @@ maximum or minimum extraction totals to its nominal totals on the same layout,
 so they are estimates of the corner RC. The scale is written into the header
 units (``*C_UNIT`` and ``*R_UNIT``) and every value is left as extracted. A
 reader must therefore honour the units. The partition's file is read once for each of
-the four instances. The table gives the scales of R49.
+the four instances. The table gives the scales of R52.
 
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1141            1.1158            0.8846            0.8842
-partition             1.1152            1.0990            0.8852            0.9010
+top                   1.1140            1.1166            0.8848            0.8834
+partition             1.1154            1.0981            0.8853            0.9019
 ===================== ================= ================= ================= =================
 
 Each timing view is written in a session of its own, flat from both routed
@@ -264,13 +264,13 @@ set and the fast view from the file scaled to its minimum set. These are the
 files that the hand-off copies (``ulc_remote_slow.spef`` and
 ``ulc_remote_fast.spef``), so the partition's slow and fast views are
 estimates in the same way as the hand-off's, and the timing figures of the
-top's layout rest on them. In R49 the partition's own slow view gives a
-minimum period of clk_core of 7.548 ns. These views are not handed off.
+top's layout rest on them. In R52 the partition's own slow view gives a
+minimum period of clk_core of 7.542 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. In R49 the block drew 245.2 mW at the
+and their area is not the outline. In R52 the block drew 244.7 mW at the
 typical corner with the testbench's workload activity, of which each
-partition drew 58.6 mW (sign-off's power check).
+partition drew 58.5 mW (sign-off's power check).
 
 The constraints find the register that each port budget counts from with the
 SDC procedures of the sign-off command, and can be read only where that command
@@ -358,20 +358,20 @@ The specification's limit of 3% static drop per rail is shared as 1.5% in a
 partition and 1.5% in the top, since the drops of the two levels add. Sign-off
 used the testbench's workload activity at the typical corner. The block's
 figure adds the drops of the two levels rail by rail. The measured figures
-are sign-off's in R49.
+are sign-off's in R52.
 
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
-partition, fed at its TopMetal1 pins 1.5%     0.029% (VSS), 0.028% (VDD)
-top, with the partitions' current    1.5%     0.241% (VSS), 0.154% (VDD)
-block                                3%       0.270% (VSS), 0.182% (VDD)
+partition, fed at its TopMetal1 pins 1.5%     0.064% (VSS), 0.059% (VDD)
+top, with the partitions' current    1.5%     0.214% (VSS), 0.166% (VDD)
+block                                3%       0.277% (VSS), 0.225% (VDD)
 ==================================== ======== ===========================
 
-The top's worst points in R49 lie beside the ``clk_core`` pin by the east
-edge, 2.90 mV on VSS at a ``clk_core`` trunk buffer (x = 3,010.8 um,
-y = 1,832.9 um) and 1.84 mV on VDD at a small ``clk_core`` buffer beside the
-root (x = 3,015.4 um, y = 1,837.4 um). In the first clean build of release
+The top's worst points in R52 lie beside the ``clk_core`` pin by the east
+edge, 2.56 mV on VSS at the strong buffer that ends the delay chain of the
+``clk_core`` root (x = 3,010.8 um, y = 1,811.0 um) and 1.99 mV on VDD at a
+small ``clk_core`` buffer that it drives (x = 3,014.9 um, y = 1,806.4 um). In the first clean build of release
 1.3 (R43) they lay at the ``clk_core`` trunk buffers by the east edge (2.91
 and 2.37 mV), in its build of record R45 at the first buffer of the
 ``clk_core`` tree at the column's west edge (2.12 and 1.59 mV), and R33
@@ -444,8 +444,8 @@ against 0.532 and 0.516 mV. The flow's figures are estimates on the safe
 side, and sign-off's remain the figures of record.
 
 The block's budget uses the whole 3% and leaves no share to the chip.
-Against the drop measured in R49, the chip's own network up to the block's
-TopMetal2 pins may take what is left, 2.73% on VSS and 2.81% on VDD,
+Against the drop measured in R52, the chip's own network up to the block's
+TopMetal2 pins may take what is left, 2.72% on VSS and 2.78% on VDD,
 provided that it feeds every strap as sign-off assumed.
 
 Clocks
@@ -491,31 +491,33 @@ clock gates in each partition's bin writer and occasion summary, whose clock
 pins stand above their registers in the tree (up to 1.024 ns and 0.827 ns
 early at the slow corner). These enable paths are timed as usual.
 
-Both slow views meet the 7.692 ns period in R49. The top's slow view, timed
+Both slow views meet the 7.692 ns period in R52. The top's slow view, timed
 with the hand-off's slow parasitics (the typical extraction with its
 capacitance and resistance scaled by the kit's maximum set), gives a minimum
-period of clk_core of 7.641 ns, and the partition's own slow view, which
-the top's layout read, 7.548 ns (7.614 and 7.557 ns in R33). Flat timing
-through both levels (``make flat-timing``) gives these slacks in R49:
+period of clk_core of 7.644 ns, and the partition's own slow view, which
+the top's layout read, 7.542 ns (7.614 and 7.557 ns in R33). Flat timing
+through both levels (``make flat-timing``) gives these slacks in R52:
 
 ================================ ============== =============
 Parasitics of both levels        Setup, slow    Hold, fast
 ================================ ============== =============
-hand-off's (C and R scaled)      +0.051         +0.083
-sign-off's own (C alone scaled)  +0.146         +0.032
+hand-off's (C and R scaled)      +0.048         +0.070
+sign-off's own (C alone scaled)  +0.127         +0.028
 ================================ ============== =============
 
-Sign-off scales the capacitance alone (0.88 and 1.12). Under both sets the
-worst flat setup path lies in the combiner (``u_combiner.bin_imag`` into
-``u_combiner.total_real``). The worst flat hold path under both is the
-clk_half to clk_core path of ``u_remote2`` from
-``u_bin_writer.done_win_len[3]`` into ``u_corr_sched.win_len_q[3]``, and
-under the hand-off's the write data of ``u_bins1`` in ``u_remote1`` has the
-same slack. Both sets of parasitics are estimates from one typical
-extraction, and the two figures bracket what a chip's own extraction may
-find. Sign-off's timing of each level found 0.264 ns of setup slack in the
-partition and 0.378 ns in the top at the slow corner, and 0.091 ns and
-0.103 ns of hold at the fast corner.
+Sign-off scales the capacitance alone (0.88 and 1.12). The worst flat setup
+path under sign-off's parasitics is the read of the bin memory ``u_bins0``
+of ``u_remote1`` into ``u_bins0.read_data_q[4]``, and under the hand-off's
+it lies in the combiner (``u_combiner.bin_sum[3][1]`` into
+``u_combiner.total_imag[29]``). The worst flat hold path under sign-off's
+parasitics is the clk_half to clk_core path of ``u_remote1`` from
+``u_bin_writer.done_thr1[19]`` into ``u_corr_sched.g_one_pipe.thr_q[19]``,
+and under the hand-off's the write data of ``u_bins1`` in ``u_remote3``.
+Both sets of parasitics are estimates from one typical extraction, and the
+two figures bracket what a chip's own extraction may find. Sign-off's timing
+of each level found 0.153 ns of setup slack in the partition and 0.427 ns in
+the top at the slow corner, and 0.082 ns and 0.094 ns of hold at the fast
+corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -671,15 +673,15 @@ inverted. The constraints of the shift mode give the tester 10.0 ns at every
 port. The divider flip-flops and the synchronizers are on no chain, and the
 memories' BIST ports are tied off. The functional views have no arcs of the
 shift mode. The chip times the shift with the block's shift constraints on its
-netlists and parasitics. The table gives the chains of R49.
+netlists and parasitics. The table gives the chains of R52.
 
 ======= ============ =================== ====================== ====================
 Chains  Clock        Flip-flops a chain  In each partition      In the top
 ======= ============ =================== ====================== ====================
 0 to 10 clk_core     1149                251                    145
-11      clk_core     1111                244                    135
-12, 13  clk_half     2331                578                    19
-14      clk_half     2329                578                    17
+11      clk_core     1135                250                    135
+12, 13  clk_half     2351                583                    19
+14      clk_half     2341                581                    17
 15      clk_quarter  3552                413                    1900
 16      pclk         135                 none                   135
 17      pclk         134                 none                   134
