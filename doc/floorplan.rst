@@ -277,10 +277,10 @@ gives (section Power).
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      0.41 mV (0.038%) VDD,
-          pitch, which are the supply pins, joined to  0.73 mV (0.068%) VSS,
+partition TopMetal1 straps of 2.2 um at a 25.2 um      0.70 mV (0.065%) VDD,
+          pitch, which are the supply pins, joined to  0.72 mV (0.066%) VSS,
           the rails by via stacks of five cuts on      workload activity,
-          each of Via1 to Via4 and two on TopVia1.     slow corner (R49)
+          each of Via1 to Via4 and two on TopVia1.     slow corner (R52)
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
@@ -296,8 +296,8 @@ top       TopMetal1 straps of 2.2 um and TopMetal2     1.86 mV (0.172%) VDD,
 
 Both levels keep the layers, widths and pitches of release 1.2, and the
 straps are placed again from the core's origin on the new outlines. The
-partition's figure is that of ``make ir`` on a build of commit d35bf23 whose
-finished DEF files are byte for byte those of the clean build R49, and the
+partition's figure is that of ``make ir`` on a build of commit c53e5ee whose
+finished DEF files are byte for byte those of the clean build R52, and the
 R33 figures of release 1.2 below are kept where this manual compares with
 them. ``make activity`` runs the testbench's ``workload`` run with the routed netlist of the partition as
 ``u_remote0`` (the other three partitions keep their RTL) and writes the
@@ -305,12 +305,13 @@ switching activity of that instance as SAIF. The place-and-route tool's
 ``analyze_power_grid`` (``tools/README.rst`` names the tool) then reads it
 into the finished database with its extracted parasitics, at the slow corner
 (1.08 V), with the kit's sheet and via resistances and the sources on the
-TopMetal1 straps. The activity covers all 155,638 pins of the partition, and
-puts 44.2 mW on it. The worst point on VSS is an output buffer by the east
-edge at (2,485, 427 um), east of the last strap, which the rails reach from
-one side only, and that on VDD a ``clk_core`` tree buffer at (2,093,
-226 um). In R33 the worst points lay at the clock port's buffers, 0.76 mV on
-VDD and 0.49 mV on VSS. The check fails when less than 95% of the pins are annotated or either rail
+TopMetal1 straps. The activity covers all 156,320 pins of the partition, and
+puts 44.1 mW on it. The worst point on VSS is a ``clk_core`` tree buffer by
+the east edge at (2,482, 329 um), east of the last strap, which the rails
+reach from one side only, and that on VDD a leaf buffer of the clock tree
+behind the bin writer's ``u_copy_gate`` beside it, at (2,460, 332 um). In
+R33 the worst points lay at the clock port's buffers, 0.76 mV on VDD and
+0.49 mV on VSS. The check fails when less than 95% of the pins are annotated or either rail
 exceeds 1.5%.
 
 The top's figure is that of ``make ir-top`` on the same build.

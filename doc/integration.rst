@@ -409,11 +409,11 @@ the partition's new timing views and placed afresh. Both figures stay below
 a fifth of the top's 1.5% share.
 
 The flow's figure of record for the partition is that of ``make ir`` on a
-build of commit d35bf23 whose finished DEF files are byte for byte those of
-R49. With the same workload's activity, simulated on the routed netlist of
-``u_remote0`` (44.2 mW), and the kit's sheet and via resistances, the
-place-and-route tool's ``analyze_power_grid`` gives 0.41 mV (0.038%) on VDD
-and 0.73 mV (0.068%) on VSS at the slow corner (1.08 V), with the sources on
+build of commit c53e5ee whose finished DEF files are byte for byte those of
+R52. With the same workload's activity, simulated on the routed netlist of
+``u_remote0`` (44.1 mW), and the kit's sheet and via resistances, the
+place-and-route tool's ``analyze_power_grid`` gives 0.70 mV (0.065%) on VDD
+and 0.72 mV (0.066%) on VSS at the slow corner (1.08 V), with the sources on
 the partition's TopMetal1 pins. The layout flow's finish stage read 2.82%
 and 3.03% on the partitions of R29 and R33, but with the timer's default
 activity and the estimates' layer resistances, which the floorplan manual
