@@ -284,10 +284,10 @@ partition TopMetal1 straps of 2.2 um at a 25.2 um      0.70 mV (0.065%) VDD,
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     1.86 mV (0.172%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   3.98 mV (0.369%) VSS,
+top       TopMetal1 straps of 2.2 um and TopMetal2     2.04 mV (0.189%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   3.24 mV (0.300%) VSS,
           TopMetal2 carries the supply over the whole  workload activity,
-          die and joins the partitions' TopMetal1      slow corner (R49)
+          die and joins the partitions' TopMetal1      slow corner (R52)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
@@ -316,13 +316,13 @@ exceeds 1.5%.
 
 The top's figure is that of ``make ir-top`` on the same build.
 ``make activity-top`` runs the same workload with the routed top netlist and
-the four partitions as RTL, and the analysis reads its activity (all 119,399
+the four partitions as RTL, and the analysis reads its activity (all 117,952
 pins) into the finished top, with the kit's resistances and the sources on
 the TopMetal2 straps. The partition's timing views carry no power, so each
-partition instance draws the 44.2 mW of ``make ir``, spread over its supply
-pins, and the block draws 184.0 mW in all. Both worst points lie at
+partition instance draws the 44.1 mW of ``make ir``, spread over its supply
+pins, and the block draws 183.0 mW in all. Both worst points lie at
 ``clk_core`` trunk buffers by the east edge, beside the ``clk_core`` pin
-(at 2,999 and 1,837 um on VDD, 3,011 and 1,833 um on VSS). On the top of
+(at 3,007 and 1,806 um on VDD, 3,011 and 1,810 um on VSS). On the top of
 release 1.3 (R45) they lay at the first buffer of the ``clk_core`` tree at
 the column's west edge, 1.65 mV on VDD and 2.45 mV on VSS, and in R33 they
 were 1.90 and 2.66 mV at the ``clk_core`` root buffers and at that first

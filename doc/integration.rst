@@ -422,14 +422,14 @@ compares input by input (section Power grid).
 ``make ir-top`` gives the flow's figure for the top. ``make activity-top``
 runs the same workload with the routed top netlist as the testbench's
 ``dut`` and the four partitions as RTL, in about eight minutes, and
-annotates all 119,399 pins of the top on the build of R49. The analysis
+annotates all 117,952 pins of the top on the same build. The analysis
 then reads that activity into the finished top at the slow corner, with the
 kit's resistances and the sources on the TopMetal2 straps. Each partition
-draws the 44.2 mW of the partition's own analysis (``make ir``), which the
+draws the 44.1 mW of the partition's own analysis (``make ir``), which the
 solver spreads over the partition's supply pins, as sign-off does with the
-partition's 58.6 mW. This gives 1.86 mV (0.172%) on VDD and 3.98 mV
-(0.369%) on VSS at ``clk_core`` trunk buffers beside the ``clk_core`` pin
-(x = 2,999 and 3,011 um, y = 1,837 and 1,833 um), with 184.0 mW in all. On
+partition's 58.5 mW. This gives 2.04 mV (0.189%) on VDD and 3.24 mV
+(0.300%) on VSS at ``clk_core`` trunk buffers beside the ``clk_core`` pin
+(x = 3,007 and 3,011 um, y = 1,806 and 1,810 um), with 183.0 mW in all. On
 R45 it gave 1.65 mV (0.153%) and 2.45 mV (0.227%) at the first buffer of the
 ``clk_core`` tree at the column's west edge, and on R33 1.90 mV (0.176%) and
 2.66 mV (0.246%) at the ``clk_core`` root buffers by the east edge and at
