@@ -371,9 +371,9 @@ block                                3%       0.277% (VSS), 0.225% (VDD)
 The top's worst points in R52 lie beside the ``clk_core`` pin by the east
 edge, 2.56 mV on VSS at the strong buffer that ends the delay chain of the
 ``clk_core`` root (x = 3,010.8 um, y = 1,811.0 um) and 1.99 mV on VDD at a
-small ``clk_core`` buffer that it drives (x = 3,014.9 um, y = 1,806.4 um). In the first clean build of release
-1.3 (R43) they lay at the ``clk_core`` trunk buffers by the east edge (2.91
-and 2.37 mV), in its build of record R45 at the first buffer of the
+small ``clk_core`` buffer that it drives (x = 3,014.9 um, y = 1,806.4 um).
+In the first clean build of release 1.3 (R43) they lay at the ``clk_core``
+trunk buffers by the east edge (2.91 and 2.37 mV), in its build of record R45 at the first buffer of the
 ``clk_core`` tree at the column's west edge (2.12 and 1.59 mV), and R33
 (release 1.2) had 1.52 and 1.31 mV at the trunk buffers. As the rest of this
 section shows for R29 and R33, the top's figure follows where a few strong
