@@ -435,13 +435,14 @@ R45 it gave 1.65 mV (0.153%) and 2.45 mV (0.227%) at the first buffer of the
 2.66 mV (0.246%) at the ``clk_core`` root buffers by the east edge and at
 that first buffer.
 
-The flow's figures run higher than sign-off's because the place-and-route
-tool's solver models the grid more coarsely (31,523 resistors on the top's
-VSS against 205,879 in sign-off's). On sign-off's own database, powers,
+The flow's figures differ from sign-off's, higher for the top and about
+equal for the partition in R52, because the place-and-route tool's solver
+models the grid more coarsely (31,523 resistors on the top's VSS against
+205,879 in sign-off's). On sign-off's own database, powers,
 sources and resistances it gives the top 2.13 mV on VDD and 3.01 mV on VSS
 against sign-off's 1.31 and 1.52 mV, and the partition 0.871 and 0.549 mV
-against 0.532 and 0.516 mV. The flow's figures are estimates on the safe
-side, and sign-off's remain the figures of record.
+against 0.532 and 0.516 mV. The flow's figures are estimates, and
+sign-off's remain the figures of record.
 
 The block's budget uses the whole 3% and leaves no share to the chip.
 Against the drop measured in R52, the chip's own network up to the block's
@@ -695,7 +696,7 @@ Antennas
 --------
 
 The top places a diode (``sg13g2_antennanp``) beside every partition input
-that has a gate, 154 at each partition, because a long top wire into a
+that has a gate, 160 at each partition, because a long top wire into a
 partition pin can be discharged only on the top's side of the pin. The
 partitions' clock pins have none, so that their trunks stay balanced.
 

@@ -567,7 +567,7 @@ around. The outlines of release 1.3 are derived by ``scripts/outline.py``
 (``make outline``) from the partition's row count, the synthesized cell area
 of the RTL of release 1.3 and the area of its spare cells. Release 1.3.2
 keeps them, and its netlist fills the partition's core to 62.13% at the start
-of placement. The outlines of releases 1.1 to 1.2.2 are those of their tags.
+of placement (62.47% with the spare cells' 7,316 um²). The outlines of releases 1.1 to 1.2.2 are those of their tags.
 
 Rows are whole, so the partition's height is fixed by its row count: 229
 core rows of 3.78 um and a margin of one row at each end make it 873.18 um
