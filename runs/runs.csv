@@ -90,3 +90,7 @@ R49,d35bf23,huambo_ulc,sign-off PASS (clean build; flat +0.146 / +0.032 sign-off
 R50,79cc752,ulc_remote,release PASS (build of R49),+0.264,0.0,+0.091,0,0,709668,r49_release_1_3_1_d35bf23.rst
 R50,79cc752,huambo_ulc,release PASS (build of R49),+0.378,0.0,+0.103,0,0,551275,r49_release_1_3_1_d35bf23.rst
 R51,2c6f2f1,both,CI (make ci) 8 of 8 passed in 1396 s (two lanes),+0.194 / +0.249,0.0,+0.002 / +0.073,0,0,n/a,r49_release_1_3_1_d35bf23.rst
+R52,5e6e228,ulc_remote,sign-off PASS (clean build of record of release 1.3.2),+0.153,0.0,+0.082,0,0,712010,r52_release_1_3_2_5e6e228.rst
+R52,5e6e228,huambo_ulc,sign-off PASS (clean build; flat +0.127 / +0.028 sign-off set and +0.048 / +0.070 hand-off set; column margin +0.10),+0.427,0.0,+0.094,0,0,546882,r52_release_1_3_2_5e6e228.rst
+R53,23e90f0,ulc_remote,release PASS (build of R52),+0.153,0.0,+0.082,0,0,712010,r52_release_1_3_2_5e6e228.rst
+R53,23e90f0,huambo_ulc,release PASS (build of R52),+0.427,0.0,+0.094,0,0,546882,r52_release_1_3_2_5e6e228.rst
