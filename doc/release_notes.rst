@@ -1,6 +1,38 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.3.2
+-------------
+
+Release 1.3.2 is tagged ``v1.3.2``. It mends the commit rule of release
+1.3.1 for a remote that has sent nothing for a while, and is laid out again
+from synthesis at both levels on the outlines and grid of release 1.3. Run
+R52 built it with ``make signoff`` from a fresh clone and signed off both
+levels: SIGNOFF PASS for the partition (29 checks) and the top (30
+checks), with every own script passing. Run R53 ran them again with
+the release bars: SIGNOFF PASS at both levels (30 and 31 checks), with the
+lock compared and the record checked in each run. CI passed 8 of 8 steps in
+20.6 minutes (run R54).
+
+Changes
+~~~~~~~
+
+* The top sends the number of the occasion that it opened last to every
+  partition (``cmb_opened``, ``cmb_open_tag``). A partition counts occasion
+  numbers from the later of its own previous block and that number, and a
+  waiting commit is due once the count reaches its occasion, so a remote
+  that has sent nothing for any number of occasions, or nothing since its
+  port opened, adopts the commit that the others use at its next block
+  (specification, section Configuration).
+* The partition has six new pins in a free stretch of its east edge, placed
+  by ``make pin-insert``. Its constraints give them the budget of the other
+  clk_core inputs.
+* The runs ``commit_silent`` and ``commit_first`` are added. Both fail on
+  release 1.3.1 and pass. Every other case file is unchanged.
+* The specification states the edges at which a block of an accepted
+  occasion's tag is late in a sentence of its own (section Occasion
+  matching).
+
 Release 1.3.1
 -------------
 
@@ -44,9 +76,8 @@ Changes
 Open items
 ~~~~~~~~~~
 
-The column's routing margin is +0.00 on this layout (+0.08 on release 1.3),
-one gcell inside the combiner block congesting from +0.02, and stands in
-``signoff/pending``. The README lists every open item.
+The column's routing margin was +0.00 on this layout (+0.08 on release 1.3),
+one gcell inside the combiner block congesting from +0.02.
 
 Release 1.3
 -----------

@@ -94,3 +94,4 @@ R52,5e6e228,ulc_remote,sign-off PASS (clean build of record of release 1.3.2),+0
 R52,5e6e228,huambo_ulc,sign-off PASS (clean build; flat +0.127 / +0.028 sign-off set and +0.048 / +0.070 hand-off set; column margin +0.10),+0.427,0.0,+0.094,0,0,546882,r52_release_1_3_2_5e6e228.rst
 R53,23e90f0,ulc_remote,release PASS (build of R52),+0.153,0.0,+0.082,0,0,712010,r52_release_1_3_2_5e6e228.rst
 R53,23e90f0,huambo_ulc,release PASS (build of R52),+0.427,0.0,+0.094,0,0,546882,r52_release_1_3_2_5e6e228.rst
+R54,b403672,both,CI (make ci) 8 of 8 passed in 1238 s (two lanes),+0.188 / +0.187,0.0,+0.097 / +0.096,0,0,n/a,r52_release_1_3_2_5e6e228.rst

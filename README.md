@@ -12,58 +12,41 @@ last bin.
 
 ![huambo_ulc layout](doc/images/huambo_ulc.png)
 
-## Release 1.3.1: three faults of release 1.3 mended
+## Release 1.3.2: the commit rule of a remote that has sent nothing
 
-Release 1.3.1 is the commit tagged `v1.3.1`. It mends three faults that
-release 1.3 has in its RTL, and both levels are laid out again from
-synthesis on the outlines, pins and grid of release 1.3, with the
-partition's global route reserving 0.2 of Metal2 instead of 0.25 (run
-record R48):
+Release 1.3.2 is the commit tagged `v1.3.2`. It mends the commit rule for a
+remote that has sent nothing for a while. The top sends the number of the
+occasion that it opened last to every partition (`cmb_opened`,
+`cmb_open_tag`), and a partition counts occasion numbers, modulo 32, from
+the later of its own previous block and that number. A commit is due once
+that count reaches its occasion, and a partition that has not adopted it
+does so at its next block, whatever that block's number. A remote that comes
+back after any number of occasions in which the others sent, or that sends
+its first block long after its port opened, therefore uses the settings
+that the others use (specification, section Configuration). The only limit
+left is for a commit loaded before the first occasion after the release of
+`rst_n`.
 
-* **Commits.** A remote that sends no block in the occasion that a commit
-  names adopts the commit at its next block, instead of keeping its old
-  settings until that occasion number comes round again 32 occasions later.
-  Each partition counts occasion numbers forward from its previous block and
-  the top from the previous occasion that it opened, so the top also takes
-  `SRS_KEEP` when every block of the named occasion is dropped. Each keeps a
-  held copy of the earliest waiting commit beside the newest, so a commit
-  loaded before such a remote's next block does not drop the one that the
-  other remotes already use (specification, section Configuration).
-* **Dropped tags.** A block that comes just after its window, while the
-  window is still open, is held until the window closes. It then opens a new
-  occasion if the first one was dropped, and is counted late if it was
-  accepted (section Occasion matching).
-* **Reset crossing.** The pclk view of the datapath reset, which `rst_n`
-  clears at any time, reaches the APB controller and the commit logic only
-  through a two-stage synchronizer, which `presetn` leaves alone and which
-  follows the pin in the shift mode. The loaded flag is held until the
-  synchronized view falls. Commits and counter reads are refused from the
-  third rising pclk edge after `rst_n` falls (interface manual, section
-  Accesses during and after resets).
-
-The case file `commits` is regenerated from the mended model on its plan,
-and the runs `commit_skipped` and `tag_reopened` are added. All three fail
-on `v1.3` and pass on release 1.3.1 (run record R48). Sign-off's crossing
-check finds no crossing between the reset view and the APB logic, since
-both are in pclk, and does not judge reset-domain crossings, so `make
-reset-view` stands in: it fails on `v1.3`, whose view has 11 loads, and
-passes with the synchronizer as the view's only load. The specification and
-the interface manual also state nine points of the block's behavior
-exactly (span rule, port opening, commit deadline, report arbiter, read-ahead
-depths, earliest first bin, register fields, freeing of a tag and the reset
-counts). The chip takes every view anew except the constraints (integration
-notes, section Release 1.3.1).
+The runs `commit_silent` and `commit_first`, written by the reference model's
+generator from the two inputs of the fault, fail on `v1.3.1` (remote 3 framed
+with the old length, `LATE_BLOCKS` and `DROP_BLOCKS3` rising by 3, remote 3
+missing from the east bins) and pass on release 1.3.2. The case file
+`commits` and every other case file are unchanged. The partition has six new
+pins in a free stretch of its east edge (`make pin-insert`), and both levels
+are laid out again from synthesis on the outlines and grid of release 1.3.
+The chip takes every view anew, among them the partition's two constraint
+files (integration notes, section Release 1.3.2).
 
 The spare cells are marked in [doc/images/ulc_remote_spares.png](doc/images/ulc_remote_spares.png) and [doc/images/huambo_ulc_spares.png](doc/images/huambo_ulc_spares.png).
 
 ## Sign-off status
 
-Release 1.3.1 is built and checked by one `make signoff` of commit d35bf23
+Release 1.3.2 is built and checked by one `make signoff` of commit 5e6e228
 from a fresh clone beside the lock and an empty build folder, in one piece
-(run R49, 96 minutes, with other runs beside it), and `make release` on
-that build (run R50):
+(run R52, 97 minutes, with other runs beside it), and `make release` on
+that build (run R53):
 
-| Configuration | Verdict (R49) | Release run (R50) |
+| Configuration | Verdict (R52) | Release run (R53) |
 |---|---|---|
 | `ulc_remote` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `huambo_ulc` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks |
@@ -73,10 +56,11 @@ passed on the build: scan shift through every chain, four-state reset,
 floorplan check with the pin files, clock report and check of the timing
 views, the spare lists, flat timing under sign-off's and the hand-off's
 parasitics, the reset view and the phase bench. CI (`.ci/run`) passed 8 of
-8 steps in 23.3 minutes on commit 2c6f2f1 (run R51), beside the release
-runs of R50. The commits after d35bf23 change unit benches, a case file
-outside the sign-off runs with its generator, documents, run records and
-recorded figures, and none changes the RTL, the constraints or the layout. What is open is listed under [Open items](#open-items) below.
+8 steps in 20.6 minutes on commit b403672 (run R54). The commits after
+5e6e228 change unit benches, the reference model, two case files outside the
+sign-off runs with their generator, documents, run records and recorded
+figures, and none changes the RTL, the constraints or the layout. What is
+open is listed under [Open items](#open-items) below.
 
 ## Earlier releases
 
@@ -87,6 +71,7 @@ patches and checks.
 
 | Tag | Release | Built and signed off |
 |---|---|---|
+| `v1.3.1` | three faults of 1.3 mended (commits for a skipped occasion, a dropped occasion's tag, the reset into pclk), laid out again from synthesis | R49 (d35bf23), release R50: SIGNOFF PASS at both levels |
 | `v1.3` | a wider column and spare cells, the function of 1.2.2 laid out again from synthesis | R45 (515c4ea), release R46: SIGNOFF PASS at both levels |
 | `v1.2.2` | a window of zero peak power is never detected, as a second ECO on 1.2.1 | R39 (a628105), release R40: SIGNOFF PASS for all six configurations of 1.2, 1.2.1 and 1.2.2 |
 | `v1.2.1` | a window at its threshold is detected, as an ECO on the routed partition of 1.2 | R36 (d0b890d): top OPEN on its frozen check, release FAIL in R37; signed off as rebuilt in R39 |
@@ -96,33 +81,36 @@ patches and checks.
 
 The release notes (`doc/release_notes.rst`) describe each one, and the run
 records in `runs/` hold their figures. No ECO script or patch was needed for
-release 1.3.1; the ECO stages of `eco/` and `flow/eco/` stay outside the
-build and CI with no release defined.
+release 1.3.2, which is laid out again from synthesis; the ECO stages of
+`eco/` and `flow/eco/` stay outside the build and CI with no release
+defined, and the tags `v1.2.1` and `v1.2.2` keep the patches that ran.
 
 ## Targets and results
 
-Every figure is from run R49 (commit d35bf23) unless another run is named;
+Every figure is from run R52 (commit 5e6e228) unless another run is named;
 records are in `runs/`. "Sign-off" marks a figure from the `signoff`
 command's report; "flat timing" marks the own check that times both levels
 flat from sign-off's netlists and parasitics; "flat" alone marks the clock
 report, which times both levels flat from the typical extraction scaled to
-each corner; the others come from the project's own scripts.
+each corner; the others come from the project's own scripts. The column
+figures, `make ir` and `make ir-top` ran on the build of commit c53e5ee in
+the project's checkout, whose finished DEF files equal R52's byte for byte.
 
 | Target | Required | Partition `ulc_remote` | Top `huambo_ulc` |
 |---|---|---|---|
-| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.264 ns (sign-off) | setup +0.378 ns (sign-off); +0.146 ns through both levels with sign-off's parasitics, +0.051 ns with the hand-off's (flat timing); slow views' minimum period 7.548 ns (partition) and 7.641 ns (top) |
-| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty; flat at least R39's +0.027 ns, aim +0.05 ns | +0.091 ns (sign-off) | +0.103 ns (sign-off); +0.032 ns through both levels with sign-off's parasitics, +0.083 ns with the hand-off's (flat timing) |
-| Insertion delay, clock pin to any sink | ≤ 5.1 ns through both levels | 1.663 ns, mean arrival of the latest clock (sign-off) | 3.347 ns latest sink, slow corner (flat) |
-| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.184 ns (sign-off) | 0.554 ns within clk_core with its memory clock pins, 0.228 ns on ratio paths (flat). The two divider flip-flops sit at the clk_core root by design and are left out; sign-off's `clock_skew_ns` of 2.93 ns counts them |
-| Partition rows and starting utilization | 229 rows; 62% with the spare cells counted | 229 rows; 62.02% of synthesized cells and memories (floorplan check), 62.36% with the spare cells | n/a |
+| Clock | 130 MHz (7.692 ns), slow corner, 5% OCV | setup +0.153 ns (sign-off) | setup +0.427 ns (sign-off); +0.127 ns through both levels with sign-off's parasitics, +0.048 ns with the hand-off's (flat timing); slow views' minimum period 7.542 ns (partition) and 7.644 ns (top) |
+| Hold, fast corner | ≥ 0 ns with 50 ps uncertainty; flat at least R39's +0.027 ns, aim +0.05 ns | +0.082 ns (sign-off) | +0.094 ns (sign-off); +0.028 ns through both levels with sign-off's parasitics, +0.070 ns with the hand-off's (flat timing) |
+| Insertion delay, clock pin to any sink | ≤ 5.1 ns through both levels | 1.875 ns, mean arrival of the latest clock (sign-off) | 3.643 ns latest sink, slow corner (flat) |
+| Skew within a domain and on ratio paths | ≤ 0.7 ns | 0.136 ns (sign-off) | 0.561 ns within clk_core with its memory clock pins, 0.196 ns on ratio paths (flat). The two divider flip-flops sit at the clk_core root by design and are left out; sign-off's `clock_skew_ns` of 3.23 ns counts them |
+| Partition rows and starting utilization | 229 rows; 62% with the spare cells counted | 229 rows; 62.13% of synthesized cells and memories (floorplan check), 62.47% with the spare cells | n/a |
 | Outline | 1.2 times as tall as wide | 2,489.76 x 873.18 um | 3,026.88 x 3,632.16 um (1.20) |
 | Die area goal | ≤ 2,300,000 um², ≤ 11,000,000 um² | 2,174,009 um² (sign-off) | 10,994,112 um² (sign-off) |
 | Top's column | about 480 um, narrowed by the spare cells | | 466.88 um |
 | Channels | ≤ 40 um | 20 um | 22.68 um between partitions, 40 um east of them |
-| Column routing margin | ≥ +0.10 (`make column-margin`) | | +0.00, listed in `signoff/pending` |
-| Spare cells | clusters in both levels; at least 29 cells within reach of `peak_search` | 32 clusters, 672 cells; 106 gates within 100 um of the peak search's registers (`make spare-list`) | 24 clusters, 504 cells; 221 gates within 100 um of the occasion tracker's registers |
-| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.029% (sign-off); 0.068% in the flow's analysis (`make ir`) | 0.241% (sign-off); 0.369% in the flow's analysis (`make ir-top`) |
-| Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top | 36,206 synthesized, 44,607 placed, 672 of them spare | 25,936 synthesized, 34,314 placed, 504 of them spare |
+| Column routing margin | ≥ +0.10 (`make column-margin`) | | +0.10 (first congested at +0.12) |
+| Spare cells | clusters in both levels; at least 29 cells within reach of `peak_search` | 32 clusters, 672 cells; 120 gates within 100 um of the peak search's registers (`make spare-list`) | 24 clusters, 504 cells; 198 gates within 100 um of the occasion tracker's registers |
+| Static IR drop, workload activity | 1.5% per level, 3% in all | 0.064% (sign-off); 0.066% in the flow's analysis (`make ir`) | 0.214% (sign-off); 0.300% in the flow's analysis (`make ir-top`) |
+| Cells | 29,000 planned (58,000 locked) a partition, 22,000 (44,000) top | 36,447 synthesized, 44,798 placed, 672 of them spare | 26,326 synthesized, 34,057 placed, 504 of them spare |
 | Throughput | one occasion in 2,048 core cycles | 2,048 (`occasion_cycles`, sign-off bench) | 2,048 |
 | Egress latency | exactly 4,096 core cycles | | 4,096 in every run (sign-off bench) |
 | Bin path, memory read to east register | ≤ 11 core cycles | | 9 (phase bench) |
@@ -130,80 +118,87 @@ each corner; the others come from the project's own scripts.
 | DRC, LVS | clean | clean (sign-off) | clean (sign-off) |
 | Antennas | no violation | none (sign-off) | none (sign-off and the flow check) |
 | Global-route overflow before detailed routing | none | 0 congested gcells | 0 congested gcells |
-| Mutants, all / control | 85% / 70% | 27 of 30, 18 of 20 (sign-off) | 26 of 30, 19 of 20 (sign-off) |
-| Coverage, lines / branches | 90% / 90% | 660 of 663, 287 of 288 (sign-off) | 1,448 of 1,464, 590 of 601 (sign-off) |
+| Mutants, all / control | 85% / 70% | 27 of 30, 19 of 20 (sign-off) | 26 of 30, 19 of 20 (sign-off) |
+| Coverage, lines / branches | 90% / 90% | 678 of 681, 290 of 291 (sign-off) | 1,466 of 1,482, 593 of 604 (sign-off) |
 
 ### Exit criteria
 
-All were run on the same clean build, run R49 of commit d35bf23, with the
-release runs R50.
+All were run on the same clean build, run R52 of commit 5e6e228, with the
+release runs R53.
 
 | Exit criterion | Result | Run |
 |---|---|---|
-| SIGNOFF PASS for `ulc_remote` and `huambo_ulc` | PASS at both levels (29 and 30 checks), lock compared | R49 |
-| The same with `--release` | SIGNOFF PASS at both levels (30 and 31 checks), with the lock compared and the record within 2% in each run | R50 |
-| LOCK PASS | LOCK PASS | R49, R50 |
-| Every own script of `make signoff` | pass: scan shift, four-state reset, floorplan check, clock report and check of the timing views, spare lists, flat timing, reset view, phase bench | R49 |
-| The three faults mended, each with a test that fails on `v1.3` | `commits`, `commit_skipped` and `tag_reopened` fail on `v1.3` and pass; `make reset-view` fails on `v1.3` and passes | R48 |
-| Flat timing and slow views at 7.692 ns or less | flat +0.146 / +0.051 ns setup (sign-off / hand-off parasitics); slow views 7.548 ns and 7.641 ns | R49 |
-| Flat hold under sign-off's parasitics at least +0.027 ns, aim +0.05 ns | +0.032 ns, on a clk_half to clk_core path of `u_remote2`; short of the aim (see Open items) | R49 |
-| Insertion delay ≤ 5.1 ns, skew ≤ 0.7 ns | 3.347 ns, 0.554 ns in a domain, 0.228 ns on ratio paths | R49 |
-| No overflow before detailed routing | 0 congested gcells at both levels, with the partition's Metal2 reserve at 0.2 (R48) | R49 |
-| Column margin at least +0.10 | +0.00; listed in `signoff/pending` | R49 |
-| CI under 30 minutes, both levels through detailed routing | 8 of 8 steps in 1,396 s (23.3 minutes), in two lanes; the unit benches take 933 s of it | R51 |
+| SIGNOFF PASS for `ulc_remote` and `huambo_ulc` | PASS at both levels (29 and 30 checks), lock compared | R52 |
+| The same with `--release` | SIGNOFF PASS at both levels (30 and 31 checks), with the lock compared and the record checked in each run | R53 |
+| LOCK PASS | LOCK PASS | R52, R53 |
+| Every own script of `make signoff` | pass: scan shift, four-state reset, floorplan check, clock report and check of the timing views, spare lists, flat timing, reset view, phase bench | R52 |
+| The fault mended at its cause, with a test of each input that fails on `v1.3.1` | `commit_silent` (input 1) and `commit_first` (input 2) fail on `v1.3.1` and pass; `commits` and every other case file unchanged | R52 record, cases on `v1.3.1` |
+| Flat timing and slow views at 7.692 ns or less | flat +0.127 / +0.048 ns setup (sign-off / hand-off parasitics); slow views 7.542 ns and 7.644 ns | R52 |
+| Flat hold under sign-off's parasitics at least +0.027 ns, aim +0.05 ns | +0.028 ns, on a clk_half to clk_core path of `u_remote1`; short of the aim (see Open items) | R52 |
+| Insertion delay ≤ 5.1 ns, skew ≤ 0.7 ns | 3.643 ns, 0.561 ns in a domain, 0.196 ns on ratio paths | R52 |
+| No overflow before detailed routing | 0 congested gcells at both levels | R52 |
+| Column margin at least +0.10 | +0.10 | build of c53e5ee, equal to R52's |
+| CI under 30 minutes, both levels through detailed routing | 8 of 8 steps in 1,238 s (20.6 minutes), in two lanes; the unit benches take 747 s of it | R54 |
 
 ### Before and after
 
-Release 1.3 (R45, commit 515c4ea) against release 1.3.1 (R49, commit
-d35bf23).
+Release 1.3.1 (R49, commit d35bf23) against release 1.3.2 (R52, commit
+5e6e228).
 
-| Figure | R45 (1.3) | R49 (1.3.1) |
+| Figure | R49 (1.3.1) | R52 (1.3.2) |
 |---|---|---|
-| Cells synthesized, partition / top | 35,829 / 26,179 | 36,206 / 25,936 |
-| Cells placed, partition / top | 43,898 / 33,568 | 44,607 / 34,314 |
-| Starting utilization, partition (floorplan check) | 61.66% | 62.02% |
-| Setup / hold, partition (sign-off) | +0.161 / +0.078 ns | +0.264 / +0.091 ns |
-| Setup / hold, top (sign-off) | +0.358 / +0.086 ns | +0.378 / +0.103 ns |
-| Flat, sign-off's parasitics | +0.085 / +0.045 ns | +0.146 / +0.032 ns |
-| Flat, hand-off's parasitics | +0.058 / +0.060 ns | +0.051 / +0.083 ns |
-| Slow views' minimum period, partition / top | 7.593 / 7.634 ns | 7.548 / 7.641 ns |
-| Latest clock sink (flat, slow) | 3.477 ns | 3.347 ns |
-| Skew in clk_core / on ratio paths (flat) | 0.592 / 0.209 ns | 0.554 / 0.228 ns |
-| Power, partition / top (sign-off, workload) | 58.5 / 244.7 mW | 58.6 / 245.2 mW |
-| IR drop in sign-off, partition / top | 0.040% / 0.177% | 0.029% / 0.241% |
-| IR drop in the flow, partition / top | 0.048% / 0.227% | 0.068% / 0.369% |
-| Column margin / widest band | +0.08 / 1,006 nets | +0.00 / 1,016 nets |
+| Cells synthesized, partition / top | 36,206 / 25,936 | 36,447 / 26,326 |
+| Cells placed, partition / top | 44,607 / 34,314 | 44,798 / 34,057 |
+| Starting utilization, partition (floorplan check) | 62.02% | 62.13% |
+| Setup / hold, partition (sign-off) | +0.264 / +0.091 ns | +0.153 / +0.082 ns |
+| Setup / hold, top (sign-off) | +0.378 / +0.103 ns | +0.427 / +0.094 ns |
+| Flat, sign-off's parasitics | +0.146 / +0.032 ns | +0.127 / +0.028 ns |
+| Flat, hand-off's parasitics | +0.051 / +0.083 ns | +0.048 / +0.070 ns |
+| Slow views' minimum period, partition / top | 7.548 / 7.641 ns | 7.542 / 7.644 ns |
+| Latest clock sink (flat, slow) | 3.347 ns | 3.643 ns |
+| Skew in clk_core / on ratio paths (flat) | 0.554 / 0.228 ns | 0.561 / 0.196 ns |
+| Power, partition / top (sign-off, workload) | 58.6 / 245.2 mW | 58.5 / 244.7 mW |
+| IR drop in sign-off, partition / top | 0.029% / 0.241% | 0.064% / 0.214% |
+| IR drop in the flow, partition / top | 0.068% / 0.369% | 0.066% / 0.300% |
+| Column margin / widest band | +0.00 / 1,016 nets | +0.10 / 1,028 nets |
 | Congested gcells before detailed routing | 0 / 0 | 0 / 0 |
-| Wire length, partition / top (sign-off) | 1.956 / 2.653 m | 1.997 / 2.716 m |
-| Mutants, partition / top (all; control) | 28 of 30, 26 of 30; 16 of 20, 19 of 20 | 27 of 30, 26 of 30; 18 of 20, 19 of 20 |
+| Wire length, partition / top (sign-off) | 1.997 / 2.716 m | 1.997 / 2.723 m |
+| Mutants, partition / top (all; control) | 27 of 30, 26 of 30; 18 of 20, 19 of 20 | 27 of 30, 26 of 30; 19 of 20, 19 of 20 |
 | DRC / LVS | clean | clean |
 
 ### Open items
 
-* The column's routing margin is +0.00, short of the +0.10 aimed at, and
-  stands in `signoff/pending`. One gcell inside the combiner block, in the
-  column's widest band, congests from +0.02 to +0.06; release 1.3 gave
-  +0.08. The top is synthesized anew from the mended RTL, and the margin
-  moved with the placement of the block's cells, as it did between
-  syntheses in R42.
-* Flat hold under sign-off's parasitics is +0.032 ns, above release
+* Flat hold under sign-off's parasitics is +0.028 ns, above release
   1.2.2's +0.027 ns but short of the +0.05 ns aimed at. The path is a
-  clk_half to clk_core path of `u_remote2`
-  (`u_bin_writer.done_win_len[3]` into `u_corr_sched.win_len_q[3]`, two
-  gates), whose capture clock arrives 0.250 ns after its launch clock when
+  clk_half to clk_core path of `u_remote1`
+  (`u_bin_writer.done_thr1[19]` into `u_corr_sched.thr_q[19]`, two
+  gates), whose capture clock arrives 0.254 ns after its launch clock when
   both levels are timed together.
-* The top's IR drop rose to 0.241% in sign-off and 0.369% in the flow's
-  analysis, both at the `clk_core` trunk buffers by the east edge, and stays
+* The top's IR drop is 0.214% in sign-off and 0.300% in the flow's
+  analysis, at the `clk_core` trunk buffers by the east edge, and stays
   within its share of 1.5%. It follows where a few strong clock buffers
   stand (integration notes, section Power).
 * The crossing check cannot judge the reset view's use in the presetn
   domain, so `make reset-view` stands in; it checks the structure, and no
   run shows a metastable sample resolving either way.
-* The commit rule counts occasion numbers modulo 32: a remote that sits out
-  32 occasions or more, or two commits that wait while a port has had no
-  block and name occasions more than 16 apart, are outside it
-  (specification, section Configuration). Two commits that name the same
-  occasion cannot be told apart by any run.
+* The commit rule counts occasion numbers modulo 32 from the latest number
+  that a partition knows. A commit loaded before the first occasion after
+  the release of `rst_n` must name an occasion at most 16 past that one's
+  number, and after 32 or more occasions in which no remote sent, all
+  levels count from the last one sent (specification, section
+  Configuration). Two commits that name the same occasion cannot be told
+  apart by any run.
+* A port whose blocks come a whole occasion or more after those of the
+  other remotes, which the top leaves out as late, can adopt a commit one
+  occasion early: the top's count runs ahead of it, so its own older number
+  counts as up to 31 ahead. In release 1.3.1 such a port followed its own
+  count. Found by a probe bench, not committed; no case file covers it. A
+  reopened tag at the top counts the same way for `SRS_KEEP`, as in release
+  1.3.1.
+* The reference model times the top's number reaching a partition at 3 to
+  7 clk_core cycles after the completion that opened the occasion, read
+  from the RTL, and flags as a hazard a first bin or commit load within 4
+  cycles of it; no run measures the arrival.
 * The reference model ends an accepted occasion's tag at T + 4,096 + 2·len
   and calls a block of that tag near the end of the readout undefined,
   where the specification gives the exact edges (4,072 and 4,078 + 2·len).
@@ -214,13 +209,13 @@ d35bf23).
 * The synchronizer of the datapath's reset view has no reset in the
   functional mode, so `rst_n` must be held low for three rising pclk edges at
   power-up (integration notes, section Reset and start-up).
-* A partition's mutation run leaves alive the count base stuck at 16 before
-  the named number, which no sign-off run reaches; `commit_skipped`, which
-  runs in `make bench` and CI, fails with it (R48).
+* A partition's mutation run leaves alive the count base never marked
+  known, which no sign-off run reaches; `commit_skipped`, which runs in `make
+  bench` and CI, fails with it.
 * The spare cells reach a fix of the zero test's size; a fix of release
   1.2.1's size (a 162-cell cone) still needs a placement ECO. The farthest
-  cell is 246 um from its nearest cluster in a partition and 432 um in the
-  top's column.
+  sampled cell is 268.5 um from its nearest cluster in a partition and 405 um
+  in the top's column.
 * A spare flip-flop that a fix uses must be joined to a clock leaf, its
   reset and its domain's chain by hand (ECO manual); no flow stage does it.
 * The combiner block is 367 x 1,109 um, three times as tall as wide, since
@@ -232,8 +227,9 @@ d35bf23).
   typical extraction scaled by the kit's corner sets, so views and figures
   that rest on them are estimates (integration notes, Hand-off views).
 * `presetn_commit`, `tb_apb`, `tb_zero`, `threshold_equal`, `weights`,
-  `commit_skipped` and `tag_reopened` are not sign-off runs, since sign-off
-  takes twelve; `make bench` and CI run them.
+  `commit_skipped`, `tag_reopened`, `commit_silent` and `commit_first` are
+  not sign-off runs, since sign-off takes twelve; `make bench` and CI run
+  them.
 * The run `summary_order` makes its state only through the RTL's summary
   latencies, which the reference model does not track; `make summary-state`
   counts those reads in CI.
@@ -248,7 +244,7 @@ d35bf23).
   reading of the partition's pins is the project's own.
 * The equivalence of the final netlist with the RTL rests partly on random
   cycles, as sign-off's `rtl` check reports.
-* `make ratio-hold` was not run on releases 1.3 and 1.3.1.
+* `make ratio-hold` was not run on releases 1.3, 1.3.1 and 1.3.2.
 
 ## Building and testing
 
@@ -260,13 +256,13 @@ generated file and may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: the testbench, mutants and coverage through `signoff`, the model's tests and case files, the seven case files outside the sign-off runs and the phase bench; and the unit benches, both levels at full size through detailed routing with their flow checks and the reset view check, early sign-off of both levels, the floorplan check and the equivalence of the last netlist with the RTL (through the synthesized netlist) |
+| `make ci` | the test command, in two lanes side by side: the testbench, mutants and coverage through `signoff`, the model's tests and case files, the nine case files outside the sign-off runs and the phase bench; and the unit benches, both levels at full size through detailed routing with their flow checks and the reset view check, early sign-off of both levels, the floorplan check and the equivalence of the last netlist with the RTL (through the synthesized netlist) |
 | `make synth` | synthesis of both levels |
 | `make sizes` | cells, area and registers of every unit, from a synthesis that keeps the hierarchy |
 | `make units` | the unit benches, among them the lockstep benches that compare each unit of the area recovery and the whole block with the RTL of release 1.0 (about six minutes) |
-| `make bench` | every case file in the simulator: the twelve sign-off runs, then `commit_skipped`, `presetn_commit`, `tag_reopened`, `tb_apb`, `tb_zero`, `threshold_equal` and `weights` |
+| `make bench` | every case file in the simulator: the twelve sign-off runs, then `commit_first`, `commit_silent`, `commit_skipped`, `presetn_commit`, `tag_reopened`, `tb_apb`, `tb_zero`, `threshold_equal` and `weights` |
 | `make outline` | both outlines from the partition's row count and its synthesized and spare cell area, failing on a die over its area goal |
-| `make pin-outline PIN_SOURCE=...`, `make pin-files PIN_SOURCE=...` | the pin files of both levels moved onto the outlines of `flow/flow.mk`, or written from a build's floorplans, and the pin table |
+| `make pin-outline PIN_SOURCE=...`, `make pin-files PIN_SOURCE=...`, `make pin-insert PIN_SOURCE=...` | the pin files of both levels moved onto the outlines of `flow/flow.mk`, written from a build's floorplans, or given the pins of new ports (`PIN_INSERT`), and the pin table |
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to its finished database, stage by stage |
 | `make spare-list`, `make spare-pictures` | the spare cells of both routed levels with their places and kinds, with the checks of their ties, open outputs and dont_touch; each level's picture with them marked |
 | `make ulc_remote-eco ECO_SCRIPT=FILE ECO_METAL_ONLY=1` | a fix in metal alone on the finished partition, connecting spare cells (`eco_connect`), with no cell added, moved or resized (ECO manual) |
