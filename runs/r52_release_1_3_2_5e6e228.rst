@@ -89,7 +89,9 @@ for byte (only ``signoff/pending`` differs between the two commits).
 ``make column-margin``, ``make column-bands``, ``make ir`` and ``make
 ir-top`` ran on that checkout's build, as did a function-only sign-off
 trial (coverage and mutants) of both levels before the clean build, which
-passed with the survivors of the build.
+passed with the survivors of the build. The top's LEF file differs from that of
+R49 only in the pins' antenna areas, and the partition's in those and its
+six new pins.
 
 ``make release SIGNOFF_JOBS=12`` on this build, from the clone updated to
 commit 23e90f0 with the recorded figures, in 33 minutes (R53,
