@@ -162,8 +162,8 @@ module bin_writer (
   logic        top_event;
   logic [4:0]  top_distance;
   logic        top_forward;
-  logic        newest_due;
   logic        named_due;
+  logic        newest_to_held;
   logic        held_due;
   logic        held_due_now;
   logic [4:0]  named_distance;
@@ -255,22 +255,24 @@ module bin_writer (
   // Occasion numbers wrap at 32, so they are counted forward from the latest number that the port
   // knows: that of its previous block, or that of the occasion that the top opened last, whichever
   // came later. The top opens an occasion whenever any remote sends one, so a port that sends nothing
-  // keeps counting with the others. Before either, it counts from 16 before the named number.
+  // counts as the top does. Before either, it counts from 16 before the named number.
   assign count_from = number_known ? count_base : cfg_first_tag_q ^ 5'h10;
   assign named_distance = cfg_first_tag_q - count_from;
   assign block_distance = in_tag[4:0] - count_from;
   assign named_reached = block_distance >= named_distance;
 
-  // A new number from the top moves the count on if it lies 1 to 15 ahead; a reopened tag lies
-  // behind. When it reaches a waiting commit's occasion, that commit is due and is adopted at the
-  // port's next block, whatever that block's number.
+  // Each new number from the top moves the count on, 1 to 31 ahead, as the top counts its own. When
+  // it reaches a waiting commit's occasion, that commit is due and is adopted at the port's next
+  // block, whatever that block's number.
   assign top_event = opened_q && (!opened_seen || open_tag_q != open_seen_tag);
   assign top_distance = open_tag_q - count_from;
-  assign top_forward = top_event && (!number_known || (top_distance != 5'd0 && !top_distance[4]));
-  assign named_due = (newest_due && !arrival) || (top_forward && top_distance >= named_distance);
+  assign top_forward = top_event && (!number_known || top_distance != 5'd0);
+  assign named_due = top_forward && top_distance >= named_distance;
 
   // The held copy keeps the earliest commit that waits. A newer commit that names a later occasion
-  // leaves it waiting, because the other ports may have adopted it already.
+  // leaves it waiting, because the other ports may have adopted it already. A newest commit that
+  // falls due moves into the held copy in place of any earlier one, which can no longer apply, and
+  // a due held commit stays held when a newer commit arrives.
   assign held_distance = held_first_tag - count_from;
   assign held_due_now = held_due || (top_forward && top_distance >= held_distance);
   assign held_reached = block_distance >= held_distance || held_due_now;
@@ -279,7 +281,8 @@ module bin_writer (
   assign adopt_newest = opening || (new_first && commit_fresh && (named_reached || named_due));
   assign adopt_held = !adopt_newest && new_first && held_waits && held_reached;
   assign adopt = adopt_newest || adopt_held;
-  assign held_load = (arrival && !held_kept) || adopt_held;
+  assign newest_to_held = commit_fresh && named_due && !adopt_newest;
+  assign held_load = (arrival && !held_kept) || adopt_held || newest_to_held;
 
   always_comb begin
     if (adopt_newest) begin
@@ -338,15 +341,13 @@ module bin_writer (
       commit_pending <= 1'b0;
       number_known <= 1'b0;
       opened_seen <= 1'b0;
-      newest_due <= 1'b0;
       held_waits <= 1'b0;
       held_due <= 1'b0;
     end else begin
       port_open <= port_live;
       armed <= framing_on;
       seq_seen <= cfg_seq_q;
-      commit_pending <= commit_fresh && !adopt_newest;
-      newest_due <= commit_fresh && !adopt_newest && named_due;
+      commit_pending <= commit_fresh && !adopt_newest && !named_due;
       opened_seen <= opened_q;
       if (new_first || top_forward) begin
         number_known <= 1'b1;
@@ -355,7 +356,7 @@ module bin_writer (
         held_waits <= 1'b0;
         held_due <= 1'b0;
       end else if (held_load) begin
-        held_waits <= 1'b1;
+        held_waits <= !adopt_held || commit_fresh;
         held_due <= named_due;
       end else begin
         held_due <= held_waits && held_due_now;
