@@ -6,11 +6,28 @@ load_stage floorplan
 # scan flops before placement
 swap_scan_flops
 
+# The channel east of the peaks memory carries the wires between the east
+# pins above it and the logic below. Logic spread into it crowded its north
+# mouth by a track in global routing, so it is kept free while the cells are
+# spread, and only legalization and repair place cells there.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_HALO_Y) * [$block getDbUnitsPerMicron])}]
+foreach inst [block_instances] {
+  if {[string match *peaks* [$inst getName]]} {
+    set peaks_box [$inst getBBox]
+  }
+}
+set channel [odb::dbBlockage_create $block [$peaks_box xMax] [expr {[$peaks_box yMin] - $halo}] \
+  [$core xMax] [expr {[$peaks_box yMax] + $halo}]]
+$channel setSoft
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # chains by location, then placed again around the new nets
 stitch_scan_chains
 global_placement -incremental -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $channel
 
 # spare clusters after stitching, since their flops stay off the chains
 place_spare_clusters
