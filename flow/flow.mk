@@ -107,17 +107,21 @@ huambo_ulc.SCAN_CHAINS := clk_core:0-11 clk_half:12-14 clk_quarter:15 pclk:16-17
 huambo_ulc.SCAN_EXCLUDE := u_crg.half_div* u_crg.quarter_div* *_sync.* u_crg.u_datapath_view.*
 # the top's own part of a chain, behind the four partitions
 huambo_ulc.SCAN_MAX_LENGTH := 2000
-# top: the combiner's registers, whose logic is placed as one block in the
-# column at the height of the partitions' bin pins, its room for the clock
-# sources and egress by the east pins, and a lane between it and the channel
-# for the nets that join the partitions. At the placement density the block
-# was 367 x 744 um and its own upright wires congested the column at 2% more
-# reserve; at 45% it is 1,100 um tall and takes 10% (run record R42).
-huambo_ulc.BLOCK_REGISTERS := u_combiner.*
+# top: the combiner's and the occasion tracker's registers, whose logic is
+# placed as one block in the column at the height of the partitions' bin
+# pins, its room for the clock sources and egress by the east pins, and a
+# lane between it and the channel for the nets that join the partitions. At
+# the placement density the combiner's block was 367 x 744 um and its own
+# upright wires congested the column at 2% more reserve; at 45% it was 1,100
+# um tall and took 10% (run record R42). Left outside, the tracker went
+# wholly north or south of it as the netlist changed, and its weights then
+# crowded that edge of the block; within it at 42% the column takes 14%
+# (run record R55).
+huambo_ulc.BLOCK_REGISTERS := u_combiner.* u_occ_tracker.*
 huambo_ulc.BLOCK_PINS := cmb_bin*
 huambo_ulc.BLOCK_EAST_GAP := 60
 huambo_ulc.BLOCK_WEST_GAP := 40
-huambo_ulc.BLOCK_DENSITY := 0.45
+huambo_ulc.BLOCK_DENSITY := 0.42
 # top: spare clusters, six of them among the occasion tracker's registers,
 # which form the weights
 huambo_ulc.SPARE_CLUSTERS := 24
