@@ -782,13 +782,14 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertTrue(waiting.newest_due)
         self.assertEqual(waiting.take(3).settings.srs_length, 60)
 
-    def test_number_behind_the_count_is_ignored(self):
-        waiting = m.CommitWait()
-        waiting.take(10)
-        waiting.load(commit(12, 60))
-        for number in (9, 10, 26):
+    # 16 and 31 ahead move the count as 1 ahead does, and the count itself leaves it
+    def test_every_new_number_moves_the_count(self):
+        for number, due in ((11, False), (26, True), (9, True), (10, False)):
+            waiting = m.CommitWait()
+            waiting.take(10)
+            waiting.load(commit(12, 60))
             waiting.follow(number)
-            self.assertEqual((waiting.previous, waiting.newest_due), (10, False), number)
+            self.assertEqual((waiting.previous, waiting.newest_due), (number, due), number)
         self.assertIsNone(waiting.take(11))
 
     def test_same_number_again_is_no_event(self):
@@ -827,16 +828,31 @@ class CommitFollowsTheTop(unittest.TestCase):
         waiting.load(commit(10, 80))
         self.assertIsNone(waiting.held)
 
-    def test_newest_wins_when_both_are_due(self):
+    def test_newest_due_commit_takes_the_held_place(self):
+        waiting = m.CommitWait()
+        waiting.take(1)
+        waiting.load(commit(3, 50))
+        waiting.load(commit(6, 80))
+        waiting.follow(4)
+        self.assertEqual((waiting.held.first_tag, waiting.held_due, waiting.newest_due), (3, True, False))
+        waiting.follow(6)
+        self.assertEqual((waiting.held, waiting.newest_due), (None, True))
+        waiting.load(commit(12, 90))
+        self.assertEqual((waiting.held.first_tag, waiting.held_due), (6, True))
+        self.assertEqual(waiting.take(8).settings.srs_length, 80)
+        self.assertIsNone(waiting.take(9))
+        self.assertEqual(waiting.take(12).settings.srs_length, 90)
+
+        # a block that reaches the third commit adopts it over the due one
         waiting = m.CommitWait()
         waiting.take(1)
         waiting.load(commit(3, 50))
         waiting.load(commit(6, 80))
         waiting.follow(4)
         waiting.follow(6)
-        self.assertTrue(waiting.held_due and waiting.newest_due)
-        self.assertEqual(waiting.take(30).settings.srs_length, 80)
-        self.assertIsNone(waiting.take(31))
+        waiting.load(commit(9, 90))
+        self.assertEqual(waiting.take(10).settings.srs_length, 90)
+        self.assertIsNone(waiting.take(11))
 
     def test_top_keeps_its_own_count(self):
         keeps = {o.tag: o.srs_keep for o in self.silent_outcome.occasions}

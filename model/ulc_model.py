@@ -468,20 +468,24 @@ class CommitWait:
         self.previous = number
         return adopted
 
-    # The number of an occasion that the top opened moves the count on only
-    # if it lies 1 to 15 ahead, since a reopened tag lies behind. A commit
-    # that it reaches is due and is adopted at the next block.
+    # Every new number of an occasion that the top opened moves the count
+    # on, 1 to 31 ahead, as the top counts its own, so a reopened tag counts
+    # as ahead. A commit that it reaches is due and is adopted at the next
+    # block. A newest commit that falls due takes the place of the held one,
+    # which can never apply again.
     def follow(self, number):
         if number == self.opened:
             return
         self.opened = number
-        if self.previous is not None and not 1 <= (number - self.previous) % 32 <= 15:
+        if number == self.previous:
             return
         if self.newest is not None:
             reach = self.distance(number, self.newest)
             if reach >= self.distance(self.newest.first_tag, self.newest):
                 self.newest_due = True
-            if self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
+                self.held = None
+                self.held_due = False
+            elif self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
                 self.held_due = True
         self.previous = number
 
