@@ -719,6 +719,33 @@ def simulate_without_the_top(stimulus):
         m.CommitWait.follow = original
 
 
+# the partitions as release 1.3.2 counts: a number from the top moves the
+# count only when it lies 1 to 15 ahead, and a due newest commit leaves the
+# held one in place
+def follow_of_release_1_3_2(self, number):
+    if number == self.opened:
+        return
+    self.opened = number
+    if self.previous is not None and not 1 <= (number - self.previous) % 32 <= 15:
+        return
+    if self.newest is not None:
+        reach = self.distance(number, self.newest)
+        if reach >= self.distance(self.newest.first_tag, self.newest):
+            self.newest_due = True
+        if self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
+            self.held_due = True
+    self.previous = number
+
+
+def simulate_with_release_1_3_2(stimulus):
+    original = m.CommitWait.follow
+    m.CommitWait.follow = follow_of_release_1_3_2
+    try:
+        return m.simulate(stimulus, m.NOMINAL, 1)
+    finally:
+        m.CommitWait.follow = original
+
+
 def port_blocks(outcome, port, tags):
     return [(b.tag, b.length, b.accepted, b.late) for b in outcome.blocks if b.port == port and b.tag in tags]
 
@@ -749,6 +776,10 @@ class CommitFollowsTheTop(unittest.TestCase):
         cls.first = cases.build("commit_first")
         cls.silent_outcome = m.simulate(cls.silent.stimulus, m.NOMINAL, 1)
         cls.first_outcome = m.simulate(cls.first.stimulus, m.NOMINAL, 1)
+        cls.three = cases.build("commit_three")
+        cls.pause = cases.build("commit_pause")
+        cls.three_outcome = m.simulate(cls.three.stimulus, m.NOMINAL, 1)
+        cls.pause_outcome = m.simulate(cls.pause.stimulus, m.NOMINAL, 1)
 
     def test_silent_remote_adopts_with_the_others(self):
         outcome = self.silent_outcome
@@ -791,6 +822,18 @@ class CommitFollowsTheTop(unittest.TestCase):
             waiting.follow(number)
             self.assertEqual((waiting.previous, waiting.newest_due), (number, due), number)
         self.assertIsNone(waiting.take(11))
+
+    def test_remote_silent_through_a_pause_adopts_with_the_others(self):
+        outcome = self.pause_outcome
+        self.assertEqual(port_blocks(outcome, 3, range(0x20, 0x40)),
+                         [(0x21, 40, True, False)] + [(tag, 60, True, False) for tag in (0x22, 0x23, 0x24)])
+        self.assertEqual(occasion_ports(outcome, (0x22, 0x23, 0x24))[-3:], [[0, 1, 2, 3]] * 3)
+        self.assertEqual([len(o.blocks) for o in outcome.occasions], [4] + [3] * 13 + [4] * 3)
+        self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
+        older = simulate_with_release_1_3_2(self.pause.stimulus)
+        self.assertEqual([length for _, length, _, _ in port_blocks(older, 3, range(0x20, 0x40))], [40] * 7)
+        self.assertEqual(older.counters["late_blocks"], 3)
+        self.assertEqual(occasion_ports(older, (0x22, 0x23, 0x24))[-3:], [[0, 1, 2]] * 3)
 
     def test_same_number_again_is_no_event(self):
         waiting = m.CommitWait()
@@ -853,6 +896,18 @@ class CommitFollowsTheTop(unittest.TestCase):
         waiting.load(commit(9, 90))
         self.assertEqual(waiting.take(10).settings.srs_length, 90)
         self.assertIsNone(waiting.take(11))
+
+    def test_remote_silent_through_three_commits_adopts_the_due_one(self):
+        outcome = self.three_outcome
+        self.assertEqual(port_blocks(outcome, 3, range(0x20, 0x40)), [(0x21, 40, True, False), (0x2C, 60, True, False)])
+        self.assertEqual(occasion_ports(outcome, (0x2C,)), [[0, 1, 2, 3]])
+        lengths = [o.length for o in outcome.occasions]
+        self.assertEqual(lengths, [40] * 5 + [50] * 2 + [60] * 5)
+        self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
+        older = simulate_with_release_1_3_2(self.three.stimulus)
+        self.assertEqual(port_blocks(older, 3, (0x2C,))[0], (0x2C, 50, True, True))
+        self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1, 2]])
+        self.assertEqual(older.counters["late_blocks"], 1)
 
     def test_top_keeps_its_own_count(self):
         keeps = {o.tag: o.srs_keep for o in self.silent_outcome.occasions}
