@@ -130,7 +130,8 @@ The fix is in the specification, and the last column names the testbench run
        from its previous block or from the occasion that the top opened last,
        so a remote without a block in that occasion changes at its next one,
        however long it has sent nothing.
-     - ``commits``, ``commit_skipped``, ``commit_silent``, ``commit_first``
+     - ``commits``, ``commit_skipped``, ``commit_silent``, ``commit_first``,
+       ``commit_three``, ``commit_pause``
 
 Not checked by the review: fast-corner hold and OCV on the ratio paths, clock
 insertion beyond estimates, reset recovery and removal, routing demand in the
