@@ -128,8 +128,10 @@ The fix is in the specification, and the last column names the testbench run
      - Each commit names the first occasion number that uses it, and every
        partition adopts it at its first block at or past that number, counted
        from its previous block or from the occasion that the top opened last,
-       so a remote without a block in that occasion changes at its next one,
-       however long it has sent nothing.
+       whichever came later, as the top counts. A due commit drops any earlier
+       one that waits, so a remote without a block in that occasion changes at
+       its next one to the commit that the others use, however long it has
+       sent nothing and whatever occasions no remote sent.
      - ``commits``, ``commit_skipped``, ``commit_silent``, ``commit_first``,
        ``commit_three``, ``commit_pause``
 

@@ -404,12 +404,16 @@ clk_core behind a synchronized request. The core loads the whole commit and
 toggles ``cfg_seq`` on one clk_core edge, and keeps ``cfg_valid`` high.
 
 Occasion numbers are compared counting forward modulo 32, from the latest
-number that a partition knows. That is the number of its previous block or,
-when it lies 1 to 15 further on, the number of the occasion that the top
-opened last, which the top sends to every partition (``cmb_opened``,
-``cmb_open_tag``). A number behind the count, such as a reopened tag's,
-leaves the count as it is. A partition that knows no number since the release
-of ``rst_n`` counts from 16 before ``cfg_first_tag``.
+number that a partition knows. That is the number of its previous block or
+the number of the occasion that the top opened last, which the top sends to
+every partition (``cmb_opened``, ``cmb_open_tag``), whichever came later.
+Each new number from the top moves the count on by 1 to 31, as the top counts
+from the previous occasion that it opened, so every level counts alike
+whatever occasions no remote sent in between. A reopened tag (section
+Occasion matching) whose number lies behind the count therefore counts as up
+to 31 ahead at every level, and a commit that waits when it opens is adopted
+there by the top and at each partition's next block. A partition that knows no number since the release of ``rst_n``
+counts from 16 before ``cfg_first_tag``.
 
 A partition adopts a waiting commit at the first bin of its first block whose
 number lies at or past ``cfg_first_tag``. Once the top's number reaches
@@ -437,10 +441,12 @@ it if it names the same or an earlier occasion. Otherwise both wait and each
 is adopted at its own occasion, so the earlier one is in use from its
 occasion up to the later one's. A port whose next block already lies at or
 past the later occasion adopts the later commit and never uses the earlier.
-A commit loaded while two wait replaces the later of them, and the earlier
-too unless that one names an earlier occasion than the new commit. A
-replaced commit is never used, and each partition and the top adopt a commit
-at most once.
+Once the later commit is due, the earlier one is dropped. A commit loaded
+while two wait replaces the later of them, and the earlier too unless that
+one names an earlier occasion than the new commit. A due commit is never
+replaced by a later load, and is adopted at the partition's next block unless
+that block reaches the new commit's occasion. A replaced commit is never
+used, and each partition and the top adopt a commit at most once.
 
 A commit cut by ``presetn`` is either loaded with its own values or lost: the
 held commit is never reset, and the core acts only on the rising request.
