@@ -92,6 +92,13 @@ placed in R52), within the 40 um limit. The peak memory spans y = 234.36 to
 371.33 um. Rows are cut 10 um to each side of a memory and 7.56 um above and
 below it, so that no cell sits against a memory's pins.
 
+The channel east of the peak memory carries the wires between the east pins
+above it and the logic below. A soft blockage over it and its halo keeps it
+free while the cells are spread, and only legalization and repair place
+cells there. Without it, the build of the mended bin writer of release 1.3.3
+put 237 cells into the channel, and global routing left three cells at its
+north mouth one track over (run record R55).
+
 A memory moves off its core edge, by less than a routing cell, where its
 pin edge would lie in the far half of a global-routing cell (7.2 um). Such a
 cell is almost wholly under the memory, and the wires to the pins then
@@ -211,10 +218,12 @@ own nets crossed each band there, and the 115 to 200 nets that join
 partition pins kept to the channel. The margin was +0.00: at +0.02 a gcell
 in the channel congested.
 
-In release 1.3 the place stage holds the combiner's logic to a block while
-the placer spreads the cells. The block holds the combiner's registers and
-their fan-in back to other registers and the partitions' pins, 14,694 cells
-of 181,164 um² in R52. It stands at the mean height of the partitions' bin
+Since release 1.3 the place stage holds the combiner's logic to a block
+while the placer spreads the cells. Since release 1.3.3 the block holds the
+registers of the combiner and of the occasion tracker, which forms the
+weights, with their fan-in back to other registers and the partitions'
+pins: 20,731 cells of 335,864 um², 367 x 2,180 um at y = 728 to 2,908 um
+in the build of R55. It stands at the mean height of the partitions' bin
 pins (``cmb_bin0`` and ``cmb_bin1``), between those of ``u_remote1`` and
 ``u_remote2``, and spans the column from a lane of 40 um beside the channel
 to 60 um short of the east core edge, where the clock sources and ``egress``
@@ -223,10 +232,10 @@ hold only during global placement, so that repair buffers and the legalizer
 are free afterwards.
 
 The block cannot be as wide as it is tall. At the placement density of 60%
-the combiner needs about 303,000 um², a square of 550 um, and the column is
-466.88 um wide. The trials below were judged by ``make column-margin`` on
-the global route of each (run record R42), and the last is the layout of
-record.
+the combiner alone needs about 303,000 um², a square of 550 um, and the
+column is 466.88 um wide. The trials below were judged by ``make
+column-margin`` on the global route of each (run records R42 and R55), and
+the last is the layout of record.
 
 ============================================ ======== =======================
 Combiner placement                           Margin   First congested gcells
@@ -247,25 +256,33 @@ The lane kept free at 45% (367 x 1,100 um)   +0.10    inside the block, at
                                                       +0.12
 The same, build of record R52 (367 x 1,097   +0.10    two gcells inside the
 um)                                                   block, at +0.12
+The same on the netlists of release 1.3.3    +0.08    block's south edge and
+(367 x 1,102 um)                                      the lane, at +0.10
+The tracker's weight sets in the block at    +0.10    at +0.12
+42% (367 x 1,581 um)
+The whole tracker in the block at 45% (367   +0.08    inside the block, at
+x 2,034 um)                                           +0.10
+The whole tracker in the block at 42% (367   +0.14    at +0.16
+x 2,180 um)
 ============================================ ======== =======================
 
 The lane gives the nets between partitions (configuration roots, scan links
-and test controls, 150 to 270 a band) upright tracks beside the channel, and
-the lower density lets the block's own upright wires stay inside it. At 45%
-the block is 1,100 um tall, three times its width, which is as near to
-square as the column allows with room for its wires. In R52 the bands
-across the block's middle carry 980 to 1,007 nets (y = 1,811 to 1,901 um),
-since the products are summed across the block, and the widest band lies in
-its northern half (y = 2,051 to 2,081 um, 1,028 nets). The margin as the
-script defines it, the last clean step before the first congested one, is
-+0.10 on R52, the margin aimed at. Two gcells inside the block, one above the
-other at x = 2,786.4 to 2,793.6 um and y = 2,030.4 to 2,044.8 um, congest at
-+0.12, one gcell congests at +0.14 and eight at +0.16, and the script stops
-after three congested steps in a row. The router's result is not monotonic
-in the reserve and moves with the placement of the block's cells from one
-synthesis to the next. On the top of release 1.3 (R45) one gcell congested
-at +0.10, none at +0.12 and +0.16, and the column filled only at +0.22. The
-top starts detailed routing with no congested gcell.
+and test controls, 75 to 262 a band in R55) upright tracks beside the channel, and
+the lower density lets the block's own upright wires stay inside it. With
+the combiner alone, the occasion tracker stood wholly north or south of the
+block or on both sides, as the netlist changed from one release to the
+next, and its weights crowded the edge that they crossed: on the netlists
+of release 1.3.3 the band at the block's south edge carried 1,292 nets. In
+the block at 42% the tracker's wires stay inside it, and the block is 2,180
+um tall, six times its width. In R55 the bands across the block carry up to
+1,053 nets (y = 1,661 to 1,691 um), and those north of it under 500. The
+margin as the script defines it, the last clean step before the first
+congested one, is +0.14, above the +0.10 aimed at. At +0.16, 19 gcells
+congest, most of them in the block's southern part and the lane beside it
+(y = 1,195 to 1,361 um). The router's result is not monotonic in the
+reserve and moves with the placement of the block's cells from one
+synthesis to the next. The top starts detailed routing with no congested
+gcell.
 
 Power grid
 ----------

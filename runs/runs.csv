@@ -95,3 +95,8 @@ R52,5e6e228,huambo_ulc,sign-off PASS (clean build; flat +0.127 / +0.028 sign-off
 R53,23e90f0,ulc_remote,release PASS (build of R52),+0.153,0.0,+0.082,0,0,712010,r52_release_1_3_2_5e6e228.rst
 R53,23e90f0,huambo_ulc,release PASS (build of R52),+0.427,0.0,+0.094,0,0,546882,r52_release_1_3_2_5e6e228.rst
 R54,b403672,both,CI (make ci) 8 of 8 passed in 1238 s (two lanes),+0.188 / +0.187,0.0,+0.097 / +0.096,0,0,n/a,r52_release_1_3_2_5e6e228.rst
+R55,a5f1f2e,ulc_remote,route (first build of the mended RTL; 3 congested gcells at the channel east of the peaks memory),+0.139,0.0,+0.091,3,0,712203,r55_release_1_3_3_layout.rst
+R55,98ac552,ulc_remote,route (that channel kept free while placing),+0.276,0.0,+0.089,0,0,709242,r55_release_1_3_3_layout.rst
+R55,98ac552,huambo_ulc,route (combiner alone in its block at 45%; column margin +0.08),+0.239,0.0,+0.066,0,0,548092,r55_release_1_3_3_layout.rst
+R55,2f03f08,huambo_ulc,route (occasion tracker in the block at 42%; column margin +0.14),+0.218,0.0,+0.100,0,0,551393,r55_release_1_3_3_layout.rst
+R55,2f03f08,both,sign-off timing checks alone (flat +0.116 / +0.068 sign-off set),+0.339 / +0.418,0.0,+0.081 / +0.105,0,n/a,n/a,r55_release_1_3_3_layout.rst
