@@ -164,6 +164,7 @@ module bin_writer (
   logic        top_forward;
   logic        named_due;
   logic        newest_to_held;
+  logic        idle;
   logic        held_due;
   logic        held_due_now;
   logic [4:0]  named_distance;
@@ -270,16 +271,18 @@ module bin_writer (
   assign named_due = top_forward && top_distance >= named_distance;
 
   // The held copy keeps the earliest commit that waits. A newer commit that names a later occasion
-  // leaves it waiting, because the other ports may have adopted it already. A newest commit that
-  // falls due moves into the held copy in place of any earlier one, which can no longer apply, and
-  // a due held commit stays held when a newer commit arrives.
+  // leaves it waiting, because the other ports may have adopted it already. A due commit is adopted
+  // at once while no block is open, so that a port that sends nothing keeps the same commits waiting
+  // as the top. Inside a block, a newest commit that falls due moves into the held copy in place of
+  // any earlier one, which can no longer apply, and stays held until the block ends.
+  assign idle = !blk_open && !new_first;
   assign held_distance = held_first_tag - count_from;
   assign held_due_now = held_due || (top_forward && top_distance >= held_distance);
   assign held_reached = block_distance >= held_distance || held_due_now;
   assign held_kept = held_waits && (held_due_now || held_distance < named_distance);
 
-  assign adopt_newest = opening || (new_first && commit_fresh && (named_reached || named_due));
-  assign adopt_held = !adopt_newest && new_first && held_waits && held_reached;
+  assign adopt_newest = opening || (commit_fresh && ((new_first && (named_reached || named_due)) || (idle && named_due)));
+  assign adopt_held = !adopt_newest && held_waits && ((new_first && held_reached) || (idle && held_due_now));
   assign adopt = adopt_newest || adopt_held;
   assign newest_to_held = commit_fresh && named_due && !adopt_newest;
   assign held_load = (arrival && !held_kept) || adopt_held || newest_to_held;
