@@ -202,10 +202,11 @@ module bin_writer_tb;
   // Directed checks of the count with the top, on the new design alone. Each block is a whole
   // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
   // commit that it took.
-  localparam int COUNT_CHECKS = 5;
+  localparam int COUNT_CHECKS = 7;
   localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
   localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
   localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
+  localparam logic [63:0] ROOTS_THIRD = 64'h3333333333333333;
 
   int count_passed = 0;
   bit count_failed = 1'b0;
@@ -304,16 +305,31 @@ module bin_writer_tb;
     block("short", 5'd20, ROOTS_FIRST);
     end_check("short");
 
-    // a reopened tag lies behind the count and is ignored
+    // a reopened tag is 30 occasions on, as the top counts it, so the commit is due
     begin_check();
     block("reopened", 5'd8, ROOTS_OPEN);
     top(5'd8);
     commit(5'd11, ROOTS_FIRST);
     top(5'd9, 2);
     top(5'd8);
-    block("reopened", 5'd10, ROOTS_OPEN);
+    block("reopened", 5'd10, ROOTS_FIRST);
     block("reopened", 5'd11, ROOTS_FIRST);
     end_check("reopened");
+
+    // A silent port follows the top past 19 occasions that no remote sent, a step of 20, and later
+    // past 30, a step of 31. Each step makes the waiting commit due.
+    begin_check();
+    block("jump", 5'd4, ROOTS_OPEN);
+    top(5'd4);
+    commit(5'd10, ROOTS_FIRST);
+    top(5'd24);
+    top(5'd25, 13);
+    block("jump", 5'd6, ROOTS_FIRST);
+    commit(5'd9, ROOTS_SECOND);
+    top(5'd6);
+    top(5'd5);
+    block("jump", 5'd7, ROOTS_SECOND);
+    end_check("jump");
 
     // A held commit that is due stays when a newer one arrives, which names the number 13 that
     // comes three occasions later, and is taken at the next block, whose number lies before its own.
@@ -327,6 +343,20 @@ module bin_writer_tb;
     block("held", 5'd12, ROOTS_FIRST);
     block("held", 5'd13, ROOTS_SECOND);
     end_check("held");
+
+    // Three commits in a silent port, the first two made due by the top before the third arrives. The
+    // next block takes the second, and the third waits for its own number.
+    begin_check();
+    block("three", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    top(5'd3, 8);
+    commit(5'd14, ROOTS_THIRD);
+    block("three", 5'd12, ROOTS_SECOND);
+    block("three", 5'd13, ROOTS_SECOND);
+    block("three", 5'd14, ROOTS_THIRD);
+    end_check("three");
   endtask
 
   // resets in mid-traffic now and then

@@ -37,12 +37,14 @@ fault() {
 }
 
 # Tying off the top's number gives the rule of release 1.3.1.
-fault tied_off "s/      opened_q <= cmb_opened;/      opened_q <= 1'b0;/" "silent unknown held"
-fault reopened_taken "s/(top_distance != 5'd0 \&\& !top_distance\[4\])/(top_distance != 5'd0)/" "reopened"
-fault due_early "s/(top_forward \&\& top_distance >= named_distance)/(top_forward \&\& top_distance + 5'd1 >= named_distance)/" "short"
-fault held_replaced "s/assign held_kept = held_waits \&\& (held_due_now || held_distance < named_distance);/assign held_kept = held_waits \&\& held_distance < named_distance;/" "held"
+fault tied_off "s/      opened_q <= cmb_opened;/      opened_q <= 1'b0;/" "silent unknown reopened jump held three"
+fault due_early "s/assign named_due = top_forward \&\& top_distance >= named_distance;/assign named_due = top_forward \&\& top_distance + 5'd1 >= named_distance;/" "short"
+fault held_replaced "s/assign held_kept = held_waits \&\& (held_due_now || held_distance < named_distance);/assign held_kept = held_waits \&\& held_distance < named_distance;/" "held three"
+# the rule of release 1.3.2: a number 16 to 31 ahead taken for a reopened tag behind the count
+fault distance_15 "s/assign top_forward = top_event \&\& (!number_known || top_distance != 5'd0);/assign top_forward = top_event \&\& (!number_known || (top_distance != 5'd0 \&\& !top_distance[4]));/" "reopened jump"
+fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held || newest_to_held;/assign held_load = (arrival \&\& !held_kept) || adopt_held;/" "three"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, five directed checks and four faults"
+  echo "pass bin_writer: comparison, seven directed checks and five faults"
 fi
 exit $status
