@@ -130,12 +130,58 @@ module bin_writer_tb;
     end
   end
 
-  // One commit waits at a time, loaded in a gap and naming one of the next
-  // four blocks, since the earlier design keeps only the newest and the new
-  // one also counts past a skipped number. The select changes at any core
-  // edge.
+  // The top's number of the occasion that it opened last: that of the port's latest block, or in a
+  // gap that of the next block, as when another remote opens it first. Once the next number is shown,
+  // the gap sends no more bins of the old tag, and the top keeps that number until the block comes.
+  // The new design counts every new number 1 to 31 occasions ahead, so a number out of turn (one
+  // before, as when a late block reopens an earlier tag, or any other, as when another remote sends
+  // after occasions that no remote sent) would make a waiting commit due where the earlier design
+  // waits for the named block. Such numbers are shown only while no commit waits.
+  logic [4:0] port_number = '0;
+  bit         port_known = 1'b0;
+  bit         ahead = 1'b0;
+
+  always @(posedge clk_half) begin
+    if (!rst_half_n) begin
+      port_known = 1'b0;
+      ahead = 1'b0;
+    end else if (u_earlier.new_first) begin
+      port_number = u_earlier.in_tag[4:0];
+      port_known = 1'b1;
+      ahead = 1'b0;
+    end
+  end
+
+  // One commit waits at a time, loaded in a gap and naming one of the next four blocks, since the
+  // earlier design keeps only the newest and the new one also counts past a skipped number. It is
+  // loaded only while the new design counts from a number in turn or the one before, and never while
+  // a number out of turn is on its way. The select changes at any core edge.
+  bit other_number = 1'b0;
+  bit loaded;
+  int other_numbers = 0;
+
+  function automatic logic [4:0] in_turn();
+    return ahead ? port_number + 5'd1 : port_number;
+  endfunction
+
+  function automatic bit count_near();
+    logic [4:0] count = u_later.count_from;
+    bit seen = u_later.opened_seen === cmb_opened && u_later.open_seen_tag === cmb_open_tag;
+    if (other_number && !seen) begin
+      return 1'b0;
+    end
+    return !u_later.number_known || count == in_turn() || count == in_turn() - 5'd1;
+  endfunction
+
+  function automatic bit commit_waits();
+    return cfg_seq != u_later.seq_seen || u_later.commit_pending || u_later.held_waits;
+  endfunction
+
   always @(posedge clk_core) begin
-    if (!directed && $urandom_range(1000) == 0 && gap > 8 && !u_earlier.commit_fresh && cfg_seq == u_earlier.cfg_seq_q) begin
+    loaded = 1'b0;
+    if (!directed && $urandom_range(1000) == 0 && gap > 8 && !u_earlier.commit_fresh && cfg_seq == u_earlier.cfg_seq_q
+        && count_near()) begin
+      loaded = 1'b1;
       cfg_seq <= !cfg_seq;
       cfg_first_tag <= next_number + 5'($urandom_range(3));
       cfg_roots <= {$urandom, $urandom};
@@ -158,43 +204,30 @@ module bin_writer_tb;
     if ($urandom_range(100) == 0) begin
       head_select <= !head_select;
     end
-  end
 
-  // The top's number of the occasion that it opened last: that of the port's latest block, in a gap
-  // that of the next block, as when another remote opens it first, and now and then the one before,
-  // as when a late block reopens an earlier tag. It never runs ahead of the blocks that the port
-  // takes, so a commit is still adopted at the block of its named number, as in the earlier design.
-  // Once the next number is shown, the gap sends no more bins of the old tag. The new design counts a
-  // block behind the top's number as 31 occasions ahead and would take a waiting commit at it.
-  logic [4:0] port_number = '0;
-  bit         port_known = 1'b0;
-
-  always @(posedge clk_half) begin
-    if (!rst_half_n) begin
-      port_known = 1'b0;
-    end else if (u_earlier.new_first) begin
-      port_number = u_earlier.in_tag[4:0];
-      port_known = 1'b1;
-    end
-  end
-
-  always @(posedge clk_core) begin
+    // the top's number
     if (!rst_core_n) begin
       cmb_opened <= 1'b0;
     end else if (!directed && port_known && $urandom_range(400) == 0) begin
       cmb_opened <= 1'b1;
+      cmb_open_tag <= in_turn();
+      other_number <= 1'b0;
       case ($urandom_range(3))
-        0: cmb_open_tag <= port_number - 5'd1;
+        0: begin
+          if (!loaded && !commit_waits()) begin
+            cmb_open_tag <= ($urandom_range(1) == 0) ? in_turn() - 5'd1 : 5'($urandom);
+            other_number <= 1'b1;
+            other_numbers++;
+          end
+        end
         1: begin
           if (remaining == 0 && gap > 4 && next_number == port_number + 5'd1
               && !west_valid && !u_earlier.in_valid) begin
             cmb_open_tag <= next_number;
             announced = 1'b1;
-          end else begin
-            cmb_open_tag <= port_number;
+            ahead = 1'b1;
           end
         end
-        default: cmb_open_tag <= port_number;
       endcase
     end
   end
@@ -420,14 +453,14 @@ module bin_writer_tb;
     if (!directed && u_later.top_forward && u_later.number_known) begin
       top_ahead++;
     end
-    if (!directed && u_later.adopt && u_later.named_due) begin
+    if (!directed && ((u_later.adopt_newest && u_later.named_due) || (u_later.adopt_held && u_later.held_due_now))) begin
       top_due++;
     end
   end
 
   final begin
-    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions, %0d top numbers ahead, %0d commits due by them",
-      prach_done, srs_done, drops, adopts, top_ahead, top_due);
+    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions, %0d top numbers ahead, %0d commits due by them, %0d numbers out of turn",
+      prach_done, srs_done, drops, adopts, top_ahead, top_due, other_numbers);
   end
 
   // The thresholds are final 2 (antenna 0) and 4 (antenna 1) core cycles later than in the earlier
