@@ -3,7 +3,7 @@
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${1:-$root/build}/unit/bin_writer
+out=${1:-${BUILD_DIR:-$root/build}}/unit/bin_writer
 files="rtl/ulc_clock_gate.sv rtl/bin_writer.sv tests/unit/bin_writer/bin_writer_a94c277.sv tests/unit/bin_writer/bin_writer_tb.sv"
 case "${2:-}" in
   mutant)
