@@ -235,13 +235,14 @@ module bin_writer_tb;
   // Directed checks of the count with the top, on the new design alone. Each block is a whole
   // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
   // commit that it took.
-  localparam int COUNT_CHECKS = 7;
+  localparam int COUNT_CHECKS = 8;
   localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
   localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
   localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
   localparam logic [63:0] ROOTS_THIRD = 64'h3333333333333333;
 
   int count_passed = 0;
+  int count_listed = 0;
   bit count_failed = 1'b0;
 
   task automatic restart();
@@ -306,10 +307,17 @@ module bin_writer_tb;
     restart();
   endtask
 
-  task automatic end_check(string name);
-    if (!count_failed) begin
+  // A listed check is one that the RTL is known to fail. It must fail, so that a mended design takes
+  // it off the list.
+  task automatic end_check(string name, string listed = "");
+    if (listed == "" && !count_failed) begin
       count_passed++;
       $display("pass check %s", name);
+    end else if (listed != "" && count_failed) begin
+      count_listed++;
+      $display("listed check %s: %s", name, listed);
+    end else if (listed != "") begin
+      $display("ERROR check %s: passes, but is listed", name);
     end
   endtask
 
@@ -390,6 +398,21 @@ module bin_writer_tb;
     block("three", 5'd13, ROOTS_SECOND);
     block("three", 5'd14, ROOTS_THIRD);
     end_check("three");
+
+    // The first of two commits falls due in a silent port, and a third arrives before the top reaches
+    // the second. The top and every sending port adopt the second at its occasion, but the port holds
+    // only the due first one and the newest, so the third replaces the second.
+    begin_check();
+    block("between", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    top(5'd3, 4);
+    commit(5'd14, ROOTS_THIRD);
+    top(5'd7, 4);
+    block("between", 5'd12, ROOTS_SECOND);
+    block("between", 5'd14, ROOTS_THIRD);
+    end_check("between", "a silent port that holds a due commit loses the next one to a third commit");
   endtask
 
   // resets in mid-traffic now and then
@@ -419,8 +442,8 @@ module bin_writer_tb;
 
     directed = 1'b1;
     count_checks();
-    $display("%0d of %0d directed checks passed", count_passed, COUNT_CHECKS);
-    if (errors == 0 && (checks > 0 || cycles == 0) && count_passed == COUNT_CHECKS) begin
+    $display("%0d of %0d directed checks passed, %0d failed as listed", count_passed, COUNT_CHECKS, count_listed);
+    if (errors == 0 && (checks > 0 || cycles == 0) && count_passed + count_listed == COUNT_CHECKS) begin
       $display("PASS bin_writer_tb");
     end else begin
       $display("FAIL bin_writer_tb");

@@ -18,6 +18,7 @@ esac
 
 status=0
 "$root/tests/unit/compare.sh" bin_writer bin_writer_tb "$out" rtl/bin_writer.sv "" $files || status=1
+sed -n 's/^listed check \([a-z]*\): /listed bin_writer: the check \1 fails as listed, /p' "$out/bin_writer_tb.log"
 
 # fault NAME EDIT CHECKS: the directed checks alone on a copy with one fault, each named check failing
 fault() {
@@ -45,6 +46,6 @@ fault distance_15 "s/assign top_forward = top_event \&\& (!number_known || top_d
 fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held || newest_to_held;/assign held_load = (arrival \&\& !held_kept) || adopt_held;/" "three"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, seven directed checks and five faults"
+  echo "pass bin_writer: comparison, seven directed checks, one listed and five faults"
 fi
 exit $status
