@@ -45,7 +45,7 @@ of main), both fail::
    commit_first: ERROR: edge 51766: APB line 4217: read of 04c gave 00000003, expected 00000000 under mask 0000ffff
    commit_first: ERROR: east occasion 20 (tag 53, first bin at edge 47060, 60 bins), bin 0 is 33d000 27c000, line 5426 expects 413000 2f2000
 
-that is, ``LATE_BLOCKS`` (0x04C) and ``DROP_BLOCKS3`` (0x060) read 3 and
+that is, ``DROP_BLOCKS3`` (0x04C) and ``LATE_BLOCKS`` (0x060) read 3 and
 remote 3 is missing from the east bins. On the mended RTL both pass, and so
 do the other nineteen case files. The bin writer's unit bench gained five
 directed checks of the new count, each seen to fail on faulted copies of

@@ -42,10 +42,11 @@ case files) both fail::
    commit_pause: ERROR: edge 82795: APB line 3246: read of 060 gave 00000003, expected 00000000 under mask 0000ffff
    commit_pause: ERROR: east occasion 14 (tag 34, first bin at edge 77700, 60 bins), bin 0 is 2da000 1d2000, line 4098 expects 3f1000 287000
 
-``LATE_BLOCKS`` (0x04C) and ``DROP_BLOCKS3`` (0x060) read 1 and 3, and the
-east bins equal the model's on the 1.3.2 rule with remote 3 left out. In
-``commit_three`` the 10 bins that remote 3 has left of its 50-bin block form
-a block that the span rule drops, so ``DROP_BLOCKS3`` reads 1 as well. On
+``DROP_BLOCKS3`` (0x04C) and ``LATE_BLOCKS`` (0x060) read 1 in
+``commit_three`` and 3 in ``commit_pause``, and the east bins equal the
+model's on the 1.3.2 rule with remote 3 left out. In ``commit_three`` the
+first 50 bins of remote 3 form a block of the wrong length, which is left
+out, and its last 10 a block that the span rule drops. On
 the mended RTL both pass, and so do the other 21 case files. The model's
 tests that held the 1.3.2 rule were rewritten, and they and the tests of
 the new runs fail on the 1.3.2 model.
