@@ -1,4 +1,5 @@
 import cmath
+import contextlib
 import math
 import os
 import random
@@ -720,8 +721,8 @@ def simulate_without_the_top(stimulus):
 
 
 # the partitions as release 1.3.2 counts: a number from the top moves the
-# count only when it lies 1 to 15 ahead, and a due newest commit leaves the
-# held one in place
+# count only when it lies 1 to 15 ahead, a due newest commit leaves the held
+# one in place, and a due commit waits for the port's next block
 def follow_of_release_1_3_2(self, number):
     if number == self.opened:
         return
@@ -737,13 +738,35 @@ def follow_of_release_1_3_2(self, number):
     self.previous = number
 
 
+# the partitions as they were before a port with no block open adopted a due
+# commit at once: it waits in the held copy for the port's next block
+@contextlib.contextmanager
+def due_commits_held():
+    original = m.CommitWait.take_due
+    m.CommitWait.take_due = lambda self: None
+    try:
+        yield
+    finally:
+        m.CommitWait.take_due = original
+
+
 def simulate_with_release_1_3_2(stimulus):
     original = m.CommitWait.follow
     m.CommitWait.follow = follow_of_release_1_3_2
     try:
-        return m.simulate(stimulus, m.NOMINAL, 1)
+        with due_commits_held():
+            return m.simulate(stimulus, m.NOMINAL, 1)
     finally:
         m.CommitWait.follow = original
+
+
+# the lengths that port 0 frames its blocks with, when the top opens the
+# given numbers whatever the blocks
+def lengths_with_openings(case, openings):
+    simulation = m.Simulation(case.stimulus, m.NOMINAL, 1)
+    simulation.windows = simulation.reset_windows()
+    simulation.run_apb()
+    return [b.length for b in simulation.frame_port(0, openings)]
 
 
 def port_blocks(outcome, port, tags):
@@ -908,6 +931,41 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual(port_blocks(older, 3, (0x2C,))[0], (0x2C, 50, True, True))
         self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1, 2]])
         self.assertEqual(older.counters["late_blocks"], 1)
+
+    def test_due_commit_is_taken_at_once(self):
+        waiting = m.CommitWait()
+        waiting.take(1)
+        waiting.load(commit(6, 50))
+        waiting.load(commit(8, 60))
+        self.assertIsNone(waiting.take_due())
+        waiting.follow(6)
+        self.assertEqual(waiting.take_due().settings.srs_length, 50)
+        self.assertEqual((waiting.held, waiting.newest.first_tag, waiting.newest_due), (None, 8, False))
+        waiting.load(commit(15, 70))
+        self.assertEqual((waiting.held.first_tag, waiting.newest.first_tag), (8, 15))
+        waiting.follow(8)
+        self.assertEqual(waiting.take_due().settings.srs_length, 60)
+        self.assertIsNone(waiting.take_due())
+        self.assertIsNone(waiting.take(12))
+        self.assertEqual(waiting.take(15).settings.srs_length, 70)
+
+    # Port 0 frames a block of number 5 while the top opens 6, so the commit
+    # for 6 falls due inside the block. It is adopted when the block ends,
+    # before the commit for 15 loads, and the commit for 8 is still there to
+    # fall due at number 8.
+    def test_due_commit_inside_a_block_waits_for_its_end(self):
+        case = open_ports()
+        commit_length(case, 600, 4, 1)
+        case.stimulus.west.extend((1000 + 2 * n, 0, 0x21, 0, 0) for n in range(4))
+        commit_length(case, 1200, 5, 6)
+        commit_length(case, 1500, 6, 8)
+        case.stimulus.west.extend((3000 + 200 * n, 0, 0x25, 0, 0) for n in range(4))
+        commit_length(case, 3800, 7, 15)
+        case.stimulus.west.extend((6000 + 2 * n, 0, 0x29, 0, 0) for n in range(6))
+        openings = [(1000, 1), (3300, 6), (5000, 8)]
+        self.assertEqual(lengths_with_openings(case, openings), [4, 4, 6])
+        with due_commits_held():
+            self.assertEqual(lengths_with_openings(case, openings)[:3], [4, 4, 5])
 
     def test_top_keeps_its_own_count(self):
         keeps = {o.tag: o.srs_keep for o in self.silent_outcome.occasions}

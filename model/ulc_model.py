@@ -470,9 +470,8 @@ class CommitWait:
 
     # Every new number of an occasion that the top opened moves the count
     # on, 1 to 31 ahead, as the top counts its own, so a reopened tag counts
-    # as ahead. A commit that it reaches is due and is adopted at the next
-    # block. A newest commit that falls due takes the place of the held one,
-    # which can never apply again.
+    # as ahead. A commit that it reaches is due. A newest commit that falls
+    # due takes the place of the held one, which can never apply again.
     def follow(self, number):
         if number == self.opened:
             return
@@ -488,6 +487,21 @@ class CommitWait:
             elif self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
                 self.held_due = True
         self.previous = number
+
+    # A port with no block open adopts a due commit at once, so that it
+    # keeps the same commits waiting as the top. Inside a block the due
+    # commit waits until the block ends.
+    def take_due(self):
+        adopted = None
+        if self.newest_due:
+            adopted = self.newest
+            self.newest = None
+            self.newest_due = False
+        elif self.held_due:
+            adopted = self.held
+            self.held = None
+            self.held_due = False
+        return adopted
 
 
 @dataclass(eq=False)
@@ -854,6 +868,10 @@ class Simulation:
                 continue
             if kind == "top":
                 waiting.follow(payload)
+                if block is None:
+                    adopted = waiting.take_due()
+                    if adopted is not None:
+                        settings = adopted.settings
                 continue
 
             tag, bin0, bin1 = payload
@@ -908,6 +926,9 @@ class Simulation:
                 slots[block.slot] = cycle + SLOT_HOLD
             blocks.append(block)
             block = None
+            adopted = waiting.take_due()
+            if adopted is not None:
+                settings = adopted.settings
         if block is not None:
             block.reasons = ("unfinished",)
             blocks.append(block)
