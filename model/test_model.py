@@ -803,6 +803,8 @@ class CommitFollowsTheTop(unittest.TestCase):
         cls.pause = cases.build("commit_pause")
         cls.three_outcome = m.simulate(cls.three.stimulus, m.NOMINAL, 1)
         cls.pause_outcome = m.simulate(cls.pause.stimulus, m.NOMINAL, 1)
+        cls.between = cases.build("commit_between")
+        cls.between_outcome = m.simulate(cls.between.stimulus, m.NOMINAL, 1)
 
     def test_silent_remote_adopts_with_the_others(self):
         outcome = self.silent_outcome
@@ -948,6 +950,20 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertIsNone(waiting.take_due())
         self.assertIsNone(waiting.take(12))
         self.assertEqual(waiting.take(15).settings.srs_length, 70)
+
+    def test_remote_silent_between_two_due_commits_keeps_the_later(self):
+        outcome = self.between_outcome
+        self.assertEqual(port_blocks(outcome, 3, range(0x20, 0x40)), [(0x21, 40, True, False), (0x2C, 60, True, False)])
+        self.assertEqual(occasion_ports(outcome, (0x2C,)), [[0, 1, 2, 3]])
+        self.assertEqual([o.length for o in outcome.occasions], [40] * 5 + [50] * 2 + [60] * 5)
+        self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
+        self.assertEqual(outcome.hazards, [])
+        with due_commits_held():
+            held = m.simulate(self.between.stimulus, m.NOMINAL, 1)
+        for older in (held, simulate_with_release_1_3_2(self.between.stimulus)):
+            self.assertEqual(port_blocks(older, 3, (0x2C,))[0], (0x2C, 50, True, True))
+            self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1, 2]])
+            self.assertEqual(older.counters["late_blocks"], 1)
 
     # Port 0 frames a block of number 5 while the top opens 6, so the commit
     # for 6 falls due inside the block. It is adopted when the block ends,
