@@ -228,8 +228,8 @@ Release 1.3.1 (R49, commit d35bf23) against release 1.3.2 (R52, commit
   that rest on them are estimates (integration notes, Hand-off views).
 * `presetn_commit`, `tb_apb`, `tb_zero`, `threshold_equal`, `weights`,
   `commit_skipped`, `tag_reopened`, `commit_silent`, `commit_first`,
-  `commit_three` and `commit_pause` are not sign-off runs, since sign-off
-  takes twelve; `make bench` and CI run them.
+  `commit_three`, `commit_pause` and `commit_between` are not sign-off runs,
+  since sign-off takes twelve; `make bench` and CI run them.
 * The run `summary_order` makes its state only through the RTL's summary
   latencies, which the reference model does not track; `make summary-state`
   counts those reads in CI.
@@ -256,11 +256,11 @@ generated file and may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in two lanes side by side: the testbench, mutants and coverage through `signoff`, the model's tests and case files, the eleven case files outside the sign-off runs and the phase bench; and the unit benches, both levels at full size through detailed routing with their flow checks and the reset view check, early sign-off of both levels, the floorplan check and the equivalence of the last netlist with the RTL (through the synthesized netlist) |
+| `make ci` | the test command, in two lanes side by side: the testbench, mutants and coverage through `signoff`, the model's tests and case files, the twelve case files outside the sign-off runs and the phase bench; and the unit benches, both levels at full size through detailed routing with their flow checks and the reset view check, early sign-off of both levels, the floorplan check and the equivalence of the last netlist with the RTL (through the synthesized netlist) |
 | `make synth` | synthesis of both levels |
 | `make sizes` | cells, area and registers of every unit, from a synthesis that keeps the hierarchy |
 | `make units` | the unit benches, among them the lockstep benches that compare each unit of the area recovery and the whole block with the RTL of release 1.0 (about six minutes) |
-| `make bench` | every case file in the simulator: the twelve sign-off runs, then `commit_first`, `commit_pause`, `commit_silent`, `commit_skipped`, `commit_three`, `presetn_commit`, `tag_reopened`, `tb_apb`, `tb_zero`, `threshold_equal` and `weights` |
+| `make bench` | every case file in the simulator: the twelve sign-off runs, then `commit_between`, `commit_first`, `commit_pause`, `commit_silent`, `commit_skipped`, `commit_three`, `presetn_commit`, `tag_reopened`, `tb_apb`, `tb_zero`, `threshold_equal` and `weights` |
 | `make outline` | both outlines from the partition's row count and its synthesized and spare cell area, failing on a die over its area goal |
 | `make pin-outline PIN_SOURCE=...`, `make pin-files PIN_SOURCE=...`, `make pin-insert PIN_SOURCE=...` | the pin files of both levels moved onto the outlines of `flow/flow.mk`, written from a build's floorplans, or given the pins of new ports (`PIN_INSERT`), and the pin table |
 | `make ulc_remote-finish`, `make huambo_ulc-finish` | the layout of a level up to its finished database, stage by stage |
