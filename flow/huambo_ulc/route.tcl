@@ -48,6 +48,41 @@ foreach item $::env(SCAN_CHAINS) {
 }
 puts "route: [delay_ports [get_ports $scan_outputs] sg13g2_dlygate4sd3_1] scan outputs with a delay cell"
 
+# input ports that lost their buffer
+# The tree stage's timing repair can remove a buffer that an earlier repair
+# put behind an input port, and leave the port driving logic (rst_n did, on
+# the netlists of release 1.3.3). Such loads get a buffer beside the pin
+# again. The test controls are constant in each mode and keep their loads.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set rebuffered {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+      || [$bterm getName] in {test_mode scan_en}} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 6 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 6 * $dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $loads] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name port_buffer -net_name port_net
+  lappend rebuffered [$bterm getName]
+}
+detailed_placement
+puts "route: [llength $rebuffered] input ports given a buffer again ([join $rebuffered {, }])"
+
 set congestion_report $::env(REPORTS_DIR)/route.congestion.rpt
 set_routing_adjustments
 set overflow [global_route_overflow $congestion_report]
