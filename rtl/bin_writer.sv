@@ -274,8 +274,10 @@ module bin_writer (
   // leaves it waiting, because the other ports may have adopted it already. A due commit is adopted
   // at once while no block is open, so that a port that sends nothing keeps the same commits waiting
   // as the top. Inside a block, a newest commit that falls due moves into the held copy in place of
-  // any earlier one, which can no longer apply, and stays held until the block ends.
-  assign idle = !blk_open && !new_first;
+  // any earlier one, which can no longer apply, and stays held until the block ends. A block past
+  // its span is dropped and no longer reads the settings, and it counts as ended here, since a
+  // remote that stops in the middle of a block leaves it open until its next first bin.
+  assign idle = (!blk_open || span_over) && !new_first;
   assign held_distance = held_first_tag - count_from;
   assign held_due_now = held_due || (top_forward && top_distance >= held_distance);
   assign held_reached = block_distance >= held_distance || held_due_now;
