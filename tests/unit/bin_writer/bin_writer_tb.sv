@@ -400,8 +400,8 @@ module bin_writer_tb;
     end_check("three");
 
     // The first of two commits falls due in a silent port, and a third arrives before the top reaches
-    // the second. The top and every sending port adopt the second at its occasion, but the port holds
-    // only the due first one and the newest, so the third replaces the second.
+    // the second. The port adopts the first at once, as the top does at its occasion, so the second
+    // still waits beside the third and is taken at the next block.
     begin_check();
     block("between", 5'd2, ROOTS_OPEN);
     top(5'd2);
@@ -412,7 +412,7 @@ module bin_writer_tb;
     top(5'd7, 4);
     block("between", 5'd12, ROOTS_SECOND);
     block("between", 5'd14, ROOTS_THIRD);
-    end_check("between", "a silent port that holds a due commit loses the next one to a third commit");
+    end_check("between");
   endtask
 
   // resets in mid-traffic now and then

@@ -46,6 +46,6 @@ fault distance_15 "s/assign top_forward = top_event \&\& (!number_known || top_d
 fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held || newest_to_held;/assign held_load = (arrival \&\& !held_kept) || adopt_held;/" "three"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, seven directed checks, one listed and five faults"
+  echo "pass bin_writer: comparison, eight directed checks and five faults"
 fi
 exit $status
