@@ -44,8 +44,10 @@ fault held_replaced "s/assign held_kept = held_waits \&\& (held_due_now || held_
 # the rule of release 1.3.2: a number 16 to 31 ahead taken for a reopened tag behind the count
 fault distance_15 "s/assign top_forward = top_event \&\& (!number_known || top_distance != 5'd0);/assign top_forward = top_event \&\& (!number_known || (top_distance != 5'd0 \&\& !top_distance[4]));/" "reopened jump"
 fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held || newest_to_held;/assign held_load = (arrival \&\& !held_kept) || adopt_held;/" "three"
+# a due commit adopted only at a block, the rule of commit a5f1f2e
+fault adopt_at_block "s/ || (idle \&\& named_due)//; s/ || (idle \&\& held_due_now)//" "between"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, eight directed checks and five faults"
+  echo "pass bin_writer: comparison, eight directed checks and six faults"
 fi
 exit $status
