@@ -235,7 +235,7 @@ module bin_writer_tb;
   // Directed checks of the count with the top, on the new design alone. Each block is a whole
   // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
   // commit that it took.
-  localparam int COUNT_CHECKS = 8;
+  localparam int COUNT_CHECKS = 11;
   localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
   localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
   localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
@@ -277,7 +277,10 @@ module bin_writer_tb;
     end
   endtask
 
-  task automatic block(string name, logic [4:0] number, logic [63:0] roots);
+  // a long block sends a bin every few cycles, up to a span of 690 cycles
+  int bins_sent = 0;
+
+  task automatic block(string name, logic [4:0] number, logic [63:0] roots, int spacing = 1);
     logic toggle;
     repeat (1200) @(posedge clk_half);
     toggle = later[586];
@@ -288,6 +291,12 @@ module bin_writer_tb;
       west_tag = {1'b0, number};
       west_bin0 = 24'($urandom);
       west_bin1 = 24'($urandom);
+      bins_sent = bin + 1;
+      repeat (spacing - 1) begin
+        @(posedge clk_half);
+        @(negedge clk_core);
+        west_valid = 1'b0;
+      end
     end
     @(posedge clk_half);
     @(negedge clk_core);
@@ -298,6 +307,14 @@ module bin_writer_tb;
       count_failed = 1'b1;
     end else if (later[667:604] !== roots) begin
       $display("ERROR check %s: block %0d took roots %h, expected %h", name, number, later[667:604], roots);
+      count_failed = 1'b1;
+    end
+  endtask
+
+  // the loads that a check makes inside a long block must be over before its last bin
+  task automatic inside_block(string name);
+    if (bins_sent >= 139) begin
+      $display("ERROR check %s: the long block ended before the top and the commits were through", name);
       count_failed = 1'b1;
     end
   endtask
@@ -413,6 +430,72 @@ module bin_writer_tb;
     block("between", 5'd12, ROOTS_SECOND);
     block("between", 5'd14, ROOTS_THIRD);
     end_check("between");
+
+    // A commit falls due inside a long block, as the top moves past its number 14 to 16, and a newer
+    // one for 18 arrives in the same block. The held commit stays and is adopted when the block ends,
+    // and the long block keeps the settings of its first bin.
+    begin_check();
+    block("held_in_block", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd14, ROOTS_FIRST);
+    bins_sent = 0;
+    fork
+      block("held_in_block", 5'd11, ROOTS_OPEN, 5);
+      begin
+        wait (bins_sent > 1);
+        top(5'd12, 5);
+        commit(5'd18, ROOTS_SECOND);
+        inside_block("held_in_block");
+      end
+    join
+    block("held_in_block", 5'd17, ROOTS_FIRST);
+    block("held_in_block", 5'd18, ROOTS_SECOND);
+    end_check("held_in_block");
+
+    // Two commits wait, and both fall due inside a long block before a third arrives in it. The
+    // second takes the held copy's place, is adopted when the block ends, and the third waits for
+    // its own number.
+    begin_check();
+    block("three_in_block", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    bins_sent = 0;
+    fork
+      block("three_in_block", 5'd3, ROOTS_OPEN, 5);
+      begin
+        wait (bins_sent > 1);
+        top(5'd3, 6);
+        commit(5'd14, ROOTS_THIRD);
+        inside_block("three_in_block");
+      end
+    join
+    block("three_in_block", 5'd12, ROOTS_SECOND);
+    block("three_in_block", 5'd13, ROOTS_SECOND);
+    block("three_in_block", 5'd14, ROOTS_THIRD);
+    end_check("three_in_block");
+
+    // The first of two commits falls due inside a long block and is adopted when it ends. A third
+    // commit arrives after the block, before the top reaches the second, which must still wait.
+    begin_check();
+    block("block_end", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    bins_sent = 0;
+    fork
+      block("block_end", 5'd3, ROOTS_OPEN, 5);
+      begin
+        wait (bins_sent > 1);
+        top(5'd3, 4);
+        inside_block("block_end");
+      end
+    join
+    commit(5'd14, ROOTS_THIRD);
+    top(5'd7, 4);
+    block("block_end", 5'd12, ROOTS_SECOND);
+    block("block_end", 5'd14, ROOTS_THIRD);
+    end_check("block_end");
   endtask
 
   // resets in mid-traffic now and then

@@ -38,16 +38,18 @@ fault() {
 }
 
 # Tying off the top's number gives the rule of release 1.3.1.
-fault tied_off "s/      opened_q <= cmb_opened;/      opened_q <= 1'b0;/" "silent unknown reopened jump held three"
+fault tied_off "s/      opened_q <= cmb_opened;/      opened_q <= 1'b0;/" "silent unknown reopened jump held three between three_in_block block_end"
 fault due_early "s/assign named_due = top_forward \&\& top_distance >= named_distance;/assign named_due = top_forward \&\& top_distance + 5'd1 >= named_distance;/" "short"
-fault held_replaced "s/assign held_kept = held_waits \&\& (held_due_now || held_distance < named_distance);/assign held_kept = held_waits \&\& held_distance < named_distance;/" "held three"
+fault held_replaced "s/assign held_kept = held_waits \&\& (held_due_now || held_distance < named_distance);/assign held_kept = held_waits \&\& held_distance < named_distance;/" "held_in_block"
 # the rule of release 1.3.2: a number 16 to 31 ahead taken for a reopened tag behind the count
 fault distance_15 "s/assign top_forward = top_event \&\& (!number_known || top_distance != 5'd0);/assign top_forward = top_event \&\& (!number_known || (top_distance != 5'd0 \&\& !top_distance[4]));/" "reopened jump"
-fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held || newest_to_held;/assign held_load = (arrival \&\& !held_kept) || adopt_held;/" "three"
+fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held || newest_to_held;/assign held_load = (arrival \&\& !held_kept) || adopt_held;/" "three_in_block"
 # a due commit adopted only at a block, the rule of commit a5f1f2e
-fault adopt_at_block "s/ || (idle \&\& named_due)//; s/ || (idle \&\& held_due_now)//" "between"
+fault adopt_at_block "s/ || (idle \&\& named_due)//; s/ || (idle \&\& held_due_now)//" "between block_end"
+# a due commit adopted inside an open block
+fault adopt_in_block "s/assign idle = !blk_open \&\& !new_first;/assign idle = !new_first;/" "held_in_block three_in_block block_end"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, eight directed checks and six faults"
+  echo "pass bin_writer: comparison, eleven directed checks and seven faults"
 fi
 exit $status
