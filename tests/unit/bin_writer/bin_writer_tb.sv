@@ -235,7 +235,7 @@ module bin_writer_tb;
   // Directed checks of the count with the top, on the new design alone. Each block is a whole
   // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
   // commit that it took.
-  localparam int COUNT_CHECKS = 11;
+  localparam int COUNT_CHECKS = 13;
   localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
   localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
   localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
@@ -309,6 +309,20 @@ module bin_writer_tb;
       $display("ERROR check %s: block %0d took roots %h, expected %h", name, number, later[667:604], roots);
       count_failed = 1'b1;
     end
+  endtask
+
+  // a block that stops after a few bins, as when its remote goes quiet
+  task automatic stopped_block(logic [4:0] number, int length);
+    repeat (1200) @(posedge clk_half);
+    for (int bin = 0; bin < length; bin++) begin
+      @(posedge clk_half);
+      @(negedge clk_core);
+      west_valid = 1'b1;
+      west_tag = {1'b0, number};
+    end
+    @(posedge clk_half);
+    @(negedge clk_core);
+    west_valid = 1'b0;
   endtask
 
   // the loads that a check makes inside a long block must be over before its last bin
@@ -496,6 +510,46 @@ module bin_writer_tb;
     block("block_end", 5'd12, ROOTS_SECOND);
     block("block_end", 5'd14, ROOTS_THIRD);
     end_check("block_end");
+
+    // The first of two commits falls due inside a long block and a third arrives in the same block,
+    // before the top reaches the second. The top and every port with no block open have adopted the
+    // first and keep the second beside the third, but this port still holds the first, so the third
+    // replaces the second.
+    begin_check();
+    block("between_in_block", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    bins_sent = 0;
+    fork
+      block("between_in_block", 5'd3, ROOTS_OPEN, 5);
+      begin
+        wait (bins_sent > 1);
+        top(5'd3, 4);
+        commit(5'd14, ROOTS_THIRD);
+        inside_block("between_in_block");
+      end
+    join
+    top(5'd7, 4);
+    block("between_in_block", 5'd12, ROOTS_SECOND);
+    block("between_in_block", 5'd14, ROOTS_THIRD);
+    end_check("between_in_block", "a commit due inside a block leaves room for one more, so a third commit loaded in that block replaces the second");
+
+    // As "between", after a block that stopped at 60 of its 139 bins. The port counts that block as
+    // open until the next first bin, so the third commit replaces the second.
+    begin_check();
+    block("stopped", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    stopped_block(5'd3, 60);
+    repeat (1000) @(posedge clk_half);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    top(5'd3, 4);
+    commit(5'd14, ROOTS_THIRD);
+    top(5'd7, 4);
+    block("stopped", 5'd12, ROOTS_SECOND);
+    block("stopped", 5'd14, ROOTS_THIRD);
+    end_check("stopped", "a block that stops short of its length stays open until the next first bin, so a commit that falls due meanwhile waits, and a third commit replaces the second");
   endtask
 
   // resets in mid-traffic now and then

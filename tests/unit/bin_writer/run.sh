@@ -18,7 +18,7 @@ esac
 
 status=0
 "$root/tests/unit/compare.sh" bin_writer bin_writer_tb "$out" rtl/bin_writer.sv "" $files || status=1
-sed -n 's/^listed check \([a-z]*\): /listed bin_writer: the check \1 fails as listed, /p' "$out/bin_writer_tb.log"
+sed -n 's/^listed check \([a-z_]*\): /listed bin_writer: the check \1 fails as listed, /p' "$out/bin_writer_tb.log"
 
 # fault NAME EDIT CHECKS: the directed checks alone on a copy with one fault, each named check failing
 fault() {
@@ -50,6 +50,6 @@ fault adopt_at_block "s/ || (idle \&\& named_due)//; s/ || (idle \&\& held_due_n
 fault adopt_in_block "s/assign idle = !blk_open \&\& !new_first;/assign idle = !new_first;/" "held_in_block three_in_block block_end"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, eleven directed checks and seven faults"
+  echo "pass bin_writer: comparison, eleven directed checks, two listed and seven faults"
 fi
 exit $status
