@@ -94,12 +94,22 @@ module bin_writer_tb;
   int  gap = 0;
   logic [4:0] next_number = '0;
   bit         announced = 1'b0;
+  bit         closing = 1'b0;
 
   always @(posedge clk_half) begin
     if (!directed) begin
       west_bin0 <= {part(), part()};
       west_bin1 <= {part(), part()};
-      if (remaining > 0) begin
+      if (remaining > 0 && closing) begin
+        // the open block runs to its length and no further, since one more bin would reopen its
+        // number behind the next one that the top has shown
+        if (u_earlier.blk_open && u_earlier.blk_count + 8'(u_earlier.continues) + 8'(west_valid) < u_earlier.blk_len) begin
+          west_valid <= 1'b1;
+        end else begin
+          west_valid <= 1'b0;
+          remaining <= 0;
+        end
+      end else if (remaining > 0) begin
         west_valid <= ($urandom_range(15) != 0);
         remaining <= remaining - 1;
         if ($urandom_range(2000) == 0) begin
@@ -114,6 +124,7 @@ module bin_writer_tb;
         west_tag <= {1'($urandom_range(2) == 0), next_number};
         next_number <= next_number + 5'd1;
         announced = 1'b0;
+        closing = 1'b0;
         loud <= ($urandom_range(3) == 0);
         case ($urandom_range(5))
           0: remaining <= $urandom_range(3);
@@ -130,9 +141,10 @@ module bin_writer_tb;
     end
   end
 
-  // The top's number of the occasion that it opened last: that of the port's latest block, or in a
-  // gap that of the next block, as when another remote opens it first. Once the next number is shown,
-  // the gap sends no more bins of the old tag, and the top keeps that number until the block comes.
+  // The top's number of the occasion that it opened last: that of the port's latest block, or that
+  // of the next block, as when another remote opens it first, in a gap or while the port's block is
+  // open. Once the next number is shown, an open block is sent to its length, the gap sends no more
+  // bins of the old tag, and the top keeps that number until the block comes.
   // The new design counts every new number 1 to 31 occasions ahead, so a number out of turn (one
   // before, as when a late block reopens an earlier tag, or any other, as when another remote sends
   // after occasions that no remote sent) would make a waiting commit due where the earlier design
@@ -226,6 +238,12 @@ module bin_writer_tb;
             cmb_open_tag <= next_number;
             announced = 1'b1;
             ahead = 1'b1;
+          end else if (remaining > 0 && !closing && u_earlier.blk_open && next_number == port_number + 5'd1
+              && west_tag[4:0] == port_number) begin
+            cmb_open_tag <= next_number;
+            announced = 1'b1;
+            ahead = 1'b1;
+            closing = 1'b1;
           end
         end
       endcase
@@ -595,6 +613,9 @@ module bin_writer_tb;
   int adopts = 0;
   int top_ahead = 0;
   int top_due = 0;
+  int at_once = 0;
+  int at_block_end = 0;
+  bit last_before = 1'b0;
 
   always @(posedge clk_half) begin
     if (u_earlier.done) begin
@@ -616,11 +637,18 @@ module bin_writer_tb;
     if (!directed && ((u_later.adopt_newest && u_later.named_due) || (u_later.adopt_held && u_later.held_due_now))) begin
       top_due++;
     end
+    if (!directed && u_later.adopt && !u_later.blk_open && !u_later.new_first && !u_later.opening) begin
+      at_once++;
+      if (last_before) begin
+        at_block_end++;
+      end
+    end
+    last_before = u_later.old_last;
   end
 
   final begin
-    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions, %0d top numbers ahead, %0d commits due by them, %0d numbers out of turn",
-      prach_done, srs_done, drops, adopts, top_ahead, top_due, other_numbers);
+    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions, %0d top numbers ahead, %0d commits due by them, %0d adopted at once, %0d of them as a block ended, %0d numbers out of turn",
+      prach_done, srs_done, drops, adopts, top_ahead, top_due, at_once, at_block_end, other_numbers);
   end
 
   // The thresholds are final 2 (antenna 0) and 4 (antenna 1) core cycles later than in the earlier

@@ -48,8 +48,10 @@ fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held 
 fault adopt_at_block "s/ || (idle \&\& named_due)//; s/ || (idle \&\& held_due_now)//" "between block_end"
 # a due commit adopted inside an open block
 fault adopt_in_block "s/assign idle = !blk_open \&\& !new_first;/assign idle = !new_first;/" "held_in_block three_in_block block_end"
+# a due commit adopted on the edge of a block's last bin, which the block's record then shows
+fault adopt_at_last "s/assign idle = !blk_open \&\& !new_first;/assign idle = (!blk_open || old_last) \&\& !new_first;/" "held_in_block three_in_block block_end"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, eleven directed checks, two listed and seven faults"
+  echo "pass bin_writer: comparison, eleven directed checks, two listed and eight faults"
 fi
 exit $status
