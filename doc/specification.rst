@@ -419,8 +419,8 @@ no number since the release of ``rst_n`` counts from 16 before
 A partition adopts a waiting commit at the first bin of its first block whose
 number lies at or past ``cfg_first_tag``. Once the top's number reaches
 ``cfg_first_tag`` the commit is due, and a partition that has not adopted it
-does so at once, or when its open block ends, so that its next block uses
-it, whatever that block's number. A block takes a
+does so at once, or when its open block ends or passes the span limit, so
+that its next block uses it, whatever that block's number. A block takes a
 commit loaded on or before the clk_core edge that samples its first bin. All
 remotes therefore change settings at the same occasion, and a remote that has
 no block in it changes at its next block, however long it has sent nothing.
@@ -446,8 +446,8 @@ past the later occasion adopts the later commit and never uses the earlier.
 Once the later commit is due, the earlier one is dropped. A commit loaded
 while two wait replaces the later of them, and the earlier too unless that
 one names an earlier occasion than the new commit. A commit that falls due
-inside a partition's block waits for the block's end, and a later load does
-not replace it. A replaced commit is never used, and each partition and the
+inside a partition's block waits for the block's end, or until the block
+passes the span limit, and a later load does not replace it. A replaced commit is never used, and each partition and the
 top adopt a commit at most once.
 
 A commit cut by ``presetn`` is either loaded with its own values or lost: the
