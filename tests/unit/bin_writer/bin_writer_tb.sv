@@ -553,8 +553,8 @@ module bin_writer_tb;
     block("between_in_block", 5'd14, ROOTS_THIRD);
     end_check("between_in_block", "a commit due inside a block leaves room for one more, so a third commit loaded in that block replaces the second");
 
-    // As "between", after a block that stopped at 60 of its 139 bins. The port counts that block as
-    // open until the next first bin, so the third commit replaces the second.
+    // As "between", after a block that stopped at 60 of its 139 bins. The block stays open until the
+    // next first bin, and once it passes its span the port adopts due commits as with no block open.
     begin_check();
     block("stopped", 5'd2, ROOTS_OPEN);
     top(5'd2);
@@ -567,7 +567,7 @@ module bin_writer_tb;
     top(5'd7, 4);
     block("stopped", 5'd12, ROOTS_SECOND);
     block("stopped", 5'd14, ROOTS_THIRD);
-    end_check("stopped", "a block that stops short of its length stays open until the next first bin, so a commit that falls due meanwhile waits, and a third commit replaces the second");
+    end_check("stopped");
   endtask
 
   // resets in mid-traffic now and then

@@ -47,11 +47,13 @@ fault newest_lost "s/assign held_load = (arrival \&\& !held_kept) || adopt_held 
 # a due commit adopted only at a block, the rule of commit a5f1f2e
 fault adopt_at_block "s/ || (idle \&\& named_due)//; s/ || (idle \&\& held_due_now)//" "between block_end"
 # a due commit adopted inside an open block
-fault adopt_in_block "s/assign idle = !blk_open \&\& !new_first;/assign idle = !new_first;/" "held_in_block three_in_block block_end"
+fault adopt_in_block "s/assign idle = (!blk_open || span_over) \&\& !new_first;/assign idle = !new_first;/" "held_in_block three_in_block block_end"
 # a due commit adopted on the edge of a block's last bin, which the block's record then shows
-fault adopt_at_last "s/assign idle = !blk_open \&\& !new_first;/assign idle = (!blk_open || old_last) \&\& !new_first;/" "held_in_block three_in_block block_end"
+fault adopt_at_last "s/assign idle = (!blk_open || span_over) \&\& !new_first;/assign idle = (!blk_open || span_over || old_last) \&\& !new_first;/" "held_in_block three_in_block block_end"
+# a block past its span left to hold a due commit
+fault adopt_past_span "s/assign idle = (!blk_open || span_over) \&\& !new_first;/assign idle = !blk_open \&\& !new_first;/" "stopped"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, eleven directed checks, two listed and eight faults"
+  echo "pass bin_writer: comparison, twelve directed checks, one listed and nine faults"
 fi
 exit $status
