@@ -116,12 +116,13 @@ huambo_ulc.SCAN_MAX_LENGTH := 2000
 # um tall and took 10% (run record R42). Left outside, the tracker went
 # wholly north or south of it as the netlist changed, and its weights then
 # crowded that edge of the block. Within it, single gcells inside the block
-# congested at 2% to 10% more reserve at 42%, and at 40% the column takes 12%
-# (run records R55 and R56).
+# congested at 2% to 10% more reserve at 42%. At 40% the block is 2,290 um
+# tall, the lane beside it and the block's west edge congested at 10%, and a
+# lane of 50 um leaves the column 14% (run records R55 and R56).
 huambo_ulc.BLOCK_REGISTERS := u_combiner.* u_occ_tracker.*
 huambo_ulc.BLOCK_PINS := cmb_bin*
 huambo_ulc.BLOCK_EAST_GAP := 60
-huambo_ulc.BLOCK_WEST_GAP := 40
+huambo_ulc.BLOCK_WEST_GAP := 50
 huambo_ulc.BLOCK_DENSITY := 0.40
 # top: spare clusters, six of them among the occasion tracker's registers,
 # which form the weights
