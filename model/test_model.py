@@ -750,6 +750,18 @@ def due_commits_held():
         m.CommitWait.take_due = original
 
 
+# the partitions as they were before a block past its span counted as ended
+# for a due commit
+@contextlib.contextmanager
+def span_ignored():
+    original = m.BLOCK_SPAN
+    m.BLOCK_SPAN = math.inf
+    try:
+        yield
+    finally:
+        m.BLOCK_SPAN = original
+
+
 def simulate_with_release_1_3_2(stimulus):
     original = m.CommitWait.follow
     m.CommitWait.follow = follow_of_release_1_3_2
@@ -982,6 +994,34 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual(lengths_with_openings(case, openings), [4, 4, 6])
         with due_commits_held():
             self.assertEqual(lengths_with_openings(case, openings)[:3], [4, 4, 5])
+
+    # Port 0 stops after two bins of a block of number 5 while the commits
+    # for 6 and 8 wait. The top opens 6 at the cycle due, and the commit for
+    # 15 is written at the cycle third, while the port is still silent. Its
+    # block of number 9 uses the commit for 8 when the silent block has
+    # passed its span before that commit loads, and the commit for 6 when
+    # the commit for 15 replaces the one for 8 first.
+    def silent_block_lengths(self, due, third):
+        case = open_ports()
+        commit_length(case, 600, 4, 1)
+        case.stimulus.west.extend((1000 + 2 * n, 0, 0x21, 0, 0) for n in range(4))
+        commit_length(case, 1200, 5, 6)
+        commit_length(case, 1500, 6, 8)
+        case.stimulus.west.extend((3000 + 2 * n, 0, 0x25, 0, 0) for n in range(2))
+        commit_length(case, third, 7, 15)
+        case.stimulus.west.extend((8000 + 2 * n, 0, 0x29, 0, 0) for n in range(6))
+        lengths = lengths_with_openings(case, [(1000, 1), (due, 6)])
+        self.assertEqual(lengths[:2], [4, 4])
+        return lengths[2]
+
+    def test_due_commit_is_taken_once_a_silent_block_passes_its_span(self):
+        past = 3000 + m.BLOCK_SPAN + 200
+        self.assertEqual(self.silent_block_lengths(past, 6000), 6)
+        self.assertEqual(self.silent_block_lengths(3300, 6000), 6)
+        self.assertEqual(self.silent_block_lengths(3300, 3800), 5)
+        with span_ignored():
+            self.assertEqual(self.silent_block_lengths(past, 6000), 5)
+            self.assertEqual(self.silent_block_lengths(3300, 6000), 5)
 
     def test_top_keeps_its_own_count(self):
         keeps = {o.tag: o.srs_keep for o in self.silent_outcome.occasions}

@@ -490,7 +490,7 @@ class CommitWait:
 
     # A port with no block open adopts a due commit at once, so that it
     # keeps the same commits waiting as the top. Inside a block the due
-    # commit waits until the block ends.
+    # commit waits until the block ends or passes its span.
     def take_due(self):
         adopted = None
         if self.newest_due:
@@ -845,7 +845,19 @@ class Simulation:
             if block.slot is not None:
                 slots[block.slot] = cycle
 
+        # A block past its span is dropped and reads the settings no more,
+        # so it counts as ended for a due commit. A remote that stops in
+        # the middle of a block leaves it open until its next first bin.
+        def past_span(cycle):
+            return block is not None and cycle - block.first > BLOCK_SPAN
+
         for cycle, _, kind, payload in events:
+            # Only these events change the waiting commits, so a block that
+            # passed its span since the last one adopts a due commit here.
+            if kind != "reset" and kind != "open" and past_span(cycle):
+                adopted = waiting.take_due()
+                if adopted is not None:
+                    settings = adopted.settings
             if kind == "reset":
                 if block is not None:
                     block.reasons = ("reset",)
@@ -868,7 +880,7 @@ class Simulation:
                 continue
             if kind == "top":
                 waiting.follow(payload)
-                if block is None:
+                if block is None or past_span(cycle):
                     adopted = waiting.take_due()
                     if adopted is not None:
                         settings = adopted.settings
