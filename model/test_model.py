@@ -817,6 +817,8 @@ class CommitFollowsTheTop(unittest.TestCase):
         cls.pause_outcome = m.simulate(cls.pause.stimulus, m.NOMINAL, 1)
         cls.between = cases.build("commit_between")
         cls.between_outcome = m.simulate(cls.between.stimulus, m.NOMINAL, 1)
+        cls.stopped = cases.build("commit_stopped")
+        cls.stopped_outcome = m.simulate(cls.stopped.stimulus, m.NOMINAL, 1)
 
     def test_silent_remote_adopts_with_the_others(self):
         outcome = self.silent_outcome
@@ -994,6 +996,22 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual(lengths_with_openings(case, openings), [4, 4, 6])
         with due_commits_held():
             self.assertEqual(lengths_with_openings(case, openings)[:3], [4, 4, 5])
+
+    def test_remotes_stopped_inside_a_block_keep_the_later_commit(self):
+        outcome = self.stopped_outcome
+        for port in (2, 3):
+            self.assertEqual(port_blocks(outcome, port, range(0x25, 0x40)), [(0x25, 40, False, False), (0x2C, 60, True, False)])
+            self.assertEqual([b.reasons for b in outcome.blocks if b.port == port and b.tag == 0x25], [("tag",)])
+        self.assertEqual(occasion_ports(outcome, (0x2C,)), [[0, 1, 2, 3]])
+        self.assertEqual([o.length for o in outcome.occasions], [40] * 5 + [50] * 2 + [60] * 5)
+        self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks2"], outcome.counters["drop_blocks3"]), (0, 1, 1))
+        self.assertEqual(outcome.hazards, [])
+        with span_ignored():
+            older = m.simulate(self.stopped.stimulus, m.NOMINAL, 1)
+        for port in (2, 3):
+            self.assertEqual(port_blocks(older, port, (0x2C,))[0], (0x2C, 50, True, True))
+        self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1]])
+        self.assertEqual(older.counters["late_blocks"], 2)
 
     # Port 0 stops after two bins of a block of number 5 while the commits
     # for 6 and 8 wait. The top opens 6 at the cycle due, and the commit for
