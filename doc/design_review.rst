@@ -133,7 +133,8 @@ The fix is in the specification, and the last column names the testbench run
        its next one to the commit that the others use, however long it has
        sent nothing and whatever occasions no remote sent.
      - ``commits``, ``commit_skipped``, ``commit_silent``, ``commit_first``,
-       ``commit_three``, ``commit_pause``, ``commit_between``
+       ``commit_three``, ``commit_pause``, ``commit_between``,
+       ``commit_stopped``
 
 Not checked by the review: fast-corner hold and OCV on the ratio paths, clock
 insertion beyond estimates, reset recovery and removal, routing demand in the
