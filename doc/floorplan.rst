@@ -222,12 +222,12 @@ Since release 1.3 the place stage holds the combiner's logic to a block
 while the placer spreads the cells. Since release 1.3.3 the block holds the
 registers of the combiner and of the occasion tracker, which forms the
 weights, with their fan-in back to other registers and the partitions'
-pins: 20,731 cells of 335,864 um², 367 x 2,180 um at y = 728 to 2,908 um
-in the build of R55. It stands at the mean height of the partitions' bin
-pins (``cmb_bin0`` and ``cmb_bin1``), between those of ``u_remote1`` and
-``u_remote2``, and spans the column from a lane of 40 um beside the channel
-to 60 um short of the east core edge, where the clock sources and ``egress``
-stand. A soft blockage keeps the lane free while the cells are spread. Both
+pins: 20,641 cells of 336,016 um², 357 x 2,354 um at y = 641 to 2,995 um
+at a density of 40% in the build of R56. It stands at the mean height of
+the partitions' bin pins (``cmb_bin0`` and ``cmb_bin1``), between those of
+``u_remote1`` and ``u_remote2``, and spans the column from a lane of 50 um
+beside the channel to 60 um short of the east core edge, where the clock
+sources and ``egress`` stand. A soft blockage keeps the lane free while the cells are spread. Both
 hold only during global placement, so that repair buffers and the legalizer
 are free afterwards.
 
@@ -264,22 +264,30 @@ The whole tracker in the block at 45% (367   +0.08    inside the block, at
 x 2,034 um)                                           +0.10
 The whole tracker in the block at 42% (367   +0.14    at +0.16
 x 2,180 um)
+The same on the netlists of the mended       +0.00    one gcell in the
+commit rule, with a buffer behind each                block, at +0.02
+input port again
+The same at 40% (367 x 2,277 um)             +0.12    at +0.14
+The same on the final netlists (367 x        +0.08    lane and block's west
+2,290 um)                                             edge, at +0.10
+The same beside a lane of 50 um (357 x       +0.14    channel and lane, at
+2,354 um), the layout of record R56                   +0.16
 ============================================ ======== =======================
 
 The lane gives the nets between partitions (configuration roots, scan links
-and test controls, 75 to 262 a band in R55) upright tracks beside the channel, and
+and test controls, 81 to 286 a band in R56) upright tracks beside the channel, and
 the lower density lets the block's own upright wires stay inside it. With
 the combiner alone, the occasion tracker stood wholly north or south of the
 block or on both sides, as the netlist changed from one release to the
 next, and its weights crowded the edge that they crossed: on the netlists
 of release 1.3.3 the band at the block's south edge carried 1,292 nets. In
-the block at 42% the tracker's wires stay inside it, and the block is 2,180
-um tall, six times its width. In R55 the bands across the block carry up to
-1,053 nets (y = 1,661 to 1,691 um), and those north of it under 500. The
-margin as the script defines it, the last clean step before the first
-congested one, is +0.14, above the +0.10 aimed at. At +0.16, 19 gcells
-congest, most of them in the block's southern part and the lane beside it
-(y = 1,195 to 1,361 um). The router's result is not monotonic in the
+the block at 40% the tracker's wires stay inside it, and the block is 2,354
+um tall, six and a half times its width. In R56 the bands across the block
+carry up to 1,056 nets (y = 1,631 to 1,661 um), and those north of it under
+500. The margin as the script defines it, the last clean step before the
+first congested one, is +0.14, above the +0.10 aimed at. At +0.16, nine
+gcells congest in a row across the channel and the lane at y = 1,354 to
+1,368 um. The router's result is not monotonic in the
 reserve and moves with the placement of the block's cells from one
 synthesis to the next. The top starts detailed routing with no congested
 gcell.
