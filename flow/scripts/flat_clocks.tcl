@@ -219,40 +219,79 @@ proc launch_pin {instance clock} {
   return ""
 }
 
-set path_limit 100000
 set crossings {
   clk_half clk_core 1 clk_core clk_half 1 clk_quarter clk_core 1 clk_core clk_quarter 1
   clk_half clk_quarter 0 clk_quarter clk_half 0
 }
 puts $out ""
-puts $out "Skew on ratio paths, capture arrival minus launch arrival, over the register pairs that timed paths join"
+puts $out "Skew on ratio paths, capture arrival minus launch arrival, over the register pairs that the enabled timing arcs join"
 puts $out [format "%-12s %-12s %6s %8s %8s %7s  %s" launch capture pairs least greatest limit result]
 set group_lines {}
 set divider_pairs {}
 set gate_pairs {}
-foreach {launch capture required} $crossings {
-  set paths [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] \
-    -group_path_count 10000000 -endpoint_path_count $path_limit -unique_paths_to_endpoint]
-  set per_endpoint {}
-  set pairs {}
-  foreach path $paths {
-    set start [get_property $path startpoint]
-    set capture_pin [get_property $path endpoint_clock_pin]
-    if {[get_property $start is_port] || $capture_pin eq ""} {
-      continue
-    }
-    set end_name [get_full_name [get_property $path endpoint]]
-    dict incr per_endpoint $end_name
-    set start_instance [get_property $start instance]
-    set pair [list [get_full_name $start_instance] [get_full_name [get_property $capture_pin instance]]]
-    if {![dict exists $pairs $pair]} {
-      dict set pairs $pair [list $start_instance $capture_pin]
+# Register pairs are found from the sinks back, through the arcs that the
+# constraints leave enabled: each register, memory port and clock gate of a
+# capture clock takes the registers in the fan-in of its inputs. Listing the
+# paths themselves, as release 1.3.2 did, ran out of memory (over 40 GB) on
+# the multipliers' cones of release 1.3.3.
+set capture_sinks {}
+foreach pin [all_registers -clock_pins] {
+  set instance [get_property $pin instance]
+  if {[get_full_name $instance] in $memories} {
+    continue
+  }
+  set inputs {}
+  foreach input [get_pins -of_objects $instance -filter "direction == input"] {
+    if {[get_full_name $input] ne [get_full_name $pin]} {
+      lappend inputs $input
     }
   }
-  dict for {end_name count} $per_endpoint {
-    if {$count >= $path_limit} {
-      fail "paths from $launch to $end_name cut at $path_limit"
+  foreach clock [clock_names $pin] {
+    dict lappend capture_sinks $clock [list $pin $inputs]
+  }
+}
+foreach instance $memories {
+  foreach side {A B} {
+    set pin [get_pins $instance/${side}_CLK]
+    set inputs {}
+    foreach input [get_pins -of_objects [get_cells $instance] -filter "direction == input"] {
+      set name [lindex [split [get_full_name $input] /] end]
+      if {[string match ${side}_* $name] && $name ne "${side}_CLK"} {
+        lappend inputs $input
+      }
     }
+    foreach clock [clock_names $pin] {
+      dict lappend capture_sinks $clock [list $pin $inputs]
+    }
+  }
+}
+set crossing_pairs {}
+dict for {capture entries} $capture_sinks {
+  foreach entry $entries {
+    lassign $entry capture_pin inputs
+    if {[llength $inputs] == 0} {
+      continue
+    }
+    foreach start [get_fanin -to $inputs -flat -startpoints_only -trace_arcs enabled] {
+      if {[get_property $start is_port]} {
+        continue
+      }
+      foreach launch [clock_names $start] {
+        if {$launch eq $capture} {
+          continue
+        }
+        set start_instance [get_property $start instance]
+        set pair [list [get_full_name $start_instance] [get_full_name [get_property $capture_pin instance]]]
+        dict set crossing_pairs [list $launch $capture] $pair [list $start_instance $capture_pin]
+      }
+    }
+  }
+}
+
+foreach {launch capture required} $crossings {
+  set pairs {}
+  if {[dict exists $crossing_pairs [list $launch $capture]]} {
+    set pairs [dict get $crossing_pairs [list $launch $capture]]
   }
   set skews {}
   set groups {}
