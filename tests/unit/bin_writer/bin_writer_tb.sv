@@ -253,7 +253,7 @@ module bin_writer_tb;
   // Directed checks of the count with the top, on the new design alone. Each block is a whole
   // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
   // commit that it took.
-  localparam int COUNT_CHECKS = 13;
+  localparam int COUNT_CHECKS = 14;
   localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
   localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
   localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
@@ -379,6 +379,15 @@ module bin_writer_tb;
     top(5'd5, 40);
     block("silent", 5'd13, ROOTS_FIRST);
     end_check("silent");
+
+    // The port's own block is later than the top's number, so the count follows the block, and a
+    // commit named between the two lies 31 occasions on and waits.
+    begin_check();
+    top(5'd4);
+    block("own_later", 5'd6, ROOTS_OPEN);
+    commit(5'd5, ROOTS_FIRST);
+    block("own_later", 5'd7, ROOTS_OPEN);
+    end_check("own_later");
 
     // a port with no block since it opened takes the top's numbers
     begin_check();

@@ -50,10 +50,12 @@ fault adopt_at_block "s/ || (idle \&\& named_due)//; s/ || (idle \&\& held_due_n
 fault adopt_in_block "s/assign idle = (!blk_open || span_over) \&\& !new_first;/assign idle = !new_first;/" "held_in_block three_in_block block_end"
 # a due commit adopted on the edge of a block's last bin, which the block's record then shows
 fault adopt_at_last "s/assign idle = (!blk_open || span_over) \&\& !new_first;/assign idle = (!blk_open || span_over || old_last) \&\& !new_first;/" "held_in_block three_in_block block_end"
+# the top's number taken over the port's own later block
+fault count_follows_top "s/    end else if (top_forward) begin/    end else if (1'b1) begin/" "own_later"
 # a block past its span left to hold a due commit
 fault adopt_past_span "s/assign idle = (!blk_open || span_over) \&\& !new_first;/assign idle = !blk_open \&\& !new_first;/" "stopped"
 
 if [ $status -eq 0 ]; then
-  echo "pass bin_writer: comparison, twelve directed checks, one listed and nine faults"
+  echo "pass bin_writer: comparison, thirteen directed checks, one listed and ten faults"
 fi
 exit $status
