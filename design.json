@@ -76,7 +76,7 @@
       "+test=commits",
       "+test=summary_order",
       "+test=framing",
-      "+test=reports",
+      "+test=commit_jump",
       "+test=spacing",
       "+test=threshold_zero",
       "+test=reset_open"

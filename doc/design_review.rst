@@ -134,7 +134,7 @@ The fix is in the specification, and the last column names the testbench run
        sent nothing and whatever occasions no remote sent.
      - ``commits``, ``commit_skipped``, ``commit_silent``, ``commit_first``,
        ``commit_three``, ``commit_pause``, ``commit_between``,
-       ``commit_stopped``
+       ``commit_stopped``, ``commit_jump``
 
 Not checked by the review: fast-corner hold and OCV on the ratio paths, clock
 insertion beyond estimates, reset recovery and removal, routing demand in the

@@ -716,7 +716,6 @@ summary_order   yes       a remote holding its PRACH and SRS summaries at once,
                           and formations that read the older of the two
 framing         yes       tag changes, early ends, SRS lengths, refused APB
                           writes
-reports         yes       report backpressure and dropped reports
 spacing         yes       different tags on different ports, closer than the
                           spacing rule
 threshold_zero  yes       antennas of zero energy, an idle antenna and faint
@@ -724,6 +723,9 @@ threshold_zero  yes       antennas of zero energy, an idle antenna and faint
                           the threshold less one, at it and above it
 reset_open      yes       blocks right after an ``rst_n`` release, divided clock
                           phase
+commit_jump     yes       two waiting commits that the top's number makes due
+                          at once in a remote that sends nothing
+reports         no        report backpressure and dropped reports
 presetn_commit  no        ``presetn`` at each step of a commit
 weights         no        channel phases that cancel with real weights, three
                           weight sets
