@@ -1945,10 +1945,11 @@ def run_commit_jump(case):
     case.occasion(1, reference, "srs", offsets=skew)
 
     # Two commits wait for occasions 5 and 6 while no remote sends occasions
-    # 2 to 6. The top's number 7 makes both due at once in remote 3, which
-    # has no block open, so it adopts the later one at once. Taking the
-    # earlier one instead leaves the later one counted from 7, a whole wrap
-    # ahead, and remote 3 joins occasion 8 with 50 bins.
+    # 2 to 6. Remote 0 alone sends occasion 7, and the top's number 7 makes
+    # both commits due at once in remotes 1 to 3, which have no block open,
+    # so they adopt the later one at once. Taking the earlier one instead
+    # leaves the later one counted from 7, a whole wrap ahead, and such a
+    # remote joins occasion 8 with 50 bins.
     longer = replace(first, srs_length=60)
     case.write(reference + 200, SRS_LENGTH, 50)
     case.write(reference + 200, COMMIT, 5)
@@ -1958,7 +1959,7 @@ def run_commit_jump(case):
     case.read(reference + 1600, STATUS, mask=0x1)
     case.pending = (6, longer)
     last = reference + spacing * 6
-    case.occasion(7, last, "srs", ports=(0, 1, 2), offsets=skew)
+    case.occasion(7, last, "srs", ports=(0,), offsets=skew)
     for number in (8, 9):
         last = reference + spacing * (number - 1)
         case.occasion(number, last, "srs", offsets=skew)
