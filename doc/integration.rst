@@ -10,6 +10,49 @@ from one clk_core and one ``div_sync``. The ports and registers are defined in
 the Huambo-ULC interface manual and the function in the Huambo-ULC
 specification.
 
+Release 1.3.3
+-------------
+
+Release 1.3.3 mends the commit rule of release 1.3.2 for a remote that has
+sent nothing. Every new number of the top moves a partition's count on, as
+the top counts its own, so a remote that comes back after occasions in
+which no remote sent counts them as the others do. A partition adopts a due
+commit at once while it has no block open or its open block has passed the
+span limit, and a due commit drops any
+earlier one that waits, so the partition keeps the same commits waiting as
+the top and a later commit cannot bring an older one back (specification,
+section Configuration). The partition's ports, pins and
+constraints are those of release 1.3.2. Both levels are laid out again from
+synthesis on the outlines of release 1.3, with the channel east of the
+partition's peak memory kept free while the cells are spread and the
+occasion tracker placed with the combiner in the top's column (floorplan
+manual, sections Memories and Routing in the column), so every view but
+the constraints changes:
+
+================================ ==============================================
+View                             Why it changed
+================================ ==============================================
+``huambo_ulc.gds``               both levels laid out again
+``huambo_ulc.v``,                new final netlists of the mended RTL
+``ulc_remote.v``
+all six SPEF files               new routing
+``huambo_ulc_typ.lib``,          new timing of both levels
+``huambo_ulc_slow.lib``,
+``huambo_ulc_fast.lib``
+``huambo_ulc.clocks.rpt``,       reports of the new views
+``huambo_ulc.liberty_check.txt``
+``huambo_ulc_spares.csv``,       spare cells placed again
+``ulc_remote_spares.csv``
+``ulc_remote.lef``,              new antenna areas of the pins; pins, outline
+``huambo_ulc.lef``               and obstructions are those of release 1.3.2
+================================ ==============================================
+
+Software that writes a commit before the first occasion after an ``rst_n``
+must still follow the limit under Configuration in the specification. A
+reopened tag whose number lies behind the last one opened counts as ahead
+at every level, so a commit that waits then is adopted by every remote at
+its next block, before the occasion that it names.
+
 Release 1.3.2
 -------------
 
@@ -240,13 +283,13 @@ maximum or minimum extraction totals to its nominal totals on the same layout,
 so they are estimates of the corner RC. The scale is written into the header
 units (``*C_UNIT`` and ``*R_UNIT``) and every value is left as extracted. A
 reader must therefore honour the units. The partition's file is read once for each of
-the four instances. The table gives the scales of R52.
+the four instances. The table gives the scales of R56.
 
 ===================== ================= ================= ================= =================
 Level                 Slow, C           Slow, R           Fast, C           Fast, R
 ===================== ================= ================= ================= =================
-top                   1.1140            1.1166            0.8848            0.8834
-partition             1.1154            1.0981            0.8853            0.9019
+top                   1.1139            1.1178            0.8851            0.8822
+partition             1.1148            1.0990            0.8864            0.9010
 ===================== ================= ================= ================= =================
 
 Each timing view is written in a session of its own, flat from both routed
@@ -264,8 +307,8 @@ set and the fast view from the file scaled to its minimum set. These are the
 files that the hand-off copies (``ulc_remote_slow.spef`` and
 ``ulc_remote_fast.spef``), so the partition's slow and fast views are
 estimates in the same way as the hand-off's, and the timing figures of the
-top's layout rest on them. In R52 the partition's own slow view gives a
-minimum period of clk_core of 7.542 ns. These views are not handed off.
+top's layout rest on them. In R56 the partition's own slow view gives a
+minimum period of clk_core of 7.638 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
 and their area is not the outline. In R52 the block drew 244.7 mW at the
