@@ -302,17 +302,17 @@ gives (section Power).
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      0.70 mV (0.065%) VDD,
-          pitch, which are the supply pins, joined to  0.72 mV (0.066%) VSS,
+partition TopMetal1 straps of 2.2 um at a 25.2 um      0.50 mV (0.047%) VDD,
+          pitch, which are the supply pins, joined to  0.83 mV (0.076%) VSS,
           the rails by via stacks of five cuts on      workload activity,
-          each of Via1 to Via4 and two on TopVia1.     slow corner (R52)
+          each of Via1 to Via4 and two on TopVia1.     slow corner (R57)
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     2.04 mV (0.189%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   3.24 mV (0.300%) VSS,
+top       TopMetal1 straps of 2.2 um and TopMetal2     3.71 mV (0.344%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   4.10 mV (0.380%) VSS,
           TopMetal2 carries the supply over the whole  workload activity,
-          die and joins the partitions' TopMetal1      slow corner (R52)
+          die and joins the partitions' TopMetal1      slow corner (R57)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
@@ -321,8 +321,8 @@ top       TopMetal1 straps of 2.2 um and TopMetal2     2.04 mV (0.189%) VDD,
 
 Both levels keep the layers, widths and pitches of release 1.2, and the
 straps are placed again from the core's origin on the new outlines. The
-partition's figure is that of ``make ir`` on a build of commit c53e5ee whose
-finished DEF files are byte for byte those of the clean build R52, and the
+partition's figure is that of ``make ir`` on a build of commit 00bdbcd whose
+finished DEF files are byte for byte those of the clean build R57, and the
 R33 figures of release 1.2 below are kept where this manual compares with
 them. ``make activity`` runs the testbench's ``workload`` run with the routed netlist of the partition as
 ``u_remote0`` (the other three partitions keep their RTL) and writes the
@@ -330,24 +330,23 @@ switching activity of that instance as SAIF. The place-and-route tool's
 ``analyze_power_grid`` (``tools/README.rst`` names the tool) then reads it
 into the finished database with its extracted parasitics, at the slow corner
 (1.08 V), with the kit's sheet and via resistances and the sources on the
-TopMetal1 straps. The activity covers all 156,320 pins of the partition, and
-puts 44.1 mW on it. The worst point on VSS is a ``clk_core`` tree buffer by
-the east edge at (2,482, 329 um), east of the last strap, which the rails
-reach from one side only, and that on VDD a leaf buffer of the clock tree
-behind the bin writer's ``u_copy_gate`` beside it, at (2,460, 332 um). In
+TopMetal1 straps. The activity covers all 155,590 pins of the partition, and
+puts 44.2 mW on it. The worst point on VSS is an input buffer by the east
+edge at (2,484, 405 um), east of the last strap, which the rails reach from
+one side only, and that on VDD a clock tree buffer at (1,727, 370 um). In
 R33 the worst points lay at the clock port's buffers, 0.76 mV on VDD and
 0.49 mV on VSS. The check fails when less than 95% of the pins are annotated or either rail
 exceeds 1.5%.
 
 The top's figure is that of ``make ir-top`` on the same build.
 ``make activity-top`` runs the same workload with the routed top netlist and
-the four partitions as RTL, and the analysis reads its activity (all 117,952
+the four partitions as RTL, and the analysis reads its activity (all 118,033
 pins) into the finished top, with the kit's resistances and the sources on
 the TopMetal2 straps. The partition's timing views carry no power, so each
-partition instance draws the 44.1 mW of ``make ir``, spread over its supply
-pins, and the block draws 183.0 mW in all. Both worst points lie at
-``clk_core`` trunk buffers by the east edge, beside the ``clk_core`` pin
-(at 3,007 and 1,806 um on VDD, 3,011 and 1,810 um on VSS). On the top of
+partition instance draws the 44.2 mW of ``make ir``, spread over its supply
+pins, and the block draws 184.0 mW in all. Both worst points lie at
+``clk_core`` trunk and root buffers by the east edge, beside the ``clk_core``
+pin (at 2,999 and 1,822 um on VDD, 3,011 and 1,818 um on VSS). On the top of
 release 1.3 (R45) they lay at the first buffer of the ``clk_core`` tree at
 the column's west edge, 1.65 mV on VDD and 2.45 mV on VSS, and in R33 they
 were 1.90 and 2.66 mV at the ``clk_core`` root buffers and at that first
@@ -477,7 +476,7 @@ the rest of its logic. The top has 24, six of them among the occasion
 tracker's registers, which form the weights, and 18 spread over its column.
 
 The table gives what ``make spare-list`` found on the routed databases of the
-clean build R52. Distances run from the centre of a cell to the middle of
+clean build R57. Distances run from the centre of a cell to the middle of
 its nearest cluster, over every eighth standard cell, and the top's are
 taken over its column, since its port buffers stand west of the partitions.
 
@@ -488,8 +487,8 @@ Clusters (among named registers, spread)            32 (6, 26)   24 (6, 18)
 Spare cells (gates, flip-flops, ties)               672 (480,    504 (360,
                                                     32, 160)     24, 120)
 Spare cell area                                     7,316 um²    5,487 um²
-Gates within 100 um of the named registers          120          198
-Farthest cell from its nearest cluster              268.5 um     405.0 um
+Gates within 100 um of the named registers          120          165
+Farthest cell from its nearest cluster              248.9 um     270.3 um
 =================================================== ============ ============
 
 The spare cells count into the partition's area at 62% (specification,

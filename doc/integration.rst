@@ -452,11 +452,11 @@ the partition's new timing views and placed afresh. Both figures stay below
 a fifth of the top's 1.5% share.
 
 The flow's figure of record for the partition is that of ``make ir`` on a
-build of commit c53e5ee whose finished DEF files are byte for byte those of
-R52. With the same workload's activity, simulated on the routed netlist of
-``u_remote0`` (44.1 mW), and the kit's sheet and via resistances, the
-place-and-route tool's ``analyze_power_grid`` gives 0.70 mV (0.065%) on VDD
-and 0.72 mV (0.066%) on VSS at the slow corner (1.08 V), with the sources on
+build of commit 00bdbcd whose finished DEF files are byte for byte those of
+R57. With the same workload's activity, simulated on the routed netlist of
+``u_remote0`` (44.2 mW), and the kit's sheet and via resistances, the
+place-and-route tool's ``analyze_power_grid`` gives 0.50 mV (0.047%) on VDD
+and 0.83 mV (0.076%) on VSS at the slow corner (1.08 V), with the sources on
 the partition's TopMetal1 pins. The layout flow's finish stage read 2.82%
 and 3.03% on the partitions of R29 and R33, but with the timer's default
 activity and the estimates' layer resistances, which the floorplan manual
@@ -465,14 +465,16 @@ compares input by input (section Power grid).
 ``make ir-top`` gives the flow's figure for the top. ``make activity-top``
 runs the same workload with the routed top netlist as the testbench's
 ``dut`` and the four partitions as RTL, in about eight minutes, and
-annotates all 117,952 pins of the top on the same build. The analysis
+annotates all 118,033 pins of the top on the same build. The analysis
 then reads that activity into the finished top at the slow corner, with the
 kit's resistances and the sources on the TopMetal2 straps. Each partition
-draws the 44.1 mW of the partition's own analysis (``make ir``), which the
+draws the 44.2 mW of the partition's own analysis (``make ir``), which the
 solver spreads over the partition's supply pins, as sign-off does with the
-partition's 58.5 mW. This gives 2.04 mV (0.189%) on VDD and 3.24 mV
-(0.300%) on VSS at ``clk_core`` trunk buffers beside the ``clk_core`` pin
-(x = 3,007 and 3,011 um, y = 1,806 and 1,810 um), with 183.0 mW in all. On
+partition's 58.7 mW. This gives 3.71 mV (0.344%) on VDD and 4.10 mV
+(0.380%) on VSS at ``clk_core`` trunk and root buffers beside the
+``clk_core`` pin (x = 2,999 and 3,011 um, y = 1,822 and 1,818 um), with
+184.0 mW in all (R57's layout). In R52 it gave 2.04 mV (0.189%) and 3.24 mV
+(0.300%) at the same buffers. On
 R45 it gave 1.65 mV (0.153%) and 2.45 mV (0.227%) at the first buffer of the
 ``clk_core`` tree at the column's west edge, and on R33 1.90 mV (0.176%) and
 2.66 mV (0.246%) at the ``clk_core`` root buffers by the east edge and at
