@@ -7,7 +7,7 @@ on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
 every object by query. Every figure below names the run that gave it, and
-most come from the clean build R52 of release 1.3.2 (commit 5e6e228). Timing
+most come from the clean builds R52 of release 1.3.2 (commit 5e6e228) and R57 of release 1.3.3 (commit 25fddf0). Timing
 is at the slow corner with 5% on-chip variation unless stated.
 
 Partition

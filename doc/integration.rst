@@ -237,13 +237,13 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures of release 1.3.2 in these notes are
-those of run R52 (commit 5e6e228, built with ``make signoff`` from a fresh
-clone), and older figures name their run (R45 is the clean build of release
-1.3 and R33 that of release 1.2). In R52 sign-off gave SIGNOFF PASS for the
-partition, with 29 checks passed, and for the top, with 30 checks passed,
-and every check of the project's own passed, flat timing through both levels
-and the check of the reset view among them. The hand-off also holds the
+checksum of every view. The figures of release 1.3.3 in these notes are
+those of run R57 (commit 25fddf0, built with ``make signoff`` from a fresh
+clone), and older figures name their run (R52 is the clean build of release
+1.3.2, R45 that of release 1.3 and R33 that of release 1.2). In R57 sign-off
+gave SIGNOFF PASS for the partition, with 29 checks passed, and for the top,
+with 30 checks passed, and every check of the project's own passed, flat
+timing through both levels and the check of the reset view among them. The hand-off also holds the
 spare cell lists of both levels (``huambo_ulc_spares.csv`` and
 ``ulc_remote_spares.csv``).
 
@@ -311,9 +311,9 @@ top's layout rest on them. In R56 the partition's own slow view gives a
 minimum period of clk_core of 7.638 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. In R52 the block drew 244.7 mW at the
+and their area is not the outline. In R57 the block drew 245.5 mW at the
 typical corner with the testbench's workload activity, of which each
-partition drew 58.5 mW (sign-off's power check).
+partition drew 58.7 mW (sign-off's power check).
 
 The constraints find the register that each port budget counts from with the
 SDC procedures of the sign-off command, and can be read only where that command
@@ -401,20 +401,22 @@ The specification's limit of 3% static drop per rail is shared as 1.5% in a
 partition and 1.5% in the top, since the drops of the two levels add. Sign-off
 used the testbench's workload activity at the typical corner. The block's
 figure adds the drops of the two levels rail by rail. The measured figures
-are sign-off's in R52.
+are sign-off's in R57.
 
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
-partition, fed at its TopMetal1 pins 1.5%     0.064% (VSS), 0.059% (VDD)
-top, with the partitions' current    1.5%     0.214% (VSS), 0.166% (VDD)
-block                                3%       0.277% (VSS), 0.225% (VDD)
+partition, fed at its TopMetal1 pins 1.5%     0.051% (VSS), 0.043% (VDD)
+top, with the partitions' current    1.5%     0.255% (VSS), 0.227% (VDD)
+block                                3%       0.306% (VSS), 0.270% (VDD)
 ==================================== ======== ===========================
 
-The top's worst points in R52 lie beside the ``clk_core`` pin by the east
-edge, 2.56 mV on VSS at the strong buffer that ends the delay chain of the
-``clk_core`` root (x = 3,010.8 um, y = 1,811.0 um) and 1.99 mV on VDD at a
-small ``clk_core`` buffer that it drives (x = 3,014.9 um, y = 1,806.4 um).
+The top's worst points in R57 lie beside the ``clk_core`` pin by the east
+edge, 3.06 mV on VSS at the buffer that ends the delay chain of the
+``clk_core`` root (x = 3,010.8 um, y = 1,817.8 um) and 2.72 mV on VDD at a
+``clk_core`` trunk buffer beside it (x = 2,998.8 um, y = 1,822.5 um). In R52
+they lay at the same root buffer and a small buffer that it drives (2.56 and
+1.99 mV).
 In the first clean build of release 1.3 (R43) they lay at the ``clk_core``
 trunk buffers by the east edge (2.91 and 2.37 mV), in its build of record R45 at the first buffer of the
 ``clk_core`` tree at the column's west edge (2.12 and 1.59 mV), and R33
@@ -490,8 +492,8 @@ against 0.532 and 0.516 mV. The flow's figures are estimates, and
 sign-off's remain the figures of record.
 
 The block's budget uses the whole 3% and leaves no share to the chip.
-Against the drop measured in R52, the chip's own network up to the block's
-TopMetal2 pins may take what is left, 2.72% on VSS and 2.78% on VDD,
+Against the drop measured in R57, the chip's own network up to the block's
+TopMetal2 pins may take what is left, 2.69% on VSS and 2.73% on VDD,
 provided that it feeds every strap as sign-off assumed.
 
 Clocks
@@ -537,33 +539,32 @@ clock gates in each partition's bin writer and occasion summary, whose clock
 pins stand above their registers in the tree (up to 1.024 ns and 0.827 ns
 early at the slow corner). These enable paths are timed as usual.
 
-Both slow views meet the 7.692 ns period in R52. The top's slow view, timed
+Both slow views meet the 7.692 ns period in R57. The top's slow view, timed
 with the hand-off's slow parasitics (the typical extraction with its
 capacitance and resistance scaled by the kit's maximum set), gives a minimum
-period of clk_core of 7.644 ns, and the partition's own slow view, which
-the top's layout read, 7.542 ns (7.614 and 7.557 ns in R33). Flat timing
-through both levels (``make flat-timing``) gives these slacks in R52:
+period of clk_core of 7.638 ns, and the partition's own slow view, which
+the top's layout read, 7.638 ns (7.614 and 7.557 ns in R33). Flat timing
+through both levels (``make flat-timing``) gives these slacks in R57:
 
 ================================ ============== =============
 Parasitics of both levels        Setup, slow    Hold, fast
 ================================ ============== =============
-hand-off's (C and R scaled)      +0.048         +0.070
-sign-off's own (C alone scaled)  +0.127         +0.028
+hand-off's (C and R scaled)      +0.054         +0.072
+sign-off's own (C alone scaled)  +0.061         +0.049
 ================================ ============== =============
 
 Sign-off scales the capacitance alone (0.88 and 1.12). The worst flat setup
-path under sign-off's parasitics is the read of the bin memory ``u_bins0``
-of ``u_remote1`` into ``u_bins0.read_data_q[4]``, and under the hand-off's
-it lies in the combiner (``u_combiner.bin_sum[3][1]`` into
-``u_combiner.total_imag[29]``). The worst flat hold path under sign-off's
-parasitics is the clk_half to clk_core path of ``u_remote1`` from
-``u_bin_writer.done_thr1[19]`` into ``u_corr_sched.g_one_pipe.thr_q[19]``,
-and under the hand-off's the write data of ``u_bins1`` in ``u_remote3``.
-Both sets of parasitics are estimates from one typical extraction, and the
-two figures bracket what a chip's own extraction may find. Sign-off's timing
-of each level found 0.153 ns of setup slack in the partition and 0.427 ns in
-the top at the slow corner, and 0.082 ns and 0.094 ns of hold at the fast
-corner.
+path under both sets of parasitics runs in ``u_pipe0`` of a partition, from
+``next_position[4]`` into ``head_sample[14]`` (``u_remote1`` under
+sign-off's, ``u_remote3`` under the hand-off's). The worst flat hold path
+under sign-off's parasitics is the clk_core to clk_half path of
+``u_remote3`` from ``u_bin_writer.cfg_seq_q`` into
+``u_bin_writer.seq_seen``, and under the hand-off's the write address of
+``u_bins0`` in ``u_remote3``. Both sets of parasitics are estimates from one
+typical extraction, and the two figures bracket what a chip's own extraction
+may find. Sign-off's timing of each level found 0.220 ns of setup slack in
+the partition and 0.407 ns in the top at the slow corner, and 0.085 ns and
+0.108 ns of hold at the fast corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -719,15 +720,15 @@ inverted. The constraints of the shift mode give the tester 10.0 ns at every
 port. The divider flip-flops and the synchronizers are on no chain, and the
 memories' BIST ports are tied off. The functional views have no arcs of the
 shift mode. The chip times the shift with the block's shift constraints on its
-netlists and parasitics. The table gives the chains of R52.
+netlists and parasitics. The table gives the chains of R57.
 
 ======= ============ =================== ====================== ====================
 Chains  Clock        Flip-flops a chain  In each partition      In the top
 ======= ============ =================== ====================== ====================
 0 to 10 clk_core     1149                251                    145
 11      clk_core     1135                250                    135
-12, 13  clk_half     2351                583                    19
-14      clk_half     2341                581                    17
+12, 13  clk_half     2347                582                    19
+14      clk_half     2345                582                    17
 15      clk_quarter  3552                413                    1900
 16      pclk         135                 none                   135
 17      pclk         134                 none                   134
