@@ -1,6 +1,45 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.3.3
+-------------
+
+Release 1.3.3 is tagged ``v1.3.3``. It mends two cases of the commit rule of
+release 1.3.2 for a remote that has sent nothing, and is laid out again from
+synthesis at both levels on the outlines and grid of release 1.3. Run R57
+built it with ``make signoff`` from a fresh clone and signed off both
+levels: SIGNOFF PASS for the partition (29 checks) and the top (30 checks),
+with every own script passing. Run R59 ran them again with the release bars:
+SIGNOFF PASS at both levels (30 and 31 checks), with the lock compared and
+the record checked in each run. CI passed 8 of 8 steps in 23.3 minutes (run
+R58).
+
+Changes
+~~~~~~~
+
+* Every new number of the top moves a partition's count on, 1 to 31 ahead,
+  as the top counts the occasions that it opens, so a remote that comes back
+  after occasions in which no remote sent counts them as the others do. A
+  reopened tag whose number lies behind the count counts as ahead at every
+  level.
+* A partition adopts a due commit at once while it has no block open or its
+  open block has passed the span limit, and a commit that falls due inside a
+  block drops any earlier one that waits and is adopted when the block ends. A partition therefore keeps the same
+  commits waiting as the top, and a third commit cannot bring back settings
+  that no other level uses (specification, section Configuration).
+* The runs ``commit_three``, ``commit_pause``, ``commit_between`` and
+  ``commit_stopped`` are added. All four fail on release 1.3.2 and pass.
+  Every other case file is unchanged.
+* The partition keeps the channel east of its peak memory free while the
+  cells are spread, and the top places the occasion tracker in the
+  combiner's block at a density of 40%, beside a lane of 50 um. The top's
+  route stage gives an input port whose buffer a repair removed a buffer
+  again.
+* The run ``commit_jump`` takes the place of ``reports`` among the twelve
+  sign-off runs, and the clock report pairs the registers of each ratio
+  crossing through each sink's fan-in. The partition's ports,
+  pins and constraints are those of release 1.3.2.
+
 Release 1.3.2
 -------------
 

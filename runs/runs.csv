@@ -100,3 +100,10 @@ R55,98ac552,ulc_remote,route (that channel kept free while placing),+0.276,0.0,+
 R55,98ac552,huambo_ulc,route (combiner alone in its block at 45%; column margin +0.08),+0.239,0.0,+0.066,0,0,548092,r55_release_1_3_3_layout.rst
 R55,2f03f08,huambo_ulc,route (occasion tracker in the block at 42%; column margin +0.14),+0.218,0.0,+0.100,0,0,551393,r55_release_1_3_3_layout.rst
 R55,2f03f08,both,sign-off timing checks alone (flat +0.116 / +0.068 sign-off set),+0.339 / +0.418,0.0,+0.081 / +0.105,0,n/a,n/a,r55_release_1_3_3_layout.rst
+R56,00bdbcd,ulc_remote,sign-off PASS (first clean build of release 1.3.3),+0.220,0.0,+0.085,0,0,708803,r57_release_1_3_3_25fddf0.rst
+R56,00bdbcd,huambo_ulc,sign-off FAIL (mutants 25 of 30; hand-off clock report out of memory; stopped in DRC),n/a,n/a,n/a,0,n/a,547245,r57_release_1_3_3_25fddf0.rst
+R57,25fddf0,ulc_remote,sign-off PASS (clean build of record of release 1.3.3),+0.220,0.0,+0.085,0,0,708803,r57_release_1_3_3_25fddf0.rst
+R58,25fddf0,both,CI (make ci) 8 of 8 passed in 1399 s (two lanes),+0.180 / +0.114,0.0,+0.040 / +0.092,0,0,n/a,r57_release_1_3_3_25fddf0.rst
+R59,25fddf0,ulc_remote,release PASS (build of R57),+0.220,0.0,+0.085,0,0,708803,r57_release_1_3_3_25fddf0.rst
+R57,25fddf0,huambo_ulc,sign-off PASS (clean build; flat +0.061 / +0.049 sign-off set and +0.054 / +0.072 hand-off set; column margin +0.14),+0.407,0.0,+0.108,0,0,547245,r57_release_1_3_3_25fddf0.rst
+R59,25fddf0,huambo_ulc,release PASS (build of R57),+0.407,0.0,+0.108,0,0,547245,r57_release_1_3_3_25fddf0.rst
