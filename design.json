@@ -3,6 +3,7 @@
   "files": [
     "rtl/ulc_tables_pkg.sv",
     "rtl/ulc_clock_gate.sv",
+    "rtl/commit_queue.sv",
     "rtl/ulc_ram_512x32.sv",
     "rtl/ulc_ram_256x32.sv",
     "rtl/bin_writer.sv",

@@ -79,110 +79,71 @@ module bin_writer (
     in_bin1 <= west_bin1;
   end
 
-  // configuration copy
-  // the core loads a commit on any of its edges, so the copy is kept on clk_core and takes it only on
-  // an edge where clk_half does not rise. A zero-delay simulation would otherwise show a clk_half
-  // flip-flop the new value on a common edge, where silicon sees the old one.
-  logic        half_toggle;
-  logic        half_seen;
-  logic        half_seen_last;
-  logic        copy_enable;
-  logic        cfg_valid_q;
-  logic        cfg_seq_q;
-  logic [4:0]  cfg_first_tag_q;
-  logic [63:0] cfg_roots_q;
-  logic [4:0]  cfg_win_len_q;
-  logic [15:0] cfg_thr_scale_q;
-  logic [7:0]  cfg_srs_len_q;
-  logic        opened_q;
-  logic [4:0]  open_tag_q;
+  // configuration copy and waiting commits
+  localparam int SETTINGS = 93;
 
-  // reset with the core, which leaves reset first, so that the phase is known when this domain starts
-  always_ff @(posedge clk_half or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      half_toggle <= 1'b0;
-    end else begin
-      half_toggle <= !half_toggle;
-    end
-  end
+  logic                     cfg_valid_q;
+  logic                     cfg_seq_q;
+  logic [4:0]               cfg_first_tag_q;
+  logic [SETTINGS-1:0]      cfg_settings_q;
+  logic                     opened_q;
+  logic [4:0]               open_tag_q;
+  logic                     half_edge;
+  logic                     opening_commit;
+  logic                     top_event;
+  logic [1:0]               next_count;
+  logic [2:0][4:0]          next_tag;
+  logic [2:0][SETTINGS-1:0] next_settings;
+  logic [1:0]               kept;
+  logic [1:0]               due_count;
+  logic                     room;
 
-  // a change seen at this edge means that clk_half rises at the next one
-  assign copy_enable = half_seen == half_seen_last;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      half_seen <= 1'b0;
-      half_seen_last <= 1'b0;
-    end else begin
-      half_seen <= half_toggle;
-      half_seen_last <= half_seen;
-    end
-  end
-
-  logic copy_clk;
-
-  ulc_clock_gate u_copy_gate (
-    .clk         (clk_core),
-    .enable      (copy_enable),
-    .test_enable (scan_en),
-    .gclk        (copy_clk)
+  commit_queue #(
+    .WIDTH (SETTINGS)
+  ) u_commit_queue (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_half      (clk_half),
+    .rst_half_n    (rst_half_n),
+    .scan_en       (scan_en),
+    .cfg_valid     (cfg_valid),
+    .cfg_seq       (cfg_seq),
+    .cfg_first_tag (cfg_first_tag),
+    .cfg_payload   ({cfg_roots, cfg_win_len, cfg_thr_scale, cfg_srs_len}),
+    .cmb_opened    (cmb_opened),
+    .cmb_open_tag  (cmb_open_tag),
+    .half_edge     (half_edge),
+    .cfg_valid_q   (cfg_valid_q),
+    .cfg_seq_q     (cfg_seq_q),
+    .first_tag_q   (cfg_first_tag_q),
+    .payload_q     (cfg_settings_q),
+    .opened_q      (opened_q),
+    .open_tag_q    (open_tag_q),
+    .opening       (opening_commit),
+    .top_event     (top_event),
+    .next_count    (next_count),
+    .next_tag      (next_tag),
+    .next_payload  (next_settings),
+    .kept          (kept),
+    .due_count     (due_count),
+    .room          (room)
   );
-
-  always_ff @(posedge copy_clk or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      cfg_valid_q <= 1'b0;
-      opened_q <= 1'b0;
-    end else begin
-      cfg_valid_q <= cfg_valid;
-      opened_q <= cmb_opened;
-    end
-  end
-
-  always_ff @(posedge copy_clk) begin
-    cfg_seq_q <= cfg_seq;
-    cfg_first_tag_q <= cfg_first_tag;
-    cfg_roots_q <= cfg_roots;
-    cfg_win_len_q <= cfg_win_len;
-    cfg_thr_scale_q <= cfg_thr_scale;
-    cfg_srs_len_q <= cfg_srs_len;
-    open_tag_q <= cmb_open_tag;
-  end
 
   // port state and adopted settings
   logic        port_open;
   logic        armed;
-  logic        seq_seen;
-  logic        commit_pending;
-  logic        commit_fresh;
   logic        number_known;
   logic [4:0]  count_base;
-  logic [4:0]  count_from;
-  logic        opened_seen;
-  logic [4:0]  open_seen_tag;
-  logic        top_event;
-  logic [4:0]  top_distance;
   logic        top_forward;
-  logic        named_due;
-  logic        newest_to_held;
-  logic        idle;
-  logic        held_due;
-  logic        held_due_now;
-  logic [4:0]  named_distance;
-  logic [4:0]  block_distance;
-  logic        named_reached;
-  logic        arrival;
-  logic        held_waits;
-  logic [4:0]  held_first_tag;
-  logic [63:0] held_roots;
-  logic [4:0]  held_win_len;
-  logic [15:0] held_scale;
-  logic [7:0]  held_srs_len;
-  logic [4:0]  held_distance;
-  logic        held_reached;
-  logic        held_kept;
-  logic        held_load;
-  logic        adopt_newest;
-  logic        adopt_held;
+  logic [2:0][4:0] count_from;
+  logic [2:0]  reached;
+  logic [2:0]  picked;
+  logic [1:0]  latest;
+  logic [1:0]  taken;
+  logic [1:0]  taken_kept;
+  logic [1:0]  taken_after;
+  logic        adopt_waiting;
+  logic [SETTINGS-1:0] adopted_settings;
   logic [63:0] active_roots;
   logic [4:0]  active_win_len;
   logic [15:0] active_scale;
@@ -192,6 +153,9 @@ module bin_writer (
   logic        blk_open;
   logic        blk_dropped;
   logic [5:0]  blk_tag;
+  logic [63:0] blk_roots;
+  logic [4:0]  blk_win_len;
+  logic [15:0] blk_scale;
   logic [7:0]  blk_count;
   logic [7:0]  blk_len;
   logic [1:0]  blk_slot;
@@ -203,7 +167,6 @@ module bin_writer (
 
   // framing decisions
   logic        port_live;
-  logic        opening;
   logic        framing_on;
   logic        bin_valid;
   logic        same_tag;
@@ -248,58 +211,33 @@ module bin_writer (
   assign old_done = old_last && !blk_dropped && !span_over && !old_gap_fail;
 
   assign new_first = bin_valid && (!blk_open || cut);
-  // each change of cfg_seq is a commit that waits for the first block of its occasion
-  assign opening = !port_open && cfg_valid_q;
-  assign arrival = cfg_valid_q && cfg_seq_q != seq_seen;
-  assign commit_fresh = commit_pending || arrival;
 
-  // Occasion numbers wrap at 32, so they are counted forward from the latest number that the port
-  // knows: that of its previous block, or that of the occasion that the top opened last, whichever
-  // came later. The top opens an occasion whenever any remote sends one, so a port that sends nothing
-  // counts as the top does. Before either, it counts from 16 before the named number.
-  assign count_from = number_known ? count_base : cfg_first_tag_q ^ 5'h10;
-  assign named_distance = cfg_first_tag_q - count_from;
-  assign block_distance = in_tag[4:0] - count_from;
-  assign named_reached = block_distance >= named_distance;
+  // The port counts occasion numbers forward from the latest that it knows: that of its previous
+  // block, or the top's number, whichever came later. Before either, it counts from 16 before the
+  // named number.
+  assign top_forward = top_event && (!number_known || open_tag_q != count_base);
 
-  // Each new number from the top moves the count on, 1 to 31 ahead, as the top counts its own. When
-  // it reaches a waiting commit's occasion, that commit is due and is adopted at the port's next
-  // block, whatever that block's number.
-  assign top_event = opened_q && (!opened_seen || open_tag_q != open_seen_tag);
-  assign top_distance = open_tag_q - count_from;
-  assign top_forward = top_event && (!number_known || top_distance != 5'd0);
-  assign named_due = top_forward && top_distance >= named_distance;
+  // A block adopts the latest waiting commit that its number reaches, and a commit that falls due is
+  // adopted at once, unless the port has taken it or a later one already. An open block keeps the
+  // settings of its first bin.
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      count_from[index] = number_known ? count_base : next_tag[index] ^ 5'h10;
+      reached[index] = 2'(index) < next_count && 5'(in_tag[4:0] - count_from[index]) >= 5'(next_tag[index] - count_from[index]);
+      picked[index] = 2'(index) < due_count || (new_first && reached[index]);
+    end
+    latest = picked[2] ? 2'd2 : (picked[1] ? 2'd1 : 2'd0);
+  end
 
-  // The held copy keeps the earliest commit that waits. A newer commit that names a later occasion
-  // leaves it waiting, because the other ports may have adopted it already. A due commit is adopted
-  // at once while no block is open, so that a port that sends nothing keeps the same commits waiting
-  // as the top. Inside a block, a newest commit that falls due moves into the held copy in place of
-  // any earlier one, which can no longer apply, and stays held until the block ends. A block past
-  // its span is dropped and no longer reads the settings, and it counts as ended here, since a
-  // remote that stops in the middle of a block leaves it open until its next first bin.
-  assign idle = (!blk_open || span_over) && !new_first;
-  assign held_distance = held_first_tag - count_from;
-  assign held_due_now = held_due || (top_forward && top_distance >= held_distance);
-  assign held_reached = block_distance >= held_distance || held_due_now;
-  assign held_kept = held_waits && (held_due_now || held_distance < named_distance);
-
-  assign adopt_newest = opening || (commit_fresh && ((new_first && (named_reached || named_due)) || (idle && named_due)));
-  assign adopt_held = !adopt_newest && held_waits && ((new_first && held_reached) || (idle && held_due_now));
-  assign adopt = adopt_newest || adopt_held;
-  assign newest_to_held = commit_fresh && named_due && !adopt_newest;
-  assign held_load = (arrival && !held_kept) || adopt_held || newest_to_held;
+  assign taken_kept = taken < kept ? taken : kept;
+  assign adopt_waiting = !opening_commit && picked != 3'd0 && latest >= taken_kept;
+  assign taken_after = adopt_waiting ? latest + 2'd1 : taken_kept;
+  assign adopt = opening_commit || adopt_waiting;
+  assign adopted_settings = opening_commit ? cfg_settings_q : next_settings[latest];
 
   always_comb begin
-    if (adopt_newest) begin
-      block_roots = cfg_roots_q;
-      block_win_len = cfg_win_len_q;
-      block_scale = cfg_thr_scale_q;
-      block_srs_len = cfg_srs_len_q;
-    end else if (adopt_held) begin
-      block_roots = held_roots;
-      block_win_len = held_win_len;
-      block_scale = held_scale;
-      block_srs_len = held_srs_len;
+    if (adopt) begin
+      {block_roots, block_win_len, block_scale, block_srs_len} = adopted_settings;
     end else begin
       block_roots = active_roots;
       block_win_len = active_win_len;
@@ -342,35 +280,23 @@ module bin_writer (
     if (!rst_half_n) begin
       port_open <= 1'b0;
       armed <= 1'b0;
-      seq_seen <= 1'b0;
-      commit_pending <= 1'b0;
       number_known <= 1'b0;
-      opened_seen <= 1'b0;
-      held_waits <= 1'b0;
-      held_due <= 1'b0;
+      taken <= 2'd0;
     end else begin
       port_open <= port_live;
       armed <= framing_on;
-      seq_seen <= cfg_seq_q;
-      commit_pending <= commit_fresh && !adopt_newest && !named_due;
-      opened_seen <= opened_q;
       if (new_first || top_forward) begin
         number_known <= 1'b1;
       end
-      if (adopt_newest) begin
-        held_waits <= 1'b0;
-        held_due <= 1'b0;
-      end else if (held_load) begin
-        held_waits <= !adopt_held || commit_fresh;
-        held_due <= named_due;
+      if (opening_commit) begin
+        taken <= 2'd0;
       end else begin
-        held_due <= held_waits && held_due_now;
+        taken <= taken_after > due_count ? taken_after - due_count : 2'd0;
       end
     end
   end
 
   always_ff @(posedge clk_half) begin
-    open_seen_tag <= open_tag_q;
     if (new_first) begin
       count_base <= in_tag[4:0];
     end else if (top_forward) begin
@@ -394,29 +320,15 @@ module bin_writer (
     active_srs_len <= block_srs_len;
   end
 
-  logic held_clk;
-
-  ulc_clock_gate u_held_gate (
-    .clk         (clk_half),
-    .enable      (held_load),
-    .test_enable (scan_en),
-    .gclk        (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    held_first_tag <= cfg_first_tag_q;
-    held_roots <= cfg_roots_q;
-    held_win_len <= cfg_win_len_q;
-    held_scale <= cfg_thr_scale_q;
-    held_srs_len <= cfg_srs_len_q;
-  end
-
   // block framing
   always_ff @(posedge clk_half) begin
     if (new_first) begin
       blk_tag <= in_tag;
       blk_len <= new_len;
       blk_slot <= new_slot;
+      blk_roots <= block_roots;
+      blk_win_len <= block_win_len;
+      blk_scale <= block_scale;
     end
   end
 
@@ -614,13 +526,13 @@ module bin_writer (
     done_slot <= slot_now;
     done_len <= new_first ? new_len : blk_len;
     done_head <= !head_sel;
-    done_roots <= block_roots;
-    done_win_len <= block_win_len;
+    done_roots <= new_first ? block_roots : blk_roots;
+    done_win_len <= new_first ? block_win_len : blk_win_len;
     done_energy0 <= energy0_next;
     done_energy1 <= energy1_next;
     done_first0 <= new_first ? in_bin0 : head0[!head_sel][0];
     done_first1 <= new_first ? in_bin1 : head1[!head_sel][0];
-    done_scale <= block_scale;
+    done_scale <= new_first ? block_scale : blk_scale;
   end
 
   // thresholds through one multiplier of half width, shared by both antennas

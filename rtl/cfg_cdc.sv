@@ -21,7 +21,8 @@ module cfg_cdc (
   output logic [4:0]  cfg_win_len,
   output logic [15:0] cfg_thr_scale,
   output logic [7:0]  cfg_srs_len,
-  output logic [15:0] cfg_srs_keep
+  output logic [15:0] cfg_srs_keep,
+  input  logic        load_room
 );
 
   localparam logic [63:0] DEFAULT_ROOTS = 64'h0807_0605_0403_0201;
@@ -145,7 +146,9 @@ module cfg_cdc (
     .q     (request_core)
   );
 
-  assign load = request_core && !ack;
+  // A commit that finds three waiting is acknowledged without a load, so that no level ever has to
+  // drop a waiting commit that a partition may already use.
+  assign load = request_core && !ack && load_room;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -2,6 +2,8 @@ module combine_seq (
   input  logic                 scan_en,
   input  logic                 clk_core,
   input  logic                 rst_core_n,
+  input  logic                 clk_half,
+  input  logic                 rst_half_n,
   input  logic [3:0]           blk_done,
   input  logic [3:0][1:0]      blk_slot,
   input  logic [3:0][5:0]      blk_tag,
@@ -10,6 +12,7 @@ module combine_seq (
   input  logic                 cfg_seq,
   input  logic [4:0]           cfg_first_tag,
   input  logic [15:0]          cfg_srs_keep,
+  output logic                 commit_room,
   input  logic [2:0]           set_ready,
   output logic [3:0]           cmb_rd_valid,
   output logic [3:0][8:0]      cmb_rd_addr,
@@ -76,27 +79,10 @@ module combine_seq (
   logic            previous_valid;
 
   logic            started;
-  logic            seq_seen;
-  logic            commit_pending;
-  logic            commit_fresh;
-  logic            adopt_taken;
   logic [15:0]     active_keep;
+  logic [15:0]     keep_next;
   logic            opened_known;
   logic [4:0]      opened_number;
-  logic [4:0]      count_from;
-  logic [4:0]      named_distance;
-  logic [4:0]      block_distance;
-  logic            named_reached;
-  logic            arrival;
-  logic            held_waits;
-  logic [4:0]      held_first_tag;
-  logic [15:0]     held_keep;
-  logic [4:0]      held_distance;
-  logic            held_reached;
-  logic            held_kept;
-  logic            held_load;
-  logic            adopt_held;
-  logic            held_taken;
 
   logic [1:0]      turn;
   logic            take_block;
@@ -111,8 +97,6 @@ module combine_seq (
   logic [13:0]     last_age;
   logic            included;
   logic            deferred;
-  logic            adopt;
-  logic [15:0]     open_keep;
 
   logic            close;
   logic [1:0]      close_index;
@@ -236,35 +220,56 @@ module combine_seq (
   // and opens a new window if it was dropped.
   assign deferred = take_block && window_hit != '0 && !included;
 
-  // SRS_KEEP of a new commit applies from the occasion that it names. Each
-  // change of cfg_seq is held as pending, because two loads before that
-  // occasion toggle cfg_seq back to the value it had. Numbers are counted
-  // forward from the previous opened occasion, as in the partitions, so an
-  // occasion that never opens here still ends the wait.
-  assign arrival = started && cfg_seq != seq_seen;
-  assign commit_fresh = commit_pending || arrival;
-  assign count_from = opened_known ? opened_number : cfg_first_tag ^ 5'h10;
-  assign named_distance = cfg_first_tag - count_from;
-  assign block_distance = taken_tag[4:0] - count_from;
-  assign named_reached = block_distance >= named_distance;
-  assign adopt = cfg_valid && (!started || (commit_fresh && named_reached));
-  assign adopt_taken = adopt && open_window;
+  // waiting commits, kept as in the partitions
+  logic                 half_edge;
+  logic                 keep_opening;
+  logic [15:0]          keep_copy;
+  logic [1:0]           wait_count;
+  logic [2:0][4:0]      wait_tag;
+  logic [2:0][15:0]     wait_keep;
+  logic [1:0]           due_count;
 
-  // the earliest commit that waits, kept as in the partitions
-  assign held_distance = held_first_tag - count_from;
-  assign held_reached = block_distance >= held_distance;
-  assign held_kept = held_waits && held_distance < named_distance;
-  assign adopt_held = !adopt && held_waits && held_reached;
-  assign held_taken = adopt_held && open_window;
-  assign held_load = (arrival && !held_kept) || held_taken;
+  commit_queue #(
+    .WIDTH (16)
+  ) u_commit_queue (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .clk_half      (clk_half),
+    .rst_half_n    (rst_half_n),
+    .scan_en       (scan_en),
+    .cfg_valid     (cfg_valid),
+    .cfg_seq       (cfg_seq),
+    .cfg_first_tag (cfg_first_tag),
+    .cfg_payload   (cfg_srs_keep),
+    .cmb_opened    (cmb_opened),
+    .cmb_open_tag  (cmb_open_tag),
+    .half_edge     (half_edge),
+    .cfg_valid_q   (),
+    .cfg_seq_q     (),
+    .first_tag_q   (),
+    .payload_q     (keep_copy),
+    .opened_q      (),
+    .open_tag_q    (),
+    .opening       (keep_opening),
+    .top_event     (),
+    .next_count    (wait_count),
+    .next_tag      (wait_tag),
+    .next_payload  (wait_keep),
+    .kept          (),
+    .due_count     (due_count),
+    .room          (commit_room)
+  );
 
+  // SRS_KEEP changes on the clk_half edge where the partitions see the number that makes a commit due,
+  // and every occasion opened since the previous clk_half edge takes the value after it. The queue's
+  // outputs stand for the edge only where clk_half rises.
   always_comb begin
-    if (adopt) begin
-      open_keep = cfg_srs_keep;
-    end else if (adopt_held) begin
-      open_keep = held_keep;
+    if (keep_opening) begin
+      keep_next = keep_copy;
+    end else if (due_count != 2'd0) begin
+      keep_next = wait_keep[due_count - 2'd1];
     end else begin
-      open_keep = active_keep;
+      keep_next = active_keep;
     end
   end
 
@@ -317,22 +322,14 @@ module combine_seq (
       member <= 4'd0;
       window_open <= '0;
       started <= 1'b0;
-      seq_seen <= 1'b0;
-      commit_pending <= 1'b0;
       active_keep <= 16'h0100;
       opened_known <= 1'b0;
-      held_waits <= 1'b0;
     end else begin
-      seq_seen <= cfg_seq;
-      commit_pending <= started && commit_fresh && !adopt_taken;
-      if (adopt_taken) begin
-        held_waits <= 1'b0;
-      end else if (held_load) begin
-        held_waits <= 1'b1;
-      end
       if (cfg_valid && !started) begin
         started <= 1'b1;
         active_keep <= cfg_srs_keep;
+      end else if (half_edge) begin
+        active_keep <= keep_next;
       end
       if (close) begin
         window_open[close_index] <= 1'b0;
@@ -346,10 +343,6 @@ module combine_seq (
           window_open[free_index] <= 1'b1;
           member[turn] <= 1'b1;
           opened_known <= 1'b1;
-          if (adopt || adopt_held) begin
-            started <= 1'b1;
-            active_keep <= open_keep;
-          end
         end
       end
       for (int remote = 0; remote < 4; remote++) begin
@@ -364,10 +357,6 @@ module combine_seq (
   always_ff @(posedge clk_core) begin
     if (open_window) begin
       opened_number <= taken_tag[4:0];
-    end
-    if (held_load) begin
-      held_first_tag <= cfg_first_tag;
-      held_keep <= cfg_srs_keep;
     end
     if (take_block) begin
       if (window_hit != '0) begin
@@ -392,6 +381,9 @@ module combine_seq (
 
   for (genvar index = 0; index < WINDOWS; index++) begin : g_window
     logic window_clk;
+    logic keep_clk;
+    logic [1:0] keep_wait;
+    logic keep_write;
 
     ulc_clock_gate u_window_gate (
       .clk         (clk_core),
@@ -405,7 +397,33 @@ module combine_seq (
 
     always_ff @(posedge window_clk) begin
       tag_q <= taken_tag;
-      keep_q <= open_keep;
+    end
+
+    // the number of a window opened at edge e is copied on the next edge where clk_half does not
+    // rise, and its SRS_KEEP is settled on the clk_half edge after that
+    assign keep_write = half_edge && keep_wait == 2'd2;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        keep_wait <= 2'd0;
+      end else if (open_window && free_index == 2'(index)) begin
+        keep_wait <= 2'd1;
+      end else if (keep_write) begin
+        keep_wait <= 2'd0;
+      end else if (!half_edge && keep_wait == 2'd1) begin
+        keep_wait <= 2'd2;
+      end
+    end
+
+    ulc_clock_gate u_keep_gate (
+      .clk         (clk_core),
+      .enable      (keep_write),
+      .test_enable (scan_en),
+      .gclk        (keep_clk)
+    );
+
+    always_ff @(posedge keep_clk) begin
+      keep_q <= keep_next;
     end
 
     assign window_tag[index] = tag_q;

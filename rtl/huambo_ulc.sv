@@ -83,6 +83,7 @@ module huambo_ulc (
   logic [3:0]                 cmb_rd_valid;
   logic [3:0][8:0]            cmb_rd_addr;
   logic                       cmb_opened;
+  logic                       commit_room;
   logic [4:0]                 cmb_open_tag;
   logic [3:0][23:0]           cmb_bin0;
   logic [3:0][23:0]           cmb_bin1;
@@ -196,7 +197,8 @@ module huambo_ulc (
     .cfg_win_len         (cfg_win_len),
     .cfg_thr_scale       (cfg_thr_scale),
     .cfg_srs_len         (cfg_srs_len),
-    .cfg_srs_keep        (cfg_srs_keep)
+    .cfg_srs_keep        (cfg_srs_keep),
+    .load_room           (commit_room)
   );
 
   counter_bank u_counter_bank (
@@ -418,6 +420,8 @@ module huambo_ulc (
     .scan_en          (scan_en),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .clk_half         (clk_half),
+    .rst_half_n       (rst_half_n),
     .blk_done         (blk_done),
     .blk_slot         (blk_slot),
     .blk_tag          (blk_tag),
@@ -426,6 +430,7 @@ module huambo_ulc (
     .cfg_seq          (cfg_seq),
     .cfg_first_tag    (cfg_first_tag),
     .cfg_srs_keep     (cfg_srs_keep),
+    .commit_room      (commit_room),
     .set_ready        (set_ready),
     .cmb_rd_valid     (cmb_rd_valid),
     .cmb_rd_addr      (cmb_rd_addr),
