@@ -418,37 +418,46 @@ no number since the release of ``rst_n`` counts from 16 before
 
 A partition adopts a waiting commit at the first bin of its first block whose
 number lies at or past ``cfg_first_tag``. Once the top's number reaches
-``cfg_first_tag`` the commit is due, and a partition that has not adopted it
-does so at once, or when its open block ends or passes the span limit, so
-that its next block uses it, whatever that block's number. A block takes a
-commit loaded on or before the clk_core edge that samples its first bin. All
-remotes therefore change settings at the same occasion, and a remote that has
-no block in it changes at its next block, however long it has sent nothing.
-The top takes ``SRS_KEEP`` of a waiting commit when an occasion opens whose
-number lies at or past the named one, counted from the previous occasion that
-it opened since the release of ``rst_n``. It changes even when every block of
-the named occasion is dropped in the partitions, and takes the reloaded
-``SRS_KEEP`` at once after an ``rst_n`` release.
+``cfg_first_tag`` the commit is due, and a partition that has adopted neither
+it nor a later commit does so at once. A block keeps the settings of its first
+bin, so a commit that falls due while a block is open is used from the next
+block on, whatever that block's number. A block takes a commit loaded on or
+before the clk_core edge that samples its first bin. All remotes therefore
+change settings at the same occasion, and a remote that has no block in it
+changes at its next block, however long it has sent nothing. The top takes
+``SRS_KEEP`` of a commit when it falls due, that is when the top opens an
+occasion whose number lies at or past the named one, counted from the
+previous occasion that it opened since the release of ``rst_n``. The new
+value holds from the clk_half edge on which the partitions see that number,
+and every occasion that the top opened since the previous clk_half edge takes
+it. The top changes even when every block of the named occasion is dropped in
+the partitions, and takes the reloaded ``SRS_KEEP`` at once after an ``rst_n``
+release.
 
-A commit must be loaded before the first bin of the occasion that it names.
-A commit loaded before the first occasion after the release of ``rst_n`` must
-also name an occasion at most 16 past that occasion's number, or it is
-adopted at it. The count moves on only with occasions that some remote sends,
-so after 32 or more occasions in which no remote sent, the top and every
-partition count a waiting commit's occasion from the last occasion that was
-sent, and adopt it together, at the same occasion.
+A commit must be loaded before the first bin of the occasion that it names,
+or, if no remote sends that occasion, before the first bin of the next one
+sent. A commit loaded before the first occasion after the release of
+``rst_n`` must also name an occasion at most 16 past that occasion's number,
+or it is adopted at it. The count moves on only with occasions that some
+remote sends, so after 32 or more occasions in which no remote sent, the top
+and every partition count a waiting commit's occasion from the last occasion
+that was sent, and adopt it together, at the same occasion.
 
-Two commits can wait at once. A commit loaded while another waits replaces
-it if it names the same or an earlier occasion. Otherwise both wait and each
-is adopted at its own occasion, so the earlier one is in use from its
-occasion up to the later one's. A port whose next block already lies at or
-past the later occasion adopts the later commit and never uses the earlier.
-Once the later commit is due, the earlier one is dropped. A commit loaded
-while two wait replaces the later of them, and the earlier too unless that
-one names an earlier occasion than the new commit. A commit that falls due
-inside a partition's block waits for the block's end, or until the block
-passes the span limit, and a later load does not replace it. A replaced commit is never used, and each partition and the
-top adopt a commit at most once.
+Up to three commits wait at once. A commit waits from its load until a later
+load replaces it or the top's number reaches its occasion, also in a partition
+that has already adopted it at a first bin. The top and every partition hold
+the same waiting commits, because each takes a load, and each new number of
+the top, on the clk_half edge after the clk_core edge where clk_half does not
+rise that samples it, and takes a load first when both are sampled on the
+same edge. A commit loaded while others wait replaces each of them that names
+the same or a later occasion, with every commit loaded after that one. The
+others keep waiting and each is adopted at its own occasion, so the earlier
+one is in use from its occasion up to the later one's. A port whose next block
+already lies at or past a later occasion adopts the later commit and never
+uses the earlier. Once a later commit is due, the earlier ones are dropped.
+The core discards a commit that it takes from the APB side while three wait:
+it completes like any other commit and is never used. A replaced commit is
+never used, and each partition and the top adopt a commit at most once.
 
 A commit cut by ``presetn`` is either loaded with its own values or lost: the
 held commit is never reset, and the core acts only on the rising request.
