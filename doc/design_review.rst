@@ -131,10 +131,14 @@ The fix is in the specification, and the last column names the testbench run
        whichever came later, as the top counts. A due commit drops any earlier
        one that waits, so a remote without a block in that occasion changes at
        its next one to the commit that the others use, however long it has
-       sent nothing and whatever occasions no remote sent.
+       sent nothing and whatever occasions no remote sent. The top and every
+       partition take each load and each number of the top on the same
+       clk_half edge, so all hold the same waiting commits whenever a commit
+       loads.
      - ``commits``, ``commit_skipped``, ``commit_silent``, ``commit_first``,
        ``commit_three``, ``commit_pause``, ``commit_between``,
-       ``commit_stopped``, ``commit_jump``
+       ``commit_stopped``, ``commit_jump``, ``commit_inflight``,
+       ``commit_inflight_length``
 
 Not checked by the review: fast-corner hold and OCV on the ratio paths, clock
 insertion beyond estimates, reset recovery and removal, routing demand in the

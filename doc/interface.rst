@@ -182,9 +182,10 @@ Where two requests can meet on one resource, the outcome is fixed as below.
      - Three sets, used in turn by accepted occasions.
    * - Commit path
      - One commit crosses at a time: a ``COMMIT`` write while one is pending
-       waits with ``apb_pready`` low. A commit loaded while an earlier one
-       waits for its occasion replaces it if it names the same or an earlier
-       occasion, and otherwise each is used from its own occasion
+       waits with ``apb_pready`` low. Up to three commits wait for their
+       occasions. A commit loaded while others wait replaces those that name
+       the same or a later occasion, and otherwise each is used from its own
+       occasion. A commit that reaches the core while three wait is discarded
        (specification, section Configuration).
 
 Partition ``ulc_remote``
@@ -316,7 +317,10 @@ and loads it into the core's copy. While an earlier commit is still pending the
 write is held with ``apb_pready`` low until that one has been loaded. The core
 loads the commit no earlier than three clk_core cycles after the first
 clk_core edge that follows the end of the write, so a block whose first bin is
-sampled before then cannot adopt it.
+sampled before then cannot adopt it. A commit that reaches the core while
+three commits wait for their occasions is discarded. ``STATUS`` bit 0 falls
+as for a loaded commit, so software that needs the commit must count its
+waiting commits.
 
 Accesses during and after resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
