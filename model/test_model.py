@@ -585,14 +585,18 @@ def commit_length(case, cycle, length, first_tag, keep=None):
     case.write(cycle, m.COMMIT, first_tag)
 
 
-# the length that port 0 frames each SRS block with, for blocks of a few bins
-def framed_lengths(case, numbers, start=3000):
+# blocks of a few bins on port 0, which the top never opens
+def framed_outcome(case, numbers, start=3000):
     for index, number in enumerate(numbers):
         first = start + 2200 * index
         for n in range(4):
             case.stimulus.west.append((first + 2 * n, 0, 0x20 | number, 0, 0))
-    blocks = [b for b in m.simulate(case.stimulus, m.NOMINAL, 1).blocks if b.port == 0]
-    return [b.length for b in blocks]
+    return m.simulate(case.stimulus, m.NOMINAL, 1)
+
+
+# the length that port 0 frames each SRS block with
+def framed_lengths(case, numbers, start=3000):
+    return [b.length for b in framed_outcome(case, numbers, start).blocks if b.port == 0]
 
 
 class CommitAdoption(unittest.TestCase):
@@ -658,13 +662,39 @@ class CommitAdoption(unittest.TestCase):
         commit_length(case, 1500, 50, 15)
         self.assertEqual(framed_lengths(case, [16, 17, 18]), [170, 50, 50, 50])
 
-    def test_third_commit_drops_the_middle_one(self):
+    def test_third_commit_waits_beside_two_earlier_ones(self):
         case = open_ports()
         case.stimulus.west.append((1000, 0, 0x2D, 0, 0))
         commit_length(case, 1200, 50, 15)
         commit_length(case, 1500, 80, 17)
         commit_length(case, 1800, 90, 19)
-        self.assertEqual(framed_lengths(case, [16, 17, 18, 19]), [170, 50, 50, 50, 90])
+        self.assertEqual(framed_lengths(case, [16, 17, 18, 19]), [170, 50, 80, 80, 90])
+
+    def test_replaced_commit_leaves_room_for_another(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x2D, 0, 0))
+        commit_length(case, 1200, 50, 15)
+        commit_length(case, 1500, 90, 19)
+        commit_length(case, 1800, 80, 17)
+        commit_length(case, 2100, 70, 21)
+        outcome = framed_outcome(case, [16, 17, 19, 21])
+        self.assertEqual([b.length for b in outcome.blocks], [170, 50, 80, 80, 70])
+        self.assertEqual(outcome.discarded, [])
+
+    # Port 0 has adopted the commit for 15 at its block of 16 when the
+    # fourth commit loads, and that commit still waits at every level.
+    def test_commit_loaded_while_three_wait_is_never_used(self):
+        case = open_ports()
+        case.stimulus.west.append((1000, 0, 0x2D, 0, 0))
+        commit_length(case, 1200, 50, 15)
+        commit_length(case, 1500, 80, 17)
+        commit_length(case, 1800, 90, 19)
+        commit_length(case, 3400, 60, 16)
+        case.read(4000, m.STATUS, mask=0x1)
+        outcome = framed_outcome(case, [16, 17, 18, 19])
+        self.assertEqual([b.length for b in outcome.blocks], [170, 50, 80, 80, 90])
+        self.assertEqual(outcome.discarded, [3])
+        self.assertEqual(outcome.apb[-2:], [("E0", None), ("E0", 4)])
 
     def test_top_takes_the_keep_level_after_an_occasion_that_never_opens(self):
         keeps = {o.tag: o.srs_keep for o in self.skipped.occasions}
@@ -706,70 +736,63 @@ class CommitAdoption(unittest.TestCase):
         self.assertEqual([(o.tag, o.srs_keep) for o in outcome.occasions], [(0x25, 0x100), (0x39, 0x40)])
 
 
-def commit(first_tag, length):
-    return m.Commit(0, replace(m.DEFAULT_SETTINGS, srs_length=length), first_tag, 0, 0, False, True)
+def commit(first_tag, length, index=0):
+    return m.Commit(index, replace(m.DEFAULT_SETTINGS, srs_length=length), first_tag, 0, 0, False, True)
 
 
-# the partitions as release 1.3.1 counts, from their own blocks alone
-def simulate_without_the_top(stimulus):
-    original = m.CommitWait.follow
-    m.CommitWait.follow = lambda self, number: None
+# a queue after the top's number and the given loads
+def queue_after(number, *loads):
+    queue = m.CommitQueue()
+    if number is not None:
+        queue.follow(number)
+    for index, (first_tag, length) in enumerate(loads):
+        queue.load(commit(first_tag, length, index))
+    return queue
+
+
+def first_tags(commits):
+    return [c.first_tag for c in commits]
+
+
+@contextlib.contextmanager
+def patched(owner, name, value):
+    original = getattr(owner, name)
+    setattr(owner, name, value)
     try:
-        return m.simulate(stimulus, m.NOMINAL, 1)
+        yield
     finally:
-        m.CommitWait.follow = original
+        setattr(owner, name, original)
+
+
+FOLLOW = m.PortCommits.follow
+
+
+# partitions that ignore the top's numbers, as those of release 1.3.1 did
+def numbers_ignored():
+    return patched(m.PortCommits, "follow", lambda self, number, due: None)
+
+
+# partitions that never adopt a commit on the number that makes it due
+def due_ignored():
+    return patched(m.PortCommits, "follow", lambda self, number, due: FOLLOW(self, number, ()))
+
+
+# partitions that adopt the earliest of the commits that fall due together
+def earliest_due():
+    return patched(m.PortCommits, "follow", lambda self, number, due: FOLLOW(self, number, due[:1]))
 
 
 # the partitions as release 1.3.2 counts: a number from the top moves the
-# count only when it lies 1 to 15 ahead, a due newest commit leaves the held
-# one in place, and a due commit waits for the port's next block
-def follow_of_release_1_3_2(self, number):
-    if number == self.opened:
-        return
-    self.opened = number
-    if self.previous is not None and not 1 <= (number - self.previous) % 32 <= 15:
-        return
-    if self.newest is not None:
-        reach = self.distance(number, self.newest)
-        if reach >= self.distance(self.newest.first_tag, self.newest):
-            self.newest_due = True
-        if self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
-            self.held_due = True
-    self.previous = number
+# count only when it lies 1 to 15 ahead
+def follow_of_release_1_3_2(self, number, due):
+    if self.count is not None and not 1 <= (number - self.count) % 32 <= 15:
+        return None
+    return FOLLOW(self, number, due)
 
 
-# the partitions as they were before a port with no block open adopted a due
-# commit at once: it waits in the held copy for the port's next block
-@contextlib.contextmanager
-def due_commits_held():
-    original = m.CommitWait.take_due
-    m.CommitWait.take_due = lambda self: None
-    try:
-        yield
-    finally:
-        m.CommitWait.take_due = original
-
-
-# the partitions as they were before a block past its span counted as ended
-# for a due commit
-@contextlib.contextmanager
-def span_ignored():
-    original = m.BLOCK_SPAN
-    m.BLOCK_SPAN = math.inf
-    try:
-        yield
-    finally:
-        m.BLOCK_SPAN = original
-
-
-def simulate_with_release_1_3_2(stimulus):
-    original = m.CommitWait.follow
-    m.CommitWait.follow = follow_of_release_1_3_2
-    try:
-        with due_commits_held():
-            return m.simulate(stimulus, m.NOMINAL, 1)
-    finally:
-        m.CommitWait.follow = original
+def simulate_with(fault, stimulus):
+    with fault:
+        return m.simulate(stimulus, m.NOMINAL, 1)
 
 
 # the lengths that port 0 frames its blocks with, when the top opens the
@@ -778,7 +801,8 @@ def lengths_with_openings(case, openings):
     simulation = m.Simulation(case.stimulus, m.NOMINAL, 1)
     simulation.windows = simulation.reset_windows()
     simulation.run_apb()
-    return [b.length for b in simulation.frame_port(0, openings)]
+    steps = simulation.queue_steps([(cycle, number, None) for cycle, number in openings])
+    return [b.length for b in simulation.frame_port(0, steps)]
 
 
 def port_blocks(outcome, port, tags):
@@ -828,7 +852,7 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
 
     def test_silent_remote_keeps_the_old_length_without_the_top(self):
-        outcome = simulate_without_the_top(self.silent.stimulus)
+        outcome = simulate_with(numbers_ignored(), self.silent.stimulus)
         self.assertEqual([length for _, length, _, _ in port_blocks(outcome, 3, range(0x20, 0x40))], [40] * 7)
         self.assertEqual(outcome.counters["late_blocks"], 3)
         self.assertEqual(occasion_ports(outcome, (0x22, 0x23, 0x24))[-3:], [[0, 1, 2]] * 3)
@@ -838,29 +862,28 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual(port_blocks(outcome, 3, range(0x20, 0x40)), [(tag, 60, True, False) for tag in (0x35, 0x36, 0x37)])
         self.assertEqual(occasion_ports(outcome, (0x35, 0x36, 0x37)), [[0, 1, 2, 3]] * 3)
         self.assertEqual(outcome.counters["drop_blocks3"], 0)
-        older = simulate_without_the_top(self.first.stimulus)
+        older = simulate_with(numbers_ignored(), self.first.stimulus)
         self.assertEqual([b.length for b in older.blocks if b.port == 3], [170] * 3)
         self.assertEqual(occasion_ports(older, (0x35, 0x36, 0x37)), [[0, 1, 2]] * 3)
 
     def test_number_from_the_top_makes_a_commit_due(self):
-        waiting = m.CommitWait()
-        waiting.take(10)
-        waiting.load(commit(12, 60))
-        waiting.follow(11)
-        self.assertEqual((waiting.previous, waiting.newest_due), (11, False))
-        waiting.follow(12)
-        self.assertTrue(waiting.newest_due)
-        self.assertEqual(waiting.take(3).settings.srs_length, 60)
+        queue = queue_after(10, (12, 60))
+        self.assertEqual((queue.follow(11), queue.number), ([], 11))
+        due = queue.follow(12)
+        self.assertEqual((first_tags(due), queue.waiting), ([12], []))
+        port = m.PortCommits()
+        port.take(10, ())
+        self.assertEqual(port.follow(12, due).settings.srs_length, 60)
+        self.assertEqual(port.count, 12)
 
-    # 16 and 31 ahead move the count as 1 ahead does, and the count itself leaves it
+    # 16 and 31 ahead move the count as 1 ahead does, and the same number again leaves it
     def test_every_new_number_moves_the_count(self):
-        for number, due in ((11, False), (26, True), (9, True), (10, False)):
-            waiting = m.CommitWait()
-            waiting.take(10)
-            waiting.load(commit(12, 60))
-            waiting.follow(number)
-            self.assertEqual((waiting.previous, waiting.newest_due), (number, due), number)
-        self.assertIsNone(waiting.take(11))
+        for number, due in ((11, False), (26, True), (9, True)):
+            queue = queue_after(10, (12, 60))
+            self.assertEqual((bool(queue.follow(number)), queue.number), (due, number), number)
+        queue = queue_after(10, (12, 60))
+        self.assertIsNone(queue.follow(10))
+        self.assertEqual(first_tags(queue.waiting), [12])
 
     def test_remote_silent_through_a_pause_adopts_with_the_others(self):
         outcome = self.pause_outcome
@@ -869,72 +892,59 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual(occasion_ports(outcome, (0x22, 0x23, 0x24))[-3:], [[0, 1, 2, 3]] * 3)
         self.assertEqual([len(o.blocks) for o in outcome.occasions], [4] + [3] * 13 + [4] * 3)
         self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
-        older = simulate_with_release_1_3_2(self.pause.stimulus)
+        older = simulate_with(patched(m.PortCommits, "follow", follow_of_release_1_3_2), self.pause.stimulus)
         self.assertEqual([length for _, length, _, _ in port_blocks(older, 3, range(0x20, 0x40))], [40] * 7)
         self.assertEqual(older.counters["late_blocks"], 3)
         self.assertEqual(occasion_ports(older, (0x22, 0x23, 0x24))[-3:], [[0, 1, 2]] * 3)
 
     def test_same_number_again_is_no_event(self):
-        waiting = m.CommitWait()
-        waiting.follow(7)
-        waiting.take(5)
-        waiting.follow(7)
-        self.assertEqual(waiting.previous, 5)
-        waiting.follow(8)
-        self.assertEqual(waiting.previous, 8)
+        queue = m.CommitQueue()
+        self.assertEqual(queue.follow(7), [])
+        self.assertIsNone(queue.follow(7))
+        self.assertEqual((queue.follow(8), queue.number), ([], 8))
 
     def test_first_number_is_taken_at_any_distance(self):
-        waiting = m.CommitWait()
-        waiting.load(commit(1, 40))
-        waiting.follow(20)
-        self.assertEqual((waiting.previous, waiting.newest_due), (20, False))
-        waiting = m.CommitWait()
-        waiting.load(commit(1, 40))
-        waiting.follow(1)
-        self.assertEqual((waiting.previous, waiting.newest_due), (1, True))
+        queue = queue_after(None, (1, 40))
+        self.assertEqual((queue.follow(20), queue.number), ([], 20))
+        self.assertEqual(first_tags(queue.waiting), [1])
+        queue = queue_after(None, (1, 40))
+        self.assertEqual(first_tags(queue.follow(1)), [1])
 
-    def test_due_held_commit_is_kept_and_adopted_first(self):
-        waiting = m.CommitWait()
-        waiting.take(1)
-        waiting.load(commit(3, 50))
-        waiting.follow(4)
-        # counted from 4, the commit for 3 lies 31 ahead and would be replaced if it were not due
-        waiting.load(commit(10, 80))
-        self.assertEqual((waiting.held.first_tag, waiting.held_due), (3, True))
-        self.assertEqual(waiting.take(5).settings.srs_length, 50)
-        self.assertEqual(waiting.take(10).settings.srs_length, 80)
-        waiting = m.CommitWait()
-        waiting.take(1)
-        waiting.load(commit(3, 50))
-        waiting.take(4)
-        waiting.load(commit(10, 80))
-        self.assertIsNone(waiting.held)
+    def test_due_commit_leaves_the_queue_of_every_level(self):
+        queue = queue_after(1, (3, 50))
+        due = queue.follow(4)
+        self.assertEqual((first_tags(due), queue.waiting), ([3], []))
+        queue.load(commit(10, 80, 1))
+        self.assertEqual(first_tags(queue.waiting), [10])
+        port = m.PortCommits()
+        port.take(1, ())
+        self.assertEqual(port.follow(4, due).settings.srs_length, 50)
+        self.assertIsNone(port.take(5, queue.waiting))
+        self.assertEqual(port.take(10, queue.waiting).settings.srs_length, 80)
 
-    def test_newest_due_commit_takes_the_held_place(self):
-        waiting = m.CommitWait()
-        waiting.take(1)
-        waiting.load(commit(3, 50))
-        waiting.load(commit(6, 80))
-        waiting.follow(4)
-        self.assertEqual((waiting.held.first_tag, waiting.held_due, waiting.newest_due), (3, True, False))
-        waiting.follow(6)
-        self.assertEqual((waiting.held, waiting.newest_due), (None, True))
-        waiting.load(commit(12, 90))
-        self.assertEqual((waiting.held.first_tag, waiting.held_due), (6, True))
-        self.assertEqual(waiting.take(8).settings.srs_length, 80)
-        self.assertIsNone(waiting.take(9))
-        self.assertEqual(waiting.take(12).settings.srs_length, 90)
+    # Counted from the top's 1, the number 6 reaches both commits, so the
+    # port takes the later one and never the earlier.
+    def test_later_due_commit_drops_the_earlier_ones(self):
+        queue = queue_after(1, (3, 50), (6, 80))
+        due = queue.follow(6)
+        self.assertEqual((first_tags(due), queue.waiting, queue.skipped), ([3, 6], [], 0))
+        port = m.PortCommits()
+        port.take(1, ())
+        self.assertEqual(port.follow(6, due).settings.srs_length, 80)
+        self.assertIsNone(port.adopt(due[0]))
 
-        # a block that reaches the third commit adopts it over the due one
-        waiting = m.CommitWait()
-        waiting.take(1)
-        waiting.load(commit(3, 50))
-        waiting.load(commit(6, 80))
-        waiting.follow(4)
-        waiting.follow(6)
-        waiting.load(commit(9, 90))
-        self.assertEqual(waiting.take(10).settings.srs_length, 90)
-        self.assertIsNone(waiting.take(11))
+    def test_port_adopts_a_commit_at_most_once(self):
+        queue = queue_after(1, (6, 50), (8, 60), (15, 70))
+        port = m.PortCommits()
+        port.take(1, ())
+        self.assertEqual(port.take(6, queue.waiting).settings.srs_length, 50)
+        self.assertIsNone(port.follow(6, queue.follow(6)))
+        # a block that reaches the later commit adopts it, and the earlier one never applies after it
+        self.assertEqual(port.take(9, queue.waiting).settings.srs_length, 60)
+        self.assertEqual(first_tags(queue.waiting), [8, 15])
+        self.assertIsNone(port.follow(8, queue.follow(8)))
+        self.assertIsNone(port.take(10, queue.waiting))
+        self.assertEqual(port.take(15, queue.waiting).settings.srs_length, 70)
 
     def test_remote_silent_through_three_commits_adopts_the_due_one(self):
         outcome = self.three_outcome
@@ -943,27 +953,20 @@ class CommitFollowsTheTop(unittest.TestCase):
         lengths = [o.length for o in outcome.occasions]
         self.assertEqual(lengths, [40] * 5 + [50] * 2 + [60] * 5)
         self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
-        older = simulate_with_release_1_3_2(self.three.stimulus)
-        self.assertEqual(port_blocks(older, 3, (0x2C,))[0], (0x2C, 50, True, True))
+        older = simulate_with(due_ignored(), self.three.stimulus)
+        self.assertEqual(port_blocks(older, 3, (0x2C,))[0], (0x2C, 40, True, True))
         self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1, 2]])
         self.assertEqual(older.counters["late_blocks"], 1)
 
-    def test_due_commit_is_taken_at_once(self):
-        waiting = m.CommitWait()
-        waiting.take(1)
-        waiting.load(commit(6, 50))
-        waiting.load(commit(8, 60))
-        self.assertIsNone(waiting.take_due())
-        waiting.follow(6)
-        self.assertEqual(waiting.take_due().settings.srs_length, 50)
-        self.assertEqual((waiting.held, waiting.newest.first_tag, waiting.newest_due), (None, 8, False))
-        waiting.load(commit(15, 70))
-        self.assertEqual((waiting.held.first_tag, waiting.newest.first_tag), (8, 15))
-        waiting.follow(8)
-        self.assertEqual(waiting.take_due().settings.srs_length, 60)
-        self.assertIsNone(waiting.take_due())
-        self.assertIsNone(waiting.take(12))
-        self.assertEqual(waiting.take(15).settings.srs_length, 70)
+    def test_silent_remotes_take_the_later_of_two_due_commits(self):
+        case = cases.build("commit_jump")
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        for port in (1, 2, 3):
+            self.assertEqual(port_blocks(outcome, port, (0x28, 0x29)), [(0x28, 60, True, False), (0x29, 60, True, False)])
+        self.assertEqual(occasion_ports(outcome, (0x28, 0x29)), [[0, 1, 2, 3]] * 2)
+        older = simulate_with(earliest_due(), case.stimulus)
+        self.assertEqual(port_blocks(older, 3, (0x28,))[0], (0x28, 50, True, True))
+        self.assertEqual(occasion_ports(older, (0x28,)), [[0]])
 
     def test_remote_silent_between_two_due_commits_keeps_the_later(self):
         outcome = self.between_outcome
@@ -972,18 +975,15 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual([o.length for o in outcome.occasions], [40] * 5 + [50] * 2 + [60] * 5)
         self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
         self.assertEqual(outcome.hazards, [])
-        with due_commits_held():
-            held = m.simulate(self.between.stimulus, m.NOMINAL, 1)
-        for older in (held, simulate_with_release_1_3_2(self.between.stimulus)):
-            self.assertEqual(port_blocks(older, 3, (0x2C,))[0], (0x2C, 50, True, True))
-            self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1, 2]])
-            self.assertEqual(older.counters["late_blocks"], 1)
+        older = simulate_with(due_ignored(), self.between.stimulus)
+        self.assertEqual(port_blocks(older, 3, (0x2C,))[0], (0x2C, 40, True, True))
+        self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1, 2]])
+        self.assertEqual(older.counters["late_blocks"], 1)
 
     # Port 0 frames a block of number 5 while the top opens 6, so the commit
-    # for 6 falls due inside the block. It is adopted when the block ends,
-    # before the commit for 15 loads, and the commit for 8 is still there to
-    # fall due at number 8.
-    def test_due_commit_inside_a_block_waits_for_its_end(self):
+    # for 6 falls due inside the block. The block keeps its settings, and the
+    # port's next block uses the commit for 8, which number 8 makes due.
+    def test_due_commit_inside_a_block_applies_from_the_next_block(self):
         case = open_ports()
         commit_length(case, 600, 4, 1)
         case.stimulus.west.extend((1000 + 2 * n, 0, 0x21, 0, 0) for n in range(4))
@@ -994,8 +994,9 @@ class CommitFollowsTheTop(unittest.TestCase):
         case.stimulus.west.extend((6000 + 2 * n, 0, 0x29, 0, 0) for n in range(6))
         openings = [(1000, 1), (3300, 6), (5000, 8)]
         self.assertEqual(lengths_with_openings(case, openings), [4, 4, 6])
-        with due_commits_held():
-            self.assertEqual(lengths_with_openings(case, openings)[:3], [4, 4, 5])
+        self.assertEqual(lengths_with_openings(case, openings[:2]), [4, 4, 6])
+        with due_ignored():
+            self.assertEqual(lengths_with_openings(case, openings)[:3], [4, 4, 4])
 
     def test_remotes_stopped_inside_a_block_keep_the_later_commit(self):
         outcome = self.stopped_outcome
@@ -1006,19 +1007,17 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual([o.length for o in outcome.occasions], [40] * 5 + [50] * 2 + [60] * 5)
         self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks2"], outcome.counters["drop_blocks3"]), (0, 1, 1))
         self.assertEqual(outcome.hazards, [])
-        with span_ignored():
-            older = m.simulate(self.stopped.stimulus, m.NOMINAL, 1)
+        older = simulate_with(due_ignored(), self.stopped.stimulus)
         for port in (2, 3):
-            self.assertEqual(port_blocks(older, port, (0x2C,))[0], (0x2C, 50, True, True))
+            self.assertEqual(port_blocks(older, port, (0x2C,))[0], (0x2C, 40, True, True))
         self.assertEqual(occasion_ports(older, (0x2C,)), [[0, 1]])
         self.assertEqual(older.counters["late_blocks"], 2)
 
     # Port 0 stops after two bins of a block of number 5 while the commits
     # for 6 and 8 wait. The top opens 6 at the cycle due, and the commit for
-    # 15 is written at the cycle third, while the port is still silent. Its
-    # block of number 9 uses the commit for 8 when the silent block has
-    # passed its span before that commit loads, and the commit for 6 when
-    # the commit for 15 replaces the one for 8 first.
+    # 15 is written at the cycle third, while the port is still silent. The
+    # commit for 8 waits beside it whatever the order, and the port's block
+    # of number 9 uses it.
     def silent_block_lengths(self, due, third):
         case = open_ports()
         commit_length(case, 600, 4, 1)
@@ -1032,14 +1031,12 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertEqual(lengths[:2], [4, 4])
         return lengths[2]
 
-    def test_due_commit_is_taken_once_a_silent_block_passes_its_span(self):
+    def test_silent_block_leaves_the_later_commit_waiting(self):
         past = 3000 + m.BLOCK_SPAN + 200
-        self.assertEqual(self.silent_block_lengths(past, 6000), 6)
-        self.assertEqual(self.silent_block_lengths(3300, 6000), 6)
-        self.assertEqual(self.silent_block_lengths(3300, 3800), 5)
-        with span_ignored():
-            self.assertEqual(self.silent_block_lengths(past, 6000), 5)
-            self.assertEqual(self.silent_block_lengths(3300, 6000), 5)
+        for due, third in ((past, 6000), (3300, 6000), (3300, 3800)):
+            self.assertEqual(self.silent_block_lengths(due, third), 6, (due, third))
+        with patched(m, "QUEUE_LIMIT", 1):
+            self.assertEqual(self.silent_block_lengths(3300, 3800), 5)
 
     def test_top_keeps_its_own_count(self):
         keeps = {o.tag: o.srs_keep for o in self.silent_outcome.occasions}
@@ -1080,6 +1077,82 @@ class CommitFollowsTheTop(unittest.TestCase):
         self.assertTrue(all(flagged for distance, (_, flagged) in found.items() if abs(distance) <= 3), found)
         self.assertEqual({value for distance, value in found.items() if distance < -6}, {(3, False)})
         self.assertEqual({value for distance, value in found.items() if distance > 6}, {(170, False)})
+
+
+class CommitQueueRule(unittest.TestCase):
+    def test_three_commits_wait(self):
+        queue = queue_after(13, (15, 50), (17, 80), (19, 90))
+        self.assertEqual(first_tags(queue.waiting), [15, 17, 19])
+
+    def test_load_replaces_from_the_first_commit_that_is_not_earlier(self):
+        queue = queue_after(13, (15, 50), (19, 90), (17, 80))
+        self.assertEqual(first_tags(queue.waiting), [15, 17])
+        queue.load(commit(15, 60, 3))
+        self.assertEqual([(c.first_tag, c.index) for c in queue.waiting], [(15, 3)])
+        # with no number from the top, counted from 16 before the new commit's own
+        queue = queue_after(None, (30, 50), (3, 80))
+        self.assertEqual(first_tags(queue.waiting), [30, 3])
+        queue.load(commit(29, 60, 2))
+        self.assertEqual(first_tags(queue.waiting), [29])
+
+    def test_fourth_commit_is_discarded(self):
+        queue = queue_after(13, (15, 50), (17, 80), (19, 90))
+        self.assertFalse(queue.load(commit(16, 60, 3)))
+        self.assertEqual(first_tags(queue.waiting), [15, 17, 19])
+        queue.follow(15)
+        self.assertTrue(queue.load(commit(16, 60, 4)))
+        self.assertEqual(first_tags(queue.waiting), [16])
+
+    # Before the top's first number each commit counts from 16 before its
+    # own. Number 5 then reaches the later commit and not the earlier one,
+    # which the queue drops, so the generator must keep clear of it.
+    def test_due_commit_behind_one_that_is_not_due_is_a_hazard(self):
+        queue = queue_after(None, (21, 50), (5, 80))
+        self.assertEqual(first_tags(queue.waiting), [21, 5])
+        self.assertEqual((first_tags(queue.follow(5)), queue.skipped), ([21, 5], 1))
+        case = open_ports()
+        commit_length(case, 600, 50, 21)
+        commit_length(case, 900, 80, 5)
+        case.occasion(5, 3000, "srs", ports=(0,), length=80)
+        outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+        self.assertTrue(any("later commit due but not an earlier one" in hazard for hazard in outcome.hazards))
+
+
+    # A commit for 4 that loads before number 5 falls due there, and one that
+    # loads after it counts as 31 ahead, so a load within the spread of the
+    # number's arrival is a hazard for the top and every partition alike.
+    def test_load_near_a_number_whose_order_matters_is_a_hazard(self):
+        case = open_ports()
+        commit_length(case, 1200, 170, 4, keep=0x40)
+        simulation = m.Simulation(case.stimulus, m.NOMINAL, 1)
+        simulation.windows = simulation.reset_windows()
+        simulation.run_apb()
+        load = simulation.commits[-1].load_cycle
+        found = {}
+        for offset in range(-8, 9):
+            simulation.hazards = []
+            steps = simulation.queue_steps([(load + offset - m.OPEN_DELAY, 5, "five")])
+            keep = simulation.top_keeps(steps, [(load + offset - m.OPEN_DELAY, 5, "five")])["five"]
+            found[offset] = (keep, any("meets the number" in hazard for hazard in simulation.hazards))
+        self.assertEqual({found[offset] for offset in range(-8, -4)}, {(0x100, False)})
+        self.assertEqual({found[offset][1] for offset in range(-4, 5)}, {True})
+        self.assertEqual({found[offset] for offset in range(5, 9)}, {(0x40, False)})
+
+    # Occasions 6 and 7 open two cycles apart while a commit for 7 waits. If
+    # the partitions see only number 7, occasion 6 takes the new SRS_KEEP too.
+    def test_keep_at_two_openings_within_a_turn_is_a_hazard(self):
+        found = {}
+        for gap in (2, 40):
+            case = open_ports()
+            commit_length(case, 1200, 170, 7, keep=0x40)
+            case.occasion(6, 3000, "srs", ports=(0,))
+            case.occasion(7, 3000 + gap, "srs", ports=(1,))
+            case.occasion(8, 3000 + cases.SPACING, "srs", ports=(2,))
+            outcome = m.simulate(case.stimulus, m.NOMINAL, 1)
+            found[gap] = ([(o.tag, o.srs_keep) for o in outcome.occasions],
+                          any("SRS_KEEP depends on the order" in hazard for hazard in outcome.hazards))
+        self.assertEqual(found[40], ([(0x26, 0x100), (0x27, 0x40), (0x28, 0x40)], False))
+        self.assertTrue(found[2][1])
 
 
 class TagReopened(unittest.TestCase):

@@ -416,92 +416,93 @@ class Commit:
     loaded: bool
 
 
-# Occasion numbers wrap at 32, so a named number is counted forward from the
-# number of the previous block or opened occasion, or from 16 before the
-# named one when there is none since the reset. A partition also follows the
-# number of the occasion that the top opened last, so a remote that sends
-# nothing keeps counting with the others.
-class CommitWait:
+QUEUE_LIMIT = 3
+
+
+# Occasion numbers wrap at 32. The queue counts them forward from the top's
+# last number, or from 16 before a commit's own number while the top has sent
+# none since the reset.
+class CommitQueue:
     def __init__(self):
         self.clear()
 
     def clear(self):
-        self.newest = None
-        self.held = None
-        self.previous = None
-        self.newest_due = False
-        self.held_due = False
-        self.opened = None
+        self.waiting = []
+        self.number = None
+        self.skipped = 0
 
-    def distance(self, number, newest):
-        base = self.previous if self.previous is not None else newest.first_tag - 16
-        return (number - base) % 32
+    def distance(self, tag, commit):
+        base = self.number if self.number is not None else commit.first_tag - 16
+        return (tag - base) % 32
 
-    # a due commit stays held when a newer one arrives
+    # false when the core discards the commit
     def load(self, commit):
-        earliest = self.held or self.newest
-        due = self.held_due if self.held is not None else self.newest_due
-        if earliest is not None and (due or self.distance(earliest.first_tag, commit) < self.distance(commit.first_tag, commit)):
-            self.held = earliest
-            self.held_due = due
-        else:
-            self.held = None
-            self.held_due = False
-        self.newest = commit
-        self.newest_due = False
+        if len(self.waiting) >= QUEUE_LIMIT:
+            return False
+        named = self.distance(commit.first_tag, commit)
+        kept = 0
+        while kept < len(self.waiting) and self.distance(self.waiting[kept].first_tag, commit) < named:
+            kept += 1
+        self.waiting = self.waiting[:kept] + [commit]
+        return True
 
-    # the commit that a block or an opened occasion of this number adopts
-    def take(self, number):
-        adopted = None
-        if self.newest is not None:
-            reach = self.distance(number, self.newest)
-            if self.newest_due or reach >= self.distance(self.newest.first_tag, self.newest):
-                adopted = self.newest
-                self.newest = None
-                self.held = None
-                self.newest_due = False
-                self.held_due = False
-            elif self.held is not None and (self.held_due or reach >= self.distance(self.held.first_tag, self.newest)):
-                adopted = self.held
-                self.held = None
-                self.held_due = False
-        self.previous = number
-        return adopted
-
-    # Every new number of an occasion that the top opened moves the count
-    # on, 1 to 31 ahead, as the top counts its own, so a reopened tag counts
-    # as ahead. A commit that it reaches is due. A newest commit that falls
-    # due takes the place of the held one, which can never apply again.
+    # The commits that a new number of the top removes, the latest due one
+    # last, or None when the number is the same as before. A commit that is
+    # not due itself is dropped once a later one is due.
     def follow(self, number):
-        if number == self.opened:
-            return
-        self.opened = number
-        if number == self.previous:
-            return
-        if self.newest is not None:
-            reach = self.distance(number, self.newest)
-            if reach >= self.distance(self.newest.first_tag, self.newest):
-                self.newest_due = True
-                self.held = None
-                self.held_due = False
-            elif self.held is not None and reach >= self.distance(self.held.first_tag, self.newest):
-                self.held_due = True
-        self.previous = number
+        if number == self.number:
+            return None
+        due = [i for i, c in enumerate(self.waiting) if self.distance(c.first_tag, c) <= self.distance(number, c)]
+        removed = self.waiting[:due[-1] + 1] if due else []
+        self.skipped = len(removed) - len(due)
+        self.waiting = self.waiting[len(removed):]
+        self.number = number
+        return removed
 
-    # A port with no block open adopts a due commit at once, so that it
-    # keeps the same commits waiting as the top. Inside a block the due
-    # commit waits until the block ends or passes its span.
-    def take_due(self):
-        adopted = None
-        if self.newest_due:
-            adopted = self.newest
-            self.newest = None
-            self.newest_due = False
-        elif self.held_due:
-            adopted = self.held
-            self.held = None
-            self.held_due = False
-        return adopted
+
+# What one partition has adopted from the shared queue, and its own count:
+# the number of its previous block or the top's last number, whichever came
+# later.
+class PortCommits:
+    def __init__(self):
+        self.clear()
+
+    def clear(self):
+        self.count = None
+        self.adopted = None
+
+    def reaches(self, number, commit):
+        base = self.count if self.count is not None else commit.first_tag - 16
+        return (number - base) % 32 >= (commit.first_tag - base) % 32
+
+    def adopt(self, commit):
+        if commit is None or (self.adopted is not None and commit.index <= self.adopted):
+            return None
+        self.adopted = commit.index
+        return commit
+
+    # at a first bin, the latest waiting commit that the block reaches
+    def take(self, number, waiting):
+        reached = [c for c in waiting if self.reaches(number, c)]
+        self.count = number
+        return self.adopt(reached[-1] if reached else None)
+
+    # at a new number of the top, the latest commit that falls due
+    def follow(self, number, due):
+        self.count = number
+        return self.adopt(due[-1] if due else None)
+
+
+@dataclass(eq=False)
+class QueueStep:
+    cycle: int
+    kind: str
+    payload: object
+    waiting: tuple = ()
+    due: tuple = None
+    skipped: bool = False
+    discarded: bool = False
+    keep: int = None
 
 
 @dataclass(eq=False)
@@ -557,6 +558,7 @@ class Outcome:
     commits: list
     counters: dict
     hazards: list
+    discarded: list = field(default_factory=list)
 
 
 def register_refuses(address, value):
@@ -817,24 +819,103 @@ class Simulation:
             events.append((load, 2, "load", commit))
         return events
 
-    # west ports
+    # shared commit queue
 
-    def frame_port(self, port, openings, delay=OPEN_DELAY):
-        slack = self.timing.slot_slack
-        events = self.control_events()
-        for cycle, number in openings:
+    # Every level takes each load and each new number of the top on the same
+    # clk_half edge, so one queue stands for all of them. A load before a
+    # number of the same cycle goes first.
+    def queue_events(self, openings, delay=OPEN_DELAY):
+        events = []
+        for start, release, opened in self.windows:
+            events.append((start, 0, "reset", None))
+            if opened is not None:
+                events.append((opened, 1, "open", self.reload_settings(opened)))
+        for load, commit in self.loads():
+            events.append((load, 2, "load", commit))
+        for cycle, number, key in openings:
             arrival = cycle + delay
             if self.last_reset_before(arrival) == self.last_reset_before(cycle):
-                events.append((arrival, 2, "top", number))
+                events.append((arrival, 3, "number", (number, key)))
+        events.sort(key=lambda item: (item[0], item[1]))
+        return events
+
+    @staticmethod
+    def run_queue(events):
+        queue = CommitQueue()
+        is_open = False
+        keep = DEFAULT_SETTINGS.srs_keep
+        steps = []
+        for cycle, _, kind, payload in events:
+            step = QueueStep(cycle, kind, payload)
+            if kind == "reset":
+                queue.clear()
+                is_open = False
+            elif kind == "open":
+                queue.clear()
+                is_open = True
+                keep = payload.srs_keep
+            elif kind == "load":
+                if not is_open:
+                    continue
+                step.discarded = not queue.load(payload)
+            else:
+                step.due = queue.follow(payload[0])
+                if step.due:
+                    keep = step.due[-1].settings.srs_keep
+                step.skipped = queue.skipped > 0
+            step.waiting = tuple(queue.waiting)
+            step.keep = keep
+            steps.append(step)
+        return steps
+
+    # what the order of two queue events can change
+    @staticmethod
+    def queue_view(steps):
+        due = tuple((s.cycle, s.payload[0], tuple(c.index for c in s.due or ())) for s in steps if s.kind == "number")
+        discarded = tuple(s.payload.index for s in steps if s.kind == "load" and s.discarded)
+        return due, discarded
+
+    # The RTL orders a load and a number by the clk_half edges that take
+    # them, which the model only knows to within the spread of the number.
+    # A pair that close whose order matters is a hazard.
+    def queue_steps(self, openings, delay=OPEN_DELAY):
+        events = self.queue_events(openings, delay)
+        steps = self.run_queue(events)
+        for step in steps:
+            if step.skipped:
+                self.hazard(f"the top's number {step.payload[0]} at {step.cycle} makes a later commit due but not an earlier one")
+        view = self.queue_view(steps)
+        for i, first in enumerate(events):
+            for j in range(i + 1, len(events)):
+                second = events[j]
+                if second[0] - first[0] > OPEN_SPREAD:
+                    break
+                if {first[2], second[2]} != {"load", "number"}:
+                    continue
+                if any(e[2] in ("reset", "open") for e in events[i:j + 1]):
+                    continue
+                swapped = self.run_queue(events[:i] + [second] + events[i + 1:j] + [first] + events[j + 1:])
+                settled = [s.waiting for s in swapped if s.cycle <= second[0]][-1:]
+                if self.queue_view(swapped) != view or settled != [s.waiting for s in steps if s.cycle <= second[0]][-1:]:
+                    load = first if first[2] == "load" else second
+                    self.hazard(f"a commit load at {load[0]} meets the number of an occasion that the top opened")
+        return steps
+
+    # west ports
+
+    def frame_port(self, port, steps):
+        slack = self.timing.slot_slack
+        events = [(step.cycle, 0, "step", step) for step in steps]
         for cycle, p, tag, bin0, bin1 in self.stimulus.west:
             if p == port:
-                events.append((cycle, 3, "bin", (tag, unpack_bin(bin0), unpack_bin(bin1))))
+                events.append((cycle, 1, "bin", (tag, unpack_bin(bin0), unpack_bin(bin1))))
         events.sort(key=lambda item: (item[0], item[1]))
         blocks = []
         is_open = False
         need_low = False
         settings = DEFAULT_SETTINGS
-        waiting = CommitWait()
+        commits = PortCommits()
+        waiting = ()
         block = None
         last_end = None
         slots = [None, None, None]
@@ -845,43 +926,27 @@ class Simulation:
             if block.slot is not None:
                 slots[block.slot] = cycle
 
-        # A block past its span is dropped and reads the settings no more,
-        # so it counts as ended for a due commit. A remote that stops in
-        # the middle of a block leaves it open until its next first bin.
-        def past_span(cycle):
-            return block is not None and cycle - block.first > BLOCK_SPAN
-
         for cycle, _, kind, payload in events:
-            # Only these events change the waiting commits, so a block that
-            # passed its span since the last one adopts a due commit here.
-            if kind != "reset" and kind != "open" and past_span(cycle):
-                adopted = waiting.take_due()
-                if adopted is not None:
-                    settings = adopted.settings
-            if kind == "reset":
-                if block is not None:
-                    block.reasons = ("reset",)
-                    blocks.append(block)
-                block = None
-                is_open = False
-                waiting.clear()
-                last_end = None
-                slots = [None, None, None]
-                continue
-            if kind == "open":
-                is_open = True
-                need_low = True
-                settings = self.reload_settings(cycle)
-                waiting.clear()
-                continue
-            if kind == "load":
-                if is_open:
-                    waiting.load(payload)
-                continue
-            if kind == "top":
-                waiting.follow(payload)
-                if block is None or past_span(cycle):
-                    adopted = waiting.take_due()
+            if kind == "step":
+                step = payload
+                waiting = step.waiting
+                if step.kind == "reset":
+                    if block is not None:
+                        block.reasons = ("reset",)
+                        blocks.append(block)
+                    block = None
+                    is_open = False
+                    commits.clear()
+                    last_end = None
+                    slots = [None, None, None]
+                elif step.kind == "open":
+                    is_open = True
+                    need_low = True
+                    settings = step.payload
+                    commits.clear()
+                elif step.kind == "number" and step.due is not None:
+                    # an open block keeps the settings of its first bin
+                    adopted = commits.follow(step.payload[0], step.due)
                     if adopted is not None:
                         settings = adopted.settings
                 continue
@@ -902,7 +967,7 @@ class Simulation:
                 blocks.append(block)
                 block = None
             if block is None:
-                adopted = waiting.take(tag & 0x1F)
+                adopted = commits.take(tag & 0x1F, waiting)
                 if adopted is not None:
                     settings = adopted.settings
                 length = settings.srs_length if tag & 0x20 else PRACH_LENGTH
@@ -938,9 +1003,6 @@ class Simulation:
                 slots[block.slot] = cycle + SLOT_HOLD
             blocks.append(block)
             block = None
-            adopted = waiting.take_due()
-            if adopted is not None:
-                settings = adopted.settings
         if block is not None:
             block.reasons = ("unfinished",)
             blocks.append(block)
@@ -1029,8 +1091,6 @@ class Simulation:
         events.sort(key=lambda e: (e[0], e[1], e[3].port if e[2] == "done" else 0))
         occasions = []
         by_tag = {}
-        keep = DEFAULT_SETTINGS.srs_keep
-        commits = CommitWait()
         previous_reference = None
         waiting = []
 
@@ -1075,14 +1135,8 @@ class Simulation:
                 waiting = []
                 by_tag = {}
                 previous_reference = None
-                commits.clear()
                 continue
-            if kind == "open":
-                keep = self.reload_settings(cycle).srs_keep
-                commits.clear()
-                continue
-            if kind == "load":
-                commits.load(payload)
+            if kind != "done":
                 continue
 
             block = payload
@@ -1094,11 +1148,8 @@ class Simulation:
                     self.hazard(f"tag {block.tag} comes back soon after its occasion at {occasion.first_reference}")
                 occasion = None
             if occasion is None:
-                adopted = commits.take(block.tag & 0x1F)
-                if adopted is not None:
-                    keep = adopted.settings.srs_keep
-                occasion = Occasion((block.tag, block.last), block.tag, block.last, keep)
-                self.openings.append((cycle, block.tag & 0x1F))
+                occasion = Occasion((block.tag, block.last), block.tag, block.last, None)
+                self.openings.append((cycle, block.tag & 0x1F, occasion.key))
                 occasion.blocks.append(block)
                 occasions.append(occasion)
                 by_tag[block.tag] = occasion
@@ -1115,11 +1166,27 @@ class Simulation:
                 self.hazard(f"block of tag {block.tag} at {block.last} is late by more than 800 clk_half cycles")
         for occasion in sorted(waiting, key=window_end):
             finalize(occasion)
-
-        for occasion in occasions:
-            if occasion.state == "accepted":
-                self.read_out(occasion)
         return occasions
+
+    # An occasion takes SRS_KEEP on the clk_half edge where the partitions
+    # see its number, after any commit that the number makes due. One whose
+    # number is never seen alone takes it with the next number.
+    @staticmethod
+    def top_keeps(steps, openings):
+        found = {}
+        for step in steps:
+            if step.kind == "number":
+                found[step.payload[1]] = step.keep
+        keeps = {}
+        following = None
+        for cycle, number, key in reversed(openings):
+            following = found.get(key, following)
+            if following is not None:
+                keeps[key] = following
+        for cycle, number, key in openings:
+            if key not in keeps:
+                keeps[key] = next((s.keep for s in reversed(steps) if s.cycle <= cycle), DEFAULT_SETTINGS.srs_keep)
+        return keeps
 
     def read_out(self, occasion):
         if occasion.close > self.stimulus.end:
@@ -1157,10 +1224,10 @@ class Simulation:
                 values[name] = min(values[name] + 1, COUNTER_MAX)
         return values
 
-    def frame_ports(self, openings, delay=OPEN_DELAY):
+    def frame_ports(self, steps):
         blocks = []
         for port in range(4):
-            blocks.extend(self.frame_port(port, openings, delay))
+            blocks.extend(self.frame_port(port, steps))
         return blocks
 
     # what a change in the arrival of the top's numbers could alter
@@ -1168,23 +1235,28 @@ class Simulation:
     def framing(blocks):
         return [(b.port, b.tag, b.first, b.last, b.length, b.settings, b.reasons) for b in blocks]
 
-    # Runs the ports again with the top's numbers early, late, in the other
-    # order where two openings come within a turn of each other, and without
-    # the first of such a pair, which a partition can miss.
-    def check_openings(self, openings, blocks):
+    # Runs the ports and the top's SRS_KEEP again with the top's numbers
+    # early, late, in the other order where two openings come within a turn
+    # of each other, and without the first of such a pair, which the
+    # partitions can miss.
+    def check_openings(self, openings, blocks, keeps):
         kept = (self.hazards, self.counter_events)
         nominal = self.framing(blocks)
         variants = [(openings, OPEN_DELAY - OPEN_SPREAD), (openings, OPEN_DELAY + OPEN_SPREAD)]
-        for index, ((first, number), (second, other)) in enumerate(zip(openings, openings[1:])):
+        for index, ((first, number, key), (second, other, other_key)) in enumerate(zip(openings, openings[1:])):
             if second - first <= 4 and number != other:
                 swapped = list(openings)
-                swapped[index:index + 2] = [(first, other), (second, number)]
+                swapped[index:index + 2] = [(first, other, other_key), (second, number, key)]
                 variants.append((swapped, OPEN_DELAY))
                 variants.append((openings[:index] + openings[index + 1:], OPEN_DELAY))
         for variant, delay in variants:
             self.hazards, self.counter_events = [], []
-            if self.framing(self.frame_ports(variant, delay)) != nominal:
+            steps = self.queue_steps(variant, delay)
+            if self.framing(self.frame_ports(steps)) != nominal:
                 kept[0].append("a first bin or commit load meets the number of an occasion that the top opened")
+                break
+            if self.top_keeps(steps, variant) != keeps:
+                kept[0].append("the top's SRS_KEEP depends on the order of two openings or of an opening and a load")
                 break
         self.hazards, self.counter_events = kept
 
@@ -1200,7 +1272,8 @@ class Simulation:
             self.hazards = list(before)
             self.counter_events = []
             self.openings = []
-            blocks = self.frame_ports(openings)
+            steps = self.queue_steps(openings)
+            blocks = self.frame_ports(steps)
             reports = []
             for port in range(4):
                 reports.extend(self.run_partition(port, [b for b in blocks if b.port == port]))
@@ -1210,7 +1283,12 @@ class Simulation:
             openings = self.openings
         else:
             self.hazard("the occasions that the top opens do not settle")
-        self.check_openings(openings, blocks)
+        keeps = self.top_keeps(steps, openings)
+        for occasion in occasions:
+            occasion.srs_keep = keeps.get(occasion.key, DEFAULT_SETTINGS.srs_keep)
+            if occasion.state == "accepted":
+                self.read_out(occasion)
+        self.check_openings(openings, blocks, keeps)
         reports.sort(key=lambda r: (r.cycle, r.remote))
         for number, address, start, done in self.counter_reads:
             for when, name in self.counter_events:
@@ -1218,7 +1296,8 @@ class Simulation:
                     self.hazard(f"counter {name} changes during the read at {start}")
             apb[number] = (apb[number][0], self.counters_at(done)[COUNTER_NAMES[address]])
         counters = self.counters_at(self.stimulus.end)
-        return Outcome(blocks, occasions, reports, apb, self.commits, counters, self.hazards)
+        discarded = [s.payload.index for s in steps if s.kind == "load" and s.discarded]
+        return Outcome(blocks, occasions, reports, apb, self.commits, counters, self.hazards, discarded)
 
 
 def simulate(stimulus, timing=NOMINAL, pipes=2):
