@@ -1155,6 +1155,57 @@ class CommitQueueRule(unittest.TestCase):
         self.assertTrue(found[2][1])
 
 
+class CommitInFlight(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.keep = cases.build("commit_inflight")
+        cls.keep_outcome = m.simulate(cls.keep.stimulus, m.NOMINAL, 1)
+        cls.length = cases.build("commit_inflight_length")
+        cls.length_outcome = m.simulate(cls.length.stimulus, m.NOMINAL, 1)
+
+    def first_bins(self, outcome, tag):
+        return {b.port: b.first for b in outcome.blocks if b.tag == tag}
+
+    # the commit for 10 loads after some first bins of occasion 5 and before the top opens it
+    def test_commit_for_ten_loads_inside_occasion_five(self):
+        for outcome in (self.keep_outcome, self.length_outcome):
+            last = outcome.commits[-1]
+            self.assertEqual([c.first_tag for c in outcome.commits], [1, 5, 7, 10])
+            opened = min(b.done for b in outcome.blocks if b.tag == 0x25)
+            self.assertLess(last.load_cycle, opened)
+            firsts = self.first_bins(outcome, 0x25)
+            self.assertLess(max(firsts[port] for port in (0, 1, 2)), last.load_cycle)
+        self.assertLess(self.first_bins(self.keep_outcome, 0x25)[3], self.keep_outcome.commits[-1].load_cycle)
+        self.assertGreater(self.first_bins(self.length_outcome, 0x25)[3], self.length_outcome.commits[-1].load_cycle + 80)
+
+    def test_top_keeps_the_commit_for_seven_waiting(self):
+        found = []
+        for occasion in self.keep_outcome.occasions:
+            if occasion.tag < 0x25:
+                continue
+            zero = all(pair == ((0, 0), (0, 0)) for pair in occasion.east)
+            kept = [b.port for b in occasion.blocks if m.kept(b.summary, occasion.srs_keep)]
+            found.append((occasion.tag, occasion.srs_keep, occasion.length, kept, zero))
+        everyone = [0, 1, 2, 3]
+        self.assertEqual(found, [(0x25, 0xFFFF, 100, [], True), (0x26, 0xFFFF, 100, [], True),
+                                 (0x27, 0, 100, everyone, False), (0x28, 0, 100, everyone, False),
+                                 (0x29, 0, 100, everyone, False), (0x2A, 0xFFFF, 100, [], True),
+                                 (0x2B, 0xFFFF, 100, [], True)])
+        for block in self.keep_outcome.blocks:
+            if block.tag >= 0x25:
+                self.assertEqual(block.settings.srs_keep, 0 if 0x27 <= block.tag <= 0x29 else 0xFFFF, block.tag)
+
+    def test_last_remote_keeps_the_commit_for_seven_waiting(self):
+        outcome = self.length_outcome
+        for port in range(4):
+            lengths = [b.length for b in outcome.blocks if b.port == port and b.tag >= 0x25]
+            self.assertEqual(lengths, [80, 80, 100, 100, 100, 80, 80], port)
+        self.assertEqual([(o.tag, o.length) for o in outcome.occasions if 0x27 <= o.tag <= 0x29],
+                         [(0x27, 100), (0x28, 100), (0x29, 100)])
+        self.assertEqual(occasion_ports(outcome, range(0x21, 0x2C)), [[0, 1, 2, 3]] * 11)
+        self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
+
+
 class TagReopened(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
