@@ -156,16 +156,19 @@ module commit_queue #(
   end
 
   // A new number of the top makes every waiting commit due whose occasion it reaches, counted forward
-  // from its previous number.
+  // from its previous number, and the latest due one drops those loaded before it. Before the first
+  // number each commit counts from 16 before its own, so a later one can be due alone.
   always_comb begin
     for (int index = 0; index < 3; index++) begin
       due_base[index] = opened_seen ? open_seen_tag : next_tag[index] ^ 5'h10;
       due[index] = 2'(index) < next_count && 5'(next_tag[index] - due_base[index]) <= 5'(open_tag_q - due_base[index]);
     end
-    if (due[0]) begin
-      due_run = due[1] ? (due[2] ? 2'd3 : 2'd2) : 2'd1;
+    if (due[2]) begin
+      due_run = 2'd3;
+    end else if (due[1]) begin
+      due_run = 2'd2;
     end else begin
-      due_run = 2'd0;
+      due_run = due[0] ? 2'd1 : 2'd0;
     end
   end
 
