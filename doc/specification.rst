@@ -456,8 +456,10 @@ one is in use from its occasion up to the later one's. A port whose next block
 already lies at or past a later occasion adopts the later commit and never
 uses the earlier. Once a later commit is due, the earlier ones are dropped.
 The core discards a commit that it takes from the APB side while three wait:
-it completes like any other commit and is never used. A replaced commit is
-never used, and each partition and the top adopt a commit at most once.
+it completes like any other commit and waits for no occasion, though an
+``rst_n`` reload loads it again if it was the last one written. A replaced
+commit is never used, and each partition and the top adopt a commit at most
+once.
 
 A commit cut by ``presetn`` is either loaded with its own values or lost: the
 held commit is never reset, and the core acts only on the rising request.
