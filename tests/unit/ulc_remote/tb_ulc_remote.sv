@@ -587,8 +587,7 @@ module tb_ulc_remote;
   always @(posedge clk_core) begin
     #1;
     crossing_now = {dut.u_bin_writer.cfg_valid_q, dut.u_bin_writer.cfg_seq_q, dut.u_bin_writer.cfg_first_tag_q,
-                    dut.u_bin_writer.cfg_roots_q, dut.u_bin_writer.cfg_win_len_q, dut.u_bin_writer.cfg_thr_scale_q,
-                    dut.u_bin_writer.cfg_srs_len_q, dut.u_bin_writer.opened_q, dut.u_bin_writer.open_tag_q,
+                    dut.u_bin_writer.cfg_settings_q, dut.u_bin_writer.opened_q, dut.u_bin_writer.open_tag_q,
                     dut.fill_toggle, dut.half_tag0, dut.half_tag1,
                     dut.summary_toggle, dut.summary_tag, dut.summary_slot, dut.summary_detect,
                     dut.summary_chan0, dut.summary_chan1, dut.u_peak_store.drop_toggle};
