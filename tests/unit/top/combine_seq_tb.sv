@@ -25,6 +25,8 @@ module combine_seq_tb;
 
   logic             clk_core = 1'b0;
   logic             rst_core_n = 1'b0;
+  logic             clk_half = 1'b0;
+  logic             rst_half_n = 1'b0;
   logic [3:0]       blk_done = '0;
   logic [3:0][1:0]  blk_slot = '0;
   logic [3:0][5:0]  blk_tag = '0;
@@ -51,6 +53,7 @@ module combine_seq_tb;
   wire  [15:0]      handover_keep;
   wire  [2:0]       late_blocks;
   wire              dropped_occasion;
+  wire              commit_room;
 
   int      errors = 0;
   int      edge_number = 0;
@@ -79,6 +82,8 @@ module combine_seq_tb;
     .scan_en          (1'b0),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .clk_half         (clk_half),
+    .rst_half_n       (rst_half_n),
     .blk_done         (blk_done),
     .blk_slot         (blk_slot),
     .blk_tag          (blk_tag),
@@ -87,6 +92,7 @@ module combine_seq_tb;
     .cfg_seq          (cfg_seq),
     .cfg_first_tag    (cfg_first_tag),
     .cfg_srs_keep     (cfg_srs_keep),
+    .commit_room      (commit_room),
     .set_ready        (set_ready),
     .cmb_rd_valid     (cmb_rd_valid),
     .cmb_rd_addr      (cmb_rd_addr),
@@ -108,6 +114,10 @@ module combine_seq_tb;
   );
 
   always #5 clk_core = !clk_core;
+
+  always @(posedge clk_core) begin
+    clk_half <= !clk_half;
+  end
 
   function automatic void fail(string text);
     errors++;
@@ -363,6 +373,7 @@ module combine_seq_tb;
     #20;
     rst_core_n = 1'b1;
     #30;
+    rst_half_n = 1'b1;
     cfg_valid = 1'b1;
     set_ready = 3'b101;
     // the commit naming occasion 8 loads before that occasion's blocks

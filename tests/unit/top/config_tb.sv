@@ -151,7 +151,8 @@ module config_tb;
     .cfg_win_len         (cfg_win_len),
     .cfg_thr_scale       (cfg_thr_scale),
     .cfg_srs_len         (cfg_srs_len),
-    .cfg_srs_keep        (cfg_srs_keep)
+    .cfg_srs_keep        (cfg_srs_keep),
+    .load_room           (1'b1)
   );
 
   counter_bank u_counter_bank (

@@ -8,11 +8,11 @@ mkdir -p "$out"
 declare -A files
 files[crg_tb]="rtl/ulc_sync.sv rtl/ulc_clock_mux.sv rtl/ulc_reset_sync.sv rtl/crg.sv"
 files[config_tb]="rtl/ulc_sync.sv rtl/ulc_clock_gate.sv rtl/ulc_clock_mux.sv rtl/ulc_reset_sync.sv rtl/crg.sv rtl/apb_regs.sv rtl/cfg_cdc.sv rtl/counter_bank.sv"
-files[combine_seq_tb]="rtl/ulc_clock_gate.sv rtl/combine_seq.sv"
+files[combine_seq_tb]="rtl/ulc_clock_gate.sv rtl/commit_queue.sv rtl/combine_seq.sv"
 files[occ_tracker_tb]="rtl/ulc_clock_gate.sv rtl/occ_tracker.sv"
 files[combiner_tb]="rtl/ulc_sync.sv rtl/ulc_clock_gate.sv rtl/ulc_clock_mux.sv rtl/ulc_reset_sync.sv rtl/crg.sv rtl/combiner.sv rtl/egress.sv"
 files[rpt_arb_tb]="rtl/ulc_clock_gate.sv rtl/rpt_arb.sv"
-files[top_tb]="rtl/ulc_sync.sv rtl/ulc_clock_gate.sv rtl/ulc_clock_mux.sv rtl/ulc_reset_sync.sv rtl/crg.sv rtl/apb_regs.sv rtl/cfg_cdc.sv rtl/counter_bank.sv rtl/combine_seq.sv rtl/occ_tracker.sv rtl/combiner.sv rtl/egress.sv rtl/rpt_arb.sv rtl/huambo_ulc.sv tests/unit/top/remote_model.sv"
+files[top_tb]="rtl/ulc_sync.sv rtl/ulc_clock_gate.sv rtl/ulc_clock_mux.sv rtl/ulc_reset_sync.sv rtl/crg.sv rtl/apb_regs.sv rtl/cfg_cdc.sv rtl/counter_bank.sv rtl/commit_queue.sv rtl/combine_seq.sv rtl/occ_tracker.sv rtl/combiner.sv rtl/egress.sv rtl/rpt_arb.sv rtl/huambo_ulc.sv tests/unit/top/remote_model.sv"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then

@@ -336,6 +336,9 @@ module top_tb;
     end
 
     // reset, sync, configuration
+    // Registers start from random values, so the RTL's assertions are checked from the first
+    // release of the divided domains on.
+    $assertoff;
     #1;
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -348,6 +351,7 @@ module top_tb;
     @(negedge clk_core);
     div_sync = 1'b0;
     @(posedge dut.rst_half_n);
+    $asserton;
     running = 1'b1;
     apb(1'b1, 12'h020, 32'd100, read_data, error);
     apb(1'b1, 12'h024, {16'd0, KEEP}, read_data, error);
@@ -437,6 +441,7 @@ module top_tb;
     @(negedge clk_core);
     div_sync = 1'b0;
     @(posedge dut.rst_half_n);
+    $asserton;
     running = 1'b1;
     expect_opened(1'b0, 5'd0);
     start = east_edge.size();
