@@ -8,6 +8,8 @@ module combine_seq_lockstep_tb;
 
   logic             clk_core = 1'b0;
   logic             rst_core_n = 1'b0;
+  logic             clk_half = 1'b0;
+  logic             rst_half_n = 1'b0;
   logic [3:0]       blk_done = '0;
   logic [3:0][1:0]  blk_slot = '0;
   logic [3:0][5:0]  blk_tag = '0;
@@ -99,6 +101,8 @@ module combine_seq_lockstep_tb;
     .scan_en          (1'b0),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
+    .clk_half         (clk_half),
+    .rst_half_n       (rst_half_n),
     .blk_done         (blk_done),
     .blk_slot         (blk_slot),
     .blk_tag          (blk_tag),
@@ -107,6 +111,7 @@ module combine_seq_lockstep_tb;
     .cfg_seq          (cfg_seq),
     .cfg_first_tag    (cfg_first_tag),
     .cfg_srs_keep     (cfg_srs_keep),
+    .commit_room      (),
     .set_ready        (set_ready),
     .cmb_rd_valid     (new_rd_valid),
     .cmb_rd_addr      (new_rd_addr),
@@ -153,6 +158,19 @@ module combine_seq_lockstep_tb;
   endfunction
 
   always #5 clk_core = !clk_core;
+
+  always @(posedge clk_core) begin
+    clk_half <= !clk_half;
+  end
+
+  // the divided domain leaves reset a clk_half cycle after the core
+  always @(negedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rst_half_n <= 1'b0;
+    end else if (clk_half) begin
+      rst_half_n <= 1'b1;
+    end
+  end
 
   // ports compared on every cycle, unknown values included
   always @(negedge clk_core) begin
@@ -205,10 +223,15 @@ module combine_seq_lockstep_tb;
       // A commit names the occasion that follows it, which then opens, so
       // that the earlier design, which waits for that number, adopts where
       // the new one does. Its tag must not be open from the occasions before.
+      // Nor may its number be the one that the top opened last: the new
+      // design counts from that number and takes the commit only at the next
+      // new one, as the specification allows for a commit loaded after its
+      // occasion, where the earlier design takes it at the other tag of that
+      // number.
       commit = next_random() % 8 == 0 && u_old.commit_fresh !== 1'b1;
       if (commit) begin
         tag = 6'({next_random() % 2, 5'(occasion)});
-        commit = tag != recent[0] && tag != recent[1];
+        commit = tag != recent[0] && tag != recent[1] && !(old_opened && tag[4:0] == old_open_tag);
       end
       if (commit) begin
         cfg_valid = 1'b1;

@@ -33,10 +33,11 @@ s/divide_second >= {2'b00, root}/divide_second > {2'b00, root}/
 s/if (found_hit\[remote\] == 2'b11) begin/if (found_hit[remote] != 2'b11) begin/"
 
 unit[combine_seq_lockstep_tb]=rtl/combine_seq.sv
-sources[combine_seq_lockstep_tb]="rtl/ulc_clock_gate.sv $here/combine_seq_a94c277.sv"
+sources[combine_seq_lockstep_tb]="rtl/ulc_clock_gate.sv rtl/commit_queue.sv $here/combine_seq_a94c277.sv"
 mutants[combine_seq_lockstep_tb]="s/^    handover_keep <= window_keep\[close_index\];/    handover_keep <= window_keep[write_index];/
 s/(open_window \&\& free_index == 2'(index))/(open_window \&\& hit_index == 2'(index))/
-s/^    if (open_window) begin$/    if (take_block) begin/"
+s/^    if (open_window) begin$/    if (take_block) begin/
+s/assign keep_write = half_edge \&\& keep_wait == 2'd2;/assign keep_write = half_edge \&\& keep_wait != 2'd0;/"
 
 unit[config_lockstep_tb]="rtl/cfg_cdc.sv rtl/rpt_arb.sv"
 sources[config_lockstep_tb]="rtl/ulc_sync.sv rtl/ulc_clock_gate.sv $here/cfg_cdc_a94c277.sv $here/rpt_arb_a94c277.sv"
