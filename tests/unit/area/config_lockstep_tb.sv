@@ -23,6 +23,7 @@ module config_lockstep_tb;
   logic [3:0][45:0] remote_data = '0;
   logic [3:0]  remote_valid = '0;
   logic        rpt_ready = 1'b0;
+  logic        load_room = 1'b1;
 
   wire         old_busy;
   wire         old_loaded;
@@ -108,7 +109,8 @@ module config_lockstep_tb;
     .cfg_win_len         (new_win_len),
     .cfg_thr_scale       (new_thr_scale),
     .cfg_srs_len         (new_srs_len),
-    .cfg_srs_keep        (new_srs_keep)
+    .cfg_srs_keep        (new_srs_keep),
+    .load_room           (load_room)
   );
 
   rpt_arb_a94c277 u_old_arb (
@@ -235,6 +237,74 @@ module config_lockstep_tb;
     end
   end
 
+  // a commit of known values from the APB side, held one pclk cycle
+  task automatic directed_commit(logic [4:0] first_tag, logic [63:0] value);
+    @(negedge pclk);
+    #1;
+    commit_first_tag = first_tag;
+    roots = value;
+    window = 5'd3;
+    threshold = 16'h0123;
+    srs_length = 8'd77;
+    srs_keep = 16'h0456;
+    commit_start = 1'b1;
+  endtask
+
+  // the commit's request is acknowledged within 40 pclk cycles
+  task automatic wait_acknowledged(string text);
+    int waited = 0;
+    @(negedge pclk);
+    while (new_busy === 1'b1 && waited < 40) begin
+      @(negedge pclk);
+      waited++;
+    end
+    if (new_busy !== 1'b0) begin
+      errors++;
+      $display("ERROR check room: %s, busy %b after %0d pclk cycles", text, new_busy, waited);
+    end
+    repeat (4) @(negedge pclk);
+  endtask
+
+  // While load_room is low the core acknowledges a commit without loading
+  // it, and it loads the next one once load_room is high again.
+  task automatic room();
+    logic        seq_kept;
+    logic [4:0]  tag_kept;
+    logic [63:0] roots_kept;
+    directed = 1'b1;
+    comparing = 1'b0;
+    @(negedge pclk);
+    view_drop = 1'b0;
+    rst_pclk_n = 1'b1;
+    rst_core_n = 1'b1;
+    repeat (40) @(negedge pclk);
+    if (new_cfg_valid !== 1'b1 || new_busy !== 1'b0) begin
+      errors++;
+      $display("ERROR check room: valid %b and busy %b before the first commit", new_cfg_valid, new_busy);
+    end
+
+    load_room = 1'b0;
+    seq_kept = new_cfg_seq;
+    tag_kept = new_first_tag;
+    roots_kept = new_roots;
+    directed_commit(5'd21, 64'h0102_0304_0506_0708);
+    wait_acknowledged("a commit that finds no room is not acknowledged");
+    if (new_cfg_seq !== seq_kept || new_first_tag !== tag_kept || new_roots !== roots_kept) begin
+      errors++;
+      $display("ERROR check room: a commit that finds no room was loaded, cfg_seq %b, first tag %0d", new_cfg_seq, new_first_tag);
+    end
+
+    load_room = 1'b1;
+    directed_commit(5'd22, 64'h1112_1314_1516_1718);
+    wait_acknowledged("a commit with room is not acknowledged");
+    if (new_cfg_seq === seq_kept || new_first_tag !== 5'd22 || new_roots !== 64'h1112_1314_1516_1718
+        || new_srs_keep !== 16'h0456) begin
+      errors++;
+      $display("ERROR check room: a commit with room was not loaded, cfg_seq %b, first tag %0d", new_cfg_seq, new_first_tag);
+    end
+    $display("room: a commit acknowledged without a load while load_room is low, and the next one loaded");
+  endtask
+
   // A core reset that the loaded flag's synchronizer sees before the view
   // of it. The earlier copy drops the flag on the second pclk edge and asks
   // for a reload, while the new one holds the flag, asks for nothing, and
@@ -291,6 +361,7 @@ module config_lockstep_tb;
       errors++;
       $display("ERROR: too few loads, reports or core resets");
     end
+    room();
     held_flag();
     if (errors == 0) begin
       $display("PASS config_lockstep_tb");

@@ -43,7 +43,9 @@ unit[config_lockstep_tb]="rtl/cfg_cdc.sv rtl/rpt_arb.sv"
 sources[config_lockstep_tb]="rtl/ulc_sync.sv rtl/ulc_clock_gate.sv $here/cfg_cdc_a94c277.sv $here/rpt_arb_a94c277.sv"
 mutants[config_lockstep_tb]="s/^    spare_data <= take_data;/    spare_data <= {take_data[47:1], 1'b0};/
 s/    .enable      (commit_start),/    .enable      (commit_start \&\& !has_commit),/
-s/assign config_loaded = loaded_seen || loaded_hold;/assign config_loaded = loaded_seen;/"
+s/assign config_loaded = loaded_seen || loaded_hold;/assign config_loaded = loaded_seen;/
+s/assign load = request_core \&\& !ack \&\& load_room;/assign load = request_core \&\& !ack;/
+s/      ack <= request_core;/      ack <= request_core \&\& load_room;/"
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
