@@ -164,10 +164,11 @@ module bin_writer_tb;
     end
   end
 
-  // One commit waits at a time, loaded in a gap and naming one of the next four blocks, since the
-  // earlier design keeps only the newest and the new one also counts past a skipped number. It is
-  // loaded only while the new design counts from a number in turn or the one before, and never while
-  // a number out of turn is on its way. The select changes at any core edge.
+  // A commit is loaded in a gap and names one of the next four blocks, once the earlier design has
+  // adopted the one before, since it keeps only the newest. The new design counts a block's number
+  // from the port's count and a due commit from the top's previous number, so a commit is loaded only
+  // while both are a number in turn or the one before, and never while a number out of turn is on
+  // its way. The select changes at any core edge.
   bit other_number = 1'b0;
   bit loaded;
   int other_numbers = 0;
@@ -176,23 +177,28 @@ module bin_writer_tb;
     return ahead ? port_number + 5'd1 : port_number;
   endfunction
 
+  function automatic bit near(logic [4:0] number);
+    return number == in_turn() || number == in_turn() - 5'd1;
+  endfunction
+
   function automatic bit count_near();
-    logic [4:0] count = u_later.count_from;
-    bit seen = u_later.opened_seen === cmb_opened && u_later.open_seen_tag === cmb_open_tag;
+    bit seen = u_later.u_commit_queue.opened_seen === cmb_opened && u_later.u_commit_queue.open_seen_tag === cmb_open_tag;
     if (other_number && !seen) begin
       return 1'b0;
     end
-    return !u_later.number_known || count == in_turn() || count == in_turn() - 5'd1;
+    return (!u_later.number_known || near(u_later.count_base))
+      && (!u_later.u_commit_queue.opened_seen || near(u_later.u_commit_queue.open_seen_tag));
   endfunction
 
+  // a commit waits from its load until the top's number reaches it, also after a block adopted it
   function automatic bit commit_waits();
-    return cfg_seq != u_later.seq_seen || u_later.commit_pending || u_later.held_waits;
+    return cfg_seq != u_later.u_commit_queue.seq_seen || u_later.u_commit_queue.count != 2'd0;
   endfunction
 
   always @(posedge clk_core) begin
     loaded = 1'b0;
     if (!directed && $urandom_range(1000) == 0 && gap > 8 && !u_earlier.commit_fresh && cfg_seq == u_earlier.cfg_seq_q
-        && count_near()) begin
+        && cfg_valid && u_earlier.cfg_valid_q && count_near()) begin
       loaded = 1'b1;
       cfg_seq <= !cfg_seq;
       cfg_first_tag <= next_number + 5'($urandom_range(3));
@@ -210,7 +216,11 @@ module bin_writer_tb;
       endcase
       cfg_srs_len <= ($urandom_range(3) == 0) ? 8'd1 : 8'($urandom_range(170, 1));
     end
-    if (!directed && $urandom_range(20000) == 0) begin
+    // The core keeps cfg_valid high from its first load until a reset, and the earlier design
+    // ignores a commit while it is low, where the new one takes it. So cfg_valid changes only while
+    // no commit is on its way, and no commit is loaded while it is low.
+    if (!directed && !loaded && cfg_seq == u_earlier.cfg_seq_q && u_earlier.seq_seen == u_earlier.cfg_seq_q
+        && $urandom_range(20000) == 0) begin
       cfg_valid <= !cfg_valid;
     end
     if ($urandom_range(100) == 0) begin
@@ -250,14 +260,15 @@ module bin_writer_tb;
     end
   end
 
-  // Directed checks of the count with the top, on the new design alone. Each block is a whole
-  // PRACH block 1,200 cycles after the one before, and the roots of its completion record name the
-  // commit that it took.
-  localparam int COUNT_CHECKS = 14;
+  // Directed checks of the commit rule, on the new design alone. Each block is a whole PRACH block
+  // 1,200 cycles after the one before, and its completion record names the commit that it took: each
+  // commit's window length and threshold scale are the low bits of its roots.
+  localparam int COUNT_CHECKS = 21;
   localparam logic [63:0] ROOTS_OPEN = 64'h0101010101010101;
   localparam logic [63:0] ROOTS_FIRST = 64'h1111111111111111;
   localparam logic [63:0] ROOTS_SECOND = 64'h2222222222222222;
   localparam logic [63:0] ROOTS_THIRD = 64'h3333333333333333;
+  localparam logic [63:0] ROOTS_FOURTH = 64'h4444444444444444;
 
   int count_passed = 0;
   int count_listed = 0;
@@ -270,6 +281,8 @@ module bin_writer_tb;
     cmb_opened = 1'b0;
     cfg_valid = 1'b1;
     cfg_roots = ROOTS_OPEN;
+    cfg_win_len = ROOTS_OPEN[4:0];
+    cfg_thr_scale = ROOTS_OPEN[15:0];
     repeat (4) @(negedge clk_core);
     rst_core_n = 1'b1;
     repeat (3) @(negedge clk_core);
@@ -281,6 +294,8 @@ module bin_writer_tb;
     @(negedge clk_core);
     cfg_first_tag = number;
     cfg_roots = roots;
+    cfg_win_len = roots[4:0];
+    cfg_thr_scale = roots[15:0];
     cfg_seq = !cfg_seq;
     repeat (8) @(negedge clk_core);
   endtask
@@ -295,11 +310,19 @@ module bin_writer_tb;
     end
   endtask
 
+  // the threshold of one antenna, a byte of the scale at a time as the design takes it
+  function automatic logic [30:0] threshold(logic [30:0] energy, logic [15:0] scale);
+    longint partial = (longint'(energy) * scale[7:0]) >> 8;
+    return 31'((longint'(energy) * scale[15:8] + partial) >> 8);
+  endfunction
+
   // a long block sends a bin every few cycles, up to a span of 690 cycles
   int bins_sent = 0;
 
   task automatic block(string name, logic [4:0] number, logic [63:0] roots, int spacing = 1);
     logic toggle;
+    logic [30:0] thr0;
+    logic [30:0] thr1;
     repeat (1200) @(posedge clk_half);
     toggle = later[586];
     for (int bin = 0; bin < 139; bin++) begin
@@ -319,12 +342,21 @@ module bin_writer_tb;
     @(posedge clk_half);
     @(negedge clk_core);
     west_valid = 1'b0;
-    repeat (4) @(posedge clk_half);
+    repeat (8) @(posedge clk_half);
+    thr0 = threshold(later[703:673], roots[15:0]);
+    thr1 = threshold(later[734:704], roots[15:0]);
     if (later[586] === toggle) begin
       $display("ERROR check %s: block %0d did not complete", name, number);
       count_failed = 1'b1;
     end else if (later[667:604] !== roots) begin
       $display("ERROR check %s: block %0d took roots %h, expected %h", name, number, later[667:604], roots);
+      count_failed = 1'b1;
+    end else if (later[672:668] !== roots[4:0]) begin
+      $display("ERROR check %s: block %0d took window length %h, expected %h", name, number, later[672:668], roots[4:0]);
+      count_failed = 1'b1;
+    end else if (later[765:735] !== thr0 || later[796:766] !== thr1) begin
+      $display("ERROR check %s: block %0d has thresholds %h and %h, expected %h and %h of scale %h", name, number,
+        later[765:735], later[796:766], thr0, thr1, roots[15:0]);
       count_failed = 1'b1;
     end
   endtask
@@ -389,7 +421,7 @@ module bin_writer_tb;
     block("own_later", 5'd7, ROOTS_OPEN);
     end_check("own_later");
 
-    // a port with no block since it opened takes the top's numbers
+    // a port with no block since it opened takes the top's numbers, counted from 16 before the commit
     begin_check();
     commit(5'd20, ROOTS_FIRST);
     top(5'd18, 21);
@@ -430,21 +462,31 @@ module bin_writer_tb;
     block("jump", 5'd7, ROOTS_SECOND);
     end_check("jump");
 
-    // A held commit that is due stays when a newer one arrives, which names the number 13 that
-    // comes three occasions later, and is taken at the next block, whose number lies before its own.
+    // the port's first block at the named number adopts the commit before the top reaches it
     begin_check();
-    block("held", 5'd2, ROOTS_OPEN);
+    block("first_bin", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    block("first_bin", 5'd5, ROOTS_FIRST);
+    top(5'd3, 3);
+    block("first_bin", 5'd6, ROOTS_FIRST);
+    end_check("first_bin");
+
+    // A commit falls due in a silent port and is adopted at once. A newer one names the number 13,
+    // three occasions after the top's, and waits for its own block.
+    begin_check();
+    block("due_then_newer", 5'd2, ROOTS_OPEN);
     top(5'd2);
     commit(5'd14, ROOTS_FIRST);
     top(5'd3, 40);
     commit(5'd13, ROOTS_SECOND);
-    block("held", 5'd11, ROOTS_FIRST);
-    block("held", 5'd12, ROOTS_FIRST);
-    block("held", 5'd13, ROOTS_SECOND);
-    end_check("held");
+    block("due_then_newer", 5'd11, ROOTS_FIRST);
+    block("due_then_newer", 5'd12, ROOTS_FIRST);
+    block("due_then_newer", 5'd13, ROOTS_SECOND);
+    end_check("due_then_newer");
 
-    // Three commits in a silent port, the first two made due by the top before the third arrives. The
-    // next block takes the second, and the third waits for its own number.
+    // Two commits fall due in a silent port, one number at a time, before a third arrives. The port
+    // adopts each at once, and the third waits for its own number.
     begin_check();
     block("three", 5'd2, ROOTS_OPEN);
     top(5'd2);
@@ -457,9 +499,34 @@ module bin_writer_tb;
     block("three", 5'd14, ROOTS_THIRD);
     end_check("three");
 
+    // A port that lags behind the others: one number of the top makes both waiting commits due, and
+    // the port adopts the later one.
+    begin_check();
+    block("lagging", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    top(5'd9);
+    block("lagging", 5'd10, ROOTS_SECOND);
+    end_check("lagging");
+
+    // A port whose next block lies past both waiting commits' occasions adopts the later one, and
+    // never uses the earlier. When the top's number reaches the earlier one, the port counts from
+    // that number, so its next block, 7, lies short of the later commit and keeps it.
+    begin_check();
+    block("skipping", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    block("skipping", 5'd9, ROOTS_SECOND);
+    top(5'd3, 3);
+    block("skipping", 5'd7, ROOTS_SECOND);
+    top(5'd6, 4);
+    block("skipping", 5'd10, ROOTS_SECOND);
+    end_check("skipping");
+
     // The first of two commits falls due in a silent port, and a third arrives before the top reaches
-    // the second. The port adopts the first at once, as the top does at its occasion, so the second
-    // still waits beside the third and is taken at the next block.
+    // the second. The second still waits beside the third and is adopted at its own number.
     begin_check();
     block("between", 5'd2, ROOTS_OPEN);
     top(5'd2);
@@ -472,29 +539,83 @@ module bin_writer_tb;
     block("between", 5'd14, ROOTS_THIRD);
     end_check("between");
 
-    // A commit falls due inside a long block, as the top moves past its number 14 to 16, and a newer
-    // one for 18 arrives in the same block. The held commit stays and is adopted when the block ends,
-    // and the long block keeps the settings of its first bin.
+    // Three commits wait at once, and each block adopts the latest that it reaches. The third is read
+    // from the copy of the core's configuration.
     begin_check();
-    block("held_in_block", 5'd2, ROOTS_OPEN);
+    block("three_waiting", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    commit(5'd11, ROOTS_THIRD);
+    block("three_waiting", 5'd6, ROOTS_FIRST);
+    block("three_waiting", 5'd9, ROOTS_SECOND);
+    block("three_waiting", 5'd12, ROOTS_THIRD);
+    top(5'd3, 10);
+    block("three_waiting", 5'd13, ROOTS_THIRD);
+    end_check("three_waiting");
+
+    // three waiting commits made due by one number of the top in a silent port
+    begin_check();
+    block("three_due", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd5, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    commit(5'd11, ROOTS_THIRD);
+    top(5'd12);
+    block("three_due", 5'd13, ROOTS_THIRD);
+    end_check("three_due");
+
+    // A commit for 10 replaces the waiting one for 11 and keeps the one for 8. A fourth, for 12, then
+    // finds room beside them, and the replaced commit is never used.
+    begin_check();
+    block("replaced", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd8, ROOTS_FIRST);
+    commit(5'd11, ROOTS_SECOND);
+    commit(5'd10, ROOTS_THIRD);
+    commit(5'd12, ROOTS_FOURTH);
+    block("replaced", 5'd9, ROOTS_FIRST);
+    block("replaced", 5'd10, ROOTS_THIRD);
+    block("replaced", 5'd11, ROOTS_THIRD);
+    block("replaced", 5'd12, ROOTS_FOURTH);
+    end_check("replaced");
+
+    // a commit that names the same occasion as a waiting one replaces it
+    begin_check();
+    block("same_occasion", 5'd2, ROOTS_OPEN);
+    top(5'd2);
+    commit(5'd8, ROOTS_FIRST);
+    commit(5'd8, ROOTS_SECOND);
+    commit(5'd10, ROOTS_THIRD);
+    commit(5'd12, ROOTS_FOURTH);
+    block("same_occasion", 5'd8, ROOTS_SECOND);
+    block("same_occasion", 5'd10, ROOTS_THIRD);
+    block("same_occasion", 5'd12, ROOTS_FOURTH);
+    end_check("same_occasion");
+
+    // A commit falls due inside a long block, as the top moves past its number 14 to 16, and a newer
+    // one for 18 arrives in the same block. The port adopts the due one at once, but the long block
+    // keeps the settings of its first bin.
+    begin_check();
+    block("due_in_block", 5'd2, ROOTS_OPEN);
     top(5'd2);
     commit(5'd14, ROOTS_FIRST);
     bins_sent = 0;
     fork
-      block("held_in_block", 5'd11, ROOTS_OPEN, 5);
+      block("due_in_block", 5'd11, ROOTS_OPEN, 5);
       begin
         wait (bins_sent > 1);
         top(5'd12, 5);
         commit(5'd18, ROOTS_SECOND);
-        inside_block("held_in_block");
+        inside_block("due_in_block");
       end
     join
-    block("held_in_block", 5'd17, ROOTS_FIRST);
-    block("held_in_block", 5'd18, ROOTS_SECOND);
-    end_check("held_in_block");
+    block("due_in_block", 5'd17, ROOTS_FIRST);
+    block("due_in_block", 5'd18, ROOTS_SECOND);
+    end_check("due_in_block");
 
     // Two commits wait, and both fall due inside a long block before a third arrives in it. The
-    // second takes the held copy's place, is adopted when the block ends, and the third waits for
+    // block keeps its first bin's settings, the next blocks take the second, and the third waits for
     // its own number.
     begin_check();
     block("three_in_block", 5'd2, ROOTS_OPEN);
@@ -516,8 +637,8 @@ module bin_writer_tb;
     block("three_in_block", 5'd14, ROOTS_THIRD);
     end_check("three_in_block");
 
-    // The first of two commits falls due inside a long block and is adopted when it ends. A third
-    // commit arrives after the block, before the top reaches the second, which must still wait.
+    // The first of two commits falls due inside a long block. A third commit arrives after the block,
+    // before the top reaches the second, which must still wait.
     begin_check();
     block("block_end", 5'd2, ROOTS_OPEN);
     top(5'd2);
@@ -539,9 +660,8 @@ module bin_writer_tb;
     end_check("block_end");
 
     // The first of two commits falls due inside a long block and a third arrives in the same block,
-    // before the top reaches the second. The top and every port with no block open have adopted the
-    // first and keep the second beside the third, but this port still holds the first, so the third
-    // replaces the second.
+    // before the top reaches the second. The due commit leaves the queue at once, so the second
+    // waits beside the third as in the top and every other port.
     begin_check();
     block("between_in_block", 5'd2, ROOTS_OPEN);
     top(5'd2);
@@ -560,10 +680,10 @@ module bin_writer_tb;
     top(5'd7, 4);
     block("between_in_block", 5'd12, ROOTS_SECOND);
     block("between_in_block", 5'd14, ROOTS_THIRD);
-    end_check("between_in_block", "a commit due inside a block leaves room for one more, so a third commit loaded in that block replaces the second");
+    end_check("between_in_block");
 
-    // As "between", after a block that stopped at 60 of its 139 bins. The block stays open until the
-    // next first bin, and once it passes its span the port adopts due commits as with no block open.
+    // As "between", after a block that stopped at 60 of its 139 bins and stays open until the next
+    // first bin. The due commits are adopted at once all the same.
     begin_check();
     block("stopped", 5'd2, ROOTS_OPEN);
     top(5'd2);
@@ -623,8 +743,7 @@ module bin_writer_tb;
   int top_ahead = 0;
   int top_due = 0;
   int at_once = 0;
-  int at_block_end = 0;
-  bit last_before = 1'b0;
+  int in_block = 0;
 
   always @(posedge clk_half) begin
     if (u_earlier.done) begin
@@ -643,21 +762,20 @@ module bin_writer_tb;
     if (!directed && u_later.top_forward && u_later.number_known) begin
       top_ahead++;
     end
-    if (!directed && ((u_later.adopt_newest && u_later.named_due) || (u_later.adopt_held && u_later.held_due_now))) begin
+    if (!directed && u_later.due_count != 2'd0) begin
       top_due++;
     end
-    if (!directed && u_later.adopt && !u_later.blk_open && !u_later.new_first && !u_later.opening) begin
+    if (!directed && u_later.adopt_waiting && !u_later.new_first) begin
       at_once++;
-      if (last_before) begin
-        at_block_end++;
+      if (u_later.blk_open) begin
+        in_block++;
       end
     end
-    last_before = u_later.old_last;
   end
 
   final begin
-    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions, %0d top numbers ahead, %0d commits due by them, %0d adopted at once, %0d of them as a block ended, %0d numbers out of turn",
-      prach_done, srs_done, drops, adopts, top_ahead, top_due, at_once, at_block_end, other_numbers);
+    $display("%0d prach and %0d srs blocks done, %0d drops, %0d adoptions, %0d top numbers ahead, %0d commits due by them, %0d adopted at once, %0d of them inside a block, %0d numbers out of turn",
+      prach_done, srs_done, drops, adopts, top_ahead, top_due, at_once, in_block, other_numbers);
   end
 
   // The thresholds are final 2 (antenna 0) and 4 (antenna 1) core cycles later than in the earlier
