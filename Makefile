@@ -370,7 +370,7 @@ ci-function:
 # recovery with its RTL of commit a94c277
 # one seed of each seeded bench, where its run.sh takes three by default
 UNIT_SEEDS ?= 1
-UNIT_BENCHES := top ulc_remote corr_pipe bin_writer peak_search corr_pipe_compare peak_store report_reader \
+UNIT_BENCHES := top ulc_remote corr_pipe bin_writer commit_queue peak_search corr_pipe_compare peak_store report_reader \
   occ_summary fft lockstep area block
 .PHONY: units ci-units
 units:
