@@ -23,6 +23,12 @@ module combine_seq_tb;
     logic [4:0] number;
   } opening_t;
 
+  typedef struct {
+    int          edge_number;
+    logic [4:0]  number;
+    logic [15:0] keep;
+  } commit_t;
+
   logic             clk_core = 1'b0;
   logic             rst_core_n = 1'b0;
   logic             clk_half = 1'b0;
@@ -72,7 +78,7 @@ module combine_seq_tb;
   logic [5:0] expected_handover_tag [$];
   logic [3:0] expected_handover_mask [$];
   logic [15:0] expected_handover_keep [$];
-  int      commit_edge = 0;
+  commit_t commits [$];
   opening_t openings_expected [$];
   opening_t openings_observed [$];
   logic    opened_before = 1'b0;
@@ -188,7 +194,8 @@ module combine_seq_tb;
     logic [15:0] open_keep [logic [5:0]];
     int     previous = -100000;
     bit     have_previous = 1'b0;
-    bit     adopted = 1'b0;
+    int     adopted = 0;
+    logic [15:0] keep = 16'h0100;
     int     index;
     logic [5:0] closing [$];
 
@@ -261,14 +268,24 @@ module combine_seq_tb;
         end else if (accepted_end.exists(tag)) begin
           expected_late++;
         end else begin
-          if (!adopted && now > commit_edge && tag[4:0] == 5'd8) adopted = 1'b1;
           open_first[tag] = now;
           open_members[tag] = '{index};
-          // the number seen by the partitions changes only with a new tag[4:0]
+          // The number seen by the partitions changes only with a new tag[4:0]. A commit falls due
+          // once a new number reaches its occasion, counted from the previous number.
           if (openings_expected.size() == 0 || openings_expected[$].number != tag[4:0]) begin
+            if (adopted < commits.size() && now > commits[adopted].edge_number) begin
+              logic [4:0] base;
+              logic [4:0] named;
+              named = commits[adopted].number;
+              base = openings_expected.size() == 0 ? named ^ 5'h10 : openings_expected[$].number;
+              if (5'(named - base) <= 5'(tag[4:0] - base)) begin
+                keep = commits[adopted].keep;
+                adopted++;
+              end
+            end
             openings_expected.push_back('{now, tag[4:0]});
           end
-          open_keep[tag] = adopted ? 16'h0777 : 16'h0100;
+          open_keep[tag] = keep;
         end
         index++;
       end
@@ -325,12 +342,22 @@ module combine_seq_tb;
     add(2, base + 2, 6'd5, 0, 1);
     add(1, base + 4, 6'd5, 0, 1);
     add(0, base + 6, 6'd5, 0, 1);
-    // a new commit's SRS_KEEP, adopted at the occasion that it names
+    // a new commit's SRS_KEEP, taken when the top's number reaches the occasion that it names
     base += 4096;
     add(0, base, 6'd38, 1, 7);
     add(1, base + 2048, 6'd39, 1, 7);
     add(2, base + 4096, 6'd40, 1, 7);
-    commit_edge = base + 3000;
+    commits.push_back('{base + 3000, 5'd8, 16'h0777});
+    base += 8192;
+    // the same with the named occasion opened by remote 3, and then by remote 1, so that the top
+    // takes it in either phase of clk_half
+    add(1, base, 6'd25, 1, 7);
+    add(3, base + 2048, 6'd26, 1, 7);
+    commits.push_back('{base + 1000, 5'd26, 16'h0999});
+    base += 8192;
+    add(0, base, 6'd27, 1, 7);
+    add(1, base + 2048, 6'd28, 1, 7);
+    commits.push_back('{base + 1000, 5'd28, 16'h0AAA});
     base += 8192;
 
     // for both phases of the one-remote-a-cycle turn: every pair of remotes
@@ -376,11 +403,13 @@ module combine_seq_tb;
     rst_half_n = 1'b1;
     cfg_valid = 1'b1;
     set_ready = 3'b101;
-    // the commit naming occasion 8 loads before that occasion's blocks
-    wait (edge_number == commit_edge);
-    cfg_seq = 1'b1;
-    cfg_first_tag = 5'd8;
-    cfg_srs_keep = 16'h0777;
+    // each commit loads before the blocks of the occasion that it names
+    foreach (commits[index]) begin
+      wait (edge_number == commits[index].edge_number);
+      cfg_seq = !cfg_seq;
+      cfg_first_tag = commits[index].number;
+      cfg_srs_keep = commits[index].keep;
+    end
     wait (edge_number == base + 6000);
 
     // compare
@@ -409,7 +438,7 @@ module combine_seq_tb;
     if (handovers != expected_occasions) fail($sformatf("%0d hand-overs, expected %0d", handovers, expected_occasions));
     if (readouts != expected_occasions) fail($sformatf("%0d readouts, expected %0d", readouts, expected_occasions));
 
-    $display("%0d blocks, %0d occasions read, %0d reads, %0d late, %0d dropped, %0d opened numbers", blocks.size(), expected_occasions, expected.size(), expected_late, expected_dropped, openings_expected.size());
+    $display("%0d blocks, %0d occasions read, %0d reads, %0d late, %0d dropped, %0d opened numbers, %0d commits", blocks.size(), expected_occasions, expected.size(), expected_late, expected_dropped, openings_expected.size(), commits.size());
     if (errors == 0) begin
       $display("PASS combine_seq_tb");
       $finish;
