@@ -259,8 +259,10 @@ module tb_ulc_remote;
                                      input logic [23:0] bin0, input logic [23:0] bin1);
     bit framing;
 
-    // every change of cfg_seq is a commit, taken at once when the port opens and otherwise
-    // at the first block of its occasion
+    // Every change of cfg_seq is a commit, taken at once when the port opens and otherwise at the
+    // first block of its occasion. Each commit of the run names the same occasion as the one that
+    // waits, or none waits, so the newest alone is kept, as the replacement rule does. This port is
+    // the only remote, so its block of the named occasion comes before the top's number reaches it.
     if (cfg_valid && cfg_seq != m_seq_seen) begin
       m_pending = 1'b1;
     end
@@ -344,6 +346,13 @@ module tb_ulc_remote;
       model_reset();
     end else begin
       model_step(core_edge / 2, west_valid, west_tag, west_bin0, west_bin1);
+    end
+  end
+
+  // the model keeps the newest commit alone, which holds while no load leaves an earlier one waiting
+  always @(posedge clk_half) begin
+    if (rst_half_n && !dut.u_bin_writer.opening_commit && dut.u_bin_writer.kept != 2'd3) begin
+      check(dut.u_bin_writer.kept == 2'd0, "a load left an earlier commit waiting, which the model does not keep");
     end
   end
 
