@@ -48,7 +48,7 @@ fault tied_off $queue "s/      opened_q <= cmb_opened;/      opened_q <= 1'b0;/"
 fault due_early $queue "s/<= 5'(open_tag_q - due_base\[index\]);/<= 5'(open_tag_q - due_base[index] + 5'd1);/" "short"
 # the rule of release 1.3.2: a number 16 to 31 ahead not taken for a reopened tag behind the count
 fault distance_15 $queue "s/due\[index\] = 2'(index) < next_count \&\& /due[index] = 2'(index) < next_count \&\& 5'(open_tag_q - due_base[index]) < 5'd16 \&\& /" "reopened jump"
-fault due_run_one $queue "s/due_run = due\[1\] ? (due\[2\] ? 2'd3 : 2'd2) : 2'd1;/due_run = 2'd1;/" "lagging three_due"
+fault due_run_one $queue "s/due_run = 2'd3;/due_run = 2'd1;/; s/due_run = 2'd2;/due_run = 2'd1;/" "lagging three_due"
 fault third_from_slot $queue "s/    next_payload\[2\] = payload_q;/    next_payload[2] = slot_payload[1];/" "three_waiting three_due"
 fault later_survives $queue "s/survivors = (count != 2'd1 \&\& earlier\[1\]) ? 2'd2 : 2'd1;/survivors = (count != 2'd1) ? 2'd2 : 2'd1;/" "replaced"
 fault same_survives $queue "s/earlier\[index\] = 5'(slot_tag\[index\] - load_base) < load_distance;/earlier[index] = 5'(slot_tag[index] - load_base) <= load_distance;/" "same_occasion"

@@ -2,7 +2,7 @@
 
 module commit_queue_tb;
 
-  localparam int CHECKS = 10;
+  localparam int CHECKS = 11;
   localparam logic [15:0] PAYLOAD_OPEN = 16'h0101;
 
   logic        clk_core = 1'b0;
@@ -381,6 +381,18 @@ module commit_queue_tb;
       expect_value("due_unknown", $sformatf("commits due at a first number %0d", number), dues,
         (number >= 20 || number < 4) ? 1 : 0);
     end
+    end_check();
+
+    // Before the first number each commit counts from 16 before its own, so a later commit can be due
+    // alone. It still drops the one loaded before it.
+    begin_check("due_alone");
+    restart();
+    load(5'd21, 16'hAAAA);
+    load(5'd5, 16'hBBBB);
+    expect_waiting("due_alone", "after the loads for 21 and 5", '{5'd21, 5'd5}, '{16'hAAAA, 16'hBBBB});
+    top(5'd5);
+    expect_value("due_alone", "commits due at a first number 5", dues, 2);
+    expect_value("due_alone", "waiting after a first number 5", next_count, 0);
     end_check();
 
     // A load and a number sampled on the same edge: the load comes first, so it is counted and

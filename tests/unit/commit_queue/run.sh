@@ -62,7 +62,9 @@ fault load_plain "s/assign load_base = opened_seen ? open_seen_tag : first_tag_q
 fault load_unknown_8 "s/assign load_base = opened_seen ? open_seen_tag : first_tag_q ^ 5'h10;/assign load_base = opened_seen ? open_seen_tag : first_tag_q ^ 5'h08;/" "replaced_count"
 # a load counted from the number sampled with it
 fault load_after_number "s/assign load_base = opened_seen ? open_seen_tag : first_tag_q ^ 5'h10;/assign load_base = opened_q ? open_tag_q : first_tag_q ^ 5'h10;/" "same_edge"
-fault due_run_one "s/due_run = due\[1\] ? (due\[2\] ? 2'd3 : 2'd2) : 2'd1;/due_run = 2'd1;/" "due_runs"
+fault due_run_one "s/due_run = 2'd3;/due_run = 2'd1;/; s/due_run = 2'd2;/due_run = 2'd1;/" "due_runs"
+# only a leading run of due commits taken, which before the top's first number misses a later commit due alone
+fault due_leading "s/    if (due\[2\]) begin/    if (due[2] \&\& due[1] \&\& due[0]) begin/; s/    end else if (due\[1\]) begin/    end else if (due[1] \&\& due[0]) begin/" "due_alone"
 fault due_plain "s/due_base\[index\] = opened_seen ? open_seen_tag :/due_base[index] = opened_seen ? 5'd0 :/" "due_wrap"
 # the rule of release 1.3.2: a number 16 to 31 ahead not taken for a reopened tag
 fault distance_15 "s/due\[index\] = 2'(index) < next_count \&\& /due[index] = 2'(index) < next_count \&\& 5'(open_tag_q - due_base[index]) < 5'd16 \&\& /" "due_wrap"
@@ -75,6 +77,6 @@ fault copy_every_edge "s/    .enable      (copy_enable),/    .enable      (1'b1)
 fault half_edge_late "s/assign half_edge = !copy_enable;/assign half_edge = half_seen != half_toggle;/" "copy"
 
 if [ $status -eq 0 ]; then
-  echo "pass commit_queue: ten directed checks and $faults faults"
+  echo "pass commit_queue: eleven directed checks and $faults faults"
 fi
 exit $status
