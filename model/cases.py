@@ -20,7 +20,7 @@ RUNS = ["workload", "rst_n_mid", "presetn_mid", "late_remote", "slots", "commits
         "framing", "reports", "spacing", "weights", "reset_open", "threshold_equal",
         "threshold_zero", "commit_skipped", "tag_reopened", "commit_silent", "commit_first",
         "commit_three", "commit_pause", "commit_between", "commit_stopped", "commit_jump", "commit_inflight",
-        "commit_inflight_length"]
+        "commit_inflight_length", "commit_reach"]
 SEEDS = {name: 1000 + 17 * number for number, name in enumerate(RUNS)}
 
 SYNC_PHASE = 0
@@ -2047,6 +2047,50 @@ def run_commit_inflight_length(case):
             if polled + 80 > first_bin(case, 3, 0x25):
                 raise RuntimeError(f"{case.name}: the commit for 10 is not seen loaded before remote 3 starts occasion 5")
             planned.append((10, replace(first, srs_length=80)))
+    case.finish(last + 6)
+
+
+# commit_reach
+
+# Each step lists the commits loaded after the previous occasion, as their
+# occasion and SRS_LENGTH, the occasions that follow, and the length that
+# each of them frames.
+REACH_STEPS = [
+    # a block of 2 while only the commit for 3 waits
+    ([(3, 50)], [(2, 40), (3, 50)]),
+    # a block of 4 while the commits for 4 and 5 wait
+    ([(4, 60), (5, 70)], [(4, 60), (5, 70)]),
+    # a block of 8 while the commits for 6, 8 and 9 wait, and no remote sends 6 or 7
+    ([(6, 80), (8, 90), (9, 100)], [(8, 90), (9, 100)]),
+    # blocks 20 past the count of every port, with one, two or three commits waiting
+    ([(19, 50)], [(29, 50)]),
+    ([(0, 60), (7, 70)], [(17, 70)]),
+    ([(20, 80), (23, 90), (27, 100)], [(5, 100), (6, 100)]),
+]
+
+
+def run_commit_reach(case):
+    first = replace(BASE, srs_length=40, srs_keep=0)
+    reference = case.start(first, 1)
+    skew = {1: 2, 2: 4, 3: 6}
+    spacing = 2200
+    case.occasion(1, reference, "srs", offsets=skew)
+
+    # The commits load soon after the top's previous number, and every block
+    # of the next occasion starts after the last load. The plan names the
+    # commit that each occasion adopts, since several wait at once.
+    last = reference
+    for commits, occasions in REACH_STEPS:
+        cycle = last + 100
+        for named, length in commits:
+            cycle = commit_polled(case, cycle, named, SRS_LENGTH, length)
+        for number, length in occasions:
+            last += spacing
+            if last - 2 * (length - 1) <= cycle:
+                raise RuntimeError(f"{case.name}: occasion {number} starts before its commits are loaded")
+            adopted = case.active.srs_length != length
+            case.pending = (number, replace(first, srs_length=length)) if adopted else None
+            case.occasion(number, last, "srs", offsets=skew)
     case.finish(last + 6)
 
 

@@ -1206,6 +1206,79 @@ class CommitInFlight(unittest.TestCase):
         self.assertEqual((outcome.counters["late_blocks"], outcome.counters["drop_blocks3"]), (0, 0))
 
 
+# A port that applies the reach rule to the commit at one position of the
+# waiting queue, at its first bins, and the plain rule to the others.
+def reach_fault(port, position, rule):
+    frame_port = m.Simulation.frame_port
+
+    def take(self, number, waiting):
+        reached = [c for index, c in enumerate(waiting)
+                   if (rule(self, number, c) if index == position else self.reaches(number, c))]
+        self.count = number
+        return self.adopt(reached[-1] if reached else None)
+
+    def faulty_frame_port(self, this_port, steps):
+        if this_port != port:
+            return frame_port(self, this_port, steps)
+        with patched(m.PortCommits, "take", take):
+            return frame_port(self, this_port, steps)
+
+    return patched(m.Simulation, "frame_port", faulty_frame_port)
+
+
+def next_odd_number(self, number, commit):
+    return self.reaches(number | 1, commit)
+
+
+def distance_without_bit_four(self, number, commit):
+    base = self.count if self.count is not None else commit.first_tag - 16
+    return ((number - base) % 32) & 0xF >= (commit.first_tag - base) % 32
+
+
+class CommitReach(unittest.TestCase):
+    LENGTHS = [40, 40, 50, 60, 70, 90, 100, 50, 70, 100, 100]
+
+    @classmethod
+    def setUpClass(cls):
+        cls.case = cases.build("commit_reach")
+        cls.outcome = m.simulate(cls.case.stimulus, m.NOMINAL, 1)
+        cls.view = cases.outcome_view(cls.outcome)
+
+    def lengths(self, outcome, port):
+        return [b.length for b in outcome.blocks if b.port == port]
+
+    def test_every_port_frames_the_planned_lengths(self):
+        for port in range(4):
+            self.assertEqual(self.lengths(self.outcome, port), self.LENGTHS, port)
+        self.assertEqual([o.length for o in self.outcome.occasions], self.LENGTHS)
+        self.assertEqual(occasion_ports(self.outcome, range(0x20, 0x40)), [[0, 1, 2, 3]] * 11)
+        self.assertEqual(set(self.outcome.counters.values()), {0})
+        self.assertEqual(self.outcome.hazards, [])
+
+    # blocks of 2, 4 and 8 while the commit for the next number waits at the
+    # first, second and third position
+    def test_even_block_taken_as_the_next_number(self):
+        for position, index, wrong in ((0, 1, 50), (1, 3, 70), (2, 5, 100)):
+            outcome = simulate_with(reach_fault(2, position, next_odd_number), self.case.stimulus)
+            expected = self.LENGTHS[:index] + [wrong]
+            self.assertEqual(self.lengths(outcome, 2)[:index + 1], expected, position)
+            self.assertNotEqual(cases.outcome_view(outcome), self.view)
+        outcome = simulate_with(reach_fault(2, 0, lambda self, number, commit: self.reaches(number, commit)),
+                                self.case.stimulus)
+        self.assertEqual(self.lengths(outcome, 2), self.LENGTHS)
+
+    # Blocks 20 past the count with the adopted commit 10 past it at the
+    # first, second and third position. The first block lies 16 past the
+    # count that starts 16 before the first commit.
+    def test_block_sixteen_or_more_ahead_taken_as_sixteen_less(self):
+        for position, wrong in ((0, {0: 170, 7: 100}), (1, {8: 60}), (2, {9: 90})):
+            outcome = simulate_with(reach_fault(0, position, distance_without_bit_four), self.case.stimulus)
+            last = max(wrong)
+            expected = [wrong.get(index, length) for index, length in enumerate(self.LENGTHS[:last + 1])]
+            self.assertEqual(self.lengths(outcome, 0)[:last + 1], expected, position)
+            self.assertNotEqual(cases.outcome_view(outcome), self.view)
+
+
 class TagReopened(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
