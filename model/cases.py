@@ -20,7 +20,7 @@ RUNS = ["workload", "rst_n_mid", "presetn_mid", "late_remote", "slots", "commits
         "framing", "reports", "spacing", "weights", "reset_open", "threshold_equal",
         "threshold_zero", "commit_skipped", "tag_reopened", "commit_silent", "commit_first",
         "commit_three", "commit_pause", "commit_between", "commit_stopped", "commit_jump", "commit_inflight",
-        "commit_inflight_length", "commit_reach"]
+        "commit_inflight_length", "commit_reach", "rst_n_busy"]
 SEEDS = {name: 1000 + 17 * number for number, name in enumerate(RUNS)}
 
 SYNC_PHASE = 0
@@ -2091,6 +2091,38 @@ def run_commit_reach(case):
             adopted = case.active.srs_length != length
             case.pending = (number, replace(first, srs_length=length)) if adopted else None
             case.occasion(number, last, "srs", offsets=skew)
+    case.finish(last + 6)
+
+
+# rst_n_busy
+
+def run_rst_n_busy(case):
+    reference = case.start(BASE, 0)
+    skew = {1: 2, 2: 4, 3: 6}
+    case.occasion(0, reference, offsets=skew)
+    reference += SPACING
+    case.occasion(1, reference, offsets=skew)
+
+    # Occasion 2 comes late enough that the reports and the east bins of
+    # occasion 1 are out before rst_n falls, and every pipeline is in the
+    # middle of its frames then. The first blocks after the release end soon
+    # enough that frames left running would still overlap theirs.
+    last = reference + 3500
+    case.occasion(2, last, offsets=skew)
+    reset = last + 1000
+    case.stimulus.resets.append((reset, 16))
+    release = reset + 17
+    sync = release + 2
+    sync += (SYNC_PHASE - sync) % 4
+    case.sync(sync)
+    case.port_last = {}
+    case.previous = None
+    case.pending = None
+    reference = sync + 400 + 2 * (PRACH_LENGTH - 1)
+    for number in range(3, 6):
+        case.occasion(number, reference, offsets=skew)
+        last = reference
+        reference += SPACING
     case.finish(last + 6)
 
 

@@ -1279,6 +1279,38 @@ class CommitReach(unittest.TestCase):
             self.assertNotEqual(cases.outcome_view(outcome), self.view)
 
 
+class ResetBusy(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.case = cases.build("rst_n_busy")
+        cls.outcome = m.simulate(cls.case.stimulus, m.NOMINAL, 1)
+
+    def test_reset_falls_inside_the_frames_of_every_pipeline(self):
+        reset = self.case.stimulus.resets[-1][0]
+        for block in self.outcome.blocks:
+            if block.tag == 2:
+                start = block.last + m.FRAME_DELAY
+                self.assertLess(start + 256, reset, block.port)
+                self.assertLess(reset + 256, start + m.OCCASION_CYCLES, block.port)
+
+    def test_first_frames_after_the_release_meet_the_lost_ones(self):
+        reset = self.case.stimulus.resets[-1][0]
+        lost = [b for b in self.outcome.blocks if b.tag == 2]
+        after = [b for b in self.outcome.blocks if b.tag == 3]
+        self.assertTrue(all(b.first > reset for b in after))
+        self.assertLess(max(b.last for b in after) + m.FRAME_DELAY, min(b.last for b in lost) + m.FRAME_DELAY + m.OCCASION_CYCLES)
+
+    def test_occasions_and_reports(self):
+        states = [(o.tag, o.state) for o in self.outcome.occasions]
+        self.assertEqual(states, [(0, "accepted"), (1, "accepted"), (2, "lost"), (3, "accepted"), (4, "accepted"),
+                                  (5, "accepted")])
+        for tag in (0, 1, 3, 4, 5):
+            remotes = {r.remote for r in self.outcome.reports if r.block.tag == tag}
+            self.assertEqual(remotes, {0, 1, 2, 3}, tag)
+        self.assertFalse(any(r.block.tag == 2 for r in self.outcome.reports))
+        self.assertEqual(self.outcome.hazards, [])
+
+
 class TagReopened(unittest.TestCase):
     @classmethod
     def setUpClass(cls):
