@@ -74,13 +74,13 @@
       "+test=presetn_mid",
       "+test=late_remote",
       "+test=slots",
-      "+test=commits",
       "+test=summary_order",
       "+test=framing",
-      "+test=commit_jump",
       "+test=spacing",
       "+test=threshold_zero",
-      "+test=reset_open"
+      "+test=reset_open",
+      "+test=commit_reach",
+      "+test=commit_skipped"
     ]
   },
   "spec": "doc/specification.rst",

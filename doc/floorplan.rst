@@ -99,6 +99,14 @@ cells there. Without it, the build of the mended bin writer of release 1.3.3
 put 237 cells into the channel, and global routing left three cells at its
 north mouth one track over (run record R55).
 
+The commit queue of release 1.3.4 keeps two more copies of the settings, and
+its logic stands north of the peak memory while most settings pins stand
+south of it, so more wires pass through the channel. Global routing left its
+upright edges one track over with Metal2 reserved at 0.2, and the gcell at
+the memory's south-east corner one level track over with Metal3 at 0.3. The
+partition now reserves 0.1 of Metal2 and 0.25 of Metal3, which leaves no
+gcell over before detailed routing (run record R60).
+
 A memory moves off its core edge, by less than a routing cell, where its
 pin edge would lie in the far half of a global-routing cell (7.2 um). Such a
 cell is almost wholly under the memory, and the wires to the pins then
@@ -578,6 +586,21 @@ arrives 0.254 ns after its launch clock when both levels are timed together,
 and which the partition's own timing put above 0.20 ns. The worst path of
 the clk_half group is the write data of the bin memory ``u_bins1`` of
 ``u_remote3`` (+0.061 ns), whose library hold is 0.37 ns.
+
+The top brings the mean register arrival of the partition's three clocks to
+one target, where the partition alone times its three ports from one edge,
+and it pads each port with whole delay cells. A path between two clocks
+therefore loses, in the chip, the difference of the two clocks' mean
+arrivals inside the partition plus the error of the padding. In the first
+layout of release 1.3.4 that came to 0.16 ns for clk_half to clk_core in
+``u_remote2``, whose path ``u_bin_writer.done_thr1[17]`` into
+``u_corr_sched.g_one_pipe.thr_q[17]`` had 0.20 ns of hold alone, no delay
+cell, and +0.016 ns timed flat. Since release 1.3.4 the partition's hold
+repairs after the tree and after global routing ask every path between two
+of its clocks for 0.2 ns of uncertainty in place of 0.05 ns
+(``RATIO_HOLD_UNCERTAINTY``), which gives those paths at least 0.25 ns of
+hold alone. On that layout flat hold rose to +0.069 ns with sign-off's
+parasitics (run record R60).
 
 Measured insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,6 +61,11 @@ ulc_remote.SPARE_NEAR_GATES := 29
 # partition: clock tree
 ulc_remote.CTS_CLUSTER_SIZE := 8
 ulc_remote.CTS_MAX_SKEW := 0.25
+# The top aligns the partition's clocks by their mean register arrival, so in
+# flat timing a path between two of them can lose up to 0.16 ns of the hold
+# that the partition alone shows (run record R60). The partition's hold
+# repairs ask those paths for 0.2 ns of uncertainty in place of 0.05 ns.
+ulc_remote.RATIO_HOLD_UNCERTAINTY := 0.2
 ulc_remote.EARLY_CLOCK_PINS := *bins*/B_CLK
 ulc_remote.EARLY_CLOCK_LEAD := 0.3
 ulc_remote.DIVIDER_FLOPS :=
@@ -85,8 +90,13 @@ ulc_remote.CTS_BUFFER_DISTANCE :=
 # With the commit logic of release 1.3.1 one gcell at the east pins, where
 # the input buffers and their hold delay cells stand beside their pins, was
 # over by one upright track with Metal2 at 0.25 (run record R48); at 0.2 none
-# is, and detailed routing stays clean.
-ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.2 Metal3:0.3 Metal4:0 Metal5:0.15
+# is, and detailed routing stays clean. The commit queue of release 1.3.4
+# sends more of the settings' wires between the east pins south of the peak
+# memory and the logic north of it, through the channel east of the memory:
+# its upright edges were over by a track with Metal2 at 0.2, and the gcell at
+# the memory's south-east corner by a level track with Metal3 at 0.3. With
+# Metal2 at 0.1 and Metal3 at 0.25 no gcell is over (run record R60).
+ulc_remote.ROUTING_ADJUSTMENTS := Metal2:0.1 Metal3:0.25 Metal4:0 Metal5:0.15
 
 # top: floorplan
 # the tallest die on the track grid whose channels stay within 40 um, and
@@ -152,7 +162,8 @@ SHARED_SETTINGS := DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS HOLD_SLACK_MARGIN SE
   ECO_METAL_ONLY
 LEVEL_SETTINGS := DIE_SIZE CORE_UTILIZATION CORE_MARGIN MACRO_CHANNEL MACRO_HALO_Y STRAP_PITCH PORT_STRIP MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS \
   PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS \
-  TRUNK_STEP CTS_BUFFER_DISTANCE ROUTING_ADJUSTMENTS SPARE_CLUSTERS SPARE_NEAR BLOCK_REGISTERS BLOCK_PINS BLOCK_EAST_GAP BLOCK_WEST_GAP BLOCK_DENSITY
+  TRUNK_STEP CTS_BUFFER_DISTANCE ROUTING_ADJUSTMENTS SPARE_CLUSTERS SPARE_NEAR BLOCK_REGISTERS BLOCK_PINS BLOCK_EAST_GAP BLOCK_WEST_GAP BLOCK_DENSITY \
+  RATIO_HOLD_UNCERTAINTY
 
 # layout views for the GDS merge
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -194,8 +205,8 @@ stage_settings.floorplan = DONT_USE_CELLS MIN_ROUTING_LAYER CORNERS TOP_COLUMN_W
 stage_settings.place = ROUTING_ADJUSTMENTS PLACE_DENSITY SCAN_CHAINS SCAN_EXCLUDE SCAN_MAX_LENGTH SETUP_SLACK_MARGIN \
   SPARE_CLUSTER SPARE_TIE SPARE_TIE_FANOUT SPARE_CLUSTERS SPARE_NEAR BLOCK_REGISTERS BLOCK_PINS BLOCK_EAST_GAP BLOCK_WEST_GAP BLOCK_DENSITY
 stage_settings.cts = CTS_CLUSTER_SIZE CTS_MAX_SKEW EARLY_CLOCK_PINS EARLY_CLOCK_LEAD DIVIDER_FLOPS TRUNK_STEP CTS_BUFFER_DISTANCE \
-  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+  SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RATIO_HOLD_UNCERTAINTY
+stage_settings.route = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RATIO_HOLD_UNCERTAINTY
 stage_settings.finish = SETUP_SLACK_MARGIN
 stage_settings.abstract =
 stage_settings.eco = ROUTING_ADJUSTMENTS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN ECO_METAL_ONLY

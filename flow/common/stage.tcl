@@ -88,6 +88,25 @@ proc set_routing_adjustments {} {
   }
 }
 
+# Timed flat, the top aligns the mean register arrival of a partition's three
+# clocks, where the partition alone times them from one edge at its pins, so
+# a path between two of its clocks can lose hold in the chip. The repairs of
+# such a level ask every path between two of its clocks for this uncertainty.
+proc ratio_hold_uncertainty {} {
+  set value [env_or RATIO_HOLD_UNCERTAINTY ""]
+  if {$value eq ""} {
+    return
+  }
+  set clocks {clk_core clk_half clk_quarter}
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from ne $to} {
+        set_clock_uncertainty -hold $value -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
+}
+
 # One global route and the number of congested gcells that it leaves. The
 # router keeps the congestion markers of a route in the database, and a route
 # that finds no overflow stores none of its own, so its report would hold the

@@ -57,6 +57,7 @@ foreach corner $::env(CORNERS) {
 read_sdc [file join $::env(FLOW_DIR) .. constraints $design.shift.sdc]
 set_propagated_clock [all_clocks]
 set_mode func
+ratio_hold_uncertainty
 
 set congestion_report $::env(REPORTS_DIR)/route.congestion.rpt
 set_routing_adjustments
