@@ -489,20 +489,22 @@ def stimulus_lines(stimulus, apb_results):
         items.append((cycle, 1, f"{cycle} PRST {length}"))
     for cycle in stimulus.syncs:
         items.append((cycle, 2, f"{cycle} SYNC"))
+    for cycle, value in stimulus.tests:
+        items.append((cycle, 3, f"{cycle} TEST {value}"))
     for cycle, value in stimulus.ready:
-        items.append((cycle, 3, f"{cycle} READY {value}"))
+        items.append((cycle, 4, f"{cycle} READY {value}"))
     for cycle, seed in stimulus.idle:
-        items.append((cycle, 4, f"{cycle} IDLE {seed}"))
+        items.append((cycle, 5, f"{cycle} IDLE {seed}"))
     for cycle, port, tag, bin0, bin1 in stimulus.west:
-        items.append((cycle, 5, f"{cycle} W {port} {tag} {bin0:06x} {bin1:06x}"))
+        items.append((cycle, 6, f"{cycle} W {port} {tag} {bin0:06x} {bin1:06x}"))
     for access, (expect, data) in zip(stimulus.apb, apb_results):
         if access.write:
-            items.append((access.cycle, 6, f"{access.cycle} AW {access.address:03x} {access.data:08x} {access.strobe:x} {expect}"))
+            items.append((access.cycle, 7, f"{access.cycle} AW {access.address:03x} {access.data:08x} {access.strobe:x} {expect}"))
         elif data is None:
-            items.append((access.cycle, 6, f"{access.cycle} AR {access.address:03x} 00000000 00000000 {expect}"))
+            items.append((access.cycle, 7, f"{access.cycle} AR {access.address:03x} 00000000 00000000 {expect}"))
         else:
-            items.append((access.cycle, 6, f"{access.cycle} AR {access.address:03x} {data & access.mask:08x} {access.mask:08x} {expect}"))
-    items.append((stimulus.end, 7, f"{stimulus.end} END"))
+            items.append((access.cycle, 7, f"{access.cycle} AR {access.address:03x} {data & access.mask:08x} {access.mask:08x} {expect}"))
+    items.append((stimulus.end, 8, f"{stimulus.end} END"))
     items.sort(key=lambda item: (item[0], item[1]))
     return [text for _, _, text in items]
 
@@ -632,7 +634,7 @@ def render(case):
     return "\n".join(lines) + "\n", base, groups
 
 
-STIMULUS_KINDS = {"RST", "PRST", "SYNC", "READY", "IDLE", "W", "AW", "AR", "END"}
+STIMULUS_KINDS = {"RST", "PRST", "SYNC", "TEST", "READY", "IDLE", "W", "AW", "AR", "END"}
 
 
 def parse_case(text):
@@ -665,6 +667,10 @@ def parse_case(text):
             stimulus.syncs.append(cycle)
         elif kind == "READY":
             stimulus.ready.append((cycle, int(fields[2])))
+        elif kind == "TEST":
+            if len(fields) != 3 or fields[2] not in ("0", "1"):
+                raise ValueError(f"unparsed line: {raw}")
+            stimulus.tests.append((cycle, int(fields[2])))
         elif kind == "IDLE":
             stimulus.idle.append((cycle, int(fields[2])))
         elif kind == "W":

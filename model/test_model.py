@@ -406,6 +406,61 @@ class Resets(unittest.TestCase):
         self.assertEqual(inside, [("E0", 2), ("E1", None), ("E1", None)])
 
 
+def shift_run(tests, resets, syncs, west=(), apb=()):
+    stimulus = m.Stimulus(resets=[(0, 16)] + list(resets), apb_resets=[(0, 8)], syncs=[20] + list(syncs),
+                          west=list(west), apb=list(apb), tests=list(tests), end=20000)
+    simulation = m.Simulation(stimulus, m.NOMINAL, 1)
+    simulation.run()
+    return simulation
+
+
+def found(simulation, text):
+    return any(text in hazard for hazard in simulation.hazards)
+
+
+class ShiftMode(unittest.TestCase):
+    def test_test_line(self):
+        text = cases.HEADER + "\n20 SYNC\n4000 TEST 1\n4200 TEST 0\n5000 END\n"
+        stimulus, _ = cases.parse_case(text)
+        self.assertEqual(stimulus.tests, [(4000, 1), (4200, 0)])
+        self.assertEqual(cases.stimulus_lines(stimulus, [])[1:3], ["4000 TEST 1", "4200 TEST 0"])
+        for bad in ("4000 TEST 2", "4000 TEST", "4000 TEST 1 0"):
+            with self.assertRaises(ValueError):
+                cases.parse_case(cases.HEADER + f"\n20 SYNC\n{bad}\n5000 END\n")
+
+    def test_divided_domains_wait_for_a_sync_after_the_shift_mode(self):
+        simulation = shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [4220])
+        self.assertEqual(simulation.hazards, [])
+        self.assertEqual(simulation.windows[1], (4041, 4057, 4220 + 4 + m.NOMINAL.port_open))
+        # a div_sync after the release but inside the shift mode does not count
+        simulation = shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [4100, 4220])
+        self.assertTrue(found(simulation, "div_sync at 4100 meets the shift mode"))
+        self.assertEqual(simulation.windows[1][2], 4220 + 4 + m.NOMINAL.port_open)
+        simulation = shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [])
+        self.assertTrue(found(simulation, "no div_sync"))
+
+    def test_pulse_lies_inside_with_margin(self):
+        self.assertEqual(shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [4220]).hazards, [])
+        self.assertEqual(shift_run([(4000, 1), (4200, 0)], [(4143, 16)], [4220]).hazards, [])
+        for resets in ([(4036, 16)], [(4144, 16)], [(3900, 200)]):
+            self.assertTrue(found(shift_run([(4000, 1), (4200, 0)], resets, [4220]), "is not inside"), resets)
+        self.assertTrue(found(shift_run([(4000, 1), (4200, 0)], [], [4220]), "holds 0 rst_n pulses"))
+        self.assertTrue(found(shift_run([(4000, 1), (4200, 0)], [(4040, 16), (4100, 16)], [4220]), "holds 2"))
+
+    def test_changes_on_clk_quarter_edges(self):
+        self.assertTrue(found(shift_run([(4002, 1), (4202, 0)], [(4042, 16)], [4220]), "off a clk_quarter edge"))
+        self.assertTrue(found(shift_run([(4000, 0)], [], []), "already 0"))
+        self.assertTrue(found(shift_run([(4000, 1)], [(4040, 16)], []), "stays high"))
+
+    def test_ports_and_registers_are_quiet(self):
+        west = [(4100, 0, 0x21, 0, 0)]
+        self.assertTrue(found(shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [4220], west=west), "meets the shift"))
+        apb = [m.ApbAccess(3990, False, m.ID, 0)]
+        self.assertTrue(found(shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [4220], apb=apb), "apb access"))
+        apb = [m.ApbAccess(3800, False, m.ID, 0)]
+        self.assertEqual(shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [4220], apb=apb).hazards, [])
+
+
 class Idle(unittest.TestCase):
     def test_idle_data_leave_the_expectations(self):
         stimulus = cases.build("commits").stimulus
