@@ -460,6 +460,41 @@ class ShiftMode(unittest.TestCase):
         apb = [m.ApbAccess(3800, False, m.ID, 0)]
         self.assertEqual(shift_run([(4000, 1), (4200, 0)], [(4040, 16)], [4220], apb=apb).hazards, [])
 
+    def test_outputs_are_done_before_the_shift_mode(self):
+        stimulus = cases.build("shift_reset").stimulus
+        self.assertEqual(m.simulate(stimulus, m.NOMINAL, 1).hazards, [])
+        # occasion 0 is still in its readout
+        stimulus.tests = [(5200, 1), (5400, 0)]
+        stimulus.resets = [stimulus.resets[0], (5240, 16)]
+        outcome = m.simulate(stimulus, m.NOMINAL, 1)
+        self.assertTrue(any("occasion (0, 1000) is busy" in hazard for hazard in outcome.hazards))
+        with self.assertRaises(RuntimeError):
+            cases.predict(stimulus)
+
+    def test_shift_reset_clears_the_datapath(self):
+        case = cases.build("shift_reset")
+        base, _ = cases.predict(case.stimulus)
+        reset = case.stimulus.resets[1][0]
+        reads = {}
+        for access, (expect, data) in zip(case.stimulus.apb, base.apb):
+            if not access.write and access.address in m.COUNTER_NAMES:
+                reads.setdefault(access.cycle < reset, []).append((m.COUNTER_NAMES[access.address], expect, data))
+        before = [(name, data) for name, _, data in reads[True] if data]
+        self.assertEqual(before, [("drop_blocks1", 1), ("drop_blocks2", 1), ("late_blocks", 1)])
+        self.assertEqual(len(reads[False]), 20)
+        self.assertTrue(all(expect == "E0" and data == 0 for _, expect, data in reads[False]))
+        accepted = [o for o in base.occasions if o.state == "accepted"]
+        self.assertEqual([(o.tag, sorted(b.port for b in o.blocks)) for o in accepted],
+                         [(0, [0, 1, 2]), (0x21, [0, 1, 2, 3])])
+        # every remote is kept in the occasion after the shift mode
+        self.assertTrue(all(any(value for pair in weight for value in pair) for weight in accepted[1].weights))
+        # the ports open only after the div_sync that follows the shift mode
+        fall = max(cycle for cycle, value in case.stimulus.tests if value == 0)
+        sync = min(s for s in case.stimulus.syncs if s > fall)
+        simulation = m.Simulation(case.stimulus, m.NOMINAL, 1)
+        simulation.run()
+        self.assertGreaterEqual(simulation.windows[1][2], sync + 4)
+
 
 class Idle(unittest.TestCase):
     def test_idle_data_leave_the_expectations(self):
