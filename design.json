@@ -80,7 +80,7 @@
       "+test=threshold_zero",
       "+test=reset_open",
       "+test=commit_reach",
-      "+test=commit_skipped"
+      "+test=shift_reset"
     ]
   },
   "spec": "doc/specification.rst",
