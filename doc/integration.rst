@@ -10,6 +10,44 @@ from one clk_core and one ``div_sync``. The ports and registers are defined in
 the Huambo-ULC interface manual and the function in the Huambo-ULC
 specification.
 
+Release 1.3.4
+-------------
+
+Release 1.3.4 mends the commit rule of release 1.3.3 for a commit loaded
+while the blocks of an occasion arrive. The top and every partition run one
+queue of waiting commits on the same copies of the commit and of the top's
+number, on the same clk_half edges, so all levels hold the same waiting
+commits whatever the time of a load. A commit waits until the top's number
+reaches its occasion, up to three wait, and the core discards a commit that
+finds three waiting (specification, section Configuration). The partition's
+ports, pins and constraints are those of release 1.3.3, and the top's
+constraints too. Both levels are laid out again from synthesis on the
+outlines of release 1.3, with Metal2 and Metal3 less reserved in the
+partition's global routing (floorplan manual), so every view but the
+constraints changes:
+
+================================ ==============================================
+View                             Why it changed
+================================ ==============================================
+``huambo_ulc.gds``               both levels laid out again
+``huambo_ulc.v``,                new final netlists of the mended RTL
+``ulc_remote.v``
+all six SPEF files               new routing
+``huambo_ulc_typ.lib``,          new timing of both levels
+``huambo_ulc_slow.lib``,
+``huambo_ulc_fast.lib``
+``huambo_ulc.clocks.rpt``,       reports of the new views
+``huambo_ulc.liberty_check.txt``
+``huambo_ulc_spares.csv``,       spare cells placed again
+``ulc_remote_spares.csv``
+``ulc_remote.lef``,              new antenna areas of the pins; pins, outline
+``huambo_ulc.lef``               and obstructions are those of release 1.3.3
+================================ ==============================================
+
+Software that loads commits ahead must keep at most three waiting for their
+occasions, since ``STATUS`` bit 0 falls for a discarded commit as for a loaded
+one (interface manual, section APB registers).
+
 Release 1.3.3
 -------------
 
