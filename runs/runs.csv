@@ -107,3 +107,10 @@ R58,25fddf0,both,CI (make ci) 8 of 8 passed in 1399 s (two lanes),+0.180 / +0.11
 R59,25fddf0,ulc_remote,release PASS (build of R57),+0.220,0.0,+0.085,0,0,708803,r57_release_1_3_3_25fddf0.rst
 R57,25fddf0,huambo_ulc,sign-off PASS (clean build; flat +0.061 / +0.049 sign-off set and +0.054 / +0.072 hand-off set; column margin +0.14),+0.407,0.0,+0.108,0,0,547245,r57_release_1_3_3_25fddf0.rst
 R59,25fddf0,huambo_ulc,release PASS (build of R57),+0.407,0.0,+0.108,0,0,547245,r57_release_1_3_3_25fddf0.rst
+R60,17b8311,ulc_remote,route (first build of the commit queue; trial),+0.196,0.0,+0.089,0,0,729206,r60_release_1_3_4_trials.rst
+R60,17b8311,huambo_ulc,route (first build of the commit queue; column margin +0.10; flat hold +0.065; trial),+0.222,0.0,+0.093,0,0,567849,r60_release_1_3_4_trials.rst
+R60,3f51be3,ulc_remote,route (2 congested gcells at the channel east of the peak memory; trial),+0.240,0.0,+0.076,2,0,730927,r60_release_1_3_4_trials.rst
+R60,3f51be3,ulc_remote,route (Metal2 0.1 and Metal3 0.25; trial),+0.233,0.0,+0.076,0,0,730962,r60_release_1_3_4_trials.rst
+R60,3f51be3,huambo_ulc,route (column margin +0.08; flat hold +0.016; trial),+0.276,0.0,+0.097,0,0,562504,r60_release_1_3_4_trials.rst
+R60,3658d76,ulc_remote,route (0.2 ns ratio-path hold uncertainty in the repairs; trial),+0.236,0.0,+0.093,0,0,735347,r60_release_1_3_4_trials.rst
+R60,3658d76,huambo_ulc,route (column margin +0.10; flat hold +0.069; trial),+0.176,0.0,+0.076,0,0,564195,r60_release_1_3_4_trials.rst
