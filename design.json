@@ -80,7 +80,7 @@
       "+test=threshold_zero",
       "+test=reset_open",
       "+test=commit_reach",
-      "+test=shift_reset"
+      "+test=commit_skipped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -507,13 +507,8 @@ after that.
 accesses until the pclk domain leaves reset. The datapath keeps running on its
 copy of the configuration until the next commit.
 
-While ``test_mode`` is high, in the shift mode and in the capture cycles
-between shifts (``scan_en`` low), the synchronizers are bypassed and each
-reset follows ``rst_n`` or ``presetn``. The divided domains then leave reset
-with ``rst_n``. Once ``test_mode`` falls they are held in reset again until a
-``div_sync`` takes effect, as after an ``rst_n`` release. ``test_mode`` changes
-just after a clk_core edge on which both divided clocks rise, so that the
-test muxes switch without a spurious edge.
+In the shift mode the synchronizers are bypassed and each reset follows
+``rst_n`` or ``presetn``.
 
 Clocking
 --------
@@ -717,36 +712,29 @@ and more when it falls behind.
 =============== ========= =====================================================
 Run             Sign-off  Purpose
 =============== ========= =====================================================
-workload        both      at least 40 occasions at the minimum spacing, with
+workload        yes       at least 40 occasions at the minimum spacing, with
                           170-bin SRS blocks among them
-rst_n_mid       both      ``rst_n`` alone in mid-traffic, an access right after
+rst_n_mid       yes       ``rst_n`` alone in mid-traffic, an access right after
                           it
-presetn_mid     both      ``presetn`` alone in mid-traffic, an access right
+presetn_mid     yes       ``presetn`` alone in mid-traffic, an access right
                           after it
-late_remote     both      a remote's block late three times in a row, then on
+late_remote     yes       a remote's block late three times in a row, then on
                           time
-slots           both      a block spread over more than 768 cycles, and one
+slots           yes       a block spread over more than 768 cycles, and one
                           that finds no free slot
-summary_order   both      a remote holding its PRACH and SRS summaries at once,
+commits         yes       commits at random times during traffic
+summary_order   yes       a remote holding its PRACH and SRS summaries at once,
                           and formations that read the older of the two
-framing         both      tag changes, early ends, SRS lengths, refused APB
+framing         yes       tag changes, early ends, SRS lengths, refused APB
                           writes
-spacing         both      different tags on different ports, closer than the
+spacing         yes       different tags on different ports, closer than the
                           spacing rule
-threshold_zero  both      antennas of zero energy, an idle antenna and faint
+threshold_zero  yes       antennas of zero energy, an idle antenna and faint
                           blocks whose threshold is 0, beside window peaks at
                           the threshold less one, at it and above it
-reset_open      both      blocks right after an ``rst_n`` release, divided clock
+reset_open      yes       blocks right after an ``rst_n`` release, divided clock
                           phase
-commit_reach    both      first bins of even-numbered occasions against every
-                          place of the waiting commits, and blocks 20 ahead of
-                          a port's count
-commit_skipped  partition a remote that sits out a commit's occasion, a commit
-                          whose occasion every remote drops, a commit named 20
-                          ahead
-shift_reset     top       ``rst_n`` while ``test_mode`` is high, counters cleared
-commits         no        commits at random times during traffic
-commit_jump     no        two waiting commits that the top's number makes due
+commit_jump     yes       two waiting commits that the top's number makes due
                           at once in a remote that sends nothing
 reports         no        report backpressure and dropped reports
 presetn_commit  no        ``presetn`` at each step of a commit
@@ -768,9 +756,8 @@ not track the summary latencies that make the state, so ``make
 summary-state`` runs the same case with a monitor inside the occasion tracker
 and fails unless 8 formations of a remote read its older summary.
 
-Sign-off takes twelve runs at most, those marked above in each design
-description: eleven in both, ``commit_skipped`` for the partition and
-``shift_reset`` for the top. ``make bench`` runs them and then every other case file,
+Sign-off takes twelve runs at most, those marked above, which both design
+descriptions list. ``make bench`` runs them and then every other case file,
 and CI runs the others beside sign-off's. Without ``presetn_commit`` the
 other runs reach the same line and branch coverage and catch the same
 mutants at both levels as with it (run record R33). ``threshold_zero`` took

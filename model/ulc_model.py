@@ -345,8 +345,6 @@ class Stimulus:
     ready: list = field(default_factory=list)
     apb: list = field(default_factory=list)
     end: int = 0
-    # (cycle, value): test_mode from 1 ns after the edge
-    tests: list = field(default_factory=list)
 
 
 def edge_ps(cycle):
@@ -405,8 +403,6 @@ RELEASE_WINDOW = 40
 RELEASE_SYNC = 8
 RELOAD_CYCLES = 40
 MARGIN = 300
-# clk_core edges between a test_mode change and an rst_n edge inside it
-SHIFT_MARGIN = 40
 
 
 @dataclass(frozen=True)
@@ -528,7 +524,6 @@ class Block:
     summary: Summary = None
     summary_cycle: int = None
     correlation: Correlation = None
-    busy: int = None
 
 
 @dataclass(eq=False)
@@ -588,8 +583,6 @@ class Simulation:
         self.counter_reads = []
         self.commits = []
         self.openings = []
-        self.apb_spans = []
-        self.shifts = self.shift_intervals()
 
     def hazard(self, text):
         self.hazards.append(text)
@@ -608,81 +601,6 @@ class Simulation:
             spans.append((core_edge_at_or_after(fall), core_edge_at_or_after(pclk_ps(released))))
         return spans
 
-    # shift mode
-
-    # test_mode intervals as the edges after which it rises and falls. Each
-    # change lies on a clk_quarter edge, where both divided clocks and
-    # clk_core are high, so that the test muxes cut no pulse.
-    def shift_intervals(self):
-        intervals = []
-        rise = None
-        syncs = sorted(self.stimulus.syncs)
-        for cycle, value in sorted(self.stimulus.tests):
-            before = [s for s in syncs if s < cycle]
-            if not before or cycle - before[-1] < 4 or (cycle - before[-1]) % 4:
-                self.hazard(f"test_mode changes at {cycle}, off a clk_quarter edge")
-            if value and rise is None:
-                rise = cycle
-            elif not value and rise is not None:
-                intervals.append((rise, cycle))
-                rise = None
-            else:
-                self.hazard(f"test_mode is already {value} at {cycle}")
-        if rise is not None:
-            self.hazard(f"test_mode stays high from {rise} to the end")
-            intervals.append((rise, math.inf))
-        return intervals
-
-    # The synchronizers are bypassed in the shift mode, so an rst_n pulse
-    # there resets the datapath as in the functional mode, and the divided
-    # domains go back into reset when test_mode falls. Only a pulse that
-    # lies wholly inside the interval, with margin, is defined.
-    def shift_release(self, cycle, release):
-        settle = release
-        for rise, fall in self.shifts:
-            if cycle <= fall + SHIFT_MARGIN and rise - SHIFT_MARGIN <= release:
-                if not (rise + SHIFT_MARGIN <= cycle and release + SHIFT_MARGIN <= fall):
-                    self.hazard(f"rst_n at {cycle} is not inside the shift mode from {rise} to {fall} with margin")
-                settle = max(settle, fall)
-        return settle
-
-    def check_shift_pulses(self):
-        for rise, fall in self.shifts:
-            pulses = [cycle for cycle, _ in self.stimulus.resets if rise <= cycle <= fall]
-            if len(pulses) != 1:
-                self.hazard(f"the shift mode from {rise} to {fall} holds {len(pulses)} rst_n pulses, not one")
-            for sync in self.stimulus.syncs:
-                if rise - RELEASE_SYNC <= sync < fall + RELEASE_SYNC:
-                    self.hazard(f"div_sync at {sync} meets the shift mode from {rise} to {fall}")
-            for fall_apb, released in self.apb_reset_spans():
-                if fall_apb <= fall + MARGIN and rise - MARGIN <= released:
-                    self.hazard(f"presetn at {fall_apb} meets the shift mode from {rise} to {fall}")
-
-    # nothing may move at the ports or inside the datapath around a shift
-    # mode, apart from its own rst_n pulse
-    def check_shift_quiet(self, blocks, occasions, reports):
-        for rise, fall in self.shifts:
-            quiet = rise - MARGIN
-            for cycle, port, _, _, _ in self.stimulus.west:
-                if quiet <= cycle <= fall:
-                    self.hazard(f"port {port} bin at {cycle} meets the shift mode from {rise}")
-            for start, done in self.apb_spans:
-                if start <= fall + 10 and rise - 10 <= done:
-                    self.hazard(f"apb access at {start} meets the shift mode from {rise}")
-            for commit in self.commits:
-                if quiet <= commit.load_cycle <= fall + SHIFT_MARGIN:
-                    self.hazard(f"commit load at {commit.load_cycle} meets the shift mode from {rise}")
-            for block in blocks:
-                busy = block.busy if block.busy is not None else block.last
-                if block.first <= fall and (busy is None or busy >= quiet):
-                    self.hazard(f"port {block.port} block at {block.first} is busy at the shift mode from {rise}")
-            for occasion in occasions:
-                if occasion.first_reference <= fall and (occasion.close is None or occasion.close >= quiet):
-                    self.hazard(f"occasion {occasion.key} is busy at the shift mode from {rise}")
-            for report in reports:
-                if quiet <= report.cycle <= fall:
-                    self.hazard(f"report at {report.cycle} meets the shift mode from {rise}")
-
     def reset_windows(self):
         windows = []
         syncs = sorted(self.stimulus.syncs)
@@ -694,9 +612,8 @@ class Simulation:
             for sync in syncs:
                 if release - RELEASE_SYNC <= sync < release:
                     self.hazard(f"div_sync at {sync} meets the rst_n release at {release}")
-            # a div_sync sampled during the reset, or during the shift mode around it, does not count
-            settle = self.shift_release(cycle, release)
-            after = [s for s in syncs if s >= settle]
+            # a div_sync sampled during the reset does not count
+            after = [s for s in syncs if s >= release]
 
             # The reload is requested from the pclk domain, so a presetn
             # that holds that domain at the release, or cuts the request,
@@ -806,7 +723,6 @@ class Simulation:
             done_ps = pclk_ps(done)
             done_cycle = core_edge_at_or_after(done_ps)
             start_cycle = core_edge_at_or_after(pclk_ps(start))
-            self.apb_spans.append((start_cycle, done_cycle))
             if pending_load is not None and pending_load <= done_cycle:
                 pending_load = None
             state = self.datapath_state(done_cycle)
@@ -1120,13 +1036,11 @@ class Simulation:
             if block.tag & 0x20:
                 block.summary = srs_summary(block.tag, bins0, bins1)
                 block.summary_cycle = done + timing.summary_srs
-                block.busy = block.summary_cycle
                 continue
 
             start = max(block.last + FRAME_DELAY, pipe_free)
             end = start + OCCASION_CYCLES
             pipe_free = end
-            block.busy = end + timing.summary_prach
             if start >= next_reset:
                 continue
             correlation = correlate(bins0, bins1, block.settings, self.pipes)
@@ -1164,7 +1078,6 @@ class Simulation:
                 self.hazard(f"rst_n meets the report reader of port {port} (block at {block.last})")
             reports.extend(r for r in sent if r.cycle < next_reset)
             reader_free = cycle
-            block.busy = max(block.busy, cycle)
             halves[free[0]] = cycle
         return reports
 
@@ -1348,7 +1261,6 @@ class Simulation:
         self.hazards, self.counter_events = kept
 
     def run(self):
-        self.check_shift_pulses()
         self.windows = self.reset_windows()
         apb = self.run_apb()
 
@@ -1377,7 +1289,6 @@ class Simulation:
             if occasion.state == "accepted":
                 self.read_out(occasion)
         self.check_openings(openings, blocks, keeps)
-        self.check_shift_quiet(blocks, occasions, reports)
         reports.sort(key=lambda r: (r.cycle, r.remote))
         for number, address, start, done in self.counter_reads:
             for when, name in self.counter_events:

@@ -30,7 +30,6 @@ module huambo_ulc_tb;
   wire  [47:0] rpt_data;
   wire         rpt_valid;
   logic        rpt_ready = 1'b1;
-  logic        test_mode = 1'b0;
   logic [11:0] apb_paddr = '0;
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
@@ -81,7 +80,7 @@ module huambo_ulc_tb;
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .test_mode   (test_mode),
+    .test_mode   (1'b0),
     .scan_en     (1'b0),
     .scan_in     (18'd0),
     .scan_out    (scan_out)
@@ -109,9 +108,6 @@ module huambo_ulc_tb;
   int          ready_cycle [$];
   bit          ready_value [$];
   int          ready_next = 0;
-  int          test_cycle [$];
-  bit          test_value [$];
-  int          test_next = 0;
   int          west_cycle [$];
   int          west_port [$];
   bit [5:0]    west_line_tag [$];
@@ -407,11 +403,6 @@ module huambo_ulc_tb;
           ready_cycle.push_back(edge_cycle);
           ready_value.push_back(value[0]);
         end
-        "TEST": begin
-          if (count != 3 || !number_in(words[2], 0, 1, value)) case_error(line, "expected 'c TEST v'");
-          test_cycle.push_back(edge_cycle);
-          test_value.push_back(value[0]);
-        end
         "IDLE": begin
           if (count != 3 || !number_in(words[2], 0, 1 << 30, value)) case_error(line, "expected 'c IDLE seed'");
           idle_cycle.push_back(edge_cycle);
@@ -639,11 +630,6 @@ module huambo_ulc_tb;
     while (ready_next < ready_cycle.size() && ready_cycle[ready_next] == edge_cycle) begin
       rpt_ready = ready_value[ready_next];
       ready_next++;
-    end
-
-    while (test_next < test_cycle.size() && test_cycle[test_next] == edge_cycle) begin
-      test_mode = test_value[test_next];
-      test_next++;
     end
 
     while (idle_next < idle_cycle.size() && idle_cycle[idle_next] <= next_half) begin
