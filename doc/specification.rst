@@ -722,7 +722,6 @@ late_remote     yes       a remote's block late three times in a row, then on
                           time
 slots           yes       a block spread over more than 768 cycles, and one
                           that finds no free slot
-commits         yes       commits at random times during traffic
 summary_order   yes       a remote holding its PRACH and SRS summaries at once,
                           and formations that read the older of the two
 framing         yes       tag changes, early ends, SRS lengths, refused APB
@@ -734,7 +733,14 @@ threshold_zero  yes       antennas of zero energy, an idle antenna and faint
                           the threshold less one, at it and above it
 reset_open      yes       blocks right after an ``rst_n`` release, divided clock
                           phase
-commit_jump     yes       two waiting commits that the top's number makes due
+commit_reach    yes       first bins of even-numbered occasions against every
+                          place of the waiting commits, and blocks 20 ahead of
+                          a port's count
+commit_skipped  yes       a remote that sits out a commit's occasion, a commit
+                          whose occasion every remote drops, a commit named 20
+                          ahead
+commits         no        commits at random times during traffic
+commit_jump     no        two waiting commits that the top's number makes due
                           at once in a remote that sends nothing
 reports         no        report backpressure and dropped reports
 presetn_commit  no        ``presetn`` at each step of a commit
