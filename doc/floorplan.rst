@@ -7,7 +7,7 @@ on the east. Bins enter each partition from the west, flow east
 through its memories and correlator, and leave on its east edge, where the
 top's column collects them. The layout scripts are in ``flow/`` and find
 every object by query. Every figure below names the run that gave it, and
-most come from the clean builds R52 of release 1.3.2 (commit 5e6e228) and R57 of release 1.3.3 (commit 25fddf0). Timing
+most come from the clean builds R52 of release 1.3.2 (commit 5e6e228), R57 of release 1.3.3 (commit 25fddf0) and R61 of release 1.3.4 (commit ccdd78f). Timing
 is at the slow corner with 5% on-chip variation unless stated.
 
 Partition
@@ -280,6 +280,10 @@ The same on the final netlists (367 x        +0.08    lane and block's west
 2,290 um)                                             edge, at +0.10
 The same beside a lane of 50 um (357 x       +0.14    channel and lane, at
 2,354 um), the layout of record R56                   +0.16
+The same on the netlists of release 1.3.4,   +0.08    two gcells in the
+first layout (R60)                                    block, at +0.10
+The same with the partition's settings of    +0.10    at +0.12
+release 1.3.4, the layout of record R61
 ============================================ ======== =======================
 
 The lane gives the nets between partitions (configuration roots, scan links
@@ -290,12 +294,14 @@ block or on both sides, as the netlist changed from one release to the
 next, and its weights crowded the edge that they crossed: on the netlists
 of release 1.3.3 the band at the block's south edge carried 1,292 nets. In
 the block at 40% the tracker's wires stay inside it, and the block is 2,354
-um tall, six and a half times its width. In R56 the bands across the block
-carry up to 1,056 nets (y = 1,631 to 1,661 um), and those north of it under
-500. The margin as the script defines it, the last clean step before the
-first congested one, is +0.14, above the +0.10 aimed at. At +0.16, nine
-gcells congest in a row across the channel and the lane at y = 1,354 to
-1,368 um. The router's result is not monotonic in the
+um tall, six and a half times its width. On the layout of release 1.3.4
+(R61) the bands across the block carry up to 1,061 nets (y = 1,661 to 1,691
+um). The margin as the script defines it, the last clean step before the
+first congested one, is +0.10, the value aimed at (+0.14 in R56). At +0.12
+one gcell congests. On the first layout of the commit queue's final RTL the
+margin was +0.08, with two gcells inside the block's west part at y = 1,346
+to 1,361 um congesting at +0.10, and the layout of record came from the
+partition's settings that followed (run record R60). The router's result is not monotonic in the
 reserve and moves with the placement of the block's cells from one
 synthesis to the next. The top starts detailed routing with no congested
 gcell.
@@ -310,17 +316,17 @@ gives (section Power).
 ========= ============================================ ====================
 Level     Grid                                         Worst static drop
 ========= ============================================ ====================
-partition TopMetal1 straps of 2.2 um at a 25.2 um      0.50 mV (0.047%) VDD,
-          pitch, which are the supply pins, joined to  0.83 mV (0.076%) VSS,
+partition TopMetal1 straps of 2.2 um at a 25.2 um      0.51 mV (0.047%) VDD,
+          pitch, which are the supply pins, joined to  0.75 mV (0.069%) VSS,
           the rails by via stacks of five cuts on      workload activity,
-          each of Via1 to Via4 and two on TopVia1.     slow corner (R57)
+          each of Via1 to Via4 and two on TopVia1.     slow corner (R61)
           Metal5 straps of 2.0 um at a 12 um pitch
           cross the memories' Metal4 supply pins and
           join TopMetal1.
-top       TopMetal1 straps of 2.2 um and TopMetal2     3.71 mV (0.344%) VDD,
-          straps of 4.0 um, both at a 75.6 um pitch.   4.10 mV (0.380%) VSS,
+top       TopMetal1 straps of 2.2 um and TopMetal2     2.57 mV (0.238%) VDD,
+          straps of 4.0 um, both at a 75.6 um pitch.   3.30 mV (0.306%) VSS,
           TopMetal2 carries the supply over the whole  workload activity,
-          die and joins the partitions' TopMetal1      slow corner (R57)
+          die and joins the partitions' TopMetal1      slow corner (R61)
           pins where it crosses them. The via stacks
           from TopMetal1 to the rails are two cuts
           wide, so that each leaves the upright
@@ -329,8 +335,8 @@ top       TopMetal1 straps of 2.2 um and TopMetal2     3.71 mV (0.344%) VDD,
 
 Both levels keep the layers, widths and pitches of release 1.2, and the
 straps are placed again from the core's origin on the new outlines. The
-partition's figure is that of ``make ir`` on a build of commit 00bdbcd whose
-finished DEF files are byte for byte those of the clean build R57, and the
+partition's figure is that of ``make ir`` on a build of commit 3658d76 whose
+stage summaries equal those of the clean build R61, and the
 R33 figures of release 1.2 below are kept where this manual compares with
 them. ``make activity`` runs the testbench's ``workload`` run with the routed netlist of the partition as
 ``u_remote0`` (the other three partitions keep their RTL) and writes the

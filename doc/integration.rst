@@ -275,13 +275,15 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff/`` from the routed
 databases of both levels, which must be built first. ``MANIFEST.txt`` there
 records the commit, the two routed databases, which views are estimates and a
-checksum of every view. The figures of release 1.3.3 in these notes are
-those of run R57 (commit 25fddf0, built with ``make signoff`` from a fresh
-clone), and older figures name their run (R52 is the clean build of release
-1.3.2, R45 that of release 1.3 and R33 that of release 1.2). In R57 sign-off
-gave SIGNOFF PASS for the partition, with 29 checks passed, and for the top,
-with 30 checks passed, and every check of the project's own passed, flat
-timing through both levels and the check of the reset view among them. The hand-off also holds the
+checksum of every view. The figures of release 1.3.4 in these notes are
+those of run R61 (commit ccdd78f, built with ``make signoff`` from a fresh
+clone), and older figures name their run (R57 is the clean build of release
+1.3.3, R52 that of release 1.3.2, R45 that of release 1.3 and R33 that of
+release 1.2). In R61 sign-off gave SIGNOFF PASS for the partition, with 29
+checks passed, and SIGNOFF OPEN for the top, with 29 checks passed and its
+mutation check one mutant short (README, Open items), and every check of the
+project's own passed, flat timing through both levels and the check of the
+reset view among them. The hand-off also holds the
 spare cell lists of both levels (``huambo_ulc_spares.csv`` and
 ``ulc_remote_spares.csv``).
 
@@ -349,7 +351,7 @@ top's layout rest on them. In R56 the partition's own slow view gives a
 minimum period of clk_core of 7.638 ns. These views are not handed off.
 
 The views carry timing only. They hold no power and no arcs of the shift mode,
-and their area is not the outline. In R57 the block drew 245.5 mW at the
+and their area is not the outline. In R61 the block drew 245.6 mW at the
 typical corner with the testbench's workload activity, of which each
 partition drew 58.7 mW (sign-off's power check).
 
@@ -439,20 +441,22 @@ The specification's limit of 3% static drop per rail is shared as 1.5% in a
 partition and 1.5% in the top, since the drops of the two levels add. Sign-off
 used the testbench's workload activity at the typical corner. The block's
 figure adds the drops of the two levels rail by rail. The measured figures
-are sign-off's in R57.
+are sign-off's in R61.
 
 ==================================== ======== ===========================
 Share                                Budget   Measured
 ==================================== ======== ===========================
-partition, fed at its TopMetal1 pins 1.5%     0.051% (VSS), 0.043% (VDD)
-top, with the partitions' current    1.5%     0.255% (VSS), 0.227% (VDD)
-block                                3%       0.306% (VSS), 0.270% (VDD)
+partition, fed at its TopMetal1 pins 1.5%     0.037% (VSS), 0.028% (VDD)
+top, with the partitions' current    1.5%     0.229% (VSS), 0.202% (VDD)
+block                                3%       0.266% (VSS), 0.230% (VDD)
 ==================================== ======== ===========================
 
-The top's worst points in R57 lie beside the ``clk_core`` pin by the east
-edge, 3.06 mV on VSS at the buffer that ends the delay chain of the
-``clk_core`` root (x = 3,010.8 um, y = 1,817.8 um) and 2.72 mV on VDD at a
-``clk_core`` trunk buffer beside it (x = 2,998.8 um, y = 1,822.5 um). In R52
+The top's worst points in R61 lie beside the ``clk_core`` pin by the east
+edge, 2.75 mV on VSS at the buffer that ends the delay chain of the
+``clk_core`` root (x = 3,010.8 um, y = 1,817.8 um) and 2.43 mV on VDD at a
+``clk_core`` pad buffer beside it (x = 3,014.9 um, y = 1,822.5 um). In R57
+they lay at the same root buffer and a trunk buffer beside it (3.06 and
+2.72 mV), and in R52
 they lay at the same root buffer and a small buffer that it drives (2.56 and
 1.99 mV).
 In the first clean build of release 1.3 (R43) they lay at the ``clk_core``
@@ -492,11 +496,11 @@ the partition's new timing views and placed afresh. Both figures stay below
 a fifth of the top's 1.5% share.
 
 The flow's figure of record for the partition is that of ``make ir`` on a
-build of commit 00bdbcd whose finished DEF files are byte for byte those of
-R57. With the same workload's activity, simulated on the routed netlist of
-``u_remote0`` (44.2 mW), and the kit's sheet and via resistances, the
-place-and-route tool's ``analyze_power_grid`` gives 0.50 mV (0.047%) on VDD
-and 0.83 mV (0.076%) on VSS at the slow corner (1.08 V), with the sources on
+build of commit 3658d76 whose stage summaries equal those of R61. With the
+same workload's activity, simulated on the routed netlist of ``u_remote0``
+(44.2 mW), and the kit's sheet and via resistances, the place-and-route
+tool's ``analyze_power_grid`` gives 0.51 mV (0.047%) on VDD and 0.75 mV
+(0.069%) on VSS at the slow corner (1.08 V), with the sources on
 the partition's TopMetal1 pins. The layout flow's finish stage read 2.82%
 and 3.03% on the partitions of R29 and R33, but with the timer's default
 activity and the estimates' layer resistances, which the floorplan manual
@@ -505,15 +509,16 @@ compares input by input (section Power grid).
 ``make ir-top`` gives the flow's figure for the top. ``make activity-top``
 runs the same workload with the routed top netlist as the testbench's
 ``dut`` and the four partitions as RTL, in about eight minutes, and
-annotates all 118,033 pins of the top on the same build. The analysis
+annotates all 121,872 pins of the top on the same build. The analysis
 then reads that activity into the finished top at the slow corner, with the
 kit's resistances and the sources on the TopMetal2 straps. Each partition
 draws the 44.2 mW of the partition's own analysis (``make ir``), which the
 solver spreads over the partition's supply pins, as sign-off does with the
-partition's 58.7 mW. This gives 3.71 mV (0.344%) on VDD and 4.10 mV
-(0.380%) on VSS at ``clk_core`` trunk and root buffers beside the
-``clk_core`` pin (x = 2,999 and 3,011 um, y = 1,822 and 1,818 um), with
-184.0 mW in all (R57's layout). In R52 it gave 2.04 mV (0.189%) and 3.24 mV
+partition's 58.7 mW. This gives 2.57 mV (0.238%) on VDD and 3.30 mV
+(0.306%) on VSS at ``clk_core`` trunk buffers beside the ``clk_core`` pin
+(x = 2,999 and 3,011 um, y = 1,821 and 1,818 um), with 184.0 mW in all
+(R61's layout). In R57 it gave 3.71 mV (0.344%) and 4.10 mV (0.380%) at
+trunk and root buffers there, and in R52 2.04 mV (0.189%) and 3.24 mV
 (0.300%) at the same buffers. On
 R45 it gave 1.65 mV (0.153%) and 2.45 mV (0.227%) at the first buffer of the
 ``clk_core`` tree at the column's west edge, and on R33 1.90 mV (0.176%) and
@@ -530,8 +535,8 @@ against 0.532 and 0.516 mV. The flow's figures are estimates, and
 sign-off's remain the figures of record.
 
 The block's budget uses the whole 3% and leaves no share to the chip.
-Against the drop measured in R57, the chip's own network up to the block's
-TopMetal2 pins may take what is left, 2.69% on VSS and 2.73% on VDD,
+Against the drop measured in R61, the chip's own network up to the block's
+TopMetal2 pins may take what is left, 2.73% on VSS and 2.77% on VDD,
 provided that it feeds every strap as sign-off assumed.
 
 Clocks
@@ -577,32 +582,30 @@ clock gates in each partition's bin writer and occasion summary, whose clock
 pins stand above their registers in the tree (up to 1.024 ns and 0.827 ns
 early at the slow corner). These enable paths are timed as usual.
 
-Both slow views meet the 7.692 ns period in R57. The top's slow view, timed
+Both slow views meet the 7.692 ns period in R61. The top's slow view, timed
 with the hand-off's slow parasitics (the typical extraction with its
 capacitance and resistance scaled by the kit's maximum set), gives a minimum
-period of clk_core of 7.638 ns, and the partition's own slow view, which
-the top's layout read, 7.638 ns (7.614 and 7.557 ns in R33). Flat timing
-through both levels (``make flat-timing``) gives these slacks in R57:
+period of clk_core of 7.598 ns, and the partition's own slow view, which
+the top's layout read, 7.560 ns (7.638 and 7.638 ns in R57). Flat timing
+through both levels (``make flat-timing``) gives these slacks in R61:
 
 ================================ ============== =============
 Parasitics of both levels        Setup, slow    Hold, fast
 ================================ ============== =============
-hand-off's (C and R scaled)      +0.054         +0.072
-sign-off's own (C alone scaled)  +0.061         +0.049
+hand-off's (C and R scaled)      +0.094         +0.072
+sign-off's own (C alone scaled)  +0.160         +0.069
 ================================ ============== =============
 
 Sign-off scales the capacitance alone (0.88 and 1.12). The worst flat setup
-path under both sets of parasitics runs in ``u_pipe0`` of a partition, from
-``next_position[4]`` into ``head_sample[14]`` (``u_remote1`` under
-sign-off's, ``u_remote3`` under the hand-off's). The worst flat hold path
-under sign-off's parasitics is the clk_core to clk_half path of
-``u_remote3`` from ``u_bin_writer.cfg_seq_q`` into
-``u_bin_writer.seq_seen``, and under the hand-off's the write address of
-``u_bins0`` in ``u_remote3``. Both sets of parasitics are estimates from one
-typical extraction, and the two figures bracket what a chip's own extraction
-may find. Sign-off's timing of each level found 0.220 ns of setup slack in
-the partition and 0.407 ns in the top at the slow corner, and 0.085 ns and
-0.108 ns of hold at the fast corner.
+path under both sets of parasitics runs in the top's combiner, from
+``bin_sum[3][1]`` into ``total_real[26]``. The worst flat hold path under
+sign-off's parasitics is a clk_core path of ``u_remote1`` from its FFT
+stage 3 into ``u_bins0.read_data_q[15]``, and under the hand-off's the
+combiner's ``valid[0]`` into ``bin_real[3][11]``. Both sets of parasitics are
+estimates from one typical extraction, and the two figures bracket what a
+chip's own extraction may find. Sign-off's timing of each level found 0.375
+ns of setup slack in the partition and 0.463 ns in the top at the slow
+corner, and 0.083 ns and 0.102 ns of hold at the fast corner.
 
 The dividers restart on a rising edge of ``div_sync``, which is timed on
 clk_core and must reach the block within 3.85 ns of the clk_core edge that
@@ -758,15 +761,15 @@ inverted. The constraints of the shift mode give the tester 10.0 ns at every
 port. The divider flip-flops and the synchronizers are on no chain, and the
 memories' BIST ports are tied off. The functional views have no arcs of the
 shift mode. The chip times the shift with the block's shift constraints on its
-netlists and parasitics. The table gives the chains of R57.
+netlists and parasitics. The table gives the chains of R61.
 
 ======= ============ =================== ====================== ====================
 Chains  Clock        Flip-flops a chain  In each partition      In the top
 ======= ============ =================== ====================== ====================
-0 to 10 clk_core     1149                251                    145
-11      clk_core     1135                250                    135
-12, 13  clk_half     2347                582                    19
-14      clk_half     2345                582                    17
+0 to 10 clk_core     1150                251                    146
+11      clk_core     1139                250                    139
+12, 13  clk_half     2528                623                    36
+14      clk_half     2520                621                    36
 15      clk_quarter  3552                413                    1900
 16      pclk         135                 none                   135
 17      pclk         134                 none                   134
