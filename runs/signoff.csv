@@ -1,19 +1,19 @@
 name,figure,value
 huambo_ulc,bench_egress_latency_cycles,4096
 huambo_ulc,bench_occasion_cycles,2048
-huambo_ulc,cell_area_um2,547245
+huambo_ulc,cell_area_um2,564195
 huambo_ulc,core_area_um2,1.08426e+07
 huambo_ulc,die_area_um2,1.09941e+07
 huambo_ulc,excepted_endpoints,624
 huambo_ulc,exceptions,13
-huambo_ulc,hold_slack_ns,0.107652
+huambo_ulc,hold_slack_ns,0.102477
 huambo_ulc,max_delays_ns,7.5
 huambo_ulc,period_ns,7.692
-huambo_ulc,power_mw,245.502
-huambo_ulc,setup_slack_ns,0.40734
-huambo_ulc,synth_cells,26319
-huambo_ulc,timed_endpoints,18201
-huambo_ulc,wire_length_um,2.76184e+06
+huambo_ulc,power_mw,245.621
+huambo_ulc,setup_slack_ns,0.462983
+huambo_ulc,synth_cells,27058
+huambo_ulc,timed_endpoints,18500
+huambo_ulc,wire_length_um,2.80966e+06
 huambo_ulc_eco,bench_egress_latency_cycles,4096
 huambo_ulc_eco,bench_occasion_cycles,2048
 huambo_ulc_eco,cell_area_um2,545666
@@ -46,18 +46,18 @@ huambo_ulc_eco2,timed_endpoints,18030
 huambo_ulc_eco2,wire_length_um,2.63818e+06
 ulc_remote,bench_egress_latency_cycles,4096
 ulc_remote,bench_occasion_cycles,2048
-ulc_remote,cell_area_um2,708803
+ulc_remote,cell_area_um2,735347
 ulc_remote,core_area_um2,2.14854e+06
 ulc_remote,die_area_um2,2.17401e+06
 ulc_remote,excepted_endpoints,0
 ulc_remote,exceptions,3
-ulc_remote,hold_slack_ns,0.084613
+ulc_remote,hold_slack_ns,0.083148
 ulc_remote,period_ns,7.692
-ulc_remote,power_mw,58.7161
-ulc_remote,setup_slack_ns,0.219731
-ulc_remote,synth_cells,36337
-ulc_remote,timed_endpoints,22440
-ulc_remote,wire_length_um,2.02599e+06
+ulc_remote,power_mw,58.6912
+ulc_remote,setup_slack_ns,0.375379
+ulc_remote,synth_cells,37916
+ulc_remote,timed_endpoints,22926
+ulc_remote,wire_length_um,2.09445e+06
 ulc_remote_eco,bench_egress_latency_cycles,4096
 ulc_remote_eco,bench_occasion_cycles,2048
 ulc_remote_eco,cell_area_um2,692290
