@@ -1,6 +1,49 @@
 Huambo-ULC release notes
 ========================
 
+Release 1.3.4
+-------------
+
+Release 1.3.4 is tagged ``v1.3.4``. It mends the commit rule of release 1.3.3
+for a commit loaded while the blocks of an occasion arrive, and is laid out
+again from synthesis at both levels on the outlines and grid of release 1.3.
+Run R61 built it with ``make signoff`` from a fresh clone: SIGNOFF PASS
+for the partition (29 checks), and SIGNOFF OPEN for the top, whose
+mutation check caught 25 of 30 mutants against the 26 required, with every
+other check passed. Every own script passed. Run R63 ran the release bars
+on that build: SIGNOFF PASS for the partition (30 checks) and SIGNOFF FAIL
+for the top on the same mutation check (30 checks passed), with the lock
+compared and the record checked in each run. The top is therefore not
+signed off (README, Open items). CI passed 8 of 8 steps in 16.4 minutes
+(run R62).
+
+Changes
+~~~~~~~
+
+* The top and every partition run one queue of waiting commits
+  (``commit_queue``) on the same copies of the commit and of the top's
+  number, on the same clk_half edges, so all levels hold the same waiting
+  commits whatever the time of a load. A commit waits until the top's
+  number reaches its occasion, and up to three wait. A load replaces every
+  waiting commit that names the same or a later occasion. The core
+  discards a commit that finds three waiting (specification, section
+  Configuration).
+* A partition adopts a commit that falls due at once, and an open block
+  keeps the settings of its first bin. The top takes ``SRS_KEEP`` on the
+  clk_half edge where a commit falls due.
+* The runs ``commit_inflight`` and ``commit_inflight_length`` are added, and
+  both fail on release 1.3.3 and pass. ``commit_reach`` and ``rst_n_busy``
+  are added too, and ``commit_reach`` and ``commit_skipped`` take the places
+  of ``commits`` and of ``commit_jump`` or ``reports`` among the twelve
+  sign-off runs, which are now the same at both levels. Every other case
+  file is unchanged.
+* The partition reserves 0.1 of Metal2 and 0.25 of Metal3 in global
+  routing, and its hold repairs ask paths between two of its clocks for
+  0.2 ns of uncertainty. The partition's ports, pins and constraints are
+  those of release 1.3.3.
+* The unit benches of the bin writer and of the commit queue check the new
+  rule, and the configuration bench the discard.
+
 Release 1.3.3
 -------------
 

@@ -114,3 +114,8 @@ R60,3f51be3,ulc_remote,route (Metal2 0.1 and Metal3 0.25; trial),+0.233,0.0,+0.0
 R60,3f51be3,huambo_ulc,route (column margin +0.08; flat hold +0.016; trial),+0.276,0.0,+0.097,0,0,562504,r60_release_1_3_4_trials.rst
 R60,3658d76,ulc_remote,route (0.2 ns ratio-path hold uncertainty in the repairs; trial),+0.236,0.0,+0.093,0,0,735347,r60_release_1_3_4_trials.rst
 R60,3658d76,huambo_ulc,route (column margin +0.10; flat hold +0.069; trial),+0.176,0.0,+0.076,0,0,564195,r60_release_1_3_4_trials.rst
+R61,ccdd78f,ulc_remote,sign-off PASS (clean build of record of release 1.3.4),+0.375,0.0,+0.083,0,0,735347,r61_release_1_3_4_ccdd78f.rst
+R61,ccdd78f,huambo_ulc,sign-off OPEN (clean build; mutants 25 of 30 listed in pending; the configuration run again after a refused first start; flat +0.160 / +0.069 sign-off set and +0.094 / +0.072 hand-off set; column margin +0.10),+0.463,0.0,+0.102,0,0,564195,r61_release_1_3_4_ccdd78f.rst
+R62,ccdd78f,both,CI (make ci) 8 of 8 passed in 984 s (two lanes),+0.236 / +0.176,0.0,+0.093 / +0.076,0,0,n/a,r61_release_1_3_4_ccdd78f.rst
+R63,ccdd78f,ulc_remote,release PASS (build of R61),+0.375,0.0,+0.083,0,0,735347,r61_release_1_3_4_ccdd78f.rst
+R63,ccdd78f,huambo_ulc,release FAIL (build of R61; mutants 25 of 30; 30 checks passed),+0.463,0.0,+0.102,0,0,564195,r61_release_1_3_4_ccdd78f.rst
